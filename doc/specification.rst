@@ -1,0 +1,224 @@
+Receive beamformer slice: specification
+=======================================
+
+The slice takes four ADC channels of an L-band SAR receiver at 120 MSPS, turns each into calibrated,
+aligned 60 MSPS complex samples, weights and sums them into a composite range line, and sends the
+composite line together with one selected channel to the downstream processor over a ten-lane LVDS link.
+A triplicated sequencer runs the pulse schedule, the receive windows and the time counter. Every table is
+held in SECDED code words and scrubbed. The device is one LFE5U-85F-8BG381.
+
+This document holds every number that verification needs. Ports, registers and the link format are in
+the interface document (doc/interface.rst). Unit sections follow the common rules below.
+
+Units and rates
+---------------
+
+We count in ticks of ``core_clk`` (120 MHz, 8.333 ns). One ADC sample arrives per tick and channel, and
+the decimated stream carries one sample every two ticks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - In
+     - Out
+     - MULT18X18D per instance
+     - Instances
+   * - ADC capture, deskew, word alignment, channel FIFO
+     - ``adc_sclk[c]``, ``core_clk``
+     - 3 lanes at 480 Mb/s
+     - 12-bit real, 120 MSPS
+     - 0
+     - 4
+   * - DDC and half-band decimator
+     - ``core_clk``
+     - 12-bit real, 120 MSPS
+     - 16-bit I and Q, 60 MSPS
+     - 12
+     - 4
+   * - Calibration correlators and divider
+     - ``core_clk``
+     - 16-bit I and Q, 60 MSPS
+     - correction factor per window
+     - 6
+     - 4
+   * - Window gate, echo buffer, correction, fractional delay
+     - ``core_clk``
+     - 16-bit I and Q, 60 MSPS
+     - 16-bit I and Q, 60 MSPS
+     - 9
+     - 4
+   * - Weighted sum
+     - ``core_clk``
+     - four channels
+     - 16-bit I and Q, 60 MSPS
+     - 6
+     - 1
+   * - Framer, line buffers, link
+     - ``core_clk``, ``link_eclk``
+     - two streams at 60 MSPS
+     - 40-bit word per tick on 10 lanes
+     - 0
+     - 1
+   * - Sequencer, time counter, register file, host port
+     - ``core_clk``, ``ctrl_clk``
+     -
+     -
+     - 0
+     - 1
+
+Multiplier arithmetic
+~~~~~~~~~~~~~~~~~~~~~
+
+The requirement table budgets 114 multipliers as 14 per DDC, 6 per calibration unit, 7 per aligner and
+6 for the sum. We keep the total and move two from each DDC to each aligner:
+
+* DDC: 2 for the Taylor correction of the NCO, 2 for the mixer, 8 for the folded half-band shared
+  between I and Q over two ticks. That is 12.
+* Calibration: 6, shared between the tone correlator (4 products a sample) and the three-lag replica
+  correlator (12 products a sample over two ticks). The interlock keeps transmit and receive apart on a
+  channel, so the two never run together.
+* Aligner: 2 for the complex correction over two ticks and 7 for the fractional-delay FIR (14 real
+  products a sample over two ticks). That is 9.
+* Sum: three-multiplier complex products, 12 a sample for four channels over two ticks, so 6.
+
+This gives 4 x (12 + 6 + 9) + 6 = 114. The move is needed because a fractional-delay FIR on the 5
+multipliers left after the correction cannot hold 0.1 dB of ripple over +-20 MHz at 60 MSPS. The best
+5-tap designs ripple 0.25 dB at a quarter-sample delay and 0.66 dB at half a sample. With half a sample
+taken by the decimation phase, a 7-tap FIR only has to cover +-0.25 sample, and the aligner section
+gives the ripple it reaches.
+
+Time base and sample index
+--------------------------
+
+* The time counter counts ticks in 64 bits. ADC sample n is the sample whose FCO frame starts at the
+  ADC pins when the counter reads n, plus the channel's clock phase inside the phase window of the
+  capture section.
+* The decimated sample m of channel c is computed from mixed inputs with indices up to 2m + p_c, where
+  p_c is the channel's half-sample phase (``HALF_c``).
+* Schedule values are in 60 MSPS samples: PRI entries, delays and lengths. The schedule starts at an even
+  tick, so transmit k starts at an even tick T_k and its sample index is T_k/2.
+* Indices that name a 60 MSPS sample are compared on their low 32 bits modulo 2^32. No window lies more
+  than 2^31 samples from the present.
+
+Schedule, windows and lines
+---------------------------
+
+* T_(k+1) = T_k + 2 PRI[i_k], with i_k = (i_epoch + k - k_epoch) mod ``PRI_LEN``. The pulse count is 32 bits.
+* The transmit gate of pulse k covers samples T_k/2 to T_k/2 + ``TX_LEN`` - 1.
+* The window of channel c for pulse k opens at M_c = T_k/2 + ``RANGE_DELAY`` + ``WIN_DELAY_c`` and lasts
+  ``WIN_LEN_c`` samples. A disabled channel has no window.
+* The calibration tone is injected and integrated over the first ``TONE_LEN_c`` samples of each window,
+  with ``TONE_LEN_c`` at most 1,920.
+* A decimated sample y_c[m] is blanked (zero and flagged) if any input tick of its decimator span,
+  2m + p_c - 30 to 2m + p_c, lies inside a transmit gate. The commit check refuses every configuration in
+  which this can happen, so blanking is a backstop.
+* Channel c's sample y_c[m] sits at composite index u = m + D_c, where D_c = ``INT_DELAY_c`` (0 to 2,047).
+* Composite line k spans u from U_start = min(M_c + D_c) to U_end = max(M_c + D_c + ``WIN_LEN_c``) over
+  the enabled channels, J = U_end - U_start samples, at most 65,535. A channel contributes zero at
+  positions outside its own window, so a line of staggered windows has a gap in each channel's part.
+* Lines never overlap, and at least 32 samples separate U_end of one line from U_start of the next. The
+  commit check enforces both.
+
+Each pulse takes one of eight slots when it is scheduled. The slot holds the pulse count, T_k, the PRI
+index and the bank vector, and it is released only after the line's trailer has left the framer. A line
+still draining from the echo buffer therefore keeps its own bank and count while later pulses are sent.
+
+Banks and register groups
+-------------------------
+
+Banked registers and tables fall into the groups below. Each group has two banks. The host writes the
+inactive bank of a group, and a commit at pulse count K toggles the active bank of exactly the groups
+written since the last commit. Every slot carries an 8-bit bank vector with one bit per group, and each
+unit takes the bank of each group it uses from the slot of the event it is processing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Name
+     - Contents
+   * - 0
+     - SCHED
+     - PRI table (64 x 17 bits), ``PRI_LEN``, ``TX_LEN``, ``RANGE_DELAY``
+   * - 1
+     - WINDOW
+     - ``WIN_DELAY_c``, ``WIN_LEN_c``, ``CHAN_EN_c``, ``ATTEN_c``, ``CHAN_SEL``
+   * - 2
+     - DDC
+     - ``FTW_c``, ``HALF_c``, half-band coefficients of each channel
+   * - 3
+     - TONE
+     - ``TONE_FTW_c``, ``TONE_LEN_c``, ``TONE_REF_c``
+   * - 4
+     - REPLICA
+     - replica table of each channel, ``REPLICA_LEN``
+   * - 5
+     - ALIGN
+     - ``INT_DELAY_c``, ``FRAC_SEL_c``, fractional-delay table of each channel
+   * - 6
+     - WEIGHT
+     - weight table of each channel, ``WEIGHT_STEP``, ``SUM_SHIFT``
+   * - 7
+     - spare
+     - always bank 0
+
+A group's inactive bank is still in use while a valid slot names it, and a host write to it is refused.
+Tables that the host does not write keep their contents across a commit, because only written groups
+toggle.
+
+NCO phases are tied to time. The DDC NCO phase of bank b at input sample n is (``FTW_c[b]`` x n) mod 2^32,
+and the tone NCO phase at decimated sample m is (``TONE_FTW_c[b]`` x m) mod 2^32. Both banks keep their
+phase at all times, and a reset, reload or bank change leaves every line's phase exactly as it would have
+been without it. Two slices on the same schedule and time count therefore stay coherent across a reload.
+
+Protected state
+---------------
+
+* Live control state is triplicated in ``core_clk`` with voted feedback: the sequencer, window scheduler,
+  slots, time counter, commit state and the active register values. Each copy computes its next state from
+  the vote of all three, so an upset copy is repaired on the next edge. The copies are separate kept
+  instances.
+* Tables are SECDED words in RAM, corrected on every read and scrubbed in the background: PRI table, NCO
+  and tone tables, half-band and fractional-delay coefficients, replicas and weights.
+* Working copies that the datapath reads every tick (half-band and fractional-delay coefficients, for both
+  banks) are triplicated registers loaded from the corrected tables.
+* Every other register whose upset would outlast the samples in flight is triplicated or recomputed from
+  triplicated state: NCO phase accumulators, FIFO pointers, mark and word-alignment state, delay settings,
+  decimation phase and echo-buffer addresses.
+* Data-path registers and data RAM (echo buffers, line buffers, accumulators) are not protected. An upset
+  there disturbs only the samples in flight, and a parity bit in the echo buffer flags it in the line's
+  trailer.
+* Upsets in hard cells (IDDRX2F gearing, DELAYF) are caught by the FCO check, flagged and realigned.
+  Configuration upsets are left to the external supervisor, which reloads the image.
+
+Faults and restart
+------------------
+
+* Lost ADC clock. A toggle monitor in ``core_clk`` declares channel c lost. Its capture domain is held in
+  reset, its samples are zero and flagged, and only its bit of the trailer's channel mask is set. When the
+  clock returns, capture retrains, the FIFO restarts on the mark, and the channel rejoins at its next
+  window.
+* Lost reference. A monitor in the holdover channel's ``adc_sclk`` domain sees no reference edge for two
+  periods and switches both PLLs to the holdover clock, a live ``adc_sclk`` divided by 12. Every line is
+  flagged while the reference is missing. When it returns, the sequencer corrects the time counter from the
+  1PPS latches taken during the outage and flags lines as "time unconfirmed" until the next 1PPS confirms
+  the count.
+* Reload. The host restores the registers and tables, the last schedule epoch, and loads the time counter
+  at a 1PPS. The sequencer steps from the epoch through the PRI table to the present and resumes at the next
+  scheduled pulse. NCO phases follow from the time count, so the data take stays coherent.
+
+Figures where the requirements disagree
+---------------------------------------
+
+* The requirement table splits the multipliers 14, 6 and 7 a channel. We use 12, 6 and 9 for the reason
+  above, with the same total of 114.
+* The requirement table counts 106 RAMs. Counting each table by its port mode gives 4 a DDC, 6 a
+  calibration unit (4 for the double-buffered replica at 18 bits a port, 2 for the tone NCO), 9 an aligner
+  (8 for the echo buffer, 1 for the fractional-delay table), 24 for weights, 16 for line buffers and 4 for
+  control and telemetry, 120 in all. The 208 EBRs of the device hold this.
+* The board constraint says that all four windows open on the same sample after every restart, while
+  each channel has its own window delay. We keep the board constraint in the sense the downstream processor
+  needs: a given register setting opens every window on the same sample index after every reset, relock or
+  reload, and equal window delays open all four on the same sample.
