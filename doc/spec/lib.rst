@@ -1,0 +1,74 @@
+Library cells
+-------------
+
+The cells in ``rtl/lib/`` are shared by every unit. They hold no project constants and take their sizes
+from parameters.
+
+SECDED code
+~~~~~~~~~~~
+
+``secded_enc`` and ``secded_dec`` implement an extended Hamming code. For DW data bits there are PW
+Hamming check bits, the smallest PW with 2^PW >= DW + PW + 1, plus one overall parity bit, so
+CW = DW + PW + 1. The layout is systematic:
+
+=============  ==========================================================================
+Code bits      Content
+=============  ==========================================================================
+DW-1:0         data, data bit j at Hamming position pos(j), the j-th integer from 3 up that
+               is not a power of two
+DW+k           check bit k (position 2^k), even parity over the data bits whose position
+               has bit k set
+CW-1           overall parity, even over the whole code word
+=============  ==========================================================================
+
+The decoder forms the syndrome and the parity of the whole received word.
+
+==================  ==================  ==============  ======  ======
+Parity              Syndrome            Data out        single  double
+==================  ==================  ==============  ======  ======
+even                zero                received        0       0
+odd                 0 to DW + PW        corrected       1       0
+even                nonzero             received        0       1
+odd                 above DW + PW       received        0       1
+==================  ==================  ==============  ======  ======
+
+A syndrome of zero with odd parity is an error in the overall parity bit, and a power of two names a
+check bit, so the data bits pass unchanged in both cases. Three or more errors are not reliably detected.
+The contract's formula for the code width gives 39, 35, 22 and 18 bits for 32, 28, 16 and 12 data bits.
+The contract also lists 17 bits for 12 data bits, which cannot hold a SECDED code. We follow the formula,
+so a 12-bit table word is 18 bits wide.
+
+The package ``secded_pkg`` in the same file gives ``pw(dw)``, ``cw(dw)`` and ``pos(j)`` for callers that
+size their code word. ``model/bfmodel/secded.py`` mirrors the code bit for bit.
+
+Triplicated register
+~~~~~~~~~~~~~~~~~~~~
+
+``tmr_reg #(W, INIT)`` has ports ``clk``, ``rst`` (asynchronous, active high, loads ``INIT`` into every
+copy), ``en``, ``d`` and ``q``. Each copy loads ``d`` when ``en`` is high and the vote of all three
+otherwise, and ``q`` is the vote. An upset copy is outvoted at once and repaired on the next clock edge.
+The copies are ``copy_a``, ``copy_b`` and ``copy_c``, and ``keep`` sits on their always blocks because
+yosys puts it on the flip-flops only from there. A 4-bit ``tmr_reg`` keeps 12 flip-flops through
+``synth_ecp5``. ABC may still share the next-state LUTs of the three copies, since they compute the same
+function.
+
+Block RAMs
+~~~~~~~~~~
+
+``ram_tdp #(DEPTH, WIDTH)`` has two ports, each with its own clock, enable, write enable, address, write
+data and read data. ``ram_sdp #(DEPTH, WIDTH)`` has a write port (``wclk``, ``we``, ``waddr``, ``wdata``)
+and a read port (``rclk``, ``re``, ``raddr``, ``rdata``). Both read synchronously, and ``INIT_FILE``
+names an optional ``$readmemh`` image.
+
+* A ``ram_tdp`` port that writes returns the old word on its own read data (DP16KD in
+  ``READBEFOREWRITE`` mode).
+* A read of a word that the other port writes in the same cycle is undefined, in both RAMs. The memories
+  carry ``no_rw_check``, without which yosys cannot map a same-clock ``ram_tdp`` to DP16KD and adds
+  bypass logic to ``ram_sdp``. Simulation returns the old word.
+* Under ``BF_SIM`` the task ``flip(addr, index)`` inverts one stored bit, and ``tmr_reg`` has
+  ``upset(copy, index)`` with copy 0, 1 or 2.
+
+``make synth-lib`` checks the mapping: ``ram_tdp`` 1024 x 18 is one DP16KD, ``ram_sdp`` 512 x 36 is one
+DP16KD in its 36-bit pseudo dual port mode (PDPW16KD), and ``ram_sdp`` 4096 x 36 is eight DP16KD.
+``make unit-lib`` runs the codec for DW = 12, 16, 28 and 32 against vectors from the Python model (every
+single-bit error, random double and triple errors) and checks the upset hooks.

@@ -1,0 +1,70 @@
+// Bitwise 2-of-3 voter and triplicated register with voted feedback.
+`default_nettype none
+
+module tmr_vote #(
+  parameter int W = 1
+) (
+  input  logic [W-1:0] a,
+  input  logic [W-1:0] b,
+  input  logic [W-1:0] c,
+  output logic [W-1:0] y
+);
+
+  assign y = (a & b) | (a & c) | (b & c);
+
+endmodule
+
+module tmr_reg #(
+  parameter int          W    = 1,
+  parameter logic [W-1:0] INIT = '0
+) (
+  input  logic         clk,
+  input  logic         rst,      // asynchronous, active high
+  input  logic         en,
+  input  logic [W-1:0] d,
+  output logic [W-1:0] q
+);
+
+  // Each copy reloads from the vote of all three, so an upset copy is repaired on the next edge.
+  // keep on the always blocks puts the attribute on the flip-flops themselves. On the variables
+  // alone it reaches only the wires, and opt_merge folds the three copies into one.
+  (* keep *) logic [W-1:0] copy_a;
+  (* keep *) logic [W-1:0] copy_b;
+  (* keep *) logic [W-1:0] copy_c;
+  logic [W-1:0] vote;
+
+  tmr_vote #(.W(W)) voter (.a(copy_a), .b(copy_b), .c(copy_c), .y(vote));
+
+  (* keep *) always @(posedge clk or posedge rst) begin
+    if (rst) copy_a <= INIT;
+    else     copy_a <= en ? d : vote;
+  end
+
+  (* keep *) always @(posedge clk or posedge rst) begin
+    if (rst) copy_b <= INIT;
+    else     copy_b <= en ? d : vote;
+  end
+
+  (* keep *) always @(posedge clk or posedge rst) begin
+    if (rst) copy_c <= INIT;
+    else     copy_c <= en ? d : vote;
+  end
+
+  assign q = vote;
+
+`ifdef BF_SIM
+  // UPSET HOOK
+  /* verilator lint_off UNUSEDSIGNAL */
+  task automatic upset(input int copy, input int index);
+    case (copy)
+      0:       copy_a[index] = ~copy_a[index];
+      1:       copy_b[index] = ~copy_b[index];
+      default: copy_c[index] = ~copy_c[index];
+    endcase
+  endtask
+  /* verilator lint_on UNUSEDSIGNAL */
+`endif
+
+endmodule
+
+`default_nettype wire
