@@ -1,0 +1,133 @@
+// Half-band coefficient table of the DDC with triplicated working copies of both banks.
+`default_nettype none
+
+module ddc_coef (
+  input  logic                  clk,
+  input  logic                  rst,
+  output logic [1:0][7:0][17:0] coef,      // bank, tap (outermost first), scale 2^18
+  output logic                  loaded,    // every word copied once since reset
+
+  input  logic                  mp_req,
+  input  logic                  mp_we,
+  input  logic [4:0]            mp_addr,   // {bank, tap[2:0], high half}
+  input  logic [17:0]           mp_wcode,
+  output logic                  mp_ack,
+  output logic [17:0]           mp_rcode,
+
+  output logic                  ecc_single,
+  output logic                  ecc_double
+);
+
+  // SWEEP
+  // The working registers are refreshed from the corrected table one word a cycle, forever, so a
+  // table write reaches them within 37 cycles.
+  logic [4:0] count_q;
+
+  tmr_reg #(.W(5)) u_count (.clk, .rst, .en(1'b1), .d(count_q + 5'd1), .q(count_q));
+
+  // MAINTENANCE PORT
+  logic        mp_req_q;
+  logic        mp_read_q;
+  logic        mp_we_q;
+  logic [4:0]  mp_addr_q;
+  logic [17:0] mp_wcode_q;
+  logic [17:0] mp_word;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      mp_req_q  <= 1'b0;
+      mp_read_q <= 1'b0;
+      mp_ack    <= 1'b0;
+    end else begin
+      mp_req_q  <= mp_req;
+      mp_read_q <= mp_req_q && !mp_we_q;
+      mp_ack    <= mp_read_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mp_we_q    <= mp_we;
+    mp_addr_q  <= mp_addr;
+    mp_wcode_q <= mp_wcode;
+    mp_rcode   <= mp_word;
+  end
+
+  // TABLE
+  logic [4:0]  address_q [1:3];
+  logic        clash_q [2:3];
+  logic [17:0] table_word;
+  logic [17:0] code_q;
+
+  // The table is declared at the full block depth so that it maps to one DP16KD, as budgeted, and
+  // not to distributed RAM.
+  ram_tdp #(.DEPTH(1024), .WIDTH(18)) u_table (
+    .clk_a(clk), .en_a(1'b1), .we_a(1'b0), .addr_a({5'd0, address_q[1]}), .wdata_a('0),
+    .rdata_a(table_word),
+    .clk_b(clk), .en_b(mp_req_q), .we_b(mp_we_q), .addr_b({5'd0, mp_addr_q}), .wdata_b(mp_wcode_q),
+    .rdata_b(mp_word)
+  );
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      address_q[1] <= 5'd0;
+      address_q[2] <= 5'd0;
+      address_q[3] <= 5'd0;
+    end else begin
+      address_q[1] <= count_q;
+      address_q[2] <= address_q[1];
+      address_q[3] <= address_q[2];
+    end
+  end
+
+  // A word read while port B writes it is dropped, because the block RAM gives no defined data then.
+  always_ff @(posedge clk) begin
+    clash_q[2] <= mp_req_q && mp_we_q && mp_addr_q == address_q[1];
+    clash_q[3] <= clash_q[2];
+    code_q     <= table_word;
+  end
+
+  // DECODE
+  logic [11:0] data;
+  logic [11:0] data_q;
+  logic [31:0] write_q;
+  logic        single;
+  logic        double;
+
+  secded_dec #(.DW(12)) u_dec (.code(code_q), .data, .single, .double);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) write_q <= '0;
+    else     write_q <= clash_q[3] ? '0 : 32'(1) << address_q[3];
+  end
+
+  always_ff @(posedge clk) begin
+    data_q     <= data;
+    ecc_single <= single;
+    ecc_double <= double;
+  end
+
+  // WORKING REGISTERS
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar k = 0; k < 8; k++) begin : g_tap
+      logic [11:0] low_q;
+      logic [5:0]  high_q;
+
+      tmr_reg #(.W(12)) u_low (
+        .clk, .rst, .en(write_q[16 * b + 2 * k]), .d(data_q), .q(low_q)
+      );
+
+      tmr_reg #(.W(6)) u_high (
+        .clk, .rst, .en(write_q[16 * b + 2 * k + 1]), .d(data_q[5:0]), .q(high_q)
+      );
+
+      assign coef[b][k] = {high_q, low_q};
+    end
+  end
+
+  tmr_reg #(.W(1)) u_loaded (
+    .clk, .rst, .en(write_q[31]), .d(1'b1), .q(loaded)
+  );
+
+endmodule
+
+`default_nettype wire
