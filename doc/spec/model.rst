@@ -1,0 +1,244 @@
+Whole-slice model
+-----------------
+
+The slice model runs a scenario through the unit models in the order the hardware does and writes the
+files that the top-level testbench plays and compares. The host port and register file
+(``host.py``) answer every SPI frame, the sequencer (``sequencer.py``) turns the register effects into
+pulses, events, line descriptors and TRM pin states, each channel runs through the DDC (``ddc.py``),
+calibration (``calib.py``) and aligner (``aligner.py``), and the framer (``framer.py``) assembles the
+link words. Each line is computed from its own pulse's banks, taken from a snapshot of the register
+banks at the pulse's allocation, so a commit with pulses in flight needs no special case.
+
+The model is run as ``PYTHONPATH=model python3 -m bfmodel run tests/cases/<case>.yaml --out
+build/cases/<case>``. It exits non-zero on any error in the scenario, and on any scenario whose
+outcome the model cannot determine.
+
+Time
+~~~~
+
+A tick is one ``core_clk`` cycle and the value of the time counter in that cycle. Tick 0 is the first
+cycle after the core reset, in which the counter reads 0, and the reference edges of the testbench
+fall on ticks 0, 12, 24 and so on. ADC sample n is the sample whose frame starts at the pins at tick n
+plus the channel's phase. No CI case loads the time counter, so tick and counter stay equal.
+
+Scenario format
+~~~~~~~~~~~~~~~
+
+A scenario is a YAML mapping. Every key is checked, and an unknown key, register, table, stimulus or
+fault is an error that names its place in the file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Content
+   * - ``run``
+     - ``ticks`` (end of traffic, the schedule is stopped here), ``start`` (epoch tick, even),
+       ``count`` and ``index`` (epoch pulse count and PRI index), ``setup`` (first host frame, 2000),
+       ``readout`` (telemetry read after the last line, on), ``preload_registers`` (on)
+   * - ``config``
+     - ``registers`` by name, a list for per-channel registers or one value for all channels, and
+       ``tables`` (``PRI``, ``HB``, ``FRAC``, ``REPLICA``, ``WEIGHT``)
+   * - ``commits``
+     - list of ``at_tick``, ``count`` (K), ``transition``, ``registers`` and ``tables`` that change,
+       ``expect`` (accepted, refused or late) and ``status_read``
+   * - ``host``
+     - list of ``at_tick``, ``op`` (write, read, nop, time_load), ``name`` and ``channel`` or
+       ``addr``, ``value``, ``crc: bad``, ``bits`` (frame length)
+   * - ``adc``
+     - per channel (or ``all``) a list of components, each valid over samples ``from`` to ``to``
+   * - ``phase_ns``, ``drift_ppm``
+     - ADC clock phase and drift of each channel
+   * - ``faults``
+     - ``clock_stop``, ``ref_loss``, ``fco_error``, ``table_upset``, ``reg_upset``, ``echo_upset``,
+       ``reset`` (domain core, ctrl or adc0 to adc3)
+   * - ``pps``, ``telemetry``
+     - 1PPS ticks, and the registers read at the end
+
+A register value is an integer, ``{hz: f}`` for ``FTW`` (of 120 MHz) and ``TONE_FTW`` (of 60 MHz),
+or ``{ratio: [p, q]}`` for round(p/q x 2^32). Table generators:
+
+* ``PRI``: a list, or ``{dither: {base, spread, len, seed}}``.
+* ``HB`` and ``FRAC``: ``default`` (the committed designs) or explicit coefficients.
+* ``REPLICA``: ``{chirp: {bw_hz, len, amp}}``, a list of ``[I, Q]``, ``zeros`` or ``{constant: [I, Q]}``.
+* ``WEIGHT``: ``uniform`` (1.0), ``{phase_ramp: {cycles, amp}}``, ``{constant: [I, Q]}`` or a list.
+
+Stimulus components, in LSB of the 12-bit converter with 1.0 FS = 2048 LSB:
+
+* ``tone {f_hz, amp_fs, phase}``: a real tone at the converter's sample rate (aliases included).
+* ``chirp {f_hz, bw_hz, len, amp_fs, at}``: a linear chirp of ``len`` 60 MSPS samples, at every
+  transmit (``at: tx``) or at the given ticks.
+* ``txpulse {amp_fs, latency}``: the coupled transmit pulse, the pulse's own replica interpolated to
+  120 MSPS and mixed up by its own DDC frequency, during its transmit gate.
+* ``caltone {amp_fs, phase, latency, f_hz}``: the calibration tone during the first ``TONE_LEN``
+  samples of every window of the channel, by default at the pulse's DDC plus tone frequency, so it is
+  coherent with the tone NCO.
+* ``noise {sigma_lsb, seed}``: Gaussian noise, seeded per channel.
+* ``gain_db``: the receive-chain gain of each pulse in turn. Pulse j's gain applies from 64 ticks
+  before its window opens until the next window opens, to every component.
+
+The sum is rounded and clipped to 12 bits.
+
+Configuration and preloads
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tables are written into the RAMs of both banks before the run by a simulation backdoor, because a
+1,024-entry table takes about 9.4 ms over the 10 MHz SPI port (72 bits and a 2 us gap a word), far
+longer than a CI case may simulate. With ``preload_registers`` (the default) the banked registers of
+the first configuration are also loaded into both banks by backdoor, through the upset hooks of all
+three copies of each ``tmr_reg``. The smoke case turns this off, so one case sets every register over
+SPI. Live registers, the epoch and every commit always go over SPI.
+
+The model places its own frames 1,200 ticks apart. Setup is a ``COMMIT`` (taken at once while the
+schedule is stopped, and needed because ``START`` requires an accepted commit), the live registers, the
+epoch, ``CTRL`` and ``START``. A commit writes the inactive bank of each group that changes until the
+bank holds the new configuration, then ``COMMIT_COUNT``, ``TRANSITION`` and ``COMMIT``, and reads
+``COMMIT_STATUS`` eight frames later. A table that changes at a commit is preloaded into the bank that
+will become active, and one host write of its first word (with the same data) marks its group dirty.
+Each bank of a table therefore holds one content per run, and a scenario that needs a third content
+is refused. At ``run.ticks`` the model clears ``CTRL.RUN``, waits until the last trailer is due, and
+reads the ``telemetry`` registers.
+
+Host frame timing
+~~~~~~~~~~~~~~~~~
+
+A frame takes 870 ticks, and its request reaches the core between 880 and 1,000 ticks after the frame
+starts. The model runs the sequencer with both crossing times and refuses a scenario whose pulses,
+banks or commit outcomes differ between them, so the expected files never depend on the crossing.
+Frames closer than 1,110 ticks are refused.
+
+Files
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``adc<c>.hex``
+     - one 12-bit sample a line (3 hex digits) from sample 0, for ``adc_lvds_source`` with
+       ``HEX_FIRST`` 0
+   * - ``spi.txt``
+     - ``tick mosi expected_miso mask [bits]``, 18 hex digits each, the format of ``tb/spi_host.sv``
+   * - ``events.txt``
+     - ``tick event args``: ``run <ticks>``, ``adc <c> <first> <count> <phase_ns> <drift_ppm>``,
+       ``preload <table> <c> <file> <words>``, ``preload_regs <file>``, ``pps``, ``clock_stop <c> <to>``, ``ref_loss <to>``,
+       ``fco_error <c>`` (at its sample index), ``table_upset <table> <c> <bank> <addr> <bit>``,
+       ``reg_upset <path> <copy> <index>``, ``echo_upset <c> <u> <bit>``, ``reset <domain> <to>``, ``end``
+   * - ``preload_<table><c>.hex``
+     - SECDED code words over the table's port address space, bank bit on top
+   * - ``preload_regs.txt``
+     - ``addr name channel index value`` of every banked register loaded into both banks by backdoor
+   * - ``expected_link.txt``
+     - every non-idle link word in order, ``word mask`` with 10 hex digits each
+   * - ``expected_tlm.txt``
+     - ``addr value mask`` of the readout, the same reads as the last frames of ``spi.txt``
+   * - ``expected_trm.txt``
+     - ``tick value mask``, value ``{tx_gate[3:0], rx_gate[3:0], cal_en[3:0], atten[19:0]}`` from
+       that tick until the next line
+   * - ``lines.txt``
+     - pulse count, slot, bank vector, time tag and length of each line, for the log
+
+Compare masks
+~~~~~~~~~~~~~
+
+Every bit is compared unless it is listed here. A parity bit is compared only when every bit it covers
+is.
+
+* MISO of a read of a value or event register during traffic (``STATUS``, ``PHASE_MON``, ``FIFO_FILL``,
+  ``CAL_*``, error counts), of ``TIME_NOW``, ``PPS_LATCH``, ``ECC_*``, ``SCRUB_PASSES``, ``FLAGS``,
+  ``HOST_STATUS`` and ``BANKS_IN_USE``: the data field and CRC. These change within the crossing time.
+* MISO of a ``COMMIT_STATUS`` read during traffic: the state field.
+* Readout: registers that the model cannot compute (everything but bank state, commit state, epoch,
+  pulse count, host errors and the ``CAL_*`` results of the last window) are masked.
+* The ``atten`` field of the TRM pins outside the channel's windows, because the sequencer loads it
+  when it presents the window's event, at a time no requirement fixes.
+* A line that meets a lost ADC clock or an ADC-domain reset (64 ticks around the loss, and from the
+  return until 4,000 ticks later, for the retraining) is compared on its header and on the trailer
+  words of untouched channels only.
+
+Decisions and stand-ins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``TONE_REF_I`` and ``TONE_REF_Q`` reach the calibration unit as ``{I[15:0], Q[15:0]}``.
+* The correction of a line reaches the aligner 128 ticks after the last tone sample, and the replica
+  trailer words reach the framer 40 ticks after the transmit gate ends. Only their order matters.
+* The framer's level inputs: reference lost and time unconfirmed come from the sequencer, the lost bit
+  of a channel is high from the loss to the return shifted by ``LAT_ALIGN``, and the FCO bit of a channel
+  is high for the two ticks in which the flagged sample's composite position reaches the framer, so it
+  lands in that sample's own line. The aligner raises ``F_PARITY`` and ``F_BLANK`` per sample.
+* Capture stand-in: samples inside a clock stop or ADC reset are zero and flagged, and a sample with an
+  FCO error is flagged. Any DDC output whose span holds a flagged input is flagged.
+* Weighted-sum stand-in: weights at 2^14 = 1.0, index ``min((u - U_start) >> WEIGHT_STEP, 1023)``,
+  complex products summed at full width, then rounded by ``2^(13 + SUM_SHIFT)`` and saturated to 16
+  bits.
+* A core reset is not modelled, and a scenario with one is refused. After a core reset the slice
+  restarts from its host setup, which the smoke case covers from reset.
+
+Double precision
+~~~~~~~~~~~~~~~~
+
+``slice.simulate(scenario, double=True)`` also runs each unit's float64 twin on the same 12-bit
+samples (exact NCO phase, unrounded filters, float correction and sum), and gives each line's composite
+and each channel's aligned samples in double precision next to the bit-exact ones.
+
+Figures
+~~~~~~~
+
+Each figure script prints its table and exits non-zero when its bound is missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Check
+   * - ``scripts/fig_sinad_chain.py``
+     - sine-fit SINAD of composite and channel within 0.5 dB of double precision, including NCO word
+       13/48 x 2^32 with a 0.9 FS tone 7.31 MHz above it
+   * - ``python3 -m bfmodel.figures.gain``
+     - calibrated pulse power within 0.2 dB over 20 pulses, gain stepped between 1 and 20 dB
+   * - ``python3 -m bfmodel.figures.ripple``
+     - ripple within 0.1 dB over +-20 MHz, decimator alone and with each of the 32 delay sets
+   * - ``scripts/fig_commit.py``
+     - every line around a commit with four pulses in flight equals the same pulse's line in a
+       single-configuration run, and carries the right bank vector
+   * - ``scripts/fig_stagger.py``
+     - channel 3's window 12,000 samples after channel 0's, every tone result in its own line
+
+Cases
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - CI
+     - Content
+   * - ``smoke``
+     - yes
+     - one channel with a tone, two pulses, every register set over SPI
+   * - ``pulses_in_flight``
+     - yes
+     - dithered PRF (8 entries), four pulses in flight, four channels with own delays and weights
+   * - ``commit``
+     - yes
+     - commit at pulse 8 changing NCO word, half-band filter, tone and replica with four in flight, a
+       refused write to the draining bank and an accepted one after it
+   * - ``host_stalls_badcrc``
+     - yes
+     - bad CRC, short frame, nop, unknown address and reads at irregular spacing during lines
+   * - ``fco_error``
+     - yes
+     - an inverted FCO frame inside channel 1's window
+   * - ``resets``
+     - yes
+     - ``ctrl_clk`` and ADC 1 domain resets during traffic, with a read right after
+   * - ``drift``
+     - yes
+     - four ADC clocks drifting by up to 20 ppm inside the phase window
+   * - ``stagger``
+     - no
+     - channel 3 12,000 samples after channel 0, gain stepped every pulse
+   * - ``phase_sweep``
+     - no
+     - one point of the ADC phase sweep, with chirps as markers

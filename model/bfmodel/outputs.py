@@ -1,0 +1,101 @@
+"""Files that the top-level testbench reads, written from a slice run."""
+
+import pathlib
+
+from . import regmap
+from .scenario import NCHAN
+from .slice import table_image
+
+
+def write_all(result, scn, out_dir):
+    out = pathlib.Path(out_dir)
+    out.mkdir(parents=True, exist_ok=True)
+    plan = result.plan
+
+    # ADC SAMPLES
+    for ch in result.channels:
+        with open(out / f"adc{ch.c}.hex", "w") as f:
+            f.writelines(f"{int(v) & 0xFFF:03x}\n" for v in ch.x)
+
+    # TABLE PRELOADS
+    preloads = []
+    for (table, c), banks in sorted(plan.tables.items()):
+        name = f"preload_{table.lower()}{c}.hex"
+        image = table_image(table, banks)
+        width = (max(image).bit_length() + 3) // 4 if image else 1
+        width = max(width, 1)
+        with open(out / name, "w") as f:
+            f.writelines(f"{w:0{width}x}\n" for w in image)
+        preloads.append((table, c, name, len(image)))
+
+    # REGISTER PRELOADS, both banks
+    with open(out / "preload_regs.txt", "w") as f:
+        f.write("# addr name channel regmap_index value (both banks)\n")
+        for (name, c), value in sorted(plan.reg_preload.items()):
+            reg = regmap.REGS[name]
+            f.write(f"{regmap.addr(name, c):04x} {name} {c} {reg['index'] + c} {value:08x}\n")
+
+    # HOST FRAMES
+    with open(out / "spi.txt", "w") as f:
+        f.write("# tick mosi expected_miso mask [bits]\n")
+        for tick, mosi, miso, mask, bits in result.spi:
+            extra = f" {bits}" if bits != 72 else ""
+            f.write(f"{tick} {mosi:018x} {miso:018x} {mask:018x}{extra}\n")
+
+    # EVENTS
+    rows = [(0, f"run {plan.end}")]
+    for c in range(NCHAN):
+        rows.append((0, f"adc {c} 0 {len(result.channels[c].x)} {scn.phase_ns[c]:.4f} {scn.drift_ppm[c]:.4f}"))
+    for table, c, name, depth in preloads:
+        rows.append((0, f"preload {table} {c} {name} {depth}"))
+    rows.append((0, "preload_regs preload_regs.txt"))
+    for tick in scn.pps:
+        rows.append((tick, "pps"))
+    for f in scn.faults:
+        kind = f["kind"]
+        if kind == "clock_stop":
+            rows.append((f["from"], f"clock_stop {f['channel']} {f['to']}"))
+        elif kind == "ref_loss":
+            rows.append((f["from"], f"ref_loss {f['to']}"))
+        elif kind == "fco_error":
+            rows.append((f["index"], f"fco_error {f['channel']}"))
+        elif kind == "table_upset":
+            rows.append((f["at_tick"], f"table_upset {f['table']} {f['channel']} {f['bank']} {f['addr']} {f['bit']}"))
+        elif kind == "reg_upset":
+            rows.append((f["at_tick"], f"reg_upset {f['path']} {f['copy']} {f['index']}"))
+        elif kind == "echo_upset":
+            rows.append((2 * f["u"], f"echo_upset {f['channel']} {f['u']} {f['bit']}"))
+        elif kind == "reset":
+            rows.append((f["from"], f"reset {f['domain']} {f['to']}"))
+    rows.append((plan.end, "end"))
+    with open(out / "events.txt", "w") as f:
+        f.write("# tick event arguments\n")
+        for tick, text in sorted(rows, key=lambda r: r[0]):
+            f.write(f"{tick} {text}\n")
+
+    # EXPECTED LINK WORDS
+    with open(out / "expected_link.txt", "w") as f:
+        for word, mask, _ in result.link:
+            f.write(f"{word:010x} {mask:010x}\n")
+
+    # TELEMETRY AND TRM PINS
+    with open(out / "expected_tlm.txt", "w") as f:
+        for addr, value, mask in result.tlm:
+            f.write(f"{addr:04x} {value:08x} {mask:08x}\n")
+    with open(out / "expected_trm.txt", "w") as f:
+        f.write("# tick {tx_gate[3:0], rx_gate[3:0], cal_en[3:0], atten[19:0]} mask\n")
+        for tick, value, mask in result.trm:
+            f.write(f"{tick} {value:08x} {mask:08x}\n")
+
+    # LINE SUMMARY
+    with open(out / "lines.txt", "w") as f:
+        f.write("# pulse slot banks time_tag length\n")
+        for line in result.lines:
+            p = line["pulse"]
+            f.write(f"{p.k} {p.slot} {p.banks:02x} {2 * p.ustart} {p.uend - p.ustart}\n")
+    return out
+
+
+def register_name(addr):
+    decoded = regmap.decode(addr)
+    return decoded[1] if decoded and decoded[0] == "reg" else f"{addr:04x}"

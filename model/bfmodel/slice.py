@@ -1,0 +1,1017 @@
+"""The whole slice: host frames, sequencer, channel chains, weighted sum and link words."""
+
+import numpy as np
+
+from . import aligner, calib, ddc, framer, host, regmap, secded, sequencer, stimulus
+from .scenario import FRAME_PITCH, FRAME_TICKS, FRAME_GAP, NCHAN, ScenarioError
+
+MASK32 = 0xFFFFFFFF
+WORD_MASK = (1 << 40) - 1
+
+# HOST CROSSING
+# A frame's request reaches the core between these two ticks after its start. The model runs the
+# sequencer at both ends and refuses a scenario whose outcome differs.
+EFFECT_MIN = FRAME_TICKS + 10
+EFFECT_MAX = FRAME_TICKS + 130
+EFFECT_NOMINAL = (EFFECT_MIN + EFFECT_MAX) // 2
+
+CORR_DELAY = 128           # ticks from the last tone sample to the correction at the aligner
+SETTLE_TICKS = 2000        # margin after the last trailer is due
+READOUT = ["ACTIVE_BANKS", "DIRTY_GROUPS", "COMMIT_STATUS", "PULSE_COUNT", "LAST_EPOCH_TIME_LO",
+           "LAST_EPOCH_COUNT", "LAST_EPOCH_INDEX", "HOST_ERRORS", "FLAGS"]
+
+try:
+    from . import capture as _capture
+except ImportError:
+    _capture = None
+
+# The sum below matches wsum.wsum position for position (checked on pulses_in_flight); it stays
+# vectorized here because the unit model walks every position in Python.
+WEIGHT_SHIFT = 14          # weight scale 2^14 = 1.0
+
+GROUP_OF_TABLE = {"PRI": 0, "HB": 2, "REPLICA": 4, "FRAC": 5, "WEIGHT": 6}
+HEADER_WORDS, TRAILER_WORDS = 12, 31
+
+
+def banked_names():
+    return [n for n, r in regmap.REGS.items() if r["kind"] == "BANK"]
+
+
+def reset_registers():
+    out = {}
+    for name, reg in regmap.REGS.items():
+        if reg["kind"] in ("BANK", "LIVE"):
+            for c in range(reg["count"]):
+                out[(name, c)] = reg["reset"]
+    return out
+
+
+def group_of(key):
+    return regmap.REGS[key[0]]["group"]
+
+
+# TABLE WORDS
+
+def table_data(table, entries):
+    """Data words of one bank of a table, in port order."""
+    if table == "PRI":
+        return list(entries) + [0] * (64 - len(entries))
+    if table == "HB":
+        return ddc.coef_words(entries)
+    if table == "FRAC":
+        words = [0] * 256
+        for s, taps in enumerate(entries):
+            for t, v in enumerate(taps):
+                words[s * 8 + t] = v & 0xFFFF
+        return words
+    if table == "REPLICA":
+        return [calib.replica_word(i, q) for i, q in entries]
+    if table == "WEIGHT":
+        return [((i & 0xFFFF) << 16) | (q & 0xFFFF) for i, q in entries]
+    raise KeyError(table)
+
+
+def table_data_bits(table):
+    return {"PRI": 17, "HB": ddc.COEF_DATA_BITS, "FRAC": 16, "REPLICA": 28, "WEIGHT": 32}[table]
+
+
+def table_image(table, bank_entries):
+    """SECDED code words over the port address space, bank bit on top."""
+    bits = table_data_bits(table)
+    image = []
+    for entries in bank_entries:
+        image += [secded.encode(d, bits) for d in table_data(table, entries)]
+    return image
+
+
+# HOST PLAN
+
+class Plan:
+    """Host frames placed by the model, and the table contents of both banks."""
+
+    def __init__(self, scn):
+        self.scn = scn
+        self.frames = []
+        self.active = 0
+        self.dirty = 0
+        reset = reset_registers()
+        self.bank_regs = [dict(reset), dict(reset)]
+        first = scn.configs[0]
+        self.tables = {key: [entries, entries] for key, entries in first["tables"].items()}
+        self.table_owner = {key: [None, None] for key in self.tables}
+        self.expect_active = []
+        self.reg_preload = {}
+        if scn.preload_registers:
+            for key, value in first["registers"].items():
+                if regmap.REGS[key[0]]["kind"] == "BANK":
+                    self.reg_preload[key] = value
+                    self.bank_regs[0][key] = self.bank_regs[1][key] = value
+        self._setup()
+        for i, commit in enumerate(scn.commits):
+            self._commit(commit, scn.configs[i + 1])
+        self._host()
+        self._stop_and_readout()
+        self.frames.sort(key=lambda f: f["tick"])
+        for a, b in zip(self.frames, self.frames[1:]):
+            if b["tick"] - a["tick"] < FRAME_TICKS + FRAME_GAP:
+                raise ScenarioError(f"{scn.name}: host frames at ticks {a['tick']} ({a['source']}) and "
+                                    f"{b['tick']} ({b['source']}) are closer than {FRAME_TICKS + FRAME_GAP} ticks")
+
+    def _frame(self, tick, op, addr, value=0, source="model", **extra):
+        frame = dict(tick=tick, op=op, addr=addr, value=value & MASK32, crc="good", bits=72, source=source)
+        frame.update(extra)
+        self.frames.append(frame)
+        return tick + FRAME_PITCH
+
+    def _group_writes(self, tick, config, groups, source):
+        """Write the inactive bank of each group until it holds the configuration."""
+        for key, value in sorted(config["registers"].items()):
+            reg = regmap.REGS[key[0]]
+            if reg["kind"] != "BANK" or not (groups >> reg["group"]) & 1:
+                continue
+            inactive = 1 - ((self.active >> reg["group"]) & 1)
+            if self.bank_regs[inactive][key] != value:
+                tick = self._frame(tick, "write", regmap.addr(*key), value, source)
+                self.bank_regs[inactive][key] = value
+                self.dirty |= 1 << reg["group"]
+        for key, entries in sorted(config["tables"].items()):
+            group = GROUP_OF_TABLE[key[0]]
+            if not (groups >> group) & 1:
+                continue
+            inactive = 1 - ((self.active >> group) & 1)
+            if self.tables[key][inactive] != entries:
+                owner = self.table_owner[key][inactive]
+                if owner is not None and self.tables[key][inactive] != entries:
+                    raise ScenarioError(f"{self.scn.name}: {key[0]} of channel {key[1]} needs a third content in "
+                                        f"bank {inactive}; preloads give each bank one content per run")
+                self.tables[key][inactive] = entries
+            # A host write of the first word marks the group dirty; the rest came by preload.
+            if not (self.dirty >> group) & 1:
+                data = table_data(key[0], entries)[0]
+                tick = self._frame(tick, "write", regmap.addr(key[0], key[1]), data, source)
+                self.dirty |= 1 << group
+        return tick
+
+    def _claim(self):
+        for key, owners in self.table_owner.items():
+            bank = (self.active >> GROUP_OF_TABLE[key[0]]) & 1
+            owners[bank] = self.tables[key][bank]
+
+    def _changed(self, config):
+        groups = 0
+        for key, value in config["registers"].items():
+            reg = regmap.REGS[key[0]]
+            if reg["kind"] == "BANK":
+                active = (self.active >> reg["group"]) & 1
+                if self.bank_regs[active][key] != value:
+                    groups |= 1 << reg["group"]
+        for key, entries in config["tables"].items():
+            group = GROUP_OF_TABLE[key[0]]
+            if self.tables[key][(self.active >> group) & 1] != entries:
+                groups |= 1 << group
+        return groups
+
+    def _setup(self):
+        scn = self.scn
+        config = scn.configs[0]
+        tick = scn.setup_tick
+        groups = self._changed(config)
+        tick = self._group_writes(tick, config, groups, "setup")
+        tick = self._frame(tick, "write", regmap.addr("COMMIT"), 0, "setup")
+        self.active ^= self.dirty
+        self.dirty = 0
+        self._claim()
+        self.expect_active.append(self.active)
+        tick = self._frame(tick, "read", regmap.addr("COMMIT_STATUS"), 0, "setup")
+        live = {k: v for k, v in config["registers"].items() if regmap.REGS[k[0]]["kind"] == "LIVE"}
+        self.ctrl = live.pop(("CTRL", 0), 0x7)
+        for key, value in sorted(live.items()):
+            if value != regmap.REGS[key[0]]["reset"]:
+                tick = self._frame(tick, "write", regmap.addr(*key), value, "setup")
+        epoch = [("EPOCH_TIME_HI", scn.epoch_time >> 32), ("EPOCH_TIME_LO", scn.epoch_time & MASK32),
+                 ("EPOCH_COUNT", scn.epoch_count), ("EPOCH_INDEX", scn.epoch_index)]
+        for name, value in epoch:
+            if value:
+                tick = self._frame(tick, "write", regmap.addr(name), value, "setup")
+        tick = self._frame(tick, "write", regmap.addr("CTRL"), self.ctrl, "setup")
+        tick = self._frame(tick, "write", regmap.addr("START"), 0, "setup")
+        self.setup_end = tick
+
+    def _commit(self, commit, config):
+        tick = commit["at_tick"]
+        groups = self._changed(config) | self.dirty
+        tick = self._group_writes(tick, config, groups, "commit")
+        tick = self._frame(tick, "write", regmap.addr("COMMIT_COUNT"), commit["count"], "commit")
+        tick = self._frame(tick, "write", regmap.addr("TRANSITION"), commit["transition"], "commit")
+        tick = self._frame(tick, "write", regmap.addr("COMMIT"), 0, "commit")
+        if commit["status_read"]:
+            self._frame(tick + 8 * FRAME_PITCH, "read", regmap.addr("COMMIT_STATUS"), 0, "commit")
+        if commit["expect"] == "accepted":
+            self.active ^= self.dirty
+            self.dirty = 0
+            self._claim()
+        self.expect_active.append(self.active)
+
+    def _host(self):
+        for h in self.scn.host:
+            if h["op"] == "time_load":
+                tick = h["at_tick"]
+                tick = self._frame(tick, "write", regmap.addr("TIME_LOAD_HI"), h["value"] >> 32, "host")
+                tick = self._frame(tick, "write", regmap.addr("TIME_LOAD_LO"), h["value"] & MASK32, "host")
+                self._frame(tick, "write", regmap.addr("TIME_LOAD_ARM"), 0, "host")
+                continue
+            frame = dict(h)
+            frame["source"] = "host"
+            frame["tick"] = frame.pop("at_tick")
+            self.frames.append(frame)
+
+    def _settle(self):
+        """Ticks from the stop until the last line's trailer has left."""
+        longest = 0
+        for config in self.scn.configs:
+            regs = reset_registers()
+            regs.update(config["registers"])
+            for c in range(NCHAN):
+                end = regs[("RANGE_DELAY", 0)] + regs[("WIN_DELAY", c)] + regs[("WIN_LEN", c)] + regs[("INT_DELAY", c)]
+                longest = max(longest, end)
+        return sequencer.LEAD + 2 * longest + sequencer.LAT_ALIGN + SETTLE_TICKS
+
+    def _stop_and_readout(self):
+        scn = self.scn
+        tick = self._frame(scn.ticks, "write", regmap.addr("CTRL"), self.ctrl & ~1, "stop")
+        self.readout = []
+        if not scn.readout:
+            self.end = tick + self._settle()
+            return
+        names = scn.telemetry or READOUT
+        tick += self._settle()
+        for name in names:
+            for c in range(regmap.REGS[name]["count"]):
+                self.readout.append((name, c))
+                tick = self._frame(tick, "read", regmap.addr(name, c), 0, "readout")
+        self.end = tick + FRAME_PITCH
+
+
+# SEQUENCER RUN
+
+def _sequencer_banks(plan):
+    banks = [sequencer.default_bank(), sequencer.default_bank()]
+    for b in range(2):
+        banks[b]["PRI"] = table_data("PRI", plan.tables[("PRI", 0)][b])
+        for (name, c), value in plan.reg_preload.items():
+            if name in sequencer.BANKED:
+                if sequencer.BANKED[name][1]:
+                    banks[b][name][c] = value
+                else:
+                    banks[b][name] = value
+    return banks
+
+
+def sequencer_commands(events):
+    """Sequencer inputs from the core-side effects of the host frames."""
+    commands = []
+    for cycle, kind, args in events:
+        if kind == "bank":
+            bank, name, c, value = args
+            if name in sequencer.BANKED:
+                per_channel = sequencer.BANKED[name][1]
+                commands.append((cycle, "write", (bank, name, value, c if per_channel else None)))
+        elif kind == "table" and args[0] == "PRI":
+            _, bank, index, value = args
+            commands.append((cycle, "pri", (bank, index, value)))
+        else:
+            commands.append((cycle, kind, args))
+    return commands
+
+
+class Emulation:
+    """Host port and register file, frame by frame, with the sequencer's answers fed back."""
+
+    def __init__(self, plan, seq=None, effect=EFFECT_NOMINAL):
+        self.plan = plan
+        self.seq = seq
+        self.effect = effect
+        self.regfile = host.RegisterFile()
+        for key, value in plan.reg_preload.items():
+            for b in range(2):
+                self.regfile.banks[b][regmap.addr(*key)] = value
+        self.port = host.HostPort(self.regfile)
+        self.core_events = []
+        self.responses = []
+        self.snapshots = []
+        self.commit_records = []
+        self._run()
+
+    def _timeline(self):
+        items = []
+        for i, frame in enumerate(self.plan.frames):
+            items.append((frame["tick"] + self.effect, 1, "frame", i))
+        for f in self.plan.scn.faults_of("reset"):
+            if f["domain"] == "ctrl":
+                items.append((f["from"], 0, "ctrl_reset", f))
+        if self.seq is not None:
+            for record in self.seq.commits:
+                if "ack" in record:
+                    items.append((record["ack"], 0, "ack", record))
+            for cycle in self.seq.done:
+                items.append((cycle, 0, "done", cycle))
+            for p in self.seq.pulses:
+                items.append((p["cycle"], 0, "alloc", p))
+            for cycle, slot in self.seq.releases:
+                items.append((cycle, 0, "release", slot))
+        return sorted(items, key=lambda x: (x[0], x[1]))
+
+    def _run(self):
+        rf = self.regfile
+        slots = {}
+        ctrl_run = 0
+        for cycle, _, kind, item in self._timeline():
+            if kind == "ctrl_reset":
+                self.port.lose_response()
+                continue
+            if kind == "ack":
+                rf.commit_answer(item["accepted"], item["entry"], item["reason"])
+                continue
+            if kind == "done":
+                rf.commit_done()
+                continue
+            if kind == "alloc":
+                slots[item["slot"]] = item["banks"]
+                self._used(slots)
+                self.snapshots.append((item, [dict(rf.banks[0]), dict(rf.banks[1])], dict(rf.tables)))
+                continue
+            if kind == "release":
+                slots.pop(item, None)
+                self._used(slots)
+                continue
+            frame = self.plan.frames[item]
+            rf.tick = cycle
+            before_banks = [dict(rf.banks[0]), dict(rf.banks[1])]
+            before_tables = dict(rf.tables)
+            strobes_before = len(rf.strobes)
+            live_before = dict(rf.live)
+            mosi = frame_mosi(frame)
+            miso = self.port.frame(mosi, frame["bits"])
+            self.responses.append(miso)
+            # core-side effects of an accepted request
+            for b in range(2):
+                for a, value in rf.banks[b].items():
+                    if before_banks[b][a] != value:
+                        name, c = regmap.DECODE[a]
+                        self.core_events.append((cycle, "bank", (b, name, c, value)))
+            for key, value in rf.tables.items():
+                if before_tables.get(key) != value:
+                    tid, port = key
+                    if tid == regmap.TABLES["PRI"]["id"]:
+                        self.core_events.append((cycle, "table", ("PRI", port >> 6, port & 63, value)))
+            for strobe in rf.strobes[strobes_before:]:
+                if strobe == "COMMIT":
+                    count, transition, groups = rf.commit_request()
+                    self.core_events.append((cycle, "commit", (count, transition, groups)))
+                    self.commit_records.append(dict(cycle=cycle, groups=groups))
+                elif strobe == "START":
+                    live = rf.live
+                    epoch = ((live[regmap.addr("EPOCH_TIME_HI")] << 32) | live[regmap.addr("EPOCH_TIME_LO")],
+                             live[regmap.addr("EPOCH_COUNT")], live[regmap.addr("EPOCH_INDEX")])
+                    self.core_events.append((cycle, "start", epoch))
+                elif strobe == "TIME_LOAD_ARM":
+                    live = rf.live
+                    value = (live[regmap.addr("TIME_LOAD_HI")] << 32) | live[regmap.addr("TIME_LOAD_LO")]
+                    self.core_events.append((cycle, "time_load", value))
+            run = rf.live[regmap.addr("CTRL")] & 1
+            if run != ctrl_run or live_before[regmap.addr("CTRL")] != rf.live[regmap.addr("CTRL")]:
+                self.core_events.append((cycle, "run", run))
+                ctrl_run = run
+
+    def _used(self, slots):
+        used = [0, 0]
+        for banks in slots.values():
+            for g in range(7):
+                used[(banks >> g) & 1] |= 1 << g
+        self.regfile.bank_used = used
+
+
+def frame_mosi(frame):
+    op = {"write": host.OP_WRITE, "read": host.OP_READ, "nop": host.OP_NOP}[frame["op"]]
+    word = host.pack(op, frame["addr"], frame["value"])
+    if frame.get("crc") == "bad":
+        word ^= 1
+    return word
+
+
+def run_sequencer(plan, scn, effect, seq=None):
+    emulation = Emulation(plan, seq, effect)
+    commands = sequencer_commands(emulation.core_events)
+    ref_edges = reference_edges(scn, plan.end)
+    result = sequencer.simulate(commands, plan.end, ref_edges=ref_edges, pps_edges=scn.pps,
+                                banks=_sequencer_banks(plan))
+    return emulation, result
+
+
+def reference_edges(scn, cycles):
+    lost = [(f["from"], f["to"]) for f in scn.faults_of("ref_loss")]
+    return [e for e in range(0, cycles, 12) if not any(lo <= e < hi for lo, hi in lost)]
+
+
+def schedule_signature(result):
+    return ([(p["k"], p["time"], p["index"], p["banks"], p["slot"]) for p in result.pulses],
+            [(c.get("accepted"), c.get("reason")) for c in result.commits])
+
+
+# PULSES
+
+class Pulse:
+    """One scheduled pulse with the register and table values of its own banks."""
+
+    def __init__(self, record, bank_regs, tables):
+        self.record = record
+        self.k = record["k"]
+        self.time = record["time"]
+        self.index = record["index"]
+        self.pri = record["pri"]
+        self.banks = record["banks"]
+        self.slot = record["slot"]
+        self.prm = {}
+        for name in banked_names():
+            reg = regmap.REGS[name]
+            bank = (self.banks >> reg["group"]) & 1
+            for c in range(reg["count"]):
+                value = bank_regs[bank][regmap.addr(name, c)]
+                self.prm[(name, c)] = value
+                if reg["count"] == 1:
+                    self.prm[name] = value
+        self.tables = {}
+        for table, group in GROUP_OF_TABLE.items():
+            bank = (self.banks >> group) & 1
+            for c in range(regmap.TABLES[table]["count"]):
+                self.tables[(table, c)] = tables[(table, c)][bank]
+        self.replica = [self.tables[("REPLICA", c)] for c in range(NCHAN)]
+        self.weights = [self.tables[("WEIGHT", c)] for c in range(NCHAN)]
+        start = self.time // 2
+        self.tx = dict(start=start, len=self.prm["TX_LEN"], slot=self.slot, banks=self.banks)
+        self.rx = []
+        for c in range(NCHAN):
+            if (self.prm["CHAN_EN"] >> c) & 1:
+                m = start + self.prm["RANGE_DELAY"] + self.prm[("WIN_DELAY", c)]
+                self.rx.append(dict(start=m, len=self.prm[("WIN_LEN", c)], slot=self.slot, banks=self.banks))
+            else:
+                self.rx.append(None)
+        enabled = [c for c in range(NCHAN) if self.rx[c] is not None]
+        if enabled:
+            self.ustart = min(self.rx[c]["start"] + self.prm[("INT_DELAY", c)] for c in enabled)
+            self.uend = max(self.rx[c]["start"] + self.prm[("INT_DELAY", c)] + self.rx[c]["len"] for c in enabled)
+        else:
+            self.ustart = self.uend = None
+
+
+# CHANNEL CHAIN
+
+def ddc_config(pulse, c):
+    ftw = pulse.prm[("FTW", c)]
+    half = (pulse.prm["HALF"] >> c) & 1
+    coef = list(pulse.tables[("HB", c)])
+    return {"ftw": [ftw, ftw], "half": [half, half], "coef": [coef, coef]}
+
+
+def calib_config(pulse, c):
+    word = ((pulse.prm[("TONE_REF_I", c)] & 0xFFFF) << 16) | (pulse.prm[("TONE_REF_Q", c)] & 0xFFFF)
+    both = lambda v: [v, v]
+    return {"TONE_FTW": both(pulse.prm[("TONE_FTW", c)]), "TONE_LEN": both(pulse.prm[("TONE_LEN", c)]),
+            "TONE_REF": both(word), "REPLICA_LEN": both(pulse.prm["REPLICA_LEN"]),
+            "replica": both(pulse.replica[c])}
+
+
+class Channel:
+    """Samples and unit results of one channel over the run."""
+
+    def __init__(self, c, x, lost, fco):
+        self.c = c
+        self.x = x
+        self.ok = ~(lost | fco)
+        self.lost = lost
+        self.fco = fco
+        self.y = {}            # m -> (i, q, ok)
+        self.yf = {}           # m -> complex, double precision
+        self.rx = {}           # k -> calib rx record
+        self.tx = {}           # k -> calib tx record
+        self.rxf = {}
+        self.corr = {}         # k -> (tick, slot, g_i, g_q)
+        self.lost_m = set()
+        self.fco_m = set()
+
+
+def run_ddc_event(channel, pulse, start, length, double):
+    c = channel.c
+    cfg = ddc_config(pulse, c)
+    lo = 2 * start - ddc.SPAN - 2
+    hi = 2 * (start + length) + 2
+    if lo < 0 or hi > len(channel.x):
+        raise ScenarioError(f"channel {c} event at sample {start} runs outside the simulated ticks")
+    x = channel.x[lo:hi]
+    banks = np.zeros(hi - lo, dtype=np.int64)
+    m, y_i, y_q, y_ok = ddc.ddc(x, lo, cfg, banks, x_ok=channel.ok[lo:hi])
+    for j, mm in enumerate(m):
+        if start <= mm < start + length:
+            channel.y[int(mm)] = (int(y_i[j]), int(y_q[j]), bool(y_ok[j]))
+            span = slice(2 * mm - ddc.SPAN - lo, 2 * mm + 2 - lo)
+            if channel.lost[lo:hi][span].any():
+                channel.lost_m.add(int(mm))
+            if channel.fco[lo:hi][span].any():
+                channel.fco_m.add(int(mm))
+    if double:
+        mf, f_i, f_q = ddc.ddc_float(x, lo, cfg, banks)
+        for j, mm in enumerate(mf):
+            if start <= mm < start + length:
+                channel.yf[int(mm)] = complex(f_i[j], f_q[j])
+
+
+def _stream(channel, lo, hi):
+    count = hi - lo
+    y_i = np.zeros(count, dtype=np.int64)
+    y_q = np.zeros(count, dtype=np.int64)
+    ok = np.ones(count, dtype=bool)
+    for m in range(lo, hi):
+        if m in channel.y:
+            y_i[m - lo], y_q[m - lo], ok[m - lo] = channel.y[m]
+    return y_i, y_q, ok
+
+
+def run_channel(channel, pulses, double=False):
+    c = channel.c
+    for pulse in pulses:
+        run_ddc_event(channel, pulse, pulse.tx["start"], pulse.tx["len"], double)
+        if pulse.rx[c] is not None:
+            run_ddc_event(channel, pulse, pulse.rx[c]["start"], pulse.rx[c]["len"], double)
+
+    # CALIBRATION
+    for pulse in pulses:
+        cfg = calib_config(pulse, c)
+        rx = [pulse.rx[c]] if pulse.rx[c] is not None else []
+        spans = [(pulse.tx["start"], pulse.tx["start"] + pulse.tx["len"])]
+        spans += [(ev["start"], ev["start"] + ev["len"]) for ev in rx]
+        lo = min(s for s, _ in spans)
+        hi = max(e for _, e in spans)
+        y_i, y_q, ok = _stream(channel, lo, hi)
+        result = calib.calib(y_i, y_q, lo, rx, [pulse.tx], cfg, ok=ok)
+        channel.tx[pulse.k] = result["tx"][0]
+        if rx:
+            record = result["rx"][0]
+            channel.rx[pulse.k] = record
+            tone_len = min(pulse.prm[("TONE_LEN", c)], rx[0]["len"])
+            tick = 2 * (rx[0]["start"] + tone_len) + CORR_DELAY
+            channel.corr[pulse.k] = (tick, pulse.slot, record["corr"][0], record["corr"][1])
+            if double:
+                yf = {m: channel.yf.get(m, 0j) for m in range(lo, hi)}
+                fi = np.array([yf[m].real for m in range(lo, hi)])
+                fq = np.array([yf[m].imag for m in range(lo, hi)])
+                channel.rxf[pulse.k] = calib.calib_float(fi, fq, lo, rx, [], cfg)["rx"][0]
+
+
+def align_line(channel, pulse, all_tx, double=False):
+    """Aligned samples of one channel over its own line, or None for a disabled channel."""
+    c = channel.c
+    rx = pulse.rx[c]
+    if rx is None:
+        return None
+    prm = {"int_delay": [pulse.prm[("INT_DELAY", c)]] * 2, "frac_sel": [pulse.prm[("FRAC_SEL", c)]] * 2}
+    codes = aligner.table_codes(pulse.tables[("FRAC", c)])
+    near = [t for t in all_tx if t["start"] < rx["start"] + rx["len"] + 64 and t["start"] + t["len"] + 64 > rx["start"]]
+    corr = [channel.corr[pulse.k]] if pulse.k in channel.corr else []
+    out = aligner.aligner(channel.y, [rx], near, corr, prm, codes, pulse.ustart, pulse.uend - pulse.ustart)
+    if double:
+        g = channel.rxf[pulse.k]["corr"] if pulse.k in channel.rxf else 1.0
+        sets = [[v / 2.0 ** aligner.FIR_SHIFT for v in pulse.tables[("FRAC", c)][pulse.prm[("FRAC_SEL", c)]]]] * 2
+        yf = {m: channel.yf.get(m, 0j) for m in range(rx["start"] - 8, rx["start"] + rx["len"] + 8)}
+        out["float"] = aligner.aligner_float(yf, [(rx["start"], rx["len"], 0)], [prm["int_delay"][0]] * 2,
+                                             sets, [g], pulse.ustart, pulse.uend - pulse.ustart)
+    return out
+
+
+# WEIGHTED SUM (stand-in)
+
+def weighted_sum(pulse, aligned, double=False):
+    """Composite samples of a line: per position (i, q, flag, contributing channel mask)."""
+    step = pulse.prm["WEIGHT_STEP"]
+    shift = pulse.prm["SUM_SHIFT"] + WEIGHT_SHIFT
+    count = pulse.uend - pulse.ustart
+    out_i = np.zeros(count, dtype=np.int64)
+    out_q = np.zeros(count, dtype=np.int64)
+    flag = np.zeros(count, dtype=bool)
+    out_f = np.zeros(count, dtype=complex)
+    for c, a in enumerate(aligned):
+        if a is None:
+            continue
+        index = np.minimum(np.arange(count) >> step, 1023)
+        w = np.array(pulse.weights[c], dtype=np.int64)[index]
+        a_in = np.array(a["in"], dtype=bool)
+        a_i = np.where(a_in, np.array(a["i"], dtype=np.int64), 0)
+        a_q = np.where(a_in, np.array(a["q"], dtype=np.int64), 0)
+        out_i += a_i * w[:, 0] - a_q * w[:, 1]
+        out_q += a_i * w[:, 1] + a_q * w[:, 0]
+        flag |= a_in & np.array(a["flag"], dtype=bool)
+        if double and "float" in a:
+            out_f += a["float"] * (w[:, 0] + 1j * w[:, 1]) / 2.0 ** WEIGHT_SHIFT
+    rnd = 1 << (shift - 1)
+    s_i = np.clip((out_i + rnd) >> shift, -32768, 32767)
+    s_q = np.clip((out_q + rnd) >> shift, -32768, 32767)
+    return s_i, s_q, flag, out_f / 2.0 ** pulse.prm["SUM_SHIFT"]
+
+
+# LINK WORDS
+
+def link_word(kind, payload, stream=0, first=False, last=False, flag=False):
+    word = (kind << 38) | (stream << 37) | (int(first) << 36) | (int(last) << 35) | (int(flag) << 34)
+    word |= payload & MASK32
+    p33 = bin(payload >> 16 & 0xFFFF).count("1") & 1
+    p32 = (bin(word >> 34 & 0x3F).count("1") + bin(payload & 0xFFFF).count("1")) & 1
+    return word | (p33 << 33) | (p32 << 32)
+
+
+def word_mask(payload_mask, flag_known=True):
+    """Compare mask; a parity bit is compared only when every bit it covers is."""
+    mask = (0x3F << 34) | (payload_mask & MASK32)
+    if not flag_known:
+        mask &= ~(1 << 34)
+    if (payload_mask >> 16) & 0xFFFF == 0xFFFF:
+        mask |= 1 << 33
+    if payload_mask & 0xFFFF == 0xFFFF and flag_known:
+        mask |= 1 << 32
+    return mask
+
+
+class Result:
+    def __init__(self):
+        self.link = []         # (word, mask, note)
+        self.lines = []
+        self.trm = []
+        self.tlm = []
+
+
+def lost_intervals(scn):
+    """Clock stops and ADC-domain resets, each as {channel, from, to}."""
+    out = [dict(f) for f in scn.faults_of("clock_stop")]
+    for f in scn.faults_of("reset"):
+        if f["domain"].startswith("adc"):
+            out.append(dict(channel=int(f["domain"][3]), **{"from": f["from"], "to": f["to"]}))
+    for f in scn.faults_of("reset"):
+        if f["domain"] == "core":
+            raise ScenarioError(f"{scn.name}: a core_clk reset is not modelled; the whole slice restarts from "
+                                "its host setup, so write that as a separate case")
+    return out
+
+
+def _fault_masks(scn, count):
+    lost = [np.zeros(count, dtype=bool) for _ in range(NCHAN)]
+    fco = [np.zeros(count, dtype=bool) for _ in range(NCHAN)]
+    for f in lost_intervals(scn):
+        lost[f["channel"]][max(f["from"], 0):min(f["to"], count)] = True
+    for f in scn.faults_of("fco_error"):
+        if f["index"] < count:
+            fco[f["channel"]][f["index"]] = True
+    return lost, fco
+
+
+def simulate(scn, double=False):
+    """Run the slice over the scenario; returns Result with pulses, link words, pins and host answers."""
+    plan = Plan(scn)
+
+    # SCHEDULE
+    emulation, seq = run_sequencer(plan, scn, EFFECT_MIN)
+    for _ in range(3):
+        again = Emulation(plan, seq, EFFECT_MIN)
+        if again.core_events == emulation.core_events:
+            break
+        emulation, seq = run_sequencer(plan, scn, EFFECT_MIN, seq)
+    emulation = again
+    _, other = run_sequencer(plan, scn, EFFECT_MAX, seq)
+    if schedule_signature(other) != schedule_signature(seq):
+        raise ScenarioError(f"{scn.name}: the schedule depends on when a host frame crosses to the core "
+                            f"({EFFECT_MIN} to {EFFECT_MAX} ticks after its start); move the frames")
+    for record, expect in zip(seq.commits[1:], scn.commits):
+        outcome = "accepted" if record.get("accepted") else ("late" if record.get("reason") == sequencer.R_LATE else "refused")
+        if "ack" not in record or outcome != expect["expect"]:
+            raise ScenarioError(f"{scn.name}: commit at pulse {expect['count']} was {outcome}, scenario expects "
+                                f"{expect['expect']} (reason {sequencer.REASONS.get(record.get('reason'), '?')})")
+    if seq.commits and not seq.commits[0].get("accepted"):
+        raise ScenarioError(f"{scn.name}: the first configuration was refused by the commit check "
+                            f"({sequencer.REASONS.get(seq.commits[0].get('reason'), '?')}, entry {seq.commits[0].get('entry')})")
+
+    pulses = []
+    for record, bank_regs, _ in emulation.snapshots:
+        pulse = Pulse(record, bank_regs, plan.tables)
+        if pulse.ustart is not None:
+            pulses.append(pulse)
+
+    # CHANNELS
+    total = plan.end + 64
+    lost, fco = _fault_masks(scn, total)
+    channels = []
+    for c in range(NCHAN):
+        x = stimulus.adc_samples(scn, _PulseView(pulses), c, 0, total)
+        x[lost[c]] = 0
+        ch = Channel(c, x, lost[c], fco[c])
+        run_channel(ch, pulses, double)
+        channels.append(ch)
+
+    # LINES
+    result = Result()
+    result.plan, result.seq, result.emulation = plan, seq, emulation
+    result.pulses, result.channels = pulses, channels
+    all_tx = [p.tx for p in pulses]
+    framer_lines = []
+    for pulse in pulses:
+        aligned = [align_line(ch, pulse, all_tx, double) for ch in channels]
+        s_i, s_q, s_flag, s_float = weighted_sum(pulse, aligned, double)
+        line = dict(pulse=pulse, aligned=aligned, i=s_i, q=s_q, flag=s_flag, float=s_float)
+        result.lines.append(line)
+        framer_lines.append(_framer_line(result, line, channels))
+    schedule = framer.build_schedule(framer_lines, framer_params(pulses), framer_levels(scn, seq, pulses))
+    words = framer.simulate(schedule)
+    zones = doubt_zones(scn)
+    masks = [m for line in result.lines for m in _line_masks(line, zones)]
+    if len(masks) != len(words):
+        masks = [word_mask(MASK32)] * len(words)
+    result.link = [(w, m, "") for w, m in zip(words, masks)]
+    _trm(result, seq, pulses)
+    _responses(result, plan, emulation, seq, channels, pulses)
+    return result
+
+
+class _PulseView:
+    def __init__(self, pulses):
+        self.pulses = pulses
+
+
+SUM_LATENCY = 8            # ticks from the aligner outputs to the framer inputs
+DESC_DELAY = 8             # ticks from allocation to the line descriptor
+RESULT_DELAY = 40          # ticks from the end of a transmit gate to the replica trailer words
+
+
+def _framer_line(result, line, channels):
+    """The framer's view of one line: positions, trailer store writes and flag events."""
+    pulse = line["pulse"]
+    count = pulse.uend - pulse.ustart
+    first = 2 * pulse.ustart + sequencer.LAT_ALIGN + SUM_LATENCY
+    sel = pulse.prm["CHAN_SEL"]
+    selected = line["aligned"][sel]
+    samples = []
+    for j in range(count):
+        if selected is not None and selected["in"][j]:
+            ch = (selected["i"][j], selected["q"][j], int(selected["flag"][j]))
+        else:
+            ch = (0, 0, 0)
+        samples.append((int(line["i"][j]), int(line["q"][j]), int(line["flag"][j])) + ch)
+    results, flags = [], []
+    for c, ch in enumerate(channels):
+        tx_record = ch.tx.get(pulse.k)
+        if tx_record is not None:
+            cycle = 2 * (pulse.tx["start"] + pulse.tx["len"]) + RESULT_DELAY + 4 * c
+            for j, (word, data) in enumerate(tx_record["trailer"]):
+                results.append((cycle + j, c, word, data))
+            bits = _fl_bits(tx_record["flags"])
+            if bits:
+                flags.append((cycle, c, bits))
+        rx_record = ch.rx.get(pulse.k)
+        if rx_record is not None:
+            cycle = ch.corr[pulse.k][0] + 4 * c
+            for j, (word, data) in enumerate(rx_record["trailer"]):
+                results.append((cycle + j, c, word, data))
+            bits = _fl_bits(rx_record["flags"])
+            if bits:
+                flags.append((cycle, c, bits))
+        a = line["aligned"][c]
+        if a is not None:
+            for j in range(count):
+                bits = (int(a["perr"][j]) << framer.F_PARITY) | (int(a["blank"][j]) << framer.F_BLANK)
+                if bits:
+                    flags.append((first + 2 * j, c, bits))
+    record = framer.Line(slot=pulse.slot, u_start=pulse.ustart, count=pulse.k, banks=pulse.banks,
+                         pri_index=pulse.index, pri=pulse.pri, samples=samples, first_cycle=first,
+                         desc_cycle=pulse.record["cycle"] + DESC_DELAY, results=results, flags=flags)
+    return record
+
+
+def _fl_bits(calib_flags):
+    bits = 0
+    for source, target in ((calib.FLAG_TONELOW, framer.F_TONE), (calib.FLAG_ECC, framer.F_ECC),
+                           (calib.FLAG_NOT_OK, framer.F_NOT_OK), (calib.FLAG_COLLISION, framer.F_COLLISION)):
+        if calib_flags & source:
+            bits |= 1 << target
+    return bits
+
+
+def framer_params(pulses):
+    """Both banks of the framer's parameters, taken from pulses that used them."""
+    values = {}
+    for p in pulses:
+        for g, names in ((0, ("RANGE_DELAY", "TX_LEN")), (1, ("WIN_DELAY", "WIN_LEN", "CHAN_EN", "CHAN_SEL")),
+                         (2, ("HALF",))):
+            bank = (p.banks >> g) & 1
+            for name in names:
+                key = (name, bank)
+                value = tuple(p.prm[(name, c)] for c in range(NCHAN)) if regmap.REGS[name]["count"] > 1 else p.prm[name]
+                if key in values and values[key] != value:
+                    raise ScenarioError(f"bank {bank} of {name} holds two values during the run; the framer "
+                                        "model takes one per bank")
+                values[key] = value
+    get = lambda name, bank, default: values.get((name, bank), default)
+    return framer.Params(
+        range_delay=tuple(get("RANGE_DELAY", b, 0) for b in range(2)),
+        tx_len=tuple(get("TX_LEN", b, 0) for b in range(2)),
+        win_delay=tuple(get("WIN_DELAY", b, (0,) * 4) for b in range(2)),
+        win_len=tuple(get("WIN_LEN", b, (0,) * 4) for b in range(2)),
+        chan_en=tuple(get("CHAN_EN", b, 0) for b in range(2)),
+        chan_sel=tuple(get("CHAN_SEL", b, 0) for b in range(2)),
+        half=tuple(get("HALF", b, 0) for b in range(2)))
+
+
+def framer_levels(scn, seq, pulses):
+    """Level inputs {fifo[3:0], fco[3:0], lost[3:0], ecc, time, reference} as (cycle, value) changes."""
+    changes = {}
+    for cycle, level in seq.ref_lost:
+        changes.setdefault(cycle, {})["ref"] = level
+    for cycle, level in seq.time_unconf:
+        changes.setdefault(cycle, {})["time"] = level
+    for f in lost_intervals(scn):
+        lo = f["from"] + sequencer.LAT_ALIGN
+        hi = f["to"] + sequencer.LAT_ALIGN
+        changes.setdefault(lo, {})[("lost", f["channel"])] = 1
+        changes.setdefault(hi, {})[("lost", f["channel"])] = 0
+    for f in scn.faults_of("fco_error"):
+        c = f["channel"]
+        for p in pulses:
+            rx = p.rx[c]
+            if rx is not None and 2 * rx["start"] <= f["index"] < 2 * (rx["start"] + rx["len"]):
+                u = f["index"] // 2 + p.prm[("INT_DELAY", c)]
+                cycle = 2 * u + sequencer.LAT_ALIGN + SUM_LATENCY
+                changes.setdefault(cycle, {})[("fco", c)] = 1
+                changes.setdefault(cycle + 2, {})[("fco", c)] = 0
+    state = {"ref": 0, "time": 0}
+    levels = []
+    for cycle in sorted(changes):
+        state.update(changes[cycle])
+        value = (state["ref"] & 1) | ((state["time"] & 1) << 1)
+        for c in range(NCHAN):
+            value |= state.get(("lost", c), 0) << (3 + c)
+            value |= state.get(("fco", c), 0) << (7 + c)
+        levels.append((cycle, value))
+    return levels
+
+
+LOST_DETECT = 64           # ticks of doubt on when a lost clock is declared
+LOST_REJOIN = _capture.REJOIN_MAX if _capture else 4096   # ticks until a returning channel is good again
+
+
+def doubt_zones(scn):
+    """Tick intervals in which a channel's samples are not determined, per channel."""
+    zones = {c: [] for c in range(NCHAN)}
+    for f in lost_intervals(scn):
+        zones[f["channel"]].append((f["from"] - LOST_DETECT, f["from"] + LOST_DETECT))
+        zones[f["channel"]].append((f["to"] - LOST_DETECT, f["to"] + LOST_REJOIN))
+    for f in scn.faults_of("fco_error"):
+        zones[f["channel"]].append((f["index"] + 1, f["index"] + LOST_REJOIN))
+    return zones
+
+
+def _line_masks(line, zones):
+    """Compare masks of a line's words. A line that meets a doubt zone is compared on its header only,
+    plus the trailer words of channels that stay clear of every zone."""
+    pulse = line["pulse"]
+    count = pulse.uend - pulse.ustart
+    full = word_mask(MASK32)
+    hit = set()
+    out_lo = 2 * pulse.ustart + sequencer.LAT_ALIGN - LOST_DETECT
+    out_hi = 2 * pulse.uend + sequencer.LAT_ALIGN + LOST_DETECT
+    for c in range(NCHAN):
+        spans = [(2 * pulse.tx["start"], 2 * (pulse.tx["start"] + pulse.tx["len"]))]
+        if pulse.rx[c] is not None:
+            spans.append((2 * pulse.rx[c]["start"] - 2 * ddc.SPAN, 2 * (pulse.rx[c]["start"] + pulse.rx[c]["len"])))
+        spans.append((out_lo - sequencer.LAT_ALIGN, out_hi))
+        for lo, hi in zones[c]:
+            if any(lo < b and a < hi for a, b in spans):
+                hit.add(c)
+    if not hit:
+        return [full] * (HEADER_WORDS + 2 * count + TRAILER_WORDS)
+    masks = [full] * HEADER_WORDS + [word_mask(0, flag_known=False)] * (2 * count)
+    masks += [word_mask(0), word_mask(0), full]
+    for c in range(NCHAN):
+        masks += [word_mask(0) if c in hit else full] * 7
+    return masks
+
+
+def seq_line_flags(seq, k):
+    for count, ref_lost, unconf in seq.line_flags:
+        if count == k:
+            return ref_lost | (unconf << 1)
+    return 0
+
+
+def _trm(result, seq, pulses):
+    """Pin states from the sequencer, with the attenuation word compared only inside windows."""
+    by_slot_window = []
+    for p in pulses:
+        for c in range(NCHAN):
+            if p.rx[c] is not None:
+                by_slot_window.append((2 * p.rx[c]["start"], 2 * (p.rx[c]["start"] + p.rx[c]["len"]), c,
+                                       p.prm[("ATTEN", c)]))
+    edges = sorted({tick for _, tick, *_ in seq.pins} | {lo for lo, _, _, _ in by_slot_window}
+                   | {hi for _, hi, _, _ in by_slot_window})
+    pins = sorted(seq.pins, key=lambda p: p[1])
+    state = (0, 0, 0)
+    index = 0
+    rows = []
+    for tick in edges:
+        while index < len(pins) and pins[index][1] <= tick:
+            state = pins[index][2:5]
+            index += 1
+        tx, rx, cal = state
+        atten = mask_atten = 0
+        for lo, hi, c, value in by_slot_window:
+            if lo <= tick < hi:
+                atten |= value << (5 * c)
+                mask_atten |= 0x1F << (5 * c)
+        value = ((0xF if tx else 0) << 28) | (rx << 24) | (cal << 20) | atten
+        mask = (0xFFF << 20) | mask_atten
+        if not rows or rows[-1][1:] != (value, mask):
+            rows.append((tick, value, mask))
+    result.trm = rows
+
+
+def _telemetry(name, c, seq, channels, pulses, plan, emulation):
+    """Expected value and mask of a readout register with the schedule stopped."""
+    rf = emulation.regfile
+    reg = regmap.REGS[name]
+    if name == "PULSE_COUNT":
+        return (seq.pulses[-1]["k"] if seq.pulses else 0), MASK32
+    if name.startswith("LAST_EPOCH"):
+        time, count, index = seq.epoch
+        value = {"LAST_EPOCH_TIME_HI": time >> 32, "LAST_EPOCH_TIME_LO": time & MASK32,
+                 "LAST_EPOCH_COUNT": count, "LAST_EPOCH_INDEX": index}[name]
+        return value & MASK32, MASK32
+    if name.startswith("CAL_"):
+        ch = channels[c]
+        ks = sorted(ch.rx) if name in ("CAL_TONE_I", "CAL_TONE_Q", "CAL_CORR_I", "CAL_CORR_Q") else sorted(ch.tx)
+        if not ks:
+            return 0, 0
+        if name.startswith("CAL_LAG"):
+            lag = {"CAL_LAG_M1": 0, "CAL_LAG_0": 1, "CAL_LAG_P1": 2}[name]
+            i, q = ch.tx[ks[-1]]["lags"][lag]
+            return ((i & 0xFFFF) << 16) | (q & 0xFFFF), MASK32
+        rec = ch.rx[ks[-1]]
+        value = {"CAL_TONE_I": rec["tone"][0], "CAL_TONE_Q": rec["tone"][1],
+                 "CAL_CORR_I": rec["corr"][0], "CAL_CORR_Q": rec["corr"][1]}[name]
+        return value & MASK32, MASK32
+    return None
+
+
+def _responses(result, plan, emulation, seq, channels, pulses):
+    """Expected MISO of every frame: the answer to the frame before it."""
+    result.spi = []
+    readout = {}
+    for frame_index, frame in enumerate(plan.frames):
+        if frame["source"] == "readout":
+            readout[frame_index] = frame
+    previous_mask = (1 << 72) - 1
+    for i, frame in enumerate(plan.frames):
+        miso = emulation.responses[i]
+        mask = previous_mask
+        result.spi.append((frame["tick"], frame_mosi(frame), miso, mask, frame["bits"]))
+        previous_mask = _answer_mask(plan.frames[i], seq, channels, pulses, plan, emulation, result)
+    result.tlm = []
+    for i, frame in readout.items():
+        if i + 1 < len(result.spi):
+            tick, mosi, miso, mask, bits = result.spi[i + 1]
+            data = (miso >> 16) & MASK32
+            result.tlm.append((frame["addr"], data, (mask >> 16) & MASK32))
+
+
+def _answer_mask(frame, seq, channels, pulses, plan, emulation, result):
+    """Compare mask of the answer to this frame, as carried by the next frame."""
+    full = (1 << 72) - 1
+    if frame["op"] != "read" or frame.get("crc") == "bad" or frame["bits"] != 72:
+        return full
+    decoded = regmap.decode(frame["addr"])
+    if decoded is None or decoded[0] != "reg":
+        return full
+    name, c = decoded[1], decoded[2]
+    kind = regmap.REGS[name]["kind"]
+    data_mask = MASK32
+    if kind in ("VALUE", "EVENT") or name.startswith(("TIME_NOW", "PPS_LATCH", "ECC_", "SCRUB")) \
+            or name in ("BANKS_IN_USE", "HOST_STATUS", "FLAGS"):
+        data_mask = 0
+        if frame["source"] == "readout":
+            known = _telemetry(name, c, seq, channels, pulses, plan, emulation)
+            if known is not None:
+                value, data_mask = known
+                _patch_readout(emulation, frame, value)
+    if name == "COMMIT_STATUS" and frame["source"] != "readout":
+        data_mask &= ~0x7
+    return full & ~(((~data_mask) & MASK32) << 16) & ~0xFFFF | (0xFFFF if data_mask == MASK32 else 0)
+
+
+def _patch_readout(emulation, frame, value):
+    index = emulation.plan.frames.index(frame)
+    if index + 1 < len(emulation.responses):
+        miso = emulation.responses[index + 1]
+        status, addr = miso >> 64, (miso >> 48) & 0xFFFF
+        emulation.responses[index + 1] = host.pack(status, addr, value)
