@@ -7,9 +7,9 @@ BUILD = build
 export TMPDIR := /tmp
 export TERM := xterm
 
-.PHONY: ci lpf check-pins test-model
+.PHONY: ci lpf check-pins test-model plant
 
-ci: check-pins test-model
+ci: check-pins test-model unit-lib plant
 
 -include $(wildcard mk/*.mk)
 
@@ -24,3 +24,7 @@ check-pins:
 # pytest exits with 5 when it collects no test, so an empty run fails here.
 test-model:
 	PYTHONPATH=model $(PYTHON) -m pytest -q -p no:cacheprovider $(wildcard tests scripts)
+
+# PLANTED FAULTS
+plant:
+	$(PYTHON) scripts/plant.py run --jobs 4

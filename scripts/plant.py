@@ -91,10 +91,12 @@ OPERATORS = {
 # POOLS: files a draw may pick, with the check that must catch a fault there
 POOLS = [
     {"files": ["rtl/ddc.sv", "rtl/ddc_nco.sv"], "check": "unit-ddc",
+     "build": "iverilog -g2012 -o /dev/null rtl/bf_pkg.sv rtl/lib/secded.sv rtl/lib/tmr.sv rtl/lib/ram.sv rtl/ddc_nco.sv rtl/ddc_coef.sv rtl/ddc.sv",
      "operators": ["eq_ne", "lt_le", "const_plus_one", "and_or", "plus_minus"]},
     {"files": ["rtl/lib/secded.sv"], "check": "unit-lib",
+     "build": "iverilog -g2012 -o /dev/null rtl/lib/secded.sv",
      "operators": ["eq_ne", "const_plus_one", "and_or", "plus_minus"]},
-    {"files": ["constraints/bf_top.lpf", "Makefile"], "check": "check-pins",
+    {"files": ["constraints/bf_top.lpf", "Makefile"], "check": "check-pins", "build": None,
      "operators": ["lpf_frequency", "make_speed"]},
 ]
 
@@ -177,8 +179,22 @@ def run(work, jobs):
         sys.exit("plant: the fault table is empty")
     missed = 0
     caught = 0
+    nobuild = 0
+
+    # BASELINE: every check must pass on the clean copy, or a failure proves nothing
+    clean = work / "clean"
+    copy_tree(clean)
+    (clean / "build").mkdir(exist_ok=True)
+    for check in sorted({row["check"] for row in rows}):
+        result = subprocess.run(["make", "-C", str(clean), f"-j{jobs}", check],
+                                capture_output=True, text=True, timeout=1800)
+        if result.returncode != 0:
+            print(result.stdout[-2000:] + result.stderr[-2000:])
+            sys.exit(f"plant: {check} fails on the clean copy, so no fault can be judged")
+        print(f"plant: {check} passes on the clean copy")
+
     for row in rows:
-        if row["status"] in ("equivalent", "gone"):
+        if row["status"] in ("equivalent", "gone", "nobuild"):
             print(f"plant: row {row['id']} {row['status']}, listed and not run")
             continue
         path = ROOT / row["file"]
@@ -198,6 +214,13 @@ def run(work, jobs):
         (copy / "build").mkdir(exist_ok=True)
         lines[number - 1] = faulty + "\n"
         (copy / row["file"]).write_text("".join(lines))
+        build = next((pool["build"] for pool in POOLS if row["file"] in pool["files"]), None)
+        if build:
+            built = subprocess.run(build, shell=True, cwd=copy, capture_output=True, text=True, timeout=1800)
+            if built.returncode != 0:
+                print(f"plant: row {row['id']} {row['file']}:{number} does not build ({build}); set its status to nobuild and draw again")
+                nobuild += 1
+                continue
         result = subprocess.run(["make", "-C", str(copy), f"-j{jobs}", row["check"]],
                                 capture_output=True, text=True, timeout=1800)
         verdict = "caught" if result.returncode != 0 else "MISSED"
@@ -207,8 +230,8 @@ def run(work, jobs):
             caught += 1
         else:
             missed += 1
-    print(f"plant: {caught} caught, {missed} missed")
-    return 1 if missed or caught < 3 else 0
+    print(f"plant: {caught} caught, {missed} missed, {nobuild} not building")
+    return 1 if missed or nobuild or caught < 3 else 0
 
 
 def main():
