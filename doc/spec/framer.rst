@@ -1,0 +1,273 @@
+Output link framer
+------------------
+
+The framer (``rtl/framer.sv``) takes the composite line and the selected channel from the weighted
+sum, one sample position every two core cycles, and sends one 40-bit word per core cycle to the link
+gearing (``rtl/link_phy.sv``). Each line goes out as 12 header words, the composite and channel word
+of every position, and 31 trailer words. The header carries what is known when the line starts: time
+tag, pulse count and window parameters. The trailer carries what is known only after the last sample:
+fault flags, blank count and the calibration results of every channel.
+
+Samples are written into the line buffer as they arrive. An output sequencer reads the buffer and
+puts the header in front of each line and the trailer behind it, so both go out in the gaps between
+lines while the buffer absorbs the backlog. The sequencer releases the line's slot to the sequencer
+once the last trailer word has left.
+
+Link capacity
+~~~~~~~~~~~~~
+
+Ten lanes at 480 Mb/s give 4.8 Gb/s, which is one 40-bit word per 8.33 ns core cycle. Of the 40 bits,
+32 are payload, 3.84 Gb/s. Both streams carry 16-bit I and Q at 60 MSPS, so a line needs
+2 x 32 bits x 60 MSPS = 3.84 Gb/s. While a line streams the link is full, and there is no room for
+header or trailer words until the line ends.
+
+Minimum gap between lines
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output needs 2J + 46 cycles for a line of J positions:
+
+- 12 header words and 31 trailer words (43 cycles);
+- one cycle to take the descriptor, one to see the line's last position, one to check that the
+  results are complete (3 cycles);
+- 2J sample words.
+
+The input delivers the line in 2J cycles followed by 2G cycles of gap, where G is the gap in samples.
+The buffer stays bounded only if 2G >= 46, so the framer needs G >= 23 samples. The commit check
+enforces G >= 32 (``LINE_GAP``), which leaves 18 cycles a line to drain any backlog. The model shows
+the bound exactly: over 40 lines of 200 positions the largest fill is 1 position at G = 23 and grows
+by one position a line at G = 22.
+
+Line buffer depth and fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer holds 4,096 positions of both streams (66 bits: two 32-bit payloads and two flags). In
+normal operation the header leaves before the line's first sample and the results are complete when
+the last sample arrives, so the fill stays below two positions. The fill grows in two cases:
+
+- A descriptor that arrives after the line's first sample delays the line by 13 cycles, about
+  7 positions.
+- A trailer that waits for late results holds the output for up to the time-out of 1,024 cycles.
+  Each such line leaves the output about 1,000 cycles further behind, and at the minimum gap a line
+  recovers only 18 cycles. While the output lags by L cycles, the buffer holds about L/2 positions
+  of long lines, so about eight consecutive timed-out lines fill it. The unit test overflows it with
+  fourteen lines of 1,000 positions.
+
+A position that arrives while 4,096 are stored is dropped, and its line carries T1 bit 5. Such a line
+has fewer sample pairs than the J of its header. Its trailer still follows its last stored position.
+
+The buffer uses 15 EBRs: bits 62:0 in two halves of seven DP16KD at 2,048 x 9 and bits 65:63 in one
+DP16KD at 4,096 x 4. We did not build it from PDPW16KD at 512 x 36 because eight of those in depth
+need an 8:1 read mux on 66 bits. Our arrangement needs a 2:1 mux and frees the sixteenth EBR for the
+trailer store. In LUT RAM the trailer store alone took about 1,100 LUTs.
+
+Link word
+~~~~~~~~~
+
+============  ===================================================================================
+Bits          Field
+============  ===================================================================================
+39:38         type: 0 idle, 1 header, 2 sample, 3 trailer
+37            stream: 1 for the selected-channel word, else 0
+36            line start, set on H0
+35            line end, set on T30
+34            sample flag (sample words only)
+33            parity, even over bits 33 and 31:16
+32            parity, even over bits 39:34, 32 and 15:0
+31:0          payload
+============  ===================================================================================
+
+Idle words are all zero. Sample payload is {I[15:0], Q[15:0]}. Lane k carries bits 4k+3 down to 4k,
+bit 4k+3 first.
+
+Header
+~~~~~~
+
+=======  ========================================================================================
+Word     Payload
+=======  ========================================================================================
+H0       {8'hA5, 8'h01, 8'd12, 8'd31}
+H1       pulse count k
+H2, H3   time tag 2 x U_start, bits 63:32 and 31:0
+H4       {16'd0, J}
+H5       {banks[7:0], 4'd0, CHAN_EN[3:0], 2'd0, CHAN_SEL[1:0], 4'd0, HALF[3:0], 1'b0, slot[2:0]}
+H6       {RANGE_DELAY[15:0], TX_LEN[15:0]}
+H7+c     {WIN_DELAY_c[15:0], WIN_LEN_c[15:0]}
+H11      {2'd0, PRI index[5:0], 8'd0, PRI[15:0]}
+=======  ========================================================================================
+
+The contract's H5 lists 36 bits. We drop the second 4-bit zero field before the slot, so the slot
+sits in bits 3:0 with bit 3 zero and every field stays nibble-aligned.
+
+RANGE_DELAY and TX_LEN come from the SCHED bank of the line, the window fields from its WINDOW bank
+and HALF from its DDC bank, each chosen by the line's bank vector when the descriptor is taken.
+
+The descriptor carries only the low 32 bits of U_start. The framer extends it to 63 bits with the
+time counter at the moment it takes the descriptor, taking the value nearest to now, which is exact
+while U_start lies within 2^31 samples of the take.
+
+Trailer
+~~~~~~~
+
+=========  ======================================================================================
+Word       Payload
+=========  ======================================================================================
+T0         {8'h5A, 8'd31, lost[3:0], fco[3:0], parity[3:0], tone low[3:0]}
+T1         fault flags, below
+T2         pulse count k
+T3+7c+w    channel c, result word w (0 tone I, 1 tone Q, 2 g_I, 3 g_Q, 4..6 lags -1, 0, +1)
+=========  ======================================================================================
+
+=========  ======================================================================================
+T1 bits    Meaning
+=========  ======================================================================================
+0          reference lost while the line was open
+1          time unconfirmed while the line was open
+2          the interlock blanked at least one sample of the line
+3          ECC double error (global input while the line was open, or a channel's flag)
+4          FIFO fill error on any channel while the line was open
+5          line-buffer overflow, positions were dropped
+6          results missing, the trailer left at the time-out (added to the contract)
+7          a calibration correlator used a flagged sample (added)
+8          transmit correlation collided with a receive window (added)
+15:9       zero
+31:16      blanked samples of the line, all channels, saturating at 65,535
+=========  ======================================================================================
+
+The result words of a channel that the line's WINDOW bank disables are zero. After a time-out, a
+word that an enabled channel did not write holds what the store held at that address, which is the
+value from an earlier use of the slot, and bit 6 marks the line.
+
+Fault inputs and flags
+~~~~~~~~~~~~~~~~~~~~~~
+
+Two kinds of fault input reach the trailer.
+
+The levels ``ref_lost``, ``time_unconf``, ``ecc_double``, ``chan_lost[3:0]``, ``chan_fco[3:0]`` and
+``chan_fifo[3:0]`` are OR-ed over the cycles from the line's first to its last position at the
+framer input, and a pulse counts if it falls in that interval. They give T0 lost and fco and T1 bits
+0, 1, 3 and 4. The blank events (``fl_set`` bit 5) of all four channels are counted over the same
+interval, whatever slot they name, since the sum reports them with the line's own positions.
+
+Every other ``fl_set`` bit is OR-ed into the slot named by its channel's ``fl_slot`` at any time until
+the slot's last trailer word is read. The bits are those the calibration drives, plus two for the
+aligner's per-sample flags:
+
+=====  ===========================================================================
+Bit    Meaning
+=====  ===========================================================================
+0      tone result low (T0 tone low)
+1      ECC double error in a channel table (T1 bit 3)
+2      correlator used a flagged sample (T1 bit 7)
+3      transmit correlation collision (T1 bit 8)
+4      echo-buffer parity error (T0 parity)
+5      one sample blanked by the interlock, counted into T1 31:16 while the line is open
+7:6    ignored
+=====  ===========================================================================
+
+A slot's flags and counts are cleared as its last trailer word is read. An event for the slot after
+that belongs to the slot's next use.
+
+Trailer results
+~~~~~~~~~~~~~~~
+
+Each channel writes its results through ``tr_we``, ``tr_slot``, ``tr_word`` and ``tr_data``, one
+word a cycle at most. The writes of each channel queue in a 16-entry LUT RAM, and a fixed-priority
+arbiter moves one a cycle into the store EBR at address {slot, channel, word}. The queues take the
+calibration's bursts of four and three words on all channels at once. A channel must not have more
+than 16 words waiting, and the simulation reports a queue overflow.
+
+The trailer leaves when the line's last position has been sent and every channel that the line's
+WINDOW bank enables has written seven words for the slot. If the results are not complete 1,024
+cycles after the last position (parameter ``TIMEOUT``), the trailer leaves anyway with T1 bit 6 set.
+The time-out keeps a dead channel from stopping the link, and bounds the backlog a late line adds.
+
+Interfaces
+~~~~~~~~~~
+
+==================================  =====  ======================================================
+Port                                Dir    Notes
+==================================  =====  ======================================================
+``s_valid``, ``s_slot``,            in     one position every two cycles from the sum
+``s_first``, ``s_last``
+``s_i``, ``s_q``, ``s_flag``        in     composite sample and its flag
+``ch_i``, ``ch_q``, ``ch_flag``     in     selected-channel sample and its flag
+``ln_valid``, ``ln_ready``          in/out descriptor handshake, taken on a cycle with both high
+``ln_slot``, ``ln_ustart``,         in     descriptor, stable while ``ln_valid`` is high
+``ln_len``, ``ln_banks``,
+``ln_count``, ``ln_pri_index``,
+``ln_pri[15:0]``
+``tick[63:0]``                      in     time counter, for the time tag
+``prm_*[bank]``                     in     banked parameters, both banks
+``tr_*``, ``fl_set``, ``fl_slot``   in     per channel, from calibration (and the aligner flags)
+fault levels                        in     see above
+``link_word[39:0]``                 out    to ``link_phy``
+``rel_valid``, ``rel_slot``         out    one pulse as the slot's last trailer word leaves
+==================================  =====  ======================================================
+
+The descriptor uses a ready/valid handshake, because the framer takes it only when the previous
+trailer has gone. The slot of the line-end record from the sum is checked against the descriptor in
+simulation only.
+
+A reset clears the buffer, the sequencer and every slot's flags and counts, and the framer sends idle
+words. ``ln_ready`` stays low during reset and for one cycle after it, and inputs during reset are
+ignored. Lines in flight are lost, and their slots are not released, so the sequencer must be reset
+with the framer.
+
+Link gearing
+~~~~~~~~~~~~
+
+``link_phy`` registers the word once more and drives ten ODDRX2F data lanes and one ODDRX2F for
+``link_clk`` with the pattern 1100, so ``link_clk`` rises at the start of bit 0 of every word. The
+parameter ``BANK3`` says which outputs sit in bank 3 (by default lanes 5 to 9 and ``link_clk``), and
+each ODDRX2F takes the edge clock of its bank. The two ECLKSYNCB take PLL A ``CLKOP`` (240 MHz) on the
+syncs that the ADCs leave free, bank 2 ECLK1 and bank 3 ECLK0.
+
+The SCLK of the gearing is ``core_clk``, PLL A ``CLKOS``, on the primary clock network, instead of a
+CLKDIVF output. ``CLKOP`` and ``CLKOS`` come from one VCO with rising edges aligned. The word moves
+from SCLK to ECLK inside the ODDRX2F, so the two must arrive at each IOLOGIC within a budget that we
+take as +/-1.0 ns, a quarter of the 4.17 ns ECLK period (an assumed figure). nextpnr does not time
+that transfer. The skew must be read from the routed design as the difference of the ``core_clk`` and
+edge-clock delays to the eleven IOLOGIC sites, and it is not yet measured.
+
+Verification
+~~~~~~~~~~~~
+
+``model/bfmodel/framer.py`` models the framer cycle by cycle at its ports, because the positions
+dropped on overflow and the moment of a time-out depend on timing. ``make unit-framer`` runs
+``tb/unit/framer/gen_framer.py``, which builds one schedule of port events and writes both the
+testbench stimulus and the model's ``expected_link.txt``. The testbench drives the framer, which
+feeds ``link_phy`` and the testbench receiver ``tb/link_rx.sv``. The receiver rebuilds each word from
+the lanes, checks both parity bits and that idle words are zero, and compares every other word with
+the file under its mask. The run covers:
+
+- lines of 1, 2, 3, 7, 64, 500 and 31 positions at the minimum gap, alternating WINDOW banks, with
+  results written for disabled channels too;
+- results written back to back on every enabled channel at once;
+- one line with every flag, 95 blank events over three channels, and lines with each fault level;
+- a descriptor that arrives 60 cycles after the line's first sample;
+- a line whose channel 2 results arrive 300 cycles after its last position;
+- fourteen lines of 1,000 positions whose channel 3 never reports, which time out and overflow the
+  buffer (300 positions dropped), followed by three lines at a wider gap;
+- time tags that cross 2^32 samples.
+
+The receiver fails a run on the first mismatch, on a missing or short expected file and on leftover
+expected words. A corrupted expected word, a truncated file, a missing file and a swap of two T1
+bits in the RTL each failed the run. The same run passes in Verilator and Icarus
+(``make unit-framer-icarus``).
+
+Results
+~~~~~~~
+
+``make ooc-framer`` synthesizes the framer alone and places it out of context at 160 MHz. The LUT
+figure is nextpnr's LUT4 count before packing, which includes carry cells and LUT RAM.
+
+==============  ========  ========
+Resource        Framer    Row
+==============  ========  ========
+LUT4            2,004     2,200
+Flip-flops      1,343
+EBR             16        16
+Fmax (MHz)      162.4     160
+==============  ========  ========
+
+``link_phy`` needs pads and is checked only in the top-level build.

@@ -1,0 +1,161 @@
+"""Write the framer unit-test stimulus and its expected link words from the model."""
+
+import argparse
+import random
+import sys
+
+from bfmodel import framer as fm
+
+GAP = 32                     # minimum samples between lines
+LATENCY = 4400               # ticks from a position's time to the framer, any even value
+
+
+def samples(rng, n, flag_rate=0.0):
+    out = []
+    for _ in range(n):
+        out.append((rng.randrange(1 << 16), rng.randrange(1 << 16), int(rng.random() < flag_rate),
+                    rng.randrange(1 << 16), rng.randrange(1 << 16), int(rng.random() < flag_rate)))
+    return out
+
+
+def results(rng, start, chans):
+    """Seven words for each channel, back to back and on every channel at once."""
+    return [(start + w, c, w, rng.randrange(1 << 32)) for c in chans for w in range(7)]
+
+
+def make_case(rng, tick0):
+    params = fm.Params(
+        range_delay=(0x1234, 0x4321),
+        tx_len=(2400, 1200),
+        win_delay=((0, 10, 20, 12000), (5, 6, 7, 8)),
+        win_len=((3000, 3100, 3200, 3300), (400, 500, 600, 700)),
+        chan_en=(0xF, 0x5),
+        chan_sel=(2, 1),
+        half=(0x3, 0xC),
+    )
+    lines = []
+    levels = []
+    cycle = 2000
+    count = 1000
+
+    def add(n, banks=0x00, result_start=None, skip=(), flag_rate=0.02, desc_delay=None, extra_results=()):
+        nonlocal cycle, count
+        slot = len(lines) % 8
+        enabled = params.chan_en[(banks >> fm.G_WINDOW) & 1]
+        chans = [c for c in range(4) if (enabled >> c) & 1 and c not in skip]
+        start = cycle if result_start is None else result_start
+        line = fm.Line(
+            slot=slot, u_start=(tick0 + cycle - LATENCY) // 2, count=count, banks=banks,
+            pri_index=count % 64, pri=30000 + count, samples=samples(rng, n, flag_rate),
+            first_cycle=cycle, desc_cycle=cycle - 300 if desc_delay is None else cycle + desc_delay,
+            results=results(rng, start, chans) + list(extra_results))
+        lines.append(line)
+        cycle += 2 * (n + GAP)
+        count += 1
+        return line
+
+    # lines of several lengths back to back at the minimum gap, alternating window banks
+    for n, banks in ((1, 0x00), (2, 0x02), (3, 0x07), (7, 0x00), (64, 0x02), (500, 0x05), (31, 0x00)):
+        add(n, banks)
+
+    # flags, blank counts and fault levels
+    line = add(300)
+    base = line.first_cycle
+    line.flags = [(base + 10, 0, 1 << fm.F_TONE), (base + 12, 1, 1 << fm.F_PARITY),
+                  (base + 14, 3, 1 << fm.F_ECC), (base + 16, 2, (1 << fm.F_NOT_OK) | (1 << fm.F_COLLISION))]
+    line.flags += [(base + 2 * k, 0, 1 << fm.F_BLANK) for k in range(40)]
+    line.flags += [(base + 2 * k + 1, 2, 1 << fm.F_BLANK) for k in range(25)]
+    line.flags += [(base + 2 * k, 1, 1 << fm.F_BLANK) for k in range(30)]
+    line = add(200)
+    base = line.first_cycle
+    levels += [(base + 50, 0x001), (base + 60, 0x005), (base + 61, 0x001), (base + 300, 0x000)]
+    line = add(150)
+    base = line.first_cycle
+    levels += [(base + 20, 0x010 | 0x400), (base + 21, 0x000), (base + 100, 1 << 14), (base + 101, 0x000)]
+
+    # a descriptor that arrives after the line's first sample
+    add(80, desc_delay=60)
+
+    # results that arrive after the line's last sample
+    n = 200
+    late = cycle + 2 * n + 300
+    line = add(n, skip=(2,))
+    line.results += [(late + w, 2, w, rng.randrange(1 << 32)) for w in range(7)]
+    add(40)
+    add(40)
+
+    # channel 3 never reports, so every trailer times out and the backlog overflows the buffer
+    cycle += 4000
+    for _ in range(14):
+        add(1000, skip=(3,), flag_rate=0.0)
+
+    # recovery at a wider gap
+    cycle += 12000
+    for n in (5, 300, 17):
+        add(n)
+
+    return params, lines, levels
+
+
+def write_stimulus(path, sched):
+    p = sched.params
+    with open(path, "w") as f:
+        f.write(f"8 {sched.tick0:x}\n")
+        for bank in range(2):
+            f.write(f"1 0 {bank} 0 {p.range_delay[bank]:x}\n")
+            f.write(f"1 1 {bank} 0 {p.tx_len[bank]:x}\n")
+            for c in range(4):
+                f.write(f"1 2 {bank} {c} {p.win_delay[bank][c]:x}\n")
+                f.write(f"1 3 {bank} {c} {p.win_len[bank][c]:x}\n")
+            f.write(f"1 4 {bank} 0 {p.chan_en[bank]:x}\n")
+            f.write(f"1 5 {bank} 0 {p.chan_sel[bank]:x}\n")
+            f.write(f"1 6 {bank} 0 {p.half[bank]:x}\n")
+        for line in sched.lines:
+            f.write(f"2 {line.desc_cycle} {line.slot:x} {line.u_start & 0xFFFFFFFF:x} {line.length:x} "
+                    f"{line.banks:x} {line.count & 0xFFFFFFFF:x} {line.pri_index:x} {line.pri & 0xFFFF:x}\n")
+        events = []
+        for cyc, smp in sched.samples.items():
+            events.append((cyc, 3, " ".join(f"{v:x}" for v in smp)))
+        for cyc, writes in sched.results.items():
+            for chan, slot, word, data in writes:
+                events.append((cyc, 4, f"{chan} {slot:x} {word:x} {data:x}"))
+        for cyc, sets in sched.flags.items():
+            for chan, slot, bits in sets:
+                events.append((cyc, 5, f"{chan} {slot:x} {bits:x}"))
+        for cyc, value in sched.levels:
+            events.append((cyc, 6, f"{value:x}"))
+        events.sort(key=lambda e: (e[0], e[1]))
+        for cyc, kind, text in events:
+            f.write(f"{kind} {cyc} {text}\n")
+        f.write(f"9 {sched.cycles}\n")
+
+
+def main(argv=None):
+    ap = argparse.ArgumentParser()
+    ap.add_argument("--out", required=True, help="folder for stimulus.txt and expected_link.txt")
+    ap.add_argument("--seed", type=int, default=1)
+    args = ap.parse_args(argv)
+
+    rng = random.Random(args.seed)
+    tick0 = (1 << 44) + (1 << 33) - 50000     # sample index crosses 2^32 mid-run
+    params, lines, levels = make_case(rng, tick0)
+    sched = fm.build_schedule(lines, params, levels=levels, tick0=tick0, tail=2000)
+    stats = {}
+    words = fm.simulate(sched, stats=stats)
+
+    decoded = fm.split_lines(words)
+    t1 = [line["trailer"][1] for line in decoded]
+    print(f"{len(lines)} lines, {len(words)} words, {sched.cycles} cycles, largest fill {stats['max_fill']}, "
+          f"{stats['dropped']} positions dropped, {sum(1 for v in t1 if v & 0x20)} lines overflowed, "
+          f"{sum(1 for v in t1 if v & 0x40)} timed out")
+    if len(decoded) != len(lines) or not any(v & 0x20 for v in t1) or not any(v & 0x40 for v in t1):
+        print("gen_framer: case does not reach overflow and time-out", file=sys.stderr)
+        return 1
+
+    write_stimulus(f"{args.out}/stimulus.txt", sched)
+    fm.write_expected(f"{args.out}/expected_link.txt", fm.expected(words))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
