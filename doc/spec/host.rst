@@ -1,0 +1,422 @@
+Host port, register file and table maintenance
+==============================================
+
+The host reaches the slice through a mode-0 SPI slave in ``ctrl_clk`` (``host_spi``). Each frame that
+passes its length and CRC checks becomes one request. A request for a register or table crosses into
+``core_clk`` by a four-phase handshake (``host_cdc``) and is served by the register file (``regfile``),
+which holds the live and banked registers, the commit state and the telemetry. Table words are read and
+written through the maintenance bus (``scrubber``), which also walks every table word in the background
+and corrects single-bit errors. The register map itself is generated from ``doc/regmap.yaml`` by
+``scripts/gen_regmap.py`` into ``rtl/bf_regmap_pkg.sv``, ``model/bfmodel/regmap.py`` and
+``doc/regmap.rst``.
+
+SPI port
+--------
+
+The port is a mode-0 slave (CPOL 0, CPHA 0), MSB first. SCLK, chip select and MOSI are each brought into
+``ctrl_clk`` (50 MHz) through two flip-flops, and MOSI is taken on the synchronized rising edge of SCLK.
+MISO moves to the next bit once that rising edge has been seen, between 40 and 60 ns after it, so it has
+settled well before the next rising edge. The first MISO bit is driven while chip select is still high.
+
+.. list-table:: Host timing
+   :header-rows: 1
+
+   * - Parameter
+     - Min
+     - Max
+   * - SCLK frequency
+     -
+     - 10 MHz
+   * - SCLK high, SCLK low
+     - 45 ns
+     -
+   * - Chip select low to first SCLK rising edge
+     - 50 ns
+     -
+   * - Last SCLK falling edge to chip select high
+     - 45 ns
+     -
+   * - Chip select high between frames
+     - 2 us
+     -
+   * - MISO valid after SCLK rising edge
+     -
+     - 60 ns plus pad and board delay
+
+A frame is exactly 72 SCLK rising edges while chip select is low. MOSI carries
+{op[7:0], addr[15:0], data[31:0], crc[15:0]}, with op 0x00 nop, 0x01 write and 0x02 read. The CRC is
+CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF, no reflection, no final XOR) over the seven
+bytes before it. Both the received and the transmitted CRC are computed bit-serially as the bits pass.
+
+MISO in frame f carries the answer to frame f-1: {status[7:0], addr[15:0], data[31:0], crc[15:0]}.
+
+.. list-table:: Status byte
+   :header-rows: 1
+
+   * - Bit
+     - Meaning
+   * - 0
+     - CRC and length of frame f-1 good
+   * - 1
+     - accepted
+   * - 2
+     - refused (bank in use, group locked by a commit, read-only, core in reset, table port time-out)
+   * - 3
+     - unknown address
+   * - 7:4
+     - 1010
+
+The address field echoes the address of frame f-1. The data field holds the read data of an accepted
+read, the written data of a write (accepted or not), the data of a nop, and zero otherwise. Answers by
+case:
+
+- A frame of other than 72 bits or with a bad CRC is dropped. Its answer is status 0xA0 with address and
+  data zero. The two cases are counted apart in ``HOST_ERRORS``.
+- A nop is answered with status 0xA3.
+- An op other than nop, write or read is refused (0xA5) with data zero.
+- ``ID``, ``VERSION``, ``HOST_STATUS`` and ``HOST_ERRORS`` are answered in ``ctrl_clk`` by the port
+  itself, also while the core is in reset. Writes to them are refused.
+- Every other read or write goes to the core and is answered 0xA3 (accepted), 0xA5 (refused) or 0xA9
+  (unknown address).
+- The first frame after a ``ctrl_clk`` reset carries status 0xA0 with address and data zero.
+- A frame that the port does not take (see resets) reads as all ones on MISO.
+
+Crossing to the core
+--------------------
+
+``host_cdc`` moves one request at a time. Three levels cross, each through two flip-flops: ``req`` from
+``ctrl_clk``, and ``ack`` (answer valid) and ``busy`` (core side not idle) from ``core_clk``. The request
+(write flag, address, data) is held in ``ctrl_clk`` registers while ``req`` is high, and the answer
+(status, data) in ``core_clk`` registers while ``ack`` is high, so the bundled data never changes while it
+is sampled.
+
+1. The port hands a request over when the crossing is idle, which needs ``ack`` and ``busy`` seen low.
+2. ``req`` rises. The core side sees it, issues the request to the register file and waits for its
+   answer, which may take any number of cycles.
+3. The core side stores the answer and raises ``ack``. The port takes the answer and drops ``req``.
+4. The core side drops ``ack`` and ``busy``, and the port waits until it sees both low.
+
+A register access takes 5 ``core_clk`` cycles in the core and the whole exchange about 300 ns. A
+table access adds the maintenance port time of the next section, and the worst case (a scrub word ahead of
+it and a port that answers only at its time-out) stays below 1 us, well inside the 2 us between frames.
+
+The core side also drives a ``ready`` level, low in reset and for 16 ``core_clk`` cycles after the reset
+ends. The port refuses a request at once while it sees ``ready`` low. The 16-cycle stretch makes sure
+``ctrl_clk`` sees every core reset, even one of a single cycle.
+
+Register file
+-------------
+
+Registers are live (``rw``, triplicated, written at once), banked (``rb``), write strobes (``w``) or
+read-only (``ro``). Their addresses, fields and reset values are in the register map (``doc/regmap.rst``).
+
+Banks, groups and dirty bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every banked register and banked table belongs to one of the groups 0 to 6, and each group has two banks.
+``ACTIVE_BANKS`` bit g names the bank that new pulses of group g use. The host always writes the
+inactive bank. A write to group g is refused when
+
+- the inactive bank of g is named by a valid slot (``bank_used0``/``bank_used1`` from the sequencer), or
+- a commit that includes g is checking or pending.
+
+An accepted write to a register or table word of group g sets ``DIRTY_GROUPS`` bit g. Reads of banked
+registers and tables return the inactive bank, which is the copy the host is preparing. With
+``CTRL.RD_ACTIVE`` set they return the active bank. The inactive bank holds whatever was last written to
+it, which after a commit is the configuration that was replaced, so a group is written in full before it
+is committed. Group 7 has no registers and stays in bank 0.
+
+Commit
+~~~~~~
+
+The host writes ``COMMIT_COUNT`` (pulse count K), optionally ``TRANSITION``, and then any value to
+``COMMIT``. The register file hands {K, transition, dirty groups} to the sequencer's commit check and
+tracks the outcome in ``COMMIT_STATUS``:
+
+.. list-table:: Commit states
+   :header-rows: 1
+
+   * - STATE
+     - Name
+     - Entered when
+   * - 0
+     - none
+     - reset
+   * - 1
+     - checking
+     - ``COMMIT`` written, ``GROUPS`` taken from ``DIRTY_GROUPS``
+   * - 2
+     - pending
+     - the check accepted, waiting for pulse K
+   * - 3
+     - done
+     - pulse K took the new banks, ``ACTIVE_BANKS`` toggled for ``GROUPS`` and their dirty bits cleared
+   * - 4
+     - refused
+     - the check refused, ``REASON`` and ``ENTRY`` from the check, dirty bits kept
+
+A commit toggles exactly the groups written since the last commit, so a change of one table never
+activates stale copies of the others. While a commit is checking or pending, writes to its groups, to
+``COMMIT_COUNT`` and to ``TRANSITION`` are refused, so the sequencer sees stable values throughout.
+Writes to other groups are accepted and become dirty for the next commit.
+
+.. list-table:: Commit port to the sequencer (``core_clk``)
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``cm_req``
+     - out
+     - 1
+     - high from ``COMMIT`` until ``cm_ack``
+   * - ``cm_count``
+     - out
+     - 32
+     - pulse count K, stable while checking or pending
+   * - ``cm_transition``
+     - out
+     - 17
+     - one-time extra interval in samples, stable likewise
+   * - ``cm_groups``
+     - out
+     - 8
+     - groups to toggle at K, stable likewise
+   * - ``cm_ack``
+     - in
+     - 1
+     - one cycle, the check has finished
+   * - ``cm_accept``
+     - in
+     - 1
+     - with ``cm_ack``
+   * - ``cm_entry``
+     - in
+     - 8
+     - with ``cm_ack``, offending entry of a refused commit
+   * - ``cm_reason``
+     - in
+     - 4
+     - with ``cm_ack``, reason of a refused commit
+   * - ``cm_done``
+     - in
+     - 1
+     - one cycle, pulse K was given its bank vector
+   * - ``bank_used0``, ``bank_used1``
+     - in
+     - 8 each
+     - bit g: bank 0 (1) of group g is named by a valid slot
+   * - ``active_banks``
+     - out
+     - 8
+     - bank of each group for new pulses
+
+The sequencer gives pulse K the vector ``active_banks ^ cm_groups`` and pulses ``cm_done`` in the same
+cycle. ``active_banks`` toggles on the next edge, so pulses after K take the new vector directly.
+A ``cm_ack`` outside the checking state and a ``cm_done`` outside the pending state are ignored.
+
+After a reset every group is in bank 0 and the host's first configuration goes to bank 1. We expect the
+host to write every group, commit with K equal to the first pulse of the epoch, and then write ``START``.
+How the sequencer treats a commit while the schedule is stopped is stated in its own section.
+
+Register values reach the units as three flat vectors: ``live`` and, for banked registers,
+``prm_bank0`` and ``prm_bank1``. Channel c of a per-channel register sits at ``LO_<name> + c * LW_<name>``
+(``BO_``/``BW_`` for banked ones) in ``bf_regmap_pkg``. Write strobes leave as one-cycle pulses on
+``strobe[ST_<name> + c]``.
+
+Protected state and its cost
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both banks of every banked register are live while pulses of both banks are in flight, so both are
+protected. We keep them, the live registers and the commit state in ``tmr_reg`` triplicated registers,
+because together they are small (840 bits a bank, 355 live bits and 39 bits of commit state), and every
+table stays in scrubbed SECDED RAM in its unit. A ``tmr_reg`` bit costs three flip-flops and two LUT4
+(the shared vote and the load multiplexer). Telemetry counters, snapshots and the host handshake are not
+protected, because an upset there changes a count or one answer and never the schedule.
+
+.. list-table:: Out-of-context synthesis (``synth_ecp5 -nowidelut``)
+   :header-rows: 1
+
+   * - Block
+     - LUT4
+     - FF
+     - CCU2C
+   * - ``regfile``
+     - 8,376
+     - 7,036
+     - 200
+   * - of which triplicated storage (2,074 bits)
+     - about 4,150
+     - 6,222
+     -
+   * - ``scrubber``
+     - 1,418
+     - 373
+     - 36
+   * - ``host_spi``
+     - 362
+     - 250
+     - 24
+   * - ``host_cdc``
+     - 61
+     - 192
+     - 3
+
+This is above the requirement table's allowance for host port, telemetry and register file. The rest of
+``regfile`` is mainly the read multiplexer over about 170 words. The remedy we see is to keep both banks
+in one SECDED block RAM, scrubbed like the tables, and to let each unit hold triplicated only the values of
+the event it is processing. That changes the banked-parameter interface of every unit and is not done
+here.
+
+Telemetry
+~~~~~~~~~
+
+Read-only registers come from three sources. ``value`` registers are words presented by other units on
+``tlm_value[V_<name> + c]`` and read as they are. ``event`` registers count one-cycle pulses on
+``tlm_event[E_<name> + c]`` in 16-bit wrapping counters. ``internal`` registers are made here: commit
+status, banks, dirty groups, ECC counts, the sticky ``FLAGS`` and the time snapshots. A read of
+``TIME_NOW_LO`` (``PPS_LATCH_LO``) captures the high half into ``TIME_NOW_HI`` (``PPS_LATCH_HI``), so the
+low half is read first.
+
+Table maintenance bus
+---------------------
+
+Each table has its own maintenance port as in the contract. The bus drives ``mp_we``, ``mp_addr`` and
+``mp_wcode`` to every table in common and ``mp_req[t]`` to table t alone. Table t takes the low
+``tab_aw(t)`` address bits and the low ``tab_cw(t)`` code bits, and its ``mp_rcode`` enters zero-extended
+on ``mp_rcode[t]``. The bank bit is the top address bit of a banked table. ``mp_ack`` answers reads only.
+Table ids, sizes and widths are listed in ``doc/regmap.rst``.
+
+One operation is on the bus at a time:
+
+- a host read: read, register the code word, decode (registers before and after), answer;
+- a host write: encode (registers before and after), write, answer;
+- a scrub word: read, register, decode, and only on a single error encode the corrected data and write it
+  back. A double error is counted and its host address and bank recorded in ``ECC_DOUBLE_WHERE``, and
+  the word is left as it is.
+
+Between operations a waiting host request goes first. A scrub word holds the bus from its read to its
+write-back, so a host access to that word waits and lands after the write-back. A port that does not
+answer within 31 cycles ends the operation: a host access is refused and the scrubber moves on.
+
+Scrub period
+~~~~~~~~~~~~
+
+The scrubber walks table 0 to 24, every word of both banks, in one loop. A clean word takes 5 + L cycles,
+where L is the number of cycles from ``mp_req`` to ``mp_ack`` of its port, and a corrected word 2 more. With
+L = 3 (register, RAM, register) a word takes 8 cycles, and every word is visited once in a walk of
+
+  26,880 words x 8 cycles / 120 MHz = 1.79 ms.
+
+.. list-table:: Tables in one walk (L = 3)
+   :header-rows: 1
+
+   * - Table
+     - Copies
+     - Words per copy
+     - Time per copy
+   * - PRI
+     - 1
+     - 128
+     - 8.5 us
+   * - HB
+     - 4
+     - 32
+     - 2.1 us
+   * - FRAC
+     - 4
+     - 512
+     - 34 us
+   * - REPLICA
+     - 4
+     - 2,048
+     - 137 us
+   * - WEIGHT
+     - 4
+     - 2,048
+     - 137 us
+   * - NCO
+     - 4
+     - 1,024
+     - 68 us
+   * - TONE_NCO
+     - 4
+     - 1,024
+     - 68 us
+
+Every table is therefore scrubbed with a period of 1.79 ms, plus 8 cycles for each host table access and
+2 for each correction in the walk. ``CTRL.SCRUB_EN`` stops the walk after the current word.
+``SCRUB_PASSES`` counts finished walks.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Host write and scrub on one RAM word
+     - The scrub read-modify-write finishes first, then the host write lands. The word holds the host's
+       data, and the scrub counts its correction.
+   * - Host read and scrub on one word
+     - Served one after the other. The read returns corrected data either way.
+   * - Host write to a group whose inactive bank a valid slot names
+     - Refused, nothing written, dirty bit unchanged.
+   * - Host write to a group of a checking or pending commit
+     - Refused.
+   * - Commit while another is checking or pending
+     - Refused, ``COMMIT_STATUS`` unchanged.
+   * - ``cm_done`` and a host write to another group in one cycle
+     - Both take effect. The written group stays dirty.
+   * - Host write to a read-only register or table
+     - Refused.
+   * - Request while the core is in reset or within 16 cycles after it
+     - Refused by the port, nothing reaches the core.
+   * - Two frames closer than the 2 us gap
+     - If the first answer has not returned when the second frame starts, the second frame carries status
+       0xA1 (no outcome), and if it is still missing when the second frame ends, the second is refused and
+       the late answer is dropped.
+
+Resets
+------
+
+Each side has its own reset, asserted asynchronously and released on its own clock.
+
+``ctrl_clk`` alone. The SPI synchronizers reset to the chip-select-low state and the port is armed only
+after it has sampled chip select high on two successive edges. A frame that was running when the reset
+came is lost, and a frame whose chip select falls before the first ``ctrl_clk`` edge after the reset
+ends is not taken: it reads as all ones and has no effect. A frame that starts 60 ns (three ``ctrl_clk`` periods) or more after
+the reset ends is served. The first served frame carries status 0xA0. A request that had already crossed to
+the core is completed there (a write is applied), and its answer is lost. The crossing waits until it
+sees the core side idle before it hands over the next request. ``HOST_ERRORS`` returns to zero.
+
+``core_clk`` alone. Live and banked registers, active banks, dirty bits, commit state and telemetry
+counters return to their reset values, and the scrubber restarts at word 0 of table 0. Table contents
+are kept. A request that was waiting for the core when the reset came is refused, and a request that
+arrives while the reset is asserted or in the first 16 cycles after it ends is refused without reaching
+the core. A table write refused this way may already have reached the RAM, so the host writes it again.
+The port itself keeps working and answers its local registers throughout.
+
+Verification
+------------
+
+``make unit-host`` lints the four modules, checks that the generated files match the map, runs the model
+and generator tests (the generator must reject overlapping addresses and fields, a banked register outside
+its group, a register outside its region and a misaligned table), and plays 109 frames through
+``tb/spi_host.sv`` against the answers of ``model/bfmodel/host.py`` in Verilator. Stand-in tables with a
+read latency of L = 3 sit behind all 25 maintenance ports, and a stand-in commit check answers 40 cycles
+after ``cm_req`` and refuses a count with bit 31 set. The frames cover reads and writes of every register
+kind, bad CRC, short and long frames, unknown addresses and ops, read-only writes, table reads and writes,
+writes to a bank in use, a commit with writes during its pending state, a second commit, a refused
+commit, active-bank reads, single and double errors found by the scrubber, host stalls of 2 ms, a host
+write held against the scrub read-modify-write of the same word, a core reset in mid-frame with an access
+in the first cycles after it, a ``ctrl_clk`` reset in mid-frame followed by a frame in the first cycle
+after it, and a ``ctrl_clk`` reset with a write in flight. ``make unit-host-icarus`` runs the same test in
+Icarus. ``make ooc-host`` synthesizes the block and times ``ctrl_clk`` at 66.5 MHz and ``core_clk`` at
+160 MHz out of context. On seed 1 ``ctrl_clk`` reaches 152.9 MHz and ``core_clk`` only 101.9 MHz, so
+the core side misses both its target and the 120 MHz clock. The failing paths run from the decoded
+request and the commit state through the accept decision to the write enables of the triplicated
+registers and to the answer, with four fifths of the delay in routing across about 7,000 flip-flops.
+Registering the write enables and the accept decision one cycle ahead is the next step.
