@@ -1,0 +1,454 @@
+ADC capture, channel crossing and clocking
+==========================================
+
+Each ADC sends a 12-bit sample per frame on three LVDS lanes at 480 Mb/s, with a 120 MHz frame
+clock (FCO, pattern 1100) and a 240 MHz DDR bit clock (DCO). We capture every lane, the FCO
+included, through a DELAYF and an IDDRX2F clocked by the DCO edge clock, align the words in the
+channel's own ``adc_sclk`` domain, and cross each channel into ``core_clk`` through a 16-word
+FIFO that is started on the reference mark. The result is a fixed pin-to-core latency:
+
+* ADC sample *n* leaves the channel FIFO in the core cycle where ``tick == n + LAT_CAPTURE``,
+  with ``LAT_CAPTURE = 17``, for every ADC clock phase 0 <= phi < 8.333 ns, after every reset,
+  relock, retrain and training end.
+
+The capture of one channel is ``adc_capture`` (``rtl/adc_capture.sv``), the crossing is
+``chan_fifo`` (``rtl/chan_fifo.sv``) and the clocks come from ``bf_clocking``
+(``rtl/clocking.sv``; ``clocking`` is a SystemVerilog keyword, so the module carries the
+``bf_`` prefix).
+
+Lanes and words
+---------------
+
+The IDDRX2F delivers four bits per ``adc_sclk`` cycle with Q0 the first bit in time. The
+sample is assembled as below, MSB first on every lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Q0
+     - Q1
+     - Q2
+     - Q3
+   * - data lane 0
+     - D11
+     - D10
+     - D9
+     - D8
+   * - data lane 1
+     - D7
+     - D6
+     - D5
+     - D4
+   * - data lane 2
+     - D3
+     - D2
+     - D1
+     - D0
+   * - FCO
+     - 1
+     - 1
+     - 0
+     - 0
+
+The word is registered twice in ``adc_sclk`` (lane register, word register) before the FIFO.
+
+Training
+--------
+
+Training runs after every channel reset and takes about 1,000 ``adc_sclk`` cycles (8 us).
+
+* All four DELAYF lines are loaded to tap 0, then stepped up together, one tap every 16
+  cycles. After 8 cycles of settling the FCO word is compared with the word seen at tap 0 for
+  8 cycles. The first tap where it differs puts an FCO transition on the sampling edge.
+* The FCO lane is set half a bit (42 taps of 25 ps) away from that tap, earlier if the tap is
+  at least 42 and later otherwise, so the centre stays between 0 and 83 taps. Each data lane
+  takes the centre plus its signed trim from ``LANE_TRIM_c`` (clamped to 0..127). Trims must
+  stay within half a bit, because all four gearboxes share one word slip.
+* The gearboxes are slipped one bit at a time with ``ALIGNWD`` until the FCO word reads 1100.
+  With the DCO rising in the centre of bits 0 and 2, a slip count of 0 or 1 means ``adc_sclk``
+  rises in the centre of bit 0 of the frame after the one just captured. A count of 2 or 3
+  means the CLKDIVF is in the other half, so we slip the CLKDIVF by one ECLK period (its own
+  ``ALIGNWD``) and keep slipping the gearboxes. After 12 attempts training fails.
+* Once trained, every FCO word is checked. A bad frame marks its word, the channel stops and
+  trains again.
+
+The architecture asks for a CLKDIVF reset when the slip count shows the other half. We slip it
+with ``ALIGNWD`` instead, because a reset stops ``adc_sclk``, which clocks the training logic
+and may be feeding the holdover divider. The SCLK phase against the frame ends the same either
+way. A CLKDIVF reset (with the ECLK stopped around it) is still made after a clock loss.
+
+Training state that would outlast the samples in flight (training state, FCO centre, slip
+count) is held in ``tmr_reg``. Sweep counters and the tap copies are not, because an upset
+there only spoils one training, which the FCO check then repeats.
+
+Crossing and sample index
+-------------------------
+
+The core pulses ``core_mark`` in every cycle where ``tick mod 12 == 0``. While a channel runs,
+``chan_fifo`` flips a mark toggle on the edge after each mark, that is at the start of tick
+12k + 1. A copy of the toggle is launched again on ``core_clk_q`` (PLL A CLKOS2, 270 degrees)
+for the phase monitor.
+
+In the ADC domain the toggle is sampled on both ``adc_sclk`` edges, the falling sample being
+retimed to the rising edge, and each path has a second synchronizer stage. ``MARK_EDGE_c``
+picks the path and a delay of zero to two words. The write side arms when training ends, starts
+at the first toggle change on the chosen path, and writes one word a cycle from then on. It
+counts words modulo 12 and stops the channel if a later mark does not arrive on count 0.
+
+The read side starts ``READ_WAIT = 11`` cycles after the mark that produced the first toggle
+change. It reads one entry ahead of the output, then registers the entry and the output, so
+entry 0 appears as ``x`` in tick 12k + 15.
+
+Latency
+~~~~~~~
+
+Let T = 8.333 ns, and let u = phi + K, where K is the time from the start of a frame at the pins
+to the ``adc_sclk`` rising edge that samples the mark, less the time from the core edge to the
+mark transition. In the simulation models K = T/8 = 1.042 ns (half a bit, with no insertion
+delays). Frame *m* reaches the gearbox outputs at the rising edge R_m = (m + 1) T + u and the
+word register two edges later.
+
+* Rising path: the first R_j after the toggle at (12k + 1) T has j = 12k for u < T and
+  j = 12k - 1 for T <= u < 2T. The start is seen after R_(j+1), when the word register holds
+  frame j - 1, so entry 0 is frame j - 1 - d for a word delay d.
+* Falling path: the first falling edge after the toggle belongs to j = 12k for u < T/2,
+  12k - 1 for T/2 <= u < 3T/2 and 12k - 2 above. It is seen one rising edge later, so entry 0
+  is frame j - d.
+
+We choose d so that entry 0 is always frame 12k - 2. Then
+
+    LAT_CAPTURE = 1 (toggle) + 11 (READ_WAIT) + 3 (look-ahead, read, output) + 2 = 17.
+
+Phase window and MARK_EDGE
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window is the contract's, 0 <= phi < 8.333 ns. The quarter Q = floor(u / (T/4)) gives
+the register value. Every choice keeps the sampling edge at least T/4 = 2.08 ns from the mark
+transition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Q
+     - Edge
+     - Word delay
+     - ``MARK_EDGE``
+     - phi in the models
+   * - 0
+     - falling
+     - 2
+     - 5
+     - 0 to 1.042 ns
+   * - 1, 2
+     - rising
+     - 1
+     - 2
+     - 1.042 to 5.208 ns
+   * - 3, 4
+     - falling
+     - 1
+     - 3
+     - 5.208 to 8.333 ns
+   * - 5, 6
+     - rising
+     - 0
+     - 0
+     - (only for K > 2.08 ns)
+   * - 7
+     - falling
+     - 0
+     - 1
+     - (only for K > 4.17 ns)
+
+``MARK_EDGE`` bit 0 selects the falling edge and bits 2:1 the word delay (3 acts as 2). A write
+takes effect at the next channel start. At a quarter boundary either neighbouring value is
+correct.
+
+On silicon K also holds the DCO pin to ``adc_sclk`` insertion delay, less the ``core_clk``
+insertion and the mark flop's clock-to-output and route. These come from the routed design,
+which has not been analysed for this yet, so the rule must be applied with K from that report.
+The phase monitor then confirms the choice.
+
+Phase monitor
+~~~~~~~~~~~~~
+
+For each mark transition and its 270-degree copy the ADC side notes whether the transition fell
+in the first or second half of the ``adc_sclk`` period. Together they place the transition in a
+quarter q of the period after the rising edge, reported as ``phase`` (q = (3 - Q) mod 4). The
+rising path is safe for q = 1 or 2, the falling path for q = 3 or 0, and ``phase_warn`` is set
+while a running channel uses a path outside its safe quarters.
+
+Fill check
+~~~~~~~~~~
+
+At every mark from the second of a run, the fill (synchronized write pointer less read pointer,
+pipelined twice) is compared with its stated range. From the arithmetic above it is
+11 - d - ceil(u/T) - 1 for the entry the look-ahead reads, which is 7 or 8 for every row of the
+table, and we accept 6 to 9. Outside the range ``fill_error`` pulses and the channel retrains. A
+one-word slip is caught by the mark count on the write side rather than by the fill.
+
+Outputs and flags
+-----------------
+
+``x_ok`` is low for every sample that is not a good word of a running channel, and ``x`` is
+then zero. Downstream units must treat every sample with ``x_ok`` low as flagged. ``x_fco`` is
+high from an FCO-flagged word until good words return, and ``lost`` tells that the ADC clock is
+missing.
+
+* A word counts as good only if the writer also wrote the next entry. The word in flight when
+  the DCO stops can be torn, so it is dropped. A stale entry (lap bit of the wrong pass) stops
+  the read side at once, because entries two passes old would otherwise look current.
+* After any stop the read side goes on for 16 cycles so that the words written before the stop,
+  an FCO-flagged one among them, still come out.
+
+.. list-table:: ``adc_capture`` ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Notes
+   * - ``fco_pin``, ``data_pin[2:0]``
+     - in
+     - pins
+     - lanes from the LVDS input buffers
+   * - ``adc_eclk``, ``adc_sclk``
+     - in
+     -
+     - from ``bf_clocking``
+   * - ``eclk_stop``, ``cdiv_rst``
+     - out
+     - core
+     - ECLKSYNCB STOP and CLKDIVF RST, only after a clock loss
+   * - ``cdiv_align``
+     - out
+     - adc_sclk
+     - CLKDIVF ALIGNWD
+   * - ``retrain``
+     - in
+     - core
+     - pulse, restart training (ignored while lost or restarting)
+   * - ``lane_trim[2:0][7:0]``
+     - in
+     - static
+     - ``LANE_TRIM_c``, signed taps, read during training
+   * - ``lost``
+     - out
+     - core
+     - ADC clock missing for 32 cycles, until it returns and the restart completes
+   * - ``fco_error``
+     - out
+     - core
+     - pulse per failed FCO check or failed training
+   * - ``adc_rst``, ``word``, ``word_ok``, ``word_fco``, ``trained``
+     - out
+     - adc_sclk
+     - to ``chan_fifo``
+   * - ``tap_centre``, ``slip``
+     - out
+     - adc_sclk
+     - telemetry, static while trained
+
+.. list-table:: ``chan_fifo`` ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Notes
+   * - ``adc_*``
+     - in
+     - adc_sclk
+     - from ``adc_capture``
+   * - ``core_clk_q``
+     - in
+     -
+     - PLL A CLKOS2, phase monitor only
+   * - ``core_mark``
+     - in
+     - core
+     - ``tick mod 12 == 0``
+   * - ``mark_edge[2:0]``
+     - in
+     - static
+     - ``MARK_EDGE_c``
+   * - ``hold``
+     - in
+     - core
+     - ``lost`` or ``clk_unsettled``, stops and retrains the channel
+   * - ``retrain``
+     - out
+     - core
+     - to ``adc_capture``
+   * - ``x[11:0]``, ``x_ok``, ``x_fco``
+     - out
+     - core
+     - sample n in tick n + 17
+   * - ``running``, ``fill_error``, ``fill[4:0]``, ``phase[1:0]``, ``phase_warn``
+     - out
+     - core
+     - telemetry and trailer flags
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Setting
+   * - ``adc_eclk[c]``
+     - DCO c through its ECLKSYNCB
+     - ADC 2 on bank 2 ECLK0, ADC 3 on bank 3 ECLK1
+   * - ``adc_sclk[c]``
+     - CLKDIVF of ``adc_eclk[c]``
+     - DIV 2.0
+   * - ``core_clk``
+     - PLL A CLKOS, the feedback output
+     - CLKI_DIV 1, CLKFB_DIV 12, CLKOS_DIV 6, VCO 720 MHz
+   * - ``link_eclk[1:0]``
+     - PLL A CLKOP through the other ECLKSYNCB of banks 2 and 3
+     - CLKOP_DIV 3
+   * - ``core_clk_q``
+     - PLL A CLKOS2
+     - CLKOS2_DIV 6, 4.5 VCO periods after CLKOS (270 degrees)
+   * - ``ctrl_clk``
+     - PLL B CLKOP
+     - CLKFB_DIV 5, CLKOP_DIV 12, VCO 600 MHz
+
+Both PLLs take the output of one DCSC, which passes ``ref_clk`` or the holdover clock. The link
+ECLKSYNCB instances (``link[b].eclksync``) and their STOP inputs are ports for the link PHY.
+
+Holdover
+~~~~~~~~
+
+The holdover clock is ``adc_sclk`` of channel 2 (``HOLD_CHAN``) divided by 12, high for 6
+cycles. All of it runs in that ``adc_sclk`` domain, reset only by ``rst_n``.
+
+* While the reference is used, each detected reference edge reloads the divider so its rising
+  edge comes on the first ``adc_sclk`` edge after the reference edge, less than one ADC period
+  late.
+* No reference edge for 24 cycles (two periods) switches the DCSC at divider count 8, where
+  both inputs are low. The DCSC runs as a plain mux (MODESEL high) because the reference may be
+  dead. The select only changes at count 8, so no runt pulse reaches the PLLs.
+* When the reference is back for 16 periods of 11 to 13 cycles, the walk starts. At each
+  reference edge the divider offset is measured in ADC periods. While it is not zero, the divider
+  is moved by one ADC period (one cycle longer or shorter, in its low phase), at most once every
+  480 cycles (4 us). When the offset reads zero on two edges in a row, and 4 us have passed
+  since the last step, the DCSC switches back at count 8.
+* ``clk_unsettled`` is high for 4 us after each switch and during the whole walk. It holds all
+  channels stopped, and they restart on the mark once it drops.
+
+The bound on the ``core_clk`` period follows from these rules. Every phase step at a PLL input
+is at most one ADC period (8.333 ns), and steps are at least 4 us apart. The PLL model works a
+phase error off at no more than 0.5% of the period per reference period (0.5 ns per 100 ns), so
+a step is absorbed in 17 reference periods (1.7 us), before the next one, and the ``core_clk``
+period never falls below 8.333 ns x 0.995 = 8.292 ns (120.6 MHz). The unit run measured
+8.291 ns (1 ps rounding). The core is closed at 160 MHz, so the real PLL may overshoot a step by
+up to 33% in frequency before the bound matters.
+
+Not proven:
+
+* the EHXPLLL transient for an 8.3 ns input step (loop bandwidth and overshoot are not
+  published, the 0.5% slew is a model assumption), and its frequency during the two reference
+  periods before the switch, when it has no input;
+* that the real DCSC passes the select as assumed below, and that it tolerates a stuck input;
+* that the ADC clock is coherent with the reference (the walk assumes it; an incoherent clock
+  would walk forever);
+* holdover while channel 2 is lost. There is no second holdover source, so the PLLs then run
+  without input.
+
+Resets
+------
+
+Each domain's reset is asserted asynchronously and released by three flops of its own clock
+(``reset_sync``).
+
+* ``adc_sclk`` of one channel: asserted while the channel's core-side control is not running
+  (core reset, clock lost, restart sequence, retrain). It clears training and the FIFO write
+  side. The core side sees the write side disarm, drains for 16 cycles and waits, so no word is
+  read from a channel in reset. Other channels carry on.
+* ``core_clk``: released once PLL A has first locked after ``rst_n``. It clears the capture
+  control of every channel (which then holds every ``adc_sclk`` domain in reset and restarts the
+  edge clocks), the FIFO read sides and the mark toggle, with ``x_ok`` low. A later loss of
+  LOCK is only reported, because a core reset would lose the triplicated schedule.
+* ``ctrl_clk``: released once PLL B has first locked. Nothing of this unit runs in it.
+* Holdover domain: reset by ``rst_n`` alone and selects the reference.
+
+After any of these resets a channel gives its first good sample after training and one FIFO
+start, never in the first cycle after the reset ends.
+
+Simulation models
+-----------------
+
+The models in ``rtl/sim`` are written from the documented behaviour of the primitives and are
+read by yosys only as black boxes. What each one assumes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Assumes
+   * - IDDRX2F
+     - Bits are taken on both ECLK edges. On each SCLK rising edge Q0..Q3 take the four bits
+       ending with the ECLK edge that coincides with it, Q0 first in time. Each rising ALIGNWD
+       (sampled on SCLK) moves the boundary one bit earlier, four slips return to the start.
+       RST clears the slip count and the outputs.
+   * - ODDRX2F
+     - D0..D3 taken on the SCLK rising edge go out one SCLK period later, D0 first, on
+       successive ECLK edges.
+   * - DELAYF
+     - 25 ps a tap, 128 taps, no fixed insertion delay. LOADN low returns to DEL_VALUE, a MOVE
+       rising edge steps one tap, up for DIRECTION 0, down for 1. CFLAG at the end of the range.
+       Transport delay.
+   * - ECLKSYNCB
+     - STOP is taken on the falling ECLKI edge and holds the output low.
+   * - CLKDIVF
+     - DIV 2.0 only. Output rises on the first CLKI edge after RST falls. A rising ALIGNWD
+       (sampled on CLKI) holds the output for one extra CLKI period.
+   * - EHXPLLL
+     - Outputs are phase locked to CLKI with the feedback output (FEEDBK_PATH) aligned to it.
+       Output phase is CPHASE + FPHASE/8 VCO periods. Acquisition after three input edges, LOCK
+       after 32 PFD edges within 100 ps, dropped on an error above a quarter period or a missing
+       input. A phase error is corrected at most 0.5% of the period per PFD edge; the input
+       period estimate moves at most 10 ppm per edge. Without input the frequency is held.
+       Dynamic phase shift, STDBY and the clock enables are not modelled.
+   * - DCSC
+     - SEL0 selects CLK0 and SEL1 selects CLK1. MODESEL high is a plain mux. MODESEL low
+       switches glitch-free on falling edges, holding the output low in between. DCSMODE is not
+       modelled.
+
+Verification
+------------
+
+``make unit-capture`` runs four channels with the clocking in Verilator. Each ADC is an
+``adc_lvds_source`` tied to the reference time, and every good sample is compared with the
+sample the contract puts at its tick. The run covers a start, six phase steps (the full target
+all 34 steps of 0.25 ns, each channel at a different phase), a restart of channel 1 at each of
+the 12 tick residues (training ended on all 12), a stopped ADC clock and its return, an FCO
+error, and a 20 us reference loss with holdover.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make unit-capture``
+     - pass, 445 us simulated in 7 s, 0 index errors, core_clk period 8.291 to 8.375 ns
+   * - ``make unit-capture-full``
+     - pass, 34 phase steps, 962 us simulated in 15 s
+   * - ``make unit-capture-icarus``
+     - pass, the short run in Icarus, about 3 minutes
+   * - rule skewed by one quarter (``+skew_rule=1``)
+     - fails, phase warnings on the channels near a boundary
+   * - rule skewed by two quarters (``+skew_rule=2``)
+     - fails, samples one index off
+   * - ``make ooc-capture`` (one channel, seed 1)
+     - adc_sclk 190 MHz, core_clk 202 MHz, both against 160 MHz; 393 LUT4, 94 CCU2C, 382 FF, 4 DPR16X4 a channel
+
+Not checked: the ``core_clk`` to ``core_clk_q`` path (6.25 ns, nextpnr treats the two as
+unrelated), the ``adc_sclk`` to ``core_clk`` crossings (synchronized, the FIFO memory read
+relies on the entry being written at least six cycles earlier), the clocking block in place and
+route, and K on silicon.

@@ -1,0 +1,307 @@
+// PLLs, reference holdover, edge clocks and domain resets of the slice.
+`default_nettype none
+/* verilator lint_off DECLFILENAME */
+
+module bf_clocking #(
+  parameter int HOLD_CHAN  = 2,
+  parameter int WALK_WAIT  = 480,   // adc_sclk cycles between holdover divider steps (4 us)
+  parameter int SETTLE     = 480    // adc_sclk cycles after a switch before clocks count as settled
+) (
+  input  wire        ref_clk,
+  input  wire        rst_n,
+
+  // ADC EDGE CLOCKS
+  input  wire  [3:0] adc_dco,
+  input  wire  [3:0] adc_eclk_stop,
+  input  wire  [3:0] adc_cdiv_rst,
+  input  wire  [3:0] adc_cdiv_align,
+  output wire  [3:0] adc_eclk,
+  output wire  [3:0] adc_sclk,
+
+  // LINK EDGE CLOCKS (bank 2, bank 3)
+  input  wire  [1:0] link_eclk_stop,
+  output wire  [1:0] link_eclk,
+
+  // CORE AND CONTROL
+  output wire        core_clk,
+  output wire        core_clk_q,    // core_clk delayed by 270 degrees
+  output wire        core_rst,
+  output wire        ctrl_clk,
+  output wire        ctrl_rst,
+
+  // STATUS (core_clk)
+  output logic       holdover,
+  output logic       clk_unsettled,
+  output logic       pll_lock
+);
+
+  // EDGE CLOCKS PER ADC
+  // CLKDIV0 of a side takes only ECLK0 and CLKDIV1 only ECLK1, so ADC 2 uses the bank 2
+  // ECLK0 sync and ADC 3 the bank 3 ECLK1 sync. The link takes the other sync in each bank.
+  for (genvar c = 0; c < 4; c++) begin : adc
+    ECLKSYNCB eclksync (
+      .ECLKI (adc_dco[c]),
+      .STOP  (adc_eclk_stop[c]),
+      .ECLKO (adc_eclk[c])
+    );
+
+    CLKDIVF #(.DIV("2.0")) clkdiv (
+      .CLKI    (adc_eclk[c]),
+      .RST     (adc_cdiv_rst[c]),
+      .ALIGNWD (adc_cdiv_align[c]),
+      .CDIVX   (adc_sclk[c])
+    );
+  end
+
+  // REFERENCE SELECT
+  wire hold_clk_sclk = adc_sclk[HOLD_CHAN];
+  wire pll_in;
+  logic use_hold;
+  logic hold_out;
+
+  // MODESEL high (plain mux) because the reference may be dead when we leave it.
+  // The select only changes while both inputs are low, so no runt pulse reaches the PLLs.
+  DCSC #(.DCSMODE("POS")) refsel (
+    .CLK0    (ref_clk),
+    .CLK1    (hold_out),
+    .SEL0    (~use_hold),
+    .SEL1    (use_hold),
+    .MODESEL (1'b1),
+    .DCSOUT  (pll_in)
+  );
+
+  /* verilator lint_off PINCONNECTEMPTY */
+
+  // PLL A: 10 MHz x 72 = 720 MHz VCO, CLKOP /3 link edge clock, CLKOS /6 core_clk (feedback),
+  // CLKOS2 /6 at 270 degrees for the mark phase monitor
+  wire pll_a_op, pll_a_os, pll_a_os2, pll_a_lock;
+
+  EHXPLLL #(
+    .CLKI_DIV      (1),
+    .CLKFB_DIV     (12),
+    .FEEDBK_PATH   ("INT_OS"),
+    .CLKOP_ENABLE  ("ENABLED"),
+    .CLKOP_DIV     (3),
+    .CLKOP_CPHASE  (2),
+    .CLKOP_FPHASE  (0),
+    .CLKOS_ENABLE  ("ENABLED"),
+    .CLKOS_DIV     (6),
+    .CLKOS_CPHASE  (5),
+    .CLKOS_FPHASE  (0),
+    .CLKOS2_ENABLE ("ENABLED"),
+    .CLKOS2_DIV    (6),
+    .CLKOS2_CPHASE (9),
+    .CLKOS2_FPHASE (4)
+  ) pll_a (
+    .CLKI (pll_in), .CLKFB (1'b0), .RST (1'b0), .STDBY (1'b0),
+    .PHASESEL1 (1'b0), .PHASESEL0 (1'b0), .PHASEDIR (1'b0), .PHASESTEP (1'b0),
+    .PHASELOADREG (1'b0), .PLLWAKESYNC (1'b0),
+    .ENCLKOP (1'b0), .ENCLKOS (1'b0), .ENCLKOS2 (1'b0), .ENCLKOS3 (1'b0),
+    .CLKOP (pll_a_op), .CLKOS (pll_a_os), .CLKOS2 (pll_a_os2), .CLKOS3 (),
+    .LOCK (pll_a_lock), .INTLOCK (), .REFCLK (), .CLKINTFB ()
+  );
+
+  assign core_clk   = pll_a_os;
+  assign core_clk_q = pll_a_os2;
+
+  // PLL B: 10 MHz x 60 = 600 MHz VCO, CLKOP /12 ctrl_clk
+  wire pll_b_op, pll_b_lock;
+
+  EHXPLLL #(
+    .CLKI_DIV     (1),
+    .CLKFB_DIV    (5),
+    .FEEDBK_PATH  ("INT_OP"),
+    .CLKOP_ENABLE ("ENABLED"),
+    .CLKOP_DIV    (12),
+    .CLKOP_CPHASE (11),
+    .CLKOP_FPHASE (0)
+  ) pll_b (
+    .CLKI (pll_in), .CLKFB (1'b0), .RST (1'b0), .STDBY (1'b0),
+    .PHASESEL1 (1'b0), .PHASESEL0 (1'b0), .PHASEDIR (1'b0), .PHASESTEP (1'b0),
+    .PHASELOADREG (1'b0), .PLLWAKESYNC (1'b0),
+    .ENCLKOP (1'b0), .ENCLKOS (1'b0), .ENCLKOS2 (1'b0), .ENCLKOS3 (1'b0),
+    .CLKOP (pll_b_op), .CLKOS (), .CLKOS2 (), .CLKOS3 (),
+    .LOCK (pll_b_lock), .INTLOCK (), .REFCLK (), .CLKINTFB ()
+  );
+
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign ctrl_clk = pll_b_op;
+
+  // LINK EDGE CLOCKS
+  for (genvar b = 0; b < 2; b++) begin : link
+    ECLKSYNCB eclksync (
+      .ECLKI (pll_a_op),
+      .STOP  (link_eclk_stop[b]),
+      .ECLKO (link_eclk[b])
+    );
+  end
+
+  // DOMAIN RESETS
+  // Each domain leaves reset once after its PLL first locks. A later loss of LOCK is only
+  // reported, because resetting the triplicated core would lose the schedule.
+  logic core_lock_seen, ctrl_lock_seen;
+  logic [1:0] core_lock_sync, ctrl_lock_sync;
+
+  always_ff @(posedge core_clk or negedge rst_n)
+    if (!rst_n) begin
+      core_lock_sync <= '0;
+      core_lock_seen <= 1'b0;
+    end else begin
+      core_lock_sync <= {core_lock_sync[0], pll_a_lock};
+      if (core_lock_sync[1])
+        core_lock_seen <= 1'b1;
+    end
+
+  always_ff @(posedge ctrl_clk or negedge rst_n)
+    if (!rst_n) begin
+      ctrl_lock_sync <= '0;
+      ctrl_lock_seen <= 1'b0;
+    end else begin
+      ctrl_lock_sync <= {ctrl_lock_sync[0], pll_b_lock};
+      if (ctrl_lock_sync[1])
+        ctrl_lock_seen <= 1'b1;
+    end
+
+  reset_sync core_reset (.clk(core_clk), .arst(!core_lock_seen), .rst(core_rst));
+  reset_sync ctrl_reset (.clk(ctrl_clk), .arst(!ctrl_lock_seen), .rst(ctrl_rst));
+
+  // HOLDOVER (adc_sclk of HOLD_CHAN)
+  logic hold_rst;
+  reset_sync hold_reset (.clk(hold_clk_sclk), .arst(!rst_n), .rst(hold_rst));
+
+  localparam int LOSS_CYCLES = 24;  // two reference periods without an edge
+  localparam int GOOD_EDGES  = 16;  // reference periods in a row before the walk starts
+  localparam logic [3:0] ALIGNED = 4'd1;  // divider count when an aligned edge is detected
+  localparam logic [3:0] QUIET   = 4'd8;  // divider count where both inputs are low
+
+  typedef enum logic [1:0] {H_REF, H_HOLD, H_WALK} hold_state_t;
+
+  (* async_reg = "true" *) logic [2:0] ref_sample;
+  logic        ref_rise;
+  logic [3:0]  divide;
+  logic [4:0]  since_edge;
+  logic        ref_present;
+  logic [4:0]  good_count;
+  logic [9:0]  wait_count;
+  logic [1:0]  aligned_count;
+  logic [3:0]  offset;
+  logic        step_later, step_earlier;
+  logic        unsettled_adc;
+  hold_state_t hold_state;
+
+  logic [3:0]  divide_next;
+
+  assign ref_rise = ref_sample[1] && !ref_sample[2];
+
+  always_comb
+    if (hold_state == H_REF && ref_rise)
+      divide_next = ALIGNED + 4'd1;
+    else if (divide == QUIET && step_later)
+      divide_next = QUIET;
+    else if (divide == QUIET && step_earlier)
+      divide_next = QUIET + 4'd2;
+    else
+      divide_next = (divide == 4'd11) ? 4'd0 : divide + 4'd1;
+  assign offset   = (divide >= ALIGNED) ? divide - ALIGNED : divide + 4'd12 - ALIGNED;
+
+  always_ff @(posedge hold_clk_sclk or posedge hold_rst)
+    if (hold_rst) begin
+      ref_sample    <= '0;
+      divide        <= '0;
+      hold_out      <= 1'b0;
+      since_edge    <= '0;
+      ref_present   <= 1'b0;
+      good_count    <= '0;
+      wait_count    <= '0;
+      aligned_count <= '0;
+      step_later    <= 1'b0;
+      step_earlier  <= 1'b0;
+      use_hold      <= 1'b0;
+      unsettled_adc <= 1'b1;
+      hold_state    <= H_REF;
+    end else begin
+      ref_sample <= {ref_sample[1:0], ref_clk};
+
+      // reference watch
+      if (ref_rise)
+        since_edge <= '0;
+      else if (since_edge != 5'(LOSS_CYCLES))
+        since_edge <= since_edge + 5'd1;
+      ref_present <= since_edge != 5'(LOSS_CYCLES);
+
+      if (ref_rise)
+        good_count <= (since_edge >= 5'd10 && since_edge <= 5'd12)
+                      ? (good_count == 5'(GOOD_EDGES) ? good_count : good_count + 5'd1) : '0;
+      else if (since_edge == 5'(LOSS_CYCLES))
+        good_count <= '0;
+
+      // divider, one step of one adc_sclk period at a time while walking
+      divide   <= divide_next;
+      hold_out <= divide_next < 4'd6;
+      if (divide == QUIET) begin
+        step_later   <= 1'b0;
+        step_earlier <= 1'b0;
+      end
+
+      if (wait_count != '1)
+        wait_count <= wait_count + 10'd1;
+      unsettled_adc <= wait_count < 10'(SETTLE) || hold_state == H_WALK;
+
+      case (hold_state)
+        H_REF:
+          if (!ref_present && divide == QUIET) begin
+            use_hold   <= 1'b1;
+            wait_count <= '0;
+            hold_state <= H_HOLD;
+          end
+        H_HOLD:
+          if (good_count == 5'(GOOD_EDGES)) begin
+            aligned_count <= '0;
+            hold_state    <= H_WALK;
+          end
+        default: begin
+          if (!ref_present)
+            hold_state <= H_HOLD;
+          else if (ref_rise) begin
+            if (offset == 4'd0) begin
+              if (aligned_count != 2'd2)
+                aligned_count <= aligned_count + 2'd1;
+            end else begin
+              aligned_count <= '0;
+              if (wait_count >= 10'(WALK_WAIT) && !step_later && !step_earlier) begin
+                step_later   <= offset <= 4'd6;
+                step_earlier <= offset > 4'd6;
+                wait_count   <= '0;
+              end
+            end
+          end else if (aligned_count == 2'd2 && wait_count >= 10'(WALK_WAIT) && divide == QUIET) begin
+            use_hold   <= 1'b0;
+            wait_count <= '0;
+            hold_state <= H_REF;
+          end
+        end
+      endcase
+    end
+
+  // CORE STATUS
+  (* async_reg = "true" *) logic [1:0] holdover_sync, unsettled_sync, lock_sync;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      holdover_sync  <= '0;
+      unsettled_sync <= '1;
+      lock_sync      <= '0;
+    end else begin
+      holdover_sync  <= {holdover_sync[0], use_hold};
+      unsettled_sync <= {unsettled_sync[0], unsettled_adc};
+      lock_sync      <= {lock_sync[0], pll_a_lock};
+    end
+
+  assign holdover      = holdover_sync[1];
+  assign clk_unsettled = unsettled_sync[1];
+  assign pll_lock      = lock_sync[1];
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,332 @@
+// Four-channel capture testbench: phase sweep, restarts, lost clocks and reference holdover.
+`timescale 1ps / 1ps
+`default_nettype none
+
+module tb_capture;
+
+  import bf_pkg::*;
+
+  localparam real TICK_PS = 100000.0 / 12.0;
+
+  // K: pin-to-sampling offset of this build, see the capture specification
+  localparam real K_NS = 1.0417;
+
+  // STIMULUS
+  logic        ref_clk = 1'b0;
+  logic        ref_on  = 1'b1;
+  logic        rst_n   = 1'b1;
+  logic [3:0]  kick    = '0;
+  logic [3:0]  dco, fco;
+  logic [11:0] data;
+
+  always begin
+    #50000;
+    if (ref_on)
+      ref_clk = ~ref_clk;
+    else
+      ref_clk = 1'b0;
+  end
+
+  adc_lvds_source #(.SEED(0), .HEX_FILE(""))  source0 (.dco(dco[0]), .fco(fco[0]), .data(data[2:0]));
+  adc_lvds_source #(.SEED(1))  source1 (.dco(dco[1]), .fco(fco[1]), .data(data[5:3]));
+  adc_lvds_source #(.SEED(2))  source2 (.dco(dco[2]), .fco(fco[2]), .data(data[8:6]));
+  adc_lvds_source #(.SEED(3))  source3 (.dco(dco[3]), .fco(fco[3]), .data(data[11:9]));
+
+  // DESIGN
+  wire [3:0] adc_eclk, adc_sclk, eclk_stop, cdiv_rst, cdiv_align;
+  wire       core_clk, core_clk_q, core_rst, ctrl_clk, ctrl_rst;
+  wire       holdover, clk_unsettled, pll_lock;
+  wire [1:0] link_eclk;
+
+  bf_clocking clocks (
+    .ref_clk, .rst_n,
+    .adc_dco (dco), .adc_eclk_stop (eclk_stop), .adc_cdiv_rst (cdiv_rst),
+    .adc_cdiv_align (cdiv_align), .adc_eclk, .adc_sclk,
+    .link_eclk_stop (2'b00), .link_eclk,
+    .core_clk, .core_clk_q, .core_rst, .ctrl_clk, .ctrl_rst,
+    .holdover, .clk_unsettled, .pll_lock
+  );
+
+  logic [63:0] tick = '0;
+  logic        core_mark;
+
+  // time counter: set from the reference time at the first lock, then one per core_clk edge
+  bit tick_set = 1'b0;
+
+  always @(posedge core_clk)
+    if (!tick_set && pll_lock) begin
+      tick     <= 64'($rtoi($realtime / TICK_PS + 0.5));
+      tick_set <= 1'b1;
+    end else
+      tick <= tick + 64'd1;
+
+  assign core_mark = tick % 12 == 0;
+
+  logic [3:0][2:0] mark_edge;
+  logic [3:0]      lost, fco_error, retrain, running, fill_error, phase_warn, x_ok, x_fco, trained;
+  logic [3:0][11:0] x;
+  logic [3:0][4:0]  fill;
+  logic [3:0][1:0]  phase;
+  logic [3:0][6:0]  tap_centre;
+  logic [3:0][1:0]  slip;
+
+  for (genvar c = 0; c < 4; c++) begin : chan
+    wire        adc_rst, word_ok, word_fco;
+    wire [11:0] word;
+
+    adc_capture capture (
+      .fco_pin (fco[c]), .data_pin (data[3*c +: 3]),
+      .adc_eclk (adc_eclk[c]), .adc_sclk (adc_sclk[c]),
+      .eclk_stop (eclk_stop[c]), .cdiv_rst (cdiv_rst[c]), .cdiv_align (cdiv_align[c]),
+      .core_clk, .core_rst, .retrain (retrain[c] || kick[c]), .lane_trim ('0),
+      .lost (lost[c]), .fco_error (fco_error[c]),
+      .adc_rst, .word, .word_ok, .word_fco, .trained (trained[c]), .tap_centre (tap_centre[c]), .slip (slip[c])
+    );
+
+    chan_fifo fifo (
+      .adc_sclk (adc_sclk[c]), .adc_rst, .adc_trained (trained[c]),
+      .adc_word (word), .adc_word_ok (word_ok), .adc_word_fco (word_fco),
+      .core_clk, .core_clk_q, .core_rst, .core_mark, .mark_edge (mark_edge[c]),
+      .hold (lost[c] || clk_unsettled), .retrain (retrain[c]),
+      .x (x[c]), .x_ok (x_ok[c]), .x_fco (x_fco[c]), .running (running[c]),
+      .fill_error (fill_error[c]), .fill (fill[c]), .phase (phase[c]), .phase_warn (phase_warn[c])
+    );
+  end
+
+  // EXPECTED SAMPLES
+  function automatic logic [11:0] pattern(input longint n, input int seed);
+    longint unsigned v;
+    v = longint'(n) * 64'd2654435761 + longint'(seed) * 64'd40503 + 64'd12345;
+    return v[18:7];
+  endfunction
+
+  // MARK_EDGE rule: quarter Q = floor((phi + K) / (T/4))
+  // +skew_rule=<quarters> moves the rule by whole quarter periods, which the checks must catch
+  real rule_skew_ns = 0.0;
+
+  function automatic logic [2:0] mark_edge_rule(input real phi_ns);
+    int quarter;
+    quarter = $rtoi((phi_ns + K_NS + rule_skew_ns) / (TICK_PS / 4000.0));
+    case (quarter)
+      0:       return 3'd5;
+      1, 2:    return 3'd2;
+      3, 4:    return 3'd3;
+      5, 6:    return 3'd0;
+      default: return 3'd1;
+    endcase
+  endfunction
+
+  task automatic set_phase(input int c, input real phi_ns);
+    case (c)
+      0: source0.phase_ns = phi_ns;
+      1: source1.phase_ns = phi_ns;
+      2: source2.phase_ns = phi_ns;
+      default: source3.phase_ns = phi_ns;
+    endcase
+    mark_edge[c] = mark_edge_rule(phi_ns);
+  endtask
+
+  // CHECKER
+  int errors = 0;
+  int checked [4] = '{0, 0, 0, 0};
+  int flagged [4] = '{0, 0, 0, 0};
+  bit measure_latency = 1'b0;
+  bit check_on = 1'b1;
+
+  task automatic fail(input string message);
+    errors = errors + 1;
+    $display("%t ERROR %s", $realtime, message);
+  endtask
+
+  always @(posedge core_clk)
+    for (int c = 0; c < 4; c++) begin
+      if (x_fco[c])
+        flagged[c] = flagged[c] + 1;
+      if (x_ok[c]) begin
+        checked[c] = checked[c] + 1;
+        if (measure_latency) begin
+          for (int d = 0; d < 64; d++)
+            if (pattern(longint'(tick) - d, c) == x[c] && checked[c] % 4096 == 1)
+              $display("%t chan %0d x matches sample tick-%0d", $realtime, c, d);
+        end else if (check_on && x[c] != pattern(longint'(tick) - LAT_CAPTURE, c)) begin
+          errors = errors + 1;
+          if (errors < 20)
+            $display("%t ERROR chan %0d tick %0d x %03h expected %03h", $realtime, c, tick, x[c],
+                     pattern(longint'(tick) - LAT_CAPTURE, c));
+        end
+      end
+    end
+
+  // core_clk period, from the first lock on
+  real core_last = 0.0;
+  real core_min = 1.0e9;
+  real core_max = 0.0;
+  bit  core_watch = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_watch) begin
+      if ($realtime - core_last < core_min) core_min = $realtime - core_last;
+      if ($realtime - core_last > core_max) core_max = $realtime - core_last;
+    end
+    core_last = $realtime;
+  end
+
+  // training end residues of channel 1
+  bit [11:0] residues = '0;
+
+  always @(posedge trained[1])
+    residues[tick % 12] = 1'b1;
+
+  // SCENARIO STEPS
+  task automatic wait_ticks(input int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic wait_running(input logic [3:0] mask, input int limit_us, input string what);
+    int waited;
+    waited = 0;
+    while ((running & mask) != mask && waited < limit_us * 120) begin
+      @(posedge core_clk);
+      waited = waited + 1;
+    end
+    if ((running & mask) != mask)
+      fail($sformatf("%s: channels %b not running after %0d us", what, mask & ~running, limit_us));
+  endtask
+
+  task automatic check_span(input string what);
+    int earlier [4];
+    for (int c = 0; c < 4; c++)
+      earlier[c] = checked[c];
+    wait_ticks(1200);
+    for (int c = 0; c < 4; c++)
+      if (checked[c] - earlier[c] < 1190)
+        fail($sformatf("%s: chan %0d gave %0d of 1200 samples", what, c, checked[c] - earlier[c]));
+    for (int c = 0; c < 4; c++)
+      if (phase_warn[c])
+        fail($sformatf("%s: chan %0d phase warning, bin %0d", what, c, phase[c]));
+  endtask
+
+  task automatic sweep_step(input int index);
+    string what;
+    for (int c = 0; c < 4; c++)
+      set_phase(c, 0.25 * ((index + 9 * c) % 34));
+    what = $sformatf("phase step %0d (%.2f %.2f %.2f %.2f ns)", index, source0.phase_ns,
+                     source1.phase_ns, source2.phase_ns, source3.phase_ns);
+    @(posedge core_clk) kick = '1;
+    @(posedge core_clk) kick = '0;
+    wait_ticks(200);
+    wait_running(4'b1111, 60, what);
+    check_span(what);
+    $display("%t %s fill %0d %0d %0d %0d", $realtime, what, fill[0], fill[1], fill[2], fill[3]);
+  endtask
+
+  task automatic residue_sweep();
+    for (int r = 0; r < 12; r++) begin
+      while (tick % 12 != 64'(r))
+        @(posedge core_clk);
+      kick[1] = 1'b1;
+      @(posedge core_clk) kick[1] = 1'b0;
+      wait_ticks(200);
+      if (running != 4'b1101)
+        fail($sformatf("restart at residue %0d: running %b", r, running));
+      wait_running(4'b0010, 60, $sformatf("restart at residue %0d", r));
+      check_span($sformatf("restart at residue %0d", r));
+    end
+    if (residues != '1)
+      fail($sformatf("training end residues seen %b", residues));
+  endtask
+
+  task automatic lost_clock();
+    real now;
+    now = $realtime;
+    source2.stop_from_ps[0] = now + 1.0e6;
+    source2.stop_to_ps[0]   = now + 5.0e6;
+    #2000000;
+    if (!lost[2] || x_ok[2])
+      fail("lost clock: channel 2 not declared lost");
+    if (running != 4'b1011)
+      fail($sformatf("lost clock: running %b", running));
+    wait_running(4'b0100, 80, "clock return");
+    check_span("clock return");
+  endtask
+
+  task automatic fco_fault();
+    int earlier;
+    earlier = flagged[3];
+    source3.fco_error_at = longint'(tick) + 500;
+    wait_ticks(600);
+    if (flagged[3] == earlier)
+      fail("FCO error: no flagged sample on channel 3");
+    wait_running(4'b1000, 80, "FCO error recovery");
+    check_span("FCO error recovery");
+  endtask
+
+  // The core moves by up to one ADC period in holdover, so the index is not checked there
+  task automatic reference_loss(input real off_us);
+    check_on = 1'b0;
+    ref_on   = 1'b0;
+    #(off_us * 1.0e6);
+    if (!holdover)
+      fail("reference loss: no holdover");
+    ref_on = 1'b1;
+    wait (!holdover);
+    wait (!clk_unsettled);
+    wait_ticks(200);
+    check_on = 1'b1;
+    wait_running(4'b1111, 80, "reference return");
+    check_span("reference return");
+  endtask
+
+  // SCENARIO
+  initial begin
+    int steps [$];
+    int skew_quarters;
+    if ($test$plusargs("measure"))
+      measure_latency = 1'b1;
+    if ($value$plusargs("skew_rule=%d", skew_quarters))
+      rule_skew_ns = skew_quarters * TICK_PS / 4000.0;
+    set_phase(0, 0.0);
+    set_phase(1, 2.25);
+    set_phase(2, 5.5);
+    set_phase(3, 7.75);
+    // reset given as an edge, so four-state simulators see the asynchronous assertion
+    #1000 rst_n = 1'b0;
+    #200000 rst_n = 1'b1;
+
+    wait (pll_lock);
+    @(posedge core_clk) core_watch = 1'b1;
+    wait_running(4'b1111, 100, "start");
+    check_span("start");
+
+    if ($test$plusargs("full"))
+      for (int i = 0; i < 34; i++) steps.push_back(i);
+    else
+      steps = '{1, 4, 5, 12, 21, 33};
+    foreach (steps[i])
+      sweep_step(steps[i]);
+
+    residue_sweep();
+    lost_clock();
+    fco_fault();
+    reference_loss(20.0);
+
+    $display("core_clk period %.1f to %.1f ps", core_min, core_max);
+    if (core_min < TICK_PS * 0.995 - 2.0)
+      fail("core_clk period below its bound");
+    for (int c = 0; c < 4; c++)
+      $display("chan %0d checked %0d flagged %0d", c, checked[c], flagged[c]);
+    if (errors != 0)
+      $fatal(1, "FAIL unit-capture: %0d errors", errors);
+    $display("PASS unit-capture");
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #(($test$plusargs("full") ? 3000.0 : 1000.0) * 1.0e6);
+    $fatal(1, "FAIL unit-capture: time-out");
+  end
+
+endmodule
+
+`default_nettype wire
