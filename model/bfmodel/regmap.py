@@ -28,8 +28,8 @@ REGS = {
     'TRANSITION': dict(addr=0x0041, count=1, stride=0x0, access='rw', kind='LIVE', group=None, width=17, reset=0x0, index=8, offset=202, fields={'SAMPLES': (16, 0)}),
     'COMMIT': dict(addr=0x0042, count=1, stride=0x0, access='w', kind='STROBE', group=None, width=32, reset=0x0, index=3, offset=0, fields={}),
     'COMMIT_STATUS': dict(addr=0x0043, count=1, stride=0x0, access='ro', kind='INTERNAL', group=None, width=24, reset=0x0, index=4, offset=0, fields={'STATE': (2, 0), 'REASON': (7, 4), 'ENTRY': (15, 8), 'GROUPS': (23, 16)}),
-    'MARK_EDGE': dict(addr=0x0100, count=4, stride=0x40, access='rw', kind='LIVE', group=None, width=2, reset=0x0, index=9, offset=219, fields={'EDGE': (1, 0)}),
-    'LANE_TRIM': dict(addr=0x0101, count=4, stride=0x40, access='rw', kind='LIVE', group=None, width=32, reset=0x0, index=13, offset=227, fields={'LANE0': (7, 0), 'LANE1': (15, 8), 'LANE2': (23, 16), 'FCO': (31, 24)}),
+    'MARK_EDGE': dict(addr=0x0100, count=4, stride=0x40, access='rw', kind='LIVE', group=None, width=3, reset=0x0, index=9, offset=219, fields={'EDGE': (2, 0)}),
+    'LANE_TRIM': dict(addr=0x0101, count=4, stride=0x40, access='rw', kind='LIVE', group=None, width=32, reset=0x0, index=13, offset=231, fields={'LANE0': (7, 0), 'LANE1': (15, 8), 'LANE2': (23, 16), 'FCO': (31, 24)}),
     'RETRAIN': dict(addr=0x0102, count=4, stride=0x40, access='w', kind='STROBE', group=None, width=32, reset=0x0, index=4, offset=0, fields={}),
     'PRI_LEN': dict(addr=0x0200, count=1, stride=0x0, access='rb', kind='BANK', group=0, width=7, reset=0x1, index=0, offset=0, fields={'LEN': (6, 0)}),
     'TX_LEN': dict(addr=0x0201, count=1, stride=0x0, access='rb', kind='BANK', group=0, width=16, reset=0x0, index=1, offset=7, fields={'LEN': (15, 0)}),
@@ -84,7 +84,7 @@ REGS = {
 
 TABLES = {
     'PRI': dict(base=0x1000, count=1, stride=0x0, depth=64, width=17, code=23, group=0, banked=True, ro=False, aw=7, id=0, unit='sequencer'),
-    'HB': dict(base=0x1100, count=4, stride=0x10, depth=16, width=16, code=22, group=2, banked=True, ro=False, aw=5, id=1, unit='ddc'),
+    'HB': dict(base=0x1100, count=4, stride=0x10, depth=16, width=12, code=18, group=2, banked=True, ro=False, aw=5, id=1, unit='ddc'),
     'FRAC': dict(base=0x1200, count=4, stride=0x100, depth=256, width=16, code=22, group=5, banked=True, ro=False, aw=9, id=5, unit='aligner'),
     'REPLICA': dict(base=0x4000, count=4, stride=0x400, depth=1024, width=28, code=35, group=4, banked=True, ro=False, aw=11, id=9, unit='calibration'),
     'WEIGHT': dict(base=0x8000, count=4, stride=0x400, depth=1024, width=32, code=39, group=6, banked=True, ro=False, aw=11, id=13, unit='sum'),
@@ -92,7 +92,7 @@ TABLES = {
     'TONE_NCO': dict(base=0xd000, count=4, stride=0x400, depth=1024, width=28, code=35, group=None, banked=False, ro=True, aw=10, id=21, unit='calibration'),
 }
 NTAB = 25
-LIVE_BITS = 355
+LIVE_BITS = 359
 BANK_BITS = 840
 
 
