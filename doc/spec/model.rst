@@ -54,6 +54,8 @@ fault is an error that names its place in the file.
        ``reset`` (domain core, ctrl or adc0 to adc3)
    * - ``pps``, ``telemetry``
      - 1PPS ticks, and the registers read at the end
+   * - ``description``, ``ci``
+     - free text, and whether CI runs the case at the top level
 
 A register value is an integer, ``{hz: f}`` for ``FTW`` (of 120 MHz) and ``TONE_FTW`` (of 60 MHz),
 or ``{ratio: [p, q]}`` for round(p/q x 2^32). Table generators:
