@@ -1,0 +1,37 @@
+# Weighted-sum unit targets, run from the repository root.
+
+WSUM_RTL   := rtl/bf_pkg.sv rtl/lib/secded.sv rtl/lib/tmr.sv rtl/lib/ram.sv rtl/wsum_decode.sv rtl/wsum.sv
+WSUM_BUILD := build/wsum
+WSUM_ENV   := TMPDIR=/tmp TERM=xterm
+WSUM_PY    := /usr/bin/python3
+
+.PHONY: unit-wsum lint-wsum ooc-wsum
+
+# UNIT TESTBENCH
+unit-wsum: lint-wsum
+	mkdir -p $(WSUM_BUILD)
+	$(WSUM_PY) tb/unit/wsum/gen.py --out $(WSUM_BUILD)/unit
+	iverilog -g2012 -DBF_SIM -o $(WSUM_BUILD)/tb_wsum.vvp $(WSUM_RTL) tb/unit/wsum/tb_wsum.sv
+	vvp -n $(WSUM_BUILD)/tb_wsum.vvp +dir=$(WSUM_BUILD)/unit
+
+# LINT
+lint-wsum:
+	$(WSUM_ENV) verilator --lint-only -Wall tb/unit/aligner/aligner.vlt --top-module wsum $(WSUM_RTL)
+	$(WSUM_ENV) verilator --lint-only -Wall -DBF_SIM tb/unit/aligner/aligner.vlt --top-module wsum $(WSUM_RTL)
+	iverilog -g2012 -o /dev/null $(WSUM_RTL)
+	$(WSUM_ENV) yosys -q -p "read_slang $(WSUM_RTL) --top wsum"
+
+# OUT-OF-CONTEXT TIMING
+WSUM_FREQ ?= 160
+WSUM_SEED ?= 1
+
+ooc-wsum:
+	mkdir -p $(WSUM_BUILD)
+	$(WSUM_ENV) yosys -q -l $(WSUM_BUILD)/synth.log \
+	  -p "read_slang $(WSUM_RTL) --top wsum; synth_ecp5 -nowidelut -top wsum -json $(WSUM_BUILD)/wsum.json; tee -o $(WSUM_BUILD)/synth_stat.txt stat"
+	rm -f $(WSUM_BUILD)/ooc_report.json
+	$(WSUM_ENV) nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
+	  --json $(WSUM_BUILD)/wsum.json --freq $(WSUM_FREQ) --seed $(WSUM_SEED) \
+	  --report $(WSUM_BUILD)/ooc_report.json --log $(WSUM_BUILD)/pnr.log > /dev/null 2>&1 || true
+	$(WSUM_PY) tb/unit/aligner/ooc_check.py $(WSUM_BUILD)/ooc_report.json $(WSUM_BUILD)/pnr.log \
+	  --target $(WSUM_FREQ) --stat $(WSUM_BUILD)/synth_stat.txt

@@ -1,0 +1,165 @@
+"""Stimulus and expected outputs of the weighted-sum unit testbench, from the bit-exact model."""
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "model"))
+from bfmodel import wsum as ws  # noqa: E402
+from bfmodel.aligner import LAT_ALIGN  # noqa: E402
+
+# STIMULUS KINDS
+RST, A, LN, MW, MR, UT, PRM, END, GARBAGE = range(9)
+# EVENT KINDS
+EV_ACK, EV_ECC = 1, 2
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--seed", type=int, default=11)
+    args = parser.parse_args()
+    rng = random.Random(args.seed)
+    args.out.mkdir(parents=True, exist_ok=True)
+
+    stim = []
+
+    def put(tick, kind, *fields):
+        fields = list(fields) + [0] * (8 - len(fields))
+        stim.append((tick, kind, [f & 0xFFFFFFFFFF for f in fields]))
+
+    put(0, RST, 1)
+    put(20, RST, 0)
+    prm = {"chan_sel": [2, 1], "weight_step": [2, 0], "sum_shift": [1, 0]}
+    put(1, PRM, prm["chan_sel"][0], prm["chan_sel"][1], prm["weight_step"][0], prm["weight_step"][1],
+        prm["sum_shift"][0], prm["sum_shift"][1])
+
+    # WEIGHT TABLES
+    # Weights near unity, with a few large ones so that sums saturate.
+    weights = []
+    for c in range(4):
+        per_bank = []
+        for bank in range(2):
+            table = []
+            for i in range(1024):
+                if rng.random() < 0.03:
+                    table.append((rng.choice([-32768, 32767]), rng.choice([-32768, 32767])))
+                else:
+                    table.append((rng.randint(-20000, 20000), rng.randint(-20000, 20000)))
+            per_bank.append(table)
+        weights.append(per_bank)
+    codes = [ws.weight_codes(w) for w in weights]
+    t = 30
+    for addr in range(2048):
+        put(t, MW, addr, codes[0][addr], codes[1][addr], codes[2][addr], codes[3][addr])
+        t += 1
+    events = []
+    for addr in (0, 1023, 1024, 2047):
+        t += 4
+        put(t, MR, addr)
+        events.append((t + 3, EV_ACK, tuple(codes[c][addr] for c in range(4))))
+
+    # LINES
+    # Line 1 uses the other bank (step, shift, selected channel), is longer than 1,024 weight steps and
+    # saturates. Line 2 comes after its start and is skipped, line 3 meets weight upsets, line 4 is
+    # taken on the last allowed tick and line 5 one tick later, so it is skipped.
+    u0 = max(300, (t - LAT_ALIGN) // 2 + 300)
+    lines = [
+        {"slot": 1, "ustart": u0, "len": 400, "banks": 0x00},
+        {"slot": 2, "ustart": u0 + 400 + 40, "len": 1100, "banks": 0x42},
+        {"slot": 3, "ustart": u0 + 1540 + 40, "len": 60, "banks": 0x00, "late": True},
+        {"slot": 4, "ustart": u0 + 1640 + 40, "len": 300, "banks": 0x00},
+        {"slot": 5, "ustart": u0 + 1980 + 40, "len": 50, "banks": 0x42},
+        {"slot": 6, "ustart": u0 + 2070 + 40, "len": 50, "banks": 0x00, "late": True},
+    ]
+
+    # ALIGNED STREAMS
+    aligned = [{} for _ in range(4)]
+    windows = {
+        0: [(0, 0, 400), (1, 0, 1100), (2, 0, 60), (3, 0, 300)],
+        1: [(0, 100, 400), (1, 0, 900), (2, 0, 60), (3, 30, 250)],
+        2: [(0, 0, 250), (1, 200, 1100), (3, 0, 300)],
+        3: [(0, 50, 350), (1, 0, 1100), (2, 10, 60), (3, 0, 120), (4, 0, 50), (5, 0, 50)],
+    }
+    for c, spans in windows.items():
+        for k, lo, hi in spans:
+            line = lines[k]
+            for j in range(lo, hi):
+                u = line["ustart"] + j
+                if k == 1 and 500 <= j < 540:
+                    i, q = rng.choice([-32768, 32767]), rng.choice([-32768, 32767])
+                else:
+                    i, q = rng.randint(-9000, 9000), rng.randint(-9000, 9000)
+                blank = int(k == 0 and c == 1 and 200 <= j < 204)
+                if blank:
+                    i = q = 0
+                perr = int(k == 0 and c == 3 and j == 77)
+                flag = int(blank or perr or rng.random() < 0.01)
+                aligned[c][u] = (i, q, 1, flag, blank, perr)
+
+    u_lo, u_hi = u0 - 20, lines[-1]["ustart"] + lines[-1]["len"] + 20
+    for u in range(u_lo, u_hi):
+        tick = 2 * u + LAT_ALIGN
+        values = [aligned[c].get(u, (0, 0, 0, 0, 0, 0)) for c in range(4)]
+        iq = [(v[0] & 0xFFFF) << 16 | (v[1] & 0xFFFF) for v in values]
+        bits = sum((v[2] | v[3] << 1 | v[4] << 2 | v[5] << 3) << (4 * c) for c, v in enumerate(values))
+        put(tick, A, u, *iq, bits)
+        put(tick + 1, GARBAGE, rng.getrandbits(32), rng.getrandbits(16))
+
+    # WEIGHT UPSETS
+    line3 = lines[3]
+    single = (2, (0 << 10) | (40 >> prm["weight_step"][0]), 17)
+    double = (0, (0 << 10) | (100 >> prm["weight_step"][0]), (3, 30))
+    t_up = 2 * (line3["ustart"] - 200) + LAT_ALIGN
+    put(t_up, UT, single[0], single[1], single[2])
+    put(t_up, UT, double[0], double[1], double[2][0])
+    put(t_up, UT, double[0], double[1], double[2][1])
+    codes_up = [list(cs) for cs in codes]
+    codes_up[single[0]][single[1]] ^= 1 << single[2]
+    codes_up[double[0]][double[1]] ^= (1 << double[2][0]) | (1 << double[2][1])
+
+    # DESCRIPTORS
+    # Presented as the sequencer does, one at a time after the previous take; the late one after
+    # its first sample.
+    for k, line in enumerate(lines):
+        line["present"] = 0
+        if k == 2:
+            line["present"] = 2 * line["ustart"] + LAT_ALIGN + 40
+        if k in (4, 5):
+            line["present"] = 2 * line["ustart"] + LAT_ALIGN - ws.FRONT_TAKE + (k == 5)
+        put(0, LN, k, line["slot"], line["ustart"], line["len"], line["banks"], line["present"])
+
+    out_a = ws.wsum(aligned, lines[:3], prm, codes)
+    out_b = ws.wsum(aligned, lines[3:], prm, codes_up)
+    assert any(o["slot"] == 5 for o in out_b) and not any(o["slot"] == 6 for o in out_b)
+    out = out_a + out_b
+    for o in out:
+        if o["fl_set"][double[0]] >> ws.F_ECC & 1:
+            events.append((ws.output_tick(o["u"]), EV_ECC, (0, 0, 0, 0)))
+
+    end_tick = ws.output_tick(u_hi) + 10
+    put(end_tick, END)
+    stim.sort(key=lambda s: (s[0], s[1]))
+    with open(args.out / "stim.txt", "w") as f:
+        for tick, kind, fields in stim:
+            f.write(f"{tick:x} {kind:x} " + " ".join(f"{v:x}" for v in fields) + "\n")
+    with open(args.out / "expect.txt", "w") as f:
+        for o in out:
+            fl = sum(o["fl_set"][c] << (8 * c) for c in range(4))
+            f.write(f"{ws.output_tick(o['u']):x} {o['slot']:x} {o['first']} {o['last']} "
+                    f"{o['s_i'] & 0xFFFF:x} {o['s_q'] & 0xFFFF:x} {o['s_flag']} "
+                    f"{o['ch_i'] & 0xFFFF:x} {o['ch_q'] & 0xFFFF:x} {o['ch_flag']} {fl:x}\n")
+    events.sort()
+    with open(args.out / "events.txt", "w") as f:
+        for tick, kind, values in events:
+            f.write(f"{tick:x} {kind:x} " + " ".join(f"{v:x}" for v in values) + "\n")
+
+    sat = sum(1 for o in out if abs(o["s_i"]) >= 32767 or abs(o["s_q"]) >= 32767)
+    print(f"wsum stimulus: {len(stim)} events, {len(out)} samples ({sat} saturated, "
+          f"{sum(o['s_flag'] for o in out)} flagged), {len(events)} events, end at tick {end_tick}")
+    assert sat > 0 and any(o["fl_set"][double[0]] >> ws.F_ECC & 1 for o in out)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,84 @@
+# Aligner and weighted sum: unit testbenches, out-of-context timing and figures
+
+We ran both units alone: the model-driven unit testbenches, nextpnr out of context at the 160 MHz aim,
+the fractional-delay design and the composite ripple figure. Everything was run from the repository root
+with `LAT_CAPTURE` = 17 and `LAT_ALIGN` = 4168.
+
+```
+make unit-aligner unit-wsum            # lint first, then Icarus against the models
+make ooc-aligner ooc-wsum              # seed 1
+make ooc-aligner ALIGNER_SEED=2 ALIGNER_BUILD=build/aligner/seed2
+make ooc-wsum WSUM_SEED=2 WSUM_BUILD=build/wsum/seed2
+/usr/bin/python3 scripts/design_fracdelay.py
+/usr/bin/python3 scripts/fig_fracdelay.py --plot build/aligner/fracdelay.png
+```
+
+## Results
+
+```
+tb_aligner: 6005 of 6005 words and 15 of 15 events compared, 0 errors   (arrival 2m + 31, + 15, + 46)
+tb_wsum: 1850 of 1850 words and 8 of 8 events compared, 0 errors
+fractional delay alone: worst ripple 0.0749 dB at set 0 (f = -0.250000), phase error 0.0092 rad
+composite ripple over +-20 MHz, 81 tones, 64 delay steps (DDC half-band + 7-tap fractional delay, bit-exact)
+  half 0 set  0 (delay -16/64): 0.0750 dB
+  half 1 set  0 (delay -48/64): 0.0748 dB
+worst composite ripple 0.0750 dB, limit 0.1 dB: PASS
+```
+
+| Unit | Fmax seed 1 | Fmax seed 2 | TRELLIS_COMB | LUT4 after synthesis | FF | EBR | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| aligner, one channel | 166.9 MHz | 171.0 MHz | 1,959 | 995 | 2,565 | 9 | 9 |
+| aligner, four (x4) | | | 7,836 | 3,980 | 10,260 | 36 | 36 |
+| requirement row, four | | | 6,400 LUT | | | 32 | 28 |
+| weighted sum | 173.1 MHz | 173.1 MHz | 2,047 | 1,175 | 3,364 | 20 | 6 |
+| requirement row | | | 3,500 LUT | | | 24 | 6 |
+
+TRELLIS_COMB counts every packed LUT position, including the two of each carry cell and those that
+LUT RAM takes (34 DPR16X4 in an aligner), so it is the figure to hold against a LUT row.
+
+The aligner testbench covers two banks with delays 2,047 and 0, a line still draining while the next
+window of the channel is written with the other bank, a span blanked by a transmit gate, four echo-buffer
+upsets (a data bit, W, a cleared word, P), factors early, on the last allowed tick and one tick late, a
+one-sample window, `y_ok` low, maintenance reads, a corrected table upset, and one upset in each kind of
+protected state (voted registers, queue and decision words, working coefficients), which must leave the
+outputs unchanged. Arrivals of 2m + 14 and 2m + 47, just outside the skid range, fail with 1,163 errors.
+A second copy of the current-bank register upset alongside the first fails with 207 errors. A corrupted
+expected word and a planted sign error in the correction each fail the testbench.
+
+The sum testbench covers two weight banks with different step, shift and selected channel, a line
+longer than 1,024 weight steps, saturating sums, staggered channel windows, blanked and parity flags, a
+single (corrected) and a double (flagged) weight upset, a line taken on the last allowed tick, and lines
+presented too late, which are skipped whole. A planted sign error in the imaginary part fails it.
+
+## Timing and size
+
+The first aligner met 170.4 MHz with 2,017 packed LUTs, but synthesis had merged the three copies of
+each working coefficient, because `keep` sat on the variables only. With `keep` on the always blocks,
+as the library does, the copies stayed (448 more flip-flops) and the echo-buffer read path failed.
+
+| Run | Change | Fmax seed 1 | TRELLIS_COMB |
+|---|---|---|---|
+| 1 | first version, working copies merged by synthesis | 170.4 MHz | 2,017 |
+| 2 | decision RAM holds 3 bits, skid buffer 16 deep, tick adders trimmed | 166.1 MHz | 1,820 |
+| 3 | copies kept | 153.5 MHz | 2,015 |
+| 4 | echo buffer as eight 512 x 36 blocks with output registers, read one tick earlier | 163.7 MHz | 2,253 |
+| 5 | 2,048 x 9 blocks (2:1 select), I and Q interleaved in the tap line, decision word SECDED | 167.6 MHz | 1,947 |
+| 6 | write offset 50 to centre the skid range on the DDC | 166.9 MHz | 1,959 |
+
+The run-3 critical path ran from the EBR output (4.26 ns clock to out) through the 8:1 bank select into
+the read register. The run-6 critical path is a correction multiplier (5.97 ns).
+
+The sum met 168.0 MHz until its line tags moved to the tick of the line actions, after which seed 1 gave
+154.4 MHz on a single-tick decode of the 39-bit weight word (six LUT levels, 6.48 ns). The decode now
+registers its syndrome between two ticks (170.1 MHz), and a hold register moves the outputs to even
+ticks, where the top level merges the sum's flags with the calibration's (173.1 MHz).
+
+## Not met or not run
+
+- The aligner's packed LUT count is 7,836 for four channels against the row's 6,400. The two voted
+  working sets and their bank select take about 336 positions a channel. Holding only the set of the
+  bank in use would save them, but needs a bank-switch sequence that a busy maintenance port cannot
+  starve.
+- The aligner uses 36 EBRs against 32 (the fractional-delay tables are outside the row) and 36
+  multipliers against 28 (the planned move of two multipliers from each DDC).
+- Only seeds 1 and 2 were run. No top-level run includes these units yet.
