@@ -91,34 +91,55 @@ module regfile
     .q({commit_state, commit_groups, commit_reason, commit_entry, active, dirty})
   );
 
-  // Index widths of the word arrays
-  localparam int LIW = $clog2(NLIVE);
-  localparam int BIW = $clog2(NBANK);
-  localparam int VIW = $clog2(NVALUE);
-  localparam int EIW = $clog2(NEVENT);
-  localparam int SIW = $clog2(NSTROBE);
-
+  logic       commit_locked;
   logic [7:0] locked;
-  assign locked = (commit_state == ST_CHECKING || commit_state == ST_PENDING) ? commit_groups : 8'h00;
+  logic [7:0] group_open;      // inactive bank may be written now
+
+  assign commit_locked = commit_state == ST_CHECKING || commit_state == ST_PENDING;
+  assign locked        = commit_locked ? commit_groups : 8'h00;
+
+  always_comb
+    for (int g = 0; g < 8; g++)
+      group_open[g] = BANKED_GROUPS[g] && !locked[g] && !(active[g] ? bank_used0[g] : bank_used1[g]);
 
   assign active_banks = active;
   assign cm_req       = commit_state == ST_CHECKING;
   assign cm_groups    = commit_groups;
 
   // HOST REQUEST SEQUENCE
-  typedef enum logic [2:0] {R_IDLE, R_DECODE, R_CHECK, R_EXECUTE, R_TABLE} req_state_t;
-  req_state_t  req_state;
-  logic [2:0]  kind;
-  logic [7:0]  index;
-  logic        tab_hit;
-  logic [5:0]  tab_id;
-  logic [9:0]  tab_offset;
-  logic        execute;
-  logic        tq_valid_d;
+  // The address is decoded over two cycles: the register page and the table regions first, then kind,
+  // index and table word from those one-hot lines.
+  typedef enum logic [2:0] {
+    R_IDLE, R_REGION, R_DECODE, R_SELECT, R_DECIDE, R_EXECUTE, R_TABLE
+  } req_state_t;
+  req_state_t      req_state;
+  logic [31:0]     page;           // 64-word page below 0x0800
+  logic [NTAB-1:0] region;         // table region
+  logic [10:0]     page_decode;
+  logic [16:0]     region_decode;
+  logic [2:0]      kind;
+  logic [7:0]      index;
+  logic            tab_hit;
+  logic [5:0]      tab_id;
+  logic [9:0]      tab_offset;
+  logic            decide;
+  logic            execute;
+  logic            table_go;
+
+  always_comb begin
+    page_decode   = '0;
+    region_decode = '0;
+    for (int p = 0; p < 32; p++)
+      if (page[p]) page_decode |= reg_decode({5'd0, 5'(p), hq_addr[5:0]});
+    for (int t = 0; t < NTAB; t++)
+      if (region[t]) region_decode |= {1'b1, 6'(t), hq_addr[9:0] & 10'(tab_depth(t) - 1)};
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       req_state  <= R_IDLE;
+      page       <= '0;
+      region     <= '0;
       kind       <= K_NONE;
       index      <= '0;
       tab_hit    <= 1'b0;
@@ -126,227 +147,237 @@ module regfile
       tab_offset <= '0;
     end else begin
       case (req_state)
-        R_IDLE:    if (hq_valid) req_state <= R_DECODE;
+        R_IDLE:    if (hq_valid) req_state <= R_REGION;
+        R_REGION: begin
+          for (int p = 0; p < 32; p++) page[p] <= hq_addr[15:11] == 5'd0 && hq_addr[10:6] == 5'(p);
+          for (int t = 0; t < NTAB; t++)
+            region[t] <= (hq_addr & ~16'(tab_depth(t) - 1)) == tab_base(t);
+          req_state <= R_DECODE;
+        end
         R_DECODE: begin
-          {kind, index}                 <= reg_decode(hq_addr);
-          {tab_hit, tab_id, tab_offset} <= tab_decode(hq_addr);
-          req_state                     <= R_CHECK;
+          {kind, index}                 <= page_decode;
+          {tab_hit, tab_id, tab_offset} <= region_decode;
+          req_state                     <= R_SELECT;
         end
-        R_CHECK:   req_state <= R_EXECUTE;
-        R_EXECUTE: begin
-          if (tq_valid_d) req_state <= R_TABLE;
-          else            req_state <= R_IDLE;
-        end
-        default:   if (ts_valid) req_state <= R_IDLE;
+        R_SELECT:  req_state <= R_DECIDE;
+        R_DECIDE:  req_state <= R_EXECUTE;
+        R_EXECUTE: req_state <= table_go ? R_TABLE : R_IDLE;
+        R_TABLE:   if (ts_valid) req_state <= R_IDLE;
+        default:   req_state <= R_IDLE;
       endcase
     end
   end
 
+  assign decide  = req_state == R_DECIDE;
   assign execute = req_state == R_EXECUTE;
 
-  // LIVE REGISTERS (triplicated)
+  // WORD SELECTS
+  // One-hot word selects, set for the decide cycle only. They feed the read multiplexers and the
+  // write enables, so neither needs the address decode in its own cycle.
+  localparam int NINTERNAL = 13;
+  localparam int I_PPS_HI = 0, I_PPS_LO = 1, I_TIME_HI = 2, I_TIME_LO = 3, I_COMMIT_STATUS = 4,
+                 I_FLAGS = 5, I_ACTIVE = 6, I_DIRTY = 7, I_IN_USE = 8, I_ECC_SINGLE = 9,
+                 I_ECC_DOUBLE = 10, I_DOUBLE_WHERE = 11, I_SCRUB_PASSES = 12;
+
+  logic [NLIVE-1:0]     sel_live;
+  logic [NBANK-1:0]     sel_bank;
+  logic [NVALUE-1:0]    sel_value;
+  logic [NEVENT-1:0]    sel_event;
+  logic [NSTROBE-1:0]   sel_strobe;
+  logic [NINTERNAL-1:0] sel_internal;
+  logic [NINTERNAL-1:0] internal_d;
+  logic [2:0]           group;
+  logic                 count_guard;    // COMMIT_COUNT or TRANSITION
+  logic                 table_ro;
+  logic                 table_banked;
+  logic [3:0]           table_top;      // bank bit position of a banked table
+
+  always_comb begin
+    internal_d = '0;
+    case (hq_addr)
+      A_PPS_LATCH_HI:     internal_d[I_PPS_HI]        = 1'b1;
+      A_PPS_LATCH_LO:     internal_d[I_PPS_LO]        = 1'b1;
+      A_TIME_NOW_HI:      internal_d[I_TIME_HI]       = 1'b1;
+      A_TIME_NOW_LO:      internal_d[I_TIME_LO]       = 1'b1;
+      A_COMMIT_STATUS:    internal_d[I_COMMIT_STATUS] = 1'b1;
+      A_FLAGS:            internal_d[I_FLAGS]         = 1'b1;
+      A_ACTIVE_BANKS:     internal_d[I_ACTIVE]        = 1'b1;
+      A_DIRTY_GROUPS:     internal_d[I_DIRTY]         = 1'b1;
+      A_BANKS_IN_USE:     internal_d[I_IN_USE]        = 1'b1;
+      A_ECC_SINGLE:       internal_d[I_ECC_SINGLE]    = 1'b1;
+      A_ECC_DOUBLE:       internal_d[I_ECC_DOUBLE]    = 1'b1;
+      A_ECC_DOUBLE_WHERE: internal_d[I_DOUBLE_WHERE]  = 1'b1;
+      A_SCRUB_PASSES:     internal_d[I_SCRUB_PASSES]  = 1'b1;
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      sel_live     <= '0;
+      sel_bank     <= '0;
+      sel_value    <= '0;
+      sel_event    <= '0;
+      sel_strobe   <= '0;
+      sel_internal <= '0;
+      group        <= 3'd7;
+      count_guard  <= 1'b0;
+      table_ro     <= 1'b1;
+      table_banked <= 1'b0;
+      table_top    <= '0;
+    end else begin
+      for (int i = 0; i < NLIVE; i++)   sel_live[i]   <= req_state == R_SELECT && kind == K_LIVE && index == 8'(i);
+      for (int i = 0; i < NBANK; i++)   sel_bank[i]   <= req_state == R_SELECT && kind == K_BANK && index == 8'(i);
+      for (int i = 0; i < NVALUE; i++)  sel_value[i]  <= req_state == R_SELECT && kind == K_VALUE && index == 8'(i);
+      for (int i = 0; i < NEVENT; i++)  sel_event[i]  <= req_state == R_SELECT && kind == K_EVENT && index == 8'(i);
+      for (int i = 0; i < NSTROBE; i++) sel_strobe[i] <= req_state == R_SELECT && kind == K_STROBE && index == 8'(i);
+      sel_internal <= req_state == R_SELECT && kind == K_INTERNAL ? internal_d : '0;
+      if (req_state == R_SELECT) begin
+        group        <= 3'd7;
+        if (kind == K_BANK) group <= 3'(bank_group(int'(index)));
+        else if (tab_hit)   group <= 3'(tab_group(int'(tab_id)));
+        count_guard  <= kind == K_LIVE && (index == 8'(L_COMMIT_COUNT) || index == 8'(L_TRANSITION));
+        table_ro     <= tab_ro(int'(tab_id));
+        table_banked <= tab_banked(int'(tab_id));
+        table_top    <= 4'(tab_aw(int'(tab_id)) - 1);
+      end
+    end
+  end
+
+  // WRITE ENABLES
+  // Each word has its own pair of enable flip-flops, so an enable drives at most 3 x 32 loads nearby.
+  // A write needs both, and one comes from the decide state, so a single upset never writes a word.
+  // The decision uses the commit state and banks in use of the decide cycle. Between it and the write
+  // one edge passes, in which only a commit of the same group could close the group or move its
+  // inactive bank, and that group is then already locked and refused.
+  logic [NLIVE-1:0] live_go;
   logic [NLIVE-1:0] live_we;
-  logic [31:0]      live_word [NLIVE];
+  logic [NBANK-1:0] bank_go;
+  logic [NBANK-1:0] bank_we0;
+  logic [NBANK-1:0] bank_we1;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      live_go  <= '0;
+      live_we  <= '0;
+      bank_go  <= '0;
+      bank_we0 <= '0;
+      bank_we1 <= '0;
+    end else begin
+      for (int i = 0; i < NLIVE; i++) begin
+        live_go[i] <= decide && sel_live[i];
+        live_we[i] <= sel_live[i] && hq_write &&
+                      !(commit_locked && (i == L_COMMIT_COUNT || i == L_TRANSITION));
+      end
+      for (int i = 0; i < NBANK; i++) begin
+        bank_go[i]  <= decide && sel_bank[i];
+        bank_we0[i] <= sel_bank[i] && hq_write && group_open[bank_group(i)] && active[bank_group(i)];
+        bank_we1[i] <= sel_bank[i] && hq_write && group_open[bank_group(i)] && !active[bank_group(i)];
+      end
+    end
+  end
+
+  // LIVE REGISTERS (triplicated)
+  logic [31:0] live_word [NLIVE];
 
   for (genvar i = 0; i < NLIVE; i++) begin : g_live
     localparam int OFF = live_off(i);
     localparam int W   = live_width(i);
     localparam logic [W-1:0] INIT = W'(live_reset(i));
     tmr_reg #(.W(W), .INIT(INIT)) word (
-      .clk, .rst, .en(live_we[i]), .d(hq_wdata[W-1:0]), .q(live[OFF +: W])
+      .clk, .rst, .en(live_go[i] && live_we[i]), .d(hq_wdata[W-1:0]), .q(live[OFF +: W])
     );
     assign live_word[i] = 32'(live[OFF +: W]);
   end
 
   logic rd_active;
-  logic [31:0] commit_count_word;
-  assign rd_active         = live_word[L_CTRL][F_CTRL_RD_ACTIVE];
-  assign scrub_en          = live_word[L_CTRL][F_CTRL_SCRUB_EN];
-  assign commit_count_word = live_word[L_COMMIT_COUNT];
-  assign cm_count          = commit_count_word;
-  assign cm_transition     = live[LO_TRANSITION +: 17];
+  assign rd_active     = live_word[L_CTRL][F_CTRL_RD_ACTIVE];
+  assign scrub_en      = live_word[L_CTRL][F_CTRL_SCRUB_EN];
+  assign cm_count      = live_word[L_COMMIT_COUNT];
+  assign cm_transition = live[LO_TRANSITION +: 17];
 
   // BANKED REGISTERS (both banks triplicated)
-  logic [NBANK-1:0] bank_we0;
-  logic [NBANK-1:0] bank_we1;
-  logic [31:0]      bank_word0 [NBANK];
-  logic [31:0]      bank_word1 [NBANK];
+  logic [31:0] bank_word0 [NBANK];
+  logic [31:0] bank_word1 [NBANK];
 
   for (genvar i = 0; i < NBANK; i++) begin : g_bank
     localparam int OFF = bank_off(i);
     localparam int W   = bank_width(i);
     localparam logic [W-1:0] INIT = W'(bank_reset(i));
     tmr_reg #(.W(W), .INIT(INIT)) word0 (
-      .clk, .rst, .en(bank_we0[i]), .d(hq_wdata[W-1:0]), .q(prm_bank0[OFF +: W])
+      .clk, .rst, .en(bank_go[i] && bank_we0[i]), .d(hq_wdata[W-1:0]), .q(prm_bank0[OFF +: W])
     );
     tmr_reg #(.W(W), .INIT(INIT)) word1 (
-      .clk, .rst, .en(bank_we1[i]), .d(hq_wdata[W-1:0]), .q(prm_bank1[OFF +: W])
+      .clk, .rst, .en(bank_go[i] && bank_we1[i]), .d(hq_wdata[W-1:0]), .q(prm_bank1[OFF +: W])
     );
     assign bank_word0[i] = 32'(prm_bank0[OFF +: W]);
     assign bank_word1[i] = 32'(prm_bank1[OFF +: W]);
   end
 
-  // ACCESS RULES
-  // Checked one cycle ahead of the access to keep the group lookup off the commit state path. A group
-  // can only become closed in between by a commit of that group, which locks it beforehand.
-  logic [2:0] group_d;
-  logic [2:0] group;
-  logic       group_open;
-  logic       write_bank;      // inactive bank of the group
-  logic       read_bank;
-  logic       table_ro;
-  logic       table_banked;
-  logic [3:0] table_top;       // bank bit position of a banked table
-  logic       commit_locked;
+  // DECISION
+  logic accept;
+  logic refuse;
+  logic accept_d;
+  logic refuse_d;
+  logic table_d;
+  logic dirty_go;
+  logic read_bank;
+  logic table_bank;
 
   always_comb begin
-    group_d = 3'd7;
-    if (kind == K_BANK) group_d = 3'(bank_group(int'(index)));
-    else if (tab_hit)   group_d = 3'(tab_group(int'(tab_id)));
+    accept_d = 1'b0;
+    refuse_d = 1'b0;
+    table_d  = 1'b0;
+    case (kind)
+      K_LIVE:   if (hq_write && count_guard && commit_locked) refuse_d = 1'b1;
+                else                                          accept_d = 1'b1;
+      K_BANK:   if (hq_write && !group_open[group]) refuse_d = 1'b1;
+                else                                accept_d = 1'b1;
+      K_STROBE: if (hq_write && index == 8'(ST_COMMIT) && commit_locked) refuse_d = 1'b1;
+                else                                                      accept_d = 1'b1;
+      K_VALUE, K_EVENT, K_INTERNAL: begin
+        if (hq_write) refuse_d = 1'b1;
+        else          accept_d = 1'b1;
+      end
+      K_LOCAL:  refuse_d = 1'b1;
+      default: begin
+        if (tab_hit) begin
+          if (hq_write && (table_ro || !group_open[group])) refuse_d = 1'b1;
+          else                                              table_d  = 1'b1;
+        end
+      end
+    endcase
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      group        <= 3'd7;
-      group_open   <= 1'b0;
-      write_bank   <= 1'b0;
-      read_bank    <= 1'b0;
-      table_ro     <= 1'b1;
-      table_banked <= 1'b0;
-      table_top    <= '0;
-    end else if (req_state == R_CHECK) begin
-      group        <= group_d;
-      group_open   <= BANKED_GROUPS[group_d] && !locked[group_d] &&
-                      !(active[group_d] ? bank_used0[group_d] : bank_used1[group_d]);
-      write_bank   <= !active[group_d];
-      read_bank    <= rd_active ? active[group_d] : !active[group_d];
-      table_ro     <= tab_ro(int'(tab_id));
-      table_banked <= tab_banked(int'(tab_id));
-      table_top    <= 4'(tab_aw(int'(tab_id)) - 1);
-    end
-  end
-
-  assign commit_locked = commit_state == ST_CHECKING || commit_state == ST_PENDING;
-
-  // TELEMETRY STATE
-  logic [31:0] time_hi;
-  logic [31:0] pps_hi;
-  logic        ecc_double_flag;
-  logic [15:0] event_count [NEVENT];
-  logic [15:0] scrub_single_count;
-  logic [15:0] scrub_double_count;
-  logic [15:0] dp_single_count;
-  logic [15:0] dp_double_count;
-  logic [16:0] double_where;
-  logic [31:0] scrub_passes;
-
-  // READ SELECTION
-  // The words of each kind are selected a cycle before the access and the kinds merged in it, because one
-  // multiplexer over all words does not fit in a cycle.
-  logic [31:0] part_live;
-  logic [31:0] part_bank0;
-  logic [31:0] part_bank1;
-  logic [31:0] part_value;
-  logic [31:0] part_event;
-  logic [31:0] part_internal;
-
-  always_ff @(posedge clk) begin
-    if (req_state == R_CHECK) begin
-      part_live  <= live_word[index[LIW-1:0]];
-      part_bank0 <= bank_word0[index[BIW-1:0]];
-      part_bank1 <= bank_word1[index[BIW-1:0]];
-      part_value <= tlm_value[index[VIW-1:0]];
-      part_event <= 32'(event_count[index[EIW-1:0]]);
-      case (hq_addr)
-        A_PPS_LATCH_HI:     part_internal <= pps_hi;
-        A_PPS_LATCH_LO:     part_internal <= pps_latch[31:0];
-        A_TIME_NOW_HI:      part_internal <= time_hi;
-        A_TIME_NOW_LO:      part_internal <= tick[31:0];
-        A_COMMIT_STATUS:    part_internal <= {8'h00, commit_groups, commit_entry, commit_reason, 1'b0, commit_state};
-        A_FLAGS:            part_internal <= 32'(ecc_double_flag);
-        A_ACTIVE_BANKS:     part_internal <= 32'(active);
-        A_DIRTY_GROUPS:     part_internal <= 32'(dirty);
-        A_BANKS_IN_USE:     part_internal <= {16'h0000, bank_used1, bank_used0};
-        A_ECC_SINGLE:       part_internal <= {dp_single_count, scrub_single_count};
-        A_ECC_DOUBLE:       part_internal <= {dp_double_count, scrub_double_count};
-        A_ECC_DOUBLE_WHERE: part_internal <= 32'(double_where);
-        A_SCRUB_PASSES:     part_internal <= scrub_passes;
-        default:            part_internal <= '0;
-      endcase
-    end
-  end
-
-  // EXECUTE
-  logic        accept;
-  logic        refuse;
-  logic        commit_go;
-  logic [31:0] read_value;
-
-  always_comb begin
-    accept     = 1'b0;
-    refuse     = 1'b0;
-    tq_valid_d = 1'b0;
-    commit_go  = 1'b0;
-    live_we    = '0;
-    bank_we0   = '0;
-    bank_we1   = '0;
-    read_value = '0;
-    if (execute) begin
-      case (kind)
-        K_LIVE: begin
-          if (hq_write && commit_locked && (index == 8'(L_COMMIT_COUNT) || index == 8'(L_TRANSITION))) begin
-            refuse = 1'b1;
-          end else begin
-            accept = 1'b1;
-            live_we[index[LIW-1:0]] = hq_write;
-          end
-          read_value = part_live;
-        end
-        K_BANK: begin
-          if (hq_write) begin
-            if (group_open) begin
-              accept = 1'b1;
-              if (write_bank) bank_we1[index[BIW-1:0]] = 1'b1;
-              else            bank_we0[index[BIW-1:0]] = 1'b1;
-            end else begin
-              refuse = 1'b1;
-            end
-          end else begin
-            accept     = 1'b1;
-            read_value = read_bank ? part_bank1 : part_bank0;
-          end
-        end
-        K_STROBE: begin
-          if (!hq_write) begin
-            accept = 1'b1;
-          end else if (index == 8'(ST_COMMIT) && commit_locked) begin
-            refuse = 1'b1;
-          end else begin
-            accept    = 1'b1;
-            commit_go = index == 8'(ST_COMMIT);
-          end
-        end
-        K_VALUE, K_EVENT, K_INTERNAL: begin
-          if (hq_write) refuse = 1'b1;
-          else          accept = 1'b1;
-          case (kind)
-            K_VALUE: read_value = part_value;
-            K_EVENT: read_value = part_event;
-            default: read_value = part_internal;
-          endcase
-        end
-        K_LOCAL: refuse = 1'b1;
-        default: begin
-          if (tab_hit) begin
-            if (hq_write && (table_ro || !group_open)) refuse = 1'b1;
-            else tq_valid_d = 1'b1;
-          end
-        end
-      endcase
+      accept     <= 1'b0;
+      refuse     <= 1'b0;
+      table_go   <= 1'b0;
+      dirty_go   <= 1'b0;
+      read_bank  <= 1'b0;
+      table_bank <= 1'b0;
+      strobe     <= '0;
+    end else begin
+      strobe   <= '0;
+      dirty_go <= 1'b0;
+      if (decide) begin
+        accept     <= accept_d;
+        refuse     <= refuse_d;
+        table_go   <= table_d;
+        // A table write marks its group when it is issued, because the port never refuses it afterwards.
+        dirty_go   <= hq_write && ((kind == K_BANK && accept_d) || table_d) && BANKED_GROUPS[group];
+        read_bank  <= rd_active ? active[group] : !active[group];
+        table_bank <= hq_write || !rd_active ? !active[group] : active[group];
+        if (hq_write && accept_d) strobe <= sel_strobe;
+      end
     end
   end
 
   // COMMIT NEXT STATE
+  logic commit_go;
+  assign commit_go = strobe[ST_COMMIT];
+
   always_comb begin
     commit_state_d  = commit_state;
     commit_groups_d = commit_groups;
@@ -370,8 +401,74 @@ module regfile
       dirty_d        = dirty & ~commit_groups & BANKED_GROUPS;
     end
 
-    // A table write marks its group when it is issued, because the port never refuses it afterwards.
-    if (hq_write && ((kind == K_BANK && accept) || tq_valid_d) && BANKED_GROUPS[group]) dirty_d[group] = 1'b1;
+    if (dirty_go) dirty_d[group] = 1'b1;
+  end
+
+  // TELEMETRY STATE
+  logic [31:0] time_hi;
+  logic [31:0] pps_hi;
+  logic        ecc_double_flag;
+  logic [15:0] event_count [NEVENT];
+  logic [15:0] scrub_single_count;
+  logic [15:0] scrub_double_count;
+  logic [15:0] dp_single_count;
+  logic [15:0] dp_double_count;
+  logic [16:0] double_where;
+  logic [31:0] scrub_passes;
+
+  // READ SELECTION
+  // Each kind is reduced by AND-OR over its one-hot selects in the decide cycle and registered, and the
+  // kinds are merged in the execute cycle. Unselected kinds are zero.
+  logic [31:0] internal_word [NINTERNAL];
+  logic [31:0] or_live;
+  logic [31:0] or_bank0;
+  logic [31:0] or_bank1;
+  logic [31:0] or_value;
+  logic [31:0] or_event;
+  logic [31:0] or_internal;
+  logic [31:0] part_live;
+  logic [31:0] part_bank0;
+  logic [31:0] part_bank1;
+  logic [31:0] part_value;
+  logic [31:0] part_event;
+  logic [31:0] part_internal;
+
+  assign internal_word[I_PPS_HI]        = pps_hi;
+  assign internal_word[I_PPS_LO]        = pps_latch[31:0];
+  assign internal_word[I_TIME_HI]       = time_hi;
+  assign internal_word[I_TIME_LO]       = tick[31:0];
+  assign internal_word[I_COMMIT_STATUS] = {8'h00, commit_groups, commit_entry, commit_reason, 1'b0, commit_state};
+  assign internal_word[I_FLAGS]         = 32'(ecc_double_flag);
+  assign internal_word[I_ACTIVE]        = 32'(active);
+  assign internal_word[I_DIRTY]         = 32'(dirty);
+  assign internal_word[I_IN_USE]        = {16'h0000, bank_used1, bank_used0};
+  assign internal_word[I_ECC_SINGLE]    = {dp_single_count, scrub_single_count};
+  assign internal_word[I_ECC_DOUBLE]    = {dp_double_count, scrub_double_count};
+  assign internal_word[I_DOUBLE_WHERE]  = 32'(double_where);
+  assign internal_word[I_SCRUB_PASSES]  = scrub_passes;
+
+  always_comb begin
+    or_live     = '0;
+    or_bank0    = '0;
+    or_bank1    = '0;
+    or_value    = '0;
+    or_event    = '0;
+    or_internal = '0;
+    for (int i = 0; i < NLIVE; i++)     or_live     |= sel_live[i] ? live_word[i] : 32'h0;
+    for (int i = 0; i < NBANK; i++)     or_bank0    |= sel_bank[i] ? bank_word0[i] : 32'h0;
+    for (int i = 0; i < NBANK; i++)     or_bank1    |= sel_bank[i] ? bank_word1[i] : 32'h0;
+    for (int i = 0; i < NVALUE; i++)    or_value    |= sel_value[i] ? tlm_value[i] : 32'h0;
+    for (int i = 0; i < NEVENT; i++)    or_event    |= sel_event[i] ? 32'(event_count[i]) : 32'h0;
+    for (int i = 0; i < NINTERNAL; i++) or_internal |= sel_internal[i] ? internal_word[i] : 32'h0;
+  end
+
+  always_ff @(posedge clk) begin
+    part_live     <= or_live;
+    part_bank0    <= or_bank0;
+    part_bank1    <= or_bank1;
+    part_value    <= or_value;
+    part_event    <= or_event;
+    part_internal <= or_internal;
   end
 
   // ANSWER
@@ -385,30 +482,29 @@ module regfile
       tq_table  <= '0;
       tq_addr   <= '0;
       tq_wdata  <= '0;
-      strobe    <= '0;
       time_hi   <= '0;
       pps_hi    <= '0;
     end else begin
       hs_valid <= 1'b0;
-      tq_valid <= tq_valid_d;
-      strobe   <= '0;
-      if (execute && !tq_valid_d) begin
+      tq_valid <= execute && table_go;
+      if (execute && !table_go) begin
         hs_valid  <= 1'b1;
         hs_status <= accept ? ACCEPTED : refuse ? REFUSED : UNKNOWN;
-        hs_rdata  <= hq_write ? 32'h0 : read_value;   // a read that is not accepted selects zero
-        if (kind == K_STROBE && hq_write && accept) strobe[index[SIW-1:0]] <= 1'b1;
+        // A write, or a read that is not accepted, answers zero.
+        hs_rdata  <= hq_write ? 32'h0 : part_live | (read_bank ? part_bank1 : part_bank0) |
+                                        part_value | part_event | part_internal;
       end
-      if (req_state == R_CHECK && kind == K_INTERNAL && !hq_write) begin
-        if (hq_addr == A_TIME_NOW_LO)  time_hi <= tick[63:32];
-        if (hq_addr == A_PPS_LATCH_LO) pps_hi  <= pps_latch[63:32];
+      if (!hq_write) begin
+        if (sel_internal[I_TIME_LO]) time_hi <= tick[63:32];
+        if (sel_internal[I_PPS_LO])  pps_hi  <= pps_latch[63:32];
       end
-      if (tq_valid_d) begin
+      if (execute && table_go) begin
         tq_write  <= hq_write;
         tq_table  <= tab_id;
         tq_wdata  <= hq_wdata;
         tq_addr   <= TAB_AW_MAX'(tab_offset);
         // Banked tables take the bank above the word address: writes the inactive bank, reads per RD_ACTIVE.
-        if (table_banked) tq_addr[table_top] <= hq_write ? write_bank : read_bank;
+        if (table_banked) tq_addr[table_top] <= table_bank;
       end
       if (req_state == R_TABLE && ts_valid) begin
         hs_valid  <= 1'b1;

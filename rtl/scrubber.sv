@@ -84,10 +84,21 @@ module scrubber
   logic [TAB_CW_MAX-1:0] code_q;
 
   // WALK
-  logic [TAB_AW_MAX:0] table_words;
-  logic                last_word;
-  assign table_words = (TAB_AW_MAX + 1)'(tab_depth(int'(scrub_table))) << tab_banked(int'(scrub_table));
-  assign last_word   = (TAB_AW_MAX + 1)'(scrub_word) == table_words - 1'b1;
+  // The last-word compare is registered. The walk position moves at most once in five cycles, so the
+  // flag is always current when the walk moves on.
+  logic last_word;
+  logic last_word_d;
+
+  always_comb begin
+    last_word_d = 1'b0;
+    for (int t = 0; t < NTAB; t++)
+      if (scrub_table == 6'(t))
+        last_word_d = scrub_word == TAB_AW_MAX'((tab_depth(t) << tab_banked(t)) - 1);
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) last_word <= 1'b0;
+    else     last_word <= last_word_d;
 
   logic [15:0] where_addr;
   logic        where_bank;

@@ -96,7 +96,7 @@ is sampled.
 3. The core side stores the answer and raises ``ack``. The port takes the answer and drops ``req``.
 4. The core side drops ``ack`` and ``busy``, and the port waits until it sees both low.
 
-A register access takes 5 ``core_clk`` cycles in the core and the whole exchange about 300 ns. A
+A register access takes 7 ``core_clk`` cycles in the core and the whole exchange about 300 ns. A
 table access adds the maintenance port time of the next section, and the worst case (a scrub word ahead of
 it and a port that answers only at its time-out) stays below 1 us, well inside the 2 us between frames.
 
@@ -225,6 +225,29 @@ Register values reach the units as three flat vectors: ``live`` and, for banked 
 (``BO_``/``BW_`` for banked ones) in ``bf_regmap_pkg``. Write strobes leave as one-cycle pulses on
 ``strobe[ST_<name> + c]``.
 
+Request pipeline
+~~~~~~~~~~~~~~~~
+
+A request passes six registered stages, because a single-cycle path from the address to the write
+enables of about 2,000 triplicated bits does not fit in a ``core_clk`` cycle:
+
+- region: one-hot register page (64 words below 0x0800) and table region of the address;
+- decode: kind, word index, table and table word from those lines;
+- select: one-hot word selects, set for the decide cycle only;
+- decide: accept or refuse, write enables, and the read multiplexers reduced per kind;
+- execute: the registers load, the kinds of read data are merged and the answer is registered;
+- table: a table access waits for the maintenance bus.
+
+Every word has two enable flip-flops, one from the decide state and one from the access rules, and the
+word loads only when both are set. An enable therefore drives at most 96 loads next to its word, and a
+single upset in the request pipeline never writes a register.
+
+The decision reads the commit state, ``active_banks`` and ``bank_used0``/``bank_used1`` of the decide
+cycle, and the write follows one edge later. In that edge a group can only close, or swap its inactive
+bank, through ``cm_done`` of a pending commit that includes it, and such a group was already locked in the
+decide cycle and the write refused. A new commit cannot start in between because requests are served one
+at a time. The bank of a register read is chosen in the same decide cycle as its data is taken.
+
 Protected state and its cost
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -235,7 +258,7 @@ table stays in scrubbed SECDED RAM in its unit. A ``tmr_reg`` bit costs three fl
 (the shared vote and the load multiplexer). Telemetry counters, snapshots and the host handshake are not
 protected, because an upset there changes a count or one answer and never the schedule.
 
-.. list-table:: Out-of-context synthesis (``synth_ecp5 -nowidelut``)
+.. list-table:: Out-of-context synthesis (``synth_ecp5 -nowidelut``, each block as top)
    :header-rows: 1
 
    * - Block
@@ -243,12 +266,16 @@ protected, because an upset there changes a count or one answer and never the sc
      - FF
      - CCU2C
    * - ``regfile``
-     - 8,376
-     - 7,036
+     - 8,097
+     - 7,419
      - 200
    * - of which triplicated storage (2,074 bits)
      - about 4,150
      - 6,222
+     -
+   * - of which read multiplexers
+     - about 3,150
+     - 176
      -
    * - ``scrubber``
      - 1,418
@@ -263,11 +290,11 @@ protected, because an upset there changes a count or one answer and never the sc
      - 192
      - 3
 
-This is above the requirement table's allowance for host port, telemetry and register file. The rest of
-``regfile`` is mainly the read multiplexer over about 170 words. The remedy we see is to keep both banks
-in one SECDED block RAM, scrubbed like the tables, and to let each unit hold triplicated only the values of
-the event it is processing. That changes the banked-parameter interface of every unit and is not done
-here.
+This is above the requirement table's allowance for host port, telemetry and register file. The read
+multiplexers select over about 4,000 bits (170 words) with one-hot selects and an AND-OR tree, which
+costs about 0.75 LUT4 a bit without wide multiplexers. The remedy we see is to keep both banks in one
+SECDED block RAM, scrubbed like the tables, and to let each unit hold triplicated only the values of the
+event it is processing. That changes the banked-parameter interface of every unit and is not done here.
 
 Telemetry
 ~~~~~~~~~
@@ -415,8 +442,7 @@ write held against the scrub read-modify-write of the same word, a core reset in
 in the first cycles after it, a ``ctrl_clk`` reset in mid-frame followed by a frame in the first cycle
 after it, and a ``ctrl_clk`` reset with a write in flight. ``make unit-host-icarus`` runs the same test in
 Icarus. ``make ooc-host`` synthesizes the block and times ``ctrl_clk`` at 66.5 MHz and ``core_clk`` at
-160 MHz out of context. On seed 1 ``ctrl_clk`` reaches 152.9 MHz and ``core_clk`` only 101.9 MHz, so
-the core side misses both its target and the 120 MHz clock. The failing paths run from the decoded
-request and the commit state through the accept decision to the write enables of the triplicated
-registers and to the answer, with four fifths of the delay in routing across about 7,000 flip-flops.
-Registering the write enables and the accept decision one cycle ahead is the next step.
+160 MHz out of context. On seeds 1 and 2 ``core_clk`` reaches 131.4 and 130.0 MHz, above the 120 MHz
+clock but short of the 160 MHz target. The worst paths now lie in the scrubber, from the port
+acknowledge multiplexer and the wait counter of the waiting state to the walk position, and registering
+the selected acknowledge is the next step.
