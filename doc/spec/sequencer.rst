@@ -1,0 +1,265 @@
+Sequencer
+=========
+
+The sequencer runs the pulse schedule, the receive windows, the time counter and the TRM
+lines. It is built as three copies of ``seq_core`` (instances ``u_copy_a``, ``u_copy_b`` and
+``u_copy_c`` in ``sequencer``). Every copy votes the state of all three bit by bit and computes
+its next state from that vote, so an upset copy is repaired on the next edge. Every output is
+voted once more at the top. Registers that are recomputed every tick from the voted state (the
+event pipeline, the table read data and the output registers) are not fed back, because an
+upset in one of them lasts one tick and is outvoted at the output.
+
+The copies carry ``keep`` and ``keep_hierarchy``. ``scripts/check_tmr.py`` synthesizes the
+sequencer, flattens the netlist and counts the cells under each copy name. It fails when a
+copy is missing or holds less than 95% of the cells of the largest copy.
+
+The bit-exact model is ``model/bfmodel/sequencer.py`` (function ``simulate``). It follows the
+voted state tick by tick and gives the pulse list, the descriptors, the TRM pin edges, the
+commit outcomes, the time counter of every tick and the fault levels.
+
+Time counter
+------------
+
+The counter ``tick`` is 64 bits and counts core_clk cycles. The reference and 1PPS pins are
+sampled on the falling edge of core_clk, then pass two rising-edge stages, and an edge is
+detected two ticks after the rising clock edge that is coincident with it.
+
+The mark is asserted every twelfth tick. A reference edge detected at a mark phase other than
+the expected one realigns the mark and sets the sticky ``mark_slip`` status. The reference is
+declared lost after 24 ticks without an edge, and it is declared back after three consecutive
+edge spacings of exactly 12 ticks.
+
+A host load (``time_load`` with ``time_value`` = V) is armed until the next 1PPS. The load acts
+in the tick before the following mark, so the counter reads V + 12 on that mark and read V on
+the mark before it. With the 1PPS edge on a reference edge, the counter therefore reads V on
+the core_clk edge coincident with the 1PPS edge. A 1PPS edge that arrives up to 3 ticks early
+or 8 ticks late against the mark is still taken as the 1PPS of that mark.
+
+We assume the 1PPS edge lies within ±3 ns of the reference edge at the pins, after board and
+input delays. The falling-edge sample then stays 1.17 ns or more from the edge on either side
+of the 4.17 ns half period, so every 1PPS lands on the same tick.
+
+``pps_latch`` holds the counter value at the last 1PPS edge (detection tick minus 2). After a
+load the counter is checked at every 1PPS. With the reference present, the counter is set on
+the mark to the expected value (the value at the previous 1PPS plus ``TICKS_PER_PPS``), which
+changes nothing when the count is right, and ``time_confirmed`` is asserted. If no 1PPS arrives
+within half a second of the expected one, the expectation moves on by one second and the
+sticky ``pps_miss`` status is set.
+
+Reference outage
+~~~~~~~~~~~~~~~~
+
+While the reference is lost the counter runs on the holdover clock and ``time_confirmed`` is
+deasserted. Every 1PPS latch taken during the outage is compared with the expected value and
+the difference is kept as the drift. When the reference returns, the counter is stepped back by
+the last drift on the next mark. The remaining error is at most the drift gathered since that
+1PPS. The counter stays unconfirmed until the next 1PPS with the reference present sets it to
+the expected value. ``ref_lost`` and ``time_unconf`` are levels, and the framer ORs them over the
+samples of each line into trailer word T1 (bits 0 and 1), so every line that holds a sample
+taken before the counter is confirmed again is flagged.
+
+The schedule is kept in counter time, so a step of the counter moves the pulses that follow it.
+A line in flight during a step has its gates shortened or lengthened by the step and is always
+flagged.
+
+Schedule
+--------
+
+The host gives an epoch {time, pulse count, PRI index} and pulses ``sched_start`` while
+``sched_run`` is high. The start is refused (sticky ``start_err``) unless the schedule is
+stopped, a configuration has been accepted by a commit, and the index is below ``PRI_LEN``.
+Pulse k + 1 follows pulse k by ``2 * PRI[i_k]`` ticks, with the index wrapping at ``PRI_LEN``.
+The epoch time is taken as even.
+
+Pulse k is allocated 1024 ticks before T_k. After a start the sequencer first steps through
+the table without allocating, for every pulse whose allocation tick has passed, and then
+resumes at the next pulse. Each step takes one table read (four ticks plus up to one tick of
+read slot), so a catch-up over n pulses takes about 5n ticks. The restored epoch after a reload
+is the one recorded by the last commit (``epoch_*_rec``), so the schedule steps through the
+table that the commit brought in.
+
+Slots
+-----
+
+Pulse k takes slot ``k mod 8``. The slot holds the transmit sample index T_k/2 (low 32 bits),
+the low byte of k, the PRI index, the bank vector and the low 16 bits of the PRI entry. It is
+released by the framer (``rel_valid``, ``rel_slot``) when the line's trailer has left. When the
+slot of a due pulse is still valid, the pulse is skipped and the sticky ``overrun`` status is
+set. The full pulse count of a line is rebuilt from the next pulse count and the low byte, so
+a line must be taken within 255 pulses of its transmit.
+
+``bank_used0[g]`` and ``bank_used1[g]`` are set while a valid slot names bank 0 or bank 1 of
+group g. The register file refuses host writes to a bank in use.
+
+Commit
+------
+
+The register file raises ``cm_req`` with ``cm_count`` (K), ``cm_transition`` (X, samples) and
+``cm_groups``, and holds them until ``cm_ack``. The sequencer starts the check on the rising
+edge of ``cm_req``. ``cm_ack`` is a one-tick pulse with ``cm_accept``, ``cm_reason`` and
+``cm_entry``. ``cm_done`` pulses when pulse K takes the new banks. While the schedule is
+stopped an accepted commit takes effect at once.
+
+Pulse K is the first with the toggled groups. The interval from pulse K - 1 to pulse K is
+``PRI[i_{K-1}] + X``. A commit that toggles SCHED starts the new table at index 0 at pulse K;
+any other commit keeps the index running. The commit records the epoch {T_K, K, i_K}.
+
+The check works on offsets in samples from a pulse (pulse 0). For each enabled channel c the
+window runs from a_c = RANGE_DELAY + WIN_DELAY_c to b_c = a_c + WIN_LEN_c. The line runs from
+u_s = min(a_c + INT_DELAY_c) to u_e = max(b_c + INT_DELAY_c). Pulse j follows at o_j, the sum
+of the j intervals before it. The guard G is 16 samples, the smallest whole number of samples
+that covers the 31-tick decimator span.
+
+.. list-table:: Commit check rules
+   :header-rows: 1
+
+   * - Code
+     - Reason
+     - Rule (refused when violated)
+   * - 1
+     - length
+     - 1 <= PRI_LEN <= 64
+   * - 2
+     - no channel
+     - at least one channel enabled
+   * - 3
+     - line length
+     - u_e - u_s <= 65535
+   * - 4
+     - guard
+     - a_c >= TX_LEN + G; for j = 1..4, o_j >= b_c + G or o_j + TX_LEN_j + G <= a_c; o_1 + a_c(1) >= TX_LEN + G
+   * - 5
+     - depth
+     - o_5 >= b_c + G (at most four pulses in flight)
+   * - 6
+     - lead
+     - o_1 >= TX_LEN + 256 and o_1 + a_c(1) >= b_c + 256 (descriptors shown 256 samples ahead)
+   * - 7
+     - gap
+     - o_1 + u_s(1) >= u_e + 32
+   * - 8
+     - slots
+     - o_8 >= u_e + 2816 (the slot is free again before pulse k + 8 is allocated)
+   * - 9
+     - late
+     - the step into pulse K has not begun when the check ends
+
+Values marked (1) belong to the pulse after pulse 0, TX_LEN_j to pulse j. The slot rule counts
+512 samples of allocation lead, LAT_ALIGN / 2 = 2176 samples to the sum output and 128 samples
+for the trailer and the framer backlog. The 128 samples are an assumption about the framer.
+
+The new configuration is checked for every start position of its table (offset 0). While the
+schedule runs, every position of the change is checked as well: pulse 0 is one of the last
+eight old pulses (offset m = 1..8 old pulses ahead of K), with every start position of the old
+table, the transition X in the interval from pulse m - 1 to pulse m, and the new table from
+pulse m on. The first failure refuses the commit with the start position as ``cm_entry`` and
+the offset m in ``status[14:11]``. With ``check_off`` asserted a failing commit is accepted
+anyway, and ``status[15]`` records that it was not checked.
+
+The check reads one table entry every four ticks on the odd read slot. It takes about
+32 x (PRI_LEN_new + 8 PRI_LEN_old) ticks when the schedule runs (about 154 us for two 64-entry
+tables), 32 x PRI_LEN_new ticks while it is stopped, and less when it refuses early. A commit must be requested that long before
+pulse K - 1 is allocated.
+
+Events and lines
+----------------
+
+The tx descriptor is the same on all four channels. A tx or rx descriptor is shown from the end
+of the previous event of its channel (or from the allocation) until its last sample has passed
+the counter, and the commit check keeps that at least 256 samples ahead of the start. The line
+descriptor is shown once the slot's PRI entry is known and is taken by ``ln_valid`` and
+``ln_ready``. ``ln_valid`` is low in the tick after a take.
+
+TRM outputs
+-----------
+
+The gates are computed for the counter value two ticks ahead and pass two registers, the last
+one at the top level. A pin therefore changes on the core_clk edge that starts the tick it
+belongs to, plus the clock-to-pad delay: ``trm_tx_gate`` is high on all four lines for ticks
+[T_k, T_k + 2 TX_LEN), ``trm_rx_gate[c]`` for the ticks of the window of channel c except during
+a transmit gate, and ``trm_cal_en[c]`` for the first ``TONE_LEN_c`` samples of the window.
+``trm_atten[5c+4:5c]`` follows the window bank of the rx event shown for channel c, so it
+settles at the end of the previous window. A receive window that meets a transmit gate sets
+the sticky ``interlock`` status.
+
+PRI table
+---------
+
+The table is 128 SECDED words of 23 bits (two banks of 64 entries, bank bit on top of the
+address) in one ``ram_tdp``. Port A serves the copies: the voted address is registered, read,
+and registered again, and each copy decodes the word and registers it. Even ticks belong to
+the schedule and odd ticks to the commit check. Port B is the maintenance port, with every
+input registered. ``mp_ack`` and ``mp_rcode`` follow ``mp_req`` by three ticks.
+
+Status
+------
+
+.. list-table:: status
+   :header-rows: 1
+
+   * - Bit
+     - Meaning
+   * - 1
+     - overrun (sticky)
+   * - 2
+     - start refused (sticky)
+   * - 3
+     - interlock (sticky)
+   * - 4, 5
+     - PRI table single, double error (sticky)
+   * - 6
+     - time known
+   * - 7
+     - pps_miss (sticky)
+   * - 8
+     - mark_slip (sticky)
+   * - 9
+     - configuration accepted
+   * - 10
+     - commit check busy
+   * - 14:11
+     - offset of the last check result
+   * - 15
+     - last commit accepted unchecked
+
+Verification
+------------
+
+``make unit-sequencer`` builds the Verilator testbench ``tb/unit/sequencer/tb_sequencer.sv``,
+which replays a stimulus file written from the model and logs every descriptor, TRM pin change,
+commit outcome, fault level, latch and upset. ``run_unit.py`` compares the log with the model,
+with ``TICKS_PER_PPS`` = 12,000 so a run covers several seconds of 1PPS.
+
+.. list-table:: Unit cases
+   :header-rows: 1
+
+   * - Case
+     - Content
+   * - dither
+     - four-entry dithered table, four pulses in flight, three channels
+   * - commit_groups
+     - commit at pulse 108 changing WINDOW, TONE, ALIGN and DDC
+   * - transition
+     - new three-entry table with a 600-sample transition interval
+   * - guard
+     - gaps of 0, 1, 15 and 16 samples before transmit k + 4 (only 16 accepted), then a late commit
+   * - interlock
+     - window across a transmit with the check off, receive gate and flag
+   * - time_load
+     - loads at 1PPS with -3 ns, 0 and +3 ns skew, counter read back
+   * - reload
+     - stop and restart from the epoch, pulses on the original grid
+   * - upset
+     - ten bit flips in single copies, repaired on the next edge with the outputs unchanged
+   * - reference_loss
+     - outage over two 1PPS with drift, correction on return, flagged lines
+
+Departures and additions
+------------------------
+
+* The line descriptor adds ``ln_ready`` (the framer's take), and the time tag is formed by the
+  framer from ``tick``.
+* The per-line fault flags come from the framer sampling ``ref_lost`` and ``time_unconf``.
+* ``RANGE_DELAY`` is 20 bits, as in the register map.
+* ``check_off`` has no register yet. ``sched_run`` is the RUN bit of CTRL.
+* ``cm_entry`` carries the start position, and the offset of the change is in ``status``.

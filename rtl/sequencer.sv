@@ -1,0 +1,369 @@
+// Triplicated sequencer with voted feedback, output voters and the SECDED PRI table.
+`default_nettype none
+
+module sequencer #(
+  parameter logic [31:0] TICKS_PER_PPS = 32'd120_000_000
+) (
+  input  logic                  clk,           // core_clk
+  input  logic                  rst_n,
+  input  logic                  ref_pin,
+  input  logic                  pps_pin,
+
+  // HOST COMMANDS
+  input  logic                  time_load,
+  input  logic [63:0]           time_value,
+  input  logic                  sched_run,
+  input  logic                  sched_start,
+  input  logic [63:0]           epoch_time,
+  input  logic [31:0]           epoch_count,
+  input  logic [5:0]            epoch_index,
+  input  logic                  check_off,
+
+  // COMMIT PORT
+  input  logic                  cm_req,
+  input  logic [31:0]           cm_count,
+  input  logic [16:0]           cm_transition,
+  input  logic [7:0]            cm_groups,
+  output logic                  cm_ack,
+  output logic                  cm_accept,
+  output logic [7:0]            cm_entry,
+  output logic [3:0]            cm_reason,
+  output logic                  cm_done,
+  output logic [7:0]            bank_used0,
+  output logic [7:0]            bank_used1,
+
+  // BANKED PARAMETERS
+  input  logic [1:0][6:0]       prm_pri_len,
+  input  logic [1:0][15:0]      prm_tx_len,
+  input  logic [1:0][19:0]      prm_range_delay,
+  input  logic [1:0][3:0][15:0] prm_win_delay,
+  input  logic [1:0][3:0][15:0] prm_win_len,
+  input  logic [1:0][3:0]       prm_chan_en,
+  input  logic [1:0][3:0][4:0]  prm_atten,
+  input  logic [1:0][3:0][10:0] prm_tone_len,
+  input  logic [1:0][3:0][10:0] prm_int_delay,
+
+  // PRI TABLE MAINTENANCE PORT
+  input  logic                  mp_req,
+  input  logic                  mp_we,
+  input  logic [6:0]            mp_addr,
+  input  logic [22:0]           mp_wcode,
+  output logic                  mp_ack,
+  output logic [22:0]           mp_rcode,
+
+  // TIME
+  output logic [63:0]           tick,
+  output logic                  mark,
+
+  // EVENTS
+  output logic [3:0]            tx_valid,
+  output logic [3:0][31:0]      tx_start,
+  output logic [3:0][15:0]      tx_len,
+  output logic [3:0][2:0]       tx_slot,
+  output logic [3:0][7:0]       tx_banks,
+  output logic [3:0]            rx_valid,
+  output logic [3:0][31:0]      rx_start,
+  output logic [3:0][15:0]      rx_len,
+  output logic [3:0][2:0]       rx_slot,
+  output logic [3:0][7:0]       rx_banks,
+
+  // LINES
+  output logic                  ln_valid,
+  input  logic                  ln_ready,
+  output logic [2:0]            ln_slot,
+  output logic [31:0]           ln_ustart,
+  output logic [15:0]           ln_len,
+  output logic [7:0]            ln_banks,
+  output logic [31:0]           ln_count,
+  output logic [5:0]            ln_pri_index,
+  output logic [15:0]           ln_pri,
+  input  logic                  rel_valid,
+  input  logic [2:0]            rel_slot,
+  output logic [7:0]            slot_valid,
+  output logic [7:0]            cur_banks,
+
+  // TRM
+  output logic [3:0]            trm_tx_gate,
+  output logic [3:0]            trm_rx_gate,
+  output logic [3:0]            trm_cal_en,
+  output logic [19:0]           trm_atten,
+
+  // STATUS
+  output logic                  ref_lost,
+  output logic                  time_unconf,
+  output logic                  running,
+  output logic [31:0]           pulse_count,
+  output logic [15:0]           status,
+  output logic [63:0]           epoch_time_rec,
+  output logic [31:0]           epoch_count_rec,
+  output logic [5:0]            epoch_index_rec,
+  output logic [63:0]           pps_latch
+);
+
+  localparam int SW = 1172;
+
+  // COPY OUTPUTS
+  // Each copy drives one bundle. Fields are packed in the order of the list below.
+  typedef struct packed {
+    logic             pri_req;
+    logic [6:0]       pri_addr;
+    logic [63:0]      tick;
+    logic             mark;
+    logic             tx_valid;
+    logic [31:0]      tx_start;
+    logic [15:0]      tx_len;
+    logic [2:0]       tx_slot;
+    logic [7:0]       tx_banks;
+    logic [3:0]       rx_valid;
+    logic [3:0][31:0] rx_start;
+    logic [3:0][15:0] rx_len;
+    logic [3:0][2:0]  rx_slot;
+    logic [3:0][7:0]  rx_banks;
+    logic             ln_valid;
+    logic [2:0]       ln_slot;
+    logic [31:0]      ln_ustart;
+    logic [15:0]      ln_len;
+    logic [7:0]       ln_banks;
+    logic [31:0]      ln_count;
+    logic [5:0]       ln_pri_index;
+    logic [15:0]      ln_pri;
+    logic [7:0]       slot_valid;
+    logic [7:0]       cur_banks;
+    logic             cm_ack;
+    logic             cm_accept;
+    logic [7:0]       cm_entry;
+    logic [3:0]       cm_reason;
+    logic             cm_done;
+    logic [7:0]       bank_used0;
+    logic [7:0]       bank_used1;
+    logic [3:0]       trm_tx_gate;
+    logic [3:0]       trm_rx_gate;
+    logic [3:0]       trm_cal_en;
+    logic [19:0]      trm_atten;
+    logic             ref_lost;
+    logic             time_unconf;
+    logic             running;
+    logic [31:0]      pulse_count;
+    logic [15:0]      status;
+    logic [63:0]      epoch_time_rec;
+    logic [31:0]      epoch_count_rec;
+    logic [5:0]       epoch_index_rec;
+    logic [63:0]      pps_latch;
+  } out_t;
+
+  logic [SW-1:0] state_a, state_b, state_c;
+  out_t          out_a, out_b, out_c, out_v;
+  logic [22:0]   pri_code;
+
+  // THREE COPIES
+  // keep_hierarchy stops flattening, so the copies are never merged. The
+  // netlist check counts the cells under each instance name.
+  (* keep, keep_hierarchy *)
+  seq_core #(.SW(SW), .TICKS_PER_PPS(TICKS_PER_PPS)) u_copy_a (
+    .clk, .rst_n, .ref_pin, .pps_pin,
+    .peer_a (state_b), .peer_b (state_c), .state (state_a),
+    .time_load, .time_value, .sched_run, .sched_start, .epoch_time, .epoch_count, .epoch_index,
+    .check_off, .cm_req, .cm_count, .cm_transition, .cm_groups,
+    .cm_ack (out_a.cm_ack), .cm_accept (out_a.cm_accept), .cm_entry (out_a.cm_entry),
+    .cm_reason (out_a.cm_reason), .cm_done (out_a.cm_done),
+    .bank_used0 (out_a.bank_used0), .bank_used1 (out_a.bank_used1),
+    .prm_pri_len, .prm_tx_len, .prm_range_delay, .prm_win_delay, .prm_win_len, .prm_chan_en,
+    .prm_atten, .prm_tone_len, .prm_int_delay,
+    .ln_ready, .rel_valid, .rel_slot,
+    .pri_req (out_a.pri_req), .pri_addr (out_a.pri_addr), .pri_code,
+    .tick (out_a.tick), .mark (out_a.mark),
+    .tx_valid (out_a.tx_valid), .tx_start (out_a.tx_start), .tx_len (out_a.tx_len),
+    .tx_slot (out_a.tx_slot), .tx_banks (out_a.tx_banks),
+    .rx_valid (out_a.rx_valid), .rx_start (out_a.rx_start), .rx_len (out_a.rx_len),
+    .rx_slot (out_a.rx_slot), .rx_banks (out_a.rx_banks),
+    .ln_valid (out_a.ln_valid), .ln_slot (out_a.ln_slot), .ln_ustart (out_a.ln_ustart),
+    .ln_len (out_a.ln_len), .ln_banks (out_a.ln_banks), .ln_count (out_a.ln_count),
+    .ln_pri_index (out_a.ln_pri_index), .ln_pri (out_a.ln_pri),
+    .slot_valid (out_a.slot_valid), .cur_banks (out_a.cur_banks),
+    .trm_tx_gate (out_a.trm_tx_gate), .trm_rx_gate (out_a.trm_rx_gate),
+    .trm_cal_en (out_a.trm_cal_en), .trm_atten (out_a.trm_atten),
+    .ref_lost (out_a.ref_lost), .time_unconf (out_a.time_unconf), .running (out_a.running),
+    .pulse_count (out_a.pulse_count), .status (out_a.status),
+    .epoch_time_rec (out_a.epoch_time_rec), .epoch_count_rec (out_a.epoch_count_rec),
+    .epoch_index_rec (out_a.epoch_index_rec), .pps_latch (out_a.pps_latch)
+  );
+
+  (* keep, keep_hierarchy *)
+  seq_core #(.SW(SW), .TICKS_PER_PPS(TICKS_PER_PPS)) u_copy_b (
+    .clk, .rst_n, .ref_pin, .pps_pin,
+    .peer_a (state_a), .peer_b (state_c), .state (state_b),
+    .time_load, .time_value, .sched_run, .sched_start, .epoch_time, .epoch_count, .epoch_index,
+    .check_off, .cm_req, .cm_count, .cm_transition, .cm_groups,
+    .cm_ack (out_b.cm_ack), .cm_accept (out_b.cm_accept), .cm_entry (out_b.cm_entry),
+    .cm_reason (out_b.cm_reason), .cm_done (out_b.cm_done),
+    .bank_used0 (out_b.bank_used0), .bank_used1 (out_b.bank_used1),
+    .prm_pri_len, .prm_tx_len, .prm_range_delay, .prm_win_delay, .prm_win_len, .prm_chan_en,
+    .prm_atten, .prm_tone_len, .prm_int_delay,
+    .ln_ready, .rel_valid, .rel_slot,
+    .pri_req (out_b.pri_req), .pri_addr (out_b.pri_addr), .pri_code,
+    .tick (out_b.tick), .mark (out_b.mark),
+    .tx_valid (out_b.tx_valid), .tx_start (out_b.tx_start), .tx_len (out_b.tx_len),
+    .tx_slot (out_b.tx_slot), .tx_banks (out_b.tx_banks),
+    .rx_valid (out_b.rx_valid), .rx_start (out_b.rx_start), .rx_len (out_b.rx_len),
+    .rx_slot (out_b.rx_slot), .rx_banks (out_b.rx_banks),
+    .ln_valid (out_b.ln_valid), .ln_slot (out_b.ln_slot), .ln_ustart (out_b.ln_ustart),
+    .ln_len (out_b.ln_len), .ln_banks (out_b.ln_banks), .ln_count (out_b.ln_count),
+    .ln_pri_index (out_b.ln_pri_index), .ln_pri (out_b.ln_pri),
+    .slot_valid (out_b.slot_valid), .cur_banks (out_b.cur_banks),
+    .trm_tx_gate (out_b.trm_tx_gate), .trm_rx_gate (out_b.trm_rx_gate),
+    .trm_cal_en (out_b.trm_cal_en), .trm_atten (out_b.trm_atten),
+    .ref_lost (out_b.ref_lost), .time_unconf (out_b.time_unconf), .running (out_b.running),
+    .pulse_count (out_b.pulse_count), .status (out_b.status),
+    .epoch_time_rec (out_b.epoch_time_rec), .epoch_count_rec (out_b.epoch_count_rec),
+    .epoch_index_rec (out_b.epoch_index_rec), .pps_latch (out_b.pps_latch)
+  );
+
+  (* keep, keep_hierarchy *)
+  seq_core #(.SW(SW), .TICKS_PER_PPS(TICKS_PER_PPS)) u_copy_c (
+    .clk, .rst_n, .ref_pin, .pps_pin,
+    .peer_a (state_a), .peer_b (state_b), .state (state_c),
+    .time_load, .time_value, .sched_run, .sched_start, .epoch_time, .epoch_count, .epoch_index,
+    .check_off, .cm_req, .cm_count, .cm_transition, .cm_groups,
+    .cm_ack (out_c.cm_ack), .cm_accept (out_c.cm_accept), .cm_entry (out_c.cm_entry),
+    .cm_reason (out_c.cm_reason), .cm_done (out_c.cm_done),
+    .bank_used0 (out_c.bank_used0), .bank_used1 (out_c.bank_used1),
+    .prm_pri_len, .prm_tx_len, .prm_range_delay, .prm_win_delay, .prm_win_len, .prm_chan_en,
+    .prm_atten, .prm_tone_len, .prm_int_delay,
+    .ln_ready, .rel_valid, .rel_slot,
+    .pri_req (out_c.pri_req), .pri_addr (out_c.pri_addr), .pri_code,
+    .tick (out_c.tick), .mark (out_c.mark),
+    .tx_valid (out_c.tx_valid), .tx_start (out_c.tx_start), .tx_len (out_c.tx_len),
+    .tx_slot (out_c.tx_slot), .tx_banks (out_c.tx_banks),
+    .rx_valid (out_c.rx_valid), .rx_start (out_c.rx_start), .rx_len (out_c.rx_len),
+    .rx_slot (out_c.rx_slot), .rx_banks (out_c.rx_banks),
+    .ln_valid (out_c.ln_valid), .ln_slot (out_c.ln_slot), .ln_ustart (out_c.ln_ustart),
+    .ln_len (out_c.ln_len), .ln_banks (out_c.ln_banks), .ln_count (out_c.ln_count),
+    .ln_pri_index (out_c.ln_pri_index), .ln_pri (out_c.ln_pri),
+    .slot_valid (out_c.slot_valid), .cur_banks (out_c.cur_banks),
+    .trm_tx_gate (out_c.trm_tx_gate), .trm_rx_gate (out_c.trm_rx_gate),
+    .trm_cal_en (out_c.trm_cal_en), .trm_atten (out_c.trm_atten),
+    .ref_lost (out_c.ref_lost), .time_unconf (out_c.time_unconf), .running (out_c.running),
+    .pulse_count (out_c.pulse_count), .status (out_c.status),
+    .epoch_time_rec (out_c.epoch_time_rec), .epoch_count_rec (out_c.epoch_count_rec),
+    .epoch_index_rec (out_c.epoch_index_rec), .pps_latch (out_c.pps_latch)
+  );
+
+  // OUTPUT VOTERS
+  tmr_vote #(.W($bits(out_t))) u_out_vote (.a(out_a), .b(out_b), .c(out_c), .y(out_v));
+
+  // PRI TABLE
+  // Register, RAM, register on the datapath port. Each copy decodes the
+  // registered word and registers the result, four ticks after its request.
+  logic        ram_en_a;
+  logic [6:0]  ram_addr_a;
+  logic [22:0] ram_rdata_a, ram_rdata_b;
+  logic        mp_req_q, mp_we_q, mp_read_q, mp_read_qq;
+  logic [6:0]  mp_addr_q;
+  logic [22:0] mp_wcode_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_en_a   <= 1'b0;
+      ram_addr_a <= '0;
+      pri_code   <= '0;
+      mp_req_q   <= 1'b0;
+      mp_we_q    <= 1'b0;
+      mp_addr_q  <= '0;
+      mp_wcode_q <= '0;
+      mp_read_q  <= 1'b0;
+      mp_read_qq <= 1'b0;
+      mp_rcode   <= '0;
+    end else begin
+      ram_en_a   <= out_v.pri_req;
+      ram_addr_a <= out_v.pri_addr;
+      pri_code   <= ram_rdata_a;
+      mp_req_q   <= mp_req;
+      mp_we_q    <= mp_we;
+      mp_addr_q  <= mp_addr;
+      mp_wcode_q <= mp_wcode;
+      mp_read_q  <= mp_req_q;
+      mp_read_qq <= mp_read_q;
+      if (mp_read_q) mp_rcode <= ram_rdata_b;
+    end
+  end
+
+  assign mp_ack = mp_read_qq;
+
+  ram_tdp #(.DEPTH(128), .WIDTH(23)) u_pri_table (
+    .clk_a   (clk),
+    .en_a    (ram_en_a),
+    .we_a    (1'b0),
+    .addr_a  (ram_addr_a),
+    .wdata_a ('0),
+    .rdata_a (ram_rdata_a),
+    .clk_b   (clk),
+    .en_b    (mp_req_q),
+    .we_b    (mp_we_q),
+    .addr_b  (mp_addr_q),
+    .wdata_b (mp_wcode_q),
+    .rdata_b (ram_rdata_b)
+  );
+
+  // OUTPUTS
+  always_comb begin
+    tick            = out_v.tick;
+    mark            = out_v.mark;
+    for (int c = 0; c < 4; c++) begin
+      tx_valid[c] = out_v.tx_valid;
+      tx_start[c] = out_v.tx_start;
+      tx_len[c]   = out_v.tx_len;
+      tx_slot[c]  = out_v.tx_slot;
+      tx_banks[c] = out_v.tx_banks;
+    end
+    rx_valid        = out_v.rx_valid;
+    rx_start        = out_v.rx_start;
+    rx_len          = out_v.rx_len;
+    rx_slot         = out_v.rx_slot;
+    rx_banks        = out_v.rx_banks;
+    ln_valid        = out_v.ln_valid;
+    ln_slot         = out_v.ln_slot;
+    ln_ustart       = out_v.ln_ustart;
+    ln_len          = out_v.ln_len;
+    ln_banks        = out_v.ln_banks;
+    ln_count        = out_v.ln_count;
+    ln_pri_index    = out_v.ln_pri_index;
+    ln_pri          = out_v.ln_pri;
+    slot_valid      = out_v.slot_valid;
+    cur_banks       = out_v.cur_banks;
+    cm_ack          = out_v.cm_ack;
+    cm_accept       = out_v.cm_accept;
+    cm_entry        = out_v.cm_entry;
+    cm_reason       = out_v.cm_reason;
+    cm_done         = out_v.cm_done;
+    bank_used0      = out_v.bank_used0;
+    bank_used1      = out_v.bank_used1;
+    ref_lost        = out_v.ref_lost;
+    time_unconf     = out_v.time_unconf;
+    running         = out_v.running;
+    pulse_count     = out_v.pulse_count;
+    status          = out_v.status;
+    epoch_time_rec  = out_v.epoch_time_rec;
+    epoch_count_rec = out_v.epoch_count_rec;
+    epoch_index_rec = out_v.epoch_index_rec;
+    pps_latch       = out_v.pps_latch;
+  end
+
+  // TRM PINS
+  // The voted gates are registered once more here, so they can be placed in the I/O cells.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trm_tx_gate <= '0;
+      trm_rx_gate <= '0;
+      trm_cal_en  <= '0;
+      trm_atten   <= '0;
+    end else begin
+      trm_tx_gate <= out_v.trm_tx_gate;
+      trm_rx_gate <= out_v.trm_rx_gate;
+      trm_cal_en  <= out_v.trm_cal_en;
+      trm_atten   <= out_v.trm_atten;
+    end
+  end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,201 @@
+// One copy of the tick counter with its reference mark, 1PPS latch, host load and holdover repair.
+`default_nettype none
+
+module time_counter #(
+  parameter int          SW            = 213,
+  parameter logic [31:0] TICKS_PER_PPS = 32'd120_000_000
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          ref_pin,
+  input  logic          pps_pin,
+
+  input  logic [SW-1:0] vote,
+  output logic [SW-1:0] state,
+
+  input  logic          load_arm,      // host load waits for the next 1PPS
+  input  logic [63:0]   load_value,    // counter value at that 1PPS edge
+
+  output logic [63:0]   tick,
+  output logic          mark,
+  output logic          ref_lost,
+  output logic          time_known,
+  output logic          time_confirmed,
+  output logic [63:0]   pps_latch,
+  output logic          mark_slip,
+  output logic          pps_miss
+);
+
+  // Detection lags the pin edge by SYNC_LAG ticks (falling-edge sample, two stages, edge detect).
+  localparam logic [3:0]  SYNC_LAG  = 4'd2;
+  localparam logic [4:0]  REF_LOSS  = 5'd23;
+  localparam logic [31:0] HALF_PPS  = TICKS_PER_PPS >> 1;
+
+  typedef struct packed {
+    logic [63:0] tick;
+    logic [3:0]  phase;        // 0 on the mark
+    logic [4:0]  ref_gap;      // ticks since the last reference edge
+    logic [1:0]  ref_good;     // consecutive edges 12 ticks apart
+    logic        ref_lost;
+    logic        slip;
+    logic        load_armed;
+    logic        mark_act;     // 1PPS seen, act on the coming mark
+    logic        act_load;
+    logic        known;
+    logic        confirmed;
+    logic [31:0] expected;      // counter low word expected at the next 1PPS
+    logic [63:0] latch;
+    logic [31:0] drift;        // error of the last 1PPS seen in holdover
+    logic        drift_ok;
+    logic        fix_pending;
+    logic        miss;
+  } tc_t;
+
+  if ($bits(tc_t) != SW) begin : g_width_check
+    $error("time_counter state width");
+  end
+
+  tc_t v, n, q;
+  assign v     = vote;
+  assign state = q;
+
+  // INPUT SAMPLING
+  // Both inputs are taken on the falling edge so an edge aligned with the
+  // reference lands half a tick away from the sampling instant.
+  logic ref_fall, pps_fall;
+  logic [2:0] ref_sync, pps_sync;
+
+  always_ff @(negedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_fall <= 1'b0;
+      pps_fall <= 1'b0;
+    end else begin
+      ref_fall <= ref_pin;
+      pps_fall <= pps_pin;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_sync <= '0;
+      pps_sync <= '0;
+    end else begin
+      ref_sync <= {ref_sync[1:0], ref_fall};
+      pps_sync <= {pps_sync[1:0], pps_fall};
+    end
+  end
+
+  logic ref_edge, pps_edge;
+  assign ref_edge = ref_sync[1] & ~ref_sync[2];
+  assign pps_edge = pps_sync[1] & ~pps_sync[2];
+
+  // NEXT STATE
+  logic        act;
+  logic        miss_now;
+  logic [31:0] step;
+  logic [31:0] since_expect;
+
+  always_comb begin
+    n = v;
+    n.tick = v.tick + 64'd1;
+
+    // mark phase
+    n.phase = (v.phase == 4'd11) ? 4'd0 : v.phase + 4'd1;
+    if (ref_edge) begin
+      if (v.phase != SYNC_LAG) n.slip = 1'b1;
+      n.phase = SYNC_LAG + 4'd1;
+    end
+
+    // reference monitor
+    if (ref_edge) begin
+      n.ref_gap  = '0;
+      n.ref_good = (v.ref_gap == 5'd11) ? ((v.ref_good == 2'd3) ? 2'd3 : v.ref_good + 2'd1) : 2'd0;
+      if (v.ref_gap == 5'd11 && v.ref_good == 2'd2) n.ref_lost = 1'b0;
+    end else begin
+      n.ref_gap = (v.ref_gap == 5'd31) ? 5'd31 : v.ref_gap + 5'd1;
+      if (v.ref_gap == REF_LOSS) begin
+        n.ref_lost = 1'b1;
+        n.ref_good = '0;
+      end
+    end
+    if (v.ref_lost && !n.ref_lost && v.drift_ok) n.fix_pending = 1'b1;
+    if (n.ref_lost) n.confirmed = 1'b0;
+
+    // host load request
+    if (load_arm) n.load_armed = 1'b1;
+
+    // 1PPS latch
+    if (pps_edge) begin
+      n.latch    = v.tick - {60'd0, SYNC_LAG};
+      n.mark_act = 1'b1;
+      n.act_load = v.load_armed | load_arm;
+      n.load_armed = 1'b0;
+    end
+
+    // Act in the tick before the mark, so the new value is read on the mark.
+    act = v.mark_act && v.phase == 4'd11;
+    step = v.expected + 32'd12 - v.tick[31:0];
+    if (act) begin
+      n.mark_act = 1'b0;
+      if (v.act_load) begin
+        n.tick      = load_value + 64'd12;
+        n.known     = 1'b1;
+        n.confirmed = !v.ref_lost;
+        n.expected    = load_value[31:0] + TICKS_PER_PPS;
+        n.drift_ok  = 1'b0;
+        n.fix_pending = 1'b0;
+      end else if (v.known && !v.ref_lost) begin
+        n.tick      = v.tick + {{32{step[31]}}, step};
+        n.confirmed = 1'b1;
+        n.expected    = v.expected + TICKS_PER_PPS;
+        n.drift_ok  = 1'b0;
+        n.fix_pending = 1'b0;
+      end else if (v.known) begin
+        n.drift     = v.latch[31:0] - v.expected;
+        n.drift_ok  = 1'b1;
+        n.expected    = v.expected + TICKS_PER_PPS;
+      end
+    end else if (v.fix_pending && v.phase == 4'd11) begin
+      n.tick        = v.tick + 64'd1 - {{32{v.drift[31]}}, v.drift};
+      n.fix_pending = 1'b0;
+      n.drift_ok    = 1'b0;
+    end
+
+    // missing 1PPS
+    since_expect = v.tick[31:0] - v.expected;
+    miss_now = v.known && !v.mark_act && !pps_edge && !since_expect[31] && since_expect > HALF_PPS;
+    if (miss_now && !act) begin
+      n.expected = v.expected + TICKS_PER_PPS;
+      n.miss   = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      q          <= '0;
+      q.ref_lost <= 1'b1;
+    end else begin
+      q <= n;
+    end
+  end
+
+`ifdef BF_SIM
+  // UPSET HOOK
+  task automatic upset(input int index);
+    q[index] = ~q[index];
+  endtask
+`endif
+
+  // OUTPUTS
+  assign tick           = v.tick;
+  assign mark           = v.phase == 4'd0;
+  assign ref_lost       = v.ref_lost;
+  assign time_known     = v.known;
+  assign time_confirmed = v.confirmed;
+  assign pps_latch      = v.latch;
+  assign mark_slip      = v.slip;
+  assign pps_miss       = v.miss;
+
+endmodule
+
+`default_nettype wire

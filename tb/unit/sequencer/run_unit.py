@@ -1,0 +1,399 @@
+"""Run the sequencer unit testbench on every case and compare its log with the model."""
+
+import argparse
+import pathlib
+import subprocess
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "model"))
+
+from bfmodel import secded                      # noqa: E402
+from bfmodel import sequencer as seq            # noqa: E402
+
+PERIOD = 8334
+T0 = 10_000
+TPS = 12_000
+NAMES = ["PRI_LEN", "TX_LEN", "RANGE_DELAY", "WIN_DELAY", "WIN_LEN", "CHAN_EN", "ATTEN", "TONE_LEN",
+         "INT_DELAY"]
+CHANNEL_NAMES = {"WIN_DELAY", "WIN_LEN", "ATTEN", "TONE_LEN", "INT_DELAY"}
+CORE_W, CC_W, SW = 891, 68, 1172
+
+
+class Case:
+    def __init__(self, name, cycles):
+        self.name = name
+        self.cycles = cycles
+        self.cmds = []
+        self.stim = []
+        self.ref_edges = []
+        self.pps_edges = []
+        self.upsets = []
+        self.expect_accept = []
+        self.checks = []
+
+    def at(self, cycle, text, offset=1000):
+        self.stim.append((T0 + cycle * PERIOD + offset, text))
+
+    def write(self, cycle, bank, name, value, chan=None):
+        self.cmds.append((cycle, "write", (bank, name, value, chan)))
+        self.at(cycle, f"W {bank} {NAMES.index(name)} {chan or 0} {value}")
+
+    def table(self, cycle, bank, values):
+        for i, value in enumerate(values):
+            self.cmds.append((cycle + 2 * i, "pri", (bank, i, value)))
+            self.at(cycle + 2 * i, f"P {bank * 64 + i} {secded.encode(value, 17)}")
+        return cycle + 2 * len(values)
+
+    def config(self, cycle, bank, values):
+        for name, value in values.items():
+            if name in CHANNEL_NAMES:
+                for c, x in enumerate(value):
+                    self.write(cycle, bank, name, x, c)
+            else:
+                self.write(cycle, bank, name, value)
+
+    def run(self, cycle, level):
+        self.cmds.append((cycle, "run", level))
+        self.at(cycle, f"R {level}")
+
+    def start(self, cycle, time, count, index):
+        self.cmds.append((cycle, "start", (time, count, index)))
+        self.at(cycle, f"S {time} {count} {index}")
+
+    def commit(self, cycle, count, transition, groups):
+        self.cmds.append((cycle, "commit", (count, transition, groups)))
+        self.at(cycle, f"C {count} {transition} {groups}")
+
+    def check_off(self, cycle, level):
+        self.cmds.append((cycle, "check_off", level))
+        self.at(cycle, f"O {level}")
+
+    def time_load(self, cycle, value):
+        self.cmds.append((cycle, "time_load", value))
+        self.at(cycle, f"L {value}")
+
+    def tick_probe(self, cycle):
+        self.at(cycle, "T", offset=2000)
+
+    def upset(self, cycle, copy, index):
+        self.upsets.append((cycle, copy, index))
+        self.at(cycle, f"U {copy} {index}", offset=1500)
+
+    def reference(self, first, last, skip=()):
+        for e in range(first, last, 12):
+            if any(a <= e < b for a, b in skip):
+                continue
+            self.ref_edges.append(e)
+            self.at(e, "REF 1", offset=0)
+            self.at(e + 6, "REF 0", offset=0)
+
+    def pps(self, cycle, skew_ps=0):
+        self.pps_edges.append(cycle)
+        self.at(cycle, "PPS 1", offset=skew_ps)
+        self.at(cycle + 60, "PPS 0", offset=skew_ps)
+
+
+BASE = {"PRI_LEN": 4, "TX_LEN": 40, "RANGE_DELAY": 3100, "WIN_DELAY": [100, 150, 0, 120],
+        "WIN_LEN": [200, 100, 0, 150], "CHAN_EN": 0b1011, "ATTEN": [3, 7, 0, 21],
+        "TONE_LEN": [20, 10, 0, 0], "INT_DELAY": [0, 0, 0, 10]}
+DITHER = [1000, 1040, 980, 1020]
+ALL_GROUPS = 0x7F
+
+
+def base_setup(case, start_at=2000, epoch=6000, count=100):
+    case.reference(3, case.cycles)
+    cyc = case.table(10, 1, DITHER)
+    case.config(cyc, 1, BASE)
+    case.commit(cyc + 4, 0, 0, ALL_GROUPS)      # stopped: applies at once, banks become 1
+    case.run(start_at - 10, 1)
+    case.start(start_at, epoch, count, 0)
+
+
+def case_dither():
+    case = Case("dither", 34000)
+    base_setup(case)
+    return case
+
+
+def case_commit_groups():
+    case = Case("commit_groups", 40000)
+    base_setup(case)
+    new = dict(BASE)
+    new.update({"WIN_DELAY": [130, 150, 0, 100], "ATTEN": [9, 1, 0, 30], "TONE_LEN": [30, 12, 0, 4],
+                "INT_DELAY": [5, 0, 0, 0]})
+    case.config(6000, 0, new)
+    case.commit(6100, 108, 0, (1 << seq.G_WINDOW) | (1 << seq.G_TONE) | (1 << seq.G_ALIGN)
+                | (1 << seq.G_DDC))
+    case.expect_accept = [True, True]
+    return case
+
+
+def case_transition():
+    case = Case("transition", 40000)
+    base_setup(case)
+    cyc = case.table(6000, 0, [1100, 1060, 1120])
+    case.config(cyc, 0, dict(BASE, PRI_LEN=3, RANGE_DELAY=3300))
+    case.commit(cyc + 10, 110, 600, 1 << seq.G_SCHED)
+    case.expect_accept = [True, True]
+    return case
+
+
+def case_guard():
+    case = Case("guard", 52000)
+    base_setup(case)
+    cyc = 6000
+    for gap in (0, 1, 15, 16):
+        win = dict(BASE)
+        win["WIN_DELAY"] = [700, 150, 0, 120]
+        win["WIN_LEN"] = [240 - gap, 100, 0, 150]
+        case.config(cyc, 0, win)
+        case.commit(cyc + 10, 118, 0, 1 << seq.G_WINDOW)
+        cyc += 9000
+    case.commit(45000, 119, 0, 0)                   # late, pulse 119 is already scheduled
+    case.expect_accept = [True, False, False, False, True, False]
+    case.checks.append(("reasons", [0, seq.R_GUARD, seq.R_GUARD, seq.R_GUARD, 0, seq.R_LATE]))
+    return case
+
+
+def case_interlock():
+    case = Case("interlock", 34000)
+    base_setup(case)
+    win = dict(BASE)
+    win["WIN_DELAY"] = [800, 150, 0, 120]
+    win["WIN_LEN"] = [300, 100, 0, 150]
+    case.config(6000, 0, win)
+    case.check_off(6005, 1)
+    case.commit(6010, 108, 0, 1 << seq.G_WINDOW)
+    case.expect_accept = [True, True]
+    case.checks.append(("interlock", None))
+    return case
+
+
+def case_time_load():
+    case = Case("time_load", 40000)
+    case.reference(3, case.cycles)
+    case.time_load(500, 5_000_000_000)
+    case.pps(1203, -3000)
+    case.pps(1203 + TPS, 0)
+    case.time_load(20000, 7_777_777_776)
+    case.pps(1203 + 2 * TPS, 3000)
+    case.pps(1203 + 3 * TPS, -3000)
+    for probe in (1200, 1230, 5000, 13300, 26000, 38000):
+        case.tick_probe(probe)
+    return case
+
+
+def case_reload():
+    case = Case("reload", 60000)
+    base_setup(case)
+    case.run(14000, 0)
+    case.run(30000, 1)
+    case.start(30010, 6000, 100, 0)
+    case.checks.append(("grid", None))
+    return case
+
+
+def case_upset():
+    case = Case("upset", 34000)
+    base_setup(case)
+    picks = [(5000, 1, 3), (7001, 1, 200), (9002, 2, 500), (11003, 0, 890), (13004, 1, 1000),
+             (15005, 2, 1171), (17006, 1, 700), (19007, 0, 960), (21008, 2, 100), (23009, 1, 1100)]
+    for cycle, copy, index in picks:
+        case.upset(cycle, copy, index)
+    return case
+
+
+def case_reference_loss():
+    case = Case("reference_loss", 70000)
+    loss = (20000, 45000)
+    case.reference(3, case.cycles, skip=[loss])
+    case.time_load(500, 1_000_000)
+    first = 1203
+    for n in range(6):
+        drift = 7 * n if first + n * TPS > loss[0] else 0
+        case.pps(first + n * TPS + (drift if first + n * TPS < loss[1] else 0))
+    cyc = case.table(10, 1, DITHER)
+    case.config(cyc, 1, BASE)
+    case.commit(cyc + 4, 0, 0, ALL_GROUPS)
+    case.run(1990, 1)
+    case.start(2000, 1_020_000, 100, 0)
+    for probe in (19000, 30000, 46000, 50000, 62000):
+        case.tick_probe(probe)
+    case.checks.append(("flags", None))
+    return case
+
+
+CASES = [case_dither, case_commit_groups, case_transition, case_guard, case_interlock,
+         case_time_load, case_reload, case_upset, case_reference_loss]
+
+
+def expected(case):
+    res = seq.simulate(case.cmds, case.cycles, case.ref_edges, case.pps_edges, tps=TPS)
+    return res
+
+
+def write_stim(case, res, path):
+    stim = list(case.stim)
+    for cyc, slot in res.releases:
+        stim.append((T0 + cyc * PERIOD + 1000, f"F {slot}"))
+    stim.append((T0 + case.cycles * PERIOD + 1000, "END"))
+    stim.sort(key=lambda x: x[0])
+    path.write_text("".join(f"{t} {text}\n" for t, text in stim))
+
+
+def parse_log(path):
+    log = {}
+    for line in path.read_text().splitlines():
+        key, *rest = line.split()
+        log.setdefault(key, []).append([int(x) for x in rest] if key != "ERROR" else rest)
+    return log
+
+
+def compare(case, res, log):
+    errors = []
+
+    def same(what, got, want):
+        if got != want:
+            for i, (g, w) in enumerate(zip(got, want)):
+                if g != w:
+                    errors.append(f"{what}: first difference at {i}: rtl {g} model {w}")
+                    break
+            else:
+                errors.append(f"{what}: rtl {len(got)} entries, model {len(want)}")
+
+    if "ERROR" in log:
+        errors.extend(" ".join(e) for e in log["ERROR"])
+    if "DIVERGE" in log:
+        errors.append(f"copies diverge at cycles {[d[0] for d in log['DIVERGE']][:5]}")
+    if "END" not in log:
+        errors.append("testbench did not finish")
+        return errors
+
+    cycles = case.cycles
+    pins = [tuple(p) for p in log.get("PIN", []) if p[0] < cycles]
+    same("TRM pins", pins, [p for p in res.pins if p[0] < cycles])
+    same("tx descriptors", [tuple(x) for x in log.get("TX", [])],
+         [x for x in res.tx if any(p["slot"] == x[0] and p["t"] == x[1] for p in res.pulses)][:len(log.get("TX", []))])
+    for c in range(4):
+        got = [tuple(x[1:]) for x in log.get("RX", []) if x[0] == c]
+        want = [x[1:] for x in res.rx if x[0] == c][:len(got)]
+        same(f"rx descriptors of channel {c}", got, want)
+    got_lines = [tuple(x) for x in log.get("LN", [])]
+    same("line descriptors", got_lines, res.lines[:len(got_lines)])
+    if len(got_lines) + 1 < len(res.lines):
+        errors.append(f"only {len(got_lines)} of {len(res.lines)} lines taken")
+    acks = [(a[0], bool(a[1]), a[2], a[3]) for a in log.get("ACK", [])]
+    same("commit outcomes", acks,
+         [(c["ack"], c["accepted"], c["reason"], c["entry"]) for c in res.commits if "ack" in c])
+    if case.expect_accept:
+        got = [a[1] for a in acks]
+        if got != case.expect_accept:
+            errors.append(f"commit acceptance {got}, the case expects {case.expect_accept}")
+    same("commit done", [d[0] for d in log.get("DONE", [])], res.done)
+    same("reference lost", [tuple(x) for x in log.get("LOST", [])], res.ref_lost)
+    same("time unconfirmed", [tuple(x) for x in log.get("UNCONF", [])], res.time_unconf)
+    same("1PPS latch", [tuple(x) for x in log.get("LATCH", [])],
+         [(c + 1, v) for c, v in res.pps_latch if v != 0])
+    for cyc, value in log.get("TICK", []):
+        if res.ticks[cyc] != value:
+            errors.append(f"tick at cycle {cyc}: rtl {value} model {res.ticks[cyc]}")
+    end = log["END"][0]
+    if tuple(end[1:4]) != tuple(res.epoch):
+        errors.append(f"epoch record rtl {end[1:4]} model {res.epoch}")
+    if end[5] != res.status["bn"]:
+        errors.append(f"active banks rtl {end[5]:#x} model {res.status['bn']:#x}")
+
+    # attenuation word at every window opening
+    att = log.get("ATT", [])
+    first_cycle = {}
+    for i, t in enumerate(res.ticks):
+        first_cycle.setdefault(t, i)
+    for p in res.pulses:
+        for c, m, _, _, word in p["win"]:
+            cyc = first_cycle.get(2 * m)
+            if cyc is None:
+                continue
+            value = None
+            for a in att:
+                if a[0] <= cyc:
+                    value = a[2]
+            if value is None or (value >> (5 * c)) & 31 != word:
+                errors.append(f"attenuation of channel {c} at window of pulse {p['k']}: rtl "
+                              f"{None if value is None else (value >> 5 * c) & 31} model {word}")
+                break
+
+    for cycle, copy, index in case.upsets:
+        rep = [r for r in log.get("REPAIRED", []) if r[0] == cycle + 1]
+        if not rep or rep[0][1] != 1:
+            errors.append(f"upset at cycle {cycle} in copy {copy} bit {index} not repaired")
+
+    for kind, arg in case.checks:
+        if kind == "reasons":
+            got = [a[2] for a in acks]
+            if got != arg:
+                errors.append(f"refusal reasons {got}, the case expects {arg}")
+        elif kind == "interlock":
+            both = [p for p in res.pins if p[2] and p[3]]
+            if both or not res.status["blanked"] or not (end[4] >> 3) & 1:
+                errors.append("interlock flag not raised or receive gate open during transmit")
+        elif kind == "grid":
+            grid = {}
+            t, k, i = 6000, 100, 0
+            while k < 100 + 200:
+                grid[k] = t
+                t += 2 * DITHER[i]
+                i = (i + 1) % len(DITHER)
+                k += 1
+            bad = [p["k"] for p in res.pulses if grid.get(p["k"]) != p["time"]]
+            restarted = [p for p in res.pulses if p["cycle"] > 30000]
+            if bad or not restarted:
+                errors.append(f"restart left the grid at pulses {bad[:4]} or did not resume")
+        elif kind == "flags":
+            lost = [f for f in res.line_flags if f[1]]
+            unconf = [f for f in res.line_flags if f[2]]
+            if not lost or not unconf:
+                errors.append("no line flagged during the reference outage")
+    return errors
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--bin", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("cases", nargs="*")
+    args = parser.parse_args()
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    failed = []
+    for make in CASES:
+        case = make()
+        if args.cases and case.name not in args.cases:
+            continue
+        res = expected(case)
+        stim = out / f"{case.name}.stim"
+        log = out / f"{case.name}.log"
+        write_stim(case, res, stim)
+        run = subprocess.run([args.bin, f"+stim={stim}", f"+log={log}"], capture_output=True,
+                             text=True, timeout=600)
+        if run.returncode != 0 or not log.exists():
+            print(f"{case.name}: FAIL, simulator exit {run.returncode}\n{run.stdout[-2000:]}{run.stderr[-2000:]}")
+            failed.append(case.name)
+            continue
+        errors = compare(case, res, parse_log(log))
+        summary = (f"{len(res.pulses)} pulses, {len(res.commits)} commits, "
+                   f"{len(res.pins)} pin edges")
+        if errors:
+            failed.append(case.name)
+            print(f"{case.name}: FAIL ({summary})")
+            for e in errors[:12]:
+                print(f"  {e}")
+        else:
+            print(f"{case.name}: pass ({summary})")
+    if failed:
+        print(f"failed: {' '.join(failed)}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,272 @@
+// Unit testbench of the sequencer, replaying a stimulus file and logging what the outputs do.
+`default_nettype none
+`timescale 1ps / 1ps
+
+module tb_sequencer #(
+  parameter logic [31:0] TICKS_PER_PPS = 32'd12_000
+);
+
+  localparam int PERIOD = 8334;
+  localparam int T0     = 10_000;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ref_pin = 1'b0;
+  logic pps_pin = 1'b0;
+  longint cycle = -1;
+
+  // HOST AND FRAMER SIDE
+  logic                  time_load = 1'b0;
+  logic [63:0]           time_value = '0;
+  logic                  sched_run = 1'b0;
+  logic                  sched_start = 1'b0;
+  logic [63:0]           epoch_time = '0;
+  logic [31:0]           epoch_count = '0;
+  logic [5:0]            epoch_index = '0;
+  logic                  check_off = 1'b0;
+  logic                  cm_req = 1'b0;
+  logic [31:0]           cm_count = '0;
+  logic [16:0]           cm_transition = '0;
+  logic [7:0]            cm_groups = '0;
+  logic                  cm_ack, cm_accept, cm_done;
+  logic [7:0]            cm_entry;
+  logic [3:0]            cm_reason;
+  logic [7:0]            bank_used0, bank_used1;
+  logic [1:0][6:0]       prm_pri_len = '0;
+  logic [1:0][15:0]      prm_tx_len = '0;
+  logic [1:0][19:0]      prm_range_delay = '0;
+  logic [1:0][3:0][15:0] prm_win_delay = '0;
+  logic [1:0][3:0][15:0] prm_win_len = '0;
+  logic [1:0][3:0]       prm_chan_en = '0;
+  logic [1:0][3:0][4:0]  prm_atten = '0;
+  logic [1:0][3:0][10:0] prm_tone_len = '0;
+  logic [1:0][3:0][10:0] prm_int_delay = '0;
+  logic                  mp_req = 1'b0;
+  logic                  mp_we = 1'b0;
+  logic [6:0]            mp_addr = '0;
+  logic [22:0]           mp_wcode = '0;
+  logic                  mp_ack;
+  logic [22:0]           mp_rcode;
+  logic [63:0]           tick;
+  logic                  mark;
+  logic [3:0]            tx_valid, rx_valid;
+  logic [3:0][31:0]      tx_start, rx_start;
+  logic [3:0][15:0]      tx_len, rx_len;
+  logic [3:0][2:0]       tx_slot, rx_slot;
+  logic [3:0][7:0]       tx_banks, rx_banks;
+  logic                  ln_valid;
+  logic                  ln_ready = 1'b1;
+  logic [2:0]            ln_slot;
+  logic [31:0]           ln_ustart, ln_count;
+  logic [15:0]           ln_len, ln_pri;
+  logic [7:0]            ln_banks;
+  logic [5:0]            ln_pri_index;
+  logic                  rel_valid = 1'b0;
+  logic [2:0]            rel_slot = '0;
+  logic [7:0]            slot_valid, cur_banks;
+  logic [3:0]            trm_tx_gate, trm_rx_gate, trm_cal_en;
+  logic [19:0]           trm_atten;
+  logic                  ref_lost, time_unconf, running;
+  logic [31:0]           pulse_count;
+  logic [15:0]           status;
+  logic [63:0]           epoch_time_rec, pps_latch;
+  logic [31:0]           epoch_count_rec;
+  logic [5:0]            epoch_index_rec;
+
+  sequencer #(.TICKS_PER_PPS(TICKS_PER_PPS)) dut (.*);
+
+  // CLOCK AND RESET
+  initial begin
+    #(T0);
+    forever begin
+      clk = 1'b1;
+      #(PERIOD / 2);
+      clk = 1'b0;
+      #(PERIOD - PERIOD / 2);
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  initial begin
+    #(T0 + PERIOD / 4);
+    rst_n = 1'b1;
+  end
+
+  // STIMULUS
+  int    stim, logf, code;
+  string op;
+  longint at_ps, a0, a1, a2, a3, a4;
+  logic  [63:0] v64;
+  bit    drop_req = 1'b0;
+
+  task automatic set_param(input int bank, input int name, input int chan, input longint value);
+    case (name)
+      0: prm_pri_len[bank]           = 7'(value);
+      1: prm_tx_len[bank]            = 16'(value);
+      2: prm_range_delay[bank]       = 20'(value);
+      3: prm_win_delay[bank][chan]   = 16'(value);
+      4: prm_win_len[bank][chan]     = 16'(value);
+      5: prm_chan_en[bank]           = 4'(value);
+      6: prm_atten[bank][chan]       = 5'(value);
+      7: prm_tone_len[bank][chan]    = 11'(value);
+      default: prm_int_delay[bank][chan] = 11'(value);
+    endcase
+  endtask
+
+  initial begin
+    string stim_name, log_name;
+    if (!$value$plusargs("stim=%s", stim_name)) $fatal(1, "no +stim");
+    if (!$value$plusargs("log=%s", log_name)) $fatal(1, "no +log");
+    stim = $fopen(stim_name, "r");
+    logf = $fopen(log_name, "w");
+    if (stim == 0 || logf == 0) $fatal(1, "cannot open stimulus or log");
+    forever begin
+      code = $fscanf(stim, "%d %s", at_ps, op);
+      if (code != 2) $fatal(1, "bad stimulus line");
+      if (at_ps > $time) #(at_ps - $time);
+      case (op)
+        "W": begin
+          code = $fscanf(stim, "%d %d %d %d", a0, a1, a2, a3);
+          set_param(int'(a0), int'(a1), int'(a2), a3);
+        end
+        "P": begin
+          code = $fscanf(stim, "%d %d", a0, a1);
+          mp_req = 1'b1; mp_we = 1'b1; mp_addr = 7'(a0); mp_wcode = 23'(a1);
+          @(posedge clk); #1000;
+          mp_req = 1'b0; mp_we = 1'b0;
+        end
+        "L": begin
+          code = $fscanf(stim, "%d", v64);
+          time_load = 1'b1; time_value = v64;
+          @(posedge clk); #1000;
+          time_load = 1'b0;
+        end
+        "R": begin
+          code = $fscanf(stim, "%d", a0);
+          sched_run = a0 != 0;
+        end
+        "S": begin
+          code = $fscanf(stim, "%d %d %d", v64, a1, a2);
+          epoch_time = v64; epoch_count = 32'(a1); epoch_index = 6'(a2);
+          sched_start = 1'b1;
+          @(posedge clk); #1000;
+          sched_start = 1'b0;
+        end
+        "C": begin
+          code = $fscanf(stim, "%d %d %d", a0, a1, a2);
+          cm_count = 32'(a0); cm_transition = 17'(a1); cm_groups = 8'(a2);
+          cm_req = 1'b1;
+        end
+        "O": begin
+          code = $fscanf(stim, "%d", a0);
+          check_off = a0 != 0;
+        end
+        "F": begin
+          code = $fscanf(stim, "%d", a0);
+          rel_valid = 1'b1; rel_slot = 3'(a0);
+          @(posedge clk); #1000;
+          rel_valid = 1'b0;
+        end
+        "REF": begin
+          code = $fscanf(stim, "%d", a0);
+          ref_pin = a0 != 0;
+        end
+        "PPS": begin
+          code = $fscanf(stim, "%d", a0);
+          pps_pin = a0 != 0;
+        end
+        "U": begin
+          code = $fscanf(stim, "%d %d", a0, a1);
+          case (a0)
+            0:       dut.u_copy_a.upset(int'(a1));
+            1:       dut.u_copy_b.upset(int'(a1));
+            default: dut.u_copy_c.upset(int'(a1));
+          endcase
+          $fdisplay(logf, "UPSET %0d %0d %0d", cycle, a0, a1);
+          @(posedge clk); #1000;
+          $fdisplay(logf, "REPAIRED %0d %0d", cycle,
+                    dut.state_a == dut.state_b && dut.state_b == dut.state_c);
+        end
+        "T": begin
+          $fdisplay(logf, "TICK %0d %0d", cycle, tick);
+        end
+        "END": begin
+          $fdisplay(logf, "END %0d %0d %0d %0d %0d %0d", cycle, epoch_time_rec, epoch_count_rec,
+                    epoch_index_rec, status, cur_banks);
+          $fclose(logf);
+          $finish;
+        end
+        default: $fatal(1, "unknown stimulus op %s", op);
+      endcase
+    end
+  end
+
+  // The register file drops its request in the cycle after the acknowledge.
+  always @(posedge clk) begin
+    if (drop_req) cm_req <= 1'b0;
+    drop_req <= cm_ack;
+  end
+
+  // MONITORS
+  logic [11:0] last_pins;
+  logic [31:0] last_tx_start;
+  logic [2:0]  last_tx_slot;
+  logic        last_tx_valid = 1'b0;
+  logic [3:0]  last_rx_valid = '0;
+  logic [3:0][31:0] last_rx_start;
+  logic [3:0][2:0]  last_rx_slot;
+  logic [11:0] pins;
+  logic        last_lost = 1'bx, last_unconf = 1'bx;
+  logic [63:0] last_latch = '0;
+  logic [19:0] last_atten = 'x;
+
+  assign pins = {trm_tx_gate[0], trm_rx_gate, trm_cal_en, 3'b0};
+
+  always @(posedge clk) begin
+    #10;
+    if (cycle >= 0) begin
+      if (pins !== last_pins) begin
+        $fdisplay(logf, "PIN %0d %0d %0d %0d %0d", cycle, tick, trm_tx_gate[0], trm_rx_gate, trm_cal_en);
+        if (trm_tx_gate != {4{trm_tx_gate[0]}}) $fdisplay(logf, "ERROR tx gates differ");
+        last_pins = pins;
+      end
+      if (tx_valid[0] && (!last_tx_valid || tx_start[0] != last_tx_start || tx_slot[0] != last_tx_slot)) begin
+        $fdisplay(logf, "TX %0d %0d %0d %0d", tx_slot[0], tx_start[0], tx_len[0], tx_banks[0]);
+        if (2 * (tx_start[0] - tick[32:1]) < 512) $fdisplay(logf, "ERROR tx lead %0d", cycle);
+      end
+      last_tx_valid = tx_valid[0];
+      last_tx_start = tx_start[0];
+      last_tx_slot  = tx_slot[0];
+      for (int c = 0; c < 4; c++) begin
+        if (rx_valid[c] && (!last_rx_valid[c] || rx_start[c] != last_rx_start[c] ||
+                            rx_slot[c] != last_rx_slot[c])) begin
+          $fdisplay(logf, "RX %0d %0d %0d %0d %0d", c, rx_slot[c], rx_start[c], rx_len[c], rx_banks[c]);
+          if (rx_start[c] - tick[32:1] < 256) $fdisplay(logf, "ERROR rx lead %0d", cycle);
+        end
+        last_rx_valid[c] = rx_valid[c];
+        last_rx_start[c] = rx_start[c];
+        last_rx_slot[c]  = rx_slot[c];
+      end
+      if (ln_valid && ln_ready)
+        $fdisplay(logf, "LN %0d %0d %0d %0d %0d %0d %0d", ln_slot, ln_ustart, ln_len, ln_banks,
+                  ln_count, ln_pri_index, ln_pri);
+      if (trm_atten !== last_atten) $fdisplay(logf, "ATT %0d %0d %0d", cycle, tick, trm_atten);
+      last_atten = trm_atten;
+      if (cm_ack)
+        $fdisplay(logf, "ACK %0d %0d %0d %0d", cycle, cm_accept, cm_reason, cm_entry);
+      if (cm_done) $fdisplay(logf, "DONE %0d", cycle);
+      if (ref_lost !== last_lost) $fdisplay(logf, "LOST %0d %0d", cycle, ref_lost);
+      if (time_unconf !== last_unconf) $fdisplay(logf, "UNCONF %0d %0d", cycle, time_unconf);
+      if (pps_latch != last_latch) $fdisplay(logf, "LATCH %0d %0d", cycle, pps_latch);
+      last_lost   = ref_lost;
+      last_unconf = time_unconf;
+      last_latch  = pps_latch;
+      if (dut.state_a != dut.state_b || dut.state_b != dut.state_c)
+        $fdisplay(logf, "DIVERGE %0d", cycle);
+    end
+  end
+
+endmodule
+
+`default_nettype wire
