@@ -23,62 +23,139 @@ Findings on the first plan
      - serious
      - Write side starts on the mark carried into the ADC domain on a register-chosen edge, read side a
        fixed time after the same mark, fill checked, CLKDIVF phase fixed against the frame.
-     - ``unit-capture`` (phase sweep subset), ``unit-capture-full``; top-level sweep not yet written
+     - ``make unit-capture`` (six phase steps, restarts of one channel at all 12 tick residues) and
+       ``make unit-capture-full`` (34 phase steps of 0.25 ns). The top-level case ``phase_sweep`` holds
+       one point and runs outside CI. The top-level sweep with single-channel restarts is not written
+       yet.
    * - R2
      - With the PLLs fed only by the reference, a lost reference lets core_clk drift against the ADC
        clocks, slips the FIFOs and can over-clock the core.
      - serious
      - DCSC feeds both PLLs from the reference or from a live ``adc_sclk`` divided by 12.
-     - not yet written
+     - ``make unit-capture`` (a 20 us reference loss with holdover), ``make unit-sequencer`` case
+       ``reference_loss``. The top-level run that drops the reference for 1 ms mid-line is not written
+       yet.
    * - R3
      - Per-unit bank switches mixed pulses around a commit, and banks in use could be overwritten.
      - serious
      - Per-event bank selection from the slot, banks released only when no slot names them, scrubber holds
        its port from read to write-back.
-     - not yet written
+     - ``tests/test_spec_banks_commit.py``, ``make unit-host`` (write to a bank in use, host write held
+       against the scrub of the same word), ``make unit-ddc`` and ``make unit-calib`` (bank switches),
+       ``scripts/fig_commit.py``, top-level case ``commit`` in ``make sim-ci``.
    * - R4
      - A reload stepped the new PRI table from the original start, and a 1PPS on a reference edge could load
        the counter one tick off.
      - serious
      - Schedule epoch per commit, reference and 1PPS sampled on the falling edge, loads on the mark.
-     - not yet written
+     - ``make unit-sequencer`` cases ``reload`` and ``time_load`` (1PPS at -3, 0 and +3 ns). The top-level
+       reload after a PRI commit and the twenty reloads with a swept 1PPS are not written yet.
    * - R5
      - A dithered PRF could put a transmit inside a window.
      - serious
      - Commit check over every start position of the dither sequence, triplicated interlock.
-     - not yet written
+     - ``make unit-sequencer`` cases ``guard`` (gaps of 0, 1, 15 and 16 samples) and ``interlock``,
+       ``tests/test_spec_interlock.py``, ``make unit-aligner`` (blanked span).
    * - R6
      - A 5-multiplier fractional-delay FIR cannot hold 0.1 dB of ripple.
      - serious
      - Half a sample from the decimation phase, 7-tap FIR for +-0.25 sample, 9 multipliers an aligner.
-     - not yet written
+     - ``make fracdelay-check``, ``make fig-fracdelay`` (every delay step), ``tests/test_spec_fracdelay.py``,
+       ``python3 -m bfmodel.figures.ripple``.
    * - R7
      - A 1,024-entry NCO table gave 68.5 dB SINAD against 73.5 dB in double precision.
      - serious
      - First-order Taylor correction on two multipliers.
-     - not yet written
+     - ``make fig-ddc``, ``scripts/fig_sinad_chain.py``, ``tests/test_spec_sinad.py``.
    * - R8
      - Flags and calibration results known only after the line could not reach its header.
      - serious
      - Trailer after the last sample, minimum gap of trailer plus header.
-     - not yet written
+     - ``make unit-framer`` (every flag, late results, time-outs), ``scripts/fig_stagger.py`` and the
+       top-level case ``stagger`` (outside CI), top-level case ``fco_error``. The top-level cases that stop
+       ADC clock 2 mid-window, drop the reference mid-window and flip an echo-buffer bit at the last sample
+       are not written yet.
    * - R9
      - The right-hand third of the device had 48 multipliers for 54.
      - serious
      - Regions on DSP column gaps with a pre-place demand count.
-     - not yet written
+     - The demand count of ``scripts/preplace.py`` in ``make pnr``. Not yet run on the whole design.
    * - R10
      - A wrong FREQUENCY, swapped LOCATEs or a wrong speed grade passed CI.
      - serious
      - LPF generated from the pin table and checked against the tables and the Makefile.
-     - ``check-pins`` and its mutation test
+     - ``make check-pins`` with ``scripts/test_check_pins.py`` (a changed FREQUENCY, swapped LVDS sites and
+       a changed speed grade each fail), ``make plant`` (a planted change of the speed grade).
    * - R11
      - Table RAM was counted at 36 bits on a port the scrubber shares.
      - moderate
      - RAM counted by port mode, 14-bit replica samples.
-     - not yet written
+     - ``make ooc-ddc``, ``ooc-calib``, ``ooc-aligner``, ``ooc-wsum`` and ``ooc-framer`` (EBR counts in
+       their sections), ``make synth-lib`` (RAM mapping).
    * - R12
      - Triplicating whole tables overran the control budget.
      - moderate
      - Tables and inactive banks in scrubbed SECDED RAM, only live state triplicated.
-     - not yet written
+     - ``make ooc-host`` and ``make ooc-sequencer`` with ``make tmr-sequencer``. The register file alone
+       is over its row (host section).
+
+Findings on a second reading of the plan
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With four pulses in flight, a line leaves the echo buffer about 2,048 samples after its window, so
+       its pulse is still needed when the next pulse is scheduled. A queue of four pulses is one entry
+       short, and the bank of the draining line could be released and overwritten.
+     - serious
+     - Every pulse holds one of eight slots until its trailer has left the framer, and a bank stays in use
+       while a slot names it. The aligner keeps an 8-entry window queue, one entry a slot.
+     - ``make unit-sequencer`` (slot allocation and release in every case), ``make unit-aligner`` (a line
+       draining while the next window is written with the other bank).
+   * - S2
+     - Switching the PLL input from the holdover clock back to the reference under a running core steps
+       the PLL input phase, and the PLL can pull ``core_clk`` above 120 MHz while it settles.
+     - serious, open in part
+     - Before switching back, the holdover divider is walked toward the reference one ADC period at a
+       time, at least 4 us apart (capture section, Holdover). With the project's PLL model, whose phase
+       slew is an assumption, the ``core_clk`` period stayed between 8.291 and 8.375 ns. Still open: the
+       response of the real PLL is not proven, and the core must close timing at 8.29 ns.
+     - ``make unit-capture`` (reference loss and return, ``core_clk`` period measured).
+   * - S3
+     - A PRI change with several pulses in flight is either refused although legal, or accepted with the
+       first new transmit inside a window of an old pulse still in flight.
+     - serious
+     - A commit carries a one-time transition interval played between the last old and the first new
+       pulse, and the check covers the boundary at every position of the old and new tables.
+     - ``make unit-sequencer`` case ``transition``.
+   * - S4
+     - The NCO phase came from free-running accumulators, so a reload, reset or bank change moved the
+       phase of every later line against the earlier ones and against other slices.
+     - serious
+     - The DDC and tone NCO phases are FTW x time count mod 2^32. The DDC reseeds its accumulators from the
+       time counter, and the calibration unit computes the tone phase from each window's start.
+     - ``tests/test_spec_nco_phase.py``, ``make unit-ddc`` (reset mid-window, FTW rewritten).
+   * - S5
+     - After a reference outage the time counter, which ran on the holdover clock, is off by the drift of
+       the outage. Until the next 1PPS, up to a second, pulses go out at shifted times and lines carry
+       wrong tags without a flag.
+     - serious
+     - When the reference returns, the counter is stepped by the drift measured at the 1PPS latches of the
+       outage, and lines stay flagged time-unconfirmed until the next 1PPS confirms the count. The drift
+       after the last latch is not extrapolated, which is listed as a known limit.
+     - ``make unit-sequencer`` case ``reference_loss``.
+   * - S6
+     - One bank bit for all groups: committing one changed table also activates the inactive copies of
+       every other group, which still hold the configuration replaced at an earlier commit.
+     - serious
+     - A bank bit per group. A commit toggles only the groups written since the last commit.
+     - ``tests/test_spec_banks_commit.py``, ``make unit-host``, ``make unit-sequencer`` case
+       ``commit_groups``.

@@ -1,10 +1,16 @@
+===================================
 Receive beamformer slice: interface
 ===================================
 
 The slice sits on one LFE5U-85F-8BG381 between the ADC board and the downstream processor. Four ADCs
 deliver their samples on LVDS lanes at the left and right edges of the device, the output link leaves on
 the right edge, and the host port, TRM lines, reference and 1PPS use the 3.3 V banks on the top edge. This
-document states what is seen at the pins and registers of the top-level module ``bf_top``.
+document states what is seen at the pins and registers of the top-level module ``bf_top``. Rules of the
+schedule, windows and banks that these signals follow are in the specification, and the latency from the
+ADC pins to the link is in its Latency section.
+
+Pins and clocks
+===============
 
 Pins and banks
 --------------
@@ -163,3 +169,470 @@ core_clk     120     internal  PLL A ``CLKOS`` (VCO 720 MHz, divide by 6)
 link_eclk    240     internal  PLL A ``CLKOP`` (divide by 3) through ECLKSYNCB in banks 2 and 3
 ctrl_clk     50      internal  PLL B
 ===========  ======  ========  ================================================================
+
+Port signals
+------------
+
+The table gives what each port carries. A figure marked as assumed is a board figure that the design
+relies on and that no test here proves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Port
+     - Behaviour
+   * - ``ref_clk``
+     - 10 MHz reference for both PLLs through the DCSC. When two reference periods pass without an edge,
+       the PLLs are switched to the holdover clock and every line is flagged (T1 bit 0) until the
+       reference is back. The switch back is described in the capture section (Holdover).
+   * - ``pps``
+     - Rising edge at each second. Sampled on the falling edge of ``core_clk``, latched into
+       ``PPS_LATCH`` and used for ``TIME_LOAD``. Assumed within +-3 ns of a reference edge at the pins.
+       An edge up to 3 ticks early or 8 ticks late against the mark is taken as the 1PPS of that mark.
+   * - ``rst_n``
+     - Board reset, active low, asserted asynchronously. Each domain is released after its PLL has
+       first locked (capture section, Resets).
+   * - ``adc_dco[c]``
+     - 240 MHz DDR bit clock of ADC c, edges centred in the data eye.
+   * - ``adc_fco[c]``
+     - 120 MHz frame clock, bits 1100 in every frame. It is captured as a data lane and checked on every
+       frame after training.
+   * - ``adc_data[3c+l]``
+     - 12-bit two's complement samples, MSB first. Lane 0 carries D11 to D8, lane 1 D7 to D4, lane 2 D3
+       to D0. Sample n is the sample whose frame starts at the pins when the time counter reads n, plus
+       the channel's clock phase phi_c with 0 <= phi_c < 8.333 ns. ``MARK_EDGE_c`` must be set for the
+       phase as the capture section states (Phase window and MARK_EDGE).
+   * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``
+     - Host port, below.
+   * - ``trm_tx_gate[c]``
+     - High on all four lines for ticks T_k to T_k + 2 ``TX_LEN`` - 1 of every pulse k.
+   * - ``trm_rx_gate[c]``
+     - High for the ticks of channel c's window, except during a transmit gate.
+   * - ``trm_cal_en[c]``
+     - High for the first ``TONE_LEN_c`` samples of channel c's window.
+   * - ``trm_atten[5c+4:5c]``
+     - ``ATTEN_c`` of the WINDOW bank of the receive event shown for channel c. It settles at the end
+       of the previous window, and its value outside windows is not specified.
+   * - ``link_data[9:0]``, ``link_clk``
+     - Output link, below.
+
+The TRM lines change on the ``core_clk`` edge that starts the tick they belong to, plus the clock-to-pad
+delay (sequencer section, TRM outputs). A receive window that meets a transmit gate sets the sticky
+interlock bit of ``STATUS``.
+
+Output link
+===========
+
+Words and lanes
+---------------
+
+The link sends one 40-bit word per ``core_clk`` tick on ten lanes at 480 Mb/s. Lane k carries word bits
+4k+3 down to 4k, bit 4k+3 first (ODDRX2F D0). ``link_clk`` is a 120 MHz word clock with the pattern
+1100: it is high for the first two bit times of each word, so it rises at the start of every word.
+
+============  ===================================================================================
+Bits          Field
+============  ===================================================================================
+39:38         type: 0 idle, 1 header, 2 sample, 3 trailer
+37            stream: 1 for the selected-channel word, else 0 (header and trailer words too)
+36            line start, set on H0
+35            line end, set on T30
+34            sample flag (sample words only)
+33            parity, even over bits 33 and 31:16
+32            parity, even over bits 39:34, 32 and 15:0
+31:0          payload
+============  ===================================================================================
+
+Idle words are all zero, parity bits included. They may appear between any two words of a line, and a
+receiver ignores them.
+
+Lines
+-----
+
+A line is sent as 12 header words, then for each position j = 0 to J - 1 the composite word (stream 0)
+followed by the selected-channel word (stream 1), then 31 trailer words. Sample payload is
+{I[15:0], Q[15:0]}.
+
+* The composite word is the weighted sum of the channels inside their windows at composite index u
+  (weighted-sum section). Its flag is set when any of those channels has a flagged sample: blanked by
+  the interlock, a parity error in the echo buffer, ``y_ok`` low (lost clock, FCO error, reset), or
+  corrected without a calibration factor.
+* The selected-channel word carries the aligned sample of channel ``CHAN_SEL`` before weighting when
+  u - D_sel lies inside that channel's window, else zero. Its flag is that channel's flag.
+* A line whose positions overflowed the line buffer carries fewer sample pairs than the J of its header,
+  and T1 bit 5. Its trailer still follows its last stored position.
+
+Header
+------
+
+=======  ========================================================================================
+Word     Payload
+=======  ========================================================================================
+H0       {8'hA5, 8'h01, 8'd12, 8'd31}
+H1       pulse count k
+H2, H3   time tag 2 x U_start, bits 63:32 and 31:0
+H4       {16'd0, J}
+H5       {banks[7:0], 4'd0, CHAN_EN[3:0], 2'd0, CHAN_SEL[1:0], 4'd0, HALF[3:0], 1'b0, slot[2:0]}
+H6       {RANGE_DELAY[15:0], TX_LEN[15:0]}
+H7+c     {WIN_DELAY_c[15:0], WIN_LEN_c[15:0]}
+H11      {2'd0, PRI index[5:0], 8'd0, PRI[15:0]}
+=======  ========================================================================================
+
+The time tag is the tick of the line's first composite position. Every field of H5 is nibble-aligned, so
+the slot takes bits 3:0 with bit 3 zero. ``RANGE_DELAY`` and ``TX_LEN`` come from the line's SCHED bank,
+the window fields, ``CHAN_EN`` and ``CHAN_SEL`` from its WINDOW bank and ``HALF`` from its DDC bank, each
+chosen by the line's bank vector. H6 and H11 carry the low 16 bits of ``RANGE_DELAY`` and of the PRI
+entry.
+
+Trailer
+-------
+
+=========  ======================================================================================
+Word       Payload
+=========  ======================================================================================
+T0         {8'h5A, 8'd31, lost[3:0], fco[3:0], parity[3:0], tone low[3:0]}
+T1         fault flags, below
+T2         pulse count k
+T3+7c+w    channel c, result word w (0 tone I, 1 tone Q, 2 g_I, 3 g_Q, 4..6 lags -1, 0, +1)
+=========  ======================================================================================
+
+The masks of T0 have bit c for channel c. The tone words are 32-bit signed, g_I and g_Q are 18-bit signed
+(8,192 = 1.0) sign-extended to 32 bits, and each lag word is {I[15:0], Q[15:0]}, all as defined in the
+calibration section.
+
+=========  ======================================================================================
+T1 bits    Meaning
+=========  ======================================================================================
+0          reference lost while the line was open
+1          time unconfirmed while the line was open
+2          the interlock blanked at least one sample of the line
+3          ECC double error (global input while the line was open, or a channel's flag)
+4          FIFO fill error on any channel while the line was open
+5          line-buffer overflow, positions were dropped
+6          results missing, the trailer left at the time-out
+7          a calibration correlator used a flagged sample
+8          transmit correlation collided with a receive window
+15:9       zero
+31:16      blanked samples of the line, all channels, saturating at 65,535
+=========  ======================================================================================
+
+The result words of a channel that the line's WINDOW bank disables are zero. The trailer leaves once every
+enabled channel has written its seven words, or at the framer's time-out with bit 6 set. After a time-out,
+a word that an enabled channel did not write holds the value from an earlier use of the slot. Which
+events set each flag, and over which interval, is stated in the framer section (Fault inputs and flags).
+
+Host port
+=========
+
+SPI frame
+---------
+
+The port is a mode-0 slave (CPOL 0, CPHA 0), MSB first. SCLK, chip select and MOSI are each brought into
+``ctrl_clk`` (50 MHz) through two flip-flops, and MOSI is taken on the synchronized rising edge of SCLK.
+MISO moves to the next bit once that rising edge has been seen, between 40 and 60 ns after it, so it has
+settled well before the next rising edge. The first MISO bit is driven while chip select is still high.
+
+.. list-table:: Host timing
+   :header-rows: 1
+
+   * - Parameter
+     - Min
+     - Max
+   * - SCLK frequency
+     -
+     - 10 MHz
+   * - SCLK high, SCLK low
+     - 45 ns
+     -
+   * - Chip select low to first SCLK rising edge
+     - 50 ns
+     -
+   * - Last SCLK falling edge to chip select high
+     - 45 ns
+     -
+   * - Chip select high between frames
+     - 2 us
+     -
+   * - MISO valid after SCLK rising edge
+     -
+     - 60 ns plus pad and board delay
+
+A frame is exactly 72 SCLK rising edges while chip select is low. MOSI carries
+{op[7:0], addr[15:0], data[31:0], crc[15:0]}, with op 0x00 nop, 0x01 write and 0x02 read. The CRC is
+CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF, no reflection, no final XOR) over the seven
+bytes before it. Both the received and the transmitted CRC are computed bit-serially as the bits pass.
+
+MISO in frame f carries the answer to frame f-1: {status[7:0], addr[15:0], data[31:0], crc[15:0]}.
+
+Status and answers
+------------------
+
+.. list-table:: Status byte
+   :header-rows: 1
+
+   * - Bit
+     - Meaning
+   * - 0
+     - CRC and length of frame f-1 good
+   * - 1
+     - accepted
+   * - 2
+     - refused (bank in use, group locked by a commit, read-only, core in reset, table port time-out)
+   * - 3
+     - unknown address
+   * - 7:4
+     - 1010
+
+The address field echoes the address of frame f-1. The data field holds the read data of an accepted
+read, the written data of a write (accepted or not), the data of a nop, and zero otherwise. Answers by
+case:
+
+- A frame of other than 72 bits or with a bad CRC is dropped. Its answer is status 0xA0 with address and
+  data zero. The two cases are counted apart in ``HOST_ERRORS``.
+- A nop is answered with status 0xA3.
+- An op other than nop, write or read is refused (0xA5) with data zero.
+- ``ID``, ``VERSION``, ``HOST_STATUS`` and ``HOST_ERRORS`` are answered in ``ctrl_clk`` by the port
+  itself, also while the core is in reset. Writes to them are refused.
+- Every other read or write goes to the core and is answered 0xA3 (accepted), 0xA5 (refused) or 0xA9
+  (unknown address).
+- The first frame after a ``ctrl_clk`` reset carries status 0xA0 with address and data zero.
+- A frame that the port does not take (host section, Resets) reads as all ones on MISO.
+
+Banks and commits
+=================
+
+Every banked register and banked table belongs to one of the groups 0 to 6 (specification, Banks and
+register groups), and each group has two banks. ``ACTIVE_BANKS`` bit g names the bank that new pulses of
+group g use. The host always writes the inactive bank. A write to group g is refused when
+
+- the inactive bank of g is named by a valid slot (shown in ``BANKS_IN_USE``), or
+- a commit that includes g is checking or pending.
+
+An accepted write to a register or table word of group g sets ``DIRTY_GROUPS`` bit g. Reads of banked
+registers and tables return the inactive bank, which is the copy the host is preparing. With
+``CTRL.RD_ACTIVE`` set they return the active bank. The inactive bank holds whatever was last written to
+it, which after a commit is the configuration that was replaced, so a group is written in full before it
+is committed. Group 7 has no registers and stays in bank 0.
+
+The host writes ``COMMIT_COUNT`` (pulse count K), optionally ``TRANSITION``, and then any value to
+``COMMIT``. The commit check of the sequencer decides, and ``COMMIT_STATUS`` tracks the outcome:
+
+.. list-table:: Commit states
+   :header-rows: 1
+
+   * - STATE
+     - Name
+     - Entered when
+   * - 0
+     - none
+     - reset
+   * - 1
+     - checking
+     - ``COMMIT`` written, ``GROUPS`` taken from ``DIRTY_GROUPS``
+   * - 2
+     - pending
+     - the check accepted, waiting for pulse K
+   * - 3
+     - done
+     - pulse K took the new banks, ``ACTIVE_BANKS`` toggled for ``GROUPS`` and their dirty bits cleared
+   * - 4
+     - refused
+     - the check refused, ``REASON`` and ``ENTRY`` from the check, dirty bits kept
+
+A commit toggles exactly the groups written since the last commit, so a change of one table never
+activates stale copies of the others. While a commit is checking or pending, writes to its groups, to
+``COMMIT_COUNT`` and to ``TRANSITION`` are refused, so the sequencer sees stable values throughout.
+Writes to other groups are accepted and become dirty for the next commit.
+
+Pulse K is the first pulse with the toggled groups, and every earlier pulse keeps the bank vector of its
+slot until its trailer has left. The interval from pulse K - 1 to pulse K is the PRI entry of pulse K - 1
+plus ``TRANSITION``. A commit that toggles SCHED starts the new PRI table at index 0 at pulse K, and any
+other commit keeps the index running. While the schedule is stopped an accepted commit takes effect at
+once. The refusal codes in ``REASON``, the meaning of ``ENTRY`` and the time the check needs before pulse
+K are given in the sequencer section (Commit).
+
+After a reset every group is in bank 0 and the host's first configuration goes to bank 1. The host
+writes every group, commits with K equal to the first pulse of the epoch, and then writes ``START``.
+
+.. include:: regmap.rst
+
+Telemetry
+=========
+
+The read-only registers at 0x0400 to 0x07FF and the local registers at 0x0000 to 0x0003 come from four
+sources, named in the register map:
+
+* ``value``: a word presented by a unit, read as it is at the time of the read.
+* ``event``: a 16-bit wrapping count of one-tick events of a unit.
+* ``internal``: made in the register file (commit status, banks, dirty groups, ECC counts, the sticky
+  ``FLAGS`` and the time snapshots).
+* ``local``: answered by the host port in ``ctrl_clk``, also while the core is in reset.
+
+A read of ``TIME_NOW_LO`` (``PPS_LATCH_LO``) captures the high half into ``TIME_NOW_HI``
+(``PPS_LATCH_HI``), so the low half is read first. ``FLAGS`` bits stay set until ``FLAG_CLEAR`` is
+written. ``ECC_DOUBLE_WHERE`` holds the host address and bank of the last word in which the scrubber found
+a double error, and that word is left as it is. The ``CAL_*`` registers hold the results of the last
+window or transmit of each channel, the same words that the trailer of its line carries.
+
+Telemetry counts faults over time, and the trailer reports them per line. Only the trailer ties a fault
+to a line.
+
+Where requests meet
+===================
+
+Each table below gives the outcome, or states that the order is free, where two requests can reach one
+address or resource in the same cycle or in overlapping operations. The last column names the unit
+section that states the rule.
+
+Host port and maintenance bus
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Case
+     - Outcome
+     - Section
+   * - Host write and scrub on one RAM word
+     - One operation holds the bus at a time. A host request that waits goes ahead of the next scrub
+       word, and a scrub word already started holds the bus from its read to its write-back, so the host
+       write lands after it. Either way the word ends with the host's data, and a scrub correction made
+       first is counted.
+     - host
+   * - Host read and scrub on one word
+     - Served one after the other, in either order. The read returns corrected data.
+     - host
+   * - Host access to a table port that does not answer within 31 cycles
+     - The access is refused and the scrubber moves on.
+     - host
+   * - Host write to a read-only register or table
+     - Refused.
+     - host
+   * - Two frames closer than the 2 us gap
+     - If the first answer has not returned when the second frame starts, the second frame carries status
+       0xA1 (no outcome), and if it is still missing when the second frame ends, the second is refused and
+       the late answer is dropped.
+     - host
+
+Bank use and commits
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Case
+     - Outcome
+     - Section
+   * - Host write to a group whose inactive bank a valid slot names
+     - Refused, nothing written, dirty bit unchanged. This covers a bank whose line still drains from the
+       echo buffer, because the slot is released only after the trailer has left.
+     - host, sequencer
+   * - Commit while lines of the bank being replaced are still in flight
+     - Accepted if the check passes. Pulses before K keep the bank vector of their slots, so their lines
+       finish with the old banks. In the aligner a draining line keeps its own bank and factor while the
+       next window is written with the other bank.
+     - sequencer, aligner
+   * - Host write to a group of a checking or pending commit, or to ``COMMIT_COUNT`` or ``TRANSITION``
+     - Refused.
+     - host
+   * - Commit while another is checking or pending
+     - Refused, ``COMMIT_STATUS`` unchanged.
+     - host
+   * - Commit whose check ends after the step into pulse K has begun
+     - Refused with reason 9 (late).
+     - sequencer
+   * - ``cm_done`` of a commit and a host write to another group in one cycle
+     - Both take effect. The written group stays dirty for the next commit.
+     - host
+   * - ``cm_done`` and a host write to a group of that commit
+     - Cannot meet: the group was locked when the write was decided, so the write is refused.
+     - host
+   * - Pulse due while its slot (k mod 8) is still valid
+     - The pulse is skipped and the sticky overrun bit of ``STATUS`` is set.
+     - sequencer
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Case
+     - Outcome
+     - Section
+   * - Request while the core is in reset or within 16 ``core_clk`` cycles after it
+     - Refused by the port, nothing reaches the core. A table write refused this way may already have
+       reached the RAM, so the host writes it again.
+     - host
+   * - Request waiting for the core when a core reset comes
+     - Refused.
+     - host
+   * - Request already handed to the core when a ``ctrl_clk`` reset comes
+     - Completed in the core (a write is applied). Its answer is lost.
+     - host
+   * - Frame running when a ``ctrl_clk`` reset comes, or starting before the first ``ctrl_clk`` edge
+       after the reset ends
+     - Lost, or not taken. A frame that is not taken reads as all ones on MISO and has no effect. A frame
+       that starts 60 ns or more after the reset ends is served, and the first one carries status 0xA0.
+     - host
+   * - Maintenance request during a core reset
+     - Dropped by the DDC, calibration and aligner tables. The register file and scrubber are reset with
+       them, so no request is made.
+     - ddc, calib, aligner, host
+   * - Line descriptor during a core reset
+     - Not taken. The framer holds ``ln_ready`` low during reset and for one cycle after it, and the sum
+       takes no descriptor while in reset.
+     - framer, wsum
+   * - Event descriptor after a core reset
+     - The calibration unit takes no event until it has seen the first DDC sample after the reset. The
+       aligner opens no window until its echo buffer has been cleared once.
+     - calib, aligner
+   * - Samples of a channel whose ``adc_sclk`` domain is in reset
+     - No word is read from the channel, and its samples reach the datapath as zero with ``x_ok`` low.
+     - capture
+
+Tables read by the datapath
+---------------------------
+
+A RAM read of a word that the other port writes in the same cycle is undefined (library section, Block
+RAMs). The units deal with it as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Case
+     - Outcome
+     - Section
+   * - DDC coefficient word read by the sweep in the tick a maintenance write reaches it
+     - Not copied. The working registers take the word on the next sweep.
+     - ddc
+   * - DDC NCO word read by the datapath in the tick of a scrub write-back
+     - The two differ only in the repaired bit, so the decoded data is the same either way.
+     - ddc
+   * - Fractional-delay table: loader read and maintenance access in one tick
+     - The maintenance access goes first. A loader read in the tick of a write is dropped, and the set
+       keeps its last good value until the next reload.
+     - aligner
+   * - Echo buffer read and write of one address
+     - Never on one edge. Samples are written at the end of even ticks, and reads and clears fall at the end
+       of odd ticks.
+     - aligner
+   * - Calibration factor arriving in or after the tick its window is activated
+     - Kept for the next pulse that uses the slot. The window is corrected by g = 1 and all its samples
+       are flagged.
+     - aligner
+   * - Trailer results of several channels in one cycle
+     - Each channel queues up to 16 words, and a fixed-priority arbiter moves one a cycle into the store.
+     - framer
+   * - Flag for a slot after its last trailer word has been read
+     - Belongs to the slot's next use.
+     - framer
+
+The outcome of a scrub write-back that meets a datapath read of the same word in one cycle is not yet
+stated for the replica and tone tables of the calibration unit, the weight tables of the sum and the PRI
+table of the sequencer.

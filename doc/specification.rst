@@ -1,3 +1,4 @@
+=======================================
 Receive beamformer slice: specification
 =======================================
 
@@ -8,10 +9,10 @@ A triplicated sequencer runs the pulse schedule, the receive windows and the tim
 held in SECDED code words and scrubbed. The device is one LFE5U-85F-8BG381.
 
 This document holds every number that verification needs. Ports, registers and the link format are in
-the interface document (doc/interface.rst). Unit sections follow the common rules below.
+the interface document. The common rules come first, then the unit sections in signal-flow order.
 
 Units and rates
----------------
+===============
 
 We count in ticks of ``core_clk`` (120 MHz, 8.333 ns). One ADC sample arrives per tick and channel, and
 the decimated stream carries one sample every two ticks.
@@ -69,7 +70,7 @@ the decimated stream carries one sample every two ticks.
      - 1
 
 Multiplier arithmetic
-~~~~~~~~~~~~~~~~~~~~~
+---------------------
 
 The requirement table budgets 114 multipliers as 14 per DDC, 6 per calibration unit, 7 per aligner and
 6 for the sum. We keep the total and move two from each DDC to each aligner:
@@ -90,7 +91,7 @@ taken by the decimation phase, a 7-tap FIR only has to cover +-0.25 sample, and 
 gives the ripple it reaches.
 
 Time base and sample index
---------------------------
+==========================
 
 * The time counter counts ticks in 64 bits. ADC sample n is the sample whose FCO frame starts at the
   ADC pins when the counter reads n, plus the channel's clock phase inside the phase window of the
@@ -103,7 +104,7 @@ Time base and sample index
   than 2^31 samples from the present.
 
 Schedule, windows and lines
----------------------------
+===========================
 
 * T_(k+1) = T_k + 2 PRI[i_k], with i_k = (i_epoch + k - k_epoch) mod ``PRI_LEN``. The pulse count is 32 bits.
 * The transmit gate of pulse k covers samples T_k/2 to T_k/2 + ``TX_LEN`` - 1.
@@ -126,7 +127,7 @@ index and the bank vector, and it is released only after the line's trailer has 
 still draining from the echo buffer therefore keeps its own bank and count while later pulses are sent.
 
 Banks and register groups
--------------------------
+=========================
 
 Banked registers and tables fall into the groups below. Each group has two banks. The host writes the
 inactive bank of a group, and a commit at pulse count K toggles the active bank of exactly the groups
@@ -174,7 +175,7 @@ phase at all times, and a reset, reload or bank change leaves every line's phase
 been without it. Two slices on the same schedule and time count therefore stay coherent across a reload.
 
 Protected state
----------------
+===============
 
 * Live control state is triplicated in ``core_clk`` with voted feedback: the sequencer, window scheduler,
   slots, time counter, commit state and the active register values. Each copy computes its next state from
@@ -194,7 +195,7 @@ Protected state
   Configuration upsets are left to the external supervisor, which reloads the image.
 
 Faults and restart
-------------------
+==================
 
 * Lost ADC clock. A toggle monitor in ``core_clk`` declares channel c lost. Its capture domain is held in
   reset, its samples are zero and flagged, and only its bit of the trailer's channel mask is set. When the
@@ -209,8 +210,138 @@ Faults and restart
   at a 1PPS. The sequencer steps from the epoch through the PRI table to the present and resumes at the next
   scheduled pulse. NCO phases follow from the time count, so the data take stays coherent.
 
+Resets of one domain
+====================
+
+Each clock domain has its own reset, asserted asynchronously and released synchronously on its own
+clock. A reset of one domain leaves the other domains running, and no port accepts a transfer while the
+logic behind it is in reset. The unit sections state the details, and the table gathers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Domain
+     - What the reset does
+     - What the ports do
+   * - ``adc_sclk[c]`` of one channel
+     - Asserted while the channel's core-side control is not running (core reset, lost clock, restart,
+       retrain). Clears training and the FIFO write side. The other channels carry on. The channel gives
+       its first good sample after training and one FIFO start (capture).
+     - The FIFO read side drains for 16 cycles and then reads nothing, so the channel's samples reach the
+       DDC as zero with ``x_ok`` low (capture). Every DDC output whose span holds such a sample has
+       ``y_ok`` low (ddc), the correlators take it as zero and flag the event (calib), and the aligner
+       writes it flagged (aligner).
+   * - ``core_clk``
+     - Released once PLL A has first locked after ``rst_n``. Clears the capture control of every channel,
+       which holds every ``adc_sclk`` domain in reset (capture), the DDC accumulators and working
+       coefficients (ddc), the calibration trackers (calib), the aligner's window queue and factor valid
+       bits (aligner), the framer's buffer and slot flags (framer), and every live and banked register,
+       the active banks, dirty bits, commit state and telemetry counters (host). Table contents and the
+       echo buffer are kept. A later loss of lock is only reported (capture).
+     - The host port refuses requests during the reset and for 16 cycles after it (host). The DDC,
+       calibration and aligner maintenance ports drop requests (ddc, calib, aligner). The framer holds
+       ``ln_ready`` low during the reset and one cycle after it and sends idle words (framer), and the
+       sum takes no line descriptor (wsum). The DDC flags its outputs until it has reseeded, the
+       calibration unit takes no event before the first DDC sample, and the aligner opens no window until
+       it has cleared its echo buffer (ddc, calib, aligner).
+   * - ``ctrl_clk``
+     - Released once PLL B has first locked. Resets the SPI port and its side of the crossing, and clears
+       ``HOST_ERRORS``. Nothing in the core is reset (host, capture).
+     - A frame running at the reset is lost, and a frame whose chip select falls before the first
+       ``ctrl_clk`` edge after the reset ends is not taken. A request already handed to the core is
+       completed there and its answer is lost (host).
+   * - holdover divider
+     - Reset by ``rst_n`` alone. It selects the reference (capture).
+     -
+
+After a core reset the slice starts again from its host setup, because the registers and the commit state
+return to their reset values. The sequencer section does not yet state what a core reset does to the time
+counter, the slots and the TRM outputs. The framer loses the lines in flight and does not release their
+slots, so the sequencer must be reset with it (framer).
+
+Latency
+=======
+
+Every unit states its latency as the tick at which a sample index appears at its output. Channel c's
+decimated sample y_c[m] becomes composite index u = m + D_c in the aligner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Point
+     - Tick
+     - Section
+   * - ADC sample n leaves the channel FIFO (``x``)
+     - n + ``LAT_CAPTURE``, with ``LAT_CAPTURE`` = 17
+     - capture
+   * - y_c[m] leaves the DDC
+     - 2m + ``LAT_CAPTURE`` + 14
+     - ddc
+   * - composite sample u leaves every aligner
+     - 2u + ``LAT_ALIGN``, with ``LAT_ALIGN`` = 4,168
+     - aligner
+   * - composite sample u leaves the sum
+     - 2u + ``LAT_ALIGN`` + 12
+     - wsum
+   * - words of position u leave the framer
+     - not a fixed tick: the line buffer holds the position until the header and any backlog have gone
+     - framer
+   * - ADC pins to link pins
+     - measured by the top-level testbench
+     -
+
+The constants are those of ``rtl/bf_pkg.sv``. The framer states no fixed delay. In normal operation the
+header leaves ahead of the line's first position and fewer than two positions wait in the buffer, and
+``link_phy`` adds one register and the ODDRX2F's SCLK period. The time tag of each line names the tick of
+its first composite position, so a receiver does not need the pin-to-pin figure to place a line.
+
+Derivations
+===========
+
+The main sizes and margins are derived once, in the unit section that owns them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Quantity
+     - What is shown
+     - Derived in
+   * - Link capacity
+     - Both streams fill the payload of every link word while a line streams, so header and trailer go
+       out only in the gaps.
+     - framer, Link capacity
+   * - Gap between lines
+     - The gap the framer needs for header, trailer and overhead, and the margin that ``LINE_GAP`` leaves.
+     - framer, Minimum gap between lines
+   * - Line buffer
+     - Depth, fill in normal operation, growth from late descriptors and timed-out trailers, and the
+       overflow rule.
+     - framer, Line buffer depth and fill
+   * - Echo-buffer delay
+     - ``ECHO_BASE`` against tone length and divider time, and that the buffer never overwrites a sample
+       still to be read.
+     - aligner, Echo buffer arithmetic; calib, Latency and outputs
+   * - Channel FIFO depth
+     - The fill at the start, the accepted range, and the mark count that catches a slip.
+     - capture, Latency and Fill check
+   * - Decimator span and guard
+     - The 31-tick span, the blanking rule that covers it for both half-sample phases, and the guard of
+       the commit check.
+     - ddc, Bank of each sample; aligner, Window gate and blanking; sequencer, Commit
+   * - Scrub periods
+     - The walk over every table word, and the refresh of the working coefficients and NCO accumulators.
+     - host, Scrub period; ddc, Coefficient table and NCO phase tied to time; aligner, Fractional-delay
+       table
+   * - Slot lifetime
+     - The time from allocation to the release after the trailer, which the slot rule of the commit
+       check bounds.
+     - sequencer, Commit
+
 Figures where the requirements disagree
----------------------------------------
+=======================================
 
 * The requirement table splits the multipliers 14, 6 and 7 a channel. We use 12, 6 and 9 for the reason
   above, with the same total of 114.
@@ -222,3 +353,23 @@ Figures where the requirements disagree
   each channel has its own window delay. We keep the board constraint in the sense the downstream processor
   needs: a given register setting opens every window on the same sample index after every reset, relock or
   reload, and equal window delays open all four on the same sample.
+
+.. include:: spec/capture.rst
+
+.. include:: spec/ddc.rst
+
+.. include:: spec/calib.rst
+
+.. include:: spec/aligner.rst
+
+.. include:: spec/wsum.rst
+
+.. include:: spec/framer.rst
+
+.. include:: spec/sequencer.rst
+
+.. include:: spec/host.rst
+
+.. include:: spec/lib.rst
+
+.. include:: spec/model.rst

@@ -1,5 +1,5 @@
 Aligner
--------
+=======
 
 Each channel has one aligner (``rtl/aligner.sv``, model ``model/bfmodel/aligner.py``). It gates the
 decimated samples of the channel's windows into a 4,096-word echo buffer, blanks samples that the
@@ -13,7 +13,7 @@ u - D_c - f_c + p_c/2, where D_c = ``INT_DELAY_c``, f_c = (``FRAC_SEL_c`` - 16)/
 Every 1/64 of a sample is reached by exactly one setting of the three.
 
 Time line
-~~~~~~~~~
+---------
 
 All times below are ticks. "At the end of tick t" is the clock edge that closes the cycle in which the
 time counter reads t.
@@ -44,7 +44,7 @@ filter pipeline. A sample of window k sits at buffer address (m + D_k) mod 4,096
 write side applies the delay and the read side reads address u mod 4,096 for every channel alike.
 
 Echo buffer arithmetic
-~~~~~~~~~~~~~~~~~~~~~~
+----------------------
 
 * A sample written at the end of tick 2m + 50 is read at the end of tick 2(m + D) + 4145, that is
   2D + 4095 ticks later, or D + E samples less half a tick.
@@ -69,7 +69,7 @@ Each word carries bits 6:4 of m, and a sample that is missing or stale at its wr
 flagged (bit X below).
 
 Window gate and blanking
-~~~~~~~~~~~~~~~~~~~~~~~~
+------------------------
 
 The sequencer withdraws a descriptor once real time passes the event's end, while the write side runs 25
 samples behind real time. The gate therefore judges sample m in ticks 2m - 4 and 2m - 3, ahead of its
@@ -89,7 +89,7 @@ bank) until the sample is written.
   not need them.
 
 Echo-buffer word
-~~~~~~~~~~~~~~~~
+----------------
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +113,7 @@ A word read with odd parity raises ``par_err`` for one tick (tick 2v + 4149) and
 whose FIR taps include it.
 
 Windows on the read side
-~~~~~~~~~~~~~~~~~~~~~~~~
+------------------------
 
 Each opened window pushes {U_start mod 2^16, slot, ALIGN bank} into an 8-entry queue, and the read side
 activates the head when the read index reaches its U_start. Eight entries suffice because every window
@@ -128,7 +128,7 @@ there, or its parity fails, the window is corrected by g = 1 (8,192 + 0j) and al
 flagged.
 
 Arithmetic
-~~~~~~~~~~
+----------
 
 All shifts are arithmetic (floor) and sat16 clamps to -32,768 .. 32,767.
 
@@ -141,7 +141,7 @@ All shifts are arithmetic (floor) and sat16 clamps to -32,768 .. 32,767.
   the window see zero because those words are zero.
 
 Outputs
-~~~~~~~
+-------
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +165,7 @@ Outputs
        table or the window queue
 
 Fractional-delay table
-~~~~~~~~~~~~~~~~~~~~~~
+----------------------
 
 The table holds 32 sets of 7 taps for each bank in one EBR, as 22-bit SECDED code words of the 16-bit
 coefficient. Word address {bank, set[4:0], tap[2:0]} (tap 7 is unused and written as zero), which is
@@ -189,7 +189,7 @@ phases) and the bit-exact FIR of every set, 64 delay steps in all. The worst com
 phase, 7 taps reach this, where 5 taps would ripple 0.25 dB at a quarter sample.
 
 Protection
-~~~~~~~~~~
+----------
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +216,7 @@ Protection
      - none (data, one sample in flight)
 
 Reset
-~~~~~
+-----
 
 A reset of ``core_clk`` clears the queue, the valid bits and the current window. The echo buffer keeps
 its contents, so the write side opens no window until the read side has passed address 4,095 twice and
@@ -224,7 +224,7 @@ cleared every word once. That takes between 4,096 and 8,192 samples, and windows
 empty in this channel. The maintenance port ignores requests during reset.
 
 Resources and timing
-~~~~~~~~~~~~~~~~~~~~
+--------------------
 
 Out of context (``make ooc-aligner``, ``synth_ecp5 -nowidelut``, nextpnr-ecp5 85k, grade 8) one aligner
 reaches 166.9 MHz on seed 1 and 171.0 MHz on seed 2 against the 160 MHz aim, with the figures below. The
@@ -261,7 +261,7 @@ does not count. The multiplier count is the move of two multipliers from the DDC
 multiplier arithmetic.
 
 Decisions beyond the contract
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+-----------------------------
 
 * 32 coefficient sets (f from -16/64 to +15/64) rather than 33. The host layout set*8 + tap in 0x100 words
   a channel holds 32 sets, and the half-sample phase and the integer delay reach every 1/64 step.

@@ -1,5 +1,5 @@
 Calibration correlators and correction divider
-----------------------------------------------
+==============================================
 
 Each channel has one calibration unit (``rtl/calib.sv`` with ``rtl/calib_div.sv``). During the first
 samples of every receive window it correlates the DDC output with a tone NCO and divides the commanded
@@ -10,7 +10,7 @@ them for one tick after the tone. The bit-exact model is ``calib`` in ``model/bf
 ``calib_float`` is its float64 twin with the exact tone phase and no rounding or saturation.
 
 Events and banks
-~~~~~~~~~~~~~~~~
+----------------
 
 The unit tracks one rx event and one tx event at a time. It takes a descriptor when it is idle for
 that kind, ``*_valid`` is high and the start lies more than 64 samples ahead of the last DDC sample it
@@ -27,7 +27,7 @@ Sample positions are taken from ``y_m`` modulo 2^32, so an event lives through t
 ``y_valid`` must not be high in two adjacent cycles, and ``y_m`` must count up by one per valid sample.
 
 Arithmetic
-~~~~~~~~~~
+----------
 
 All shifts are arithmetic, so ``>>`` rounds toward minus infinity. Samples with ``y_ok`` low enter both
 correlators as zero.
@@ -51,7 +51,7 @@ correlators as zero.
      - 41-bit signed
    * - Tone word
      - t = T >> 10 (T_I and T_Q alike, so t = round(sum / 2^10), halves rounded up)
-     - 32-bit signed, |t| < 2^30
+     - 32-bit signed, \|t\| < 2^30
    * - Reference
      - R = 8 N_t ``TONE_REF[b]``, I from bits 31:16 and Q from bits 15:0 of the register
      - 32-bit signed
@@ -82,17 +82,17 @@ correlators as zero.
 The reference is the tone phasor the corrected output should show, in DDC output LSB (scale 2^15)
 and at phase zero of the tone NCO, so ``TONE_REF`` = A + 0j asks for a corrected tone of amplitude A.
 Since the tone table has amplitude 8191 and the tone word drops 10 bits, a tone of amplitude A over
-N_t samples gives |t| close to 8 A N_t, which is where R comes from. A tone of 2,000 LSB over 1,920
-samples gives |t| = 3.1 x 10^7. The tonelow limit of 2^15 corresponds to a tone of 4 LSB over 1,024
+N_t samples gives \|t\| close to 8 A N_t, which is where R comes from. A tone of 2,000 LSB over 1,920
+samples gives \|t\| = 3.1 x 10^7. The tonelow limit of 2^15 corresponds to a tone of 4 LSB over 1,024
 samples.
 
 The normalization keeps at least 16 significant bits of t and of R, so g is within 2 LSB plus
 2^-13 of its own size of the exact ratio (checked against the twin in the unit tests). g saturates only
-when |R / t| exceeds 16. The replica word saturates only at full-scale input and full-scale replica over
+when \|R / t\| exceeds 16. The replica word saturates only at full-scale input and full-scale replica over
 1,024 samples.
 
 Shared multipliers
-~~~~~~~~~~~~~~~~~~
+------------------
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +127,7 @@ The commit check keeps every window a decimator span (16 samples) away from ever
 this rule never fires in a legal schedule.
 
 Latency and outputs
-~~~~~~~~~~~~~~~~~~~
+-------------------
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +186,7 @@ first trailer word, and only when a bit is set:
      -
 
 Ports
-~~~~~
+-----
 
 Clock ``clk`` is ``core_clk``. ``rst`` is asserted asynchronously and released synchronously. Ports
 not listed are those of contract sections 4 and 5 with their widths there.
@@ -220,7 +220,7 @@ not listed are those of contract sections 4 and 5 with their widths there.
      - one pulse per datapath decode that corrected or flagged, bit 0 tone table, bit 1 replica
 
 Tables
-~~~~~~
+------
 
 Both tables hold 35-bit SECDED words of 28 data bits (``secded_enc #(.DW(28))``). The tone table is
 1,024 words {C[13:0], S[13:0]} in two DP16KD, initialised in the bitstream from
@@ -237,7 +237,7 @@ is counted on ``ecc_single`` or ``ecc_double``. A double error leaves the data u
 flag bit 1 of the event.
 
 Protection and reset
-~~~~~~~~~~~~~~~~~~~~
+--------------------
 
 The rx and tx trackers are ``tmr_reg`` instances: stage, step counter, start, N, slot and bank bit (56
 and 53 bits). The step counters run every sequence to a fixed end, so an upset copy is voted out on the
@@ -252,7 +252,7 @@ first DDC sample after reset has been seen, and the maintenance ports ignore req
 high.
 
 Verification
-~~~~~~~~~~~~
+------------
 
 ``make unit-calib`` runs the model unit tests, regenerates and compares the tone table, and runs the
 unit testbench. The testbench drives the DDC output of ``tb/unit/calib/gen.py`` (a tone with random

@@ -1,5 +1,5 @@
 DDC and half-band decimator
----------------------------
+===========================
 
 Each channel has one DDC (``rtl/ddc.sv`` with ``rtl/ddc_nco.sv`` and ``rtl/ddc_coef.sv``). It mixes the
 real 120 MSPS input to complex baseband with a time-tied NCO, and a folded half-band filter decimates the
@@ -8,7 +8,7 @@ result to 60 MSPS. Every output word is defined by the arithmetic below, which t
 twin, ``ddc_float``, with exact sine and cosine, the same coefficients and no rounding anywhere.
 
 Arithmetic
-~~~~~~~~~~
+----------
 
 The input x[n] is 12-bit two's complement (full scale 2^11). Bank b is the bank of input n (see below),
 and all shifts are arithmetic, so ``>>`` rounds toward minus infinity.
@@ -47,7 +47,7 @@ and all shifts are arithmetic, so ``>>`` rounds toward minus infinity.
      -
 
 satW saturates to the W-bit two's complement range. The centre tap is fixed at 1/2. The complex gain is
-one half, so a real tone of amplitude A (in full scale) gives |y| = A/2, and a 0.9 full-scale tone gives
+one half, so a real tone of amplitude A (in full scale) gives \|y\| = A/2, and a 0.9 full-scale tone gives
 14,746 LSB. The mixer and the output saturate only on extreme inputs. The NCO pair reaches its limits
 only at the quadrant edges.
 
@@ -56,7 +56,7 @@ the error of the first-order step is below 2^-21. Over random phases the correct
 of the exact cosine and sine at 2^17, with an rms error of -106 dB.
 
 Half-band coefficients
-~~~~~~~~~~~~~~~~~~~~~~
+----------------------
 
 The filter has 31 taps: 8 unique coefficients on the even offsets from the newest input, mirrored, and
 the centre. ``scripts/design_halfband.py`` designs it as a 16-tap one-band equiripple filter over
@@ -81,7 +81,7 @@ smallest that meets 80 dB.
 The default coefficients, h_0 outermost, are -66, 327, -1032, 2591, -5648, 11497, -24367, 82234.
 
 Bank of each sample
-~~~~~~~~~~~~~~~~~~~
+-------------------
 
 Both banks' accumulators run all the time. An event (transmit or window) with start s and length L in
 60 MSPS samples claims inputs 2s - 32 to 2(s + L) - 1 for the DDC bank bit of its bank vector
@@ -100,7 +100,7 @@ A descriptor may be withdrawn as soon as its last sample has passed on the time 
 counter, and the held bank covers the samples still in its pipeline.
 
 NCO phase tied to time
-~~~~~~~~~~~~~~~~~~~~~~
+----------------------
 
 The phase of bank b at input n is (``FTW[b]`` x n) mod 2^32, whatever happened before. Each bank has a
 32-bit accumulator in a triplicated register that adds ``FTW[b]`` every tick. A seed engine rebuilds it
@@ -119,7 +119,7 @@ write by at least one SPI frame (more than 800 ticks), and a committed bank is u
 scheduled after the commit.
 
 Coefficient table
-~~~~~~~~~~~~~~~~~
+-----------------
 
 The coefficient table of a channel holds both banks in one DP16KD as 18-bit SECDED words of 12 data bits.
 An 18-bit coefficient takes two words.
@@ -140,7 +140,7 @@ tick that port B writes it is not copied and waits for the next sweep. The table
 (a valid code word), so the host must load both banks before the first event.
 
 Maintenance ports
-~~~~~~~~~~~~~~~~~
+-----------------
 
 Port B of each table is the maintenance port of the table interface. Requests are registered before the
 RAM. ``mp_ack`` follows a read request by exactly 3 ticks, with ``mp_rcode`` the stored code word. A write
@@ -169,7 +169,7 @@ gets no acknowledge. Requests made during reset are dropped.
      - zero
 
 Ports
-~~~~~
+-----
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +216,7 @@ tick. The seed engine needs ``LAT_CAPTURE`` between 8 and 71 ticks, and elaborat
 range.
 
 Reset
-~~~~~
+-----
 
 A core reset clears the accumulators, the seed engine, the held bank and the working coefficients. The
 tables keep their contents. The DDC is ready once a full seed period has run and loaded both banks and a
@@ -225,7 +225,7 @@ whose span holds an input taken before that, ``y_ok`` is low. Output values are 
 because the phase depends only on the time counter.
 
 Protection
-~~~~~~~~~~
+----------
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +260,7 @@ with a datapath read of the same NCO word only in the repaired bit, so the decod
 either way.
 
 Resources and timing
-~~~~~~~~~~~~~~~~~~~~
+--------------------
 
 Out-of-context place and route of one DDC (``make ooc-ddc``, nextpnr-ecp5 at 160 MHz):
 
@@ -296,7 +296,7 @@ The critical path runs from the NCO table word register through the SECDED decod
 MULT18X18D to register paths come next.
 
 Figures
-~~~~~~~
+-------
 
 ``scripts/fig_ddc.py`` prints these (``make fig-ddc``):
 
@@ -326,7 +326,7 @@ The measured rejection is limited by the fit, not the filter. Without dither the
 a test tone makes harmonics that land on the measured frequency near -70 dB, in the float64 twin as well.
 
 Verification
-~~~~~~~~~~~~
+------------
 
 ``make unit-ddc`` writes stimulus and expected words with the model (``tb/unit/ddc/gen_ddc_vectors.py``)
 and runs ``tb/unit/ddc/tb_ddc.sv`` in Verilator. It stops at the first output word that differs. The run

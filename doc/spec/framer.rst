@@ -1,5 +1,5 @@
 Output link framer
-------------------
+==================
 
 The framer (``rtl/framer.sv``) takes the composite line and the selected channel from the weighted
 sum, one sample position every two core cycles, and sends one 40-bit word per core cycle to the link
@@ -14,7 +14,7 @@ lines while the buffer absorbs the backlog. The sequencer releases the line's sl
 once the last trailer word has left.
 
 Link capacity
-~~~~~~~~~~~~~
+-------------
 
 Ten lanes at 480 Mb/s give 4.8 Gb/s, which is one 40-bit word per 8.33 ns core cycle. Of the 40 bits,
 32 are payload, 3.84 Gb/s. Both streams carry 16-bit I and Q at 60 MSPS, so a line needs
@@ -22,7 +22,7 @@ Ten lanes at 480 Mb/s give 4.8 Gb/s, which is one 40-bit word per 8.33 ns core c
 header or trailer words until the line ends.
 
 Minimum gap between lines
-~~~~~~~~~~~~~~~~~~~~~~~~~
+-------------------------
 
 The output needs 2J + 46 cycles for a line of J positions:
 
@@ -38,7 +38,7 @@ the bound exactly: over 40 lines of 200 positions the largest fill is 1 position
 by one position a line at G = 22.
 
 Line buffer depth and fill
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+--------------------------
 
 The buffer holds 4,096 positions of both streams (66 bits: two 32-bit payloads and two flags). In
 normal operation the header leaves before the line's first sample and the results are complete when
@@ -60,85 +60,17 @@ DP16KD at 4,096 x 4. We did not build it from PDPW16KD at 512 x 36 because eight
 need an 8:1 read mux on 66 bits. Our arrangement needs a 2:1 mux and frees the sixteenth EBR for the
 trailer store. In LUT RAM the trailer store alone took about 1,100 LUTs.
 
-Link word
-~~~~~~~~~
+Link word, header and trailer
+-----------------------------
 
-============  ===================================================================================
-Bits          Field
-============  ===================================================================================
-39:38         type: 0 idle, 1 header, 2 sample, 3 trailer
-37            stream: 1 for the selected-channel word, else 0
-36            line start, set on H0
-35            line end, set on T30
-34            sample flag (sample words only)
-33            parity, even over bits 33 and 31:16
-32            parity, even over bits 39:34, 32 and 15:0
-31:0          payload
-============  ===================================================================================
-
-Idle words are all zero. Sample payload is {I[15:0], Q[15:0]}. Lane k carries bits 4k+3 down to 4k,
-bit 4k+3 first.
-
-Header
-~~~~~~
-
-=======  ========================================================================================
-Word     Payload
-=======  ========================================================================================
-H0       {8'hA5, 8'h01, 8'd12, 8'd31}
-H1       pulse count k
-H2, H3   time tag 2 x U_start, bits 63:32 and 31:0
-H4       {16'd0, J}
-H5       {banks[7:0], 4'd0, CHAN_EN[3:0], 2'd0, CHAN_SEL[1:0], 4'd0, HALF[3:0], 1'b0, slot[2:0]}
-H6       {RANGE_DELAY[15:0], TX_LEN[15:0]}
-H7+c     {WIN_DELAY_c[15:0], WIN_LEN_c[15:0]}
-H11      {2'd0, PRI index[5:0], 8'd0, PRI[15:0]}
-=======  ========================================================================================
-
-The contract's H5 lists 36 bits. We drop the second 4-bit zero field before the slot, so the slot
-sits in bits 3:0 with bit 3 zero and every field stays nibble-aligned.
-
-RANGE_DELAY and TX_LEN come from the SCHED bank of the line, the window fields from its WINDOW bank
-and HALF from its DDC bank, each chosen by the line's bank vector when the descriptor is taken.
+The link word, lane mapping, header and trailer are laid out in the interface document (Output link).
 
 The descriptor carries only the low 32 bits of U_start. The framer extends it to 63 bits with the
 time counter at the moment it takes the descriptor, taking the value nearest to now, which is exact
 while U_start lies within 2^31 samples of the take.
 
-Trailer
-~~~~~~~
-
-=========  ======================================================================================
-Word       Payload
-=========  ======================================================================================
-T0         {8'h5A, 8'd31, lost[3:0], fco[3:0], parity[3:0], tone low[3:0]}
-T1         fault flags, below
-T2         pulse count k
-T3+7c+w    channel c, result word w (0 tone I, 1 tone Q, 2 g_I, 3 g_Q, 4..6 lags -1, 0, +1)
-=========  ======================================================================================
-
-=========  ======================================================================================
-T1 bits    Meaning
-=========  ======================================================================================
-0          reference lost while the line was open
-1          time unconfirmed while the line was open
-2          the interlock blanked at least one sample of the line
-3          ECC double error (global input while the line was open, or a channel's flag)
-4          FIFO fill error on any channel while the line was open
-5          line-buffer overflow, positions were dropped
-6          results missing, the trailer left at the time-out (added to the contract)
-7          a calibration correlator used a flagged sample (added)
-8          transmit correlation collided with a receive window (added)
-15:9       zero
-31:16      blanked samples of the line, all channels, saturating at 65,535
-=========  ======================================================================================
-
-The result words of a channel that the line's WINDOW bank disables are zero. After a time-out, a
-word that an enabled channel did not write holds what the store held at that address, which is the
-value from an earlier use of the slot, and bit 6 marks the line.
-
 Fault inputs and flags
-~~~~~~~~~~~~~~~~~~~~~~
+----------------------
 
 Two kinds of fault input reach the trailer.
 
@@ -168,7 +100,7 @@ A slot's flags and counts are cleared as its last trailer word is read. An event
 that belongs to the slot's next use.
 
 Trailer results
-~~~~~~~~~~~~~~~
+---------------
 
 Each channel writes its results through ``tr_we``, ``tr_slot``, ``tr_word`` and ``tr_data``, one
 word a cycle at most. The writes of each channel queue in a 16-entry LUT RAM, and a fixed-priority
@@ -182,27 +114,27 @@ cycles after the last position (parameter ``TIMEOUT``), the trailer leaves anywa
 The time-out keeps a dead channel from stopping the link, and bounds the backlog a late line adds.
 
 Interfaces
-~~~~~~~~~~
+----------
 
-==================================  =====  ======================================================
-Port                                Dir    Notes
-==================================  =====  ======================================================
-``s_valid``, ``s_slot``,            in     one position every two cycles from the sum
+==================================  ======  =====================================================
+Port                                Dir     Notes
+==================================  ======  =====================================================
+``s_valid``, ``s_slot``,            in      one position every two cycles from the sum
 ``s_first``, ``s_last``
-``s_i``, ``s_q``, ``s_flag``        in     composite sample and its flag
-``ch_i``, ``ch_q``, ``ch_flag``     in     selected-channel sample and its flag
-``ln_valid``, ``ln_ready``          in/out descriptor handshake, taken on a cycle with both high
-``ln_slot``, ``ln_ustart``,         in     descriptor, stable while ``ln_valid`` is high
+``s_i``, ``s_q``, ``s_flag``        in      composite sample and its flag
+``ch_i``, ``ch_q``, ``ch_flag``     in      selected-channel sample and its flag
+``ln_valid``, ``ln_ready``          in/out  descriptor handshake, taken on a cycle with both high
+``ln_slot``, ``ln_ustart``,         in      descriptor, stable while ``ln_valid`` is high
 ``ln_len``, ``ln_banks``,
 ``ln_count``, ``ln_pri_index``,
 ``ln_pri[15:0]``
-``tick[63:0]``                      in     time counter, for the time tag
-``prm_*[bank]``                     in     banked parameters, both banks
-``tr_*``, ``fl_set``, ``fl_slot``   in     per channel, from calibration (and the aligner flags)
-fault levels                        in     see above
-``link_word[39:0]``                 out    to ``link_phy``
-``rel_valid``, ``rel_slot``         out    one pulse as the slot's last trailer word leaves
-==================================  =====  ======================================================
+``tick[63:0]``                      in      time counter, for the time tag
+``prm_*[bank]``                     in      banked parameters, both banks
+``tr_*``, ``fl_set``, ``fl_slot``   in      per channel, from calibration (and the aligner flags)
+fault levels                        in      see above
+``link_word[39:0]``                 out     to ``link_phy``
+``rel_valid``, ``rel_slot``         out     one pulse as the slot's last trailer word leaves
+==================================  ======  =====================================================
 
 The descriptor uses a ready/valid handshake, because the framer takes it only when the previous
 trailer has gone. The slot of the line-end record from the sum is checked against the descriptor in
@@ -214,7 +146,7 @@ ignored. Lines in flight are lost, and their slots are not released, so the sequ
 with the framer.
 
 Link gearing
-~~~~~~~~~~~~
+------------
 
 ``link_phy`` registers the word once more and drives ten ODDRX2F data lanes and one ODDRX2F for
 ``link_clk`` with the pattern 1100, so ``link_clk`` rises at the start of bit 0 of every word. The
@@ -230,7 +162,7 @@ that transfer. The skew must be read from the routed design as the difference of
 edge-clock delays to the eleven IOLOGIC sites, and it is not yet measured.
 
 Verification
-~~~~~~~~~~~~
+------------
 
 ``model/bfmodel/framer.py`` models the framer cycle by cycle at its ports, because the positions
 dropped on overflow and the moment of a time-out depend on timing. ``make unit-framer`` runs
@@ -256,7 +188,7 @@ bits in the RTL each failed the run. The same run passes in Verilator and Icarus
 (``make unit-framer-icarus``).
 
 Results
-~~~~~~~
+-------
 
 ``make ooc-framer`` synthesizes the framer alone and places it out of context at 160 MHz. The LUT
 figure is nextpnr's LUT4 count before packing, which includes carry cells and LUT RAM.

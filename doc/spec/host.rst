@@ -13,73 +13,8 @@ and corrects single-bit errors. The register map itself is generated from ``doc/
 SPI port
 --------
 
-The port is a mode-0 slave (CPOL 0, CPHA 0), MSB first. SCLK, chip select and MOSI are each brought into
-``ctrl_clk`` (50 MHz) through two flip-flops, and MOSI is taken on the synchronized rising edge of SCLK.
-MISO moves to the next bit once that rising edge has been seen, between 40 and 60 ns after it, so it has
-settled well before the next rising edge. The first MISO bit is driven while chip select is still high.
-
-.. list-table:: Host timing
-   :header-rows: 1
-
-   * - Parameter
-     - Min
-     - Max
-   * - SCLK frequency
-     -
-     - 10 MHz
-   * - SCLK high, SCLK low
-     - 45 ns
-     -
-   * - Chip select low to first SCLK rising edge
-     - 50 ns
-     -
-   * - Last SCLK falling edge to chip select high
-     - 45 ns
-     -
-   * - Chip select high between frames
-     - 2 us
-     -
-   * - MISO valid after SCLK rising edge
-     -
-     - 60 ns plus pad and board delay
-
-A frame is exactly 72 SCLK rising edges while chip select is low. MOSI carries
-{op[7:0], addr[15:0], data[31:0], crc[15:0]}, with op 0x00 nop, 0x01 write and 0x02 read. The CRC is
-CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF, no reflection, no final XOR) over the seven
-bytes before it. Both the received and the transmitted CRC are computed bit-serially as the bits pass.
-
-MISO in frame f carries the answer to frame f-1: {status[7:0], addr[15:0], data[31:0], crc[15:0]}.
-
-.. list-table:: Status byte
-   :header-rows: 1
-
-   * - Bit
-     - Meaning
-   * - 0
-     - CRC and length of frame f-1 good
-   * - 1
-     - accepted
-   * - 2
-     - refused (bank in use, group locked by a commit, read-only, core in reset, table port time-out)
-   * - 3
-     - unknown address
-   * - 7:4
-     - 1010
-
-The address field echoes the address of frame f-1. The data field holds the read data of an accepted
-read, the written data of a write (accepted or not), the data of a nop, and zero otherwise. Answers by
-case:
-
-- A frame of other than 72 bits or with a bad CRC is dropped. Its answer is status 0xA0 with address and
-  data zero. The two cases are counted apart in ``HOST_ERRORS``.
-- A nop is answered with status 0xA3.
-- An op other than nop, write or read is refused (0xA5) with data zero.
-- ``ID``, ``VERSION``, ``HOST_STATUS`` and ``HOST_ERRORS`` are answered in ``ctrl_clk`` by the port
-  itself, also while the core is in reset. Writes to them are refused.
-- Every other read or write goes to the core and is answered 0xA3 (accepted), 0xA5 (refused) or 0xA9
-  (unknown address).
-- The first frame after a ``ctrl_clk`` reset carries status 0xA0 with address and data zero.
-- A frame that the port does not take (see resets) reads as all ones on MISO.
+The SPI frame, its timing, the status byte, the CRC and the answers are given in the interface document
+(Host port).
 
 Crossing to the core
 --------------------
@@ -113,52 +48,14 @@ read-only (``ro``). Their addresses, fields and reset values are in the register
 Banks, groups and dirty bits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every banked register and banked table belongs to one of the groups 0 to 6, and each group has two banks.
-``ACTIVE_BANKS`` bit g names the bank that new pulses of group g use. The host always writes the
-inactive bank. A write to group g is refused when
-
-- the inactive bank of g is named by a valid slot (``bank_used0``/``bank_used1`` from the sequencer), or
-- a commit that includes g is checking or pending.
-
-An accepted write to a register or table word of group g sets ``DIRTY_GROUPS`` bit g. Reads of banked
-registers and tables return the inactive bank, which is the copy the host is preparing. With
-``CTRL.RD_ACTIVE`` set they return the active bank. The inactive bank holds whatever was last written to
-it, which after a commit is the configuration that was replaced, so a group is written in full before it
-is committed. Group 7 has no registers and stays in bank 0.
+The host's view of banks, groups and dirty bits is given in the interface document (Banks and commits).
 
 Commit
 ~~~~~~
 
-The host writes ``COMMIT_COUNT`` (pulse count K), optionally ``TRANSITION``, and then any value to
-``COMMIT``. The register file hands {K, transition, dirty groups} to the sequencer's commit check and
-tracks the outcome in ``COMMIT_STATUS``:
-
-.. list-table:: Commit states
-   :header-rows: 1
-
-   * - STATE
-     - Name
-     - Entered when
-   * - 0
-     - none
-     - reset
-   * - 1
-     - checking
-     - ``COMMIT`` written, ``GROUPS`` taken from ``DIRTY_GROUPS``
-   * - 2
-     - pending
-     - the check accepted, waiting for pulse K
-   * - 3
-     - done
-     - pulse K took the new banks, ``ACTIVE_BANKS`` toggled for ``GROUPS`` and their dirty bits cleared
-   * - 4
-     - refused
-     - the check refused, ``REASON`` and ``ENTRY`` from the check, dirty bits kept
-
-A commit toggles exactly the groups written since the last commit, so a change of one table never
-activates stale copies of the others. While a commit is checking or pending, writes to its groups, to
-``COMMIT_COUNT`` and to ``TRANSITION`` are refused, so the sequencer sees stable values throughout.
-Writes to other groups are accepted and become dirty for the next commit.
+The commit sequence and the states of ``COMMIT_STATUS`` are given in the interface document (Banks and
+commits). The register file hands {K, transition, dirty groups} to the sequencer's commit check over the
+port below.
 
 .. list-table:: Commit port to the sequencer (``core_clk``)
    :header-rows: 1
@@ -215,10 +112,6 @@ Writes to other groups are accepted and become dirty for the next commit.
 The sequencer gives pulse K the vector ``active_banks ^ cm_groups`` and pulses ``cm_done`` in the same
 cycle. ``active_banks`` toggles on the next edge, so pulses after K take the new vector directly.
 A ``cm_ack`` outside the checking state and a ``cm_done`` outside the pending state are ignored.
-
-After a reset every group is in bank 0 and the host's first configuration goes to bank 1. We expect the
-host to write every group, commit with K equal to the first pulse of the epoch, and then write ``START``.
-How the sequencer treats a commit while the schedule is stopped is stated in its own section.
 
 Register values reach the units as three flat vectors: ``live`` and, for banked registers,
 ``prm_bank0`` and ``prm_bank1``. Channel c of a per-channel register sits at ``LO_<name> + c * LW_<name>``
@@ -299,12 +192,7 @@ event it is processing. That changes the banked-parameter interface of every uni
 Telemetry
 ~~~~~~~~~
 
-Read-only registers come from three sources. ``value`` registers are words presented by other units on
-``tlm_value[V_<name> + c]`` and read as they are. ``event`` registers count one-cycle pulses on
-``tlm_event[E_<name> + c]`` in 16-bit wrapping counters. ``internal`` registers are made here: commit
-status, banks, dirty groups, ECC counts, the sticky ``FLAGS`` and the time snapshots. A read of
-``TIME_NOW_LO`` (``PPS_LATCH_LO``) captures the high half into ``TIME_NOW_HI`` (``PPS_LATCH_HI``), so the
-low half is read first.
+The sources and read rules of the read-only registers are given in the interface document (Telemetry).
 
 Table maintenance bus
 ---------------------
@@ -379,32 +267,8 @@ Every table is therefore scrubbed with a period of 1.79 ms, plus 8 cycles for ea
 Where requests meet
 -------------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Outcome
-   * - Host write and scrub on one RAM word
-     - The scrub read-modify-write finishes first, then the host write lands. The word holds the host's
-       data, and the scrub counts its correction.
-   * - Host read and scrub on one word
-     - Served one after the other. The read returns corrected data either way.
-   * - Host write to a group whose inactive bank a valid slot names
-     - Refused, nothing written, dirty bit unchanged.
-   * - Host write to a group of a checking or pending commit
-     - Refused.
-   * - Commit while another is checking or pending
-     - Refused, ``COMMIT_STATUS`` unchanged.
-   * - ``cm_done`` and a host write to another group in one cycle
-     - Both take effect. The written group stays dirty.
-   * - Host write to a read-only register or table
-     - Refused.
-   * - Request while the core is in reset or within 16 cycles after it
-     - Refused by the port, nothing reaches the core.
-   * - Two frames closer than the 2 us gap
-     - If the first answer has not returned when the second frame starts, the second frame carries status
-       0xA1 (no outcome), and if it is still missing when the second frame ends, the second is refused and
-       the late answer is dropped.
+The outcome of every collision at the host port and the maintenance bus is given in the interface
+document (Where requests meet).
 
 Resets
 ------

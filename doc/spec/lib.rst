@@ -1,11 +1,11 @@
 Library cells
--------------
+=============
 
 The cells in ``rtl/lib/`` are shared by every unit. They hold no project constants and take their sizes
 from parameters.
 
 SECDED code
-~~~~~~~~~~~
+-----------
 
 ``secded_enc`` and ``secded_dec`` implement an extended Hamming code. For DW data bits there are PW
 Hamming check bits, the smallest PW with 2^PW >= DW + PW + 1, plus one overall parity bit, so
@@ -42,7 +42,7 @@ The package ``secded_pkg`` in the same file gives ``pw(dw)``, ``cw(dw)`` and ``p
 size their code word. ``model/bfmodel/secded.py`` mirrors the code bit for bit.
 
 Triplicated register
-~~~~~~~~~~~~~~~~~~~~
+--------------------
 
 ``tmr_reg #(W, INIT)`` has ports ``clk``, ``rst`` (asynchronous, active high, loads ``INIT`` into every
 copy), ``en``, ``d`` and ``q``. Each copy loads ``d`` when ``en`` is high and the vote of all three
@@ -53,7 +53,7 @@ yosys puts it on the flip-flops only from there. A 4-bit ``tmr_reg`` keeps 12 fl
 function.
 
 Block RAMs
-~~~~~~~~~~
+----------
 
 ``ram_tdp #(DEPTH, WIDTH)`` has two ports, each with its own clock, enable, write enable, address, write
 data and read data. ``ram_sdp #(DEPTH, WIDTH)`` has a write port (``wclk``, ``we``, ``waddr``, ``wdata``)

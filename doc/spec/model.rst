@@ -1,5 +1,5 @@
 Whole-slice model
------------------
+=================
 
 The slice model runs a scenario through the unit models in the order the hardware does and writes the
 files that the top-level testbench plays and compares. The host port and register file
@@ -14,7 +14,7 @@ build/cases/<case>``. It exits non-zero on any error in the scenario, and on any
 outcome the model cannot determine.
 
 Time
-~~~~
+----
 
 A tick is one ``core_clk`` cycle and the value of the time counter in that cycle. Tick 0 is the first
 cycle after the core reset, in which the counter reads 0, and the reference edges of the testbench
@@ -22,7 +22,7 @@ fall on ticks 0, 12, 24 and so on. ADC sample n is the sample whose frame starts
 plus the channel's phase. No CI case loads the time counter, so tick and counter stay equal.
 
 Scenario format
-~~~~~~~~~~~~~~~
+---------------
 
 A scenario is a YAML mapping. Every key is checked, and an unknown key, register, table, stimulus or
 fault is an error that names its place in the file.
@@ -82,7 +82,7 @@ Stimulus components, in LSB of the 12-bit converter with 1.0 FS = 2048 LSB:
 The sum is rounded and clipped to 12 bits.
 
 Configuration and preloads
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+--------------------------
 
 Tables are written into the RAMs of both banks before the run by a simulation backdoor, because a
 1,024-entry table takes about 9.4 ms over the 10 MHz SPI port (72 bits and a 2 us gap a word), far
@@ -102,7 +102,7 @@ is refused. At ``run.ticks`` the model clears ``CTRL.RUN``, waits until the last
 reads the ``telemetry`` registers.
 
 Host frame timing
-~~~~~~~~~~~~~~~~~
+-----------------
 
 A frame takes 870 ticks, and its request reaches the core between 880 and 1,000 ticks after the frame
 starts. The model runs the sequencer with both crossing times and refuses a scenario whose pulses,
@@ -110,7 +110,7 @@ banks or commit outcomes differ between them, so the expected files never depend
 Frames closer than 1,110 ticks are refused.
 
 Files
-~~~~~
+-----
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +142,7 @@ Files
      - pulse count, slot, bank vector, time tag and length of each line, for the log
 
 Compare masks
-~~~~~~~~~~~~~
+-------------
 
 Every bit is compared unless it is listed here. A parity bit is compared only when every bit it covers
 is.
@@ -160,7 +160,7 @@ is.
   words of untouched channels only.
 
 Decisions and stand-ins
-~~~~~~~~~~~~~~~~~~~~~~~
+-----------------------
 
 * ``TONE_REF_I`` and ``TONE_REF_Q`` reach the calibration unit as ``{I[15:0], Q[15:0]}``.
 * The correction of a line reaches the aligner 128 ticks after the last tone sample, and the replica
@@ -178,14 +178,14 @@ Decisions and stand-ins
   restarts from its host setup, which the smoke case covers from reset.
 
 Double precision
-~~~~~~~~~~~~~~~~
+----------------
 
 ``slice.simulate(scenario, double=True)`` also runs each unit's float64 twin on the same 12-bit
 samples (exact NCO phase, unrounded filters, float correction and sum), and gives each line's composite
 and each channel's aligned samples in double precision next to the bit-exact ones.
 
 Figures
-~~~~~~~
+-------
 
 Each figure script prints its table and exits non-zero when its bound is missed.
 
@@ -208,7 +208,7 @@ Each figure script prints its table and exits non-zero when its bound is missed.
      - channel 3's window 12,000 samples after channel 0's, every tone result in its own line
 
 Cases
-~~~~~
+-----
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,5 @@
 Weighted sum
-------------
+============
 
 The weighted sum (``rtl/wsum.sv``, model ``model/bfmodel/wsum.py``) forms the composite line from the
 four aligned channels and passes one selected channel beside it. For every composite sample u of a line
@@ -7,7 +7,7 @@ it multiplies each channel's sample by a complex weight from that channel's tabl
 that are inside their windows, and rounds the sum to 16-bit I and Q.
 
 Arithmetic
-~~~~~~~~~~
+----------
 
 For line k with start U_start, length J and bank vector B, let b = B[6] (WEIGHT) and s = B[1] (WINDOW).
 For u from U_start to U_start + J - 1:
@@ -26,7 +26,7 @@ For u from U_start to U_start + J - 1:
 Six multipliers serve four channels: channels 0 and 1 in even ticks, channels 2 and 3 in odd ticks.
 
 Ports and timing
-~~~~~~~~~~~~~~~~
+----------------
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +58,7 @@ Ports and timing
 channel has. A sample whose weight word has a double error uses the word's data bits as read.
 
 Line descriptors
-~~~~~~~~~~~~~~~~
+----------------
 
 The sum holds one line. ``ln_ready`` is high while it holds none and the sum is out of reset. A line
 must be taken by the end of tick 2 U_start + ``LAT_ALIGN`` - 8. A line taken later is skipped whole, so
@@ -71,7 +71,7 @@ needs its own stream of the same descriptors with its own ``ln_ready``, for exam
 pointer in the sequencer. This is an addition to the contract.
 
 Weight tables
-~~~~~~~~~~~~~
+-------------
 
 Each channel's table is a ``ram_tdp`` of 2,048 code words (bank bit above the 10-bit index), 39 bits of
 SECDED over the 32-bit weight. Port A is read every tick by the datapath (register, EBR, register,
@@ -81,7 +81,7 @@ decode over two ticks with the syndrome registered between, register), port B is
 mode, 20 for the four tables against 24 in the plan.
 
 Protection
-~~~~~~~~~~
+----------
 
 * The current line (start, length, slot, two bank bits) and its taken and started state are
   ``tmr_reg``, because an upset there would hang every later line.
@@ -90,7 +90,7 @@ Protection
 * Pipeline registers are data and not protected.
 
 Resources and timing
-~~~~~~~~~~~~~~~~~~~~
+--------------------
 
 Out of context (``make ooc-wsum``, ``synth_ecp5 -nowidelut``, nextpnr-ecp5 85k, grade 8) the sum
 reaches 173.1 MHz on seeds 1 and 2 against the 160 MHz aim.
