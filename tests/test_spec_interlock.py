@@ -6,8 +6,8 @@ WIN_START, WIN_LEN, DELAY = 1000, 300, 40
 UNITY = 1 << 13
 
 
-def contract_blanked(m, p, tx_start, tx_len):
-    """The contract rule: a tick of [2m + p - 30, 2m + p] lies in [2 T, 2 T + 2 TX_LEN - 1]."""
+def rule_blanked(m, p, tx_start, tx_len):
+    """The specification rule: a tick of [2m + p - 30, 2m + p] lies in [2 T, 2 T + 2 TX_LEN - 1]."""
     first, last = 2 * m + p - 30, 2 * m + p
     return tx_len > 0 and first <= 2 * tx_start + 2 * tx_len - 1 and last >= 2 * tx_start
 
@@ -31,7 +31,7 @@ def test_sample_is_blanked_exactly_when_its_decimator_span_meets_the_transmit_ga
     out = run_aligner(tx_start, tx_len)
     for m in range(WIN_START, WIN_START + WIN_LEN):
         for p in (0, 1):
-            assert out[m + DELAY]["blank"] == int(contract_blanked(m, p, tx_start, tx_len)), (m, p)
+            assert out[m + DELAY]["blank"] == int(rule_blanked(m, p, tx_start, tx_len)), (m, p)
 
 
 def test_blanked_span_runs_from_the_transmit_start_to_fifteen_samples_after_its_end():

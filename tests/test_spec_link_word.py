@@ -45,7 +45,7 @@ def cases():
 # FIELD LAYOUT
 
 @pytest.mark.parametrize("pack", PACKERS, ids=IDS)
-def test_link_word_fields_sit_at_contract_bits(pack):
+def test_link_word_fields_sit_at_specified_bits(pack):
     for kind, stream, start, end, flag, payload in cases():
         word = pack(kind, stream, start, end, flag, payload)
         assert word >> 40 == 0

@@ -36,10 +36,10 @@ def test_identifier_is_ascii_bfr1_and_version_0x00010000():
     assert regmap.VERSION == 0x00010000
 
 
-# CONTRACT ADDRESS LAYOUT
+# ADDRESS LAYOUT
 
 @pytest.mark.parametrize("name", sorted(REGISTERS))
-def test_register_lies_in_the_contract_region_of_its_kind(name):
+def test_register_lies_in_the_region_of_its_kind(name):
     reg = REGISTERS[name]
     for a in yaml_addresses(reg):
         if reg["access"] == "rb":
@@ -69,7 +69,7 @@ def test_per_channel_live_register_repeats_at_0x40_per_channel(name):
 @pytest.mark.parametrize("name, first, stride", [
     ("PRI", 0x1000, 0), ("HB", 0x1100, 0x10), ("FRAC", 0x1200, 0x100), ("REPLICA", 0x4000, 0x400),
     ("WEIGHT", 0x8000, 0x400), ("NCO", 0xC000, 0x400)])
-def test_table_base_follows_contract(name, first, stride):
+def test_table_base_follows_layout(name, first, stride):
     count = regmap.TABLES[name]["count"]
     assert [regmap.addr(name, c) for c in range(count)] == [first + stride * c for c in range(count)]
 

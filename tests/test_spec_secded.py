@@ -40,7 +40,7 @@ def encode_from_spec(data, dw):
 # CODE WIDTH
 
 @pytest.mark.parametrize("dw, cw", [(32, 39), (28, 35), (16, 22), (12, 18)])
-def test_code_width_follows_contract_formula(dw, cw):
+def test_code_width_follows_formula(dw, cw):
     formula = math.ceil(math.log2(dw + math.ceil(math.log2(dw)) + 1)) + 1
     assert dw + formula == cw
     assert secded.code_bits(dw) == cw

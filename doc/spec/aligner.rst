@@ -80,7 +80,7 @@ bank) until the sample is written.
   if the window queue has room and the buffer has been flushed since reset. A window whose first sample
   was missed is not written at all.
 * Sample m is blanked if ``tx_len`` > 0 and 0 <= m - ``tx_start`` <= ``tx_len`` + 14. This is exactly
-  the contract's rule: the decimator span [2m + p - 30, 2m + p] meets the gate
+  the specification's rule: the decimator span [2m + p - 30, 2m + p] meets the gate
   [2 ``tx_start``, 2(``tx_start`` + ``tx_len``) - 1] for both values of p. The 15 samples after the gate
   are counted down inside the aligner because the descriptor has gone by then.
 * A blanked sample is written as zero with B set. A sample with ``y_ok`` low is written as received with
@@ -157,7 +157,7 @@ Outputs
    * - ``a_flag``
      - ``a_in`` and one of the 7 taps blanked, X, parity error, or corrected without a factor
    * - ``a_blank``
-     - ``a_in`` and sample u blanked (added to the contract, for the trailer's blanked count)
+     - ``a_in`` and sample u blanked (added for the trailer's blanked count)
    * - ``a_perr``
      - ``a_in`` and a parity error in one of the 7 taps (added, for the trailer's parity mask)
    * - ``par_err``, ``ecc_double``
@@ -174,7 +174,7 @@ set ``FRAC_SEL_c[b]`` of both banks every 16 ticks, corrects them, and writes th
 registers of three copies each, voted at their output. A word with a double error is not loaded, so the
 set keeps its last good value, and ``ecc_double`` pulses. The reload also repairs an upset copy.
 
-The maintenance port (contract section 7) has ``mp_addr`` [8:0] and 22-bit code words. A read returns
+The maintenance port has ``mp_addr`` [8:0] and 22-bit code words. A read returns
 ``mp_ack`` and ``mp_rcode`` 3 ticks after ``mp_req``. It shares the EBR's read port with the loader and
 takes precedence. A loader read in the tick of a write is dropped, because the EBR leaves that read
 undefined.
@@ -260,7 +260,7 @@ The EBR count is 8 for the echo buffer and 1 for the fractional-delay table, whi
 does not count. The multiplier count is the move of two multipliers from the DDC described under
 multiplier arithmetic.
 
-Decisions beyond the contract
+Decisions beyond the common rules
 -----------------------------
 
 * 32 coefficient sets (f from -16/64 to +15/64) rather than 33. The host layout set*8 + tap in 0x100 words

@@ -189,7 +189,7 @@ Ports
 -----
 
 Clock ``clk`` is ``core_clk``. ``rst`` is asserted asynchronously and released synchronously. Ports
-not listed are those of contract sections 4 and 5 with their widths there.
+not listed are the event and channel interfaces of the specification, with their widths there.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +230,7 @@ a 28-bit word needs 35 code bits, not 34. Both still fit the planned EBR count, 
 gives 36 bits at 1,024 words.
 
 The datapath reads port A through an address register, the RAM, a raw-word register, the decoder and
-a decoded-word register. Port B is the maintenance port of contract section 7. A request is registered,
+a decoded-word register. Port B is the maintenance port of the interface document. A request is registered,
 applied to the RAM on the next edge, and ``mp_ack`` and ``mp_rcode`` come three cycles after
 ``mp_req``. Writes are acknowledged the same way. Every read of a table word that the datapath uses
 is counted on ``ecc_single`` or ``ecc_double``. A double error leaves the data uncorrected and sets

@@ -123,7 +123,7 @@ We choose d so that entry 0 is always frame 12k - 2. Then
 Phase window and MARK_EDGE
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The window is the contract's, 0 <= phi < 8.333 ns. The quarter Q = floor(u / (T/4)) gives
+The window is the specification's, 0 <= phi < 8.333 ns. The quarter Q = floor(u / (T/4)) gives
 the register value. Every choice keeps the sampling edge at least T/4 = 2.08 ns from the mark
 transition.
 
@@ -425,7 +425,7 @@ Verification
 
 ``make unit-capture`` runs four channels with the clocking in Verilator. Each ADC is an
 ``adc_lvds_source`` tied to the reference time, and every good sample is compared with the
-sample the contract puts at its tick. The run covers a start, six phase steps (the full target
+sample the specification puts at its tick. The run covers a start, six phase steps (the full target
 all 34 steps of 0.25 ns, each channel at a different phase), a restart of channel 1 at each of
 the 12 tick residues (training ended on all 12), a stopped ADC clock and its return, an FCO
 error, and a 20 us reference loss with holdover.

@@ -197,7 +197,7 @@ The sources and read rules of the read-only registers are given in the interface
 Table maintenance bus
 ---------------------
 
-Each table has its own maintenance port as in the contract. The bus drives ``mp_we``, ``mp_addr`` and
+Each table has its own maintenance port as in the interface document. The bus drives ``mp_we``, ``mp_addr`` and
 ``mp_wcode`` to every table in common and ``mp_req[t]`` to table t alone. Table t takes the low
 ``tab_aw(t)`` address bits and the low ``tab_cw(t)`` code bits, and its ``mp_rcode`` enters zero-extended
 on ``mp_rcode[t]``. The bank bit is the top address bit of a banked table. ``mp_ack`` answers reads only.

@@ -34,9 +34,8 @@ odd                 above DW + PW       received        0       1
 
 A syndrome of zero with odd parity is an error in the overall parity bit, and a power of two names a
 check bit, so the data bits pass unchanged in both cases. Three or more errors are not reliably detected.
-The contract's formula for the code width gives 39, 35, 22 and 18 bits for 32, 28, 16 and 12 data bits.
-The contract also lists 17 bits for 12 data bits, which cannot hold a SECDED code. We follow the formula,
-so a 12-bit table word is 18 bits wide.
+The formula for the code width gives 39, 35, 22 and 18 bits for 32, 28, 16 and 12 data bits, so a
+12-bit table word is 18 bits wide.
 
 The package ``secded_pkg`` in the same file gives ``pw(dw)``, ``cw(dw)`` and ``pos(j)`` for callers that
 size their code word. ``model/bfmodel/secded.py`` mirrors the code bit for bit.

@@ -65,10 +65,10 @@ must be taken by the end of tick 2 U_start + ``LAT_ALIGN`` - 8. A line taken lat
 the framer never receives a line without its first sample. The line is released after its last sample,
 or as soon as it is seen to have passed, so a late line never blocks the next one.
 
-The contract gives one line-descriptor stream, which the framer takes when it starts a header. That can
+The specification gives one line-descriptor stream, which the framer takes when it starts a header. That can
 be long after the line has passed the sum, because the line buffers absorb a backlog. The sum therefore
 needs its own stream of the same descriptors with its own ``ln_ready``, for example a second line
-pointer in the sequencer. This is an addition to the contract.
+pointer in the sequencer. This adds a port to the sequencer.
 
 Weight tables
 -------------

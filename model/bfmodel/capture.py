@@ -1,4 +1,4 @@
-"""Sample index contract of the ADC capture: which sample reaches the core at which tick."""
+"""Sample index rule of the ADC capture: which sample reaches the core at which tick."""
 
 TICK_NS = 100.0 / 12.0
 LAT_CAPTURE = 17            # ADC sample n leaves the channel FIFO at tick n + LAT_CAPTURE
@@ -34,7 +34,7 @@ def capture(samples, n0, first_tick, ticks, lost=(), fco_errors=(), start_good=N
     intervals where the ADC clock is stopped, fco_errors a list of sample indices with a bad
     frame pattern. start_good is the first tick with good samples (None: from the start).
     Returns four lists per tick: x, ok, lost flag, fco flag. Samples near a fault whose exact
-    rejoin time is not part of the contract are returned as ok = None (do not care).
+    rejoin time is not stated in the specification are returned as ok = None (do not care).
     """
     out_x, out_ok, out_lost, out_fco = [], [], [], []
     for tick in range(first_tick, first_tick + ticks):

@@ -10,7 +10,7 @@ from dataclasses import dataclass, field
 M32 = (1 << 32) - 1
 M64 = (1 << 64) - 1
 
-LAT_ALIGN = 4352
+from .aligner import LAT_ALIGN
 SYNC_LAG = 2
 LEAD = 1024
 GUARD = 16
