@@ -19,15 +19,27 @@ lint-sequencer:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module sequencer $(SEQ_RTL)
 
 # SYNTHESIS, NETLIST CHECK AND TIMING
+# read_slang inlines the whole hierarchy unless told otherwise. --keep-hierarchy keeps the three
+# copies as their own modules (keep_hierarchy on the instances), so abc maps one copy at a time
+# and never sees the three copies side by side.
 tmr-sequencer:
 	$(PYTHON) scripts/check_tmr.py --out $(SEQ_BUILD)/tmr
+	$(PYTHON) scripts/check_tmr.py --merged --out $(SEQ_BUILD)/tmr_merged; test $$? -eq 1
+
+SEQ_OOC = $(SEQ_BUILD)/ooc
 
 ooc-sequencer:
-	mkdir -p $(SEQ_BUILD)/ooc
-	yosys -q -l $(SEQ_BUILD)/ooc/synth.log -p "read_slang $(SEQ_RTL); \
-	  synth_ecp5 -nowidelut -top sequencer -json $(SEQ_BUILD)/ooc/sequencer.json; \
-	  tee -o $(SEQ_BUILD)/ooc/stat.txt stat"
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 160 \
-	  --json $(SEQ_BUILD)/ooc/sequencer.json --report $(SEQ_BUILD)/ooc/report.json \
-	  -l $(SEQ_BUILD)/ooc/pnr.log
-	$(PYTHON) scripts/check_tmr.py --json $(SEQ_BUILD)/ooc/sequencer.json
+	mkdir -p $(SEQ_OOC)
+	start=$$(date +%s); \
+	  timeout 1800 yosys -q -l $(SEQ_OOC)/synth.log -p "read_slang --keep-hierarchy $(SEQ_RTL); \
+	    synth_ecp5 -nowidelut -top sequencer -json $(SEQ_OOC)/sequencer.json; \
+	    tee -q -o $(SEQ_OOC)/stat.txt stat" && \
+	  echo "synthesis $$(( $$(date +%s) - start )) s" | tee $(SEQ_OOC)/synth_time.txt
+	$(PYTHON) scripts/check_tmr.py --json $(SEQ_OOC)/sequencer.json
+	pids=; for seed in 1 2; do \
+	  nextpnr-ecp5 $(DEVICE) --package $(PACKAGE) --speed $(SPEED) --out-of-context --freq 160 \
+	    --seed $$seed --json $(SEQ_OOC)/sequencer.json --report $(SEQ_OOC)/report_$$seed.json \
+	    -l $(SEQ_OOC)/pnr_$$seed.log > /dev/null 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -H "Max frequency for clock" $(SEQ_OOC)/pnr_1.log $(SEQ_OOC)/pnr_2.log; exit $$status

@@ -89,51 +89,68 @@ module commit_check #(
     logic [22:0]      ue;      // line end after the transmit
   } sum_t;
 
+  // RANGE_DELAY is common to every channel, so the line span adds it once
+  // after the minimum and maximum.
   function automatic sum_t summarize(input logic sched, input logic window, input logic align);
     sum_t r;
     logic [3:0][20:0] a;
     logic [3:0][21:0] b;
-    logic [22:0] lo, hi, us, ue;
+    logic [17:0] lo, hi, lo_min, hi_max;
+    logic [19:0] rd;
     logic [3:0][15:0] wd, wl;
     logic [3:0][10:0] id;
     logic [3:0] en;
+    rd = prm_range_delay[sched];
     wd = prm_win_delay[window];
     wl = prm_win_len[window];
     id = prm_int_delay[align];
     en = prm_chan_en[window];
-    us = '1;
-    ue = '0;
+    lo_min = '1;
+    hi_max = '0;
     for (int ch = 0; ch < 4; ch++) begin
-      a[ch] = {1'b0, prm_range_delay[sched]} + {5'b0, wd[ch]};
+      a[ch] = {1'b0, rd} + {5'b0, wd[ch]};
       b[ch] = {1'b0, a[ch]} + {6'b0, wl[ch]};
-      lo = {2'b0, a[ch]} + {12'b0, id[ch]};
-      hi = {1'b0, b[ch]} + {12'b0, id[ch]};
-      if (en[ch] && lo < us) us = lo;
-      if (en[ch] && hi > ue) ue = hi;
+      lo = {2'b0, wd[ch]} + {7'b0, id[ch]};
+      hi = lo + {2'b0, wl[ch]};
+      if (en[ch] && lo < lo_min) lo_min = lo;
+      if (en[ch] && hi > hi_max) hi_max = hi;
     end
     r.len = prm_pri_len[sched];
     r.tx  = prm_tx_len[sched];
     r.en  = en;
     r.a   = a;
     r.b   = b;
-    r.us  = us;
-    r.ue  = ue;
+    r.us  = (en != 4'd0) ? {3'b0, rd} + {5'b0, lo_min} : '1;
+    r.ue  = (en != 4'd0) ? {3'b0, rd} + {5'b0, hi_max} : '0;
     return r;
   endfunction
-
-  sum_t sum_old, sum_new;
-
-  always_ff @(posedge clk) begin
-    sum_old <= summarize(bank_old[0], bank_old[1], bank_old[5]);
-    sum_new <= summarize(bank_new[0], bank_new[1], bank_new[5]);
-  end
 
   cc_t v, n, q;
   assign v     = vote;
   assign state = q;
 
+  // Only two summaries are formed, for pulse 0 and for pulse j, each from the
+  // banks that the step will need. m and i change at a step and the next step
+  // comes four ticks later, so a selection one tick old is always in time.
+  // Outside a run both take the new banks for the shape test.
+  sum_t       c0, cj;
+  logic [6:0] len_old, len_new;
+  logic       new_0, new_j;
+  logic [6:0] bank_0, bank_j;
+
+  assign new_0  = v.phase != P_RUN || v.m == 4'd0;
+  assign new_j  = new_0 || {1'b0, v.i} + 4'd1 >= v.m;
+  assign bank_0 = new_0 ? bank_new : bank_old;
+  assign bank_j = new_j ? bank_new : bank_old;
+
+  always_ff @(posedge clk) begin
+    c0      <= summarize(bank_0[0], bank_0[1], bank_0[5]);
+    cj      <= summarize(bank_j[0], bank_j[1], bank_j[5]);
+    len_old <= prm_pri_len[bank_old[0]];
+    len_new <= prm_pri_len[bank_new[0]];
+  end
+
   // STEP EVALUATION
-  sum_t        c0, cj;
   logic        sched_toggled;
   logic [6:0]  seq_len;
   logic [26:0] o_new;
@@ -154,16 +171,14 @@ module commit_check #(
     assign chan_depth[c] = c0.en[c] && j == 4'd5 && o_new < {5'b0, c0.b[c]} + GUARD;
     assign chan_lead[c]  = j == 4'd1 && c0.en[c] && cj.en[c] &&
                            o_new + {6'b0, cj.a[c]} < {5'b0, c0.b[c]} + DESC_LEAD;
-    assign chan_shape[c] = sum_new.en[c] && {6'b0, sum_new.a[c]} < {11'b0, sum_new.tx} + GUARD;
+    assign chan_shape[c] = c0.en[c] && {6'b0, c0.a[c]} < {11'b0, c0.tx} + GUARD;
   end
 
   assign sched_toggled = bank_old[0] != bank_new[0];
 
   always_comb begin
-    seq_len   = (v.m == 4'd0) ? sum_new.len : sum_old.len;
+    seq_len   = (v.m == 4'd0) ? len_new : len_old;
     j         = {1'b0, v.i} + 4'd1;
-    c0        = (v.m == 4'd0) ? sum_new : sum_old;
-    cj        = (v.m == 4'd0 || j >= v.m) ? sum_new : sum_old;
 
     o_new = {1'b0, v.o} + {10'b0, rd_data};
     if (v.m != 4'd0 && {1'b0, v.i} == v.m - 4'd1) o_new = o_new + {10'b0, trans};
@@ -193,12 +208,12 @@ module commit_check #(
   logic [22:0] line_len;
 
   always_comb begin
-    line_len = sum_new.ue - sum_new.us;
+    line_len = c0.ue - cj.us;
     shape_bad = 1'b1;
     shape_reason = R_LENGTH;
-    if (sum_new.len == 7'd0 || sum_new.len > 7'd64) begin
+    if (len_new == 7'd0 || len_new > 7'd64) begin
       shape_reason = R_LENGTH;
-    end else if (sum_new.en == 4'd0) begin
+    end else if (c0.en == 4'd0) begin
       shape_reason = R_NOCHAN;
     end else if (line_len > 23'd65535) begin
       shape_reason = R_LINELEN;
@@ -218,7 +233,7 @@ module commit_check #(
     last_step  = v.i == 3'd7;
     last_start = {1'b0, v.s} + 7'd1 >= seq_len;
     last_set   = (v.m == 4'd8) || (v.m == 4'd0 && !v.boundary);
-    next_len   = ((v.m != 4'd0) && ({1'b0, v.i} + 4'd1 < v.m || !sched_toggled)) ? sum_old.len : sum_new.len;
+    next_len   = ((v.m != 4'd0) && ({1'b0, v.i} + 4'd1 < v.m || !sched_toggled)) ? len_old : len_new;
 
     if (start) begin
       n.phase    = P_PREP;
@@ -319,7 +334,8 @@ module commit_check #(
   assign offset = v.offset;
 
   logic unused;
-  assign unused = ^{c0.len, cj.len, cj.b, c0.us, cj.ue, bank_old[6:2], bank_new[6:2]};
+  assign unused = ^{c0.len, cj.len, cj.b, c0.us, cj.ue, bank_old[6:2], bank_new[6:2],
+                    bank_0[6], bank_0[4:2], bank_j[6], bank_j[4:2]};
 
 endmodule
 

@@ -339,28 +339,34 @@ module seq_core #(
   logic [5:0]       lnq_index;
   logic [15:0]      lnq_pri;
 
-  logic [22:0]      ln_us, ln_ue, ln_lo, ln_hi;
+  logic [22:0]      ln_us, ln_ue;
+  logic [17:0]      ln_lo, ln_hi, ln_min, ln_max;
   logic [6:0]       ln_b;
   logic [19:0]      ln_rd;
   logic [3:0][15:0] ln_wd, ln_wl;
   logic [3:0][10:0] ln_id;
   logic [3:0]       ln_en;
 
+  // LINE SPAN
+  // RANGE_DELAY is common to every channel, so it is added once after the
+  // minimum and maximum. Without an enabled channel the span is all ones to zero.
   always_comb begin
-    ln_b  = sb[v.lnp];
-    ln_rd = prm_range_delay[ln_b[0]];
-    ln_wd = prm_win_delay[ln_b[1]];
-    ln_wl = prm_win_len[ln_b[1]];
-    ln_en = prm_chan_en[ln_b[1]];
-    ln_id = prm_int_delay[ln_b[5]];
-    ln_us = '1;
-    ln_ue = '0;
+    ln_b   = sb[v.lnp];
+    ln_rd  = prm_range_delay[ln_b[0]];
+    ln_wd  = prm_win_delay[ln_b[1]];
+    ln_wl  = prm_win_len[ln_b[1]];
+    ln_en  = prm_chan_en[ln_b[1]];
+    ln_id  = prm_int_delay[ln_b[5]];
+    ln_min = '1;
+    ln_max = '0;
     for (int c = 0; c < 4; c++) begin
-      ln_lo = {3'b0, ln_rd} + {7'b0, ln_wd[c]} + {12'b0, ln_id[c]};
-      ln_hi = ln_lo + {7'b0, ln_wl[c]};
-      if (ln_en[c] && ln_lo < ln_us) ln_us = ln_lo;
-      if (ln_en[c] && ln_hi > ln_ue) ln_ue = ln_hi;
+      ln_lo = {2'b0, ln_wd[c]} + {7'b0, ln_id[c]};
+      ln_hi = ln_lo + {2'b0, ln_wl[c]};
+      if (ln_en[c] && ln_lo < ln_min) ln_min = ln_lo;
+      if (ln_en[c] && ln_hi > ln_max) ln_max = ln_hi;
     end
+    ln_us = (ln_en != 4'd0) ? {3'b0, ln_rd} + {5'b0, ln_min} : '1;
+    ln_ue = (ln_en != 4'd0) ? {3'b0, ln_rd} + {5'b0, ln_max} : '0;
   end
 
   // RECEIVE EVENT PIPELINE
@@ -393,7 +399,7 @@ module seq_core #(
       end else begin
         rxq_valid[c] <= sv[rxp[c]];
         rxq_slot[c]  <= rxp[c];
-        rxq_m[c]     <= st[rxp[c]] + {12'b0, prm_range_delay[banks[0]]} + {16'b0, wd[c]};
+        rxq_m[c]     <= st[rxp[c]] + {11'b0, {1'b0, prm_range_delay[banks[0]]} + {5'b0, wd[c]}};
         rxq_len[c]   <= wl[c];
         rxq_en[c]    <= en[c];
         rxq_tone[c]  <= tone[c];
@@ -440,33 +446,44 @@ module seq_core #(
   // EVENT TIMING
   // Gates are computed for the tick two ahead, so the pins (two registers
   // on) change on the tick they belong to.
-  logic [31:0] now_s, ahead_s;
-  logic [63:0] ahead;
+  // The end test now/2 - (start + len) >= 0 (mod 2^32) is done on
+  // rel = ahead_s - start = now/2 + 1 - start, where it reads len < rel <= 2^31 + len.
+  // Gate and end then share one 16-bit compare of the low half.
+  logic [31:0] ahead_s;
+  logic [1:0]  tx_span, rx_span;
   logic        tx_ok, tx_done, tx_gate;
   logic [3:0]  rx_ok, rx_done, rx_win, rx_cal;
   logic        ln_ok, ln_take;
-  logic [31:0] tx_rel, tx_end_rel;
-  logic [3:0][31:0] rx_rel;
-  logic [31:0]      rx_end;
+  logic [31:0] tx_rel, rx_rel;
+
+  function automatic logic [1:0] span(input logic [31:0] rel, input logic [15:0] len);
+    logic [16:0] diff;
+    logic        hi_zero, mid_zero, le, lt;
+    diff     = {1'b0, len} - {1'b0, rel[15:0]};
+    hi_zero  = rel[31:16] == 16'd0;
+    mid_zero = rel[30:16] == 15'd0;
+    le       = !diff[16];
+    lt       = le && diff[15:0] != 16'd0;
+    span[0]  = hi_zero && lt;                                        // inside
+    span[1]  = !(hi_zero && le) && !(rel[31] && (!mid_zero || !le)); // past the end
+  endfunction
 
   always_comb begin
-    now_s   = now[32:1];
-    ahead   = now + 64'd2;
-    ahead_s = ahead[32:1];
+    ahead_s = now[32:1] + 32'd1;
 
-    tx_ok      = txq_valid && txq_slot == v.txp && sv[v.txp];
-    tx_rel     = ahead_s - txq_t;
-    tx_end_rel = now_s - (txq_t + {16'b0, txq_len});
-    tx_done    = tx_ok && !tx_end_rel[31];
-    tx_gate    = tx_ok && tx_rel < {16'b0, txq_len};
+    tx_ok   = txq_valid && txq_slot == v.txp && sv[v.txp];
+    tx_rel  = ahead_s - txq_t;
+    tx_span = span(tx_rel, txq_len);
+    tx_done = tx_ok && tx_span[1];
+    tx_gate = tx_ok && tx_span[0];
 
     for (int c = 0; c < 4; c++) begin
-      rx_ok[c]      = rxq_valid[c] && rxq_slot[c] == rxp[c] && sv[rxp[c]];
-      rx_rel[c]     = ahead_s - rxq_m[c];
-      rx_end       = now_s - (rxq_m[c] + {16'b0, rxq_len[c]});
-      rx_done[c]    = rx_ok[c] && (!rxq_en[c] || !rx_end[31]);
-      rx_win[c]     = rx_ok[c] && rxq_en[c] && rx_rel[c] < {16'b0, rxq_len[c]};
-      rx_cal[c]     = rx_win[c] && rx_rel[c] < {21'b0, rxq_tone[c]};
+      rx_ok[c]   = rxq_valid[c] && rxq_slot[c] == rxp[c] && sv[rxp[c]];
+      rx_rel     = ahead_s - rxq_m[c];
+      rx_span    = span(rx_rel, rxq_len[c]);
+      rx_done[c] = rx_ok[c] && (!rxq_en[c] || rx_span[1]);
+      rx_win[c]  = rx_ok[c] && rxq_en[c] && rx_span[0];
+      rx_cal[c]  = rx_win[c] && rx_rel[31:11] == 21'd0 && rx_rel[10:0] < rxq_tone[c];
     end
 
     ln_ok   = lnq_valid && lnq_slot == v.lnp && sv[v.lnp];
@@ -480,6 +497,7 @@ module seq_core #(
   logic [2:0]  new_slot;
   logic [6:0]  cur_len;
   logic [5:0]  next_index;
+  logic [17:0] interval;
   logic [63:0] next_time;
   logic [6:0]  next_banks;
   logic        start_ok;
@@ -565,8 +583,8 @@ module seq_core #(
     next_banks = crossing ? v.bn ^ v.cm_groups : v.bn;
     next_index = ({1'b0, v.in} + 7'd1 >= cur_len) ? 6'd0 : v.in + 6'd1;
     if (crossing && v.cm_groups[0]) next_index = '0;
-    next_time  = v.tn + {46'b0, pri_data, 1'b0};
-    if (crossing) next_time = next_time + {46'b0, v.cm_trans, 1'b0};
+    interval   = {1'b0, pri_data} + (crossing ? {1'b0, v.cm_trans} : 18'd0);
+    next_time  = v.tn + {45'b0, interval, 1'b0};
     cm_done = 1'b0;
     if (step_now) begin
       n.rd_count = '0;
@@ -791,8 +809,7 @@ module seq_core #(
 
   // Only the sign bits of the distances are used.
   logic unused;
-  assign unused = ^{epoch_time[0], cm_groups[7], ahead[63:33], ahead[0], tx_end_rel[30:0],
-                    due_rel[62:0], late_rel[30:0], rx_end[30:0]};
+  assign unused = ^{epoch_time[0], cm_groups[7], due_rel[62:0], late_rel[30:0]};
 
 endmodule
 

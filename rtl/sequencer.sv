@@ -156,8 +156,9 @@ module sequencer #(
   logic [22:0]   pri_code;
 
   // THREE COPIES
-  // keep_hierarchy stops flattening, so the copies are never merged. The
-  // netlist check counts the cells under each instance name.
+  // keep_hierarchy stops flattening, so the copies are mapped one at a time and
+  // never merged. read_slang honours it only with --keep-hierarchy; otherwise
+  // it inlines the copies and abc does not finish on the three side by side.
   (* keep, keep_hierarchy *)
   seq_core #(.SW(SW), .TICKS_PER_PPS(TICKS_PER_PPS)) u_copy_a (
     .clk, .rst_n, .ref_pin, .pps_pin,

@@ -90,14 +90,17 @@ module time_counter #(
   assign pps_edge = pps_sync[1] & ~pps_sync[2];
 
   // NEXT STATE
+  // Counting, the 1PPS correction and the holdover repair share one 64-bit
+  // adder. Only the host load bypasses it.
   logic        act;
   logic        miss_now;
   logic [31:0] step;
   logic [31:0] since_expect;
+  logic [32:0] advance;
+  logic        take_load;
 
   always_comb begin
     n = v;
-    n.tick = v.tick + 64'd1;
 
     // mark phase
     n.phase = (v.phase == 4'd11) ? 4'd0 : v.phase + 4'd1;
@@ -133,19 +136,21 @@ module time_counter #(
     end
 
     // Act in the tick before the mark, so the new value is read on the mark.
-    act = v.mark_act && v.phase == 4'd11;
-    step = v.expected + 32'd12 - v.tick[31:0];
+    act       = v.mark_act && v.phase == 4'd11;
+    step      = v.expected + 32'd12 - v.tick[31:0];
+    advance   = 33'd1;
+    take_load = 1'b0;
     if (act) begin
       n.mark_act = 1'b0;
       if (v.act_load) begin
-        n.tick      = load_value + 64'd12;
+        take_load   = 1'b1;
         n.known     = 1'b1;
         n.confirmed = !v.ref_lost;
         n.expected    = load_value[31:0] + TICKS_PER_PPS;
         n.drift_ok  = 1'b0;
         n.fix_pending = 1'b0;
       end else if (v.known && !v.ref_lost) begin
-        n.tick      = v.tick + {{32{step[31]}}, step};
+        advance     = {step[31], step};
         n.confirmed = 1'b1;
         n.expected    = v.expected + TICKS_PER_PPS;
         n.drift_ok  = 1'b0;
@@ -156,10 +161,11 @@ module time_counter #(
         n.expected    = v.expected + TICKS_PER_PPS;
       end
     end else if (v.fix_pending && v.phase == 4'd11) begin
-      n.tick        = v.tick + 64'd1 - {{32{v.drift[31]}}, v.drift};
+      advance       = 33'd1 - {v.drift[31], v.drift};
       n.fix_pending = 1'b0;
       n.drift_ok    = 1'b0;
     end
+    n.tick = take_load ? load_value + 64'd12 : v.tick + {{31{advance[32]}}, advance};
 
     // missing 1PPS
     since_expect = v.tick[31:0] - v.expected;

@@ -1,7 +1,9 @@
 """Synthesize the sequencer and check that the netlist still holds three distinct copies.
 
-Cells are counted by the instance name of each copy after flattening. The check fails when a
-copy is missing or much smaller than the largest, which is what a merge by opt_merge leaves.
+The copies are kept as hierarchy through mapping and flattened afterwards, so every mapped cell
+carries the instance name of its copy. The check fails when a copy is missing, holds much less
+logic than the largest, or when most of the logic belongs to no copy, which is what flattening
+before mapping leaves (abc is then free to fold the copies into one).
 """
 
 import argparse
@@ -10,57 +12,97 @@ import os
 import pathlib
 import subprocess
 import sys
+import time
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 RTL = ["rtl/bf_pkg.sv", "rtl/lib/secded.sv", "rtl/lib/tmr.sv", "rtl/lib/ram.sv",
        "rtl/time_counter.sv", "rtl/commit_check.sv", "rtl/seq_core.sv", "rtl/sequencer.sv"]
 COPIES = ["u_copy_a", "u_copy_b", "u_copy_c"]
-MIN_SHARE = 0.95     # smallest copy against the largest, cells
+MIN_SHARE = 0.95     # smallest copy against the largest, LUT4 and FF each
+MIN_OWNED = 0.80     # LUT4 under the copies against all LUT4 of the sequencer
+
+
+def fail(message):
+    # A check that cannot run exits with 2, so it is never taken for the expected failure
+    # of the merged variant (exit 1).
+    print(f"ERROR: {message}")
+    sys.exit(2)
 
 
 def synthesize(out, merged):
     out.mkdir(parents=True, exist_ok=True)
     json_path = out / ("merged.json" if merged else "sequencer.json")
-    # The merged variant drops the hierarchy attributes before synthesis, so the copies
-    # are flattened early and opt_merge is free to fold them.
-    strip = "setattr -unset keep_hierarchy -unset keep u_copy_a u_copy_b u_copy_c; " if merged else ""
-    script = (f"read_slang {' '.join(RTL)}; hierarchy -top sequencer; "
-              f"cd sequencer; {strip}cd ..; "
-              f"synth_ecp5 -nowidelut -top sequencer; flatten; "
-              f"tee -o {out / ('merged_stat.txt' if merged else 'stat.txt')} stat; "
-              f"write_json {json_path}")
-    env = dict(os.environ, TMPDIR="/tmp")
-    run = subprocess.run(["yosys", "-q", "-p", script], cwd=ROOT, env=env, capture_output=True,
-                         text=True, timeout=3000)
+    # read_slang inlines every module unless told to keep the hierarchy.
+    script = f"read_slang --keep-hierarchy {' '.join(RTL)}; hierarchy -top sequencer; "
+    if merged:
+        # Without keep_hierarchy the copies are flattened before mapping. fraig merges the
+        # equivalent logic of the copies, and opt then merges their flip-flops, which now have
+        # the same inputs. The full abc script would do the same far more slowly.
+        abc_script = out / "merge.abc"
+        abc_script.write_text("strash\nfraig\nif -K 4\n")
+        script += ("setattr -unset keep_hierarchy -unset keep sequencer/u_copy_a sequencer/u_copy_b "
+                   "sequencer/u_copy_c; synth_ecp5 -nowidelut -top sequencer -run :map_luts; "
+                   f"abc -lut 4 -script {abc_script}; opt -full; "
+                   "synth_ecp5 -nowidelut -top sequencer -run map_cells:; ")
+    else:
+        script += "synth_ecp5 -nowidelut -top sequencer; "
+    script += (f"flatten; tee -o {out / ('merged_stat.txt' if merged else 'stat.txt')} stat; "
+               f"write_json {json_path}")
+    env = dict(os.environ, TMPDIR="/tmp", TERM="xterm")
+    start = time.monotonic()
+    try:
+        run = subprocess.run(["yosys", "-q", "-l", str(out / "synth.log"), "-p", script], cwd=ROOT,
+                             env=env, capture_output=True, text=True, timeout=1800)
+    except subprocess.TimeoutExpired:
+        fail("yosys timed out after 1800 s")
     if run.returncode != 0:
-        sys.exit(f"yosys failed:\n{run.stderr[-3000:]}")
+        fail(f"yosys failed:\n{run.stderr[-3000:]}")
+    print(f"synthesis {time.monotonic() - start:.0f} s")
     return json_path
 
 
 def count(json_path):
+    # Works on a flat netlist (copies named by prefix) and on a hierarchical one (copies as
+    # instances of their own modules).
     netlist = json.loads(pathlib.Path(json_path).read_text())
-    tops = [m for m in netlist["modules"].values() if m.get("attributes", {}).get("top")]
+    modules = netlist["modules"]
+    tops = [m for m in modules.values() if m.get("attributes", {}).get("top")]
     if len(tops) != 1:
-        sys.exit("no single top module in the netlist")
-    cells = tops[0]["cells"]
-    counts = {c: {"cells": 0, "lut": 0, "ff": 0} for c in COPIES}
-    for name, cell in cells.items():
-        hier = name.lstrip("\\")
-        for c in COPIES:
-            if hier.startswith(c + "."):
-                counts[c]["cells"] += 1
-                if cell["type"] == "LUT4":
-                    counts[c]["lut"] += 1
-                if cell["type"].startswith("TRELLIS_FF"):
-                    counts[c]["ff"] += 1
-    total = {"lut": sum(1 for c in cells.values() if c["type"] == "LUT4"),
-             "ff": sum(1 for c in cells.values() if c["type"].startswith("TRELLIS_FF"))}
-    return counts, total
+        fail("no single top module in the netlist")
+
+    def walk(module, owner, tally):
+        for name, cell in module["cells"].items():
+            hier = name.lstrip("\\")
+            here = owner or next((c for c in COPIES if hier == c or hier.startswith(c + ".")), None)
+            sub = modules.get(cell["type"])
+            if sub is not None and not sub.get("attributes", {}).get("blackbox"):
+                walk(sub, here, tally)
+                continue
+            kind = {"LUT4": "lut", "CCU2C": "ccu"}.get(cell["type"])
+            if cell["type"].startswith("TRELLIS_FF"):
+                kind = "ff"
+            for key in (here, "total"):
+                if key is None:
+                    continue
+                tally[key]["cells"] += 1
+                if kind:
+                    tally[key][kind] += 1
+
+    tally = {k: {"cells": 0, "lut": 0, "ccu": 0, "ff": 0} for k in COPIES + ["total"]}
+    walk(tops[0], None, tally)
+    total = tally.pop("total")
+    return tally, total
 
 
-def judge(counts):
-    largest = max(v["cells"] for v in counts.values())
-    bad = [c for c, v in counts.items() if largest == 0 or v["cells"] < MIN_SHARE * largest]
+def judge(counts, total):
+    bad = []
+    for kind in ("lut", "ff"):
+        largest = max(v[kind] for v in counts.values())
+        bad += [f"{c} ({kind})" for c, v in counts.items()
+                if largest == 0 or v[kind] < MIN_SHARE * largest]
+    owned = sum(v["lut"] for v in counts.values())
+    if total["lut"] == 0 or owned < MIN_OWNED * total["lut"]:
+        bad.append(f"only {owned} of {total['lut']} LUT4 under the copies")
     return bad
 
 
@@ -74,11 +116,11 @@ def main():
     path = args.json or synthesize(pathlib.Path(args.out), args.merged)
     counts, total = count(path)
     for c, v in counts.items():
-        print(f"{c}: {v['cells']} cells, {v['lut']} LUT4, {v['ff']} FF")
-    print(f"sequencer: {total['lut']} LUT4, {total['ff']} FF")
-    bad = judge(counts)
+        print(f"{c}: {v['cells']} cells, {v['lut']} LUT4, {v['ccu']} CCU2C, {v['ff']} FF")
+    print(f"sequencer: {total['lut']} LUT4, {total['ccu']} CCU2C, {total['ff']} FF")
+    bad = judge(counts, total)
     if bad:
-        print(f"FAIL: copies {', '.join(bad)} missing or merged")
+        print(f"FAIL: copies missing or merged: {', '.join(bad)}")
         return 1
     print("three copies present")
     return 0

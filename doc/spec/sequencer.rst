@@ -9,9 +9,20 @@ voted once more at the top. Registers that are recomputed every tick from the vo
 event pipeline, the table read data and the output registers) are not fed back, because an
 upset in one of them lasts one tick and is outvoted at the output.
 
-The copies carry ``keep`` and ``keep_hierarchy``. ``scripts/check_tmr.py`` synthesizes the
-sequencer, flattens the netlist and counts the cells under each copy name. It fails when a
-copy is missing or holds less than 95% of the cells of the largest copy.
+The copies carry ``keep`` and ``keep_hierarchy``. The attributes take effect only when the
+frontend keeps the hierarchy, so every synthesis that includes the sequencer must read the
+sources with ``read_slang --keep-hierarchy``. Without it read_slang inlines every module, abc
+maps the three copies as one netlist, where each next-state function appears three times over
+the same voted inputs, and the mapping does not finish in a usable time. With the hierarchy kept,
+each copy is mapped on its own.
+
+``scripts/check_tmr.py`` synthesizes the sequencer with the copies kept, flattens the mapped
+netlist and counts LUT4 and flip-flops under each copy name. It also reads a hierarchical
+netlist. It fails when a copy holds less than 95% of the LUT4 or flip-flops of the largest copy,
+or when less than 80% of all LUT4 belong to a copy. ``make tmr-sequencer`` runs it twice: on the
+normal netlist, where it must pass, and on a merged variant, where the attributes are removed so
+the copies are flattened before mapping, and where it must fail (exit status 1). A check that
+cannot run exits with status 2.
 
 The bit-exact model is ``model/bfmodel/sequencer.py`` (function ``simulate``). It follows the
 voted state tick by tick and gives the pulse list, the descriptors, the TRM pin edges, the
