@@ -146,29 +146,32 @@ trm_atten[19]   A17   1     A    B18      LVCMOS33  out
 Clocks
 ~~~~~~
 
-Clocks of kind ``port`` get a ``FREQUENCY PORT`` line in the LPF. Internal clocks are listed for
-reference only, because nextpnr derives their constraints from the PLL and divider settings.
+Clocks of kind ``port`` get a ``FREQUENCY PORT`` line in the LPF and clocks of kind ``net`` a
+``FREQUENCY NET`` line. nextpnr derives no constraint through the DCSC, so the PLL input is a ``net``
+clock, and the PLL outputs follow from it. Internal clocks are listed for reference only, because
+nextpnr derives their constraints from the PLL and divider settings.
 
-===========  ======  ========  ================================================================
-Clock        MHz     Kind      Source
-===========  ======  ========  ================================================================
-ref_clk      10      port      board reference, 10 MHz
-adc_dco[0]   240     port      ADC 0 DDR bit clock
-adc_dco[1]   240     port      ADC 1 DDR bit clock
-adc_dco[2]   240     port      ADC 2 DDR bit clock
-adc_dco[3]   240     port      ADC 3 DDR bit clock
-adc_eclk[0]  240     internal  ECLKSYNCB of ``adc_dco[0]``, bank 7
-adc_eclk[1]  240     internal  ECLKSYNCB of ``adc_dco[1]``, bank 6
-adc_eclk[2]  240     internal  ECLKSYNCB of ``adc_dco[2]``, bank 2 ECLK0
-adc_eclk[3]  240     internal  ECLKSYNCB of ``adc_dco[3]``, bank 3 ECLK1
-adc_sclk[0]  120     internal  CLKDIVF of ``adc_eclk[0]``
-adc_sclk[1]  120     internal  CLKDIVF of ``adc_eclk[1]``
-adc_sclk[2]  120     internal  CLKDIVF of ``adc_eclk[2]``
-adc_sclk[3]  120     internal  CLKDIVF of ``adc_eclk[3]``
-core_clk     120     internal  PLL A ``CLKOS`` (VCO 720 MHz, divide by 6)
-link_eclk    240     internal  PLL A ``CLKOP`` (divide by 3) through ECLKSYNCB in banks 2 and 3
-ctrl_clk     50      internal  PLL B
-===========  ======  ========  ================================================================
+=============  ======  ========  ================================================================
+Clock          MHz     Kind      Source
+=============  ======  ========  ================================================================
+ref_clk        10      port      board reference, 10 MHz
+adc_dco[0]     240     port      ADC 0 DDR bit clock
+adc_dco[1]     240     port      ADC 1 DDR bit clock
+adc_dco[2]     240     port      ADC 2 DDR bit clock
+adc_dco[3]     240     port      ADC 3 DDR bit clock
+u_clk.pll_in   10      net       DCSC output, reference or holdover, input of PLL A and PLL B
+adc_eclk[0]    240     internal  ECLKSYNCB of ``adc_dco[0]``, bank 7 ECLK0
+adc_eclk[1]    240     internal  ECLKBRIDGECS and bridge ECLKSYNCB of ``adc_dco[1]``, bank 6 ECLK1
+adc_eclk[2]    240     internal  ECLKSYNCB of ``adc_dco[2]``, bank 2 ECLK1
+adc_eclk[3]    240     internal  ECLKSYNCB of ``adc_dco[3]``, bank 3 ECLK0
+adc_sclk[0]    120     internal  CLKDIVF of ``adc_eclk[0]``
+adc_sclk[1]    120     internal  CLKDIVF of ``adc_eclk[1]``
+adc_sclk[2]    120     internal  CLKDIVF of ``adc_eclk[2]``
+adc_sclk[3]    120     internal  CLKDIVF of ``adc_eclk[3]``
+core_clk       120     internal  PLL A ``CLKOS`` (VCO 720 MHz, divide by 6)
+link_eclk      240     internal  PLL A ``CLKOP`` (divide by 3) through ECLKSYNCB in banks 2 and 3
+ctrl_clk       50      internal  PLL B
+=============  ======  ========  ================================================================
 
 Port signals
 ------------

@@ -7,7 +7,7 @@ CAPTURE_TB    := tb/adc_lvds_source.sv tb/unit/capture/tb_capture.sv
 CAPTURE_BUILD := build/capture
 CAPTURE_ENV   := TMPDIR=/tmp TERM=xterm
 # yosys reads the primitive models as black boxes, their bodies are simulation only
-CAPTURE_CELLS := DELAYF IDDRX2F ODDRX2F ECLKSYNCB CLKDIVF EHXPLLL DCSC
+CAPTURE_CELLS := DELAYF IDDRX2F ODDRX2F ECLKSYNCB ECLKBRIDGECS CLKDIVF EHXPLLL
 CAPTURE_SLANG := read_slang -D SYNTHESIS $(addprefix --blackboxed-module ,$(CAPTURE_CELLS)) \
                  $(CAPTURE_SIM) $(CAPTURE_RTL)
 CAPTURE_PY    := /usr/bin/python3

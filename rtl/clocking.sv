@@ -36,11 +36,22 @@ module bf_clocking #(
 );
 
   // EDGE CLOCKS PER ADC
-  // CLKDIV0 of a side takes only ECLK0 and CLKDIV1 only ECLK1, so ADC 2 uses the bank 2
-  // ECLK0 sync and ADC 3 the bank 3 ECLK1 sync. The link takes the other sync in each bank.
+  // CLKDIV0 of a side takes only ECLK0 and CLKDIV1 only ECLK1. nextpnr hands out a bank's ECLKs in
+  // the name order of their users and ignores site attributes on the syncs and dividers, so the
+  // pairing is forced: ADC 1 passes the left edge-clock bridge, whose sync nextpnr puts on ECLK1,
+  // and the link's bank 2 gearing sorts ahead of channel 2 (see bf_top). The result is ADC 0 on
+  // bank 7 ECLK0, ADC 1 on bank 6 ECLK1, ADC 2 on bank 2 ECLK1 and ADC 3 on bank 3 ECLK0.
+  wire [3:0] sync_in;
+
+  assign sync_in[0] = adc_dco[0];
+  assign sync_in[2] = adc_dco[2];
+  assign sync_in[3] = adc_dco[3];
+
+  ECLKBRIDGECS bridge1 (.CLK0(adc_dco[1]), .CLK1(adc_dco[1]), .SEL(1'b0), .ECSOUT(sync_in[1]));
+
   for (genvar c = 0; c < 4; c++) begin : adc
     ECLKSYNCB eclksync (
-      .ECLKI (adc_dco[c]),
+      .ECLKI (sync_in[c]),
       .STOP  (adc_eclk_stop[c]),
       .ECLKO (adc_eclk[c])
     );
@@ -59,16 +70,13 @@ module bf_clocking #(
   logic use_hold;
   logic hold_out;
 
-  // MODESEL high (plain mux) because the reference may be dead when we leave it.
-  // The select only changes while both inputs are low, so no runt pulse reaches the PLLs.
-  DCSC #(.DCSMODE("POS")) refsel (
-    .CLK0    (ref_clk),
-    .CLK1    (hold_out),
-    .SEL0    (~use_hold),
-    .SEL1    (use_hold),
-    .MODESEL (1'b1),
-    .DCSOUT  (pll_in)
-  );
+  // A LUT selects the PLL input: nextpnr has no route from a DCSC output to a PLL CLKI. The select
+  // only changes while both inputs are low, so the LUT gives no runt pulse.
+  (* keep *)
+  logic pll_in_mux;
+
+  assign pll_in_mux = use_hold ? hold_out : ref_clk;
+  assign pll_in     = pll_in_mux;
 
   /* verilator lint_off PINCONNECTEMPTY */
 
@@ -76,6 +84,7 @@ module bf_clocking #(
   // CLKOS2 /6 at 270 degrees for the mark phase monitor
   wire pll_a_op, pll_a_os, pll_a_os2, pll_a_lock;
 
+  (* BEL = "X125/Y4/EHXPLL_UR" *)
   EHXPLLL #(
     .CLKI_DIV      (1),
     .CLKFB_DIV     (12),
@@ -129,13 +138,12 @@ module bf_clocking #(
   assign ctrl_clk = pll_b_op;
 
   // LINK EDGE CLOCKS
-  for (genvar b = 0; b < 2; b++) begin : link
-    ECLKSYNCB eclksync (
-      .ECLKI (pll_a_op),
-      .STOP  (link_eclk_stop[b]),
-      .ECLKO (link_eclk[b])
-    );
-  end
+  // The syncs sit in link_phy beside their gearboxes, so both outputs carry PLL A CLKOP.
+  assign link_eclk = {2{pll_a_op}};
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire unused_link_stop = |link_eclk_stop;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // DOMAIN RESETS
   // Each domain leaves reset once after its PLL first locks. A later loss of LOCK is only

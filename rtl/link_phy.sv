@@ -1,23 +1,21 @@
-// Ten-lane LVDS output gearing with the forwarded word clock.
+// Output gearing of the link lanes that sit in one bank, with that bank's edge-clock sync.
 `default_nettype none
 
 module link_phy #(
-  parameter logic [10:0] BANK3 = 11'b111_1110_0000   // per output, bit 10 = link_clk: bank 3 (1) or bank 2 (0)
+  parameter logic [10:0] OWN = 11'h7ff   // outputs of this bank, bit 10 = link_clk
 ) (
   input  logic        core_clk,      // SCLK of every gearbox
   input  logic        rst,
   input  logic        link_pll_clk,  // PLL A CLKOP, 240 MHz
   input  logic [39:0] word,
-  output logic [9:0]  link_data,
+  output logic [9:0]  link_data,     // lanes outside OWN are tied low
   output logic        link_clk
 );
 
-  // EDGE CLOCKS
-  // The link takes the edge-clock sync of each bank that its ADC leaves free.
-  logic eclk_bank2, eclk_bank3;
+  // EDGE CLOCK
+  logic eclk;
 
-  ECLKSYNCB sync_bank2 (.ECLKI(link_pll_clk), .STOP(1'b0), .ECLKO(eclk_bank2));
-  ECLKSYNCB sync_bank3 (.ECLKI(link_pll_clk), .STOP(1'b0), .ECLKO(eclk_bank3));
+  ECLKSYNCB sync (.ECLKI(link_pll_clk), .STOP(1'b0), .ECLKO(eclk));
 
   // WORD REGISTER
   logic [39:0] word_q;
@@ -31,29 +29,37 @@ module link_phy #(
   // DATA LANES
   // D0 leaves first, so lane k sends word bits 4k+3 down to 4k.
   for (genvar k = 0; k < 10; k++) begin : g_lane
-    ODDRX2F gear (
-      .SCLK(core_clk),
-      .ECLK(BANK3[k] ? eclk_bank3 : eclk_bank2),
-      .RST (rst),
-      .D0  (word_q[4*k + 3]),
-      .D1  (word_q[4*k + 2]),
-      .D2  (word_q[4*k + 1]),
-      .D3  (word_q[4*k]),
-      .Q   (link_data[k])
-    );
+    if (OWN[k]) begin : g_own
+      ODDRX2F gear (
+        .SCLK(core_clk),
+        .ECLK(eclk),
+        .RST (rst),
+        .D0  (word_q[4*k + 3]),
+        .D1  (word_q[4*k + 2]),
+        .D2  (word_q[4*k + 1]),
+        .D3  (word_q[4*k]),
+        .Q   (link_data[k])
+      );
+    end else begin : g_other
+      assign link_data[k] = 1'b0;
+    end
   end
 
   // FORWARDED CLOCK, PATTERN 1100
-  ODDRX2F gear_clk (
-    .SCLK(core_clk),
-    .ECLK(BANK3[10] ? eclk_bank3 : eclk_bank2),
-    .RST (rst),
-    .D0  (1'b1),
-    .D1  (1'b1),
-    .D2  (1'b0),
-    .D3  (1'b0),
-    .Q   (link_clk)
-  );
+  if (OWN[10]) begin : g_clk
+    ODDRX2F gear_clk (
+      .SCLK(core_clk),
+      .ECLK(eclk),
+      .RST (rst),
+      .D0  (1'b1),
+      .D1  (1'b1),
+      .D2  (1'b0),
+      .D3  (1'b0),
+      .Q   (link_clk)
+    );
+  end else begin : g_noclk
+    assign link_clk = 1'b0;
+  end
 
 endmodule
 

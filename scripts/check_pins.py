@@ -23,7 +23,7 @@ PARTNER = {"A": "B", "B": "A", "C": "D", "D": "C"}
 
 LPF_LOCATE = re.compile(r'^LOCATE\s+COMP\s+"([^"]+)"\s+SITE\s+"([^"]+)"\s*;$')
 LPF_IOBUF = re.compile(r'^IOBUF\s+PORT\s+"([^"]+)"\s+IO_TYPE=(\w+)\s*;$')
-LPF_FREQUENCY = re.compile(r'^FREQUENCY\s+PORT\s+"([^"]+)"\s+([0-9.]+)\s+MHz\s*;$', re.IGNORECASE)
+LPF_FREQUENCY = re.compile(r'^FREQUENCY\s+(?:PORT|NET)\s+"([^"]+)"\s+([0-9.]+)\s+MHz\s*;$', re.IGNORECASE)
 
 
 def device_options(device):
@@ -228,6 +228,7 @@ def check(root):
         if not re.match(r"^PCLKT\d_\d$", pin["function"]):
             errors.append(f"{doc}, line {pin['line']}: clock input {clock['name']} on {pin['ball']}, "
                           f"which has no PCLKT function (function {pin['function']!r})")
+    net_clocks = {c["name"]: c["mhz"] for c in clocks if c["kind"] == "net"}
     dco = {p["port"]: p for p in pins if p["port"].startswith("adc_dco[")}
     for name, pin in dco.items():
         want = f"PCLKT{pin['bank']}_0"
@@ -262,8 +263,13 @@ def check(root):
                 errors.append(f"{lpf}: no FREQUENCY for clock port {name}")
             elif abs(frequency[name] - mhz) > 1e-6:
                 errors.append(f"{lpf}: FREQUENCY of {name} is {frequency[name]:g} MHz, table says {mhz:g} MHz")
-        for name in sorted(set(frequency) - set(port_clocks)):
-            errors.append(f"{lpf}: FREQUENCY for {name}, which is not a clock port in the table")
+        for name, mhz in net_clocks.items():
+            if name not in frequency:
+                errors.append(f"{lpf}: no FREQUENCY for clock net {name}")
+            elif abs(frequency[name] - mhz) > 1e-6:
+                errors.append(f"{lpf}: FREQUENCY of {name} is {frequency[name]:g} MHz, table says {mhz:g} MHz")
+        for name in sorted(set(frequency) - set(port_clocks) - set(net_clocks)):
+            errors.append(f"{lpf}: FREQUENCY for {name}, which is not a clock of the table")
     return errors
 
 

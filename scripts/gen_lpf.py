@@ -13,6 +13,7 @@ PIN_COLUMNS = ("Port", "Ball", "Bank", "PIO", "Partner", "Standard", "Dir", "Fun
 CLOCK_COLUMNS = ("Clock", "MHz", "Kind", "Source")
 
 PORT_NAME = re.compile(r"^[a-z][a-z0-9_]*(\[\d+\])?$")
+NET_NAME = re.compile(r"^[a-z_][a-z0-9_]*(\.[a-z_][a-z0-9_]*)+$")
 
 
 class TableError(Exception):
@@ -156,10 +157,10 @@ def read_tables(doc_path):
     c0, c1 = find_section(lines, "Clocks", start, end)
     for lineno, cells in parse_simple_table(lines, c0, c1, CLOCK_COLUMNS, f"{doc_path} Clocks"):
         name, mhz, kind, source = cells
-        if kind not in ("port", "internal") or not re.match(r"^\d+(\.\d+)?$", mhz):
+        if kind not in ("port", "net", "internal") or not re.match(r"^\d+(\.\d+)?$", mhz):
             raise TableError(f"{doc_path}, line {lineno}: cannot parse clock row {cells}")
         for bit in expand_name(name):
-            if not PORT_NAME.match(bit):
+            if not (PORT_NAME.match(bit) or (kind == "net" and NET_NAME.match(bit))):
                 raise TableError(f"{doc_path}, line {lineno}: bad clock name {name!r}")
             clocks.append({"name": bit, "mhz": float(mhz), "kind": kind, "source": source, "line": lineno})
 
@@ -202,6 +203,12 @@ def render_lpf(tables):
             out.append(f'IOBUF PORT "{port}" IO_TYPE={pin["standard"]};')
             if port in frequency:
                 out.append(f'FREQUENCY PORT "{port}" {frequency[port]:g} MHz;')
+        out.append("")
+    nets = [c for c in tables["clocks"] if c["kind"] == "net"]
+    if nets:
+        out.append("# CLOCK NETS NEXTPNR CANNOT DERIVE")
+        for clock in nets:
+            out.append(f'FREQUENCY NET "{clock["name"]}" {clock["mhz"]:g} MHz;')
         out.append("")
     return "\n".join(out)
 
