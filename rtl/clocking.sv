@@ -39,8 +39,8 @@ module bf_clocking #(
   // CLKDIV0 of a side takes only ECLK0 and CLKDIV1 only ECLK1. nextpnr hands out a bank's ECLKs in
   // the name order of their users and ignores site attributes on the syncs and dividers, so the
   // pairing is forced: ADC 1 passes the left edge-clock bridge, whose sync nextpnr puts on ECLK1,
-  // and the link's bank 2 gearing sorts ahead of channel 2 (see bf_top). The result is ADC 0 on
-  // bank 7 ECLK0, ADC 1 on bank 6 ECLK1, ADC 2 on bank 2 ECLK1 and ADC 3 on bank 3 ECLK0.
+  // and the link gearing of each right bank is ordered around its ADC (see bf_top). The result is
+  // ADC 0 on bank 7 ECLK0, ADC 1 on bank 6 ECLK1, ADC 2 on bank 2 ECLK1 and ADC 3 on bank 3 ECLK0.
   wire [3:0] sync_in;
 
   assign sync_in[0] = adc_dco[0];

@@ -2,7 +2,8 @@
 `default_nettype none
 
 module link_phy #(
-  parameter logic [10:0] OWN = 11'h7ff   // outputs of this bank, bit 10 = link_clk
+  parameter logic [10:0] OWN       = 11'h7ff,  // outputs of this bank, bit 10 = link_clk
+  parameter bit          OUT_DELAY = 1'b0      // pass every output through a DELAYF set to zero
 ) (
   input  logic        core_clk,      // SCLK of every gearbox
   input  logic        rst,
@@ -30,6 +31,8 @@ module link_phy #(
   // D0 leaves first, so lane k sends word bits 4k+3 down to 4k.
   for (genvar k = 0; k < 10; k++) begin : g_lane
     if (OWN[k]) begin : g_own
+      logic q;
+
       ODDRX2F gear (
         .SCLK(core_clk),
         .ECLK(eclk),
@@ -38,8 +41,10 @@ module link_phy #(
         .D1  (word_q[4*k + 2]),
         .D2  (word_q[4*k + 1]),
         .D3  (word_q[4*k]),
-        .Q   (link_data[k])
+        .Q   (q)
       );
+
+      link_out_delay #(.USE(OUT_DELAY)) out (.a(q), .z(link_data[k]));
     end else begin : g_other
       assign link_data[k] = 1'b0;
     end
@@ -47,6 +52,8 @@ module link_phy #(
 
   // FORWARDED CLOCK, PATTERN 1100
   if (OWN[10]) begin : g_clk
+    logic q;
+
     ODDRX2F gear_clk (
       .SCLK(core_clk),
       .ECLK(eclk),
@@ -55,10 +62,31 @@ module link_phy #(
       .D1  (1'b1),
       .D2  (1'b0),
       .D3  (1'b0),
-      .Q   (link_clk)
+      .Q   (q)
     );
+
+    link_out_delay #(.USE(OUT_DELAY)) out (.a(q), .z(link_clk));
   end else begin : g_noclk
     assign link_clk = 1'b0;
+  end
+
+endmodule
+
+// Zero output delay. nextpnr promotes the edge clocks of I/O cells that carry a DELAYF after all
+// others, which is what puts the bank 3 lanes behind ADC 3 on that bank's ECLK1.
+module link_out_delay #(
+  parameter bit USE = 1'b0
+) (
+  input  logic a,
+  output logic z
+);
+
+  if (USE) begin : g_delay
+    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) delay (
+      .A (a), .LOADN (1'b1), .MOVE (1'b0), .DIRECTION (1'b0), .Z (z), .CFLAG ()
+    );
+  end else begin : g_wire
+    assign z = a;
   end
 
 endmodule
