@@ -18,8 +18,9 @@ package bf_pkg;
   localparam int G_WEIGHT    = 6;
 
   // PIPELINE LATENCIES (ticks)
-  localparam int LAT_CAPTURE = 24;   // pin sample n leaves the channel FIFO at tick n + LAT_CAPTURE
-  localparam int LAT_ALIGN   = 4352; // composite sample u leaves every aligner at tick 2u + LAT_ALIGN
+  localparam int LAT_CAPTURE = 17;   // pin sample n leaves the channel FIFO at tick n + LAT_CAPTURE
+  localparam int LAT_ALIGN   = 4168; // composite sample u leaves every aligner at tick 2u + LAT_ALIGN
+  localparam int LAT_DDC     = LAT_CAPTURE + 14;  // y[m] leaves the DDC at tick 2m + LAT_DDC
 
   // LINE FORMAT
   localparam int HDR_WORDS   = 12;

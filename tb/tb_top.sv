@@ -1,0 +1,604 @@
+// Top-level testbench: drives the pins of bf_top from a model case and checks every output against it.
+`timescale 1ps / 1ps
+`default_nettype none
+
+module tb_top;
+
+  import bf_regmap_pkg::*;
+
+  localparam real TICK_PS  = 100000.0 / 12.0;
+  localparam real REF_PS   = 100000.0;
+  localparam real ORIGIN   = 100.0 * REF_PS;     // tick 0 starts on the 100th reference edge
+
+  // ---------------------------------------------------------------------------------------
+  // PINS
+  // ---------------------------------------------------------------------------------------
+
+  logic        ref_clk = 1'b0;
+  logic        pps     = 1'b0;
+  logic        rst_n   = 1'b1;
+  wire         spi_sclk, spi_cs_n, spi_mosi, spi_miso;
+  wire  [3:0]  trm_tx_gate, trm_rx_gate, trm_cal_en;
+  wire  [19:0] trm_atten;
+  wire  [3:0]  adc_dco, adc_fco;
+  wire  [11:0] adc_data;
+  wire  [9:0]  link_data;
+  wire         link_clk;
+
+  bf_top u_top (
+    .ref_clk, .pps, .rst_n,
+    .spi_sclk, .spi_cs_n, .spi_mosi, .spi_miso,
+    .trm_tx_gate, .trm_rx_gate, .trm_cal_en, .trm_atten,
+    .adc_dco, .adc_fco, .adc_data,
+    .link_data, .link_clk
+  );
+
+  // ---------------------------------------------------------------------------------------
+  // TICKS
+  // ---------------------------------------------------------------------------------------
+
+  // Tick 0 is the first core cycle after the core reset. The board reset is released so that
+  // the core reset ends on a reference edge, and every later pin time is placed from there.
+  logic [63:0] tick = '0;
+  logic        ticking = 1'b0;
+
+  always @(posedge u_top.core_clk)
+    if (u_top.core_rst || !rst_n) begin
+      tick    <= '0;
+      ticking <= 1'b0;
+    end else begin
+      tick    <= tick + 64'd1;
+      ticking <= 1'b1;
+    end
+
+  function automatic real tick_time(input longint t);
+    return ORIGIN + real'(t) * TICK_PS;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------
+  // RESULTS
+  // ---------------------------------------------------------------------------------------
+
+  int passed = 0;
+  int failed = 0;
+
+  function automatic void fail(input string text);
+    failed++;
+    if (failed <= 20)
+      $display("tb_top: FAIL at tick %0d: %s", tick, text);
+  endfunction
+
+  // ---------------------------------------------------------------------------------------
+  // REFERENCE, 1PPS AND BOARD RESET
+  // ---------------------------------------------------------------------------------------
+
+  real ref_stop_from = -1.0;
+  real ref_stop_to   = -1.0;
+
+  initial
+    forever begin
+      #(REF_PS / 2.0);
+      ref_clk = 1'b0;
+      #(REF_PS / 2.0);
+      ref_clk = !($realtime >= ref_stop_from && $realtime < ref_stop_to);
+    end
+
+  // rst_n falls in the first picosecond, so every asynchronous reset sees an edge
+  initial begin
+    ref_clk = 1'b1;
+    #1;
+    rst_n = 1'b0;
+    #(ORIGIN - 5.5 * TICK_PS - 1.0);
+    rst_n = 1'b1;
+  end
+
+  // the core reset must end on the reference edge chosen above
+  initial begin
+    #1;
+    wait (ticking);
+    if ($realtime - TICK_PS > ORIGIN + 200.0 || $realtime - TICK_PS < ORIGIN - 200.0)
+      fail($sformatf("core reset ended at %0.1f ns, expected %0.1f ns", ($realtime - TICK_PS) / 1000.0,
+                     ORIGIN / 1000.0));
+    else
+      passed++;
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // ADC SOURCES
+  // ---------------------------------------------------------------------------------------
+
+  adc_lvds_source #(.HEX_FILE("adc0.hex"), .HEX_DEPTH(1 << 20), .SEED(1)) u_adc0 (
+    .dco (adc_dco[0]), .fco (adc_fco[0]), .data (adc_data[2:0]));
+  adc_lvds_source #(.HEX_FILE("adc1.hex"), .HEX_DEPTH(1 << 20), .SEED(2)) u_adc1 (
+    .dco (adc_dco[1]), .fco (adc_fco[1]), .data (adc_data[5:3]));
+  adc_lvds_source #(.HEX_FILE("adc2.hex"), .HEX_DEPTH(1 << 20), .SEED(3)) u_adc2 (
+    .dco (adc_dco[2]), .fco (adc_fco[2]), .data (adc_data[8:6]));
+  adc_lvds_source #(.HEX_FILE("adc3.hex"), .HEX_DEPTH(1 << 20), .SEED(4)) u_adc3 (
+    .dco (adc_dco[3]), .fco (adc_fco[3]), .data (adc_data[11:9]));
+
+  task automatic adc_setup(input int c, input real phase_ns, input real drift_ppm);
+    case (c)
+      0: begin u_adc0.origin_ps = ORIGIN; u_adc0.phase_ns = phase_ns; u_adc0.drift_ps_per_us = drift_ppm; end
+      1: begin u_adc1.origin_ps = ORIGIN; u_adc1.phase_ns = phase_ns; u_adc1.drift_ps_per_us = drift_ppm; end
+      2: begin u_adc2.origin_ps = ORIGIN; u_adc2.phase_ns = phase_ns; u_adc2.drift_ps_per_us = drift_ppm; end
+      default: begin u_adc3.origin_ps = ORIGIN; u_adc3.phase_ns = phase_ns; u_adc3.drift_ps_per_us = drift_ppm; end
+    endcase
+  endtask
+
+  task automatic adc_stop(input int c, input int k, input real from_ps, input real to_ps);
+    case (c)
+      0: begin u_adc0.stop_from_ps[k] = from_ps; u_adc0.stop_to_ps[k] = to_ps; end
+      1: begin u_adc1.stop_from_ps[k] = from_ps; u_adc1.stop_to_ps[k] = to_ps; end
+      2: begin u_adc2.stop_from_ps[k] = from_ps; u_adc2.stop_to_ps[k] = to_ps; end
+      default: begin u_adc3.stop_from_ps[k] = from_ps; u_adc3.stop_to_ps[k] = to_ps; end
+    endcase
+  endtask
+
+  task automatic adc_fco_error(input int c, input longint n);
+    case (c)
+      0: u_adc0.fco_error_at = n;
+      1: u_adc1.fco_error_at = n;
+      2: u_adc2.fco_error_at = n;
+      default: u_adc3.fco_error_at = n;
+    endcase
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // HOST
+  // ---------------------------------------------------------------------------------------
+
+  logic   spi_done;
+  integer spi_frames, spi_errors;
+
+  spi_host u_spi (
+    .now_tick (tick), .spi_sclk, .spi_cs_n, .spi_mosi, .spi_miso,
+    .done (spi_done), .frames (spi_frames), .errors (spi_errors)
+  );
+
+  // ---------------------------------------------------------------------------------------
+  // LINK
+  // ---------------------------------------------------------------------------------------
+
+  logic run_done = 1'b0;
+  int   link_matched, link_idle;
+
+  link_rx u_link (
+    .link_clk, .link_data, .enable (ticking), .done (run_done),
+    .matched (link_matched), .idle_words (link_idle)
+  );
+
+  // ---------------------------------------------------------------------------------------
+  // TABLE AND REGISTER PRELOADS
+  // ---------------------------------------------------------------------------------------
+
+  task automatic preload_table(input string name, input int c, input string file);
+    string key;
+    key = $sformatf("%s/%0d", name, c);
+    if (key == "HB/0") $readmemh(file, u_top.u_chan0.u_ddc.u_coef.u_table.mem);
+    else if (key == "HB/1") $readmemh(file, u_top.u_chan1.u_ddc.u_coef.u_table.mem);
+    else if (key == "HB/2") $readmemh(file, u_top.u_chan2.u_ddc.u_coef.u_table.mem);
+    else if (key == "HB/3") $readmemh(file, u_top.u_chan3.u_ddc.u_coef.u_table.mem);
+    else if (key == "FRAC/0") $readmemh(file, u_top.u_chan0.u_align.coefs.table_ram.mem);
+    else if (key == "FRAC/1") $readmemh(file, u_top.u_chan1.u_align.coefs.table_ram.mem);
+    else if (key == "FRAC/2") $readmemh(file, u_top.u_chan2.u_align.coefs.table_ram.mem);
+    else if (key == "FRAC/3") $readmemh(file, u_top.u_chan3.u_align.coefs.table_ram.mem);
+    else if (key == "REPLICA/0") $readmemh(file, u_top.u_chan0.u_calib.rep_ram.mem);
+    else if (key == "REPLICA/1") $readmemh(file, u_top.u_chan1.u_calib.rep_ram.mem);
+    else if (key == "REPLICA/2") $readmemh(file, u_top.u_chan2.u_calib.rep_ram.mem);
+    else if (key == "REPLICA/3") $readmemh(file, u_top.u_chan3.u_calib.rep_ram.mem);
+    else if (key == "WEIGHT/0") $readmemh(file, u_top.u_sum.g_table[0].weights.mem);
+    else if (key == "WEIGHT/1") $readmemh(file, u_top.u_sum.g_table[1].weights.mem);
+    else if (key == "WEIGHT/2") $readmemh(file, u_top.u_sum.g_table[2].weights.mem);
+    else if (key == "WEIGHT/3") $readmemh(file, u_top.u_sum.g_table[3].weights.mem);
+    else if (key == "PRI/0") $readmemh(file, u_top.u_seq.u_pri_table.mem);
+    else fail($sformatf("preload of unknown table %s %0d", name, c));
+  endtask
+
+  // Banked registers go into both banks through the upset hooks of all three copies.
+  logic [NBANK-1:0]       reg_load  = '0;
+  logic [31:0]            reg_value [NBANK];
+  event                   reg_go;
+
+  for (genvar i = 0; i < NBANK; i++) begin : g_reg
+    localparam int OFF = bank_off(i);
+    localparam int W   = bank_width(i);
+
+    always @(reg_go)
+      if (reg_load[i])
+        for (int j = 0; j < W; j++) begin
+          if (u_top.prm_bank0[OFF + j] != reg_value[i][j]) begin
+            u_top.u_regs.g_bank[i].word0.upset(0, j);
+            u_top.u_regs.g_bank[i].word0.upset(1, j);
+            u_top.u_regs.g_bank[i].word0.upset(2, j);
+          end
+          if (u_top.prm_bank1[OFF + j] != reg_value[i][j]) begin
+            u_top.u_regs.g_bank[i].word1.upset(0, j);
+            u_top.u_regs.g_bank[i].word1.upset(1, j);
+            u_top.u_regs.g_bank[i].word1.upset(2, j);
+          end
+        end
+  end
+
+  // MARK_EDGE of each channel is set the same way from its ADC phase, by the rule of the capture
+  // section for the simulation models (K = T/8): what a host does from the board's phase.
+  logic [NLIVE-1:0] live_load = '0;
+  logic [31:0]      live_value [NLIVE];
+
+  for (genvar i = 0; i < NLIVE; i++) begin : g_live
+    localparam int OFF = live_off(i);
+    localparam int W   = live_width(i);
+
+    always @(reg_go)
+      if (live_load[i])
+        for (int j = 0; j < W; j++)
+          if (u_top.live[OFF + j] != live_value[i][j]) begin
+            u_top.u_regs.g_live[i].word.upset(0, j);
+            u_top.u_regs.g_live[i].word.upset(1, j);
+            u_top.u_regs.g_live[i].word.upset(2, j);
+          end
+  end
+
+  function automatic void mark_edge_for(input int c, input real phase_ns);
+    int quarter;
+    quarter = int'($floor((phase_ns + TICK_PS / 8000.0) / (TICK_PS / 4000.0)));
+    if (phase_ns < 0.0 || quarter > 7)
+      fail($sformatf("ADC %0d phase %0.3f ns is outside the phase window", c, phase_ns));
+    else begin
+      live_load[L_MARK_EDGE + c]  = 1'b1;
+      case (quarter)
+        0:       live_value[L_MARK_EDGE + c] = 32'd5;
+        1, 2:    live_value[L_MARK_EDGE + c] = 32'd2;
+        3, 4:    live_value[L_MARK_EDGE + c] = 32'd3;
+        5, 6:    live_value[L_MARK_EDGE + c] = 32'd0;
+        default: live_value[L_MARK_EDGE + c] = 32'd1;
+      endcase
+    end
+  endfunction
+
+  task automatic preload_registers(input string file);
+    int    fd, index;
+    string line, addr, name;
+    int    channel;
+    logic [31:0] value;
+
+    fd = $fopen(file, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", file));
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      if (line.len() < 2 || line.substr(0, 0) == "#") continue;
+      if ($sscanf(line, "%s %s %d %d %h", addr, name, channel, index, value) != 5 || index >= NBANK) begin
+        fail($sformatf("%s: cannot parse '%s'", file, line));
+        continue;
+      end
+      reg_load[index]  = 1'b1;
+      reg_value[index] = value;
+    end
+    $fclose(fd);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // FAULTS
+  // ---------------------------------------------------------------------------------------
+
+  // domain 0 is ctrl_clk, 1 to 4 the ADC domains
+  longint reset_to [5] = '{-1, -1, -1, -1, -1};
+
+  task automatic reset_domain(input string domain, input longint to_tick);
+    if (domain == "ctrl")      reset_to[0] = to_tick;
+    else if (domain == "adc0") reset_to[1] = to_tick;
+    else if (domain == "adc1") reset_to[2] = to_tick;
+    else if (domain == "adc2") reset_to[3] = to_tick;
+    else if (domain == "adc3") reset_to[4] = to_tick;
+    else fail($sformatf("reset of unknown domain %s", domain));
+  endtask
+
+  initial forever begin
+    #1;
+    wait (reset_to[0] >= 0);
+    force u_top.ctrl_rst = 1'b1;
+    wait (tick >= 64'(reset_to[0]));
+    release u_top.ctrl_rst;
+    reset_to[0] = -1;
+  end
+
+  initial forever begin
+    #1;
+    wait (reset_to[1] >= 0);
+    force u_top.u_chan0.adc_rst = 1'b1;
+    wait (tick >= 64'(reset_to[1]));
+    release u_top.u_chan0.adc_rst;
+    reset_to[1] = -1;
+  end
+
+  initial forever begin
+    #1;
+    wait (reset_to[2] >= 0);
+    force u_top.u_chan1.adc_rst = 1'b1;
+    wait (tick >= 64'(reset_to[2]));
+    release u_top.u_chan1.adc_rst;
+    reset_to[2] = -1;
+  end
+
+  initial forever begin
+    #1;
+    wait (reset_to[3] >= 0);
+    force u_top.u_chan2.adc_rst = 1'b1;
+    wait (tick >= 64'(reset_to[3]));
+    release u_top.u_chan2.adc_rst;
+    reset_to[3] = -1;
+  end
+
+  initial forever begin
+    #1;
+    wait (reset_to[4] >= 0);
+    force u_top.u_chan3.adc_rst = 1'b1;
+    wait (tick >= 64'(reset_to[4]));
+    release u_top.u_chan3.adc_rst;
+    reset_to[4] = -1;
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // EVENTS
+  // ---------------------------------------------------------------------------------------
+
+  longint end_tick = -1;
+
+  initial begin
+    int     fd, c, k, count;
+    longint at, first, to_tick;
+    string  line, kind, name, file;
+    real    phase_ns, drift_ppm;
+    int     stops [4];
+    bit     regs_pending;
+
+    stops = '{0, 0, 0, 0};
+    regs_pending = 1'b0;
+    fd = $fopen("events.txt", "r");
+    if (fd == 0) begin
+      fail("cannot open events.txt");
+      end_tick = 0;
+    end else begin
+      while ($fgets(line, fd) > 0) begin
+        if (line.len() < 2 || line.substr(0, 0) == "#") continue;
+        if ($sscanf(line, "%d %s", at, kind) != 2) begin
+          fail($sformatf("events.txt: cannot parse '%s'", line));
+          continue;
+        end
+
+        // time-zero setup happens before the core leaves reset
+        if (at > 0 || kind == "end") begin
+          if (regs_pending) begin
+            wait (ticking);
+            ->reg_go;
+            regs_pending = 1'b0;
+          end
+          wait (tick >= 64'(at));
+        end
+
+        if (kind == "run") begin
+        end else if (kind == "adc") begin
+          void'($sscanf(line, "%d %s %d %d %d %f %f", at, kind, c, first, count, phase_ns, drift_ppm));
+          if (first != 0) fail("adc samples must start at index 0");
+          adc_setup(c, phase_ns, drift_ppm);
+          mark_edge_for(c, phase_ns);
+          regs_pending = 1'b1;
+        end else if (kind == "preload") begin
+          void'($sscanf(line, "%d %s %s %d %s %d", at, kind, name, c, file, count));
+          preload_table(name, c, file);
+        end else if (kind == "preload_regs") begin
+          void'($sscanf(line, "%d %s %s", at, kind, file));
+          preload_registers(file);
+          regs_pending = 1'b1;
+        end else if (kind == "pps") begin
+          fork
+            begin
+              pps = 1'b1;
+              #(1000.0 * TICK_PS);
+              pps = 1'b0;
+            end
+          join_none
+        end else if (kind == "clock_stop") begin
+          void'($sscanf(line, "%d %s %d %d", at, kind, c, to_tick));
+          if (stops[c] == 4) fail("more than four clock stops on one ADC");
+          else begin
+            adc_stop(c, stops[c], tick_time(at), tick_time(to_tick));
+            stops[c] = stops[c] + 1;
+          end
+        end else if (kind == "ref_loss") begin
+          void'($sscanf(line, "%d %s %d", at, kind, to_tick));
+          ref_stop_from = tick_time(at);
+          ref_stop_to   = tick_time(to_tick);
+        end else if (kind == "fco_error") begin
+          void'($sscanf(line, "%d %s %d", at, kind, c));
+          adc_fco_error(c, at);
+        end else if (kind == "reset") begin
+          void'($sscanf(line, "%d %s %s %d", at, kind, name, to_tick));
+          reset_domain(name, to_tick);
+        end else if (kind == "end") begin
+          end_tick = at;
+        end else begin
+          fail($sformatf("events.txt: event '%s' is not supported", kind));
+        end
+        if (end_tick >= 0) break;
+      end
+      $fclose(fd);
+      if (end_tick < 0) begin
+        fail("events.txt has no end");
+        end_tick = 0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // TRM PINS
+  // ---------------------------------------------------------------------------------------
+
+  // Each line of expected_trm.txt holds from its tick until the next line. The pins are
+  // sampled at the edge that ends each tick.
+  logic [31:0] trm_want = '0, trm_mask = '0;
+  longint      trm_next_at = -1;
+  logic [31:0] trm_next_want, trm_next_mask;
+  int          trm_fd;
+  bit          trm_bad = 1'b0;
+  bit          trm_started = 1'b0;
+
+  function automatic bit trm_read();
+    string  line;
+    longint at;
+    while ($fgets(line, trm_fd) > 0) begin
+      if (line.len() < 2 || line.substr(0, 0) == "#") continue;
+      if ($sscanf(line, "%d %h %h", at, trm_next_want, trm_next_mask) != 3) begin
+        fail($sformatf("expected_trm.txt: cannot parse '%s'", line));
+        continue;
+      end
+      trm_next_at = at;
+      return 1'b1;
+    end
+    trm_next_at = -1;
+    return 1'b0;
+  endfunction
+
+  initial begin
+    trm_fd = $fopen("expected_trm.txt", "r");
+    if (trm_fd == 0)
+      fail("cannot open expected_trm.txt");
+    else
+      void'(trm_read());
+  end
+
+  always @(posedge u_top.core_clk)
+    if (ticking && trm_fd != 0) begin
+      if (trm_next_at >= 0 && tick == 64'(trm_next_at)) begin
+        if (trm_started) begin
+          if (trm_bad) failed++;
+          else         passed++;
+        end
+        trm_started = 1'b1;
+        trm_bad     = 1'b0;
+        trm_want    = trm_next_want;
+        trm_mask    = trm_next_mask;
+        void'(trm_read());
+      end
+      if ((({trm_tx_gate, trm_rx_gate, trm_cal_en, trm_atten} ^ trm_want) & trm_mask) != 32'd0 ||
+          $isunknown({trm_tx_gate, trm_rx_gate, trm_cal_en, trm_atten})) begin
+        if (!trm_bad)
+          $display("tb_top: FAIL at tick %0d: TRM pins %08x, expected %08x mask %08x", tick,
+                   {trm_tx_gate, trm_rx_gate, trm_cal_en, trm_atten}, trm_want, trm_mask);
+        trm_bad = 1'b1;
+      end
+    end
+
+  // ---------------------------------------------------------------------------------------
+  // CONTROL OUTPUTS AND TIME COUNTER
+  // ---------------------------------------------------------------------------------------
+
+  bit x_seen = 1'b0;
+  bit time_bad = 1'b0;
+
+  always @(posedge u_top.core_clk)
+    if (ticking && tick > 64'd16) begin
+      if (!x_seen && $isunknown({spi_miso, link_clk, link_data, trm_tx_gate, trm_rx_gate, trm_cal_en,
+                                 trm_atten})) begin
+        x_seen = 1'b1;
+        fail("unknown value on a control output");
+      end
+      if (!time_bad && u_top.tick != tick) begin
+        time_bad = 1'b1;
+        fail($sformatf("time counter reads %0d", u_top.tick));
+      end
+    end
+
+  // ---------------------------------------------------------------------------------------
+  // TRACE
+  // ---------------------------------------------------------------------------------------
+
+  // +trace writes channel 0's decimated, correction and aligned samples, the line descriptors
+  // and the composite samples for debugging
+  int trace_fd;
+
+  initial
+    if ($test$plusargs("trace"))
+      trace_fd = $fopen("trace.txt", "w");
+    else
+      trace_fd = 0;
+
+  always @(posedge u_top.core_clk)
+    if (trace_fd != 0 && ticking) begin
+      if (u_top.u_chan0.y_valid && u_top.u_chan0.y_ok)
+        $fdisplay(trace_fd, "y %0d %0d %0d", u_top.u_chan0.y_m, $signed(u_top.u_chan0.y_i),
+                  $signed(u_top.u_chan0.y_q));
+      if (u_top.u_chan0.corr_valid)
+        $fdisplay(trace_fd, "corr %0d %0d %0d %0d", tick, u_top.u_chan0.corr_slot,
+                  $signed(u_top.u_chan0.corr_i), $signed(u_top.u_chan0.corr_q));
+      if (u_top.a_valid[0] && u_top.a_in[0])
+        $fdisplay(trace_fd, "a %0d %0d %0d %0d", tick, $signed(u_top.a_i[0]), $signed(u_top.a_q[0]),
+                  u_top.a_flag[0]);
+      if (u_top.u_chan0.tr_we)
+        $fdisplay(trace_fd, "tr %0d %0d %0d %08x", tick, u_top.u_chan0.tr_slot, u_top.u_chan0.tr_word,
+                  u_top.u_chan0.tr_data);
+      if (u_top.ln_push)
+        $fdisplay(trace_fd, "ln %0d slot %0d ustart %0d len %0d banks %02x count %0d", tick, u_top.sq_slot,
+                  u_top.sq_ustart, u_top.sq_len, u_top.sq_banks, u_top.sq_count);
+      if (u_top.s_valid)
+        $fdisplay(trace_fd, "s %0d %0d %0d %0d %0d %0d", tick, u_top.s_slot, $signed(u_top.s_i),
+                  $signed(u_top.s_q), u_top.s_first, u_top.s_last);
+    end
+
+  // ---------------------------------------------------------------------------------------
+  // END OF RUN
+  // ---------------------------------------------------------------------------------------
+
+  // +stop=<tick> ends a short run there, for the four-state smoke run in Icarus: only the reset,
+  // the time counter, the control outputs and the SPI frames played so far are checked.
+  longint stop_tick = -1;
+
+  initial begin
+    int     stop_arg;
+    longint limit;
+
+    // variable initializers run at time 0 in no fixed order with this block
+    #1;
+    if ($value$plusargs("stop=%d", stop_arg))
+      stop_tick = stop_arg;
+    if (stop_tick < 0) begin
+      wait (end_tick >= 0);
+      limit = end_tick;
+    end else
+      limit = stop_tick;
+    fork
+      wait (ticking && tick >= 64'(limit));
+      begin
+        #(ORIGIN + (real'(limit) + 2000.0) * TICK_PS);
+        fail("time-out: the core never reached the end tick");
+      end
+    join_any
+    disable fork;
+
+    passed += spi_frames - spi_errors;
+    failed += spi_errors;
+    if (!x_seen)   passed++;
+    if (!time_bad) passed++;
+    if (stop_tick < 0) begin
+      if (!spi_done) fail("SPI frames left over at the end of the run");
+      if (!trm_started) fail("no TRM pin state was checked");
+      else if (trm_bad) failed++;
+      else              passed++;
+      if (trm_next_at >= 0) fail("expected_trm.txt has states after the end of the run");
+      run_done = 1'b1;
+      #1;
+      passed += link_matched;
+    end
+
+    $display("tb_top: %0d link words, %0d SPI frames (%0d wrong), end at tick %0d", link_matched,
+             spi_frames, spi_errors, tick);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1, "tb_top: FAIL");
+    $finish;
+  end
+
+endmodule
+
+`default_nettype wire
