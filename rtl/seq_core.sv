@@ -1,8 +1,10 @@
 // One copy of the sequencer, computing its next state from the vote of all three copies.
 `default_nettype none
 
-module seq_core #(
-  parameter int          SW            = 1210,
+module seq_core
+  import seq_pkg::*;
+#(
+  parameter int          SW            = 1119,
   parameter logic [31:0] TICKS_PER_PPS = 32'd120_000_000
 ) (
   input  logic                  clk,
@@ -38,16 +40,22 @@ module seq_core #(
   output logic [7:0]            bank_used0,
   output logic [7:0]            bank_used1,
 
+  // COMMIT CHECK ENGINE
+  output logic                  cc_start,
+  output logic                  cc_boundary,
+  output logic [6:0]            cc_bank_old,
+  output logic [6:0]            cc_bank_new,
+  output logic [16:0]           cc_trans,
+  output logic                  cc_slot,       // check read slot
+  input  logic                  cc_rd,
+  input  logic                  cc_done,
+  input  logic                  cc_fail,
+  input  logic [3:0]            cc_reason,
+  input  logic [5:0]            cc_entry,
+  input  logic [3:0]            cc_offset,
+
   // BANKED PARAMETERS
   input  logic [1:0][6:0]       prm_pri_len,
-  input  logic [1:0][15:0]      prm_tx_len,
-  input  logic [1:0][19:0]      prm_range_delay,
-  input  logic [1:0][3:0][15:0] prm_win_delay,
-  input  logic [1:0][3:0][15:0] prm_win_len,
-  input  logic [1:0][3:0]       prm_chan_en,
-  input  logic [1:0][3:0][4:0]  prm_atten,
-  input  logic [1:0][3:0][10:0] prm_tone_len,
-  input  logic [1:0][3:0][10:0] prm_int_delay,
 
   // FRAMER
   input  logic                  ln_ready,
@@ -55,9 +63,27 @@ module seq_core #(
   input  logic [2:0]            rel_slot,
 
   // PRI TABLE READ
-  output logic                  pri_req,
-  output logic [6:0]            pri_addr,
+  output logic                  sched_rd,
+  output logic [6:0]            sched_addr,
   input  logic [22:0]           pri_code,
+
+  // VOTED SLOT STATE FOR THE DESCRIPTOR PIPELINES
+  output logic [7:0]            vs_valid,
+  output logic [7:0][31:0]      vs_time,
+  output logic [7:0][6:0]       vs_banks,
+  output logic [7:0][7:0]       vs_count,
+  output logic [7:0][5:0]       vs_index,
+  output logic [7:0][15:0]      vs_pri,
+  output logic [2:0]            vs_txp,
+  output logic [3:0][2:0]       vs_rxp,
+  output logic [2:0]            vs_lnp,
+  output logic                  vs_ln_pend,
+  output logic [31:0]           vs_kn,
+
+  // DESCRIPTORS FROM THE PIPELINES, THIS COPY'S OWN
+  input  tx_desc_t              tx_q,
+  input  rx_desc_t [3:0]        rx_q,
+  input  ln_desc_t              ln_q,
 
   // TIME
   output logic [63:0]           tick,
@@ -65,23 +91,8 @@ module seq_core #(
 
   // EVENTS
   output logic                  tx_valid,
-  output logic [31:0]           tx_start,
-  output logic [15:0]           tx_len,
-  output logic [2:0]            tx_slot,
-  output logic [7:0]            tx_banks,
   output logic [3:0]            rx_valid,
-  output logic [3:0][31:0]      rx_start,
-  output logic [3:0][15:0]      rx_len,
-  output logic [3:0][2:0]       rx_slot,
-  output logic [3:0][7:0]       rx_banks,
   output logic                  ln_valid,
-  output logic [2:0]            ln_slot,
-  output logic [31:0]           ln_ustart,
-  output logic [15:0]           ln_len,
-  output logic [7:0]            ln_banks,
-  output logic [31:0]           ln_count,
-  output logic [5:0]            ln_pri_index,
-  output logic [15:0]           ln_pri,
   output logic [7:0]            slot_valid,
   output logic [7:0]            cur_banks,
 
@@ -103,23 +114,27 @@ module seq_core #(
   output logic [63:0]           pps_latch
 );
 
-  import bf_pkg::LAT_ALIGN;
-
   localparam int TC_W = 213;
-  localparam int CC_W = 68;
 
   localparam logic [63:0] LEAD      = 64'd1024;   // ticks from allocation to transmit
-  localparam int          SLOT_LIFE = 1024 / 2 + LAT_ALIGN / 2 + 128;
 
   localparam logic [1:0] M_IDLE  = 2'd0;
   localparam logic [1:0] M_CATCH = 2'd1;
   localparam logic [1:0] M_RUN   = 2'd2;
 
-  localparam logic [1:0] C_IDLE  = 2'd0;
-  localparam logic [1:0] C_CHECK = 2'd1;
-  localparam logic [1:0] C_PEND  = 2'd2;
+  localparam logic [1:0] C_IDLE   = 2'd0;
+  localparam logic [1:0] C_CHECK  = 2'd1;      // first pass
+  localparam logic [1:0] C_PEND   = 2'd2;
+  localparam logic [1:0] C_CHECK2 = 2'd3;      // further passes until two agree
 
   localparam logic [3:0] R_LATE  = 4'd9;
+
+  typedef struct packed {
+    logic        fail;
+    logic [3:0]  reason;
+    logic [5:0]  entry;
+    logic [3:0]  offset;
+  } result_t;
 
   typedef struct packed {
     logic             ram_phase;    // 0 schedule read slot, 1 check read slot
@@ -140,9 +155,10 @@ module seq_core #(
     // commit
     logic             req_seen;
     logic [1:0]       cm_state;
-    logic [31:0]      cm_count;
+    logic [31:0]      cm_last;      // pulse count K - 1
     logic [16:0]      cm_trans;
     logic [6:0]       cm_groups;
+    result_t          cm_result;    // result of the previous pass
     logic [3:0]       cm_offset;
     logic             cm_unchecked;
 
@@ -175,7 +191,7 @@ module seq_core #(
 
   localparam int CORE_W = $bits(core_t);
 
-  if (TC_W + CC_W + CORE_W != SW) begin : g_width_check
+  if (TC_W + CORE_W != SW) begin : g_width_check
     $error("seq_core state width");
   end
 
@@ -185,11 +201,10 @@ module seq_core #(
   assign state = own;
 
   logic [TC_W-1:0] tc_vote, tc_state;
-  logic [CC_W-1:0] cc_vote, cc_state;
   core_t           v, n, q;
 
-  assign {tc_vote, cc_vote, v} = voted;
-  assign own = {tc_state, cc_state, q};
+  assign {tc_vote, v} = voted;
+  assign own = {tc_state, q};
 
   // Array fields are used through plain copies, because Icarus selects
   // struct members with constant indices only.
@@ -202,6 +217,8 @@ module seq_core #(
   logic [3:0][2:0]  rxp;
   logic [3:0][4:0]  atten;
 
+  logic [7:0]       sg;           // generation bit of every slot
+
   assign sv    = v.sv;
   assign st    = v.st;
   assign sk    = v.sk;
@@ -211,9 +228,14 @@ module seq_core #(
   assign rxp   = v.rxp;
   assign atten = v.atten;
 
+  for (genvar s = 0; s < 8; s++) begin : g_gen
+    assign sg[s] = sk[s][3];
+  end
+
   // TIME COUNTER
   logic        time_known, time_confirmed, mark_slip, pps_miss;
   logic [63:0] now;
+  logic [32:0] ahead_a, ahead_b; // tick + 2 of the next tick is their sum
 
   time_counter #(
     .SW            (TC_W),
@@ -228,6 +250,9 @@ module seq_core #(
     .load_arm       (time_load),
     .load_value     (time_value),
     .tick           (now),
+    .ahead_a        (ahead_a),
+    .ahead_b        (ahead_b),
+
     .mark           (mark),
     .ref_lost       (ref_lost),
     .time_known     (time_known),
@@ -264,197 +289,129 @@ module seq_core #(
       pri_data   <= dec_data;
       pri_single <= dec_single;
       pri_double <= dec_double;
-      req_pipe   <= {req_pipe[2:0], pri_req};
+      req_pipe   <= {req_pipe[2:0], sched_rd | cc_rd};
     end
   end
 
-  // COMMIT CHECK
-  logic        cc_start, cc_busy, cc_done, cc_fail, cc_req;
-  logic [6:0]  cc_addr;
-  logic [3:0]  cc_reason, cc_offset;
-  logic [5:0]  cc_entry;
-  logic [6:0]  bank_new;
+  // NEXT TRANSMIT TIME
+  // Formed in the data tick for both outcomes of the crossing test, and taken by
+  // the step one tick later, when the table read data may already be overwritten.
+  logic [63:0] trans_time, next_plain, next_cross;
+  logic [15:0] pri_hold;
 
-  assign bank_new = v.bn ^ v.cm_groups;
-
-  commit_check #(
-    .SW        (CC_W),
-    .SLOT_LIFE (SLOT_LIFE)
-  ) u_check (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .vote            (cc_vote),
-    .state           (cc_state),
-    .start           (cc_start),
-    .boundary        (v.config_ok && v.mode != M_IDLE),
-    .bank_old        (v.bn),
-    .bank_new        (bank_new),
-    .trans           (v.cm_trans),
-    .prm_pri_len     (prm_pri_len),
-    .prm_tx_len      (prm_tx_len),
-    .prm_range_delay (prm_range_delay),
-    .prm_win_delay   (prm_win_delay),
-    .prm_win_len     (prm_win_len),
-    .prm_chan_en     (prm_chan_en),
-    .prm_int_delay   (prm_int_delay),
-    .rd_slot         (v.ram_phase),
-    .rd_req          (cc_req),
-    .rd_addr         (cc_addr),
-    .rd_data         (pri_data),
-    .busy            (cc_busy),
-    .done            (cc_done),
-    .fail            (cc_fail),
-    .reason          (cc_reason),
-    .entry           (cc_entry),
-    .offset          (cc_offset)
-  );
-
-  // EVENT PIPELINE
-  // These registers are recomputed every tick from the voted state, so an
-  // upset in one of them lasts one tick and is outvoted at the outputs.
-  logic             txq_valid;
-  logic [2:0]       txq_slot;
-  logic [31:0]      txq_t;
-  logic [15:0]      txq_len;
-  logic [6:0]       txq_banks;
-
-  logic [3:0]       rxq_valid;
-  logic [3:0][2:0]  rxq_slot;
-  logic [3:0][31:0] rxq_m;
-  logic [3:0][15:0] rxq_len;
-  logic [3:0]       rxq_en;
-  logic [3:0][10:0] rxq_tone;
-  logic [3:0][4:0]  rxq_atten;
-  logic [3:0][6:0]  rxq_banks;
-
-  logic [6:0]       tx_b;
-  assign tx_b = sb[v.txp];
-
-  logic             lnq_valid;
-  logic [2:0]       lnq_slot;
-  logic [31:0]      lnq_ustart;
-  logic [15:0]      lnq_len;
-  logic [6:0]       lnq_banks;
-  logic [7:0]       lnq_klow;
-  logic [5:0]       lnq_index;
-  logic [15:0]      lnq_pri;
-
-  logic [22:0]      ln_us, ln_ue;
-  logic [17:0]      ln_lo, ln_hi, ln_min, ln_max;
-  logic [6:0]       ln_b;
-  logic [19:0]      ln_rd;
-  logic [3:0][15:0] ln_wd, ln_wl;
-  logic [3:0][10:0] ln_id;
-  logic [3:0]       ln_en;
-
-  // LINE SPAN
-  // RANGE_DELAY is common to every channel, so it is added once after the
-  // minimum and maximum. Without an enabled channel the span is all ones to zero.
-  always_comb begin
-    ln_b   = sb[v.lnp];
-    ln_rd  = prm_range_delay[ln_b[0]];
-    ln_wd  = prm_win_delay[ln_b[1]];
-    ln_wl  = prm_win_len[ln_b[1]];
-    ln_en  = prm_chan_en[ln_b[1]];
-    ln_id  = prm_int_delay[ln_b[5]];
-    ln_min = '1;
-    ln_max = '0;
-    for (int c = 0; c < 4; c++) begin
-      ln_lo = {2'b0, ln_wd[c]} + {7'b0, ln_id[c]};
-      ln_hi = ln_lo + {2'b0, ln_wl[c]};
-      if (ln_en[c] && ln_lo < ln_min) ln_min = ln_lo;
-      if (ln_en[c] && ln_hi > ln_max) ln_max = ln_hi;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trans_time <= '0;
+      next_plain <= '0;
+      next_cross <= '0;
+      pri_hold   <= '0;
+    end else begin
+      trans_time <= v.tn + {46'b0, v.cm_trans, 1'b0};
+      next_plain <= v.tn + {46'b0, pri_data, 1'b0};
+      next_cross <= trans_time + {46'b0, pri_data, 1'b0};
+      pri_hold   <= pri_data[15:0];
     end
-    ln_us = (ln_en != 4'd0) ? {3'b0, ln_rd} + {5'b0, ln_min} : '1;
-    ln_ue = (ln_en != 4'd0) ? {3'b0, ln_rd} + {5'b0, ln_max} : '0;
   end
 
-  // RECEIVE EVENT PIPELINE
-  for (genvar c = 0; c < 4; c++) begin : g_rx
-    logic [6:0]       banks;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [3:0][15:0] wd, wl;
-    logic [3:0][10:0] tone;
-    logic [3:0][4:0]  att;
-    logic [3:0]       en;
-    /* verilator lint_on UNUSEDSIGNAL */
+  // ALLOCATION TEST
+  // now + LEAD - tn is formed in two registered halves, so the test reads the
+  // counter and tn of two ticks before. It is used only when tn has not been
+  // written in those two ticks.
+  logic [33:0] due_lo;
+  logic [1:0]  due_carry;
+  logic [31:0] due_hi0, due_hi;
+  logic        due_q, tn_wr, tn_wr_d1, tn_wr_d2, due_known;
 
-    assign banks = sb[rxp[c]];
-    assign wd    = prm_win_delay[banks[1]];
-    assign wl    = prm_win_len[banks[1]];
-    assign en    = prm_chan_en[banks[1]];
-    assign att   = prm_atten[banks[1]];
-    assign tone  = prm_tone_len[banks[3]];
+  assign due_lo = {2'b0, now[31:0]} + 34'(LEAD) - {2'b0, v.tn[31:0]};
+  assign due_hi = due_hi0 + {{31{due_carry[1]}}, due_carry[0]};
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      due_carry <= '0;
+      due_hi0   <= '0;
+      due_q     <= 1'b0;
+      tn_wr_d1  <= 1'b1;
+      tn_wr_d2  <= 1'b1;
+    end else begin
+      due_carry <= due_lo[33:32];
+      due_hi0   <= now[63:32] - v.tn[63:32];
+      due_q     <= !due_hi[31];
+      tn_wr_d1  <= tn_wr;
+      tn_wr_d2  <= tn_wr_d1;
+    end
+  end
+
+  assign due_known = !tn_wr_d1 && !tn_wr_d2;
+
+  // EVENT TIMING
+  // The distance of the next tick's half-sample count from each event start is
+  // registered together with the descriptor it belongs to. Gates are computed
+  // for the tick two ahead, so the pins (two registers on) change on the tick
+  // they belong to. The end test now/2 - (start + len) >= 0 (mod 2^32) is done on
+  // rel = ahead - start, where it reads len < rel <= 2^31 + len.
+  tx_desc_t         txd;
+  logic [31:0]      tx_rel;
+  logic [3:0]       rxd_valid, rxd_gen, rxd_en;
+  logic [3:0][2:0]  rxd_slot;
+  logic [3:0][15:0] rxd_len;
+  logic [3:0][10:0] rxd_tone;
+  logic [3:0][4:0]  rxd_atten;
+  logic [3:0][31:0] rx_rel;
+
+  // ((a + b) >> 1) - s = (a + b - 2s) >> 1. The three terms are summed carry-save,
+  // so each distance takes the vote, one LUT and one carry chain.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [31:0] distance(input logic [32:0] a, input logic [32:0] b,
+                                           input logic [31:0] start);
+    logic [32:0] y, sum, carry, total;
+    y        = ~{start, 1'b0};
+    sum      = a ^ b ^ y;
+    carry    = {(a[31:0] & b[31:0]) | (a[31:0] & y[31:0]) | (b[31:0] & y[31:0]), 1'b1};
+    total    = sum + carry;
+    distance = total[32:1];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      txd    <= '0;
+      tx_rel <= '0;
+    end else begin
+      txd    <= tx_q;
+      tx_rel <= distance(ahead_a, ahead_b, tx_q.start);
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_rxd
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        rxq_valid[c] <= 1'b0;
-        rxq_slot[c]  <= '0;
-        rxq_m[c]     <= '0;
-        rxq_len[c]   <= '0;
-        rxq_en[c]    <= 1'b0;
-        rxq_tone[c]  <= '0;
-        rxq_atten[c] <= '0;
-        rxq_banks[c] <= '0;
+        rxd_valid[c] <= 1'b0;
+        rxd_slot[c]  <= '0;
+        rxd_gen[c]   <= 1'b0;
+        rxd_len[c]   <= '0;
+        rxd_en[c]    <= 1'b0;
+        rxd_tone[c]  <= '0;
+        rxd_atten[c] <= '0;
+        rx_rel[c]    <= '0;
       end else begin
-        rxq_valid[c] <= sv[rxp[c]];
-        rxq_slot[c]  <= rxp[c];
-        rxq_m[c]     <= st[rxp[c]] + {11'b0, {1'b0, prm_range_delay[banks[0]]} + {5'b0, wd[c]}};
-        rxq_len[c]   <= wl[c];
-        rxq_en[c]    <= en[c];
-        rxq_tone[c]  <= tone[c];
-        rxq_atten[c] <= att[c];
-        rxq_banks[c] <= banks;
+        rxd_valid[c] <= rx_q[c].valid;
+        rxd_slot[c]  <= rx_q[c].slot;
+        rxd_gen[c]   <= rx_q[c].gen;
+        rxd_len[c]   <= rx_q[c].len;
+        rxd_en[c]    <= rx_q[c].en;
+        rxd_tone[c]  <= rx_q[c].tone;
+        rxd_atten[c] <= rx_q[c].atten;
+        rx_rel[c]    <= distance(ahead_a, ahead_b, rx_q[c].start);
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      txq_valid  <= 1'b0;
-      txq_slot   <= '0;
-      txq_t      <= '0;
-      txq_len    <= '0;
-      txq_banks  <= '0;
-      lnq_valid  <= 1'b0;
-      lnq_slot   <= '0;
-      lnq_ustart <= '0;
-      lnq_len    <= '0;
-      lnq_banks  <= '0;
-      lnq_klow   <= '0;
-      lnq_index  <= '0;
-      lnq_pri    <= '0;
-    end else begin
-      txq_valid  <= sv[v.txp];
-      txq_slot   <= v.txp;
-      txq_t      <= st[v.txp];
-      txq_len    <= prm_tx_len[tx_b[0]];
-      txq_banks  <= tx_b;
-
-      // The PRI field of a slot is written by the step after its allocation.
-      lnq_valid  <= sv[v.lnp] && !(v.alloc_flag && !v.t_ok && v.alloc_slot == v.lnp);
-      lnq_slot   <= v.lnp;
-      lnq_ustart <= st[v.lnp] + {9'b0, ln_us};
-      lnq_len    <= 16'(ln_ue - ln_us);
-      lnq_banks  <= ln_b;
-      lnq_klow   <= sk[v.lnp];
-      lnq_index  <= si[v.lnp];
-      lnq_pri    <= sp[v.lnp];
-    end
-  end
-
-  // EVENT TIMING
-  // Gates are computed for the tick two ahead, so the pins (two registers
-  // on) change on the tick they belong to.
-  // The end test now/2 - (start + len) >= 0 (mod 2^32) is done on
-  // rel = ahead_s - start = now/2 + 1 - start, where it reads len < rel <= 2^31 + len.
-  // Gate and end then share one 16-bit compare of the low half.
-  logic [31:0] ahead_s;
-  logic [1:0]  tx_span, rx_span;
+  logic [1:0]  tx_span;
+  logic [1:0]  rx_span;
+  logic [31:0] rx_cur;
   logic        tx_ok, tx_done, tx_gate;
   logic [3:0]  rx_ok, rx_done, rx_win, rx_cal;
   logic        ln_ok, ln_take;
-  logic [31:0] tx_rel, rx_rel;
 
   function automatic logic [1:0] span(input logic [31:0] rel, input logic [15:0] len);
     logic [16:0] diff;
@@ -468,42 +425,72 @@ module seq_core #(
     span[1]  = !(hi_zero && le) && !(rel[31] && (!mid_zero || !le)); // past the end
   endfunction
 
-  always_comb begin
-    ahead_s = now[32:1] + 32'd1;
+  // SLOT AT EACH POINTER
+  // Valid and generation bits of the slot under each pointer, registered with the
+  // pointer they belong to. They are a tick old, which matters only if the slot under a
+  // pointer is released, and the framer releases a slot only after its line.
+  typedef struct packed {
+    logic       valid;
+    logic       gen;
+    logic [2:0] slot;
+  } sel_t;
 
-    tx_ok   = txq_valid && txq_slot == v.txp && sv[v.txp];
-    tx_rel  = ahead_s - txq_t;
-    tx_span = span(tx_rel, txq_len);
+  sel_t           tx_sel, ln_sel;
+  sel_t [3:0]     rx_sel;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_sel <= '0;
+      rx_sel <= '0;
+      ln_sel <= '0;
+    end else begin
+      tx_sel <= {sv[v.txp], sg[v.txp], v.txp};
+      ln_sel <= {sv[v.lnp], sg[v.lnp], v.lnp};
+      for (int c = 0; c < 4; c++) rx_sel[c] <= {sv[rxp[c]], sg[rxp[c]], rxp[c]};
+    end
+  end
+
+  // A descriptor belongs to the pointer when slot and generation match.
+  always_comb begin
+    tx_ok   = txd.valid && txd.slot == v.txp && tx_sel.slot == v.txp && txd.gen == tx_sel.gen
+              && tx_sel.valid;
+    tx_span = span(tx_rel, txd.len);
     tx_done = tx_ok && tx_span[1];
     tx_gate = tx_ok && tx_span[0];
 
     for (int c = 0; c < 4; c++) begin
-      rx_ok[c]   = rxq_valid[c] && rxq_slot[c] == rxp[c] && sv[rxp[c]];
-      rx_rel     = ahead_s - rxq_m[c];
-      rx_span    = span(rx_rel, rxq_len[c]);
-      rx_done[c] = rx_ok[c] && (!rxq_en[c] || rx_span[1]);
-      rx_win[c]  = rx_ok[c] && rxq_en[c] && rx_span[0];
-      rx_cal[c]  = rx_win[c] && rx_rel[31:11] == 21'd0 && rx_rel[10:0] < rxq_tone[c];
+      rx_ok[c]   = rxd_valid[c] && rxd_slot[c] == rxp[c] && rx_sel[c].slot == rxp[c]
+                   && rxd_gen[c] == rx_sel[c].gen && rx_sel[c].valid;
+      rx_cur     = rx_rel[c];
+      rx_span    = span(rx_cur, rxd_len[c]);
+      rx_done[c] = rx_ok[c] && (!rxd_en[c] || rx_span[1]);
+      rx_win[c]  = rx_ok[c] && rxd_en[c] && rx_span[0];
+      rx_cal[c]  = rx_win[c] && rx_cur[31:11] == 21'd0 && rx_cur[10:0] < rxd_tone[c];
     end
 
-    ln_ok   = lnq_valid && lnq_slot == v.lnp && sv[v.lnp];
+    ln_ok   = ln_q.valid && ln_q.slot == v.lnp && ln_sel.slot == v.lnp && ln_q.gen == ln_sel.gen
+              && ln_sel.valid;
     ln_take = ln_ok && ln_valid && ln_ready;
   end
 
   // NEXT STATE
+  logic        alloc_go_q, alloc_free_q, step_q, cross_q, start_go, start_go_q;
+  logic [63:0] epoch_time_q;
+  logic [31:0] epoch_count_q;
+  logic [5:0]  epoch_index_q;
+  logic [7:0]  alloc_we_q;
   logic        due;
-  logic [63:0] due_rel;
-  logic        step_now, crossing, alloc_now, slot_free;
+  logic        step_now, crossing, alloc_now, slot_free, alloc_go;
   logic [2:0]  new_slot;
   logic [6:0]  cur_len;
   logic [5:0]  next_index;
-  logic [17:0] interval;
   logic [63:0] next_time;
   logic [6:0]  next_banks;
   logic        start_ok;
   logic [31:0] late_rel;
   logic        sched_issue;
-  logic        check_end, refuse, late, idle_apply;
+  logic        check_end, final_end, refuse, late, idle_apply;
+  result_t     cc_result;
   logic [7:0]       sv_n;
   logic [7:0][31:0] st_n;
   logic [7:0][7:0]  sk_n;
@@ -512,6 +499,8 @@ module seq_core #(
   logic [7:0][15:0] sp_n;
   logic [3:0][2:0]  rxp_n;
   logic [3:0][4:0]  atten_n;
+
+  assign cc_result = {cc_fail, cc_reason, cc_entry, cc_offset};
 
   always_comb begin
     n = v;
@@ -525,22 +514,23 @@ module seq_core #(
     atten_n = atten;
     n.ram_phase = ~v.ram_phase;
     cc_start = 1'b0;
+    tn_wr    = 1'b0;
 
     // pulse due for allocation
-    due_rel   = now + LEAD - v.tn;
-    due       = !due_rel[63];
+    due       = due_q;
     new_slot  = v.kn[2:0];
     slot_free = !sv[new_slot];
     alloc_now = 1'b0;
-    step_now  = v.rd_count == 3'd4;
-    crossing  = v.cm_state == C_PEND && v.kn + 32'd1 == v.cm_count;
+    alloc_go  = 1'b0;
+    step_now  = step_q;
+    crossing  = cross_q;
 
     // slot release
     if (rel_valid) sv_n[rel_slot] = 1'b0;
 
     // schedule
     case (v.mode)
-      M_CATCH: if (v.t_ok) begin
+      M_CATCH: if (v.t_ok && due_known) begin
         if (due) begin
           n.t_ok       = 1'b0;
           n.rd_pend    = 1'b1;
@@ -549,25 +539,28 @@ module seq_core #(
           n.mode = M_RUN;
         end
       end
-      M_RUN: if (v.t_ok && due) begin
-        n.t_ok       = 1'b0;
-        n.rd_pend    = 1'b1;
-        n.alloc_flag = slot_free;
-        n.alloc_slot = new_slot;
-        if (slot_free) begin
-          alloc_now = 1'b1;
-          sv_n[new_slot] = 1'b1;
-          st_n[new_slot] = v.tn[32:1];
-          sk_n[new_slot] = v.kn[7:0];
-          si_n[new_slot] = v.in;
-          sb_n[new_slot] = v.bn;
-          sp_n[new_slot] = '0;
-        end else begin
-          n.overrun = 1'b1;
-        end
-      end
+      M_RUN: alloc_go = v.t_ok && due_known && due && !alloc_go_q;
       default: ;
     endcase
+
+    // allocation decided in the tick before
+    if (alloc_go_q) begin
+      n.t_ok       = 1'b0;
+      n.rd_pend    = 1'b1;
+      n.alloc_flag = alloc_free_q;
+      n.alloc_slot = new_slot;
+      alloc_now    = alloc_free_q;
+      if (!alloc_free_q) n.overrun = 1'b1;
+    end
+    for (int k = 0; k < 8; k++)
+      if (alloc_we_q[k]) begin
+        sv_n[k] = 1'b1;
+        st_n[k] = v.tn[32:1];
+        sk_n[k] = v.kn[7:0];
+        si_n[k] = v.in;
+        sb_n[k] = v.bn;
+        sp_n[k] = '0;
+      end
 
     // table read for the step
     sched_issue = v.rd_pend && !v.ram_phase;
@@ -583,8 +576,7 @@ module seq_core #(
     next_banks = crossing ? v.bn ^ v.cm_groups : v.bn;
     next_index = ({1'b0, v.in} + 7'd1 >= cur_len) ? 6'd0 : v.in + 6'd1;
     if (crossing && v.cm_groups[0]) next_index = '0;
-    interval   = {1'b0, pri_data} + (crossing ? {1'b0, v.cm_trans} : 18'd0);
-    next_time  = v.tn + {45'b0, interval, 1'b0};
+    next_time  = crossing ? next_cross : next_plain;
     cm_done = 1'b0;
     if (step_now) begin
       n.rd_count = '0;
@@ -593,7 +585,8 @@ module seq_core #(
       n.kn       = v.kn + 32'd1;
       n.in       = next_index;
       n.bn       = next_banks;
-      if (v.alloc_flag) sp_n[v.alloc_slot] = pri_data[15:0];
+      tn_wr      = 1'b1;
+      if (v.alloc_flag) sp_n[v.alloc_slot] = pri_hold;
       if (crossing) begin
         cm_done    = 1'b1;
         n.cm_state = C_IDLE;
@@ -604,21 +597,22 @@ module seq_core #(
     end
 
     // start and stop
+    // The start is decided here and carried out in the next tick, with the epoch
+    // as it was at the decision. No allocation may be under way then.
     start_ok = v.mode == M_IDLE && sched_run && v.config_ok && !v.rd_pend && v.rd_count == 3'd0
-            && {1'b0, epoch_index} < prm_pri_len[v.bn[0]];
-    if (sched_start) begin
-      if (start_ok) begin
-        n.mode     = M_CATCH;
-        n.t_ok     = 1'b1;
-        n.tn       = {epoch_time[63:1], 1'b0};
-        n.kn       = epoch_count;
-        n.in       = epoch_index;
-        n.ep_time  = {epoch_time[63:1], 1'b0};
-        n.ep_count = epoch_count;
-        n.ep_index = epoch_index;
-      end else begin
-        n.start_err = 1'b1;
-      end
+            && !alloc_go_q && {1'b0, epoch_index} < prm_pri_len[v.bn[0]];
+    start_go = sched_start && start_ok;
+    if (sched_start && !start_ok) n.start_err = 1'b1;
+    if (start_go_q) begin
+      n.mode     = M_CATCH;
+      n.t_ok     = 1'b1;
+      n.tn       = {epoch_time_q[63:1], 1'b0};
+      n.kn       = epoch_count_q;
+      n.in       = epoch_index_q;
+      n.ep_time  = {epoch_time_q[63:1], 1'b0};
+      n.ep_count = epoch_count_q;
+      n.ep_index = epoch_index_q;
+      tn_wr      = 1'b1;
     end
     if (!sched_run) n.mode = M_IDLE;
 
@@ -627,7 +621,7 @@ module seq_core #(
     if (cm_req && !v.req_seen && v.cm_state == C_IDLE) begin
       cc_start       = 1'b1;
       n.cm_state     = C_CHECK;
-      n.cm_count     = cm_count;
+      n.cm_last      = cm_count - 32'd1;
       n.cm_trans     = cm_transition;
       n.cm_groups    = cm_groups[6:0];
       n.cm_offset    = '0;
@@ -635,15 +629,22 @@ module seq_core #(
     end
 
     // commit check result
-    late_rel  = v.kn + {31'b0, !v.t_ok} - v.cm_count;
-    check_end = v.cm_state == C_CHECK && cc_done;
+    // The engine runs again until two successive passes give the same result.
+    late_rel  = v.kn + ~v.cm_last + {31'b0, !v.t_ok};
+    check_end = (v.cm_state == C_CHECK || v.cm_state == C_CHECK2) && cc_done;
+    final_end = check_end && v.cm_state == C_CHECK2 && cc_result == v.cm_result;
     refuse    = cc_fail && !check_off;
     late      = v.mode != M_IDLE && !late_rel[31];
-    cm_ack    = check_end;
+    cm_ack    = final_end;
     cm_accept = !refuse && !late;
     cm_entry  = refuse ? {2'b0, cc_entry} : 8'd0;
     cm_reason = refuse ? cc_reason : late ? R_LATE : 4'd0;
-    if (check_end) begin
+    if (check_end && !final_end) begin
+      cc_start    = 1'b1;
+      n.cm_state  = C_CHECK2;
+      n.cm_result = cc_result;
+    end
+    if (final_end) begin
       n.cm_offset    = cc_offset;
       n.cm_unchecked = cc_fail;
       if (refuse || late) begin
@@ -674,7 +675,7 @@ module seq_core #(
       end else if (rx_done[c]) begin
         rxp_n[c] = rxp[c] + 3'd1;
       end
-      if (rx_ok[c]) atten_n[c] = rxq_atten[c];
+      if (rx_ok[c]) atten_n[c] = rxd_atten[c];
     end
     if (!sv[v.lnp]) begin
       if (alloc_now) n.lnp = new_slot;
@@ -702,20 +703,66 @@ module seq_core #(
     else        q <= n;
   end
 
+  // DECISIONS FOR THE NEXT TICK
+  // Allocation, step and start write hundreds of state bits. They are decided a tick
+  // ahead into registers of this copy, so the wide writes hang off a flip-flop.
+  // The step comes in the tick after its table data, when the step strobe and
+  // the crossing test are already known: kn and cm_last cannot change in between.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_go_q   <= 1'b0;
+      alloc_free_q <= 1'b0;
+      alloc_we_q   <= '0;
+      step_q       <= 1'b0;
+      cross_q      <= 1'b0;
+      start_go_q   <= 1'b0;
+      epoch_time_q  <= '0;
+      epoch_count_q <= '0;
+      epoch_index_q <= '0;
+    end else begin
+      alloc_go_q   <= alloc_go;
+      alloc_free_q <= slot_free;
+      alloc_we_q   <= (alloc_go && slot_free) ? 8'(1) << new_slot : 8'd0;
+      step_q       <= v.rd_count == 3'd4;
+      cross_q      <= n.cm_state == C_PEND && v.kn == v.cm_last;
+      start_go_q   <= start_go;
+      epoch_time_q  <= epoch_time;
+      epoch_count_q <= epoch_count;
+      epoch_index_q <= epoch_index;
+    end
+  end
+
 `ifdef BF_SIM
   // UPSET HOOK
   task automatic upset(input int index);
     if (index < CORE_W) q[index] = ~q[index];
-    else                u_time.upset(index - CORE_W - CC_W);
+    else                u_time.upset(index - CORE_W);
   endtask
 `endif
 
-  // TABLE READ REQUEST
-  assign pri_req  = sched_issue | cc_req;
-  assign pri_addr = sched_issue ? {v.bn[0], v.in} : cc_addr;
+  // TABLE READ AND CHECK ENGINE
+  assign sched_rd    = sched_issue;
+  assign sched_addr  = {v.bn[0], v.in};
+  assign cc_boundary = v.config_ok && v.mode != M_IDLE;
+  assign cc_bank_old = v.bn;
+  assign cc_bank_new = v.bn ^ v.cm_groups;
+  assign cc_trans    = v.cm_trans;
+  assign cc_slot     = v.ram_phase;
+
+  // VOTED STATE FOR THE PIPELINES
+  assign vs_valid   = sv;
+  assign vs_time    = st;
+  assign vs_banks   = sb;
+  assign vs_count   = sk;
+  assign vs_index   = si;
+  assign vs_pri     = sp;
+  assign vs_txp     = v.txp;
+  assign vs_rxp     = rxp;
+  assign vs_lnp     = v.lnp;
+  assign vs_ln_pend = v.alloc_flag && !v.t_ok && v.alloc_slot == v.lnp;
+  assign vs_kn      = v.kn;
 
   // OUTPUT REGISTERS
-  logic [7:0] ln_kdiff;
   logic [6:0] slot_banks;
   logic [7:0] used0, used1;
 
@@ -730,28 +777,12 @@ module seq_core #(
         used1 = used1 | {1'b0, slot_banks};
       end
   end
-  assign ln_kdiff = v.kn[7:0] - lnq_klow;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_valid     <= 1'b0;
-      tx_start     <= '0;
-      tx_len       <= '0;
-      tx_slot      <= '0;
-      tx_banks     <= '0;
       rx_valid     <= '0;
-      rx_start     <= '0;
-      rx_len       <= '0;
-      rx_slot      <= '0;
-      rx_banks     <= '0;
       ln_valid     <= 1'b0;
-      ln_slot      <= '0;
-      ln_ustart    <= '0;
-      ln_len       <= '0;
-      ln_banks     <= '0;
-      ln_count     <= '0;
-      ln_pri_index <= '0;
-      ln_pri       <= '0;
       slot_valid   <= '0;
       bank_used0   <= '0;
       bank_used1   <= '0;
@@ -761,27 +792,11 @@ module seq_core #(
       trm_atten    <= '0;
     end else begin
       tx_valid <= tx_ok && !tx_done;
-      tx_start <= txq_t;
-      tx_len   <= txq_len;
-      tx_slot  <= txq_slot;
-      tx_banks <= {1'b0, txq_banks};
-      for (int c = 0; c < 4; c++) begin
-        rx_valid[c] <= rx_ok[c] && rxq_en[c] && !rx_done[c];
-        rx_start[c] <= rxq_m[c];
-        rx_len[c]   <= rxq_len[c];
-        rx_slot[c]  <= rxq_slot[c];
-        rx_banks[c] <= {1'b0, rxq_banks[c]};
-      end
+      for (int c = 0; c < 4; c++)
+        rx_valid[c] <= rx_ok[c] && rxd_en[c] && !rx_done[c];
 
       // ln_valid drops for the tick after a take, so one line is never taken twice.
-      ln_valid     <= ln_ok && !ln_take;
-      ln_slot      <= lnq_slot;
-      ln_ustart    <= lnq_ustart;
-      ln_len       <= lnq_len;
-      ln_banks     <= {1'b0, lnq_banks};
-      ln_count     <= v.kn - {24'b0, ln_kdiff};
-      ln_pri_index <= lnq_index;
-      ln_pri       <= lnq_pri;
+      ln_valid <= ln_ok && !ln_take;
 
       slot_valid <= sv;
       bank_used0 <= used0;
@@ -803,13 +818,16 @@ module seq_core #(
   assign epoch_time_rec  = v.ep_time;
   assign epoch_count_rec = v.ep_count;
   assign epoch_index_rec = v.ep_index;
-  assign status = {v.cm_unchecked, v.cm_offset, cc_busy,
+  assign status = {v.cm_unchecked, v.cm_offset,
+                   v.cm_state == C_CHECK || v.cm_state == C_CHECK2,
                    v.config_ok, mark_slip, pps_miss, time_known,
                    v.ecc_double, v.ecc_single, v.interlock, v.start_err, v.overrun, 1'b0};
 
-  // Only the sign bits of the distances are used.
+  // Only the sign bit of the distance is used.
   logic unused;
-  assign unused = ^{epoch_time[0], cm_groups[7], due_rel[62:0], late_rel[30:0]};
+  assign unused = ^{epoch_time_q[0], cm_groups[7], late_rel[30:0], due_lo[31:0], due_hi[30:0], tx_q.banks,
+                    tx_q.valid, tx_q.slot, tx_q.gen, tx_q.len, rx_q, ln_q.ustart, ln_q.len,
+                    ln_q.banks, ln_q.count, ln_q.index, ln_q.pri, txd.start, txd.banks};
 
 endmodule
 

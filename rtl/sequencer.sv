@@ -100,33 +100,26 @@ module sequencer #(
   output logic [63:0]           pps_latch
 );
 
-  localparam int SW = 1172;
+  import seq_pkg::*;
+
+  localparam int SW = 1119;
 
   // COPY OUTPUTS
   // Each copy drives one bundle. Fields are packed in the order of the list below.
   typedef struct packed {
-    logic             pri_req;
-    logic [6:0]       pri_addr;
+    logic             sched_rd;
+    logic [6:0]       sched_addr;
+    logic             cc_start;
+    logic             cc_boundary;
+    logic [6:0]       cc_bank_old;
+    logic [6:0]       cc_bank_new;
+    logic [16:0]      cc_trans;
+    logic             cc_slot;
     logic [63:0]      tick;
     logic             mark;
     logic             tx_valid;
-    logic [31:0]      tx_start;
-    logic [15:0]      tx_len;
-    logic [2:0]       tx_slot;
-    logic [7:0]       tx_banks;
     logic [3:0]       rx_valid;
-    logic [3:0][31:0] rx_start;
-    logic [3:0][15:0] rx_len;
-    logic [3:0][2:0]  rx_slot;
-    logic [3:0][7:0]  rx_banks;
     logic             ln_valid;
-    logic [2:0]       ln_slot;
-    logic [31:0]      ln_ustart;
-    logic [15:0]      ln_len;
-    logic [7:0]       ln_banks;
-    logic [31:0]      ln_count;
-    logic [5:0]       ln_pri_index;
-    logic [15:0]      ln_pri;
     logic [7:0]       slot_valid;
     logic [7:0]       cur_banks;
     logic             cm_ack;
@@ -155,6 +148,32 @@ module sequencer #(
   out_t          out_a, out_b, out_c, out_v;
   logic [22:0]   pri_code;
 
+  // check engine
+  logic          cc_rd, cc_done, cc_fail, cc_busy;
+  logic [6:0]    cc_addr;
+  logic [3:0]    cc_reason, cc_offset;
+  logic [5:0]    cc_entry;
+
+  // voted slot state, as formed inside u_copy_a
+  logic [7:0]       vs_valid;
+  logic [7:0][31:0] vs_time;
+  logic [7:0][6:0]  vs_banks;
+  logic [7:0][7:0]  vs_count;
+  logic [7:0][5:0]  vs_index;
+  logic [7:0][15:0] vs_pri;
+  logic [2:0]       vs_txp, vs_lnp;
+  logic [3:0][2:0]  vs_rxp;
+  logic             vs_ln_pend;
+  logic [31:0]      vs_kn;
+
+  // descriptors
+  tx_desc_t [2:0]      tx_copy;
+  rx_desc_t [2:0][3:0] rx_copy;
+  ln_desc_t [2:0]      ln_copy;
+  tx_desc_t            tx_v;
+  rx_desc_t [3:0]      rx_v;
+  ln_desc_t            ln_v;
+
   // THREE COPIES
   // keep_hierarchy stops flattening, so the copies are mapped one at a time and
   // never merged. read_slang honours it only with --keep-hierarchy; otherwise
@@ -168,18 +187,18 @@ module sequencer #(
     .cm_ack (out_a.cm_ack), .cm_accept (out_a.cm_accept), .cm_entry (out_a.cm_entry),
     .cm_reason (out_a.cm_reason), .cm_done (out_a.cm_done),
     .bank_used0 (out_a.bank_used0), .bank_used1 (out_a.bank_used1),
-    .prm_pri_len, .prm_tx_len, .prm_range_delay, .prm_win_delay, .prm_win_len, .prm_chan_en,
-    .prm_atten, .prm_tone_len, .prm_int_delay,
+    .cc_start (out_a.cc_start), .cc_boundary (out_a.cc_boundary),
+    .cc_bank_old (out_a.cc_bank_old), .cc_bank_new (out_a.cc_bank_new),
+    .cc_trans (out_a.cc_trans), .cc_slot (out_a.cc_slot),
+    .cc_rd, .cc_done, .cc_fail, .cc_reason, .cc_entry, .cc_offset,
+    .prm_pri_len,
     .ln_ready, .rel_valid, .rel_slot,
-    .pri_req (out_a.pri_req), .pri_addr (out_a.pri_addr), .pri_code,
+    .sched_rd (out_a.sched_rd), .sched_addr (out_a.sched_addr), .pri_code,
+    .vs_valid, .vs_time, .vs_banks, .vs_count, .vs_index, .vs_pri, .vs_txp, .vs_rxp, .vs_lnp,
+    .vs_ln_pend, .vs_kn,
+    .tx_q (tx_copy[0]), .rx_q (rx_copy[0]), .ln_q (ln_copy[0]),
     .tick (out_a.tick), .mark (out_a.mark),
-    .tx_valid (out_a.tx_valid), .tx_start (out_a.tx_start), .tx_len (out_a.tx_len),
-    .tx_slot (out_a.tx_slot), .tx_banks (out_a.tx_banks),
-    .rx_valid (out_a.rx_valid), .rx_start (out_a.rx_start), .rx_len (out_a.rx_len),
-    .rx_slot (out_a.rx_slot), .rx_banks (out_a.rx_banks),
-    .ln_valid (out_a.ln_valid), .ln_slot (out_a.ln_slot), .ln_ustart (out_a.ln_ustart),
-    .ln_len (out_a.ln_len), .ln_banks (out_a.ln_banks), .ln_count (out_a.ln_count),
-    .ln_pri_index (out_a.ln_pri_index), .ln_pri (out_a.ln_pri),
+    .tx_valid (out_a.tx_valid), .rx_valid (out_a.rx_valid), .ln_valid (out_a.ln_valid),
     .slot_valid (out_a.slot_valid), .cur_banks (out_a.cur_banks),
     .trm_tx_gate (out_a.trm_tx_gate), .trm_rx_gate (out_a.trm_rx_gate),
     .trm_cal_en (out_a.trm_cal_en), .trm_atten (out_a.trm_atten),
@@ -189,6 +208,8 @@ module sequencer #(
     .epoch_index_rec (out_a.epoch_index_rec), .pps_latch (out_a.pps_latch)
   );
 
+  // Copies b and c leave their vote of the slot state unused.
+  /* verilator lint_off PINCONNECTEMPTY */
   (* keep, keep_hierarchy *)
   seq_core #(.SW(SW), .TICKS_PER_PPS(TICKS_PER_PPS)) u_copy_b (
     .clk, .rst_n, .ref_pin, .pps_pin,
@@ -198,18 +219,18 @@ module sequencer #(
     .cm_ack (out_b.cm_ack), .cm_accept (out_b.cm_accept), .cm_entry (out_b.cm_entry),
     .cm_reason (out_b.cm_reason), .cm_done (out_b.cm_done),
     .bank_used0 (out_b.bank_used0), .bank_used1 (out_b.bank_used1),
-    .prm_pri_len, .prm_tx_len, .prm_range_delay, .prm_win_delay, .prm_win_len, .prm_chan_en,
-    .prm_atten, .prm_tone_len, .prm_int_delay,
+    .cc_start (out_b.cc_start), .cc_boundary (out_b.cc_boundary),
+    .cc_bank_old (out_b.cc_bank_old), .cc_bank_new (out_b.cc_bank_new),
+    .cc_trans (out_b.cc_trans), .cc_slot (out_b.cc_slot),
+    .cc_rd, .cc_done, .cc_fail, .cc_reason, .cc_entry, .cc_offset,
+    .prm_pri_len,
     .ln_ready, .rel_valid, .rel_slot,
-    .pri_req (out_b.pri_req), .pri_addr (out_b.pri_addr), .pri_code,
+    .sched_rd (out_b.sched_rd), .sched_addr (out_b.sched_addr), .pri_code,
+    .vs_valid (), .vs_time (), .vs_banks (), .vs_count (), .vs_index (), .vs_pri (), .vs_txp (),
+    .vs_rxp (), .vs_lnp (), .vs_ln_pend (), .vs_kn (),
+    .tx_q (tx_copy[1]), .rx_q (rx_copy[1]), .ln_q (ln_copy[1]),
     .tick (out_b.tick), .mark (out_b.mark),
-    .tx_valid (out_b.tx_valid), .tx_start (out_b.tx_start), .tx_len (out_b.tx_len),
-    .tx_slot (out_b.tx_slot), .tx_banks (out_b.tx_banks),
-    .rx_valid (out_b.rx_valid), .rx_start (out_b.rx_start), .rx_len (out_b.rx_len),
-    .rx_slot (out_b.rx_slot), .rx_banks (out_b.rx_banks),
-    .ln_valid (out_b.ln_valid), .ln_slot (out_b.ln_slot), .ln_ustart (out_b.ln_ustart),
-    .ln_len (out_b.ln_len), .ln_banks (out_b.ln_banks), .ln_count (out_b.ln_count),
-    .ln_pri_index (out_b.ln_pri_index), .ln_pri (out_b.ln_pri),
+    .tx_valid (out_b.tx_valid), .rx_valid (out_b.rx_valid), .ln_valid (out_b.ln_valid),
     .slot_valid (out_b.slot_valid), .cur_banks (out_b.cur_banks),
     .trm_tx_gate (out_b.trm_tx_gate), .trm_rx_gate (out_b.trm_rx_gate),
     .trm_cal_en (out_b.trm_cal_en), .trm_atten (out_b.trm_atten),
@@ -228,18 +249,18 @@ module sequencer #(
     .cm_ack (out_c.cm_ack), .cm_accept (out_c.cm_accept), .cm_entry (out_c.cm_entry),
     .cm_reason (out_c.cm_reason), .cm_done (out_c.cm_done),
     .bank_used0 (out_c.bank_used0), .bank_used1 (out_c.bank_used1),
-    .prm_pri_len, .prm_tx_len, .prm_range_delay, .prm_win_delay, .prm_win_len, .prm_chan_en,
-    .prm_atten, .prm_tone_len, .prm_int_delay,
+    .cc_start (out_c.cc_start), .cc_boundary (out_c.cc_boundary),
+    .cc_bank_old (out_c.cc_bank_old), .cc_bank_new (out_c.cc_bank_new),
+    .cc_trans (out_c.cc_trans), .cc_slot (out_c.cc_slot),
+    .cc_rd, .cc_done, .cc_fail, .cc_reason, .cc_entry, .cc_offset,
+    .prm_pri_len,
     .ln_ready, .rel_valid, .rel_slot,
-    .pri_req (out_c.pri_req), .pri_addr (out_c.pri_addr), .pri_code,
+    .sched_rd (out_c.sched_rd), .sched_addr (out_c.sched_addr), .pri_code,
+    .vs_valid (), .vs_time (), .vs_banks (), .vs_count (), .vs_index (), .vs_pri (), .vs_txp (),
+    .vs_rxp (), .vs_lnp (), .vs_ln_pend (), .vs_kn (),
+    .tx_q (tx_copy[2]), .rx_q (rx_copy[2]), .ln_q (ln_copy[2]),
     .tick (out_c.tick), .mark (out_c.mark),
-    .tx_valid (out_c.tx_valid), .tx_start (out_c.tx_start), .tx_len (out_c.tx_len),
-    .tx_slot (out_c.tx_slot), .tx_banks (out_c.tx_banks),
-    .rx_valid (out_c.rx_valid), .rx_start (out_c.rx_start), .rx_len (out_c.rx_len),
-    .rx_slot (out_c.rx_slot), .rx_banks (out_c.rx_banks),
-    .ln_valid (out_c.ln_valid), .ln_slot (out_c.ln_slot), .ln_ustart (out_c.ln_ustart),
-    .ln_len (out_c.ln_len), .ln_banks (out_c.ln_banks), .ln_count (out_c.ln_count),
-    .ln_pri_index (out_c.ln_pri_index), .ln_pri (out_c.ln_pri),
+    .tx_valid (out_c.tx_valid), .rx_valid (out_c.rx_valid), .ln_valid (out_c.ln_valid),
     .slot_valid (out_c.slot_valid), .cur_banks (out_c.cur_banks),
     .trm_tx_gate (out_c.trm_tx_gate), .trm_rx_gate (out_c.trm_rx_gate),
     .trm_cal_en (out_c.trm_cal_en), .trm_atten (out_c.trm_atten),
@@ -248,13 +269,53 @@ module sequencer #(
     .epoch_time_rec (out_c.epoch_time_rec), .epoch_count_rec (out_c.epoch_count_rec),
     .epoch_index_rec (out_c.epoch_index_rec), .pps_latch (out_c.pps_latch)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // OUTPUT VOTERS
   tmr_vote #(.W($bits(out_t))) u_out_vote (.a(out_a), .b(out_b), .c(out_c), .y(out_v));
 
+  // DESCRIPTOR PIPELINES
+  // One pipeline from the vote formed in u_copy_a. Its results reach the copies
+  // and the ports through three kept copies that load only agreeing results.
+  (* keep_hierarchy *)
+  seq_events u_events (
+    .clk, .rst_n,
+    .sv_v (vs_valid), .st_v (vs_time), .sb_v (vs_banks), .sk_v (vs_count), .si_v (vs_index),
+    .sp_v (vs_pri), .txp_v (vs_txp), .rxp_v (vs_rxp), .lnp_v (vs_lnp), .ln_pend_v (vs_ln_pend),
+    .kn_v (vs_kn),
+    .prm_tx_len, .prm_range_delay, .prm_win_delay, .prm_win_len, .prm_chan_en, .prm_atten,
+    .prm_tone_len, .prm_int_delay,
+    .tx_copy, .rx_copy, .ln_copy, .tx (tx_v), .rx (rx_v), .ln (ln_v)
+  );
+
+  // COMMIT CHECK
+  // One engine, run at least twice on every request by the copies.
+  (* keep_hierarchy *)
+  commit_check u_check (
+    .clk, .rst_n,
+    .start           (out_v.cc_start),
+    .boundary        (out_v.cc_boundary),
+    .bank_old_v      (out_v.cc_bank_old),
+    .bank_new_v      (out_v.cc_bank_new),
+    .trans_v         (out_v.cc_trans),
+    .prm_pri_len, .prm_tx_len, .prm_range_delay, .prm_win_delay, .prm_win_len, .prm_chan_en,
+    .prm_int_delay,
+    .rd_slot         (out_v.cc_slot),
+    .rd_req          (cc_rd),
+    .rd_addr         (cc_addr),
+    .rd_code         (pri_code),
+    .busy            (cc_busy),
+    .done            (cc_done),
+    .fail            (cc_fail),
+    .reason          (cc_reason),
+    .entry           (cc_entry),
+    .offset          (cc_offset)
+  );
+
   // PRI TABLE
-  // Register, RAM, register on the datapath port. Each copy decodes the
-  // registered word and registers the result, four ticks after its request.
+  // Register, RAM, register on the datapath port. The copies and the engine
+  // decode the registered word and register the result, four ticks after the request.
+  // Even ticks belong to the schedule and odd ticks to the check.
   logic        ram_en_a;
   logic [6:0]  ram_addr_a;
   logic [22:0] ram_rdata_a, ram_rdata_b;
@@ -275,8 +336,8 @@ module sequencer #(
       mp_read_qq <= 1'b0;
       mp_rcode   <= '0;
     end else begin
-      ram_en_a   <= out_v.pri_req;
-      ram_addr_a <= out_v.pri_addr;
+      ram_en_a   <= out_v.sched_rd | cc_rd;
+      ram_addr_a <= out_v.sched_rd ? out_v.sched_addr : cc_addr;
       pri_code   <= ram_rdata_a;
       mp_req_q   <= mp_req;
       mp_we_q    <= mp_we;
@@ -311,24 +372,24 @@ module sequencer #(
     mark            = out_v.mark;
     for (int c = 0; c < 4; c++) begin
       tx_valid[c] = out_v.tx_valid;
-      tx_start[c] = out_v.tx_start;
-      tx_len[c]   = out_v.tx_len;
-      tx_slot[c]  = out_v.tx_slot;
-      tx_banks[c] = out_v.tx_banks;
+      tx_start[c] = tx_v.start;
+      tx_len[c]   = tx_v.len;
+      tx_slot[c]  = tx_v.slot;
+      tx_banks[c] = {1'b0, tx_v.banks};
+      rx_start[c] = rx_v[c].start;
+      rx_len[c]   = rx_v[c].len;
+      rx_slot[c]  = rx_v[c].slot;
+      rx_banks[c] = {1'b0, rx_v[c].banks};
     end
     rx_valid        = out_v.rx_valid;
-    rx_start        = out_v.rx_start;
-    rx_len          = out_v.rx_len;
-    rx_slot         = out_v.rx_slot;
-    rx_banks        = out_v.rx_banks;
     ln_valid        = out_v.ln_valid;
-    ln_slot         = out_v.ln_slot;
-    ln_ustart       = out_v.ln_ustart;
-    ln_len          = out_v.ln_len;
-    ln_banks        = out_v.ln_banks;
-    ln_count        = out_v.ln_count;
-    ln_pri_index    = out_v.ln_pri_index;
-    ln_pri          = out_v.ln_pri;
+    ln_slot         = ln_v.slot;
+    ln_ustart       = ln_v.ustart;
+    ln_len          = ln_v.len;
+    ln_banks        = {1'b0, ln_v.banks};
+    ln_count        = ln_v.count;
+    ln_pri_index    = ln_v.index;
+    ln_pri          = ln_v.pri;
     slot_valid      = out_v.slot_valid;
     cur_banks       = out_v.cur_banks;
     cm_ack          = out_v.cm_ack;
@@ -364,6 +425,10 @@ module sequencer #(
       trm_atten   <= out_v.trm_atten;
     end
   end
+
+  logic unused;
+  assign unused = ^{cc_busy, tx_v.valid, tx_v.gen, rx_v[0].valid, rx_v[0].gen, rx_v[0].en,
+                    rx_v[0].tone, rx_v[0].atten, ln_v.valid, ln_v.gen};
 
 endmodule
 

@@ -17,6 +17,8 @@ module time_counter #(
   input  logic [63:0]   load_value,    // counter value at that 1PPS edge
 
   output logic [63:0]   tick,
+  output logic [32:0]   ahead_a,       // (ahead_a + ahead_b) / 2 is (tick + 2) / 2 of the next tick
+  output logic [32:0]   ahead_b,
   output logic          mark,
   output logic          ref_lost,
   output logic          time_known,
@@ -91,13 +93,17 @@ module time_counter #(
 
   // NEXT STATE
   // Counting, the 1PPS correction and the holdover repair share one 64-bit
-  // adder. Only the host load bypasses it.
+  // adder. Only the host load bypasses it. The step is taken on the tick before
+  // the mark, and it is prepared one tick earlier from the next state (adv_q,
+  // take_q), where the counter still counts by one and the expectation cannot move.
   logic        act;
   logic        miss_now;
-  logic [31:0] step;
   logic [31:0] since_expect;
-  logic [32:0] advance;
-  logic        take_load;
+  logic [32:0] adv_q, adv_n;
+  logic [32:0] adv2_q, adv2_n;
+  logic [31:0] step2;
+  logic        take_q, take_n;
+  logic [31:0] step;
 
   always_comb begin
     n = v;
@@ -136,36 +142,30 @@ module time_counter #(
     end
 
     // Act in the tick before the mark, so the new value is read on the mark.
-    act       = v.mark_act && v.phase == 4'd11;
-    step      = v.expected + 32'd12 - v.tick[31:0];
-    advance   = 33'd1;
-    take_load = 1'b0;
+    act = v.mark_act && v.phase == 4'd11;
     if (act) begin
       n.mark_act = 1'b0;
       if (v.act_load) begin
-        take_load   = 1'b1;
         n.known     = 1'b1;
         n.confirmed = !v.ref_lost;
-        n.expected    = load_value[31:0] + TICKS_PER_PPS;
+        n.expected  = load_value[31:0] + TICKS_PER_PPS;
         n.drift_ok  = 1'b0;
         n.fix_pending = 1'b0;
       end else if (v.known && !v.ref_lost) begin
-        advance     = {step[31], step};
         n.confirmed = 1'b1;
-        n.expected    = v.expected + TICKS_PER_PPS;
+        n.expected  = v.expected + TICKS_PER_PPS;
         n.drift_ok  = 1'b0;
         n.fix_pending = 1'b0;
       end else if (v.known) begin
         n.drift     = v.latch[31:0] - v.expected;
         n.drift_ok  = 1'b1;
-        n.expected    = v.expected + TICKS_PER_PPS;
+        n.expected  = v.expected + TICKS_PER_PPS;
       end
     end else if (v.fix_pending && v.phase == 4'd11) begin
-      advance       = 33'd1 - {v.drift[31], v.drift};
       n.fix_pending = 1'b0;
       n.drift_ok    = 1'b0;
     end
-    n.tick = take_load ? load_value + 64'd12 : v.tick + {{31{advance[32]}}, advance};
+    n.tick = take_q ? load_value + 64'd12 : v.tick + {{31{adv_q[32]}}, adv_q};
 
     // missing 1PPS
     since_expect = v.tick[31:0] - v.expected;
@@ -174,7 +174,38 @@ module time_counter #(
       n.expected = v.expected + TICKS_PER_PPS;
       n.miss   = 1'b1;
     end
+
+    // step of the coming tick, and the same plus two
+    step   = v.expected + 32'd11 - v.tick[31:0];
+    step2  = v.expected + 32'd13 - v.tick[31:0];
+    take_n = n.mark_act && n.phase == 4'd11 && n.act_load;
+    adv_n  = 33'd1;
+    adv2_n = 33'd3;
+    if (n.mark_act && n.phase == 4'd11 && !n.act_load && n.known && !n.ref_lost) begin
+      adv_n  = {step[31], step};
+      adv2_n = {step[31] & step2[31], step2};
+    end else if (!(n.mark_act && n.phase == 4'd11) && n.fix_pending && n.phase == 4'd11) begin
+      adv_n  = 33'd1 - {v.drift[31], v.drift};
+      adv2_n = 33'd3 - {v.drift[31], v.drift};
+    end
   end
+
+  // These registers are per copy and not fed back. An upset in one of them
+  // corrupts the next state of its own copy only, which the vote repairs.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      adv_q  <= 33'd1;
+      adv2_q <= 33'd3;
+      take_q <= 1'b0;
+    end else begin
+      adv_q  <= adv_n;
+      adv2_q <= adv2_n;
+      take_q <= take_n;
+    end
+  end
+
+  assign ahead_a = take_q ? load_value[32:0] : v.tick[32:0];
+  assign ahead_b = take_q ? 33'd14 : adv2_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

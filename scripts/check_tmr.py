@@ -16,10 +16,12 @@ import time
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 RTL = ["rtl/bf_pkg.sv", "rtl/lib/secded.sv", "rtl/lib/tmr.sv", "rtl/lib/ram.sv",
-       "rtl/time_counter.sv", "rtl/commit_check.sv", "rtl/seq_core.sv", "rtl/sequencer.sv"]
+       "rtl/seq_pkg.sv", "rtl/time_counter.sv", "rtl/commit_check.sv", "rtl/seq_events.sv",
+       "rtl/seq_core.sv", "rtl/sequencer.sv"]
 COPIES = ["u_copy_a", "u_copy_b", "u_copy_c"]
+SINGLE = ["u_events", "u_check"]     # derived pipelines and the check engine, built once
 MIN_SHARE = 0.95     # smallest copy against the largest, LUT4 and FF each
-MIN_OWNED = 0.80     # LUT4 under the copies against all LUT4 of the sequencer
+MIN_OWNED = 0.80     # LUT4 under the copies against all LUT4 outside the single units
 
 
 def fail(message):
@@ -73,7 +75,8 @@ def count(json_path):
     def walk(module, owner, tally):
         for name, cell in module["cells"].items():
             hier = name.lstrip("\\")
-            here = owner or next((c for c in COPIES if hier == c or hier.startswith(c + ".")), None)
+            here = owner or next((c for c in COPIES + SINGLE
+                                  if hier == c or hier.startswith(c + ".")), None)
             sub = modules.get(cell["type"])
             if sub is not None and not sub.get("attributes", {}).get("blackbox"):
                 walk(sub, here, tally)
@@ -88,21 +91,23 @@ def count(json_path):
                 if kind:
                     tally[key][kind] += 1
 
-    tally = {k: {"cells": 0, "lut": 0, "ccu": 0, "ff": 0} for k in COPIES + ["total"]}
+    tally = {k: {"cells": 0, "lut": 0, "ccu": 0, "ff": 0} for k in COPIES + SINGLE + ["total"]}
     walk(tops[0], None, tally)
     total = tally.pop("total")
-    return tally, total
+    single = {k: tally.pop(k) for k in SINGLE}
+    return tally, single, total
 
 
-def judge(counts, total):
+def judge(counts, single, total):
     bad = []
     for kind in ("lut", "ff"):
         largest = max(v[kind] for v in counts.values())
         bad += [f"{c} ({kind})" for c, v in counts.items()
                 if largest == 0 or v[kind] < MIN_SHARE * largest]
     owned = sum(v["lut"] for v in counts.values())
-    if total["lut"] == 0 or owned < MIN_OWNED * total["lut"]:
-        bad.append(f"only {owned} of {total['lut']} LUT4 under the copies")
+    rest = total["lut"] - sum(v["lut"] for v in single.values())
+    if rest <= 0 or owned < MIN_OWNED * rest:
+        bad.append(f"only {owned} of {rest} LUT4 outside the single units under the copies")
     return bad
 
 
@@ -114,11 +119,11 @@ def main():
                         help="synthesize without the keep attributes; the check must fail")
     args = parser.parse_args()
     path = args.json or synthesize(pathlib.Path(args.out), args.merged)
-    counts, total = count(path)
-    for c, v in counts.items():
+    counts, single, total = count(path)
+    for c, v in list(counts.items()) + list(single.items()):
         print(f"{c}: {v['cells']} cells, {v['lut']} LUT4, {v['ccu']} CCU2C, {v['ff']} FF")
     print(f"sequencer: {total['lut']} LUT4, {total['ccu']} CCU2C, {total['ff']} FF")
-    bad = judge(counts, total)
+    bad = judge(counts, single, total)
     if bad:
         print(f"FAIL: copies missing or merged: {', '.join(bad)}")
         return 1

@@ -2,12 +2,76 @@ Sequencer
 =========
 
 The sequencer runs the pulse schedule, the receive windows, the time counter and the TRM
-lines. It is built as three copies of ``seq_core`` (instances ``u_copy_a``, ``u_copy_b`` and
-``u_copy_c`` in ``sequencer``). Every copy votes the state of all three bit by bit and computes
-its next state from that vote, so an upset copy is repaired on the next edge. Every output is
-voted once more at the top. Registers that are recomputed every tick from the voted state (the
-event pipeline, the table read data and the output registers) are not fed back, because an
-upset in one of them lasts one tick and is outvoted at the output.
+lines. Its state is held in three copies of ``seq_core`` (instances ``u_copy_a``, ``u_copy_b``
+and ``u_copy_c`` in ``sequencer``). Every copy votes the state of all three bit by bit and
+computes its next state from that vote, so an upset copy is repaired on the next edge. Every
+output of the copies is voted once more at the top.
+
+Only state and the logic that decides the next state are triplicated. The wide values derived
+from the state are formed once, in registered pipelines that take several ticks:
+
+* ``seq_events`` forms the tx, rx and line descriptors from the slot state, as voted inside
+  ``u_copy_a``. It reads the slot named by each event pointer, selects the banked parameters,
+  and forms the window starts M_c, the line span (U_start, J) and the full pulse count, one
+  adder or one compare per tick.
+* ``commit_check`` is one check engine, which the copies run at least twice on every request.
+
+The schedule has ample slack for this. A slot is allocated about 1024 ticks before its
+transmit, and windows are hundreds of samples long, so a descriptor that appears a few ticks
+later changes nothing at the pins.
+
+Protection
+----------
+
+We use these rules so that a single upset of any flip-flop never reaches the pins or a unit as a
+wrong event.
+
+.. list-table:: Protected state
+   :header-rows: 1
+
+   * - State
+     - Where
+     - Protection
+   * - time counter, schedule, slots, event pointers, commit handshake, result of the previous
+       check pass, sticky status
+     - ``seq_core`` and ``time_counter``, 1,119 bits per copy
+     - triplicated, voted feedback, repaired on the next edge
+   * - descriptors shown to the copies and the ports
+     - three kept copies in each ``seq_hold``
+     - each copy loads only while two successive pipeline results agree; the ports see the vote;
+       each ``seq_core`` copy times its events from its own descriptor copy
+   * - descriptor pipelines
+     - ``seq_events``, single
+     - recomputed every tick; an upset changes one result, which never agrees with its
+       neighbour and so is never loaded
+   * - commit check engine
+     - ``commit_check``, single
+     - time redundancy: the copies keep the result of each pass in their state and accept a
+       result only when two successive passes give the same one
+   * - per-copy registers that are not fed back (event distances, descriptor alignment, the
+       staged allocation test, the decisions for the next tick, the next transmit time, the
+       prepared counter step, table read data, output registers)
+     - ``seq_core``, ``time_counter``
+     - an upset corrupts one copy for one tick, which the vote outvotes and repairs
+
+The compare in ``seq_hold`` is made against the value being loaded, so an upset in the compare
+register or in the pipeline result holds the copies for a tick. A copy upset while the results
+change (a pointer has just moved) stays wrong until the next load, and is outvoted meanwhile.
+The descriptor reaches a copy one tick after it is loaded, registered together with the
+distance of its start from the counter, so the two never come from different descriptors.
+
+A descriptor belongs to an event when its slot number and its generation bit (bit 3 of the
+pulse count, which differs between two pulses that use the same slot in turn) match the pointer
+and the slot is valid. A descriptor left over from the previous pulse of a reused slot is
+therefore never taken for the new one. Each copy registers the valid and generation bits of the
+slot under every pointer, together with the pointer, so the test uses bits one tick old. They
+can differ from the present ones only when the slot under a pointer is allocated, when no
+matching descriptor exists yet, or released, which the framer does only after the line has
+left, long after its events.
+
+The pipelines read the vote formed inside ``u_copy_a``. A register upset in any copy is masked by
+that vote. A configuration upset of those voter cells can corrupt the pipeline inputs, as it can
+corrupt any single cell of the copies, and is left to configuration scrubbing.
 
 The copies carry ``keep`` and ``keep_hierarchy``. The attributes take effect only when the
 frontend keeps the hierarchy, so every synthesis that includes the sequencer must read the
@@ -17,9 +81,10 @@ the same voted inputs, and the mapping does not finish in a usable time. With th
 each copy is mapped on its own.
 
 ``scripts/check_tmr.py`` synthesizes the sequencer with the copies kept, flattens the mapped
-netlist and counts LUT4 and flip-flops under each copy name. It also reads a hierarchical
-netlist. It fails when a copy holds less than 95% of the LUT4 or flip-flops of the largest copy,
-or when less than 80% of all LUT4 belong to a copy. ``make tmr-sequencer`` runs it twice: on the
+netlist and counts LUT4 and flip-flops under each copy name and under the two single units
+(``u_events``, ``u_check``). It also reads a hierarchical netlist. It fails when a copy holds
+less than 95% of the LUT4 or flip-flops of the largest copy, or when less than 80% of the LUT4
+outside the single units belong to a copy. ``make tmr-sequencer`` runs it twice: on the
 normal netlist, where it must pass, and on a merged variant, where the attributes are removed so
 the copies are flattened before mapping, and where it must fail (exit status 1). A check that
 cannot run exits with status 2.
@@ -82,12 +147,21 @@ stopped, a configuration has been accepted by a commit, and the index is below `
 Pulse k + 1 follows pulse k by ``2 * PRI[i_k]`` ticks, with the index wrapping at ``PRI_LEN``.
 The epoch time is taken as even.
 
-Pulse k is allocated 1024 ticks before T_k. After a start the sequencer first steps through
-the table without allocating, for every pulse whose allocation tick has passed, and then
-resumes at the next pulse. Each step takes one table read (four ticks plus up to one tick of
-read slot), so a catch-up over n pulses takes about 5n ticks. The restored epoch after a reload
-is the one recorded by the last commit (``epoch_*_rec``), so the schedule steps through the
-table that the commit brought in.
+Pulse k is allocated about 1024 ticks before T_k (see below). After a start the sequencer
+first steps through the table without allocating, for every pulse whose allocation tick has
+passed, and then resumes at the next pulse. Each step takes one table read (four ticks plus up
+to one tick of read slot), the step itself one more, and the allocation test after it two more
+ticks, so a catch-up over n pulses takes about 8n ticks. The restored epoch after a reload is
+the one recorded by the last commit (``epoch_*_rec``), so the schedule steps through the table
+that the commit brought in.
+
+The allocation test ``now + 1024 - tn >= 0`` is formed in two registered halves of 32 bits.
+It therefore reads the counter and ``tn`` of two ticks before, and it is used only when ``tn``
+has not been written in those two ticks. The allocation it decides is carried out in the next
+tick, so a pulse is allocated three ticks after its allocation tick, 1021 ticks before T_k.
+Likewise a start is decided in the tick of ``sched_start`` and carried out in the next, with
+the epoch inputs of the decision tick, and the step to the next pulse comes one tick after its
+table data.
 
 Slots
 -----
@@ -108,8 +182,9 @@ Commit
 The register file raises ``cm_req`` with ``cm_count`` (K), ``cm_transition`` (X, samples) and
 ``cm_groups``, and holds them until ``cm_ack``. The sequencer starts the check on the rising
 edge of ``cm_req``. ``cm_ack`` is a one-tick pulse with ``cm_accept``, ``cm_reason`` and
-``cm_entry``. ``cm_done`` pulses when pulse K takes the new banks. While the schedule is
-stopped an accepted commit takes effect at once.
+``cm_entry``. It comes at the end of the second check pass (or of a later one, see below).
+``cm_done`` pulses when pulse K takes the new banks. While the schedule is stopped an accepted
+commit takes effect at once.
 
 Pulse K is the first with the toggled groups. The interval from pulse K - 1 to pulse K is
 ``PRI[i_{K-1}] + X``. A commit that toggles SCHED starts the new table at index 0 at pulse K;
@@ -144,7 +219,7 @@ that covers the 31-tick decimator span.
      - o_5 >= b_c + G (at most four pulses in flight)
    * - 6
      - lead
-     - o_1 >= TX_LEN + 256 and o_1 + a_c(1) >= b_c + 256 (descriptors shown 256 samples ahead)
+     - o_1 >= TX_LEN + 264 and o_1 + a_c(1) >= b_c + 264 (descriptors shown 256 samples ahead)
    * - 7
      - gap
      - o_1 + u_s(1) >= u_e + 32
@@ -155,9 +230,12 @@ that covers the 31-tick decimator span.
      - late
      - the step into pulse K has not begun when the check ends
 
-Values marked (1) belong to the pulse after pulse 0, TX_LEN_j to pulse j. The slot rule counts
-512 samples of allocation lead, LAT_ALIGN / 2 = 2176 samples to the sum output and 128 samples
-for the trailer and the framer backlog. The 128 samples are an assumption about the framer.
+Values marked (1) belong to the pulse after pulse 0, TX_LEN_j to pulse j. The lead rule adds 8
+samples to the 256 of the contract, because a descriptor appears up to 4 samples after the end
+of the previous event of its channel (see Events and lines), and keeps 4 more as margin. The
+slot rule counts 512 samples of allocation lead, LAT_ALIGN / 2 = 2176 samples to the sum output
+and 128 samples for the trailer and the framer backlog. The 128 samples are an assumption about
+the framer.
 
 The new configuration is checked for every start position of its table (offset 0). While the
 schedule runs, every position of the change is checked as well: pulse 0 is one of the last
@@ -167,10 +245,20 @@ pulse m on. The first failure refuses the commit with the start position as ``cm
 the offset m in ``status[14:11]``. With ``check_off`` asserted a failing commit is accepted
 anyway, and ``status[15]`` records that it was not checked.
 
-The check reads one table entry every four ticks on the odd read slot. It takes about
+The engine reads one table entry every four ticks on the odd read slot. A pass takes about
 32 x (PRI_LEN_new + 8 PRI_LEN_old) ticks when the schedule runs (about 154 us for two 64-entry
-tables), 32 x PRI_LEN_new ticks while it is stopped, and less when it refuses early. A commit must be requested that long before
-pulse K - 1 is allocated.
+tables), 32 x PRI_LEN_new ticks while it is stopped, and less when it refuses early. The copies
+run the engine until two successive passes give the same result (fail, reason, start position,
+offset), so a check takes two passes without an upset and three after one. A commit must be
+requested that long (about 310 us for two 64-entry tables) before pulse K - 1 is allocated.
+
+The engine works in registered steps. Its request and bank inputs are registered first. Its
+summaries of the old and new configuration (window starts and ends, line span) are formed
+continuously in six ticks, and a pass starts with eleven ticks for them to settle before the
+shape test (codes 1 to 4 without pulses). Every rule of a step is brought to a compare of the
+offset o_j with a threshold formed from the summaries two ticks earlier. The step advances in
+the tick of its table data and its verdict follows two ticks later, so a refusal stops the pass
+one step late and reports the start position and offset of the failing step.
 
 Events and lines
 ----------------
@@ -181,26 +269,55 @@ the counter, and the commit check keeps that at least 256 samples ahead of the s
 descriptor is shown once the slot's PRI entry is known and is taken by ``ln_valid`` and
 ``ln_ready``. ``ln_valid`` is low in the tick after a take.
 
+The descriptors come from ``seq_events`` with these delays from a pointer move or an allocation
+to the ports. The valid flags come from the copies and rise only when the descriptor belongs to
+the pointer, so the fields are stable whenever the flag is high.
+
+.. list-table:: Descriptor pipelines
+   :header-rows: 1
+
+   * - Descriptor
+     - Steps
+     - Ticks to the port
+   * - tx
+     - input register, slot read, TX_LEN select
+     - 7
+   * - rx
+     - input register, slot read, parameter select, RANGE_DELAY + WIN_DELAY_c, M_c
+     - 9
+   * - line
+     - input register, slot read, parameter select, channel offsets, channel ends, two rounds
+       of minimum and maximum, RANGE_DELAY, U_start and J, pulse count
+     - 12
+
+An rx descriptor therefore appears 10 ticks after the end of the previous window of its channel
+is detected, which is two ticks before the end passes, so 8 ticks (4 samples) after the end.
+Before the pipelines were added it appeared 3 ticks after the detection.
+
 TRM outputs
 -----------
 
 The gates are computed for the counter value two ticks ahead and pass two registers, the last
-one at the top level. A pin therefore changes on the core_clk edge that starts the tick it
-belongs to, plus the clock-to-pad delay: ``trm_tx_gate`` is high on all four lines for ticks
-[T_k, T_k + 2 TX_LEN), ``trm_rx_gate[c]`` for the ticks of the window of channel c except during
-a transmit gate, and ``trm_cal_en[c]`` for the first ``TONE_LEN_c`` samples of the window.
-``trm_atten[5c+4:5c]`` follows the window bank of the rx event shown for channel c, so it
-settles at the end of the previous window. A receive window that meets a transmit gate sets
-the sticky ``interlock`` status.
+one at the top level. Each copy registers the distance of the next tick's half-sample count,
+(tick + 2) / 2, from every event start. The time counter prepares its step on the tick before
+the one where it is taken (the counter counts by one on that tick), so the next count is known
+exactly one tick ahead, also across a 1PPS correction, a holdover repair or a host load. A pin
+therefore changes on the core_clk edge that starts the tick it belongs to, plus the clock-to-pad
+delay: ``trm_tx_gate`` is high on all four lines for ticks [T_k, T_k + 2 TX_LEN),
+``trm_rx_gate[c]`` for the ticks of the window of channel c except during a transmit gate, and
+``trm_cal_en[c]`` for the first ``TONE_LEN_c`` samples of the window. ``trm_atten[5c+4:5c]``
+follows the window bank of the rx event shown for channel c, so it settles at the end of the
+previous window. A receive window that meets a transmit gate sets the sticky ``interlock``
+status.
 
 PRI table
 ---------
 
 The table is 128 SECDED words of 23 bits (two banks of 64 entries, bank bit on top of the
 address) in one ``ram_tdp``. Port A serves the copies: the voted address is registered, read,
-and registered again, and each copy decodes the word and registers it. Even ticks belong to
-the schedule and odd ticks to the commit check. Port B is the maintenance port, with every
-input registered. ``mp_ack`` and ``mp_rcode`` follow ``mp_req`` by three ticks.
+and registered again, and each copy and the check engine decode the word and register it. Even
+ticks belong to the schedule and odd ticks to the commit check. Port B is the maintenance port,
+with every input registered. ``mp_ack`` and ``mp_rcode`` follow ``mp_req`` by three ticks.
 
 Status
 ------
@@ -262,8 +379,15 @@ with ``TICKS_PER_PPS`` = 12,000 so a run covers several seconds of 1PPS.
      - stop and restart from the epoch, pulses on the original grid
    * - upset
      - ten bit flips in single copies, repaired on the next edge with the outputs unchanged
+   * - upset_hold
+     - 120 bit flips in the descriptor copies and compare registers of ``seq_events``, with the
+       pins, descriptors and lines unchanged and any copy difference repaired after one tick
    * - reference_loss
      - outage over two 1PPS with drift, correction on return, flagged lines
+   * - random1, random2
+     - random windows, delays, channel sets, tables and transition intervals committed while
+       the schedule runs, with the host writing only a drained inactive bank; refusals by
+       guard, lead and gap at offsets 0 and 1, and accepted change-overs
 
 Departures and additions
 ------------------------
@@ -274,3 +398,8 @@ Departures and additions
 * ``RANGE_DELAY`` is 20 bits, as in the register map.
 * ``check_off`` has no register yet. ``sched_run`` is the RUN bit of CTRL.
 * ``cm_entry`` carries the start position, and the offset of the change is in ``status``.
+* The lead rule of the commit check asks for 264 samples, 8 more than the contract's 256,
+  to cover the descriptor pipelines. A configuration within those 8 samples of the contract's
+  limit is refused with reason 6.
+* ``cm_ack`` comes after two check passes, and descriptors reach the ports some ticks after
+  a pointer moves (see Events and lines). Pulses are allocated 1021 ticks before T_k.

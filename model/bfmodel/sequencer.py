@@ -15,11 +15,14 @@ SYNC_LAG = 2
 LEAD = 1024
 GUARD = 16
 GAP = 32
-DESC_LEAD = 256
+DESC_LAG = 8             # descriptor pipeline delay after an event's end (4 samples), with margin
+DESC_LEAD = 256 + DESC_LAG
 SLOT_MARGIN = 128
 SLOT_LIFE = LEAD // 2 + LAT_ALIGN // 2 + SLOT_MARGIN
 REF_LOSS = 23
 TRM_LATENCY = 2
+DUE_LAG = 2             # the allocation test reads the counter and tn of two ticks before
+PREP_LAST = 10          # the check's shape test comes eleven ticks after its start
 
 R_LENGTH, R_NOCHAN, R_LINELEN, R_GUARD, R_DEPTH, R_LEAD, R_GAP, R_SLOTS, R_LATE = range(1, 10)
 REASONS = {0: "none", R_LENGTH: "length", R_NOCHAN: "no channel", R_LINELEN: "line length",
@@ -161,10 +164,15 @@ def simulate(commands, cycles, ref_edges=(), pps_edges=(), tps=120_000_000,
     # schedule and commit state
     s = dict(mode=0, t_ok=0, rd_pend=0, rd_count=0, alloc_flag=0, alloc_slot=0, tn=0, kn=0, idx=0,
              bn=0, config_ok=0, req_seen=0, cm_state=0, cm_count=0, cm_trans=0, cm_groups=0,
-             cm_offset=0, cm_unchecked=0, ep=(0, 0, 0), overrun=0, start_err=0)
+             cm_result=None, cm_offset=0, cm_unchecked=0, ep=(0, 0, 0), overrun=0, start_err=0)
     slots = [None] * 8
     cc = dict(phase=0, prep=0, boundary=0, m=0, s=0, i=0, idx=0, waiting=0, wait_count=0, o=0,
-              done=0, fail=0, reason=0, entry=0, offset=0)
+              done=0, fail=0, reason=0, entry=0, offset=0, e1=None, e2=None)
+    engine_start = (False, 0)   # the engine takes the start one cycle after the copies
+    alloc_go = None             # allocation decided for the next cycle: slot free or not
+    start_go = None             # start decided for the next cycle: its epoch
+    tn_hist = []                # tn of every cycle
+    tn_wrote = []               # the update at the end of the cycle wrote tn
     sums = (None, None)
     reads = {}                  # cycle -> (bank, index) issued
     pending_pri = None
@@ -181,9 +189,12 @@ def simulate(commands, cycles, ref_edges=(), pps_edges=(), tps=120_000_000,
     lost_hist, unconf_hist = [], []
     blanked = 0
 
+    pri_data = None
     for cyc in range(cycles):
         tick = t["tick"]
         res.ticks.append(tick)
+        # The step comes one cycle after its table data.
+        pri_step = pri_data
         pri_data = pending_pri if cyc - 4 in reads else None
         if cyc - 4 in reads:
             bank, index = reads.pop(cyc - 4)
@@ -289,26 +300,33 @@ def simulate(commands, cycles, ref_edges=(), pps_edges=(), tps=120_000_000,
         # SCHEDULE
         w = dict(s)
         ram_phase = cyc & 1
-        due = s64(tick + LEAD - w["tn"]) >= 0
+        tn_hist.append(w["tn"])
+        tn_wrote.append(False)
+        due_known = cyc >= DUE_LAG and not any(tn_wrote[cyc - DUE_LAG:cyc])
+        due = due_known and s64(res.ticks[cyc - DUE_LAG] + LEAD - tn_hist[cyc - DUE_LAG]) >= 0
         new_slot = w["kn"] & 7
         slot_free = slots[new_slot] is None
-        step_now = w["rd_count"] == 4
+        step_now = w["rd_count"] == 5
         crossing = w["cm_state"] == 2 and (w["kn"] + 1) & M32 == w["cm_count"]
         alloc = None
+        go_now, alloc_go = alloc_go, None
         if rel is not None:
             if slots[rel] is not None:
                 slots[rel] = None
             res.releases.append((cyc, rel))
-        if w["mode"] == 1 and w["t_ok"]:
+        if w["mode"] == 1 and w["t_ok"] and due_known:
             if due:
                 s["t_ok"], s["rd_pend"], s["alloc_flag"] = 0, 1, 0
             else:
                 s["mode"] = 2
-        elif w["mode"] == 2 and w["t_ok"] and due:
+        elif w["mode"] == 2 and w["t_ok"] and due_known and due and go_now is None:
+            alloc_go = slot_free
+        # the allocation decided in the cycle before
+        if go_now is not None:
             s["t_ok"], s["rd_pend"] = 0, 1
-            s["alloc_flag"] = int(slot_free)
+            s["alloc_flag"] = int(go_now)
             s["alloc_slot"] = new_slot
-            if slot_free:
+            if go_now:
                 alloc = dict(k=w["kn"], time=w["tn"], t=(w["tn"] >> 1) & M32, index=w["idx"],
                              banks=w["bn"], slot=new_slot, cycle=cyc, pri=0)
             else:
@@ -327,26 +345,30 @@ def simulate(commands, cycles, ref_edges=(), pps_edges=(), tps=120_000_000,
             next_index = 0 if w["idx"] + 1 >= cur_len else w["idx"] + 1
             if crossing and w["cm_groups"] & 1:
                 next_index = 0
-            next_time = (w["tn"] + 2 * pri_data + (2 * w["cm_trans"] if crossing else 0)) & M64
+            next_time = (w["tn"] + 2 * pri_step + (2 * w["cm_trans"] if crossing else 0)) & M64
             s["rd_count"] = 0
             s["t_ok"] = 1
             s["tn"], s["kn"], s["idx"], s["bn"] = next_time, (w["kn"] + 1) & M32, next_index, next_banks
+            tn_wrote[cyc] = True
             if w["alloc_flag"] and slots[w["alloc_slot"]] is not None:
-                slots[w["alloc_slot"]]["pri"] = pri_data & 0xFFFF
+                slots[w["alloc_slot"]]["pri"] = pri_step & 0xFFFF
             if crossing:
                 cm_done = True
                 s["cm_state"] = 0
                 s["ep"] = (next_time, (w["kn"] + 1) & M32, next_index)
+        # decided in this cycle, carried out in the next with the epoch of this cycle
         start_ok = (w["mode"] == 0 and run_level and w["config_ok"] and not w["rd_pend"]
-                    and w["rd_count"] == 0 and epoch_args[2] < banks[w["bn"] & 1]["PRI_LEN"])
-        if start:
-            if start_ok:
-                et = epoch_args[0] & ~1
-                s["mode"], s["t_ok"] = 1, 1
-                s["tn"], s["kn"], s["idx"] = et, epoch_args[1], epoch_args[2]
-                s["ep"] = (et, epoch_args[1], epoch_args[2])
-            else:
-                s["start_err"] = 1
+                    and w["rd_count"] == 0 and go_now is None
+                    and epoch_args[2] < banks[w["bn"] & 1]["PRI_LEN"])
+        if start and not start_ok:
+            s["start_err"] = 1
+        if start_go is not None:
+            et = start_go[0] & ~1
+            s["mode"], s["t_ok"] = 1, 1
+            s["tn"], s["kn"], s["idx"] = et, start_go[1], start_go[2]
+            tn_wrote[cyc] = True
+            s["ep"] = (et, start_go[1], start_go[2])
+        start_go = tuple(epoch_args) if start and start_ok else None
         if not run_level:
             s["mode"] = 0
 
@@ -359,8 +381,13 @@ def simulate(commands, cycles, ref_edges=(), pps_edges=(), tps=120_000_000,
             s["cm_count"], s["cm_trans"], s["cm_groups"] = cm_args[0], cm_args[1], cm_args[2] & 0x7F
             s["cm_offset"], s["cm_unchecked"] = 0, 0
             res.commits.append(dict(request=cyc))
-        check_end = w["cm_state"] == 1 and cc["done"]
-        if check_end:
+        # The engine runs again until two successive passes give the same result.
+        check_end = w["cm_state"] in (1, 3) and cc["done"]
+        result = (cc["fail"], cc["reason"], cc["entry"], cc["offset"])
+        if check_end and not (w["cm_state"] == 3 and result == w["cm_result"]):
+            s["cm_state"], s["cm_result"] = 3, result
+            cc_start = True
+        elif check_end:
             refuse = cc["fail"] and not check_off
             late = w["mode"] != 0 and s32(w["kn"] + (0 if w["t_ok"] else 1) - w["cm_count"]) >= 0
             accept = not refuse and not late
@@ -385,20 +412,23 @@ def simulate(commands, cycles, ref_edges=(), pps_edges=(), tps=120_000_000,
         # check sequencer, from the state of this cycle
         cv = dict(cc)
         cn = dict(cc)
+        cn["e1"] = None
+        cn["e2"] = cv["e1"] if cv["phase"] in (2, 3) else None
         cn["done"] = 0
         sum_old, sum_new = sums
-        if cc_start:
-            cn.update(phase=1, prep=0, boundary=int(w["config_ok"] and w["mode"] != 0), fail=0,
-                      reason=0, entry=0, offset=0)
+        start_now, boundary_now = engine_start
+        engine_start = (cc_start, int(w["config_ok"] and w["mode"] != 0))
+        if start_now:
+            cn.update(phase=1, prep=0, boundary=boundary_now, fail=0, reason=0, entry=0, offset=0)
         elif cv["phase"] == 1:
-            cn["prep"] = 1
-            if cv["prep"]:
+            cn["prep"] = cv["prep"] + 1
+            if cv["prep"] == PREP_LAST:
                 r = shape_failure(sum_new)
                 if r:
                     cn.update(phase=0, done=1, fail=1, reason=r)
                 else:
                     cn.update(phase=2, m=0, s=0, i=0, idx=0, o=0, waiting=0, wait_count=0)
-        elif cv["phase"] == 2:
+        elif cv["phase"] in (2, 3):
             toggled = (w["bn"] ^ (w["bn"] ^ w["cm_groups"])) & 1
             seq_len = sum_new.length if cv["m"] == 0 else sum_old.length
             if cv["waiting"]:
@@ -412,16 +442,15 @@ def simulate(commands, cycles, ref_edges=(), pps_edges=(), tps=120_000_000,
                 o = cv["o"] + pri_data
                 if cv["m"] != 0 and cv["i"] == cv["m"] - 1:
                     o += w["cm_trans"]
-                r = step_failure(o, j, c0, cj)
+                # the verdict follows two ticks later, the step advances at once
+                cn["e1"] = (step_failure(o, j, c0, cj), cv["s"], cv["m"])
                 last_step = cv["i"] == 7
                 last_start = cv["s"] + 1 >= seq_len
                 last_set = cv["m"] == 8 or (cv["m"] == 0 and not cv["boundary"])
                 next_len = sum_old.length if (cv["m"] != 0 and (cv["i"] + 1 < cv["m"] or not toggled)) \
                     else sum_new.length
-                if r:
-                    cn.update(phase=0, done=1, fail=1, reason=r, entry=cv["s"], offset=cv["m"])
-                elif last_step and last_start and last_set:
-                    cn.update(phase=0, done=1)
+                if last_step and last_start and last_set:
+                    cn["phase"] = 3
                 elif last_step:
                     cn["i"], cn["o"] = 0, 0
                     if last_start:
@@ -441,6 +470,11 @@ def simulate(commands, cycles, ref_edges=(), pps_edges=(), tps=120_000_000,
                 new_table = cn["m"] == 0 or cn["i"] >= cn["m"]
                 vec = (w["bn"] ^ w["cm_groups"]) if new_table else w["bn"]
                 reads[cyc] = (vec & 1, cn["idx"])
+            if cv["e2"] is not None and cv["e2"][0]:
+                r, es, em = cv["e2"]
+                cn.update(phase=0, done=1, fail=1, reason=r, entry=es, offset=em)
+            elif cv["e2"] is not None and cv["phase"] == 3:
+                cn.update(phase=0, done=1)
         cc = cn
         # summaries are registered from this cycle's banks
         sums = (summary_of(banks, w["bn"]), summary_of(banks, w["bn"] ^ w["cm_groups"]))

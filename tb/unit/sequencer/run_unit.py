@@ -16,7 +16,7 @@ TPS = 12_000
 NAMES = ["PRI_LEN", "TX_LEN", "RANGE_DELAY", "WIN_DELAY", "WIN_LEN", "CHAN_EN", "ATTEN", "TONE_LEN",
          "INT_DELAY"]
 CHANNEL_NAMES = {"WIN_DELAY", "WIN_LEN", "ATTEN", "TONE_LEN", "INT_DELAY"}
-CORE_W, CC_W, SW = 891, 68, 1172
+CORE_W, SW = 906, 1119
 
 
 class Case:
@@ -28,6 +28,7 @@ class Case:
         self.ref_edges = []
         self.pps_edges = []
         self.upsets = []
+        self.hold_upsets = []
         self.expect_accept = []
         self.checks = []
 
@@ -78,6 +79,10 @@ class Case:
     def upset(self, cycle, copy, index):
         self.upsets.append((cycle, copy, index))
         self.at(cycle, f"U {copy} {index}", offset=1500)
+
+    def hold_upset(self, cycle, hold, copy, index):
+        self.hold_upsets.append((cycle, hold, copy, index))
+        self.at(cycle, f"H {hold} {copy} {index}", offset=1500)
 
     def reference(self, first, last, skip=()):
         for e in range(first, last, 12):
@@ -196,10 +201,68 @@ def case_reload():
 def case_upset():
     case = Case("upset", 34000)
     base_setup(case)
-    picks = [(5000, 1, 3), (7001, 1, 200), (9002, 2, 500), (11003, 0, 890), (13004, 1, 1000),
-             (15005, 2, 1171), (17006, 1, 700), (19007, 0, 960), (21008, 2, 100), (23009, 1, 1100)]
+    # core state below CORE_W, time counter above it
+    picks = [(5000, 1, 3), (7001, 1, 200), (9002, 2, 500), (11003, 0, 905), (13004, 1, 947),
+             (15005, 2, 1118), (17006, 1, 700), (19007, 0, 907), (21008, 2, 100), (23009, 1, 1047)]
     for cycle, copy, index in picks:
         case.upset(cycle, copy, index)
+    return case
+
+
+def case_upset_hold():
+    case = Case("upset_hold", 34000)
+    base_setup(case)
+    # Every bit of a descriptor copy or compare register is hit once somewhere in the run,
+    # while gates are open and descriptors are shown.
+    widths = [60, 77, 77, 77, 77, 114]
+    cycle = 5003
+    for n in range(120):
+        hold = n % 6
+        copy = (n // 6) % 4
+        index = (n * 37) % widths[hold]
+        case.hold_upset(cycle, hold, copy, index)
+        cycle += 157
+    return case
+
+
+def case_random(seed):
+    # Commits of random windows, delays and tables while the schedule runs, some refused.
+    # The host writes only the inactive bank, after the old one has drained, so the model
+    # is run after each commit to learn whether it was taken.
+    import random
+    rnd = random.Random(seed)
+    case = Case(f"random{seed}", 90000)
+    base_setup(case)
+    cyc = 6000
+    bank = 0
+    while cyc < 75000:
+        cfg = dict(BASE)
+        tame = rnd.random() < 0.7
+        cfg["TX_LEN"] = rnd.choice([20, 40, 80])
+        cfg["RANGE_DELAY"] = rnd.randrange(150, 400) if tame else rnd.randrange(200, 4000)
+        cfg["WIN_DELAY"] = [rnd.randrange(0, 200 if tame else 400) for _ in range(4)]
+        cfg["WIN_LEN"] = [rnd.randrange(20, 350 if tame else 700) for _ in range(4)]
+        cfg["CHAN_EN"] = rnd.randrange(1, 16)
+        cfg["INT_DELAY"] = [rnd.randrange(0, 300) for _ in range(4)]
+        cfg["TONE_LEN"] = [rnd.randrange(0, 30) for _ in range(4)]
+        groups = (1 << seq.G_WINDOW) | (1 << seq.G_ALIGN) | (1 << seq.G_TONE) | (1 << seq.G_SCHED)
+        table = [rnd.randrange(1000 if tame else 700, 1300) for _ in range(rnd.randrange(1, 6))]
+        at = case.table(cyc, bank, table)
+        cfg["PRI_LEN"] = len(table)
+        case.config(at, bank, cfg)
+        ahead = rnd.randrange(3, 7)
+        count = 100 + (at - 2000 + 1024) // 2000 + ahead
+        case.commit(at + 10, count, rnd.choice([0, 0, 300, 1500, 3500, 4000]), groups)
+        res = seq.simulate(case.cmds, at + 40000, case.ref_edges, case.pps_edges, tps=TPS)
+        if res.commits[-1].get("accepted"):
+            # wait until every slot of the old banks is released
+            old = [p for p in res.pulses if p["banks"] >> seq.G_WINDOW & 1 == bank ^ 1]
+            slot_free = [cyc_r for cyc_r, slot in res.releases
+                         if any(p["slot"] == slot and p["cycle"] < cyc_r for p in old[-8:])]
+            bank ^= 1
+            cyc = max([at + 2500 * ahead + 12000] + slot_free) + 100
+        else:
+            cyc = at + rnd.randrange(3000, 6000)
     return case
 
 
@@ -224,7 +287,8 @@ def case_reference_loss():
 
 
 CASES = [case_dither, case_commit_groups, case_transition, case_guard, case_interlock,
-         case_time_load, case_reload, case_upset, case_reference_loss]
+         case_time_load, case_reload, case_upset, case_upset_hold, case_reference_loss,
+         lambda: case_random(1), lambda: case_random(2)]
 
 
 def expected(case):
@@ -263,8 +327,13 @@ def compare(case, res, log):
 
     if "ERROR" in log:
         errors.extend(" ".join(e) for e in log["ERROR"])
-    if "DIVERGE" in log:
-        errors.append(f"copies diverge at cycles {[d[0] for d in log['DIVERGE']][:5]}")
+    # An upset descriptor copy feeds one sequencer copy, whose state may then differ for
+    # exactly one cycle, two cycles after the upset, before the vote repairs it.
+    diverge = [d[0] for d in log.get("DIVERGE", [])]
+    allowed = {cyc + 2 for cyc, _, _, _ in case.hold_upsets}
+    lasting = [c for c in diverge if c not in allowed or c - 1 in diverge]
+    if lasting:
+        errors.append(f"copies diverge at cycles {lasting[:5]}")
     if "END" not in log:
         errors.append("testbench did not finish")
         return errors
@@ -321,6 +390,10 @@ def compare(case, res, log):
                 errors.append(f"attenuation of channel {c} at window of pulse {p['k']}: rtl "
                               f"{None if value is None else (value >> 5 * c) & 31} model {word}")
                 break
+
+    hits = [h for h in log.get("HOLD_UPSET", [])]
+    if len(hits) != len(case.hold_upsets):
+        errors.append(f"{len(hits)} of {len(case.hold_upsets)} descriptor upsets applied")
 
     for cycle, copy, index in case.upsets:
         rep = [r for r in log.get("REPAIRED", []) if r[0] == cycle + 1]

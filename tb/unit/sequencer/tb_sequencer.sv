@@ -188,6 +188,19 @@ module tb_sequencer #(
           $fdisplay(logf, "REPAIRED %0d %0d", cycle,
                     dut.state_a == dut.state_b && dut.state_b == dut.state_c);
         end
+        "H": begin
+          // descriptor hold: 0 tx, 1..4 rx of channel 0..3, 5 line; copy 3 is the compare register
+          code = $fscanf(stim, "%d %d %d", a0, a1, a2);
+          case (a0)
+            0:       dut.u_events.u_tx.upset(int'(a1), int'(a2));
+            1:       dut.u_events.g_rx[0].u_rx.upset(int'(a1), int'(a2));
+            2:       dut.u_events.g_rx[1].u_rx.upset(int'(a1), int'(a2));
+            3:       dut.u_events.g_rx[2].u_rx.upset(int'(a1), int'(a2));
+            4:       dut.u_events.g_rx[3].u_rx.upset(int'(a1), int'(a2));
+            default: dut.u_events.u_ln.upset(int'(a1), int'(a2));
+          endcase
+          $fdisplay(logf, "HOLD_UPSET %0d %0d %0d %0d", cycle, a0, a1, a2);
+        end
         "T": begin
           $fdisplay(logf, "TICK %0d %0d", cycle, tick);
         end

@@ -1,0 +1,52 @@
+// Descriptor records passed from the sequencer's derived pipeline to its copies and ports.
+`default_nettype none
+
+package seq_pkg;
+
+  typedef struct packed {
+    logic        valid;        // slot valid in the snapshot
+    logic [2:0]  slot;
+    logic        gen;          // bit 3 of the pulse count, tells a reused slot apart
+    logic [31:0] start;        // T_k/2
+    logic [15:0] len;
+    logic [6:0]  banks;
+  } tx_desc_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [2:0]  slot;
+    logic        gen;
+    logic [31:0] start;        // M_c
+    logic [15:0] len;
+    logic        en;
+    logic [10:0] tone;
+    logic [4:0]  atten;
+    logic [6:0]  banks;
+  } rx_desc_t;
+
+  typedef struct packed {
+    logic        valid;        // slot valid and its PRI entry written
+    logic [2:0]  slot;
+    logic        gen;
+    logic [31:0] ustart;
+    logic [15:0] len;
+    logic [6:0]  banks;
+    logic [31:0] count;
+    logic [5:0]  index;
+    logic [15:0] pri;
+  } ln_desc_t;
+
+  // configuration summary of one bank vector for the commit check
+  typedef struct packed {
+    logic [6:0]       len;
+    logic [15:0]      tx;
+    logic [3:0]       en;
+    logic [3:0][20:0] a;       // window start after the transmit
+    logic [3:0][21:0] b;       // window end after the transmit
+    logic [22:0]      us;      // line start after the transmit
+    logic [22:0]      ue;      // line end after the transmit
+  } cc_sum_t;
+
+endpackage
+
+`default_nettype wire

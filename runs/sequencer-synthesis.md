@@ -78,7 +78,7 @@ the candidates we see:
 ## TMR netlist check
 
 ```
-make tmr-sequencer
+make tmr-sequencer   (netlist before the last change, copies 3,776 LUT4)
   normal:  u_copy_a 6,760 LUT4 1,587 CCU2C 2,468 FF, u_copy_b 6,753 / 1,587 / 2,468,
            u_copy_c 6,765 / 1,588 / 2,468; sequencer 21,063 LUT4, 7,524 FF; three copies present
   merged:  u_copy_a 5,103 LUT4, u_copy_b 2,904 LUT4, u_copy_c 5,795 LUT4; sequencer 14,519 LUT4;
@@ -130,3 +130,141 @@ testbench compares commit results by cycle, so the model must change with them.
 
 - Whole-slice synthesis with `--keep-hierarchy`. Only its elaboration was run.
 - Timing with the copies in their floorplan regions. Out of context, the placer puts them anywhere.
+
+# Sequencer restructure for timing and size
+
+The sequencer met 36 MHz out of context against a 160 MHz aim, and the whole slice must run
+core_clk at 120 MHz. It also took 21,044 LUT4 and 4,763 CCU2C.
+
+## Cause
+
+Every copy of `seq_core` formed all derived values itself from the vote: the tx, rx and line
+descriptors, the line span, the window starts, the commit check summaries and the check steps.
+Each of these hung directly off the vote, so the vote's crossing between copies (1 to 2 ns of
+routing) came on top of 60 or more logic steps. The worst path ran from a state flip-flop of
+one copy, through the vote in another, the slot read `sb[lnp]`, the parameter select and the
+four-channel line span, to `lnq_len`. The same logic existed three times, and the commit check
+(2,679 LUT4 per copy) was the largest part of it.
+
+Once the derived values were moved out, the next worst paths were all of one kind: a decision
+formed from the vote (allocation due, step, start, crossing, the check's next read address)
+that then selects hundreds of state bits spread over the die. Their routing alone took 6 to 8 ns.
+
+## Fix
+
+- `seq_events` (new) forms the descriptors once, from the vote formed in `u_copy_a`,
+  registered on entry. Slot read, parameter select, window offset and start take one tick
+  each, the line span nine. Each result goes to `seq_hold`: three kept copies that load only
+  while two successive results agree, compared against the value being loaded. The ports
+  take the vote of the three, and each copy times its events from its own copy.
+- `commit_check` is one engine. The copies run it until two successive passes agree and keep
+  the result of each pass in their voted state (15 bits). Its summaries are formed in six
+  registered steps, every rule is a compare of the offset against a registered threshold, the
+  verdict comes two ticks after the step, the next read address is planned ahead, and its
+  inputs are registered.
+- In the copies, the distance of the next tick's half-sample count from each event start is
+  registered (carry-save over the counter, the prepared step and the start). The time counter
+  prepares its step a tick ahead. The allocation test is formed in two registered 32-bit
+  halves. Allocation, step and start are decided a tick ahead into registers of the copy, and
+  the next transmit time is formed in the data tick for both outcomes of the crossing test.
+- `scripts/check_tmr.py` counts `u_events` and `u_check` apart and takes the 80% share of the
+  copies over the LUT4 outside them.
+
+Cycle changes, mirrored in `model/bfmodel/sequencer.py`: a pulse is allocated three ticks
+later (1021 ticks before T_k), the step comes one tick after its table data, a start one tick
+after `sched_start`, and `cm_ack` after two passes, each with eleven ticks of preparation and
+the verdict two ticks after its step. The lead rule of the check asks for 264 samples instead of
+256, because an rx descriptor now appears 8 ticks (4 samples) after the end of the previous
+window instead of right after it. With the
+old and new model run on the unit cases, the pulse list, tx, rx and line descriptors, TRM pin
+edges, commit outcomes and epochs are the same. Only the cycles of `cm_ack`, `cm_done` and the
+allocations move. The port list of `sequencer` is unchanged.
+
+## Results
+
+`synth_ecp5 -nowidelut` with the copies kept, `make ooc-sequencer` (nextpnr-ecp5 at 160 MHz,
+seeds 1 and 2). "Before" is the state at the top of this record.
+
+| | before | after |
+|---|---|---|
+| LUT4 | 21,044 | 16,418 |
+| CCU2C | 4,763 | 3,188 |
+| LUT4 + 2 x CCU2C | 30,570 | 22,794 |
+| nextpnr TRELLIS_COMB | 32,240 | 23,796 |
+| TRELLIS_FF | 7,524 | 14,163 |
+| one copy, LUT4 / CCU2C / FF | 6,760 / 1,587 / 2,468 | 3,769 / 598 / 1,996 |
+| `u_events`, LUT4 / CCU2C / FF | (in the copies) | 3,172 / 297 / 5,498 |
+| `u_check`, LUT4 / CCU2C / FF | 3 x 2,679 LUT4-equivalent | 1,521 / 1,097 / 2,557 |
+| top level: voters, PRI table port, TRM registers | 785 LUT4, 120 FF | 419 LUT4, 120 FF |
+| synthesis time | 191 s | 94 to 110 s |
+| Fmax seed 1 / seed 2 | 36.27 / 35.56 MHz | 110.20 / 113.33 MHz |
+
+```
+seed 1  Max frequency for clock 'clk': 110.20 MHz (FAIL at 160.00 MHz)
+seed 2  Max frequency for clock 'clk': 113.33 MHz (FAIL at 160.00 MHz)
+```
+
+The steps on the way, seed 1 / seed 2 with the same flow: descriptors and check engine moved
+out, 76.92 / 74.99 MHz; event distances carry-save, next transmit time, step and engine start
+registered, seed 2 88.30 MHz (seed 1 not kept); allocation and start decided a tick ahead,
+92.77 / 88.85 MHz; the check's next read address planned and its inputs registered,
+106.11 / 111.81 MHz; the slot bits under each pointer registered, the figures above.
+
+The flip-flops doubled. The pipelines carry each descriptor record through their steps so that
+fields and results always come from one snapshot, and the descriptor copies hold three times
+482 bits. Flip-flops are not the scarce resource on the device (14,163 of 83,640), and we left
+them so.
+
+The LUT4 of a copy now go to the vote and reload of its 1,119 state bits (about 1,100), the slot
+writes and pointer selects, the five event distances (carry-save, about 330 LUT4 and 85 CCU2C),
+the time counter, the allocation test and the next transmit time (three 64-bit adders). The
+requirement row gives 7,500 LUT4 to sequencer, time counter, register file and voters together.
+The sequencer alone now takes 16,418 LUT4 plus 3,188 CCU2C, and the register file about 8,000,
+so the row stays missed by about a factor of three. Moving the 560 slot bits into SECDED RAM,
+as proposed above, would remove their vote and write logic from all three copies and the
+8-way slot reads from `u_events`.
+
+## Timing left
+
+The sequencer does not yet reach the 120 MHz core clock out of context, and it is far from the
+160 MHz aim. Both seeds end in a copy with four to six LUT levels after the vote. Seed 2 runs
+from `kn` through the vote, the slot-free select and the allocation decision into `alloc_we_q`
+(8.82 ns, 7 ns of it routing, the voted `kn` also feeds `u_events` and is pulled across the
+die). Seed 1 runs from the mark phase through the time counter's next state into the prepared
+step `adv_q` (9.07 ns). Before the last change the worst path was the slot select under an rx
+pointer (9.42 ns). The placer spreads one copy over 30 to 60 columns, so every hop costs 1.5 to
+2 ns. What remains, in our view: place each copy in its own region, give `u_events` its own
+register of `kn` in the copy, and form the slot-free and phase-11 decisions one tick earlier,
+as was done for allocation, step and start.
+
+## TMR netlist check
+
+```
+make tmr-sequencer   (netlist before the last change, copies 3,776 LUT4)
+  normal:  u_copy_a 3,784 LUT4 598 CCU2C 1,966 FF, u_copy_b 3,776 / 598 / 1,966,
+           u_copy_c 3,776 / 598 / 1,966; u_events 3,172 / 297 / 5,498;
+           u_check 1,524 / 1,097 / 2,557; three copies present
+  merged:  u_copy_a 3,617 LUT4, u_copy_b 2,401, u_copy_c 2,326; FF 1,851 / 1,870 / 1,977;
+           FAIL: copies missing or merged: u_copy_b (lut), u_copy_c (lut), u_copy_a (ff),
+           u_copy_b (ff); exit 1 (expected)
+```
+
+## Checks
+
+- `make unit-sequencer`: 12 of 12 cases pass. New cases: `upset_hold` (120 flips in the
+  descriptor copies and compare registers) and `random1`, `random2` (random windows, delays,
+  channel sets, tables and transitions committed while running; 17 commits with refusals by
+  guard, lead and gap at offsets 0 and 1 and six accepted change-overs).
+- `upset_hold` fails as intended when the descriptor copies are not voted (pins and rx
+  descriptors differ) and when the agreement test is removed (tx lead errors, wrong
+  descriptors). The new RTL against the old model fails on the cycles of `cm_ack` and `cm_done`.
+- `make lint-sequencer` is clean, `iverilog -g2012` and `read_slang` accept the RTL.
+- The model tests (`pytest tests/`, 524) pass with the changed model.
+
+## Not checked
+
+- An upset inside the check engine. The time redundancy (a third pass when two disagree) has
+  no test, because the unit testbench compares `cm_ack` by cycle with the model.
+- Whole-slice synthesis and timing with the new files, and timing with the copies in regions.
+- The rx descriptor lead at the limit of the lead rule. The unit cases keep far more than 256
+  samples.
