@@ -9,16 +9,16 @@ REGIONS = {
     "left":   (0, 0, 46, 95),
     "middle": (47, 0, 76, 95),
     "right":  (77, 0, 126, 95),
-    "ctrl0":  (47, 0, 76, 19),
-    "ctrl1":  (47, 38, 76, 56),
-    "ctrl2":  (47, 76, 76, 95),
+    "ctrl0":  (25, 0, 46, 40),
+    "ctrl1":  (47, 28, 76, 62),
+    "ctrl2":  (77, 0, 98, 40),
 }
 
 # ASSIGNMENT (first matching cell-name prefix wins)
 ASSIGN = [
-    (r"^u_seq\.u_copy0\.", "ctrl0"),
-    (r"^u_seq\.u_copy1\.", "ctrl1"),
-    (r"^u_seq\.u_copy2\.", "ctrl2"),
+    (r"^u_seq\.u_copy_?[0a]\.", "ctrl0"),
+    (r"^u_seq\.u_copy_?[1b]\.", "ctrl1"),
+    (r"^u_seq\.u_copy_?[2c]\.", "ctrl2"),
     (r"^u_chan0\.", "left"),
     (r"^u_chan1\.", "left"),
     (r"^u_chan2\.", "right"),
@@ -63,9 +63,9 @@ for cell_name, cell in ctx.cells:
             matched[pattern] += 1
             break
 
-# Control copies also load the middle region they sit in.
-for copy in ("ctrl0", "ctrl1", "ctrl2"):
-    demand["middle"].update(demand[copy])
+# Each control copy also loads the column region it sits in.
+for copy, column in (("ctrl0", "left"), ("ctrl1", "middle"), ("ctrl2", "right")):
+    demand[column].update(demand[copy])
 
 failed = False
 print("preplace: region demand against bels")

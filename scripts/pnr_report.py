@@ -1,0 +1,134 @@
+#!/usr/bin/env python3
+"""Summarise a nextpnr-ecp5 run: clocks, hold, utilisation and worst paths; draw the placement."""
+import argparse
+import json
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+# Every clock of the slice and its required frequency in MHz (doc/interface.rst, Clocks).
+REQUIRED = {
+    "core_clk": 120.0,
+    "ctrl_clk": 50.0,
+    "adc_sclk": 120.0,
+    "adc_eclk": 240.0,
+    "link_eclk": 240.0,
+}
+
+GROUPS = [
+    (r"^u_seq\.u_copy_?[0a]\.", "control copy 0", "#d62728"),
+    (r"^u_seq\.u_copy_?[1b]\.", "control copy 1", "#ff7f0e"),
+    (r"^u_seq\.u_copy_?[2c]\.", "control copy 2", "#bcbd22"),
+    (r"^u_chan0\.", "channel 0", "#1f77b4"),
+    (r"^u_chan1\.", "channel 1", "#17becf"),
+    (r"^u_chan2\.", "channel 2", "#2ca02c"),
+    (r"^u_chan3\.", "channel 3", "#98df8a"),
+    (r"^u_sum\.", "weighted sum", "#9467bd"),
+    (r"^u_framer\.", "framer", "#8c564b"),
+    (r"^u_(regs|host)\.", "registers and host", "#e377c2"),
+    (r"", "other", "#7f7f7f"),
+]
+
+
+def clock_kind(name):
+    for kind in REQUIRED:
+        if kind in name:
+            return kind
+    return None
+
+
+def parse_log(text):
+    fmax = {}
+    for match in re.finditer(r"Max frequency for clock +'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", text):
+        fmax[match.group(1)] = (float(match.group(2)), match.group(3), float(match.group(4)))
+    hold = len(re.findall(r"Hold time violation", text))
+    utilisation = {}
+    for match in re.finditer(r"Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+(\d+)%", text):
+        utilisation[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+    return fmax, hold, utilisation
+
+
+def plot(placed, out_png):
+    import matplotlib
+    matplotlib.use("Agg")
+    import matplotlib.pyplot as plt
+
+    design = json.loads(Path(placed).read_text())
+    module = next(iter(design["modules"].values()))
+    points = {label: ([], []) for _, label, _ in GROUPS}
+    for name, cell in module["cells"].items():
+        bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
+        match = re.match(r"X(\d+)/Y(\d+)/", bel)
+        if not match:
+            continue
+        for pattern, label, _ in GROUPS:
+            if re.match(pattern, name):
+                points[label][0].append(int(match.group(1)))
+                points[label][1].append(int(match.group(2)))
+                break
+    figure, axes = plt.subplots(figsize=(6.3, 4.8), dpi=100)
+    for _, label, colour in GROUPS:
+        xs, ys = points[label]
+        if xs:
+            axes.scatter(xs, ys, s=1, c=colour, label=f"{label} ({len(xs)})", linewidths=0)
+    axes.set_xlim(0, 127)
+    axes.set_ylim(96, 0)
+    axes.set_xlabel("x")
+    axes.set_ylabel("y")
+    for edge in (46.5, 76.5):
+        axes.axvline(edge, color="black", linewidth=0.5)
+    axes.legend(fontsize=6, markerscale=6, loc="upper left", bbox_to_anchor=(1.0, 1.0))
+    figure.tight_layout()
+    figure.savefig(out_png)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("log", type=Path)
+    parser.add_argument("--placed", type=Path)
+    parser.add_argument("--png", type=Path)
+    args = parser.parse_args()
+
+    if not args.log.exists():
+        sys.exit(f"pnr_report: {args.log} missing")
+    text = args.log.read_text(errors="replace")
+    fmax, hold, utilisation = parse_log(text)
+    if not fmax:
+        sys.exit("pnr_report: no clock frequencies in the log (run incomplete?)")
+    if "Program finished normally" not in text and "Routing complete" not in text:
+        sys.exit("pnr_report: the run did not finish routing")
+
+    failed = False
+    print("| Clock | Fmax (MHz) | Required (MHz) | Result |")
+    print("|---|---|---|---|")
+    seen = Counter()
+    for clock, (achieved, verdict, constraint) in sorted(fmax.items()):
+        kind = clock_kind(clock)
+        required = REQUIRED.get(kind, constraint)
+        seen[kind] += 1
+        ok = achieved >= required and verdict == "PASS"
+        failed |= not ok
+        print(f"| {clock} | {achieved:.1f} | {required:.1f} | {'met' if ok else 'MISSED'} |")
+    for kind in REQUIRED:
+        if not seen[kind]:
+            print(f"pnr_report: no clock named like {kind} in the report")
+            failed = True
+    print()
+    print(f"Hold violations reported: {hold}")
+    failed |= hold > 0
+    print()
+    print("| Resource | Used | Available |")
+    print("|---|---|---|")
+    for resource in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "TRELLIS_IO",
+                     "IOLOGIC", "SIOLOGIC", "EHXPLLL", "ECLKSYNCB", "CLKDIVF", "DCSC"):
+        if resource in utilisation:
+            used, available = utilisation[resource]
+            print(f"| {resource} | {used} | {available} |")
+    if args.placed and args.png:
+        plot(args.placed, args.png)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
