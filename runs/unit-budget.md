@@ -1,0 +1,32 @@
+# Units alone against the requirement table
+
+Each unit was synthesized alone with `synth_ecp5 -nowidelut` and placed out of context by its
+`make ooc-<unit>` target at a 160 MHz aim (a third above the 120 MHz core clock). The figures are
+copied from the unit records named in the last column; nothing here was rerun. TRELLIS_COMB counts
+every packed LUT position, the two of each carry cell included, and is the figure to hold against a
+LUT row. Rows of the requirement table cover four channels; the per-channel share is the row divided
+by four.
+
+| Unit | Fmax (MHz) | LUT (COMB or LUT4 + 2 CCU2C) | EBR | MULT | Requirement share | Record |
+|---|---|---|---|---|---|---|
+| ADC capture, one channel (placed on its pins) | 190 adc_sclk, 202 core_clk | 581 | 0 | 0 | 700 LUT | doc/spec/capture.rst |
+| DDC and decimator, one channel | 165.2 / 168.7 | 2,975 LUT4 | 4 | 12 | 3,200 LUT, 4 EBR, 14 MULT | runs/ddc-unit-timing-figures.md |
+| Calibration, one channel | 147.5 / 137.1 | 3,224 LUT4 | 6 | 6 | 2,400 LUT, 4 EBR, 6 MULT | runs/calib-unit-timing-figures.md |
+| Aligner, one channel | 166.9 / 171.0 | 1,959 | 9 | 9 | 1,600 LUT, 8 EBR, 7 MULT | runs/aligner-wsum-unit-timing-figures.md |
+| Weighted sum | 173.1 / 173.1 | 2,047 | 20 | 6 | 3,500 LUT, 24 EBR, 6 MULT | runs/aligner-wsum-unit-timing-figures.md |
+| Framer and line buffers | 162.4 / 167.6 | 2,004 | 16 | 0 | 2,200 LUT, 16 EBR | doc/spec/framer.rst |
+| Host port, register file, scrubber | 131.4 / 130.0 core, 125.9 / 135.5 ctrl | 9,985 LUT4 + 530 | 2 | 0 | 1,200 + 3,000 LUT and part of 7,500 | runs/regfile-timing.md |
+| Sequencer, time counter, commit check | 110.2 / 113.3 | 23,796 | 2 | 0 | 7,500 LUT with the register file | runs/sequencer-synthesis.md |
+
+Where a row is missed:
+
+- Calibration is 35% over its LUT share and misses the 160 MHz aim (the SECDED decode of the table
+  word is the worst path). Its EBR count is 6, as the specification counts it (two more than the row,
+  for the tone NCO table).
+- The aligner is 22% over its LUT share; the triplicated working coefficient sets of both banks take
+  about 340 packed LUTs a channel. It uses 9 EBR and 9 multipliers, as the specification counts them.
+- The register file keeps both banks of every banked register in triplicated flip-flops, about 4,150
+  LUT4 and 6,200 FF, and its read multiplexers take about 3,150 LUT4. The design review's remedy
+  (inactive banks in scrubbed SECDED RAM) is not built.
+- The sequencer is three times its share on its own, mostly voting and reloading 1,119 state bits in
+  each copy, and it misses the 120 MHz core clock out of context.
