@@ -9,7 +9,7 @@ export TERM := xterm
 
 .PHONY: ci lpf check-pins test-model plant
 
-ci: check-pins test-model unit-lib plant sim-ci pack
+ci: check-pins test-model unit-lib plant lint sim-ci pack
 
 -include $(wildcard mk/*.mk)
 

@@ -295,10 +295,7 @@ module bf_top
   logic [53:0] sum_unused;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Stand-in for a hazard of the sum: in the two ticks after a take it still judges the new line
-  // by the previous line's start, and a take on an odd tick releases the line at once. Offering
-  // lines on even ticks only avoids it until the sum is fixed.
-  assign sum_valid = ln_sp != ln_wp && !tick[0];
+  assign sum_valid = ln_sp != ln_wp;
   assign frm_valid = ln_fp != ln_wp;
   assign {sum_slot, sum_ustart, sum_len, sum_banks, sum_unused} = sum_entry;
   assign {frm_slot, frm_ustart, frm_len, frm_banks, frm_count, frm_pri_index, frm_pri} = frm_entry;

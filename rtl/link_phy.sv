@@ -8,7 +8,9 @@ module link_phy #(
   input  logic        core_clk,      // SCLK of every gearbox
   input  logic        rst,
   input  logic        link_pll_clk,  // PLL A CLKOP, 240 MHz
-  input  logic [39:0] word,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [39:0] word,          // bits of lanes outside OWN are not read
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [9:0]  link_data,     // lanes outside OWN are tied low
   output logic        link_clk
 );
@@ -18,33 +20,43 @@ module link_phy #(
 
   ECLKSYNCB sync (.ECLKI(link_pll_clk), .STOP(1'b0), .ECLKO(eclk));
 
-  // WORD REGISTER
-  logic [39:0] word_q;
-
-  always_ff @(posedge core_clk or posedge rst)
-    if (rst)
-      word_q <= '0;
-    else
-      word_q <= word;
-
   // DATA LANES
   // D0 leaves first, so lane k sends word bits 4k+3 down to 4k.
   for (genvar k = 0; k < 10; k++) begin : g_lane
     if (OWN[k]) begin : g_own
-      logic q;
+      logic [3:0] bits_q;
+      logic       q;
+
+      always_ff @(posedge core_clk or posedge rst)
+        if (rst)
+          bits_q <= '0;
+        else
+          bits_q <= word[4*k +: 4];
 
       ODDRX2F gear (
         .SCLK(core_clk),
         .ECLK(eclk),
         .RST (rst),
-        .D0  (word_q[4*k + 3]),
-        .D1  (word_q[4*k + 2]),
-        .D2  (word_q[4*k + 1]),
-        .D3  (word_q[4*k]),
+        .D0  (bits_q[3]),
+        .D1  (bits_q[2]),
+        .D2  (bits_q[1]),
+        .D3  (bits_q[0]),
         .Q   (q)
       );
 
-      link_out_delay #(.USE(OUT_DELAY)) out (.a(q), .z(link_data[k]));
+      // Zero delay. nextpnr promotes the edge clocks of I/O cells that carry a DELAYF after all
+      // others, which is what puts the bank 3 lanes behind ADC 3 on that bank's ECLK1.
+      if (OUT_DELAY) begin : g_delay
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic cflag;
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) delay (
+          .A (q), .LOADN (1'b1), .MOVE (1'b0), .DIRECTION (1'b0), .Z (link_data[k]), .CFLAG (cflag)
+        );
+      end else begin : g_wire
+        assign link_data[k] = q;
+      end
     end else begin : g_other
       assign link_data[k] = 1'b0;
     end
@@ -65,28 +77,19 @@ module link_phy #(
       .Q   (q)
     );
 
-    link_out_delay #(.USE(OUT_DELAY)) out (.a(q), .z(link_clk));
+    if (OUT_DELAY) begin : g_delay
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic cflag;
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) delay (
+        .A (q), .LOADN (1'b1), .MOVE (1'b0), .DIRECTION (1'b0), .Z (link_clk), .CFLAG (cflag)
+      );
+    end else begin : g_wire
+      assign link_clk = q;
+    end
   end else begin : g_noclk
     assign link_clk = 1'b0;
-  end
-
-endmodule
-
-// Zero output delay. nextpnr promotes the edge clocks of I/O cells that carry a DELAYF after all
-// others, which is what puts the bank 3 lanes behind ADC 3 on that bank's ECLK1.
-module link_out_delay #(
-  parameter bit USE = 1'b0
-) (
-  input  logic a,
-  output logic z
-);
-
-  if (USE) begin : g_delay
-    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) delay (
-      .A (a), .LOADN (1'b1), .MOVE (1'b0), .DIRECTION (1'b0), .Z (z), .CFLAG ()
-    );
-  end else begin : g_wire
-    assign z = a;
   end
 
 endmodule

@@ -161,7 +161,7 @@ module regfile
         end
         R_SELECT:  req_state <= R_DECIDE;
         R_DECIDE:  req_state <= R_EXECUTE;
-        R_EXECUTE: req_state <= table_go ? R_TABLE : R_IDLE;
+        R_EXECUTE: req_state <= req_state_t'(table_go ? R_TABLE : R_IDLE);
         R_TABLE:   if (ts_valid) req_state <= R_IDLE;
         default:   req_state <= R_IDLE;
       endcase

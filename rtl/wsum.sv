@@ -113,14 +113,23 @@ module wsum (
   logic        f2_in, f2_first, f2_last, f2_past, f2_wbank;
   logic [15:0] f2_offset;
   logic [3:0]  step;
+  logic        f1_stale;
 
   assign step = prm_weight_step[cur_wbank];
 
+  // In the tick after a take f1_offset still holds the previous line's offset, so the new line is
+  // not judged from it. Otherwise a take on an odd tick would see the old line past and release
+  // the new one at once.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) f1_stale <= 1'b0;
+    else     f1_stale <= take;
+  end
+
   always_ff @(posedge clk) begin
-    f2_in     <= cur_valid && f1_offset[31:16] == '0 && f1_offset[15:0] < cur_len;
+    f2_in     <= cur_valid && !f1_stale && f1_offset[31:16] == '0 && f1_offset[15:0] < cur_len;
     f2_first  <= f1_offset == '0;
     f2_last   <= f1_offset[15:0] == cur_len - 16'd1;
-    f2_past   <= cur_valid && !f1_offset[31] && f1_offset >= 32'(cur_len);
+    f2_past   <= cur_valid && !f1_stale && !f1_offset[31] && f1_offset >= 32'(cur_len);
     f2_offset <= f1_offset[15:0] >> step;
     f2_wbank  <= cur_wbank;
   end

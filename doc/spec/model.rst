@@ -121,7 +121,9 @@ Files
      - one 12-bit sample a line (3 hex digits) from sample 0, for ``adc_lvds_source`` with
        ``HEX_FIRST`` 0
    * - ``spi.txt``
-     - ``tick mosi expected_miso mask [bits]``, 18 hex digits each, the format of ``tb/spi_host.sv``
+     - ``tick mosi expected_miso mask [bits]``, 18 hex digits each, the format of ``tb/spi_host.sv``.
+       A frame shorter than 72 bits clocks out only the first ``bits`` bits of its answer, and the
+       mask clears the rest.
    * - ``events.txt``
      - ``tick event args``: ``run <ticks>``, ``adc <c> <first> <count> <phase_ns> <drift_ppm>``,
        ``preload <table> <c> <file> <words>``, ``preload_regs <file>``, ``pps``, ``clock_stop <c> <to>``, ``ref_loss <to>``,
@@ -237,7 +239,13 @@ Cases
      - ``ctrl_clk`` and ADC 1 domain resets during traffic, with a read right after
    * - ``drift``
      - yes
-     - four ADC clocks drifting by up to 20 ppm inside the phase window
+     - four ADC clocks drifting by up to 5 ppm, which over the 440 us from time 0 to the end of the
+       run moves a phase by at most 2.2 ns and keeps each inside the MARK_EDGE band it starts in
+   * - ``drift_long``
+     - no
+     - the same at 10 and 20 ppm (4.4 and 8.8 ns), which leaves the bands, so a sample slips and the
+       testbench fails. Following such a drift needs MARK_EDGE rewritten and the channel retrained
+       from the host, which is not built.
    * - ``stagger``
      - no
      - channel 3 12,000 samples after channel 0, gain stepped every pulse

@@ -37,6 +37,13 @@ def pack(head, addr, data, crc=None):
     return (body << 16) | crc
 
 
+def clocked_mask(nbits):
+    """MISO bits that a frame of nbits clocks out. A short frame stops before the low bits leave."""
+    if nbits >= FRAME_BITS:
+        return (1 << FRAME_BITS) - 1
+    return ((1 << nbits) - 1) << (FRAME_BITS - nbits)
+
+
 def unpack(frame):
     """(head, addr, data, crc_ok) of a 72-bit frame."""
     body = frame >> 16

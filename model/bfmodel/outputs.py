@@ -3,6 +3,7 @@
 import pathlib
 
 from . import regmap
+from .host import FRAME_BITS, clocked_mask
 from .scenario import NCHAN
 from .slice import table_image
 
@@ -39,7 +40,8 @@ def write_all(result, scn, out_dir):
     with open(out / "spi.txt", "w") as f:
         f.write("# tick mosi expected_miso mask [bits]\n")
         for tick, mosi, miso, mask, bits in result.spi:
-            extra = f" {bits}" if bits != 72 else ""
+            extra = f" {bits}" if bits != FRAME_BITS else ""
+            mask &= clocked_mask(bits)
             f.write(f"{tick} {mosi:018x} {miso:018x} {mask:018x}{extra}\n")
 
     # EVENTS
