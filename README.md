@@ -9,14 +9,15 @@ LVDS link. Control is triplicated and every table carries SECDED with a scrubber
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification, interface document (pins, registers, link), design review, unit sections in doc/spec/ |
+| doc/ | specification, interface document (pins, registers, link, host frame), design review; unit sections in doc/spec/ |
 | rtl/ | SystemVerilog of the slice; rtl/lib/ shared cells; rtl/sim/ simulation models of the ECP5 primitives |
 | model/bfmodel/ | bit-exact Python model, the reference the RTL matches word for word |
 | tb/ | top-level testbench pieces and unit testbenches (tb/unit/) |
 | tests/ | pytest suites; tests/cases/ scenarios and the planted-fault table |
-| scripts/ | generators (LPF, register map, tables), checks and figure scripts |
+| scripts/ | generators (LPF, register map, tables), checks, region script and figure scripts |
 | constraints/ | the LPF, generated from the pin table |
-| runs/ | records of runs that decided something |
+| mk/ | make fragments, one a unit, plus top.mk (whole design) and pnr.mk (place and route) |
+| runs/ | records of runs that decided something, failed ones too |
 
 ## Build and test
 
@@ -24,25 +25,102 @@ The test command is
 
     make ci
 
-It checks the LPF and tool options against the pin and clock tables, runs the model's pytest suites,
-the library testbench and the planted-fault check. `.ci/run` installs the Debian packages it needs and
-calls it. Tools used in place: yosys (with read_slang), nextpnr-ecp5, Verilator 5, Icarus 13.
+`.ci/run` installs the Debian packages it uses and calls it. Tools are used where they are installed:
+yosys (read_slang built in), nextpnr-ecp5, Verilator 5 and Icarus 13. `build/` is a scratch folder; a
+link to a cache folder keeps results across checkouts, and synthesis is redone only when the hash of its
+inputs changes.
 
-`build/` is a scratch folder; make it a link to a cache folder if you want results kept across checkouts.
+Other targets: `make unit-<unit>` and `make ooc-<unit>` for each unit (capture, ddc, calib, aligner,
+wsum, framer, sequencer, host, lib), `make lint`, `make synth`, `make pack`, `make sim-top CASE=<name>`,
+`make pnr` (full place and route on the committed seed, outside CI) and `make pnr-seeds`.
+
+`make ci` runs, in order: the pin and clock check against the interface document (with its mutation
+tests), the model's pytest suites (including the suites written from the specification), the library
+testbench, the planted-fault check, every top-level case marked for CI against the model, and
+whole-design synthesis with `nextpnr-ecp5 --pack-only`.
 
 ## Status
 
-Figures below name the run record they come from.
+Each figure names the run record it comes from; all were made on the commits of this revision's
+history (the record names its commit or the working tree it was run on).
+
+### Met
 
 | Item | Figure | Record |
 |---|---|---|
+| Pin table, LPF and tool options agree; planted LPF and flow faults caught | 3 of 3 mutations caught | `make check-pins`, scripts/test_check_pins.py |
 | Decimator ripple over +-20 MHz | 0.0008 dB (bound 0.1 dB) | runs/ddc-unit-timing-figures.md |
-| Decimator plus fractional delay, every delay step | 0.069 dB (bound 0.1 dB) | runs/model-figures.md |
-| SINAD at NCO word 13/48 x 2^32, 0.9 FS at +7.31 MHz | 0.10 dB below double precision (bound 0.5 dB) | runs/model-figures.md |
-| Calibrated pulse power, gain stepped 1 to 20 dB | 0.133 dB spread (bound 0.2 dB) | runs/model-figures.md |
-| DDC alone, out of context | 165 MHz | runs/ddc-unit-timing-figures.md |
+| Decimator alias rejection | 85.8 dB measured (plan 80 dB) | runs/ddc-unit-timing-figures.md |
+| Decimator plus fractional delay, all 64 delay steps | 0.075 dB (bound 0.1 dB) | runs/aligner-wsum-unit-timing-figures.md |
+| SINAD at NCO word 13/48 x 2^32, 0.9 FS at +7.31 MHz, composite and channel | 0.10 dB below double precision (bound 0.5 dB) | runs/model-figures.md |
+| Calibrated pulse power, gain stepped 1 to 20 dB, every pulse | 0.009 dB (unit), 0.133 dB (whole chain) spread, bound 0.2 dB | runs/calib_gain.txt, runs/model-figures.md |
+| R3 commit with four pulses in flight, each line against its own configuration | 13 of 13 lines | runs/model-figures.md |
+| R8 channel 3 staggered 12,000 samples, tone results in their own trailers | every line | runs/model-figures.md |
+| Unit testbenches against the model, word for word | capture, DDC, calibration, aligner, sum, framer, host, sequencer, library | `make unit-<unit>` |
+| Capture sample index over a full ADC clock period in 0.25 ns steps and all 12 training residues | same core index on all four channels | `make unit-capture-full` |
+| Top-level cases word for word against the model | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift (7 of 7) | `make sim-ci` |
+| Short four-state run (Icarus) of smoke to tick 8,000 | no unknown control output after reset | `make sim-top-icarus` |
+| Region demand count before placement (R9) | every region at most 78% | runs/pnr-first.md |
+| Planted faults in the design and flow | 3 of 3 caught | tests/cases/planted_faults.tsv, `make plant` |
+| TMR netlist check of the sequencer | three copies kept; fails on a merged netlist | `make tmr-sequencer` |
 
-## Known issues
+### Open
 
-- The top level, the top-level testbench, synthesis and place and route of the whole design are not
-  in this revision yet.
+- Full place and route of the whole design has not completed. The first attempts (runs/pnr-first.md)
+  stopped in legalisation: the heap placer found no legal site for a flip-flop after 10,000 attempts,
+  with and without the control-copy regions, and the static placer was still legalising after 30
+  minutes. At 87% of the LUT positions and 80% of the flip-flops, with many distinct clock-enable
+  and reset sets, the packed design does not legalise; the remedy is the size reduction below, not a
+  placer setting. No Fmax, hold or routed-delay figure of the whole design exists yet.
+
+Known issues, each with its cause:
+
+- Whole-design size. After synthesis the slice takes 49,475 LUT4, 9,310 CCU2C and 67,028 flip-flops,
+  73,295 packed LUT positions (87%) and 80% of the flip-flops, against an estimate of 49,000 LUTs.
+  The register file (both banks of every banked register in triplicated flip-flops) and the sequencer
+  (voting and reloading 1,119 state bits in each copy) take about 34,000 LUT positions between them;
+  runs/unit-budget.md lists every unit against its row.
+- Timing of units alone at the 160 MHz aim: the sequencer reaches 110 to 113 MHz (below the 120 MHz core
+  clock), the register file 130 to 131 MHz, calibration 137 to 148 MHz. DDC, aligner, sum, framer and
+  capture meet it. Records: runs/sequencer-synthesis.md, runs/regfile-timing.md,
+  runs/calib-unit-timing-figures.md.
+- LUT rows missed: sequencer with register file (7,500 row) by about four times, host and telemetry
+  (1,200), calibration (by 35% a channel), aligner (by 22% a channel).
+- The PLL input is selected by a LUT, not a DCSC, because nextpnr has no route from a DCSC output to a
+  PLL input. The jitter this adds to the PLL reference is not analysed.
+- The edge-clock pairing on the right side is mirrored from the plan (ADC 2 on bank 2 ECLK1 and CLKDIV1,
+  ADC 3 on bank 3 ECLK0 and CLKDIV0). It relies on the order in which nextpnr promotes edge clocks,
+  steered by zero-delay DELAYFs on the bank 3 link lanes; another nextpnr version may need a new check.
+- ECP5 primitive behaviour in the simulation models (IDDRX2F word slip, CLKDIVF ALIGNWD and reset,
+  DELAYF direction, PLL phase slew after an input step) is assumed from documentation, not measured.
+  The MARK_EDGE rule's constant includes clock insertion delays that only the routed design gives.
+- Clock-domain crossings are listed and synchronized in the unit sections, but their routed delays are
+  not bounded yet, because the whole design has not been routed. External interface budgets (ADC,
+  link ECLK-to-SCLK skew of +-1.0 ns, SPI, 1PPS skew of +-3 ns) use assumed figures.
+- Tables other than the NCO and tone NCO power up as zeros (half-band, fractional delay, replica,
+  weights, PRI): the host must load them, and the top-level testbench preloads them by a backdoor.
+- Upset campaigns (each protected flip-flop and each bit of every protected RAM word upset once) are
+  not built; unit testbenches upset one flip-flop of each kind of protected state. The top-level
+  testbench does not implement the table, echo-buffer and register upset events of the scenario format.
+- Top-level cases not yet run: the R1 phase sweep at the top level, R2 reference drop for 1 ms, R4
+  twenty reloads with the 1PPS swept, R8 ADC clock stop and echo-buffer flip at the last sample, and
+  stagger. The long-drift case (tests/cases/drift_long.yaml, outside CI) fails at link word 12: a drift
+  that leaves a channel's MARK_EDGE band moves its samples by one index, and the moved sample carries no
+  flag. Following such a drift (the host rewriting MARK_EDGE and retraining) is not built.
+- Line coverage, the smoke test on the synthesized netlist, full-length Verilator runs and seeds other
+  than the committed one are not run. The second, commandable replica is not started.
+- Weaknesses found along the way: the holdover counter correction uses the last measured drift without
+  rate extrapolation; a slot still busy when its pulse is due skips that pulse and sets a sticky flag;
+  a commit must be requested about 310 us ahead because the check runs twice; a line's pulse count is
+  rebuilt from its low byte, so a line must leave within 255 pulses; the framer's trailer time-out
+  (1,024 cycles) can hold a slot longer than the sequencer's slot rule assumes; three or more bit errors
+  in a SECDED word can be miscorrected; some loader and seed registers in the DDC and aligner are not
+  triplicated and can hold a wrong coefficient or seed for up to 128 ticks after an upset; the outcome
+  of a scrub write-back meeting a datapath read of the same word is not stated for the replica, tone,
+  weight and PRI tables; what a core reset does to the sequencer's slots and TRM outputs is not stated;
+  the sum's line-take pipeline (including the register that ignores the two ticks after a take) is
+  not triplicated, so an upset there can skip one line; the interface document does not say what a
+  frame shorter than 72 bits shifts out.
+- Not addressed: the rule that a port on a divided clock gets that clock or its phase at the boundary,
+  and the IR-drop note of the requirements.
+
