@@ -31,7 +31,8 @@ Findings on the first plan
      - With the PLLs fed only by the reference, a lost reference lets core_clk drift against the ADC
        clocks, slips the FIFOs and can over-clock the core.
      - serious
-     - DCSC feeds both PLLs from the reference or from a live ``adc_sclk`` divided by 12.
+     - One input select feeds both PLLs from the reference or from a live ``adc_sclk`` divided by 12
+       (a LUT, because nextpnr cannot route a DCSC output to a PLL input).
      - ``make unit-capture`` (a 20 us reference loss with holdover), ``make unit-sequencer`` case
        ``reference_loss``. The top-level run that drops the reference for 1 ms mid-line is not written
        yet.

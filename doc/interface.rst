@@ -48,8 +48,8 @@ Placement rules
 - The link uses true LVDS outputs, which exist only on A/B pairs of the left and right banks (A is the
   true pin). Lanes 0 to 4 are in bank 2 and lanes 5 to 9 with ``link_clk`` in bank 3. Each group stays
   inside one bank, because a bank's ECLKSYNCB drives the edge clock of the ODDRX2F in that bank only,
-  and sits toward the middle of the right edge. The ADC takes ECLK0 in bank 2 and ECLK1 in bank 3, and
-  the link takes the other one.
+  and sits toward the middle of the right edge. The ADC takes ECLK1 in bank 2 and ECLK0 in bank 3, and
+  the link takes the other one (the capture section says why).
 - ``ref_clk`` is on B12 (``PCLKT1_0``) so it reaches the primary clock network. Its complement C12 is
   left unused.
 - Balls with a PLL input, configuration or ``PCLK`` function are not used for other signals. The
@@ -147,7 +147,7 @@ Clocks
 ~~~~~~
 
 Clocks of kind ``port`` get a ``FREQUENCY PORT`` line in the LPF and clocks of kind ``net`` a
-``FREQUENCY NET`` line. nextpnr derives no constraint through the DCSC, so the PLL input is a ``net``
+``FREQUENCY NET`` line. nextpnr derives no constraint through the input select, so the PLL input is a ``net``
 clock, and the PLL outputs follow from it. Internal clocks are listed for reference only, because
 nextpnr derives their constraints from the PLL and divider settings.
 
@@ -159,7 +159,7 @@ adc_dco[0]     240     port      ADC 0 DDR bit clock
 adc_dco[1]     240     port      ADC 1 DDR bit clock
 adc_dco[2]     240     port      ADC 2 DDR bit clock
 adc_dco[3]     240     port      ADC 3 DDR bit clock
-u_clk.pll_in   10      net       DCSC output, reference or holdover, input of PLL A and PLL B
+u_clk.pll_in   10      net       input select, reference or holdover, input of PLL A and PLL B
 adc_eclk[0]    240     internal  ECLKSYNCB of ``adc_dco[0]``, bank 7 ECLK0
 adc_eclk[1]    240     internal  ECLKBRIDGECS and bridge ECLKSYNCB of ``adc_dco[1]``, bank 6 ECLK1
 adc_eclk[2]    240     internal  ECLKSYNCB of ``adc_dco[2]``, bank 2 ECLK1
@@ -186,7 +186,7 @@ relies on and that no test here proves.
    * - Port
      - Behaviour
    * - ``ref_clk``
-     - 10 MHz reference for both PLLs through the DCSC. When two reference periods pass without an edge,
+     - 10 MHz reference for both PLLs through the input select. When two reference periods pass without an edge,
        the PLLs are switched to the holdover clock and every line is flagged (T1 bit 0) until the
        reference is back. The switch back is described in the capture section (Holdover).
    * - ``pps``

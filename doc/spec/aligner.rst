@@ -261,7 +261,7 @@ does not count. The multiplier count is the move of two multipliers from the DDC
 multiplier arithmetic.
 
 Decisions beyond the common rules
------------------------------
+---------------------------------
 
 * 32 coefficient sets (f from -16/64 to +15/64) rather than 33. The host layout set*8 + tap in 0x100 words
   a channel holds 32 sets, and the half-sample phase and the integer delay reach every 1/64 step.

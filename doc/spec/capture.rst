@@ -301,7 +301,8 @@ Clocking
      - Setting
    * - ``adc_eclk[c]``
      - DCO c through its ECLKSYNCB
-     - ADC 2 on bank 2 ECLK0, ADC 3 on bank 3 ECLK1
+     - ADC 0 bank 7 ECLK0, ADC 1 bank 6 ECLK1 through the left ECLK bridge, ADC 2 bank 2 ECLK1,
+       ADC 3 bank 3 ECLK0
    * - ``adc_sclk[c]``
      - CLKDIVF of ``adc_eclk[c]``
      - DIV 2.0
@@ -309,7 +310,7 @@ Clocking
      - PLL A CLKOS, the feedback output
      - CLKI_DIV 1, CLKFB_DIV 12, CLKOS_DIV 6, VCO 720 MHz
    * - ``link_eclk[1:0]``
-     - PLL A CLKOP through the other ECLKSYNCB of banks 2 and 3
+     - PLL A CLKOP, to the ECLKSYNCB of each link bank in ``link_phy``
      - CLKOP_DIV 3
    * - ``core_clk_q``
      - PLL A CLKOS2
@@ -318,8 +319,17 @@ Clocking
      - PLL B CLKOP
      - CLKFB_DIV 5, CLKOP_DIV 12, VCO 600 MHz
 
-Both PLLs take the output of one DCSC, which passes ``ref_clk`` or the holdover clock. The link
-ECLKSYNCB instances (``link[b].eclksync``) and their STOP inputs are ports for the link PHY.
+Both PLLs take ``pll_in``, a LUT that passes ``ref_clk`` or the holdover clock. The plan named a
+DCSC here, but nextpnr has no route from a DCSC output to a PLL CLKI, while a PLL input fed from the
+fabric routes. The jitter that the LUT and its routing add to the PLL reference is not analysed.
+
+On each side CLKDIV0 takes only ECLK0 and CLKDIV1 only ECLK1. nextpnr gives each bank's ECLKs to
+their users in its own cell order and overrides site attributes on the syncs and dividers, so the
+pairing is forced by structure. ADC 1 passes the left ECLKBRIDGECS, whose sync nextpnr always puts
+on ECLK1 on the left side. On the right, I/O cells that carry a DELAYF are promoted after all others,
+so the bank 2 link lanes (no DELAYF) take bank 2 ECLK0 ahead of ADC 2, and ADC 3 takes bank 3 ECLK0
+ahead of the bank 3 link lanes, which carry zero-delay DELAYFs. ADC 2 thus uses CLKDIV1 and ADC 3
+CLKDIV0, the mirror of the plan's pairing.
 
 Holdover
 ~~~~~~~~
@@ -330,14 +340,14 @@ cycles. All of it runs in that ``adc_sclk`` domain, reset only by ``rst_n``.
 * While the reference is used, each detected reference edge reloads the divider so its rising
   edge comes on the first ``adc_sclk`` edge after the reference edge, less than one ADC period
   late.
-* No reference edge for 24 cycles (two periods) switches the DCSC at divider count 8, where
-  both inputs are low. The DCSC runs as a plain mux (MODESEL high) because the reference may be
-  dead. The select only changes at count 8, so no runt pulse reaches the PLLs.
+* No reference edge for 24 cycles (two periods) switches the input select at divider count 8,
+  where both inputs are low. The select only changes at count 8, so no runt pulse reaches the
+  PLLs.
 * When the reference is back for 16 periods of 11 to 13 cycles, the walk starts. At each
   reference edge the divider offset is measured in ADC periods. While it is not zero, the divider
   is moved by one ADC period (one cycle longer or shorter, in its low phase), at most once every
   480 cycles (4 us). When the offset reads zero on two edges in a row, and 4 us have passed
-  since the last step, the DCSC switches back at count 8.
+  since the last step, the select switches back at count 8.
 * ``clk_unsettled`` is high for 4 us after each switch and during the whole walk. It holds all
   channels stopped, and they restart on the mark once it drops.
 
@@ -354,7 +364,7 @@ Not proven:
 * the EHXPLLL transient for an 8.3 ns input step (loop bandwidth and overshoot are not
   published, the 0.5% slew is a model assumption), and its frequency during the two reference
   periods before the switch, when it has no input;
-* that the real DCSC passes the select as assumed below, and that it tolerates a stuck input;
+* that the LUT select gives no runt pulse on the device when it changes while both inputs are low;
 * that the ADC clock is coherent with the reference (the walk assumes it; an incoherent clock
   would walk forever);
 * holdover while channel 2 is lost. There is no second holdover source, so the PLLs then run
@@ -415,10 +425,8 @@ read by yosys only as black boxes. What each one assumes:
        input. A phase error is corrected at most 0.5% of the period per PFD edge; the input
        period estimate moves at most 10 ppm per edge. Without input the frequency is held.
        Dynamic phase shift, STDBY and the clock enables are not modelled.
-   * - DCSC
-     - SEL0 selects CLK0 and SEL1 selects CLK1. MODESEL high is a plain mux. MODESEL low
-       switches glitch-free on falling edges, holding the output low in between. DCSMODE is not
-       modelled.
+   * - ECLKBRIDGECS
+     - SEL low passes CLK0 and SEL high CLK1, with no delay.
 
 Verification
 ------------

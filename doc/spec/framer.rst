@@ -148,11 +148,12 @@ with the framer.
 Link gearing
 ------------
 
-``link_phy`` registers the word once more and drives ten ODDRX2F data lanes and one ODDRX2F for
-``link_clk`` with the pattern 1100, so ``link_clk`` rises at the start of bit 0 of every word. The
-parameter ``BANK3`` says which outputs sit in bank 3 (by default lanes 5 to 9 and ``link_clk``), and
-each ODDRX2F takes the edge clock of its bank. The two ECLKSYNCB take PLL A ``CLKOP`` (240 MHz) on the
-syncs that the ADCs leave free, bank 2 ECLK1 and bank 3 ECLK0.
+Each link bank has its own ``link_phy``: ``u_bank2_link`` drives lanes 0 to 4 and ``u_link`` lanes 5
+to 9 and ``link_clk`` (parameter ``OWN``). Each registers its lanes' bits once more and drives one
+ODDRX2F a lane, and ``link_clk`` gets the pattern 1100, so it rises at the start of bit 0 of every word.
+Each block has its own ECLKSYNCB on PLL A ``CLKOP`` (240 MHz). The link takes bank 2 ECLK0 and bank 3
+ECLK1, the syncs the ADCs leave free; the bank 3 lanes pass zero-delay DELAYFs, which steers nextpnr
+to that assignment (capture section).
 
 The SCLK of the gearing is ``core_clk``, PLL A ``CLKOS``, on the primary clock network, instead of a
 CLKDIVF output. ``CLKOP`` and ``CLKOS`` come from one VCO with rising edges aligned. The word moves
