@@ -34,10 +34,11 @@ Other targets: `make unit-<unit>` and `make ooc-<unit>` for each unit (capture, 
 wsum, framer, sequencer, host, lib), `make lint`, `make synth`, `make pack`, `make sim-top CASE=<name>`,
 `make pnr` (full place and route on the committed seed, outside CI) and `make pnr-seeds`.
 
-`make ci` runs, in order: the pin and clock check against the interface document (with its mutation
+A clean checkout with an empty HOME ran `.ci/run` in about 21 minutes on this machine, 12 of them
+in synthesis. `make ci` runs, in order: the pin and clock check against the interface document (with its mutation
 tests), the model's pytest suites (including the suites written from the specification), the library
-testbench, the planted-fault check, every top-level case marked for CI against the model, and
-whole-design synthesis with `nextpnr-ecp5 --pack-only`.
+testbench, the planted-fault check, Verilator and Icarus lint of the whole design, every top-level case
+marked for CI against the model, and whole-design synthesis with `nextpnr-ecp5 --pack-only`.
 
 ## Status
 
@@ -75,8 +76,9 @@ history (the record names its commit or the working tree it was run on).
 
 Known issues, each with its cause:
 
-- Whole-design size. After synthesis the slice takes 49,475 LUT4, 9,310 CCU2C and 67,028 flip-flops,
-  73,295 packed LUT positions (87%) and 80% of the flip-flops, against an estimate of 49,000 LUTs.
+- Whole-design size. After synthesis (CI run of this revision, 742 s) the slice takes 49,446 LUT4,
+  9,322 CCU2C, 263 DPR16X4, 114 DP16KD, 114 MULT18X18D and 67,164 flip-flops; packed, that is 73,294
+  LUT positions (87%) and 80% of the flip-flops, against an estimate of 49,000 LUTs.
   The register file (both banks of every banked register in triplicated flip-flops) and the sequencer
   (voting and reloading 1,119 state bits in each copy) take about 34,000 LUT positions between them;
   runs/unit-budget.md lists every unit against its row.
