@@ -24,8 +24,8 @@ pnr-seed:
 	else \
 	  rm -f route.stamp; start=$$(date +%s); \
 	  nextpnr-ecp5 $(PNR_FLAGS) --json $(CURDIR)/$(PNR_JSON) --seed $(SEED) --report report.json \
-	    --write placed.json --textcfg bf_top.config --log route.run > preplace.txt 2>&1; \
-	  echo "wall $$(( $$(date +%s) - start )) s, exit $$?" >> route.run; mv route.run route.log; \
+	    --write placed.json --textcfg bf_top.config --log route.run > preplace.txt 2>&1; status=$$?; \
+	  echo "wall $$(( $$(date +%s) - start )) s, exit $$status" >> route.run; mv route.run route.log; \
 	  echo "$$hash" > route.stamp; \
 	fi
 	$(PYTHON) scripts/pnr_report.py $(PNR_BUILD)/seed$(SEED)/route.log --placed $(PNR_BUILD)/seed$(SEED)/placed.json \
