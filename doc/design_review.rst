@@ -80,7 +80,9 @@ Findings on the first plan
      - The right-hand third of the device had 48 multipliers for 54.
      - serious
      - Regions on DSP column gaps with a pre-place demand count.
-     - The demand count of ``scripts/preplace.py`` in ``make pnr``. Not yet run on the whole design.
+     - The demand count of ``scripts/preplace.py`` in ``make pnr``, run on the whole design
+       (runs/pnr-first.md): both multiplier columns at 90%, every logic region at or below 78%. The
+       whole design has not been placed yet.
    * - R10
      - A wrong FREQUENCY, swapped LOCATEs or a wrong speed grade passed CI.
      - serious

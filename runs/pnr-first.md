@@ -1,8 +1,10 @@
 # First place and route of the whole slice
 
-The netlist came from `read_slang --keep-hierarchy` and `synth_ecp5 -nowidelut` of the working tree
-over commit "Order the right-side edge clocks with zero-delay DELAYFs on the bank 3 link lanes", with
-the sequencer restructure of the next sequencer commit half done. Synthesis took 761 s.
+Runs r1 and r2 used a netlist from `read_slang --keep-hierarchy` and `synth_ecp5 -nowidelut` of the
+working tree over commit "Order the right-side edge clocks with zero-delay DELAYFs on the bank 3 link
+lanes", with the sequencer restructure half done (761 s). Runs r4 used the netlist of the clean-checkout
+CI run of commit "Record the first whole-design place and route attempts" (742 s, 73,294 LUT positions
+and 67,164 flip-flops packed); the table below gives the first netlist.
 
 | Resource | After synthesis | After packing | Device |
 |---|---|---|---|
@@ -26,6 +28,12 @@ the sequencer restructure of the next sequencer commit half done. Synthesis took
 | r1 heap | heap, copies beside the channel columns | no legal site for a CCU2C after 10,001 attempts | 107 s |
 | r2 free | heap, no regions | no legal site for a flip-flop after 10,001 attempts | 268 s |
 | r2 regions | heap, regions, larger placement time-out | same error (the option did not raise the count) | 94 s |
+| r3 static | static, no regions, netlist of this revision | still in strict legalisation after 50 min | |
+| r3 heap, no time-out | heap, time-out 0, with and without regions | no progress after 30 min in the analytical placer; stopped | |
+| r3 sa | simulated annealing, no regions | initial placement stuck at 130,500 of 140,814 cells | |
+| r4 no control sets | heap without control-set awareness, no regions | no legal site for a flip-flop (DDC output register) | 586 s |
+| r4 beta 0.8 | heap with a lower density limit, no regions | same | 590 s |
+| r4 regions | heap, regions, no control-set awareness | no legal site for a CCU2C | 99 s |
 
 Lines from the reports:
 
