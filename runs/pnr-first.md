@@ -28,7 +28,7 @@ and 67,164 flip-flops packed); the table below gives the first netlist.
 | r1 heap | heap, copies beside the channel columns | no legal site for a CCU2C after 10,001 attempts | 107 s |
 | r2 free | heap, no regions | no legal site for a flip-flop after 10,001 attempts | 268 s |
 | r2 regions | heap, regions, larger placement time-out | same error (the option did not raise the count) | 94 s |
-| r3 static | static, no regions, netlist of this revision | still in strict legalisation after 50 min | |
+| r3 static | static, no regions | still in strict legalisation after 50 min | |
 | r3 heap, no time-out | heap, time-out 0, with and without regions | no progress after 30 min in the analytical placer; stopped | |
 | r3 sa | simulated annealing, no regions | initial placement stuck at 130,500 of 140,814 cells | |
 | r4 no control sets | heap without control-set awareness, no regions | no legal site for a flip-flop (DDC output register) | 586 s |
