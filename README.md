@@ -68,9 +68,10 @@ history (the record names its commit or the working tree it was run on).
 ### Open
 
 - Full place and route of the whole design has not completed. The first attempts (runs/pnr-first.md)
-  stopped in legalisation: the heap placer found no legal site for a flip-flop after 10,000 attempts,
-  with and without the control-copy regions, and the static placer was still legalising after 30
-  minutes. At 87% of the LUT positions and 80% of the flip-flops, with many distinct clock-enable
+  stopped in legalisation: the heap placer found no legal site for a flip-flop or carry cell after
+  10,000 attempts, with and without the control-copy regions, without control-set awareness and with a
+  lower density limit; the static placer was still legalising after 50 minutes, and simulated annealing
+  stalled in its initial placement. At 87% of the LUT positions and 80% of the flip-flops, with many distinct clock-enable
   and reset sets, the packed design does not legalise; the remedy is the size reduction below, not a
   placer setting. No Fmax, hold or routed-delay figure of the whole design exists yet.
 
@@ -123,6 +124,12 @@ Known issues, each with its cause:
   the sum's line-take pipeline (including the register that ignores the two ticks after a take) is
   not triplicated, so an upset there can skip one line; the interface document does not say what a
   frame shorter than 72 bits shifts out.
-- Not addressed: the rule that a port on a divided clock gets that clock or its phase at the boundary,
-  and the IR-drop note of the requirements.
+- Also open: the sequencer's unit testbench does not cover a change-over refusal that depends on
+  pulse j's banks (an equivalence run found this gap); the scrub period assumes every table answers three
+  ticks after a request; an FTW change is safe only because a commit follows the last bank write by at
+  least one SPI frame (not checked in hardware); a framer reset loses lines in flight without releasing
+  their slots, so the sequencer must be reset with it; telemetry counters and the host crossing are not
+  triplicated.
+- Not addressed: the rule that a port on a divided clock gets that clock or its phase at the boundary.
+  The IR-drop note of the requirements concerns power-grid design, which this FPGA design does not do.
 
