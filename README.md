@@ -105,9 +105,16 @@ Known issues, each with its cause:
 - Upset campaigns (each protected flip-flop and each bit of every protected RAM word upset once) are
   not built; unit testbenches upset one flip-flop of each kind of protected state. The top-level
   testbench does not implement the table, echo-buffer and register upset events of the scenario format.
-- Top-level cases not yet run: the R1 phase sweep at the top level, R2 reference drop for 1 ms, R4
-  twenty reloads with the 1PPS swept, R8 ADC clock stop and echo-buffer flip at the last sample, and
-  stagger. The long-drift case (tests/cases/drift_long.yaml, outside CI) fails at link word 12: a drift
+- Top-level fault cases outside CI (runs/top-fault-cases.md): stagger (R8) passes word for word.
+  ref_drop (R2, reference gone for 1 ms mid-line) fails at link word 1020: on each reference switch
+  the capture holds every channel for about 4 us, which flags samples the model does not flag (the
+  model has no such hold); with those two lines masked, headers, time tags, T0 and T1 of all 38 lines
+  match. The reference-lost flag is OR-ed at the framer input, so it lands one line late in both model
+  and RTL, against the sequencer section's rule. adc2_stop passes, but its compare mask hides the
+  trailer's lost mask; a run with T0 compared shows only channel 2's bit, as required. A channel held
+  for clock settling sets no trailer bit. phase_sweep runs a single phase, not the sweep its
+  description promises (four more phases from 0.75 to 8.0 ns passed by hand). Not run at the top level:
+  R4 twenty reloads with the 1PPS swept and an echo-buffer flip at the last sample. The long-drift case (tests/cases/drift_long.yaml, outside CI) fails at link word 12: a drift
   that leaves a channel's MARK_EDGE band moves its samples by one index, and the moved sample carries no
   flag. Following such a drift (the host rewriting MARK_EDGE and retraining) is not built.
 - Line coverage, the smoke test on the synthesized netlist, full-length Verilator runs and seeds other
