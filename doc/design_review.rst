@@ -34,8 +34,8 @@ Findings on the first plan
      - One input select feeds both PLLs from the reference or from a live ``adc_sclk`` divided by 12
        (a LUT, because nextpnr cannot route a DCSC output to a PLL input).
      - ``make unit-capture`` (a 20 us reference loss with holdover), ``make unit-sequencer`` case
-       ``reference_loss``. The top-level run that drops the reference for 1 ms mid-line is not written
-       yet.
+       ``reference_loss``. Top-level case ``ref_drop`` (1 ms mid-line, outside CI) fails: the
+       clock-settling hold flags samples the model does not flag (runs/top-fault-cases.md).
    * - R3
      - Per-unit bank switches mixed pulses around a commit, and banks in use could be overwritten.
      - serious
@@ -73,9 +73,10 @@ Findings on the first plan
      - serious
      - Trailer after the last sample, minimum gap of trailer plus header.
      - ``make unit-framer`` (every flag, late results, time-outs), ``scripts/fig_stagger.py`` and the
-       top-level case ``stagger`` (outside CI), top-level case ``fco_error``. The top-level cases that stop
-       ADC clock 2 mid-window, drop the reference mid-window and flip an echo-buffer bit at the last sample
-       are not written yet.
+       top-level case ``stagger`` (outside CI, passes), top-level case ``fco_error``, top-level case
+       ``adc2_stop`` (outside CI; passes, and with the trailer compared sets only channel 2's lost bit).
+       The reference drop is the R2 row's ``ref_drop``. A top-level echo-buffer flip at the last sample is
+       not written yet.
    * - R9
      - The right-hand third of the device had 48 multipliers for 54.
      - serious
