@@ -34,7 +34,7 @@ module bf_top
   wire        core_clk, core_clk_q, core_rst;
   wire        ctrl_clk, ctrl_rst;
   wire  [3:0] adc_eclk, adc_sclk;
-  wire  [1:0] link_eclk;
+  wire        link_pll_clk;
   logic [3:0] eclk_stop, cdiv_rst, cdiv_align;
   logic       holdover, clk_unsettled, pll_lock;
 
@@ -42,7 +42,7 @@ module bf_top
     .ref_clk, .rst_n,
     .adc_dco, .adc_eclk_stop (eclk_stop), .adc_cdiv_rst (cdiv_rst), .adc_cdiv_align (cdiv_align),
     .adc_eclk, .adc_sclk,
-    .link_eclk_stop (2'b00), .link_eclk,
+    .link_pll_clk,
     .core_clk, .core_clk_q, .core_rst, .ctrl_clk, .ctrl_rst,
     .holdover, .clk_unsettled, .pll_lock
   );
@@ -508,12 +508,12 @@ module bf_top
   logic       link_clk_bank2, link_clk_bank3;
 
   link_phy #(.OWN(11'h01f)) u_bank2_link (
-    .core_clk, .rst (core_rst), .link_pll_clk (link_eclk[0]),
+    .core_clk, .rst (core_rst), .link_pll_clk,
     .word (link_word_en), .link_data (link_data_bank2), .link_clk (link_clk_bank2)
   );
 
   link_phy #(.OWN(11'h7e0), .OUT_DELAY(1'b1)) u_link (
-    .core_clk, .rst (core_rst), .link_pll_clk (link_eclk[1]),
+    .core_clk, .rst (core_rst), .link_pll_clk,
     .word (link_word_en), .link_data (link_data_bank3), .link_clk (link_clk_bank3)
   );
 

@@ -18,9 +18,8 @@ module bf_clocking #(
   output wire  [3:0] adc_eclk,
   output wire  [3:0] adc_sclk,
 
-  // LINK EDGE CLOCKS (bank 2, bank 3)
-  input  wire  [1:0] link_eclk_stop,
-  output wire  [1:0] link_eclk,
+  // LINK EDGE CLOCK SOURCE (PLL A CLKOP, synced per bank in link_phy)
+  output wire        link_pll_clk,
 
   // CORE AND CONTROL
   output wire        core_clk,
@@ -137,13 +136,7 @@ module bf_clocking #(
 
   assign ctrl_clk = pll_b_op;
 
-  // LINK EDGE CLOCKS
-  // The syncs sit in link_phy beside their gearboxes, so both outputs carry PLL A CLKOP.
-  assign link_eclk = {2{pll_a_op}};
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire unused_link_stop = |link_eclk_stop;
-  /* verilator lint_on UNUSEDSIGNAL */
+  assign link_pll_clk = pll_a_op;
 
   // DOMAIN RESETS
   // Each domain leaves reset once after its PLL first locks. A later loss of LOCK is only

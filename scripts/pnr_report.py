@@ -17,9 +17,9 @@ REQUIRED = {
 }
 
 GROUPS = [
-    (r"^u_seq\.u_copy_?[0a]\.", "control copy 0", "#d62728"),
-    (r"^u_seq\.u_copy_?[1b]\.", "control copy 1", "#ff7f0e"),
-    (r"^u_seq\.u_copy_?[2c]\.", "control copy 2", "#bcbd22"),
+    (r"^u_seq\.u_copy_a\.", "control copy 0", "#d62728"),
+    (r"^u_seq\.u_copy_b\.", "control copy 1", "#ff7f0e"),
+    (r"^u_seq\.u_copy_c\.", "control copy 2", "#bcbd22"),
     (r"^u_chan0\.", "channel 0", "#1f77b4"),
     (r"^u_chan1\.", "channel 1", "#17becf"),
     (r"^u_chan2\.", "channel 2", "#2ca02c"),

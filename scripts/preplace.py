@@ -16,9 +16,9 @@ REGIONS = {
 
 # ASSIGNMENT (first matching cell-name prefix wins)
 ASSIGN = [
-    (r"^u_seq\.u_copy_?[0a]\.", "ctrl0"),
-    (r"^u_seq\.u_copy_?[1b]\.", "ctrl1"),
-    (r"^u_seq\.u_copy_?[2c]\.", "ctrl2"),
+    (r"^u_seq\.u_copy_a\.", "ctrl0"),
+    (r"^u_seq\.u_copy_b\.", "ctrl1"),
+    (r"^u_seq\.u_copy_c\.", "ctrl2"),
     (r"^u_chan0\.", "left"),
     (r"^u_chan1\.", "left"),
     (r"^u_chan2\.", "right"),

@@ -309,7 +309,7 @@ Clocking
    * - ``core_clk``
      - PLL A CLKOS, the feedback output
      - CLKI_DIV 1, CLKFB_DIV 12, CLKOS_DIV 6, VCO 720 MHz
-   * - ``link_eclk[1:0]``
+   * - ``link_pll_clk``
      - PLL A CLKOP, to the ECLKSYNCB of each link bank in ``link_phy``
      - CLKOP_DIV 3
    * - ``core_clk_q``

@@ -36,13 +36,13 @@ module tb_capture;
   wire [3:0] adc_eclk, adc_sclk, eclk_stop, cdiv_rst, cdiv_align;
   wire       core_clk, core_clk_q, core_rst, ctrl_clk, ctrl_rst;
   wire       holdover, clk_unsettled, pll_lock;
-  wire [1:0] link_eclk;
+  wire       link_pll_clk;
 
   bf_clocking clocks (
     .ref_clk, .rst_n,
     .adc_dco (dco), .adc_eclk_stop (eclk_stop), .adc_cdiv_rst (cdiv_rst),
     .adc_cdiv_align (cdiv_align), .adc_eclk, .adc_sclk,
-    .link_eclk_stop (2'b00), .link_eclk,
+    .link_pll_clk,
     .core_clk, .core_clk_q, .core_rst, .ctrl_clk, .ctrl_rst,
     .holdover, .clk_unsettled, .pll_lock
   );
