@@ -1,7 +1,7 @@
 # Aligner unit targets, run from the repository root.
 
 ALIGNER_RTL   := rtl/bf_pkg.sv rtl/lib/secded.sv rtl/lib/tmr.sv rtl/lib/ram.sv \
-                 rtl/aligner_lutram.sv rtl/aligner_tri.sv rtl/aligner_coef.sv \
+                 rtl/aligner_lutram.sv rtl/aligner_coef.sv \
                  rtl/aligner_wqueue.sv rtl/aligner_fir.sv rtl/aligner_echo.sv rtl/aligner.sv
 ALIGNER_BUILD := build/aligner
 ALIGNER_ENV   := TMPDIR=/tmp TERM=xterm
@@ -27,7 +27,7 @@ lint-aligner:
 	$(ALIGNER_ENV) verilator --lint-only -Wall -DBF_SIM tb/unit/aligner/aligner.vlt --top-module aligner $(ALIGNER_RTL)
 	iverilog -g2012 -o /dev/null $(ALIGNER_RTL)
 	$(ALIGNER_ENV) yosys -q -p "read_slang $(ALIGNER_RTL) --top aligner"
-	$(ALIGNER_ENV) yosys -q -p "read_slang rtl/lib/tmr.sv rtl/aligner_tri.sv tb/unit/aligner/synth_tri.sv --top synth_tri; synth_ecp5 -nowidelut -top synth_tri; select -assert-count 24 t:TRELLIS_FF"
+	$(ALIGNER_ENV) yosys -q -p "read_slang rtl/lib/tmr.sv tb/unit/aligner/synth_tri.sv --top synth_tri; synth_ecp5 -nowidelut -top synth_tri; select -assert-count 24 t:TRELLIS_FF"
 
 # OUT-OF-CONTEXT TIMING
 ALIGNER_FREQ ?= 160

@@ -112,8 +112,9 @@ module aligner_coef (
   // A word with a double error is not loaded, so the set keeps its last good value.
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar t = 0; t < 7; t++) begin : g_tap
-      aligner_tri #(.W(16)) work (
+      tmr_reload_reg #(.W(16)) work (
         .clk(clk),
+        .rst(1'b0),
         .en(load && load_step == 4'(b * 8 + t)),
         .d(load_data),
         .q(coef[b][t])

@@ -76,6 +76,9 @@ module ddc #(
   logic        hold;
 
   // Every field moves as one snapshot, so a descriptor change cannot pair a new flag with an old range.
+  // The range test splits the offset into a zero test of the top bits and an 18-bit compare, which
+  // keeps the compare chain short. The offset stays registered whole, because the tick arrives
+  // from the sequencer's voter across the chip.
   always_ff @(posedge clk) begin
     tx_on_q[1]    <= tx_valid;
     rx_on_q[1]    <= rx_valid;
@@ -95,8 +98,8 @@ module ddc #(
     tx_bank_q[2]  <= tx_bank_q[1];
     rx_bank_q[2]  <= rx_bank_q[1];
 
-    in_tx_q       <= tx_on_q[2] && tx_offset_q < 32'(tx_limit_q[2]);
-    in_rx_q       <= rx_on_q[2] && rx_offset_q < 32'(rx_limit_q[2]);
+    in_tx_q       <= tx_on_q[2] && tx_offset_q[31:18] == '0 && tx_offset_q[17:0] < tx_limit_q[2];
+    in_rx_q       <= rx_on_q[2] && rx_offset_q[31:18] == '0 && rx_offset_q[17:0] < rx_limit_q[2];
     tx_bank_q[3]  <= tx_bank_q[2];
     rx_bank_q[3]  <= rx_bank_q[2];
   end
@@ -175,7 +178,6 @@ module ddc #(
   logic signed [16:0] q_last_q;
   logic signed [16:0] even_q [32];
   logic signed [16:0] odd_q [31];
-  logic [31:0]        ok_line_q;
 
   assign u_odd = tick[0] ^ U_FLIP;
   assign v_odd = tick[0] ^ V_FLIP;
@@ -186,7 +188,18 @@ module ddc #(
     odd_q[0]  <= u_odd ? z_i_q : q_last_q;
     for (int j = 1; j < 32; j++) even_q[j] <= even_q[j-1];
     for (int j = 1; j < 31; j++) odd_q[j] <= odd_q[j-1];
-    ok_line_q <= {ok_line_q[30:0], ok_q[10]};
+  end
+
+  // SPAN STATUS
+  // Good samples are counted in a run counter that saturates at 31. The span of HALF 1 ends at the
+  // newest sample, the span of HALF 0 one sample earlier.
+  logic [4:0] ok_run_q;
+  logic       ok_full_q;
+
+  always_ff @(posedge clk) begin
+    if (!ok_q[10])              ok_run_q <= 5'd0;
+    else if (ok_run_q != 5'd31) ok_run_q <= ok_run_q + 5'd1;
+    ok_full_q <= &ok_run_q;
   end
 
   // OUTPUT BANK
@@ -205,13 +218,13 @@ module ddc #(
   logic [7:0][17:0]      coef_bank;
   logic signed [17:0]    pair_q [8];
   logic signed [17:0]    coef_q [8];
-  logic signed [16:0]    centre_q [1:3];
+  logic [3:1]            half_q;
   logic                  span_ok;
   logic [8:1]            span_ok_q;
   logic [7:1]            first_q;
 
   assign coef_bank = out_bank_q ? coef[1] : coef[0];
-  assign span_ok   = &ok_line_q[30:1] && (out_half_q ? ok_line_q[0] : ok_line_q[31]);
+  assign span_ok   = out_half_q ? &ok_run_q : ok_full_q;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
@@ -219,11 +232,12 @@ module ddc #(
       else            pair_q[k] <= 18'(even_q[1+2*k]) + 18'(even_q[31-2*k]);
       coef_q[k] <= $signed(coef_bank[k]);
     end
-    centre_q[1]  <= out_half_q ? even_q[15] : odd_q[16];
+    half_q[1]    <= out_half_q;
     span_ok_q[1] <= span_ok && loaded;
     first_q[1]   <= v_odd;
     for (int i = 2; i <= 8; i++) span_ok_q[i] <= span_ok_q[i-1];
     for (int i = 2; i <= 7; i++) first_q[i] <= first_q[i-1];
+    for (int i = 2; i <= 3; i++) half_q[i] <= half_q[i-1];
   end
 
   // TAPS
@@ -239,28 +253,45 @@ module ddc #(
   end
 
   // ADDER TREE
-  logic signed [28:0] sum1_q [4];
+  logic signed [28:0] sum1 [4];
   logic signed [29:0] sum2_q [2];
   logic signed [30:0] sum3_q;
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [31:0] sum4_q;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [17:0] centre_step_q [4:5];
+  logic signed [16:0] centre;
+  logic signed [17:0] centre_step_q;
+
+  // The centre sample is taken three taps further down its line, where it arrives as the sum of
+  // the other taps is ready, instead of being carried along in its own delay registers.
+  assign centre = half_q[3] ? even_q[18] : odd_q[19];
+
+  // The first two adder levels share one stage to save the 116 flip-flops between them. A 16-bit
+  // register at the output (y_late_q) keeps the latency.
+  logic [28:0] sum2_high [2];
+
+  for (genvar i = 0; i < 4; i++) begin : g_sum1
+    assign sum1[i] = 29'(product_q[2*i]) + 29'(product_q[2*i+1]);
+  end
+
+  // The second level adds bit 0 outside its carry chain, because yosys would otherwise merge both
+  // levels into one four-input sum and build it from LUT full adders.
+  for (genvar i = 0; i < 2; i++) begin : g_sum2
+    assign sum2_high[i] = {sum1[2*i][28], sum1[2*i][28:1]} + {sum1[2*i+1][28], sum1[2*i+1][28:1]}
+                        + 29'(sum1[2*i][0] & sum1[2*i+1][0]);
+  end
 
   always_ff @(posedge clk) begin
-    centre_q[2] <= centre_q[1];
-    centre_q[3] <= centre_q[2];
-    for (int i = 0; i < 4; i++) sum1_q[i] <= 29'(product_q[2*i]) + 29'(product_q[2*i+1]);
-    for (int i = 0; i < 2; i++) sum2_q[i] <= 30'(sum1_q[2*i]) + 30'(sum1_q[2*i+1]);
-    sum3_q           <= 31'(sum2_q[0]) + 31'(sum2_q[1]);
-    centre_step_q[4] <= 18'(centre_q[3]) + 18'sd2;
-    centre_step_q[5] <= centre_step_q[4];
-    sum4_q           <= 32'(sum3_q) + (32'(centre_step_q[5]) <<< 9);
+    for (int i = 0; i < 2; i++) sum2_q[i] <= {sum2_high[i], sum1[2*i][0] ^ sum1[2*i+1][0]};
+    sum3_q        <= 31'(sum2_q[0]) + 31'(sum2_q[1]);
+    centre_step_q <= 18'(centre) + 18'sd2;
+    sum4_q        <= 32'(sum3_q) + (32'(centre_step_q) <<< 9);
   end
 
   // ROUND AND SATURATE
   logic signed [20:0] y_round;
   logic signed [15:0] y_sat_q;
+  logic signed [15:0] y_late_q;
   logic signed [15:0] y_first_q;
 
   assign y_round = sum4_q[31:11];
@@ -269,7 +300,8 @@ module ddc #(
     if (y_round[20:15] == '0 || y_round[20:15] == '1) y_sat_q <= y_round[15:0];
     else if (y_round[20])                            y_sat_q <= 16'h8000;
     else                                             y_sat_q <= 16'h7FFF;
-    if (first_q[7]) y_first_q <= y_sat_q;
+    y_late_q <= y_sat_q;
+    if (first_q[7]) y_first_q <= y_late_q;
   end
 
   // OUTPUT
@@ -287,7 +319,7 @@ module ddc #(
   always_ff @(posedge clk) begin
     if (!first_q[7]) begin
       y_i  <= y_first_q;
-      y_q  <= y_sat_q;
+      y_q  <= y_late_q;
       y_m  <= y_tick[32:1];
       y_ok <= span_ok_q[8];
     end

@@ -53,7 +53,7 @@ module ddc_coef (
   end
 
   // TABLE
-  logic [4:0]  address_q [1:3];
+  logic [4:0]  address_q [1:4];
   logic        clash_q [2:3];
   logic [17:0] table_word;
   logic [17:0] code_q;
@@ -72,10 +72,12 @@ module ddc_coef (
       address_q[1] <= 5'd0;
       address_q[2] <= 5'd0;
       address_q[3] <= 5'd0;
+      address_q[4] <= 5'd0;
     end else begin
       address_q[1] <= count_q;
       address_q[2] <= address_q[1];
       address_q[3] <= address_q[2];
+      address_q[4] <= address_q[3];
     end
   end
 
@@ -89,16 +91,20 @@ module ddc_coef (
   // DECODE
   logic [11:0] data;
   logic [11:0] data_q;
-  logic [31:0] write_q;
+  logic        write_q;
+  logic [31:0] write;
   logic        single;
   logic        double;
 
   secded_dec #(.DW(12)) u_dec (.code(code_q), .data, .single, .double);
 
+  // The word enable is decoded from registered address and flag, two LUT levels into the copies.
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) write_q <= '0;
-    else     write_q <= clash_q[3] ? '0 : 32'(1) << address_q[3];
+    if (rst) write_q <= 1'b0;
+    else     write_q <= !clash_q[3];
   end
+
+  assign write = write_q ? 32'(1) << address_q[4] : '0;
 
   always_ff @(posedge clk) begin
     data_q     <= data;
@@ -107,25 +113,27 @@ module ddc_coef (
   end
 
   // WORKING REGISTERS
+  // The sweep rewrites every word each 32 cycles, which repairs an upset copy, so the copies hold by
+  // clock enable without voted feedback.
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar k = 0; k < 8; k++) begin : g_tap
       logic [11:0] low_q;
       logic [5:0]  high_q;
 
-      tmr_reg #(.W(12)) u_low (
-        .clk, .rst, .en(write_q[16 * b + 2 * k]), .d(data_q), .q(low_q)
+      tmr_reload_reg #(.W(12)) u_low (
+        .clk, .rst, .en(write[16 * b + 2 * k]), .d(data_q), .q(low_q)
       );
 
-      tmr_reg #(.W(6)) u_high (
-        .clk, .rst, .en(write_q[16 * b + 2 * k + 1]), .d(data_q[5:0]), .q(high_q)
+      tmr_reload_reg #(.W(6)) u_high (
+        .clk, .rst, .en(write[16 * b + 2 * k + 1]), .d(data_q[5:0]), .q(high_q)
       );
 
       assign coef[b][k] = {high_q, low_q};
     end
   end
 
-  tmr_reg #(.W(1)) u_loaded (
-    .clk, .rst, .en(write_q[31]), .d(1'b1), .q(loaded)
+  tmr_reload_reg #(.W(1)) u_loaded (
+    .clk, .rst, .en(write[31]), .d(1'b1), .q(loaded)
   );
 
 endmodule

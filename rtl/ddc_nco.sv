@@ -39,6 +39,7 @@ module ddc_nco #(
   logic [31:0] seed_sum;
   logic [31:0] seed_d;
   logic [31:0] seed_q;
+  logic [31:0] seed_lead;
   logic        seed_en;
 
   assign step       = tick[5:0];
@@ -46,20 +47,26 @@ module ddc_nco #(
   assign seed_index = {tick[31:6], 6'(64 - LEAD)};
   assign seed_en    = step >= 6'd1 && step <= 6'd32;
   assign seed_sum   = seed_bit ? ftw[seed_bank] : 32'd0;
-  assign seed_d     = (step == 6'd1) ? seed_sum : {seed_q[30:0], 1'b0} + seed_sum;
+  assign seed_d     = {seed_lead[30:0], 1'b0} + seed_sum;
 
   tmr_reg #(.W(1)) u_seed_bit (
     .clk, .rst, .en(1'b1), .d(seed_index[~step[4:0]]), .q(seed_bit)
   );
 
-  tmr_reg #(.W(32)) u_seed (
+  // The product starts afresh at tick 1 of every period and each step loads the vote, so the
+  // copies hold by clock enable between periods and need no voted feedback.
+  tmr_reload_reg #(.W(32)) u_seed (
     .clk, .rst, .en(seed_en), .d(seed_d), .q(seed_q)
   );
+
+  // The product is cleared ahead of the adder at tick 1, which folds the clear into the voter
+  // LUT. The accumulator load at tick 63 reads the same gated value.
+  assign seed_lead = (step == 6'd1) ? 32'd0 : seed_q;
 
   // A load counts as a seed only once a whole period has run since reset.
   logic seed_valid;
 
-  tmr_reg #(.W(1)) u_seed_valid (.clk, .rst, .en(step == 6'd0), .d(1'b1), .q(seed_valid));
+  tmr_reload_reg #(.W(1)) u_seed_valid (.clk, .rst, .en(step == 6'd0), .d(1'b1), .q(seed_valid));
 
   // ACCUMULATORS
   logic [1:0][31:0] acc_q;
@@ -70,10 +77,10 @@ module ddc_nco #(
     assign load = step == 6'd63 && seed_bank == 1'(b);
 
     tmr_reg #(.W(32)) u_acc (
-      .clk, .rst, .en(1'b1), .d(load ? seed_q : acc_q[b] + ftw[b]), .q(acc_q[b])
+      .clk, .rst, .en(1'b1), .d(load ? seed_lead : acc_q[b] + ftw[b]), .q(acc_q[b])
     );
 
-    tmr_reg #(.W(1)) u_loaded (
+    tmr_reload_reg #(.W(1)) u_loaded (
       .clk, .rst, .en(load && seed_valid), .d(1'b1), .q(loaded_q[b])
     );
   end
@@ -126,22 +133,20 @@ module ddc_nco #(
   // TAYLOR STEP
   // The step is 2 pi times the phase offset from the centre of the table entry, in units of 2^-27 rad.
   logic [1:0]         quadrant_q [2:4];
-  logic signed [14:0] offset;
+  logic signed [14:0] offset_q [2:3];
   logic signed [22:0] step_a_q;
   logic signed [18:0] step_b_q;
-  logic signed [17:0] step_q [3:5];
-
-  assign offset = $signed({~phase_q[19], phase_q[18:5]});
+  logic signed [17:0] step_q;
 
   always_ff @(posedge clk) begin
     quadrant_q[2] <= phase_q[31:30];
     quadrant_q[3] <= quadrant_q[2];
     quadrant_q[4] <= quadrant_q[3];
-    step_a_q      <= (23'(offset) <<< 7) + (23'(offset) <<< 6);
-    step_b_q      <= (19'(offset) <<< 3) + 19'(offset);
-    step_q[3]     <= 18'((24'(step_a_q) + 24'(step_b_q)) >>> 5);
-    step_q[4]     <= step_q[3];
-    step_q[5]     <= step_q[4];
+    offset_q[2]   <= $signed({~phase_q[19], phase_q[18:5]});
+    offset_q[3]   <= offset_q[2];
+    step_a_q      <= (23'(offset_q[3]) <<< 7) + (23'(offset_q[3]) <<< 6);
+    step_b_q      <= (19'(offset_q[3]) <<< 3) + 19'(offset_q[3]);
+    step_q        <= 18'((24'(step_a_q) + 24'(step_b_q)) >>> 5);
   end
 
   // DECODE
@@ -161,21 +166,23 @@ module ddc_nco #(
   end
 
   // QUADRANT MAP
-  logic signed [16:0] sine;
-  logic signed [16:0] cosine;
+  // The quadrant picks a magnitude and a sign for each word. The negation is an inversion in the
+  // selecting LUT and a carry-in, so each word takes one LUT a bit and one carry chain.
+  logic [16:0]        nsin_magnitude;
+  logic [16:0]        cos_magnitude;
+  logic               nsin_negative;
+  logic               cos_negative;
   logic signed [16:0] nsin_q [5:6];
   logic signed [16:0] cos_q [5:6];
 
-  assign sine   = $signed({1'b0, data_q[31:16]});
-  assign cosine = $signed({1'b0, data_q[15:0]});
+  assign nsin_magnitude = {1'b0, quadrant_q[4][0] ? data_q[15:0] : data_q[31:16]};
+  assign cos_magnitude  = {1'b0, quadrant_q[4][0] ? data_q[31:16] : data_q[15:0]};
+  assign nsin_negative  = !quadrant_q[4][1];
+  assign cos_negative   = quadrant_q[4][1] ^ quadrant_q[4][0];
 
   always_ff @(posedge clk) begin
-    case (quadrant_q[4])
-      2'd0:    begin nsin_q[5] <= -sine;   cos_q[5] <= cosine;  end
-      2'd1:    begin nsin_q[5] <= -cosine; cos_q[5] <= -sine;   end
-      2'd2:    begin nsin_q[5] <= sine;    cos_q[5] <= -cosine; end
-      default: begin nsin_q[5] <= cosine;  cos_q[5] <= sine;    end
-    endcase
+    nsin_q[5] <= (nsin_magnitude ^ {17{nsin_negative}}) + 17'(nsin_negative);
+    cos_q[5]  <= (cos_magnitude ^ {17{cos_negative}}) + 17'(cos_negative);
     nsin_q[6] <= nsin_q[5];
     cos_q[6]  <= cos_q[5];
   end
@@ -194,8 +201,8 @@ module ddc_nco #(
   logic signed [18:0] cos_sum;
 
   always_ff @(posedge clk) begin
-    cos_step_q  <= step_q[5] * cos_q[5];
-    nsin_step_q <= step_q[5] * nsin_q[5];
+    cos_step_q  <= step_q * cos_q[5];
+    nsin_step_q <= step_q * nsin_q[5];
   end
 
   assign nsin_step_sum = 36'sd33554432 - 36'(cos_step_q);

@@ -236,21 +236,32 @@ Protection
    * - NCO accumulators
      - 2 x 32
      - triplicated, reseeded from the time counter every 128 ticks
-   * - Seed product, seed bit, seed valid, seeded flags
-     - 32 + 1 + 1 + 2
-     - triplicated
+   * - Seed bit
+     - 1
+     - triplicated with voted feedback
+   * - Seed product, seed valid, seeded flags
+     - 32 + 1 + 2
+     - triplicated, voted at the output, reloaded every 32, 64 and 128 ticks
    * - Held bank
      - 1
-     - triplicated
+     - triplicated with voted feedback
    * - Working coefficients
      - 2 x 8 x 18
-     - triplicated, refreshed from the corrected table every 32 ticks
-   * - Sweep counter, loaded flag
-     - 5 + 1
-     - triplicated
+     - triplicated, voted at the output, reloaded from the corrected table every 32 ticks
+   * - Sweep counter
+     - 5
+     - triplicated with voted feedback
+   * - Loaded flag
+     - 1
+     - triplicated, voted at the output, reloaded every 32 ticks
    * - NCO table, coefficient table
      - 1,024 x 39, 32 x 18
      - SECDED, corrected on every read and scrubbed through port B
+
+State that is reloaded from a checked source uses ``tmr_reload_reg``. Its copies hold by clock enable
+and are voted at the output only, so an upset copy stays wrong until its next load. A second upset of
+the same bit within that time defeats the vote, where ``tmr_reg`` would have repaired the first within
+one tick. A host write that hits the same coefficient word on every sweep delays the reload further.
 
 Everything else is datapath. An upset there disturbs the outputs whose span it touches, with two
 exceptions that last longer: the sweep's address and decoded-word registers can put one wrong
@@ -272,11 +283,11 @@ Out-of-context place and route of one DDC (``make ooc-ddc``, nextpnr-ecp5 at 160
      - Plan per channel
      - Requirement row / 4
    * - LUT4 (including carry halves)
-     - 2,975
+     - 2,543
      - 3,200
      - 3,200
    * - FF
-     - 4,160
+     - 3,936
      -
      -
    * - DP16KD
@@ -288,12 +299,12 @@ Out-of-context place and route of one DDC (``make ooc-ddc``, nextpnr-ecp5 at 160
      - 12
      - 14
    * - Fmax, seeds 1 and 2
-     - 165.2 and 168.7 MHz
+     - 162.7 and 171.7 MHz
      - 160 MHz aim
      - 120 MHz clock
 
-The critical path runs from the NCO table word register through the SECDED decoder. The register to
-MULT18X18D to register paths come next.
+The critical path runs from a register through a MULT18X18D to a register on both seeds. The figures
+are from the working tree of the commit that introduced ``tmr_reload_reg`` (runs/ddc-unit-timing-figures.md).
 
 Figures
 -------

@@ -51,6 +51,11 @@ yosys puts it on the flip-flops only from there. A 4-bit ``tmr_reg`` keeps 12 fl
 ``synth_ecp5``. ABC may still share the next-state LUTs of the three copies, since they compute the same
 function.
 
+``tmr_reload_reg #(W, INIT)`` has the same ports, copy names and upset hook. Its copies load ``d`` by
+clock enable and hold otherwise, and ``q`` is the vote. It has no voted feedback, so it saves one LUT a
+bit but leaves an upset copy wrong until its next load. It is used only for state that a sweep or a
+periodic reseed rewrites from a checked source.
+
 Block RAMs
 ----------
 

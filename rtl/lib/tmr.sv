@@ -67,4 +67,54 @@ module tmr_reg #(
 
 endmodule
 
+module tmr_reload_reg #(
+  parameter int           W    = 1,
+  parameter logic [W-1:0] INIT = '0
+) (
+  input  logic         clk,
+  input  logic         rst,      // asynchronous, active high
+  input  logic         en,
+  input  logic [W-1:0] d,
+  output logic [W-1:0] q
+);
+
+  // The copies hold with clock enable and have no voted feedback, so an upset copy stays wrong
+  // until the next load. Use it only where every copy is reloaded periodically from a checked
+  // source. It saves the feedback multiplexer of tmr_reg, one LUT per copy and bit.
+  (* keep *) logic [W-1:0] copy_a;
+  (* keep *) logic [W-1:0] copy_b;
+  (* keep *) logic [W-1:0] copy_c;
+
+  (* keep *) always @(posedge clk or posedge rst) begin
+    if (rst)     copy_a <= INIT;
+    else if (en) copy_a <= d;
+  end
+
+  (* keep *) always @(posedge clk or posedge rst) begin
+    if (rst)     copy_b <= INIT;
+    else if (en) copy_b <= d;
+  end
+
+  (* keep *) always @(posedge clk or posedge rst) begin
+    if (rst)     copy_c <= INIT;
+    else if (en) copy_c <= d;
+  end
+
+  tmr_vote #(.W(W)) voter (.a(copy_a), .b(copy_b), .c(copy_c), .y(q));
+
+`ifdef BF_SIM
+  // UPSET HOOK
+  /* verilator lint_off UNUSEDSIGNAL */
+  task automatic upset(input int copy, input int index);
+    case (copy)
+      0:       copy_a[index] = ~copy_a[index];
+      1:       copy_b[index] = ~copy_b[index];
+      default: copy_c[index] = ~copy_c[index];
+    endcase
+  endtask
+  /* verilator lint_on UNUSEDSIGNAL */
+`endif
+
+endmodule
+
 `default_nettype wire

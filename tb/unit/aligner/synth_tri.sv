@@ -8,7 +8,7 @@ module synth_tri (
   output logic [7:0] q
 );
 
-  aligner_tri #(.W(8)) work (.clk(clk), .en(en), .d(d), .q(q));
+  tmr_reload_reg #(.W(8)) work (.clk(clk), .rst(1'b0), .en(en), .d(d), .q(q));
 
 endmodule
 

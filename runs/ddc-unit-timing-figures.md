@@ -61,3 +61,32 @@ registers loaded, and a seed counts only after a whole period has run since rese
 - The ECP5 block RAM result for a read on port A while port B writes the same word is assumed to be the
   old or the new word bit by bit. The behavioural RAM gives the old word.
 - `LAT_CAPTURE` values other than 17 and 24 were not simulated.
+
+## Slimming for the whole-slice placement
+
+The whole slice did not legalise at 87% of the LUT positions (runs/pnr-first.md), so the DDC was cut
+with no change at its ports. The working coefficients, the seed product and the loaded flags moved to
+`tmr_reload_reg` (copies loaded by clock enable and voted at the output, repaired by the sweep or the
+next reseed). The centre sample is taken further down its delay line, a saturating run counter replaces
+the 32-bit ok-flag line, the first two adder levels share one stage, and the range test became a zero
+test of the top offset bits plus an 18-bit compare.
+
+| One DDC | before | after |
+|---|---|---|
+| LUT4 | 1,653 | 1,239 |
+| CCU2C | 556 | 545 |
+| TRELLIS_COMB (nextpnr) | 2,975 | 2,543 |
+| FF | 4,160 | 3,936 |
+| DP16KD / MULT18X18D | 4 / 12 | 4 / 12 |
+| Fmax seed 1 / 2 / 3 | 165.2 / 168.7 / 168.2 MHz | 162.7 / 171.7 / 168.4 MHz |
+
+`make unit-ddc` and `make unit-ddc-icarus` give the same counts as above (4844 strict, 203 flagged,
+375 corrected, 1 passed). A scratch testbench ran the committed and the new DDC side by side on the unit
+vectors and on random runs of about 3.5 million cycles in all (descriptor, FTW and HALF changes, time
+steps, resets, maintenance traffic and upsets) and compared every output every cycle with no
+difference. Two planted faults (centre tap one tick early, an offset zero test one bit short) were
+caught, the second only after descriptors near powers of two were added to the stimulus.
+
+Yosys merges two chained adds into one four-input sum of LUT full adders (221 LUT4 more). Adding bit 0
+of the second level outside the carry chain avoids it, and a later yosys may undo that. The paths from
+the `tick` and descriptor inputs are not timed out of context.
