@@ -71,14 +71,15 @@ module calib #(
 
   localparam int GROUP_TONE    = 3;
   localparam int GROUP_REPLICA = 4;
-  localparam int LEAD          = 64;   // samples an event must be seen ahead of its start
+  localparam int LEAD_BITS     = 6;    // an event must be seen more than 2^LEAD_BITS samples ahead
   localparam int GUARD_BITS    = 3;    // 8 samples each side of the tone stay closed to the replica
   localparam int ACC_W         = 41;
+  localparam int LEFT_W        = 13;   // sample to window end, exact for offsets -8 to 4095
 
   // STEPS AFTER THE LAST SAMPLE
   localparam logic [6:0] RX_TONE  = 7'd10;
   localparam logic [6:0] RX_NORM  = 7'd11;   // seven normalization steps, 11 to 17
-  localparam logic [6:0] RX_MULT  = 7'd18;
+  localparam logic [6:0] RX_MULT  = 7'd18;   // N and D, then -N at 19
   localparam logic [6:0] RX_LOAD  = 7'd21;
   localparam logic [6:0] RX_ITER  = 7'd22;   // 66 iterations, 22 to 87
   localparam logic [6:0] RX_ROUND = 7'd88;
@@ -117,14 +118,24 @@ module calib #(
     return t == '0 || t == '1;
   endfunction
 
+  // True when x lies in (2^LEAD_BITS, 2^31), written as bit tests so that no compare chain follows
+  // the subtraction.
+  function automatic logic ahead(input logic [31:0] x);
+    return !x[31] && (x[30:LEAD_BITS+1] != '0 || (x[LEAD_BITS] && x[LEAD_BITS-1:0] != '0));
+  endfunction
+
   function automatic logic [15:0] sat16(input logic signed [16:0] x);
     if (x[16] != x[15]) return x[16] ? 16'h8000 : 16'h7FFF;
     return x[15:0];
   endfunction
 
   // INPUT STAGE
+  // The sample value waits for its table word in four registers, each loaded by the valid bit two
+  // stages on. Every register then holds a sample for the two cycles until the next one arrives, since
+  // y_valid is never high in adjacent cycles. The last one zeroes flagged and empty-tone samples.
   logic                v0;
-  logic signed [15:0]  y0_i, y0_q;
+  logic signed [15:0]  ys_i [4];
+  logic signed [15:0]  ys_q [4];
   logic [31:0]         y0_m;
   logic                y0_ok;
   logic [31:0]         m_now;
@@ -141,8 +152,10 @@ module calib #(
   end
 
   always_ff @(posedge clk) begin
-    y0_i  <= y_i;
-    y0_q  <= y_q;
+    if (y_valid) begin
+      ys_i[0] <= y_i;
+      ys_q[0] <= y_q;
+    end
     y0_m  <= y_m;
     y0_ok <= y_ok;
     if (v0) m_now <= y0_m;
@@ -155,7 +168,7 @@ module calib #(
   tmr_reg #(.W($bits(rx_state_t))) rx_state (.clk(clk), .rst(rst), .en(1'b1), .d(rx_d), .q(rx_q));
   tmr_reg #(.W($bits(tx_state_t))) tx_state (.clk(clk), .rst(rst), .en(1'b1), .d(tx_d), .q(tx_q));
 
-  // An event is taken when it lies more than LEAD samples ahead. The check is registered, so a new
+  // An event is taken when it lies more than 64 samples ahead. The check is registered, so a new
   // descriptor is taken one cycle after it appears.
   logic [31:0] rx_ahead, tx_ahead;
   logic        rx_future, tx_future;
@@ -171,8 +184,8 @@ module calib #(
       rx_future <= 1'b0;
       tx_future <= 1'b0;
     end else begin
-      rx_future <= m_seen && !rx_ahead[31] && rx_ahead > LEAD;
-      tx_future <= m_seen && !tx_ahead[31] && tx_ahead > LEAD;
+      rx_future <= m_seen && ahead(rx_ahead);
+      tx_future <= m_seen && ahead(tx_ahead);
     end
   end
 
@@ -187,15 +200,16 @@ module calib #(
   // OFFSET STAGE
   // Each sample is placed against the voted start and against start + n, and the flags below use
   // only the signs. The end index is recomputed every cycle from the voted state, so it lags an
-  // accepted event by one cycle, when the event still lies LEAD samples ahead. The offsets are
+  // accepted event by one cycle, when the event still lies 64 samples ahead. The offsets are
   // registered together with the tracker stage they were formed under, so a sample in flight
   // across an event change never counts for the new event.
+  // The distance to the end is kept to LEFT_W bits. It is read only for offsets from -8 up, and
+  // offsets of 4096 or more are caught from the upper offset bits in the compare stage.
   logic                v1;
-  logic signed [15:0]  y1_i, y1_q;
   logic                y1_ok;
-  logic [31:0]         rx_end, tx_end;
-  logic [31:0]         rx_off, tx_off, rx_left, tx_left;
-  logic                rx_off_armed, rx_off_busy, tx_off_armed;
+  logic [LEFT_W-1:0]   rx_end, tx_end, rx_left, tx_left;
+  logic [31:0]         rx_off, tx_off;
+  logic                rx_off_armed, rx_off_busy, rx_off_empty, tx_off_armed;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) v1 <= 1'b0;
@@ -203,28 +217,30 @@ module calib #(
   end
 
   always_ff @(posedge clk) begin
-    rx_end       <= rx_q.start + 32'(rx_q.n);
-    tx_end       <= tx_q.start + 32'(tx_q.n);
-    y1_i         <= y0_i;
-    y1_q         <= y0_q;
+    rx_end       <= LEFT_W'(rx_q.start) + LEFT_W'(rx_q.n);
+    tx_end       <= LEFT_W'(tx_q.start) + LEFT_W'(tx_q.n);
     y1_ok        <= y0_ok;
     rx_off       <= y0_m - rx_q.start;
     tx_off       <= y0_m - tx_q.start;
-    rx_left      <= y0_m - rx_end;
-    tx_left      <= y0_m - tx_end;
+    rx_left      <= LEFT_W'(y0_m) - rx_end;
+    tx_left      <= LEFT_W'(y0_m) - tx_end;
     rx_off_armed <= rx_q.stage == ARMED;
     rx_off_busy  <= rx_q.stage != IDLE;
+    rx_off_empty <= rx_q.n == '0;
     tx_off_armed <= tx_q.stage == ARMED;
   end
 
   // COMPARE STAGE
   logic                v2;
-  logic signed [15:0]  y2_i, y2_q;
   logic                y2_ok;
   logic                rx_tag_armed, rx_tag_busy, tx_tag_armed;
-  logic                rx_before, rx_zero, rx_near, rx_inside, rx_final, rx_close;
+  logic                rx_before, rx_zero, rx_void, rx_near, rx_inside, rx_final, rx_close;
   logic                tx_before, tx_zero, tx_prior, tx_inside, tx_final;
+  logic                rx_past, tx_past;
   logic [9:0]          rep_index;
+
+  assign rx_past = !rx_off[31] && rx_off[30:LEFT_W-1] != '0;
+  assign tx_past = !tx_off[31] && tx_off[30:LEFT_W-1] != '0;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) v2 <= 1'b0;
@@ -232,23 +248,22 @@ module calib #(
   end
 
   always_ff @(posedge clk) begin
-    y2_i         <= y1_i;
-    y2_q         <= y1_q;
     y2_ok        <= y1_ok;
     rx_tag_armed <= rx_off_armed;
     rx_tag_busy  <= rx_off_busy;
     tx_tag_armed <= tx_off_armed;
     rx_before    <= rx_off[31];
     rx_zero      <= rx_off == '0;
+    rx_void      <= rx_off == '0 && rx_off_empty;
     rx_near      <= rx_off[31:GUARD_BITS] == '1;
-    rx_inside    <= rx_left[31];
-    rx_final     <= rx_left == '1;
-    rx_close     <= rx_left[31:GUARD_BITS] == '0;
+    rx_inside    <= !rx_past && rx_left[LEFT_W-1];
+    rx_final     <= !rx_past && rx_left == '1;
+    rx_close     <= !rx_past && rx_left[LEFT_W-1:GUARD_BITS] == '0;
     tx_before    <= tx_off[31];
     tx_zero      <= tx_off == '0;
     tx_prior     <= tx_off == '1;
-    tx_inside    <= tx_left[31];
-    tx_final     <= tx_left == '1;
+    tx_inside    <= !tx_past && tx_left[LEFT_W-1];
+    tx_final     <= !tx_past && tx_left == '1;
     rep_index    <= tx_off[9:0] + 10'd1;
   end
 
@@ -259,7 +274,7 @@ module calib #(
   assign rx_armed  = rx_tag_armed && rx_q.stage == ARMED;
   assign tx_armed  = tx_tag_armed && tx_q.stage == ARMED;
   assign tone_in   = rx_armed && !rx_before && rx_inside;
-  assign tone_zero = rx_armed && rx_zero && rx_q.n == '0;   // an empty tone integrates one zero
+  assign tone_zero = rx_armed && rx_void;   // an empty tone integrates one zero
   assign tone_last = v2 && rx_armed && !rx_before && (!rx_inside || rx_final);
   assign busy      = rx_tag_busy && (!rx_before || rx_near) && (rx_inside || rx_close);
   assign rep_span  = tx_armed && !tx_before && tx_inside;
@@ -271,20 +286,26 @@ module calib #(
   // Every action of the rx sequence is decoded one step ahead and registered, so the voted step
   // counter never drives the wide multiplexers directly. The rx step advances every cycle in FINISH.
   logic       rx_fin, tx_fin;
-  logic       at_tone, at_norm, at_mult, at_load, at_iter, at_round, at_out, rx_writing;
+  logic       at_tone, at_norm, at_mult, at_negate, at_load, at_iter, at_round, at_out, rx_writing;
   logic [1:0] rx_word;
 
   assign rx_fin = rx_q.stage == FINISH;
   assign tx_fin = tx_q.stage == FINISH;
 
+  // The tx sequence holds its output steps while the window words are written
+  logic tx_hold;
+
+  assign tx_hold = rx_writing && tx_q.step >= TX_OUT && tx_q.step < TX_DONE;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      {at_tone, at_norm, at_mult, at_load, at_iter, at_round, at_out, rx_writing} <= '0;
+      {at_tone, at_norm, at_mult, at_negate, at_load, at_iter, at_round, at_out, rx_writing} <= '0;
       rx_word <= '0;
     end else begin
       at_tone    <= rx_fin && rx_q.step == RX_TONE - 7'd1;
       at_norm    <= rx_fin && rx_q.step >= RX_NORM - 7'd1 && rx_q.step < RX_MULT - 7'd1;
       at_mult    <= rx_fin && rx_q.step == RX_MULT - 7'd1;
+      at_negate  <= rx_fin && rx_q.step == RX_MULT;
       at_load    <= rx_fin && rx_q.step == RX_LOAD - 7'd1;
       at_iter    <= rx_fin && rx_q.step >= RX_ITER - 7'd1 && rx_q.step < RX_ROUND - 7'd1;
       at_round   <= rx_fin && rx_q.step == RX_ROUND - 7'd1;
@@ -340,7 +361,7 @@ module calib #(
           tx_d.step  = 4'd1;
         end
       FINISH: begin
-        if (!(rx_writing && tx_q.step >= TX_OUT && tx_q.step < TX_DONE)) tx_d.step = tx_q.step + 4'd1;
+        if (!tx_hold) tx_d.step = tx_q.step + 4'd1;
         if (tx_q.step == TX_DONE) begin
           tx_d.stage = IDLE;
           tx_d.step  = '0;
@@ -351,66 +372,66 @@ module calib #(
   end
 
   // TONE PHASE AND REFERENCE
-  // One serial shift-add multiplier forms TONE_FTW x start + 2^21 (rounded table phase), then
-  // TONE_REF_I x N and TONE_REF_Q x N, after each rx event is taken.
+  // One serial multiplier, most significant bit first, forms TONE_FTW x start + 2^21 (the rounded
+  // table phase at the start), then TONE_REF_I x N and TONE_REF_Q x N, after each rx event is
+  // taken. The multiplicand is the voted start, then the reference half kept in the low bits of
+  // job_y below the bits of N. The rounding bit enters as the low bit of the doubled sum 21 steps
+  // before the end. Each product is handed on from job_acc in a spare cycle after its last step.
   logic [1:0]  job;
+  logic        job_start;
   logic [5:0]  job_count;
   logic [31:0] job_acc, job_x, job_y, job_sum;
-  logic [31:0] phase0;
-  logic [28:0] ref_n_i;
-  logic [31:0] ftw, ph, phase_now;
+  logic        job_end, job_round;
+  logic [31:0] ph;
   logic [31:0] ref_word;
-  logic        ref_load;
 
-  assign job_sum   = job_acc + (job_y[0] ? job_x : 32'd0);
-  assign phase_now = rx_zero ? phase0 : ph;   // ph holds the phase of the sample after the last
-  assign ref_word = prm_tone_ref[rx_q.bank];
-  assign ref_load = job == 2'd3 && job_count == 6'd1;
+  assign job_end   = job != 2'd0 && job_count == 6'd0;
+  assign job_round = job == 2'd1 && job_count == 6'd22;
+  assign job_x     = (job == 2'd1) ? rx_q.start : 32'($signed(job_y[15:0]));
+  assign job_sum   = {job_acc[30:0], job_round} + (job_y[31] ? job_x : 32'd0);
+  assign ref_word  = prm_tone_ref[rx_q.bank];
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) job <= 2'd0;
-    else if (rx_accept) job <= 2'd1;
-    else if (job != 2'd0 && job_count == 6'd1) job <= (job == 2'd3) ? 2'd0 : job + 2'd1;
+    if (rst) begin
+      job_start <= 1'b0;
+      job       <= 2'd0;
+    end else begin
+      job_start <= rx_accept;
+      if (job_start) job <= 2'd1;
+      else if (job_end) job <= (job == 2'd3) ? 2'd0 : job + 2'd1;
+    end
   end
 
+  // The first job starts a cycle after the event is taken, from the voted bank.
   always_ff @(posedge clk) begin
-    if (rx_accept) begin
-      job_acc   <= 32'h0020_0000;
-      job_x     <= rx_start;
-      job_y     <= prm_tone_ftw[rx_bank_in];
+    if (job_start) begin
+      job_acc   <= '0;
+      job_y     <= prm_tone_ftw[rx_q.bank];
       job_count <= 6'd32;
+    end else if (job_end) begin
+      job_acc   <= '0;
+      job_y     <= {rx_q.n, 5'd0, (job == 2'd1) ? ref_word[31:16] : ref_word[15:0]};
+      job_count <= 6'd11;
     end else if (job != 2'd0) begin
-      job_acc   <= job_sum;
-      job_x     <= {job_x[30:0], 1'b0};
-      job_y     <= {1'b0, job_y[31:1]};
-      job_count <= job_count - 6'd1;
-      if (job_count == 6'd1) begin
-        job_acc   <= '0;
-        job_y     <= {21'd0, rx_q.n};
-        job_count <= 6'd11;
-        if (job == 2'd1) begin
-          phase0 <= job_sum;
-          job_x  <= {{16{ref_word[31]}}, ref_word[31:16]};
-        end else begin
-          ref_n_i <= job_sum[28:0];
-          job_x   <= {{16{ref_word[15]}}, ref_word[15:0]};
-        end
-      end
+      job_acc      <= job_sum;
+      job_y[31:16] <= job_y[30:15];
+      if (job == 2'd1) job_y[15:0] <= {job_y[14:0], 1'b0};
+      job_count    <= job_count - 6'd1;
     end
 
-    ftw <= prm_tone_ftw[rx_q.bank];
-    if (v2) ph <= phase_now + ftw;
+    // ph holds the phase of the next sample from the start on
+    if (job == 2'd1 && job_end) ph <= job_acc;
+    else if (v2 && !rx_before) ph <= ph + prm_tone_ftw[rx_q.bank];
   end
 
   // EVENT FLAGS
   logic rx_notok, rx_ecc, tx_notok, tx_ecc, tx_collision;
 
   // SAMPLE PIPELINE
-  // Stage 2 holds the table addresses, 3 is the RAM, 4 the raw word, 5 the decoded word, 6 the lag
-  // chain, then two multiplier phases.
+  // Stage 2 holds the table addresses, 3 is the RAM, 4 the raw word, 5 the syndrome, 6 the lag
+  // chain with the corrected word, then two multiplier phases.
   logic [7:2]         sb_v;
-  logic signed [15:0] sb_i   [2:6];
-  logic signed [15:0] sb_q   [2:6];
+  logic [4:2]         sb_keep;
   logic [6:2]         sb_tin, sb_tfirst, sb_rin, sb_rfirst, sb_rok;
   logic [9:0]         tone_addr;
   logic [10:0]        rep_addr;
@@ -421,18 +442,28 @@ module calib #(
   end
 
   always_ff @(posedge clk) begin
-    sb_i[2]      <= (y2_ok && !tone_zero) ? y2_i : 16'sd0;
-    sb_q[2]      <= (y2_ok && !tone_zero) ? y2_q : 16'sd0;
+    sb_keep[2]   <= y2_ok && !tone_zero;
     sb_tin[2]    <= v2 && (tone_in || tone_zero);
     sb_tfirst[2] <= v2 && (tone_in || tone_zero) && rx_zero;
     sb_rin[2]    <= v2 && rep_in;
     sb_rfirst[2] <= v2 && rep_in && tx_zero;
     sb_rok[2]    <= rep_ok;
-    tone_addr    <= phase_now[31:22];
+    tone_addr    <= ph[31:22];
     rep_addr     <= {tx_q.bank, rep_index};
-    for (int s = 3; s <= 6; s++) begin
-      sb_i[s] <= sb_i[s-1];
-      sb_q[s] <= sb_q[s-1];
+    sb_keep[4:3] <= sb_keep[3:2];
+
+    // sample value
+    if (v1) begin
+      ys_i[1] <= ys_i[0];
+      ys_q[1] <= ys_q[0];
+    end
+    if (sb_v[2]) begin
+      ys_i[2] <= ys_i[1];
+      ys_q[2] <= ys_q[1];
+    end
+    if (sb_v[4]) begin
+      ys_i[3] <= sb_keep[4] ? ys_i[2] : 16'sd0;
+      ys_q[3] <= sb_keep[4] ? ys_q[2] : 16'sd0;
     end
     for (int s = 3; s <= 6; s++) begin
       sb_tin[s]    <= sb_tin[s-1];
@@ -493,23 +524,44 @@ module calib #(
   );
 
   // DECODE
+  // The decode of secded_dec is split over two stages. The raw-word stage forms the syndrome and
+  // the overall parity, with the check bits recomputed by the library encoder. The next stage flags
+  // the word and, when the lag chain takes it, flips the data bit the syndrome names. A double error
+  // leaves the data as read, as in secded_dec.
   logic [34:0] tone_raw, rep_raw;
-  logic [27:0] tone_fix, rep_fix, tone_word, rep_word;
-  logic        tone_fix_single, tone_fix_double, rep_fix_single, rep_fix_double;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [34:0] tone_recode, rep_recode;   // check bits only
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [27:0] tone_word, rep_word;       // data bits as read
+  logic [5:0]  tone_syndrome, rep_syndrome;
+  logic        tone_parity, rep_parity;
   logic        tone_single, tone_double, rep_single, rep_double;
+  logic [27:0] tone_fix, rep_fix;
 
-  secded_dec #(.DW(28)) tone_dec (.code(tone_raw), .data(tone_fix), .single(tone_fix_single), .double(tone_fix_double));
-  secded_dec #(.DW(28)) rep_dec  (.code(rep_raw),  .data(rep_fix),  .single(rep_fix_single),  .double(rep_fix_double));
+  secded_enc #(.DW(28)) tone_enc (.data(tone_raw[27:0]), .code(tone_recode));
+  secded_enc #(.DW(28)) rep_enc  (.data(rep_raw[27:0]),  .code(rep_recode));
 
   always_ff @(posedge clk) begin
-    tone_raw    <= tone_rdata;
-    rep_raw     <= rep_rdata;
-    tone_word   <= tone_fix;
-    tone_single <= tone_fix_single;
-    tone_double <= tone_fix_double;
-    rep_word    <= rep_fix;
-    rep_single  <= rep_fix_single;
-    rep_double  <= rep_fix_double;
+    tone_raw      <= tone_rdata;
+    rep_raw       <= rep_rdata;
+    tone_word     <= tone_raw[27:0];
+    tone_syndrome <= tone_raw[33:28] ^ tone_recode[33:28];
+    tone_parity   <= ^tone_raw;
+    rep_word      <= rep_raw[27:0];
+    rep_syndrome  <= rep_raw[33:28] ^ rep_recode[33:28];
+    rep_parity    <= ^rep_raw;
+  end
+
+  // A syndrome above 34 names no bit of the code word
+  assign tone_single = tone_parity && tone_syndrome <= 6'd34;
+  assign tone_double = tone_parity ? tone_syndrome > 6'd34 : tone_syndrome != '0;
+  assign rep_single  = rep_parity && rep_syndrome <= 6'd34;
+  assign rep_double  = rep_parity ? rep_syndrome > 6'd34 : rep_syndrome != '0;
+
+  for (genvar j = 0; j < 28; j++) begin : g_fix
+    localparam logic [5:0] POS = 6'(secded_pkg::pos(j));
+    assign tone_fix[j] = tone_word[j] ^ (tone_parity && tone_syndrome == POS);
+    assign rep_fix[j]  = rep_word[j] ^ (rep_parity && rep_syndrome == POS);
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -531,8 +583,8 @@ module calib #(
 
   always_ff @(posedge clk) begin
     if (sb_v[5]) begin
-      lag[2] <= sb_rok[5] ? rep_word : 28'd0;
-      lag[1] <= sb_tin[5] ? tone_word : lag[2];
+      lag[2] <= sb_rok[5] ? rep_fix : 28'd0;
+      lag[1] <= sb_tin[5] ? tone_fix : lag[2];
       lag[0] <= lag[1];
     end
     tin6    <= sb_tin[5];
@@ -544,12 +596,14 @@ module calib #(
   end
 
   // MULTIPLIERS
-  // Phase A forms y_i h_i + y_q h_q for each lag, phase B y_q h_i + (-y_i) h_q. The divider takes one
-  // cycle of them inside the guard after the tone.
+  // Phase A forms y_i h_i + y_q h_q for each lag, phase B y_q h_i + (-y_i) h_q. The divider takes two
+  // cycles of them inside the guard after the tone, with tn_i on every even and tn_q on every odd
+  // multiplier, so the three lags share one pair of sample operand registers in both uses. The
+  // second cycle negates tn and keeps the other operands, which gives -N_I and -N_Q, so the divider
+  // needs no negation of its own.
   logic signed [31:0] tn_i, tn_q, rn_i, rn_q;
-  logic signed [17:0] rn_i_neg;
   logic               div_mult;
-  logic signed [17:0] op_a [6];
+  logic signed [17:0] op_even, op_odd;
   logic signed [17:0] op_b [6];
   logic signed [33:0] prod [6];
   logic signed [34:0] sum  [3];
@@ -559,17 +613,22 @@ module calib #(
 
   assign div_mult = at_mult;
 
-  // Sample operands for both phases, shared by the three lags
-  logic signed [17:0] y_even, y_odd;
+  // Sample operands for both phases, shared by the three lags. They carry -tn into the second
+  // divider cycle, and -tn_q shares the negation of y_i.
+  logic signed [17:0] y_even, y_odd, tn_even, tn_odd, odd_negate;
+
+  assign tn_even    = 18'($signed(tn_i[16:0]));
+  assign tn_odd     = 18'($signed(tn_q[16:0]));
+  assign odd_negate = div_mult ? tn_odd : 18'(ys_i[3]);
 
   always_ff @(posedge clk) begin
-    if (sb_v[5]) begin
-      y_even <= 18'(sb_i[5]);
-      y_odd  <= 18'(sb_q[5]);
-    end else begin
-      y_even <= 18'(sb_q[6]);
-      y_odd  <= -18'(sb_i[6]);
-    end
+    if (div_mult)     y_even <= -tn_even;
+    else if (sb_v[5]) y_even <= 18'(ys_i[3]);
+    else              y_even <= 18'(ys_q[3]);
+    y_odd <= (sb_v[5] && !div_mult) ? 18'(ys_q[3]) : -odd_negate;
+
+    op_even <= div_mult ? tn_even : y_even;
+    op_odd  <= div_mult ? tn_odd : y_odd;
   end
 
   always_ff @(posedge clk) begin
@@ -578,17 +637,13 @@ module calib #(
     clr_tone_o <= 1'b0;
     clr_rep_o  <= 1'b0;
     if (div_mult) begin
-      op_a[0] <= 18'($signed(tn_i[16:0]));  op_b[0] <= 18'($signed(tn_i[16:0]));
-      op_a[1] <= 18'($signed(tn_q[16:0]));  op_b[1] <= 18'($signed(tn_q[16:0]));
-      op_a[2] <= 18'($signed(rn_i[16:0]));  op_b[2] <= 18'($signed(tn_i[16:0]));
-      op_a[3] <= 18'($signed(rn_q[16:0]));  op_b[3] <= 18'($signed(tn_q[16:0]));
-      op_a[4] <= 18'($signed(rn_q[16:0]));  op_b[4] <= 18'($signed(tn_i[16:0]));
-      op_a[5] <= rn_i_neg;                  op_b[5] <= 18'($signed(tn_q[16:0]));
-    end else begin
-      for (int k = 0; k < 3; k++) begin
-        op_a[2*k]   <= y_even;
-        op_a[2*k+1] <= y_odd;
-      end
+      op_b[0] <= 18'($signed(tn_i[16:0]));
+      op_b[1] <= 18'($signed(tn_q[16:0]));
+      op_b[2] <= 18'($signed(rn_i[16:0]));
+      op_b[3] <= 18'($signed(rn_q[16:0]));
+      op_b[4] <= 18'($signed(rn_q[16:0]));
+      op_b[5] <= -18'($signed(rn_i[16:0]));
+    end else if (!at_negate) begin
       if (sb_v[6]) begin
         for (int k = 0; k < 3; k++) begin
           op_b[2*k]   <= 18'($signed(lag[k][27:14]));
@@ -604,7 +659,10 @@ module calib #(
       end
     end
 
-    for (int j = 0; j < 6; j++) prod[j] <= 34'(op_a[j] * op_b[j]);
+    for (int k = 0; k < 3; k++) begin
+      prod[2*k]   <= 34'(op_even * op_b[2*k]);
+      prod[2*k+1] <= 34'(op_odd * op_b[2*k+1]);
+    end
     en_tone_p  <= en_tone_o;
     en_rep_p   <= en_rep_o;
     clr_tone_p <= clr_tone_o;
@@ -656,38 +714,64 @@ module calib #(
     end
   end
 
-  // The reference is normalized one bit a cycle while the tone integrates. The tone takes steps of
-  // four bits, then of one, so it is done in seven cycles.
+  // The reference is normalized one bit a cycle once both halves are in, while the tone integrates.
+  // Its width test is registered one step ahead, for the value the registers will hold next, to keep
+  // it off their enables. The tone shift e_tone is found in the first normalization cycle from the
+  // sign runs of the two tone words, registered as they are taken, and the tone then steps by four
+  // bits, then by one, in at most five of the six cycles left.
+  logic signed [31:0] tone_sum_i, tone_sum_q;
+  logic [29:15]       tone_run;     // bit p: both words have equal bits p and p + 1
+  logic               tone_found;
+  logic [3:0]         tone_first, tone_left;
+  logic               ref_wide;
+
+  assign tone_sum_i = 32'(acc_tail[1] >>> 10);
+  assign tone_sum_q = 32'(acc_head[1] >>> 10);
+
+  // t >>> e fits 17 bits when bits 31 to 16 + e of t are equal, and bit 31 always equals bit 30
+  always_comb begin
+    tone_first = '0;
+    for (int p = 16; p <= 29; p++)
+      if (!tone_run[p]) tone_first = 4'(p - 15);
+  end
+
   always_ff @(posedge clk) begin
-    if (ref_load) begin
-      rn_i  <= 32'($signed({ref_n_i, 3'b000}));
-      rn_q  <= 32'($signed({job_sum[28:0], 3'b000}));
-      e_ref <= '0;
-    end else if (!(fits(rn_i, 17, 0) && fits(rn_q, 17, 0))) begin
-      rn_i  <= rn_i >>> 1;
-      rn_q  <= rn_q >>> 1;
-      e_ref <= e_ref + 5'd1;
+    if (job == 2'd2 && job_end) rn_i <= 32'($signed({job_acc[28:0], 3'b000}));
+    if (job == 2'd3 && job_end) begin
+      rn_q     <= 32'($signed({job_acc[28:0], 3'b000}));
+      e_ref    <= '0;
+      ref_wide <= !(fits(rn_i, 17, 0) && fits(32'($signed({job_acc[28:0], 3'b000})), 17, 0));
+    end else if (job == 2'd0 && ref_wide) begin
+      rn_i     <= rn_i >>> 1;
+      rn_q     <= rn_q >>> 1;
+      e_ref    <= e_ref + 5'd1;
+      ref_wide <= !(fits(rn_i, 17, 1) && fits(rn_q, 17, 1));
     end
-    rn_i_neg <= -18'($signed(rn_i[16:0]));
 
     if (at_tone) begin
-      tone_i  <= 32'(acc_tail[1] >>> 10);
-      tone_q  <= 32'(acc_head[1] >>> 10);
-      tn_i    <= 32'(acc_tail[1] >>> 10);
-      tn_q    <= 32'(acc_head[1] >>> 10);
-      e_tone  <= '0;
+      tone_i     <= tone_sum_i;
+      tone_q     <= tone_sum_q;
+      tn_i       <= tone_sum_i;
+      tn_q       <= tone_sum_q;
+      tone_found <= 1'b0;
+      for (int p = 15; p <= 29; p++)
+        tone_run[p] <= tone_sum_i[p] == tone_sum_i[p+1] && tone_sum_q[p] == tone_sum_q[p+1];
     end else if (at_norm) begin
-      if (!(fits(tn_i, 17, 3) && fits(tn_q, 17, 3))) begin
-        tn_i   <= tn_i >>> 4;
-        tn_q   <= tn_q >>> 4;
-        e_tone <= e_tone + 5'd4;
-      end else if (!(fits(tn_i, 17, 0) && fits(tn_q, 17, 0))) begin
-        tn_i   <= tn_i >>> 1;
-        tn_q   <= tn_q >>> 1;
-        e_tone <= e_tone + 5'd1;
+      if (!tone_found) begin
+        tone_found <= 1'b1;
+        e_tone     <= 5'(tone_first);
+        tone_left  <= tone_first;
+        tonelow    <= &tone_run;
+      end else if (tone_left >= 4'd4) begin
+        tn_i      <= tn_i >>> 4;
+        tn_q      <= tn_q >>> 4;
+        tone_left <= tone_left - 4'd4;
+      end else if (tone_left != '0) begin
+        tn_i      <= tn_i >>> 1;
+        tn_q      <= tn_q >>> 1;
+        tone_left <= tone_left - 4'd1;
       end
     end
-    if (at_norm) tonelow <= fits(tone_i, 16, 0) && fits(tone_q, 16, 0);
     if (div_mult) feed_delay <= 6'd16 + 6'(e_tone) - 6'(e_ref);
   end
 
@@ -702,14 +786,34 @@ module calib #(
   );
 
   // REPLICA RESULTS
-  logic [31:0] lag_word [3];
+  // The words of lags -1 and +1 are read from their accumulators while they are written, since only
+  // the samples of the transmit itself change those. Lag 0 shares its accumulator with the tone, so
+  // its word is kept from step TX_SCALE on.
+  // The tx output steps are decoded one step ahead like those of the rx sequence, allowing for the
+  // hold while the window words are written.
+  logic        tx_writing, tx_blank;
+  logic [1:0]  tx_lag;
+  logic [16:0] lag_i, lag_q;
+  logic [31:0] lag_mid;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      tx_writing <= 1'b0;
+      tx_lag     <= '0;
+    end else begin
+      tx_writing <= tx_fin && (tx_hold || (tx_q.step >= TX_OUT - 4'd1 && tx_q.step < TX_DONE - 4'd1));
+      tx_lag     <= 2'(tx_q.step - (tx_hold ? TX_OUT : TX_OUT - 4'd1));
+    end
+  end
 
   always_ff @(posedge clk) begin
+    tx_blank <= tx_collision || tx_q.n == '0;
     if (tx_fin && tx_q.step == TX_SCALE)
-      for (int k = 0; k < 3; k++)
-        lag_word[k] <= (tx_collision || tx_q.n == '0) ? 32'd0
-                       : {sat16(acc_tail[k][ACC_W-1:24]), sat16(acc_head[k][ACC_W-1:24])};
+      lag_mid <= {sat16(acc_tail[1][ACC_W-1:24]), sat16(acc_head[1][ACC_W-1:24])};
   end
+
+  assign lag_i = tx_lag[1] ? acc_tail[2][ACC_W-1:24] : acc_tail[0][ACC_W-1:24];
+  assign lag_q = tx_lag[1] ? acc_head[2][ACC_W-1:24] : acc_head[0][ACC_W-1:24];
 
   // EVENT FLAGS
   always_ff @(posedge clk) begin
@@ -732,10 +836,6 @@ module calib #(
   end
 
   // OUTPUTS
-  logic [1:0] tx_word;
-
-  assign tx_word = 2'(tx_q.step - TX_OUT);
-
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       corr_valid <= 1'b0;
@@ -773,14 +873,14 @@ module calib #(
         case (rx_word)
           2'd0:    tr_data <= tone_i;
           2'd1:    tr_data <= tone_q;
-          2'd2:    tr_data <= tonelow ? 32'sd8192 : 32'(g_i);
-          default: tr_data <= tonelow ? 32'sd0 : 32'(g_q);
+          2'd2:    tr_data <= 32'(corr_i);
+          default: tr_data <= 32'(corr_q);
         endcase
-      end else if (tx_fin && tx_q.step >= TX_OUT && tx_q.step < TX_DONE) begin
+      end else if (tx_writing) begin
         tr_we   <= 1'b1;
         tr_slot <= tx_q.slot;
-        tr_word <= 3'd4 + {1'b0, tx_word};
-        tr_data <= lag_word[tx_word];
+        tr_word <= 3'd4 + {1'b0, tx_lag};
+        tr_data <= tx_blank ? 32'd0 : (tx_lag == 2'd1) ? lag_mid : {sat16(lag_i), sat16(lag_q)};
         if (tx_q.step == TX_OUT) begin
           fl_set  <= {4'd0, tx_collision, tx_notok, tx_ecc, 1'b0};
           fl_slot <= tx_q.slot;

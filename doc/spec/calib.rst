@@ -6,7 +6,7 @@ samples of every receive window it correlates the DDC output with a tone NCO and
 reference by the result, which gives the complex correction factor the aligner applies to that window.
 During every transmit gate it correlates the coupled transmit pulse with the stored replica at lags -1,
 0 and +1. Both correlators run on the same six MULT18X18D, two ticks a sample, and the divider borrows
-them for one tick after the tone. The bit-exact model is ``calib`` in ``model/bfmodel/calib.py``, and
+them for two ticks after the tone. The bit-exact model is ``calib`` in ``model/bfmodel/calib.py``, and
 ``calib_float`` is its float64 twin with the exact tone phase and no rounding or saturation.
 
 Events and banks
@@ -25,6 +25,22 @@ event, held with the event until it is done.
 
 Sample positions are taken from ``y_m`` modulo 2^32, so an event lives through the wrap of the index.
 ``y_valid`` must not be high in two adjacent cycles, and ``y_m`` must count up by one per valid sample.
+The start check is registered and judges the fields shown one cycle earlier, so the fields must not
+change from a descriptor that passes the check to one that does not. The sequencer never does this,
+because it shows every descriptor 256 samples ahead. The sample value waits for its table word in
+registers that each hold one sample for two cycles, which relies on the rule for ``y_valid``. The banked
+parameters of the event's bank are read while the event is in flight, which relies on the rule that the
+host cannot write a bank named by a valid slot.
+
+Window compares
+---------------
+
+Every sample is placed against the voted start and N of both trackers. The offset o = m - start keeps
+all 32 bits, because its sign decides whether the sample lies ahead of the event. The distance to the
+end of the window, o - N, keeps 13 bits. It is read only for o >= -8, since a sample further ahead lies
+before the window and its guard. For -8 <= o < 4,096 and N <= 2,047 the distance lies in
+[-2,055, 4,095], which 13 bits hold exactly. An offset of 4,096 or more is past the window and its
+guard, and is recognised from offset bits 30 to 12 with bit 31 clear.
 
 Arithmetic
 ----------
@@ -109,17 +125,23 @@ Shared multipliers
    * - Divider, once per window
      - tn_I tn_I, tn_Q tn_Q / rn_I tn_I, rn_Q tn_Q / rn_Q tn_I, (-rn_I) tn_Q
      - D, N_I, N_Q
+   * - Divider, next tick
+     - the same with -tn_I and -tn_Q in place of tn_I and tn_Q
+     - -D (unused), -N_I, -N_Q
 
 A tone sample uses lag 0 with h = (C, S). Each multiplier has registered operands and a registered
 product, and the pair of products is summed in a third register. Each lag keeps its I and Q
 accumulators as a two-register ring behind one 41-bit adder. The first sample of an event presets the
 accumulators to the rounding constant of the table above, so the output words are plain truncations.
+The divider takes N as it comes and replaces it by -N one tick later when N is negative, so it needs
+no negation of its own. The first numerator bit enters at least three iterations later, because
+e_r <= 13 (\|R\| < 2^29).
 
 The tone and the replica never use the multipliers together in a legal schedule. The unit enforces the
 following rule so that an illegal one cannot corrupt a tone result:
 
 * An rx event is busy from 8 samples before ``rx_start`` to 8 samples after its last tone sample.
-  The divider's multiply falls inside the trailing 8 samples.
+  The divider's two multiplier ticks fall inside the trailing 8 samples.
 * A replica sample that falls in a busy span is not accumulated. A transmit with any such sample is
   flagged as a collision and its three lag words are written as zero.
 
@@ -229,21 +251,24 @@ table is 2 x 1,024 words {I[13:0], Q[13:0]} in four DP16KD, bank b at addresses 
 a 28-bit word needs 35 code bits, not 34. Both still fit the planned EBR count, since a DP16KD pair
 gives 36 bits at 1,024 words.
 
-The datapath reads port A through an address register, the RAM, a raw-word register, the decoder and
-a decoded-word register. Port B is the maintenance port of the interface document. A request is registered,
-applied to the RAM on the next edge, and ``mp_ack`` and ``mp_rcode`` come three cycles after
-``mp_req``. Writes are acknowledged the same way. Every read of a table word that the datapath uses
-is counted on ``ecc_single`` or ``ecc_double``. A double error leaves the data uncorrected and sets
-flag bit 1 of the event.
+The datapath reads port A through an address register, the RAM and a raw-word register. The decode of
+``secded_dec`` is split over the next two registers. The syndrome and overall parity are formed from the
+raw word, with the check bits recomputed by ``secded_enc``, and registered with the data bits as read.
+The error flags are formed from the registered syndrome, and the data bit it names is flipped on the way
+into the lag chain, as ``secded_dec`` does. Port B is the maintenance port of the interface document. A
+request is registered, applied to the RAM on the next edge, and ``mp_ack`` and ``mp_rcode`` come three
+cycles after ``mp_req``. Writes are acknowledged the same way. Every read of a table word that the
+datapath uses is counted on ``ecc_single`` or ``ecc_double``. A double error leaves the data uncorrected
+and sets flag bit 1 of the event.
 
 Protection and reset
 --------------------
 
 The rx and tx trackers are ``tmr_reg`` instances: stage, step counter, start, N, slot and bank bit (56
 and 53 bits). The step counters run every sequence to a fixed end, so an upset copy is voted out on the
-next edge and an upset that reaches the vote still ends the sequence. All other registers are data.
-The tone phase is recomputed for every window from the voted start (a serial shift-add of
-``TONE_FTW`` x start in 32 cycles after the event is taken), so an upset of the phase, the
+next edge and an upset that reaches the vote still ends the sequence. All other registers are data. The
+tone phase is recomputed for every window from the voted start (a serial multiply of ``TONE_FTW`` x
+start, most significant bit first, in 32 cycles after the event is taken), so an upset of the phase, the
 accumulators or the divider disturbs only the results of the event in flight. The window compares are
 formed every sample from the voted start and N.
 
@@ -272,10 +297,10 @@ transmit forced into a tone (collision) and the wrap of ``y_m`` through zero.
      - Used
      - Requirement row / 4
    * - LUT4 (TRELLIS_COMB)
-     - 3,224
+     - 2,799
      - 2,400
    * - FF
-     - 3,065
+     - 2,596
      -
    * - DP16KD
      - 6
@@ -284,9 +309,11 @@ transmit forced into a tone (collision) and the wrap of ``y_m`` through zero.
      - 6
      - 6
    * - Fmax
-     - 147.5 MHz (seed 2: 137.1 MHz)
+     - 169.8 MHz (seed 2: 165.5 MHz)
      - 120 MHz core, 160 MHz aim
 
-The LUT count misses the requirement row by 824 and the 160 MHz aim is not met. The worst path runs
-through the SECDED decoder of the tone table. ``scripts/fig_gain.py`` checks the gain-step requirement
-on the DDC and calibration models and records the result in ``runs/calib_gain.txt``.
+Synthesis gives 1,879 LUT4, 381 CCU2C and 2,596 flip-flops. The LUT count misses the requirement row by
+399. The 160 MHz aim is met at both seeds. The worst paths run from the tracker copies through the event
+start check back into the trackers, and from ``m_now`` through the start subtraction into the registered
+start check. ``scripts/fig_gain.py`` checks the gain-step requirement on the DDC and calibration models
+and records the result in ``runs/calib_gain.txt``.

@@ -117,10 +117,14 @@ module tb_calib;
     end
   end
 
-  // No control output may be unknown once reset has been applied.
+  // No control output may be unknown once reset has been applied. The outputs are gathered in a
+  // variable first, because Icarus 13 reports $isunknown of a long concatenation as true.
+  logic [17:0] controls;
+
+  assign controls = {corr_valid, tr_we, fl_set, rx_done, tx_done, tone_mp_ack, rep_mp_ack, ecc_single, ecc_double};
+
   always @(posedge clk) begin
-    if (!rst && $isunknown({corr_valid, tr_we, fl_set, rx_done, tx_done, tone_mp_ack, rep_mp_ack,
-                            ecc_single, ecc_double})) begin
+    if (!rst && $isunknown(controls)) begin
       $display("tb_calib: unknown control output at y_m %08x", y_m);
       errors <= errors + 1;
     end

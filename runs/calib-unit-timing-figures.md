@@ -58,3 +58,35 @@ decoder or a cheaper `known` term in `rtl/lib/secded.sv` to reach 160 MHz.
 - 160 MHz aim not met (147.5 MHz); the 120 MHz core clock is met.
 - The unit testbench has no reset in mid-traffic and no upset injection through the `tmr_reg` and
   `ram_tdp` hooks yet.
+
+## Slimming and timing closure for the whole-slice placement
+
+The whole slice did not legalise (runs/pnr-first.md) and calibration missed the 160 MHz aim, so the
+unit was cut with no change at its ports for legal descriptor traffic. The SECDED decode of the table
+word is split over two stages (syndrome and parity registered from the raw word, correction on the way
+into the lag chain). The divider puts `tn_i` on every even and `tn_q` on every odd multiplier so the
+three lags share one pair of sample operand registers, and it takes a second multiplier tick at step 19
+to form `-N`, which removes two 35-bit negations. The window-end distance is kept to 13 bits
+(doc/spec/calib.rst), the phase and reference job is a serial multiply, the sample waits for its table
+word in four two-cycle registers instead of eight stages, and lags -1 and +1 are read straight from
+their accumulators.
+
+| `make ooc-calib`, 160 MHz aim | LUT4 | CCU2C | LUT positions | FF | TRELLIS_COMB | Fmax seed 1 / 2 |
+|---|---|---|---|---|---|---|
+| before | 2,064 | 489 | 3,042 | 3,065 | 3,224 | 147.5 / 137.1 MHz |
+| after | 1,879 | 381 | 2,641 | 2,596 | 2,799 | 169.8 / 165.5 MHz |
+
+The unit still uses 6 DP16KD and 6 MULT18X18D and is 399 LUT4 over its row share of 2,400, so the
+LUT check of `make ooc-calib` still fails. The worst paths (about 6 ns) are tracker paths.
+
+`make unit-calib` passes (11 corrections, 80 trailer words, 5 flag sets) and the mutant check still
+fails on its mutant. `make unit-calib-icarus` failed before this change because Icarus 13 returns true
+for `$isunknown` of a long concatenation with every bit known; the testbench now gathers the outputs
+into one variable first, and the check was seen to fail on a copy with an unknown `corr_valid`. A
+scratch testbench ran the previous and the new RTL side by side on about 25 random runs of 0.2 to 0.65
+million cycles (sample gaps, collisions, late and far starts, empty tones, flagged samples, table
+writes with single and double errors) with no difference for legal descriptors; three planted faults
+were caught. After an illegal replacement of a descriptor more than 64 samples ahead by a nearer one
+in one cycle, both designs give meaningless results, and different ones. The sequencer never does
+this (it shows descriptors 256 samples ahead), and the unit section states the rule. The unit
+testbench has no upset cases.
