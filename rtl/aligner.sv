@@ -101,29 +101,42 @@ module aligner (
 
   always_ff @(posedge clk) dec_m <= dec_tick[32:1];
 
-  logic [31:0] d1_rx, d1_tx, d1_m;
+  // Only the low halves of the offsets are kept, with a flag for a zero high half.
+  logic [31:0] dec_rx, dec_tx;
+  logic [15:0] d1_rx, d1_tx, d1_m;
+  logic        d1_rx_near, d1_tx_near;
+
+  assign dec_rx = dec_m - rx_start;
+  assign dec_tx = dec_m - tx_start;
 
   always_ff @(posedge clk) begin
-    d1_rx <= dec_m - rx_start;
-    d1_tx <= dec_m - tx_start;
-    d1_m  <= dec_m;
+    d1_rx      <= dec_rx[15:0];
+    d1_tx      <= dec_tx[15:0];
+    d1_rx_near <= dec_rx[31:16] == '0;
+    d1_tx_near <= dec_tx[31:16] == '0;
+    d1_m       <= dec_m[15:0];
   end
 
+  // One subtraction gives both tests. The offset is inside the event if it borrows, and it is the
+  // last sample if the difference is -1.
   logic        d2_in, d2_first, d2_last, d2_gate, d2_gate_last, d2_bank;
   logic [15:0] d2_ustart;
   logic [5:0]  d2_index;
   logic [2:0]  d2_slot;
   logic [10:0] rx_delay;
+  logic [16:0] rx_left, tx_left;             // offset minus length
 
   assign rx_delay = prm_int_delay[rx_banks[G_ALIGN]];
+  assign rx_left  = {1'b0, d1_rx} - {1'b0, rx_len};
+  assign tx_left  = {1'b0, d1_tx} - {1'b0, tx_len};
 
   always_ff @(posedge clk) begin
-    d2_in        <= rx_valid && d1_rx[31:16] == '0 && d1_rx[15:0] < rx_len;
-    d2_first     <= d1_rx == '0;
-    d2_last      <= d1_rx[15:0] == rx_len - 16'd1;
-    d2_gate      <= tx_valid && d1_tx[31:16] == '0 && d1_tx[15:0] < tx_len;
-    d2_gate_last <= d1_tx[15:0] == tx_len - 16'd1;
-    d2_ustart    <= d1_m[15:0] + 16'(rx_delay);
+    d2_in        <= rx_valid && d1_rx_near && rx_left[16];
+    d2_first     <= d1_rx_near && d1_rx == '0;
+    d2_last      <= &rx_left[15:0];
+    d2_gate      <= tx_valid && d1_tx_near && tx_left[16];
+    d2_gate_last <= &tx_left[15:0];
+    d2_ustart    <= d1_m + 16'(rx_delay);
     d2_index     <= d1_m[5:0];
     d2_slot      <= rx_slot;
     d2_bank      <= rx_banks[G_ALIGN];
@@ -182,33 +195,34 @@ module aligner (
   );
 
   // WRITE WORD
+  // The sample is read in the odd tick before its write and held over the even tick. The decision
+  // is decoded in the even tick.
   logic [11:0] g1_m;
-  logic [35:0] g1_skid;
   logic [6:0]  g1_decision;
   logic [2:0]  g1_judged;
   logic        g1_single, g1_double;
+  logic        g2_w, g2_ok, g2_blank;
+  logic [15:0] g2_i, g2_q;
+  logic [11:0] g2_addr;
 
   always_ff @(posedge clk) begin
     g1_m        <= wr_m;
-    g1_skid     <= skid_word;
     g1_decision <= decision;
+    if (!even) begin
+      g2_ok <= skid_word[32] && skid_word[35:33] == wr_m[6:4];
+      g2_i  <= skid_word[31:16];
+      g2_q  <= skid_word[15:0];
+    end
   end
 
   secded_dec #(.DW(3)) decision_dec (
     .code(g1_decision), .data(g1_judged), .single(g1_single), .double(g1_double)
   );
 
-  logic        g2_w, g2_ok, g2_blank;
-  logic [15:0] g2_i, g2_q;
-  logic [11:0] g2_addr;
-
   always_ff @(posedge clk) begin
     g2_w     <= g1_judged[2] && !g1_double;
     g2_blank <= g1_judged[1];
     g2_addr  <= g1_m + 12'(prm_int_delay[g1_judged[0]]);
-    g2_ok    <= g1_skid[32] && g1_skid[35:33] == g1_m[6:4];
-    g2_i     <= g1_skid[31:16];
-    g2_q     <= g1_skid[15:0];
   end
 
   // ECHO BUFFER WRITE PORT
@@ -325,18 +339,31 @@ module aligner (
   end
 
   // READ WORD
-  logic [35:0] rword;
-  logic        rw_w, rw_perr, g_ok;
+  // The word is valid in the odd and the even tick after the read and is taken in the even one, so
+  // its data registers feed the correction multipliers directly.
+  logic        eb_w, eb_perr;
+  logic [15:0] rd_i, rd_q;
+  logic        rd_w, rd_b, rd_x, rd_perr, g_ok;
 
-  always_ff @(posedge clk) if (!even) rword <= eb_rdata;
+  assign eb_w    = eb_rdata[32];
+  assign eb_perr = ^eb_rdata;
 
-  assign rw_w    = rword[32];
-  assign rw_perr = ^rword;
-  assign g_ok    = cur_fok && !(^cur_factor);
+  always_ff @(posedge clk) begin
+    if (even) begin
+      rd_i    <= eb_w ? eb_rdata[31:16] : 16'd0;
+      rd_q    <= eb_w ? eb_rdata[15:0] : 16'd0;
+      rd_w    <= eb_w;
+      rd_b    <= eb_rdata[33];
+      rd_x    <= eb_rdata[34];
+      rd_perr <= eb_perr;
+    end
+  end
+
+  assign g_ok = cur_fok && !(^cur_factor);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) par_err <= 1'b0;
-    else     par_err <= even && rw_perr;
+    else     par_err <= even && eb_perr;
   end
 
   // CORRECTION AND FRACTIONAL DELAY
@@ -351,8 +378,7 @@ module aligner (
 
   aligner_fir fir (
     .clk(clk), .rst(rst), .even(even), .active(cur_active), .bank(cur_bank), .coef(coef),
-    .d_i(rw_w ? rword[31:16] : 16'd0), .d_q(rw_w ? rword[15:0] : 16'd0),
-    .d_w(rw_w), .d_b(rword[33]), .d_x(rword[34]), .d_perr(rw_perr),
+    .d_i(rd_i), .d_q(rd_q), .d_w(rd_w), .d_b(rd_b), .d_x(rd_x), .d_perr(rd_perr),
     .g_i(g_ok ? cur_factor[35:18] : 18'sd8192), .g_q(g_ok ? cur_factor[17:0] : 18'sd0), .g_ok(g_ok),
     .a_valid(a_valid), .a_i(a_i), .a_q(a_q), .a_in(a_in), .a_flag(a_flag),
     .a_blank(a_blank), .a_perr(a_perr)
@@ -373,7 +399,7 @@ module aligner (
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
   assign unused = ^{tick[63:33], tx_slot, tx_banks, rx_banks, y_m[31:7], wr_tick[0], dec_tick[0],
-                    d1_m[31:16], rd_tick[0], head_lead[14:0], out_tick[0], g1_single};
+                    rd_tick[0], head_lead[14:0], out_tick[0], g1_single};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -9,7 +9,7 @@ module aligner_fir (
   input  logic                  bank,        // ALIGN bank of the current window
   input  logic [1:0][6:0][15:0] coef,
 
-  // sample held for an even and the following odd tick
+  // sample registered in an even tick and held for the odd and even tick after, zero if W is clear
   input  logic signed [15:0]    d_i,
   input  logic signed [15:0]    d_q,
   input  logic                  d_w,
@@ -29,15 +29,14 @@ module aligner_fir (
   output logic                  a_perr
 );
 
-  function automatic logic signed [15:0] sat16(input logic signed [23:0] x);
-    if (x > 24'sd32767)       return 16'sh7fff;
-    else if (x < -24'sd32768) return 16'sh8000;
-    else                      return x[15:0];
+  function automatic logic signed [15:0] sat16(input logic signed [22:0] x);
+    if (x[22:15] != {8{x[22]}}) return x[22] ? 16'sh8000 : 16'sh7fff;
+    else                        return x[15:0];
   endfunction
 
   // CORRECTION
-  // Even ticks multiply for the real part, odd ticks for the imaginary part.
-  logic signed [15:0] cm_a0, cm_a1;
+  // Even ticks multiply for the real part, odd ticks for the imaginary part. The subtraction is
+  // written as an inverted operand with a carry in, so add and subtract share one carry chain.
   logic signed [17:0] cm_g0, cm_g1;
   logic signed [33:0] cm_p0, cm_p1;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -46,73 +45,77 @@ module aligner_fir (
   logic signed [15:0] z;
 
   always_ff @(posedge clk) begin
-    cm_a0 <= d_i;
-    cm_a1 <= d_q;
     cm_g0 <= even ? g_i : g_q;
     cm_g1 <= even ? g_q : g_i;
-    cm_p0 <= cm_a0 * cm_g0;
-    cm_p1 <= cm_a1 * cm_g1;
-    cm_s  <= even ? 35'(cm_p0) - 35'(cm_p1) : 35'(cm_p0) + 35'(cm_p1);
-    z     <= sat16((24'($signed(cm_s[34:12])) + 24'sd1) >>> 1);
+    cm_p0 <= d_i * cm_g0;
+    cm_p1 <= d_q * cm_g1;
+    cm_s  <= 35'(cm_p0) + (35'(cm_p1) ^ {35{even}}) + 35'(even);
+    z     <= sat16(23'((24'($signed(cm_s[34:12])) + 24'sd1) >>> 1));
   end
 
   // FLAGS ALONGSIDE
-  logic [3:0] fl_pipe [5];
+  // A window's factor changes at the end of an odd tick, so the odd-tick copy pairs each sample
+  // with the factor of its own tick pair.
+  logic [3:0] fl_pipe [2];
   logic [3:0] fl_now;
 
   assign fl_now = {d_w, d_b, d_perr, d_b || d_x || d_perr || (d_w && !g_ok)};
 
   always_ff @(posedge clk) begin
-    fl_pipe[0] <= fl_now;
-    for (int k = 1; k < 5; k++) fl_pipe[k] <= fl_pipe[k-1];
+    if (!even) begin
+      fl_pipe[0] <= fl_now;
+      fl_pipe[1] <= fl_pipe[0];
+    end
   end
 
   // TAP LINE
   // z alternates I and Q every tick, so a line shifting every tick holds I of tap t at position
-  // 2t + 1 in even ticks and Q there in odd ticks. Tap t is z[u + 3 - t] of the output sample u.
-  logic signed [15:0] line [14];
+  // 2t + 2 in odd ticks and Q there in even ticks. Tap t is z[u + 3 - t] of the output sample u.
+  // The line positions are the multiplier input registers.
+  logic signed [15:0] line [15];
   logic [3:0]         tap_fl [7];            // {w, blank, perr, flag}
 
   always_ff @(posedge clk) begin
     line[0] <= z;
-    for (int k = 1; k < 14; k++) line[k] <= line[k-1];
+    for (int k = 1; k < 15; k++) line[k] <= line[k-1];
     if (!even) begin
-      tap_fl[0] <= fl_pipe[4];
+      tap_fl[0] <= fl_pipe[1];
       for (int t = 1; t < 7; t++) tap_fl[t] <= tap_fl[t-1];
     end
   end
 
   // FIR
-  logic signed [15:0] fm_d [7];
+  // Seven products stay inside [-2^30 + 2^15, 2^30], so the sum of all seven fits 34 bits.
   logic signed [15:0] fm_k [7];
   logic signed [31:0] fm_p [7];
-  logic signed [32:0] sum_a [4];
-  logic signed [33:0] sum_b [2];
+  logic signed [32:0] sum_a [3];
+  logic signed [31:0] sum_a6;
+  logic signed [33:0] sum_b0;
+  logic signed [32:0] sum_b1;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [34:0] sum_c;
+  logic signed [33:0] sum_c;
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [15:0] fo, fo_i;
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 7; t++) begin
-      fm_d[t] <= line[2 * t + 1];
       fm_k[t] <= bank ? coef[1][t] : coef[0][t];
-      fm_p[t] <= fm_d[t] * fm_k[t];
+      fm_p[t] <= line[2 * t + 2] * fm_k[t];
     end
     sum_a[0] <= 33'(fm_p[0]) + 33'(fm_p[1]);
     sum_a[1] <= 33'(fm_p[2]) + 33'(fm_p[3]);
     sum_a[2] <= 33'(fm_p[4]) + 33'(fm_p[5]);
-    sum_a[3] <= 33'(fm_p[6]);
-    sum_b[0] <= 34'(sum_a[0]) + 34'(sum_a[1]);
-    sum_b[1] <= 34'(sum_a[2]) + 34'(sum_a[3]);
-    sum_c    <= 35'(sum_b[0]) + 35'(sum_b[1]);
-    fo       <= sat16((24'($signed(sum_c[34:13])) + 24'sd1) >>> 1);
+    sum_a6   <= fm_p[6];
+    sum_b0   <= 34'(sum_a[0]) + 34'(sum_a[1]);
+    sum_b1   <= sum_a[2] + 33'(sum_a6);
+    sum_c    <= sum_b0 + 34'(sum_b1);
+    fo       <= sat16(23'((23'($signed(sum_c[33:13])) + 23'sd1) >>> 1));
     if (even) fo_i <= fo;
   end
 
   // OUTPUT FLAGS
   logic       any_flag, any_perr, centre_in;
-  logic [3:0] of_pipe [7];
+  logic [3:0] of_pipe [4];
 
   assign any_flag  = tap_fl[0][0] | tap_fl[1][0] | tap_fl[2][0] | tap_fl[3][0] | tap_fl[4][0] |
                      tap_fl[5][0] | tap_fl[6][0];
@@ -120,14 +123,18 @@ module aligner_fir (
                      tap_fl[5][1] | tap_fl[6][1];
   assign centre_in = active && (tap_fl[3][3] || tap_fl[3][1]);
 
+  // The flags and the window state move at the end of odd ticks, so a copy taken in even ticks
+  // delays them by a tick pair a stage.
   always_ff @(posedge clk) begin
-    of_pipe[0] <= {centre_in, any_flag, tap_fl[3][2], any_perr};
-    for (int k = 1; k < 7; k++) of_pipe[k] <= of_pipe[k-1];
+    if (even) begin
+      of_pipe[0] <= {centre_in, any_flag, tap_fl[3][2], any_perr};
+      for (int k = 1; k < 4; k++) of_pipe[k] <= of_pipe[k-1];
+    end
   end
 
   // OUTPUT
   logic out_in;
-  assign out_in = of_pipe[6][3];
+  assign out_in = of_pipe[3][3];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) a_valid <= 1'b0;
@@ -138,9 +145,9 @@ module aligner_fir (
     a_i     <= out_in ? fo_i : 16'd0;
     a_q     <= out_in ? fo   : 16'd0;
     a_in    <= out_in;
-    a_flag  <= out_in && of_pipe[6][2];
-    a_blank <= out_in && of_pipe[6][1];
-    a_perr  <= out_in && of_pipe[6][0];
+    a_flag  <= out_in && of_pipe[3][2];
+    a_blank <= out_in && of_pipe[3][1];
+    a_perr  <= out_in && of_pipe[3][0];
   end
 
 endmodule

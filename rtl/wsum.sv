@@ -61,7 +61,6 @@ module wsum (
   localparam int WEIGHT_BITS = 32;
   localparam int CODE_BITS   = secded_pkg::cw(WEIGHT_BITS);
   localparam int BASE_SHIFT  = 14;           // weights are Q1.14
-  localparam int TAG_DELAY   = 15;           // front to output registers
 
   logic even;
 
@@ -100,22 +99,31 @@ module wsum (
   );
 
   // FRONT
-  logic [31:0] front_u, f1_offset;
+  // Only the low half of the offset is kept, with its sign and a flag for a zero high half.
+  logic [31:0] front_u, front_offset;
   logic [32:0] front_tick;
+  logic [15:0] f1_offset;
+  logic        f1_near, f1_behind;
 
-  assign front_tick = tick[32:0] + 33'd1 - 33'(LAT_ALIGN - FRONT_LEAD);
+  assign front_tick   = tick[32:0] + 33'd1 - 33'(LAT_ALIGN - FRONT_LEAD);
+  assign front_offset = front_u - cur_ustart;
 
   always_ff @(posedge clk) begin
     front_u   <= front_tick[32:1];
-    f1_offset <= front_u - cur_ustart;
+    f1_offset <= front_offset[15:0];
+    f1_near   <= front_offset[31:16] == '0;
+    f1_behind <= front_offset[31];
   end
 
   logic        f2_in, f2_first, f2_last, f2_past, f2_wbank;
   logic [15:0] f2_offset;
   logic [3:0]  step;
-  logic        f1_stale;
+  logic        f1_stale, f1_inside;
+  logic [16:0] f1_left;                      // offset minus length, inside if it borrows
 
-  assign step = prm_weight_step[cur_wbank];
+  assign step      = prm_weight_step[cur_wbank];
+  assign f1_left   = {1'b0, f1_offset} - {1'b0, cur_len};
+  assign f1_inside = f1_near && f1_left[16];
 
   // In the tick after a take f1_offset still holds the previous line's offset, so the new line is
   // not judged from it. Otherwise a take on an odd tick would see the old line past and release
@@ -126,11 +134,11 @@ module wsum (
   end
 
   always_ff @(posedge clk) begin
-    f2_in     <= cur_valid && !f1_stale && f1_offset[31:16] == '0 && f1_offset[15:0] < cur_len;
-    f2_first  <= f1_offset == '0;
-    f2_last   <= f1_offset[15:0] == cur_len - 16'd1;
-    f2_past   <= cur_valid && !f1_stale && !f1_offset[31] && f1_offset >= 32'(cur_len);
-    f2_offset <= f1_offset[15:0] >> step;
+    f2_in     <= cur_valid && !f1_stale && f1_inside;
+    f2_first  <= f1_near && f1_offset == '0;
+    f2_last   <= &f1_left[15:0];
+    f2_past   <= cur_valid && !f1_stale && !f1_behind && !f1_inside;
+    f2_offset <= f1_offset >> step;
     f2_wbank  <= cur_wbank;
   end
 
@@ -143,25 +151,40 @@ module wsum (
   assign release_line = !even && cur_valid && ((f2_in && f2_last) || f2_past);
 
   // TAGS
+  // Tags move on odd ticks, two ticks a stage. Stage k holds the tag of the sample that the
+  // datapath holds at the same point.
+  localparam int TAG_STAGES = 8;             // front to output registers
+  localparam int TAG_SELECT = 2;             // in step with the input registers
+  localparam int TAG_ROUND  = 6;             // in step with the rounding shift
+
   logic [11:0] tag_front, tag_out;
-  logic [11:0] tag_pipe [TAG_DELAY];
+  logic [11:0] tag_pipe [TAG_STAGES];
 
   assign tag_front = {f2_emit, f2_first, f2_last, cur_slot, prm_chan_sel[cur_sbank],
                       prm_sum_shift[cur_wbank]};
 
-  // Tags are taken in the odd tick, the one in which the line state moves.
   always_ff @(posedge clk) begin
-    if (!even) tag_pipe[0] <= tag_front;
-    for (int k = 1; k < TAG_DELAY; k++) tag_pipe[k] <= tag_pipe[k-1];
+    if (!even) begin
+      tag_pipe[0] <= tag_front;
+      for (int k = 1; k < TAG_STAGES; k++) tag_pipe[k] <= tag_pipe[k-1];
+    end
   end
 
-  assign tag_out = tag_pipe[TAG_DELAY-1];
+  assign tag_out = tag_pipe[TAG_STAGES-1];
 
   // WEIGHT TABLES
+  // Every decoder loads its word in an even tick. Channels 2 and 3 are multiplied a tick later
+  // than channels 0 and 1, so their code word and syndrome are taken in even ticks only and their
+  // word arrives two ticks later, with the double-error flag read from the syndrome.
   logic [10:0]                 w_addr;
   logic [3:0][CODE_BITS-1:0]   w_code_ram, w_code;
   logic [3:0][15:0]            w_i, w_q;
-  logic [3:0]                  w_bad;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]                  w_bad, w_bad_now;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]                  w_bad_used;
+
+  assign w_bad_used = {w_bad_now[3:2], w_bad[1:0]};
 
   always_ff @(posedge clk) w_addr <= {f2_wbank, f2_offset > 16'd1023 ? 10'd1023 : f2_offset[9:0]};
 
@@ -198,10 +221,11 @@ module wsum (
       .wdata_b(mp_code_r), .rdata_b(mp_code_ram)
     );
 
-    always_ff @(posedge clk) w_code[c] <= w_code_ram[c];
+    always_ff @(posedge clk) if (c < 2 || even) w_code[c] <= w_code_ram[c];
 
     wsum_decode #(.DW(WEIGHT_BITS)) decoder (
-      .clk(clk), .code(w_code[c]), .data({w_i[c], w_q[c]}), .double_error(w_bad[c])
+      .clk(clk), .take_syndrome(c < 2 || even), .take(even), .code(w_code[c]),
+      .data({w_i[c], w_q[c]}), .double_error(w_bad[c]), .double_now(w_bad_now[c])
     );
   end
 
@@ -220,43 +244,48 @@ module wsum (
     end
   end
 
-  // PRE-ADD
-  // Three real products a complex sample: k1 = wi (ai + aq), k2 = ai (wq - wi), k3 = aq (wi + wq),
-  // re = k1 - k3, im = k1 + k2.
-  logic signed [15:0] p_ai [4], p_aq [4], p_wi [4];
-  logic signed [16:0] p_sa [4], p_dw [4], p_sw [4];
-  logic [3:0]              p_use;
+  // HOLD FOR CHANNELS 2 AND 3
+  // Their samples wait a tick after the inputs move on.
+  logic signed [15:0] hd_ai [2], hd_aq [2];
+  logic [1:0]         hd_use;
 
   always_ff @(posedge clk) begin
     if (!even) begin
-      for (int c = 0; c < 4; c++) begin
-        p_ai[c] <= in_i[c];
-        p_aq[c] <= in_q[c];
-        p_wi[c] <= w_i[c];
-        p_sa[c] <= 17'($signed(in_i[c])) + 17'($signed(in_q[c]));
-        p_dw[c] <= 17'($signed(w_q[c])) - 17'($signed(w_i[c]));
-        p_sw[c] <= 17'($signed(w_i[c])) + 17'($signed(w_q[c]));
-        p_use[c] <= in_in[c];
+      for (int b = 0; b < 2; b++) begin
+        hd_ai[b]  <= in_i[b+2];
+        hd_aq[b]  <= in_q[b+2];
+        hd_use[b] <= in_in[b+2];
       end
     end
   end
 
   // MULTIPLY
-  // Even ticks take channels 0 and 1, odd ticks channels 2 and 3.
+  // Three real products a complex sample: k1 = wi (ai + aq), k2 = ai (wq - wi), k3 = aq (wi + wq),
+  // re = k1 - k3, im = k1 + k2. Even ticks take channels 0 and 1, odd ticks channels 2 and 3.
+  logic signed [15:0] x_ai [2], x_aq [2], x_wi [2], x_wq [2];
   logic signed [15:0] m_w [2], m_ai [2], m_aq [2];
   logic signed [16:0] m_sa [2], m_dw [2], m_sw [2];
   logic signed [32:0] k1 [2], k2 [2], k3 [2];
-  logic [1:0]              m_use, k_use;
+  logic [1:0]         m_use, k_use;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      x_ai[b] = even ? in_i[b] : hd_ai[b];
+      x_aq[b] = even ? in_q[b] : hd_aq[b];
+      x_wi[b] = even ? w_i[b] : w_i[b+2];
+      x_wq[b] = even ? w_q[b] : w_q[b+2];
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      m_w[b]   <= even ? p_wi[b] : p_wi[b+2];
-      m_ai[b]  <= even ? p_ai[b] : p_ai[b+2];
-      m_aq[b]  <= even ? p_aq[b] : p_aq[b+2];
-      m_sa[b]  <= even ? p_sa[b] : p_sa[b+2];
-      m_dw[b]  <= even ? p_dw[b] : p_dw[b+2];
-      m_sw[b]  <= even ? p_sw[b] : p_sw[b+2];
-      m_use[b] <= even ? p_use[b] : p_use[b+2];
+      m_w[b]   <= x_wi[b];
+      m_ai[b]  <= x_ai[b];
+      m_aq[b]  <= x_aq[b];
+      m_sa[b]  <= 17'(x_ai[b]) + 17'(x_aq[b]);
+      m_dw[b]  <= 17'(x_wq[b]) - 17'(x_wi[b]);
+      m_sw[b]  <= 17'(x_wi[b]) + 17'(x_wq[b]);
+      m_use[b] <= even ? in_in[b] : hd_use[b];
       k1[b]    <= m_w[b] * m_sa[b];
       k2[b]    <= m_ai[b] * m_dw[b];
       k3[b]    <= m_aq[b] * m_sw[b];
@@ -265,97 +294,96 @@ module wsum (
   end
 
   // CHANNEL SUM
-  logic signed [33:0] c_re [2], c_im [2];
-  logic signed [34:0]      pair_re, pair_im, half_re, half_im;
-  logic signed [35:0]      sum_re, sum_im;
+  // The real part a_I w_I - a_Q w_Q of one channel stays inside 32 bits. The imaginary part reaches
+  // 2^31 with all four operands at -32,768, so it keeps one bit more.
+  logic signed [31:0] c_re [2];
+  logic signed [32:0] c_im [2];
+  logic signed [32:0] pair_re, half_re;
+  logic signed [33:0] pair_im, half_im, sum_re;
+  logic signed [34:0] sum_im;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      c_re[b] <= k_use[b] ? 34'(k1[b]) - 34'(k3[b]) : 34'sd0;
-      c_im[b] <= k_use[b] ? 34'(k1[b]) + 34'(k2[b]) : 34'sd0;
+      c_re[b] <= k_use[b] ? 32'(k1[b] - k3[b]) : 32'sd0;
+      c_im[b] <= k_use[b] ? k1[b] + k2[b] : 33'sd0;
     end
-    pair_re <= 35'(c_re[0]) + 35'(c_re[1]);
-    pair_im <= 35'(c_im[0]) + 35'(c_im[1]);
+    pair_re <= 33'(c_re[0]) + 33'(c_re[1]);
+    pair_im <= 34'(c_im[0]) + 34'(c_im[1]);
     half_re <= pair_re;
     half_im <= pair_im;
-    sum_re  <= 36'(half_re) + 36'(pair_re);
-    sum_im  <= 36'(half_im) + 36'(pair_im);
+    sum_re  <= 34'(half_re) + 34'(pair_re);
+    sum_im  <= 35'(half_im) + 35'(pair_im);
   end
 
   // ROUND AND SATURATE
-  // s = sat16((sum + 2^(k-1)) >>> k) with k = 14 + SUM_SHIFT.
-  logic [3:0]         r_shift, r2_shift;
-  logic signed [36:0] r_re, r_im;
-  logic signed [22:0] t_re, t_im;
+  // s = sat16((sum + 2^(k-1)) >>> k) with k = 14 + SUM_SHIFT, taken as ((sum >>> (k - 1)) + 1) >>> 1
+  // so the rounding adds to the short word.
+  logic [3:0]         r_shift;
+  logic signed [21:0] r_re, r_im;
+  logic signed [20:0] t_re, t_im;
 
-  function automatic logic signed [15:0] sat16(input logic signed [22:0] x);
-    if (x > 23'sd32767)       return 16'sh7fff;
-    else if (x < -23'sd32768) return 16'sh8000;
-    else                      return x[15:0];
+  function automatic logic signed [15:0] sat16(input logic signed [20:0] x);
+    if (x[20:15] != {6{x[20]}}) return x[20] ? 16'sh8000 : 16'sh7fff;
+    else                        return x[15:0];
   endfunction
 
-  assign r_shift = tag_pipe[TAG_DELAY-3][3:0];
+  assign r_shift = tag_pipe[TAG_ROUND][3:0];
 
   always_ff @(posedge clk) begin
-    r_re     <= 37'(sum_re) + (37'sd1 <<< (BASE_SHIFT - 1 + int'(r_shift)));
-    r_im     <= 37'(sum_im) + (37'sd1 <<< (BASE_SHIFT - 1 + int'(r_shift)));
-    r2_shift <= r_shift;
-    t_re     <= 23'(r_re >>> (BASE_SHIFT + int'(r2_shift)));
-    t_im     <= 23'(r_im >>> (BASE_SHIFT + int'(r2_shift)));
+    r_re <= 22'(sum_re >>> (BASE_SHIFT - 1 + int'(r_shift)));
+    r_im <= 22'(sum_im >>> (BASE_SHIFT - 1 + int'(r_shift)));
+    t_re <= 21'((23'(r_re) + 23'sd1) >>> 1);
+    t_im <= 21'((23'(r_im) + 23'sd1) >>> 1);
   end
 
-  // FLAGS
-  // Per-sample flags wait in step with the data.
-  logic [3:0] fl_use, fl_flag, fl_blank, fl_perr, fl_bad;
-  logic [3:0][15:0] sel_i, sel_q;
+  // SELECTED CHANNEL AND FLAGS
+  // The selected channel and the flags are formed from the input registers, then held at sample
+  // rate until the composite sum is ready.
+  localparam int HOLD = 5;
+
+  typedef struct packed {
+    logic [15:0] ch_i;
+    logic [15:0] ch_q;
+    logic        ch_flag;
+    logic        s_flag;
+    logic [3:0]  blank;
+    logic [3:0]  perr;
+    logic [3:0]  bad;
+  } side_t;
+
+  side_t      side_now;
+  side_t      side [HOLD];
+  logic [1:0] sel;
+
+  assign sel = tag_pipe[TAG_SELECT][5:4];
+
+  always_comb begin
+    side_now.ch_i    = in_in[sel] ? in_i[sel] : 16'd0;
+    side_now.ch_q    = in_in[sel] ? in_q[sel] : 16'd0;
+    side_now.ch_flag = in_in[sel] && in_flag[sel];
+    side_now.s_flag  = |(in_in & in_flag);
+    side_now.blank   = in_blank;
+    side_now.perr    = in_perr;
+    side_now.bad     = w_bad_used & in_in;
+  end
 
   always_ff @(posedge clk) begin
     if (!even) begin
-      fl_use   <= in_in;
-      fl_flag  <= in_flag;
-      fl_blank <= in_blank;
-      fl_perr  <= in_perr;
-      fl_bad   <= w_bad & in_in;
-      sel_i    <= in_i;
-      sel_q    <= in_q;
+      side[0] <= side_now;
+      for (int k = 1; k < HOLD; k++) side[k] <= side[k-1];
     end
   end
 
   // OUTPUT
-  // The selected channel and flags leave the input registers at sample rate and are held until the
-  // composite sum is ready.
-  localparam int HOLD = 4;
-  logic [3:0][15:0] h_sel_i [HOLD], h_sel_q [HOLD];
-  logic [3:0]       h_use [HOLD], h_flag [HOLD], h_blank [HOLD], h_perr [HOLD], h_bad [HOLD];
-
-  always_ff @(posedge clk) begin
-    if (!even) begin
-      h_sel_i[0] <= sel_i;
-      h_sel_q[0] <= sel_q;
-      h_use[0]   <= fl_use;
-      h_flag[0]  <= fl_flag;
-      h_blank[0] <= fl_blank;
-      h_perr[0]  <= fl_perr;
-      h_bad[0]   <= fl_bad;
-      for (int k = 1; k < HOLD; k++) begin
-        h_sel_i[k] <= h_sel_i[k-1];
-        h_sel_q[k] <= h_sel_q[k-1];
-        h_use[k]   <= h_use[k-1];
-        h_flag[k]  <= h_flag[k-1];
-        h_blank[k] <= h_blank[k-1];
-        h_perr[k]  <= h_perr[k-1];
-        h_bad[k]   <= h_bad[k-1];
-      end
-    end
-  end
-
   logic       o_emit;
-  logic [1:0] o_sel;
-  logic [3:0] o_use;
+  side_t      o_side;
+  logic [3:0] o_blank, o_perr, o_bad;
 
-  assign o_emit = tag_out[11];
-  assign o_sel  = tag_out[5:4];
-  assign o_use  = h_use[HOLD-1];
+  assign o_emit  = tag_out[11];
+  assign o_side  = side[HOLD-1];
+  assign o_blank = o_side.blank;
+  assign o_perr  = o_side.perr;
+  assign o_bad   = o_side.bad;
 
   // Outputs change at the end of odd ticks, so they are seen in even ticks.
   logic signed [15:0] o_re, o_im;
@@ -374,25 +402,24 @@ module wsum (
     fl_slot <= tag_out[8:6];
     s_i     <= o_re;
     s_q     <= o_im;
-    s_flag  <= |(o_use & h_flag[HOLD-1]);
-    ch_i    <= o_use[o_sel] ? h_sel_i[HOLD-1][o_sel] : 16'd0;
-    ch_q    <= o_use[o_sel] ? h_sel_q[HOLD-1][o_sel] : 16'd0;
-    ch_flag <= o_use[o_sel] && h_flag[HOLD-1][o_sel];
+    s_flag  <= o_side.s_flag;
+    ch_i    <= o_side.ch_i;
+    ch_q    <= o_side.ch_q;
+    ch_flag <= o_side.ch_flag;
     for (int c = 0; c < 4; c++) begin
       fl_set[c] <= (!even && o_emit) ?
-                   {1'b0, h_bad[HOLD-1][c], 1'b0, h_blank[HOLD-1][c], 1'b0, h_perr[HOLD-1][c], 2'b00} :
-                   8'd0;
+                   {1'b0, o_bad[c], 1'b0, o_blank[c], 1'b0, o_perr[c], 2'b00} : 8'd0;
     end
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) ecc_double <= 1'b0;
-    else     ecc_double <= !even && o_emit && |h_bad[HOLD-1];
+    else     ecc_double <= !even && o_emit && |o_bad;
   end
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{tick[63:33], front_tick[0], ln_banks, r_re[12:0], r_im[12:0], tag_out[3:0]};
+  assign unused = ^{tick[63:33], front_tick[0], ln_banks, tag_out[5:0]};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

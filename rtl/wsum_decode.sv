@@ -6,9 +6,12 @@ module wsum_decode #(
   parameter int CW = secded_pkg::cw(DW)      // never override
 ) (
   input  logic          clk,
+  input  logic          take_syndrome,       // loads the syndrome of code
+  input  logic          take,                // loads the corrected word
   input  logic [CW-1:0] code,
   output logic [DW-1:0] data,                // two ticks after code
-  output logic          double_error
+  output logic          double_error,
+  output logic          double_now           // from the syndrome registers, a tick ahead
 );
 
   localparam int PW = secded_pkg::pw(DW);
@@ -26,12 +29,14 @@ module wsum_decode #(
 
   for (genvar k = 0; k < PW; k++) begin : g_syndrome
     localparam logic [DW-1:0] TAPS = taps(k);
-    always_ff @(posedge clk) syndrome[k] <= code[DW+k] ^ ^(code[DW-1:0] & TAPS);
+    always_ff @(posedge clk) if (take_syndrome) syndrome[k] <= code[DW+k] ^ ^(code[DW-1:0] & TAPS);
   end
 
   always_ff @(posedge clk) begin
-    parity   <= ^code;
-    received <= code[DW-1:0];
+    if (take_syndrome) begin
+      parity   <= ^code;
+      received <= code[DW-1:0];
+    end
   end
 
   // CORRECTION
@@ -43,11 +48,14 @@ module wsum_decode #(
     assign flip[j] = parity && int'(syndrome) == POS;
   end
 
-  assign known = int'(syndrome) <= DW + PW;
+  assign known      = int'(syndrome) <= DW + PW;
+  assign double_now = (!parity && syndrome != '0) || (parity && !known);
 
   always_ff @(posedge clk) begin
-    data         <= received ^ flip;
-    double_error <= (!parity && syndrome != '0) || (parity && !known);
+    if (take) begin
+      data         <= received ^ flip;
+      double_error <= double_now;
+    end
   end
 
 endmodule

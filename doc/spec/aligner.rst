@@ -227,7 +227,7 @@ Resources and timing
 --------------------
 
 Out of context (``make ooc-aligner``, ``synth_ecp5 -nowidelut``, nextpnr-ecp5 85k, grade 8) one aligner
-reaches 166.9 MHz on seed 1 and 171.0 MHz on seed 2 against the 160 MHz aim, with the figures below. The
+reaches 166.9 MHz on seed 1 and 172.2 MHz on seed 2 against the 160 MHz aim, with the figures below. The
 requirement row covers four.
 
 .. list-table::
@@ -238,12 +238,12 @@ requirement row covers four.
      - Four
      - Requirement row
    * - packed LUT positions (TRELLIS_COMB)
-     - 1,959
-     - 7,836
+     - 1,812
+     - 7,248
      - 6,400 LUT
    * - LUT4 after synthesis
-     - 995
-     - 3,980
+     - 988
+     - 3,952
      -
    * - EBR
      - 9
@@ -255,7 +255,7 @@ requirement row covers four.
      - 28
 
 The packed count includes both halves of every carry cell and the LUT positions of 34 DPR16X4, and it
-is 22% over the row. The two voted working sets and their bank select take about 336 positions of it.
+is 13% over the row. The two voted working sets and their bank select take about 336 positions of it.
 The EBR count is 8 for the echo buffer and 1 for the fractional-delay table, which the requirement row
 does not count. The multiplier count is the move of two multipliers from the DDC described under
 multiplier arithmetic.

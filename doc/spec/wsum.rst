@@ -77,7 +77,8 @@ Each channel's table is a ``ram_tdp`` of 2,048 code words (bank bit above the 10
 SECDED over the 32-bit weight. Port A is read every tick by the datapath (register, EBR, register,
 decode over two ticks with the syndrome registered between, register), port B is the maintenance port.
 ``rtl/wsum_decode.sv`` is the library decoder split at its syndrome, because the single-tick decode of
-39 bits missed 160 MHz. yosys maps each table to five DP16KD in 2,048 x 9
+39 bits missed 160 MHz. Channels 2 and 3 take their code word and syndrome on even ticks only and
+feed the odd-tick multipliers from those registers, so they need no separate weight hold. yosys maps each table to five DP16KD in 2,048 x 9
 mode, 20 for the four tables against 24 in the plan.
 
 Protection
@@ -93,7 +94,7 @@ Resources and timing
 --------------------
 
 Out of context (``make ooc-wsum``, ``synth_ecp5 -nowidelut``, nextpnr-ecp5 85k, grade 8) the sum
-reaches 173.1 MHz on seeds 1 and 2 against the 160 MHz aim.
+reaches 172.8 MHz on seed 1 and 169.3 MHz on seed 2 against the 160 MHz aim.
 
 .. list-table::
    :header-rows: 1
@@ -102,13 +103,13 @@ reaches 173.1 MHz on seeds 1 and 2 against the 160 MHz aim.
      - Sum
      - Requirement row
    * - packed LUT positions (TRELLIS_COMB)
-     - 2,047
+     - 1,671
      - 3,500 LUT
    * - LUT4 after synthesis
-     - 1,175
+     - 1,045
      -
    * - flip-flops
-     - 3,364
+     - 2,494
      -
    * - EBR
      - 20

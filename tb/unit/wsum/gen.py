@@ -110,14 +110,17 @@ def main():
     # WEIGHT UPSETS
     line3 = lines[3]
     single = (2, (0 << 10) | (40 >> prm["weight_step"][0]), 17)
-    double = (0, (0 << 10) | (100 >> prm["weight_step"][0]), (3, 30))
+    doubles = [(0, (0 << 10) | (100 >> prm["weight_step"][0]), (3, 30)),
+               (3, (0 << 10) | (60 >> prm["weight_step"][0]), (5, 36))]
     t_up = 2 * (line3["ustart"] - 200) + LAT_ALIGN
     put(t_up, UT, single[0], single[1], single[2])
-    put(t_up, UT, double[0], double[1], double[2][0])
-    put(t_up, UT, double[0], double[1], double[2][1])
+    for double in doubles:
+        put(t_up, UT, double[0], double[1], double[2][0])
+        put(t_up, UT, double[0], double[1], double[2][1])
     codes_up = [list(cs) for cs in codes]
     codes_up[single[0]][single[1]] ^= 1 << single[2]
-    codes_up[double[0]][double[1]] ^= (1 << double[2][0]) | (1 << double[2][1])
+    for double in doubles:
+        codes_up[double[0]][double[1]] ^= (1 << double[2][0]) | (1 << double[2][1])
 
     # DESCRIPTORS
     # Presented as the sequencer does, one at a time after the previous take; the late one after
@@ -135,7 +138,7 @@ def main():
     assert any(o["slot"] == 5 for o in out_b) and not any(o["slot"] == 6 for o in out_b)
     out = out_a + out_b
     for o in out:
-        if o["fl_set"][double[0]] >> ws.F_ECC & 1:
+        if any(o["fl_set"][c] >> ws.F_ECC & 1 for c in range(4)):
             events.append((ws.output_tick(o["u"]), EV_ECC, (0, 0, 0, 0)))
 
     end_tick = ws.output_tick(u_hi) + 10
@@ -158,7 +161,8 @@ def main():
     sat = sum(1 for o in out if abs(o["s_i"]) >= 32767 or abs(o["s_q"]) >= 32767)
     print(f"wsum stimulus: {len(stim)} events, {len(out)} samples ({sat} saturated, "
           f"{sum(o['s_flag'] for o in out)} flagged), {len(events)} events, end at tick {end_tick}")
-    assert sat > 0 and any(o["fl_set"][double[0]] >> ws.F_ECC & 1 for o in out)
+    assert sat > 0
+    assert all(any(o["fl_set"][d[0]] >> ws.F_ECC & 1 for o in out) for d in doubles)
 
 
 if __name__ == "__main__":

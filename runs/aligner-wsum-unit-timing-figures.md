@@ -82,3 +82,36 @@ ticks, where the top level merges the sum's flags with the calibration's (173.1 
 - The aligner uses 36 EBRs against 32 (the fractional-delay tables are outside the row) and 36
   multipliers against 28 (the planned move of two multipliers from each DDC).
 - Only seeds 1 and 2 were run. No top-level run includes these units yet.
+
+## Slimming for the whole-slice placement
+
+Both units were cut with no change at their ports, because the whole slice did not legalise
+(runs/pnr-first.md). In the sum, the selected channel and its flags are formed at the input stage and
+travel in one 46-bit side pipe, the tag pipe moves on odd ticks only (8 stages instead of 15), the
+pre-adders sit in the multiplier input stage, channels 2 and 3 take their weight word on even ticks
+only, and rounding and saturation are a shift and a sign test. In the aligner, the tap line feeds the
+multipliers directly, one odd-tick hold register replaces the skid and stage-2 data registers, the read
+word feeds the correction multipliers directly, the flag pipes step per tick pair, and one subtraction
+gives both the inside and the last test.
+
+| `make ooc-<unit>`, 160 MHz aim | Fmax seed 1 / 2 | TRELLIS_COMB | LUT4 | CCU2C | FF |
+|---|---|---|---|---|---|
+| aligner before | 166.9 / 171.0 MHz | 1,959 | 995 | 323 | 2,565 |
+| aligner after | 166.9 / 172.2 MHz | 1,812 | 988 | 267 | 2,441 |
+| sum before | 171.4 / 173.1 MHz | 2,049 | 1,177 | 367 | 3,365 |
+| sum after | 172.8 / 169.3 MHz | 1,671 | 1,045 | 264 | 2,494 |
+
+The sum's seed-2 critical path is the same multiplier path as before (`m_dw` to `k2`, 2.45 ns of
+routing). `make unit-aligner` (6,005 words, 15 events) and `make unit-wsum` (1,850 words, 12 events)
+match the model with no error. A scratch testbench ran the committed and the new RTL side by side and
+compared every output every tick: the sum on the unit stimulus and 13 random seeds with no difference,
+the aligner on the unit stimuli and two perturbed versions (400 random parameter, maintenance, factor
+and upset events each) with differences only at ticks 7 and 8, inside reset, where the new RTL shows X
+in simulation and the old one 0. Planted faults (tag stage, flag-pipe length, double-error tick) were
+caught. The old sum testbench missed a double-error flag on the wrong tick for channels 2 and 3, so its
+stimulus generator now adds a second double-error upset on channel 3, which fails on that fault.
+
+Several of the changes assume the tick advances by one every cycle, as the `even` phase already does.
+After a host time load that changes the tick's parity, the transient of a few samples differs from the
+old RTL. nextpnr packs about one more CCU2C per carry chain than synthesis reports (347 against 299 in
+the aligner).
