@@ -458,6 +458,11 @@ K are given in the sequencer section (Commit).
 After a reset every group is in bank 0 and the host's first configuration goes to bank 1. The host
 writes every group, commits with K equal to the first pulse of the epoch, and then writes ``START``.
 
+A live or banked register holds only the bits of its fields. A write ignores the other bits and a read
+returns them as zero. ``TONE_REF_I`` and ``TONE_REF_Q`` hold 16 bits each (bits 15:0), because the
+calibration unit takes only those, so a value written with a nonzero upper half reads back with that half
+cleared.
+
 .. include:: regmap.rst
 
 Telemetry

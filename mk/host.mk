@@ -27,7 +27,7 @@ unit-host: lint-host
 	  > ../tb_host.log
 	grep "tb_host: PASS" $(HOST_BUILD)/tb_host.log
 
-# The same test in Icarus, about four minutes.
+# The same test in Icarus, about ten minutes.
 unit-host-icarus:
 	mkdir -p $(HOST_BUILD)
 	$(PYTHON) tb/unit/host/gen_case.py $(HOST_BUILD)/case

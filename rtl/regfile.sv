@@ -107,8 +107,8 @@ module regfile
   assign cm_groups    = commit_groups;
 
   // HOST REQUEST SEQUENCE
-  // The address is decoded over two cycles: the register page and the table regions first, then kind,
-  // index and table word from those one-hot lines.
+  // The address is decoded over three cycles: the register page and the table regions, the register
+  // decode in four parts of eight pages, then kind, index and table word.
   typedef enum logic [2:0] {
     R_IDLE, R_REGION, R_DECODE, R_SELECT, R_DECIDE, R_EXECUTE, R_TABLE
   } req_state_t;
@@ -126,20 +126,38 @@ module regfile
   logic            execute;
   logic            table_go;
 
+  logic [3:0][10:0] page_part;    // page decode of eight pages each
+  logic [3:0][10:0] page_part_d;
+
   always_comb begin
+    page_part_d   = '0;
     page_decode   = '0;
     region_decode = '0;
     for (int p = 0; p < 32; p++)
-      if (page[p]) page_decode |= reg_decode({5'd0, 5'(p), hq_addr[5:0]});
+      if (page[p]) page_part_d[p / 8] |= reg_decode({5'd0, 5'(p), hq_addr[5:0]});
+    for (int q = 0; q < 4; q++) page_decode |= page_part[q];
     for (int t = 0; t < NTAB; t++)
       if (region[t]) region_decode |= {1'b1, 6'(t), hq_addr[9:0] & 10'(tab_depth(t) - 1)};
+  end
+
+  // Page, region and the page decode follow the address every cycle. The address is held from hq_valid to
+  // the end of the request, so they are current from the region and decode cycles on.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      page      <= '0;
+      region    <= '0;
+      page_part <= '0;
+    end else begin
+      for (int p = 0; p < 32; p++) page[p] <= hq_addr[15:11] == 5'd0 && hq_addr[10:6] == 5'(p);
+      for (int t = 0; t < NTAB; t++)
+        region[t] <= (hq_addr & ~16'(tab_depth(t) - 1)) == tab_base(t);
+      page_part <= page_part_d;
+    end
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       req_state  <= R_IDLE;
-      page       <= '0;
-      region     <= '0;
       kind       <= K_NONE;
       index      <= '0;
       tab_hit    <= 1'b0;
@@ -148,12 +166,7 @@ module regfile
     end else begin
       case (req_state)
         R_IDLE:    if (hq_valid) req_state <= R_REGION;
-        R_REGION: begin
-          for (int p = 0; p < 32; p++) page[p] <= hq_addr[15:11] == 5'd0 && hq_addr[10:6] == 5'(p);
-          for (int t = 0; t < NTAB; t++)
-            region[t] <= (hq_addr & ~16'(tab_depth(t) - 1)) == tab_base(t);
-          req_state <= R_DECODE;
-        end
+        R_REGION:  req_state <= R_DECODE;
         R_DECODE: begin
           {kind, index}                 <= page_decode;
           {tab_hit, tab_id, tab_offset} <= region_decode;
@@ -185,31 +198,54 @@ module regfile
   logic [NEVENT-1:0]    sel_event;
   logic [NSTROBE-1:0]   sel_strobe;
   logic [NINTERNAL-1:0] sel_internal;
-  logic [NINTERNAL-1:0] internal_d;
   logic [2:0]           group;
   logic                 count_guard;    // COMMIT_COUNT or TRANSITION
   logic                 table_ro;
   logic                 table_banked;
   logic [3:0]           table_top;      // bank bit position of a banked table
 
-  always_comb begin
-    internal_d = '0;
-    case (hq_addr)
-      A_PPS_LATCH_HI:     internal_d[I_PPS_HI]        = 1'b1;
-      A_PPS_LATCH_LO:     internal_d[I_PPS_LO]        = 1'b1;
-      A_TIME_NOW_HI:      internal_d[I_TIME_HI]       = 1'b1;
-      A_TIME_NOW_LO:      internal_d[I_TIME_LO]       = 1'b1;
-      A_COMMIT_STATUS:    internal_d[I_COMMIT_STATUS] = 1'b1;
-      A_FLAGS:            internal_d[I_FLAGS]         = 1'b1;
-      A_ACTIVE_BANKS:     internal_d[I_ACTIVE]        = 1'b1;
-      A_DIRTY_GROUPS:     internal_d[I_DIRTY]         = 1'b1;
-      A_BANKS_IN_USE:     internal_d[I_IN_USE]        = 1'b1;
-      A_ECC_SINGLE:       internal_d[I_ECC_SINGLE]    = 1'b1;
-      A_ECC_DOUBLE:       internal_d[I_ECC_DOUBLE]    = 1'b1;
-      A_ECC_DOUBLE_WHERE: internal_d[I_DOUBLE_WHERE]  = 1'b1;
-      A_SCRUB_PASSES:     internal_d[I_SCRUB_PASSES]  = 1'b1;
-      default: ;
+  // The internal words take their select from the decoded index, which must follow the I_ order.
+  function automatic logic [15:0] internal_addr(int i);
+    case (i)
+      I_PPS_HI:        return A_PPS_LATCH_HI;
+      I_PPS_LO:        return A_PPS_LATCH_LO;
+      I_TIME_HI:       return A_TIME_NOW_HI;
+      I_TIME_LO:       return A_TIME_NOW_LO;
+      I_COMMIT_STATUS: return A_COMMIT_STATUS;
+      I_FLAGS:         return A_FLAGS;
+      I_ACTIVE:        return A_ACTIVE_BANKS;
+      I_DIRTY:         return A_DIRTY_GROUPS;
+      I_IN_USE:        return A_BANKS_IN_USE;
+      I_ECC_SINGLE:    return A_ECC_SINGLE;
+      I_ECC_DOUBLE:    return A_ECC_DOUBLE;
+      I_DOUBLE_WHERE:  return A_ECC_DOUBLE_WHERE;
+      default:         return A_SCRUB_PASSES;
     endcase
+  endfunction
+
+  for (genvar i = 0; i < NINTERNAL; i++) begin : g_internal_check
+    if (reg_decode(internal_addr(i)) != {K_INTERNAL, 8'(i)}) begin : g_bad
+      $error("regfile: internal word %0d is not at index %0d", i, i);
+    end
+  end
+
+  if (NBANK > 64 || NLIVE > 64 || NVALUE > 64 || NEVENT > 64 || NSTROBE > 64) begin : g_bad_index
+    $error("regfile: the one-hot index covers 64 words of a kind");
+  end
+
+  // Word selects from one-hot kind and index lines, one LUT each after the shared line decoders.
+  logic [7:0]  kind_hot;     // select cycle only
+  logic [15:0] index_low;    // index[3:0]
+  logic [3:0]  index_high;   // index[5:4]
+
+  logic [63:0] index_hot;
+
+  assign kind_hot   = req_state == R_SELECT ? 8'(1) << kind : 8'h00;
+  assign index_low  = 16'(1) << index[3:0];
+  assign index_high = 4'(1) << index[5:4];
+
+  for (genvar i = 0; i < 64; i++) begin : g_index
+    assign index_hot[i] = index_low[i % 16] && index_high[i / 16];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -226,12 +262,12 @@ module regfile
       table_banked <= 1'b0;
       table_top    <= '0;
     end else begin
-      for (int i = 0; i < NLIVE; i++)   sel_live[i]   <= req_state == R_SELECT && kind == K_LIVE && index == 8'(i);
-      for (int i = 0; i < NBANK; i++)   sel_bank[i]   <= req_state == R_SELECT && kind == K_BANK && index == 8'(i);
-      for (int i = 0; i < NVALUE; i++)  sel_value[i]  <= req_state == R_SELECT && kind == K_VALUE && index == 8'(i);
-      for (int i = 0; i < NEVENT; i++)  sel_event[i]  <= req_state == R_SELECT && kind == K_EVENT && index == 8'(i);
-      for (int i = 0; i < NSTROBE; i++) sel_strobe[i] <= req_state == R_SELECT && kind == K_STROBE && index == 8'(i);
-      sel_internal <= req_state == R_SELECT && kind == K_INTERNAL ? internal_d : '0;
+      for (int i = 0; i < NLIVE; i++)     sel_live[i]     <= kind_hot[K_LIVE] && index_hot[i];
+      for (int i = 0; i < NBANK; i++)     sel_bank[i]     <= kind_hot[K_BANK] && index_hot[i];
+      for (int i = 0; i < NVALUE; i++)    sel_value[i]    <= kind_hot[K_VALUE] && index_hot[i];
+      for (int i = 0; i < NEVENT; i++)    sel_event[i]    <= kind_hot[K_EVENT] && index_hot[i];
+      for (int i = 0; i < NSTROBE; i++)   sel_strobe[i]   <= kind_hot[K_STROBE] && index_hot[i];
+      for (int i = 0; i < NINTERNAL; i++) sel_internal[i] <= kind_hot[K_INTERNAL] && index_hot[i];
       if (req_state == R_SELECT) begin
         group        <= 3'd7;
         if (kind == K_BANK) group <= 3'(bank_group(int'(index)));
@@ -321,7 +357,6 @@ module regfile
   logic refuse_d;
   logic table_d;
   logic dirty_go;
-  logic read_bank;
   logic table_bank;
 
   always_comb begin
@@ -355,7 +390,6 @@ module regfile
       refuse     <= 1'b0;
       table_go   <= 1'b0;
       dirty_go   <= 1'b0;
-      read_bank  <= 1'b0;
       table_bank <= 1'b0;
       strobe     <= '0;
     end else begin
@@ -367,7 +401,6 @@ module regfile
         table_go   <= table_d;
         // A table write marks its group when it is issued, because the port never refuses it afterwards.
         dirty_go   <= hq_write && ((kind == K_BANK && accept_d) || table_d) && BANKED_GROUPS[group];
-        read_bank  <= rd_active ? active[group] : !active[group];
         table_bank <= hq_write || !rd_active ? !active[group] : active[group];
         if (hq_write && accept_d) strobe <= sel_strobe;
       end
@@ -417,21 +450,20 @@ module regfile
   logic [31:0] scrub_passes;
 
   // READ SELECTION
-  // Each kind is reduced by AND-OR over its one-hot selects in the decide cycle and registered, and the
-  // kinds are merged in the execute cycle. Unselected kinds are zero.
+  // The words are reduced by AND-OR over their one-hot selects in the decide cycle into four registered
+  // parts of at most 49 words each, and the parts are merged in the execute cycle. Unselected parts are
+  // zero.
   logic [31:0] internal_word [NINTERNAL];
   logic [31:0] or_live;
-  logic [31:0] or_bank0;
-  logic [31:0] or_bank1;
+  logic [31:0] or_bank;
+  logic [7:0]  bank_pick;     // bank of each group that a read returns
   logic [31:0] or_value;
-  logic [31:0] or_event;
+  logic [15:0] or_event;
   logic [31:0] or_internal;
-  logic [31:0] part_live;
-  logic [31:0] part_bank0;
-  logic [31:0] part_bank1;
+  logic [31:0] part_register;   // live and internal words
+  logic [15:0] part_event;
+  logic [31:0] part_bank;
   logic [31:0] part_value;
-  logic [31:0] part_event;
-  logic [31:0] part_internal;
 
   assign internal_word[I_PPS_HI]        = pps_hi;
   assign internal_word[I_PPS_LO]        = pps_latch[31:0];
@@ -447,28 +479,42 @@ module regfile
   assign internal_word[I_DOUBLE_WHERE]  = 32'(double_where);
   assign internal_word[I_SCRUB_PASSES]  = scrub_passes;
 
+  // The bank of a register read is that of the decide cycle, as its data is. It is registered from the
+  // next active banks to keep the vote and the bank choice out of the read tree. RD_ACTIVE cannot change
+  // between the select and decide cycles, because only the request being served writes registers.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) bank_pick <= R_CTRL[F_CTRL_RD_ACTIVE] ? 8'h00 : 8'hFF;
+    else     bank_pick <= rd_active ? active_d : ~active_d;
+
+  logic [NBANK-1:0] word_pick;
+
+  for (genvar i = 0; i < NBANK; i++) begin : g_pick
+    assign word_pick[i] = bank_pick[bank_group(i)];
+  end
+
   always_comb begin
-    or_live     = '0;
-    or_bank0    = '0;
-    or_bank1    = '0;
-    or_value    = '0;
-    or_event    = '0;
+    or_live  = '0;
+    or_bank  = '0;
+    or_value = '0;
+    or_event = '0;
+    for (int i = 0; i < NLIVE; i++)  or_live  |= sel_live[i] ? live_word[i] : 32'h0;
+    for (int i = 0; i < NBANK; i++)  or_bank  |= !sel_bank[i] ? 32'h0 : word_pick[i] ? bank_word1[i] : bank_word0[i];
+    for (int i = 0; i < NVALUE; i++) or_value |= sel_value[i] ? tlm_value[i] : 32'h0;
+    for (int i = 0; i < NEVENT; i++) or_event |= sel_event[i] ? event_count[i] : 16'h0;
+  end
+
+  // The internal words follow the tick, so they are reduced apart to keep the larger trees from being
+  // evaluated every cycle in simulation.
+  always_comb begin
     or_internal = '0;
-    for (int i = 0; i < NLIVE; i++)     or_live     |= sel_live[i] ? live_word[i] : 32'h0;
-    for (int i = 0; i < NBANK; i++)     or_bank0    |= sel_bank[i] ? bank_word0[i] : 32'h0;
-    for (int i = 0; i < NBANK; i++)     or_bank1    |= sel_bank[i] ? bank_word1[i] : 32'h0;
-    for (int i = 0; i < NVALUE; i++)    or_value    |= sel_value[i] ? tlm_value[i] : 32'h0;
-    for (int i = 0; i < NEVENT; i++)    or_event    |= sel_event[i] ? 32'(event_count[i]) : 32'h0;
     for (int i = 0; i < NINTERNAL; i++) or_internal |= sel_internal[i] ? internal_word[i] : 32'h0;
   end
 
   always_ff @(posedge clk) begin
-    part_live     <= or_live;
-    part_bank0    <= or_bank0;
-    part_bank1    <= or_bank1;
-    part_value    <= or_value;
+    part_register <= or_live | or_internal;
     part_event    <= or_event;
-    part_internal <= or_internal;
+    part_bank     <= or_bank;
+    part_value    <= or_value;
   end
 
   // ANSWER
@@ -491,8 +537,7 @@ module regfile
         hs_valid  <= 1'b1;
         hs_status <= accept ? ACCEPTED : refuse ? REFUSED : UNKNOWN;
         // A write, or a read that is not accepted, answers zero.
-        hs_rdata  <= hq_write ? 32'h0 : part_live | (read_bank ? part_bank1 : part_bank0) |
-                                        part_value | part_event | part_internal;
+        hs_rdata  <= hq_write ? 32'h0 : part_register | part_bank | part_value | 32'(part_event);
       end
       if (!hq_write) begin
         if (sel_internal[I_TIME_LO]) time_hi <= tick[63:32];

@@ -35,7 +35,6 @@ module scrubber
   output logic                            sc_pass
 );
 
-  localparam int TIW = $clog2(NTAB);
   localparam int CIW = NCLASS > 1 ? $clog2(NCLASS) : 1;
 
   typedef enum logic [2:0] {M_IDLE, M_READ, M_WAIT, M_DECODE, M_CHECK, M_ENCODE, M_WRITE} state_t;
@@ -56,55 +55,193 @@ module scrubber
   logic [5:0]            scrub_table;
   logic [TAB_AW_MAX-1:0] scrub_word;
   logic [$clog2(TIMEOUT + 1)-1:0] wait_count;
+  logic                  timed_out;   // wait_count has reached TIMEOUT
 
-  // CODECS, one per data width, with registers before and after
+  // CODECS
+  // Reads are decoded by one decoder of the widest class. The port's code word is moved into that
+  // layout on the way in (data zero-extended, check bits and overall parity at their places), which
+  // gives the same syndrome, and the class sets the last known position and the data mask.
+  localparam int DMAX = TAB_DW_MAX;
+  localparam int PMAX = TAB_CW_MAX - TAB_DW_MAX - 1;
+
+  function automatic int wide_pos(int t, int j);
+    if (j < tab_dw(t))          return j;
+    if (j < tab_cw(t) - 1)      return DMAX + j - tab_dw(t);
+    return TAB_CW_MAX - 1;
+  endfunction
+
+  function automatic logic [DMAX-1:0] taps(int k);
+    logic [DMAX-1:0] mask;
+    for (int j = 0; j < DMAX; j++) mask[j] = ((secded_pkg::pos(j) >> k) & 1) != 0;
+    return mask;
+  endfunction
+
   logic [TAB_CW_MAX-1:0] rcode;
+  logic [TAB_CW_MAX-1:0] rcode_d;
   logic [TAB_DW_MAX-1:0] enc_data;
-  logic [TAB_DW_MAX-1:0] dec_data  [NCLASS];
-  logic                  dec_single [NCLASS];
-  logic                  dec_double [NCLASS];
   logic [TAB_CW_MAX-1:0] enc_code  [NCLASS];
 
   for (genvar k = 0; k < NCLASS; k++) begin : g_codec
     localparam int DW = class_dw(k);
     localparam int CW = class_cw(k);
-    logic [DW-1:0] data;
     logic [CW-1:0] code;
-    secded_dec #(.DW(DW)) decoder (
-      .code(rcode[CW-1:0]), .data(data), .single(dec_single[k]), .double(dec_double[k])
-    );
     secded_enc #(.DW(DW)) encoder (.data(enc_data[DW-1:0]), .code(code));
-    assign dec_data[k] = TAB_DW_MAX'(data);
     assign enc_code[k] = TAB_CW_MAX'(code);
   end
 
-  logic [TAB_DW_MAX-1:0] data_q;
-  logic                  single_q;
-  logic                  double_q;
+  // The syndrome and parity are registered in the decode cycle, and the correction is finished in the
+  // check cycle from them and the held code word. Syndromes below the class's code width name a bit
+  // and are known.
+  function automatic logic [NCLASS*(PMAX+1)-1:0] known_limits();
+    for (int k = 0; k < NCLASS; k++) known_limits[k * (PMAX + 1) +: PMAX + 1] = (PMAX + 1)'(class_cw(k));
+  endfunction
+
+  function automatic logic [NCLASS*DMAX-1:0] class_masks();
+    for (int k = 0; k < NCLASS; k++) class_masks[k * DMAX +: DMAX] = DMAX'((64'd1 << class_dw(k)) - 1);
+  endfunction
+
+  localparam logic [NCLASS*(PMAX+1)-1:0] KNOWN_LIMITS = known_limits();
+  localparam logic [NCLASS*DMAX-1:0]     CLASS_MASKS  = class_masks();
+
+  logic [PMAX-1:0] syndrome_d;
+  logic            parity_d;
+  logic [PMAX-1:0] syndrome;
+  logic            parity;
+  logic [PMAX:0]   known_limit;
+  logic [DMAX-1:0] class_mask;
+  logic            known;
+  logic [DMAX-1:0] flip;
+  logic [DMAX-1:0] dec_data;
+  logic            dec_single;
+  logic            dec_double;
+
+  for (genvar k = 0; k < PMAX; k++) begin : g_syndrome
+    localparam logic [DMAX-1:0] TAPS = taps(k);
+    assign syndrome_d[k] = rcode[DMAX+k] ^ ^(rcode[DMAX-1:0] & TAPS);
+  end
+
+  assign parity_d = ^rcode;
+
+  // The class masks follow the class every cycle. The class is set in the idle cycle, at least three
+  // cycles before the check cycle uses them.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      known_limit <= '0;
+      class_mask  <= '0;
+    end else begin
+      for (int k = 0; k < NCLASS; k++)
+        if (cls == CIW'(k)) begin
+          known_limit <= KNOWN_LIMITS[k * (PMAX + 1) +: PMAX + 1];
+          class_mask  <= CLASS_MASKS[k * DMAX +: DMAX];
+        end
+    end
+
+  for (genvar j = 0; j < DMAX; j++) begin : g_flip
+    localparam int POS = secded_pkg::pos(j);
+    assign flip[j] = parity && int'(syndrome) == POS;
+  end
+
+  assign known      = {1'b0, syndrome} < known_limit;
+  assign dec_data   = (rcode[DMAX-1:0] ^ flip) & class_mask;
+  assign dec_single = parity && known;
+  assign dec_double = (!parity && syndrome != '0) || (parity && !known);
+
   logic [TAB_CW_MAX-1:0] code_q;
 
-  // WALK
-  // The last-word compare is registered. The walk position moves at most once in five cycles, so the
-  // flag is always current when the walk moves on.
-  logic last_word;
-  logic last_word_d;
+  // PORT SELECT
+  // The table of the current operation is held one-hot, so the request, acknowledge and read code
+  // need no index decode in their own cycle.
+  logic [NTAB-1:0] port;
+  logic [5:0]      next_table;
+  logic            ack;
+
+  assign next_table = host_pending ? host_table : scrub_table;
+  assign ack        = |(mp_ack & port);
+
+  function automatic logic [TAB_CW_MAX-1:0] widen(int t, logic [TAB_CW_MAX-1:0] code);
+    widen = '0;
+    for (int j = 0; j < TAB_CW_MAX; j++)
+      if (j < tab_cw(t)) widen[wide_pos(t, j)] = code[j];
+  endfunction
+
+  logic [NTAB-1:0][TAB_CW_MAX-1:0] wide_rcode;
+
+  for (genvar t = 0; t < NTAB; t++) begin : g_port
+    assign wide_rcode[t] = widen(t, mp_rcode[t]);
+  end
 
   always_comb begin
-    last_word_d = 1'b0;
-    for (int t = 0; t < NTAB; t++)
-      if (scrub_table == 6'(t))
-        last_word_d = scrub_word == TAB_AW_MAX'((tab_depth(t) << tab_banked(t)) - 1);
+    rcode_d = '0;
+    for (int t = 0; t < NTAB; t++) rcode_d |= port[t] ? wide_rcode[t] : '0;
+  end
+
+  // TABLE CONSTANTS
+  // Per-table masks are kept as constant vectors indexed by the table, because synthesis otherwise shares
+  // the subtraction of each table's expression behind the table multiplexer and builds a carry chain.
+  localparam int AW = TAB_AW_MAX;
+
+  function automatic logic [NTAB*AW-1:0] table_lasts();
+    for (int t = 0; t < NTAB; t++) table_lasts[t * AW +: AW] = AW'((tab_depth(t) << tab_banked(t)) - 1);
+  endfunction
+
+  function automatic logic [NTAB*AW-1:0] depth_masks();
+    for (int t = 0; t < NTAB; t++) depth_masks[t * AW +: AW] = AW'(tab_depth(t) - 1);
+  endfunction
+
+  function automatic logic [NTAB*AW-1:0] bank_masks();
+    for (int t = 0; t < NTAB; t++) bank_masks[t * AW +: AW] = tab_banked(t) ? AW'(1) << (tab_aw(t) - 1) : '0;
+  endfunction
+
+  function automatic logic [NTAB*DMAX-1:0] data_masks();
+    for (int t = 0; t < NTAB; t++) data_masks[t * DMAX +: DMAX] = DMAX'((64'd1 << tab_dw(t)) - 1);
+  endfunction
+
+  localparam logic [NTAB*AW-1:0]   TABLE_LASTS = table_lasts();
+  localparam logic [NTAB*AW-1:0]   DEPTH_MASKS = depth_masks();
+  localparam logic [NTAB*AW-1:0]   BANK_MASKS  = bank_masks();
+  localparam logic [NTAB*DMAX-1:0] DATA_MASKS  = data_masks();
+
+  // WALK
+  // The last word of the table under scrub is held with the table, and the compare with it is registered.
+  // The walk position moves at most once in five cycles, so the flag is always current when the walk
+  // moves on.
+  logic                  last_word;
+  logic [TAB_AW_MAX-1:0] scrub_last;   // last word of scrub_table
+  logic [TAB_AW_MAX-1:0] next_last;    // last word of the table after it
+
+  always_comb begin
+    next_last = TABLE_LASTS[0 +: AW];
+    for (int t = 0; t < NTAB - 1; t++)
+      if (scrub_table == 6'(t)) next_last = TABLE_LASTS[(t + 1) * AW +: AW];
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) last_word <= 1'b0;
-    else     last_word <= last_word_d;
+    else     last_word <= scrub_word == scrub_last;
 
   logic [15:0] where_addr;
   logic        where_bank;
+  logic [AW-1:0] depth_mask;
+  logic [AW-1:0] bank_mask;
+
   always_comb begin
-    where_addr = tab_base(int'(table_id)) | 16'(word & TAB_AW_MAX'(tab_depth(int'(table_id)) - 1));
-    where_bank = tab_banked(int'(table_id)) && word[tab_aw(int'(table_id)) - 1];
+    depth_mask = '0;
+    bank_mask  = '0;
+    for (int t = 0; t < NTAB; t++)
+      if (table_id == 6'(t)) begin
+        depth_mask = DEPTH_MASKS[t * AW +: AW];
+        bank_mask  = BANK_MASKS[t * AW +: AW];
+      end
+    where_addr = tab_base(int'(table_id)) | 16'(word & depth_mask);
+    where_bank = |(word & bank_mask);
+  end
+
+  logic [DMAX-1:0] host_mask;
+
+  always_comb begin
+    host_mask = '0;
+    for (int t = 0; t < NTAB; t++)
+      if (host_table == 6'(t)) host_mask = DATA_MASKS[t * DMAX +: DMAX];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -120,13 +257,15 @@ module scrubber
       word         <= '0;
       cls          <= '0;
       scrub_table  <= '0;
+      scrub_last   <= TABLE_LASTS[0 +: AW];
       scrub_word   <= '0;
       wait_count   <= '0;
+      timed_out    <= 1'b0;
+      port         <= '0;
       rcode        <= '0;
       enc_data     <= '0;
-      data_q       <= '0;
-      single_q     <= 1'b0;
-      double_q     <= 1'b0;
+      syndrome     <= '0;
+      parity       <= 1'b0;
       code_q       <= '0;
       mp_req       <= '0;
       mp_we        <= 1'b0;
@@ -157,13 +296,14 @@ module scrubber
       case (state)
         // The host goes first between words. A scrub word holds the port from its read to its write-back.
         M_IDLE: begin
+          for (int t = 0; t < NTAB; t++) port[t] <= next_table == 6'(t);
           if (host_pending) begin
             host_pending <= 1'b0;
             by_host      <= 1'b1;
             table_id     <= host_table;
             word         <= host_addr;
             cls          <= CIW'(tab_class(int'(host_table)));
-            enc_data     <= host_wdata[TAB_DW_MAX-1:0] & TAB_DW_MAX'((64'd1 << tab_dw(int'(host_table))) - 1);
+            enc_data     <= host_wdata[TAB_DW_MAX-1:0] & host_mask;
             if (host_write) state <= M_ENCODE;
             else            state <= M_READ;
           end else if (scrub_en) begin
@@ -175,18 +315,22 @@ module scrubber
           end
         end
         M_READ: begin
-          mp_req[table_id[TIW-1:0]] <= 1'b1;
-          mp_we            <= 1'b0;
-          mp_addr          <= word;
-          wait_count       <= '0;
-          state            <= M_WAIT;
+          mp_req     <= port;
+          mp_we      <= 1'b0;
+          mp_addr    <= word;
+          wait_count <= '0;
+          timed_out  <= TIMEOUT == 0;
+          state      <= M_WAIT;
         end
         M_WAIT: begin
           wait_count <= wait_count + 1'b1;
-          if (mp_ack[table_id[TIW-1:0]]) begin
-            rcode <= mp_rcode[table_id[TIW-1:0]];
+          timed_out  <= wait_count == $bits(wait_count)'(TIMEOUT - 1);
+          // The code word is taken in every waiting cycle, so the acknowledge does not drive its enables.
+          // The last one taken is that of the acknowledge cycle.
+          rcode <= rcode_d;
+          if (ack) begin
             state <= M_DECODE;
-          end else if (wait_count == $bits(wait_count)'(TIMEOUT)) begin
+          end else if (timed_out) begin
             // No answer: the host is refused, the scrubber skips the word.
             if (by_host) begin
               ts_valid <= 1'b1;
@@ -197,23 +341,22 @@ module scrubber
           end
         end
         M_DECODE: begin
-          data_q   <= dec_data[cls];
-          single_q <= dec_single[cls];
-          double_q <= dec_double[cls];
+          syndrome <= syndrome_d;
+          parity   <= parity_d;
           state    <= M_CHECK;
         end
         M_CHECK: begin
           if (by_host) begin
             ts_valid <= 1'b1;
             ts_ok    <= 1'b1;
-            ts_rdata <= 32'(data_q);
+            ts_rdata <= 32'(dec_data);
             state    <= M_IDLE;
-          end else if (single_q) begin
+          end else if (dec_single) begin
             sc_single <= 1'b1;
-            enc_data  <= data_q;
+            enc_data  <= dec_data;
             state     <= M_ENCODE;
           end else begin
-            if (double_q) begin
+            if (dec_double) begin
               sc_double <= 1'b1;
               sc_where  <= {where_bank, where_addr};
             end
@@ -225,10 +368,10 @@ module scrubber
           state  <= M_WRITE;
         end
         default: begin
-          mp_req[table_id[TIW-1:0]] <= 1'b1;
-          mp_we            <= 1'b1;
-          mp_addr          <= word;
-          mp_wcode         <= code_q;
+          mp_req   <= port;
+          mp_we    <= 1'b1;
+          mp_addr  <= word;
+          mp_wcode <= code_q;
           if (by_host) begin
             ts_valid <= 1'b1;
             ts_ok    <= 1'b1;
@@ -240,10 +383,11 @@ module scrubber
 
       // NEXT SCRUB WORD
       // The walk moves on once a scrub word is finished, whatever its outcome.
-      if (!by_host && ((state == M_CHECK && !single_q) || state == M_WRITE ||
-                       (state == M_WAIT && !mp_ack[table_id[TIW-1:0]] && wait_count == $bits(wait_count)'(TIMEOUT)))) begin
+      if (!by_host && ((state == M_CHECK && !dec_single) || state == M_WRITE ||
+                       (state == M_WAIT && !ack && timed_out))) begin
         if (last_word) begin
           scrub_word <= '0;
+          scrub_last <= next_last;
           if (scrub_table == 6'(NTAB - 1)) begin
             scrub_table <= '0;
             sc_pass     <= 1'b1;

@@ -146,7 +146,7 @@ Protected state and its cost
 
 Both banks of every banked register are live while pulses of both banks are in flight, so both are
 protected. We keep them, the live registers and the commit state in ``tmr_reg`` triplicated registers,
-because together they are small (840 bits a bank, 355 live bits and 39 bits of commit state), and every
+because together they are small (712 bits a bank, 355 live bits and 39 bits of commit state), and every
 table stays in scrubbed SECDED RAM in its unit. A ``tmr_reg`` bit costs three flip-flops and two LUT4
 (the shared vote and the load multiplexer). Telemetry counters, snapshots and the host handshake are not
 protected, because an upset there changes a count or one answer and never the schedule.
@@ -159,21 +159,21 @@ protected, because an upset there changes a count or one answer and never the sc
      - FF
      - CCU2C
    * - ``regfile``
-     - 8,097
-     - 7,419
+     - 7,132
+     - 6,617
      - 200
-   * - of which triplicated storage (2,074 bits)
-     - about 4,150
-     - 6,222
+   * - of which triplicated storage (1,822 bits)
+     - about 3,640
+     - 5,466
      -
    * - of which read multiplexers
-     - about 3,150
-     - 176
+     - about 2,400
+     - 112
      -
    * - ``scrubber``
-     - 1,418
-     - 373
-     - 36
+     - 991
+     - 385
+     - 15
    * - ``host_spi``
      - 362
      - 250
@@ -184,7 +184,7 @@ protected, because an upset there changes a count or one answer and never the sc
      - 3
 
 This is above the requirement table's allowance for host port, telemetry and register file. The read
-multiplexers select over about 4,000 bits (170 words) with one-hot selects and an AND-OR tree, which
+multiplexers select over about 3,500 bits (170 words) with one-hot selects and an AND-OR tree, which
 costs about 0.75 LUT4 a bit without wide multiplexers. The remedy we see is to keep both banks in one
 SECDED block RAM, scrubbed like the tables, and to let each unit hold triplicated only the values of the
 event it is processing. That changes the banked-parameter interface of every unit and is not done here.
@@ -210,6 +210,10 @@ One operation is on the bus at a time:
 - a scrub word: read, register, decode, and only on a single error encode the corrected data and write it
   back. A double error is counted and its host address and bank recorded in ``ECC_DOUBLE_WHERE``, and
   the word is left as it is.
+
+One SECDED decoder of the widest code class serves every table. Each port's code word is moved into
+that layout first, and the table's class supplies its last valid syndrome and data mask, so the answers
+are those of a decoder of the table's own width, errors of three or more bits included.
 
 Between operations a waiting host request goes first. A scrub word holds the bus from its read to its
 write-back, so a host access to that word waits and lands after the write-back. A port that does not
@@ -295,7 +299,7 @@ Verification
 
 ``make unit-host`` lints the four modules, checks that the generated files match the map, runs the model
 and generator tests (the generator must reject overlapping addresses and fields, a banked register outside
-its group, a register outside its region and a misaligned table), and plays 109 frames through
+its group, a register outside its region and a misaligned table), and plays 111 frames through
 ``tb/spi_host.sv`` against the answers of ``model/bfmodel/host.py`` in Verilator. Stand-in tables with a
 read latency of L = 3 sit behind all 25 maintenance ports, and a stand-in commit check answers 40 cycles
 after ``cm_req`` and refuses a count with bit 31 set. The frames cover reads and writes of every register
@@ -306,7 +310,8 @@ write held against the scrub read-modify-write of the same word, a core reset in
 in the first cycles after it, a ``ctrl_clk`` reset in mid-frame followed by a frame in the first cycle
 after it, and a ``ctrl_clk`` reset with a write in flight. ``make unit-host-icarus`` runs the same test in
 Icarus. ``make ooc-host`` synthesizes the block and times ``ctrl_clk`` at 66.5 MHz and ``core_clk`` at
-160 MHz out of context. On seeds 1 and 2 ``core_clk`` reaches 131.4 and 130.0 MHz, above the 120 MHz
-clock but short of the 160 MHz target. The worst paths now lie in the scrubber, from the port
-acknowledge multiplexer and the wait counter of the waiting state to the walk position, and registering
-the selected acknowledge is the next step.
+160 MHz out of context. On seeds 1 and 2 ``core_clk`` reaches 152.0 and 152.0 MHz and ``ctrl_clk`` 160.1 and
+172.1 MHz, above the clocks but short of the 160 MHz target for ``core_clk`` (runs/regfile-timing.md).
+The worst path (6.6 ns, 4.7 ns of it routing) runs in the scrubber from the correction decision of the
+check cycle and the port acknowledge to the enables of the walk position. Deciding the walk advance a
+cycle earlier is the next step. The scrubber's port time-out is not exercised by the test.

@@ -43,13 +43,13 @@ REGS = {
     'HALF': dict(addr=0x0284, count=1, stride=0x0, access='rb', kind='BANK', group=2, width=4, reset=0x0, index=21, offset=325, fields={'HALF': (3, 0)}),
     'TONE_FTW': dict(addr=0x02c0, count=4, stride=0x1, access='rb', kind='BANK', group=3, width=32, reset=0x0, index=22, offset=329, fields={}),
     'TONE_LEN': dict(addr=0x02c4, count=4, stride=0x1, access='rb', kind='BANK', group=3, width=11, reset=0x0, index=26, offset=457, fields={'LEN': (10, 0)}),
-    'TONE_REF_I': dict(addr=0x02c8, count=4, stride=0x1, access='rb', kind='BANK', group=3, width=32, reset=0x0, index=30, offset=501, fields={}),
-    'TONE_REF_Q': dict(addr=0x02cc, count=4, stride=0x1, access='rb', kind='BANK', group=3, width=32, reset=0x0, index=34, offset=629, fields={}),
-    'REPLICA_LEN': dict(addr=0x0300, count=1, stride=0x0, access='rb', kind='BANK', group=4, width=11, reset=0x0, index=38, offset=757, fields={'LEN': (10, 0)}),
-    'INT_DELAY': dict(addr=0x0340, count=4, stride=0x1, access='rb', kind='BANK', group=5, width=11, reset=0x0, index=39, offset=768, fields={'DELAY': (10, 0)}),
-    'FRAC_SEL': dict(addr=0x0344, count=4, stride=0x1, access='rb', kind='BANK', group=5, width=5, reset=0x0, index=43, offset=812, fields={'SET': (4, 0)}),
-    'WEIGHT_STEP': dict(addr=0x0380, count=1, stride=0x0, access='rb', kind='BANK', group=6, width=4, reset=0x0, index=47, offset=832, fields={'STEP': (3, 0)}),
-    'SUM_SHIFT': dict(addr=0x0381, count=1, stride=0x0, access='rb', kind='BANK', group=6, width=4, reset=0x0, index=48, offset=836, fields={'SHIFT': (3, 0)}),
+    'TONE_REF_I': dict(addr=0x02c8, count=4, stride=0x1, access='rb', kind='BANK', group=3, width=16, reset=0x0, index=30, offset=501, fields={'REF': (15, 0)}),
+    'TONE_REF_Q': dict(addr=0x02cc, count=4, stride=0x1, access='rb', kind='BANK', group=3, width=16, reset=0x0, index=34, offset=565, fields={'REF': (15, 0)}),
+    'REPLICA_LEN': dict(addr=0x0300, count=1, stride=0x0, access='rb', kind='BANK', group=4, width=11, reset=0x0, index=38, offset=629, fields={'LEN': (10, 0)}),
+    'INT_DELAY': dict(addr=0x0340, count=4, stride=0x1, access='rb', kind='BANK', group=5, width=11, reset=0x0, index=39, offset=640, fields={'DELAY': (10, 0)}),
+    'FRAC_SEL': dict(addr=0x0344, count=4, stride=0x1, access='rb', kind='BANK', group=5, width=5, reset=0x0, index=43, offset=684, fields={'SET': (4, 0)}),
+    'WEIGHT_STEP': dict(addr=0x0380, count=1, stride=0x0, access='rb', kind='BANK', group=6, width=4, reset=0x0, index=47, offset=704, fields={'STEP': (3, 0)}),
+    'SUM_SHIFT': dict(addr=0x0381, count=1, stride=0x0, access='rb', kind='BANK', group=6, width=4, reset=0x0, index=48, offset=708, fields={'SHIFT': (3, 0)}),
     'STATUS': dict(addr=0x0400, count=1, stride=0x0, access='ro', kind='VALUE', group=None, width=16, reset=0x0, index=0, offset=0, fields={'RUNNING': (0, 0), 'TIME_CONFIRMED': (1, 1), 'REF_LOST': (2, 2), 'PLL_LOCK': (3, 3), 'CHAN_LOST': (7, 4), 'CHAN_ALIGNED': (11, 8), 'PHASE_WARN': (15, 12)}),
     'FLAGS': dict(addr=0x0401, count=1, stride=0x0, access='ro', kind='INTERNAL', group=None, width=1, reset=0x0, index=5, offset=0, fields={'ECC_DOUBLE': (0, 0)}),
     'ACTIVE_BANKS': dict(addr=0x0402, count=1, stride=0x0, access='ro', kind='INTERNAL', group=None, width=8, reset=0x0, index=6, offset=0, fields={'BANKS': (7, 0)}),
@@ -93,7 +93,7 @@ TABLES = {
 }
 NTAB = 25
 LIVE_BITS = 359
-BANK_BITS = 840
+BANK_BITS = 712
 
 
 def addr(name, c=0):

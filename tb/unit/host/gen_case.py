@@ -116,6 +116,8 @@ def build():
     k.read("DIRTY_GROUPS")
     k.write("FTW", 0xDEADBEEF, 0)
     k.read("FTW", 0)
+    k.write("TONE_REF_Q", 0xFEDC8765, 2)
+    k.read("TONE_REF_Q", 2)
     k.write("LANE_TRIM", 0x80FF017F, 3)
     k.read("LANE_TRIM", 3)
     k.read("STATUS")

@@ -51,3 +51,35 @@ state. The worst register file path is below it and was not listed by nextpnr.
 - `make unit-host-icarus` was not run after the change.
 - The FF count grew by about 370 (selects and enable pairs). The block stays above its LUT allowance;
   only a change of the storage scheme brings it down.
+
+# Register file trim for the whole-slice placement
+
+The whole slice did not legalise (runs/pnr-first.md). TONE_REF_I and TONE_REF_Q became 16-bit
+registers (the datapath only ever used bits 15:0), which removes 256 banked bits. Word selects are one
+LUT each from shared kind and index decodes, the two bank read trees are merged (the bank choice is
+registered from the next value of the active banks, so a read still gets the bank of its decide cycle
+when `cm_done` lands in the select cycle), and the read parts shrink from 6 x 32 to 3 x 32 + 16
+flip-flops. In the scrubber the table select is one-hot, one decoder of the widest class replaces the
+five, its syndrome is registered in the decode cycle, and per-table constants are constant tables.
+Port timing is unchanged: 7 cycles a register access and 8 a scrub word.
+
+| `make ooc-host` | before | after |
+|---|---|---|
+| LUT4 / CCU2C / FF | 9,985 / 265 / 8,234 | 8,504 / 242 / 7,442 |
+| LUT positions (LUT4 + 2 CCU2C) | 10,515 | 8,988 |
+| core_clk seed 1 / seed 2 | 131.4 / 130.0 MHz | 152.0 / 152.0 MHz |
+| ctrl_clk seed 1 / seed 2 | 125.9 / 135.5 MHz | 160.1 / 172.1 MHz |
+| regfile alone LUT4 / CCU2C / FF | 8,097 / 200 / 7,419 | 7,132 / 200 / 6,617 |
+| scrubber alone LUT4 / CCU2C / FF | 1,495 / 38 / 375 | 991 / 15 / 385 |
+
+`make unit-host` and `make unit-host-icarus` pass 111 frames. A new frame writes 0xFEDC8765 to a
+TONE_REF register and reads it back; against the old RTL it fails at frame 13. `make test-model` passes
+539 tests. An elaboration check guards the order of the internal registers and failed in Verilator
+and yosys with one entry swapped.
+
+core_clk still misses the 160 MHz aim. The worst path (6.6 ns, 4.7 ns routing) runs in the scrubber
+from the check cycle's correction decision and the port acknowledge to the enables of the walk
+position. The scrubber's port time-out is not exercised by the unit test, before or after. About 3,640
+LUT4 and 5,470 flip-flops are the triplicated storage of 1,822 bits and about 2,400 LUT4 the read
+multiplexers. The FCO field of LANE_TRIM (4 x 8 live bits) is never used by the datapath and could be
+narrowed the same way.
