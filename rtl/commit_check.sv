@@ -36,7 +36,8 @@ module commit_check
   output logic [3:0]            offset
 );
 
-  localparam int TW = 29;                  // signed width of offsets and thresholds
+  // A line start is all ones without a channel, so the gap threshold reaches -2^23.
+  localparam int TW = 25;                  // signed width of offsets and thresholds
 
   localparam logic [TW-1:0] GUARD     = TW'(16);
   localparam logic [TW-1:0] GAP       = TW'(32);
@@ -122,7 +123,7 @@ module commit_check
   logic [5:0]  idx;          // table entry of step i
   logic        waiting;
   logic [1:0]  wait_count;
-  logic [25:0] o;            // offset of pulse i from pulse 0, samples
+  logic [19:0] o;            // offset of pulse i from pulse 0, at most seven entries
 
   // STEP SELECTION
   // Pulse 0 and pulse j take the summary of the banks that the step needs. m and i
@@ -172,10 +173,10 @@ module commit_check
 
   // STEP EVALUATION
   // Data tick: o of pulse j. Next tick: the compares. Tick after: the reason.
-  logic [26:0] o_pre;
-  logic [26:0] o_new;
+  logic [20:0] o_pre;
+  logic [20:0] o_new;
   logic        e1_valid, e2_valid;
-  logic [26:0] e1_o;
+  logic [20:0] e1_o;
   logic [3:0]  e1_j;
   logic [5:0]  e1_s, e2_s;
   logic [3:0]  e1_m, e2_m;
@@ -188,13 +189,13 @@ module commit_check
   assign trans_step = m != 4'd0 && {1'b0, i} == m - 4'd1;
 
   always_ff @(posedge clk)
-    o_pre <= trans_step ? {1'b0, o} + {10'b0, trans} : {1'b0, o};
+    o_pre <= trans_step ? {1'b0, o} + {4'b0, trans} : {1'b0, o};
 
-  assign o_new = o_pre + {10'b0, rd_data};
+  assign o_new = o_pre + {4'b0, rd_data};
 
-  function automatic logic below(input logic [26:0] x, input logic [TW-1:0] th);
+  function automatic logic below(input logic [20:0] x, input logic [TW-1:0] th);
     logic [TW-1:0] d;
-    d = {2'b0, x} - th;
+    d = {4'b0, x} - th;
     return d[TW-1];
   endfunction
 
@@ -282,7 +283,7 @@ module commit_check
   logic [2:0]  i_n;
   logic        waiting_n;
   logic [1:0]  wait_count_n;
-  logic [25:0] o_n;
+  logic [19:0] o_n;
   logic        done_n, fail_n;
   logic [3:0]  reason_n, offset_n;
   logic [5:0]  entry_n;
@@ -354,7 +355,7 @@ module commit_check
               s_n   = plan_s;
               i_n   = plan_i;
               idx_n = plan_idx;
-              o_n   = plan_restart ? 26'd0 : o_new[25:0];
+              o_n   = plan_restart ? 20'd0 : o_new[19:0];
             end
           end
 
@@ -463,7 +464,7 @@ module commit_check
   logic unused;
   assign unused = ^{bank_old[6:2],
                     bank_new[6:2], dec_single, dec_double, c0.us, cj.ue, cj.b, cj.len,
-                    o_new[26]};
+                    o_new[20]};
 
 endmodule
 

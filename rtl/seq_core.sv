@@ -19,7 +19,9 @@ module seq_core
 
   // HOST COMMANDS
   input  logic                  time_load,
-  input  logic [63:0]           time_value,
+  input  logic [32:0]           time_value,    // low bits, the rest arrive in time_next
+  input  logic [63:0]           time_next,     // time_value + 12
+  input  logic [31:0]           time_expect,   // time_value + TICKS_PER_PPS, low word
   input  logic                  sched_run,     // level, the schedule stops while low
   input  logic                  sched_start,
   input  logic [63:0]           epoch_time,
@@ -29,7 +31,7 @@ module seq_core
 
   // COMMIT PORT
   input  logic                  cm_req,        // level until cm_ack
-  input  logic [31:0]           cm_count,
+  input  logic [31:0]           cm_last_in,    // cm_count - 1
   input  logic [16:0]           cm_transition,
   input  logic [7:0]            cm_groups,
   output logic                  cm_ack,
@@ -249,6 +251,8 @@ module seq_core
     .state          (tc_state),
     .load_arm       (time_load),
     .load_value     (time_value),
+    .load_next      (time_next),
+    .load_expect    (time_expect),
     .tick           (now),
     .ahead_a        (ahead_a),
     .ahead_b        (ahead_b),
@@ -296,19 +300,21 @@ module seq_core
   // NEXT TRANSMIT TIME
   // Formed in the data tick for both outcomes of the crossing test, and taken by
   // the step one tick later, when the table read data may already be overwritten.
-  logic [63:0] trans_time, next_plain, next_cross;
+  // tn and cm_trans hold still for at least two ticks before a data tick.
+  logic [63:0] next_plain, next_cross;
+  logic [17:0] cross_add;
   logic [15:0] pri_hold;
+
+  assign cross_add = {1'b0, v.cm_trans} + {1'b0, pri_data};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      trans_time <= '0;
       next_plain <= '0;
       next_cross <= '0;
       pri_hold   <= '0;
     end else begin
-      trans_time <= v.tn + {46'b0, v.cm_trans, 1'b0};
       next_plain <= v.tn + {46'b0, pri_data, 1'b0};
-      next_cross <= trans_time + {46'b0, pri_data, 1'b0};
+      next_cross <= v.tn + {45'b0, cross_add, 1'b0};
       pri_hold   <= pri_data[15:0];
     end
   end
@@ -479,6 +485,7 @@ module seq_core
   logic [31:0] epoch_count_q;
   logic [5:0]  epoch_index_q;
   logic [7:0]  alloc_we_q;
+  logic [7:0]  next_slot_q;      // slot of kn, one-hot, from the next state of this copy
   logic        due;
   logic        step_now, crossing, alloc_now, slot_free, alloc_go;
   logic [2:0]  new_slot;
@@ -519,7 +526,7 @@ module seq_core
     // pulse due for allocation
     due       = due_q;
     new_slot  = v.kn[2:0];
-    slot_free = !sv[new_slot];
+    slot_free = |(next_slot_q & ~sv);
     alloc_now = 1'b0;
     alloc_go  = 1'b0;
     step_now  = step_q;
@@ -621,7 +628,7 @@ module seq_core
     if (cm_req && !v.req_seen && v.cm_state == C_IDLE) begin
       cc_start       = 1'b1;
       n.cm_state     = C_CHECK;
-      n.cm_last      = cm_count - 32'd1;
+      n.cm_last      = cm_last_in;
       n.cm_trans     = cm_transition;
       n.cm_groups    = cm_groups[6:0];
       n.cm_offset    = '0;
@@ -713,6 +720,7 @@ module seq_core
       alloc_go_q   <= 1'b0;
       alloc_free_q <= 1'b0;
       alloc_we_q   <= '0;
+      next_slot_q  <= 8'd1;
       step_q       <= 1'b0;
       cross_q      <= 1'b0;
       start_go_q   <= 1'b0;
@@ -722,7 +730,8 @@ module seq_core
     end else begin
       alloc_go_q   <= alloc_go;
       alloc_free_q <= slot_free;
-      alloc_we_q   <= (alloc_go && slot_free) ? 8'(1) << new_slot : 8'd0;
+      alloc_we_q   <= alloc_go ? next_slot_q & ~sv : 8'd0;
+      next_slot_q  <= 8'(1) << n.kn[2:0];
       step_q       <= v.rd_count == 3'd4;
       cross_q      <= n.cm_state == C_PEND && v.kn == v.cm_last;
       start_go_q   <= start_go;

@@ -95,12 +95,11 @@ module seq_events
   );
 
   // RECEIVE
-  // Slot read, parameter select, window offset, window start.
+  // Slot read with parameter select and RANGE_DELAY, then WIN_DELAY_c, then one
+  // register to keep the latency of the original four steps.
   for (genvar c = 0; c < 4; c++) begin : g_rx
     rx_desc_t    rx1, rx2, rx3, rx4;
-    logic [19:0] rd2;
     logic [15:0] wd2;
-    logic [20:0] a3;
     logic [6:0]  b1;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [3:0][15:0] wl_row, wd_row;
@@ -125,18 +124,17 @@ module seq_events
       rx1.banks <= sb[rxp[c]];
 
       rx2       <= rx1;
+      rx2.start <= rx1.start + {12'b0, prm_range_delay[b1[0]]};
       rx2.len   <= wl_row[c];
       rx2.en    <= en_row[c];
       rx2.atten <= att_row[c];
       rx2.tone  <= tone_row[c];
-      rd2       <= prm_range_delay[b1[0]];
       wd2       <= wd_row[c];
 
-      rx3 <= rx2;
-      a3  <= {1'b0, rd2} + {5'b0, wd2};
+      rx3       <= rx2;
+      rx3.start <= rx2.start + {16'b0, wd2};
 
-      rx4       <= rx3;
-      rx4.start <= rx3.start + {11'b0, a3};
+      rx4 <= rx3;
     end
 
     logic unused;
@@ -149,13 +147,15 @@ module seq_events
   end
 
   // LINE
-  // Slot read, parameter select, channel offsets, channel ends, two rounds of minimum
-  // and maximum, RANGE_DELAY added once, then the line start and length.
+  // Slot read, parameter select, channel offsets with RANGE_DELAY added to the slot
+  // time, channel ends, two rounds of minimum and maximum, span, then the line start.
+  // RANGE_DELAY cancels from the length. Without an enabled channel the span runs
+  // from 2^23 - 1 to zero, so the start moves by 2^23 - 1 and the length is 1.
   ln_desc_t         ln1, ln2, ln3, ln4, ln5, ln6, ln7, ln8;
   logic [7:0]       klow1;
   logic [31:0]      kn1, kn2;
   logic [7:0]       kdiff2;
-  logic [19:0]      rd2, rd3, rd4, rd5, rd6;
+  logic [19:0]      rd2;
   logic [3:0]       en2, en3, en4, en5, en6;
   logic [3:0][15:0] wd2, wl2, wl3;
   logic [3:0][10:0] id2;
@@ -163,7 +163,8 @@ module seq_events
   logic [3:0][17:0] lo4, hi4;
   logic [1:0][17:0] lo5, hi5;
   logic [17:0]      lo6, hi6;
-  logic [22:0]      us7, ue7;
+  logic [22:0]      us7;
+  logic [15:0]      len7;
   logic [6:0]       ln_b;
 
   assign ln_b = ln1.banks;
@@ -189,15 +190,14 @@ module seq_events
     kn2    <= kn1;
     kdiff2 <= kn1[7:0] - klow1;
 
-    ln3       <= ln2;
-    ln3.count <= kn2 - {24'b0, kdiff2};
-    rd3       <= rd2;
-    en3       <= en2;
+    ln3        <= ln2;
+    ln3.count  <= kn2 - {24'b0, kdiff2};
+    ln3.ustart <= ln2.ustart + ((en2 != 4'd0) ? {12'b0, rd2} : 32'd0);
+    en3        <= en2;
     wl3       <= wl2;
     for (int c = 0; c < 4; c++) lo3[c] <= {1'b0, wd2[c]} + {6'b0, id2[c]};
 
     ln4 <= ln3;
-    rd4 <= rd3;
     en4 <= en3;
     for (int c = 0; c < 4; c++) begin
       lo4[c] <= en3[c] ? {1'b0, lo3[c]} : '1;
@@ -205,7 +205,6 @@ module seq_events
     end
 
     ln5 <= ln4;
-    rd5 <= rd4;
     en5 <= en4;
     for (int p = 0; p < 2; p++) begin
       lo5[p] <= (lo4[2*p] < lo4[2*p+1]) ? lo4[2*p] : lo4[2*p+1];
@@ -213,19 +212,17 @@ module seq_events
     end
 
     ln6 <= ln5;
-    rd6 <= rd5;
     en6 <= en5;
     lo6 <= (lo5[0] < lo5[1]) ? lo5[0] : lo5[1];
     hi6 <= (hi5[0] > hi5[1]) ? hi5[0] : hi5[1];
 
-    // Without an enabled channel the span is all ones to zero.
-    ln7 <= ln6;
-    us7 <= (en6 != 4'd0) ? {3'b0, rd6} + {5'b0, lo6} : '1;
-    ue7 <= (en6 != 4'd0) ? {3'b0, rd6} + {5'b0, hi6} : '0;
+    ln7  <= ln6;
+    us7  <= (en6 != 4'd0) ? {5'b0, lo6} : '1;
+    len7 <= (en6 != 4'd0) ? 16'(hi6 - lo6) : 16'd1;
 
     ln8        <= ln7;
     ln8.ustart <= ln7.ustart + {9'b0, us7};
-    ln8.len    <= 16'(ue7 - us7);
+    ln8.len    <= len7;
   end
 
   logic unused;

@@ -174,6 +174,16 @@ module sequencer #(
   rx_desc_t [3:0]      rx_v;
   ln_desc_t            ln_v;
 
+  // SUMS OF HOST INPUTS
+  // Formed once for the three copies. They hold no state, and each copy still
+  // forms its own next state from them.
+  logic [63:0] time_next;
+  logic [31:0] time_expect, cm_last_in;
+
+  assign time_next   = time_value + 64'd12;
+  assign time_expect = time_value[31:0] + TICKS_PER_PPS;
+  assign cm_last_in  = cm_count - 32'd1;
+
   // THREE COPIES
   // keep_hierarchy stops flattening, so the copies are mapped one at a time and
   // never merged. read_slang honours it only with --keep-hierarchy; otherwise
@@ -182,8 +192,9 @@ module sequencer #(
   seq_core #(.SW(SW), .TICKS_PER_PPS(TICKS_PER_PPS)) u_copy_a (
     .clk, .rst_n, .ref_pin, .pps_pin,
     .peer_a (state_b), .peer_b (state_c), .state (state_a),
-    .time_load, .time_value, .sched_run, .sched_start, .epoch_time, .epoch_count, .epoch_index,
-    .check_off, .cm_req, .cm_count, .cm_transition, .cm_groups,
+    .time_load, .time_value (time_value[32:0]), .time_next, .time_expect, .sched_run,
+    .sched_start, .epoch_time, .epoch_count, .epoch_index, .check_off, .cm_req, .cm_last_in,
+    .cm_transition, .cm_groups,
     .cm_ack (out_a.cm_ack), .cm_accept (out_a.cm_accept), .cm_entry (out_a.cm_entry),
     .cm_reason (out_a.cm_reason), .cm_done (out_a.cm_done),
     .bank_used0 (out_a.bank_used0), .bank_used1 (out_a.bank_used1),
@@ -214,8 +225,9 @@ module sequencer #(
   seq_core #(.SW(SW), .TICKS_PER_PPS(TICKS_PER_PPS)) u_copy_b (
     .clk, .rst_n, .ref_pin, .pps_pin,
     .peer_a (state_a), .peer_b (state_c), .state (state_b),
-    .time_load, .time_value, .sched_run, .sched_start, .epoch_time, .epoch_count, .epoch_index,
-    .check_off, .cm_req, .cm_count, .cm_transition, .cm_groups,
+    .time_load, .time_value (time_value[32:0]), .time_next, .time_expect, .sched_run,
+    .sched_start, .epoch_time, .epoch_count, .epoch_index, .check_off, .cm_req, .cm_last_in,
+    .cm_transition, .cm_groups,
     .cm_ack (out_b.cm_ack), .cm_accept (out_b.cm_accept), .cm_entry (out_b.cm_entry),
     .cm_reason (out_b.cm_reason), .cm_done (out_b.cm_done),
     .bank_used0 (out_b.bank_used0), .bank_used1 (out_b.bank_used1),
@@ -244,8 +256,9 @@ module sequencer #(
   seq_core #(.SW(SW), .TICKS_PER_PPS(TICKS_PER_PPS)) u_copy_c (
     .clk, .rst_n, .ref_pin, .pps_pin,
     .peer_a (state_a), .peer_b (state_b), .state (state_c),
-    .time_load, .time_value, .sched_run, .sched_start, .epoch_time, .epoch_count, .epoch_index,
-    .check_off, .cm_req, .cm_count, .cm_transition, .cm_groups,
+    .time_load, .time_value (time_value[32:0]), .time_next, .time_expect, .sched_run,
+    .sched_start, .epoch_time, .epoch_count, .epoch_index, .check_off, .cm_req, .cm_last_in,
+    .cm_transition, .cm_groups,
     .cm_ack (out_c.cm_ack), .cm_accept (out_c.cm_accept), .cm_entry (out_c.cm_entry),
     .cm_reason (out_c.cm_reason), .cm_done (out_c.cm_done),
     .bank_used0 (out_c.bank_used0), .bank_used1 (out_c.bank_used1),

@@ -14,7 +14,9 @@ module time_counter #(
   output logic [SW-1:0] state,
 
   input  logic          load_arm,      // host load waits for the next 1PPS
-  input  logic [63:0]   load_value,    // counter value at that 1PPS edge
+  input  logic [32:0]   load_value,    // counter value at that 1PPS edge, low bits
+  input  logic [63:0]   load_next,     // load_value + 12
+  input  logic [31:0]   load_expect,   // load_value + TICKS_PER_PPS, low word
 
   output logic [63:0]   tick,
   output logic [32:0]   ahead_a,       // (ahead_a + ahead_b) / 2 is (tick + 2) / 2 of the next tick
@@ -104,6 +106,7 @@ module time_counter #(
   logic [31:0] step2;
   logic        take_q, take_n;
   logic [31:0] step;
+  logic        pre_mark, act_n, load_n, lost_n;
 
   always_comb begin
     n = v;
@@ -148,7 +151,7 @@ module time_counter #(
       if (v.act_load) begin
         n.known     = 1'b1;
         n.confirmed = !v.ref_lost;
-        n.expected  = load_value[31:0] + TICKS_PER_PPS;
+        n.expected  = load_expect;
         n.drift_ok  = 1'b0;
         n.fix_pending = 1'b0;
       end else if (v.known && !v.ref_lost) begin
@@ -165,7 +168,7 @@ module time_counter #(
       n.fix_pending = 1'b0;
       n.drift_ok    = 1'b0;
     end
-    n.tick = take_q ? load_value + 64'd12 : v.tick + {{31{adv_q[32]}}, adv_q};
+    n.tick = take_q ? load_next : v.tick + {{31{adv_q[32]}}, adv_q};
 
     // missing 1PPS
     since_expect = v.tick[31:0] - v.expected;
@@ -176,15 +179,22 @@ module time_counter #(
     end
 
     // step of the coming tick, and the same plus two
-    step   = v.expected + 32'd11 - v.tick[31:0];
-    step2  = v.expected + 32'd13 - v.tick[31:0];
-    take_n = n.mark_act && n.phase == 4'd11 && n.act_load;
+    // The next state is on phase 11 only from phase 10 without a reference edge. No
+    // mark action, drift repair or reference recovery can happen on that tick, so the
+    // conditions are taken from the present state instead of the next one.
+    step      = v.expected + 32'd11 - v.tick[31:0];
+    step2     = v.expected + 32'd13 - v.tick[31:0];
+    pre_mark  = !ref_edge && v.phase == 4'd10;
+    act_n     = pps_edge || v.mark_act;
+    load_n    = pps_edge ? v.load_armed || load_arm : v.act_load;
+    lost_n    = v.ref_lost || v.ref_gap == REF_LOSS;
+    take_n = pre_mark && act_n && load_n;
     adv_n  = 33'd1;
     adv2_n = 33'd3;
-    if (n.mark_act && n.phase == 4'd11 && !n.act_load && n.known && !n.ref_lost) begin
+    if (pre_mark && act_n && !load_n && v.known && !lost_n) begin
       adv_n  = {step[31], step};
       adv2_n = {step[31] & step2[31], step2};
-    end else if (!(n.mark_act && n.phase == 4'd11) && n.fix_pending && n.phase == 4'd11) begin
+    end else if (pre_mark && !act_n && v.fix_pending) begin
       adv_n  = 33'd1 - {v.drift[31], v.drift};
       adv2_n = 33'd3 - {v.drift[31], v.drift};
     end
@@ -204,7 +214,7 @@ module time_counter #(
     end
   end
 
-  assign ahead_a = take_q ? load_value[32:0] : v.tick[32:0];
+  assign ahead_a = take_q ? load_value : v.tick[32:0];
   assign ahead_b = take_q ? 33'd14 : adv2_q;
 
   always_ff @(posedge clk or negedge rst_n) begin

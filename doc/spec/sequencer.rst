@@ -54,6 +54,11 @@ wrong event.
      - ``seq_core``, ``time_counter``
      - an upset corrupts one copy for one tick, which the vote outvotes and repairs
 
+Three sums of host inputs (``TIME_LOAD`` + 12, its low word + ``TICKS_PER_PPS`` and
+``COMMIT_COUNT`` - 1) are formed once for the three copies. They hold no state, so a flip-flop upset
+stays masked. A configuration upset in one of those adders would reach all three copies, the same
+class as the vote of ``u_copy_a`` that already feeds the descriptor pipelines.
+
 The compare in ``seq_hold`` is made against the value being loaded, so an upset in the compare
 register or in the pipeline result holds the copies for a tick. A copy upset while the results
 change (a pointer has just moved) stays wrong until the next load, and is outvoted meanwhile.
@@ -283,11 +288,11 @@ the pointer, so the fields are stable whenever the flag is high.
      - input register, slot read, TX_LEN select
      - 7
    * - rx
-     - input register, slot read, parameter select, RANGE_DELAY + WIN_DELAY_c, M_c
+     - input register, slot read, parameter select with RANGE_DELAY, + WIN_DELAY_c, M_c
      - 9
    * - line
-     - input register, slot read, parameter select, channel offsets, channel ends, two rounds
-       of minimum and maximum, RANGE_DELAY, U_start and J, pulse count
+     - input register, slot read, parameter select, channel offsets with RANGE_DELAY added to
+       the slot time, channel ends, two rounds of minimum and maximum, U_start and J, pulse count
      - 12
 
 An rx descriptor therefore appears 10 ticks after the end of the previous window of its channel

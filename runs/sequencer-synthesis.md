@@ -268,3 +268,40 @@ make tmr-sequencer   (netlist before the last change, copies 3,776 LUT4)
 - Whole-slice synthesis and timing with the new files, and timing with the copies in regions.
 - The rx descriptor lead at the limit of the lead rule. The unit cases keep far more than 256
   samples.
+
+# Sequencer trim for the whole-slice placement
+
+The whole slice did not legalise (runs/pnr-first.md). The sequencer was trimmed with no change at its
+ports. The slot of the next pulse count is registered one-hot from each copy's own next state, which
+takes the vote and the eight-way slot read out of the allocation path. The time counter prepares its
+step from the present state (no mark action, repair or recovery can fall on that tick). The next
+transmit time is formed as `tn + 2 (transition + PRI)` without its own 64-bit register. RANGE_DELAY
+joins the rx select step and the line's slot time, which removes the `rd2`..`rd6`, `a3` and `ue7`
+registers. The commit check's thresholds and offsets were narrowed to 25 and 20 bits (hand bounds: an
+offset holds at most seven entries, below 2^20; `x - th` lies between -1.19M and 9.57M, below 2^24).
+Three sums of host inputs are formed once for the three copies.
+
+| `make ooc-sequencer`, 160 MHz aim | before | after |
+|---|---|---|
+| LUT4 / CCU2C / FF | 16,418 / 3,188 / 14,163 | 16,438 / 2,973 / 13,718 |
+| LUT positions (LUT4 + 2 CCU2C) | 22,794 | 22,384 |
+| one copy LUT4 / CCU2C / FF | 3,769 / 598 / 1,996 | 3,764 / 516 / 1,940 |
+| seq_events LUT4 / CCU2C / FF | 3,172 / 297 / 5,498 | 3,208 / 314 / 5,251 |
+| commit_check LUT4 / CCU2C / FF | 1,521 / 1,097 / 2,557 | 1,507 / 1,052 / 2,527 |
+| Fmax seed 1 / seed 2 | 110.20 / 113.33 MHz | 111.36 / 113.69 MHz |
+
+The worst path (seed 2, 8.80 ns, 6.41 ns of it routing) is now the 1PPS miss test of the time counter:
+`tick - expected` and the compare with half a second run two carry chains in series.
+
+`make unit-sequencer` passes all 12 cases, `make tmr-sequencer` passes on the normal netlist and
+fails on the merged one (exit 1). The RTL list of scripts/check_tmr.py lacked commit_summary.sv and
+seq_hold.sv, so `make tmr-sequencer` failed to elaborate before this change. The side-by-side
+testbench compared the committed and the new RTL on random stimulus, every output every tick: seeds
+1 to 8 at 400,000 ticks and 9 to 12 at 200,000 during the work, and seeds 1 to 6 at 400,000 on the final
+RTL, with no difference (7 to 67 refusals, 15 to 50 commits done, 1 to 3 crossings with a transition a
+seed). With the length of a line without a channel changed from 1 to 0, seeds 1 to 3 failed. The
+stimulus applies no upsets and rarely reaches the extreme values that the narrowed widths depend on.
+
+The sequencer stays about three times its share of the control row and below 120 MHz out of context.
+The large cut is an architecture change: the 560 slot bits of each copy in SECDED RAM behind a
+maintenance port, as the PRI table is. Changes that move descriptor or `cm_ack` cycles were not made.
