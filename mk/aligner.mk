@@ -1,7 +1,7 @@
 # Aligner unit targets, run from the repository root.
 
 ALIGNER_RTL   := rtl/bf_pkg.sv rtl/lib/secded.sv rtl/lib/tmr.sv rtl/lib/ram.sv \
-                 rtl/aligner_lutram.sv rtl/aligner_coef.sv \
+                 rtl/aligner_coef.sv \
                  rtl/aligner_wqueue.sv rtl/aligner_fir.sv rtl/aligner_echo.sv rtl/aligner.sv
 ALIGNER_BUILD := build/aligner
 ALIGNER_ENV   := TMPDIR=/tmp TERM=xterm

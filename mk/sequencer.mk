@@ -1,5 +1,5 @@
 SEQ_RTL = rtl/bf_pkg.sv rtl/lib/secded.sv rtl/lib/tmr.sv rtl/lib/ram.sv \
-          rtl/seq_pkg.sv rtl/time_counter.sv rtl/commit_summary.sv rtl/commit_check.sv rtl/seq_hold.sv rtl/seq_events.sv rtl/seq_core.sv \
+          rtl/seq_pkg.sv rtl/time_counter.sv rtl/commit_summary.sv rtl/commit_check.sv rtl/seq_hold.sv rtl/seq_slots.sv rtl/seq_events.sv rtl/seq_core.sv \
           rtl/sequencer.sv
 SEQ_BUILD = $(BUILD)/sequencer
 SEQ_TB = $(SEQ_BUILD)/obj/Vtb_sequencer

@@ -179,7 +179,7 @@ module aligner (
 
   secded_enc #(.DW(3)) decision_enc (.data({w_bit, w_bit && blank, d2_bank}), .code(decision_code));
 
-  aligner_lutram #(.DEPTH(64), .WIDTH(7)) decisions (
+  ram_lut #(.DEPTH(64), .WIDTH(7)) decisions (
     .clk(clk), .we(sample_end), .waddr(d2_index), .wdata(decision_code),
     .raddr(wr_m[5:0]), .rdata(decision)
   );
@@ -189,7 +189,7 @@ module aligner (
   // echo-buffer timing.
   logic [35:0] skid_word;
 
-  aligner_lutram #(.DEPTH(16), .WIDTH(36)) skid (
+  ram_lut #(.DEPTH(16), .WIDTH(36)) skid (
     .clk(clk), .we(y_valid), .waddr(y_m[3:0]), .wdata({y_m[6:4], y_ok, y_i, y_q}),
     .raddr(wr_m[3:0]), .rdata(skid_word)
   );
@@ -308,7 +308,7 @@ module aligner (
     cf_q    <= corr_q;
   end
 
-  aligner_lutram #(.DEPTH(8), .WIDTH(37)) factors (
+  ram_lut #(.DEPTH(8), .WIDTH(37)) factors (
     .clk(clk), .we(cf_valid), .waddr(cf_slot), .wdata({^{cf_i, cf_q}, cf_i, cf_q}),
     .raddr(head_slot), .rdata(fac_word)
   );

@@ -51,7 +51,7 @@ module aligner_wqueue (
 
   secded_enc #(.DW(DW)) encoder (.data({push_ustart, push_slot, push_bank}), .code(push_code));
 
-  aligner_lutram #(.DEPTH(8), .WIDTH(CW)) store (
+  ram_lut #(.DEPTH(8), .WIDTH(CW)) store (
     .clk(clk), .we(do_push), .waddr(wp[2:0]), .wdata(push_code),
     .raddr(rp[2:0]), .rdata(head_code_ram)
   );

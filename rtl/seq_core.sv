@@ -4,7 +4,7 @@
 module seq_core
   import seq_pkg::*;
 #(
-  parameter int          SW            = 1119,
+  parameter int          SW            = 639,
   parameter logic [31:0] TICKS_PER_PPS = 32'd120_000_000
 ) (
   input  logic                  clk,
@@ -69,13 +69,19 @@ module seq_core
   output logic [6:0]            sched_addr,
   input  logic [22:0]           pri_code,
 
+  // SLOT TABLE
+  output logic                  slot_we,
+  output logic [2:0]            slot_addr,
+  output logic [38:0]           slot_time,     // code of T_k/2
+  output logic [36:0]           slot_rest,     // code of {k low byte, PRI index, PRI value}
+  input  logic                  slot_single,
+  input  logic                  slot_double,
+
   // VOTED SLOT STATE FOR THE DESCRIPTOR PIPELINES
   output logic [7:0]            vs_valid,
-  output logic [7:0][31:0]      vs_time,
+  output logic [7:0]            vs_gen,
+  output logic [7:0]            vs_written,
   output logic [7:0][6:0]       vs_banks,
-  output logic [7:0][7:0]       vs_count,
-  output logic [7:0][5:0]       vs_index,
-  output logic [7:0][15:0]      vs_pri,
   output logic [2:0]            vs_txp,
   output logic [3:0][2:0]       vs_rxp,
   output logic [2:0]            vs_lnp,
@@ -169,13 +175,11 @@ module seq_core
     logic [31:0]      ep_count;
     logic [5:0]       ep_index;
 
-    // slots
+    // slots, the rest of each slot is held in the slot table
     logic [7:0]       sv;
-    logic [7:0][31:0] st;           // transmit sample index
-    logic [7:0][7:0]  sk;           // pulse count, low byte
-    logic [7:0][5:0]  si;
+    logic [7:0]       sg;           // generation, bit 3 of the pulse count
+    logic [7:0]       sw;           // table entry written since reset
     logic [7:0][6:0]  sb;
-    logic [7:0][15:0] sp;
 
     // event pointers
     logic [2:0]       txp;
@@ -211,28 +215,18 @@ module seq_core
   // Array fields are used through plain copies, because Icarus selects
   // struct members with constant indices only.
   logic [7:0]       sv;
-  logic [7:0][31:0] st;
-  logic [7:0][7:0]  sk;
-  logic [7:0][5:0]  si;
+  logic [7:0]       sg;
+  logic [7:0]       sw;
   logic [7:0][6:0]  sb;
-  logic [7:0][15:0] sp;
   logic [3:0][2:0]  rxp;
   logic [3:0][4:0]  atten;
 
-  logic [7:0]       sg;           // generation bit of every slot
-
   assign sv    = v.sv;
-  assign st    = v.st;
-  assign sk    = v.sk;
-  assign si    = v.si;
+  assign sg    = v.sg;
+  assign sw    = v.sw;
   assign sb    = v.sb;
-  assign sp    = v.sp;
   assign rxp   = v.rxp;
   assign atten = v.atten;
-
-  for (genvar s = 0; s < 8; s++) begin : g_gen
-    assign sg[s] = sk[s][3];
-  end
 
   // TIME COUNTER
   logic        time_known, time_confirmed, mark_slip, pps_miss;
@@ -499,11 +493,9 @@ module seq_core
   logic        check_end, final_end, refuse, late, idle_apply;
   result_t     cc_result;
   logic [7:0]       sv_n;
-  logic [7:0][31:0] st_n;
-  logic [7:0][7:0]  sk_n;
-  logic [7:0][5:0]  si_n;
+  logic [7:0]       sg_n;
+  logic [7:0]       sw_n;
   logic [7:0][6:0]  sb_n;
-  logic [7:0][15:0] sp_n;
   logic [3:0][2:0]  rxp_n;
   logic [3:0][4:0]  atten_n;
 
@@ -512,11 +504,9 @@ module seq_core
   always_comb begin
     n = v;
     sv_n    = sv;
-    st_n    = st;
-    sk_n    = sk;
-    si_n    = si;
+    sg_n    = sg;
+    sw_n    = sw;
     sb_n    = sb;
-    sp_n    = sp;
     rxp_n   = rxp;
     atten_n = atten;
     n.ram_phase = ~v.ram_phase;
@@ -562,11 +552,9 @@ module seq_core
     for (int k = 0; k < 8; k++)
       if (alloc_we_q[k]) begin
         sv_n[k] = 1'b1;
-        st_n[k] = v.tn[32:1];
-        sk_n[k] = v.kn[7:0];
-        si_n[k] = v.in;
+        sg_n[k] = v.kn[3];
+        sw_n[k] = 1'b1;
         sb_n[k] = v.bn;
-        sp_n[k] = '0;
       end
 
     // table read for the step
@@ -593,7 +581,6 @@ module seq_core
       n.in       = next_index;
       n.bn       = next_banks;
       tn_wr      = 1'b1;
-      if (v.alloc_flag) sp_n[v.alloc_slot] = pri_hold;
       if (crossing) begin
         cm_done    = 1'b1;
         n.cm_state = C_IDLE;
@@ -694,13 +681,13 @@ module seq_core
     if (|rx_win && tx_gate) n.interlock = 1'b1;
     if (req_pipe[3] && pri_single) n.ecc_single = 1'b1;
     if (req_pipe[3] && pri_double) n.ecc_double = 1'b1;
+    if (slot_single) n.ecc_single = 1'b1;
+    if (slot_double) n.ecc_double = 1'b1;
 
     n.sv    = sv_n;
-    n.st    = st_n;
-    n.sk    = sk_n;
-    n.si    = si_n;
+    n.sg    = sg_n;
+    n.sw    = sw_n;
     n.sb    = sb_n;
-    n.sp    = sp_n;
     n.rxp   = rxp_n;
     n.atten = atten_n;
   end
@@ -741,6 +728,40 @@ module seq_core
     end
   end
 
+  // SLOT TABLE WRITE
+  // The entry is written at allocation with a zero PRI value, and again at the step with
+  // the PRI value, while tn, kn and in still hold the allocated pulse. The table takes the
+  // vote of the three registered requests one edge later, when the slot state reaches the
+  // pipelines. The request is formed from this copy's own state to keep the vote out of
+  // the encoder path, and the vote of the requests outvotes an upset copy.
+  logic [31:0] slot_data_time;
+  logic [29:0] slot_data_rest;
+  logic [38:0] slot_code_time;
+  logic [36:0] slot_code_rest;
+  logic        slot_alloc, slot_step;
+
+  assign slot_alloc     = |alloc_we_q;
+  assign slot_step      = step_q && q.alloc_flag;
+  assign slot_data_time = q.tn[32:1];
+  assign slot_data_rest = {q.kn[7:0], q.in, slot_alloc ? 16'd0 : pri_hold};
+
+  secded_enc #(.DW(32)) u_slot_enc_time (.data (slot_data_time), .code (slot_code_time));
+  secded_enc #(.DW(30)) u_slot_enc_rest (.data (slot_data_rest), .code (slot_code_rest));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_we   <= 1'b0;
+      slot_addr <= '0;
+      slot_time <= '0;
+      slot_rest <= '0;
+    end else begin
+      slot_we   <= slot_alloc || slot_step;
+      slot_addr <= slot_alloc ? q.kn[2:0] : q.alloc_slot;
+      slot_time <= slot_code_time;
+      slot_rest <= slot_code_rest;
+    end
+  end
+
 `ifdef BF_SIM
   // UPSET HOOK
   task automatic upset(input int index);
@@ -760,11 +781,9 @@ module seq_core
 
   // VOTED STATE FOR THE PIPELINES
   assign vs_valid   = sv;
-  assign vs_time    = st;
+  assign vs_gen     = sg;
+  assign vs_written = sw;
   assign vs_banks   = sb;
-  assign vs_count   = sk;
-  assign vs_index   = si;
-  assign vs_pri     = sp;
   assign vs_txp     = v.txp;
   assign vs_rxp     = rxp;
   assign vs_lnp     = v.lnp;

@@ -1,4 +1,4 @@
-// Registered descriptor pipelines of the sequencer, recomputed every tick from the voted slot state.
+// Registered descriptor pipelines of the sequencer, recomputed every tick from the slot state and table.
 `default_nettype none
 
 module seq_events
@@ -9,16 +9,22 @@ module seq_events
 
   // VOTED SLOT STATE
   input  logic [7:0]            sv_v,
-  input  logic [7:0][31:0]      st_v,
+  input  logic [7:0]            sg_v,
+  input  logic [7:0]            sw_v,
   input  logic [7:0][6:0]       sb_v,
-  input  logic [7:0][7:0]       sk_v,
-  input  logic [7:0][5:0]       si_v,
-  input  logic [7:0][15:0]      sp_v,
   input  logic [2:0]            txp_v,
   input  logic [3:0][2:0]       rxp_v,
   input  logic [2:0]            lnp_v,
   input  logic                  ln_pend_v,    // PRI entry of the line slot not yet written
   input  logic [31:0]           kn_v,
+
+  // SLOT TABLE WRITE, VOTED
+  input  logic                  slot_we,
+  input  logic [2:0]            slot_addr,
+  input  logic [38:0]           slot_time,
+  input  logic [36:0]           slot_rest,
+  output logic                  slot_single,  // a read corrected
+  output logic                  slot_double,  // a read uncorrectable
 
   // BANKED PARAMETERS
   input  logic [1:0][15:0]      prm_tx_len,
@@ -41,12 +47,8 @@ module seq_events
 
   // INPUT REGISTERS
   // The vote arrives from u_copy_a and is registered before the slot reads.
-  logic [7:0]       sv;
-  logic [7:0][31:0] st;
+  logic [7:0]       sv, sg, sw;
   logic [7:0][6:0]  sb;
-  logic [7:0][7:0]  sk;
-  logic [7:0][5:0]  si;
-  logic [7:0][15:0] sp;
   logic [2:0]       txp, lnp;
   logic [3:0][2:0]  rxp;
   logic             ln_pend;
@@ -54,11 +56,9 @@ module seq_events
 
   always_ff @(posedge clk) begin
     sv      <= sv_v;
-    st      <= st_v;
+    sg      <= sg_v;
+    sw      <= sw_v;
     sb      <= sb_v;
-    sk      <= sk_v;
-    si      <= si_v;
-    sp      <= sp_v;
     txp     <= txp_v;
     rxp     <= rxp_v;
     lnp     <= lnp_v;
@@ -66,28 +66,51 @@ module seq_events
     kn      <= kn_v;
   end
 
-  logic [7:0] sg;                   // generation bit of every slot
+  // SLOT TABLE
+  // Written at the edge that loads the input registers, so a read belongs to the same
+  // snapshot as the voted slot bits. An entry not written since reset reads as zero.
+  // Errors count only in valid slots, because a released entry is rewritten before use.
+  logic [38:0]       tx_code, ln_time_code;
+  logic [3:0][38:0]  rx_code;
+  logic [36:0]       ln_rest_code;
 
-  for (genvar s = 0; s < 8; s++) begin : g_gen
-    assign sg[s] = sk[s][3];
-  end
+  seq_slots u_slots (
+    .clk, .we (slot_we), .waddr (slot_addr), .wtime (slot_time), .wrest (slot_rest),
+    .tx_addr (txp), .rx_addr (rxp), .ln_addr (lnp),
+    .tx_time (tx_code), .rx_time (rx_code), .ln_time (ln_time_code), .ln_rest (ln_rest_code)
+  );
+
+  logic [5:0] read_single, read_double;
 
   // TRANSMIT
-  tx_desc_t   tx1, tx2;
-  logic [6:0] tx_b;
+  tx_desc_t    tx1, tx2;
+  logic [6:0]  tx_b;
+  logic [38:0] tx_code1;
+  logic        tx_written1;
+  logic [31:0] tx_time2;
+  logic        tx_single2, tx_double2;
 
   assign tx_b = tx1.banks;
 
-  always_ff @(posedge clk) begin
-    tx1.valid <= sv[txp];
-    tx1.slot  <= txp;
-    tx1.gen   <= sg[txp];
-    tx1.start <= st[txp];
-    tx1.len   <= '0;
-    tx1.banks <= sb[txp];
+  secded_dec #(.DW(32)) u_tx_dec (
+    .code (tx_code1), .data (tx_time2), .single (tx_single2), .double (tx_double2)
+  );
 
-    tx2     <= tx1;
-    tx2.len <= prm_tx_len[tx_b[0]];
+  assign read_single[0] = tx1.valid && tx_single2;
+  assign read_double[0] = tx1.valid && tx_double2;
+
+  always_ff @(posedge clk) begin
+    tx1         <= '0;
+    tx1.valid   <= sv[txp];
+    tx1.slot    <= txp;
+    tx1.gen     <= sg[txp];
+    tx1.banks   <= sb[txp];
+    tx_code1    <= tx_code;
+    tx_written1 <= sw[txp];
+
+    tx2       <= tx1;
+    tx2.start <= tx_written1 ? tx_time2 : 32'd0;
+    tx2.len   <= prm_tx_len[tx_b[0]];
   end
 
   seq_hold #(.W($bits(tx_desc_t))) u_tx (
@@ -95,12 +118,16 @@ module seq_events
   );
 
   // RECEIVE
-  // Slot read with parameter select and RANGE_DELAY, then WIN_DELAY_c, then one
-  // register to keep the latency of the original four steps.
+  // Slot read, decode with parameter select and RANGE_DELAY + WIN_DELAY_c, the start,
+  // then one register to keep the latency of the original four steps.
   for (genvar c = 0; c < 4; c++) begin : g_rx
     rx_desc_t    rx1, rx2, rx3, rx4;
-    logic [15:0] wd2;
+    logic [20:0] delay2;
     logic [6:0]  b1;
+    logic [38:0] code1;
+    logic        written1;
+    logic [31:0] time2;
+    logic        single2, double2;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [3:0][15:0] wl_row, wd_row;
     logic [3:0]       en_row;
@@ -115,24 +142,30 @@ module seq_events
     assign att_row  = prm_atten[b1[1]];
     assign tone_row = prm_tone_len[b1[3]];
 
+    secded_dec #(.DW(32)) u_dec (.code (code1), .data (time2), .single (single2), .double (double2));
+
+    assign read_single[1+c] = rx1.valid && single2;
+    assign read_double[1+c] = rx1.valid && double2;
+
     always_ff @(posedge clk) begin
       rx1       <= '0;
       rx1.valid <= sv[rxp[c]];
       rx1.slot  <= rxp[c];
       rx1.gen   <= sg[rxp[c]];
-      rx1.start <= st[rxp[c]];
       rx1.banks <= sb[rxp[c]];
+      code1     <= rx_code[c];
+      written1  <= sw[rxp[c]];
 
       rx2       <= rx1;
-      rx2.start <= rx1.start + {12'b0, prm_range_delay[b1[0]]};
+      rx2.start <= written1 ? time2 : 32'd0;
       rx2.len   <= wl_row[c];
       rx2.en    <= en_row[c];
       rx2.atten <= att_row[c];
       rx2.tone  <= tone_row[c];
-      wd2       <= wd_row[c];
+      delay2    <= {1'b0, prm_range_delay[b1[0]]} + {5'b0, wd_row[c]};
 
       rx3       <= rx2;
-      rx3.start <= rx2.start + {16'b0, wd2};
+      rx3.start <= rx2.start + {11'b0, delay2};
 
       rx4 <= rx3;
     end
@@ -152,7 +185,13 @@ module seq_events
   // RANGE_DELAY cancels from the length. Without an enabled channel the span runs
   // from 2^23 - 1 to zero, so the start moves by 2^23 - 1 and the length is 1.
   ln_desc_t         ln1, ln2, ln3, ln4, ln5, ln6, ln7, ln8;
-  logic [7:0]       klow1;
+  logic [38:0]      ln_time1;
+  logic [36:0]      ln_rest1;
+  logic             ln_written1;
+  logic [31:0]      ln_time2;
+  logic [29:0]      ln_rest2;
+  logic [1:0]       ln_single2, ln_double2;
+  logic [7:0]       klow2;
   logic [31:0]      kn1, kn2;
   logic [7:0]       kdiff2;
   logic [19:0]      rd2;
@@ -169,26 +208,39 @@ module seq_events
 
   assign ln_b = ln1.banks;
 
-  always_ff @(posedge clk) begin
-    ln1        <= '0;
-    ln1.valid  <= sv[lnp] && !ln_pend;
-    ln1.slot   <= lnp;
-    ln1.gen    <= sg[lnp];
-    ln1.ustart <= st[lnp];
-    ln1.banks  <= sb[lnp];
-    ln1.index  <= si[lnp];
-    ln1.pri    <= sp[lnp];
-    klow1      <= sk[lnp];
-    kn1        <= kn;
+  secded_dec #(.DW(32)) u_ln_dec_time (
+    .code (ln_time1), .data (ln_time2), .single (ln_single2[0]), .double (ln_double2[0])
+  );
+  secded_dec #(.DW(30)) u_ln_dec_rest (
+    .code (ln_rest1), .data (ln_rest2), .single (ln_single2[1]), .double (ln_double2[1])
+  );
 
-    ln2    <= ln1;
+  assign read_single[5] = ln1.valid && |ln_single2;
+  assign read_double[5] = ln1.valid && |ln_double2;
+  assign klow2          = ln_written1 ? ln_rest2[29:22] : 8'd0;
+
+  always_ff @(posedge clk) begin
+    ln1         <= '0;
+    ln1.valid   <= sv[lnp] && !ln_pend;
+    ln1.slot    <= lnp;
+    ln1.gen     <= sg[lnp];
+    ln1.banks   <= sb[lnp];
+    ln_time1    <= ln_time_code;
+    ln_rest1    <= ln_rest_code;
+    ln_written1 <= sw[lnp];
+    kn1         <= kn;
+
+    ln2        <= ln1;
+    ln2.ustart <= ln_written1 ? ln_time2 : 32'd0;
+    ln2.index  <= ln_written1 ? ln_rest2[21:16] : 6'd0;
+    ln2.pri    <= ln_written1 ? ln_rest2[15:0] : 16'd0;
     rd2    <= prm_range_delay[ln_b[0]];
     wd2    <= prm_win_delay[ln_b[1]];
     wl2    <= prm_win_len[ln_b[1]];
     en2    <= prm_chan_en[ln_b[1]];
     id2    <= prm_int_delay[ln_b[5]];
     kn2    <= kn1;
-    kdiff2 <= kn1[7:0] - klow1;
+    kdiff2 <= kn1[7:0] - klow2;
 
     ln3        <= ln2;
     ln3.count  <= kn2 - {24'b0, kdiff2};
@@ -223,6 +275,17 @@ module seq_events
     ln8        <= ln7;
     ln8.ustart <= ln7.ustart + {9'b0, us7};
     ln8.len    <= len7;
+  end
+
+  // ECC STATUS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_single <= 1'b0;
+      slot_double <= 1'b0;
+    end else begin
+      slot_single <= |read_single;
+      slot_double <= |read_double;
+    end
   end
 
   logic unused;

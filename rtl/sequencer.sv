@@ -1,4 +1,4 @@
-// Triplicated sequencer with voted feedback, output voters and the SECDED PRI table.
+// Triplicated sequencer with voted feedback, output voters and the SECDED PRI and slot tables.
 `default_nettype none
 
 module sequencer #(
@@ -102,7 +102,7 @@ module sequencer #(
 
   import seq_pkg::*;
 
-  localparam int SW = 1119;
+  localparam int SW = 639;
 
   // COPY OUTPUTS
   // Each copy drives one bundle. Fields are packed in the order of the list below.
@@ -115,6 +115,10 @@ module sequencer #(
     logic [6:0]       cc_bank_new;
     logic [16:0]      cc_trans;
     logic             cc_slot;
+    logic             slot_we;
+    logic [2:0]       slot_addr;
+    logic [38:0]      slot_time;
+    logic [36:0]      slot_rest;
     logic [63:0]      tick;
     logic             mark;
     logic             tx_valid;
@@ -155,16 +159,13 @@ module sequencer #(
   logic [5:0]    cc_entry;
 
   // voted slot state, as formed inside u_copy_a
-  logic [7:0]       vs_valid;
-  logic [7:0][31:0] vs_time;
+  logic [7:0]       vs_valid, vs_gen, vs_written;
   logic [7:0][6:0]  vs_banks;
-  logic [7:0][7:0]  vs_count;
-  logic [7:0][5:0]  vs_index;
-  logic [7:0][15:0] vs_pri;
   logic [2:0]       vs_txp, vs_lnp;
   logic [3:0][2:0]  vs_rxp;
   logic             vs_ln_pend;
   logic [31:0]      vs_kn;
+  logic             slot_single, slot_double;
 
   // descriptors
   tx_desc_t [2:0]      tx_copy;
@@ -201,12 +202,13 @@ module sequencer #(
     .cc_start (out_a.cc_start), .cc_boundary (out_a.cc_boundary),
     .cc_bank_old (out_a.cc_bank_old), .cc_bank_new (out_a.cc_bank_new),
     .cc_trans (out_a.cc_trans), .cc_slot (out_a.cc_slot),
+    .slot_we (out_a.slot_we), .slot_addr (out_a.slot_addr), .slot_time (out_a.slot_time),
+    .slot_rest (out_a.slot_rest), .slot_single, .slot_double,
     .cc_rd, .cc_done, .cc_fail, .cc_reason, .cc_entry, .cc_offset,
     .prm_pri_len,
     .ln_ready, .rel_valid, .rel_slot,
     .sched_rd (out_a.sched_rd), .sched_addr (out_a.sched_addr), .pri_code,
-    .vs_valid, .vs_time, .vs_banks, .vs_count, .vs_index, .vs_pri, .vs_txp, .vs_rxp, .vs_lnp,
-    .vs_ln_pend, .vs_kn,
+    .vs_valid, .vs_gen, .vs_written, .vs_banks, .vs_txp, .vs_rxp, .vs_lnp, .vs_ln_pend, .vs_kn,
     .tx_q (tx_copy[0]), .rx_q (rx_copy[0]), .ln_q (ln_copy[0]),
     .tick (out_a.tick), .mark (out_a.mark),
     .tx_valid (out_a.tx_valid), .rx_valid (out_a.rx_valid), .ln_valid (out_a.ln_valid),
@@ -234,12 +236,14 @@ module sequencer #(
     .cc_start (out_b.cc_start), .cc_boundary (out_b.cc_boundary),
     .cc_bank_old (out_b.cc_bank_old), .cc_bank_new (out_b.cc_bank_new),
     .cc_trans (out_b.cc_trans), .cc_slot (out_b.cc_slot),
+    .slot_we (out_b.slot_we), .slot_addr (out_b.slot_addr), .slot_time (out_b.slot_time),
+    .slot_rest (out_b.slot_rest), .slot_single, .slot_double,
     .cc_rd, .cc_done, .cc_fail, .cc_reason, .cc_entry, .cc_offset,
     .prm_pri_len,
     .ln_ready, .rel_valid, .rel_slot,
     .sched_rd (out_b.sched_rd), .sched_addr (out_b.sched_addr), .pri_code,
-    .vs_valid (), .vs_time (), .vs_banks (), .vs_count (), .vs_index (), .vs_pri (), .vs_txp (),
-    .vs_rxp (), .vs_lnp (), .vs_ln_pend (), .vs_kn (),
+    .vs_valid (), .vs_gen (), .vs_written (), .vs_banks (), .vs_txp (), .vs_rxp (), .vs_lnp (),
+    .vs_ln_pend (), .vs_kn (),
     .tx_q (tx_copy[1]), .rx_q (rx_copy[1]), .ln_q (ln_copy[1]),
     .tick (out_b.tick), .mark (out_b.mark),
     .tx_valid (out_b.tx_valid), .rx_valid (out_b.rx_valid), .ln_valid (out_b.ln_valid),
@@ -265,12 +269,14 @@ module sequencer #(
     .cc_start (out_c.cc_start), .cc_boundary (out_c.cc_boundary),
     .cc_bank_old (out_c.cc_bank_old), .cc_bank_new (out_c.cc_bank_new),
     .cc_trans (out_c.cc_trans), .cc_slot (out_c.cc_slot),
+    .slot_we (out_c.slot_we), .slot_addr (out_c.slot_addr), .slot_time (out_c.slot_time),
+    .slot_rest (out_c.slot_rest), .slot_single, .slot_double,
     .cc_rd, .cc_done, .cc_fail, .cc_reason, .cc_entry, .cc_offset,
     .prm_pri_len,
     .ln_ready, .rel_valid, .rel_slot,
     .sched_rd (out_c.sched_rd), .sched_addr (out_c.sched_addr), .pri_code,
-    .vs_valid (), .vs_time (), .vs_banks (), .vs_count (), .vs_index (), .vs_pri (), .vs_txp (),
-    .vs_rxp (), .vs_lnp (), .vs_ln_pend (), .vs_kn (),
+    .vs_valid (), .vs_gen (), .vs_written (), .vs_banks (), .vs_txp (), .vs_rxp (), .vs_lnp (),
+    .vs_ln_pend (), .vs_kn (),
     .tx_q (tx_copy[2]), .rx_q (rx_copy[2]), .ln_q (ln_copy[2]),
     .tick (out_c.tick), .mark (out_c.mark),
     .tx_valid (out_c.tx_valid), .rx_valid (out_c.rx_valid), .ln_valid (out_c.ln_valid),
@@ -290,12 +296,14 @@ module sequencer #(
   // DESCRIPTOR PIPELINES
   // One pipeline from the vote formed in u_copy_a. Its results reach the copies
   // and the ports through three kept copies that load only agreeing results.
+  // The slot table inside it is written from the vote of all three copies.
   (* keep_hierarchy *)
   seq_events u_events (
     .clk, .rst_n,
-    .sv_v (vs_valid), .st_v (vs_time), .sb_v (vs_banks), .sk_v (vs_count), .si_v (vs_index),
-    .sp_v (vs_pri), .txp_v (vs_txp), .rxp_v (vs_rxp), .lnp_v (vs_lnp), .ln_pend_v (vs_ln_pend),
-    .kn_v (vs_kn),
+    .sv_v (vs_valid), .sg_v (vs_gen), .sw_v (vs_written), .sb_v (vs_banks), .txp_v (vs_txp),
+    .rxp_v (vs_rxp), .lnp_v (vs_lnp), .ln_pend_v (vs_ln_pend), .kn_v (vs_kn),
+    .slot_we (out_v.slot_we), .slot_addr (out_v.slot_addr), .slot_time (out_v.slot_time),
+    .slot_rest (out_v.slot_rest), .slot_single, .slot_double,
     .prm_tx_len, .prm_range_delay, .prm_win_delay, .prm_win_len, .prm_chan_en, .prm_atten,
     .prm_tone_len, .prm_int_delay,
     .tx_copy, .rx_copy, .ln_copy, .tx (tx_v), .rx (rx_v), .ln (ln_v)

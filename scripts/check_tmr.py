@@ -17,7 +17,8 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 RTL = ["rtl/bf_pkg.sv", "rtl/lib/secded.sv", "rtl/lib/tmr.sv", "rtl/lib/ram.sv",
        "rtl/seq_pkg.sv", "rtl/time_counter.sv", "rtl/commit_summary.sv", "rtl/commit_check.sv",
-       "rtl/seq_hold.sv", "rtl/seq_events.sv", "rtl/seq_core.sv", "rtl/sequencer.sv"]
+       "rtl/seq_hold.sv", "rtl/seq_slots.sv", "rtl/seq_events.sv", "rtl/seq_core.sv",
+       "rtl/sequencer.sv"]
 COPIES = ["u_copy_a", "u_copy_b", "u_copy_c"]
 SINGLE = ["u_events", "u_check"]     # derived pipelines and the check engine, built once
 MIN_SHARE = 0.95     # smallest copy against the largest, LUT4 and FF each

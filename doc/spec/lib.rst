@@ -64,6 +64,9 @@ data and read data. ``ram_sdp #(DEPTH, WIDTH)`` has a write port (``wclk``, ``we
 and a read port (``rclk``, ``re``, ``raddr``, ``rdata``). Both read synchronously, and ``INIT_FILE``
 names an optional ``$readmemh`` image.
 
+``ram_lut #(DEPTH, WIDTH)`` is a small distributed RAM with a synchronous write port and an
+asynchronous read port, which yosys maps to TRELLIS_DPR16X4. It holds zeros at configuration.
+
 * A ``ram_tdp`` port that writes returns the old word on its own read data (DP16KD in
   ``READBEFOREWRITE`` mode).
 * A read of a word that the other port writes in the same cycle is undefined, in both RAMs. The memories

@@ -32,10 +32,14 @@ wrong event.
    * - State
      - Where
      - Protection
-   * - time counter, schedule, slots, event pointers, commit handshake, result of the previous
-       check pass, sticky status
-     - ``seq_core`` and ``time_counter``, 1,119 bits per copy
+   * - time counter, schedule, slot valid, bank and generation bits, event pointers, commit
+       handshake, result of the previous check pass, sticky status
+     - ``seq_core`` and ``time_counter``, 639 bits per copy
      - triplicated, voted feedback, repaired on the next edge
+   * - slot fields: T_k/2, pulse count low byte, PRI index and PRI value of every slot
+     - ``seq_slots``, eight entries of two SECDED words, one LUT RAM replica per read port
+     - corrected on every read, written from the vote of the three copies' write requests,
+       rewritten at every allocation of the slot and again at its step
    * - descriptors shown to the copies and the ports
      - three kept copies in each ``seq_hold``
      - each copy loads only while two successive pipeline results agree; the ports see the vote;
@@ -50,9 +54,19 @@ wrong event.
        result only when two successive passes give the same one
    * - per-copy registers that are not fed back (event distances, descriptor alignment, the
        staged allocation test, the decisions for the next tick, the next transmit time, the
-       prepared counter step, table read data, output registers)
+       prepared counter step, table read data, the slot table write request, output registers)
      - ``seq_core``, ``time_counter``
      - an upset corrupts one copy for one tick, which the vote outvotes and repairs
+
+The slot table keeps no scrub walk of its own. A slot's entry lives from allocation to release,
+which the slot rule bounds to fewer than eight pulses, and it is rewritten at every allocation, so a
+single upset is corrected on every read and gone at the next use of the slot. Two upsets in one word
+within that time are reported as an uncorrectable read (status bit 5) and not corrected. Corrected and
+uncorrectable reads of valid slots set the sticky status bits 4 and 5, which also report the PRI
+table. An entry not written since reset reads as zero, as the registers it replaced did. The request
+voter and the single write port feed all six replicas, so a configuration upset there reaches every
+replica, the same class as the vote of ``u_copy_a`` that feeds the pipelines. The LUT RAM contents sit
+in configuration memory, like those of the framer and aligner LUT RAMs.
 
 Three sums of host inputs (``TIME_LOAD`` + 12, its low word + ``TICKS_PER_PPS`` and
 ``COMMIT_COUNT`` - 1) are formed once for the three copies. They hold no state, so a flip-flop upset

@@ -16,7 +16,7 @@ TPS = 12_000
 NAMES = ["PRI_LEN", "TX_LEN", "RANGE_DELAY", "WIN_DELAY", "WIN_LEN", "CHAN_EN", "ATTEN", "TONE_LEN",
          "INT_DELAY"]
 CHANNEL_NAMES = {"WIN_DELAY", "WIN_LEN", "ATTEN", "TONE_LEN", "INT_DELAY"}
-CORE_W, SW = 906, 1119
+CORE_W, SW = 426, 639
 
 
 class Case:
@@ -29,6 +29,7 @@ class Case:
         self.pps_edges = []
         self.upsets = []
         self.hold_upsets = []
+        self.table_upsets = []
         self.expect_accept = []
         self.checks = []
 
@@ -83,6 +84,13 @@ class Case:
     def hold_upset(self, cycle, hold, copy, index):
         self.hold_upsets.append((cycle, hold, copy, index))
         self.at(cycle, f"H {hold} {copy} {index}", offset=1500)
+
+    def ready(self, cycle, level):
+        self.at(cycle, f"N {level}")
+
+    def table_upset(self, cycle, replica, entry, index):
+        self.table_upsets.append((cycle, replica, entry, index))
+        self.at(cycle, f"Y {replica} {entry} {index}", offset=1500)
 
     def reference(self, first, last, skip=()):
         for e in range(first, last, 12):
@@ -201,11 +209,30 @@ def case_reload():
 def case_upset():
     case = Case("upset", 34000)
     base_setup(case)
-    # core state below CORE_W, time counter above it
-    picks = [(5000, 1, 3), (7001, 1, 200), (9002, 2, 500), (11003, 0, 905), (13004, 1, 947),
-             (15005, 2, 1118), (17006, 1, 700), (19007, 0, 907), (21008, 2, 100), (23009, 1, 1047)]
+    # core state below CORE_W, time counter above it: start_err, sb, sg, ram_phase, ep_time,
+    # sw, kn and four counter bits
+    picks = [(5000, 1, 3), (7001, 1, 72), (9002, 2, 109), (11003, 0, 425), (13004, 1, 467),
+             (15005, 2, 638), (17006, 1, 220), (19007, 0, 427), (21008, 2, 104), (23009, 1, 567),
+             (24010, 0, 321)]
     for cycle, copy, index in picks:
         case.upset(cycle, copy, index)
+    # Slot table: one entry of each replica, data and check bits of both code words, hit
+    # after the step has written its PRI value and before the events read it. The line
+    # is held back meanwhile, because it is taken a few ticks after the step. No word
+    # takes two upsets, so every read corrects.
+    pulses = expected(case).pulses
+    flips = [(2, 0, 1), (3, 1, 20), (4, 2, 35), (5, 4, 5), (6, 3, 38), (7, 5, 7), (7, 5, 39 + 25),
+             (9, 5, 39 + 33), (10, 0, 38), (11, 5, 39 + 12)]
+    for n, replica, index in flips:
+        cycle = pulses[n]["cycle"]
+        if replica == 5:
+            case.ready(cycle, 0)
+            case.ready(cycle + 60, 1)
+        case.table_upset(cycle + 30, replica, pulses[n]["slot"], index)
+    # tn and kn of one copy in the tick that forms its table write request
+    case.upset(pulses[12]["cycle"], 0, 355)
+    case.upset(pulses[13]["cycle"], 0, 319)
+    case.checks.append(("ecc", None))
     return case
 
 
@@ -395,6 +422,10 @@ def compare(case, res, log):
     if len(hits) != len(case.hold_upsets):
         errors.append(f"{len(hits)} of {len(case.hold_upsets)} descriptor upsets applied")
 
+    hits = [h for h in log.get("TABLE_UPSET", [])]
+    if len(hits) != len(case.table_upsets):
+        errors.append(f"{len(hits)} of {len(case.table_upsets)} slot table upsets applied")
+
     for cycle, copy, index in case.upsets:
         rep = [r for r in log.get("REPAIRED", []) if r[0] == cycle + 1]
         if not rep or rep[0][1] != 1:
@@ -421,6 +452,9 @@ def compare(case, res, log):
             restarted = [p for p in res.pulses if p["cycle"] > 30000]
             if bad or not restarted:
                 errors.append(f"restart left the grid at pulses {bad[:4]} or did not resume")
+        elif kind == "ecc":
+            if not (end[4] >> 4) & 1 or (end[4] >> 5) & 1:
+                errors.append(f"ECC status {(end[4] >> 4) & 3:#x}, the case expects corrected reads only")
         elif kind == "flags":
             lost = [f for f in res.line_flags if f[1]]
             unconf = [f for f in res.line_flags if f[2]]

@@ -168,6 +168,10 @@ module tb_sequencer #(
           @(posedge clk); #1000;
           rel_valid = 1'b0;
         end
+        "N": begin
+          code = $fscanf(stim, "%d", a0);
+          ln_ready = a0 != 0;
+        end
         "REF": begin
           code = $fscanf(stim, "%d", a0);
           ref_pin = a0 != 0;
@@ -200,6 +204,12 @@ module tb_sequencer #(
             default: dut.u_events.u_ln.upset(int'(a1), int'(a2));
           endcase
           $fdisplay(logf, "HOLD_UPSET %0d %0d %0d %0d", cycle, a0, a1, a2);
+        end
+        "Y": begin
+          // slot table: replica 0 tx, 1..4 rx of channel 0..3, 5 line
+          code = $fscanf(stim, "%d %d %d", a0, a1, a2);
+          dut.u_events.u_slots.flip(int'(a0), int'(a1), int'(a2));
+          $fdisplay(logf, "TABLE_UPSET %0d %0d %0d %0d", cycle, a0, a1, a2);
         end
         "T": begin
           $fdisplay(logf, "TICK %0d %0d", cycle, tick);
@@ -236,6 +246,13 @@ module tb_sequencer #(
 
   assign pins = {trm_tx_gate[0], trm_rx_gate, trm_cal_en, 3'b0};
 
+  // A line is taken at the rising edge that sees valid and ready. Both are looked at on
+  // the falling edge before it, because the stimulus moves ln_ready after a rising edge.
+  always @(negedge clk)
+    if (cycle >= 0 && ln_valid && ln_ready)
+      $fdisplay(logf, "LN %0d %0d %0d %0d %0d %0d %0d", ln_slot, ln_ustart, ln_len, ln_banks,
+                ln_count, ln_pri_index, ln_pri);
+
   always @(posedge clk) begin
     #10;
     if (cycle >= 0) begin
@@ -261,9 +278,6 @@ module tb_sequencer #(
         last_rx_start[c] = rx_start[c];
         last_rx_slot[c]  = rx_slot[c];
       end
-      if (ln_valid && ln_ready)
-        $fdisplay(logf, "LN %0d %0d %0d %0d %0d %0d %0d", ln_slot, ln_ustart, ln_len, ln_banks,
-                  ln_count, ln_pri_index, ln_pri);
       if (trm_atten !== last_atten) $fdisplay(logf, "ATT %0d %0d %0d", cycle, tick, trm_atten);
       last_atten = trm_atten;
       if (cm_ack)

@@ -305,3 +305,34 @@ stimulus applies no upsets and rarely reaches the extreme values that the narrow
 The sequencer stays about three times its share of the control row and below 120 MHz out of context.
 The large cut is an architecture change: the 560 slot bits of each copy in SECDED RAM behind a
 maintenance port, as the PRI table is. Changes that move descriptor or `cm_ack` cycles were not made.
+
+# Slot fields in a SECDED table
+
+The slot fields T_k/2, pulse count low byte, PRI index and PRI value (about 480 bits) left the voted
+state of every copy for `seq_slots`: eight entries of two SECDED words (39 and 37 bits), one LUT RAM
+replica per read port (tx, four rx, line; the tx and rx replicas hold only the time word). Each copy
+registers a write request from its own state and the table takes the vote of the three requests one
+edge later, exactly when the old voted state reached `seq_events`. The read register sits after the
+LUT RAM and the decode takes the next existing pipeline step, so no descriptor moves by a tick. An
+entry is written at allocation with a zero PRI value and rewritten with it at the step. Copy state
+drops from 1,119 to 639 bits.
+
+| `make ooc-sequencer` | before (57f8d1f) | after |
+|---|---|---|
+| LUT4 / CCU2C / DPR16X4 / FF | 16,459 / 2,973 / 0 / 13,718 | 13,380 / 2,965 / 69 / 12,116 |
+| TRELLIS_COMB / RAMW (nextpnr) | 23,379 / 0 | 20,722 / 69 |
+| one copy LUT4 / FF | 3,777 / 1,940 | 2,931 / 1,540 |
+| seq_events LUT4 / CCU2C / FF | 3,208 / 314 / 5,251 | 2,584 / 306 / 4,849 |
+| Fmax seeds 1 / 2 / 3 / 4 | 111.94 / 113.40 / 112.18 / 112.47 MHz | 104.34 / 113.34 / 112.54 / 115.55 MHz |
+
+The seed-1 worst path after the change (vote of `kn`, the `late_rel` carry, `cm_state`) runs through
+logic that did not change; we take the drop for placement variation, which is not proven.
+
+`make unit-sequencer` passes 12 of 12 cases. Its upset case now flips table bits of every replica
+(data and check bits of both words) and checks that status bit 4 rises and bit 5 stays low, and two
+upsets hit one copy's `tn` and `kn` in the tick it forms its write request. Each new check was seen to
+fail once (correction removed, table written from one copy instead of the vote, ECC flag
+disconnected). `make tmr-sequencer` passes on the normal netlist and fails on the merged one. The
+side-by-side comparison against 57f8d1f ran seeds 1 to 12 at 400,000 ticks and seeds 21 to 24 with a
+reset in mid-run, with no difference; dropping the PRI rewrite at the step and removing the
+not-written mask were both caught.
