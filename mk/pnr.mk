@@ -1,35 +1,56 @@
 # Full place and route of the whole slice, outside CI.
 
-PNR_BUILD  := build/pnr
-PNR_JSON   := build/top/bf_top.json
-PNR_SEED   ?= 1
-PNR_SEEDS  ?= 1 2 3 4
-PNR_PLACER ?= heap
-PNR_FLAGS  := $(DEVICE) --package $(PACKAGE) --speed $(SPEED) --lpf $(CURDIR)/constraints/bf_top.lpf \
-              --pre-place $(CURDIR)/scripts/preplace.py --placer $(PNR_PLACER)
+PNR_BUILD   := build/pnr
+PNR_JSON    := build/top/bf_top.json
+PNR_SEED    ?= 1
+PNR_SEEDS   ?= 1 2 3 4
+PNR_REGIONS ?= 0
+PNR_DEVICE  := $(DEVICE) --package $(PACKAGE) --speed $(SPEED) --lpf $(CURDIR)/constraints/bf_top.lpf
+
+# The heap placer does not legalise the slice (runs/pnr-first.md), so placement uses the static
+# placer. The region script is applied only with PNR_REGIONS=1.
+PNR_PLACE_FLAGS := $(PNR_DEVICE) --placer static \
+                   $(if $(filter 1,$(PNR_REGIONS)),--pre-place $(CURDIR)/scripts/preplace.py)
+PNR_ROUTE_FLAGS := $(PNR_DEVICE) --no-place --router router2
 
 .PHONY: pnr pnr-seeds pnr-seed
 
 # ONE SEED
-# The run is redone only when the hash of the netlist, constraints, region script and flags changes,
-# because the build folder is a cache kept across sessions. A missed clock, a hold violation or an
-# unfinished run fails in scripts/pnr_report.py.
+# Placement and routing run as two nextpnr calls, because router1 did not converge on the placed
+# slice and the placed netlist keeps its cells' locations when it is read again. Each step is redone
+# only when the hash of its inputs changes, because the build folder is a cache kept across sessions.
+# A missed clock, a hold violation, an unbounded crossing or an unfinished run fails in the reports.
 pnr-seed:
 	@mkdir -p $(PNR_BUILD)/seed$(SEED)
 	@cd $(PNR_BUILD)/seed$(SEED) && \
 	hash=$$( { cat $(CURDIR)/$(PNR_JSON) $(CURDIR)/constraints/bf_top.lpf $(CURDIR)/scripts/preplace.py; \
-	           nextpnr-ecp5 --version 2>&1; echo '$(PNR_FLAGS) $(SEED)'; } | sha256sum | cut -c1-64 ); \
+	           nextpnr-ecp5 --version 2>&1; echo '$(PNR_PLACE_FLAGS) $(SEED)'; } | sha256sum | cut -c1-64 ); \
+	if [ -s placed.json ] && [ "$$(cat place.stamp 2>/dev/null)" = "$$hash" ]; then \
+	  echo "pnr: seed $(SEED) placement inputs unchanged, placed.json kept"; \
+	else \
+	  rm -f place.stamp route.stamp placed.json; start=$$(date +%s); \
+	  nextpnr-ecp5 $(PNR_PLACE_FLAGS) --json $(CURDIR)/$(PNR_JSON) --seed $(SEED) --no-route \
+	    --write placed.json --log place.run > place.out 2>&1; status=$$?; \
+	  echo "wall $$(( $$(date +%s) - start )) s, exit $$status" >> place.run; mv place.run place.log; \
+	  test $$status -eq 0 || { tail -3 place.log; exit 1; }; \
+	  echo "$$hash" > place.stamp; \
+	fi
+	@cd $(PNR_BUILD)/seed$(SEED) && \
+	hash=$$( { cat placed.json; nextpnr-ecp5 --version 2>&1; echo '$(PNR_ROUTE_FLAGS)'; } | sha256sum | cut -c1-64 ); \
 	if [ -s route.log ] && [ "$$(cat route.stamp 2>/dev/null)" = "$$hash" ]; then \
-	  echo "pnr: seed $(SEED) inputs unchanged, route.log kept"; \
+	  echo "pnr: seed $(SEED) routing inputs unchanged, route.log kept"; \
 	else \
 	  rm -f route.stamp; start=$$(date +%s); \
-	  nextpnr-ecp5 $(PNR_FLAGS) --json $(CURDIR)/$(PNR_JSON) --seed $(SEED) --report report.json \
-	    --write placed.json --textcfg bf_top.config --log route.run > preplace.txt 2>&1; status=$$?; \
+	  nextpnr-ecp5 $(PNR_ROUTE_FLAGS) --json placed.json --report report.json --write routed.json \
+	    --log route.run > route.out 2>&1; status=$$?; \
 	  echo "wall $$(( $$(date +%s) - start )) s, exit $$status" >> route.run; mv route.run route.log; \
 	  echo "$$hash" > route.stamp; \
 	fi
-	$(PYTHON) scripts/pnr_report.py $(PNR_BUILD)/seed$(SEED)/route.log --placed $(PNR_BUILD)/seed$(SEED)/placed.json \
-	  --png $(PNR_BUILD)/seed$(SEED)/placement.png | tee $(PNR_BUILD)/seed$(SEED)/summary.md
+	@cd $(PNR_BUILD)/seed$(SEED) && \
+	$(PYTHON) $(CURDIR)/scripts/pnr_report.py route.log --placed placed.json --png placement.png > summary.md 2>&1; \
+	  status=$$?; \
+	$(PYTHON) $(CURDIR)/scripts/cdc_report.py report.json >> summary.md 2>&1; cdc=$$?; \
+	  cat summary.md; test $$status -eq 0 && test $$cdc -eq 0
 
 pnr: synth
 	$(MAKE) --no-print-directory pnr-seed SEED=$(PNR_SEED)

@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+"""Bound the routed delay of every clock-domain crossing from a nextpnr-ecp5 timing report."""
+import argparse
+import json
+import sys
+from pathlib import Path
+
+# Clock periods in ns (doc/interface.rst, Clocks). A net name is matched by the first key it contains.
+PERIOD = {
+    "adc_eclk": 1000.0 / 240.0,
+    "link_eclk": 1000.0 / 240.0,
+    "adc_sclk": 1000.0 / 120.0,
+    "core_clk": 1000.0 / 120.0,
+    "ctrl_clk": 1000.0 / 50.0,
+}
+
+
+def clock_of(edge_name):
+    """'posedge u_clk.core_clk' -> 'core_clk'; None when no known clock matches."""
+    net = edge_name.split(" ", 1)[-1]
+    for kind in PERIOD:
+        if kind in net:
+            return kind
+    return None
+
+
+def check(report):
+    """Return (rows, errors). Each row is (from, to, delay, bound, verdict)."""
+    rows, errors = [], []
+    if "critical_paths" not in report:
+        return rows, ["report has no critical_paths section"]
+    for path in report["critical_paths"]:
+        source, sink = path.get("from"), path.get("to")
+        if source is None or sink is None or "path" not in path:
+            errors.append(f"unparsed path entry: {sorted(path)}")
+            continue
+        if source == sink:
+            continue
+        kinds = clock_of(source), clock_of(sink)
+        if None in kinds:
+            errors.append(f"unknown clock in crossing {source} -> {sink}")
+            continue
+        if kinds[0] == kinds[1]:
+            continue
+        delay = sum(step["delay"] for step in path["path"])
+        bound = min(PERIOD[kinds[0]], PERIOD[kinds[1]])
+        verdict = "ok" if delay <= bound else "OVER"
+        if verdict != "ok":
+            errors.append(f"{source} -> {sink}: {delay:.2f} ns above {bound:.2f} ns")
+        rows.append((source, sink, delay, bound, verdict))
+    if not rows and not errors:
+        errors.append("no crossing found in the report")
+    return rows, errors
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("report", help="nextpnr --report JSON of a routed run")
+    args = parser.parse_args()
+
+    path = Path(args.report)
+    if not path.is_file():
+        print(f"cdc: no report {path}", file=sys.stderr)
+        return 1
+    rows, errors = check(json.loads(path.read_text()))
+    print("| From | To | Worst routed delay (ns) | Bound (ns) | |")
+    print("|---|---|---|---|---|")
+    for source, sink, delay, bound, verdict in rows:
+        print(f"| {source} | {sink} | {delay:.2f} | {bound:.2f} | {verdict} |")
+    for error in errors:
+        print(f"cdc: {error}", file=sys.stderr)
+    return 1 if errors else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
