@@ -163,3 +163,53 @@ Findings on a second reading of the plan
      - A bank bit per group. A commit toggles only the groups written since the last commit.
      - ``tests/test_spec_banks_commit.py``, ``make unit-host``, ``make unit-sequencer`` case
        ``commit_groups``.
+
+Findings on the size reduction
+------------------------------
+
+The slice did not place at 87% of its LUT positions, so several units were cut. Where a cut changed
+how state is protected, the change was reviewed the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S7
+     - The aligner's coefficient loader lost its turn to every maintenance read. At the scrubber's rate
+       of one read in 8 ticks it lost the same two of its 16 steps for a whole walk of the table
+       (4,096 ticks), so an upset working copy stayed wrong that long, and one upset of the loader's
+       step register put a wrong coefficient into all three copies for as long.
+     - serious
+     - The loader repeats a step whose turn a maintenance access takes, so every word is reloaded within
+       19 ticks. A loader register upset still loads one wrong word until that tap's next load, as in
+       the DDC.
+     - ``make unit-aligner`` (``tb_coef_scrub``: every copy upset and every tap's load misdirected under
+       scrub-rate reads, repair within 40 ticks; fails on the old loader).
+   * - S8
+     - The sequencer's slot table has no scrub walk. An upset entry is corrected on every read but stays
+       in the LUT RAM until the slot is allocated again, up to 8 PRIs (17.5 ms at the longest PRI) and
+       longer while the framer holds the slot. A second upset in the same word in that time reaches
+       the transmit gate and the window, flagged only by sticky status bit 5.
+     - moderate, open
+     - Write a corrected word back through the voted write port when two successive corrected reads
+       agree, and on a double error in a valid slot drop the event and flag its line. Not built.
+     - Not covered. The unit case flips ten table bits once each.
+   * - S9
+     - The requirements name the sequencer as triplicated, and its slot fields now sit in a single
+       SECDED table written from the vote.
+     - moderate
+     - Recorded here. The table follows the rule of R12 (tables in SECDED memory, only live state
+       triplicated) and saves about 3,100 LUT4 and 1,600 flip-flops (runs/sequencer-synthesis.md). The
+       specification's protected-state list says so.
+     - ``make unit-sequencer`` case ``upset`` (table bits of every replica, status bits 4 and 5).
+   * - S10
+     - The calibration section still described one 32-bit ``TONE_REF`` register after the map split it
+       into 16-bit ``TONE_REF_I`` and ``TONE_REF_Q``.
+     - minor
+     - The section now names the packed port word.
+     - ``make unit-host`` (a 32-bit write reads back its low half).

@@ -178,13 +178,17 @@ Protected state
 ===============
 
 * Live control state is triplicated in ``core_clk`` with voted feedback: the sequencer, window scheduler,
-  slots, time counter, commit state and the active register values. Each copy computes its next state from
-  the vote of all three, so an upset copy is repaired on the next edge. The copies are separate kept
-  instances.
+  slot valid, bank and generation bits, time counter, commit state and the active register values. Each
+  copy computes its next state from the vote of all three, so an upset copy is repaired on the next edge.
+  The copies are separate kept instances.
 * Tables are SECDED words in RAM, corrected on every read and scrubbed in the background: PRI table, NCO
   and tone tables, half-band and fractional-delay coefficients, replicas and weights.
+* The slot fields of the sequencer (transmit time, pulse count byte, PRI index and value of each slot) are
+  a SECDED table in LUT RAM, written from the vote of the three copies and corrected on every read. It has
+  no scrub walk; each entry is rewritten at every allocation of its slot (design review, S8).
 * Working copies that the datapath reads every tick (half-band and fractional-delay coefficients, for both
-  banks) are triplicated registers loaded from the corrected tables.
+  banks) are three copies loaded from the corrected tables and voted at the output, without voted
+  feedback. The periodic reload repairs an upset copy within 32 ticks (DDC) or 19 ticks (aligner).
 * Every other register whose upset would outlast the samples in flight is triplicated or recomputed from
   triplicated state: NCO phase accumulators, FIFO pointers, mark and word-alignment state, delay settings,
   decimation phase and echo-buffer addresses.

@@ -20,6 +20,10 @@ unit-aligner: lint-aligner
 	  $(ALIGNER_PY) tb/unit/aligner/gen.py --out $(ALIGNER_BUILD)/unit_$$arrival --arrival $$arrival; \
 	  vvp -n $(ALIGNER_BUILD)/tb_aligner.vvp +dir=$(ALIGNER_BUILD)/unit_$$arrival; \
 	done
+	iverilog -g2012 -DBF_SIM -o $(ALIGNER_BUILD)/tb_coef_scrub.vvp rtl/bf_pkg.sv rtl/lib/secded.sv \
+	  rtl/lib/tmr.sv rtl/lib/ram.sv rtl/aligner_coef.sv tb/unit/aligner/tb_coef_scrub.sv
+	vvp -n $(ALIGNER_BUILD)/tb_coef_scrub.vvp | tee $(ALIGNER_BUILD)/tb_coef_scrub.log
+	grep -q "tb_coef_scrub: PASS" $(ALIGNER_BUILD)/tb_coef_scrub.log
 
 # LINT
 lint-aligner:

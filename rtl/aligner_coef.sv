@@ -18,16 +18,18 @@ module aligner_coef (
 );
 
   // LOADER COUNTER
+  // The loader repeats a step whose turn a maintenance access takes. Otherwise the scrubber, which
+  // reads every 8 ticks, starves the same two words on every pass of a 16-step loop.
   logic [3:0] step;                          // {bank, tap}
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) step <= '0;
-    else     step <= step + 4'd1;
+    if (rst)          step <= '0;
+    else if (!mp_req) step <= step + 4'd1;
   end
 
   // READ PORT, SHARED
-  // A maintenance read takes the port and the loader loses that turn. The loader also drops a word
-  // read in the cycle of a write, because the EBR leaves that read undefined.
+  // A maintenance read takes the port and the loader word of that turn is dropped. The word read in
+  // the cycle of a write is dropped too, because the EBR leaves that read undefined.
   logic        mp_rd;
   logic [8:0]  rd_addr;
   logic [3:0]  rd_step, ram_step, code_step;

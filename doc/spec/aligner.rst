@@ -170,9 +170,16 @@ Fractional-delay table
 The table holds 32 sets of 7 taps for each bank in one EBR, as 22-bit SECDED code words of the 16-bit
 coefficient. Word address {bank, set[4:0], tap[2:0]} (tap 7 is unused and written as zero), which is
 the host layout set*8 + tap. Set s delays by f = (s - 16)/64 sample. A loader reads the 14 words of
-set ``FRAC_SEL_c[b]`` of both banks every 16 ticks, corrects them, and writes them into working
-registers of three copies each, voted at their output. A word with a double error is not loaded, so the
-set keeps its last good value, and ``ecc_double`` pulses. The reload also repairs an upset copy.
+set ``FRAC_SEL_c[b]`` of both banks in a loop of 16 steps, corrects them, and writes them into working
+registers of three copies each (``tmr_reload_reg``), voted at their output. A word with a double error
+is not loaded, so the set keeps its last good value, and ``ecc_double`` pulses. The reload also repairs
+an upset copy. A step whose turn a maintenance access takes is repeated in the next tick, so with the
+scrubber reading every 8 ticks every word is reloaded within 19 ticks. Without the repeat the scrubber
+starved the same two words for a whole walk of the table (4,096 ticks). ``make unit-aligner`` runs
+``tb/unit/aligner/tb_coef_scrub.sv``, which upsets every working copy, and sends every tap's load into
+another tap, under reads at the scrub rate and requires repair within 40 ticks. It fails on the loader
+without the repeat. A loader register upset still puts one wrong word into all three copies of a tap
+until its next load.
 
 The maintenance port has ``mp_addr`` [8:0] and 22-bit code words. A read returns
 ``mp_ack`` and ``mp_rcode`` 3 ticks after ``mp_req``. It shares the EBR's read port with the loader and
@@ -207,7 +214,7 @@ Protection
    * - coefficient table
      - SECDED in EBR, scrubbed through the maintenance port
    * - working coefficient sets, both banks
-     - three copies, voted, reloaded every 16 ticks
+     - three copies, voted, reloaded at least every 19 ticks (16 on an idle port)
    * - factor store and current factor
      - parity; a mismatch gives g = 1 and flags the window
    * - echo buffer

@@ -69,7 +69,8 @@ correlators as zero.
      - t = T >> 10 (T_I and T_Q alike, so t = round(sum / 2^10), halves rounded up)
      - 32-bit signed, \|t\| < 2^30
    * - Reference
-     - R = 8 N_t ``TONE_REF[b]``, I from bits 31:16 and Q from bits 15:0 of the register
+     - R = 8 N_t ``TONE_REF[b]``, I from ``TONE_REF_I`` and Q from ``TONE_REF_Q`` (16 bits each), packed
+       as bits 31:16 and 15:0 of the port word
      - 32-bit signed
    * - Normalization
      - e_t = smallest e >= 0 with t_I >> e and t_Q >> e inside [-2^16, 2^16), tn = t >> e_t.
@@ -223,7 +224,7 @@ not listed are the event and channel interfaces of the specification, with their
    * - ``prm_tone_ftw``, ``prm_tone_ref``
      - in
      - 2 x 32
-     - both banks, ``prm_tone_ref`` is the ``TONE_REF`` register word
+     - both banks, ``prm_tone_ref`` packs ``TONE_REF_I`` (bits 31:16) and ``TONE_REF_Q`` (bits 15:0)
    * - ``prm_tone_len``, ``prm_replica_len``
      - in
      - 2 x 11
