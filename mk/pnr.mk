@@ -9,9 +9,12 @@ PNR_DEVICE  := $(DEVICE) --package $(PACKAGE) --speed $(SPEED) --lpf $(CURDIR)/c
 
 # The heap placer does not legalise the slice (runs/pnr-first.md), so placement uses the static
 # placer. The region script is applied only with PNR_REGIONS=1.
-PNR_PLACE_FLAGS := $(PNR_DEVICE) --placer static \
+# The placed netlist stores the router setting of the run that wrote it, and a second run takes
+# that setting over its own --router, so placement already names router2. Reading a placed netlist
+# must skip packing, which asserts on the packed edge-clock cells.
+PNR_PLACE_FLAGS := $(PNR_DEVICE) --placer static --router router2 \
                    $(if $(filter 1,$(PNR_REGIONS)),--pre-place $(CURDIR)/scripts/preplace.py)
-PNR_ROUTE_FLAGS := $(PNR_DEVICE) --no-place --router router2
+PNR_ROUTE_FLAGS := $(PNR_DEVICE) --no-pack --no-place --router router2
 
 .PHONY: pnr pnr-seeds pnr-seed
 
