@@ -226,7 +226,7 @@ module bf_top
 
   /* verilator lint_off PINCONNECTEMPTY */
   sequencer u_seq (
-    .clk (core_clk), .rst_n (!core_rst), .ref_pin (ref_clk), .pps_pin (pps),
+    .clk (core_clk), .rst (core_rst), .ref_pin (ref_clk), .pps_pin (pps),
     .time_load   (strobe[ST_TIME_LOAD_ARM]),
     .time_value  ({live[LO_TIME_LOAD_HI +: 32], live[LO_TIME_LOAD_LO +: 32]}),
     .sched_run   (ctrl[F_CTRL_RUN]),

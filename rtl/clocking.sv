@@ -164,7 +164,13 @@ module bf_clocking #(
         ctrl_lock_seen <= 1'b1;
     end
 
-  reset_sync core_reset (.clk(core_clk), .arst(!core_lock_seen), .rst(core_rst));
+  // The core reset reaches about 24,000 flip-flops, so it takes a global line instead of fabric
+  // routing.
+  wire core_rst_sync;
+
+  reset_sync core_reset (.clk(core_clk), .arst(!core_lock_seen), .rst(core_rst_sync));
+
+  DCCA core_reset_buffer (.CLKI(core_rst_sync), .CE(1'b1), .CLKO(core_rst));
   reset_sync ctrl_reset (.clk(ctrl_clk), .arst(!ctrl_lock_seen), .rst(ctrl_rst));
 
   // HOLDOVER (adc_sclk of HOLD_CHAN)

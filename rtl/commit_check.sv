@@ -7,7 +7,7 @@ module commit_check
   parameter int SLOT_LIFE = 2816           // samples from a transmit to the earliest reuse of its slot
 ) (
   input  logic                  clk,
-  input  logic                  rst_n,
+  input  logic                  rst,
 
   input  logic                  start,
   input  logic                  boundary,  // old pulses are in flight, check the change-over too
@@ -88,8 +88,8 @@ module commit_check
     trans    <= trans_v;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
       start_q    <= 1'b0;
       boundary_q <= 1'b0;
     end else begin
@@ -199,8 +199,8 @@ module commit_check
     return d[TW-1];
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
       e1_valid <= 1'b0;
       e2_valid <= 1'b0;
     end else begin
@@ -423,8 +423,8 @@ module commit_check
     plan_new     <= (pm == 4'd0) || ({1'b0, pi} >= pm);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
       phase      <= P_IDLE;
       prep       <= '0;
       bnd        <= 1'b0;

@@ -8,7 +8,7 @@ module seq_core
   parameter logic [31:0] TICKS_PER_PPS = 32'd120_000_000
 ) (
   input  logic                  clk,
-  input  logic                  rst_n,
+  input  logic                  rst,
   input  logic                  ref_pin,
   input  logic                  pps_pin,
 
@@ -238,7 +238,7 @@ module seq_core
     .TICKS_PER_PPS (TICKS_PER_PPS)
   ) u_time (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst (rst),
     .ref_pin        (ref_pin),
     .pps_pin        (pps_pin),
     .vote           (tc_vote),
@@ -277,8 +277,8 @@ module seq_core
     .double (dec_double)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
       pri_data   <= '0;
       pri_single <= 1'b0;
       pri_double <= 1'b0;
@@ -301,8 +301,8 @@ module seq_core
 
   assign cross_add = {1'b0, v.cm_trans} + {1'b0, pri_data};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
       next_plain <= '0;
       next_cross <= '0;
       pri_hold   <= '0;
@@ -325,8 +325,8 @@ module seq_core
   assign due_lo = {2'b0, now[31:0]} + 34'(LEAD) - {2'b0, v.tn[31:0]};
   assign due_hi = due_hi0 + {{31{due_carry[1]}}, due_carry[0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
       due_carry <= '0;
       due_hi0   <= '0;
       due_q     <= 1'b0;
@@ -372,8 +372,8 @@ module seq_core
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
       txd    <= '0;
       tx_rel <= '0;
     end else begin
@@ -383,8 +383,8 @@ module seq_core
   end
 
   for (genvar c = 0; c < 4; c++) begin : g_rxd
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
         rxd_valid[c] <= 1'b0;
         rxd_slot[c]  <= '0;
         rxd_gen[c]   <= 1'b0;
@@ -438,8 +438,8 @@ module seq_core
   sel_t           tx_sel, ln_sel;
   sel_t [3:0]     rx_sel;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
       tx_sel <= '0;
       rx_sel <= '0;
       ln_sel <= '0;
@@ -692,8 +692,8 @@ module seq_core
     n.atten = atten_n;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) q <= '0;
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) q <= '0;
     else        q <= n;
   end
 
@@ -702,8 +702,8 @@ module seq_core
   // ahead into registers of this copy, so the wide writes hang off a flip-flop.
   // The step comes in the tick after its table data, when the step strobe and
   // the crossing test are already known: kn and cm_last cannot change in between.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
       alloc_go_q   <= 1'b0;
       alloc_free_q <= 1'b0;
       alloc_we_q   <= '0;
@@ -748,8 +748,8 @@ module seq_core
   secded_enc #(.DW(32)) u_slot_enc_time (.data (slot_data_time), .code (slot_code_time));
   secded_enc #(.DW(30)) u_slot_enc_rest (.data (slot_data_rest), .code (slot_code_rest));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
       slot_we   <= 1'b0;
       slot_addr <= '0;
       slot_time <= '0;
@@ -806,8 +806,8 @@ module seq_core
       end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
       tx_valid     <= 1'b0;
       rx_valid     <= '0;
       ln_valid     <= 1'b0;

@@ -5,7 +5,7 @@ module seq_events
   import seq_pkg::*;
 (
   input  logic                  clk,
-  input  logic                  rst_n,
+  input  logic                  rst,
 
   // VOTED SLOT STATE
   input  logic [7:0]            sv_v,
@@ -114,7 +114,7 @@ module seq_events
   end
 
   seq_hold #(.W($bits(tx_desc_t))) u_tx (
-    .clk, .rst_n, .d (tx2), .q_a (tx_copy[0]), .q_b (tx_copy[1]), .q_c (tx_copy[2]), .q (tx)
+    .clk, .rst, .d (tx2), .q_a (tx_copy[0]), .q_b (tx_copy[1]), .q_c (tx_copy[2]), .q (tx)
   );
 
   // RECEIVE
@@ -174,7 +174,7 @@ module seq_events
     assign unused = ^{b1[6:4], b1[2]};
 
     seq_hold #(.W($bits(rx_desc_t))) u_rx (
-      .clk, .rst_n, .d (rx4),
+      .clk, .rst, .d (rx4),
       .q_a (rx_copy[0][c]), .q_b (rx_copy[1][c]), .q_c (rx_copy[2][c]), .q (rx[c])
     );
   end
@@ -278,8 +278,8 @@ module seq_events
   end
 
   // ECC STATUS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
       slot_single <= 1'b0;
       slot_double <= 1'b0;
     end else begin
@@ -292,7 +292,7 @@ module seq_events
   assign unused = ^{tx_b[6:1], ln_b[6], ln_b[4:2]};
 
   seq_hold #(.W($bits(ln_desc_t))) u_ln (
-    .clk, .rst_n, .d (ln8), .q_a (ln_copy[0]), .q_b (ln_copy[1]), .q_c (ln_copy[2]), .q (ln)
+    .clk, .rst, .d (ln8), .q_a (ln_copy[0]), .q_b (ln_copy[1]), .q_c (ln_copy[2]), .q (ln)
   );
 
 endmodule

@@ -5,7 +5,7 @@ module seq_hold #(
   parameter int W = 8
 ) (
   input  logic         clk,
-  input  logic         rst_n,
+  input  logic         rst,
   input  logic [W-1:0] d,          // pipeline result, recomputed every tick
   output logic [W-1:0] q_a,
   output logic [W-1:0] q_b,
@@ -18,8 +18,8 @@ module seq_hold #(
   logic [W-1:0] d_prev;
   logic         agree;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) d_prev <= '0;
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) d_prev <= '0;
     else        d_prev <= d;
   end
 
@@ -29,18 +29,18 @@ module seq_hold #(
   (* keep *) logic [W-1:0] copy_b;
   (* keep *) logic [W-1:0] copy_c;
 
-  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)     copy_a <= '0;
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst)     copy_a <= '0;
     else if (agree) copy_a <= d_prev;
   end
 
-  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)     copy_b <= '0;
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst)     copy_b <= '0;
     else if (agree) copy_b <= d_prev;
   end
 
-  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)     copy_c <= '0;
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst)     copy_c <= '0;
     else if (agree) copy_c <= d_prev;
   end
 

@@ -5,7 +5,7 @@ module sequencer #(
   parameter logic [31:0] TICKS_PER_PPS = 32'd120_000_000
 ) (
   input  logic                  clk,           // core_clk
-  input  logic                  rst_n,
+  input  logic                  rst,
   input  logic                  ref_pin,
   input  logic                  pps_pin,
 
@@ -191,7 +191,7 @@ module sequencer #(
   // it inlines the copies and abc does not finish on the three side by side.
   (* keep, keep_hierarchy *)
   seq_core #(.SW(SW), .TICKS_PER_PPS(TICKS_PER_PPS)) u_copy_a (
-    .clk, .rst_n, .ref_pin, .pps_pin,
+    .clk, .rst, .ref_pin, .pps_pin,
     .peer_a (state_b), .peer_b (state_c), .state (state_a),
     .time_load, .time_value (time_value[32:0]), .time_next, .time_expect, .sched_run,
     .sched_start, .epoch_time, .epoch_count, .epoch_index, .check_off, .cm_req, .cm_last_in,
@@ -225,7 +225,7 @@ module sequencer #(
   /* verilator lint_off PINCONNECTEMPTY */
   (* keep, keep_hierarchy *)
   seq_core #(.SW(SW), .TICKS_PER_PPS(TICKS_PER_PPS)) u_copy_b (
-    .clk, .rst_n, .ref_pin, .pps_pin,
+    .clk, .rst, .ref_pin, .pps_pin,
     .peer_a (state_a), .peer_b (state_c), .state (state_b),
     .time_load, .time_value (time_value[32:0]), .time_next, .time_expect, .sched_run,
     .sched_start, .epoch_time, .epoch_count, .epoch_index, .check_off, .cm_req, .cm_last_in,
@@ -258,7 +258,7 @@ module sequencer #(
 
   (* keep, keep_hierarchy *)
   seq_core #(.SW(SW), .TICKS_PER_PPS(TICKS_PER_PPS)) u_copy_c (
-    .clk, .rst_n, .ref_pin, .pps_pin,
+    .clk, .rst, .ref_pin, .pps_pin,
     .peer_a (state_a), .peer_b (state_b), .state (state_c),
     .time_load, .time_value (time_value[32:0]), .time_next, .time_expect, .sched_run,
     .sched_start, .epoch_time, .epoch_count, .epoch_index, .check_off, .cm_req, .cm_last_in,
@@ -299,7 +299,7 @@ module sequencer #(
   // The slot table inside it is written from the vote of all three copies.
   (* keep_hierarchy *)
   seq_events u_events (
-    .clk, .rst_n,
+    .clk, .rst,
     .sv_v (vs_valid), .sg_v (vs_gen), .sw_v (vs_written), .sb_v (vs_banks), .txp_v (vs_txp),
     .rxp_v (vs_rxp), .lnp_v (vs_lnp), .ln_pend_v (vs_ln_pend), .kn_v (vs_kn),
     .slot_we (out_v.slot_we), .slot_addr (out_v.slot_addr), .slot_time (out_v.slot_time),
@@ -313,7 +313,7 @@ module sequencer #(
   // One engine, run at least twice on every request by the copies.
   (* keep_hierarchy *)
   commit_check u_check (
-    .clk, .rst_n,
+    .clk, .rst,
     .start           (out_v.cc_start),
     .boundary        (out_v.cc_boundary),
     .bank_old_v      (out_v.cc_bank_old),
@@ -344,8 +344,8 @@ module sequencer #(
   logic [6:0]  mp_addr_q;
   logic [22:0] mp_wcode_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
       ram_en_a   <= 1'b0;
       ram_addr_a <= '0;
       pri_code   <= '0;
@@ -433,8 +433,8 @@ module sequencer #(
 
   // TRM PINS
   // The voted gates are registered once more here, so they can be placed in the I/O cells.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
       trm_tx_gate <= '0;
       trm_rx_gate <= '0;
       trm_cal_en  <= '0;

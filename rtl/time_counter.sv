@@ -6,7 +6,7 @@ module time_counter #(
   parameter logic [31:0] TICKS_PER_PPS = 32'd120_000_000
 ) (
   input  logic          clk,
-  input  logic          rst_n,
+  input  logic          rst,
   input  logic          ref_pin,
   input  logic          pps_pin,
 
@@ -69,8 +69,8 @@ module time_counter #(
   logic ref_fall, pps_fall;
   logic [2:0] ref_sync, pps_sync;
 
-  always_ff @(negedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(negedge clk or posedge rst) begin
+    if (rst) begin
       ref_fall <= 1'b0;
       pps_fall <= 1'b0;
     end else begin
@@ -79,8 +79,8 @@ module time_counter #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
       ref_sync <= '0;
       pps_sync <= '0;
     end else begin
@@ -202,8 +202,8 @@ module time_counter #(
 
   // These registers are per copy and not fed back. An upset in one of them
   // corrupts the next state of its own copy only, which the vote repairs.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
       adv_q  <= 33'd1;
       adv2_q <= 33'd3;
       take_q <= 1'b0;
@@ -217,8 +217,8 @@ module time_counter #(
   assign ahead_a = take_q ? load_value : v.tick[32:0];
   assign ahead_b = take_q ? 33'd14 : adv2_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
       q          <= '0;
       q.ref_lost <= 1'b1;
     end else begin

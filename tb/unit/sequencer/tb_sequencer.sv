@@ -73,7 +73,7 @@ module tb_sequencer #(
   logic [31:0]           epoch_count_rec;
   logic [5:0]            epoch_index_rec;
 
-  sequencer #(.TICKS_PER_PPS(TICKS_PER_PPS)) dut (.*);
+  sequencer #(.TICKS_PER_PPS(TICKS_PER_PPS)) dut (.*, .rst (!rst_n));
 
   // CLOCK AND RESET
   initial begin
