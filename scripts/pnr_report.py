@@ -56,7 +56,7 @@ def plot(placed, out_png):
 
     design = json.loads(Path(placed).read_text())
     module = next(iter(design["modules"].values()))
-    points = {label: ([], []) for _, label, _ in GROUPS}
+    tiles = {}
     for name, cell in module["cells"].items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
         match = re.match(r"X(\d+)/Y(\d+)/", bel)
@@ -64,14 +64,22 @@ def plot(placed, out_png):
             continue
         for pattern, label, _ in GROUPS:
             if re.match(pattern, name):
-                points[label][0].append(int(match.group(1)))
-                points[label][1].append(int(match.group(2)))
+                tiles.setdefault((int(match.group(1)), int(match.group(2))), Counter())[label] += 1
                 break
+
+    # Each tile is drawn in the colour of the group with most cells in it, unnamed cells aside.
+    points = {label: ([], []) for _, label, _ in GROUPS}
+    for (x, y), count in tiles.items():
+        named = Counter({label: n for label, n in count.items() if label != "other"})
+        label = (named or count).most_common(1)[0][0]
+        points[label][0].append(x)
+        points[label][1].append(y)
     figure, axes = plt.subplots(figsize=(6.3, 4.8), dpi=100)
     for _, label, colour in GROUPS:
         xs, ys = points[label]
         if xs:
-            axes.scatter(xs, ys, s=1, c=colour, label=f"{label} ({len(xs)})", linewidths=0)
+            axes.scatter(xs, ys, s=4, c=colour, marker="s", label=f"{label} ({len(xs)} tiles)",
+                         linewidths=0)
     axes.set_xlim(0, 127)
     axes.set_ylim(96, 0)
     axes.set_xlabel("x")
@@ -80,7 +88,7 @@ def plot(placed, out_png):
         axes.axvline(edge, color="black", linewidth=0.5)
     axes.legend(fontsize=6, markerscale=6, loc="upper left", bbox_to_anchor=(1.0, 1.0))
     figure.tight_layout()
-    figure.savefig(out_png)
+    figure.savefig(out_png, dpi=72)
 
 
 def main():

@@ -10,23 +10,21 @@ by four.
 | Unit | Fmax (MHz) | LUT (COMB or LUT4 + 2 CCU2C) | EBR | MULT | Requirement share | Record |
 |---|---|---|---|---|---|---|
 | ADC capture, one channel (placed on its pins) | 190 adc_sclk, 202 core_clk | 581 | 0 | 0 | 700 LUT | doc/spec/capture.rst |
-| DDC and decimator, one channel | 165.2 / 168.7 | 2,975 LUT4 | 4 | 12 | 3,200 LUT, 4 EBR, 14 MULT | runs/ddc-unit-timing-figures.md |
-| Calibration, one channel | 147.5 / 137.1 | 3,224 LUT4 | 6 | 6 | 2,400 LUT, 4 EBR, 6 MULT | runs/calib-unit-timing-figures.md |
-| Aligner, one channel | 166.9 / 171.0 | 1,959 | 9 | 9 | 1,600 LUT, 8 EBR, 7 MULT | runs/aligner-wsum-unit-timing-figures.md |
-| Weighted sum | 173.1 / 173.1 | 2,047 | 20 | 6 | 3,500 LUT, 24 EBR, 6 MULT | runs/aligner-wsum-unit-timing-figures.md |
+| DDC and decimator, one channel | 162.7 / 171.7 | 2,543 | 4 | 12 | 3,200 LUT, 4 EBR, 14 MULT | runs/ddc-unit-timing-figures.md |
+| Calibration, one channel | 169.8 / 165.5 | 2,799 | 6 | 6 | 2,400 LUT, 4 EBR, 6 MULT | runs/calib-unit-timing-figures.md |
+| Aligner, one channel | 166.9 / 172.2 | 1,812 | 9 | 9 | 1,600 LUT, 8 EBR, 7 MULT | runs/aligner-wsum-unit-timing-figures.md |
+| Weighted sum | 172.8 / 169.3 | 1,671 | 20 | 6 | 3,500 LUT, 24 EBR, 6 MULT | runs/aligner-wsum-unit-timing-figures.md |
 | Framer and line buffers | 162.4 / 167.6 | 2,004 | 16 | 0 | 2,200 LUT, 16 EBR | doc/spec/framer.rst |
-| Host port, register file, scrubber | 131.4 / 130.0 core, 125.9 / 135.5 ctrl | 9,985 LUT4 + 530 | 2 | 0 | 1,200 + 3,000 LUT and part of 7,500 | runs/regfile-timing.md |
-| Sequencer, time counter, commit check | 110.2 / 113.3 | 23,796 | 2 | 0 | 7,500 LUT with the register file | runs/sequencer-synthesis.md |
+| Host port, register file, scrubber | 152.0 / 152.0 core, 160.1 / 172.1 ctrl | 8,504 LUT4 + 484 | 2 | 0 | 1,200 + 3,000 LUT and part of 7,500 | runs/regfile-timing.md |
+| Sequencer, time counter, commit check, slot table | 104.3 / 113.3 / 112.5 / 115.6 | 20,722 | 2 | 0 | 7,500 LUT with the register file | runs/sequencer-synthesis.md |
 
-Where a row is missed:
+Where a row is missed (figures after the size reduction; the first figures are in the records):
 
-- Calibration is 35% over its LUT share and misses the 160 MHz aim (the SECDED decode of the table
-  word is the worst path). Its EBR count is 6, as the specification counts it (two more than the row,
-  for the tone NCO table).
-- The aligner is 22% over its LUT share; the triplicated working coefficient sets of both banks take
-  about 340 packed LUTs a channel. It uses 9 EBR and 9 multipliers, as the specification counts them.
-- The register file keeps both banks of every banked register in triplicated flip-flops, about 4,150
-  LUT4 and 6,200 FF, and its read multiplexers take about 3,150 LUT4. The design review's remedy
-  (inactive banks in scrubbed SECDED RAM) is not built.
-- The sequencer is three times its share on its own, mostly voting and reloading 1,119 state bits in
-  each copy, and it misses the 120 MHz core clock out of context.
+- Calibration is 17% over its LUT share (2,799 against 2,400) and now meets the 160 MHz aim. Its EBR
+  count is 6, as the specification counts it (two more than the row, for the tone NCO table).
+- The aligner is 13% over its LUT share; the triplicated working coefficient sets of both banks take
+  about 336 packed LUTs a channel. It uses 9 EBR and 9 multipliers, as the specification counts them.
+- The register file keeps both banks of every banked register in triplicated flip-flops, about 3,640
+  LUT4 and 5,470 FF, and its read multiplexers take about 2,400 LUT4.
+- The sequencer is still nearly three times its share on its own and misses the 120 MHz core clock out
+  of context (best seed 115.6 MHz, worst 104.3 MHz).
