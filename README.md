@@ -32,13 +32,17 @@ inputs changes.
 
 Other targets: `make unit-<unit>` and `make ooc-<unit>` for each unit (capture, ddc, calib, aligner,
 wsum, framer, sequencer, host, lib), `make lint`, `make synth`, `make pack`, `make sim-top CASE=<name>`,
-`make pnr` (full place and route on the committed seed, outside CI) and `make pnr-seeds`.
+`make sim-top-icarus`, `make pnr` (full place and route on the committed seed, outside CI) and
+`make pnr-seeds`. `make pnr` places with the static placer (`PNR_REGIONS=1` adds the region script) and
+routes the placed netlist with router2 in a second nextpnr call, then reports every clock, hold and the
+routed delay of every clock-domain crossing (scripts/pnr_report.py, scripts/cdc_report.py).
 
-A clean checkout with an empty HOME ran `.ci/run` in about 21 minutes on this machine, 12 of them
-in synthesis. `make ci` runs, in order: the pin and clock check against the interface document (with its mutation
-tests), the model's pytest suites (including the suites written from the specification), the library
-testbench, the planted-fault check, Verilator and Icarus lint of the whole design, every top-level case
-marked for CI against the model, and whole-design synthesis with `nextpnr-ecp5 --pack-only`.
+A clean checkout with an empty HOME ran `.ci/run` in 791 s on this machine (commit d7f3d05), about 9
+minutes of it in synthesis. `make ci` runs, in order: the pin and clock check against the interface
+document (with its mutation tests), the model's pytest suites (including the suites written from the
+specification), the library testbench, the planted-fault check, Verilator and Icarus lint of the whole
+design, every top-level case marked for CI against the model, and whole-design synthesis with
+`nextpnr-ecp5 --pack-only`.
 
 ## Status
 
@@ -57,66 +61,90 @@ history (the record names its commit or the working tree it was run on).
 | Calibrated pulse power, gain stepped 1 to 20 dB, every pulse | 0.009 dB (unit), 0.133 dB (whole chain) spread, bound 0.2 dB | runs/calib_gain.txt, runs/model-figures.md |
 | R3 commit with four pulses in flight, each line against its own configuration | 13 of 13 lines | runs/model-figures.md |
 | R8 channel 3 staggered 12,000 samples, tone results in their own trailers | every line | runs/model-figures.md |
-| Unit testbenches against the model, word for word | capture, DDC, calibration, aligner, sum, framer, host, sequencer, library | `make unit-<unit>` |
+| Unit testbenches against the model, word for word (rerun on commit 0992782) | capture, DDC, calibration, aligner, sum, framer, host, sequencer, library | `make unit-<unit>` |
 | Capture sample index over a full ADC clock period in 0.25 ns steps and all 12 training residues | same core index on all four channels | `make unit-capture-full` |
-| Top-level cases word for word against the model | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift (7 of 7) | `make sim-ci` |
-| Short four-state run (Icarus) of smoke to tick 8,000 | no unknown control output after reset | `make sim-top-icarus` |
+| Top-level cases word for word against the model (commit 0992782) | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift (7 of 7) | `make sim-ci` |
+| Short four-state run (Icarus) of smoke to tick 8,000 (commit 0992782) | no unknown control output after reset | `make sim-top-icarus` |
+| Units alone at the 160 MHz aim | DDC 162.7 / 171.7, calibration 169.8 / 165.5, aligner 166.9 / 172.2, sum 172.8 / 169.3, framer 162.4 / 167.6 MHz on seeds 1 / 2; capture 190 (adc_sclk) and 202 (core_clk) MHz | runs/unit-budget.md |
 | Region demand count before placement (R9) | every region at most 78% | runs/pnr-first.md |
+| Whole slice placed legally at full size (commit 0992782; not routed, see Open) | 64,879 LUT positions (77%), 60,231 flip-flops (72%), 332 LUT RAMs, 114 DP16KD, 114 MULT18X18D, 70 I/O, 7 DCCA; static placer, seeds 1 and 2 | runs/pnr-second.md |
 | Planted faults in the design and flow | 3 of 3 caught | tests/cases/planted_faults.tsv, `make plant` |
 | TMR netlist check of the sequencer | three copies kept; fails on a merged netlist | `make tmr-sequencer` |
+| Coefficient working sets repaired under scrub-rate maintenance reads (design review S7) | every copy and every misdirected load repaired within 40 ticks | `make unit-aligner` (tb_coef_scrub) |
 
 ### Open
 
-- Full place and route of the whole design has not completed. The first attempts (runs/pnr-first.md)
-  stopped in legalisation: the heap placer found no legal site for a flip-flop or carry cell after
-  10,000 attempts, with and without the control-copy regions, without control-set awareness and with a
-  lower density limit; the static placer was still legalising after 50 minutes, and simulated annealing
-  stalled in its initial placement. At 87% of the LUT positions and 80% of the flip-flops, with many distinct clock-enable
-  and reset sets, the packed design does not legalise; the remedy is the size reduction below, not a
-  placer setting. No Fmax, hold or routed-delay figure of the whole design exists yet.
+- The whole slice is placed but not routed (runs/pnr-second.md). The static placer gives a legal
+  placement at 77% of the LUT positions and 72% of the flip-flops on seeds 1 and 2 (commit 0992782,
+  1,056 and 1,071 s). router2 then stalls at about 40,000 overused wires on seed 2 and stops on an
+  unroutable arc on seed 1; the same held on the earlier netlists (55,000 to 64,000 overused wires after
+  eight iterations). The placement estimate of `core_clk` is 56.1 and 56.6 MHz against 120 MHz. So no
+  routed Fmax, hold or crossing figure of the whole design exists, `make pnr` fails in its reports, and
+  the done condition of a routed full-size design is not met. Moving the core reset to a global line
+  removed the most congested net and lowered the early overuse by about a fifth; the next steps we see
+  are spreading the registers around the DSP rows, splitting the sum's `even` tick, regions for the
+  control copies under the static placer, and cutting the control block toward its row.
 
 Known issues, each with its cause:
 
-- Whole-design size. After synthesis (CI run of this revision, 742 s) the slice takes 49,446 LUT4,
-  9,322 CCU2C, 263 DPR16X4, 114 DP16KD, 114 MULT18X18D and 67,164 flip-flops; packed, that is 73,294
-  LUT positions (87%) and 80% of the flip-flops, against an estimate of 49,000 LUTs.
-  The register file (both banks of every banked register in triplicated flip-flops) and the sequencer
-  (voting and reloading 1,119 state bits in each copy) take about 34,000 LUT positions between them;
-  runs/unit-budget.md lists every unit against its row.
-- Timing of units alone at the 160 MHz aim: the sequencer reaches 110 to 113 MHz (below the 120 MHz core
-  clock), the register file 130 to 131 MHz, calibration 137 to 148 MHz. DDC, aligner, sum, framer and
-  capture meet it. Records: runs/sequencer-synthesis.md, runs/regfile-timing.md,
-  runs/calib-unit-timing-figures.md.
+- Whole-design size. After synthesis (commit 0992782) the slice takes 42,671 LUT4, 8,397 CCU2C,
+  332 DPR16X4, 114 DP16KD, 114 MULT18X18D and 60,231 flip-flops; packed, 64,879 LUT positions (77%)
+  against an estimate of 49,000 LUTs. The first netlist took 73,294 (87%). The register file (both banks
+  of every banked register in triplicated flip-flops) and the sequencer still take about 29,700 LUT
+  positions between them against a row of 7,500; runs/unit-budget.md lists every unit against its row.
+- Timing of units alone at the 160 MHz aim: the sequencer reaches 104.3 to 115.6 MHz over four seeds
+  (below the 120 MHz core clock; its worst paths run through the vote of the copies and the 1PPS test of
+  the time counter), the register file 152.0 MHz. Records: runs/sequencer-synthesis.md,
+  runs/regfile-timing.md.
 - LUT rows missed: sequencer with register file (7,500 row) by about four times, host and telemetry
-  (1,200), calibration (by 35% a channel), aligner (by 22% a channel).
+  (1,200), calibration (by 17% a channel), aligner (by 13% a channel).
+- The heap placer did not legalise the slice at 80% (runs/pnr-second.md; it was not tried at 77%):
+  nextpnr keeps one reset and clock class per logic tile, and the registers around the DSP rows crowd
+  the same tiles. The static placer legalises it, but its placement estimate of `core_clk` is 46.7 to
+  56.6 MHz, and it places the three control copies in the top third of the die without the separate
+  regions the requirements ask for. The static placer with the region script was still legalising
+  after 63 minutes at 80%.
 - The PLL input is selected by a LUT, not a DCSC, because nextpnr has no route from a DCSC output to a
   PLL input. The jitter this adds to the PLL reference is not analysed.
 - The edge-clock pairing on the right side is mirrored from the plan (ADC 2 on bank 2 ECLK1 and CLKDIV1,
   ADC 3 on bank 3 ECLK0 and CLKDIV0). It relies on the order in which nextpnr promotes edge clocks,
   steered by zero-delay DELAYFs on the bank 3 link lanes; another nextpnr version may need a new check.
 - ECP5 primitive behaviour in the simulation models (IDDRX2F word slip, CLKDIVF ALIGNWD and reset,
-  DELAYF direction, PLL phase slew after an input step) is assumed from documentation, not measured.
-  The MARK_EDGE rule's constant includes clock insertion delays that only the routed design gives.
-- Clock-domain crossings are listed and synchronized in the unit sections, but their routed delays are
-  not bounded yet, because the whole design has not been routed. External interface budgets (ADC,
-  link ECLK-to-SCLK skew of +-1.0 ns, SPI, 1PPS skew of +-3 ns) use assumed figures.
+  DELAYF direction, PLL phase slew after an input step, DCCA) is assumed from documentation, not
+  measured. The MARK_EDGE rule's constant includes clock insertion delays that only the routed design
+  gives.
+- Clock-domain crossings are listed and synchronized in the unit sections. scripts/cdc_report.py bounds
+  each crossing's worst routed path by the shorter of its two clock periods, but it has run only on a
+  unit (the host block), because the whole design has not been routed. External interface budgets
+  (ADC, link ECLK-to-SCLK skew of +-1.0 ns, SPI, 1PPS skew of +-3 ns) use assumed figures.
 - Tables other than the NCO and tone NCO power up as zeros (half-band, fractional delay, replica,
   weights, PRI): the host must load them, and the top-level testbench preloads them by a backdoor.
 - Upset campaigns (each protected flip-flop and each bit of every protected RAM word upset once) are
-  not built; unit testbenches upset one flip-flop of each kind of protected state. The top-level
-  testbench does not implement the table, echo-buffer and register upset events of the scenario format.
-- Top-level fault cases outside CI (runs/top-fault-cases.md): stagger (R8) passes word for word.
-  ref_drop (R2, reference gone for 1 ms mid-line) fails at link word 1020: on each reference switch
-  the capture holds every channel for about 4 us, which flags samples the model does not flag (the
-  model has no such hold); with those two lines masked, headers, time tags, T0 and T1 of all 38 lines
-  match. The reference-lost flag is OR-ed at the framer input, so it lands one line late in both model
-  and RTL, against the sequencer section's rule. adc2_stop passes, but its compare mask hides the
-  trailer's lost mask; a run with T0 compared shows only channel 2's bit, as required. A channel held
-  for clock settling sets no trailer bit. phase_sweep runs a single phase, not the sweep its
-  description promises (four more phases from 0.75 to 8.0 ns passed by hand). Not run at the top level:
-  R4 twenty reloads with the 1PPS swept and an echo-buffer flip at the last sample. The long-drift case (tests/cases/drift_long.yaml, outside CI) fails at link word 12: a drift
-  that leaves a channel's MARK_EDGE band moves its samples by one index, and the moved sample carries no
-  flag. Following such a drift (the host rewriting MARK_EDGE and retraining) is not built.
+  not built; unit testbenches upset one flip-flop of each kind of protected state, and the sequencer
+  case flips ten bits of the slot table. The top-level testbench does not implement the table,
+  echo-buffer and register upset events of the scenario format.
+- The sequencer's slot table (design review S8) has no scrub walk: an upset entry stays in the LUT RAM
+  until its slot is allocated again (up to 8 PRIs, longer while the framer holds the slot), and a second
+  upset in the same word reaches the transmit gate and window with only sticky status bit 5 raised. The
+  write-back of corrected words and the dropping of an event with a double error are not built.
+- Working coefficient sets (DDC and aligner) and the DDC seed registers are three copies voted at the
+  output and repaired by their next load (32 or 19 ticks), not by voted feedback: a second upset of
+  the same bit in that time defeats the vote. An upset of a loader register (address, step, decoded
+  word) still loads one wrong word into all three copies until the tap's next load.
+- The top-level fault cases outside CI (runs/top-fault-cases.md) were not rerun after the size
+  reduction. As recorded there: stagger (R8) passes word for word. ref_drop (R2, reference gone for
+  1 ms mid-line) fails at link word 1020: on each reference switch the capture holds every channel for
+  about 4 us, which flags samples the model does not flag (the model has no such hold); with those two
+  lines masked, headers, time tags, T0 and T1 of all 38 lines match. The reference-lost flag is OR-ed at
+  the framer input, so it lands one line late in both model and RTL, against the sequencer section's
+  rule. adc2_stop passes, but its compare mask hides the trailer's lost mask; a run with T0 compared
+  shows only channel 2's bit, as required. A channel held for clock settling sets no trailer bit.
+  phase_sweep runs a single phase, not the sweep its description promises (four more phases from 0.75
+  to 8.0 ns passed by hand). Not run at the top level: R4 twenty reloads with the 1PPS swept and an
+  echo-buffer flip at the last sample. The long-drift case (tests/cases/drift_long.yaml, outside CI)
+  fails at link word 12: a drift that leaves a channel's MARK_EDGE band moves its samples by one index,
+  and the moved sample carries no flag. Following such a drift (the host rewriting MARK_EDGE and
+  retraining) is not built.
 - Line coverage, the smoke test on the synthesized netlist, full-length Verilator runs and seeds other
   than the committed one are not run. The second, commandable replica is not started.
 - Weaknesses found along the way: the holdover counter correction uses the last measured drift without
@@ -124,13 +152,20 @@ Known issues, each with its cause:
   a commit must be requested about 310 us ahead because the check runs twice; a line's pulse count is
   rebuilt from its low byte, so a line must leave within 255 pulses; the framer's trailer time-out
   (1,024 cycles) can hold a slot longer than the sequencer's slot rule assumes; three or more bit errors
-  in a SECDED word can be miscorrected; some loader and seed registers in the DDC and aligner are not
-  triplicated and can hold a wrong coefficient or seed for up to 128 ticks after an upset; the outcome
-  of a scrub write-back meeting a datapath read of the same word is not stated for the replica, tone,
-  weight and PRI tables; what a core reset does to the sequencer's slots and TRM outputs is not stated;
-  the sum's line-take pipeline (including the register that ignores the two ticks after a take) is
-  not triplicated, so an upset there can skip one line; the interface document does not say what a
-  frame shorter than 72 bits shifts out.
+  in a SECDED word can be miscorrected; the outcome of a scrub write-back meeting a datapath read of the
+  same word is not stated for the replica, tone, weight and PRI tables; what a core reset does to the
+  sequencer's slots and TRM outputs is not stated; the sum's line-take pipeline (including the register
+  that ignores the two ticks after a take) is not triplicated, so an upset there can skip one line; the
+  interface document does not say what a frame shorter than 72 bits shifts out.
+- Weaknesses of the size reduction: the aligner and sum assume the tick advances by one every cycle, so
+  after a host time load that changes the tick's parity a transient of a few samples differs from the
+  earlier RTL (the model was not checked against such a load); calibration results after an illegal
+  replacement of a descriptor more than 64 samples ahead are meaningless, as before, but different; the
+  DDC adder tree relies on keeping bit 0 of one level out of the carry chain, which a later yosys may
+  undo; the narrowed commit-check widths rest on a hand bound that the random stimulus does not reach;
+  the side-by-side comparisons of old and new RTL apply no upsets in the sequencer's case; the
+  scrubber's port time-out is not exercised by any test; the FCO field of LANE_TRIM (4 x 8 live bits)
+  is unused by the datapath and could be narrowed like TONE_REF.
 - Also open: the sequencer's unit testbench does not cover a change-over refusal that depends on
   pulse j's banks (an equivalence run found this gap); the scrub period assumes every table answers three
   ticks after a request; an FTW change is safe only because a commit follows the last bank write by at
@@ -139,4 +174,3 @@ Known issues, each with its cause:
   triplicated.
 - Not addressed: the rule that a port on a divided clock gets that clock or its phase at the boundary.
   The IR-drop note of the requirements concerns power-grid design, which this FPGA design does not do.
-
