@@ -37,8 +37,8 @@ wsum, framer, sequencer, host, lib), `make lint`, `make synth`, `make pack`, `ma
 routes the placed netlist with router2 in a second nextpnr call, then reports every clock, hold and the
 routed delay of every clock-domain crossing (scripts/pnr_report.py, scripts/cdc_report.py).
 
-A clean checkout with an empty HOME ran `.ci/run` in 791 s on this machine (commit d7f3d05), about 9
-minutes of it in synthesis. `make ci` runs, in order: the pin and clock check against the interface
+A clean checkout with an empty HOME ran `.ci/run` in 755 s on this machine (commit e7dff47), 498 s of
+it in synthesis. `make ci` runs, in order: the pin and clock check against the interface
 document (with its mutation tests), the model's pytest suites (including the suites written from the
 specification), the library testbench, the planted-fault check, Verilator and Icarus lint of the whole
 design, every top-level case marked for CI against the model, and whole-design synthesis with
@@ -67,7 +67,7 @@ history (the record names its commit or the working tree it was run on).
 | Short four-state run (Icarus) of smoke to tick 8,000 (commit 0992782) | no unknown control output after reset | `make sim-top-icarus` |
 | Units alone at the 160 MHz aim | DDC 162.7 / 171.7, calibration 169.8 / 165.5, aligner 166.9 / 172.2, sum 172.8 / 169.3, framer 162.4 / 167.6 MHz on seeds 1 / 2; capture 190 (adc_sclk) and 202 (core_clk) MHz | runs/unit-budget.md |
 | Region demand count before placement (R9) | every region at most 78% | runs/pnr-first.md |
-| Whole slice placed legally at full size (commit 0992782; not routed, see Open) | 64,879 LUT positions (77%), 60,231 flip-flops (72%), 332 LUT RAMs, 114 DP16KD, 114 MULT18X18D, 70 I/O, 7 DCCA; static placer, seeds 1 and 2 | runs/pnr-second.md |
+| Whole slice placed legally at full size (not routed, see Open) | 64,879 LUT positions (77%) and 60,231 flip-flops (72%) on commit 0992782, static placer, seeds 1 and 2; 67,837 (81%) and 60,231 on commit e7dff47, static placer seed 1 and heap placer seeds 1 and 2; 332 LUT RAMs, 114 DP16KD, 114 MULT18X18D, 70 I/O, 7 DCCA | runs/pnr-second.md |
 | Planted faults in the design and flow | 3 of 3 caught | tests/cases/planted_faults.tsv, `make plant` |
 | TMR netlist check of the sequencer | three copies kept; fails on a merged netlist | `make tmr-sequencer` |
 | Coefficient working sets repaired under scrub-rate maintenance reads (design review S7) | every copy and every misdirected load repaired within 40 ticks | `make unit-aligner` (tb_coef_scrub) |
@@ -75,21 +75,23 @@ history (the record names its commit or the working tree it was run on).
 ### Open
 
 - The whole slice is placed but not routed (runs/pnr-second.md). The static placer gives a legal
-  placement at 77% of the LUT positions and 72% of the flip-flops on seeds 1 and 2 (commit 0992782,
-  1,056 and 1,071 s). router2 then stalls at about 40,000 overused wires on seed 2 and stops on an
-  unroutable arc on seed 1; the same held on the earlier netlists (55,000 to 64,000 overused wires after
-  eight iterations). The placement estimate of `core_clk` is 56.1 and 56.6 MHz against 120 MHz. So no
-  routed Fmax, hold or crossing figure of the whole design exists, `make pnr` fails in its reports, and
-  the done condition of a routed full-size design is not met. Moving the core reset to a global line
-  removed the most congested net and lowered the early overuse by about a fifth; the next steps we see
-  are spreading the registers around the DSP rows, splitting the sum's `even` tick, regions for the
-  control copies under the static placer, and cutting the control block toward its row.
+  placement at 77% of the LUT positions (commit 0992782, seeds 1 and 2) and at 81% (commit e7dff47,
+  seed 1), and the heap placer at 81% on seeds 1 and 2 once the synchronous clears are LUT logic. router2
+  does not converge on any of them: with its alternate weights about 35,000 wires are still overused
+  after 24 iterations (0992782, seed 2), and with its default weights the overuse turns back up after
+  six to eight iterations. The placement estimate of `core_clk` is 50.0 to 56.6 MHz against 120 MHz.
+  So no routed Fmax, hold or crossing figure of the whole design exists, `make pnr` fails in its
+  reports, and the done condition of a routed full-size design is not met. Moving the core reset to a
+  global line removed the most congested net; the next steps we see are finding the core_clk path of
+  about 18 ns in the placed design, spreading the registers around the DSP rows, splitting the sum's
+  `even` tick, regions for the control copies, and cutting the control block toward its row.
 
 Known issues, each with its cause:
 
-- Whole-design size. After synthesis (commit 0992782) the slice takes 42,671 LUT4, 8,397 CCU2C,
-  332 DPR16X4, 114 DP16KD, 114 MULT18X18D and 60,231 flip-flops; packed, 64,879 LUT positions (77%)
-  against an estimate of 49,000 LUTs. The first netlist took 73,294 (87%). The register file (both banks
+- Whole-design size. After synthesis (commit e7dff47) the slice takes 45,609 LUT4, 8,405 CCU2C,
+  332 DPR16X4, 114 DP16KD, 114 MULT18X18D and 60,231 flip-flops; packed, 67,837 LUT positions (81%)
+  against an estimate of 49,000 LUTs. Mapping the synchronous clears into LUTs, so that the heap placer
+  can legalise, costs 2,938 LUT4 of that; commit 0992782 packed to 64,879 (77%). The first netlist took 73,294 (87%). The register file (both banks
   of every banked register in triplicated flip-flops) and the sequencer still take about 29,700 LUT
   positions between them against a row of 7,500; runs/unit-budget.md lists every unit against its row.
 - Timing of units alone at the 160 MHz aim: the sequencer reaches 104.3 to 115.6 MHz over four seeds
@@ -98,12 +100,15 @@ Known issues, each with its cause:
   runs/regfile-timing.md.
 - LUT rows missed: sequencer with register file (7,500 row) by about four times, host and telemetry
   (1,200), calibration (by 17% a channel), aligner (by 13% a channel).
-- The heap placer did not legalise the slice at 80% (runs/pnr-second.md; it was not tried at 77%):
-  nextpnr keeps one reset and clock class per logic tile, and the registers around the DSP rows crowd
-  the same tiles. The static placer legalises it, but its placement estimate of `core_clk` is 46.7 to
-  56.6 MHz, and it places the three control copies in the top third of the die without the separate
-  regions the requirements ask for. The static placer with the region script was still legalising
-  after 63 minutes at 80%.
+- Placement (runs/pnr-second.md). nextpnr keeps one reset and clock class per logic tile, and about
+  140 small classes of synchronous clears had no legal tiles, so the heap placer failed at 80% and at
+  77%. With the clears mapped into LUTs (commit e7dff47, 81%) the heap placer places seeds 1 and 2
+  (1,991 and 1,831 s); `make pnr` still uses the static placer, which was the first to succeed. The
+  static placer
+  legalises every netlist from 80% down, but its placement estimate of `core_clk` is 46.7 to 56.6 MHz,
+  and it places the three control copies in the top third of the die without the separate regions the
+  requirements ask for. The static placer with the region script was still legalising after 63 minutes
+  at 80%.
 - The PLL input is selected by a LUT, not a DCSC, because nextpnr has no route from a DCSC output to a
   PLL input. The jitter this adds to the PLL reference is not analysed.
 - The edge-clock pairing on the right side is mirrored from the plan (ADC 2 on bank 2 ECLK1 and CLKDIV1,

@@ -28,6 +28,7 @@ runs/sequencer-synthesis.md). The whole slice after `make synth` and packing:
 | tree of 57f8d1f (DDC, calibration, aligner, sum, register file, sequencer trim) | 45,699 | 8,405 | 263 | 61,833 | 67,485 (80%) | 73% |
 | 63c7828 (slot table) | 42,849 | 8,397 | 332 | 60,231 | 65,057 (77%) | 72% |
 | 0992782 (global core reset) | 42,671 | 8,397 | 332 | 60,231 | 64,879 (77%) | 72% |
+| e7dff47 (synchronous clears in LUTs) | 45,609 | 8,405 | 332 | 60,231 | 67,837 (81%) | 72% |
 
 Synthesis options did not help: `-noabc9` gave 49,497 LUT4 and dropping `-nowidelut` gave 50,260 LUT4
 plus 4,310 PFUMX on the first netlist.
@@ -44,8 +45,10 @@ plus 4,310 PFUMX on the first netlist.
 | 57f8d1f tree (80%) | static, seed 1 | legalised in about 15 min; router1 then left 292,350 of 302,360 arcs after 1,050 s, stopped | |
 | 57f8d1f tree (80%) | static, regions, seed 1 | still in strict legalisation after 63 min, stopped | |
 | 63c7828 (77%) | static, seeds 1 and 2 | legal placement | 24 and 21 min |
-| 0992782 (77%, global core reset) | heap, seeds 1 and 2 | no legal site for a flip-flop of `u_chan0.u_align.fir.a_q` | 140 and 132 s |
 | 0992782 (77%, global core reset) | static, seeds 1 and 2 | legal placement | 1,056 and 1,071 s |
+| 0992782 (77%, global core reset) | heap, seeds 1 and 2 | no legal site for a flip-flop of `u_chan0.u_align.fir.a_q` | 140 and 132 s |
+| e7dff47 (81%, no synchronous-clear classes) | heap, seeds 1 and 2 | legal placement | 1,991 and 1,831 s |
+| e7dff47 (81%) | static, seed 1 | legal placement | 1,164 s |
 
 ```
 ERROR: Unable to find legal placement for cell 'u_chan1.u_align.fir.a_q_TRELLIS_FF_Q_8' of type 'TRELLIS_FF' after 10001 attempts
@@ -84,8 +87,28 @@ constant-one net 726, and the LUT-inverted reset of each sequencer copy about 35
 reached 16,600 flip-flops over fabric routing, and each kept sequencer module made its own inverted
 reset. Commit 0992782 puts the core reset through a DCCA, which nextpnr promotes to a global line
 (`promoting clock net core_rst to global network`), and gives the sequencer the same active-high reset.
-That shortened the placed wire length (about 830,000 against 875,000 to 930,000) and lowered the
+That shortened the wire length after refinement (about 830,000 against 875,000 to 930,000) and lowered the
 overuse of the first iterations by about a fifth, but router2 stalls near 40,000 overused wires.
+
+## Synchronous clears
+
+Every heap failure on 0992782 named a flip-flop of `u_chan0.u_align.fir.a_q`, whose clear maps onto
+LSR. Commit e7dff47 repeats the flip-flop mapping step of `synth_ecp5` in mk/top.mk without the
+synchronous-reset cells, so the clears become LUT logic and the flip-flops join the no-reset class.
+The slice grows by 2,938 LUT4 (67,837 LUT positions, 81%), but the heap placer now legalises every
+iteration of its analytical loop and finishes on both seeds. The placement estimates of `core_clk` are 51.4 and 50.0 MHz after the heap placer and
+54.9 MHz after the static placer; `adc_sclk` of the four channels reaches 150.9 to 194.6 MHz after the
+heap placer and 101.6 to 151.0 MHz after the static placer.
+
+| Netlist | Router | Result |
+|---|---|---|
+| 0992782, static seed 2 | router2, alternate weights | 64,886 overused wires (iteration 1), 35,467 (17), 35,154 (24); stopped |
+| 0992782, static seed 2 | router2 | 40,057 (7), 51,590 (11), 65,443 (14); diverging, stopped |
+| e7dff47, static seed 1 | router2, alternate weights | 67,413 (1), 54,153 (3), 44,855 (8); stopped |
+| e7dff47, heap seeds 1 and 2 | router2, alternate weights | 82,019 (1); stopped when the session's runs ended |
+
+The alternate weights of router2 keep reducing the overuse where the default weights turn back, but
+slowly: about 35,000 overused wires remain after 24 iterations.
 
 The whole slice is therefore placed but not routed. No routed Fmax, hold or crossing figure exists, and
 `make pnr` fails in its reports. What we see as the next steps: spread the datapath of each channel
