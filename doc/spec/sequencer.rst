@@ -250,7 +250,7 @@ that covers the 31-tick decimator span.
      - the step into pulse K has not begun when the check ends
 
 Values marked (1) belong to the pulse after pulse 0, TX_LEN_j to pulse j. The lead rule adds 8
-samples to the 256 of the contract, because a descriptor appears up to 4 samples after the end
+samples to the 256 of the event interface (descriptors shown 256 samples ahead), because a descriptor appears up to 4 samples after the end
 of the previous event of its channel (see Events and lines), and keeps 4 more as margin. The
 slot rule counts 512 samples of allocation lead, LAT_ALIGN / 2 = 2176 samples to the sum output
 and 128 samples for the trailer and the framer backlog. The 128 samples are an assumption about
@@ -417,8 +417,8 @@ Departures and additions
 * ``RANGE_DELAY`` is 20 bits, as in the register map.
 * ``check_off`` has no register yet. ``sched_run`` is the RUN bit of CTRL.
 * ``cm_entry`` carries the start position, and the offset of the change is in ``status``.
-* The lead rule of the commit check asks for 264 samples, 8 more than the contract's 256,
-  to cover the descriptor pipelines. A configuration within those 8 samples of the contract's
-  limit is refused with reason 6.
+* The lead rule of the commit check asks for 264 samples, 8 more than the 256 of the event
+  interface, to cover the descriptor pipelines. A configuration within those 8 samples of the
+  256-sample limit is refused with reason 6.
 * ``cm_ack`` comes after two check passes, and descriptors reach the ports some ticks after
   a pointer moves (see Events and lines). Pulses are allocated 1021 ticks before T_k.
