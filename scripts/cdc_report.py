@@ -5,23 +5,10 @@ import json
 import sys
 from pathlib import Path
 
-# Clock periods in ns (doc/interface.rst, Clocks). A net name is matched by the first key it contains.
-PERIOD = {
-    "adc_eclk": 1000.0 / 240.0,
-    "link_eclk": 1000.0 / 240.0,
-    "adc_sclk": 1000.0 / 120.0,
-    "core_clk": 1000.0 / 120.0,
-    "ctrl_clk": 1000.0 / 50.0,
-}
+from pnr_report import REQUIRED, clock_kind
 
-
-def clock_of(edge_name):
-    """'posedge u_clk.core_clk' -> 'core_clk'; None when no known clock matches."""
-    net = edge_name.split(" ", 1)[-1]
-    for kind in PERIOD:
-        if kind in net:
-            return kind
-    return None
+# Clock periods in ns, from the required frequencies that pnr_report.py checks.
+PERIOD = {kind: 1000.0 / mhz for kind, mhz in REQUIRED.items()}
 
 
 def check(report):
@@ -36,7 +23,7 @@ def check(report):
             continue
         if source == sink:
             continue
-        kinds = clock_of(source), clock_of(sink)
+        kinds = clock_kind(source), clock_kind(sink)
         if None in kinds:
             errors.append(f"unknown clock in crossing {source} -> {sink}")
             continue
