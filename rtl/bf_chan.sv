@@ -207,9 +207,9 @@ module bf_chan #(
   // FRAMER FAULT LEVELS
   // The framer ORs these over the positions of a line at its input. A loss is moved there by
   // LAT_ALIGN, and an FCO-flagged sample n of a window to the tick where its composite position
-  // 2 (n / 2 + INT_DELAY) + LAT_ALIGN + 8 arrives. Each keeps the next change in a two-entry queue,
+  // 2 (n / 2 + INT_DELAY) + LAT_ALIGN + 12 arrives. Each keeps the next change in a two-entry queue,
   // because losses and FCO errors are far apart.
-  localparam int SUM_LATENCY = 8;
+  localparam int SUM_LATENCY = 12;
 
   logic        lost_q, fco_q;
   logic [1:0]  pend_valid;

@@ -49,7 +49,7 @@ module framer #(
   input  logic [3:0][31:0]      tr_data,
   input  logic [3:0][7:0]       fl_set,
   input  logic [3:0][2:0]       fl_slot,
-  // fault levels or pulses, OR-ed into the line open at the input
+  // fault levels or pulses, OR-ed into the line open at the input (the first two after LEVEL_DELAY)
   input  logic                  ref_lost,
   input  logic                  time_unconf,
   input  logic                  ecc_double,
@@ -123,6 +123,61 @@ module framer #(
   logic              take;
 
   // ---------------------------------------------------------------
+  // REFERENCE AND TIME LEVELS
+  // ---------------------------------------------------------------
+  // Composite position u reaches the input registers LEVEL_DELAY cycles after tick 2u, so
+  // ref_lost and time_unconf are delayed by as much to flag each line for its own time span. A
+  // third change within the delay is merged so that the level stays high longer, never shorter.
+  localparam int LEVEL_DELAY = bf_pkg::LAT_ALIGN + 12;   // sum output in tick 2u + LAT_ALIGN + 12
+
+  logic [12:0] level_clock;
+  logic [1:0]  level_now, level_late;
+
+  assign level_now = {time_unconf, ref_lost};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      level_clock <= '0;
+    else
+      level_clock <= level_clock + 13'd1;
+
+  for (genvar b = 0; b < 2; b++) begin : g_level
+    logic [1:0]       pend;
+    logic [1:0][12:0] due;
+    logic             tail, change, pop;
+    logic [12:0]      due_new;
+
+    assign tail    = (pend == 2'd1) ? !level_late[b] : level_late[b];
+    assign change  = level_now[b] != tail;
+    assign pop     = pend != 2'd0 && level_clock == due[0];
+    assign due_new = level_clock + 13'(LEVEL_DELAY - 1);
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        level_late[b] <= 1'b0;
+        pend          <= '0;
+        due           <= '0;
+      end else begin
+        if (pop)
+          level_late[b] <= !level_late[b];
+
+        if (pop) begin
+          due[0] <= (change && pend == 2'd1) ? due_new : due[1];
+          due[1] <= due_new;
+          pend   <= change ? pend : pend - 2'd1;
+        end else if (change && pend != 2'd2) begin
+          due[pend[0]] <= due_new;
+          pend         <= pend + 2'd1;
+        end else if (change) begin
+          // rise after a pending fall: drop the fall; fall after a pending rise: keep only this fall
+          if (!level_now[b])
+            due[0] <= due_new;
+          pend <= 2'd1;
+        end
+      end
+  end
+
+  // ---------------------------------------------------------------
   // INPUT REGISTERS
   // ---------------------------------------------------------------
   logic        in_valid, in_first, in_last;
@@ -140,7 +195,7 @@ module framer #(
       fl_set_r  <= '0;
     end else begin
       in_valid  <= s_valid;
-      in_global <= {chan_fifo, chan_fco, chan_lost, ecc_double, time_unconf, ref_lost};
+      in_global <= {chan_fifo, chan_fco, chan_lost, ecc_double, level_late};
       fl_set_r  <= fl_set;
     end
 

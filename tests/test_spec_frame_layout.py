@@ -17,13 +17,13 @@ def result_data(c, w):
     return (c << 28) | (w << 20) | 0xABC
 
 
-def one_line(flags=(), levels=()):
+def one_line(flags=(), levels=(), first_cycle=120):
     results = []
     for c in (0, 1, 2):
         for w in range(7):
             results.append((40 + 8 * w + c, c, w, result_data(c, w)))
     line = framer.Line(slot=5, u_start=U_START, count=COUNT, banks=BANKS, pri_index=37, pri=0x1ABCD,
-                       samples=[tuple(int(v) for v in s) for s in SAMPLES], first_cycle=120,
+                       samples=[tuple(int(v) for v in s) for s in SAMPLES], first_cycle=first_cycle,
                        results=results, flags=list(flags))
     words = framer.simulate(framer.build_schedule([line], PARAMS, levels))
     return words
@@ -136,8 +136,15 @@ def test_channel_result_words_sit_at_t3_plus_7c_plus_w_and_disabled_channels_rea
 def test_fault_levels_reach_t0_masks_and_t1_bits():
     reference, time, ecc = 0b1, 0b10, 0b100
     lost, fco, fifo = 0b1000 << 3, 0b0110 << 7, 0b0001 << 11
-    words = one_line(levels=[(121, reference | time | ecc | lost | fco | fifo), (140, 0)])
+    first = 120 + framer.LEVEL_DELAY
+    words = one_line(first_cycle=first, levels=[(121, reference | time), (140, 0),
+                                                (first + 1, ecc | lost | fco | fifo), (first + 20, 0)])
     t = [payload(w) for w in words[-31:]]
     assert (t[0] >> 12) & 0xF == 0b1000
     assert (t[0] >> 8) & 0xF == 0b0110
     assert t[1] & 0x1F == 0b11011
+
+
+def test_reference_and_time_levels_count_at_the_tick_of_each_position_not_at_its_arrival():
+    words = one_line(levels=[(121, 0b11), (140, 0)])
+    assert payload(words[-30]) & 0b11 == 0

@@ -349,7 +349,12 @@ cycles. All of it runs in that ``adc_sclk`` domain, reset only by ``rst_n``.
   480 cycles (4 us). When the offset reads zero on two edges in a row, and 4 us have passed
   since the last step, the select switches back at count 8.
 * ``clk_unsettled`` is high for 4 us after each switch and during the whole walk. It holds all
-  channels stopped, and they restart on the mark once it drops.
+  channels stopped, and they retrain and restart on the mark once it drops. We stop them because
+  each switch steps the PLL input by up to one ADC period, which moves ``core_clk`` against every
+  ADC clock by up to one sample while the PLL slews, and a running FIFO would slip by a word.
+  From the switch until a channel gives good words again its samples are zero with ``x_ok`` low, so
+  they carry the sample flag like those of a lost clock. The hold sets no T0 lost bit, so in a
+  line that starts after the reference is back the sample flags are its only sign.
 
 The bound on the ``core_clk`` period follows from these rules. Every phase step at a PLL input
 is at most one ADC period (8.333 ns), and steps are at least 4 us apart. The PLL model works a

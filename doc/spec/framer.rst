@@ -80,6 +80,21 @@ framer input, and a pulse counts if it falls in that interval. They give T0 lost
 0, 1, 3 and 4. The blank events (``fl_set`` bit 5) of all four channels are counted over the same
 interval, whatever slot they name, since the sum reports them with the line's own positions.
 
+The channel levels arrive already moved to the positions they concern. ``ref_lost`` and
+``time_unconf`` come straight from the sequencer, so the framer delays them by
+``LEVEL_DELAY`` = ``LAT_ALIGN`` + 12 = 4,180 cycles, the time from tick 2u to the arrival of
+composite position u. T1 bit 0 (bit 1) of a line is therefore set when ``ref_lost``
+(``time_unconf``) was high in a cycle from tick 2 U_start to tick 2 U_end - 2, the time span of the
+line, and otherwise clear unless the merge below has stretched the level. A channel with a delay D_c took its samples 2 D_c ticks before their positions, so its part of
+a line can hold up to 2 D_c ticks of samples from before the span.
+
+Each of the two levels keeps its next two changes with the cycle they are due. ``time_unconf``
+falls only at a 1PPS, and ``ref_lost`` changes twice for each dropout of the reference, so two
+entries hold every change in flight unless the reference drops out twice within 35 us. A third
+change within the delay is merged so that the level stays high longer, never shorter: a rise drops
+the pending fall, and a fall replaces both pending changes. A framer reset clears the queues, so a
+change within 4,180 cycles before the reset is lost.
+
 Every other ``fl_set`` bit is OR-ed into the slot named by its channel's ``fl_slot`` at any time until
 the slot's last trailer word is read. The bits are those the calibration drives, plus two for the
 aligner's per-sample flags:
@@ -176,7 +191,8 @@ the file under its mask. The run covers:
 - lines of 1, 2, 3, 7, 64, 500 and 31 positions at the minimum gap, alternating WINDOW banks, with
   results written for disabled channels too;
 - results written back to back on every enabled channel at once;
-- one line with every flag, 95 blank events over three channels, and lines with each fault level;
+- one line with every flag, 95 blank events over three channels, and lines with each fault level
+  (the reference and time levels reach a line 4,180 cycles after they are given);
 - a descriptor that arrives 60 cycles after the line's first sample;
 - a line whose channel 2 results arrive 300 cycles after its last position;
 - fourteen lines of 1,000 positions whose channel 3 never reports, which time out and overflow the
@@ -197,10 +213,10 @@ figure is nextpnr's LUT4 count before packing, which includes carry cells and LU
 ==============  ========  ========
 Resource        Framer    Row
 ==============  ========  ========
-LUT4            2,004     2,200
-Flip-flops      1,343
+LUT4            2,106     2,200
+Flip-flops      1,414
 EBR             16        16
-Fmax (MHz)      162.4     160
+Fmax (MHz)      165.6     160
 ==============  ========  ========
 
 ``link_phy`` needs pads and is checked only in the top-level build.

@@ -157,9 +157,42 @@ is.
   pulse count, host errors and the ``CAL_*`` results of the last window) are masked.
 * The ``atten`` field of the TRM pins outside the channel's windows, because the sequencer loads it
   when it presents the window's event, at a time no requirement fixes.
-* A line that meets a lost ADC clock or an ADC-domain reset (64 ticks around the loss, and from the
-  return until 4,000 ticks later, for the retraining) is compared on its header and on the trailer
-  words of untouched channels only.
+* Words that depend on fault timing the model does not follow. Around a clock stop, an ADC-domain
+  reset, an FCO error and each reference switch, the capture section bounds which samples are lost
+  but not exactly where a restart ends. The model therefore runs the channels, the sum and the
+  framer twice, with the fewest and with the most samples flagged (table below), and leaves out
+  every sample word and every trailer result word that differs between the two runs. In T0 and T1
+  only the differing bits are left out, because each of these flags can only be raised by more
+  flagged samples, and a channel's tone-low bit is left out with its result words. A header word,
+  a word count or a word type that differs makes the scenario an error, as does a readout value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Fewest samples flagged
+     - Most samples flagged
+   * - clock stop from F to R
+     - F to R, lost level from F + 64 to R
+     - F - 8 to R + 4,096, lost level from F to R + 4,096
+   * - ADC-domain reset from F to R
+     - F to R, no lost level
+     - F - 8 to R + 4,096, lost level from F to R + 4,096
+   * - FCO error at sample n
+     - n
+     - n to n + 4,096
+   * - switch to holdover, S = last reference edge + 32
+     - every channel from S + 8 to S + 480
+     - every channel from S - 8 to S + 480 + 4,096
+   * - switch back, S = first returning edge + 196
+     - every channel from S + 8 to S + 480
+     - every channel from S - 8 to S + W + 480 + 4,096, W = 36 (8 x 480 if ADC 2 drifts)
+
+The lost levels are moved by ``LAT_ALIGN`` to the framer input. The switch ticks come from the
+holdover rules of the capture section: two periods without an edge and the next divider count 8
+after a loss, and after the return sixteen good periods before the walk, two aligned edges and
+480 cycles of settling after the switch back. A reference loss shorter than 100 ticks, or one
+during a clock stop of ADC 2, is refused.
 
 Decisions and stand-ins
 -----------------------
@@ -167,12 +200,13 @@ Decisions and stand-ins
 * ``TONE_REF_I`` and ``TONE_REF_Q`` reach the calibration unit as ``{I[15:0], Q[15:0]}``.
 * The correction of a line reaches the aligner 128 ticks after the last tone sample, and the replica
   trailer words reach the framer 40 ticks after the transmit gate ends. Only their order matters.
-* The framer's level inputs: reference lost and time unconfirmed come from the sequencer, the lost bit
-  of a channel is high from the loss to the return shifted by ``LAT_ALIGN``, and the FCO bit of a channel
-  is high for the two ticks in which the flagged sample's composite position reaches the framer, so it
-  lands in that sample's own line. The aligner raises ``F_PARITY`` and ``F_BLANK`` per sample.
-* Capture stand-in: samples inside a clock stop or ADC reset are zero and flagged, and a sample with an
-  FCO error is flagged. Any DDC output whose span holds a flagged input is flagged.
+* The framer's level inputs: reference lost and time unconfirmed come from the sequencer as they are,
+  and the framer model delays them as the RTL does. The lost bit of a channel follows the bounds
+  above, and the FCO bit of a channel is high for the two ticks in which the flagged sample's
+  composite position reaches the framer (tick 2u + ``LAT_ALIGN`` + 12), so it lands in that sample's
+  own line. The aligner raises ``F_PARITY`` and ``F_BLANK`` per sample.
+* Capture stand-in: the flagged samples of the bounds above are zero, and any DDC output whose span
+  holds a flagged input is flagged.
 * Weighted-sum stand-in: weights at 2^14 = 1.0, index ``min((u - U_start) >> WEIGHT_STEP, 1023)``,
   complex products summed at full width, then rounded by ``2^(13 + SUM_SHIFT)`` and saturated to 16
   bits.
@@ -249,6 +283,14 @@ Cases
    * - ``stagger``
      - no
      - channel 3 12,000 samples after channel 0, gain stepped every pulse
+   * - ``ref_drop``
+     - no
+     - the reference stops for 1 ms from inside pulse 2's windows, so lines 2 to 32 carry T1 bit 0,
+       and the samples held for clock settling after each switch carry the sample flag
+   * - ``adc2_stop``
+     - no
+     - ADC 2's clock stops for 100 ticks inside pulse 2's windows; that line alone has lost = 0x4, and
+       its samples before the stop and while the clock is stopped are compared
    * - ``phase_sweep``
      - no
      - one point of the ADC phase sweep, with chirps as markers

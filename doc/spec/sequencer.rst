@@ -149,9 +149,10 @@ deasserted. Every 1PPS latch taken during the outage is compared with the expect
 the difference is kept as the drift. When the reference returns, the counter is stepped back by
 the last drift on the next mark. The remaining error is at most the drift gathered since that
 1PPS. The counter stays unconfirmed until the next 1PPS with the reference present sets it to
-the expected value. ``ref_lost`` and ``time_unconf`` are levels, and the framer ORs them over the
-samples of each line into trailer word T1 (bits 0 and 1), so every line that holds a sample
-taken before the counter is confirmed again is flagged.
+the expected value. ``ref_lost`` and ``time_unconf`` are levels. The framer takes them at the tick
+of each composite position of a line, from the time tag to the last position, and ORs them into
+trailer word T1 (bits 0 and 1). So every line whose time span meets the outage carries bit 0, and
+every line whose time span meets the time until the counter is confirmed again carries bit 1.
 
 The schedule is kept in counter time, so a step of the counter moves the pulses that follow it.
 A line in flight during a step has its gates shortened or lengthened by the step and is always

@@ -7,11 +7,15 @@ as Python ints.
 
 from dataclasses import dataclass, field
 
+from .aligner import LAT_ALIGN
+
 HDR_WORDS = 12
 TRL_WORDS = 31
 DEPTH = 4096
 TIMEOUT = 1024
 FULL_MASK = (1 << 40) - 1
+LEVEL_DELAY = LAT_ALIGN + 12     # tick 2u to composite position u at the framer ports
+DUE_SLOTS = 2                    # pending changes each delayed level keeps
 
 TYPE_IDLE, TYPE_HEADER, TYPE_SAMPLE, TYPE_TRAILER = 0, 1, 2, 3
 
@@ -116,6 +120,59 @@ def build_schedule(lines, params, levels=(), tick0=0, tail=400):
     return sched
 
 
+def delay_levels(levels, delay=LEVEL_DELAY):
+    """Move the reference-lost and time-unconfirmed bits of the level changes on by delay cycles.
+
+    Each bit keeps at most two pending changes, as the RTL does. A further change within the delay
+    drops a pending fall (for a rise) or every pending change (for a fall), so the delayed level
+    stays high at least as long as the input was.
+    """
+    return _merge_levels(levels, _delayed_changes(levels, delay))
+
+
+def _delayed_changes(levels, delay):
+    """Visible (cycle, bit, value) changes of the two delayed bits, by stepping the queue."""
+    out = []
+    final = sorted(dict(sorted(levels)).items())     # the last value given for a cycle holds
+    for bit in range(2):
+        late = 0
+        pending = []
+        for cycle, value in final:
+            level = (value >> bit) & 1
+            while pending and pending[0] <= cycle:
+                late ^= 1
+                out.append((pending.pop(0), bit, late))
+            tail = late ^ (len(pending) & 1)
+            if level == tail:
+                continue
+            due = cycle + delay
+            if len(pending) < DUE_SLOTS or pending[0] == cycle + 1:
+                pending.append(due)
+            elif level:
+                pending = pending[:1]
+            else:
+                pending = [due]
+        while pending:
+            late ^= 1
+            out.append((pending.pop(0), bit, late))
+    return out
+
+
+def _merge_levels(levels, delayed):
+    """Level list with bits 1:0 taken from the delayed changes and the other bits as given."""
+    events = {}
+    for cycle, value in levels:
+        events.setdefault(cycle, {})["rest"] = value & ~3
+    for cycle, bit, value in delayed:
+        events.setdefault(cycle, {})[bit] = value
+    state = {"rest": 0, 0: 0, 1: 0}
+    out = []
+    for cycle in sorted(events):
+        state.update(events[cycle])
+        out.append((cycle, state["rest"] | state[0] | (state[1] << 1)))
+    return out
+
+
 def header_words(line, params):
     sb = (line.banks >> G_SCHED) & 1
     wb = (line.banks >> G_WINDOW) & 1
@@ -200,7 +257,7 @@ def simulate(sched, timeout=TIMEOUT, trace=None, stats=None):
     cur_words = None
 
     level = 0
-    levels = list(sched.levels)
+    levels = delay_levels(sched.levels)
     li = 0
 
     max_fill = dropped = 0

@@ -649,10 +649,10 @@ class Result:
 
 def lost_intervals(scn):
     """Clock stops and ADC-domain resets, each as {channel, from, to}."""
-    out = [dict(f) for f in scn.faults_of("clock_stop")]
+    out = [dict(f, kind="clock_stop") for f in scn.faults_of("clock_stop")]
     for f in scn.faults_of("reset"):
         if f["domain"].startswith("adc"):
-            out.append(dict(channel=int(f["domain"][3]), **{"from": f["from"], "to": f["to"]}))
+            out.append(dict(channel=int(f["domain"][3]), kind="reset", **{"from": f["from"], "to": f["to"]}))
     for f in scn.faults_of("reset"):
         if f["domain"] == "core":
             raise ScenarioError(f"{scn.name}: a core_clk reset is not modelled; the whole slice restarts from "
@@ -660,15 +660,73 @@ def lost_intervals(scn):
     return out
 
 
-def _fault_masks(scn, count):
-    lost = [np.zeros(count, dtype=bool) for _ in range(NCHAN)]
+# FAULT BOUNDS
+# Where the RTL's outcome depends on timing the model does not follow (when a restart completes,
+# the phase of the holdover switch), the model runs twice: once with the fewest samples flagged that
+# the capture section allows, once with the most. Link words that differ between the two runs are
+# not compared, and everything else is compared exactly.
+LOST_DETECT = 64           # ticks from a clock stop until the loss is certainly declared
+REJOIN_MAX = _capture.REJOIN_MAX if _capture else 4096   # ticks until a restarted channel is good again
+STOP_EARLY = 8             # samples before a clock stop or reset that may already be dropped
+SETTLE = 480               # adc_sclk cycles of clk_unsettled after each reference switch
+SWITCH_DOUBT = 8           # ticks of doubt on when a switch stops the channels
+LOSS_SWITCH = 32           # ticks from the last reference edge to the switch to holdover
+RETURN_SWITCH = 16 * 12 + 4   # ticks from the first returning edge to the start of the walk
+WALK_COHERENT = 3 * 12     # walk of a holdover channel without drift: two aligned edges and count 8
+WALK_DRIFT = 8 * SETTLE    # bound on the walk when the holdover channel drifts
+HOLD_CHAN = 2
+
+
+def _reference_switches(scn):
+    """Ticks at which the channels stop for clock settling, each with the longest hold after it."""
+    out = []
+    for f in scn.faults_of("ref_loss"):
+        if f["to"] - f["from"] < 100:
+            raise ScenarioError(f"{scn.name}: a reference loss shorter than 100 ticks may or may not switch "
+                                "to holdover; the model cannot tell")
+        for stop in scn.faults_of("clock_stop"):
+            if stop["channel"] == HOLD_CHAN and stop["from"] < f["to"] + 4000 and f["from"] < stop["to"]:
+                raise ScenarioError(f"{scn.name}: ADC {HOLD_CHAN} clock stop during a reference loss; holdover "
+                                    "without its source is not modelled")
+        last_edge = (f["from"] - 1) // 12 * 12
+        first_edge = -(-f["to"] // 12) * 12
+        walk = WALK_DRIFT if scn.drift_ppm[HOLD_CHAN] else WALK_COHERENT
+        out.append((last_edge + LOSS_SWITCH, SETTLE))
+        out.append((first_edge + RETURN_SWITCH, walk + SETTLE))
+    return out
+
+
+def fault_bounds(scn, count, most):
+    """Flagged and FCO-flagged samples of each channel and the lost level intervals of the framer,
+    for the fewest (most = False) or the most (most = True) flagged samples."""
+    flagged = [np.zeros(count, dtype=bool) for _ in range(NCHAN)]
     fco = [np.zeros(count, dtype=bool) for _ in range(NCHAN)]
+    lost_levels = []
+
+    def mark(c, lo, hi):
+        flagged[c][max(lo, 0):max(min(hi, count), 0)] = True
+
     for f in lost_intervals(scn):
-        lost[f["channel"]][max(f["from"], 0):min(f["to"], count)] = True
+        c = f["channel"]
+        stop = f.get("kind") == "clock_stop"
+        if most:
+            mark(c, f["from"] - STOP_EARLY, f["to"] + REJOIN_MAX)
+            lost_levels.append((c, f["from"], f["to"] + REJOIN_MAX))
+        else:
+            mark(c, f["from"], f["to"])
+            if stop and f["to"] > f["from"] + LOST_DETECT:
+                lost_levels.append((c, f["from"] + LOST_DETECT, f["to"]))
     for f in scn.faults_of("fco_error"):
-        if f["index"] < count:
-            fco[f["channel"]][f["index"]] = True
-    return lost, fco
+        c = f["channel"]
+        fco[c][f["index"]:f["index"] + 1] = True
+        mark(c, f["index"], f["index"] + (REJOIN_MAX if most else 1))
+    for start, hold in _reference_switches(scn):
+        for c in range(NCHAN):
+            if most:
+                mark(c, start - SWITCH_DOUBT, start + hold + REJOIN_MAX)
+            else:
+                mark(c, start + SWITCH_DOUBT, start + SETTLE)
+    return flagged, fco, lost_levels
 
 
 def simulate(scn, double=False):
@@ -702,34 +760,19 @@ def simulate(scn, double=False):
         if pulse.ustart is not None:
             pulses.append(pulse)
 
-    # CHANNELS
+    # CHANNELS AND LINES
     total = plan.end + 64
-    lost, fco = _fault_masks(scn, total)
-    channels = []
-    for c in range(NCHAN):
-        x = stimulus.adc_samples(scn, _PulseView(pulses), c, 0, total)
-        x[lost[c]] = 0
-        ch = Channel(c, x, lost[c], fco[c])
-        run_channel(ch, pulses, double)
-        channels.append(ch)
-
-    # LINES
     result = Result()
     result.plan, result.seq, result.emulation = plan, seq, emulation
-    result.pulses, result.channels = pulses, channels
-    all_tx = [p.tx for p in pulses]
-    framer_lines = []
-    for pulse in pulses:
-        aligned = [align_line(ch, pulse, all_tx, double) for ch in channels]
-        s_i, s_q, s_flag, s_float = weighted_sum(pulse, aligned, double)
-        line = dict(pulse=pulse, aligned=aligned, i=s_i, q=s_q, flag=s_flag, float=s_float)
-        result.lines.append(line)
-        framer_lines.append(_framer_line(result, line, channels))
-    schedule = framer.build_schedule(framer_lines, framer_params(pulses), framer_levels(scn, seq, pulses))
-    words = framer.simulate(schedule)
-    zones = doubt_zones(scn)
-    masks = [m for line in result.lines for m in _line_masks(line, zones)]
-    if len(masks) != len(words):
+    result.pulses = pulses
+    channels, lines, words = _data_path(scn, seq, pulses, fault_bounds(scn, total, most=False), total, double)
+    result.channels, result.lines = channels, lines
+    most = fault_bounds(scn, total, most=True)
+    if _bounds_differ(most, fault_bounds(scn, total, most=False)):
+        result.channels_most, _, words_most = _data_path(scn, seq, pulses, most, total, False)
+        masks = compare_masks(scn, words, words_most)
+    else:
+        result.channels_most = channels
         masks = [word_mask(MASK32)] * len(words)
     result.link = [(w, m, "") for w, m in zip(words, masks)]
     _trm(result, seq, pulses)
@@ -737,17 +780,95 @@ def simulate(scn, double=False):
     return result
 
 
+def _bounds_differ(one, other):
+    flagged, fco, lost = one
+    flagged_o, fco_o, lost_o = other
+    return (lost != lost_o or any((a != b).any() for a, b in zip(flagged, flagged_o))
+            or any((a != b).any() for a, b in zip(fco, fco_o)))
+
+
+def _data_path(scn, seq, pulses, bounds, total, double):
+    """Channels, lines and framer words for one set of flagged samples."""
+    flagged, fco, lost_levels = bounds
+    channels = []
+    for c in range(NCHAN):
+        x = stimulus.adc_samples(scn, _PulseView(pulses), c, 0, total)
+        x[flagged[c]] = 0
+        ch = Channel(c, x, flagged[c], fco[c])
+        run_channel(ch, pulses, double)
+        channels.append(ch)
+    all_tx = [p.tx for p in pulses]
+    lines, framer_lines = [], []
+    for pulse in pulses:
+        aligned = [align_line(ch, pulse, all_tx, double) for ch in channels]
+        s_i, s_q, s_flag, s_float = weighted_sum(pulse, aligned, double)
+        line = dict(pulse=pulse, aligned=aligned, i=s_i, q=s_q, flag=s_flag, float=s_float)
+        lines.append(line)
+        framer_lines.append(_framer_line(line, channels))
+    levels = framer_levels(scn, seq, pulses, lost_levels)
+    schedule = framer.build_schedule(framer_lines, framer_params(pulses), levels)
+    return channels, lines, framer.simulate(schedule)
+
+
+def compare_masks(scn, words, words_most):
+    """Compare masks from the link words of the two fault bounds.
+
+    Sample and result words that differ are not compared. In T0 and T1 only the differing flag bits
+    are left out, because each flag can only rise with more flagged samples, and a channel's tone-low
+    bit goes with its result words.
+    """
+    if len(words) != len(words_most):
+        raise ScenarioError(f"{scn.name}: the number of link words depends on fault timing the model does "
+                            "not follow")
+    masks = []
+    trailer = []
+    index = 0
+    for word, other in zip(words, words_most):
+        kind = word >> 38
+        if kind != other >> 38 or (kind == framer.TYPE_HEADER and word != other):
+            raise ScenarioError(f"{scn.name}: link word {index} depends on fault timing the model does not follow")
+        if kind == framer.TYPE_SAMPLE:
+            masks.append(word_mask(MASK32) if word == other else word_mask(0, flag_known=False))
+        elif kind == framer.TYPE_TRAILER:
+            trailer.append((word, other))
+            masks.append(None)
+            if (word >> 35) & 1:
+                masks[len(masks) - len(trailer):] = _trailer_masks(trailer)
+                trailer = []
+        else:
+            masks.append(word_mask(MASK32))
+        index += 1
+    return masks
+
+
+def _trailer_masks(pairs):
+    diff = [(w ^ o) & MASK32 for w, o in pairs]
+    masks = []
+    for t, bits in enumerate(diff):
+        if t in (0, 1):
+            if t == 0:
+                for c in range(NCHAN):
+                    if any(diff[3 + 7 * c:10 + 7 * c]):
+                        bits |= 1 << c
+            elif bits >> 16:
+                bits |= 0xFFFF0000
+            masks.append(word_mask(MASK32 & ~bits))
+        else:
+            masks.append(word_mask(MASK32 if bits == 0 else 0))
+    return masks
+
+
 class _PulseView:
     def __init__(self, pulses):
         self.pulses = pulses
 
 
-SUM_LATENCY = 8            # ticks from the aligner outputs to the framer inputs
+SUM_LATENCY = 12           # ticks from the aligner outputs to the framer inputs
 DESC_DELAY = 8             # ticks from allocation to the line descriptor
 RESULT_DELAY = 40          # ticks from the end of a transmit gate to the replica trailer words
 
 
-def _framer_line(result, line, channels):
+def _framer_line(line, channels):
     """The framer's view of one line: positions, trailer store writes and flag events."""
     pulse = line["pulse"]
     count = pulse.uend - pulse.ustart
@@ -825,18 +946,23 @@ def framer_params(pulses):
         half=tuple(get("HALF", b, 0) for b in range(2)))
 
 
-def framer_levels(scn, seq, pulses):
+def framer_levels(scn, seq, pulses, lost_levels):
     """Level inputs {fifo[3:0], fco[3:0], lost[3:0], ecc, time, reference} as (cycle, value) changes."""
     changes = {}
     for cycle, level in seq.ref_lost:
         changes.setdefault(cycle, {})["ref"] = level
     for cycle, level in seq.time_unconf:
         changes.setdefault(cycle, {})["time"] = level
-    for f in lost_intervals(scn):
-        lo = f["from"] + sequencer.LAT_ALIGN
-        hi = f["to"] + sequencer.LAT_ALIGN
-        changes.setdefault(lo, {})[("lost", f["channel"])] = 1
-        changes.setdefault(hi, {})[("lost", f["channel"])] = 0
+    for c in range(NCHAN):
+        merged = []
+        for lo, hi in sorted((lo, hi) for chan, lo, hi in lost_levels if chan == c):
+            if merged and lo <= merged[-1][1]:
+                merged[-1][1] = max(merged[-1][1], hi)
+            else:
+                merged.append([lo, hi])
+        for lo, hi in merged:
+            changes.setdefault(lo + sequencer.LAT_ALIGN, {})[("lost", c)] = 1
+            changes.setdefault(hi + sequencer.LAT_ALIGN, {})[("lost", c)] = 0
     for f in scn.faults_of("fco_error"):
         c = f["channel"]
         for p in pulses:
@@ -856,47 +982,6 @@ def framer_levels(scn, seq, pulses):
             value |= state.get(("fco", c), 0) << (7 + c)
         levels.append((cycle, value))
     return levels
-
-
-LOST_DETECT = 64           # ticks of doubt on when a lost clock is declared
-LOST_REJOIN = _capture.REJOIN_MAX if _capture else 4096   # ticks until a returning channel is good again
-
-
-def doubt_zones(scn):
-    """Tick intervals in which a channel's samples are not determined, per channel."""
-    zones = {c: [] for c in range(NCHAN)}
-    for f in lost_intervals(scn):
-        zones[f["channel"]].append((f["from"] - LOST_DETECT, f["from"] + LOST_DETECT))
-        zones[f["channel"]].append((f["to"] - LOST_DETECT, f["to"] + LOST_REJOIN))
-    for f in scn.faults_of("fco_error"):
-        zones[f["channel"]].append((f["index"] + 1, f["index"] + LOST_REJOIN))
-    return zones
-
-
-def _line_masks(line, zones):
-    """Compare masks of a line's words. A line that meets a doubt zone is compared on its header only,
-    plus the trailer words of channels that stay clear of every zone."""
-    pulse = line["pulse"]
-    count = pulse.uend - pulse.ustart
-    full = word_mask(MASK32)
-    hit = set()
-    out_lo = 2 * pulse.ustart + sequencer.LAT_ALIGN - LOST_DETECT
-    out_hi = 2 * pulse.uend + sequencer.LAT_ALIGN + LOST_DETECT
-    for c in range(NCHAN):
-        spans = [(2 * pulse.tx["start"], 2 * (pulse.tx["start"] + pulse.tx["len"]))]
-        if pulse.rx[c] is not None:
-            spans.append((2 * pulse.rx[c]["start"] - 2 * ddc.SPAN, 2 * (pulse.rx[c]["start"] + pulse.rx[c]["len"])))
-        spans.append((out_lo - sequencer.LAT_ALIGN, out_hi))
-        for lo, hi in zones[c]:
-            if any(lo < b and a < hi for a, b in spans):
-                hit.add(c)
-    if not hit:
-        return [full] * (HEADER_WORDS + 2 * count + TRAILER_WORDS)
-    masks = [full] * HEADER_WORDS + [word_mask(0, flag_known=False)] * (2 * count)
-    masks += [word_mask(0), word_mask(0), full]
-    for c in range(NCHAN):
-        masks += [word_mask(0) if c in hit else full] * 7
-    return masks
 
 
 def seq_line_flags(seq, k):
@@ -977,6 +1062,9 @@ def _responses(result, plan, emulation, seq, channels, pulses):
         mask = previous_mask
         result.spi.append((frame["tick"], frame_mosi(frame), miso, mask, frame["bits"]))
         previous_mask = _answer_mask(plan.frames[i], seq, channels, pulses, plan, emulation, result)
+        if frame["source"] == "readout" and _readout_known(frame, seq, channels, pulses, plan, emulation) \
+                != _readout_known(frame, seq, result.channels_most, pulses, plan, emulation):
+            previous_mask &= ~((MASK32 << 16) | 0xFFFF)
     result.tlm = []
     for i, frame in readout.items():
         if i + 1 < len(result.spi):
@@ -1007,6 +1095,16 @@ def _answer_mask(frame, seq, channels, pulses, plan, emulation, result):
     if name == "COMMIT_STATUS" and frame["source"] != "readout":
         data_mask &= ~0x7
     return full & ~(((~data_mask) & MASK32) << 16) & ~0xFFFF | (0xFFFF if data_mask == MASK32 else 0)
+
+
+def _readout_known(frame, seq, channels, pulses, plan, emulation):
+    """Value and mask the model gives a readout register, or None."""
+    if frame["op"] != "read" or frame.get("crc") == "bad" or frame["bits"] != 72:
+        return None
+    decoded = regmap.decode(frame["addr"])
+    if decoded is None or decoded[0] != "reg":
+        return None
+    return _telemetry(decoded[1], decoded[2], seq, channels, pulses, plan, emulation)
 
 
 def _patch_readout(emulation, frame, value):

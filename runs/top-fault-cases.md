@@ -1,74 +1,115 @@
 # Top-level runs of the cases outside CI
 
-We ran the four top-level cases that CI does not run against the model, with the Verilator binary
-of build/top/obj/tb_top as it stood (no rebuild was needed). Two of them, `ref_drop` and
-`adc2_stop`, are new scenario files. Each run was
+We ran the four top-level cases that CI does not run against the model. Two of them, `ref_drop` and
+`adc2_stop`, were new scenario files. Each run was
 
 ```
 make sim-top CASE=<case>        # model run, then tb_top in build/cases/<case>
 ```
 
-| Case | Model | Simulation | Result |
-|---|---|---|---|
-| phase_sweep | 4.4 s | 14 s | 2258 passed, 0 failed |
-| stagger | 10.5 s | 16 s | 73971 passed, 0 failed |
-| ref_drop | 14.3 s | 6 s (stops at the first mismatch) | fails at link word 1020 |
-| adc2_stop | 3.8 s | 8 s | 2258 passed, 0 failed, but the lost mask it should check is masked |
+The first round used the Verilator binary of build/top/obj/tb_top as it stood. The second round,
+after the fixes below, used a binary built from commit a51114a with the changed framer, channel
+wrapper and model.
 
-## Phase sweep and stagger
+| Case | First round | After the fixes |
+|---|---|---|
+| phase_sweep | 2258 passed, 0 failed (14 s) | not rerun |
+| stagger | 73971 passed, 0 failed (16 s) | 73971 passed, 0 failed |
+| ref_drop | fails at link word 1020 | 17042 passed, 0 failed (34 s), model 25 s |
+| adc2_stop | 2258 passed, 0 failed, lost mask not compared | 2258 passed, 0 failed, lost mask compared |
 
-Both pass as written. The `phase_sweep` description says the testbench repeats the case over the
-phase period with restarts, but tb_top has no such loop and runs the single point of `phase_ns`.
-We ran four more points from copies of the scenario under build/cases/sweep_src/ (0.75 to 6.75,
-1.25 to 7.25, 1.75 to 7.75 and 8.0, 0.0, 2.0, 4.0 ns), and each gave 2258 passed, 0 failed in 17 s.
-These points sample the phase window in 0.5 ns steps across the four channels, which is still
-neither the 0.25 ns sweep nor a restart.
+## Phase sweep
+
+The `phase_sweep` description says the testbench repeats the case over the phase period with
+restarts, but tb_top has no such loop and runs the single point of `phase_ns`. We ran four more
+points from copies of the scenario under build/cases/sweep_src/ (0.75 to 6.75, 1.25 to 7.25, 1.75 to
+7.75 and 8.0, 0.0, 2.0, 4.0 ns), and each gave 2258 passed, 0 failed in 17 s. These points sample the
+phase window in 0.5 ns steps across the four channels, which is still neither the 0.25 ns sweep nor
+a restart.
 
 ## Reference drop
 
 The reference stops at tick 22900, inside pulse 2's windows (ticks 22800 to 23200), and returns at
-tick 142900. The model expects 38 lines at the full PRF with their headers and time tags unchanged,
-T1 = 0x3 on lines 1 to 30 and 0x2 elsewhere (no 1PPS is given, so time stays unconfirmed and the
-counter is never stepped).
+tick 142900. No 1PPS is given, so time stays unconfirmed and T1 bit 1 is set on every line.
 
 ```
 link_rx: FAIL word 1020: expected 80f365fad0 got 85f365fad0 mask ffffffffff
 ```
 
-Word 1020 is composite sample 61 of line 2 (tick 22922). The payload agrees and the RTL has set the
-sample flag (bit 34, with parity bit 32). The cause is the channel FIFO hold. On the switch to
-holdover `clocking` raises `clk_unsettled` for 4 us, and `bf_chan` passes `lost || clk_unsettled` to
-`chan_fifo` as `hold`, which stops every channel until the next mark after it drops. This follows
-the capture section (Holdover). The +trace output shows channel 0's `y_ok` samples missing for
-m = 11464 to 11983 (ticks 22928 to 23966) and again for m = 71552 to 72067 (ticks 143104 to 144134)
-after the reference returns. The model's capture stand-in flags samples only for clock stops, ADC
-resets and FCO errors, so it expects clean samples there. Lines 2 and 32 are the only lines touched.
+Word 1020 is composite sample 61 of line 2 (tick 22922). The RTL flags it and the model did not. On
+each reference switch `clocking` raises `clk_unsettled` for 4 us, and `bf_chan` holds every channel
+with `lost || clk_unsettled`. The channels then retrain and restart on the mark. Channel 0's
+decimated samples were missing for m = 11464 to 11983 and again for m = 71552 to 72067, so the held
+inputs ran from tick 22928 (32 ticks after the last reference edge) to 23937 and from tick 143104
+(196 ticks after the first returning edge) to 144105.
 
-With the sample words and trailer words T2 and up of lines 2 and 32 masked (a scratch copy of the
-expected file in build/cases/ref_drop_relaxed2/), the run gives 17042 passed, 0 failed in 29 s. So
-the line count, the headers, T0 and T1 agree everywhere else. In the RTL the hold sets no T0 lost bit
-and no T1 bit, which leaves the per-sample flags as its only sign.
+The hold is stated in the capture section (Holdover), and a stopped channel gives zero samples with
+`x_ok` low, which every unit must treat as flagged. So the RTL was right and the model lacked the
+hold. The exact end of a hold depends on the retraining, which the model does not follow. The model
+now runs the data path twice, with the fewest and the most samples flagged that the capture section
+allows (whole-slice model section, Compare masks), and compares every word on which the two runs
+agree. This replaced the old rule that compared a line meeting a fault only on its header and the
+trailer words of untouched channels.
 
-The reference-lost flag is OR-ed at the framer input, as the framer section states, and so it lands
-one line late. Line 1 (sampled before the loss) is flagged, while lines 31 and 32 (sampled during
-it) are not. This does not agree with the sequencer section (Reference outage), which says every
-line holding a sample taken before the counter is confirmed again is flagged. Model and RTL agree
-with each other, so the testbench does not see it.
+The reference-lost flag was OR-ed at the framer input, about 4,180 cycles after the samples were
+taken, so it landed one line late in both model and RTL. Line 1 (sampled before the loss) carried
+it, and lines 31 and 32 (sampled during the loss) did not. The framer now delays `ref_lost` and
+`time_unconf` by `LAT_ALIGN` + 12 cycles, so a line is flagged when the level was high within its
+own time span. The model gives T1 = 0x3 on lines 2 to 32 and 0x2 elsewhere, and the RTL agrees.
+The same change moved the FCO pulse of `bf_chan` from tick 2u + `LAT_ALIGN` + 8 to + 12, where the
+position reaches the framer, and the model's sum latency from 8 to 12 ticks to match.
+
+Checks that the case fails on the old behaviour:
+
+| Run | Result |
+|---|---|
+| new expected files, RTL of a51114a (framer without the delay) | `FAIL word 856: expected c100000002 got c000000003` (T1 of line 1) |
+| new RTL, model without the settling hold | `FAIL word 1020: expected 80f365fad0 got 85f365fad0` |
+| new RTL, new model | 17042 passed, 0 failed |
+
+Of the 16834 link words, 936 are not fully compared: 26 positions at the start of each hold in
+lines 2 and 32, and the samples, tone results and T0 tone-low bits of lines 3 and 33, which fall
+inside the 4,096 ticks the model allows for a restart.
 
 ## ADC 2 clock stop
 
-ADC 2's clock stops from tick 27000 to 27100, inside pulse 2's windows. The case passes, but the
-compare mask of a line that meets a lost clock leaves out T0 and T1, so the pass does not check the
-lost mask. A scratch copy of the expected file (build/cases/adc2_stop_lostcheck/) that compares T0
-bits 31 to 12 and T1 bits 5 to 0 of that line also passes, with T0 = 0x5a1f4000 (lost = 0x4, channel 2
-alone). The same copy expecting lost = 0xC fails as it should:
+ADC 2's clock stops from tick 27000 to 27100, inside pulse 2's windows. Before the fixes the compare
+mask of that line left out every sample word, T0, T1 and channel 2's result words. With the two
+bounds the line is compared on T0 and T1 in full (T0 = 0x5a1f4000, lost = 0x4, channel 2 alone),
+on channel 2's result words, and on 128 of its 200 positions of both streams, including the
+positions while the clock is stopped, which are zero and flagged.
 
-```
-link_rx: FAIL word 1298: expected c35a1fc000 got c35a1f4000 mask fc000ff000
-```
+| Scratch copy of the expected file | Result |
+|---|---|
+| T0 of line 2 expecting lost = 0xC | `FAIL word 1298: expected c35a1fc000 got c35a1f4000` |
+| one flagged channel 2 word with payload bit 0 set | `FAIL word 1129: expected a400000001 got a500000000` |
+
+## CI cases and unit runs
+
+| Run | Result |
+|---|---|
+| `make sim-ci` (seven cases) | every case 0 failed: commit 4815, drift 2258, fco_error 2258, host_stalls_badcrc 2260, pulses_in_flight 3789, resets 3150, smoke 1328 passed |
+| `make unit-framer` | PASS 32613 words |
+| the same stimulus against the framer of a51114a | `FAIL word 2573: expected c100000008 got c000000009` |
+| framer stimulus with 60 fast level changes (scratch) | PASS, and FAIL at word 5851 when the model keeps three pending changes |
+| `make test-model` | 546 passed (one framer layout test moved its reference level by the new delay) |
+| `make lint` | clean |
+| `make ooc-framer`, seed 1 | 165.6 MHz, 2106 LUT4, 1414 FF, 16 EBR (before: 162.4 MHz, 2004 LUT4, 1343 FF) |
+
+Words not fully compared, before and after the two bounds:
+
+| Case | Link words | Before | After |
+|---|---|---|---|
+| fco_error | 2215 | 1227 | 707 |
+| resets | 3101 | 1227 | 230 |
+| adc2_stop | 2215 | 409 | 144 |
 
 ## Not checked
 
-* The composite and channel 2 samples of the stopped line, which the mask leaves out.
+* The hold's end and a restart's end are bounded, not modelled, so up to 4,096 ticks after each are
+  compared only where both bounds agree.
+* A line whose time span starts after the reference is back can hold samples of a channel with an
+  echo-buffer delay D_c (INT_DELAY) taken up to 2 D_c ticks earlier, during the outage, without T1 bit 0.
 * A phase sweep with restarts, and the time step after a holdover with a 1PPS during the outage.
-* Holdover while ADC 2 itself is lost, which the capture section lists as not proven.
+* Holdover while ADC 2 itself is lost, which the capture section lists as not proven; the model
+  refuses such a scenario.
