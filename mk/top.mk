@@ -62,13 +62,15 @@ sim-ci: $(TOP_BUILD)/obj/tb_top
 # The build folder is a cache kept across sessions, so synthesis runs only when the hash of its
 # inputs (sources, memory images, tool version and commands) differs from the stamp of the last
 # good run.
-# The flip-flop mapping step of synth_ecp5 is repeated here without the synchronous-reset cells. A
-# synchronous clear on LSR makes a reset class of its own, and nextpnr keeps one class per logic tile,
-# so some 140 small classes left the heap placer without legal sites. The clears become LUT logic.
+# The flip-flop mapping step of synth_ecp5 is repeated here with a floor on synchronous-reset classes.
+# A synchronous clear on LSR makes a reset class of its own, and nextpnr keeps one class per logic tile,
+# so some 140 small classes left the heap placer without legal sites. A clear shared by fewer than 32
+# flip-flops becomes LUT logic, and the larger ones keep LSR.
 TOP_SYNTH_CMD := read_slang --keep-hierarchy $(shell yosys-config --datdir)/ecp5/cells_bb.v $(TOP_RTL) --top bf_top; \
                  synth_ecp5 -nowidelut -top bf_top -run :map_ffs; \
                  opt_clean; \
-                 dfflegalize -cell $$_DFF_?_ 01 -cell $$_DFF_?P?_ r -cell $$_DFFE_??_ 01 -cell $$_DFFE_?P??_ r; \
+                 dfflegalize -cell $$_DFF_?_ 01 -cell $$_DFF_?P?_ r -cell $$_DFFE_??_ 01 -cell $$_DFFE_?P??_ r \
+                   -cell $$_SDFF_?P?_ r -cell $$_SDFFE_?P??_ r -minsrst 32; \
                  opt_merge; \
                  techmap -D NO_LUT -map +/lattice/cells_map_trellis.v; \
                  opt_expr -undriven -mux_undef; \
