@@ -238,12 +238,15 @@ module tb_top;
           end
   end
 
+  // +skew_rule=<quarters> moves the rule by whole quarter periods, a bad input the checks must catch
   function automatic void mark_edge_for(input int c, input real phase_ns);
-    int quarter;
+    int quarter, skew;
     quarter = int'($floor((phase_ns + TICK_PS / 8000.0) / (TICK_PS / 4000.0)));
     if (phase_ns < 0.0 || quarter > 7)
       fail($sformatf("ADC %0d phase %0.3f ns is outside the phase window", c, phase_ns));
     else begin
+      if ($value$plusargs("skew_rule=%d", skew))
+        quarter += skew;
       live_load[L_MARK_EDGE + c]  = 1'b1;
       case (quarter)
         0:       live_value[L_MARK_EDGE + c] = 32'd5;
@@ -338,6 +341,182 @@ module tb_top;
     release u_top.u_chan3.adc_rst;
     reset_to[4] = -1;
   end
+
+  // ---------------------------------------------------------------------------------------
+  // SINGLE-CHANNEL RESTARTS
+  // ---------------------------------------------------------------------------------------
+
+  // A case folder may hold restarts.txt, lines of "<tick> <channel>". The retrain input of that
+  // channel's capture is pulsed in that tick, where the RETRAIN strobe would arrive. Such a run
+  // also checks every good capture sample against its index, the phase monitor, and that each
+  // restart stopped and retrained its own channel between the gates and nothing else stopped any
+  // channel.
+  longint    restart_at [$];
+  int        restart_chan [$];
+  bit        restart_run = 1'b0;
+  int        restarts_planned [4] = '{0, 0, 0, 0};
+  int        restarts_pulsed = 0;
+  int        restart_stops [4] = '{0, 0, 0, 0};
+  int        trainings [4] = '{0, 0, 0, 0};
+  bit [11:0] train_residues [4] = '{'0, '0, '0, '0};
+  bit [3:0]  ran = '0;
+  int        index_checked = 0;
+  int        index_errors = 0;
+  bit [3:0]  warned = '0;
+  bit [3:0]  overlapped = '0;
+
+  wire [3:0] chan_running = {u_top.u_chan3.running, u_top.u_chan2.running, u_top.u_chan1.running,
+                             u_top.u_chan0.running};
+  wire [3:0] chan_trained = {u_top.u_chan3.trained, u_top.u_chan2.trained, u_top.u_chan1.trained,
+                             u_top.u_chan0.trained};
+  wire [3:0] chan_warn    = {u_top.u_chan3.phase_warn, u_top.u_chan2.phase_warn, u_top.u_chan1.phase_warn,
+                             u_top.u_chan0.phase_warn};
+  wire [3:0] chan_ok      = {u_top.u_chan3.x_ok, u_top.u_chan2.x_ok, u_top.u_chan1.x_ok, u_top.u_chan0.x_ok};
+  wire [11:0] chan_x [4];
+  assign chan_x[0] = u_top.u_chan0.x;
+  assign chan_x[1] = u_top.u_chan1.x;
+  assign chan_x[2] = u_top.u_chan2.x;
+  assign chan_x[3] = u_top.u_chan3.x;
+
+  function automatic logic [11:0] adc_sample(input int c, input longint n);
+    case (c)
+      0:       return u_adc0.sample_at(n);
+      1:       return u_adc1.sample_at(n);
+      2:       return u_adc2.sample_at(n);
+      default: return u_adc3.sample_at(n);
+    endcase
+  endfunction
+
+  task automatic retrain_pulse(input int c);
+    case (c)
+      0:       force u_top.u_chan0.retrain_req = 1'b1;
+      1:       force u_top.u_chan1.retrain_req = 1'b1;
+      2:       force u_top.u_chan2.retrain_req = 1'b1;
+      default: force u_top.u_chan3.retrain_req = 1'b1;
+    endcase
+    @(posedge u_top.core_clk);
+    #1;
+    case (c)
+      0:       release u_top.u_chan0.retrain_req;
+      1:       release u_top.u_chan1.retrain_req;
+      2:       release u_top.u_chan2.retrain_req;
+      default: release u_top.u_chan3.retrain_req;
+    endcase
+  endtask
+
+  // plan
+  initial begin
+    int     fd, c;
+    longint at;
+    string  line;
+
+    fd = $fopen("restarts.txt", "r");
+    if (fd != 0) begin
+      restart_run = 1'b1;
+      while ($fgets(line, fd) > 0) begin
+        if (line.len() < 2 || line.substr(0, 0) == "#") continue;
+        if ($sscanf(line, "%d %d", at, c) != 2 || c < 0 || c > 3 ||
+            (restart_at.size() > 0 && at <= restart_at[$])) begin
+          fail($sformatf("restarts.txt: cannot use '%s'", line));
+          continue;
+        end
+        restart_at.push_back(at);
+        restart_chan.push_back(c);
+        restarts_planned[c]++;
+      end
+      $fclose(fd);
+      if (restart_at.size() == 0)
+        fail("restarts.txt lists no restart");
+      foreach (restart_at[i]) begin
+        wait (ticking && tick >= 64'(restart_at[i]));
+        retrain_pulse(restart_chan[i]);
+        restarts_pulsed++;
+      end
+    end
+  end
+
+  // stops, training ends and their residues, counted from each channel's first run
+  longint stop_tick_of [4];
+  longint train_tick_of [4];
+
+  for (genvar c = 0; c < 4; c++) begin : g_restart
+    always @(posedge chan_trained[c])
+      if (restart_run && ran[c]) begin
+        trainings[c]++;
+        train_residues[c][tick % 12] = 1'b1;
+        train_tick_of[c] = longint'(tick);
+      end
+  end
+
+  int run_length [4] = '{0, 0, 0, 0};
+
+  always @(posedge u_top.core_clk)
+    if (restart_run && ticking)
+      for (int c = 0; c < 4; c++) begin
+        if (ran[c] && run_length[c] > 0 && !chan_running[c]) begin
+          restart_stops[c]++;
+          stop_tick_of[c] = longint'(tick);
+        end
+        if (ran[c] && run_length[c] == 0 && chan_running[c])
+          $display("tb_top: ADC %0d stopped at tick %0d, trained at %0d (residue %0d), running at %0d", c,
+                   stop_tick_of[c], train_tick_of[c], train_tick_of[c] % 12, tick);
+        run_length[c] = chan_running[c] ? run_length[c] + 1 : 0;
+        if (chan_running[c])
+          ran[c] = 1'b1;
+
+        // sample index
+        if (chan_ok[c]) begin
+          index_checked++;
+          if (chan_x[c] != adc_sample(c, longint'(tick) - bf_pkg::LAT_CAPTURE)) begin
+            index_errors++;
+            if (index_errors <= 10)
+              $display("tb_top: FAIL at tick %0d: ADC %0d gives %03x, sample %0d is %03x", tick, c, chan_x[c],
+                       longint'(tick) - bf_pkg::LAT_CAPTURE, adc_sample(c, longint'(tick) - bf_pkg::LAT_CAPTURE));
+          end
+        end
+
+        // a plan must keep its restarts out of the gates, because the model does not flag them
+        if (ran[c] && !chan_running[c] && (trm_tx_gate[c] || trm_rx_gate[c]) && !overlapped[c]) begin
+          overlapped[c] = 1'b1;
+          fail($sformatf("ADC %0d restart overlaps a transmit gate or window", c));
+        end
+
+        // the monitor needs a few marks after a start
+        if (run_length[c] > 48 && chan_warn[c] && !warned[c]) begin
+          warned[c] = 1'b1;
+          fail($sformatf("ADC %0d phase warning, quarter %0d", c, c == 0 ? u_top.u_chan0.phase :
+                         c == 1 ? u_top.u_chan1.phase : c == 2 ? u_top.u_chan2.phase : u_top.u_chan3.phase));
+        end
+      end
+
+  function automatic void restart_summary();
+    for (int c = 0; c < 4; c++) begin
+      if (restart_stops[c] != restarts_planned[c] || trainings[c] != restarts_planned[c])
+        fail($sformatf("ADC %0d: %0d restarts planned, %0d stops and %0d training ends seen", c,
+                       restarts_planned[c], restart_stops[c], trainings[c]));
+      else
+        passed++;
+      if (!chan_running[c])
+        fail($sformatf("ADC %0d is not running at the end", c));
+      if (restarts_planned[c] >= 12) begin
+        if (train_residues[c] != '1)
+          fail($sformatf("ADC %0d: training ended on residues %b only", c, train_residues[c]));
+        else
+          passed++;
+      end
+    end
+    if (restarts_pulsed != restart_at.size())
+      fail($sformatf("%0d of %0d restarts pulsed before the end", restarts_pulsed, restart_at.size()));
+    if (index_checked == 0)
+      fail("no capture sample was checked against its index");
+    else if (index_errors != 0)
+      fail($sformatf("%0d of %0d capture samples off their index", index_errors, index_checked));
+    else
+      passed++;
+    $display("tb_top: restarts %0d %0d %0d %0d, training end residues %03x %03x %03x %03x, %0d samples on index",
+             restart_stops[0], restart_stops[1], restart_stops[2], restart_stops[3], train_residues[0],
+             train_residues[1], train_residues[2], train_residues[3], index_checked - index_errors);
+  endfunction
 
   // ---------------------------------------------------------------------------------------
   // EVENTS
@@ -586,6 +765,7 @@ module tb_top;
       else if (trm_bad) failed++;
       else              passed++;
       if (trm_next_at >= 0) fail("expected_trm.txt has states after the end of the run");
+      if (restart_run) restart_summary();
       run_done = 1'b1;
       #1;
       passed += link_matched;
