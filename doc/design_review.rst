@@ -24,9 +24,9 @@ Findings on the first plan
      - Write side starts on the mark carried into the ADC domain on a register-chosen edge, read side a
        fixed time after the same mark, fill checked, CLKDIVF phase fixed against the frame.
      - ``make unit-capture`` (six phase steps, restarts of one channel at all 12 tick residues) and
-       ``make unit-capture-full`` (34 phase steps of 0.25 ns). The top-level case ``phase_sweep`` holds
-       one point and runs outside CI. The top-level sweep with single-channel restarts is not written
-       yet.
+       ``make unit-capture-full`` (34 phase steps of 0.25 ns). At the top level ``make r1-sweep`` (34
+       phase points, one channel retrained at all 12 residues in each) and the CI cases
+       ``r1_boundaries`` and ``r1_window_ends`` (runs/top-r1-sweep.md).
    * - R2
      - With the PLLs fed only by the reference, a lost reference lets core_clk drift against the ADC
        clocks, slips the FIFOs and can over-clock the core.

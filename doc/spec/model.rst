@@ -293,4 +293,11 @@ Cases
        its samples before the stop and while the clock is stopped are compared
    * - ``phase_sweep``
      - no
-     - one point of the ADC phase sweep, with chirps as markers
+     - base case of ``make r1-sweep``: seven lines with a chirp in every window, one channel
+       retrained at all 12 training-end residues, 34 phase points of 0.25 ns
+   * - ``r1_boundaries``
+     - yes
+     - phases 1.0, 1.25, 5.0 and 5.25 ns, ADC 2 retrained at all 12 residues
+   * - ``r1_window_ends``
+     - yes
+     - phases 0.0, 3.0, 7.25 and 8.25 ns, ADC 0 retrained at all 12 residues

@@ -13,19 +13,17 @@ wrapper and model.
 
 | Case | First round | After the fixes |
 |---|---|---|
-| phase_sweep | 2258 passed, 0 failed (14 s) | not rerun |
+| phase_sweep | 2258 passed, 0 failed (14 s) | replaced by the R1 sweep (runs/top-r1-sweep.md) |
 | stagger | 73971 passed, 0 failed (16 s) | 73971 passed, 0 failed |
 | ref_drop | fails at link word 1020 | 17042 passed, 0 failed (34 s), model 25 s |
 | adc2_stop | 2258 passed, 0 failed, lost mask not compared | 2258 passed, 0 failed, lost mask compared |
 
 ## Phase sweep
 
-The `phase_sweep` description says the testbench repeats the case over the phase period with
-restarts, but tb_top has no such loop and runs the single point of `phase_ns`. We ran four more
-points from copies of the scenario under build/cases/sweep_src/ (0.75 to 6.75, 1.25 to 7.25, 1.75 to
-7.75 and 8.0, 0.0, 2.0, 4.0 ns), and each gave 2258 passed, 0 failed in 17 s. These points sample the
-phase window in 0.5 ns steps across the four channels, which is still neither the 0.25 ns sweep nor
-a restart.
+The first round ran the single point of the old `phase_sweep` case and four more points from copies
+of it (0.5 ns steps across the four channels), each 2258 passed, 0 failed, with no restart. The case
+is now the base of `make r1-sweep`, which runs 34 phase points with one channel retrained at all 12
+training-end residues in each (runs/top-r1-sweep.md).
 
 ## Reference drop
 
@@ -110,6 +108,6 @@ Words not fully compared, before and after the two bounds:
   compared only where both bounds agree.
 * A line whose time span starts after the reference is back can hold samples of a channel with an
   echo-buffer delay D_c (INT_DELAY) taken up to 2 D_c ticks earlier, during the outage, without T1 bit 0.
-* A phase sweep with restarts, and the time step after a holdover with a 1PPS during the outage.
+* The time step after a holdover with a 1PPS during the outage.
 * Holdover while ADC 2 itself is lost, which the capture section lists as not proven; the model
   refuses such a scenario.
