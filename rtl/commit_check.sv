@@ -101,14 +101,9 @@ module commit_check
   // CONFIGURATION SUMMARIES
   cc_sum_t sum_old, sum_new;
 
-  commit_summary u_sum_old (
-    .clk, .bank (bank_old), .prm_pri_len, .prm_tx_len, .prm_range_delay, .prm_win_delay,
-    .prm_win_len, .prm_chan_en, .prm_int_delay, .sum (sum_old)
-  );
-
-  commit_summary u_sum_new (
-    .clk, .bank (bank_new), .prm_pri_len, .prm_tx_len, .prm_range_delay, .prm_win_delay,
-    .prm_win_len, .prm_chan_en, .prm_int_delay, .sum (sum_new)
+  commit_summary u_sum (
+    .clk, .rst, .bank_old, .bank_new, .prm_pri_len, .prm_tx_len, .prm_range_delay, .prm_win_delay,
+    .prm_win_len, .prm_chan_en, .prm_int_delay, .sum_old, .sum_new
   );
 
   // ENGINE STATE

@@ -21,7 +21,6 @@ module seq_core
   input  logic                  time_load,
   input  logic [32:0]           time_value,    // low bits, the rest arrive in time_next
   input  logic [63:0]           time_next,     // time_value + 12
-  input  logic [31:0]           time_expect,   // time_value + TICKS_PER_PPS, low word
   input  logic                  sched_run,     // level, the schedule stops while low
   input  logic                  sched_start,
   input  logic [63:0]           epoch_time,
@@ -114,7 +113,8 @@ module seq_core
   output logic                  ref_lost,
   output logic                  time_unconf,
   output logic                  running,
-  output logic [31:0]           pulse_count,
+  output logic [31:0]           kn,            // pulse count is kn - t_ok, formed after the vote
+  output logic                  t_ok,
   output logic [15:0]           status,
   output logic [63:0]           epoch_time_rec,
   output logic [31:0]           epoch_count_rec,
@@ -124,7 +124,7 @@ module seq_core
 
   localparam int TC_W = 213;
 
-  localparam logic [63:0] LEAD      = 64'd1024;   // ticks from allocation to transmit
+  localparam int LEAD_LOG = 10;                   // 2^10 ticks from allocation to transmit
 
   localparam logic [1:0] M_IDLE  = 2'd0;
   localparam logic [1:0] M_CATCH = 2'd1;
@@ -246,7 +246,6 @@ module seq_core
     .load_arm       (time_load),
     .load_value     (time_value),
     .load_next      (time_next),
-    .load_expect    (time_expect),
     .tick           (now),
     .ahead_a        (ahead_a),
     .ahead_b        (ahead_b),
@@ -314,30 +313,45 @@ module seq_core
   end
 
   // ALLOCATION TEST
-  // now + LEAD - tn is formed in two registered halves, so the test reads the
-  // counter and tn of two ticks before. It is used only when tn has not been
-  // written in those two ticks.
-  logic [33:0] due_lo;
-  logic [1:0]  due_carry;
-  logic [31:0] due_hi0, due_hi;
-  logic        due_q, tn_wr, tn_wr_d1, tn_wr_d2, due_known;
+  // now + LEAD - tn >= 0 is tested on the difference d = now - tn, formed in two
+  // registered halves, so the test reads the counter and tn of two ticks before. It is
+  // used only when tn has not been written in those two ticks. LEAD is a power of two,
+  // so the test is d >= -LEAD and d < 2^63 - LEAD. Bits 63 to 10 of d decide it without
+  // a further carry chain, because it holds when the sign bit equals the test for all
+  // ones in bits 62 to 10.
+  logic [32:0] gap_lo;
+  logic [31-LEAD_LOG:0] gap_mid; // d[31:10]
+  logic        gap_borrow;
+  logic [31:0] gap_hi;           // d[63:32] before the borrow
+  logic        hi_sign, hi_ones, due_q, tn_wr, tn_wr_d1, tn_wr_d2, due_known;
 
-  assign due_lo = {2'b0, now[31:0]} + 34'(LEAD) - {2'b0, v.tn[31:0]};
-  assign due_hi = due_hi0 + {{31{due_carry[1]}}, due_carry[0]};
+  assign gap_lo = {1'b0, now[31:0]} - {1'b0, v.tn[31:0]};
+
+  always_comb begin
+    if (gap_borrow) begin
+      hi_sign = gap_hi == 32'd0 || (gap_hi[31] && gap_hi[30:0] != 31'd0);
+      hi_ones = gap_hi[30:0] == 31'd0;
+    end else begin
+      hi_sign = gap_hi[31];
+      hi_ones = &gap_hi[30:0];
+    end
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      due_carry <= '0;
-      due_hi0   <= '0;
-      due_q     <= 1'b0;
-      tn_wr_d1  <= 1'b1;
-      tn_wr_d2  <= 1'b1;
+      gap_mid    <= '0;
+      gap_borrow <= 1'b0;
+      gap_hi     <= '0;
+      due_q      <= 1'b0;
+      tn_wr_d1   <= 1'b1;
+      tn_wr_d2   <= 1'b1;
     end else begin
-      due_carry <= due_lo[33:32];
-      due_hi0   <= now[63:32] - v.tn[63:32];
-      due_q     <= !due_hi[31];
-      tn_wr_d1  <= tn_wr;
-      tn_wr_d2  <= tn_wr_d1;
+      gap_mid    <= gap_lo[31:LEAD_LOG];
+      gap_borrow <= gap_lo[32];
+      gap_hi     <= now[63:32] - v.tn[63:32];
+      due_q      <= hi_sign == (hi_ones && &gap_mid);
+      tn_wr_d1   <= tn_wr;
+      tn_wr_d2   <= tn_wr_d1;
     end
   end
 
@@ -359,7 +373,8 @@ module seq_core
   logic [3:0][31:0] rx_rel;
 
   // ((a + b) >> 1) - s = (a + b - 2s) >> 1. The three terms are summed carry-save,
-  // so each distance takes the vote, one LUT and one carry chain.
+  // so each distance takes the vote, one LUT and one carry chain. A shared sum of
+  // a and b would put two carry chains in series after the vote.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [31:0] distance(input logic [32:0] a, input logic [32:0] b,
                                            input logic [31:0] start);
@@ -413,17 +428,22 @@ module seq_core
   logic [3:0]  rx_ok, rx_done, rx_win, rx_cal;
   logic        ln_ok, ln_take;
 
+  // Both compares of the low half end in a carry, so no test of the difference for zero
+  // follows the chain.
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [1:0] span(input logic [31:0] rel, input logic [15:0] len);
-    logic [16:0] diff;
+    logic [16:0] below, upto;
     logic        hi_zero, mid_zero, le, lt;
-    diff     = {1'b0, len} - {1'b0, rel[15:0]};
+    below    = {1'b0, rel[15:0]} - {1'b0, len};
+    upto     = {1'b0, len} - {1'b0, rel[15:0]};
     hi_zero  = rel[31:16] == 16'd0;
     mid_zero = rel[30:16] == 15'd0;
-    le       = !diff[16];
-    lt       = le && diff[15:0] != 16'd0;
+    le       = !upto[16];
+    lt       = below[16];
     span[0]  = hi_zero && lt;                                        // inside
     span[1]  = !(hi_zero && le) && !(rel[31] && (!mid_zero || !le)); // past the end
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // SLOT AT EACH POINTER
   // Valid and generation bits of the slot under each pointer, registered with the
@@ -485,7 +505,9 @@ module seq_core
   logic [2:0]  new_slot;
   logic [6:0]  cur_len;
   logic [5:0]  next_index;
-  logic [63:0] next_time;
+  logic [63:0] next_time, load_time;
+  logic [31:0] load_count;
+  logic [5:0]  load_index;
   logic [6:0]  next_banks;
   logic        start_ok;
   logic [31:0] late_rel;
@@ -511,7 +533,6 @@ module seq_core
     atten_n = atten;
     n.ram_phase = ~v.ram_phase;
     cc_start = 1'b0;
-    tn_wr    = 1'b0;
 
     // pulse due for allocation
     due       = due_q;
@@ -576,17 +597,10 @@ module seq_core
     if (step_now) begin
       n.rd_count = '0;
       n.t_ok     = 1'b1;
-      n.tn       = next_time;
-      n.kn       = v.kn + 32'd1;
-      n.in       = next_index;
       n.bn       = next_banks;
-      tn_wr      = 1'b1;
       if (crossing) begin
         cm_done    = 1'b1;
         n.cm_state = C_IDLE;
-        n.ep_time  = next_time;
-        n.ep_count = v.kn + 32'd1;
-        n.ep_index = next_index;
       end
     end
 
@@ -600,13 +614,23 @@ module seq_core
     if (start_go_q) begin
       n.mode     = M_CATCH;
       n.t_ok     = 1'b1;
-      n.tn       = {epoch_time_q[63:1], 1'b0};
-      n.kn       = epoch_count_q;
-      n.in       = epoch_index_q;
-      n.ep_time  = {epoch_time_q[63:1], 1'b0};
-      n.ep_count = epoch_count_q;
-      n.ep_index = epoch_index_q;
-      tn_wr      = 1'b1;
+    end
+
+    // pulse and epoch loads
+    // A step and a start load the same values, so one selection serves both.
+    load_time  = start_go_q ? {epoch_time_q[63:1], 1'b0} : next_time;
+    load_count = start_go_q ? epoch_count_q : v.kn + 32'd1;
+    load_index = start_go_q ? epoch_index_q : next_index;
+    tn_wr      = step_now || start_go_q;
+    if (tn_wr) begin
+      n.tn = load_time;
+      n.kn = load_count;
+      n.in = load_index;
+    end
+    if ((step_now && crossing) || start_go_q) begin
+      n.ep_time  = load_time;
+      n.ep_count = load_count;
+      n.ep_index = load_index;
     end
     if (!sched_run) n.mode = M_IDLE;
 
@@ -842,7 +866,8 @@ module seq_core
   // STATUS
   assign cur_banks       = {1'b0, v.bn};
   assign running         = v.mode != M_IDLE;
-  assign pulse_count     = v.kn - {31'b0, v.t_ok};
+  assign kn              = v.kn;
+  assign t_ok            = v.t_ok;
   assign epoch_time_rec  = v.ep_time;
   assign epoch_count_rec = v.ep_count;
   assign epoch_index_rec = v.ep_index;
@@ -851,9 +876,9 @@ module seq_core
                    v.config_ok, mark_slip, pps_miss, time_known,
                    v.ecc_double, v.ecc_single, v.interlock, v.start_err, v.overrun, 1'b0};
 
-  // Only the sign bit of the distance is used.
+  // Only the sign bits of the differences are used.
   logic unused;
-  assign unused = ^{epoch_time_q[0], cm_groups[7], late_rel[30:0], due_lo[31:0], due_hi[30:0], tx_q.banks,
+  assign unused = ^{epoch_time_q[0], cm_groups[7], late_rel[30:0], gap_lo[LEAD_LOG-1:0], tx_q.banks,
                     tx_q.valid, tx_q.slot, tx_q.gen, tx_q.len, rx_q, ln_q.ustart, ln_q.len,
                     ln_q.banks, ln_q.count, ln_q.index, ln_q.pri, txd.start, txd.banks};
 

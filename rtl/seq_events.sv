@@ -37,6 +37,7 @@ module seq_events
   input  logic [1:0][3:0][10:0] prm_int_delay,
 
   // DESCRIPTORS, ONE COPY PER SEQUENCER COPY AND VOTED
+  // The voted descriptors carry only the fields shown at the ports, the rest are zero.
   output tx_desc_t [2:0]        tx_copy,
   output rx_desc_t [2:0][3:0]   rx_copy,
   output ln_desc_t [2:0]        ln_copy,
@@ -113,9 +114,17 @@ module seq_events
     tx2.len   <= prm_tx_len[tx_b[0]];
   end
 
+  tx_desc_t tx_vote;
+
   seq_hold #(.W($bits(tx_desc_t))) u_tx (
-    .clk, .rst, .d (tx2), .q_a (tx_copy[0]), .q_b (tx_copy[1]), .q_c (tx_copy[2]), .q (tx)
+    .clk, .rst, .d (tx2), .q_a (tx_copy[0]), .q_b (tx_copy[1]), .q_c (tx_copy[2]), .q (tx_vote)
   );
+
+  always_comb begin
+    tx       = tx_vote;
+    tx.valid = 1'b0;
+    tx.gen   = 1'b0;
+  end
 
   // RECEIVE
   // Slot read, decode with parameter select and RANGE_DELAY + WIN_DELAY_c, the start,
@@ -173,10 +182,21 @@ module seq_events
     logic unused;
     assign unused = ^{b1[6:4], b1[2]};
 
+    rx_desc_t rx_vote;
+
     seq_hold #(.W($bits(rx_desc_t))) u_rx (
       .clk, .rst, .d (rx4),
-      .q_a (rx_copy[0][c]), .q_b (rx_copy[1][c]), .q_c (rx_copy[2][c]), .q (rx[c])
+      .q_a (rx_copy[0][c]), .q_b (rx_copy[1][c]), .q_c (rx_copy[2][c]), .q (rx_vote)
     );
+
+    always_comb begin
+      rx[c]       = rx_vote;
+      rx[c].valid = 1'b0;
+      rx[c].gen   = 1'b0;
+      rx[c].en    = 1'b0;
+      rx[c].tone  = '0;
+      rx[c].atten = '0;
+    end
   end
 
   // LINE
@@ -291,9 +311,17 @@ module seq_events
   logic unused;
   assign unused = ^{tx_b[6:1], ln_b[6], ln_b[4:2]};
 
+  ln_desc_t ln_vote;
+
   seq_hold #(.W($bits(ln_desc_t))) u_ln (
-    .clk, .rst, .d (ln8), .q_a (ln_copy[0]), .q_b (ln_copy[1]), .q_c (ln_copy[2]), .q (ln)
+    .clk, .rst, .d (ln8), .q_a (ln_copy[0]), .q_b (ln_copy[1]), .q_c (ln_copy[2]), .q (ln_vote)
   );
+
+  always_comb begin
+    ln       = ln_vote;
+    ln.valid = 1'b0;
+    ln.gen   = 1'b0;
+  end
 
 endmodule
 

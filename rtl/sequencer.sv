@@ -140,7 +140,8 @@ module sequencer #(
     logic             ref_lost;
     logic             time_unconf;
     logic             running;
-    logic [31:0]      pulse_count;
+    logic [31:0]      kn;
+    logic             t_ok;
     logic [15:0]      status;
     logic [63:0]      epoch_time_rec;
     logic [31:0]      epoch_count_rec;
@@ -179,10 +180,9 @@ module sequencer #(
   // Formed once for the three copies. They hold no state, and each copy still
   // forms its own next state from them.
   logic [63:0] time_next;
-  logic [31:0] time_expect, cm_last_in;
+  logic [31:0] cm_last_in;
 
   assign time_next   = time_value + 64'd12;
-  assign time_expect = time_value[31:0] + TICKS_PER_PPS;
   assign cm_last_in  = cm_count - 32'd1;
 
   // THREE COPIES
@@ -193,7 +193,7 @@ module sequencer #(
   seq_core #(.SW(SW), .TICKS_PER_PPS(TICKS_PER_PPS)) u_copy_a (
     .clk, .rst, .ref_pin, .pps_pin,
     .peer_a (state_b), .peer_b (state_c), .state (state_a),
-    .time_load, .time_value (time_value[32:0]), .time_next, .time_expect, .sched_run,
+    .time_load, .time_value (time_value[32:0]), .time_next, .sched_run,
     .sched_start, .epoch_time, .epoch_count, .epoch_index, .check_off, .cm_req, .cm_last_in,
     .cm_transition, .cm_groups,
     .cm_ack (out_a.cm_ack), .cm_accept (out_a.cm_accept), .cm_entry (out_a.cm_entry),
@@ -216,7 +216,7 @@ module sequencer #(
     .trm_tx_gate (out_a.trm_tx_gate), .trm_rx_gate (out_a.trm_rx_gate),
     .trm_cal_en (out_a.trm_cal_en), .trm_atten (out_a.trm_atten),
     .ref_lost (out_a.ref_lost), .time_unconf (out_a.time_unconf), .running (out_a.running),
-    .pulse_count (out_a.pulse_count), .status (out_a.status),
+    .kn (out_a.kn), .t_ok (out_a.t_ok), .status (out_a.status),
     .epoch_time_rec (out_a.epoch_time_rec), .epoch_count_rec (out_a.epoch_count_rec),
     .epoch_index_rec (out_a.epoch_index_rec), .pps_latch (out_a.pps_latch)
   );
@@ -227,7 +227,7 @@ module sequencer #(
   seq_core #(.SW(SW), .TICKS_PER_PPS(TICKS_PER_PPS)) u_copy_b (
     .clk, .rst, .ref_pin, .pps_pin,
     .peer_a (state_a), .peer_b (state_c), .state (state_b),
-    .time_load, .time_value (time_value[32:0]), .time_next, .time_expect, .sched_run,
+    .time_load, .time_value (time_value[32:0]), .time_next, .sched_run,
     .sched_start, .epoch_time, .epoch_count, .epoch_index, .check_off, .cm_req, .cm_last_in,
     .cm_transition, .cm_groups,
     .cm_ack (out_b.cm_ack), .cm_accept (out_b.cm_accept), .cm_entry (out_b.cm_entry),
@@ -251,7 +251,7 @@ module sequencer #(
     .trm_tx_gate (out_b.trm_tx_gate), .trm_rx_gate (out_b.trm_rx_gate),
     .trm_cal_en (out_b.trm_cal_en), .trm_atten (out_b.trm_atten),
     .ref_lost (out_b.ref_lost), .time_unconf (out_b.time_unconf), .running (out_b.running),
-    .pulse_count (out_b.pulse_count), .status (out_b.status),
+    .kn (out_b.kn), .t_ok (out_b.t_ok), .status (out_b.status),
     .epoch_time_rec (out_b.epoch_time_rec), .epoch_count_rec (out_b.epoch_count_rec),
     .epoch_index_rec (out_b.epoch_index_rec), .pps_latch (out_b.pps_latch)
   );
@@ -260,7 +260,7 @@ module sequencer #(
   seq_core #(.SW(SW), .TICKS_PER_PPS(TICKS_PER_PPS)) u_copy_c (
     .clk, .rst, .ref_pin, .pps_pin,
     .peer_a (state_a), .peer_b (state_b), .state (state_c),
-    .time_load, .time_value (time_value[32:0]), .time_next, .time_expect, .sched_run,
+    .time_load, .time_value (time_value[32:0]), .time_next, .sched_run,
     .sched_start, .epoch_time, .epoch_count, .epoch_index, .check_off, .cm_req, .cm_last_in,
     .cm_transition, .cm_groups,
     .cm_ack (out_c.cm_ack), .cm_accept (out_c.cm_accept), .cm_entry (out_c.cm_entry),
@@ -284,7 +284,7 @@ module sequencer #(
     .trm_tx_gate (out_c.trm_tx_gate), .trm_rx_gate (out_c.trm_rx_gate),
     .trm_cal_en (out_c.trm_cal_en), .trm_atten (out_c.trm_atten),
     .ref_lost (out_c.ref_lost), .time_unconf (out_c.time_unconf), .running (out_c.running),
-    .pulse_count (out_c.pulse_count), .status (out_c.status),
+    .kn (out_c.kn), .t_ok (out_c.t_ok), .status (out_c.status),
     .epoch_time_rec (out_c.epoch_time_rec), .epoch_count_rec (out_c.epoch_count_rec),
     .epoch_index_rec (out_c.epoch_index_rec), .pps_latch (out_c.pps_latch)
   );
@@ -423,7 +423,7 @@ module sequencer #(
     ref_lost        = out_v.ref_lost;
     time_unconf     = out_v.time_unconf;
     running         = out_v.running;
-    pulse_count     = out_v.pulse_count;
+    pulse_count     = out_v.kn - {31'b0, out_v.t_ok};
     status          = out_v.status;
     epoch_time_rec  = out_v.epoch_time_rec;
     epoch_count_rec = out_v.epoch_count_rec;

@@ -16,7 +16,6 @@ module time_counter #(
   input  logic          load_arm,      // host load waits for the next 1PPS
   input  logic [32:0]   load_value,    // counter value at that 1PPS edge, low bits
   input  logic [63:0]   load_next,     // load_value + 12
-  input  logic [31:0]   load_expect,   // load_value + TICKS_PER_PPS, low word
 
   output logic [63:0]   tick,
   output logic [32:0]   ahead_a,       // (ahead_a + ahead_b) / 2 is (tick + 2) / 2 of the next tick
@@ -34,6 +33,7 @@ module time_counter #(
   localparam logic [3:0]  SYNC_LAG  = 4'd2;
   localparam logic [4:0]  REF_LOSS  = 5'd23;
   localparam logic [31:0] HALF_PPS  = TICKS_PER_PPS >> 1;
+  localparam logic [31:0] LAG_LOAD  = 32'd12 - TICKS_PER_PPS;  // lag after a host load
 
   typedef struct packed {
     logic [63:0] tick;
@@ -47,7 +47,7 @@ module time_counter #(
     logic        act_load;
     logic        known;
     logic        confirmed;
-    logic [31:0] expected;      // counter low word expected at the next 1PPS
+    logic [31:0] lag;          // counter low word minus its value expected at the next 1PPS
     logic [63:0] latch;
     logic [31:0] drift;        // error of the last 1PPS seen in holdover
     logic        drift_ok;
@@ -98,9 +98,12 @@ module time_counter #(
   // adder. Only the host load bypasses it. The step is taken on the tick before
   // the mark, and it is prepared one tick earlier from the next state (adv_q,
   // take_q), where the counter still counts by one and the expectation cannot move.
+  // The expectation is kept as its distance from the counter (lag), so the miss test
+  // reads a register and the step needs no subtraction of the counter. A host load
+  // always meets a take, which sets the lag to 12 - TICKS_PER_PPS.
   logic        act;
-  logic        miss_now;
-  logic [31:0] since_expect;
+  logic        miss_now, advance;
+  logic [31:0] lag_count, lag_advance;
   logic [32:0] adv_q, adv_n;
   logic [32:0] adv2_q, adv2_n;
   logic [31:0] step2;
@@ -108,8 +111,21 @@ module time_counter #(
   logic [31:0] step;
   logic        pre_mark, act_n, load_n, lost_n;
 
+  // lag + adv - TICKS_PER_PPS, summed carry-save
+  function automatic logic [31:0] lag_less_pps(input logic [31:0] lag, input logic [31:0] adv);
+    logic [31:0] k, sum, carry;
+    k        = -TICKS_PER_PPS;
+    sum      = lag ^ adv ^ k;
+    carry    = {(lag[30:0] & adv[30:0]) | (lag[30:0] & k[30:0]) | (adv[30:0] & k[30:0]), 1'b0};
+    lag_less_pps = sum + carry;
+  endfunction
+
+  assign lag_count   = v.lag + adv_q[31:0];
+  assign lag_advance = lag_less_pps(v.lag, adv_q[31:0]);
+
   always_comb begin
     n = v;
+    advance = 1'b0;
 
     // mark phase
     n.phase = (v.phase == 4'd11) ? 4'd0 : v.phase + 4'd1;
@@ -151,18 +167,17 @@ module time_counter #(
       if (v.act_load) begin
         n.known     = 1'b1;
         n.confirmed = !v.ref_lost;
-        n.expected  = load_expect;
         n.drift_ok  = 1'b0;
         n.fix_pending = 1'b0;
       end else if (v.known && !v.ref_lost) begin
         n.confirmed = 1'b1;
-        n.expected  = v.expected + TICKS_PER_PPS;
+        advance     = 1'b1;
         n.drift_ok  = 1'b0;
         n.fix_pending = 1'b0;
       end else if (v.known) begin
-        n.drift     = v.latch[31:0] - v.expected;
+        n.drift     = v.latch[31:0] - v.tick[31:0] + v.lag;
         n.drift_ok  = 1'b1;
-        n.expected  = v.expected + TICKS_PER_PPS;
+        advance     = 1'b1;
       end
     end else if (v.fix_pending && v.phase == 4'd11) begin
       n.fix_pending = 1'b0;
@@ -171,19 +186,23 @@ module time_counter #(
     n.tick = take_q ? load_next : v.tick + {{31{adv_q[32]}}, adv_q};
 
     // missing 1PPS
-    since_expect = v.tick[31:0] - v.expected;
-    miss_now = v.known && !v.mark_act && !pps_edge && !since_expect[31] && since_expect > HALF_PPS;
+    miss_now = v.known && !v.mark_act && !pps_edge && !v.lag[31] && v.lag > HALF_PPS;
     if (miss_now && !act) begin
-      n.expected = v.expected + TICKS_PER_PPS;
-      n.miss   = 1'b1;
+      advance = 1'b1;
+      n.miss  = 1'b1;
     end
+
+    // lag of the next tick
+    if (take_q)       n.lag = LAG_LOAD;
+    else if (advance) n.lag = lag_advance;
+    else              n.lag = lag_count;
 
     // step of the coming tick, and the same plus two
     // The next state is on phase 11 only from phase 10 without a reference edge. No
     // mark action, drift repair or reference recovery can happen on that tick, so the
     // conditions are taken from the present state instead of the next one.
-    step      = v.expected + 32'd11 - v.tick[31:0];
-    step2     = v.expected + 32'd13 - v.tick[31:0];
+    step      = 32'd11 - v.lag;
+    step2     = 32'd13 - v.lag;
     pre_mark  = !ref_edge && v.phase == 4'd10;
     act_n     = pps_edge || v.mark_act;
     load_n    = pps_edge ? v.load_armed || load_arm : v.act_load;

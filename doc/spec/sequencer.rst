@@ -68,10 +68,11 @@ voter and the single write port feed all six replicas, so a configuration upset 
 replica, the same class as the vote of ``u_copy_a`` that feeds the pipelines. The LUT RAM contents sit
 in configuration memory, like those of the framer and aligner LUT RAMs.
 
-Three sums of host inputs (``TIME_LOAD`` + 12, its low word + ``TICKS_PER_PPS`` and
-``COMMIT_COUNT`` - 1) are formed once for the three copies. They hold no state, so a flip-flop upset
-stays masked. A configuration upset in one of those adders would reach all three copies, the same
-class as the vote of ``u_copy_a`` that already feeds the descriptor pipelines.
+Two sums of host inputs (``TIME_LOAD`` + 12 and ``COMMIT_COUNT`` - 1) are formed once for the
+three copies, and the pulse count (kn - t_ok) is formed once after the output vote. They hold no
+state, so a flip-flop upset stays masked. A configuration upset in one of those adders would reach
+all three copies, the same class as the vote of ``u_copy_a`` that already feeds the descriptor
+pipelines.
 
 The compare in ``seq_hold`` is made against the value being loaded, so an upset in the compare
 register or in the pipeline result holds the copies for a tick. A copy upset while the results
@@ -134,6 +135,11 @@ We assume the 1PPS edge lies within ±3 ns of the reference edge at the pins, af
 input delays. The falling-edge sample then stays 1.17 ns or more from the edge on either side
 of the 4.17 ns half period, so every 1PPS lands on the same tick.
 
+Each copy keeps the expected value as its distance from the counter, the lag (counter low word
+minus the value expected at the next 1PPS). The lag follows every count, is set to 12 -
+``TICKS_PER_PPS`` by a host load and drops by ``TICKS_PER_PPS`` whenever the expectation moves on.
+The miss test then reads the voted lag directly, and the prepared step on the mark is 11 - lag.
+
 ``pps_latch`` holds the counter value at the last 1PPS edge (detection tick minus 2). After a
 load the counter is checked at every 1PPS. With the reference present, the counter is set on
 the mark to the expected value (the value at the previous 1PPS plus ``TICKS_PER_PPS``), which
@@ -175,13 +181,14 @@ ticks, so a catch-up over n pulses takes about 8n ticks. The restored epoch afte
 the one recorded by the last commit (``epoch_*_rec``), so the schedule steps through the table
 that the commit brought in.
 
-The allocation test ``now + 1024 - tn >= 0`` is formed in two registered halves of 32 bits.
-It therefore reads the counter and ``tn`` of two ticks before, and it is used only when ``tn``
-has not been written in those two ticks. The allocation it decides is carried out in the next
-tick, so a pulse is allocated three ticks after its allocation tick, 1021 ticks before T_k.
-Likewise a start is decided in the tick of ``sched_start`` and carried out in the next, with
-the epoch inputs of the decision tick, and the step to the next pulse comes one tick after its
-table data.
+The allocation test ``now + 1024 - tn >= 0`` is formed on the difference ``now - tn`` in two
+registered halves of 32 bits. Because 1024 is a power of two, the next register decides the test
+from bits 63 to 10 of the difference without a further carry chain. The test therefore reads the
+counter and ``tn`` of two ticks before, and it is used only when ``tn`` has not been written in
+those two ticks. The allocation it decides is carried out in the next tick, so a pulse is
+allocated three ticks after its allocation tick, 1021 ticks before T_k. Likewise a start is
+decided in the tick of ``sched_start`` and carried out in the next, with the epoch inputs of the
+decision tick, and the step to the next pulse comes one tick after its table data.
 
 Slots
 -----
@@ -273,12 +280,17 @@ offset), so a check takes two passes without an upset and three after one. A com
 requested that long (about 310 us for two 64-entry tables) before pulse K - 1 is allocated.
 
 The engine works in registered steps. Its request and bank inputs are registered first. Its
-summaries of the old and new configuration (window starts and ends, line span) are formed
-continuously in six ticks, and a pass starts with eleven ticks for them to settle before the
-shape test (codes 1 to 4 without pulses). Every rule of a step is brought to a compare of the
-offset o_j with a threshold formed from the summaries two ticks earlier. The step advances in
-the tick of its table data and its verdict follows two ticks later, so a refusal stops the pass
-one step late and reports the start position and offset of the failing step.
+summaries of the old and new configuration (window starts and ends, line span) come from one
+six-step pipeline that takes the two bank vectors on alternate ticks. Each summary is therefore
+renewed every second tick and settles at most seven ticks after its bank vector, and a pass starts
+with eleven ticks for them to settle before the shape test (codes 1 to 4 without pulses). The new
+bank vector reaches the engine two ticks after the request, so the summaries are ready one tick
+before the shape test needs them. The parameters of both bank vectors must hold still while a
+check runs. The register file ensures this, because it locks the committed groups and never
+writes an active bank. Every rule of a step is brought to a compare of the offset o_j with a
+threshold formed from the summaries two ticks earlier. The step advances in the tick of its table
+data and its verdict follows two ticks later, so a refusal stops the pass one step late and
+reports the start position and offset of the failing step.
 
 Events and lines
 ----------------
@@ -398,7 +410,7 @@ with ``TICKS_PER_PPS`` = 12,000 so a run covers several seconds of 1PPS.
    * - reload
      - stop and restart from the epoch, pulses on the original grid
    * - upset
-     - ten bit flips in single copies, repaired on the next edge with the outputs unchanged
+     - fourteen bit flips in single copies, repaired on the next edge with the outputs unchanged
    * - upset_hold
      - 120 bit flips in the descriptor copies and compare registers of ``seq_events``, with the
        pins, descriptors and lines unchanged and any copy difference repaired after one tick

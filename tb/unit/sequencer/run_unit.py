@@ -210,10 +210,10 @@ def case_upset():
     case = Case("upset", 34000)
     base_setup(case)
     # core state below CORE_W, time counter above it: start_err, sb, sg, ram_phase, ep_time,
-    # sw, kn and four counter bits
+    # sw, kn, four counter bits and the lag
     picks = [(5000, 1, 3), (7001, 1, 72), (9002, 2, 109), (11003, 0, 425), (13004, 1, 467),
              (15005, 2, 638), (17006, 1, 220), (19007, 0, 427), (21008, 2, 104), (23009, 1, 567),
-             (24010, 0, 321)]
+             (24010, 0, 321), (25011, 2, 530)]
     for cycle, copy, index in picks:
         case.upset(cycle, copy, index)
     # Slot table: one entry of each replica, data and check bits of both code words, hit

@@ -336,3 +336,143 @@ disconnected). `make tmr-sequencer` passes on the normal netlist and fails on th
 side-by-side comparison against 57f8d1f ran seeds 1 to 12 at 400,000 ticks and seeds 21 to 24 with a
 reset in mid-run, with no difference; dropping the PRI rewrite at the step and removing the
 not-written mask were both caught.
+
+# Sequencer trim for the core clock
+
+The sequencer packed to 20,739 TRELLIS_COMB and met 120 MHz out of context only narrowly (121.92 /
+120.16 MHz on seeds 1 and 2 here, 104 to 116 MHz in the runs recorded above). We
+measured where the logic goes before changing anything, using the mapped netlist of `make
+ooc-sequencer`. Every LUT4 and CCU2C was traced back to the registers it feeds, and a cell that
+feeds several groups was split evenly between them.
+
+| module (before) | LUT4 | CCU2C | LUT4 + 2 CCU2C | FF |
+|---|---|---|---|---|
+| each copy (`seq_core` with its time counter) | 2,935 | 516 | 3,967 | 1,540 |
+| `u_events` (pipelines, slot table, descriptor copies) | 2,583 | 306 | 3,195 + 69 DPR16X4 | 4,849 |
+| `u_check` (engine and both summaries) | 1,510 | 1,052 | 3,614 | 2,527 |
+| top level (output vote, PRI table port, TRM registers) | 501 | 59 | 619 | 120 |
+
+| inside one copy (before) | LUT positions | FF |
+|---|---|---|
+| time counter, vote and next state of its 213 bits | 650 | 213 |
+| time counter, prepared step | 312 | 67 |
+| event distances (five carry-save subtractions) | 588 | 333 |
+| gates, cal enables and output registers | 248 | 58 |
+| allocation test | 202 | 37 |
+| next transmit time (two 64-bit adders) | 173 | 143 |
+| vote and load of the schedule, epoch, commit, slot and pointer state (426 bits) | 1,205 | 426 |
+| slot table write request and encoders | 100 | 80 |
+| decisions a tick ahead, slot under each pointer, PRI decode | 217 | 175 |
+| outputs formed from the vote (pulse count, status, commit result, epoch) | about 270 | 0 |
+
+In `u_check` the two summaries took 1,601 positions, the thresholds 840, the step compares 519 and
+the selection of the summaries for pulse 0 and pulse j 351. In `u_events` the four receive
+pipelines take 1,000 and the line pipeline 900, most of it SECDED decode, parameter selects and the
+span. The worst path on seed 2 ran from the counter through the 1PPS miss test (the subtraction
+`tick - expected`, then its compare with half a second, two carry chains in series) into the
+expectation, 2.26 ns logic and 6.06 ns routing. Seed 1 ran from `cm_state` through the commit
+result test into the next `cm_state`, 1.65 ns logic and 6.55 ns routing, most of it a detour to
+the output voter of `cm_ack`.
+
+## Changes
+
+- The time counter keeps the expectation as its distance from the counter (`lag`, 32 bits in place
+  of `expected`). The lag follows each count, is set to 12 - TICKS_PER_PPS by a host load, which
+  always comes with a take, and drops by TICKS_PER_PPS when the expectation moves on. The miss test
+  now compares a voted register with a constant, the prepared step is 11 - lag, and the sum
+  `TIME_LOAD + TICKS_PER_PPS` is gone from the top level.
+- The allocation test works on `now - tn` in two registered halves and decides the sign of
+  `now + 1024 - tn` from bits 63 to 10 without the carry chain of the upper half. A script compared
+  it with the 64-bit sign on 2 million operand pairs, edge values around 2^10, 2^32 and 2^63
+  included, with no difference.
+- A step and a start share one selection of the time, count and index that they load, and the epoch
+  record takes the same values.
+- The pulse count `kn - t_ok` is formed once after the output vote instead of in every copy.
+- The voted descriptors at the ports leave out the fields that no port shows (valid, generation and
+  the receive enable, tone and attenuation).
+- `commit_summary` is one pipeline that takes the old and the new bank vector on alternate ticks,
+  with a tag that follows each vector through the six steps. This relies on the parameters holding
+  still during a check, as the old summaries already did, and on the register file locking the
+  committed groups. The new summary settles seven ticks after the request at the latest, one tick
+  before the shape test reads it.
+- The span test of each event takes "before the end" and "not past the end" from the carry of
+  two 17-bit compares, instead of testing a difference for zero after its chain. This was the
+  worst path of one run (distance register, span, receive gate, interlock).
+
+We also tried forming the half-sample count of the next tick once per copy, so that every event
+distance is a plain subtraction. That saved another 1,000 positions (18,882 TRELLIS_COMB), but the
+path from the counter vote through two carry chains into `rx_rel` became the worst one (115.78 MHz
+on seed 1), and we went back to the carry-save form.
+
+## Results
+
+`make ooc-sequencer` flow (synth_ecp5 -nowidelut with the copies kept, nextpnr-ecp5 at 160 MHz,
+seeds 1 and 2 side by side). The middle column is the state before the summary and span changes.
+
+| | before (a51114a) | without shared summary | after |
+|---|---|---|---|
+| LUT4 / CCU2C / FF | 13,397 / 2,965 / 12,116 | 12,674 / 2,882 / 12,176 | 12,353 / 2,781 / 11,955 |
+| LUT4 + 2 x CCU2C | 19,327 | 18,438 | 17,915 |
+| nextpnr TRELLIS_COMB | 20,739 | 19,826 | 19,267 |
+| each copy LUT4 / CCU2C / FF | 2,935 / 516 / 1,540 | 2,718 / 487 / 1,560 | 2,708 / 532 / 1,560 |
+| `u_events` LUT4 / CCU2C / FF | 2,583 / 306 / 4,849 | 2,510 / 306 / 4,849 | 2,497 / 306 / 4,849 |
+| `u_check` LUT4 / CCU2C / FF | 1,510 / 1,052 / 2,527 | 1,510 / 1,052 / 2,527 | 1,237 / 816 / 2,306 |
+| top level LUT4 / CCU2C | 501 / 59 | 501 / 63 | 501 / 63 |
+| Fmax seed 1 / seed 2 | 121.92 / 120.16 MHz | 120.80 / 122.74 MHz | 125.64 / 125.88 MHz |
+
+```
+after, seed 1  Max frequency for clock 'clk': 125.64 MHz (FAIL at 160.00 MHz)  1.65 ns logic, 6.30 ns routing
+after, seed 2  Max frequency for clock 'clk': 125.88 MHz (FAIL at 160.00 MHz)  2.39 ns logic, 5.55 ns routing
+after, seed 3  Max frequency for clock 'clk': 120.95 MHz (FAIL at 160.00 MHz)  2.53 ns logic, 5.74 ns routing
+after, seed 4  Max frequency for clock 'clk': 118.55 MHz (FAIL at 160.00 MHz)  1.65 ns logic, 6.78 ns routing
+```
+
+The 69 DPR16X4 of the slot table are unchanged. Inside a copy the time counter now takes 715
+positions for its state and 239 for the prepared step, the allocation test 136, and the vote and
+load of the schedule and epoch state 565 instead of 734. The span compares add 49. In `u_check`
+the summaries take 849 positions instead of 1,601.
+
+Placement alone moves Fmax by about 8%. The same logic, synthesized before the summary results
+were rewritten as plain arrays for Icarus (no change in function), placed at 115.62 / 119.52 MHz on
+seeds 1 and 2, and seeds 3 and 4 of the final netlist give 120.95 and 118.55 MHz. The 120 MHz core
+clock is therefore met on seeds 1 to 3 and missed by 1.2% on seed 4, and the 160 MHz aim is far
+away. The worst paths no longer run through the time counter or the commit result. On seeds 1 and
+4 they run from a receive descriptor through the agreement compare of its `seq_hold` (abc maps
+the 77-bit compare as seven LUT levels) into the load enables of the three copies, 2.2 ns away. On
+seed 3 the counter vote feeds an event distance (vote, take select, carry-save LUT, carry chain),
+and on seed 2 the SECDED decode of a receive slot read feeds the table error status.
+
+The sequencer stays more than twice its share of the control row. What is left in every copy is
+mostly the vote and load of its 639 state bits, the 64-bit time arithmetic and the five event
+distances. The single units are dominated by SECDED decode, parameter selects, the commit check
+thresholds and compares. Larger cuts need the changes named earlier in this record, which move
+`cm_ack` or descriptor cycles.
+
+## Checks
+
+- `make unit-sequencer`: 12 of 12 cases pass after every step, `make lint-sequencer` is clean and
+  `iverilog -g2012` accepts the RTL. The upset case now also flips a bit of the lag in one copy,
+  which is repaired on the next edge.
+- A side-by-side testbench ran the committed RTL (modules renamed) against the new RTL on random
+  stimulus and compared every output every tick. Seeds 1 to 8 ran 400,000 ticks each and seeds 21
+  and 22 ran 400,000 ticks with a reset at tick 171,000, all with no difference. The stimulus of
+  the earlier comparisons never dropped a whole 1PPS, so it never reached the miss test. It now
+  drops one second in six, which gives 38 to 57 missed 1PPS, 13 to 30 host loads and 3 to 6
+  holdover repairs per seed, besides 10 to 111 commit results.
+- The same testbench compares the thresholds, shape inputs and enables of the check engine
+  wherever the engine uses them (2,156 to 7,346 uses a seed), because few random configurations
+  make a late summary visible at the ports. With the miss threshold changed from `>` to `>=`, the
+  outputs differed on seeds 1 and 2 (status bit 7 one tick early). With the summary pipeline
+  delayed by two ticks, the engine inputs differed on seeds 1 and 2 (20 and 25 uses), and with
+  one tick of delay they did not, which is the margin stated above.
+- `make tmr-sequencer` passes on the normal netlist (copies 2,702, 2,708 and 2,708 LUT4 with
+  1,560 FF each) and fails as intended on the merged one (`u_copy_b` and `u_copy_c` LUT4,
+  `u_copy_a` FF, exit 1).
+
+## Not checked
+
+- Upsets in the summary pipeline. A flipped tag puts one result into the wrong summary for two
+  ticks, which the second check pass covers, but no case flips it.
+- A host write to a bank under check. The shared summary answers one tick later than the two
+  summaries did.
+- Whole-slice synthesis, placement and timing with these files.
