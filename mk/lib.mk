@@ -3,9 +3,12 @@ LIB_RTL = rtl/lib/secded.sv rtl/lib/tmr.sv rtl/lib/ram.sv
 LIB_WIDTHS = 12 16 28 32
 LIB_SYNTH = read_slang $(LIB_RTL) tb/unit/lib/synth_lib.sv
 
-.PHONY: unit-lib synth-lib lint-lib
+.PHONY: unit-lib unit-lib-full synth-lib lint-lib
 
-unit-lib: $(addprefix unit-lib-secded-,$(LIB_WIDTHS)) unit-lib-tmr-ram
+unit-lib: $(addprefix unit-lib-secded-,$(LIB_WIDTHS)) unit-lib-stages-8 unit-lib-tmr-ram
+
+# The 12-bit stage check walks about a million words and takes minutes in Icarus, so CI runs 8 bits.
+unit-lib-full: unit-lib unit-lib-stages-12
 
 # SECDED AGAINST THE MODEL
 unit-lib-secded-%:
@@ -13,6 +16,13 @@ unit-lib-secded-%:
 	$(PYTHON) tb/unit/lib/gen_vectors.py --width $* --out $(LIB_BUILD)/secded_$*.txt
 	iverilog -g2012 -P tb_secded.DW=$* -o $(LIB_BUILD)/tb_secded_$*.vvp rtl/lib/secded.sv tb/unit/lib/tb_secded.sv
 	vvp -n $(LIB_BUILD)/tb_secded_$*.vvp +vectors=$(LIB_BUILD)/secded_$*.txt
+
+# SPLIT DECODER STAGES, EVERY WORD WITH NO, ONE AND TWO ERRORS
+unit-lib-stages-%:
+	mkdir -p $(LIB_BUILD)
+	iverilog -g2012 -P tb_secded_stages.DW=$* -o $(LIB_BUILD)/tb_secded_stages_$*.vvp rtl/lib/secded.sv \
+	  tb/unit/lib/tb_secded_stages.sv
+	vvp -n $(LIB_BUILD)/tb_secded_stages_$*.vvp
 
 # TMR AND RAM HOOKS
 unit-lib-tmr-ram:

@@ -524,45 +524,39 @@ module calib #(
   );
 
   // DECODE
-  // The decode of secded_dec is split over two stages. The raw-word stage forms the syndrome and
-  // the overall parity, with the check bits recomputed by the library encoder. The next stage flags
-  // the word and, when the lag chain takes it, flips the data bit the syndrome names. A double error
-  // leaves the data as read, as in secded_dec.
+  // The decode is split over two stages. The raw-word stage forms the syndrome and the overall
+  // parity. The next stage flags the word and, when the lag chain takes it, flips the data bit the
+  // syndrome names. A double error leaves the data as read, as in secded_dec.
   logic [34:0] tone_raw, rep_raw;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [34:0] tone_recode, rep_recode;   // check bits only
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [27:0] tone_word, rep_word;       // data bits as read
-  logic [5:0]  tone_syndrome, rep_syndrome;
-  logic        tone_parity, rep_parity;
+  logic [5:0]  tone_syndrome_d, rep_syndrome_d, tone_syndrome, rep_syndrome;
+  logic        tone_parity_d, rep_parity_d, tone_parity, rep_parity;
   logic        tone_single, tone_double, rep_single, rep_double;
   logic [27:0] tone_fix, rep_fix;
 
-  secded_enc #(.DW(28)) tone_enc (.data(tone_raw[27:0]), .code(tone_recode));
-  secded_enc #(.DW(28)) rep_enc  (.data(rep_raw[27:0]),  .code(rep_recode));
+  secded_syndrome #(.DW(28)) tone_check (.code(tone_raw), .syndrome(tone_syndrome_d), .parity(tone_parity_d));
+  secded_syndrome #(.DW(28)) rep_check  (.code(rep_raw),  .syndrome(rep_syndrome_d),  .parity(rep_parity_d));
 
   always_ff @(posedge clk) begin
     tone_raw      <= tone_rdata;
     rep_raw       <= rep_rdata;
     tone_word     <= tone_raw[27:0];
-    tone_syndrome <= tone_raw[33:28] ^ tone_recode[33:28];
-    tone_parity   <= ^tone_raw;
+    tone_syndrome <= tone_syndrome_d;
+    tone_parity   <= tone_parity_d;
     rep_word      <= rep_raw[27:0];
-    rep_syndrome  <= rep_raw[33:28] ^ rep_recode[33:28];
-    rep_parity    <= ^rep_raw;
+    rep_syndrome  <= rep_syndrome_d;
+    rep_parity    <= rep_parity_d;
   end
 
-  // A syndrome above 34 names no bit of the code word
-  assign tone_single = tone_parity && tone_syndrome <= 6'd34;
-  assign tone_double = tone_parity ? tone_syndrome > 6'd34 : tone_syndrome != '0;
-  assign rep_single  = rep_parity && rep_syndrome <= 6'd34;
-  assign rep_double  = rep_parity ? rep_syndrome > 6'd34 : rep_syndrome != '0;
+  secded_correct #(.DW(28)) tone_correct (
+    .received(tone_word), .syndrome(tone_syndrome), .parity(tone_parity), .limit(7'd35),
+    .data(tone_fix), .single(tone_single), .double(tone_double)
+  );
 
-  for (genvar j = 0; j < 28; j++) begin : g_fix
-    localparam logic [5:0] POS = 6'(secded_pkg::pos(j));
-    assign tone_fix[j] = tone_word[j] ^ (tone_parity && tone_syndrome == POS);
-    assign rep_fix[j]  = rep_word[j] ^ (rep_parity && rep_syndrome == POS);
-  end
+  secded_correct #(.DW(28)) rep_correct (
+    .received(rep_word), .syndrome(rep_syndrome), .parity(rep_parity), .limit(7'd35),
+    .data(rep_fix), .single(rep_single), .double(rep_double)
+  );
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

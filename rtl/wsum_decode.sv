@@ -16,44 +16,35 @@ module wsum_decode #(
 
   localparam int PW = secded_pkg::pw(DW);
 
-  function automatic logic [DW-1:0] taps(int k);
-    logic [DW-1:0] mask;
-    for (int j = 0; j < DW; j++) mask[j] = ((secded_pkg::pos(j) >> k) & 1) != 0;
-    return mask;
-  endfunction
-
   // SYNDROME
-  logic [PW-1:0] syndrome;
-  logic          parity;
+  logic [PW-1:0] syndrome_d, syndrome;
+  logic          parity_d, parity;
   logic [DW-1:0] received;
 
-  for (genvar k = 0; k < PW; k++) begin : g_syndrome
-    localparam logic [DW-1:0] TAPS = taps(k);
-    always_ff @(posedge clk) if (take_syndrome) syndrome[k] <= code[DW+k] ^ ^(code[DW-1:0] & TAPS);
-  end
+  secded_syndrome #(.DW(DW)) syndrome_stage (.code(code), .syndrome(syndrome_d), .parity(parity_d));
 
   always_ff @(posedge clk) begin
     if (take_syndrome) begin
-      parity   <= ^code;
+      syndrome <= syndrome_d;
+      parity   <= parity_d;
       received <= code[DW-1:0];
     end
   end
 
   // CORRECTION
-  logic [DW-1:0] flip;
-  logic          known;
+  logic [DW-1:0] corrected;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic          single;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  for (genvar j = 0; j < DW; j++) begin : g_flip
-    localparam int POS = secded_pkg::pos(j);
-    assign flip[j] = parity && int'(syndrome) == POS;
-  end
-
-  assign known      = int'(syndrome) <= DW + PW;
-  assign double_now = (!parity && syndrome != '0) || (parity && !known);
+  secded_correct #(.DW(DW)) correct_stage (
+    .received(received), .syndrome(syndrome), .parity(parity), .limit((PW + 1)'(CW)),
+    .data(corrected), .single(single), .double(double_now)
+  );
 
   always_ff @(posedge clk) begin
     if (take) begin
-      data         <= received ^ flip;
+      data         <= corrected;
       double_error <= double_now;
     end
   end

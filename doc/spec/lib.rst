@@ -40,6 +40,63 @@ The formula for the code width gives 39, 35, 22 and 18 bits for 32, 28, 16 and 1
 The package ``secded_pkg`` in the same file gives ``pw(dw)``, ``cw(dw)`` and ``pos(j)`` for callers that
 size their code word. ``model/bfmodel/secded.py`` mirrors the code bit for bit.
 
+Split decoder
+-------------
+
+A decoder that must meet the core clock after a block RAM is split at its syndrome, with registers
+between the two halves. ``secded_syndrome`` and ``secded_correct`` are the two halves of ``secded_dec``.
+Both are combinational, and the caller places the registers, so every user keeps its own enables and
+pipeline timing.
+
+``secded_syndrome #(DW)`` has these ports:
+
+============  ======  ======  ============================================
+Port          Dir     Width   Content
+============  ======  ======  ============================================
+``code``      in      CW      received code word
+``syndrome``  out     PW      XOR of the received and recomputed check bits
+``parity``    out     1       XOR of the whole received word
+============  ======  ======  ============================================
+
+``secded_correct #(DW)`` has these ports:
+
+============  ======  ======  ============================================
+Port          Dir     Width   Content
+============  ======  ======  ============================================
+``received``  in      DW      data bits of the received word
+``syndrome``  in      PW      registered syndrome
+``parity``    in      1       registered parity
+``limit``     in      PW + 1  syndromes below it name a bit of the word
+``data``      out     DW      corrected data
+``single``    out     1       one bit corrected
+``double``    out     1       two bits in error, data not corrected
+============  ======  ======  ============================================
+
+The caller registers ``syndrome``, ``parity`` and the data bits of the word together, and feeds the
+registered values to ``secded_correct``. For a word of the full width ``limit`` is tied to CW, and the
+outputs then equal those of ``secded_dec`` for the same word. ``limit`` is a port so that one decoder
+can serve words of several widths. A narrower word is moved into the wide layout (data zero-extended,
+check bit k at DW + k, overall parity at CW - 1), which leaves its syndrome unchanged, and ``limit`` is
+set to the code width of the narrow word. The caller then masks the data bits above the narrow width,
+because a syndrome above the narrow limit can still flip one of them while ``double`` is asserted.
+
+The stages are used as follows:
+
+* ``calib`` decodes the tone and replica words (28 data bits) between the raw-word register and the
+  lag chain.
+* ``wsum_decode`` wraps the two stages with its own syndrome and output registers for the weight words.
+
+The scrubber still has the same decode written inline, one 32-bit decoder for every table class with a
+registered per-class limit. On the stages it gives the same logic but a different LUT mapping, and the
+host port then lost about 10 MHz of core clock out of context on each of three placement seeds, so the
+move waits until the scrubber walk-enable path is shortened.
+
+Note that ``limit`` matters only for odd parity, which two errors never give, so a check that stops at
+double errors cannot see a wrong limit. The testbench ``tb/unit/lib/tb_secded_stages.sv`` therefore
+decodes every received word of a small code as well as every data word with no, one and two errors, and
+checks the narrow layout with a code 4 bits narrower. It runs in about 3 s for DW = 8 and 2.5 min for
+DW = 12 in Icarus (``iverilog -g2012 -P tb_secded_stages.DW=8``).
+
 Triplicated register
 --------------------
 
@@ -77,5 +134,5 @@ asynchronous read port, which yosys maps to TRELLIS_DPR16X4. It holds zeros at c
 
 ``make synth-lib`` checks the mapping: ``ram_tdp`` 1024 x 18 is one DP16KD, ``ram_sdp`` 512 x 36 is one
 DP16KD in its 36-bit pseudo dual port mode (PDPW16KD), and ``ram_sdp`` 4096 x 36 is eight DP16KD.
-``make unit-lib`` runs the codec for DW = 12, 16, 28 and 32 against vectors from the Python model (every
-single-bit error, random double and triple errors) and checks the upset hooks.
+``make unit-lib`` runs the codec and the split stages for DW = 12, 16, 28 and 32 against vectors from the
+Python model (every single-bit error, random double and triple errors) and checks the upset hooks.

@@ -114,4 +114,73 @@ module secded_dec #(
 
 endmodule
 
+// Syndrome stage of a decoder split over registers. The caller registers syndrome, parity and the
+// received data bits, and feeds them to secded_correct.
+module secded_syndrome #(
+  parameter int DW = 32,
+  parameter int CW = secded_pkg::cw(DW),   // never override
+  parameter int PW = secded_pkg::pw(DW)    // never override
+) (
+  input  logic [CW-1:0] code,
+  output logic [PW-1:0] syndrome,
+  output logic          parity             // odd over the whole code word
+);
+
+  function automatic logic [DW-1:0] taps(int k);
+    logic [DW-1:0] mask;
+    for (int j = 0; j < DW; j++) mask[j] = ((secded_pkg::pos(j) >> k) & 1) != 0;
+    return mask;
+  endfunction
+
+  if (CW != DW + PW + 1 || PW != secded_pkg::pw(DW)) begin : g_bad_cw
+    $error("secded_syndrome: CW and PW must be %0d and %0d for DW = %0d", secded_pkg::cw(DW),
+           secded_pkg::pw(DW), DW);
+  end
+
+  for (genvar k = 0; k < PW; k++) begin : g_syndrome
+    localparam logic [DW-1:0] TAPS = taps(k);
+    assign syndrome[k] = code[DW+k] ^ ^(code[DW-1:0] & TAPS);
+  end
+
+  assign parity = ^code;
+
+endmodule
+
+// Correction stage of a decoder split over registers. A syndrome below limit names a bit of the code
+// word, so limit is CW for a word of the full width. A caller that decodes narrower words in this
+// layout passes the code width of the narrower word and masks the data bits above it.
+module secded_correct #(
+  parameter int DW = 32,
+  parameter int PW = secded_pkg::pw(DW)    // never override
+) (
+  input  logic [DW-1:0] received,          // data bits as read
+  input  logic [PW-1:0] syndrome,
+  input  logic          parity,
+  input  logic [PW:0]   limit,
+  output logic [DW-1:0] data,
+  output logic          single,            // one bit corrected
+  /* verilator lint_off SYMRSVDWORD */
+  output logic          double             // two bits in error, data not corrected
+  /* verilator lint_on SYMRSVDWORD */
+);
+
+  if (PW != secded_pkg::pw(DW)) begin : g_bad_pw
+    $error("secded_correct: PW must be %0d for DW = %0d", secded_pkg::pw(DW), DW);
+  end
+
+  logic          known;
+  logic [DW-1:0] flip;
+
+  for (genvar j = 0; j < DW; j++) begin : g_flip
+    localparam int POS = secded_pkg::pos(j);
+    assign flip[j] = parity && int'(syndrome) == POS;
+  end
+
+  assign known  = {1'b0, syndrome} < limit;
+  assign data   = received ^ flip;
+  assign single = parity && known;
+  assign double = (!parity && syndrome != '0) || (parity && !known);
+
+endmodule
+
 `default_nettype wire

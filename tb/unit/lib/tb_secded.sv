@@ -1,4 +1,4 @@
-// Checks secded_enc and secded_dec against vectors written by the Python model.
+// Checks secded_enc, secded_dec and the split decoder stages against vectors written by the Python model.
 `default_nettype none
 `timescale 1ns / 1ps
 
@@ -13,6 +13,19 @@ module tb_secded;
 
   secded_enc #(.DW(DW)) encoder (.data(data), .code(code));
   secded_dec #(.DW(DW)) decoder (.code(received), .data(dec_data), .single(single), .double(double));
+
+  // SPLIT STAGES
+  localparam int PW = secded_pkg::pw(DW);
+  logic [PW-1:0] syndrome;
+  logic          parity;
+  logic [DW-1:0] stage_data;
+  logic          stage_single, stage_double;
+
+  secded_syndrome #(.DW(DW)) syndrome_stage (.code(received), .syndrome(syndrome), .parity(parity));
+  secded_correct  #(.DW(DW)) correct_stage (
+    .received(received[DW-1:0]), .syndrome(syndrome), .parity(parity), .limit((PW + 1)'(CW)),
+    .data(stage_data), .single(stage_single), .double(stage_double)
+  );
 
   logic [63:0] v_data, v_code, v_received, v_dec;
   integer      v_single, v_double;
@@ -32,12 +45,13 @@ module tb_secded;
       data = v_data[DW-1:0];
       received = v_received[CW-1:0];
       #1;
-      if (code !== v_code[CW-1:0] || dec_data !== v_dec[DW-1:0] || single !== v_single[0] || double !== v_double[0]) begin
+      if (code !== v_code[CW-1:0] || dec_data !== v_dec[DW-1:0] || single !== v_single[0] || double !== v_double[0] ||
+          stage_data !== v_dec[DW-1:0] || stage_single !== v_single[0] || stage_double !== v_double[0]) begin
         errors++;
         if (errors <= 10)
-          $display("tb_secded DW=%0d: data %h code %h (model %h), received %h -> %h s%b d%b (model %h s%0d d%0d)",
-                   DW, data, code, v_code[CW-1:0], received, dec_data, single, double,
-                   v_dec[DW-1:0], v_single, v_double);
+          $display("tb_secded DW=%0d: data %h code %h (model %h), received %h -> %h s%b d%b, stages %h s%b d%b (model %h s%0d d%0d)",
+                   DW, data, code, v_code[CW-1:0], received, dec_data, single, double, stage_data, stage_single,
+                   stage_double, v_dec[DW-1:0], v_single, v_double);
       end
       singles += v_single;
       doubles += v_double;
