@@ -65,10 +65,14 @@ sim-ci: $(TOP_BUILD)/obj/tb_top
 # The flip-flop mapping step of synth_ecp5 is repeated here with a floor on synchronous-reset classes.
 # A synchronous clear on LSR makes a reset class of its own, and nextpnr keeps one class per logic tile,
 # so some 140 small classes left the heap placer without legal sites. A clear shared by fewer than 32
-# flip-flops becomes LUT logic, and the larger ones keep LSR.
+# flip-flops of one kept module becomes LUT logic, and the larger ones keep LSR. The first pass turns
+# clears gated by an enable into clear-and-enable nets, so the floor of the second pass counts those.
 TOP_SYNTH_CMD := read_slang --keep-hierarchy $(shell yosys-config --datdir)/ecp5/cells_bb.v $(TOP_RTL) --top bf_top; \
                  synth_ecp5 -nowidelut -top bf_top -run :map_ffs; \
                  opt_clean; \
+                 dfflegalize -cell $$_DFF_?_ 01 -cell $$_DFF_?P?_ r -cell $$_DFFE_??_ 01 -cell $$_DFFE_?P??_ r \
+                   -cell $$_SDFF_?P?_ r -cell $$_SDFFE_?P??_ r; \
+                 opt_merge; \
                  dfflegalize -cell $$_DFF_?_ 01 -cell $$_DFF_?P?_ r -cell $$_DFFE_??_ 01 -cell $$_DFFE_?P??_ r \
                    -cell $$_SDFF_?P?_ r -cell $$_SDFFE_?P??_ r -minsrst 32; \
                  opt_merge; \

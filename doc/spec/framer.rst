@@ -85,15 +85,16 @@ The channel levels arrive already moved to the positions they concern. ``ref_los
 ``LEVEL_DELAY`` = ``LAT_ALIGN`` + 12 = 4,180 cycles, the time from tick 2u to the arrival of
 composite position u. T1 bit 0 (bit 1) of a line is therefore set when ``ref_lost``
 (``time_unconf``) was high in a cycle from tick 2 U_start to tick 2 U_end - 2, the time span of the
-line, and otherwise clear unless the merge below has stretched the level. A channel with a delay D_c took its samples 2 D_c ticks before their positions, so its part of
-a line can hold up to 2 D_c ticks of samples from before the span.
+line, and otherwise clear unless the merge below has stretched the level. A channel with a delay D_c
+took its samples 2 D_c ticks before their positions, so its part of a line can hold up to 2 D_c ticks of samples from before the span.
 
 Each of the two levels keeps its next two changes with the cycle they are due. ``time_unconf``
 falls only at a 1PPS, and ``ref_lost`` changes twice for each dropout of the reference, so two
 entries hold every change in flight unless the reference drops out twice within 35 us. A third
 change within the delay is merged so that the level stays high longer, never shorter: a rise drops
-the pending fall, and a fall replaces both pending changes. A framer reset clears the queues, so a
-change within 4,180 cycles before the reset is lost.
+the pending fall, and a fall replaces both pending changes. A framer reset clears the queues and the delayed
+levels. A level that is still high is queued again and reads low for the 4,180 cycles after the
+reset. The core reset also clears the sequencer and drops every line in flight, so no line shows it.
 
 Every other ``fl_set`` bit is OR-ed into the slot named by its channel's ``fl_slot`` at any time until
 the slot's last trailer word is read. The bits are those the calibration drives, plus two for the
