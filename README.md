@@ -32,13 +32,14 @@ inputs changes.
 
 Other targets: `make unit-<unit>` and `make ooc-<unit>` for each unit (capture, ddc, calib, aligner,
 wsum, framer, sequencer, host, lib), `make lint`, `make synth`, `make pack`, `make sim-top CASE=<name>`,
-`make sim-top-icarus`, `make pnr` (full place and route on the committed seed, outside CI) and
-`make pnr-seeds`. `make pnr` places with the static placer (`PNR_REGIONS=1` adds the region script) and
+`make sim-top-icarus`, `make r1-sweep` (34 ADC phase points with single-channel restarts) and
+`make r1-bad` (its bad inputs), `make unit-lib-full`, `make pnr` (full place and route on the committed
+seed, outside CI) and `make pnr-seeds`. `make pnr` places with the static placer (`PNR_REGIONS=1` adds the region script) and
 routes the placed netlist with router2 in a second nextpnr call, then reports every clock, hold and the
 routed delay of every clock-domain crossing (scripts/pnr_report.py, scripts/cdc_report.py).
 
-A clean checkout with an empty HOME ran `.ci/run` in 755 s on this machine (commit e7dff47), 498 s of
-it in synthesis. `make ci` runs, in order: the pin and clock check against the interface
+A clean checkout with an empty HOME ran `.ci/run` in 1,039 s on this machine (commit 5671d26, with
+place-and-route runs sharing the cores), 662 s of it in synthesis. `make ci` runs, in order: the pin and clock check against the interface
 document (with its mutation tests), the model's pytest suites (including the suites written from the
 specification), the library testbench, the planted-fault check, Verilator and Icarus lint of the whole
 design, every top-level case marked for CI against the model, and whole-design synthesis with
@@ -63,9 +64,11 @@ history (the record names its commit or the working tree it was run on).
 | R8 channel 3 staggered 12,000 samples, tone results in their own trailers | every line | runs/model-figures.md |
 | Unit testbenches against the model, word for word (rerun on commit 0992782) | capture, DDC, calibration, aligner, sum, framer, host, sequencer, library | `make unit-<unit>` |
 | Capture sample index over a full ADC clock period in 0.25 ns steps and all 12 training residues | same core index on all four channels | `make unit-capture-full` |
-| Top-level cases word for word against the model (commit 0992782) | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift (7 of 7) | `make sim-ci` |
+| Top-level cases word for word against the model (CI run from a clean checkout of commit 5671d26) | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift, r1_boundaries, r1_window_ends (9 of 9) | `make sim-ci` |
+| R1 at the top level: 34 ADC phase points of 0.25 ns, one channel retrained at all 12 training-end residues in each (commit 39d32b6 tree) | 34 of 34 pass, expected words identical at every point, 408 restarts, four bad inputs caught | runs/top-r1-sweep.md |
+| Top-level fault cases outside CI (commit 89eea1d tree) | ref_drop 17,042, adc2_stop 2,258 (lost mask 0x4 compared), stagger 73,971 words, 0 failed | runs/top-fault-cases.md |
 | Short four-state run (Icarus) of smoke to tick 8,000 (commit 0992782) | no unknown control output after reset | `make sim-top-icarus` |
-| Units alone at the 160 MHz aim | DDC 162.7 / 171.7, calibration 169.8 / 165.5, aligner 166.9 / 172.2, sum 172.8 / 169.3, framer 162.4 / 167.6 MHz on seeds 1 / 2; capture 190 (adc_sclk) and 202 (core_clk) MHz | runs/unit-budget.md |
+| Units alone at the 160 MHz aim | DDC 162.7 / 171.7, calibration 170.2 / 171.2, aligner 166.9 / 172.2, sum 166.8 / 161.1, framer 165.6 (seed 1 only) MHz on seeds 1 / 2; capture 190 (adc_sclk) and 202 (core_clk) MHz | runs/unit-budget.md |
 | Region demand count before placement (R9) | every region at most 78% | runs/pnr-first.md |
 | Whole slice placed legally at full size (not routed, see Open) | 64,879 LUT positions (77%) and 60,231 flip-flops (72%) on commit 0992782, static placer, seeds 1 and 2; 67,837 (81%) and 60,231 on commit e7dff47, static placer seed 1 and heap placer seeds 1 and 2; 332 LUT RAMs, 114 DP16KD, 114 MULT18X18D, 70 I/O, 7 DCCA | runs/pnr-second.md |
 | Planted faults in the design and flow | 3 of 3 caught | tests/cases/planted_faults.tsv, `make plant` |
@@ -94,12 +97,14 @@ Known issues, each with its cause:
   can legalise, costs 2,938 LUT4 of that; commit 0992782 packed to 64,879 (77%). The first netlist took 73,294 (87%). The register file (both banks
   of every banked register in triplicated flip-flops) and the sequencer still take about 29,700 LUT
   positions between them against a row of 7,500; runs/unit-budget.md lists every unit against its row.
-- Timing of units alone at the 160 MHz aim: the sequencer reaches 104.3 to 115.6 MHz over four seeds
-  (below the 120 MHz core clock; its worst paths run through the vote of the copies and the 1PPS test of
-  the time counter), the register file 152.0 MHz. Records: runs/sequencer-synthesis.md,
-  runs/regfile-timing.md.
-- LUT rows missed: sequencer with register file (7,500 row) by about four times, host and telemetry
-  (1,200), calibration (by 17% a channel), aligner (by 13% a channel).
+- Timing of units alone at the 160 MHz aim: the sequencer reaches 125.6 and 125.9 MHz on seeds 1 and 2
+  but 121.0 and 118.6 MHz on seeds 3 and 4 (commit 6c8254f), so it is not safely above the 120 MHz core
+  clock; its worst paths are now the agreement compare of a receive descriptor into the load enables of
+  its copies and the slot-table decode into the error status. The register file reaches 152.0 MHz.
+  Records: runs/sequencer-synthesis.md, runs/regfile-timing.md.
+- LUT rows missed: sequencer with register file (7,500 row) by nearly four times (19,267 and about
+  9,000 LUT positions), host and telemetry (1,200), calibration (by 17% a channel), aligner (by 13% a
+  channel).
 - Placement (runs/pnr-second.md). nextpnr keeps one reset and clock class per logic tile, and about
   140 small classes of synchronous clears had no legal tiles, so the heap placer failed at 80% and at
   77%. With the clears mapped into LUTs (commit e7dff47, 81%) the heap placer places seeds 1 and 2
@@ -136,20 +141,31 @@ Known issues, each with its cause:
   output and repaired by their next load (32 or 19 ticks), not by voted feedback: a second upset of
   the same bit in that time defeats the vote. An upset of a loader register (address, step, decoded
   word) still loads one wrong word into all three copies until the tap's next load.
-- The top-level fault cases outside CI (runs/top-fault-cases.md) were not rerun after the size
-  reduction. As recorded there: stagger (R8) passes word for word. ref_drop (R2, reference gone for
-  1 ms mid-line) fails at link word 1020: on each reference switch the capture holds every channel for
-  about 4 us, which flags samples the model does not flag (the model has no such hold); with those two
-  lines masked, headers, time tags, T0 and T1 of all 38 lines match. The reference-lost flag is OR-ed at
-  the framer input, so it lands one line late in both model and RTL, against the sequencer section's
-  rule. adc2_stop passes, but its compare mask hides the trailer's lost mask; a run with T0 compared
-  shows only channel 2's bit, as required. A channel held for clock settling sets no trailer bit.
-  phase_sweep runs a single phase, not the sweep its description promises (four more phases from 0.75
-  to 8.0 ns passed by hand). Not run at the top level: R4 twenty reloads with the 1PPS swept and an
-  echo-buffer flip at the last sample. The long-drift case (tests/cases/drift_long.yaml, outside CI)
-  fails at link word 12: a drift that leaves a channel's MARK_EDGE band moves its samples by one index,
-  and the moved sample carries no flag. Following such a drift (the host rewriting MARK_EDGE and
-  retraining) is not built.
+- Fault cases at the top level (runs/top-fault-cases.md, runs/top-r1-sweep.md). The model bounds the
+  samples held after a reference switch or a restart by two runs (fewest and most flagged) and compares
+  only the words on which both agree; in ref_drop 936 of 16,834 words are not fully compared, and a word
+  that agrees at both bounds could still differ for the set the RTL flags. The settling hold sets no
+  trailer bit, so in a line that starts after the reference is back the sample flags are its only sign.
+  T1 bits 0 and 1 follow a line's time span, so a line can hold up to 2 D_c ticks of outage samples of a
+  channel with echo-buffer delay D_c without bit 0. The switch times in the model were measured at one
+  ADC 2 phase. The framer's level delay (4,180 cycles) is not triplicated: an upset can move one flag
+  change by up to 8,192 cycles. The R1 sweep restarts channels by a backdoor pulse on the capture's
+  retrain input, not over SPI (a RETRAIN write can reach at most five of the 12 residues, by the clock
+  ratio), only between windows, without drift and one channel at a time; its window-overlap check
+  compares the restart with the TRM pins in the same tick and ignores the capture latency, so a
+  restart within about 17 ticks after a window or 31 before one is reported as a word mismatch, not as
+  a plan error. Not run at the top level: R4 twenty reloads with the 1PPS swept and an echo-buffer flip
+  at the last sample. The long-drift case (tests/cases/drift_long.yaml, outside CI) fails at link word
+  12: a drift that leaves a channel's MARK_EDGE band moves its samples by one index, and the moved
+  sample carries no flag. Following such a drift (the host rewriting MARK_EDGE and retraining) is not
+  built.
+- Sequencer restructure (commit 6c8254f): the cycle-for-cycle equivalence with the previous RTL rests on
+  a side-by-side testbench that is not committed, and the commit-summary pipeline has exactly one tick
+  of margin, which only that testbench guards (a two-tick delay failed it, make unit-sequencer did not).
+  No test upsets the new allocation-test registers or the summary's turn and tag registers.
+- The scrubber keeps its own SECDED decoder: the library stages gave the same logic but cost the host
+  block about 10 MHz out of context, so only calibration and the sum use them. The sum lost 6 to 8 MHz
+  out of context with them (still above 160 MHz on both seeds).
 - Line coverage, the smoke test on the synthesized netlist, full-length Verilator runs and seeds other
   than the committed one are not run. The second, commandable replica is not started.
 - Weaknesses found along the way: the holdover counter correction uses the last measured drift without

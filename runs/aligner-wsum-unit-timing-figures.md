@@ -115,3 +115,18 @@ Several of the changes assume the tick advances by one every cycle, as the `even
 After a host time load that changes the tick's parity, the transient of a few samples differs from the
 old RTL. nextpnr packs about one more CCU2C per carry chain than synthesis reports (347 against 299 in
 the aligner).
+
+## Library decoder stages in the weight-table decode
+
+Commit 5671d26 replaces the hand-written decoder of wsum_decode with the library stages. `make
+ooc-wsum` before and after, on a copy of the tree with only that change:
+
+| | LUT4 | CCU2C | FF | Fmax seed 1 / 2 (MHz) |
+|---|---|---|---|---|
+| before (a51114a) | 1,045 | 264 | 2,494 | 172.8 / 169.3 |
+| after | 1,035 | 268 | 2,494 | 166.8 / 161.1 |
+
+The sum still meets the 160 MHz aim on both seeds but lost 6 to 8 MHz. Its worst paths are a RAM read
+and a multiplier, not the decoder, and two seeds cannot tell this from placement noise. `make
+unit-wsum` passes, and a side-by-side run over four seeds of 200,000 cycles with random errors gave no
+difference; a planted wrong limit failed.

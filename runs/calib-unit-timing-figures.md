@@ -90,3 +90,17 @@ were caught. After an illegal replacement of a descriptor more than 64 samples a
 in one cycle, both designs give meaningless results, and different ones. The sequencer never does
 this (it shows descriptors 256 samples ahead), and the unit section states the rule. The unit
 testbench has no upset cases.
+
+## Library decoder stages
+
+Commit 5671d26 replaces the inline decoder of the calibration tables with the library stages
+`secded_syndrome` and `secded_correct`, with the registers where they were. `make ooc-calib` before and
+after, on a copy of the tree with only that change:
+
+| | LUT4 | CCU2C | FF | Fmax seed 1 / 2 (MHz) |
+|---|---|---|---|---|
+| before (a51114a) | 1,879 | 381 | 2,596 | 169.8 / 165.5 |
+| after | 1,872 | 383 | 2,596 | 170.2 / 171.2 |
+
+`make unit-calib` passes, and a side-by-side run of the old and new unit over the unit stimulus of
+seeds 1 to 3 with random bit flips in both RAM copies gave no difference; a planted wrong limit failed.

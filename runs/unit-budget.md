@@ -11,12 +11,12 @@ by four.
 |---|---|---|---|---|---|---|
 | ADC capture, one channel (placed on its pins) | 190 adc_sclk, 202 core_clk | 581 | 0 | 0 | 700 LUT | doc/spec/capture.rst |
 | DDC and decimator, one channel | 162.7 / 171.7 | 2,543 | 4 | 12 | 3,200 LUT, 4 EBR, 14 MULT | runs/ddc-unit-timing-figures.md |
-| Calibration, one channel | 169.8 / 165.5 | 2,799 | 6 | 6 | 2,400 LUT, 4 EBR, 6 MULT | runs/calib-unit-timing-figures.md |
+| Calibration, one channel | 170.2 / 171.2 | 2,796 | 6 | 6 | 2,400 LUT, 4 EBR, 6 MULT | runs/calib-unit-timing-figures.md |
 | Aligner, one channel | 166.9 / 172.2 | 1,812 | 9 | 9 | 1,600 LUT, 8 EBR, 7 MULT | runs/aligner-wsum-unit-timing-figures.md |
-| Weighted sum | 172.8 / 169.3 | 1,671 | 20 | 6 | 3,500 LUT, 24 EBR, 6 MULT | runs/aligner-wsum-unit-timing-figures.md |
-| Framer and line buffers | 162.4 / 167.6 | 2,004 | 16 | 0 | 2,200 LUT, 16 EBR | doc/spec/framer.rst |
+| Weighted sum | 166.8 / 161.1 | 1,671 | 20 | 6 | 3,500 LUT, 24 EBR, 6 MULT | runs/aligner-wsum-unit-timing-figures.md |
+| Framer and line buffers | 165.6 (seed 1 only) | 2,106 LUT4 | 16 | 0 | 2,200 LUT, 16 EBR | runs/top-fault-cases.md |
 | Host port, register file, scrubber | 152.0 / 152.0 core, 160.1 / 172.1 ctrl | 8,504 LUT4 + 484 | 2 | 0 | 1,200 + 3,000 LUT and part of 7,500 | runs/regfile-timing.md |
-| Sequencer, time counter, commit check, slot table | 104.3 / 113.3 / 112.5 / 115.6 | 20,722 | 2 | 0 | 7,500 LUT with the register file | runs/sequencer-synthesis.md |
+| Sequencer, time counter, commit check, slot table | 125.6 / 125.9 / 121.0 / 118.6 | 19,267 | 2 | 0 | 7,500 LUT with the register file | runs/sequencer-synthesis.md |
 
 Where a row is missed (figures after the size reduction; the first figures are in the records):
 
@@ -26,5 +26,6 @@ Where a row is missed (figures after the size reduction; the first figures are i
   about 336 packed LUTs a channel. It uses 9 EBR and 9 multipliers, as the specification counts them.
 - The register file keeps both banks of every banked register in triplicated flip-flops, about 3,640
   LUT4 and 5,470 FF, and its read multiplexers take about 2,400 LUT4.
-- The sequencer is still nearly three times its share on its own and misses the 120 MHz core clock out
-  of context (best seed 115.6 MHz, worst 104.3 MHz).
+- The sequencer is still more than twice its share on its own. Out of context it reaches 125.6 and
+  125.9 MHz on seeds 1 and 2 but 118.6 MHz on seed 4, so the 120 MHz core clock is not met on every
+  seed, and the 160 MHz aim is far away.
