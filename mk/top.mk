@@ -65,14 +65,13 @@ sim-ci: $(TOP_BUILD)/obj/tb_top
 # The flip-flop mapping step of synth_ecp5 is repeated here with a floor on synchronous-reset classes.
 # A synchronous clear on LSR makes a reset class of its own, and nextpnr keeps one class per logic tile,
 # so some 140 small classes left the heap placer without legal sites. A clear shared by fewer than 32
-# flip-flops of one kept module becomes LUT logic, and the larger ones keep LSR. The first pass turns
-# clears gated by an enable into clear-and-enable nets, so the floor of the second pass counts those.
+# flip-flops of one kept module becomes LUT logic, and the larger ones keep LSR. A clear gated by an
+# enable becomes a clear-and-enable net that this floor does not count, so scripts/check_lsr.py fails
+# the run on any synchronous class below the floor. A second legalisation pass that counts those nets
+# costs about 2,000 LUT4 on this design and removes no class below the floor.
 TOP_SYNTH_CMD := read_slang --keep-hierarchy $(shell yosys-config --datdir)/ecp5/cells_bb.v $(TOP_RTL) --top bf_top; \
                  synth_ecp5 -nowidelut -top bf_top -run :map_ffs; \
                  opt_clean; \
-                 dfflegalize -cell $$_DFF_?_ 01 -cell $$_DFF_?P?_ r -cell $$_DFFE_??_ 01 -cell $$_DFFE_?P??_ r \
-                   -cell $$_SDFF_?P?_ r -cell $$_SDFFE_?P??_ r; \
-                 opt_merge; \
                  dfflegalize -cell $$_DFF_?_ 01 -cell $$_DFF_?P?_ r -cell $$_DFFE_??_ 01 -cell $$_DFFE_?P??_ r \
                    -cell $$_SDFF_?P?_ r -cell $$_SDFFE_?P??_ r -minsrst 32; \
                  opt_merge; \
@@ -97,6 +96,7 @@ synth:
 	  echo "synth: $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/synth_time.txt; \
 	  echo "$$hash" > $(TOP_BUILD)/synth.stamp; \
 	fi
+	$(TOP_PY) scripts/check_lsr.py $(TOP_BUILD)/bf_top.json
 
 # PACKING
 # Fails on a nextpnr error status and on any ERROR line of its log.
