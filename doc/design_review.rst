@@ -195,10 +195,17 @@ how state is protected, the change was reviewed the same way.
        in the LUT RAM until the slot is allocated again, up to 8 PRIs (17.5 ms at the longest PRI) and
        longer while the framer holds the slot. A second upset in the same word in that time reaches
        the transmit gate and the window, flagged only by sticky status bit 5.
-     - moderate, open
-     - Write a corrected word back through the voted write port when two successive corrected reads
-       agree, and on a double error in a valid slot drop the event and flag its line. Not built.
-     - Not covered. The unit case flips ten table bits once each.
+     - moderate
+     - Every read with a single error in a valid slot requests a write-back of the corrected word, made
+       only when two successive requests agree and no write of the copies came in the three edges
+       before, so a word under its pointer is rewritten five ticks after the upset. A double error
+       found before the descriptor is loaded drops the transmit or window, and its line leaves with
+       T1 bit 6 at the framer's time-out. A word that fails after its descriptor is loaded leaves the
+       held descriptor in place. Line words are still not dropped, and a word not yet under its
+       pointer (an rx word up to about four PRIs) is not scrubbed.
+     - ``make unit-sequencer``: ``scrub`` (ten words rewritten within five ticks, a second upset
+       of each corrected; fails with the write-back removed) and ``drop`` (two events dropped, one
+       loaded window kept; fails on the previous RTL).
    * - S9
      - The requirements name the sequencer as triplicated, and its slot fields now sit in a single
        SECDED table written from the vote.

@@ -470,13 +470,14 @@ module seq_core
     end
   end
 
-  // A descriptor belongs to the pointer when slot and generation match.
+  // A descriptor belongs to the pointer when slot and generation match. A dropped
+  // transmit or window is done at once, so the pointer moves on without a gate.
   always_comb begin
     tx_ok   = txd.valid && txd.slot == v.txp && tx_sel.slot == v.txp && txd.gen == tx_sel.gen
               && tx_sel.valid;
     tx_span = span(tx_rel, txd.len);
-    tx_done = tx_ok && tx_span[1];
-    tx_gate = tx_ok && tx_span[0];
+    tx_done = tx_ok && (txd.drop || tx_span[1]);
+    tx_gate = tx_ok && !txd.drop && tx_span[0];
 
     for (int c = 0; c < 4; c++) begin
       rx_ok[c]   = rxd_valid[c] && rxd_slot[c] == rxp[c] && rx_sel[c].slot == rxp[c]

@@ -71,20 +71,46 @@ module seq_events
   // Written at the edge that loads the input registers, so a read belongs to the same
   // snapshot as the voted slot bits. An entry not written since reset reads as zero.
   // Errors count only in valid slots, because a released entry is rewritten before use.
+  // A write of the copies takes the port before a scrub write.
   logic [38:0]       tx_code, ln_time_code;
   logic [3:0][38:0]  rx_code;
   logic [36:0]       ln_rest_code;
+  logic              fix_time_we, fix_rest_we;
+  logic [2:0]        fix_addr;
+  logic [38:0]       fix_time_code;
+  logic [36:0]       fix_rest_code;
 
   seq_slots u_slots (
-    .clk, .we (slot_we), .waddr (slot_addr), .wtime (slot_time), .wrest (slot_rest),
+    .clk,
+    .time_we (slot_we || fix_time_we),
+    .rest_we (slot_we || fix_rest_we),
+    .waddr   (slot_we ? slot_addr : fix_addr),
+    .wtime   (slot_we ? slot_time : fix_time_code),
+    .wrest   (slot_we ? slot_rest : fix_rest_code),
     .tx_addr (txp), .rx_addr (rxp), .ln_addr (lnp),
     .tx_time (tx_code), .rx_time (rx_code), .ln_time (ln_time_code), .ln_rest (ln_rest_code)
   );
 
-  logic [5:0] read_single, read_double;
+  logic [5:0]       read_single, read_double;
+  logic [6:0]       fix2;                     // tx, rx 0 to 3, line time, line rest
+  logic [3:0][2:0]  rx_fix_slot;
+  logic [3:0][31:0] rx_fix_data;
+
+  // LOADED DESCRIPTOR GUARD
+  // A word that turns uncorrectable after its descriptor has been loaded must not replace it.
+  // The drop or enable bit of such a result alternates, so no two successive results agree
+  // and the hold copies keep the descriptor read before the error. The test is made one stage
+  // ahead of the hold input to keep it off the compare path of the hold.
+  logic keep_phase;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) keep_phase <= 1'b0;
+    else     keep_phase <= !keep_phase;
+  end
 
   // TRANSMIT
-  tx_desc_t    tx1, tx2;
+  tx_desc_t    tx1, tx2, tx_vote;
+  logic        tx_keep;
   logic [6:0]  tx_b;
   logic [38:0] tx_code1;
   logic        tx_written1;
@@ -99,6 +125,8 @@ module seq_events
 
   assign read_single[0] = tx1.valid && tx_single2;
   assign read_double[0] = tx1.valid && tx_double2;
+  assign tx_keep        = tx_vote.valid && !tx_vote.drop && tx_vote.slot == tx1.slot
+                          && tx_vote.gen == tx1.gen;
 
   always_ff @(posedge clk) begin
     tx1         <= '0;
@@ -110,11 +138,10 @@ module seq_events
     tx_written1 <= sw[txp];
 
     tx2       <= tx1;
+    tx2.drop  <= read_double[0] && !(tx_keep && keep_phase);
     tx2.start <= tx_written1 ? tx_time2 : 32'd0;
     tx2.len   <= prm_tx_len[tx_b[0]];
   end
-
-  tx_desc_t tx_vote;
 
   seq_hold #(.W($bits(tx_desc_t))) u_tx (
     .clk, .rst, .d (tx2), .q_a (tx_copy[0]), .q_b (tx_copy[1]), .q_c (tx_copy[2]), .q (tx_vote)
@@ -123,6 +150,7 @@ module seq_events
   always_comb begin
     tx       = tx_vote;
     tx.valid = 1'b0;
+    tx.drop  = 1'b0;
     tx.gen   = 1'b0;
   end
 
@@ -130,7 +158,8 @@ module seq_events
   // Slot read, decode with parameter select and RANGE_DELAY + WIN_DELAY_c, the start,
   // then one register to keep the latency of the original four steps.
   for (genvar c = 0; c < 4; c++) begin : g_rx
-    rx_desc_t    rx1, rx2, rx3, rx4;
+    rx_desc_t    rx1, rx2, rx3, rx4, rx_vote;
+    logic        drop2, drop3, keep;
     logic [20:0] delay2;
     logic [6:0]  b1;
     logic [38:0] code1;
@@ -168,21 +197,28 @@ module seq_events
       rx2       <= rx1;
       rx2.start <= written1 ? time2 : 32'd0;
       rx2.len   <= wl_row[c];
-      rx2.en    <= en_row[c];
+      rx2.en    <= en_row[c] && !read_double[1+c];
+      drop2     <= read_double[1+c];
       rx2.atten <= att_row[c];
       rx2.tone  <= tone_row[c];
       delay2    <= {1'b0, prm_range_delay[b1[0]]} + {5'b0, wd_row[c]};
 
       rx3       <= rx2;
       rx3.start <= rx2.start + {11'b0, delay2};
+      drop3     <= drop2;
 
       rx4 <= rx3;
+      if (drop3 && keep) rx4.en <= keep_phase;
     end
+
+    assign rx_fix_slot[c] = rx2.slot;
+    assign rx_fix_data[c] = rx2.start;
 
     logic unused;
     assign unused = ^{b1[6:4], b1[2]};
 
-    rx_desc_t rx_vote;
+    assign keep = rx_vote.valid && rx_vote.en && rx_vote.slot == rx3.slot
+                  && rx_vote.gen == rx3.gen;
 
     seq_hold #(.W($bits(rx_desc_t))) u_rx (
       .clk, .rst, .d (rx4),
@@ -211,7 +247,7 @@ module seq_events
   logic [31:0]      ln_time2;
   logic [29:0]      ln_rest2;
   logic [1:0]       ln_single2, ln_double2;
-  logic [7:0]       klow2;
+  logic [7:0]       klow2, ln_klow2;
   logic [31:0]      kn1, kn2;
   logic [7:0]       kdiff2;
   logic [19:0]      rd2;
@@ -259,8 +295,9 @@ module seq_events
     wl2    <= prm_win_len[ln_b[1]];
     en2    <= prm_chan_en[ln_b[1]];
     id2    <= prm_int_delay[ln_b[5]];
-    kn2    <= kn1;
-    kdiff2 <= kn1[7:0] - klow2;
+    kn2      <= kn1;
+    kdiff2   <= kn1[7:0] - klow2;
+    ln_klow2 <= klow2;
 
     ln3        <= ln2;
     ln3.count  <= kn2 - {24'b0, kdiff2};
@@ -296,6 +333,78 @@ module seq_events
     ln8.ustart <= ln7.ustart + {9'b0, us7};
     ln8.len    <= len7;
   end
+
+  // SCRUB
+  // A word read with a single error in a valid slot is encoded again from its corrected
+  // data and written to every replica of that word. The request is written only when two
+  // successive reads give the same one, and the write takes the registered earlier request,
+  // so an upset of any register on the way changes one request and stops the write. A write
+  // of the copies in the three edges before could have replaced the word after both reads,
+  // so it also stops the write.
+  typedef struct packed {
+    logic        valid;
+    logic        rest;                        // line rest word, else the time word
+    logic [2:0]  slot;
+    logic [31:0] data;
+  } fix_t;
+
+  fix_t       fix, fix_prev;
+  logic [2:0] written_recent;
+  logic       fix_go;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      fix2           <= '0;
+      fix            <= '0;
+      fix_prev       <= '0;
+      written_recent <= '0;
+    end else begin
+      fix2 <= {ln1.valid && ln_single2[1], ln1.valid && ln_single2[0], read_single[4:0]};
+
+      fix <= '0;
+      if (fix2[0]) begin
+        fix.valid <= 1'b1;
+        fix.slot  <= tx2.slot;
+        fix.data  <= tx2.start;
+      end else if (fix2[1]) begin
+        fix.valid <= 1'b1;
+        fix.slot  <= rx_fix_slot[0];
+        fix.data  <= rx_fix_data[0];
+      end else if (fix2[2]) begin
+        fix.valid <= 1'b1;
+        fix.slot  <= rx_fix_slot[1];
+        fix.data  <= rx_fix_data[1];
+      end else if (fix2[3]) begin
+        fix.valid <= 1'b1;
+        fix.slot  <= rx_fix_slot[2];
+        fix.data  <= rx_fix_data[2];
+      end else if (fix2[4]) begin
+        fix.valid <= 1'b1;
+        fix.slot  <= rx_fix_slot[3];
+        fix.data  <= rx_fix_data[3];
+      end else if (fix2[5]) begin
+        fix.valid <= 1'b1;
+        fix.slot  <= ln2.slot;
+        fix.data  <= ln2.ustart;
+      end else if (fix2[6]) begin
+        fix.valid <= 1'b1;
+        fix.rest  <= 1'b1;
+        fix.slot  <= ln2.slot;
+        fix.data  <= {2'b0, ln_klow2, ln2.index, ln2.pri};
+      end
+
+      fix_prev       <= fix;
+      written_recent <= {written_recent[1:0], slot_we};
+    end
+  end
+
+  assign fix_go      = fix_prev.valid && fix == fix_prev && written_recent == 3'd0;
+  assign fix_time_we = fix_go && !fix_prev.rest;
+  assign fix_rest_we = fix_go && fix_prev.rest;
+  assign fix_addr    = fix_prev.slot;
+
+  secded_enc #(.DW(32)) u_fix_enc_time (.data (fix_prev.data), .code (fix_time_code));
+  secded_enc #(.DW(30)) u_fix_enc_rest (.data (fix_prev.data[29:0]), .code (fix_rest_code));
 
   // ECC STATUS
   always_ff @(posedge clk or posedge rst) begin

@@ -5,6 +5,7 @@ package seq_pkg;
 
   typedef struct packed {
     logic        valid;        // slot valid in the snapshot
+    logic        drop;         // double error in the slot's time word, the transmit is skipped
     logic [2:0]  slot;
     logic        gen;          // bit 3 of the pulse count, tells a reused slot apart
     logic [31:0] start;        // T_k/2

@@ -448,7 +448,7 @@ module sequencer #(
   end
 
   logic unused;
-  assign unused = ^{cc_busy, tx_v.valid, tx_v.gen, rx_v[0].valid, rx_v[0].gen, rx_v[0].en,
+  assign unused = ^{cc_busy, tx_v.valid, tx_v.drop, tx_v.gen, rx_v[0].valid, rx_v[0].gen, rx_v[0].en,
                     rx_v[0].tone, rx_v[0].atten, ln_v.valid, ln_v.gen};
 
 endmodule

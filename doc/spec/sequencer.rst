@@ -38,16 +38,17 @@ wrong event.
      - triplicated, voted feedback, repaired on the next edge
    * - slot fields: T_k/2, pulse count low byte, PRI index and PRI value of every slot
      - ``seq_slots``, eight entries of two SECDED words, one LUT RAM replica per read port
-     - corrected on every read, written from the vote of the three copies' write requests,
-       rewritten at every allocation of the slot and again at its step
+     - corrected on every read and written back after two agreeing corrected reads (see Slot
+       table scrub), written from the vote of the three copies' write requests, rewritten at
+       every allocation of the slot and again at its step
    * - descriptors shown to the copies and the ports
      - three kept copies in each ``seq_hold``
      - each copy loads only while two successive pipeline results agree; the ports see the vote;
        each ``seq_core`` copy times its events from its own descriptor copy
-   * - descriptor pipelines
+   * - descriptor pipelines and scrub requests
      - ``seq_events``, single
      - recomputed every tick; an upset changes one result, which never agrees with its
-       neighbour and so is never loaded
+       neighbour and so is never loaded or written
    * - commit check engine
      - ``commit_check``, single
      - time redundancy: the copies keep the result of each pass in their state and accept a
@@ -58,15 +59,70 @@ wrong event.
      - ``seq_core``, ``time_counter``
      - an upset corrupts one copy for one tick, which the vote outvotes and repairs
 
-The slot table keeps no scrub walk of its own. A slot's entry lives from allocation to release,
-which the slot rule bounds to fewer than eight pulses, and it is rewritten at every allocation, so a
-single upset is corrected on every read and gone at the next use of the slot. Two upsets in one word
-within that time are reported as an uncorrectable read (status bit 5) and not corrected. Corrected and
-uncorrectable reads of valid slots set the sticky status bits 4 and 5, which also report the PRI
-table. An entry not written since reset reads as zero, as the registers it replaced did. The request
-voter and the single write port feed all six replicas, so a configuration upset there reaches every
-replica, the same class as the vote of ``u_copy_a`` that feeds the pipelines. The LUT RAM contents sit
-in configuration memory, like those of the framer and aligner LUT RAMs.
+Corrected and uncorrectable reads of valid slots set the sticky status bits 4 and 5, which also
+report the PRI table. An entry not written since reset reads as zero, as the registers it replaced
+did. The request voter and the single write port feed all six replicas, so a configuration upset
+there reaches every replica, the same class as the vote of ``u_copy_a`` that feeds the pipelines. The
+LUT RAM contents sit in configuration memory, like those of the framer and aligner LUT RAMs.
+
+Slot table scrub
+~~~~~~~~~~~~~~~~
+
+Each replica is read every tick at the slot under its pointer, and those reads are the scrub. There is
+no separate walk, because every read port is taken by a descriptor pipeline. The line replica holds
+its two words in two LUT RAMs, so each word can be written alone.
+
+* A read with a single error in a valid slot makes a request with the slot, the word (time or line
+  rest) and the corrected data. One request is formed a tick, in the order tx, rx 0 to 3, line time,
+  line rest.
+* The request is registered once more, and a write is made only when the new request equals the
+  registered one. The word is encoded again from the registered request and written at the next edge.
+  A time word goes to all six replicas, which hold the same value, and a rest word to its own RAM.
+* A write of the copies takes the port in the same edge, and one in any of the three edges before
+  stops the write, because it may have replaced the word after both reads.
+
+A single error is therefore rewritten at the fifth edge after the upset when its word is already under
+its pointer, no write of the copies falls in the three edges before, and no replica ahead in the order
+has an error waiting. The write repeats for up to two more edges with the same word. With no upset no
+request is made, so the schedule is the same cycle for cycle.
+
+An upset of a request register, a corrected-data register or an error flag changes one request, which
+then agrees with neither neighbour, so no word is written. An upset of a read register gives one
+request at most, and its data are still correct. A word is scrubbed only while a pointer rests on its
+slot: the tx word from the end of the previous transmit (or from the allocation), an rx word from the
+end of the channel's previous window, and the line words from the take of the previous line. An rx
+word can wait up to four PRIs and 1,021 ticks for that, because the depth rule lets the previous
+window end just before transmit k + 4, and two upsets in that time give a double error.
+
+Double errors
+~~~~~~~~~~~~~
+
+A double error in the tx word of a valid slot drops the transmit: the descriptor carries ``drop``, the
+copies take the event as done at once, and neither ``tx_valid`` nor ``trm_tx_gate`` rises for it. A
+double error in an rx word drops the window of that channel in the same way (the descriptor is made
+with ``en`` low), so ``rx_valid``, ``trm_rx_gate`` and ``trm_cal_en`` stay low for it. The pointer
+moves on to the next slot, and sticky status bit 5 is set.
+
+This applies when the error is found before the event's descriptor has been loaded into the hold
+copies. A word that fails after its descriptor was loaded does not replace it. The drop bit (tx) or
+enable bit (rx) of each such result alternates, so no two successive results agree and the hold copies
+keep the descriptor read before the error. The event then goes ahead unchanged and only status bit 5
+reports the error.
+
+The link shows a dropped event on the line of the same pulse. The calibration unit of a channel sees
+no window (or no transmit), so it writes none of its result words 0 to 3 (or 4 to 6) into the line's
+trailer. The framer sends the trailer at its time-out, 1,024 cycles after the line's last position,
+with T1 bit 6 (results missing) set, and the missing words hold values from an earlier use of the slot.
+A dropped transmit does this for every channel that the line's WINDOW bank enables. A dropped window
+also leaves the channel's samples of that line unwritten in the echo buffer.
+
+Line words are not dropped. The framer must take every line to release its slot, so a double error in
+the line time or rest word still gives a line with the data bits as read, and status bit 5. The line
+words of a slot are under the pointer from the take of the previous line, which normally comes before
+the slot is allocated, so they wait unread only while ``ln_ready`` is held low.
+
+The bit-exact model has no slot table, and the top-level testbench does not inject slot table upsets,
+so the model does not drop events and no top-level case reaches this rule.
 
 Two sums of host inputs (``TIME_LOAD`` + 12 and ``COMMIT_COUNT`` - 1) are formed once for the
 three copies, and the pulse count (kn - t_ok) is formed once after the output vote. They hold no
@@ -414,6 +470,15 @@ with ``TICKS_PER_PPS`` = 12,000 so a run covers several seconds of 1PPS.
    * - upset_hold
      - 120 bit flips in the descriptor copies and compare registers of ``seq_events``, with the
        pins, descriptors and lines unchanged and any copy difference repaired after one tick
+   * - scrub
+     - ten single flips in words under their pointers (tx, rx of every channel, line time and rest),
+       each word read back as its clean code five ticks later, then a second flip of another bit of
+       the same word, again corrected and rewritten, with status bit 5 clear
+   * - drop
+     - PRIs of 520 and 530 samples, so a slot is allocated before the transmit ahead of it ends;
+       double errors in the tx word of pulse 6 and the channel 0 rx word of pulse 8 before they are
+       read drop that transmit and that window, and a double error in the loaded channel 3 window of
+       pulse 10 leaves it unchanged; status bit 5 set
    * - reference_loss
      - outage over two 1PPS with drift, correction on return, flagged lines
    * - random1, random2
@@ -435,3 +500,5 @@ Departures and additions
   256-sample limit is refused with reason 6.
 * ``cm_ack`` comes after two check passes, and descriptors reach the ports some ticks after
   a pointer moves (see Events and lines). Pulses are allocated 1021 ticks before T_k.
+* A transmit or window whose slot word has a double error before its descriptor is loaded is
+  dropped, and its line leaves with T1 bit 6 (see Double errors).

@@ -32,6 +32,9 @@ class Case:
         self.table_upsets = []
         self.expect_accept = []
         self.checks = []
+        self.probes = []
+        self.dropped_tx = []
+        self.dropped_rx = []
 
     def at(self, cycle, text, offset=1000):
         self.stim.append((T0 + cycle * PERIOD + offset, text))
@@ -91,6 +94,10 @@ class Case:
     def table_upset(self, cycle, replica, entry, index):
         self.table_upsets.append((cycle, replica, entry, index))
         self.at(cycle, f"Y {replica} {entry} {index}", offset=1500)
+
+    def word_probe(self, cycle, replica, entry, want):
+        self.probes.append((cycle, replica, entry, want))
+        self.at(cycle, f"K {replica} {entry}", offset=2000)
 
     def reference(self, first, last, skip=()):
         for e in range(first, last, 12):
@@ -241,7 +248,7 @@ def case_upset_hold():
     base_setup(case)
     # Every bit of a descriptor copy or compare register is hit once somewhere in the run,
     # while gates are open and descriptors are shown.
-    widths = [60, 77, 77, 77, 77, 114]
+    widths = [61, 77, 77, 77, 77, 114]
     cycle = 5003
     for n in range(120):
         hold = n % 6
@@ -250,6 +257,126 @@ def case_upset_hold():
         case.hold_upset(cycle, hold, copy, index)
         cycle += 157
     return case
+
+
+# Scrub of the slot table: the first read that registers an upset word is at the edge after
+# the flip, and the corrected word is written back four edges later.
+REWRITE = 5
+
+
+def slot_words(pulse):
+    time = secded.encode(pulse["t"], 32)
+    rest = secded.encode((pulse["k"] & 0xFF) << 22 | pulse["index"] << 16 | pulse["pri"], 30)
+    return time, rest
+
+
+def window_end(res, pulse, c):
+    # first cycle after the end of the window of channel c of a pulse, so the rx pointer has
+    # moved on to the next slot
+    first = {}
+    for i, t in enumerate(res.ticks):
+        first.setdefault(t, i)
+    for ch, m, length, _, _ in pulse["win"]:
+        if ch == c:
+            return first[2 * (m + length)]
+    raise ValueError("channel not in the window list")
+
+
+def case_scrub():
+    # A single upset in a word under its pointer, rewritten within REWRITE ticks, then a
+    # second upset of another bit of the same word, which must again read as a single error.
+    case = Case("scrub", 34000)
+    base_setup(case)
+    res = expected(case)
+    pulses = res.pulses
+    hits = []
+    # tx replica, under the tx pointer from the allocation
+    for n, index, again in [(3, 4, 30), (5, 38, 0), (7, 33, 12)]:
+        hits.append((pulses[n]["cycle"] + 30, 0, pulses[n], index, again))
+    # rx replicas, after the previous window of the channel has ended
+    for n, replica, index, again in [(4, 1, 17, 2), (6, 2, 36, 31), (8, 4, 0, 38), (9, 1, 32, 5)]:
+        cycle = window_end(res, pulses[n - 1], replica - 1) + 40
+        hits.append((cycle, replica, pulses[n], index, again))
+    # line replica, time and rest words, with the line held back
+    for n, index, again in [(10, 9, 20), (11, 39 + 29, 39 + 3), (12, 39 + 36, 39 + 11)]:
+        cycle = pulses[n]["cycle"] + 30
+        case.ready(cycle - 20, 0)
+        case.ready(cycle + 40, 1)
+        hits.append((cycle, 5, pulses[n], index, again))
+    for cycle, replica, pulse, index, again in hits:
+        time, rest = slot_words(pulse)
+        want = time if replica != 5 else rest << 39 | time
+        case.table_upset(cycle, replica, pulse["slot"], index)
+        case.word_probe(cycle + REWRITE, replica, pulse["slot"], want)
+        case.table_upset(cycle + 10, replica, pulse["slot"], again)
+        case.word_probe(cycle + 10 + REWRITE, replica, pulse["slot"], want)
+    case.checks.append(("ecc", None))
+    return case
+
+
+def case_drop():
+    # Two upsets in one word. With PRIs of 520 and 530 samples a slot is allocated before the
+    # transmit ahead of it has ended, so its words are not yet read when they are hit, and the
+    # transmit of pulse 6 and the window of channel 0 of pulse 8 are dropped. The window of
+    # channel 3 of pulse 10 is hit after its descriptor has been loaded and must go ahead.
+    case = Case("drop", 30000)
+    case.reference(3, case.cycles)
+    cyc = case.table(10, 1, [520, 530])
+    case.config(cyc, 1, dict(BASE, PRI_LEN=2, RANGE_DELAY=600, WIN_DELAY=[0, 20, 0, 10],
+                             WIN_LEN=[200, 150, 0, 180]))
+    case.commit(cyc + 4, 0, 0, ALL_GROUPS)
+    case.run(1990, 1)
+    case.start(2000, 6000, 100, 0)
+    case.expect_accept = [True]
+    res = expected(case)
+    tx_pulse, rx_pulse, kept = res.pulses[6], res.pulses[8], res.pulses[10]
+    kept_at = window_end(res, res.pulses[9], 3) + 40
+    for index in (3, 20):
+        case.table_upset(tx_pulse["cycle"] + 30, 0, tx_pulse["slot"], index)
+        case.table_upset(rx_pulse["cycle"] + 30, 1, rx_pulse["slot"], index)
+        case.table_upset(kept_at, 4, kept["slot"], index + 5)
+    case.dropped_tx.append(tx_pulse)
+    case.dropped_rx.append((rx_pulse, 0))
+    case.checks.append(("drop", None))
+    return case
+
+
+def drop_events(case, res):
+    # The model has no slot table, so the dropped events are taken out of its result. Their
+    # descriptors are never shown and their gates never open. The pins of cycle n show the gates
+    # formed two cycles earlier, as in the model.
+    if not case.dropped_tx and not case.dropped_rx:
+        return res
+    m32 = 0xFFFFFFFF
+    res.tx = [x for x in res.tx
+              if not any(x[0] == p["slot"] and x[1] == p["t"] for p in case.dropped_tx)]
+    dropped_windows = []
+    for p, c in case.dropped_rx:
+        for ch, m, length, tone, _ in p["win"]:
+            if ch == c:
+                dropped_windows.append((c, m, length, tone))
+                res.rx = [x for x in res.rx if not (x[0] == c and x[1] == p["slot"] and x[2] == m)]
+    pins, state, i = [], (0, 0, 0), 0
+    last = (0, 0, 0)
+    for cyc in range(len(res.ticks)):
+        while i < len(res.pins) and res.pins[i][0] <= cyc:
+            state = res.pins[i][2:]
+            i += 1
+        tx, rx, cal = state
+        if cyc >= 2:
+            sample = ((res.ticks[cyc - 2] + 2) >> 1) & m32
+            for p in case.dropped_tx:
+                if (sample - p["t"]) & m32 < p["tx_len"]:
+                    tx = 0
+            for c, m, length, tone in dropped_windows:
+                if (sample - m) & m32 < length:
+                    rx &= ~(1 << c)
+                    cal &= ~(1 << c)
+        if (tx, rx, cal) != last:
+            pins.append((cyc, res.ticks[cyc], tx, rx, cal))
+            last = (tx, rx, cal)
+    res.pins = pins
+    return res
 
 
 def case_random(seed):
@@ -314,13 +441,13 @@ def case_reference_loss():
 
 
 CASES = [case_dither, case_commit_groups, case_transition, case_guard, case_interlock,
-         case_time_load, case_reload, case_upset, case_upset_hold, case_reference_loss,
-         lambda: case_random(1), lambda: case_random(2)]
+         case_time_load, case_reload, case_upset, case_upset_hold, case_scrub, case_drop,
+         case_reference_loss, lambda: case_random(1), lambda: case_random(2)]
 
 
 def expected(case):
     res = seq.simulate(case.cmds, case.cycles, case.ref_edges, case.pps_edges, tps=TPS)
-    return res
+    return drop_events(case, res)
 
 
 def write_stim(case, res, path):
@@ -426,6 +553,13 @@ def compare(case, res, log):
     if len(hits) != len(case.table_upsets):
         errors.append(f"{len(hits)} of {len(case.table_upsets)} slot table upsets applied")
 
+    words = {(w[0], w[1], w[2]): w[3] for w in log.get("WORD", [])}
+    for cycle, replica, entry, want in case.probes:
+        got = words.get((cycle, replica, entry))
+        if got != want:
+            errors.append(f"slot table replica {replica} entry {entry} at cycle {cycle}: "
+                          f"{'missing' if got is None else hex(got)}, want {want:#x}")
+
     for cycle, copy, index in case.upsets:
         rep = [r for r in log.get("REPAIRED", []) if r[0] == cycle + 1]
         if not rep or rep[0][1] != 1:
@@ -452,6 +586,11 @@ def compare(case, res, log):
             restarted = [p for p in res.pulses if p["cycle"] > 30000]
             if bad or not restarted:
                 errors.append(f"restart left the grid at pulses {bad[:4]} or did not resume")
+        elif kind == "drop":
+            if not (end[4] >> 5) & 1:
+                errors.append("ECC double error status not raised by the dropped events")
+            if not case.dropped_tx or not case.dropped_rx:
+                errors.append("the case drops no event")
         elif kind == "ecc":
             if not (end[4] >> 4) & 1 or (end[4] >> 5) & 1:
                 errors.append(f"ECC status {(end[4] >> 4) & 3:#x}, the case expects corrected reads only")

@@ -211,6 +211,12 @@ module tb_sequencer #(
           dut.u_events.u_slots.flip(int'(a0), int'(a1), int'(a2));
           $fdisplay(logf, "TABLE_UPSET %0d %0d %0d %0d", cycle, a0, a1, a2);
         end
+        "K": begin
+          // raw slot table word: replica 0 tx, 1..4 rx of channel 0..3, 5 line
+          code = $fscanf(stim, "%d %d", a0, a1);
+          $fdisplay(logf, "WORD %0d %0d %0d %0d", cycle, a0, a1,
+                    dut.u_events.u_slots.peek(int'(a0), int'(a1)));
+        end
         "T": begin
           $fdisplay(logf, "TICK %0d %0d", cycle, tick);
         end
