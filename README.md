@@ -97,12 +97,12 @@ Known issues, each with its cause:
   can legalise, costs 2,938 LUT4 of that; commit 0992782 packed to 64,879 (77%). The first netlist took 73,294 (87%). The register file (both banks
   of every banked register in triplicated flip-flops) and the sequencer still take about 29,700 LUT
   positions between them against a row of 7,500; runs/unit-budget.md lists every unit against its row.
-- Timing of units alone at the 160 MHz aim: the sequencer reaches 125.6 and 125.9 MHz on seeds 1 and 2
-  but 121.0 and 118.6 MHz on seeds 3 and 4 (commit 6c8254f), so it is not safely above the 120 MHz core
-  clock; its worst paths are now the agreement compare of a receive descriptor into the load enables of
-  its copies and the slot-table decode into the error status. The register file reaches 152.0 MHz.
+- Timing of units alone at the 160 MHz aim: the sequencer reaches 125.5, 123.6 and 124.7 MHz on seeds
+  2 to 4 but 118.0 MHz on seed 1 (commit 2aedb05), so it is not safely above the 120 MHz core clock. Its worst
+  paths are the agreement compare of a descriptor into the load enables of its copies and the
+  slot-table decode into the error flags. The register file reaches 152.0 MHz.
   Records: runs/sequencer-synthesis.md, runs/regfile-timing.md.
-- LUT rows missed: sequencer with register file (7,500 row) by nearly four times (19,267 and about
+- LUT rows missed: sequencer with register file (7,500 row) by nearly four times (19,681 and about
   9,000 LUT positions), host and telemetry (1,200), calibration (by 17% a channel), aligner (by 13% a
   channel).
 - Placement (runs/pnr-second.md). nextpnr keeps one reset and clock class per logic tile, and about
@@ -133,10 +133,18 @@ Known issues, each with its cause:
   not built; unit testbenches upset one flip-flop of each kind of protected state, and the sequencer
   case flips ten bits of the slot table. The top-level testbench does not implement the table,
   echo-buffer and register upset events of the scenario format.
-- The sequencer's slot table (design review S8) has no scrub walk: an upset entry stays in the LUT RAM
-  until its slot is allocated again (up to 8 PRIs, longer while the framer holds the slot), and a second
-  upset in the same word reaches the transmit gate and window with only sticky status bit 5 raised. The
-  write-back of corrected words and the dropping of an event with a double error are not built.
+- Slot table (design review S8, commit 2aedb05): a slot word is scrubbed only while a read pointer rests
+  on it, so an unread receive word can wait up to four PRIs plus 1,021 ticks, and two upsets in that
+  time still drop the window. Line words with a double error are not dropped (the framer must take
+  every line to release its slot), so such a line leaves with the raw bits. The link view of a dropped
+  event (the line leaves at the framer's 1,024-cycle time-out with T1 bit 6 and stale result words) is
+  reasoned from the calibration and framer rules, not simulated; the model has no slot-table upsets
+  and no top-level case reaches a drop.
+- Found while testing the slot table and not fixed: with PRIs of 480 and 490 samples, which the commit
+  check accepts, the line pointer reaches a slot the framer still holds and shows its old line again
+  (the sequencer unit testbench sends line 100 twice, and the model disagrees). The slot rule frees a
+  slot before allocation, not before the line pointer reaches it; a per-slot taken bit or a stricter
+  commit rule is needed.
 - Working coefficient sets (DDC and aligner) and the DDC seed registers are three copies voted at the
   output and repaired by their next load (32 or 19 ticks), not by voted feedback: a second upset of
   the same bit in that time defeats the vote. An upset of a loader register (address, step, decoded

@@ -476,3 +476,23 @@ thresholds and compares. Larger cuts need the changes named earlier in this reco
 - A host write to a bank under check. The shared summary answers one tick later than the two
   summaries did.
 - Whole-slice synthesis, placement and timing with these files.
+
+## Slot-table write-back (commit 2aedb05)
+
+The scrub-on-read write-back and the double-error drop of design review S8 add a 7:1 request
+multiplexer, two encoders and a write-port multiplexer after the vote, all in `u_events`, and split the
+line replica into a time RAM and a rest RAM. `make ooc-sequencer` on snapshots before and after:
+
+| | LUT4 | FF | DPR16X4 | TRELLIS_COMB |
+|---|---|---|---|---|
+| before (6c8254f) | 12,353 | 11,955 | 69 | 19,267 |
+| after | 12,761 | 12,064 | 70 | 19,681 |
+
+| Fmax (MHz) | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| before | 125.64 | 125.88 | 120.95 | 118.55 |
+| after | 118.01 | 125.52 | 123.58 | 124.67 |
+
+The worst paths after the change are the hold's compare into the line copies' load enable and the
+slot decode into the single and double error flags; none runs through the new logic. The mean over
+four seeds did not move, and 120 MHz is still missed on one seed.

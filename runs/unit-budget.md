@@ -16,7 +16,7 @@ by four.
 | Weighted sum | 166.8 / 161.1 | 1,671 | 20 | 6 | 3,500 LUT, 24 EBR, 6 MULT | runs/aligner-wsum-unit-timing-figures.md |
 | Framer and line buffers | 165.6 (seed 1 only) | 2,106 LUT4 | 16 | 0 | 2,200 LUT, 16 EBR | runs/top-fault-cases.md |
 | Host port, register file, scrubber | 152.0 / 152.0 core, 160.1 / 172.1 ctrl | 8,504 LUT4 + 484 | 2 | 0 | 1,200 + 3,000 LUT and part of 7,500 | runs/regfile-timing.md |
-| Sequencer, time counter, commit check, slot table | 125.6 / 125.9 / 121.0 / 118.6 | 19,267 | 2 | 0 | 7,500 LUT with the register file | runs/sequencer-synthesis.md |
+| Sequencer, time counter, commit check, slot table | 118.0 / 125.5 / 123.6 / 124.7 | 19,681 | 2 | 0 | 7,500 LUT with the register file | runs/sequencer-synthesis.md |
 
 Where a row is missed (figures after the size reduction; the first figures are in the records):
 
@@ -26,6 +26,6 @@ Where a row is missed (figures after the size reduction; the first figures are i
   about 336 packed LUTs a channel. It uses 9 EBR and 9 multipliers, as the specification counts them.
 - The register file keeps both banks of every banked register in triplicated flip-flops, about 3,640
   LUT4 and 5,470 FF, and its read multiplexers take about 2,400 LUT4.
-- The sequencer is still more than twice its share on its own. Out of context it reaches 125.6 and
-  125.9 MHz on seeds 1 and 2 but 118.6 MHz on seed 4, so the 120 MHz core clock is not met on every
+- The sequencer is still more than twice its share on its own. Out of context it reaches 125.5, 123.6 and
+  124.7 MHz on seeds 2 to 4 but 118.0 MHz on seed 1, so the 120 MHz core clock is not met on every
   seed, and the 160 MHz aim is far away.
