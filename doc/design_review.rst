@@ -26,7 +26,7 @@ Findings on the first plan
      - ``make unit-capture`` (six phase steps, restarts of one channel at all 12 tick residues) and
        ``make unit-capture-full`` (34 phase steps of 0.25 ns). At the top level ``make r1-sweep`` (34
        phase points, one channel retrained at all 12 residues in each) and the CI cases
-       ``r1_boundaries`` and ``r1_window_ends`` (runs/top-r1-sweep.md).
+       ``r1_boundaries``, ``r1_window_ends`` and ``r1_host_retrain`` (RETRAIN over SPI) (runs/top-r1-sweep.md).
    * - R2
      - With the PLLs fed only by the reference, a lost reference lets core_clk drift against the ADC
        clocks, slips the FIFOs and can over-clock the core.

@@ -37,6 +37,21 @@ $(R1_TOP_CASES)/%/restarts.txt: $(R1_TOP_CASES)/%/expected_link.txt mk/r1.mk
 	@test -n "$(R1_CHANNEL_$*)" || { echo "r1: no restarted channel given for case $*" >&2; exit 1; }
 	$(call r1_plan,$(R1_CHANNEL_$*)) > $@
 
+# HOST RESTARTS
+# In a host case the restarts are RETRAIN writes over SPI, so tb_top pulses nothing and the plan
+# lists the start tick of every such frame in spi.txt whose answer, carried by the next frame, is
+# accepted. A case without one fails here.
+R1_HOST_CASES := r1_host_retrain
+
+$(R1_HOST_CASES:%=$(R1_TOP_CASES)/%/restarts.txt): $(R1_TOP_CASES)/%/restarts.txt: $(R1_TOP_CASES)/%/expected_link.txt mk/r1.mk
+	awk '/^#/ { next } \
+	     pending != "" && tolower(substr($$3, 1, 6)) == "a3" address { print pending } \
+	     { pending = ""; address = tolower(substr($$2, 3, 4)) } \
+	     tolower(substr($$2, 1, 2)) == "01" && NF == 4 { \
+	       for (c = 0; c < 4; c++) if (address == sprintf("%04x", 258 + 64 * c)) pending = $$1 " " c " host" }' \
+	  $(@D)/spi.txt > $@
+	@test -s $@ || { echo "r1: no accepted RETRAIN write in $(@D)/spi.txt" >&2; rm -f $@; exit 1; }
+
 # PHASE SWEEP
 # Point i puts ADC c at 0.25 ns x ((i + 9c) mod 34) and restarts ADC i mod 4. Every point runs the
 # model on its own copy of the case, and the sweep fails if any point's expected words differ from
@@ -92,16 +107,23 @@ r1-sweep:
 # Each must fail for its own reason: the MARK_EDGE rule skewed by one quarter (phase warnings) and
 # by two quarters (samples one index off), a thirteenth retrain 20 ticks after the twelfth, which
 # the capture ignores inside its restart sequence, so one planned restart never happens, and a
-# restart inside the first window (ticks 14,800 to 15,200).
-R1_BAD_POINT ?= 5
-R1_BAD_TICK  := 14850
-R1_BAD       := $(R1_BUILD)/bad
+# restart inside the first window (ticks 14,800 to 15,200). The last two are single restarts next
+# to a gate that a check in the pin tick missed. The first stops ADC 1 at tick 15,202, after the
+# window has closed, but loses samples from 15,194, which the window still reads. The second has
+# ADC 1 running again at 17,988, before the transmit gate at 18,000, but its samples are good only
+# from 17,974, and the decimator reads that gate's inputs from 17,970.
+R1_BAD_POINT   ?= 5
+R1_BAD_TICK    := 14850
+R1_EDGE_STOP   := 15198
+R1_EDGE_RESUME := 16972
+R1_BAD         := $(R1_BUILD)/bad
 
 r1-bad: $(R1_SWEEP)/point$(R1_BAD_POINT)/restarts.txt
 	$(MAKE) --no-print-directory $(TOP_BUILD)/obj/tb_top
 	@point=$(CURDIR)/$(R1_SWEEP)/point$(R1_BAD_POINT); status=0; \
 	channel=$$(( $(R1_BAD_POINT) % 4 )); \
-	for bad in skew_rule=1:phase.warning skew_rule=2:gives extra_restart:restarts.planned window_restart:overlaps; do \
+	for bad in skew_rule=1:phase.warning skew_rule=2:gives extra_restart:restarts.planned window_restart:overlaps \
+	           stop_edge:overlaps resume_edge:overlaps; do \
 	  name=$${bad%%:*}; want=$${bad#*:}; dir=$(R1_BAD)/$$name; \
 	  rm -rf $$dir; mkdir -p $$dir; ln -sfn $(CURDIR)/rtl $$dir/rtl; \
 	  ln -s $$point/*.hex $$point/events.txt $$point/spi.txt $$point/expected_*.txt $$point/preload_regs.txt $$dir/; \
@@ -110,6 +132,10 @@ r1-bad: $(R1_SWEEP)/point$(R1_BAD_POINT)/restarts.txt
 	    args=; echo "$$(( $$(tail -1 $$point/restarts.txt | cut -d' ' -f1) + 20 )) $$channel" >> $$dir/restarts.txt; \
 	  elif [ $$name = window_restart ]; then \
 	    args=; { echo "$(R1_BAD_TICK) $$channel"; cat $$point/restarts.txt; } > $$dir/restarts.txt; \
+	  elif [ $$name = stop_edge ]; then \
+	    args=; echo "$(R1_EDGE_STOP) $$channel" > $$dir/restarts.txt; \
+	  elif [ $$name = resume_edge ]; then \
+	    args=; echo "$(R1_EDGE_RESUME) $$channel" > $$dir/restarts.txt; \
 	  fi; \
 	  ( cd $$dir && timeout 3600 $(CURDIR)/$(TOP_BUILD)/obj/tb_top $$args > sim.log 2>&1 ); \
 	  if grep -q "^[0-9]* passed, 0 failed" $$dir/sim.log || ! grep -q "FAIL.*$$want" $$dir/sim.log; then \

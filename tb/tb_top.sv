@@ -346,15 +346,21 @@ module tb_top;
   // SINGLE-CHANNEL RESTARTS
   // ---------------------------------------------------------------------------------------
 
-  // A case folder may hold restarts.txt, lines of "<tick> <channel>". The retrain input of that
-  // channel's capture is pulsed in that tick, where the RETRAIN strobe would arrive. Such a run
-  // also checks every good capture sample against its index, the phase monitor, and that each
-  // restart stopped and retrained its own channel between the gates and nothing else stopped any
-  // channel.
+  // A case folder may hold restarts.txt, lines of "<tick> <channel>" or "<tick> <channel> host".
+  // The retrain input of that channel's capture is pulsed in that tick, where the RETRAIN strobe
+  // would arrive. A host line pulses nothing and names the start of the SPI frame that writes
+  // RETRAIN. Such a run also checks every good capture sample against its index, the phase
+  // monitor, and that each restart stopped and retrained its own channel outside every gate and
+  // nothing else stopped any channel.
+  localparam int DECIM_SPAN = 30;  // inputs 2m + p - 30 to 2m + p make output m
+  localparam int HOST_MIN   = 880; // earliest tick after a frame start that its request reaches the core
+
   longint    restart_at [$];
   int        restart_chan [$];
+  bit        restart_host [$];
   bit        restart_run = 1'b0;
   int        restarts_planned [4] = '{0, 0, 0, 0};
+  int        pulses_planned [4] = '{0, 0, 0, 0};
   int        restarts_pulsed = 0;
   int        restart_stops [4] = '{0, 0, 0, 0};
   int        trainings [4] = '{0, 0, 0, 0};
@@ -406,30 +412,37 @@ module tb_top;
 
   // plan
   initial begin
-    int     fd, c;
+    int     fd, c, fields;
     longint at;
-    string  line;
+    string  line, source;
 
     fd = $fopen("restarts.txt", "r");
     if (fd != 0) begin
       restart_run = 1'b1;
       while ($fgets(line, fd) > 0) begin
         if (line.len() < 2 || line.substr(0, 0) == "#") continue;
-        if ($sscanf(line, "%d %d", at, c) != 2 || c < 0 || c > 3 ||
+        source = "";
+        fields = $sscanf(line, "%d %d", at, c);
+        void'($sscanf(line, "%d %d %s", at, c, source));
+        if (fields != 2 || c < 0 || c > 3 || (source != "" && source != "host") ||
             (restart_at.size() > 0 && at <= restart_at[$])) begin
           fail($sformatf("restarts.txt: cannot use '%s'", line));
           continue;
         end
         restart_at.push_back(at);
         restart_chan.push_back(c);
+        restart_host.push_back(source == "host");
         restarts_planned[c]++;
+        if (source != "host")
+          pulses_planned[c]++;
       end
       $fclose(fd);
       if (restart_at.size() == 0)
         fail("restarts.txt lists no restart");
       foreach (restart_at[i]) begin
         wait (ticking && tick >= 64'(restart_at[i]));
-        retrain_pulse(restart_chan[i]);
+        if (!restart_host[i])
+          retrain_pulse(restart_chan[i]);
         restarts_pulsed++;
       end
     end
@@ -448,18 +461,38 @@ module tb_top;
       end
   end
 
-  int run_length [4] = '{0, 0, 0, 0};
+  // A host restart must not stop its channel before the frame's request can reach the core.
+  function automatic void host_stop_check(input int c, input longint at);
+    int latest;
+    latest = -1;
+    foreach (restart_at[i])
+      if (restart_chan[i] == c && restart_at[i] < at)
+        latest = i;
+    if (latest >= 0 && restart_host[latest] && at < restart_at[latest] + HOST_MIN)
+      fail($sformatf("ADC %0d stopped %0d ticks after its RETRAIN frame, before the request can reach the core",
+                     c, at - restart_at[latest]));
+  endfunction
+
+  // Sample n of a channel leaves the capture in tick n + LAT_CAPTURE, and the DDC reads inputs
+  // from DECIM_SPAN ticks before a gate opens to its last tick, for a window and for a transmit
+  // gate alike. A good sample, then one with x_ok low, marks a loss.
+  int     run_length [4] = '{0, 0, 0, 0};
+  bit     sampled [4] = '{0, 0, 0, 0};
+  longint last_lost [4] = '{-1000000, -1000000, -1000000, -1000000};
+  longint last_gate [4] = '{-1000000, -1000000, -1000000, -1000000};
+  longint first_lost [4];
 
   always @(posedge u_top.core_clk)
     if (restart_run && ticking)
       for (int c = 0; c < 4; c++) begin
+        longint sample;
+        sample = longint'(tick) - bf_pkg::LAT_CAPTURE;
+
         if (ran[c] && run_length[c] > 0 && !chan_running[c]) begin
           restart_stops[c]++;
           stop_tick_of[c] = longint'(tick);
+          host_stop_check(c, longint'(tick));
         end
-        if (ran[c] && run_length[c] == 0 && chan_running[c])
-          $display("tb_top: ADC %0d stopped at tick %0d, trained at %0d (residue %0d), running at %0d", c,
-                   stop_tick_of[c], train_tick_of[c], train_tick_of[c] % 12, tick);
         run_length[c] = chan_running[c] ? run_length[c] + 1 : 0;
         if (chan_running[c])
           ran[c] = 1'b1;
@@ -467,18 +500,38 @@ module tb_top;
         // sample index
         if (chan_ok[c]) begin
           index_checked++;
-          if (chan_x[c] != adc_sample(c, longint'(tick) - bf_pkg::LAT_CAPTURE)) begin
+          if (chan_x[c] != adc_sample(c, sample)) begin
             index_errors++;
             if (index_errors <= 10)
               $display("tb_top: FAIL at tick %0d: ADC %0d gives %03x, sample %0d is %03x", tick, c, chan_x[c],
-                       longint'(tick) - bf_pkg::LAT_CAPTURE, adc_sample(c, longint'(tick) - bf_pkg::LAT_CAPTURE));
+                       sample, adc_sample(c, sample));
           end
         end
 
         // a plan must keep its restarts out of the gates, because the model does not flag them
-        if (ran[c] && !chan_running[c] && (trm_tx_gate[c] || trm_rx_gate[c]) && !overlapped[c]) begin
-          overlapped[c] = 1'b1;
-          fail($sformatf("ADC %0d restart overlaps a transmit gate or window", c));
+        if (trm_tx_gate[c] || trm_rx_gate[c]) begin
+          if (last_lost[c] >= longint'(tick) - DECIM_SPAN && !overlapped[c]) begin
+            overlapped[c] = 1'b1;
+            fail($sformatf("ADC %0d restart overlaps a transmit gate or window, sample %0d lost, gate open in tick %0d",
+                           c, last_lost[c], tick));
+          end
+          last_gate[c] = longint'(tick);
+        end
+        if (chan_ok[c]) begin
+          if (sampled[c] && last_lost[c] == sample - 1)
+            $display("tb_top: ADC %0d stopped at tick %0d, trained at %0d (residue %0d), running at %0d, samples %0d to %0d lost",
+                     c, stop_tick_of[c], train_tick_of[c], train_tick_of[c] % 12, tick - run_length[c] + 1,
+                     first_lost[c], last_lost[c]);
+          sampled[c] = 1'b1;
+        end else if (sampled[c]) begin
+          if (last_lost[c] != sample - 1)
+            first_lost[c] = sample;
+          if (last_gate[c] >= sample && !overlapped[c]) begin
+            overlapped[c] = 1'b1;
+            fail($sformatf("ADC %0d restart overlaps a transmit gate or window, sample %0d lost, gate open in tick %0d",
+                           c, sample, last_gate[c]));
+          end
+          last_lost[c] = sample;
         end
 
         // the monitor needs a few marks after a start
@@ -498,7 +551,9 @@ module tb_top;
         passed++;
       if (!chan_running[c])
         fail($sformatf("ADC %0d is not running at the end", c));
-      if (restarts_planned[c] >= 12) begin
+      // Only pulsed restarts can reach every residue, because a host write arrives on one of the
+      // five ctrl_clk edges in 12 ticks.
+      if (pulses_planned[c] >= 12) begin
         if (train_residues[c] != '1)
           fail($sformatf("ADC %0d: training ended on residues %b only", c, train_residues[c]));
         else

@@ -443,7 +443,9 @@ all 34 steps of 0.25 ns, each channel at a different phase), a restart of channe
 the 12 tick residues (training ended on all 12), a stopped ADC clock and its return, an FCO
 error, and a 20 us reference loss with holdover. At the top level, ``make r1-sweep`` runs the whole
 slice against the model at 34 phase points, retraining one channel at all 12 training-end residues
-in each, and checks every capture sample against its index (runs/top-r1-sweep.md).
+in each, checks every capture sample against its index and fails when a lost sample falls in a
+window's or a transmit gate's decimator span; ``r1_host_retrain`` restarts a channel over SPI
+(runs/top-r1-sweep.md).
 
 .. list-table::
    :header-rows: 1

@@ -301,3 +301,7 @@ Cases
    * - ``r1_window_ends``
      - yes
      - phases 0.0, 3.0, 7.25 and 8.25 ns, ADC 0 retrained at all 12 residues
+   * - ``r1_host_retrain``
+     - yes
+     - ADC 3 retrained by twelve RETRAIN writes over SPI, on the five residues a 50 MHz host clock
+       reaches

@@ -64,8 +64,8 @@ history (the record names its commit or the working tree it was run on).
 | R8 channel 3 staggered 12,000 samples, tone results in their own trailers | every line | runs/model-figures.md |
 | Unit testbenches against the model, word for word (rerun on commit 0992782) | capture, DDC, calibration, aligner, sum, framer, host, sequencer, library | `make unit-<unit>` |
 | Capture sample index over a full ADC clock period in 0.25 ns steps and all 12 training residues | same core index on all four channels | `make unit-capture-full` |
-| Top-level cases word for word against the model (CI run from a clean checkout of commit 5671d26) | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift, r1_boundaries, r1_window_ends (9 of 9) | `make sim-ci` |
-| R1 at the top level: 34 ADC phase points of 0.25 ns, one channel retrained at all 12 training-end residues in each (commit 39d32b6 tree) | 34 of 34 pass, expected words identical at every point, 408 restarts, four bad inputs caught | runs/top-r1-sweep.md |
+| Top-level cases word for word against the model (CI run from a clean checkout of commit 5671d26) | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift, r1_boundaries, r1_window_ends (9 of 9; r1_host_retrain joined after this run) | `make sim-ci` |
+| R1 at the top level: 34 ADC phase points of 0.25 ns, one channel retrained at all 12 training-end residues in each, lost samples checked against every window's decimator span, and a restart over SPI (tree of c9075ab with the testbench change) | 34 of 34 pass, expected words identical at every point, 408 restarts, six bad inputs caught; r1_host_retrain 3,162 words | runs/top-r1-sweep.md |
 | Top-level fault cases outside CI (commit 89eea1d tree) | ref_drop 17,042, adc2_stop 2,258 (lost mask 0x4 compared), stagger 73,971 words, 0 failed | runs/top-fault-cases.md |
 | Short four-state run (Icarus) of smoke to tick 8,000 (commit 0992782) | no unknown control output after reset | `make sim-top-icarus` |
 | Units alone at the 160 MHz aim | DDC 162.7 / 171.7, calibration 170.2 / 171.2, aligner 166.9 / 172.2, sum 166.8 / 161.1, framer 165.6 (seed 1 only) MHz on seeds 1 / 2; capture 190 (adc_sclk) and 202 (core_clk) MHz | runs/unit-budget.md |
@@ -158,11 +158,11 @@ Known issues, each with its cause:
   channel with echo-buffer delay D_c without bit 0. The switch times in the model were measured at one
   ADC 2 phase. The framer's level delay (4,180 cycles) is not triplicated: an upset can move one flag
   change by up to 8,192 cycles. The R1 sweep restarts channels by a backdoor pulse on the capture's
-  retrain input, not over SPI (a RETRAIN write can reach at most five of the 12 residues, by the clock
-  ratio), only between windows, without drift and one channel at a time; its window-overlap check
-  compares the restart with the TRM pins in the same tick and ignores the capture latency, so a
-  restart within about 17 ticks after a window or 31 before one is reported as a word mismatch, not as
-  a plan error. Not run at the top level: R4 twenty reloads with the 1PPS swept and an echo-buffer flip
+  retrain input; one CI case restarts ADC 3 over SPI, which reaches five of the 12 residues by the
+  clock ratio. Restarts happen only between windows, without drift and one channel at a time. The
+  lost-sample check uses a 30-tick decimator span for both half-sample phases, so it can flag one
+  sample the channel does not read, and its two edge inputs in `make r1-bad` rest on today's restart
+  timing. Not run at the top level: R4 twenty reloads with the 1PPS swept and an echo-buffer flip
   at the last sample. The long-drift case (tests/cases/drift_long.yaml, outside CI) fails at link word
   12: a drift that leaves a channel's MARK_EDGE band moves its samples by one index, and the moved
   sample carries no flag. Following such a drift (the host rewriting MARK_EDGE and retraining) is not
