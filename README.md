@@ -33,7 +33,7 @@ inputs changes.
 Other targets: `make unit-<unit>` and `make ooc-<unit>` for each unit (capture, ddc, calib, aligner,
 wsum, framer, sequencer, host, lib), `make lint`, `make synth`, `make pack`, `make sim-top CASE=<name>`,
 `make sim-top-icarus`, `make r1-sweep` (34 ADC phase points with single-channel restarts) and
-`make r1-bad` (its bad inputs), `make unit-lib-full`, `make pnr` (full place and route on the committed
+`make r1-bad` (its bad inputs), `make coverage` (line coverage of rtl/ by the top-level cases), `make unit-lib-full`, `make pnr` (full place and route on the committed
 seed, outside CI) and `make pnr-seeds`. `make pnr` places with the static placer (`PNR_REGIONS=1` adds the region script) and
 routes the placed netlist with router2 in a second nextpnr call, then reports every clock, hold and the
 routed delay of every clock-domain crossing (scripts/pnr_report.py, scripts/cdc_report.py).
@@ -66,6 +66,7 @@ history (the record names its commit or the working tree it was run on).
 | Capture sample index over a full ADC clock period in 0.25 ns steps and all 12 training residues | same core index on all four channels | `make unit-capture-full` |
 | Top-level cases word for word against the model (CI run from a clean checkout of commit 5671d26) | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift, r1_boundaries, r1_window_ends (9 of 9; r1_host_retrain joined after this run) | `make sim-ci` |
 | R1 at the top level: 34 ADC phase points of 0.25 ns, one channel retrained at all 12 training-end residues in each, lost samples checked against every window's decimator span, and a restart over SPI (tree of c9075ab with the testbench change) | 34 of 34 pass, expected words identical at every point, 408 restarts, six bad inputs caught; r1_host_retrain 3,162 words | runs/top-r1-sweep.md |
+| Line coverage of rtl/ by the top-level testbench, CI cases and four fault cases (commit a9ee24b tree) | 92.6% (3,213 of 3,471 lines), goal 90% | runs/coverage.md |
 | Top-level fault cases outside CI (commit 89eea1d tree) | ref_drop 17,042, adc2_stop 2,258 (lost mask 0x4 compared), stagger 73,971 words, 0 failed | runs/top-fault-cases.md |
 | Short four-state run (Icarus) of smoke to tick 8,000 (commit 0992782) | no unknown control output after reset | `make sim-top-icarus` |
 | Units alone at the 160 MHz aim | DDC 162.7 / 171.7, calibration 170.2 / 171.2, aligner 166.9 / 172.2, sum 166.8 / 161.1, framer 165.6 (seed 1 only) MHz on seeds 1 / 2; capture 190 (adc_sclk) and 202 (core_clk) MHz | runs/unit-budget.md |
@@ -174,8 +175,11 @@ Known issues, each with its cause:
 - The scrubber keeps its own SECDED decoder: the library stages gave the same logic but cost the host
   block about 10 MHz out of context, so only calibration and the sum use them. The sum lost 6 to 8 MHz
   out of context with them (still above 160 MHz on both seeds).
-- Line coverage, the smoke test on the synthesized netlist, full-length Verilator runs and seeds other
-  than the committed one are not run. The second, commandable replica is not started.
+- Line coverage counts Verilator's statement lines only (no branch or toggle coverage, continuous
+  assignments not counted, the four channels share one count); the upset hooks, the 1PPS and time-load
+  paths of the time counter, scrubber error handling and the slot-table write-back are not reached by
+  any top-level case (runs/coverage.md). The smoke test on the synthesized netlist, full-length
+  Verilator runs and seeds other than the committed one are not run. The second, commandable replica is not started.
 - Weaknesses found along the way: the holdover counter correction uses the last measured drift without
   rate extrapolation; a slot still busy when its pulse is due skips that pulse and sets a sticky flag;
   a commit must be requested about 310 us ahead because the check runs twice; a line's pulse count is
