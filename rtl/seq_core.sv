@@ -4,7 +4,7 @@
 module seq_core
   import seq_pkg::*;
 #(
-  parameter int          SW            = 639,
+  parameter int          SW            = 647,
   parameter logic [31:0] TICKS_PER_PPS = 32'd120_000_000
 ) (
   input  logic                  clk,
@@ -180,6 +180,7 @@ module seq_core
     logic [7:0]       sg;           // generation, bit 3 of the pulse count
     logic [7:0]       sw;           // table entry written since reset
     logic [7:0][6:0]  sb;
+    logic [7:0]       taken;        // line taken by the framer, cleared at allocation
 
     // event pointers
     logic [2:0]       txp;
@@ -218,6 +219,7 @@ module seq_core
   logic [7:0]       sg;
   logic [7:0]       sw;
   logic [7:0][6:0]  sb;
+  logic [7:0]       taken;
   logic [3:0][2:0]  rxp;
   logic [3:0][4:0]  atten;
 
@@ -225,6 +227,7 @@ module seq_core
   assign sg    = v.sg;
   assign sw    = v.sw;
   assign sb    = v.sb;
+  assign taken = v.taken;
   assign rxp   = v.rxp;
   assign atten = v.atten;
 
@@ -465,7 +468,7 @@ module seq_core
       ln_sel <= '0;
     end else begin
       tx_sel <= {sv[v.txp], sg[v.txp], v.txp};
-      ln_sel <= {sv[v.lnp], sg[v.lnp], v.lnp};
+      ln_sel <= {sv[v.lnp] && !taken[v.lnp], sg[v.lnp], v.lnp};
       for (int c = 0; c < 4; c++) rx_sel[c] <= {sv[rxp[c]], sg[rxp[c]], rxp[c]};
     end
   end
@@ -519,6 +522,7 @@ module seq_core
   logic [7:0]       sg_n;
   logic [7:0]       sw_n;
   logic [7:0][6:0]  sb_n;
+  logic [7:0]       taken_n;
   logic [3:0][2:0]  rxp_n;
   logic [3:0][4:0]  atten_n;
 
@@ -530,6 +534,7 @@ module seq_core
     sg_n    = sg;
     sw_n    = sw;
     sb_n    = sb;
+    taken_n = taken;
     rxp_n   = rxp;
     atten_n = atten;
     n.ram_phase = ~v.ram_phase;
@@ -577,6 +582,7 @@ module seq_core
         sg_n[k] = v.kn[3];
         sw_n[k] = 1'b1;
         sb_n[k] = v.bn;
+        taken_n[k] = 1'b0;
       end
 
     // table read for the step
@@ -696,10 +702,13 @@ module seq_core
       end
       if (rx_ok[c]) atten_n[c] = rxd_atten[c];
     end
-    if (!sv[v.lnp]) begin
+    // A slot whose line is taken counts as free. The framer holds the slot until the
+    // trailer has left, and the pointer can come round to it before then.
+    if (!sv[v.lnp] || taken[v.lnp]) begin
       if (alloc_now) n.lnp = new_slot;
     end else if (ln_take) begin
       n.lnp = v.lnp + 3'd1;
+      taken_n[v.lnp] = 1'b1;
     end
 
     // interlock and table errors
@@ -713,6 +722,7 @@ module seq_core
     n.sg    = sg_n;
     n.sw    = sw_n;
     n.sb    = sb_n;
+    n.taken = taken_n;
     n.rxp   = rxp_n;
     n.atten = atten_n;
   end

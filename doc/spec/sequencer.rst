@@ -32,9 +32,9 @@ wrong event.
    * - State
      - Where
      - Protection
-   * - time counter, schedule, slot valid, bank and generation bits, event pointers, commit
-       handshake, result of the previous check pass, sticky status
-     - ``seq_core`` and ``time_counter``, 639 bits per copy
+   * - time counter, schedule, slot valid, bank, generation and line taken bits, event pointers,
+       commit handshake, result of the previous check pass, sticky status
+     - ``seq_core`` and ``time_counter``, 647 bits per copy
      - triplicated, voted feedback, repaired on the next edge
    * - slot fields: T_k/2, pulse count low byte, PRI index and PRI value of every slot
      - ``seq_slots``, eight entries of two SECDED words, one LUT RAM replica per read port
@@ -256,6 +256,15 @@ slot of a due pulse is still valid, the pulse is skipped and the sticky ``overru
 set. The full pulse count of a line is rebuilt from the next pulse count and the low byte, so
 a line must be taken within 255 pulses of its transmit.
 
+The line pointer moves to the next slot when a line is taken, which can be as early as the
+step after its allocation, and the framer holds the slot until the line's trailer has left.
+When seven PRIs are shorter than u_e + 2816 samples (the slot rule asks this only of eight),
+the next slot can still hold the line of pulse k - 7 when the pointer reaches it. Each slot
+therefore has a taken bit, set by the take of its line and cleared at its allocation. The line
+pointer treats a slot whose line is taken as a free slot. It shows no line there and moves to
+the next slot that is allocated, so every allocation gives one line. On schedules where the
+pointer never meets a taken slot the bit changes nothing.
+
 ``bank_used0[g]`` and ``bank_used1[g]`` are set while a valid slot names bank 0 or bank 1 of
 group g. The register file refuses host writes to a bank in use.
 
@@ -466,7 +475,8 @@ with ``TICKS_PER_PPS`` = 12,000 so a run covers several seconds of 1PPS.
    * - reload
      - stop and restart from the epoch, pulses on the original grid
    * - upset
-     - fourteen bit flips in single copies, repaired on the next edge with the outputs unchanged
+     - fifteen bit flips in single copies (one of them a taken bit), repaired on the next edge with
+       the outputs unchanged
    * - upset_hold
      - 120 bit flips in the descriptor copies and compare registers of ``seq_events``, with the
        pins, descriptors and lines unchanged and any copy difference repaired after one tick
@@ -479,6 +489,9 @@ with ``TICKS_PER_PPS`` = 12,000 so a run covers several seconds of 1PPS.
        double errors in the tx word of pulse 6 and the channel 0 rx word of pulse 8 before they are
        read drop that transmit and that window, and a double error in the loaded channel 3 window of
        pulse 10 leaves it unchanged; status bit 5 set
+   * - retake
+     - PRIs of 480 and 490 samples, so the line pointer reaches each slot while the framer still
+       holds the line of pulse k - 7, with every line shown once
    * - reference_loss
      - outage over two 1PPS with drift, correction on return, flagged lines
    * - random1, random2

@@ -16,7 +16,8 @@ TPS = 12_000
 NAMES = ["PRI_LEN", "TX_LEN", "RANGE_DELAY", "WIN_DELAY", "WIN_LEN", "CHAN_EN", "ATTEN", "TONE_LEN",
          "INT_DELAY"]
 CHANNEL_NAMES = {"WIN_DELAY", "WIN_LEN", "ATTEN", "TONE_LEN", "INT_DELAY"}
-CORE_W, SW = 426, 639
+CORE_W, SW = 434, 647
+TAKEN = 43                                      # taken bit of slot 0 in the core state
 
 
 class Case:
@@ -218,9 +219,9 @@ def case_upset():
     base_setup(case)
     # core state below CORE_W, time counter above it: start_err, sb, sg, ram_phase, ep_time,
     # sw, kn, four counter bits and the lag
-    picks = [(5000, 1, 3), (7001, 1, 72), (9002, 2, 109), (11003, 0, 425), (13004, 1, 467),
-             (15005, 2, 638), (17006, 1, 220), (19007, 0, 427), (21008, 2, 104), (23009, 1, 567),
-             (24010, 0, 321), (25011, 2, 530)]
+    picks = [(5000, 1, 3), (7001, 1, 80), (9002, 2, 117), (11003, 0, 433), (13004, 1, 475),
+             (15005, 2, 646), (17006, 1, 228), (19007, 0, 435), (21008, 2, 112), (23009, 1, 575),
+             (24010, 0, 329), (25011, 2, 538)]
     for cycle, copy, index in picks:
         case.upset(cycle, copy, index)
     # Slot table: one entry of each replica, data and check bits of both code words, hit
@@ -237,8 +238,10 @@ def case_upset():
             case.ready(cycle + 60, 1)
         case.table_upset(cycle + 30, replica, pulses[n]["slot"], index)
     # tn and kn of one copy in the tick that forms its table write request
-    case.upset(pulses[12]["cycle"], 0, 355)
-    case.upset(pulses[13]["cycle"], 0, 319)
+    case.upset(pulses[12]["cycle"], 0, 363)
+    case.upset(pulses[13]["cycle"], 0, 327)
+    # taken bit of a slot just allocated, whose line is not yet shown
+    case.upset(pulses[14]["cycle"] + 2, 1, TAKEN + pulses[14]["slot"])
     case.checks.append(("ecc", None))
     return case
 
@@ -338,6 +341,22 @@ def case_drop():
     case.dropped_tx.append(tx_pulse)
     case.dropped_rx.append((rx_pulse, 0))
     case.checks.append(("drop", None))
+    return case
+
+
+def case_retake():
+    # PRIs of 480 and 490 samples pass the slot rule, but the line pointer reaches the slot of
+    # pulse k + 1 while the framer still holds pulse k - 7 there. The old line must not be
+    # shown again, and the pointer must wait for the new allocation.
+    case = Case("retake", 30000)
+    case.reference(3, case.cycles)
+    cyc = case.table(10, 1, [480, 490])
+    case.config(cyc, 1, dict(BASE, PRI_LEN=2, RANGE_DELAY=600, WIN_DELAY=[0, 20, 0, 10],
+                             WIN_LEN=[200, 150, 0, 180]))
+    case.commit(cyc + 4, 0, 0, ALL_GROUPS)
+    case.run(1990, 1)
+    case.start(2000, 6000, 100, 0)
+    case.expect_accept = [True]
     return case
 
 
@@ -442,7 +461,7 @@ def case_reference_loss():
 
 CASES = [case_dither, case_commit_groups, case_transition, case_guard, case_interlock,
          case_time_load, case_reload, case_upset, case_upset_hold, case_scrub, case_drop,
-         case_reference_loss, lambda: case_random(1), lambda: case_random(2)]
+         case_retake, case_reference_loss, lambda: case_random(1), lambda: case_random(2)]
 
 
 def expected(case):
