@@ -343,6 +343,541 @@ module tb_top;
   end
 
   // ---------------------------------------------------------------------------------------
+  // UPSETS
+  // ---------------------------------------------------------------------------------------
+
+  // A table upset inverts one bit of a stored code word through the flip hook of its RAM, at
+  // address bank x depth + addr of the table's port space. The slot table takes the replica in
+  // the channel field (0 tx, 1 to 4 rx of channel 0 to 3, 5 line time, 6 line rest) and the
+  // slot in addr. Each word is then watched until it holds its clean code again, and every
+  // read by its own unit while it is wrong is counted.
+  localparam int K_PRI = 0, K_HB = 1, K_FRAC = 2, K_REPLICA = 3, K_WEIGHT = 4, K_NCO = 5, K_TONE = 6,
+                 K_SLOT = 7, K_ECHO = 8;
+  localparam int SLOT_TW = 39;
+
+  int          up_kind [$];
+  int          up_chan [$];
+  int          up_addr [$];
+  int          up_bit [$];
+  longint      up_at [$];
+  logic [63:0] up_clean [$];
+  int          up_reads [$];
+  int          up_pulses [$];        // ecc_single pulses of the unit's channel while wrong
+  longint      up_repaired [$];      // -1 while the word is wrong
+  bit          up_walked [$];        // restored by the testbench after its step
+  int          up_pending [$];
+  string       up_names [9] = '{"PRI", "HB", "FRAC", "REPLICA", "WEIGHT", "NCO", "TONE_NCO", "SLOT", "ECHO"};
+
+  int reg_upsets = 0;
+  int reg_agreed = 0;
+  int echo_upsets = 0;
+  int par_errors [4] = '{0, 0, 0, 0};
+  int dp_pulses = 0;
+
+  function automatic int table_kind(input string name);
+    for (int k = 0; k < K_ECHO; k++)
+      if (up_names[k] == name) return k;
+    return -1;
+  endfunction
+
+  function automatic int table_depth(input int kind);
+    case (kind)
+      K_PRI:     return 64;
+      K_HB:      return 16;
+      K_FRAC:    return 256;
+      K_SLOT:    return 8;
+      default:   return 1024;
+    endcase
+  endfunction
+
+  function automatic int code_width(input int kind, input int c);
+    case (kind)
+      K_PRI:     return 23;
+      K_HB:      return 18;
+      K_FRAC:    return 22;
+      K_REPLICA: return 35;
+      K_TONE:    return 35;
+      K_SLOT:    return c == 6 ? 37 : SLOT_TW;
+      K_ECHO:    return 36;
+      default:   return 39;
+    endcase
+  endfunction
+
+  // stored word of a table
+  function automatic logic [63:0] ram_word(input int kind, input int c, input int addr);
+    case (kind)
+      K_PRI: return 64'(u_top.u_seq.u_pri_table.mem[addr]);
+      K_HB:
+        case (c)
+          0:       return 64'(u_top.u_chan0.u_ddc.u_coef.u_table.mem[addr]);
+          1:       return 64'(u_top.u_chan1.u_ddc.u_coef.u_table.mem[addr]);
+          2:       return 64'(u_top.u_chan2.u_ddc.u_coef.u_table.mem[addr]);
+          default: return 64'(u_top.u_chan3.u_ddc.u_coef.u_table.mem[addr]);
+        endcase
+      K_FRAC:
+        case (c)
+          0:       return 64'(u_top.u_chan0.u_align.coefs.table_ram.mem[addr]);
+          1:       return 64'(u_top.u_chan1.u_align.coefs.table_ram.mem[addr]);
+          2:       return 64'(u_top.u_chan2.u_align.coefs.table_ram.mem[addr]);
+          default: return 64'(u_top.u_chan3.u_align.coefs.table_ram.mem[addr]);
+        endcase
+      K_REPLICA:
+        case (c)
+          0:       return 64'(u_top.u_chan0.u_calib.rep_ram.mem[addr]);
+          1:       return 64'(u_top.u_chan1.u_calib.rep_ram.mem[addr]);
+          2:       return 64'(u_top.u_chan2.u_calib.rep_ram.mem[addr]);
+          default: return 64'(u_top.u_chan3.u_calib.rep_ram.mem[addr]);
+        endcase
+      K_WEIGHT:
+        case (c)
+          0:       return 64'(u_top.u_sum.g_table[0].weights.mem[addr]);
+          1:       return 64'(u_top.u_sum.g_table[1].weights.mem[addr]);
+          2:       return 64'(u_top.u_sum.g_table[2].weights.mem[addr]);
+          default: return 64'(u_top.u_sum.g_table[3].weights.mem[addr]);
+        endcase
+      K_NCO:
+        case (c)
+          0:       return 64'(u_top.u_chan0.u_ddc.u_nco.u_table.mem[addr]);
+          1:       return 64'(u_top.u_chan1.u_ddc.u_nco.u_table.mem[addr]);
+          2:       return 64'(u_top.u_chan2.u_ddc.u_nco.u_table.mem[addr]);
+          default: return 64'(u_top.u_chan3.u_ddc.u_nco.u_table.mem[addr]);
+        endcase
+      K_TONE:
+        case (c)
+          0:       return 64'(u_top.u_chan0.u_calib.tone_ram.mem[addr]);
+          1:       return 64'(u_top.u_chan1.u_calib.tone_ram.mem[addr]);
+          2:       return 64'(u_top.u_chan2.u_calib.tone_ram.mem[addr]);
+          default: return 64'(u_top.u_chan3.u_calib.tone_ram.mem[addr]);
+        endcase
+      K_SLOT:
+        case (c)
+          0:       return 64'(u_top.u_seq.u_events.u_slots.u_tx.mem[addr]);
+          1:       return 64'(u_top.u_seq.u_events.u_slots.g_rx[0].u_rx.mem[addr]);
+          2:       return 64'(u_top.u_seq.u_events.u_slots.g_rx[1].u_rx.mem[addr]);
+          3:       return 64'(u_top.u_seq.u_events.u_slots.g_rx[2].u_rx.mem[addr]);
+          4:       return 64'(u_top.u_seq.u_events.u_slots.g_rx[3].u_rx.mem[addr]);
+          5:       return 64'(u_top.u_seq.u_events.u_slots.u_ln.mem[addr]);
+          default: return 64'(u_top.u_seq.u_events.u_slots.u_ln_rest.mem[addr]);
+        endcase
+      default: return '0;
+    endcase
+  endfunction
+
+  // the unit's own read port addresses the word in this tick
+  function automatic bit ram_read(input int kind, input int c, input int addr);
+    case (kind)
+      K_PRI: return u_top.u_seq.u_pri_table.en_a && int'(u_top.u_seq.u_pri_table.addr_a) == addr;
+      K_HB:
+        case (c)
+          0:       return int'(u_top.u_chan0.u_ddc.u_coef.u_table.addr_a) == addr;
+          1:       return int'(u_top.u_chan1.u_ddc.u_coef.u_table.addr_a) == addr;
+          2:       return int'(u_top.u_chan2.u_ddc.u_coef.u_table.addr_a) == addr;
+          default: return int'(u_top.u_chan3.u_ddc.u_coef.u_table.addr_a) == addr;
+        endcase
+      K_FRAC:
+        case (c)
+          0:       return u_top.u_chan0.u_align.coefs.table_ram.re && int'(u_top.u_chan0.u_align.coefs.table_ram.raddr) == addr;
+          1:       return u_top.u_chan1.u_align.coefs.table_ram.re && int'(u_top.u_chan1.u_align.coefs.table_ram.raddr) == addr;
+          2:       return u_top.u_chan2.u_align.coefs.table_ram.re && int'(u_top.u_chan2.u_align.coefs.table_ram.raddr) == addr;
+          default: return u_top.u_chan3.u_align.coefs.table_ram.re && int'(u_top.u_chan3.u_align.coefs.table_ram.raddr) == addr;
+        endcase
+      K_REPLICA:
+        case (c)
+          0:       return int'(u_top.u_chan0.u_calib.rep_ram.addr_a) == addr;
+          1:       return int'(u_top.u_chan1.u_calib.rep_ram.addr_a) == addr;
+          2:       return int'(u_top.u_chan2.u_calib.rep_ram.addr_a) == addr;
+          default: return int'(u_top.u_chan3.u_calib.rep_ram.addr_a) == addr;
+        endcase
+      K_WEIGHT:
+        case (c)
+          0:       return int'(u_top.u_sum.g_table[0].weights.addr_a) == addr;
+          1:       return int'(u_top.u_sum.g_table[1].weights.addr_a) == addr;
+          2:       return int'(u_top.u_sum.g_table[2].weights.addr_a) == addr;
+          default: return int'(u_top.u_sum.g_table[3].weights.addr_a) == addr;
+        endcase
+      K_NCO:
+        case (c)
+          0:       return int'(u_top.u_chan0.u_ddc.u_nco.u_table.addr_a) == addr;
+          1:       return int'(u_top.u_chan1.u_ddc.u_nco.u_table.addr_a) == addr;
+          2:       return int'(u_top.u_chan2.u_ddc.u_nco.u_table.addr_a) == addr;
+          default: return int'(u_top.u_chan3.u_ddc.u_nco.u_table.addr_a) == addr;
+        endcase
+      K_TONE:
+        case (c)
+          0:       return int'(u_top.u_chan0.u_calib.tone_ram.addr_a) == addr;
+          1:       return int'(u_top.u_chan1.u_calib.tone_ram.addr_a) == addr;
+          2:       return int'(u_top.u_chan2.u_calib.tone_ram.addr_a) == addr;
+          default: return int'(u_top.u_chan3.u_calib.tone_ram.addr_a) == addr;
+        endcase
+      K_SLOT:
+        case (c)
+          0:       return int'(u_top.u_seq.u_events.u_slots.u_tx.raddr) == addr;
+          1:       return int'(u_top.u_seq.u_events.u_slots.g_rx[0].u_rx.raddr) == addr;
+          2:       return int'(u_top.u_seq.u_events.u_slots.g_rx[1].u_rx.raddr) == addr;
+          3:       return int'(u_top.u_seq.u_events.u_slots.g_rx[2].u_rx.raddr) == addr;
+          4:       return int'(u_top.u_seq.u_events.u_slots.g_rx[3].u_rx.raddr) == addr;
+          5:       return int'(u_top.u_seq.u_events.u_slots.u_ln.raddr) == addr;
+          default: return int'(u_top.u_seq.u_events.u_slots.u_ln_rest.raddr) == addr;
+        endcase
+      default:
+        case (c)
+          0:       return u_top.u_chan0.u_align.echo.re && int'(u_top.u_chan0.u_align.echo.raddr) == addr;
+          1:       return u_top.u_chan1.u_align.echo.re && int'(u_top.u_chan1.u_align.echo.raddr) == addr;
+          2:       return u_top.u_chan2.u_align.echo.re && int'(u_top.u_chan2.u_align.echo.raddr) == addr;
+          default: return u_top.u_chan3.u_align.echo.re && int'(u_top.u_chan3.u_align.echo.raddr) == addr;
+        endcase
+    endcase
+  endfunction
+
+  task automatic ram_flip(input int kind, input int c, input int addr, input int index);
+    case (kind)
+      K_PRI: u_top.u_seq.u_pri_table.flip(addr, index);
+      K_HB:
+        case (c)
+          0:       u_top.u_chan0.u_ddc.u_coef.u_table.flip(addr, index);
+          1:       u_top.u_chan1.u_ddc.u_coef.u_table.flip(addr, index);
+          2:       u_top.u_chan2.u_ddc.u_coef.u_table.flip(addr, index);
+          default: u_top.u_chan3.u_ddc.u_coef.u_table.flip(addr, index);
+        endcase
+      K_FRAC:
+        case (c)
+          0:       u_top.u_chan0.u_align.coefs.table_ram.flip(addr, index);
+          1:       u_top.u_chan1.u_align.coefs.table_ram.flip(addr, index);
+          2:       u_top.u_chan2.u_align.coefs.table_ram.flip(addr, index);
+          default: u_top.u_chan3.u_align.coefs.table_ram.flip(addr, index);
+        endcase
+      K_REPLICA:
+        case (c)
+          0:       u_top.u_chan0.u_calib.rep_ram.flip(addr, index);
+          1:       u_top.u_chan1.u_calib.rep_ram.flip(addr, index);
+          2:       u_top.u_chan2.u_calib.rep_ram.flip(addr, index);
+          default: u_top.u_chan3.u_calib.rep_ram.flip(addr, index);
+        endcase
+      K_WEIGHT:
+        case (c)
+          0:       u_top.u_sum.g_table[0].weights.flip(addr, index);
+          1:       u_top.u_sum.g_table[1].weights.flip(addr, index);
+          2:       u_top.u_sum.g_table[2].weights.flip(addr, index);
+          default: u_top.u_sum.g_table[3].weights.flip(addr, index);
+        endcase
+      K_NCO:
+        case (c)
+          0:       u_top.u_chan0.u_ddc.u_nco.u_table.flip(addr, index);
+          1:       u_top.u_chan1.u_ddc.u_nco.u_table.flip(addr, index);
+          2:       u_top.u_chan2.u_ddc.u_nco.u_table.flip(addr, index);
+          default: u_top.u_chan3.u_ddc.u_nco.u_table.flip(addr, index);
+        endcase
+      K_TONE:
+        case (c)
+          0:       u_top.u_chan0.u_calib.tone_ram.flip(addr, index);
+          1:       u_top.u_chan1.u_calib.tone_ram.flip(addr, index);
+          2:       u_top.u_chan2.u_calib.tone_ram.flip(addr, index);
+          default: u_top.u_chan3.u_calib.tone_ram.flip(addr, index);
+        endcase
+      K_SLOT:
+        if (c == 6) u_top.u_seq.u_events.u_slots.flip(5, addr, index + SLOT_TW);
+        else        u_top.u_seq.u_events.u_slots.flip(c, addr, index);
+      default:
+        case (c)
+          0:       u_top.u_chan0.u_align.echo.flip(addr, index);
+          1:       u_top.u_chan1.u_align.echo.flip(addr, index);
+          2:       u_top.u_chan2.u_align.echo.flip(addr, index);
+          default: u_top.u_chan3.u_align.echo.flip(addr, index);
+        endcase
+    endcase
+  endtask
+
+  function automatic bit chan_corrected(input int kind, input int c);
+    if (kind != K_HB && kind != K_NCO && kind != K_TONE && kind != K_REPLICA) return 1'b0;
+    case (c)
+      0:       return u_top.u_chan0.ecc_single;
+      1:       return u_top.u_chan1.ecc_single;
+      2:       return u_top.u_chan2.ecc_single;
+      default: return u_top.u_chan3.ecc_single;
+    endcase
+  endfunction
+
+  // +upset_double also inverts the next bit of every table word, a bad input the checks must catch
+  task automatic table_upset(input string name, input int c, input int bank, input int addr, input int index,
+                             input bit walked);
+    int kind, word, width;
+    kind = table_kind(name);
+    if (kind < 0 || c < 0 || c > (kind == K_SLOT ? 6 : kind == K_PRI ? 0 : 3) || bank < 0 || bank > 1 ||
+        (bank > 0 && (kind == K_NCO || kind == K_TONE || kind == K_SLOT)) ||
+        addr < 0 || addr >= table_depth(kind) || index < 0 || index >= code_width(kind, c)) begin
+      fail($sformatf("table upset %s %0d %0d %0d %0d is outside the table", name, c, bank, addr, index));
+      return;
+    end
+    width = code_width(kind, c);
+    word = bank * table_depth(kind) + addr;
+    up_kind.push_back(kind);
+    up_chan.push_back(c);
+    up_addr.push_back(word);
+    up_bit.push_back(index);
+    up_at.push_back(longint'(tick));
+    up_clean.push_back(ram_word(kind, c, word));
+    up_reads.push_back(0);
+    up_pulses.push_back(0);
+    up_repaired.push_back(-1);
+    up_walked.push_back(walked);
+    up_pending.push_back(up_kind.size() - 1);
+    ram_flip(kind, c, word, index);
+    if ($test$plusargs("upset_double"))
+      ram_flip(kind, c, word, (index + 1) % width);
+    $display("tb_top: tick %0d: upset %s %0d word %0d bit %0d", tick, name, c, word, index);
+  endtask
+
+  always @(posedge u_top.core_clk)
+    if (ticking) begin
+      int i;
+      if (u_top.dp_ecc_single) dp_pulses++;
+      if (u_top.sc_single && up_kind.size() > 0)
+        $display("tb_top: tick %0d: scrubber corrected a word of table %0d", tick, u_top.u_scrub.table_id);
+      for (int c = 0; c < 4; c++)
+        if (u_top.par_err[c]) par_errors[c]++;
+      i = 0;
+      while (i < up_pending.size()) begin
+        int n;
+        n = up_pending[i];
+        if (ram_word(up_kind[n], up_chan[n], up_addr[n]) == up_clean[n]) begin
+          up_repaired[n] = longint'(tick);
+          $display("tb_top: tick %0d: %s %0d word %0d clean again, %0d reads by its unit, %0d ecc_single pulses",
+                   tick, up_names[up_kind[n]], up_chan[n], up_addr[n], up_reads[n], up_pulses[n]);
+          up_pending.delete(i);
+          continue;
+        end
+        if (ram_read(up_kind[n], up_chan[n], up_addr[n])) up_reads[n]++;
+        if (chan_corrected(up_kind[n], up_chan[n])) up_pulses[n]++;
+        i++;
+      end
+    end
+
+  // The echo buffer word of composite u is written by tick 2u + 50 and read near tick 2u + 4,146,
+  // so the flip is made between the two, not at the event's own tick 2u.
+  longint echo_at [$];
+  int     echo_chan [$];
+  int     echo_bit [$];
+
+  task automatic echo_upset(input int c, input longint u, input int index);
+    if (c < 0 || c > 3 || index < 0 || index > 35) begin
+      fail($sformatf("echo upset %0d %0d %0d is outside the buffer", c, u, index));
+      return;
+    end
+    echo_at.push_back(2 * u + 2100);
+    echo_chan.push_back(c);
+    echo_bit.push_back(index);
+  endtask
+
+  always @(posedge u_top.core_clk)
+    while (echo_at.size() > 0 && longint'(tick) >= echo_at[0]) begin
+      ram_flip(K_ECHO, echo_chan[0], int'(((echo_at[0] - 2100) / 2) % 4096), echo_bit[0]);
+      echo_upsets++;
+      $display("tb_top: tick %0d: upset ECHO %0d word %0d bit %0d", tick, echo_chan[0],
+               ((echo_at[0] - 2100) / 2) % 4096, echo_bit[0]);
+      void'(echo_at.pop_front());
+      void'(echo_chan.pop_front());
+      void'(echo_bit.pop_front());
+    end
+
+  // Register upsets name a tmr_reg by its path under bf_top, or u_seq for the sequencer's
+  // copies (copy 0 to 2 is u_copy_a to u_copy_c). One tick later the copies must agree again.
+  event        bank_go, live_go;
+  int          upset_bank, upset_word, upset_live, upset_copy, upset_index;
+
+  for (genvar i = 0; i < NBANK; i++) begin : g_bank_upset
+    always @(bank_go)
+      if (upset_bank == i) begin
+        if (upset_word == 0) u_top.u_regs.g_bank[i].word0.upset(upset_copy, upset_index);
+        else                 u_top.u_regs.g_bank[i].word1.upset(upset_copy, upset_index);
+        @(posedge u_top.core_clk);
+        #1;
+        if (upset_word == 0 ? u_top.u_regs.g_bank[i].word0.copy_a == u_top.u_regs.g_bank[i].word0.copy_b &&
+                              u_top.u_regs.g_bank[i].word0.copy_b == u_top.u_regs.g_bank[i].word0.copy_c
+                            : u_top.u_regs.g_bank[i].word1.copy_a == u_top.u_regs.g_bank[i].word1.copy_b &&
+                              u_top.u_regs.g_bank[i].word1.copy_b == u_top.u_regs.g_bank[i].word1.copy_c)
+          reg_agreed++;
+      end
+  end
+
+  for (genvar i = 0; i < NLIVE; i++) begin : g_live_upset
+    always @(live_go)
+      if (upset_live == i) begin
+        u_top.u_regs.g_live[i].word.upset(upset_copy, upset_index);
+        @(posedge u_top.core_clk);
+        #1;
+        if (u_top.u_regs.g_live[i].word.copy_a == u_top.u_regs.g_live[i].word.copy_b &&
+            u_top.u_regs.g_live[i].word.copy_b == u_top.u_regs.g_live[i].word.copy_c)
+          reg_agreed++;
+      end
+  end
+
+  function automatic bit copies_agree(input string path);
+    if (path == "u_seq")
+      return u_top.u_seq.u_copy_a.q == u_top.u_seq.u_copy_b.q && u_top.u_seq.u_copy_b.q == u_top.u_seq.u_copy_c.q &&
+             u_top.u_seq.u_copy_a.u_time.q == u_top.u_seq.u_copy_b.u_time.q &&
+             u_top.u_seq.u_copy_b.u_time.q == u_top.u_seq.u_copy_c.u_time.q;
+    if (path == "u_regs.commit_reg")
+      return u_top.u_regs.commit_reg.copy_a == u_top.u_regs.commit_reg.copy_b &&
+             u_top.u_regs.commit_reg.copy_b == u_top.u_regs.commit_reg.copy_c;
+    if (path == "u_ln_wp")
+      return u_top.u_ln_wp.copy_a == u_top.u_ln_wp.copy_b && u_top.u_ln_wp.copy_b == u_top.u_ln_wp.copy_c;
+    if (path == "u_ln_sp")
+      return u_top.u_ln_sp.copy_a == u_top.u_ln_sp.copy_b && u_top.u_ln_sp.copy_b == u_top.u_ln_sp.copy_c;
+    if (path == "u_ln_fp")
+      return u_top.u_ln_fp.copy_a == u_top.u_ln_fp.copy_b && u_top.u_ln_fp.copy_b == u_top.u_ln_fp.copy_c;
+    if (path == "u_sum.state_reg")
+      return u_top.u_sum.state_reg.copy_a == u_top.u_sum.state_reg.copy_b &&
+             u_top.u_sum.state_reg.copy_b == u_top.u_sum.state_reg.copy_c;
+    return u_top.u_sum.line_reg.copy_a == u_top.u_sum.line_reg.copy_b &&
+           u_top.u_sum.line_reg.copy_b == u_top.u_sum.line_reg.copy_c;
+  endfunction
+
+  string  agree_path [$];
+  longint agree_at [$];
+
+  task automatic reg_upset(input string path, input int copy, input int index);
+    int n, w;
+    if (copy < 0 || copy > 2 || index < 0) begin
+      fail($sformatf("register upset %s %0d %0d names no copy", path, copy, index));
+      return;
+    end
+    upset_copy  = copy;
+    upset_index = index;
+    reg_upsets++;
+    $display("tb_top: tick %0d: upset %s copy %0d bit %0d", tick, path, copy, index);
+    if ($sscanf(path, "u_regs.g_bank[%d].word%d", n, w) == 2 && n >= 0 && n < NBANK && (w == 0 || w == 1)) begin
+      upset_bank = n;
+      upset_word = w;
+      ->bank_go;
+      return;
+    end
+    if ($sscanf(path, "u_regs.g_live[%d].word", n) == 1 && n >= 0 && n < NLIVE) begin
+      upset_live = n;
+      ->live_go;
+      return;
+    end
+    if (path == "u_seq")
+      case (copy)
+        0:       u_top.u_seq.u_copy_a.upset(index);
+        1:       u_top.u_seq.u_copy_b.upset(index);
+        default: u_top.u_seq.u_copy_c.upset(index);
+      endcase
+    else if (path == "u_regs.commit_reg") u_top.u_regs.commit_reg.upset(copy, index);
+    else if (path == "u_ln_wp")           u_top.u_ln_wp.upset(copy, index);
+    else if (path == "u_ln_sp")           u_top.u_ln_sp.upset(copy, index);
+    else if (path == "u_ln_fp")           u_top.u_ln_fp.upset(copy, index);
+    else if (path == "u_sum.state_reg")   u_top.u_sum.state_reg.upset(copy, index);
+    else if (path == "u_sum.line_reg")    u_top.u_sum.line_reg.upset(copy, index);
+    else begin
+      reg_upsets--;
+      fail($sformatf("register upset of %s, which has no hook here", path));
+      return;
+    end
+    agree_path.push_back(path);
+    agree_at.push_back(longint'(tick) + 1);
+  endtask
+
+  // read before the edge that ends the tick after the upset, so after one repairing edge
+  always @(posedge u_top.core_clk)
+    while (agree_at.size() > 0 && longint'(tick) >= agree_at[0]) begin
+      if (copies_agree(agree_path[0])) reg_agreed++;
+      else $display("tb_top: tick %0d: copies of %s still differ", tick, agree_path[0]);
+      void'(agree_at.pop_front());
+      void'(agree_path.pop_front());
+    end
+
+  // +walk_table=<name> +walk_chan=<c> +walk_bank=<b> +walk_addr=<a> +walk_from=<tick> +walk_step=<ticks>
+  // inverts every bit of one word in turn, one each step. Before the next bit the testbench puts
+  // back the clean word if the scrubber has not done so yet, so each bit is a single error in
+  // a word the unit reads during the step.
+  bit walk_run = 1'b0;
+  int walk_bits = 0;
+
+  initial begin
+    string  name;
+    int     c, bank, addr, from, step, kind, width, n;
+    #1;
+    if ($value$plusargs("walk_table=%s", name)) begin
+      walk_run = 1'b1;
+      c = 0; bank = 0; addr = 0; from = 20000; step = 2000;
+      void'($value$plusargs("walk_chan=%d", c));
+      void'($value$plusargs("walk_bank=%d", bank));
+      void'($value$plusargs("walk_addr=%d", addr));
+      void'($value$plusargs("walk_from=%d", from));
+      void'($value$plusargs("walk_step=%d", step));
+      kind = table_kind(name);
+      width = kind < 0 ? 0 : code_width(kind, c);
+      if (width == 0) fail($sformatf("walk of unknown table %s", name));
+      for (int b = 0; b < width; b++) begin
+        wait (ticking && tick >= 64'(from + b * step));
+        if (b > 0) begin
+          n = up_kind.size() - 1;
+          if (up_repaired[n] < 0) begin
+            ram_flip(up_kind[n], up_chan[n], up_addr[n], up_bit[n]);
+            if (ram_word(up_kind[n], up_chan[n], up_addr[n]) != up_clean[n])
+              fail($sformatf("walk: %s %0d word %0d changed under the walk", name, c, up_addr[n]));
+          end
+        end
+        table_upset(name, c, bank, addr, b, 1'b1);
+        walk_bits++;
+      end
+    end
+  end
+
+  // Every table word must be clean again by the end and have been read while wrong. The scrubber
+  // counts each word it repairs, and no double error may be seen anywhere.
+  function automatic void upset_summary();
+    int scrubbed, repaired, read, slot_read, failed_before;
+    scrubbed = 0; repaired = 0; read = 0; slot_read = 0; failed_before = failed;
+    foreach (up_kind[n]) begin
+      if (up_reads[n] > 0) begin
+        read++;
+        if (up_kind[n] == K_PRI || up_kind[n] == K_SLOT) slot_read++;
+      end else
+        fail($sformatf("%s %0d word %0d bit %0d was not read by its unit while wrong", up_names[up_kind[n]],
+                       up_chan[n], up_addr[n], up_bit[n]));
+      if (up_kind[n] == K_HB || up_kind[n] == K_NCO || up_kind[n] == K_TONE || up_kind[n] == K_REPLICA) begin
+        if (up_reads[n] > 0 && up_pulses[n] == 0)
+          fail($sformatf("%s %0d word %0d: read while wrong, but no ecc_single from its channel",
+                         up_names[up_kind[n]], up_chan[n], up_addr[n]));
+      end
+      if (up_walked[n]) begin
+        if (up_repaired[n] >= 0) repaired++;
+        continue;
+      end
+      if (up_repaired[n] < 0)
+        fail($sformatf("%s %0d word %0d bit %0d is still wrong at the end", up_names[up_kind[n]], up_chan[n],
+                       up_addr[n], up_bit[n]));
+      else begin
+        repaired++;
+        if (up_kind[n] != K_SLOT) scrubbed++;
+      end
+    end
+    if (!walk_run && int'(u_top.u_regs.scrub_single_count) != scrubbed)
+      fail($sformatf("ECC_SINGLE counts %0d scrubber corrections, %0d table words were repaired",
+                     u_top.u_regs.scrub_single_count, scrubbed));
+    if (u_top.u_regs.scrub_double_count != 0 || u_top.u_regs.dp_double_count != 0 || u_top.u_regs.ecc_double_flag)
+      fail($sformatf("double errors: scrubber %0d, datapath %0d, FLAGS.ECC_DOUBLE %0d", u_top.u_regs.scrub_double_count,
+                     u_top.u_regs.dp_double_count, u_top.u_regs.ecc_double_flag));
+    if (int'(u_top.u_regs.dp_single_count) != (dp_pulses & 16'hFFFF))
+      fail($sformatf("ECC_SINGLE counts %0d datapath corrections, %0d were signalled", u_top.u_regs.dp_single_count,
+                     dp_pulses));
+    if (u_top.seq_status[4] != (slot_read > 0) || u_top.seq_status[5])
+      fail($sformatf("sequencer status bits 5:4 are %b after %0d corrected slot and PRI words", u_top.seq_status[5:4],
+                     slot_read));
+    if (reg_agreed != reg_upsets)
+      fail($sformatf("%0d of %0d register upsets left the copies apart after a tick", reg_upsets - reg_agreed,
+                     reg_upsets));
+    if (failed == failed_before) passed++;
+    $display("tb_top: upsets: %0d table words (%0d read while wrong, %0d clean again, %0d walked), %0d registers (%0d repaired), %0d echo words",
+             up_kind.size(), read, repaired, walk_bits, reg_upsets, reg_agreed, echo_upsets);
+    $display("tb_top: ECC_SINGLE scrub %0d datapath %0d, ECC_DOUBLE scrub %0d datapath %0d, sequencer status bits 5:4 %b, parity errors %0d %0d %0d %0d",
+             u_top.u_regs.scrub_single_count, u_top.u_regs.dp_single_count, u_top.u_regs.scrub_double_count,
+             u_top.u_regs.dp_double_count, u_top.seq_status[5:4], par_errors[0], par_errors[1], par_errors[2],
+             par_errors[3]);
+  endfunction
+
+  // ---------------------------------------------------------------------------------------
   // SINGLE-CHANNEL RESTARTS
   // ---------------------------------------------------------------------------------------
 
@@ -586,6 +1121,7 @@ module tb_top;
     real    phase_ns, drift_ppm;
     int     stops [4];
     bit     regs_pending;
+    int     bank, addr, index;
 
     stops = '{0, 0, 0, 0};
     regs_pending = 1'b0;
@@ -650,6 +1186,15 @@ module tb_top;
         end else if (kind == "reset") begin
           void'($sscanf(line, "%d %s %s %d", at, kind, name, to_tick));
           reset_domain(name, to_tick);
+        end else if (kind == "table_upset") begin
+          void'($sscanf(line, "%d %s %s %d %d %d %d", at, kind, name, c, bank, addr, index));
+          table_upset(name, c, bank, addr, index, 1'b0);
+        end else if (kind == "reg_upset") begin
+          void'($sscanf(line, "%d %s %s %d %d", at, kind, name, c, index));
+          reg_upset(name, c, index);
+        end else if (kind == "echo_upset") begin
+          void'($sscanf(line, "%d %s %d %d %d", at, kind, c, first, index));
+          echo_upset(c, first, index);
         end else if (kind == "end") begin
           end_tick = at;
         end else begin
@@ -821,6 +1366,7 @@ module tb_top;
       else              passed++;
       if (trm_next_at >= 0) fail("expected_trm.txt has states after the end of the run");
       if (restart_run) restart_summary();
+      if (up_kind.size() > 0 || reg_upsets > 0 || echo_upsets > 0 || walk_run) upset_summary();
       run_done = 1'b1;
       #1;
       passed += link_matched;

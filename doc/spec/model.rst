@@ -127,7 +127,9 @@ Files
    * - ``events.txt``
      - ``tick event args``: ``run <ticks>``, ``adc <c> <first> <count> <phase_ns> <drift_ppm>``,
        ``preload <table> <c> <file> <words>``, ``preload_regs <file>``, ``pps``, ``clock_stop <c> <to>``, ``ref_loss <to>``,
-       ``fco_error <c>`` (at its sample index), ``table_upset <table> <c> <bank> <addr> <bit>``,
+       ``fco_error <c>`` (at its sample index), ``table_upset <table> <c> <bank> <addr> <bit>`` (table
+       ``SLOT`` names the slot table, with the replica in the channel field: 0 transmit, 1 to 4 the
+       receive windows of channels 0 to 3, 5 line time, 6 line rest),
        ``reg_upset <path> <copy> <index>``, ``echo_upset <c> <u> <bit>``, ``reset <domain> <to>``, ``end``
    * - ``preload_<table><c>.hex``
      - SECDED code words over the table's port address space, bank bit on top
@@ -301,6 +303,14 @@ Cases
    * - ``r1_window_ends``
      - yes
      - phases 0.0, 3.0, 7.25 and 8.25 ns, ADC 0 retrained at all 12 residues
+   * - ``upset_tables``
+     - yes
+     - pulses_in_flight traffic with one upset word in use in the fractional-delay, weight, NCO,
+       half-band and slot tables and six triplicated registers; the words must equal those without
+       upsets and the error counters must count each repair once
+   * - ``upset_readback``
+     - no
+     - upsets of PRI, tone NCO and replica words; fails (runs/top-upsets.md)
    * - ``r1_host_retrain``
      - yes
      - ADC 3 retrained by twelve RETRAIN writes over SPI, on the five residues a 50 MHz host clock

@@ -121,8 +121,9 @@ the line time or rest word still gives a line with the data bits as read, and st
 words of a slot are under the pointer from the take of the previous line, which normally comes before
 the slot is allocated, so they wait unread only while ``ln_ready`` is held low.
 
-The bit-exact model has no slot table, and the top-level testbench does not inject slot table upsets,
-so the model does not drop events and no top-level case reaches this rule.
+The bit-exact model has no slot table and does not drop events. The top-level testbench can upset a
+slot word (table name ``SLOT``), but only single upsets, which are corrected, so no top-level case
+reaches this rule.
 
 Two sums of host inputs (``TIME_LOAD`` + 12 and ``COMMIT_COUNT`` - 1) are formed once for the
 three copies, and the pulse count (kn - t_ok) is formed once after the output vote. They hold no

@@ -419,7 +419,7 @@ class Scenario:
                 _fail(where, "to must be after from")
             if kind == "reset" and entry["domain"] not in RESET_DOMAINS:
                 _fail(where, f"domain must be one of {', '.join(sorted(RESET_DOMAINS))}")
-            if kind == "table_upset" and entry["table"] not in regmap.TABLES:
+            if kind == "table_upset" and entry["table"] not in regmap.TABLES and entry["table"] != "SLOT":
                 _fail(where, f"unknown table {entry['table']}")
             self.faults.append(entry)
 
