@@ -482,6 +482,8 @@ module calib #(
   logic [10:0] rmp_addr;
   logic [34:0] rmp_wcode, rep_rdata, rep_rdata_b;
 
+  // Only reads are acknowledged. A write returns the old word on port B, and the maintenance bus
+  // would take that as the answer to a read it makes two cycles later.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       tmp_req     <= 1'b0;
@@ -492,10 +494,10 @@ module calib #(
       rep_mp_ack  <= 1'b0;
     end else begin
       tmp_req     <= tone_mp_req;
-      tmp_ack     <= tmp_req;
+      tmp_ack     <= tmp_req && !tmp_we;
       tone_mp_ack <= tmp_ack;
       rmp_req     <= rep_mp_req;
-      rmp_ack     <= rmp_req;
+      rmp_ack     <= rmp_req && !rmp_we;
       rep_mp_ack  <= rmp_ack;
     end
   end

@@ -336,7 +336,8 @@ module sequencer #(
   // PRI TABLE
   // Register, RAM, register on the datapath port. The copies and the engine
   // decode the registered word and register the result, four ticks after the request.
-  // Even ticks belong to the schedule and odd ticks to the check.
+  // Even ticks belong to the schedule and odd ticks to the check. The maintenance port acknowledges
+  // reads only, because a write returns the old word on port B.
   logic        ram_en_a;
   logic [6:0]  ram_addr_a;
   logic [22:0] ram_rdata_a, ram_rdata_b;
@@ -364,7 +365,7 @@ module sequencer #(
       mp_we_q    <= mp_we;
       mp_addr_q  <= mp_addr;
       mp_wcode_q <= mp_wcode;
-      mp_read_q  <= mp_req_q;
+      mp_read_q  <= mp_req_q && !mp_we_q;
       mp_read_qq <= mp_read_q;
       if (mp_read_q) mp_rcode <= ram_rdata_b;
     end

@@ -258,9 +258,9 @@ raw word, with the check bits recomputed by ``secded_enc``, and registered with 
 The error flags are formed from the registered syndrome, and the data bit it names is flipped on the way
 into the lag chain, as ``secded_dec`` does. Port B is the maintenance port of the interface document. A
 request is registered, applied to the RAM on the next edge, and ``mp_ack`` and ``mp_rcode`` come three
-cycles after ``mp_req``. Writes are acknowledged the same way. Every read of a table word that the
-datapath uses is counted on ``ecc_single`` or ``ecc_double``. A double error leaves the data uncorrected
-and sets flag bit 1 of the event.
+cycles after a read request. Every read of a table word that the datapath uses is counted on
+``ecc_single`` or ``ecc_double``. A double error leaves the data uncorrected and sets flag bit 1 of the
+event.
 
 Protection and reset
 --------------------
@@ -287,7 +287,10 @@ banks through the maintenance port, and compares every correction, trailer word,
 and ECC event with the model. It covers tone and replica bank switches on different pulses, a rewrite
 of the inactive replica bank while the other is in use, a window with no tone (tonelow), an empty
 window, an empty transmit, flagged samples, a single error and a double error in replica words, a
-transmit forced into a tone (collision) and the wrap of ``y_m`` through zero.
+transmit forced into a tone (collision) and the wrap of ``y_m`` through zero. In both tables an upset
+word is written back and the next word is read two cycles later, at the scrubber's spacing. The
+testbench takes the first acknowledge after a read request as its answer and counts any other
+acknowledge as an error.
 
 ``make ooc-calib`` synthesizes the unit alone and runs nextpnr out of context at a 160 MHz aim, seed 1:
 

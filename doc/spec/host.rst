@@ -200,8 +200,14 @@ Table maintenance bus
 Each table has its own maintenance port as in the interface document. The bus drives ``mp_we``, ``mp_addr`` and
 ``mp_wcode`` to every table in common and ``mp_req[t]`` to table t alone. Table t takes the low
 ``tab_aw(t)`` address bits and the low ``tab_cw(t)`` code bits, and its ``mp_rcode`` enters zero-extended
-on ``mp_rcode[t]``. The bank bit is the top address bit of a banked table. ``mp_ack`` answers reads only.
-Table ids, sizes and widths are listed in ``doc/regmap.rst``.
+on ``mp_rcode[t]``. The bank bit is the top address bit of a banked table. Table ids, sizes and widths
+are listed in ``doc/regmap.rst``.
+
+A port must raise ``mp_ack`` for reads only, never for a write. The bus takes the first acknowledge after
+its read request as the answer, and the next read can follow a write-back by two cycles. A port that
+acknowledged the write would hand over the written word's old contents (a ``ram_tdp`` port returns the
+old word when it writes), and the scrubber would then copy the repaired word into the next one with a
+valid code.
 
 One operation is on the bus at a time:
 

@@ -309,8 +309,8 @@ Cases
        half-band and slot tables and six triplicated registers; the words must equal those without
        upsets and the error counters must count each repair once
    * - ``upset_readback``
-     - no
-     - upsets of PRI, tone NCO and replica words; fails (runs/top-upsets.md)
+     - yes
+     - upsets of PRI, tone NCO and replica words, each repaired once by the scrubber
    * - ``r1_host_retrain``
      - yes
      - ADC 3 retrained by twelve RETRAIN writes over SPI, on the five residues a 50 MHz host clock

@@ -104,6 +104,21 @@ def build(seed):
     for op in mp_ops[:2048] + extra:
         schedule.append((m, op))
         m += 2
+
+    # Scrub repair between pulses 0 and 1: an upset word is written back and the next word is read
+    # one sample (two cycles) later, as the scrubber does, then the repaired word is read.
+    repair_words = {
+        "R": (300, [secded.encode(calib.replica_word(i, q), DATA_BITS) for i, q in cfg["replica"][0][300:302]]),
+        "T": (500, [secded.encode(calib.tone_word(*calib.tone_table()[k]), DATA_BITS) for k in (500, 501)]),
+    }
+    repair_reads = []
+    assert m > pulses[0]["tx"] + TX_LEN + 400
+    for table, (addr, (clean, after)) in repair_words.items():
+        schedule += [(m, (table, 1, addr, clean ^ (1 << 11))), (m + 2, (table, 1, addr, clean)),
+                     (m + 3, (table, 0, addr + 1, 0)), (m + 5, (table, 0, addr, 0))]
+        repair_reads += [[table, after], [table, clean]]
+        m += 8
+    assert m < pulses[1]["tx"] - LEAD
     m = rewrite_at
     for op in mp_ops[2048:2048 + rewrite_ops]:
         schedule.append((m, op))
@@ -183,7 +198,7 @@ def build(seed):
         ["T", secded.encode(calib.tone_word(*calib.tone_table()[0]), DATA_BITS)],
         ["T", secded.encode(calib.tone_word(*calib.tone_table()[256]), DATA_BITS)],
         ["T", secded.encode(calib.tone_word(*calib.tone_table()[1023]), DATA_BITS)],
-    ]
+    ] + repair_reads
     expected["rx_events"] = len(rx_events)
     expected["tx_events"] = len(tx_events)
 

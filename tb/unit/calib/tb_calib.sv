@@ -97,12 +97,24 @@ module tb_calib;
   // OUTPUT LOG
   int          log_fd;
   int          errors = 0;
-  logic [3:1]  tone_mp_we_seen = '0, rep_mp_we_seen = '0;
+  logic        tone_mp_waiting = 1'b0, rep_mp_waiting = 1'b0;
 
-  // Writes are acknowledged too, so only read data is logged.
+  // MAINTENANCE ANSWERS
+  // The first acknowledge after a read request is taken as its answer, as the scrubber does. An
+  // acknowledge with no read waiting is an error.
   always @(posedge clk) begin
-    tone_mp_we_seen <= {tone_mp_we_seen[2:1], tone_mp_req && tone_mp_we};
-    rep_mp_we_seen  <= {rep_mp_we_seen[2:1], rep_mp_req && rep_mp_we};
+    if (!rst) begin
+      if (tone_mp_ack && tone_mp_waiting) $fdisplay(log_fd, "M T %09x", tone_mp_rcode);
+      if (rep_mp_ack && rep_mp_waiting) $fdisplay(log_fd, "M R %09x", rep_mp_rcode);
+      if ((tone_mp_ack && !tone_mp_waiting) || (rep_mp_ack && !rep_mp_waiting)) begin
+        $display("tb_calib: maintenance acknowledge without a read (tone %b, replica %b)", tone_mp_ack, rep_mp_ack);
+        errors <= errors + 1;
+      end
+      if (tone_mp_req && !tone_mp_we) tone_mp_waiting <= 1'b1;
+      else if (tone_mp_ack)           tone_mp_waiting <= 1'b0;
+      if (rep_mp_req && !rep_mp_we) rep_mp_waiting <= 1'b1;
+      else if (rep_mp_ack)          rep_mp_waiting <= 1'b0;
+    end
   end
 
   always @(posedge clk) begin
@@ -110,8 +122,6 @@ module tb_calib;
       if (corr_valid) $fdisplay(log_fd, "C %0d %0d %0d", corr_slot, corr_i, corr_q);
       if (tr_we) $fdisplay(log_fd, "T %0d %0d %08x", tr_slot, tr_word, tr_data);
       if (fl_set != '0) $fdisplay(log_fd, "F %0d %0d", fl_slot, fl_set);
-      if (tone_mp_ack && !tone_mp_we_seen[3]) $fdisplay(log_fd, "M T %09x", tone_mp_rcode);
-      if (rep_mp_ack && !rep_mp_we_seen[3]) $fdisplay(log_fd, "M R %09x", rep_mp_rcode);
       if (ecc_single != '0) $fdisplay(log_fd, "E single %0d", ecc_single);
       if (ecc_double != '0) $fdisplay(log_fd, "E double %0d", ecc_double);
     end

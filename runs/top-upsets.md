@@ -74,6 +74,40 @@ after a write. In the run above it did not reach the link words, because the cor
 not read again before the end, but a corrupted PRI entry changes the schedule. The RTL is not
 changed here.
 
+## Fix: a table port acknowledges reads only
+
+The REPLICA and TONE_NCO ports in `calib` and the PRI port in `sequencer` raised `mp_ack` three
+cycles after every request, writes included, and the write's read data is the old word
+(`READBEFOREWRITE`). After a write-back the scrubber is back in its wait state two cycles later, so
+the write's acknowledge, carrying the old upset word, arrived while it waited for the next word and
+was taken as the answer. The HB, NCO, FRAC and WEIGHT ports already gated the acknowledge with
+`!we`. The three ports now do the same, and the rule is written once in the host specification
+(Table maintenance bus). The scrubber is unchanged.
+
+The `calib` unit testbench now takes the first acknowledge after a read request as its answer, as
+the scrubber does, counts any other acknowledge as an error, and writes back an upset word and reads
+the next one two cycles later in both tables. With the old `calib.sv` it fails on exactly that read:
+
+```
+check: testbench reported 3078 errors
+check: maintenance reads: got [... ['R', 9498575837], ['R', 9498577885], ['T', 8724531803], ['T', 8724529755]],
+       expected [... ['R', 8702723316], ['R', 9498577885], ['T', 29930881576], ['T', 8724529755]]
+```
+
+| `upset_readback` | Before | After |
+|---|---|---|
+| REPLICA 2 word 10 | corrected at 51,288 and again at 51,296 | corrected at 51,288 |
+| TONE_NCO 1 word 0, PRI word 3 | not reached | corrected at 190,474 and 215,076 |
+| Result | `link_rx: FAIL word 4709: expected c20007ffc9 got c30007ffcb` | `20755 passed, 0 failed` |
+| `ECC_SINGLE` scrub | | 3 |
+| Wall time | 22 s to the failure | 61 s |
+
+After the fix the case ends with `3 table words (3 read while wrong, 3 clean again, 0 walked)`,
+`ECC_SINGLE scrub 3 datapath 38`, no double error and sequencer status bits 5:4 `01`. The run
+before the fix now stops at the link words, because the corrupted REPLICA word 11 is read by the
+following pulses. `make unit-calib`, `make unit-host`, `make unit-sequencer`, `make tmr-sequencer`
+and `make lint` pass. `upset_readback` is still marked `ci: false`.
+
 ## Bad input and bit walks
 
 `make upset-bad` runs the CI case with `+upset_double`, which inverts a second bit of every table
