@@ -7,14 +7,20 @@ PNR_SEEDS   ?= 1 2 3 4
 PNR_REGIONS ?= 0
 PNR_DEVICE  := $(DEVICE) --package $(PACKAGE) --speed $(SPEED) --lpf $(CURDIR)/constraints/bf_top.lpf
 
-# The heap placer does not legalise the slice (runs/pnr-first.md), so placement uses the static
-# placer. The region script is applied only with PNR_REGIONS=1.
-# The placed netlist stores the router setting of the run that wrote it, and a second run takes
-# that setting over its own --router, so placement already names router2. Reading a placed netlist
+# The static placer leaves about a fifth less wire than the heap placer on this slice
+# (runs/pnr-third.md). The region script is applied only with PNR_REGIONS=1. Reading a placed netlist
 # must skip packing, which asserts on the packed edge-clock cells.
 PNR_PLACE_FLAGS := $(PNR_DEVICE) --placer static --router router2 \
                    $(if $(filter 1,$(PNR_REGIONS)),--pre-place $(CURDIR)/scripts/preplace.py)
-PNR_ROUTE_FLAGS := $(PNR_DEVICE) --no-pack --no-place --router router2
+PNR_ROUTE_FLAGS := $(PNR_DEVICE) --no-pack --no-place
+
+# The router and its timing weight are settings stored in the placed netlist, which win over the
+# command line, so they are written into a copy of it. router2 lowers the congestion cost of a
+# critical arc down to 5%, and PNR_TIMED=0 routes on congestion alone (runs/pnr-third.md).
+PNR_ROUTER  ?= router2
+PNR_TIMED   ?= 1
+PNR_ZEROS31 := 0000000000000000000000000000000
+PNR_ROUTE_SETTINGS := router=$(PNR_ROUTER) timing_driven=$(PNR_ZEROS31)$(if $(filter 0,$(PNR_TIMED)),0,1)
 
 .PHONY: pnr pnr-seeds pnr-seed
 
@@ -39,12 +45,13 @@ pnr-seed:
 	  echo "$$hash" > place.stamp; \
 	fi
 	@cd $(PNR_BUILD)/seed$(SEED) && \
-	hash=$$( { cat placed.json; nextpnr-ecp5 --version 2>&1; echo '$(PNR_ROUTE_FLAGS)'; } | sha256sum | cut -c1-64 ); \
+	$(PYTHON) $(CURDIR)/scripts/pnr_settings.py placed.json route_in.json $(PNR_ROUTE_SETTINGS) && \
+	hash=$$( { cat route_in.json; nextpnr-ecp5 --version 2>&1; echo '$(PNR_ROUTE_FLAGS)'; } | sha256sum | cut -c1-64 ); \
 	if [ -s route.log ] && [ "$$(cat route.stamp 2>/dev/null)" = "$$hash" ]; then \
 	  echo "pnr: seed $(SEED) routing inputs unchanged, route.log kept"; \
 	else \
 	  rm -f route.stamp; start=$$(date +%s); \
-	  nextpnr-ecp5 $(PNR_ROUTE_FLAGS) --json placed.json --report report.json --write routed.json \
+	  nextpnr-ecp5 $(PNR_ROUTE_FLAGS) --json route_in.json --report report.json --write routed.json \
 	    --log route.run > route.out 2>&1; status=$$?; \
 	  echo "wall $$(( $$(date +%s) - start )) s, exit $$status" >> route.run; mv route.run route.log; \
 	  echo "$$hash" > route.stamp; \

@@ -35,11 +35,13 @@ wsum, framer, sequencer, host, lib), `make lint`, `make synth`, `make pack`, `ma
 `make sim-top-icarus`, `make r1-sweep` (34 ADC phase points with single-channel restarts) and
 `make r1-bad` (its bad inputs), `make coverage` (line coverage of rtl/ by the top-level cases), `make unit-lib-full`, `make pnr` (full place and route on the committed
 seed, outside CI) and `make pnr-seeds`. `make pnr` places with the static placer (`PNR_REGIONS=1` adds the region script) and
-routes the placed netlist with router2 in a second nextpnr call, then reports every clock, hold and the
+routes the placed netlist in a second nextpnr call, with router2 and timing-driven routing unless
+`PNR_ROUTER` and `PNR_TIMED=0` say otherwise (both are written into the placed netlist, whose stored
+settings win over the command line), then reports every clock, hold and the
 routed delay of every clock-domain crossing (scripts/pnr_report.py, scripts/cdc_report.py).
 
-A clean checkout with an empty HOME ran `.ci/run` in 1,039 s on this machine (commit 5671d26, with
-place-and-route runs sharing the cores), 662 s of it in synthesis. `make ci` runs, in order: the pin and clock check against the interface
+A clean checkout with an empty HOME ran `.ci/run` in 1,011 s on this machine (commit 3c5bdfa, with
+place-and-route runs sharing the cores), 629 s of it in synthesis. `make ci` runs, in order: the pin and clock check against the interface
 document (with its mutation tests), the model's pytest suites (including the suites written from the
 specification), the library testbench, the planted-fault check, Verilator and Icarus lint of the whole
 design, every top-level case marked for CI against the model, and whole-design synthesis with
@@ -64,39 +66,42 @@ history (the record names its commit or the working tree it was run on).
 | R8 channel 3 staggered 12,000 samples, tone results in their own trailers | every line | runs/model-figures.md |
 | Unit testbenches against the model, word for word (rerun on commit 0992782) | capture, DDC, calibration, aligner, sum, framer, host, sequencer, library | `make unit-<unit>` |
 | Capture sample index over a full ADC clock period in 0.25 ns steps and all 12 training residues | same core index on all four channels | `make unit-capture-full` |
-| Top-level cases word for word against the model (CI run from a clean checkout of commit 5671d26) | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift, r1_boundaries, r1_window_ends (9 of 9; r1_host_retrain joined after this run) | `make sim-ci` |
+| Top-level cases word for word against the model (CI run from a clean checkout of commit 3c5bdfa) | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift, r1_boundaries, r1_window_ends, r1_host_retrain (10 of 10) | `make sim-ci` |
 | R1 at the top level: 34 ADC phase points of 0.25 ns, one channel retrained at all 12 training-end residues in each, lost samples checked against every window's decimator span, and a restart over SPI (tree of c9075ab with the testbench change) | 34 of 34 pass, expected words identical at every point, 408 restarts, six bad inputs caught; r1_host_retrain 3,162 words | runs/top-r1-sweep.md |
 | Line coverage of rtl/ by the top-level testbench, CI cases and four fault cases (commit a9ee24b tree) | 92.6% (3,213 of 3,471 lines), goal 90% | runs/coverage.md |
 | Top-level fault cases outside CI (commit 89eea1d tree) | ref_drop 17,042, adc2_stop 2,258 (lost mask 0x4 compared), stagger 73,971 words, 0 failed | runs/top-fault-cases.md |
 | Short four-state run (Icarus) of smoke to tick 8,000 (commit 0992782) | no unknown control output after reset | `make sim-top-icarus` |
 | Units alone at the 160 MHz aim | DDC 162.7 / 171.7, calibration 170.2 / 171.2, aligner 166.9 / 172.2, sum 166.8 / 161.1, framer 165.6 (seed 1 only) MHz on seeds 1 / 2; capture 190 (adc_sclk) and 202 (core_clk) MHz | runs/unit-budget.md |
 | Region demand count before placement (R9) | every region at most 78% | runs/pnr-first.md |
-| Whole slice placed legally at full size (not routed, see Open) | 64,879 LUT positions (77%) and 60,231 flip-flops (72%) on commit 0992782, static placer, seeds 1 and 2; 67,837 (81%) and 60,231 on commit e7dff47, static placer seed 1 and heap placer seeds 1 and 2; 332 LUT RAMs, 114 DP16KD, 114 MULT18X18D, 70 I/O, 7 DCCA | runs/pnr-second.md |
+| Whole slice placed legally at full size (not routed, see Open) | 64,033 LUT positions (76%) and 60,142 flip-flops (72%) on commit 5671d26, static placer, seeds 1 and 2; 65,240 (78%) on commit 7c6e904, heap placer seeds 1 and 2 and static placer seeds 1 and 2; 332 LUT RAMs, 114 DP16KD, 114 MULT18X18D, 70 I/O, 7 DCCA | runs/pnr-third.md |
 | Planted faults in the design and flow | 3 of 3 caught | tests/cases/planted_faults.tsv, `make plant` |
 | TMR netlist check of the sequencer | three copies kept; fails on a merged netlist | `make tmr-sequencer` |
 | Coefficient working sets repaired under scrub-rate maintenance reads (design review S7) | every copy and every misdirected load repaired within 40 ticks | `make unit-aligner` (tb_coef_scrub) |
 
 ### Open
 
-- The whole slice is placed but not routed (runs/pnr-second.md). The static placer gives a legal
-  placement at 77% of the LUT positions (commit 0992782, seeds 1 and 2) and at 81% (commit e7dff47,
-  seed 1), and the heap placer at 81% on seeds 1 and 2 once the synchronous clears are LUT logic. router2
-  does not converge on any of them: with its alternate weights about 35,000 wires are still overused
-  after 24 iterations (0992782, seed 2), and with its default weights the overuse turns back up after
-  six to eight iterations. The placement estimate of `core_clk` is 50.0 to 56.6 MHz against 120 MHz.
-  So no routed Fmax, hold or crossing figure of the whole design exists, `make pnr` fails in its
-  reports, and the done condition of a routed full-size design is not met. Moving the core reset to a
-  global line removed the most congested net; the next steps we see are finding the core_clk path of
-  about 18 ns in the placed design, spreading the registers around the DSP rows, splitting the sum's
-  `even` tick, regions for the control copies, and cutting the control block toward its row.
+- The whole slice is placed but not routed (runs/pnr-second.md, runs/pnr-third.md). On commit 5671d26
+  it packs to 64,033 LUT positions (76%) and 60,142 flip-flops (72%); the static placer places it on
+  seeds 1 and 2 (about 1,200 s each), and the heap placer places the 78% netlist of 7c6e904. router2
+  levels off between 40,000 and 45,000 overused wires on every static placement, with its default or
+  alternate weights, untimed, or with wider net boxes, and climbs back on heap placements. router1,
+  untimed, makes slow progress and still had 121,165 of about 300,000 arcs to route after 4,339 s on
+  5671d26 static seed 1 when the runs were stopped. The placement estimate of `core_clk` is 47.0 to 53.3
+  MHz against 120 MHz; the worst estimated paths run from the time counter of a sequencer copy to the
+  NCO seed registers of the DDCs across the die. So no routed Fmax, hold or crossing figure of the whole
+  design exists, `make pnr` fails in its reports, and the done condition of a routed full-size design is
+  not met. The next steps we see are cutting the control block toward its row, keeping each channel's
+  calibration and aligner on its own side, and pipelining the NCO seed product and the other cross-die
+  control paths.
 
 Known issues, each with its cause:
 
-- Whole-design size. After synthesis (commit e7dff47) the slice takes 45,609 LUT4, 8,405 CCU2C,
-  332 DPR16X4, 114 DP16KD, 114 MULT18X18D and 60,231 flip-flops; packed, 67,837 LUT positions (81%)
-  against an estimate of 49,000 LUTs. Mapping the synchronous clears into LUTs, so that the heap placer
-  can legalise, costs 2,938 LUT4 of that; commit 0992782 packed to 64,879 (77%). The first netlist took 73,294 (87%). The register file (both banks
-  of every banked register in triplicated flip-flops) and the sequencer still take about 29,700 LUT
+- Whole-design size. After synthesis (CI run from a clean checkout of commit 5671d26) the slice takes
+  42,089 LUT4, 332 DPR16X4, 114 DP16KD, 114 MULT18X18D and 60,142 flip-flops; packed, 64,033 LUT
+  positions (76%) against an estimate of 49,000 LUTs. Synchronous clears of fewer than 32 flip-flops of
+  a module are LUT logic, so that the heap placer can legalise; scripts/check_lsr.py fails `make synth`
+  on any smaller synchronous class. The first netlist took 73,294 (87%). The register file (both banks
+  of every banked register in triplicated flip-flops) and the sequencer still take about 28,700 LUT
   positions between them against a row of 7,500; runs/unit-budget.md lists every unit against its row.
 - Timing of units alone at the 160 MHz aim: the sequencer reaches 125.5, 123.6 and 124.7 MHz on seeds
   2 to 4 but 118.0 MHz on seed 1 (commit 2aedb05), so it is not safely above the 120 MHz core clock. Its worst
@@ -106,15 +111,13 @@ Known issues, each with its cause:
 - LUT rows missed: sequencer with register file (7,500 row) by nearly four times (19,681 and about
   9,000 LUT positions), host and telemetry (1,200), calibration (by 17% a channel), aligner (by 13% a
   channel).
-- Placement (runs/pnr-second.md). nextpnr keeps one reset and clock class per logic tile, and about
-  140 small classes of synchronous clears had no legal tiles, so the heap placer failed at 80% and at
-  77%. With the clears mapped into LUTs (commit e7dff47, 81%) the heap placer places seeds 1 and 2
-  (1,991 and 1,831 s); `make pnr` still uses the static placer, which was the first to succeed. The
-  static placer
-  legalises every netlist from 80% down, but its placement estimate of `core_clk` is 46.7 to 56.6 MHz,
-  and it places the three control copies in the top third of the die without the separate regions the
-  requirements ask for. The static placer with the region script was still legalising after 63 minutes
-  at 80%.
+- Placement (runs/pnr-second.md, runs/pnr-third.md). nextpnr keeps one reset and clock class per logic
+  tile, so small classes of synchronous clears leave the heap placer without legal tiles; the floor of
+  32 flip-flops avoids them. The heap placer leaves about 25% more wire than the static placer and pulls
+  the calibration and aligner units of all four channels into the middle of the die; with the region
+  script it finds no legal site for a carry cell. `make pnr` uses the static placer, which places the
+  three control copies in the top third of the die without the separate regions the requirements ask
+  for.
 - The PLL input is selected by a LUT, not a DCSC, because nextpnr has no route from a DCSC output to a
   PLL input. The jitter this adds to the PLL reference is not analysed.
 - The edge-clock pairing on the right side is mirrored from the plan (ADC 2 on bank 2 ECLK1 and CLKDIV1,
@@ -131,9 +134,14 @@ Known issues, each with its cause:
 - Tables other than the NCO and tone NCO power up as zeros (half-band, fractional delay, replica,
   weights, PRI): the host must load them, and the top-level testbench preloads them by a backdoor.
 - Upset campaigns (each protected flip-flop and each bit of every protected RAM word upset once) are
-  not built; unit testbenches upset one flip-flop of each kind of protected state, and the sequencer
-  case flips ten bits of the slot table. The top-level testbench does not implement the table,
-  echo-buffer and register upset events of the scenario format.
+  not complete. The top-level testbench applies table and register upsets (runs/top-upsets.md): the
+  CI case upset_tables upsets one word of five table kinds and six triplicated registers, and `make
+  upset-walk` walks every bit of one NCO word (39 bits, passed; the half-band, fractional-delay and
+  tone walks are listed but were not run, and the replica, weight, PRI and slot walks need a longer
+  base case). The walk restores each word itself instead of waiting for the scrubber. Echo-buffer
+  upsets are applied but the model does not pass them to its aligner, so no case uses them; the
+  channels' own triplicated registers are not reachable by the register event. Unit testbenches upset
+  one flip-flop of each kind of protected state.
 - Slot table (design review S8, commit 2aedb05): a slot word is scrubbed only while a read pointer rests
   on it, so an unread receive word can wait up to four PRIs plus 1,021 ticks, and two upsets in that
   time still drop the window. Line words with a double error are not dropped (the framer must take
@@ -141,11 +149,19 @@ Known issues, each with its cause:
   event (the line leaves at the framer's 1,024-cycle time-out with T1 bit 6 and stale result words) is
   reasoned from the calibration and framer rules, not simulated; the model has no slot-table upsets
   and no top-level case reaches a drop.
-- Found while testing the slot table and not fixed: with PRIs of 480 and 490 samples, which the commit
-  check accepts, the line pointer reaches a slot the framer still holds and shows its old line again
-  (the sequencer unit testbench sends line 100 twice, and the model disagrees). The slot rule frees a
-  slot before allocation, not before the line pointer reaches it; a per-slot taken bit or a stricter
-  commit rule is needed.
+- The line pointer used to reach a slot the framer still held and show its old line again (PRIs of 480
+  and 490 samples); a taken bit per slot fixes it (commit f183f11, unit case retake). Found by reading
+  and not simulated: the transmit and receive pointers can in a narrow corner (PRI above b_c + 512 and
+  seven PRIs below u_e - b_c + 2304, which takes a large INT_DELAY) move onto a slot that still holds
+  pulse k-7; no gate or valid rises, but `trm_atten[c]` can show the older pulse's ATTEN for a tick
+  between windows. The jump of the line pointer past a taken slot after an overrun skip is not reached
+  by any test.
+- The scrubber trusts every table port to acknowledge reads only. The PRI, tone NCO and replica ports
+  used to acknowledge writes too, so after a write-back the scrubber took the old word as the answer to
+  its next read and wrote it into the next address (found by the top-level upset case, fixed in the
+  ports, runs/top-upsets.md). The scrubber has no guard of its own against a port that breaks the rule,
+  and a scrub read right after a host write to these tables is covered by the same fix but not tested
+  directly.
 - Working coefficient sets (DDC and aligner) and the DDC seed registers are three copies voted at the
   output and repaired by their next load (32 or 19 ticks), not by voted feedback: a second upset of
   the same bit in that time defeats the vote. An upset of a loader register (address, step, decoded
