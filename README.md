@@ -40,8 +40,9 @@ routes the placed netlist in a second nextpnr call, with router2 and timing-driv
 settings win over the command line), then reports every clock, hold and the
 routed delay of every clock-domain crossing (scripts/pnr_report.py, scripts/cdc_report.py).
 
-A clean checkout with an empty HOME ran `.ci/run` in 1,011 s on this machine (commit 3c5bdfa, with
-place-and-route runs sharing the cores), 629 s of it in synthesis. `make ci` runs, in order: the pin and clock check against the interface
+A clean checkout with an empty HOME ran `.ci/run` in 1,433 s on this machine (commit fea2966, with two
+place-and-route runs and the unit testbenches sharing the cores), 669 s of it in synthesis; the two
+upset cases take about 80 and 60 s of simulation each. `make ci` runs, in order: the pin and clock check against the interface
 document (with its mutation tests), the model's pytest suites (including the suites written from the
 specification), the library testbench, the planted-fault check, Verilator and Icarus lint of the whole
 design, every top-level case marked for CI against the model, and whole-design synthesis with
@@ -64,13 +65,13 @@ history (the record names its commit or the working tree it was run on).
 | Calibrated pulse power, gain stepped 1 to 20 dB, every pulse | 0.009 dB (unit), 0.133 dB (whole chain) spread, bound 0.2 dB | runs/calib_gain.txt, runs/model-figures.md |
 | R3 commit with four pulses in flight, each line against its own configuration | 13 of 13 lines | runs/model-figures.md |
 | R8 channel 3 staggered 12,000 samples, tone results in their own trailers | every line | runs/model-figures.md |
-| Unit testbenches against the model, word for word (rerun on commit 0992782) | capture, DDC, calibration, aligner, sum, framer, host, sequencer, library | `make unit-<unit>` |
+| Unit testbenches against the model, word for word (rerun on the tree of commit fea2966) | capture, DDC, calibration, aligner, sum, framer, host, sequencer, library | `make unit-<unit>` |
 | Capture sample index over a full ADC clock period in 0.25 ns steps and all 12 training residues | same core index on all four channels | `make unit-capture-full` |
-| Top-level cases word for word against the model (CI run from a clean checkout of commit 3c5bdfa) | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift, r1_boundaries, r1_window_ends, r1_host_retrain (10 of 10) | `make sim-ci` |
+| Top-level cases word for word against the model (CI run from a clean checkout of commit fea2966) | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift, r1_boundaries, r1_window_ends, r1_host_retrain, upset_tables, upset_readback (12 of 12) | `make sim-ci` |
 | R1 at the top level: 34 ADC phase points of 0.25 ns, one channel retrained at all 12 training-end residues in each, lost samples checked against every window's decimator span, and a restart over SPI (tree of c9075ab with the testbench change) | 34 of 34 pass, expected words identical at every point, 408 restarts, six bad inputs caught; r1_host_retrain 3,162 words | runs/top-r1-sweep.md |
 | Line coverage of rtl/ by the top-level testbench, CI cases and four fault cases (commit a9ee24b tree) | 92.6% (3,213 of 3,471 lines), goal 90% | runs/coverage.md |
 | Top-level fault cases outside CI (commit 89eea1d tree) | ref_drop 17,042, adc2_stop 2,258 (lost mask 0x4 compared), stagger 73,971 words, 0 failed | runs/top-fault-cases.md |
-| Short four-state run (Icarus) of smoke to tick 8,000 (commit 0992782) | no unknown control output after reset | `make sim-top-icarus` |
+| Short four-state run (Icarus) of smoke to tick 8,000 (tree of commit fea2966) | no unknown control output after reset | `make sim-top-icarus` |
 | Units alone at the 160 MHz aim | DDC 162.7 / 171.7, calibration 170.2 / 171.2, aligner 166.9 / 172.2, sum 166.8 / 161.1, framer 165.6 (seed 1 only) MHz on seeds 1 / 2; capture 190 (adc_sclk) and 202 (core_clk) MHz | runs/unit-budget.md |
 | Region demand count before placement (R9) | every region at most 78% | runs/pnr-first.md |
 | Whole slice placed legally at full size (not routed, see Open) | 64,033 LUT positions (76%) and 60,142 flip-flops (72%) on commit 5671d26, static placer, seeds 1 and 2; 65,240 (78%) on commit 7c6e904, heap placer seeds 1 and 2 and static placer seeds 1 and 2; 332 LUT RAMs, 114 DP16KD, 114 MULT18X18D, 70 I/O, 7 DCCA | runs/pnr-third.md |
@@ -98,7 +99,8 @@ Known issues, each with its cause:
 
 - Whole-design size. After synthesis (CI run from a clean checkout of commit 5671d26) the slice takes
   42,089 LUT4, 332 DPR16X4, 114 DP16KD, 114 MULT18X18D and 60,142 flip-flops; packed, 64,033 LUT
-  positions (76%) against an estimate of 49,000 LUTs. Synchronous clears of fewer than 32 flip-flops of
+  positions (76%) against an estimate of 49,000 LUTs; with the slot-table scrub and the taken bits the
+  CI netlist of commit fea2966 packs to 64,520 (77%) and 60,275 flip-flops. Synchronous clears of fewer than 32 flip-flops of
   a module are LUT logic, so that the heap placer can legalise; scripts/check_lsr.py fails `make synth`
   on any smaller synchronous class. The first netlist took 73,294 (87%). The register file (both banks
   of every banked register in triplicated flip-flops) and the sequencer still take about 28,700 LUT
