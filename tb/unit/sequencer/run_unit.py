@@ -317,20 +317,27 @@ def case_scrub():
     return case
 
 
-def case_drop():
-    # Two upsets in one word. With PRIs of 520 and 530 samples a slot is allocated before the
-    # transmit ahead of it has ended, so its words are not yet read when they are hit, and the
-    # transmit of pulse 6 and the window of channel 0 of pulse 8 are dropped. The window of
-    # channel 3 of pulse 10 is hit after its descriptor has been loaded and must go ahead.
-    case = Case("drop", 30000)
+def short_pri_case(name, pris):
+    # Two short PRIs that pass the slot rule, so a slot is allocated while older pulses still
+    # hold slots, with four channels of different delays and lengths.
+    case = Case(name, 30000)
     case.reference(3, case.cycles)
-    cyc = case.table(10, 1, [520, 530])
+    cyc = case.table(10, 1, pris)
     case.config(cyc, 1, dict(BASE, PRI_LEN=2, RANGE_DELAY=600, WIN_DELAY=[0, 20, 0, 10],
                              WIN_LEN=[200, 150, 0, 180]))
     case.commit(cyc + 4, 0, 0, ALL_GROUPS)
     case.run(1990, 1)
     case.start(2000, 6000, 100, 0)
     case.expect_accept = [True]
+    return case
+
+
+def case_drop():
+    # Two upsets in one word. With PRIs of 520 and 530 samples a slot is allocated before the
+    # transmit ahead of it has ended, so its words are not yet read when they are hit, and the
+    # transmit of pulse 6 and the window of channel 0 of pulse 8 are dropped. The window of
+    # channel 3 of pulse 10 is hit after its descriptor has been loaded and must go ahead.
+    case = short_pri_case("drop", [520, 530])
     res = expected(case)
     tx_pulse, rx_pulse, kept = res.pulses[6], res.pulses[8], res.pulses[10]
     kept_at = window_end(res, res.pulses[9], 3) + 40
@@ -348,16 +355,7 @@ def case_retake():
     # PRIs of 480 and 490 samples pass the slot rule, but the line pointer reaches the slot of
     # pulse k + 1 while the framer still holds pulse k - 7 there. The old line must not be
     # shown again, and the pointer must wait for the new allocation.
-    case = Case("retake", 30000)
-    case.reference(3, case.cycles)
-    cyc = case.table(10, 1, [480, 490])
-    case.config(cyc, 1, dict(BASE, PRI_LEN=2, RANGE_DELAY=600, WIN_DELAY=[0, 20, 0, 10],
-                             WIN_LEN=[200, 150, 0, 180]))
-    case.commit(cyc + 4, 0, 0, ALL_GROUPS)
-    case.run(1990, 1)
-    case.start(2000, 6000, 100, 0)
-    case.expect_accept = [True]
-    return case
+    return short_pri_case("retake", [480, 490])
 
 
 def drop_events(case, res):
