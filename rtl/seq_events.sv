@@ -348,9 +348,23 @@ module seq_events
     logic [31:0] data;
   } fix_t;
 
-  fix_t       fix, fix_prev;
+  fix_t       fix, fix_prev, fix_next;
+  fix_t [6:0] fix_source;                     // tx, rx of channels 0 to 3, line time, line rest
   logic [2:0] written_recent;
   logic       fix_go;
+
+  // The lowest numbered source with a corrected read wins the tick.
+  always_comb begin
+    fix_source[0] = {1'b1, 1'b0, tx2.slot, 32'(tx2.start)};
+    for (int c = 0; c < 4; c++)
+      fix_source[1+c] = {1'b1, 1'b0, rx_fix_slot[c], rx_fix_data[c]};
+    fix_source[5] = {1'b1, 1'b0, ln2.slot, 32'(ln2.ustart)};
+    fix_source[6] = {1'b1, 1'b1, ln2.slot, 32'({2'b0, ln_klow2, ln2.index, ln2.pri})};
+
+    fix_next = '0;
+    for (int i = 6; i >= 0; i--)
+      if (fix2[i]) fix_next = fix_source[i];
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -361,38 +375,7 @@ module seq_events
     end else begin
       fix2 <= {ln1.valid && ln_single2[1], ln1.valid && ln_single2[0], read_single[4:0]};
 
-      fix <= '0;
-      if (fix2[0]) begin
-        fix.valid <= 1'b1;
-        fix.slot  <= tx2.slot;
-        fix.data  <= tx2.start;
-      end else if (fix2[1]) begin
-        fix.valid <= 1'b1;
-        fix.slot  <= rx_fix_slot[0];
-        fix.data  <= rx_fix_data[0];
-      end else if (fix2[2]) begin
-        fix.valid <= 1'b1;
-        fix.slot  <= rx_fix_slot[1];
-        fix.data  <= rx_fix_data[1];
-      end else if (fix2[3]) begin
-        fix.valid <= 1'b1;
-        fix.slot  <= rx_fix_slot[2];
-        fix.data  <= rx_fix_data[2];
-      end else if (fix2[4]) begin
-        fix.valid <= 1'b1;
-        fix.slot  <= rx_fix_slot[3];
-        fix.data  <= rx_fix_data[3];
-      end else if (fix2[5]) begin
-        fix.valid <= 1'b1;
-        fix.slot  <= ln2.slot;
-        fix.data  <= ln2.ustart;
-      end else if (fix2[6]) begin
-        fix.valid <= 1'b1;
-        fix.rest  <= 1'b1;
-        fix.slot  <= ln2.slot;
-        fix.data  <= {2'b0, ln_klow2, ln2.index, ln2.pri};
-      end
-
+      fix            <= fix_next;
       fix_prev       <= fix;
       written_recent <= {written_recent[1:0], slot_we};
     end
