@@ -40,9 +40,9 @@ routes the placed netlist in a second nextpnr call, with router2 and timing-driv
 settings win over the command line), then reports every clock, hold and the
 routed delay of every clock-domain crossing (scripts/pnr_report.py, scripts/cdc_report.py).
 
-A clean checkout with an empty HOME ran `.ci/run` in 1,433 s on this machine (commit fea2966, with two
-place-and-route runs and the unit testbenches sharing the cores), 669 s of it in synthesis; the two
-upset cases take about 80 and 60 s of simulation each. `make ci` runs, in order: the pin and clock check against the interface
+A clean checkout with an empty HOME ran `.ci/run` in 1,418 s on this machine with nothing else
+running (commit 541fdb1), 703 s of it in synthesis; the two upset cases take about 75 and 60 s of
+simulation each. That is over the twenty minutes CI aims at. `make ci` runs, in order: the pin and clock check against the interface
 document (with its mutation tests), the model's pytest suites (including the suites written from the
 specification), the library testbench, the planted-fault check, Verilator and Icarus lint of the whole
 design, every top-level case marked for CI against the model, and whole-design synthesis with
@@ -67,7 +67,7 @@ history (the record names its commit or the working tree it was run on).
 | R8 channel 3 staggered 12,000 samples, tone results in their own trailers | every line | runs/model-figures.md |
 | Unit testbenches against the model, word for word (rerun on the tree of commit fea2966) | capture, DDC, calibration, aligner, sum, framer, host, sequencer, library | `make unit-<unit>` |
 | Capture sample index over a full ADC clock period in 0.25 ns steps and all 12 training residues | same core index on all four channels | `make unit-capture-full` |
-| Top-level cases word for word against the model (CI run from a clean checkout of commit fea2966) | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift, r1_boundaries, r1_window_ends, r1_host_retrain, upset_tables, upset_readback (12 of 12) | `make sim-ci` |
+| Top-level cases word for word against the model (CI run from a clean checkout of commit 541fdb1) | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift, r1_boundaries, r1_window_ends, r1_host_retrain, upset_tables, upset_readback (12 of 12) | `make sim-ci` |
 | R1 at the top level: 34 ADC phase points of 0.25 ns, one channel retrained at all 12 training-end residues in each, lost samples checked against every window's decimator span, and a restart over SPI (tree of c9075ab with the testbench change) | 34 of 34 pass, expected words identical at every point, 408 restarts, six bad inputs caught; r1_host_retrain 3,162 words | runs/top-r1-sweep.md |
 | Line coverage of rtl/ by the top-level testbench, CI cases and four fault cases (commit a9ee24b tree) | 92.6% (3,213 of 3,471 lines), goal 90% | runs/coverage.md |
 | Top-level fault cases outside CI (commit 89eea1d tree) | ref_drop 17,042, adc2_stop 2,258 (lost mask 0x4 compared), stagger 73,971 words, 0 failed | runs/top-fault-cases.md |
