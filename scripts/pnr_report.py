@@ -42,7 +42,9 @@ def parse_log(text):
     fmax = {}
     for match in re.finditer(r"Max frequency for clock +'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", text):
         fmax[match.group(1)] = (float(match.group(2)), match.group(3), float(match.group(4)))
-    hold = len(re.findall(r"Hold time violation", text))
+    # nextpnr prints the count only when it is not zero
+    counts = re.findall(r"(\d+) Hold/min time violations", text)
+    hold = int(counts[-1]) if counts else 0
     utilisation = {}
     for match in re.finditer(r"Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+(\d+)%", text):
         utilisation[match.group(1)] = (int(match.group(2)), int(match.group(3)))
