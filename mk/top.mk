@@ -120,6 +120,16 @@ stat: synth
 	  test -n "$$ports" || { echo "stat: no port count in $(TOP_BUILD)/stat.txt" >&2; exit 1; }; \
 	  printf "%-16s %8s\n" "I/O (top ports)" $$ports
 
+# LOGIC DEPTH
+# LUT levels and carry cells between registers, by unit pair and at every unit boundary. A carry
+# step counts 0.15 of a LUT, about its share of the delay.
+.PHONY: depth
+
+depth: synth
+	$(TOP_PY) scripts/path_depth.py $(TOP_BUILD)/bf_top.json --carry-weight 0.15 --per-pair 3 \
+	  --out $(TOP_BUILD)/path_depth.txt --json $(TOP_BUILD)/path_depth.json > /dev/null
+	@echo "depth: $(TOP_BUILD)/path_depth.txt"
+
 # FOUR-STATE SMOKE RUN
 # Icarus runs the smoke case to tick TOP_ICARUS_STOP, far enough for every domain to leave reset
 # and the host setup to run, and fails on any unknown control output after reset.
