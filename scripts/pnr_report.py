@@ -31,6 +31,11 @@ GROUPS = [
 ]
 
 
+# The edge clocks drive only the IDDRX2F and ODDRX2F gearing, which nextpnr does not time, so they
+# have no line of their own. Their margins are in the interface budgets.
+GEARING_ONLY = ("adc_eclk", "link_eclk")
+
+
 def clock_kind(name):
     for kind in REQUIRED:
         if kind in name:
@@ -121,7 +126,11 @@ def main():
         failed |= not ok
         print(f"| {clock} | {achieved:.1f} | {required:.1f} | {'met' if ok else 'MISSED'} |")
     for kind in REQUIRED:
-        if not seen[kind]:
+        if seen[kind]:
+            continue
+        if kind in GEARING_ONLY:
+            print(f"| {kind} | not timed | {REQUIRED[kind]:.1f} | gearing clock, interface budget |")
+        else:
             print(f"pnr_report: no clock named like {kind} in the report")
             failed = True
     print()

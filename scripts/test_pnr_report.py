@@ -5,7 +5,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 REPORT = ROOT / "scripts" / "pnr_report.py"
 
-CLOCKS = [("core_clk", 121.3, 120.0), ("ctrl_clk", 80.2, 50.0), ("u_chan0.adc_sclk", 150.1, 120.0),
+CLOCKS = [("$glbnet$core_clk", 121.3, 120.0), ("$glbnet$ctrl_clk", 80.2, 50.0),
+          ("$glbnet$adc_sclk[0]", 150.1, 120.02),
           ("u_chan0.adc_eclk", 300.0, 240.0), ("u_link.link_eclk", 290.5, 240.0)]
 
 
@@ -30,16 +31,16 @@ def run(tmp_path, text):
 def test_all_clocks_met(tmp_path):
     code, out = run(tmp_path, log())
     assert code == 0, out
-    assert "| core_clk | 121.3 | 120.0 | met |" in out
+    assert "| $glbnet$core_clk | 121.3 | 120.0 | met |" in out
     assert "Hold violations reported: 0" in out
     assert "| TRELLIS_COMB | 64540 | 83640 |" in out
 
 
 def test_missed_clock_fails(tmp_path):
-    clocks = [(n, 52.0 if n == "core_clk" else a, r) for n, a, r in CLOCKS]
+    clocks = [(n, 52.0 if n == "$glbnet$core_clk" else a, r) for n, a, r in CLOCKS]
     code, out = run(tmp_path, log(clocks))
     assert code == 1
-    assert "| core_clk | 52.0 | 120.0 | MISSED |" in out
+    assert "| $glbnet$core_clk | 52.0 | 120.0 | MISSED |" in out
 
 
 def test_hold_violations_fail(tmp_path):
@@ -51,9 +52,22 @@ def test_hold_violations_fail(tmp_path):
 
 
 def test_missing_clock_fails(tmp_path):
-    code, out = run(tmp_path, log(CLOCKS[:-1]))
+    code, out = run(tmp_path, log([c for c in CLOCKS if "ctrl_clk" not in c[0]]))
     assert code == 1
-    assert "no clock named like link_eclk" in out
+    assert "no clock named like ctrl_clk" in out
+
+
+def test_gearing_clocks_may_be_untimed(tmp_path):
+    code, out = run(tmp_path, log([c for c in CLOCKS if "eclk" not in c[0]]))
+    assert code == 0, out
+    assert "| link_eclk | not timed | 240.0 | gearing clock, interface budget |" in out
+
+
+def test_timed_gearing_clock_must_meet(tmp_path):
+    clocks = [(n, 200.0 if n == "u_chan0.adc_eclk" else a, r) for n, a, r in CLOCKS]
+    code, out = run(tmp_path, log(clocks))
+    assert code == 1
+    assert "| u_chan0.adc_eclk | 200.0 | 240.0 | MISSED |" in out
 
 
 def test_unfinished_run_fails(tmp_path):
