@@ -359,10 +359,12 @@ module bf_top
     .fill (fill[C]), .phase (phase[C]), .phase_warn (phase_warn[C]), \
     .ecc_single (chan_single[C]), .ecc_double (chan_double[C]), .par_err (par_err[C])
 
-  bf_chan u_chan0 (`BF_CHAN_PORTS(0));
-  bf_chan u_chan1 (`BF_CHAN_PORTS(1));
-  bf_chan u_chan2 (`BF_CHAN_PORTS(2));
-  bf_chan u_chan3 (`BF_CHAN_PORTS(3));
+  // Each channel is mapped as its own module, because a flat netlist lets yosys merge equal
+  // registers of the four channels and drive all of them from one side of the die.
+  (* keep_hierarchy *) bf_chan u_chan0 (`BF_CHAN_PORTS(0));
+  (* keep_hierarchy *) bf_chan u_chan1 (`BF_CHAN_PORTS(1));
+  (* keep_hierarchy *) bf_chan u_chan2 (`BF_CHAN_PORTS(2));
+  (* keep_hierarchy *) bf_chan u_chan3 (`BF_CHAN_PORTS(3));
 
   `undef BF_CHAN_PORTS
 
