@@ -683,8 +683,12 @@ module tb_top;
   // copies (copy 0 to 2 is u_copy_a to u_copy_c). One tick later the copies must agree again.
   event        bank_go, live_go;
   int          upset_bank, upset_word, upset_live, upset_copy, upset_index;
+  int          bank_bits [NBANK];
+  int          live_bits [NLIVE];
 
   for (genvar i = 0; i < NBANK; i++) begin : g_bank_upset
+    initial bank_bits[i] = $bits(u_top.u_regs.g_bank[i].word0.copy_a);
+
     always @(bank_go)
       if (upset_bank == i) begin
         if (upset_word == 0) u_top.u_regs.g_bank[i].word0.upset(upset_copy, upset_index);
@@ -700,6 +704,8 @@ module tb_top;
   end
 
   for (genvar i = 0; i < NLIVE; i++) begin : g_live_upset
+    initial live_bits[i] = $bits(u_top.u_regs.g_live[i].word.copy_a);
+
     always @(live_go)
       if (upset_live == i) begin
         u_top.u_regs.g_live[i].word.upset(upset_copy, upset_index);
@@ -732,6 +738,21 @@ module tb_top;
            u_top.u_sum.line_reg.copy_b == u_top.u_sum.line_reg.copy_c;
   endfunction
 
+  // An index past the register would wrap onto another bit in Verilator, so it is refused here
+  function automatic int reg_bits(input string path);
+    int n, w;
+    if ($sscanf(path, "u_regs.g_bank[%d].word%d", n, w) == 2 && n >= 0 && n < NBANK) return bank_bits[n];
+    if ($sscanf(path, "u_regs.g_live[%d].word", n) == 1 && n >= 0 && n < NLIVE) return live_bits[n];
+    if (path == "u_seq")             return $bits(u_top.u_seq.u_copy_a.q) + $bits(u_top.u_seq.u_copy_a.u_time.q);
+    if (path == "u_regs.commit_reg") return $bits(u_top.u_regs.commit_reg.copy_a);
+    if (path == "u_ln_wp")           return $bits(u_top.u_ln_wp.copy_a);
+    if (path == "u_ln_sp")           return $bits(u_top.u_ln_sp.copy_a);
+    if (path == "u_ln_fp")           return $bits(u_top.u_ln_fp.copy_a);
+    if (path == "u_sum.state_reg")   return $bits(u_top.u_sum.state_reg.copy_a);
+    if (path == "u_sum.line_reg")    return $bits(u_top.u_sum.line_reg.copy_a);
+    return 0;
+  endfunction
+
   string  agree_path [$];
   longint agree_at [$];
 
@@ -739,6 +760,10 @@ module tb_top;
     int n, w;
     if (copy < 0 || copy > 2 || index < 0) begin
       fail($sformatf("register upset %s %0d %0d names no copy", path, copy, index));
+      return;
+    end
+    if (index >= reg_bits(path)) begin
+      fail($sformatf("register upset %s %0d %0d names no flip-flop with a hook", path, copy, index));
       return;
     end
     upset_copy  = copy;
@@ -787,40 +812,90 @@ module tb_top;
     end
 
   // +walk_table=<name> +walk_chan=<c> +walk_bank=<b> +walk_addr=<a> +walk_from=<tick> +walk_step=<ticks>
-  // inverts every bit of one word in turn, one each step. Before the next bit the testbench puts
-  // back the clean word if the scrubber has not done so yet, so each bit is a single error in
-  // a word the unit reads during the step.
+  // inverts every bit of one word in turn, one each step. At the end of its step the testbench
+  // puts back the clean word if nothing has repaired it and stops watching that bit, so each bit
+  // is a single error that its unit must read within its own step.
   bit walk_run = 1'b0;
   int walk_bits = 0;
+  int walk_width = 0;
+
+  task automatic walk_close(input int n);
+    if (up_repaired[n] < 0) begin
+      ram_flip(up_kind[n], up_chan[n], up_addr[n], up_bit[n]);
+      if (ram_word(up_kind[n], up_chan[n], up_addr[n]) != up_clean[n])
+        fail($sformatf("walk: %s %0d word %0d changed under the walk", up_names[up_kind[n]], up_chan[n],
+                       up_addr[n]));
+    end
+    for (int i = 0; i < up_pending.size(); i++)
+      if (up_pending[i] == n) begin
+        up_pending.delete(i);
+        break;
+      end
+  endtask
 
   initial begin
     string  name;
-    int     c, bank, addr, from, step, kind, width, n;
+    int     c, bank, addr, from, step, kind, last;
     #1;
     if ($value$plusargs("walk_table=%s", name)) begin
       walk_run = 1'b1;
-      c = 0; bank = 0; addr = 0; from = 20000; step = 2000;
+      c = 0; bank = 0; addr = 0; from = 20000; step = 2000; last = -1;
       void'($value$plusargs("walk_chan=%d", c));
       void'($value$plusargs("walk_bank=%d", bank));
       void'($value$plusargs("walk_addr=%d", addr));
       void'($value$plusargs("walk_from=%d", from));
       void'($value$plusargs("walk_step=%d", step));
       kind = table_kind(name);
-      width = kind < 0 ? 0 : code_width(kind, c);
-      if (width == 0) fail($sformatf("walk of unknown table %s", name));
-      for (int b = 0; b < width; b++) begin
+      walk_width = kind < 0 ? 0 : code_width(kind, c);
+      if (walk_width == 0) fail($sformatf("walk of unknown table %s", name));
+      for (int b = 0; b < walk_width; b++) begin
         wait (ticking && tick >= 64'(from + b * step));
-        if (b > 0) begin
-          n = up_kind.size() - 1;
-          if (up_repaired[n] < 0) begin
-            ram_flip(up_kind[n], up_chan[n], up_addr[n], up_bit[n]);
-            if (ram_word(up_kind[n], up_chan[n], up_addr[n]) != up_clean[n])
-              fail($sformatf("walk: %s %0d word %0d changed under the walk", name, c, up_addr[n]));
-          end
-        end
+        if (last >= 0) walk_close(last);
+        last = up_kind.size();
         table_upset(name, c, bank, addr, b, 1'b1);
+        if (up_kind.size() == last) begin
+          last = -1;
+          break;
+        end
         walk_bits++;
       end
+      if (last >= 0) begin
+        wait (ticking && tick >= 64'(from + walk_bits * step));
+        walk_close(last);
+      end
+    end
+  end
+
+  // +walk_regs=<file> +walk_from=<tick> +walk_step=<ticks> inverts every bit of every copy of each
+  // register named in the file (one path a line), one a step. The widths come from the RTL.
+  int reg_walk_left = 0;
+
+  initial begin
+    string file, path, paths [$];
+    int    fd, at, step;
+    #1;
+    if ($value$plusargs("walk_regs=%s", file)) begin
+      at = 20000; step = 10;
+      void'($value$plusargs("walk_from=%d", at));
+      void'($value$plusargs("walk_step=%d", step));
+      fd = $fopen(file, "r");
+      if (fd != 0) begin
+        while ($fscanf(fd, "%s", path) == 1) paths.push_back(path);
+        $fclose(fd);
+      end
+      if (paths.size() == 0) fail($sformatf("register walk: no register named in %s", file));
+      foreach (paths[n]) begin
+        if (reg_bits(paths[n]) == 0) fail($sformatf("register walk: %s has no hook here", paths[n]));
+        reg_walk_left += 3 * reg_bits(paths[n]);
+      end
+      foreach (paths[n])
+        for (int copy = 0; copy < 3; copy++)
+          for (int b = 0; b < reg_bits(paths[n]); b++) begin
+            wait (ticking && tick >= 64'(at));
+            reg_upset(paths[n], copy, b);
+            reg_walk_left--;
+            at += step;
+          end
     end
   end
 
@@ -853,6 +928,10 @@ module tb_top;
         if (up_kind[n] != K_SLOT) scrubbed++;
       end
     end
+    if (reg_walk_left > 0)
+      fail($sformatf("register walk ended with %0d upsets left", reg_walk_left));
+    if (walk_run && walk_bits != walk_width)
+      fail($sformatf("walk ended after %0d of %0d bits", walk_bits, walk_width));
     if (!walk_run && int'(u_top.u_regs.scrub_single_count) != scrubbed)
       fail($sformatf("ECC_SINGLE counts %0d scrubber corrections, %0d table words were repaired",
                      u_top.u_regs.scrub_single_count, scrubbed));
