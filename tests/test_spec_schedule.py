@@ -202,3 +202,14 @@ def test_line_gap_below_32_samples_is_refused(extra, accepted):
     assert result["accepted"] == accepted
     if not accepted:
         assert result["reason"] == 7
+
+
+# Channel 0 alone at the slot boundary: u_e = 400 + 2716 + WIN_LEN + 2047 and o_8 = 8,000 samples,
+# so WIN_LEN 21 gives o_8 = u_e + 2816 exactly. The guard, lead, depth and gap rules pass with room.
+@pytest.mark.parametrize("length, accepted", [(21, True), (22, False)])
+def test_slot_rule_needs_eight_pris_of_u_e_plus_2816(length, accepted):
+    result = check(PRI_LEN=1, PRI=[1000] + [0] * 63, CHAN_EN=0b1, WIN_DELAY=[2716, 0, 0, 0],
+                   WIN_LEN=[length, 0, 0, 0], TONE_LEN=[0, 0, 0, 0], INT_DELAY=[2047, 0, 0, 0])
+    assert result["accepted"] == accepted
+    if not accepted:
+        assert result["reason"] == sequencer.R_SLOTS
