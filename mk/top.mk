@@ -46,7 +46,7 @@ $(TOP_CASE_DIR)/%/sim.log: $(TOP_CASE_DIR)/%/expected_link.txt $(TOP_BUILD)/obj/
 	cd $(TOP_CASE_DIR)/$* && start=$$(date +%s) && \
 	  { timeout 3600 $(CURDIR)/$(TOP_BUILD)/obj/tb_top > sim.run 2>&1; status=$$?; } ; \
 	  echo "wall $$(( $$(date +%s) - start )) s" >> sim.run; \
-	  tail -4 sim.run; test $$status -eq 0 && grep -q "^[0-9]* passed, 0 failed" sim.run
+	  tail -4 sim.run | sed 's/^/$*: /'; test $$status -eq 0 && grep -q "^[0-9]* passed, 0 failed" sim.run
 	mv $(TOP_CASE_DIR)/$*/sim.run $@
 
 sim-top:
@@ -54,7 +54,8 @@ sim-top:
 	rm -f $(TOP_CASE_DIR)/$(CASE)/sim.log
 	$(MAKE) --no-print-directory $(TOP_CASE_DIR)/$(CASE)/sim.log
 
-sim-ci: $(TOP_BUILD)/obj/tb_top
+# The binary is a prerequisite of each case and not of sim-ci, so the model runs while Verilator builds.
+sim-ci:
 	rm -f $(foreach c,$(TOP_CI_CASES),$(TOP_CASE_DIR)/$(c)/sim.log)
 	$(MAKE) --no-print-directory -k $(foreach c,$(TOP_CI_CASES),$(TOP_CASE_DIR)/$(c)/sim.log)
 

@@ -40,13 +40,19 @@ routes the placed netlist in a second nextpnr call, with router2 and timing-driv
 settings win over the command line), then reports every clock, hold and the
 routed delay of every clock-domain crossing (scripts/pnr_report.py, scripts/cdc_report.py).
 
-A clean checkout with an empty HOME ran `.ci/run` in 1,418 s on this machine with nothing else
-running (commit 541fdb1), 703 s of it in synthesis; the two upset cases take about 75 and 60 s of
-simulation each. That is over the twenty minutes CI aims at. `make ci` runs, in order: the pin and clock check against the interface
-document (with its mutation tests), the model's pytest suites (including the suites written from the
-specification), the library testbench, the planted-fault check, Verilator and Icarus lint of the whole
-design, every top-level case marked for CI against the model, and whole-design synthesis with
-`nextpnr-ecp5 --pack-only`.
+`make ci` runs seven steps side by side on `CI_JOBS` job slots (4 unless set on the command line):
+whole-design synthesis with `nextpnr-ecp5 --pack-only`, every top-level case marked for CI against the
+model, the model's pytest suites (including the suites written from the specification), Verilator and
+Icarus lint of the whole design, the planted-fault check, the library testbench, and the pin and clock
+check against the interface document (with its mutation tests). Synthesis starts first because it sets
+the length of the run. Each step writes build/ci/<step>.log and prints one line when it ends. The run
+then prints each step's result and wall time and the last 40 lines of the log of every failed step, and
+it fails if any step fails or leaves no result. `make plant`, and so CI, needs a git checkout.
+
+A clean checkout with an empty HOME ran `.ci/run` in 700 s (commit 7cdce38 with this change), 671 s of
+it in synthesis and 334 s in the top-level cases beside it, on a machine shared with seven to nine
+place-and-route runs at a one-minute load average of 12 to 20 on 15 cores. On commit 0f8320d the same
+steps took 1,482 s in series and 779 s side by side, with an identical netlist.
 
 ## Status
 
