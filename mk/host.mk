@@ -26,8 +26,12 @@ unit-host: lint-host
 	cd $(HOST_BUILD)/case && ../obj/tb_host +spi=spi.txt +spi_out=spi_out.txt +events=events.txt +tables=. \
 	  > ../tb_host.log
 	grep "tb_host: PASS" $(HOST_BUILD)/tb_host.log
+	$(PYTHON) tb/unit/host/gen_case.py --case scrub $(HOST_BUILD)/scrub
+	cd $(HOST_BUILD)/scrub && ../obj/tb_host +spi=spi.txt +spi_out=spi_out.txt +events=events.txt +tables=. \
+	  > ../tb_host_scrub.log
+	grep "tb_host: PASS" $(HOST_BUILD)/tb_host_scrub.log
 
-# The same test in Icarus, about ten minutes.
+# The same tests in Icarus, about ten minutes.
 unit-host-icarus:
 	mkdir -p $(HOST_BUILD)
 	$(PYTHON) tb/unit/host/gen_case.py $(HOST_BUILD)/case
@@ -35,6 +39,10 @@ unit-host-icarus:
 	cd $(HOST_BUILD)/case && vvp -n ../tb_host.vvp +spi=spi.txt +spi_out=spi_out.txt +events=events.txt +tables=. \
 	  > ../tb_host_icarus.log
 	grep "tb_host: PASS" $(HOST_BUILD)/tb_host_icarus.log
+	$(PYTHON) tb/unit/host/gen_case.py --case scrub $(HOST_BUILD)/scrub
+	cd $(HOST_BUILD)/scrub && vvp -n ../tb_host.vvp +spi=spi.txt +spi_out=spi_out.txt +events=events.txt +tables=. \
+	  > ../tb_host_scrub_icarus.log
+	grep "tb_host: PASS" $(HOST_BUILD)/tb_host_scrub_icarus.log
 
 # Out of context: ctrl_clk at 50 MHz x 1.33, core_clk at 160 MHz for a 120 MHz clock.
 ooc-host:

@@ -4,7 +4,8 @@
 module scrubber
   import bf_regmap_pkg::*;
 #(
-  parameter int TIMEOUT = 31               // core cycles a port may take to answer a read
+  parameter int TIMEOUT = 31,              // core cycles a port may take to answer a read
+  parameter int QUIET   = 31               // core cycles after a write before the next request, 1 or more
 ) (
   input  logic                            clk,        // core_clk
   input  logic                            rst,        // asynchronous, active high
@@ -25,7 +26,7 @@ module scrubber
   output logic                            mp_we,
   output logic [TAB_AW_MAX-1:0]           mp_addr,
   output logic [TAB_CW_MAX-1:0]           mp_wcode,
-  input  logic [NTAB-1:0]                 mp_ack,     // reads only
+  input  logic [NTAB-1:0]                 mp_ack,     // reads only, a write's is ignored
   input  logic [NTAB-1:0][TAB_CW_MAX-1:0] mp_rcode,
 
   // EVENTS
@@ -35,9 +36,10 @@ module scrubber
   output logic                            sc_pass
 );
 
-  localparam int CIW = NCLASS > 1 ? $clog2(NCLASS) : 1;
+  localparam int CIW   = NCLASS > 1 ? $clog2(NCLASS) : 1;
+  localparam int COUNT = TIMEOUT > QUIET ? TIMEOUT : QUIET;
 
-  typedef enum logic [2:0] {M_IDLE, M_READ, M_WAIT, M_DECODE, M_CHECK, M_ENCODE, M_WRITE} state_t;
+  typedef enum logic [2:0] {M_IDLE, M_READ, M_WAIT, M_DECODE, M_CHECK, M_ENCODE, M_WRITE, M_QUIET} state_t;
   state_t state;
 
   // HOST REQUEST HOLD
@@ -54,7 +56,7 @@ module scrubber
   logic [CIW-1:0]        cls;
   logic [5:0]            scrub_table;
   logic [TAB_AW_MAX-1:0] scrub_word;
-  logic [$clog2(TIMEOUT + 1)-1:0] wait_count;
+  logic [$clog2(COUNT + 1)-1:0] wait_count;
   logic                  timed_out;   // wait_count has reached TIMEOUT
 
   // CODECS
@@ -367,17 +369,24 @@ module scrubber
           code_q <= enc_code[cls];
           state  <= M_WRITE;
         end
-        default: begin
-          mp_req   <= port;
-          mp_we    <= 1'b1;
-          mp_addr  <= word;
-          mp_wcode <= code_q;
+        M_WRITE: begin
+          mp_req     <= port;
+          mp_we      <= 1'b1;
+          mp_addr    <= word;
+          mp_wcode   <= code_q;
+          wait_count <= '0;
           if (by_host) begin
             ts_valid <= 1'b1;
             ts_ok    <= 1'b1;
             ts_rdata <= '0;
           end
-          state <= M_IDLE;
+          state <= M_QUIET;
+        end
+        // A port that wrongly acknowledges a write returns the word it replaced. The bus waits until
+        // such an acknowledge has passed, because the next read would otherwise take it as its answer.
+        default: begin
+          wait_count <= wait_count + 1'b1;
+          if (wait_count == $bits(wait_count)'(QUIET - 1)) state <= M_IDLE;
         end
       endcase
 

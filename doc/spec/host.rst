@@ -32,8 +32,9 @@ is sampled.
 4. The core side drops ``ack`` and ``busy``, and the port waits until it sees both low.
 
 A register access takes 7 ``core_clk`` cycles in the core and the whole exchange about 300 ns. A
-table access adds the maintenance port time of the next section, and the worst case (a scrub word ahead of
-it and a port that answers only at its time-out) stays below 1 us, well inside the 2 us between frames.
+table access adds the maintenance port time of the next section. The worst case is a corrected scrub word
+ahead of it on a port that answers only at its time-out (69 cycles), followed by the host read (36
+cycles), and it stays below 1.2 us, inside the 2 us between frames.
 
 The core side also drives a ``ready`` level, low in reset and for 16 ``core_clk`` cycles after the reset
 ends. The port refuses a request at once while it sees ``ready`` low. The 16-cycle stretch makes sure
@@ -203,34 +204,42 @@ Each table has its own maintenance port as in the interface document. The bus dr
 on ``mp_rcode[t]``. The bank bit is the top address bit of a banked table. Table ids, sizes and widths
 are listed in ``doc/regmap.rst``.
 
-A port must raise ``mp_ack`` for reads only, never for a write. The bus takes the first acknowledge after
-its read request as the answer, and the next read can follow a write-back by two cycles. A port that
-acknowledged the write would hand over the written word's old contents (a ``ram_tdp`` port returns the
-old word when it writes), and the scrubber would then copy the repaired word into the next one with a
-valid code.
+A port must raise ``mp_ack`` for reads only. The port protocol has no write acknowledge, so a write is
+complete once its request has left the bus. The bus takes an acknowledge as read data only while its own
+read waits, and only from the port of the current operation.
+
+A port that wrongly acknowledged a write would hand over the word it replaced (a ``ram_tdp`` port returns
+the old word when it writes). If that answer arrived while the next read waited, the scrubber would take
+it as the next word and copy the replaced word there with a valid code. The bus therefore makes no request
+for ``QUIET`` cycles after every write (31 by default). The next request reaches a port QUIET + 2 cycles
+after the write, so a write acknowledge with any latency the bus accepts for a read (``TIMEOUT``, 31
+cycles) arrives before it and is ignored. QUIET + 1 must not be less than TIMEOUT.
 
 One operation is on the bus at a time:
 
 - a host read: read, register the code word, decode (registers before and after), answer;
-- a host write: encode (registers before and after), write, answer;
-- a scrub word: read, register, decode, and only on a single error encode the corrected data and write it
-  back. A double error is counted and its host address and bank recorded in ``ECC_DOUBLE_WHERE``, and
-  the word is left as it is.
+- a host write: encode (registers before and after), write and answer, quiet time;
+- a scrub word: read, register, decode, and only on a single error encode the corrected data, write it
+  back and keep the quiet time. A double error is counted and its host address and bank recorded in
+  ``ECC_DOUBLE_WHERE``, and the word is left as it is.
 
 One SECDED decoder of the widest code class serves every table. Each port's code word is moved into
 that layout first, and the table's class supplies its last valid syndrome and data mask, so the answers
 are those of a decoder of the table's own width, errors of three or more bits included.
 
 Between operations a waiting host request goes first. A scrub word holds the bus from its read to its
-write-back, so a host access to that word waits and lands after the write-back. A port that does not
-answer within 31 cycles ends the operation: a host access is refused and the scrubber moves on.
+write-back and quiet time, so a host access to that word waits and lands after the write-back. A host
+write that waits goes ahead of the next scrub word, and when that word is the one written, the scrub read
+finds the host's word. An upset in the replaced word is then neither corrected nor counted. A port that
+does not answer within 31 cycles ends the operation: a host access is refused and the scrubber moves on.
 
 Scrub period
 ~~~~~~~~~~~~
 
 The scrubber walks table 0 to 24, every word of both banks, in one loop. A clean word takes 5 + L cycles,
-where L is the number of cycles from ``mp_req`` to ``mp_ack`` of its port, and a corrected word 2 more. With
-L = 3 (register, RAM, register) a word takes 8 cycles, and every word is visited once in a walk of
+where L is the number of cycles from ``mp_req`` to ``mp_ack`` of its port, and a corrected word
+2 + QUIET (33) more. With L = 3 (register, RAM, register) a word takes 8 cycles, and every word is
+visited once in a walk of
 
   26,880 words x 8 cycles / 120 MHz = 1.79 ms.
 
@@ -270,9 +279,9 @@ L = 3 (register, RAM, register) a word takes 8 cycles, and every word is visited
      - 1,024
      - 68 us
 
-Every table is therefore scrubbed with a period of 1.79 ms, plus 8 cycles for each host table access and
-2 for each correction in the walk. ``CTRL.SCRUB_EN`` stops the walk after the current word.
-``SCRUB_PASSES`` counts finished walks.
+Every table is therefore scrubbed with a period of 1.79 ms, plus 8 cycles for each host table read, 34 for
+each host table write and 33 for each correction in the walk. ``CTRL.SCRUB_EN`` stops the walk after the
+current word. ``SCRUB_PASSES`` counts finished walks.
 
 Where requests meet
 -------------------
@@ -314,10 +323,26 @@ writes to a bank in use, a commit with writes during its pending state, a second
 commit, active-bank reads, single and double errors found by the scrubber, host stalls of 2 ms, a host
 write held against the scrub read-modify-write of the same word, a core reset in mid-frame with an access
 in the first cycles after it, a ``ctrl_clk`` reset in mid-frame followed by a frame in the first cycle
-after it, and a ``ctrl_clk`` reset with a write in flight. ``make unit-host-icarus`` runs the same test in
-Icarus. ``make ooc-host`` synthesizes the block and times ``ctrl_clk`` at 66.5 MHz and ``core_clk`` at
-160 MHz out of context. On seeds 1 and 2 ``core_clk`` reaches 152.0 and 152.0 MHz and ``ctrl_clk`` 160.1 and
-172.1 MHz, above the clocks but short of the 160 MHz target for ``core_clk`` (runs/regfile-timing.md).
-The worst path (6.6 ns, 4.7 ns of it routing) runs in the scrubber from the correction decision of the
-check cycle and the port acknowledge to the enables of the walk position. Deciding the walk advance a
-cycle earlier is the next step. The scrubber's port time-out is not exercised by the test.
+after it, and a ``ctrl_clk`` reset with a write in flight.
+
+A second case of 19 frames (``gen_case.py --case scrub``) covers writes on the PRI port, each part after a
+core reset that puts the walk at word 0:
+
+- a scrub write-back, then the scrub read of the next word;
+- a host write, then the scrub read of the same word;
+- a host write, then the scrub read of another word of the table.
+
+The stand-in ports keep their requests in a pipeline, so a late acknowledge can overlap the next read. Each
+host write part runs on a port that keeps the rule and again on one that acknowledges writes with the
+replaced word, and the write-back part runs on the latter. Every replaced word carries an upset. Without
+the quiet time the scrubber fails 6 of the 19 frames, all on the acknowledging port: the next word reads
+the repaired word's data, the host's word is overwritten by the one it replaced, the other word reads the
+replaced word's data, and ``ECC_SINGLE`` counts one correction too many after each.
+
+``make unit-host-icarus`` runs both cases in Icarus. ``make ooc-host`` synthesizes the block and times
+``ctrl_clk`` at 66.5 MHz and ``core_clk`` at 160 MHz out of context. On seeds 1 and 2 ``core_clk``
+reaches 152.8 and 153.7 MHz and ``ctrl_clk`` 147.2 and 167.6 MHz, above the clocks but short of the
+160 MHz target for ``core_clk``. The worst path on seed 1 (6.5 ns, 4.9 ns of it routing) runs in the
+scrubber from the port acknowledge through the next-state logic to register enables, and on seed 2
+from the commit state of the register file to its refusal decision. The scrubber's port time-out is not
+exercised by the test.

@@ -284,11 +284,73 @@ def build():
     return k
 
 
+def build_scrub():
+    """Scrub reads after writes, on ports that keep the rule and on ports that acknowledge writes."""
+    k = Case()
+    rf = k.regfile
+    pri = regmap.TABLES["PRI"]["id"]
+    bank1 = regmap.TABLES["PRI"]["depth"]
+    k.read("ID")
+
+    # A core reset puts the walk at PRI word 0, and it reaches bank 1 word 60 within about 1,000 ticks.
+    # A trapped scrub read waits there for the host write, which reaches the scrubber about 1,000 ticks
+    # after its frame starts.
+    def restart():
+        k.event("rst_core 20", at=k.tick + 20)
+        rf.reset()
+        k.wait(1300)
+
+    # WRITE-BACK ON A PORT THAT ACKNOWLEDGES WRITES
+    # The acknowledge of the write-back of word 16 must not be taken as the answer for word 17.
+    k.event(f"flip {pri:x} {bank1 + 16:x} 3")
+    k.event(f"write_ack {pri:x}")
+    restart()
+    rf.scrub_single += 1
+    k.read(k.table("PRI", 0, 17))
+    k.read(k.table("PRI", 0, 16))
+    k.read("ECC_SINGLE")
+    k.event("no_write_ack")
+
+    # HOST WRITE, THEN THE SCRUB READ OF THE SAME WORD
+    # The scrub read of the word before is held until the host write waits, so the host write goes
+    # directly ahead of the scrub word. The host write replaces the upset word, so nothing is corrected.
+    for acknowledged, entry, value in ((False, 24, 0x0A5A5), (True, 40, 0x15A5A)):
+        k.event(f"flip {pri:x} {bank1 + entry:x} 6")
+        k.event(f"trap_until {pri:x} {bank1 + entry - 1:x} {bank1 + entry:x}")
+        if acknowledged:
+            k.event(f"write_ack {pri:x}")
+        restart()
+        k.write(k.table("PRI", 0, entry), value)
+        k.event("untrap")
+        k.read(k.table("PRI", 0, entry))
+        k.read("ECC_SINGLE")
+        k.event("no_write_ack")
+
+    # HOST WRITE, THEN THE SCRUB READ OF ANOTHER WORD OF THE TABLE
+    # The word the host replaces carries an upset, which a write acknowledge would hand to the scrub word.
+    for acknowledged, entry in ((False, 48), (True, 56)):
+        k.event(f"flip {pri:x} {bank1 + 60:x} 1")
+        k.event(f"trap_until {pri:x} {bank1 + entry:x} {bank1 + 60:x}")
+        if acknowledged:
+            k.event(f"write_ack {pri:x}")
+        restart()
+        k.write(k.table("PRI", 0, 60), 0x00100 + entry)
+        k.event("untrap")
+        k.read(k.table("PRI", 0, entry + 1))
+        k.read(k.table("PRI", 0, 60))
+        k.read("ECC_SINGLE")
+        k.event("no_write_ack")
+
+    k.frame(OP_NOP, 0, 0)
+    return k
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("out")
+    parser.add_argument("--case", choices=("main", "scrub"), default="main")
     args = parser.parse_args()
-    build().save(args.out)
+    (build_scrub if args.case == "scrub" else build)().save(args.out)
     return 0
 
 

@@ -15,43 +15,66 @@ module table_stub #(
   input  wire [CW-1:0] mp_wcode,
   output reg           mp_ack,
   output reg  [CW-1:0] mp_rcode,
+  input  wire          ack_writes,  // also acknowledge a write, with the word it replaced
   input  wire          trap_en,     // hold the answer to a read of trap_addr while trap_hold
   input  wire [AW-1:0] trap_addr,
   input  wire          trap_hold,
   output reg           trapped      // a read of trap_addr is being held
 );
 
+  localparam int LAST = LATENCY - 1;
+
   reg [CW-1:0] mem [WORDS];
-  reg [AW-1:0] read_addr;
-  integer      count;
+
+  // REQUEST PIPELINE
+  // Requests move one stage a cycle and overlap, so the acknowledge of a write can arrive while the
+  // next read waits. A held read stops the whole pipeline.
+  reg          stage_valid [LATENCY];
+  reg          stage_write [LATENCY];
+  reg          stage_trap  [LATENCY];
+  reg [AW-1:0] stage_addr  [LATENCY];
+  reg [CW-1:0] stage_old   [LATENCY];   // word replaced by a write
+
+  wire hold = stage_valid[LAST] && stage_trap[LAST] && trap_hold;
 
   initial begin
     for (int i = 0; i < WORDS; i++) mem[i] = '0;
-    count    = 0;
+    for (int s = 0; s < LATENCY; s++) begin
+      stage_valid[s] = 1'b0;
+      stage_write[s] = 1'b0;
+      stage_trap[s]  = 1'b0;
+      stage_addr[s]  = '0;
+      stage_old[s]   = '0;
+    end
     mp_ack   = 1'b0;
     mp_rcode = '0;
     trapped  = 1'b0;
   end
 
   always @(posedge clk) begin
-    mp_ack <= 1'b0;
-    if (mp_req && mp_we) begin
-      mem[mp_addr] <= mp_wcode;
-    end else if (mp_req) begin
-      read_addr <= mp_addr;
-      count     <= LATENCY;
-      trapped   <= trap_en && mp_addr == trap_addr;
-    end else if (count > 0) begin
-      if (count == 1 && trapped && trap_hold) begin
-        count <= 1;
-      end else begin
-        count <= count - 1;
-        if (count == 1) begin
-          mp_ack   <= 1'b1;
-          mp_rcode <= mem[read_addr];
-          trapped  <= 1'b0;
-        end
+    mp_ack  <= 1'b0;
+    trapped <= hold;
+
+    if (mp_req && mp_we) mem[mp_addr] <= mp_wcode;
+
+    if (!hold) begin
+      if (stage_valid[LAST]) begin
+        mp_ack   <= 1'b1;
+        mp_rcode <= stage_write[LAST] ? stage_old[LAST] : mem[stage_addr[LAST]];
       end
+
+      for (int s = LAST; s > 0; s--) begin
+        stage_valid[s] <= stage_valid[s - 1];
+        stage_write[s] <= stage_write[s - 1];
+        stage_trap[s]  <= stage_trap[s - 1];
+        stage_addr[s]  <= stage_addr[s - 1];
+        stage_old[s]   <= stage_old[s - 1];
+      end
+      stage_valid[0] <= mp_req && (!mp_we || ack_writes);
+      stage_write[0] <= mp_we;
+      stage_trap[0]  <= trap_en && !mp_we && mp_addr == trap_addr;
+      stage_addr[0]  <= mp_addr;
+      stage_old[0]   <= mem[mp_addr];
     end
   end
 

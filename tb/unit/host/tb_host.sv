@@ -102,14 +102,16 @@ module tb_host;
   );
 
   // STAND-IN TABLES
+  logic [NTAB-1:0] ack_writes = '0;
   logic [NTAB-1:0] trap_en = '0;
   logic [10:0]     trap_addr = '0;
+  logic [10:0]     trap_release = '0;
   logic            trap_hold;
   logic [NTAB-1:0] trapped;
 
-  // Hold a trapped scrub read until the host has a write waiting for the same word.
+  // Hold a trapped scrub read until the host has a write waiting for the release word.
   assign trap_hold = !(maintenance.host_pending && maintenance.host_write &&
-                       trap_en[maintenance.host_table] && maintenance.host_addr == trap_addr);
+                       trap_en[maintenance.host_table] && maintenance.host_addr == trap_release);
 
   for (genvar t = 0; t < NTAB; t++) begin : g_table
     localparam int AW = tab_aw(t);
@@ -117,7 +119,7 @@ module tb_host;
     logic [CW-1:0] rcode;
     table_stub #(.WORDS(tab_depth(t) << tab_banked(t)), .CW(CW), .AW(AW)) stub (
       .clk(core_clk), .mp_req(mp_req[t]), .mp_we, .mp_addr(mp_addr[AW-1:0]), .mp_wcode(mp_wcode[CW-1:0]),
-      .mp_ack(mp_ack[t]), .mp_rcode(rcode),
+      .mp_ack(mp_ack[t]), .mp_rcode(rcode), .ack_writes(ack_writes[t]),
       .trap_en(trap_en[t]), .trap_addr(trap_addr[AW-1:0]), .trap_hold, .trapped(trapped[t])
     );
     assign mp_rcode[t] = TAB_CW_MAX'(rcode);
@@ -239,12 +241,17 @@ module tb_host;
         @(posedge core_clk) core_rst <= 1'b0;
       end else if (kind == "flip") begin
         table_flip(int'(arg0), int'(arg1), int'(arg2));
-      end else if (kind == "trap") begin
+      end else if (kind == "trap" || kind == "trap_until") begin
         trap_en       = '0;
         trap_en[arg0] = 1'b1;
         trap_addr     = arg1[10:0];
+        trap_release  = kind == "trap" ? arg1[10:0] : arg2[10:0];
       end else if (kind == "untrap") begin
         trap_en = '0;
+      end else if (kind == "write_ack") begin
+        ack_writes[arg0] = 1'b1;
+      end else if (kind == "no_write_ack") begin
+        ack_writes = '0;
       end else if (kind == "end") begin
         ended = 1'b1;
         break;
