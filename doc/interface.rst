@@ -216,7 +216,8 @@ relies on and that no test here proves.
      - High for the first ``TONE_LEN_c`` samples of channel c's window.
    * - ``trm_atten[5c+4:5c]``
      - ``ATTEN_c`` of the WINDOW bank of the receive event shown for channel c. It settles at the end
-       of the previous window, and its value outside windows is not specified.
+       of the previous window. Between two windows it shows the earlier window's value and then the
+       later one's, and no other value.
    * - ``link_data[9:0]``, ``link_clk``
      - Output link, below.
 
