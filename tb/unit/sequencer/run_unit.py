@@ -16,7 +16,7 @@ TPS = 12_000
 NAMES = ["PRI_LEN", "TX_LEN", "RANGE_DELAY", "WIN_DELAY", "WIN_LEN", "CHAN_EN", "ATTEN", "TONE_LEN",
          "INT_DELAY"]
 CHANNEL_NAMES = {"WIN_DELAY", "WIN_LEN", "ATTEN", "TONE_LEN", "INT_DELAY"}
-CORE_W, SW = 434, 647
+CORE_W, SW = 474, 687
 TAKEN = 43                                      # taken bit of slot 0 in the core state
 
 
@@ -36,6 +36,7 @@ class Case:
         self.probes = []
         self.dropped_tx = []
         self.dropped_rx = []
+        self.release_delay = 64
 
     def at(self, cycle, text, offset=1000):
         self.stim.append((T0 + cycle * PERIOD + offset, text))
@@ -219,9 +220,9 @@ def case_upset():
     base_setup(case)
     # core state below CORE_W, time counter above it: start_err, sb, sg, ram_phase, ep_time,
     # sw, kn, four counter bits and the lag
-    picks = [(5000, 1, 3), (7001, 1, 80), (9002, 2, 117), (11003, 0, 433), (13004, 1, 475),
-             (15005, 2, 646), (17006, 1, 228), (19007, 0, 435), (21008, 2, 112), (23009, 1, 575),
-             (24010, 0, 329), (25011, 2, 538)]
+    picks = [(5000, 1, 3), (7001, 1, 80), (9002, 2, 117), (11003, 0, 433), (13004, 1, CORE_W + 41),
+             (15005, 2, SW - 1), (17006, 1, 228), (19007, 0, CORE_W + 1), (21008, 2, 112),
+             (23009, 1, CORE_W + 141), (24010, 0, 329), (25011, 2, CORE_W + 104)]
     for cycle, copy, index in picks:
         case.upset(cycle, copy, index)
     # Slot table: one entry of each replica, data and check bits of both code words, hit
@@ -318,12 +319,12 @@ def case_scrub():
 
 
 def short_pri_case(name, pris):
-    # Two short PRIs that pass the slot rule, so a slot is allocated while older pulses still
+    # Short PRIs that pass the slot rule, so a slot is allocated while older pulses still
     # hold slots, with four channels of different delays and lengths.
     case = Case(name, 30000)
     case.reference(3, case.cycles)
     cyc = case.table(10, 1, pris)
-    case.config(cyc, 1, dict(BASE, PRI_LEN=2, RANGE_DELAY=600, WIN_DELAY=[0, 20, 0, 10],
+    case.config(cyc, 1, dict(BASE, PRI_LEN=len(pris), RANGE_DELAY=600, WIN_DELAY=[0, 20, 0, 10],
                              WIN_LEN=[200, 150, 0, 180]))
     case.commit(cyc + 4, 0, 0, ALL_GROUPS)
     case.run(1990, 1)
@@ -356,6 +357,100 @@ def case_retake():
     # pulse k + 1 while the framer still holds pulse k - 7 there. The old line must not be
     # shown again, and the pointer must wait for the new allocation.
     return short_pri_case("retake", [480, 490])
+
+
+def drained(res, bank):
+    # cycle by which every slot that named WINDOW bank `bank` has been released
+    old = [p for p in res.pulses if p["banks"] >> seq.G_WINDOW & 1 == bank]
+    return max(min(cyc for cyc, slot in res.releases if slot == p["slot"] and cyc > p["cycle"])
+               for p in old[-8:])
+
+
+def case_pointer_corner():
+    # The rx pointer of channel c moves to slot k + 1 when window k ends, at T_k/2 + b_c. Pulse
+    # k + 1 is allocated 1021 ticks before its transmit, and slot k + 1 holds pulse k - 7 until
+    # T_(k-7)/2 + u_e + LAT_ALIGN/2 + r, with r the framer's release after the line's last
+    # position (at most 128 samples by the slot rule). With one PRI P the pointer meets pulse
+    # k - 7 when 2P > 2 b_c + 1021 and 7P < u_e - b_c + 2084 + 128, while the slot rule asks
+    # 8P >= u_e + 2816. Both hold only for u_e > 8 b_c + 2016, so channel 0 ends early and
+    # channel 1 sets u_e, each with the largest INT_DELAY (2047):
+    #   a = 32, 332, 70 and b = 56, 632, 130 for channels 0, 1, 3, u_s = 2079, u_e = 2679.
+    # P = 688 passes guard (648), gap (632) and slots (5504 >= 5495), and 7P = 4816 < 4835. In
+    # ticks after T_(k-7), window k of channel 0 ends at 9744, pulse k - 7 leaves at 9782 and
+    # pulse k + 1 is allocated at 9987. Channel 3 ends at 9892, on the free slot, and channel 1
+    # after the allocation. Every commit brings a new ATTEN set, so for seven pulses after it
+    # pulse k - 7 carries another ATTEN than pulses k and k + 1.
+    case = Case("pointer_corner", 48000)
+    case.release_delay = 256
+    case.reference(3, case.cycles)
+    corner = dict(BASE, PRI_LEN=1, TX_LEN=8, RANGE_DELAY=32, WIN_DELAY=[0, 300, 0, 38],
+                  WIN_LEN=[24, 300, 0, 60], TONE_LEN=[8, 20, 0, 10], INT_DELAY=[2047, 2047, 0, 2047],
+                  ATTEN=[3, 7, 0, 21])
+    cyc = case.table(10, 1, [688])
+    case.config(cyc, 1, corner)
+    case.commit(cyc + 4, 0, 0, ALL_GROUPS)
+    case.run(1990, 1)
+    case.start(2000, 6000, 100, 0)
+    case.config(8900, 0, dict(corner, ATTEN=[9, 12, 0, 30]))
+    case.commit(9000, 105, 0, 1 << seq.G_WINDOW)
+
+    # refill each bank once its last pulse has left, and commit two pulses ahead
+    for bank, atten in ((1, [17, 25, 0, 5]), (0, [1, 31, 0, 14])):
+        res = seq.simulate(case.cmds, case.cycles, case.ref_edges, case.pps_edges, tps=TPS,
+                           release_delay=case.release_delay)
+        cyc = drained(res, bank) + 100
+        count = next(p["k"] for p in res.pulses if p["cycle"] > cyc + 1000) + 2
+        case.config(cyc, bank, dict(corner, ATTEN=atten))
+        case.commit(cyc + 100, count, 0, 1 << seq.G_WINDOW)
+    case.expect_accept = [True] * 4
+    case.checks.append(("corner", None))
+    return case
+
+
+def case_overrun_skip():
+    # The framer releases each slot 1080 ticks after the line's last position, later than the
+    # slot rule allows for. Pulse k is due 2 O_8 - 1021 ticks after T_(k-8), and slot k then
+    # holds pulse k - 8 until 2 u_e + LAT_ALIGN + 1080 = 6848 ticks after it (u_e = 800), so k is
+    # skipped when the eight PRIs O_8 from k - 8 are below 3934.5 samples. With the table 470,
+    # 480, 530 they are 3910, 3970 and 3960 from index 0, 1 and 2, so every pulse of index 2
+    # after the first eight is skipped and the next one takes its own slot. The line pointer
+    # rests on the taken slot of pulse k - 8 through the skip, and the rx pointers come to that
+    # slot only after pulse k + 1 is allocated. All commit rules pass (O_8 >= u_e + 2816).
+    case = short_pri_case("overrun_skip", [470, 480, 530])
+    case.release_delay = 1080
+
+    # The framer holds back the line before the second skip until the pulse after the skip is
+    # allocated, so the line pointer, too, comes to the skipped slot after that allocation.
+    alloc = {p["k"]: p["cycle"] for p in expected(case).pulses}
+    case.ready(alloc[110] - 20, 0)
+    case.ready(alloc[112] + 40, 1)
+    case.checks.append(("overrun", 111))
+    return case
+
+
+def corner_visits(res):
+    # (channel, k) where the rx pointer leaves window k for a slot that still holds pulse k - 7,
+    # before pulse k + 1 is allocated, and the old pulse's ATTEN differs from both neighbours
+    first = {}
+    for n, t in enumerate(res.ticks):
+        first.setdefault(t, n)
+    by_k = {p["k"]: p for p in res.pulses}
+    visits = []
+    for p in res.pulses:
+        old, new = by_k.get(p["k"] - 7), by_k.get(p["k"] + 1)
+        if old is None:
+            continue
+        gone = min((n for n, slot in res.releases if slot == old["slot"] and n > old["cycle"]),
+                   default=len(res.ticks))
+        for c, m, length, _, word in p["win"]:
+            end = first.get(2 * (m + length))
+            if end is None or not end < gone or (new is not None and new["cycle"] <= end):
+                continue
+            old_word = [w for ch, _, _, _, w in old["win"] if ch == c]
+            new_word = [w for ch, _, _, _, w in new["win"] if ch == c] if new else []
+            if old_word and old_word[0] != word and old_word != new_word:
+                visits.append((c, p["k"]))
+    return visits
 
 
 def drop_events(case, res):
@@ -459,12 +554,89 @@ def case_reference_loss():
 
 CASES = [case_dither, case_commit_groups, case_transition, case_guard, case_interlock,
          case_time_load, case_reload, case_upset, case_upset_hold, case_scrub, case_drop,
-         case_retake, case_reference_loss, lambda: case_random(1), lambda: case_random(2)]
+         case_retake, case_pointer_corner, case_overrun_skip, case_reference_loss,
+         lambda: case_random(1), lambda: case_random(2)]
 
 
 def expected(case):
-    res = seq.simulate(case.cmds, case.cycles, case.ref_edges, case.pps_edges, tps=TPS)
+    res = seq.simulate(case.cmds, case.cycles, case.ref_edges, case.pps_edges, tps=TPS,
+                       release_delay=case.release_delay)
     return drop_events(case, res)
+
+
+# ATTENUATION WORD
+# trm_atten[c] follows the WINDOW bank of the rx event shown for channel c. During a window it
+# holds that window's ATTEN. After the window ends it settles once onto the next window's ATTEN,
+# so between two windows it shows the old word, then the new one, and nothing else.
+
+def window_spans(res, c, cycles):
+    # Pin cycles of every window of channel c, in pulse order. The pins of cycle n show the
+    # gates formed for sample ((tick of cycle n - 2) + 2) / 2, as in the model.
+    m32 = 0xFFFFFFFF
+    sample = [None, None] + [((res.ticks[n - 2] + 2) >> 1) & m32 for n in range(2, cycles)]
+    spans = []
+    cursor = 2
+    for p in res.pulses:
+        for ch, m, length, _, word in p["win"]:
+            if ch != c or length == 0:
+                continue
+            start = cursor
+            while start < cycles and seq.s32(sample[start] - m) < 0:
+                start += 1
+            if start >= cycles:
+                spans.append((p["k"], word, None, None))
+                continue
+            end = start
+            while end < cycles and (sample[end] - m) & m32 < length:
+                end += 1
+            spans.append((p["k"], word, start, end))
+            cursor = end
+    return spans
+
+
+def atten_errors(res, log, cycles):
+    errors = []
+    changes = sorted(tuple(a) for a in log.get("ATT", []))
+    value, i = [], 0
+    current = None
+    for n in range(cycles):
+        while i < len(changes) and changes[i][0] <= n:
+            current = changes[i][2]
+            i += 1
+        value.append(current)
+    for c in range(4):
+        spans = window_spans(res, c, cycles)
+
+        def word_at(n):
+            return None if value[n] is None else (value[n] >> 5 * c) & 31
+
+        bad = []
+        for j, (k, word, start, end) in enumerate(spans):
+            if start is None:
+                break
+            for n in range(start, end):
+                if word_at(n) != word:
+                    bad.append((n, f"in the window of pulse {k} (ATTEN {word})"))
+            following = spans[j + 1] if j + 1 < len(spans) else (None, None, None, None)
+            k_next, after, stop, _ = following
+            settled = False
+            for n in range(end, cycles if stop is None else stop):
+                got = word_at(n)
+                if got == word and not settled:
+                    continue
+                if got == after:
+                    settled = True
+                    continue
+                bad.append((n, f"between the windows of pulses {k} (ATTEN {word}) and {k_next} "
+                               f"(ATTEN {after})"))
+        if bad:
+            n, where = bad[0]
+            got = word_at(n)
+            older = [k for k, word, _, _ in spans if word == got]
+            errors.append(f"attenuation of channel {c} at cycle {n} (tick {res.ticks[n]}): rtl "
+                          f"{got} {where}, {len(bad)} cycles wrong in all"
+                          + (f" ({got} is the ATTEN of pulses {older[:8]})" if older else ""))
+    return errors
 
 
 def write_stim(case, res, path):
@@ -543,24 +715,7 @@ def compare(case, res, log):
     if end[5] != res.status["bn"]:
         errors.append(f"active banks rtl {end[5]:#x} model {res.status['bn']:#x}")
 
-    # attenuation word at every window opening
-    att = log.get("ATT", [])
-    first_cycle = {}
-    for i, t in enumerate(res.ticks):
-        first_cycle.setdefault(t, i)
-    for p in res.pulses:
-        for c, m, _, _, word in p["win"]:
-            cyc = first_cycle.get(2 * m)
-            if cyc is None:
-                continue
-            value = None
-            for a in att:
-                if a[0] <= cyc:
-                    value = a[2]
-            if value is None or (value >> (5 * c)) & 31 != word:
-                errors.append(f"attenuation of channel {c} at window of pulse {p['k']}: rtl "
-                              f"{None if value is None else (value >> 5 * c) & 31} model {word}")
-                break
+    errors.extend(atten_errors(res, log, cycles))
 
     hits = [h for h in log.get("HOLD_UPSET", [])]
     if len(hits) != len(case.hold_upsets):
@@ -611,6 +766,16 @@ def compare(case, res, log):
         elif kind == "ecc":
             if not (end[4] >> 4) & 1 or (end[4] >> 5) & 1:
                 errors.append(f"ECC status {(end[4] >> 4) & 3:#x}, the case expects corrected reads only")
+        elif kind == "corner":
+            if not corner_visits(res):
+                errors.append("no rx pointer reaches a slot that still holds pulse k - 7 with "
+                              "another ATTEN")
+        elif kind == "overrun":
+            allocated = {p["k"] for p in res.pulses}
+            if arg in allocated or not {arg - 1, arg + 1} <= allocated or not res.status["overrun"]:
+                errors.append(f"the model does not skip pulse {arg} between two allocated ones")
+            if not (end[4] >> 1) & 1:
+                errors.append("overrun status not set")
         elif kind == "flags":
             lost = [f for f in res.line_flags if f[1]]
             unconf = [f for f in res.line_flags if f[2]]
