@@ -4,7 +4,7 @@
 module seq_core
   import seq_pkg::*;
 #(
-  parameter int          SW            = 647,
+  parameter int          SW            = 687,
   parameter logic [31:0] TICKS_PER_PPS = 32'd120_000_000
 ) (
   input  logic                  clk,
@@ -145,6 +145,11 @@ module seq_core
   } result_t;
 
   typedef struct packed {
+    // Events already finished under the tx and rx pointers, by slot, cleared at allocation.
+    // They come first so that the upset indices of the older fields stay where they were.
+    logic [7:0]       tx_finished;
+    logic [31:0]      rx_finished;  // channel c at [8c+7:8c]
+
     logic             ram_phase;    // 0 schedule read slot, 1 check read slot
 
     // schedule
@@ -222,14 +227,18 @@ module seq_core
   logic [7:0]       taken;
   logic [3:0][2:0]  rxp;
   logic [3:0][4:0]  atten;
+  logic [7:0]       tx_finished;
+  logic [31:0]      rx_finished;
 
-  assign sv    = v.sv;
-  assign sg    = v.sg;
-  assign sw    = v.sw;
-  assign sb    = v.sb;
-  assign taken = v.taken;
-  assign rxp   = v.rxp;
-  assign atten = v.atten;
+  assign sv          = v.sv;
+  assign sg          = v.sg;
+  assign sw          = v.sw;
+  assign sb          = v.sb;
+  assign taken       = v.taken;
+  assign rxp         = v.rxp;
+  assign atten       = v.atten;
+  assign tx_finished = v.tx_finished;
+  assign rx_finished = v.rx_finished;
 
   // TIME COUNTER
   logic        time_known, time_confirmed, mark_slip, pps_miss;
@@ -452,6 +461,10 @@ module seq_core
   // Valid and generation bits of the slot under each pointer, registered with the
   // pointer they belong to. They are a tick old, which matters only if the slot under a
   // pointer is released, and the framer releases a slot only after its line.
+  // A slot whose event the pointer has finished counts as free, because a pointer that
+  // moves on after its event can reach a slot that still holds pulse k - 7. A pointer on a
+  // free slot steps on while a later slot still has its event to show, which happens only
+  // after an overrun skip, and otherwise waits for the next allocation.
   typedef struct packed {
     logic       valid;
     logic       gen;
@@ -460,6 +473,18 @@ module seq_core
 
   sel_t           tx_sel, ln_sel;
   sel_t [3:0]     rx_sel;
+  logic           tx_here, tx_pending, ln_pending;
+  logic [3:0]     rx_here, rx_pending;
+
+  always_comb begin
+    tx_here    = sv[v.txp] && !tx_finished[v.txp];
+    tx_pending = |(sv & ~tx_finished);
+    for (int c = 0; c < 4; c++) begin
+      rx_here[c]    = sv[rxp[c]] && !rx_finished[{2'(c), rxp[c]}];
+      rx_pending[c] = |(sv & ~rx_finished[8*c +: 8]);
+    end
+    ln_pending = |(sv & ~taken);
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -467,9 +492,9 @@ module seq_core
       rx_sel <= '0;
       ln_sel <= '0;
     end else begin
-      tx_sel <= {sv[v.txp], sg[v.txp], v.txp};
+      tx_sel <= {tx_here, sg[v.txp], v.txp};
       ln_sel <= {sv[v.lnp] && !taken[v.lnp], sg[v.lnp], v.lnp};
-      for (int c = 0; c < 4; c++) rx_sel[c] <= {sv[rxp[c]], sg[rxp[c]], rxp[c]};
+      for (int c = 0; c < 4; c++) rx_sel[c] <= {rx_here[c], sg[rxp[c]], rxp[c]};
     end
   end
 
@@ -525,6 +550,8 @@ module seq_core
   logic [7:0]       taken_n;
   logic [3:0][2:0]  rxp_n;
   logic [3:0][4:0]  atten_n;
+  logic [7:0]       tx_finished_n;
+  logic [31:0]      rx_finished_n;
 
   assign cc_result = {cc_fail, cc_reason, cc_entry, cc_offset};
 
@@ -537,6 +564,8 @@ module seq_core
     taken_n = taken;
     rxp_n   = rxp;
     atten_n = atten;
+    tx_finished_n = tx_finished;
+    rx_finished_n = rx_finished;
     n.ram_phase = ~v.ram_phase;
     cc_start = 1'b0;
 
@@ -583,6 +612,8 @@ module seq_core
         sw_n[k] = 1'b1;
         sb_n[k] = v.bn;
         taken_n[k] = 1'b0;
+        tx_finished_n[k] = 1'b0;
+        for (int c = 0; c < 4; c++) rx_finished_n[8*c + k] = 1'b0;
       end
 
     // table read for the step
@@ -689,23 +720,28 @@ module seq_core
     end
 
     // event pointers
-    if (!sv[v.txp]) begin
-      if (alloc_now) n.txp = new_slot;
+    if (!tx_here) begin
+      if (tx_pending)     n.txp = v.txp + 3'd1;
+      else if (alloc_now) n.txp = new_slot;
     end else if (tx_done) begin
       n.txp = v.txp + 3'd1;
+      tx_finished_n[v.txp] = 1'b1;
     end
     for (int c = 0; c < 4; c++) begin
-      if (!sv[rxp[c]]) begin
-        if (alloc_now) rxp_n[c] = new_slot;
+      if (!rx_here[c]) begin
+        if (rx_pending[c])  rxp_n[c] = rxp[c] + 3'd1;
+        else if (alloc_now) rxp_n[c] = new_slot;
       end else if (rx_done[c]) begin
         rxp_n[c] = rxp[c] + 3'd1;
+        rx_finished_n[{2'(c), rxp[c]}] = 1'b1;
       end
       if (rx_ok[c]) atten_n[c] = rxd_atten[c];
     end
     // A slot whose line is taken counts as free. The framer holds the slot until the
     // trailer has left, and the pointer can come round to it before then.
     if (!sv[v.lnp] || taken[v.lnp]) begin
-      if (alloc_now) n.lnp = new_slot;
+      if (ln_pending)     n.lnp = v.lnp + 3'd1;
+      else if (alloc_now) n.lnp = new_slot;
     end else if (ln_take) begin
       n.lnp = v.lnp + 3'd1;
       taken_n[v.lnp] = 1'b1;
@@ -725,6 +761,8 @@ module seq_core
     n.taken = taken_n;
     n.rxp   = rxp_n;
     n.atten = atten_n;
+    n.tx_finished = tx_finished_n;
+    n.rx_finished = rx_finished_n;
   end
 
   always_ff @(posedge clk or posedge rst) begin

@@ -102,7 +102,7 @@ module sequencer #(
 
   import seq_pkg::*;
 
-  localparam int SW = 647;
+  localparam int SW = 687;
 
   // COPY OUTPUTS
   // Each copy drives one bundle. Fields are packed in the order of the list below.

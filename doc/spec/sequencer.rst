@@ -32,9 +32,9 @@ wrong event.
    * - State
      - Where
      - Protection
-   * - time counter, schedule, slot valid, bank, generation and line taken bits, event pointers,
-       commit handshake, result of the previous check pass, sticky status
-     - ``seq_core`` and ``time_counter``, 647 bits per copy
+   * - time counter, schedule, slot valid, bank, generation, finished and line taken bits, event
+       pointers, commit handshake, result of the previous check pass, sticky status
+     - ``seq_core`` and ``time_counter``, 687 bits per copy
      - triplicated, voted feedback, repaired on the next edge
    * - slot fields: T_k/2, pulse count low byte, PRI index and PRI value of every slot
      - ``seq_slots``, eight entries of two SECDED words, one LUT RAM replica per read port
@@ -138,9 +138,10 @@ The descriptor reaches a copy one tick after it is loaded, registered together w
 distance of its start from the counter, so the two never come from different descriptors.
 
 A descriptor belongs to an event when its slot number and its generation bit (bit 3 of the
-pulse count, which differs between two pulses that use the same slot in turn) match the pointer
-and the slot is valid. A descriptor left over from the previous pulse of a reused slot is
-therefore never taken for the new one. Each copy registers the valid and generation bits of the
+pulse count, which differs between two pulses that use the same slot in turn) match the pointer,
+the slot is valid and the pointer has not finished the slot's event (see Event pointers). A
+descriptor left over from the previous pulse of a reused slot is therefore never taken for the
+new one. Each copy registers the valid and generation bits of the
 slot under every pointer, together with the pointer, so the test uses bits one tick old. They
 can differ from the present ones only when the slot under a pointer is allocated, when no
 matching descriptor exists yet, or released, which the framer does only after the line has
@@ -257,14 +258,47 @@ slot of a due pulse is still valid, the pulse is skipped and the sticky ``overru
 set. The full pulse count of a line is rebuilt from the next pulse count and the low byte, so
 a line must be taken within 255 pulses of its transmit.
 
-The line pointer moves to the next slot when a line is taken, which can be as early as the
-step after its allocation, and the framer holds the slot until the line's trailer has left.
-When seven PRIs are shorter than u_e + 2816 samples (the slot rule asks this only of eight),
-the next slot can still hold the line of pulse k - 7 when the pointer reaches it. Each slot
-therefore has a taken bit, set by the take of its line and cleared at its allocation. The line
-pointer treats a slot whose line is taken as a free slot. It shows no line there and moves to
-the next slot that is allocated, so every allocation gives one line. On schedules where the
-pointer never meets a taken slot the bit changes nothing.
+Event pointers
+~~~~~~~~~~~~~~
+
+Each copy keeps six event pointers: tx, rx of each channel, and the line. A pointer names the
+slot whose event it shows next. The tx and rx pointers move to the next slot when their event
+ends, and the line pointer when the framer takes the line. The event current for a pointer is
+that of the oldest allocated pulse whose event the pointer has not finished.
+
+The framer holds a slot until the line's trailer has left, so the next slot can still hold
+pulse k - 7 when a pointer moves on from pulse k. Let P be the PRI from pulse k to k + 1, O_7 the
+seven PRIs from pulse k - 7 to k, and r the time the framer takes to release a slot after the
+line's last position has left the sum output (tick 2 U_end + LAT_ALIGN). A pointer meets pulse
+k - 7 in these cases:
+
+* the line pointer, and the rx pointer of a channel that the bank disables, when
+  O_7 < u_e + 2084 + r + 505, because they can move on about 505 samples before T_k/2;
+* the rx pointer of channel c when P > b_c + 511 (window k ends before pulse k + 1 is
+  allocated) and O_7 < u_e - b_c + 2084 + r;
+* the tx pointer when P > TX_LEN + 511 and O_7 < u_e - TX_LEN + 2084 + r.
+
+The slot rule asks only O_8 >= u_e + 2816, so all of these pass the commit check. Each slot
+therefore carries one finished bit per pointer: the taken bit for the line, a tx bit and an rx
+bit for each channel. A bit is set when the pointer finishes the slot's event (the event ends,
+is dropped or the line is taken) and cleared when the slot is allocated. For a pointer, a slot
+is free when it is not valid or its bit is set, and a pointer on a free slot shows nothing:
+
+* while any valid slot still has an unfinished event for the pointer, it steps to the next
+  slot in the following tick;
+* otherwise it waits and moves to the slot of the next allocation.
+
+Every allocation therefore gives one transmit, one window per channel and one line, in pulse
+order. A pointer on a free slot finds an unfinished slot only after an overrun skip: when pulse
+k + 1 is skipped and pulse k + 2 is allocated before the pointer leaves pulse k, it steps over
+the slot of k + 1 to k + 2. Without a skip the bits change the ports only where a pointer meets
+the slot of pulse k - 7.
+
+Without the bits a tx or rx pointer showed pulse k - 7 again and went round every held slot.
+Those events had ended, so no gate or valid flag rose, but ``trm_atten[c]`` took the old
+pulses' ATTEN between windows. After a backward step of the counter a finished event shown again
+could open its gate a second time and hold up the events behind it, and after an overrun skip
+a pointer waiting on a released slot passed over the pulse after the skip.
 
 ``bank_used0[g]`` and ``bank_used1[g]`` are set while a valid slot names bank 0 or bank 1 of
 group g. The register file refuses host writes to a bank in use.
@@ -326,9 +360,9 @@ that covers the 31-tick decimator span.
 Values marked (1) belong to the pulse after pulse 0, TX_LEN_j to pulse j. The lead rule adds 8
 samples to the 256 of the event interface (descriptors shown 256 samples ahead), because a descriptor appears up to 4 samples after the end
 of the previous event of its channel (see Events and lines), and keeps 4 more as margin. The
-slot rule counts 512 samples of allocation lead, LAT_ALIGN / 2 = 2176 samples to the sum output
-and 128 samples for the trailer and the framer backlog. The 128 samples are an assumption about
-the framer.
+slot rule's 2816 samples cover 512 samples of allocation lead, LAT_ALIGN / 2 = 2084 samples to the
+sum output and 128 samples for the trailer and the framer backlog, and keep 92 samples more. The
+128 samples are an assumption about the framer. The model uses the same 2816 samples.
 
 The new configuration is checked for every start position of its table (offset 0). While the
 schedule runs, every position of the change is checked as well: pulse 0 is one of the last
@@ -405,8 +439,9 @@ delay: ``trm_tx_gate`` is high on all four lines for ticks [T_k, T_k + 2 TX_LEN)
 ``trm_rx_gate[c]`` for the ticks of the window of channel c except during a transmit gate, and
 ``trm_cal_en[c]`` for the first ``TONE_LEN_c`` samples of the window. ``trm_atten[5c+4:5c]``
 follows the window bank of the rx event shown for channel c, so it settles at the end of the
-previous window. A receive window that meets a transmit gate sets the sticky ``interlock``
-status.
+previous window. For a channel that the bank disables it takes each pulse's ATTEN about 12
+ticks after the allocation. A receive window that meets a transmit gate sets the sticky
+``interlock`` status.
 
 PRI table
 ---------
@@ -493,6 +528,14 @@ with ``TICKS_PER_PPS`` = 12,000 so a run covers several seconds of 1PPS.
    * - retake
      - PRIs of 480 and 490 samples, so the line pointer reaches each slot while the framer still
        holds the line of pulse k - 7, with every line shown once
+   * - pointer_corner
+     - one PRI of 688 samples and INT_DELAY 2047, so the rx pointer of channel 0 reaches the
+       slot of pulse k - 7 between windows, with a new ATTEN set at each commit; the
+       attenuation word must show only the ATTEN of the window before and the one after
+   * - overrun_skip
+     - a framer that releases slots late, so pulses are skipped and the pointers reach the slot
+       of a skipped pulse after the next pulse is allocated; every allocated pulse gives one
+       transmit, window and line
    * - reference_loss
      - outage over two 1PPS with drift, correction on return, flagged lines
    * - random1, random2

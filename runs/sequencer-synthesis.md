@@ -496,3 +496,102 @@ line replica into a time RAM and a rest RAM. `make ooc-sequencer` on snapshots b
 The worst paths after the change are the hold's compare into the line copies' load enable and the
 slot decode into the single and double error flags; none runs through the new logic. The mean over
 four seeds did not move, and 120 MHz is still missed on one seed.
+
+## Event pointers and finished slots
+
+The tx and rx pointers moved to the next slot when their event ended and took any valid slot
+there as current. Because the framer holds a slot until the line's trailer has left, that slot
+could still hold pulse k - 7. The pointer showed it again, found its event already over, and went
+round every held slot, one about every nine ticks, until it came to a released one. No gate or
+valid flag rose, but `trm_atten[c]` showed the older pulses' ATTEN between windows. We worked the
+corner through the RTL and reproduced it in the unit testbench (framer release 64 ticks after the
+line's last position):
+
+| Parameter | Value |
+|---|---|
+| PRI table | 500, 500, 500, 500, 500, 500, 500, 1600 samples, start at tick 6000 as pulse 100 |
+| TX_LEN, RANGE_DELAY | 20, 40 |
+| channel 0 | WIN_DELAY 0, WIN_LEN 100, INT_DELAY 2047 (b_0 = 140, u_e = 2187), the only channel enabled |
+| ATTEN | 3, 5, 7, 9 in bank 1; a WINDOW commit at pulse 112 brings 17, 19, 21, 23 |
+
+Window 115 of channel 0 ends at tick 23480. Slot 4 still holds pulse 108 until tick 24806, and
+pulse 116 is allocated at tick 25379. The committed RTL shows ATTEN 3 on channel 0 from tick 23492
+and then alternates between 3 and 17 every 36 ticks until the release. The disabled channels
+alternate after every allocation from tick 19200 on. The run has 187 attenuation changes, against
+3 with the fix. Two more effects came out of the side-by-side runs below:
+
+- After a backward step of the counter, a finished event shown again lies in the future. The
+  committed pointer opened its gate a second time and held up the events behind it (one run
+  waited on a transmit 180,000 samples ahead).
+- After an overrun skip, a pointer that reaches the skipped pulse's released slot only after the
+  next pulse is allocated waits there and passes over that pulse at the following allocation.
+
+Each copy now keeps a finished bit per slot for the tx pointer and for each rx pointer (40 bits,
+voted like the rest of its state). A bit is set when the pointer finishes the slot's event and
+cleared at allocation. A pointer on a slot that is invalid or finished steps on one slot per tick
+while some valid slot still has an unfinished event for it, and otherwise waits for the next
+allocation as before. The line pointer steps over taken slots in the same way. The new fields sit
+at the top of the copy state, so the upset indices of the older fields keep their places, and the
+state grows from 647 to 687 bits.
+
+`make ooc-sequencer` (seeds 1 and 2) on the committed RTL of 541fdb1 and on the new RTL:
+
+| | before (541fdb1) | after |
+|---|---|---|
+| LUT4 / CCU2C / FF / DPR16X4 | 12,875 / 2,781 / 12,088 / 70 | 13,549 / 2,781 / 12,208 / 70 |
+| each copy LUT4 / FF | 2,734 / 1,569 | 2,963 / 1,609 |
+| nextpnr TRELLIS_COMB | 19,795 | 20,469 |
+| Fmax seed 1 / seed 2 | 118.91 / 124.05 MHz | 125.38 / 117.12 MHz |
+
+```
+before, seed 1  Max frequency for clock 'clk': 118.91 MHz (FAIL at 160.00 MHz)  2.47 ns logic, 5.94 ns routing
+before, seed 2  Max frequency for clock 'clk': 124.05 MHz (FAIL at 160.00 MHz)  1.48 ns logic, 6.59 ns routing
+after, seed 1   Max frequency for clock 'clk': 125.38 MHz (FAIL at 160.00 MHz)  2.53 ns logic, 5.45 ns routing
+after, seed 2   Max frequency for clock 'clk': 117.12 MHz (FAIL at 160.00 MHz)  2.36 ns logic, 6.18 ns routing
+```
+
+The worst path on seed 2 runs from the state of `u_copy_a` through the counter vote into the time
+counter's carry chain, and on seed 1 from the counter vote of `u_copy_b` into an event distance.
+Neither passes through the pointer logic. The mean of the two seeds moved from 121.5 to
+121.3 MHz, which is placement variation, and 120 MHz is still missed on one seed. The sequencer
+grows by 674 LUT4 (5%).
+
+### Checks
+
+- `make unit-sequencer`: 17 of 17 cases pass, including `pointer_corner` and `overrun_skip`, which
+  the committed RTL fails (attenuation of channel 0 at cycle 15756, and the rx descriptors and
+  line of the pulse after the skip). The `upset` case now hits one rx finished bit (its index
+  435), which is repaired on the next edge.
+- `make lint-sequencer` is clean and `iverilog -g2012` accepts the RTL.
+- A side-by-side testbench ran the committed RTL (modules renamed) against the new one, 400,000
+  ticks a seed, seeds 1 to 8 and seeds 21 and 22 with a reset at ticks 171,000 and 172,000. It
+  compares every output every tick while both copies hold the same pointers, attenuation words
+  and presentations. Where they part, the committed copy must be presenting or standing on a slot
+  whose event it has finished (a corner), or waiting on a free slot while a later slot has its
+  event to show (a hole, after which both copies are reset and compared again 16 ticks later).
+  After a corner the descriptor fields, valid flags and attenuation may differ, and a gate only
+  while the committed copy presents a finished slot. A monitor also counts every presentation of
+  a finished slot by the new copy, which must be none.
+
+| Stimulus | strict ticks | corners | holes | other partings | ticks showing a finished slot, committed / new |
+|---|---|---|---|---|---|
+| random (as in earlier comparisons) | 3,750,582 | 35 | 46 | 0 | 30,800 / 0 |
+| framer releasing after the line's end | 2,467,673 | 53 | 16 | 0 | 2,426,431 / 0 |
+| framer keeping slots until needed, legal host writes | 3,794,541 | 46 | 17 | 0 | 109,611 / 0 |
+
+- The comparison failed as it should on three planted differences: `trm_cal_en` one sample long
+  (strict mismatch at tick 5126), the finished bit ignored on channel 1 (15,691 ticks showing a
+  finished slot) and the committed RTL in place of the new one (40,784 tx and 112,942 rx ticks).
+- `make tmr-sequencer` passes on the normal netlist (copies 2,963, 2,957 and 2,957 LUT4 with
+  1,609 FF each) and fails as intended on the merged one.
+
+### Not checked
+
+- After a corner in the side-by-side runs, a gate that only the new copy opens is accepted while
+  the committed copy presents a finished slot on that channel (37,703 ticks in the framer runs and
+  256 in the third set). The one we traced lay behind a committed pointer held up by a finished
+  transmit. The new copy's gates are checked against the model only in the unit cases.
+- The random host writes of the first two stimulus sets change banks in use, which the register
+  file refuses. Holes come from the random stimulus's early releases and overruns, so each seed
+  was compared in pieces between resets.
+- Whole-slice synthesis, placement and the top-level cases with these files.
