@@ -209,21 +209,35 @@ module bf_chan #(
   // LAT_ALIGN, and an FCO-flagged sample n of a window to the tick where its composite position
   // 2 (n / 2 + INT_DELAY) + LAT_ALIGN + 12 arrives. Each keeps the next change in a two-entry queue,
   // because losses and FCO errors are far apart.
+  // The tick arrives late from the sequencer, so every entry holds the tick before it falls due and
+  // the compare is registered. This assumes the counter counts by one, which holds except on the
+  // tick that a 1PPS step, holdover repair or host load moves it to.
   localparam int SUM_LATENCY = 12;
+
+  if (LAT_ALIGN + SUM_LATENCY - LAT_CAPTURE < 3) begin : g_lead_check
+    $error("bf_chan: a fault level needs two ticks of lead");
+  end
 
   logic        lost_q, fco_q;
   logic [1:0]  pend_valid;
   logic [1:0]  pend_lost;
   logic [1:0][31:0] pend_at;
+  logic        pend_due;            // head entry due this tick
+  logic        lost_hit;
   logic [31:0] fco_at;
   logic        fco_pending;
+  logic        fco_take;
+  logic        fco_due, fco_over;   // fco_at + 1, fco_at + 3 reached this tick
   logic [31:0] sample_now;
   logic [31:0] fco_target;
   logic [10:0] delay_now;
 
   assign sample_now = tick[31:0] - 32'(LAT_CAPTURE);
   assign delay_now  = prm_int_delay[rx_banks[G_ALIGN]];
-  assign fco_target = (sample_now & ~32'd1) + {20'd0, delay_now, 1'b0} + 32'(LAT_ALIGN + SUM_LATENCY);
+  assign fco_target = (sample_now & ~32'd1) + {20'd0, delay_now, 1'b0} + 32'(LAT_ALIGN + SUM_LATENCY - 1);
+
+  assign lost_hit = pend_valid[0] && pend_due;
+  assign fco_take = x_fco && !fco_q && !fco_pending;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -232,8 +246,11 @@ module bf_chan #(
       pend_valid  <= '0;
       pend_lost   <= '0;
       pend_at     <= '0;
+      pend_due    <= 1'b0;
       fco_pending <= 1'b0;
       fco_at      <= '0;
+      fco_due     <= 1'b0;
+      fco_over    <= 1'b0;
       lost_late   <= 1'b0;
       fco_late    <= 1'b0;
     end else begin
@@ -241,7 +258,7 @@ module bf_chan #(
       fco_q  <= x_fco;
 
       // loss level
-      if (pend_valid[0] && tick[31:0] == pend_at[0]) begin
+      if (lost_hit) begin
         lost_late     <= pend_lost[0];
         pend_valid    <= {1'b0, pend_valid[1]};
         pend_lost     <= {1'b0, pend_lost[1]};
@@ -249,25 +266,35 @@ module bf_chan #(
         if (lost != lost_q) begin
           pend_valid[pend_valid[1] ? 1 : 0] <= 1'b1;
           pend_lost[pend_valid[1] ? 1 : 0]  <= lost;
-          pend_at[pend_valid[1] ? 1 : 0]    <= tick[31:0] + 32'(LAT_ALIGN);
+          pend_at[pend_valid[1] ? 1 : 0]    <= tick[31:0] + 32'(LAT_ALIGN - 1);
         end
       end else if (lost != lost_q && !pend_valid[1]) begin
         pend_valid[pend_valid[0] ? 1 : 0] <= 1'b1;
         pend_lost[pend_valid[0] ? 1 : 0]  <= lost;
-        pend_at[pend_valid[0] ? 1 : 0]    <= tick[31:0] + 32'(LAT_ALIGN);
+        pend_at[pend_valid[0] ? 1 : 0]    <= tick[31:0] + 32'(LAT_ALIGN - 1);
       end
 
+      // After a shift the second entry is next, which may be due on the following tick. A new
+      // entry is at least LAT_ALIGN - 1 ticks away, so it needs no compare here.
+      pend_due <= lost_hit ? pend_valid[1] && tick[31:0] == pend_at[1]
+                           : pend_valid[0] && tick[31:0] == pend_at[0];
+
       // FCO pulse
-      if (x_fco && !fco_q && !fco_pending) begin
+      if (fco_take) begin
         fco_pending <= 1'b1;
         fco_at      <= fco_target;
       end
-      if (fco_pending && tick[31:0] == fco_at) begin
+      if (fco_pending && fco_due) begin
         fco_late    <= 1'b1;
         fco_pending <= 1'b0;
-      end else if (fco_late && tick[31:0] == fco_at + 32'd2) begin
+      end else if (fco_late && fco_over) begin
         fco_late <= 1'b0;
       end
+
+      // A take can come in the tick after fco_late rose, so neither compare may use the old fco_at
+      // then. The new value is thousands of ticks away.
+      fco_due  <= !fco_take && tick[31:0] == fco_at;
+      fco_over <= !fco_take && tick[31:0] == fco_at + 32'd2;
     end
 
 endmodule

@@ -266,11 +266,22 @@ module bf_top
 
   logic [LNW-1:0] ln_entry [8];
   logic [3:0]     ln_wp, ln_sp, ln_fp;
+  logic [3:0]     ln_wp_next, ln_fp_next;
+  logic           ln_room, ln_room_next;
   logic           ln_push, sum_take, frm_take;
   logic           sum_ready, frm_ready;
   logic [LNW-1:0] sum_entry, frm_entry;
 
-  assign sq_ready = !core_rst && (ln_wp - ln_fp) < 4'd8;
+  // The room test is made on the next pointer values and registered, so that the pointer voters
+  // and the framer's take do not reach the sequencer and the write enable in the same tick. It
+  // therefore equals the test on the present pointers, and it reads high in the tick after a reset.
+  assign ln_wp_next   = ln_wp + 4'(ln_push);
+  assign ln_fp_next   = ln_fp + 4'(frm_take);
+  assign ln_room_next = (ln_wp_next - ln_fp_next) < 4'd8;
+
+  tmr_reg #(.W(1), .INIT(1'b1)) u_ln_room (.clk (core_clk), .rst (core_rst), .en (1'b1), .d (ln_room_next), .q (ln_room));
+
+  assign sq_ready = !core_rst && ln_room;
   assign ln_push  = sq_valid && sq_ready;
 
   tmr_reg #(.W(4)) u_ln_wp (.clk (core_clk), .rst (core_rst), .en (ln_push),  .d (ln_wp + 4'd1), .q (ln_wp));

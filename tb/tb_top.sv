@@ -731,6 +731,8 @@ module tb_top;
       return u_top.u_ln_sp.copy_a == u_top.u_ln_sp.copy_b && u_top.u_ln_sp.copy_b == u_top.u_ln_sp.copy_c;
     if (path == "u_ln_fp")
       return u_top.u_ln_fp.copy_a == u_top.u_ln_fp.copy_b && u_top.u_ln_fp.copy_b == u_top.u_ln_fp.copy_c;
+    if (path == "u_ln_room")
+      return u_top.u_ln_room.copy_a == u_top.u_ln_room.copy_b && u_top.u_ln_room.copy_b == u_top.u_ln_room.copy_c;
     if (path == "u_sum.state_reg")
       return u_top.u_sum.state_reg.copy_a == u_top.u_sum.state_reg.copy_b &&
              u_top.u_sum.state_reg.copy_b == u_top.u_sum.state_reg.copy_c;
@@ -748,6 +750,7 @@ module tb_top;
     if (path == "u_ln_wp")           return $bits(u_top.u_ln_wp.copy_a);
     if (path == "u_ln_sp")           return $bits(u_top.u_ln_sp.copy_a);
     if (path == "u_ln_fp")           return $bits(u_top.u_ln_fp.copy_a);
+    if (path == "u_ln_room")         return $bits(u_top.u_ln_room.copy_a);
     if (path == "u_sum.state_reg")   return $bits(u_top.u_sum.state_reg.copy_a);
     if (path == "u_sum.line_reg")    return $bits(u_top.u_sum.line_reg.copy_a);
     return 0;
@@ -791,6 +794,7 @@ module tb_top;
     else if (path == "u_ln_wp")           u_top.u_ln_wp.upset(copy, index);
     else if (path == "u_ln_sp")           u_top.u_ln_sp.upset(copy, index);
     else if (path == "u_ln_fp")           u_top.u_ln_fp.upset(copy, index);
+    else if (path == "u_ln_room")         u_top.u_ln_room.upset(copy, index);
     else if (path == "u_sum.state_reg")   u_top.u_sum.state_reg.upset(copy, index);
     else if (path == "u_sum.line_reg")    u_top.u_sum.line_reg.upset(copy, index);
     else begin

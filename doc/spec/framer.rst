@@ -96,6 +96,21 @@ the pending fall, and a fall replaces both pending changes. A framer reset clear
 levels. A level that is still high is queued again and reads low for the 4,180 cycles after the
 reset. The core reset also clears the sequencer and drops every line in flight, so no line shows it.
 
+Each channel moves its own levels in its wrapper (``rtl/bf_chan.sv``). The wrapper keeps the next
+two changes of ``lost`` and the next FCO-flagged sample, each with the tick at which it is due. A
+change of ``lost`` that comes while two are waiting is dropped, unless the older one falls due in the
+same tick. An FCO flag that rises while another is waiting is dropped. A flag that rises in the first
+of the two ticks in which the previous one holds ``chan_fco`` high keeps it high until the two ticks
+of the new one have passed.
+
+The time counter arrives late in the cycle at every channel, so the wrapper stores the tick before
+each change is due, compares with the counter one tick ahead and registers the result. Every change
+is stored at least 4,162 ticks ahead, so a new entry never needs the compare in the tick it is
+written. This keeps the levels exact while the counter counts by one. On the tick into which a 1PPS
+correction, holdover repair or host load steps the counter, a change is applied if it was due on the
+tick that would have followed without the step. A change whose tick is stepped over waits until the
+counter comes back to it, 2^32 ticks later.
+
 Every other ``fl_set`` bit is OR-ed into the slot named by its channel's ``fl_slot`` at any time until
 the slot's last trailer word is read. The bits are those the calibration drives, plus two for the
 aligner's per-sample flags:
@@ -155,6 +170,14 @@ fault levels                        in      see above
 The descriptor uses a ready/valid handshake, because the framer takes it only when the previous
 trailer has gone. The slot of the line-end record from the sum is checked against the descriptor in
 simulation only.
+
+In the top level the sequencer's descriptor stream goes into an eight-entry queue, which the sum and
+the framer read in order with their own pointers. The three pointers are triplicated. The sequencer
+sees ``ln_ready`` high while fewer than eight descriptors wait for the framer and the core is out of
+reset. We register that test, in three voted copies, from the pointer values of the next tick, so
+that the pointer voters and the framer's ``ln_ready`` do not reach the sequencer in the same cycle.
+The flag is high in the first tick after a reset. Every waiting descriptor holds a slot of its own,
+so with eight slots the queue is full only when the sequencer has no line to offer.
 
 A reset clears the buffer, the sequencer and every slot's flags and counts, and the framer sends idle
 words. ``ln_ready`` stays low during reset and for one cycle after it, and inputs during reset are
