@@ -39,7 +39,7 @@ module scrubber
   localparam int CIW   = NCLASS > 1 ? $clog2(NCLASS) : 1;
   localparam int COUNT = TIMEOUT > QUIET ? TIMEOUT : QUIET;
 
-  typedef enum logic [2:0] {M_IDLE, M_READ, M_WAIT, M_DECODE, M_CHECK, M_ENCODE, M_WRITE, M_QUIET} state_t;
+  typedef enum logic [2:0] {M_IDLE, M_WAIT, M_DECODE, M_CHECK, M_ENCODE, M_WRITE, M_QUIET} state_t;
   state_t state;
 
   // HOST REQUEST HOLD
@@ -57,7 +57,7 @@ module scrubber
   logic [5:0]            scrub_table;
   logic [TAB_AW_MAX-1:0] scrub_word;
   logic [$clog2(COUNT + 1)-1:0] wait_count;
-  logic                  timed_out;   // wait_count has reached TIMEOUT
+  logic                  timed_out;   // a port answer is now later than TIMEOUT
 
   // CODECS
   // Reads are decoded by one decoder of the widest class. The port's code word is moved into that
@@ -152,13 +152,17 @@ module scrubber
 
   // PORT SELECT
   // The table of the current operation is held one-hot, so the request, acknowledge and read code
-  // need no index decode in their own cycle.
+  // need no index decode in their own cycle. The acknowledges come from ports all over the die, so the
+  // selected one is registered (ack) together with the code word before the state machine sees it.
   logic [NTAB-1:0] port;
   logic [5:0]      next_table;
+  logic [NTAB-1:0] next_port;
   logic            ack;
 
   assign next_table = host_pending ? host_table : scrub_table;
-  assign ack        = |(mp_ack & port);
+
+  always_comb
+    for (int t = 0; t < NTAB; t++) next_port[t] = next_table == 6'(t);
 
   function automatic logic [TAB_CW_MAX-1:0] widen(int t, logic [TAB_CW_MAX-1:0] code);
     widen = '0;
@@ -264,6 +268,7 @@ module scrubber
       wait_count   <= '0;
       timed_out    <= 1'b0;
       port         <= '0;
+      ack          <= 1'b0;
       rcode        <= '0;
       enc_data     <= '0;
       syndrome     <= '0;
@@ -287,6 +292,11 @@ module scrubber
       sc_double <= 1'b0;
       sc_pass   <= 1'b0;
 
+      // The code word is taken in every waiting cycle up to the acknowledge, so the acknowledge does not
+      // drive its enables in its own cycle. The last one taken is that of the acknowledge cycle.
+      ack <= state == M_WAIT && |(mp_ack & port);
+      if (state == M_WAIT && !ack) rcode <= rcode_d;
+
       if (tq_valid) begin
         host_pending <= 1'b1;
         host_write   <= tq_write;
@@ -297,8 +307,11 @@ module scrubber
 
       case (state)
         // The host goes first between words. A scrub word holds the port from its read to its write-back.
+        // A read is requested from here, so the registered acknowledge costs no cycle.
         M_IDLE: begin
-          for (int t = 0; t < NTAB; t++) port[t] <= next_table == 6'(t);
+          port       <= next_port;
+          wait_count <= '0;
+          timed_out  <= 1'b0;
           if (host_pending) begin
             host_pending <= 1'b0;
             by_host      <= 1'b1;
@@ -306,30 +319,29 @@ module scrubber
             word         <= host_addr;
             cls          <= CIW'(tab_class(int'(host_table)));
             enc_data     <= host_wdata[TAB_DW_MAX-1:0] & host_mask;
-            if (host_write) state <= M_ENCODE;
-            else            state <= M_READ;
+            if (host_write) begin
+              state <= M_ENCODE;
+            end else begin
+              mp_req  <= next_port;
+              mp_we   <= 1'b0;
+              mp_addr <= host_addr;
+              state   <= M_WAIT;
+            end
           end else if (scrub_en) begin
             by_host  <= 1'b0;
             table_id <= scrub_table;
             word     <= scrub_word;
             cls      <= CIW'(tab_class(int'(scrub_table)));
-            state    <= M_READ;
+            mp_req   <= next_port;
+            mp_we    <= 1'b0;
+            mp_addr  <= scrub_word;
+            state    <= M_WAIT;
           end
         end
-        M_READ: begin
-          mp_req     <= port;
-          mp_we      <= 1'b0;
-          mp_addr    <= word;
-          wait_count <= '0;
-          timed_out  <= TIMEOUT == 0;
-          state      <= M_WAIT;
-        end
+        // A port may answer TIMEOUT cycles after it sees the request, and ack follows one cycle later.
         M_WAIT: begin
           wait_count <= wait_count + 1'b1;
-          timed_out  <= wait_count == $bits(wait_count)'(TIMEOUT - 1);
-          // The code word is taken in every waiting cycle, so the acknowledge does not drive its enables.
-          // The last one taken is that of the acknowledge cycle.
-          rcode <= rcode_d;
+          timed_out  <= wait_count == $bits(wait_count)'(TIMEOUT);
           if (ack) begin
             state <= M_DECODE;
           end else if (timed_out) begin

@@ -132,6 +132,10 @@ enables of about 2,000 triplicated bits does not fit in a ``core_clk`` cycle:
 - execute: the registers load, the kinds of read data are merged and the answer is registered;
 - table: a table access waits for the maintenance bus.
 
+The crossing holds the request (write flag, address, data) from ``hq_valid`` until the answer, and the
+stages read it in several cycles without a copy of their own. The unit testbench fails if it changes in
+between.
+
 Every word has two enable flip-flops, one from the decide state and one from the access rules, and the
 word loads only when both are set. An enable therefore drives at most 96 loads next to its word, and a
 single upset in the request pipeline never writes a register.
@@ -172,8 +176,8 @@ protected, because an upset there changes a count or one answer and never the sc
      - 112
      -
    * - ``scrubber``
-     - 991
-     - 385
+     - 1,007
+     - 386
      - 15
    * - ``host_spi``
      - 362
@@ -206,18 +210,21 @@ are listed in ``doc/regmap.rst``.
 
 A port must raise ``mp_ack`` for reads only. The port protocol has no write acknowledge, so a write is
 complete once its request has left the bus. The bus takes an acknowledge as read data only while its own
-read waits, and only from the port of the current operation.
+read waits, and only from the port of the current operation. The acknowledges come from ports on both
+sides of the die, so the selected one is registered, together with the read code word, before the state
+machine uses it. The read request leaves in the idle cycle, which makes up for that register.
 
 A port that wrongly acknowledged a write would hand over the word it replaced (a ``ram_tdp`` port returns
 the old word when it writes). If that answer arrived while the next read waited, the scrubber would take
 it as the next word and copy the replaced word there with a valid code. The bus therefore makes no request
-for ``QUIET`` cycles after every write (31 by default). The next request reaches a port QUIET + 2 cycles
+for ``QUIET`` cycles after every write (31 by default). The next request reaches a port QUIET + 1 cycles
 after the write, so a write acknowledge with any latency the bus accepts for a read (``TIMEOUT``, 31
-cycles) arrives before it and is ignored. QUIET + 1 must not be less than TIMEOUT.
+cycles) arrives before it and is ignored. QUIET must not be less than TIMEOUT.
 
 One operation is on the bus at a time:
 
-- a host read: read, register the code word, decode (registers before and after), answer;
+- a host read: read, register the acknowledge and the code word, decode (registers before and after),
+  answer;
 - a host write: encode (registers before and after), write and answer, quiet time;
 - a scrub word: read, register, decode, and only on a single error encode the corrected data, write it
   back and keep the quiet time. A double error is counted and its host address and bank recorded in
@@ -231,13 +238,15 @@ Between operations a waiting host request goes first. A scrub word holds the bus
 write-back and quiet time, so a host access to that word waits and lands after the write-back. A host
 write that waits goes ahead of the next scrub word, and when that word is the one written, the scrub read
 finds the host's word. An upset in the replaced word is then neither corrected nor counted. A port that
-does not answer within 31 cycles ends the operation: a host access is refused and the scrubber moves on.
+does not answer within 31 cycles of seeing the request ends the operation: a host access is refused and
+the scrubber moves on. An answer in the 32nd cycle is ignored.
 
 Scrub period
 ~~~~~~~~~~~~
 
 The scrubber walks table 0 to 24, every word of both banks, in one loop. A clean word takes 5 + L cycles,
-where L is the number of cycles from ``mp_req`` to ``mp_ack`` of its port, and a corrected word
+where L is the number of cycles from ``mp_req`` to ``mp_ack`` of its port: the idle cycle with the
+request, L + 2 waiting cycles up to the registered acknowledge, decode and check. A corrected word takes
 2 + QUIET (33) more. With L = 3 (register, RAM, register) a word takes 8 cycles, and every word is
 visited once in a walk of
 
@@ -323,9 +332,10 @@ writes to a bank in use, a commit with writes during its pending state, a second
 commit, active-bank reads, single and double errors found by the scrubber, host stalls of 2 ms, a host
 write held against the scrub read-modify-write of the same word, a core reset in mid-frame with an access
 in the first cycles after it, a ``ctrl_clk`` reset in mid-frame followed by a frame in the first cycle
-after it, and a ``ctrl_clk`` reset with a write in flight.
+after it, and a ``ctrl_clk`` reset with a write in flight. Throughout both cases the testbench checks that
+the request from the crossing does not change between ``hq_valid`` and the answer.
 
-A second case of 19 frames (``gen_case.py --case scrub``) covers writes on the PRI port, each part after a
+A second case of 22 frames (``gen_case.py --case scrub``) covers writes on the PRI port, each part after a
 core reset that puts the walk at word 0:
 
 - a scrub write-back, then the scrub read of the next word;
@@ -335,14 +345,17 @@ core reset that puts the walk at word 0:
 The stand-in ports keep their requests in a pipeline, so a late acknowledge can overlap the next read. Each
 host write part runs on a port that keeps the rule and again on one that acknowledges writes with the
 replaced word, and the write-back part runs on the latter. Every replaced word carries an upset. Without
-the quiet time the scrubber fails 6 of the 19 frames, all on the acknowledging port: the next word reads
+the quiet time the scrubber fails 6 of the first 19 frames, all on the acknowledging port: the next word reads
 the repaired word's data, the host's word is overwritten by the one it replaced, the other word reads the
 replaced word's data, and ``ECC_SINGLE`` counts one correction too many after each.
 
+The same case ends with the port time-out. The testbench runs with ``TIMEOUT`` at 4,095, and the TONE_NCO 3
+stand-in delays its answers so that a host read is answered exactly 4,095 cycles after the port sees it
+(served) and then 4,096 cycles after (refused, status 0xA5).
+
 ``make unit-host-icarus`` runs both cases in Icarus. ``make ooc-host`` synthesizes the block and times
 ``ctrl_clk`` at 66.5 MHz and ``core_clk`` at 160 MHz out of context. On seeds 1 and 2 ``core_clk``
-reaches 152.8 and 153.7 MHz and ``ctrl_clk`` 147.2 and 167.6 MHz, above the clocks but short of the
-160 MHz target for ``core_clk``. The worst path on seed 1 (6.5 ns, 4.9 ns of it routing) runs in the
-scrubber from the port acknowledge through the next-state logic to register enables, and on seed 2
-from the commit state of the register file to its refusal decision. The scrubber's port time-out is not
-exercised by the test.
+reaches 155.9 and 158.2 MHz and ``ctrl_clk`` 157.1 and 133.8 MHz, above the clocks but short of the
+160 MHz target for ``core_clk``. The worst path on seed 1 (6.4 ns, 4.6 ns of it routing) runs through the
+scrubber's SECDED encoder and class multiplexer into the write code, and on seed 2 (6.3 ns) from the
+commit state of the register file to its table decision.

@@ -8,13 +8,17 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
 
 from bfmodel import regmap, secded  # noqa: E402
-from bfmodel.host import (OP_NOP, OP_READ, OP_WRITE, HostPort, RegisterFile, pack)  # noqa: E402
+from bfmodel.host import (OP_NOP, OP_READ, OP_WRITE, ST_CRC_GOOD, ST_REFUSED, TAG, HostPort,  # noqa: E402
+                          RegisterFile, pack)
 
 FRAME_TICKS = 1440          # 12 us from frame start to frame start
 FRAME_LENGTH = 870          # ticks from frame start to chip select high
 ALL = (1 << 72) - 1
 STATUS_ONLY = ((1 << 8) - 1) << 64
 FIRST_TICK = 2400
+PORT_TIMEOUT = 4095         # TIMEOUT of the scrubber in tb_host
+STUB_LATENCY = 3            # cycles from mp_req to mp_ack of a stand-in table
+SLOW_FRAME_TICKS = 6000     # room for an answer after PORT_TIMEOUT cycles
 
 
 def pattern(table_id, port_addr, width):
@@ -285,7 +289,8 @@ def build():
 
 
 def build_scrub():
-    """Scrub reads after writes, on ports that keep the rule and on ports that acknowledge writes."""
+    """Scrub reads after writes, on ports that keep the rule and on ports that acknowledge writes, and
+    the port time-out."""
     k = Case()
     rf = k.regfile
     pri = regmap.TABLES["PRI"]["id"]
@@ -340,6 +345,19 @@ def build_scrub():
         k.read(k.table("PRI", 0, 60))
         k.read("ECC_SINGLE")
         k.event("no_write_ack")
+
+    # PORT TIME-OUT
+    # The walk is far from TONE_NCO 3 here. A read answered TIMEOUT cycles after the port sees it is
+    # served, and one answered a cycle later is refused. The model has no time-out, so the refusal is
+    # set by hand.
+    tone3 = regmap.TABLES["TONE_NCO"]["id"] + 3
+    k.event(f"late {tone3:x} {PORT_TIMEOUT - STUB_LATENCY:x}")
+    k.read(k.table("TONE_NCO", 3, 100), gap=SLOW_FRAME_TICKS)
+    k.event(f"late {tone3:x} {PORT_TIMEOUT - STUB_LATENCY + 1:x}")
+    k.read(k.table("TONE_NCO", 3, 101), gap=SLOW_FRAME_TICKS)
+    k.port.response = (TAG | ST_CRC_GOOD | ST_REFUSED, k.table("TONE_NCO", 3, 101), 0)
+    k.event("no_late")
+    k.read(k.table("TONE_NCO", 3, 101))
 
     k.frame(OP_NOP, 0, 0)
     return k

@@ -1,4 +1,4 @@
-// Stand-in table RAM behind a maintenance port, with a fixed read latency and a hold for collision tests.
+// Stand-in table RAM behind a maintenance port, with a fixed read latency and holds for collision tests.
 `timescale 1ns / 1ps
 `default_nettype none
 
@@ -19,7 +19,8 @@ module table_stub #(
   input  wire          trap_en,     // hold the answer to a read of trap_addr while trap_hold
   input  wire [AW-1:0] trap_addr,
   input  wire          trap_hold,
-  output reg           trapped      // a read of trap_addr is being held
+  output reg           trapped,     // a read of trap_addr is being held
+  input  wire [15:0]   late         // cycles added to the answer of every read
 );
 
   localparam int LAST = LATENCY - 1;
@@ -35,7 +36,11 @@ module table_stub #(
   reg [AW-1:0] stage_addr  [LATENCY];
   reg [CW-1:0] stage_old   [LATENCY];   // word replaced by a write
 
-  wire hold = stage_valid[LAST] && stage_trap[LAST] && trap_hold;
+  reg  [15:0] late_count;   // cycles the read in the last stage has been held
+
+  wire trap_wait = stage_valid[LAST] && stage_trap[LAST] && trap_hold;
+  wire late_wait = stage_valid[LAST] && !stage_write[LAST] && late_count < late;
+  wire hold      = trap_wait || late_wait;
 
   initial begin
     for (int i = 0; i < WORDS; i++) mem[i] = '0;
@@ -46,14 +51,16 @@ module table_stub #(
       stage_addr[s]  = '0;
       stage_old[s]   = '0;
     end
-    mp_ack   = 1'b0;
-    mp_rcode = '0;
-    trapped  = 1'b0;
+    mp_ack     = 1'b0;
+    mp_rcode   = '0;
+    trapped    = 1'b0;
+    late_count = '0;
   end
 
   always @(posedge clk) begin
     mp_ack  <= 1'b0;
-    trapped <= hold;
+    trapped <= trap_wait;
+    late_count <= hold ? late_count + 16'd1 : 16'd0;
 
     if (mp_req && mp_we) mem[mp_addr] <= mp_wcode;
 

@@ -108,6 +108,9 @@ module tb_host;
   logic [10:0]     trap_release = '0;
   logic            trap_hold;
   logic [NTAB-1:0] trapped;
+  logic [15:0]     late [NTAB];
+
+  initial for (int t = 0; t < NTAB; t++) late[t] = '0;
 
   // Hold a trapped scrub read until the host has a write waiting for the release word.
   assign trap_hold = !(maintenance.host_pending && maintenance.host_write &&
@@ -120,7 +123,8 @@ module tb_host;
     table_stub #(.WORDS(tab_depth(t) << tab_banked(t)), .CW(CW), .AW(AW)) stub (
       .clk(core_clk), .mp_req(mp_req[t]), .mp_we, .mp_addr(mp_addr[AW-1:0]), .mp_wcode(mp_wcode[CW-1:0]),
       .mp_ack(mp_ack[t]), .mp_rcode(rcode), .ack_writes(ack_writes[t]),
-      .trap_en(trap_en[t]), .trap_addr(trap_addr[AW-1:0]), .trap_hold, .trapped(trapped[t])
+      .trap_en(trap_en[t]), .trap_addr(trap_addr[AW-1:0]), .trap_hold, .trapped(trapped[t]),
+      .late(late[t])
     );
     assign mp_rcode[t] = TAB_CW_MAX'(rcode);
 
@@ -252,6 +256,10 @@ module tb_host;
         ack_writes[arg0] = 1'b1;
       end else if (kind == "no_write_ack") begin
         ack_writes = '0;
+      end else if (kind == "late") begin
+        late[arg0] = arg1[15:0];
+      end else if (kind == "no_late") begin
+        for (int t = 0; t < NTAB; t++) late[t] = '0;
       end else if (kind == "end") begin
         ended = 1'b1;
         break;
@@ -271,6 +279,31 @@ module tb_host;
     end else begin
       $display("tb_host: FAIL, %0d frame errors, %0d other errors, %0d frames", spi_errors, errors, spi_frames);
       $fatal(1);
+    end
+  end
+
+  // HELD REQUEST
+  // The register file decodes a request over several cycles from the crossing's registers, so the
+  // request must not change from hq_valid to its answer.
+  logic        serving = 1'b0;
+  logic        held_write;
+  logic [15:0] held_addr;
+  logic [31:0] held_wdata;
+
+  always @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      serving <= 1'b0;
+    end else begin
+      if (hq_valid) begin
+        serving    <= 1'b1;
+        held_write <= hq_write;
+        held_addr  <= hq_addr;
+        held_wdata <= hq_wdata;
+      end else if (serving && {hq_write, hq_addr, hq_wdata} != {held_write, held_addr, held_wdata}) begin
+        $display("tb_host: tick %0d: request changed while served, address %h to %h", tick, held_addr, hq_addr);
+        errors = errors + 1;
+      end
+      if (hs_valid) serving <= 1'b0;
     end
   end
 

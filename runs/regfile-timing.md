@@ -83,3 +83,75 @@ position. The scrubber's port time-out is not exercised by the unit test, before
 LUT4 and 5,470 flip-flops are the triplicated storage of 1,822 bits and about 2,400 LUT4 the read
 multiplexers. The FCO field of LANE_TRIM (4 x 8 live bits) is never used by the datapath and could be
 narrowed the same way.
+
+# Registered acknowledge in the maintenance bus
+
+The whole-slice depth count (runs/path-depth.md, rows 8, 9, 13, 14, 17 and 18) found the scrubber
+ORing the acknowledges of all 25 table ports, from both sides of the die, into its state machine and
+the register file's table request in one cycle. Out of context, where `mp_ack` is an input pin, the
+same logic gave the worst `core_clk` path on seed 1, from a bit of the one-hot port select through the
+acknowledge OR and the next state into the enable of the syndrome register:
+
+```
+Source mp_ack_LUT4_D_Z_TRELLIS_FF_Q_DI_..._TRELLIS_FF_DI.Q      (scrubber.sv:249, port)
+Sink   maintenance.syndrome_d_LUT4_Z_2_C_..._TRELLIS_FF_Q.CE
+1.65 ns logic, 4.89 ns routing                                 6.55 ns, 7 LUT levels
+```
+
+## Fix
+
+- The acknowledge of the current port is registered (`ack`, taken only in the waiting state) together
+  with the code word, which is now held from the acknowledge on. The state machine, the walk position
+  and the time-out see only registers.
+- The read request leaves from the idle cycle and the separate read state is gone. A word therefore
+  still takes 5 + L cycles (8 with the usual L = 3), and the scrub walk stays at 1.79 ms. A walk of 9
+  cycles a word (2.02 ms) would have moved the second visit of HB 0 word 4 in the CI case
+  `upset_tables` from tick 216,207 to beyond the end of the run at 217,560.
+- The time-out compare moved by one, so a port may still take 31 cycles. The next request after a
+  write now reaches a port QUIET + 1 cycles after it, so QUIET must be at least TIMEOUT (31 and 31).
+
+A side-by-side run of both scrubbers in the unit testbench, with every bus, answer, strobe and register
+event written to a trace, gave identical traces except that every read request leaves one tick
+earlier. A read that the stand-in table holds back until a host write waits finishes one tick later,
+and so does the host write behind it. That moves the walk by a tick against the committed one, and a
+later host read that waited for a scrub word was answered 7 ticks earlier. At the top level, `upset_tables` and `upset_readback` print the
+same log with either scrubber, every repair tick, read count and `ECC_SINGLE` figure included.
+
+## Register file
+
+We also tried fix 5 of runs/path-depth.md, with the register page decode as one registered word per
+page (32 x 11 bits, ORed in the decode cycle) instead of four parts of eight pages. It passed every
+test, but the count from the crossing's address register into the page decode stayed at 8 LUT levels.
+A test module with only the committed decode maps it in 5 levels, and adding an unrelated deep cone
+(a 64-bit square reduced to its parity) to the same module makes it 8. We take this to be the area
+recovery of abc9, which lets a cone grow to the depth of the deepest one in the netlist, so another
+register stage would not bound the depth either. The per-page version moved `core_clk` only within
+the seed spread (161.8 / 159.1 MHz against 155.9 / 158.2 with the committed register file), and we
+left `regfile.sv` as it was. The unit testbench now checks that the request from the crossing stays
+unchanged from `hq_valid` to its answer, because the decode reads it over several cycles.
+
+## Results
+
+| `make ooc-host` (synth_ecp5 -nowidelut, nextpnr seeds 1 / 2) | before | after |
+|---|---|---|
+| `core_clk` | 152.8 / 153.7 MHz | 155.9 / 158.2 MHz |
+| `ctrl_clk` | 147.2 / 167.6 MHz | 157.1 / 133.8 MHz |
+| LUT4 / FF / CCU2C | 8,475 / 7,443 / 242 | 8,511 / 7,443 / 242 |
+| `scrubber` alone, LUT4 / FF / CCU2C | 1,013 / 386 / 15 | 1,007 / 386 / 15 |
+| worst `core_clk` path, seed 1 | port acknowledge to syndrome enable, 6.55 ns | SECDED encoder to write code, 6.42 ns, 8 LUT |
+| worst `core_clk` path, seed 2 | commit state to refusal decision, 6.51 ns | commit state to table decision, 6.32 ns, 7 LUT |
+
+`make unit-host` passes 111 and 22 frames. The scrub case gained the port time-out: the TONE_NCO 3
+stand-in answers a host read 4,095 cycles after it sees it (served) and then 4,096 cycles after
+(refused). The committed scrubber passes it too, as it should. With the time-out compare planted one
+cycle early the case fails at the first of the two reads. With a crossing that toggles an address bit
+while a request is served, the new request check fails. In a copy of the tree, `make sim-ci` passes 12
+of 12 cases and `make upset-walk` 12 of 12 walks, and `make lint` is clean.
+
+## Unchecked
+
+- `core_clk` still misses the 160 MHz aim out of context. The remaining worst paths are the
+  SECDED encoder of the write code and the register file's decision logic.
+- Path-depth row 6 (crossing address into the page decode) is not fixed, for the reason above. A
+  delay target for abc9 in the synthesis script might bound such cones. We did not try it.
+- The whole-slice depth count was not rerun.
