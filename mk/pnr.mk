@@ -27,7 +27,8 @@ PNR_ROUTE_SETTINGS := router=$(PNR_ROUTER) timing_driven=$(PNR_ZEROS31)$(if $(fi
 # ONE SEED
 # Placement and routing run as two nextpnr calls, because router1 did not converge on the placed
 # slice and the placed netlist keeps its cells' locations when it is read again. Each step is redone
-# only when the hash of its inputs changes, because the build folder is a cache kept across sessions.
+# only when the hash of its inputs changes, because the build folder is a cache kept across sessions,
+# and routing is also redone after a run that stopped before the end of routing.
 # A missed clock, a hold violation, an unbounded crossing or an unfinished run fails in the reports.
 pnr-seed:
 	@mkdir -p $(PNR_BUILD)/seed$(SEED)
@@ -54,7 +55,7 @@ pnr-seed:
 	  nextpnr-ecp5 $(PNR_ROUTE_FLAGS) --json route_in.json --report report.json --write routed.json \
 	    --log route.run > route.out 2>&1; status=$$?; \
 	  echo "wall $$(( $$(date +%s) - start )) s, exit $$status" >> route.run; mv route.run route.log; \
-	  echo "$$hash" > route.stamp; \
+	  if grep -q "Routing complete" route.log; then echo "$$hash" > route.stamp; fi; \
 	fi
 	@cd $(PNR_BUILD)/seed$(SEED) && \
 	$(PYTHON) $(CURDIR)/scripts/pnr_report.py route.log --placed placed.json --png placement.png > summary.md 2>&1; \
