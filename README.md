@@ -144,12 +144,18 @@ Known issues, each with its cause:
 - Upset campaigns (each protected flip-flop and each bit of every protected RAM word upset once) are
   not complete. The top-level testbench applies table and register upsets (runs/top-upsets.md): the
   CI case upset_tables upsets one word of five table kinds and six triplicated registers, and `make
-  upset-walk` walks every bit of one NCO word (39 bits, passed; the half-band, fractional-delay and
-  tone walks are listed but were not run, and the replica, weight, PRI and slot walks need a longer
-  base case). The walk restores each word itself instead of waiting for the scrubber. Echo-buffer
-  upsets are applied but the model does not pass them to its aligner, so no case uses them; the
-  channels' own triplicated registers are not reachable by the register event. Unit testbenches upset
-  one flip-flop of each kind of protected state.
+  upset-walk` walks every bit of one word of each table kind (NCO, half-band, fractional delay, tone
+  NCO, replica, weight, PRI, transmit and receive slot words, line words) and every bit of every copy
+  of the 122 registers the testbench reaches; all pass (commit d6a2d0b tree). Only one word per table
+  kind is walked, in bank 0 and one channel; bank 1 words are read only after a commit and no walk
+  commits; each register bit is upset at one instant with no commit in progress. The walks restore
+  each word themselves, so they skip the scrubber's ECC_SINGLE count check, and their upset ticks are
+  tied to the base case and today's slot timing. The weight, fractional-delay, PRI and slot decoders
+  raise no per-channel error pulse, so for them the link compare is the only evidence that the
+  corrected word was used. Echo-buffer upsets are applied but the model does not pass them to its
+  aligner, so no case uses them. Not reachable by the register upset: the channels' triplicated
+  registers, the seq_hold copies and the time counter's per-copy registers. Unit testbenches upset one
+  flip-flop of each kind of protected state.
 - Slot table (design review S8, commit 2aedb05): a slot word is scrubbed only while a read pointer rests
   on it, so an unread receive word can wait up to four PRIs plus 1,021 ticks, and two upsets in that
   time still drop the window. Line words with a double error are not dropped (the framer must take
@@ -157,19 +163,35 @@ Known issues, each with its cause:
   event (the line leaves at the framer's 1,024-cycle time-out with T1 bit 6 and stale result words) is
   reasoned from the calibration and framer rules, not simulated; the model has no slot-table upsets
   and no top-level case reaches a drop.
-- The line pointer used to reach a slot the framer still held and show its old line again (PRIs of 480
-  and 490 samples); a taken bit per slot fixes it (commit f183f11, unit case retake). Found by reading
-  and not simulated: the transmit and receive pointers can in a narrow corner (PRI above b_c + 512 and
-  seven PRIs below u_e - b_c + 2304, which takes a large INT_DELAY) move onto a slot that still holds
-  pulse k-7; no gate or valid rises, but `trm_atten[c]` can show the older pulse's ATTEN for a tick
-  between windows. The jump of the line pointer past a taken slot after an overrun skip is not reached
-  by any test.
-- The scrubber trusts every table port to acknowledge reads only. The PRI, tone NCO and replica ports
-  used to acknowledge writes too, so after a write-back the scrubber took the old word as the answer to
-  its next read and wrote it into the next address (found by the top-level upset case, fixed in the
-  ports, runs/top-upsets.md). The scrubber has no guard of its own against a port that breaks the rule,
-  and a scrub read right after a host write to these tables is covered by the same fix but not tested
-  directly.
+- Event pointers (commits f183f11 and af4b218). A pointer that moved on after its event could reach a
+  slot still holding pulse k-7: the line pointer showed an old line again, and the transmit and receive
+  pointers showed older pulses' ATTEN between windows for tens of ticks and, after an overrun skip,
+  passed over the next pulse. Taken and finished bits per slot fix both (unit cases retake,
+  pointer_corner and overrun_skip, which fail on the earlier RTL). The transmit pointer in the corner
+  was not probed, and overrun_skip needs a framer release later than the 128 samples the slot rule
+  assumes. The side-by-side comparison accepted, without tracing each, 37,959 ticks in which only the
+  new RTL opened a gate while the old one showed a finished slot; those gates are checked against the
+  model only by the unit cases.
+- The scrubber keeps the bus quiet for 31 cycles after every write (commit accc6bd), so a port that
+  wrongly acknowledges a write cannot hand the replaced word to the next read (the PRI, tone NCO and
+  replica ports used to, runs/top-upsets.md). The guard covers an acknowledge within 31 cycles only,
+  and the rule that a port answers a read within 31 cycles is trusted, not checked. A host read of
+  another table can wait up to 31 cycles after a write. The unit case with an acknowledging stub
+  covers the PRI port only, and the host unit testbench's stand-in tables run with a 4,095-cycle
+  time-out, which breaks the QUIET rule inside the testbench.
+- Channel fault levels (commit 148d0da). The registered compares are exact only while the time
+  counter counts by one: on the tick that a 1PPS correction, holdover repair or host load steps to, a
+  change is applied if it was due on the tick that would have followed. A change whose tick is stepped
+  over waits 2^32 ticks (35.8 s) and blocks the queue, as before the change, so a host time load while
+  a change is pending hits it. Kept as they were: a third `lost` change while two wait is dropped, an
+  FCO flag rising while another waits is dropped, and the fault-level registers are not triplicated.
+- The logic-depth report (scripts/path_depth.py, runs/path-depth.md) counts levels, not delay, and
+  abc9 lets most cones grow towards the depth of the deepest one, so below the top of the list the
+  ranking says more about mapping slack than about the RTL. Cells are placed in units by their source
+  file or their neighbours, and a boundary cell can be counted in the wrong unit. Registering the
+  register file's page decode did not lower its depth for the same reason (runs/regfile-timing.md).
+- CI: synthesis (about 11 minutes of one core) sets the length of the run, so a failing case shows only
+  after it; `CI_JOBS` does not bound the planted-fault check's own four jobs or Verilator's two.
 - Working coefficient sets (DDC and aligner) and the DDC seed registers are three copies voted at the
   output and repaired by their next load (32 or 19 ticks), not by voted feedback: a second upset of
   the same bit in that time defeats the vote. An upset of a loader register (address, step, decoded
@@ -220,8 +242,7 @@ Known issues, each with its cause:
   replacement of a descriptor more than 64 samples ahead are meaningless, as before, but different; the
   DDC adder tree relies on keeping bit 0 of one level out of the carry chain, which a later yosys may
   undo; the narrowed commit-check widths rest on a hand bound that the random stimulus does not reach;
-  the side-by-side comparisons of old and new RTL apply no upsets in the sequencer's case; the
-  scrubber's port time-out is not exercised by any test; the FCO field of LANE_TRIM (4 x 8 live bits)
+  the side-by-side comparisons of old and new RTL apply no upsets in the sequencer's case; the FCO field of LANE_TRIM (4 x 8 live bits)
   is unused by the datapath and could be narrowed like TONE_REF.
 - Also open: the sequencer's unit testbench does not cover a change-over refusal that depends on
   pulse j's banks (an equivalence run found this gap); the scrub period assumes every table answers three
