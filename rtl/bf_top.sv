@@ -198,7 +198,8 @@ module bf_top
   // SEQUENCER AND TIME COUNTER
   // ---------------------------------------------------------------------------------------
 
-  logic        mark;
+  logic [3:0][32:0] chan_tick;     // each channel's own registered copy of tick[32:0]
+  logic [3:0]       chan_mark;
   logic        pri_mp_ack;
   logic [22:0] pri_mp_rcode;
 
@@ -241,7 +242,7 @@ module bf_top
     .prm_atten, .prm_tone_len, .prm_int_delay,
     .mp_req (mp_req[T_PRI]), .mp_we, .mp_addr (mp_addr[6:0]), .mp_wcode (mp_wcode[22:0]),
     .mp_ack (pri_mp_ack), .mp_rcode (pri_mp_rcode),
-    .tick, .mark,
+    .tick, .chan_tick, .chan_mark,
     .tx_valid, .tx_start, .tx_len, .tx_slot, .tx_banks,
     .rx_valid, .rx_start, .rx_len, .rx_slot, .rx_banks,
     .ln_valid (sq_valid), .ln_ready (sq_ready), .ln_slot (sq_slot), .ln_ustart (sq_ustart),
@@ -339,7 +340,8 @@ module bf_top
     .fco_pin (adc_fco[C]), .data_pin (adc_data[3*C +: 3]), \
     .adc_eclk (adc_eclk[C]), .adc_sclk (adc_sclk[C]), \
     .eclk_stop (eclk_stop[C]), .cdiv_rst (cdiv_rst[C]), .cdiv_align (cdiv_align[C]), \
-    .clk (core_clk), .clk_q (core_clk_q), .rst (core_rst), .tick, .mark, .clk_unsettled, \
+    .clk (core_clk), .clk_q (core_clk_q), .rst (core_rst), \
+    .tick ({31'd0, chan_tick[C]}), .mark (chan_mark[C]), .clk_unsettled, \
     .retrain_req (strobe[ST_RETRAIN + C]), .lane_trim (lane_trim[C]), .mark_edge (mark_edge[C]), \
     .tx_valid (tx_valid[C]), .tx_start (tx_start[C]), .tx_len (tx_len[C]), .tx_slot (tx_slot[C]), \
     .tx_banks (tx_banks[C]), \

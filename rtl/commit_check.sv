@@ -140,7 +140,7 @@ module commit_check
   logic [3:0][TW-1:0] th_b, th_a, th_tx, th_lead;
   logic [TW-1:0]      th_lead_tx, th_gap, th_slots;
   logic [3:0]         en_0, en_j, shape_chan;
-  logic [22:0]        line_len;
+  logic [22:0]        line_span;
   logic               line_long;
   logic [6:0]         len_sel;
 
@@ -160,11 +160,11 @@ module commit_check
     th_slots   <= TW'(c0.ue) + LIFE;
     en_0       <= c0.en;
     en_j       <= cj.en;
-    line_len   <= c0.ue - cj.us;
+    line_long  <= line_span > 23'd65535;
     len_sel    <= c0.len;
   end
 
-  assign line_long = line_len > 23'd65535;
+  assign line_span = c0.ue - cj.us;
 
   // STEP EVALUATION
   // Data tick: o of pulse j. Next tick: the compares. Tick after: the reason.

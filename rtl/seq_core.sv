@@ -93,8 +93,10 @@ module seq_core
   input  ln_desc_t              ln_q,
 
   // TIME
-  output logic [63:0]           tick,
-  output logic                  mark,
+  input  logic [63:0]           peer_next_a,   // next counts of the other copies
+  input  logic [63:0]           peer_next_b,
+  output logic [63:0]           tick_next,     // count and mark of the next tick
+  output logic                  mark_next,
 
   // EVENTS
   output logic                  tx_valid,
@@ -258,11 +260,14 @@ module seq_core
     .load_arm       (time_load),
     .load_value     (time_value),
     .load_next      (time_next),
+    .peer_next_a    (peer_next_a),
+    .peer_next_b    (peer_next_b),
     .tick           (now),
+    .tick_next      (tick_next),
+    .mark_next      (mark_next),
     .ahead_a        (ahead_a),
     .ahead_b        (ahead_b),
 
-    .mark           (mark),
     .ref_lost       (ref_lost),
     .time_known     (time_known),
     .time_confirmed (time_confirmed),
@@ -271,7 +276,6 @@ module seq_core
     .pps_miss       (pps_miss)
   );
 
-  assign tick        = now;
   assign time_unconf = !time_confirmed;
 
   // PRI TABLE DECODE
@@ -539,10 +543,13 @@ module seq_core
   logic [5:0]  load_index;
   logic [6:0]  next_banks;
   logic        start_ok;
-  logic [31:0] late_rel;
   logic        sched_issue;
   logic        check_end, final_end, refuse, late, idle_apply;
   result_t     cc_result;
+  logic [31:0] late_same, late_less, late_start;
+  logic        late_next;
+  logic        checking_q, second_q, late_q;  // commit answer registers
+  result_t     result_q;
   logic [7:0]       sv_n;
   logic [7:0]       sg_n;
   logic [7:0]       sw_n;
@@ -686,11 +693,10 @@ module seq_core
 
     // commit check result
     // The engine runs again until two successive passes give the same result.
-    late_rel  = v.kn + ~v.cm_last + {31'b0, !v.t_ok};
-    check_end = (v.cm_state == C_CHECK || v.cm_state == C_CHECK2) && cc_done;
-    final_end = check_end && v.cm_state == C_CHECK2 && cc_result == v.cm_result;
+    check_end = checking_q && cc_done;
+    final_end = check_end && second_q && cc_result == result_q;
     refuse    = cc_fail && !check_off;
-    late      = v.mode != M_IDLE && !late_rel[31];
+    late      = late_q;
     cm_ack    = final_end;
     cm_accept = !refuse && !late;
     cm_entry  = refuse ? {2'b0, cc_entry} : 8'd0;
@@ -798,6 +804,37 @@ module seq_core
       epoch_time_q  <= epoch_time;
       epoch_count_q <= epoch_count;
       epoch_index_q <= epoch_index;
+    end
+  end
+
+  // COMMIT ANSWER
+  // Loaded from this copy's next state, so the answer leaves one LUT after registers and in
+  // the same tick as the vote of the state would give it. The late test takes the next pulse
+  // count (kn - t_ok) against K - 1 for each way kn and t_ok can move. It reads the present
+  // cm_last, which differs from the next one only in the tick of a request, when no answer
+  // can follow.
+  assign late_same  = v.kn - v.cm_last;
+  assign late_less  = v.kn + ~v.cm_last;
+  assign late_start = epoch_count_q + ~v.cm_last;
+
+  always_comb begin
+    if (start_go_q)               late_next = !late_start[31];
+    else if (step_now || !n.t_ok) late_next = !late_same[31];
+    else                          late_next = !late_less[31];
+    late_next = late_next && n.mode != M_IDLE;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      checking_q <= 1'b0;
+      second_q   <= 1'b0;
+      result_q   <= '0;
+      late_q     <= 1'b0;
+    end else begin
+      checking_q <= n.cm_state == C_CHECK || n.cm_state == C_CHECK2;
+      second_q   <= n.cm_state == C_CHECK2;
+      result_q   <= n.cm_result;
+      late_q     <= late_next;
     end
   end
 
@@ -927,9 +964,10 @@ module seq_core
 
   // Only the sign bits of the differences are used.
   logic unused;
-  assign unused = ^{epoch_time_q[0], cm_groups[7], late_rel[30:0], gap_lo[LEAD_LOG-1:0], tx_q.banks,
-                    tx_q.valid, tx_q.slot, tx_q.gen, tx_q.len, rx_q, ln_q.ustart, ln_q.len,
-                    ln_q.banks, ln_q.count, ln_q.index, ln_q.pri, txd.start, txd.banks};
+  assign unused = ^{epoch_time_q[0], cm_groups[7], late_same[30:0], late_less[30:0], late_start[30:0],
+                    gap_lo[LEAD_LOG-1:0], tx_q.banks, tx_q.valid, tx_q.slot, tx_q.gen, tx_q.len, rx_q,
+                    ln_q.ustart, ln_q.len, ln_q.banks, ln_q.count, ln_q.index, ln_q.pri, txd.start,
+                    txd.banks};
 
 endmodule
 

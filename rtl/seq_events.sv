@@ -92,6 +92,7 @@ module seq_events
   );
 
   logic [5:0]       read_single, read_double;
+  logic [5:0]       single_q, double_q;         // each read port's flags, ORed a tick later
   logic [6:0]       fix2;                     // tx, rx 0 to 3, line time, line rest
   logic [3:0][2:0]  rx_fix_slot;
   logic [3:0][31:0] rx_fix_data;
@@ -248,8 +249,8 @@ module seq_events
   logic [29:0]      ln_rest2;
   logic [1:0]       ln_single2, ln_double2;
   logic [7:0]       klow2, ln_klow2;
-  logic [31:0]      kn1, kn2;
-  logic [7:0]       kdiff2;
+  logic [31:0]      kn1, kn2, kn3;
+  logic [7:0]       kdiff3;
   logic [19:0]      rd2;
   logic [3:0]       en2, en3, en4, en5, en6;
   logic [3:0][15:0] wd2, wl2, wl3;
@@ -296,18 +297,20 @@ module seq_events
     en2    <= prm_chan_en[ln_b[1]];
     id2    <= prm_int_delay[ln_b[5]];
     kn2      <= kn1;
-    kdiff2   <= kn1[7:0] - klow2;
     ln_klow2 <= klow2;
 
+    // The count is rebuilt over two steps, so the decode of the low byte ends in a register.
     ln3        <= ln2;
-    ln3.count  <= kn2 - {24'b0, kdiff2};
+    kn3        <= kn2;
+    kdiff3     <= kn2[7:0] - ln_klow2;
     ln3.ustart <= ln2.ustart + ((en2 != 4'd0) ? {12'b0, rd2} : 32'd0);
     en3        <= en2;
     wl3       <= wl2;
     for (int c = 0; c < 4; c++) lo3[c] <= {1'b0, wd2[c]} + {6'b0, id2[c]};
 
-    ln4 <= ln3;
-    en4 <= en3;
+    ln4       <= ln3;
+    ln4.count <= kn3 - {24'b0, kdiff3};
+    en4       <= en3;
     for (int c = 0; c < 4; c++) begin
       lo4[c] <= en3[c] ? {1'b0, lo3[c]} : '1;
       hi4[c] <= en3[c] ? {1'b0, lo3[c]} + {2'b0, wl3[c]} : '0;
@@ -351,7 +354,7 @@ module seq_events
   fix_t       fix, fix_prev, fix_next;
   fix_t [6:0] fix_source;                     // tx, rx of channels 0 to 3, line time, line rest
   logic [2:0] written_recent;
-  logic       fix_go;
+  logic       fix_go, fix_same_data;
 
   // The lowest numbered source with a corrected read wins the tick.
   always_comb begin
@@ -371,37 +374,57 @@ module seq_events
       fix2           <= '0;
       fix            <= '0;
       fix_prev       <= '0;
+      fix_same_data  <= 1'b0;
       written_recent <= '0;
     end else begin
       fix2 <= {ln1.valid && ln_single2[1], ln1.valid && ln_single2[0], read_single[4:0]};
 
       fix            <= fix_next;
       fix_prev       <= fix;
+      fix_same_data  <= fix_next.data == fix.data;
       written_recent <= {written_recent[1:0], slot_we};
     end
   end
 
-  assign fix_go      = fix_prev.valid && fix == fix_prev && written_recent == 3'd0;
+  // The data are compared a tick ahead, because the word written comes from the code registers
+  // and not from fix_prev. Valid, word and slot, which steer the write, are compared as they are.
+  assign fix_go      = fix_prev.valid && fix.valid && fix.rest == fix_prev.rest && fix.slot == fix_prev.slot
+                       && fix_same_data && written_recent == 3'd0;
   assign fix_time_we = fix_go && !fix_prev.rest;
   assign fix_rest_we = fix_go && fix_prev.rest;
   assign fix_addr    = fix_prev.slot;
 
-  secded_enc #(.DW(32)) u_fix_enc_time (.data (fix_prev.data), .code (fix_time_code));
-  secded_enc #(.DW(30)) u_fix_enc_rest (.data (fix_prev.data[29:0]), .code (fix_rest_code));
+  // The code words are formed from the newer request and registered with the older one, so
+  // the write port sees registers. An upset of these registers writes a word with one bit
+  // wrong, which the next read corrects and the scrub rewrites.
+  logic [38:0] fix_time_next;
+  logic [36:0] fix_rest_next;
+
+  secded_enc #(.DW(32)) u_fix_enc_time (.data (fix.data), .code (fix_time_next));
+  secded_enc #(.DW(30)) u_fix_enc_rest (.data (fix.data[29:0]), .code (fix_rest_next));
+
+  always_ff @(posedge clk) begin
+    fix_time_code <= fix_time_next;
+    fix_rest_code <= fix_rest_next;
+  end
 
   // ECC STATUS
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      single_q    <= '0;
+      double_q    <= '0;
       slot_single <= 1'b0;
       slot_double <= 1'b0;
     end else begin
-      slot_single <= |read_single;
-      slot_double <= |read_double;
+      single_q    <= read_single;
+      double_q    <= read_double;
+      slot_single <= |single_q;
+      slot_double <= |double_q;
     end
   end
 
   logic unused;
-  assign unused = ^{tx_b[6:1], ln_b[6], ln_b[4:2]};
+  assign unused = ^{tx_b[6:1], ln_b[6], ln_b[4:2], fix_prev.data};
 
   ln_desc_t ln_vote;
 

@@ -52,8 +52,9 @@ module sequencer #(
   output logic [22:0]           mp_rcode,
 
   // TIME
-  output logic [63:0]           tick,
-  output logic                  mark,
+  output logic [63:0]           tick,          // sum, framer and register file
+  output logic [3:0][32:0]      chan_tick,     // channel c
+  output logic [3:0]            chan_mark,
 
   // EVENTS
   output logic [3:0]            tx_valid,
@@ -119,8 +120,6 @@ module sequencer #(
     logic [2:0]       slot_addr;
     logic [38:0]      slot_time;
     logic [36:0]      slot_rest;
-    logic [63:0]      tick;
-    logic             mark;
     logic             tx_valid;
     logic [3:0]       rx_valid;
     logic             ln_valid;
@@ -176,9 +175,13 @@ module sequencer #(
   rx_desc_t [3:0]      rx_v;
   ln_desc_t            ln_v;
 
+  // next count and mark of each copy
+  logic [2:0][63:0] tick_next;
+  logic [2:0]       mark_next;
+
   // SUMS OF HOST INPUTS
-  // Formed once for the three copies. They hold no state, and each copy still
-  // forms its own next state from them.
+  // Formed once for the three copies. They hold no state, and each copy registers
+  // them and forms its own next state from them.
   logic [63:0] time_next;
   logic [31:0] cm_last_in;
 
@@ -210,7 +213,8 @@ module sequencer #(
     .sched_rd (out_a.sched_rd), .sched_addr (out_a.sched_addr), .pri_code,
     .vs_valid, .vs_gen, .vs_written, .vs_banks, .vs_txp, .vs_rxp, .vs_lnp, .vs_ln_pend, .vs_kn,
     .tx_q (tx_copy[0]), .rx_q (rx_copy[0]), .ln_q (ln_copy[0]),
-    .tick (out_a.tick), .mark (out_a.mark),
+    .peer_next_a (tick_next[1]), .peer_next_b (tick_next[2]),
+    .tick_next (tick_next[0]), .mark_next (mark_next[0]),
     .tx_valid (out_a.tx_valid), .rx_valid (out_a.rx_valid), .ln_valid (out_a.ln_valid),
     .slot_valid (out_a.slot_valid), .cur_banks (out_a.cur_banks),
     .trm_tx_gate (out_a.trm_tx_gate), .trm_rx_gate (out_a.trm_rx_gate),
@@ -245,7 +249,8 @@ module sequencer #(
     .vs_valid (), .vs_gen (), .vs_written (), .vs_banks (), .vs_txp (), .vs_rxp (), .vs_lnp (),
     .vs_ln_pend (), .vs_kn (),
     .tx_q (tx_copy[1]), .rx_q (rx_copy[1]), .ln_q (ln_copy[1]),
-    .tick (out_b.tick), .mark (out_b.mark),
+    .peer_next_a (tick_next[0]), .peer_next_b (tick_next[2]),
+    .tick_next (tick_next[1]), .mark_next (mark_next[1]),
     .tx_valid (out_b.tx_valid), .rx_valid (out_b.rx_valid), .ln_valid (out_b.ln_valid),
     .slot_valid (out_b.slot_valid), .cur_banks (out_b.cur_banks),
     .trm_tx_gate (out_b.trm_tx_gate), .trm_rx_gate (out_b.trm_rx_gate),
@@ -278,7 +283,8 @@ module sequencer #(
     .vs_valid (), .vs_gen (), .vs_written (), .vs_banks (), .vs_txp (), .vs_rxp (), .vs_lnp (),
     .vs_ln_pend (), .vs_kn (),
     .tx_q (tx_copy[2]), .rx_q (rx_copy[2]), .ln_q (ln_copy[2]),
-    .tick (out_c.tick), .mark (out_c.mark),
+    .peer_next_a (tick_next[0]), .peer_next_b (tick_next[1]),
+    .tick_next (tick_next[2]), .mark_next (mark_next[2]),
     .tx_valid (out_c.tx_valid), .rx_valid (out_c.rx_valid), .ln_valid (out_c.ln_valid),
     .slot_valid (out_c.slot_valid), .cur_banks (out_c.cur_banks),
     .trm_tx_gate (out_c.trm_tx_gate), .trm_rx_gate (out_c.trm_rx_gate),
@@ -388,10 +394,27 @@ module sequencer #(
     .rdata_b (ram_rdata_b)
   );
 
+  // TIME COPIES
+  // Each consumer region has its own three registers, one loaded from each copy's next count,
+  // so they hold today's tick and mark, and only the region's vote sits between them and the
+  // logic that reads them. The register file, sum and framer share the 64-bit set. The mark
+  // resets high, as the phase resets to 0.
+  seq_time_copy #(.W(64)) u_time_core (
+    .clk, .rst, .d_a (tick_next[0]), .d_b (tick_next[1]), .d_c (tick_next[2]), .q (tick)
+  );
+
+  for (genvar c = 0; c < 4; c++) begin : g_chan
+    seq_time_copy #(.W(34), .INIT({1'b1, 33'd0})) u_time (
+      .clk, .rst,
+      .d_a ({mark_next[0], tick_next[0][32:0]}),
+      .d_b ({mark_next[1], tick_next[1][32:0]}),
+      .d_c ({mark_next[2], tick_next[2][32:0]}),
+      .q   ({chan_mark[c], chan_tick[c]})
+    );
+  end
+
   // OUTPUTS
   always_comb begin
-    tick            = out_v.tick;
-    mark            = out_v.mark;
     for (int c = 0; c < 4; c++) begin
       tx_valid[c] = out_v.tx_valid;
       tx_start[c] = tx_v.start;
@@ -451,6 +474,56 @@ module sequencer #(
   logic unused;
   assign unused = ^{cc_busy, tx_v.valid, tx_v.drop, tx_v.gen, rx_v[0].valid, rx_v[0].gen, rx_v[0].en,
                     rx_v[0].tone, rx_v[0].atten, ln_v.valid, ln_v.gen};
+
+endmodule
+
+// Three registers of one region's tick, each loaded from one sequencer copy, and their vote.
+/* verilator lint_off DECLFILENAME */
+module seq_time_copy #(
+  parameter int           W    = 64,
+  parameter logic [W-1:0] INIT = '0
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic [W-1:0] d_a,
+  input  logic [W-1:0] d_b,
+  input  logic [W-1:0] d_c,
+  output logic [W-1:0] q
+);
+
+  // The regions load the same values, so keep on the flip-flops stops yosys from merging them.
+  (* keep *) logic [W-1:0] copy_a;
+  (* keep *) logic [W-1:0] copy_b;
+  (* keep *) logic [W-1:0] copy_c;
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst) copy_a <= INIT;
+    else     copy_a <= d_a;
+  end
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst) copy_b <= INIT;
+    else     copy_b <= d_b;
+  end
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst) copy_c <= INIT;
+    else     copy_c <= d_c;
+  end
+
+  tmr_vote #(.W(W)) u_vote (.a (copy_a), .b (copy_b), .c (copy_c), .y (q));
+  /* verilator lint_on DECLFILENAME */
+
+`ifdef BF_SIM
+  // UPSET HOOK
+  task automatic upset(input int copy, input int index);
+    case (copy)
+      0:       copy_a[index] = ~copy_a[index];
+      1:       copy_b[index] = ~copy_b[index];
+      default: copy_c[index] = ~copy_c[index];
+    endcase
+  endtask
+`endif
 
 endmodule
 

@@ -16,11 +16,14 @@ module time_counter #(
   input  logic          load_arm,      // host load waits for the next 1PPS
   input  logic [32:0]   load_value,    // counter value at that 1PPS edge, low bits
   input  logic [63:0]   load_next,     // load_value + 12
+  input  logic [63:0]   peer_next_a,   // next counts of the other two copies
+  input  logic [63:0]   peer_next_b,
 
-  output logic [63:0]   tick,
+  output logic [63:0]   tick,          // the vote of the counter, from a register of this copy
+  output logic [63:0]   tick_next,     // the count of the next tick
+  output logic          mark_next,
   output logic [32:0]   ahead_a,       // (ahead_a + ahead_b) / 2 is (tick + 2) / 2 of the next tick
   output logic [32:0]   ahead_b,
-  output logic          mark,
   output logic          ref_lost,
   output logic          time_known,
   output logic          time_confirmed,
@@ -108,6 +111,10 @@ module time_counter #(
   logic [32:0] adv2_q, adv2_n;
   logic [31:0] step2;
   logic        take_q, take_n;
+  logic        at11_q;        // phase 11 in this tick
+  logic [63:0] count_q;       // vote of the three next counts, the counter of this tick
+  logic [32:0] value_q;
+  logic [63:0] next_q;
   logic [31:0] step;
   logic        pre_mark, act_n, load_n, lost_n;
 
@@ -161,7 +168,7 @@ module time_counter #(
     end
 
     // Act in the tick before the mark, so the new value is read on the mark.
-    act = v.mark_act && v.phase == 4'd11;
+    act = v.mark_act && at11_q;
     if (act) begin
       n.mark_act = 1'b0;
       if (v.act_load) begin
@@ -179,11 +186,11 @@ module time_counter #(
         n.drift_ok  = 1'b1;
         advance     = 1'b1;
       end
-    end else if (v.fix_pending && v.phase == 4'd11) begin
+    end else if (v.fix_pending && at11_q) begin
       n.fix_pending = 1'b0;
       n.drift_ok    = 1'b0;
     end
-    n.tick = take_q ? load_next : v.tick + {{31{adv_q[32]}}, adv_q};
+    n.tick = take_q ? next_q : v.tick + {{31{adv_q[32]}}, adv_q};
 
     // missing 1PPS
     miss_now = v.known && !v.mark_act && !pps_edge && !v.lag[31] && v.lag > HALF_PPS;
@@ -221,19 +228,30 @@ module time_counter #(
 
   // These registers are per copy and not fed back. An upset in one of them
   // corrupts the next state of its own copy only, which the vote repairs.
+  // The host value is taken a tick before the load, so it must hold from the arm on.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      adv_q  <= 33'd1;
-      adv2_q <= 33'd3;
-      take_q <= 1'b0;
+      adv_q   <= 33'd1;
+      adv2_q  <= 33'd3;
+      take_q  <= 1'b0;
+      at11_q  <= 1'b0;
+      count_q <= '0;
+      value_q <= '0;
+      next_q  <= '0;
     end else begin
-      adv_q  <= adv_n;
-      adv2_q <= adv2_n;
-      take_q <= take_n;
+      adv_q   <= adv_n;
+      adv2_q  <= adv2_n;
+      take_q  <= take_n;
+      at11_q  <= n.phase == 4'd11;
+      count_q <= (n.tick & peer_next_a) | (n.tick & peer_next_b) | (peer_next_a & peer_next_b);
+      value_q <= load_value;
+      next_q  <= load_next;
     end
   end
 
-  assign ahead_a = take_q ? load_value : v.tick[32:0];
+  // The event distances and the allocation test read the count from count_q, which equals the
+  // vote of the state, so no vote and no hop between copies lies before their carry chains.
+  assign ahead_a = take_q ? value_q : count_q[32:0];
   assign ahead_b = take_q ? 33'd14 : adv2_q;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -253,8 +271,9 @@ module time_counter #(
 `endif
 
   // OUTPUTS
-  assign tick           = v.tick;
-  assign mark           = v.phase == 4'd0;
+  assign tick           = count_q;
+  assign tick_next      = n.tick;
+  assign mark_next      = n.phase == 4'd0;
   assign ref_lost       = v.ref_lost;
   assign time_known     = v.known;
   assign time_confirmed = v.confirmed;

@@ -3,7 +3,8 @@
 The copies are kept as hierarchy through mapping and flattened afterwards, so every mapped cell
 carries the instance name of its copy. The check fails when a copy is missing, holds much less
 logic than the largest, or when most of the logic belongs to no copy, which is what flattening
-before mapping leaves (abc is then free to fold the copies into one).
+before mapping leaves (abc is then free to fold the copies into one). It also fails when a
+region's time copy has lost flip-flops to another region's.
 """
 
 import argparse
@@ -21,6 +22,8 @@ RTL = ["rtl/bf_pkg.sv", "rtl/lib/secded.sv", "rtl/lib/tmr.sv", "rtl/lib/ram.sv",
        "rtl/sequencer.sv"]
 COPIES = ["u_copy_a", "u_copy_b", "u_copy_c"]
 SINGLE = ["u_events", "u_check"]     # derived pipelines and the check engine, built once
+# registers of the time copies of each consumer region: three 64-bit, or three of 33 bits and a mark
+TIME_COPIES = {"u_time_core": 3 * 64, **{f"g_chan[{c}].u_time": 3 * 34 for c in range(4)}}
 MIN_SHARE = 0.95     # smallest copy against the largest, LUT4 and FF each
 MIN_OWNED = 0.80     # LUT4 under the copies against all LUT4 outside the single units
 
@@ -85,22 +88,28 @@ def count(json_path):
             kind = {"LUT4": "lut", "CCU2C": "ccu"}.get(cell["type"])
             if cell["type"].startswith("TRELLIS_FF"):
                 kind = "ff"
-            for key in (here, "total"):
+            region = next((r for r in TIME_COPIES if hier.startswith(r + ".")), None)
+            for key in (here, region, "total"):
                 if key is None:
                     continue
                 tally[key]["cells"] += 1
                 if kind:
                     tally[key][kind] += 1
 
-    tally = {k: {"cells": 0, "lut": 0, "ccu": 0, "ff": 0} for k in COPIES + SINGLE + ["total"]}
+    names = COPIES + SINGLE + list(TIME_COPIES) + ["total"]
+    tally = {k: {"cells": 0, "lut": 0, "ccu": 0, "ff": 0} for k in names}
     walk(tops[0], None, tally)
     total = tally.pop("total")
     single = {k: tally.pop(k) for k in SINGLE}
-    return tally, single, total
+    time_copies = {k: tally.pop(k) for k in TIME_COPIES}
+    return tally, single, time_copies, total
 
 
-def judge(counts, single, total):
+def judge(counts, single, time_copies, total):
     bad = []
+    # Each region loads the same values, so without keep yosys folds the regions into one.
+    bad += [f"{r} ({v['ff']} of {TIME_COPIES[r]} FF)" for r, v in time_copies.items()
+            if v["ff"] != TIME_COPIES[r]]
     for kind in ("lut", "ff"):
         largest = max(v[kind] for v in counts.values())
         bad += [f"{c} ({kind})" for c, v in counts.items()
@@ -120,11 +129,12 @@ def main():
                         help="synthesize without the keep attributes; the check must fail")
     args = parser.parse_args()
     path = args.json or synthesize(pathlib.Path(args.out), args.merged)
-    counts, single, total = count(path)
+    counts, single, time_copies, total = count(path)
     for c, v in list(counts.items()) + list(single.items()):
         print(f"{c}: {v['cells']} cells, {v['lut']} LUT4, {v['ccu']} CCU2C, {v['ff']} FF")
+    print("time copies: " + ", ".join(f"{r} {v['ff']} FF" for r, v in time_copies.items()))
     print(f"sequencer: {total['lut']} LUT4, {total['ccu']} CCU2C, {total['ff']} FF")
-    bad = judge(counts, single, total)
+    bad = judge(counts, single, time_copies, total)
     if bad:
         print(f"FAIL: copies missing or merged: {', '.join(bad)}")
         return 1

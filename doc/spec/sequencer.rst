@@ -55,15 +55,22 @@ wrong event.
        result only when two successive passes give the same one
    * - per-copy registers that are not fed back (event distances, descriptor alignment, the
        staged allocation test, the decisions for the next tick, the next transmit time, the
-       prepared counter step, table read data, the slot table write request, output registers)
+       prepared counter step, the counter register of the distances, the host load value, the commit
+       answer registers, table read data, the slot table write request, output registers)
      - ``seq_core``, ``time_counter``
      - an upset corrupts one copy for one tick, which the vote outvotes and repairs
+   * - time copies of the consumer regions (one for each channel, one for the sum, framer and
+       register file)
+     - three kept registers in each ``seq_time_copy``, each loaded from one copy's next count
+     - reloaded every tick and voted at the region, so an upset shows in one register for one tick
 
 Corrected and uncorrectable reads of valid slots set the sticky status bits 4 and 5, which also
-report the PRI table. An entry not written since reset reads as zero, as the registers it replaced
-did. The request voter and the single write port feed all six replicas, so a configuration upset
-there reaches every replica, the same class as the vote of ``u_copy_a`` that feeds the pipelines. The
-LUT RAM contents sit in configuration memory, like those of the framer and aligner LUT RAMs.
+report the PRI table. The flags of the six read ports are registered apart and combined a tick
+later, so the status bits are set at the third edge after the read register is loaded. An entry not
+written since reset reads as zero, as the registers it replaced did. The request voter and the
+single write port feed all six replicas, so a configuration upset there reaches every replica, the
+same class as the vote of ``u_copy_a`` that feeds the pipelines. The LUT RAM contents sit in
+configuration memory, like those of the framer and aligner LUT RAMs.
 
 Slot table scrub
 ~~~~~~~~~~~~~~~~
@@ -76,7 +83,10 @@ its two words in two LUT RAMs, so each word can be written alone.
   rest) and the corrected data. One request is formed a tick, in the order tx, rx 0 to 3, line time,
   line rest.
 * The request is registered once more, and a write is made only when the new request equals the
-  registered one. The word is encoded again from the registered request and written at the next edge.
+  registered one. The word is encoded again from the newer request and the code is registered with
+  the older one, so the write port is fed from registers, and it is written at the next edge. The
+  data of the two requests are compared when the newer one is formed, and the valid bit, word and
+  slot when the write is made.
   A time word goes to all six replicas, which hold the same value, and a rest word to its own RAM.
 * A write of the copies takes the port in the same edge, and one in any of the three edges before
   stops the write, because it may have replaced the word after both reads.
@@ -86,13 +96,17 @@ its pointer, no write of the copies falls in the three edges before, and no repl
 has an error waiting. The write repeats for up to two more edges with the same word. With no upset no
 request is made, so the schedule is the same cycle for cycle.
 
-An upset of a request register, a corrected-data register or an error flag changes one request, which
-then agrees with neither neighbour, so no word is written. An upset of a read register gives one
-request at most, and its data are still correct. A word is scrubbed only while a pointer rests on its
-slot: the tx word from the end of the previous transmit (or from the allocation), an rx word from the
-end of the channel's previous window, and the line words from the take of the previous line. An rx
-word can wait up to four PRIs and 1,021 ticks for that, because the depth rule lets the previous
-window end just before transmit k + 4, and two upsets in that time give a double error.
+An upset of a request register, a corrected-data register or an error flag changes one request,
+which then agrees with neither neighbour, so no word is written. An upset of a code register in the
+tick before a write puts one wrong bit into the written word, which the next read under the pointer
+corrects and the scrub writes again. An upset of the data compare register can let the older request
+be written alone, and its data are a corrected read of that word, so the word is right. An upset of
+a read register gives one request at most, and its data are still correct. A word is scrubbed only
+while a pointer rests on its slot: the tx word from the end of the previous transmit (or from the
+allocation), an rx word from the end of the channel's previous window, and the line words from the
+take of the previous line. An rx word can wait up to four PRIs and 1,021 ticks for that, because the
+depth rule lets the previous window end just before transmit k + 4, and two upsets in that time give
+a double error.
 
 Double errors
 ~~~~~~~~~~~~~
@@ -125,11 +139,11 @@ The bit-exact model has no slot table and does not drop events. The top-level te
 slot word (table name ``SLOT``), but only single upsets, which are corrected, so no top-level case
 reaches this rule.
 
-Two sums of host inputs (``TIME_LOAD`` + 12 and ``COMMIT_COUNT`` - 1) are formed once for the
-three copies, and the pulse count (kn - t_ok) is formed once after the output vote. They hold no
-state, so a flip-flop upset stays masked. A configuration upset in one of those adders would reach
-all three copies, the same class as the vote of ``u_copy_a`` that already feeds the descriptor
-pipelines.
+Two sums of host inputs (``TIME_LOAD`` + 12 and ``COMMIT_COUNT`` - 1) are formed once for the three
+copies, and the pulse count (kn - t_ok) is formed once after the output vote. They hold no state, so
+a flip-flop upset stays masked. Every copy registers ``TIME_LOAD`` and its sum on its own, so no
+single register feeds a load. A configuration upset in one of those adders would reach all three
+copies, the same class as the vote of ``u_copy_a`` that already feeds the descriptor pipelines.
 
 The compare in ``seq_hold`` is made against the value being loaded, so an upset in the compare
 register or in the pipeline result holds the copies for a tick. A copy upset while the results
@@ -174,20 +188,51 @@ commit outcomes, the time counter of every tick and the fault levels.
 Time counter
 ------------
 
-The counter ``tick`` is 64 bits and counts core_clk cycles. The reference and 1PPS pins are
-sampled on the falling edge of core_clk, then pass two rising-edge stages, and an edge is
-detected two ticks after the rising clock edge that is coincident with it.
+The counter ``tick`` is 64 bits and counts core_clk cycles. The consumers do not see the vote of the
+copies. Each region has its own ``seq_time_copy`` of three registers, one loaded from each copy's
+next count (and next mark), and the vote of the three is the region's port. The copy state and the
+region registers are loaded on the same edge from the same next state, so a port holds exactly the
+count that the copies vote on, in every tick, with no delay. Only the vote of the region lies
+between these registers and the logic that reads the count.
+
+.. list-table:: Time ports
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Consumer
+   * - ``tick``
+     - 64
+     - register file, sum and framer
+   * - ``chan_tick[c]``
+     - 33 (``tick[32:0]``)
+     - channel c
+   * - ``chan_mark[c]``
+     - 1
+     - channel c
+
+The registers of the regions are loaded with the same values, so they carry ``keep`` to stop yosys
+merging them, and their names (``u_seq.u_time_core``, ``u_seq.g_chan[c].u_time``) leave them outside
+the regions of the copies, so the placer can put each next to its consumer. A channel uses no bit of
+the count above 32.
+
+The reference and 1PPS pins are sampled on the falling edge of core_clk, then pass two rising-edge
+stages, and an edge is detected two ticks after the rising clock edge that is coincident with it.
 
 The mark is asserted every twelfth tick. A reference edge detected at a mark phase other than
 the expected one realigns the mark and sets the sticky ``mark_slip`` status. The reference is
 declared lost after 24 ticks without an edge, and it is declared back after three consecutive
 edge spacings of exactly 12 ticks.
 
-A host load (``time_load`` with ``time_value`` = V) is armed until the next 1PPS. The load acts
-in the tick before the following mark, so the counter reads V + 12 on that mark and read V on
-the mark before it. With the 1PPS edge on a reference edge, the counter therefore reads V on
-the core_clk edge coincident with the 1PPS edge. A 1PPS edge that arrives up to 3 ticks early
-or 8 ticks late against the mark is still taken as the 1PPS of that mark.
+A host load (``time_load`` with ``time_value`` = V) is armed until the next 1PPS. The load acts in
+the tick before the following mark, so the counter reads V + 12 on that mark and read V on the mark
+before it. With the 1PPS edge on a reference edge, the counter therefore reads V on the core_clk
+edge coincident with the 1PPS edge. A 1PPS edge that arrives up to 3 ticks early or 8 ticks late
+against the mark is still taken as the 1PPS of that mark.
+
+Each copy registers V and V + 12 in every tick and loads the registered values, so V must hold from
+the arm until two ticks before that mark. The register file keeps ``TIME_LOAD`` in registers that
+only a host write changes.
 
 We assume the 1PPS edge lies within ±3 ns of the reference edge at the pins, after board and
 input delays. The falling-edge sample then stays 1.17 ns or more from the edge on either side
@@ -197,6 +242,11 @@ Each copy keeps the expected value as its distance from the counter, the lag (co
 minus the value expected at the next 1PPS). The lag follows every count, is set to 12 -
 ``TICKS_PER_PPS`` by a host load and drops by ``TICKS_PER_PPS`` whenever the expectation moves on.
 The miss test then reads the voted lag directly, and the prepared step on the mark is 11 - lag.
+Each copy also registers from its next state whether the coming tick is the tick before the mark,
+so the mark action and the drift repair start from a register of the copy, not from the vote of
+the phase. In the same way each copy registers the vote of the three next counts, which equals the
+vote of the counter in the following tick. The event distances and the allocation test start from
+this register, so neither the vote nor a hop between copies lies before their carry chains.
 
 ``pps_latch`` holds the counter value at the last 1PPS edge (detection tick minus 2). After a
 load the counter is checked at every 1PPS. With the reference present, the counter is set on
@@ -309,7 +359,8 @@ Commit
 The register file raises ``cm_req`` with ``cm_count`` (K), ``cm_transition`` (X, samples) and
 ``cm_groups``, and holds them until ``cm_ack``. The sequencer starts the check on the rising
 edge of ``cm_req``. ``cm_ack`` is a one-tick pulse with ``cm_accept``, ``cm_reason`` and
-``cm_entry``. It comes at the end of the second check pass (or of a later one, see below).
+``cm_entry``, which are defined only in that tick. It comes at the end of the second check pass
+(or of a later one, see below).
 ``cm_done`` pulses when pulse K takes the new banks. While the schedule is stopped an accepted
 commit takes effect at once.
 
@@ -371,6 +422,16 @@ table, the transition X in the interval from pulse m - 1 to pulse m, and the new
 pulse m on. The first failure refuses the commit with the start position as ``cm_entry`` and
 the offset m in ``status[14:11]``. With ``check_off`` asserted a failing commit is accepted
 anyway, and ``status[15]`` records that it was not checked.
+
+The answer is formed in each copy from registers, so it reaches the register file through the output
+vote and one LUT. The copy registers whether it is in a check or in a later pass, the result of the
+previous pass and the late test, all from its own next state, so they hold what the vote of the
+state will be in the next tick. The late test compares the pulse count of the next tick (kn - t_ok)
+with K - 1. It is formed on three subtractions of ``cm_last`` from the present kn, from kn - 1 and
+from the epoch count of a start less one, one for each way kn and t_ok can move in a tick, and
+selected by the next state. It reads ``cm_last`` of the present tick, which differs from the next
+only in the tick of a request, when no answer can follow. ``cm_ack`` keeps one compare of the
+engine's result with the registered previous result (three LUT levels).
 
 The engine reads one table entry every four ticks on the odd read slot. A pass takes about
 32 x (PRI_LEN_new + 8 PRI_LEN_old) ticks when the schedule runs (about 154 us for two 64-entry
@@ -512,7 +573,8 @@ with ``TICKS_PER_PPS`` = 12,000 so a run covers several seconds of 1PPS.
      - stop and restart from the epoch, pulses on the original grid
    * - upset
      - fifteen bit flips in single copies (one of them a taken bit), repaired on the next edge with
-       the outputs unchanged
+       the outputs unchanged, and seven flips in the time copies of every region (two of them a
+       mark); every time port is compared with the copies' vote on every falling edge
    * - upset_hold
      - 120 bit flips in the descriptor copies and compare registers of ``seq_events``, with the
        pins, descriptors and lines unchanged and any copy difference repaired after one tick
@@ -546,6 +608,9 @@ with ``TICKS_PER_PPS`` = 12,000 so a run covers several seconds of 1PPS.
 Departures and additions
 ------------------------
 
+* The time counter has one port of ``tick`` for the register file, sum and framer and one
+  ``chan_tick[c]`` and ``chan_mark[c]`` for each channel, each from registers of its own (see
+  Time counter). There is no common ``mark`` port.
 * The line descriptor adds ``ln_ready`` (the framer's take), and the time tag is formed by the
   framer from ``tick``.
 * The per-line fault flags come from the framer sampling ``ref_lost`` and ``time_unconf``.

@@ -30,6 +30,7 @@ class Case:
         self.pps_edges = []
         self.upsets = []
         self.hold_upsets = []
+        self.time_upsets = []
         self.table_upsets = []
         self.expect_accept = []
         self.checks = []
@@ -85,6 +86,10 @@ class Case:
     def upset(self, cycle, copy, index):
         self.upsets.append((cycle, copy, index))
         self.at(cycle, f"U {copy} {index}", offset=1500)
+
+    def time_upset(self, cycle, region, copy, index):
+        self.time_upsets.append((cycle, region, copy, index))
+        self.at(cycle, f"G {region} {copy} {index}", offset=1500)
 
     def hold_upset(self, cycle, hold, copy, index):
         self.hold_upsets.append((cycle, hold, copy, index))
@@ -243,6 +248,11 @@ def case_upset():
     case.upset(pulses[13]["cycle"], 0, 327)
     # taken bit of a slot just allocated, whose line is not yet shown
     case.upset(pulses[14]["cycle"] + 2, 1, TAKEN + pulses[14]["slot"])
+    # time copies of every region, a mark among them, and in the tick before a mark
+    for cycle, region, copy, index in [(5101, 0, 0, 0), (6201, 1, 1, 33), (7302, 2, 2, 32),
+                                       (8403, 3, 0, 33), (9504, 4, 1, 63), (10605, 4, 2, 0),
+                                       (11706, 1, 2, 17)]:
+        case.time_upset(cycle, region, copy, index)
     case.checks.append(("ecc", None))
     return case
 
@@ -720,6 +730,10 @@ def compare(case, res, log):
     hits = [h for h in log.get("HOLD_UPSET", [])]
     if len(hits) != len(case.hold_upsets):
         errors.append(f"{len(hits)} of {len(case.hold_upsets)} descriptor upsets applied")
+
+    hits = [h for h in log.get("TIME_UPSET", [])]
+    if len(hits) != len(case.time_upsets):
+        errors.append(f"{len(hits)} of {len(case.time_upsets)} time copy upsets applied")
 
     hits = [h for h in log.get("TABLE_UPSET", [])]
     if len(hits) != len(case.table_upsets):

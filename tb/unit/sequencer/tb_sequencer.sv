@@ -48,7 +48,8 @@ module tb_sequencer #(
   logic                  mp_ack;
   logic [22:0]           mp_rcode;
   logic [63:0]           tick;
-  logic                  mark;
+  logic [3:0][32:0]      chan_tick;
+  logic [3:0]            chan_mark;
   logic [3:0]            tx_valid, rx_valid;
   logic [3:0][31:0]      tx_start, rx_start;
   logic [3:0][15:0]      tx_len, rx_len;
@@ -192,6 +193,18 @@ module tb_sequencer #(
           $fdisplay(logf, "REPAIRED %0d %0d", cycle,
                     dut.state_a == dut.state_b && dut.state_b == dut.state_c);
         end
+        "G": begin
+          // time copy: region 0..3 channel, 4 sum, framer and register file
+          code = $fscanf(stim, "%d %d %d", a0, a1, a2);
+          case (a0)
+            0:       dut.g_chan[0].u_time.upset(int'(a1), int'(a2));
+            1:       dut.g_chan[1].u_time.upset(int'(a1), int'(a2));
+            2:       dut.g_chan[2].u_time.upset(int'(a1), int'(a2));
+            3:       dut.g_chan[3].u_time.upset(int'(a1), int'(a2));
+            default: dut.u_time_core.upset(int'(a1), int'(a2));
+          endcase
+          $fdisplay(logf, "TIME_UPSET %0d %0d %0d %0d", cycle, a0, a1, a2);
+        end
         "H": begin
           // descriptor hold: 0 tx, 1..4 rx of channel 0..3, 5 line; copy 3 is the compare register
           code = $fscanf(stim, "%d %d %d", a0, a1, a2);
@@ -251,6 +264,17 @@ module tb_sequencer #(
   logic [19:0] last_atten = 'x;
 
   assign pins = {trm_tx_gate[0], trm_rx_gate, trm_cal_en, 3'b0};
+
+  // Every region's tick and mark must equal the count the copies vote on. They are looked at
+  // on the falling edge, after the upsets of the tick.
+  always @(negedge clk)
+    if (cycle >= 0) begin
+      if (tick !== dut.u_copy_a.u_time.v.tick) $fdisplay(logf, "ERROR tick at cycle %0d", cycle);
+      for (int c = 0; c < 4; c++)
+        if (chan_tick[c] !== dut.u_copy_a.u_time.v.tick[32:0] ||
+            chan_mark[c] !== (dut.u_copy_a.u_time.v.phase == 4'd0))
+          $fdisplay(logf, "ERROR tick or mark of channel %0d at cycle %0d", c, cycle);
+    end
 
   // A line is taken at the rising edge that sees valid and ready. Both are looked at on
   // the falling edge before it, because the stimulus moves ln_ready after a rising edge.

@@ -595,3 +595,112 @@ grows by 674 LUT4 (5%).
   file refuses. Holes come from the random stimulus's early releases and overruns, so each seed
   was compared in pieces between resets.
 - Whole-slice synthesis, placement and the top-level cases with these files.
+
+# Time ports and commit answer from registers
+
+Whole-design placement estimates `core_clk` near 50 MHz, and runs/path-depth.md puts the sequencer
+at the start of the deepest paths between units. `tick` and `mark` left the sequencer after two LUT
+levels (the vote in the copy and `u_out_vote`) and reached about 200 loads a bit over the die. The
+sum `time_value + 12` fed the copies in one tick, and `cm_accept` and `cm_reason` came out of a
+32-bit subtraction after the vote, 6 LUT and 16 carry levels before the register file's commit
+register.
+
+## Changes
+
+- Every consumer region has its own `seq_time_copy`: three kept registers, each loaded from one
+  copy's next count, and their vote. The next count is what the copy state is loaded with, so the
+  registers hold exactly today's count and the ports do not move by a tick. The ports are `tick`
+  (64 bits, register file, sum and framer) and `chan_tick[c]` (33 bits) with `chan_mark[c]` for
+  each channel. The common `mark` port is gone, and `bf_top` must connect the new ports. An upset
+  of one register shows for one tick and is outvoted in its region.
+- Each copy registers `time_value` and `time_value + 12` in every tick and loads those, so the
+  host value must hold from the arm until two ticks before the load.
+- Each copy forms the commit answer from its own registers, loaded from its next state: in a check,
+  in a later pass, the previous pass's result and the late test. The late test compares the next
+  tick's pulse count with K - 1 on three subtractions selected by the next state. `cm_accept`,
+  `cm_reason` and `cm_entry` are now one LUT after registers, and no answer moves by a tick. They
+  differ from the committed RTL only in the tick after a request, when `cm_ack` is low.
+
+Then the worst paths out of context, each without a change of cycle at the ports:
+
+- the scrub write-back encoded its word between the request register and the LUT RAM write port.
+  The code is now formed from the newer request and registered with the older one, and the data
+  compare of the two requests is registered when the newer one is formed;
+- the line pipeline decoded the count's low byte and subtracted it in one step. The subtraction
+  now takes two steps;
+- the check engine's line-length test reads a register instead of a 23-bit compare;
+- the time counter's mark action and drift repair read a registered phase-11 test of the copy;
+- the slot table's error flags are registered per read port before they are combined;
+- each copy keeps the vote of the three next counts in a register of its own, which equals the
+  vote of the counter in the following tick. The event distances and the allocation test start
+  from it instead of from the vote, which took 2 to 3 ns of routing between copies before their
+  carry chains.
+
+## Results
+
+`make ooc-sequencer SEQ_BUILD=build/seq_time/...` (synth_ecp5 -nowidelut with the copies kept,
+nextpnr-ecp5 at 160 MHz, seeds 1 and 2 side by side). Before is the committed RTL of 148d0da.
+
+| | before | time ports and commit answer | after |
+|---|---|---|---|
+| LUT4 / CCU2C / FF | 13,549 / 2,781 / 12,208 | 13,803 / 2,877 / 13,108 | 14,033 / 2,876 / 13,317 |
+| nextpnr TRELLIS_COMB | 20,469 | 20,939 | 21,167 |
+| each copy LUT4 / CCU2C / FF | 2,963 / 532 / 1,609 | 3,004 / 564 / 1,709 | 3,054 / 564 / 1,774 |
+| `u_events` LUT4 / FF | 2,934 / 4,955 | 2,934 / 4,955 | 2,973 / 4,975 |
+| Fmax seed 1 / seed 2 | 125.38 / 117.12 MHz | 115.62 / 118.06 MHz | 115.62 / 117.61 MHz |
+
+```
+after, seed 1  Max frequency for clock 'clk': 115.62 MHz (FAIL at 160.00 MHz)  1.65 ns logic, 6.99 ns routing
+after, seed 2  Max frequency for clock 'clk': 117.61 MHz (FAIL at 160.00 MHz)  1.65 ns logic, 6.85 ns routing
+```
+
+The steps between gave 109.67 / 118.98 (scrub code and count), 117.59 / 120.47 (line length,
+phase 11), 117.44 / 120.80 (scrub compare) and 123.50 / 115.35 MHz (error flags), and 121.51 /
+115.22 MHz on seeds 3 and 4 of that last netlist. Each step removed the path it was aimed at, and
+the next worst path lay in logic that had not changed: the hold's agreement compare into the copies'
+load enables, the slot decode into the error flags and, on three of those runs, the counter vote of
+one copy into an event distance of another (2.1 to 2.9 ns of routing after the vote). After the
+last change the worst paths on both seeds run inside one copy, from an event distance through the
+span test into the finished bits and `rx_valid` (5 LUT levels with one hop of 2.7 to 3.0 ns across
+the copy). Routing is 75 to 80% of every worst path, the copies are placed without regions and
+spread over 40 to 60 columns, and the figures move by 5 to 8% between netlists that differ in a
+few cells. The 120 MHz core clock is not met on every seed, and the 160 MHz aim is far away.
+
+We also tried taking the event distances and the allocation test from the copy's own count. An
+upset of the count then shows again in the copy state about four ticks later, for one tick, and
+the unit case `upset` failed on it (copies diverge at cycle 15009). The register of the voted next
+counts has no such effect, because an upset state bit never reaches it.
+
+The 600 flip-flops of the time copies are placed freely out of context, because their ports have
+no loads there. The cross-die paths they are meant to cut (rows 1 to 5 of runs/path-depth.md) show
+only in a whole-design run.
+
+## Checks
+
+- `make unit-sequencer`: 17 of 17 cases pass. The testbench compares every time port with the
+  copies' vote on every falling edge, and the `upset` case flips seven time copy registers. With the
+  vote of a region replaced by its first register the case fails (tick or mark of channel 0 at
+  cycle 5101, channel 3 at cycle 8403).
+- `make lint-sequencer` is clean, and `iverilog -g2012` accepts the RTL with and without `BF_SIM`.
+- A side-by-side testbench (build/seq_time/equiv) ran the committed RTL, modules renamed, against
+  the new RTL and compared every output every tick, the time ports against the old `tick` and
+  `mark`, and `cm_accept`, `cm_reason` and `cm_entry` in the ticks of `cm_ack`. The load value is
+  held from the arm on, as the register file holds it. Seeds 1 to 8 and 21, 22 (with a reset) ran
+  400,000 ticks each with no difference, and again with an upset every 200 ticks on average (the
+  same copy state bit in both, a time copy register in the new one). A run covers 38 to 157
+  answers, 1 to 40 of them late, and 11 to 34 host loads. With the late test reading the wrong
+  subtraction when the pulse count is held, seed 1 failed at cycle 314,062.
+- With the `bf_top` patch in an export of 148d0da, `make lint` and `make sim-ci` pass (12 of 12 cases
+  word for word).
+- `make tmr-sequencer` passes on the normal netlist and fails as intended on the merged one.
+  scripts/check_tmr.py now also counts the flip-flops of each time copy (192 and 4 x 102). A
+  netlist synthesized without `keep` on them kept 3 of the 600, and the check failed on it.
+
+## Not checked
+
+- Whole-design synthesis and placement with the time copies, and so the depth and delay of the
+  paths they cut.
+- Timing with the copies in their floorplan regions.
+- The hold's agreement compare and the event span test stay on the worst paths. A hold that loads
+  the vote of three successive results would take the compare off the load enables, but it moves
+  every descriptor by a tick.
