@@ -562,6 +562,10 @@ Bank use and commits
    * - Pulse due while its slot (k mod 8) is still valid
      - The pulse is skipped and the sticky overrun bit of ``STATUS`` is set.
      - sequencer
+   * - Host write to ``TIME_LOAD_HI`` or ``TIME_LOAD_LO`` while a load is armed
+     - The load takes the value held two ticks before the mark on which the counter reads V + 12. A
+       later write is not loaded.
+     - sequencer
 
 Resets
 ------

@@ -16,9 +16,11 @@ PNR_ROUTE_FLAGS := $(PNR_DEVICE) --no-pack --no-place
 
 # The router and its timing weight are settings stored in the placed netlist, which win over the
 # command line, so they are written into a copy of it. router2 lowers the congestion cost of a
-# critical arc down to 5%, and PNR_TIMED=0 routes on congestion alone (runs/pnr-third.md).
-PNR_ROUTER  ?= router2
-PNR_TIMED   ?= 1
+# critical arc down to 5%, and PNR_TIMED=0 routes on congestion alone (runs/pnr-third.md). router2
+# has not converged on the slice with any setting tried, and router1 without timing weights is the
+# only router that makes steady progress (runs/pnr-fourth.md), so it is the default.
+PNR_ROUTER  ?= router1
+PNR_TIMED   ?= 0
 PNR_ZEROS31 := 0000000000000000000000000000000
 PNR_ROUTE_SETTINGS := router=$(PNR_ROUTER) timing_driven=$(PNR_ZEROS31)$(if $(filter 0,$(PNR_TIMED)),0,1)
 

@@ -33,10 +33,12 @@ inputs changes.
 Other targets: `make unit-<unit>` and `make ooc-<unit>` for each unit (capture, ddc, calib, aligner,
 wsum, framer, sequencer, host, lib), `make lint`, `make synth`, `make pack`, `make sim-top CASE=<name>`,
 `make sim-top-icarus`, `make r1-sweep` (34 ADC phase points with single-channel restarts) and
-`make r1-bad` (its bad inputs), `make coverage` (line coverage of rtl/ by the top-level cases), `make unit-lib-full`, `make pnr` (full place and route on the committed
+`make r1-bad` (its bad inputs), `make coverage` (line coverage of rtl/ by the top-level cases), `make upset-walk` and `make upset-bad`
+(bit walks and the double-error check, runs/top-upsets.md), `make depth` (logic levels between
+registers by unit, runs/path-depth.md), `make unit-lib-full`, `make pnr` (full place and route on the committed
 seed, outside CI) and `make pnr-seeds`. `make pnr` places with the static placer (`PNR_REGIONS=1` adds the region script) and
-routes the placed netlist in a second nextpnr call, with router2 and timing-driven routing unless
-`PNR_ROUTER` and `PNR_TIMED=0` say otherwise (both are written into the placed netlist, whose stored
+routes the placed netlist in a second nextpnr call, with router1 without timing weights unless
+`PNR_ROUTER=router2` and `PNR_TIMED=1` say otherwise (both are written into the placed netlist, whose stored
 settings win over the command line), then reports every clock, hold and the
 routed delay of every clock-domain crossing (scripts/pnr_report.py, scripts/cdc_report.py).
 
@@ -49,9 +51,10 @@ the length of the run. Each step writes build/ci/<step>.log and prints one line 
 then prints each step's result and wall time and the last 40 lines of the log of every failed step, and
 it fails if any step fails or leaves no result. `make plant`, and so CI, needs a git checkout.
 
-A clean checkout with an empty HOME ran `.ci/run` in 700 s (commit 7cdce38 with this change), 671 s of
-it in synthesis and 334 s in the top-level cases beside it, on a machine shared with seven to nine
-place-and-route runs at a one-minute load average of 12 to 20 on 15 cores. On commit 0f8320d the same
+A clean checkout with an empty HOME ran `.ci/run` in 614 s (commit e9229b4), 613 s of it in synthesis
+and pack and 308 s in the top-level cases beside it, with three place-and-route runs and unit
+testbenches sharing the machine (one-minute load average 4 to 6 on 15 cores). Commit 7cdce38 took 700 s
+at a load of 12 to 20. On commit 0f8320d the same
 steps took 1,482 s in series and 779 s side by side, with an identical netlist.
 
 ## Status
@@ -71,9 +74,9 @@ history (the record names its commit or the working tree it was run on).
 | Calibrated pulse power, gain stepped 1 to 20 dB, every pulse | 0.009 dB (unit), 0.133 dB (whole chain) spread, bound 0.2 dB | runs/calib_gain.txt, runs/model-figures.md |
 | R3 commit with four pulses in flight, each line against its own configuration | 13 of 13 lines | runs/model-figures.md |
 | R8 channel 3 staggered 12,000 samples, tone results in their own trailers | every line | runs/model-figures.md |
-| Unit testbenches against the model, word for word (rerun on the tree of commit fea2966) | capture, DDC, calibration, aligner, sum, framer, host, sequencer, library | `make unit-<unit>` |
+| Unit testbenches against the model, word for word (rerun on the tree of commit e9229b4) | capture, DDC, calibration, aligner, sum, framer, host (111 and 22 frames), sequencer (17 cases), library | `make unit-<unit>` |
 | Capture sample index over a full ADC clock period in 0.25 ns steps and all 12 training residues | same core index on all four channels | `make unit-capture-full` |
-| Top-level cases word for word against the model (CI run from a clean checkout of commit 541fdb1) | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift, r1_boundaries, r1_window_ends, r1_host_retrain, upset_tables, upset_readback (12 of 12) | `make sim-ci` |
+| Top-level cases word for word against the model (CI run from a clean checkout of commit e9229b4) | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift, r1_boundaries, r1_window_ends, r1_host_retrain, upset_tables, upset_readback (12 of 12) | `make sim-ci` |
 | R1 at the top level: 34 ADC phase points of 0.25 ns, one channel retrained at all 12 training-end residues in each, lost samples checked against every window's decimator span, and a restart over SPI (tree of c9075ab with the testbench change) | 34 of 34 pass, expected words identical at every point, 408 restarts, six bad inputs caught; r1_host_retrain 3,162 words | runs/top-r1-sweep.md |
 | Line coverage of rtl/ by the top-level testbench, CI cases and four fault cases (commit a9ee24b tree) | 92.6% (3,213 of 3,471 lines), goal 90% | runs/coverage.md |
 | Top-level fault cases outside CI (commit 89eea1d tree) | ref_drop 17,042, adc2_stop 2,258 (lost mask 0x4 compared), stagger 73,971 words, 0 failed | runs/top-fault-cases.md |
@@ -82,41 +85,49 @@ history (the record names its commit or the working tree it was run on).
 | Region demand count before placement (R9) | every region at most 78% | runs/pnr-first.md |
 | Whole slice placed legally at full size (not routed, see Open) | 64,033 LUT positions (76%) and 60,142 flip-flops (72%) on commit 5671d26, static placer, seeds 1 and 2; 65,240 (78%) on commit 7c6e904, heap placer seeds 1 and 2 and static placer seeds 1 and 2; 332 LUT RAMs, 114 DP16KD, 114 MULT18X18D, 70 I/O, 7 DCCA | runs/pnr-third.md |
 | Planted faults in the design and flow | 3 of 3 caught | tests/cases/planted_faults.tsv, `make plant` |
+| Bit walks at the top level: every bit of one word of each table kind and of every copy of 122 triplicated registers (tree of commit d6a2d0b) | 12 of 12 walks pass, 7,608 register upsets repaired | runs/top-upsets.md, `make upset-walk` |
+| CI from a clean checkout with an empty HOME within twenty minutes | 614 s (commit e9229b4) | `.ci/run` |
 | TMR netlist check of the sequencer | three copies kept; fails on a merged netlist | `make tmr-sequencer` |
 | Coefficient working sets repaired under scrub-rate maintenance reads (design review S7) | every copy and every misdirected load repaired within 40 ticks | `make unit-aligner` (tb_coef_scrub) |
 
 ### Open
 
-- The whole slice is placed but not routed (runs/pnr-second.md, runs/pnr-third.md). On commit 5671d26
-  it packs to 64,033 LUT positions (76%) and 60,142 flip-flops (72%); the static placer places it on
-  seeds 1 and 2 (about 1,200 s each), and the heap placer places the 78% netlist of 7c6e904. router2
-  levels off between 40,000 and 45,000 overused wires on every static placement, with its default or
-  alternate weights, untimed, or with wider net boxes, and climbs back on heap placements. router1,
-  untimed, makes slow progress and still had 121,165 of about 300,000 arcs to route after 4,339 s on
-  5671d26 static seed 1 when the runs were stopped. The placement estimate of `core_clk` is 47.0 to 53.3
-  MHz against 120 MHz; the worst estimated paths run from the time counter of a sequencer copy to the
-  NCO seed registers of the DDCs across the die. So no routed Fmax, hold or crossing figure of the whole
-  design exists, `make pnr` fails in its reports, and the done condition of a routed full-size design is
-  not met. The next steps we see are cutting the control block toward its row, keeping each channel's
-  calibration and aligner on its own side, and pipelining the NCO seed product and the other cross-die
-  control paths.
+- The whole slice is placed but not routed (runs/pnr-second.md, runs/pnr-third.md, runs/pnr-fourth.md).
+  The static placer places every netlist tried, up to 66,057 LUT positions (79%) and 61,501 flip-flops
+  on commit 7cdce38, in 1,300 to 2,000 s a seed. router2 does not converge: it levels off between
+  40,000 and 45,000 overused wires with its default, alternate, slower or untimed settings, and with a
+  five times faster growth of its congestion cost it fell to 40,849 and then rose again. router1 without
+  timing weights routes steadily but slowly: the best run of this session (523fa37, static seed 4) had
+  37,675 of 278,058 arcs left after 13,995 s and was removing 4 to 9 arcs a second, so a full run
+  needs six to seven hours after placement. The post-placement estimate of `core_clk` is 50
+  to 57 MHz against 120 MHz. No routed Fmax, hold or crossing figure of the whole design exists, `make
+  pnr` fails in its reports, and the done condition of a routed full-size design is not met. The
+  deepest paths between units found in the synthesized netlist (runs/path-depth.md) are registered
+  since (commits 7cdce38, 148d0da, cb6a6a6, e9229b4), but no netlist after 7cdce38 was placed. The
+  next steps we see are a less crowded middle of the die (banked register pairs and slot fields into
+  SECDED RAM, which changes the architecture and needs its own review), region constraints for the
+  per-channel copies of the control state, and a delay target for abc9.
 
 Known issues, each with its cause:
 
 - Whole-design size. After synthesis (CI run from a clean checkout of commit 5671d26) the slice takes
   42,089 LUT4, 332 DPR16X4, 114 DP16KD, 114 MULT18X18D and 60,142 flip-flops; packed, 64,033 LUT
   positions (76%) against an estimate of 49,000 LUTs; with the slot-table scrub and the taken bits the
-  CI netlist of commit fea2966 packs to 64,520 (77%) and 60,275 flip-flops. Synchronous clears of fewer than 32 flip-flops of
+  CI netlist of commit fea2966 packs to 64,520 (77%) and 60,275 flip-flops. Mapping each channel as
+  its own module (commit 7cdce38) costs 1,517 LUT positions and 1,226 flip-flops but stops yosys from
+  merging the four channels' registers; the CI netlist of commit e9229b4 packs to 67,484 LUT positions (80%) and 62,746
+  flip-flops. Synchronous clears of fewer than 32 flip-flops of
   a module are LUT logic, so that the heap placer can legalise; scripts/check_lsr.py fails `make synth`
   on any smaller synchronous class. The first netlist took 73,294 (87%). The register file (both banks
   of every banked register in triplicated flip-flops) and the sequencer still take about 28,700 LUT
   positions between them against a row of 7,500; runs/unit-budget.md lists every unit against its row.
-- Timing of units alone at the 160 MHz aim: the sequencer reaches 125.5, 123.6 and 124.7 MHz on seeds
-  2 to 4 but 118.0 MHz on seed 1 (commit 2aedb05), so it is not safely above the 120 MHz core clock. Its worst
-  paths are the agreement compare of a descriptor into the load enables of its copies and the
-  slot-table decode into the error flags. The register file reaches 152.0 MHz.
-  Records: runs/sequencer-synthesis.md, runs/regfile-timing.md.
-- LUT rows missed: sequencer with register file (7,500 row) by nearly four times (19,681 and about
+- Timing of units alone at the 160 MHz aim: the sequencer reaches 115.6 and 117.6 MHz on seeds 1 and 2
+  (commit e9229b4; seeds 3 and 4 not run), below the 120 MHz core clock. Its worst paths now run
+  inside one copy, from an event distance through the span test into the finished bits and the
+  receive valid, with routing 75 to 80% of every path; figures move 5 to 8% between nearly identical
+  netlists. The per-region time copies are not region-constrained. The host block reaches 155.9 and
+  158.2 MHz core (commit cb6a6a6). Records: runs/sequencer-synthesis.md, runs/regfile-timing.md.
+- LUT rows missed: sequencer with register file (7,500 row) by about four times (21,167 and about
   9,000 LUT positions), host and telemetry (1,200), calibration (by 17% a channel), aligner (by 13% a
   channel).
 - Placement (runs/pnr-second.md, runs/pnr-third.md). nextpnr keeps one reset and clock class per logic
@@ -214,6 +225,11 @@ Known issues, each with its cause:
   12: a drift that leaves a channel's MARK_EDGE band moves its samples by one index, and the moved
   sample carries no flag. Following such a drift (the host rewriting MARK_EDGE and retraining) is not
   built.
+- Sequencer time copies (commit e9229b4): `cm_accept`, `cm_reason` and `cm_entry` are valid only with
+  `cm_ack` and differ from the earlier RTL in the tick after a request; a time load takes the value
+  held two ticks before its mark; an upset of a registered scrub code word writes the word back with
+  one wrong bit, which the next read corrects. The side-by-side harness of this change is not
+  committed.
 - Sequencer restructure (commit 6c8254f): the cycle-for-cycle equivalence with the previous RTL rests on
   a side-by-side testbench that is not committed, and the commit-summary pipeline has exactly one tick
   of margin, which only that testbench guards (a two-tick delay failed it, make unit-sequencer did not).

@@ -24,15 +24,16 @@ rest) and the slot in `addr`.
 
 `upset_tables` is the `pulses_in_flight` traffic run to tick 185,000 (217,560 with the tail), so
 that the scrubber reaches every upset word. The HB word is visited only in the second walk, at tick
-216,110.
+216,110 (216,207 since the scrubber's quiet time after writes, commit accc6bd, in the CI run of
+commit e9229b4, whose figures the table gives).
 
 | Upset | Tick | Reads while wrong | Clean again |
 |---|---|---|---|
 | FRAC 3 word 128 bit 7 | 15,000 | 21 | 15,372 |
 | slot tx word, slot 3, bit 4 | 23,146 | 5 | 23,151 |
-| WEIGHT 3 word 5 bit 12 | 60,000 | 46 | 133,174 |
-| NCO 0 word 0 bit 9 | 100,000 | 49,520 | 149,520 |
-| HB 0 word 4 bit 2 | 160,000 | 1,754 | 216,114 |
+| WEIGHT 3 word 5 bit 12 | 60,000 | 46 | 133,205 |
+| NCO 0 word 0 bit 9 | 100,000 | 49,582 | 149,582 |
+| HB 0 word 4 bit 2 | 160,000 | 1,757 | 216,207 |
 | `u_seq` copy b bit 5, `commit_reg`, `g_bank[3].word0`, `g_live[0].word` (CTRL), `u_ln_wp`, `u_sum.line_reg` | 21,000 to 21,500 | | next edge |
 
 ```

@@ -15,8 +15,8 @@ by four.
 | Aligner, one channel | 166.9 / 172.2 | 1,812 | 9 | 9 | 1,600 LUT, 8 EBR, 7 MULT | runs/aligner-wsum-unit-timing-figures.md |
 | Weighted sum | 166.8 / 161.1 | 1,671 | 20 | 6 | 3,500 LUT, 24 EBR, 6 MULT | runs/aligner-wsum-unit-timing-figures.md |
 | Framer and line buffers | 165.6 (seed 1 only) | 2,106 LUT4 | 16 | 0 | 2,200 LUT, 16 EBR | runs/top-fault-cases.md |
-| Host port, register file, scrubber | 152.0 / 152.0 core, 160.1 / 172.1 ctrl | 8,504 LUT4 + 484 | 2 | 0 | 1,200 + 3,000 LUT and part of 7,500 | runs/regfile-timing.md |
-| Sequencer, time counter, commit check, slot table | 118.0 / 125.5 / 123.6 / 124.7 | 19,681 | 2 | 0 | 7,500 LUT with the register file | runs/sequencer-synthesis.md |
+| Host port, register file, scrubber | 155.9 / 158.2 core, 157.1 / 133.8 ctrl | 8,511 LUT4 + 484 | 2 | 0 | 1,200 + 3,000 LUT and part of 7,500 | runs/regfile-timing.md |
+| Sequencer, time counter, commit check, slot table, per-region time copies | 115.6 / 117.6 (seeds 3 and 4 not run) | 21,167 | 2 | 0 | 7,500 LUT with the register file | runs/sequencer-synthesis.md |
 
 Where a row is missed (figures after the size reduction; the first figures are in the records):
 
@@ -26,6 +26,6 @@ Where a row is missed (figures after the size reduction; the first figures are i
   about 336 packed LUTs a channel. It uses 9 EBR and 9 multipliers, as the specification counts them.
 - The register file keeps both banks of every banked register in triplicated flip-flops, about 3,640
   LUT4 and 5,470 FF, and its read multiplexers take about 2,400 LUT4.
-- The sequencer is still more than twice its share on its own. Out of context it reaches 125.5, 123.6 and
-  124.7 MHz on seeds 2 to 4 but 118.0 MHz on seed 1, so the 120 MHz core clock is not met on every
-  seed, and the 160 MHz aim is far away.
+- The sequencer is still more than twice its share on its own. Out of context it reaches 115.6 and
+  117.6 MHz on seeds 1 and 2 (commit e9229b4), so the 120 MHz core clock is not met, and the 160 MHz
+  aim is far away.
