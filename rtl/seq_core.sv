@@ -184,7 +184,7 @@ module seq_core
 
     // slots, the rest of each slot is held in the slot table
     logic [7:0]       sv;
-    logic [7:0]       sg;           // generation, bit 3 of the pulse count
+    logic [7:0]       sg;           // generation, toggled at every allocation of the slot
     logic [7:0]       sw;           // table entry written since reset
     logic [7:0][6:0]  sb;
     logic [7:0]       taken;        // line taken by the framer, cleared at allocation
@@ -615,7 +615,7 @@ module seq_core
     for (int k = 0; k < 8; k++)
       if (alloc_we_q[k]) begin
         sv_n[k] = 1'b1;
-        sg_n[k] = v.kn[3];
+        sg_n[k] = ~sg[k];
         sw_n[k] = 1'b1;
         sb_n[k] = v.bn;
         taken_n[k] = 1'b0;

@@ -151,8 +151,9 @@ change (a pointer has just moved) stays wrong until the next load, and is outvot
 The descriptor reaches a copy one tick after it is loaded, registered together with the
 distance of its start from the counter, so the two never come from different descriptors.
 
-A descriptor belongs to an event when its slot number and its generation bit (bit 3 of the
-pulse count, which differs between two pulses that use the same slot in turn) match the pointer,
+A descriptor belongs to an event when its slot number and its generation bit (toggled at every
+allocation of the slot, so it differs between two pulses that use the same slot in turn, also when
+an overrun skip leaves 16 pulses between them) match the pointer,
 the slot is valid and the pointer has not finished the slot's event (see Event pointers). A
 descriptor left over from the previous pulse of a reused slot is therefore never taken for the
 new one. Each copy registers the valid and generation bits of the
