@@ -220,3 +220,20 @@ how state is protected, the change was reviewed the same way.
      - minor
      - The section now names the packed port word.
      - ``make unit-host`` (a 32-bit write reads back its low half).
+   * - S11
+     - After an overrun skip a slot goes from pulse k - 8 to pulse k + 8, whose generation bits were
+       equal (bit 3 of the pulse count). With the framer releasing the slot within about ten ticks of
+       the reuse, a stale line descriptor of k - 8 still in the line pipeline was taken for k + 8: the
+       framer got the old line and the new one was lost without a flag.
+     - moderate
+     - The generation bit of a slot toggles at every allocation, so two successive occupants always
+       differ.
+     - Scratch run of the unit testbench with the model's release of one slot held to 8 down to 2
+       ticks before the reuse (fails before the change, passes after). The model has no per-line
+       release delay, so no committed case reaches it.
+   * - S12
+     - The transmit and receive pointers could move onto a slot still holding pulse k - 7 and show its
+       ATTEN between windows, and after an overrun skip a waiting pointer passed over the next pulse.
+     - moderate
+     - A finished bit per slot for each pointer, cleared at allocation.
+     - ``make unit-sequencer``: ``pointer_corner`` and ``overrun_skip`` (both fail on the previous RTL).

@@ -182,7 +182,10 @@ Known issues, each with its cause:
   was not probed, and overrun_skip needs a framer release later than the 128 samples the slot rule
   assumes. The side-by-side comparison accepted, without tracing each, 37,959 ticks in which only the
   new RTL opened a gate while the old one showed a finished slot; those gates are checked against the
-  model only by the unit cases.
+  model only by the unit cases. A stale line descriptor taken for a reused slot after an overrun skip
+  (design review S11, fixed in commit acf16c9) is shown only by a scratch run with a per-line release
+  delay that the model does not have, so no committed case reaches it; the same race for the transmit
+  pointer and the disabled-channel receive pointers was not swept.
 - The scrubber keeps the bus quiet for 31 cycles after every write (commit accc6bd), so a port that
   wrongly acknowledges a write cannot hand the replaced word to the next read (the PRI, tone NCO and
   replica ports used to, runs/top-upsets.md). The guard covers an acknowledge within 31 cycles only,
