@@ -51,9 +51,9 @@ the length of the run. Each step writes build/ci/<step>.log and prints one line 
 then prints each step's result and wall time and the last 40 lines of the log of every failed step, and
 it fails if any step fails or leaves no result. `make plant`, and so CI, needs a git checkout.
 
-A clean checkout with an empty HOME ran `.ci/run` in 614 s (commit e9229b4), 613 s of it in synthesis
-and pack and 308 s in the top-level cases beside it, with three place-and-route runs and unit
-testbenches sharing the machine (one-minute load average 4 to 6 on 15 cores). Commit 7cdce38 took 700 s
+A clean checkout with an empty HOME ran `.ci/run` in 627 s (commit 94b6f1a), 626 s of it in synthesis
+and pack and 309 s in the top-level cases beside it, with three place-and-route runs sharing the
+machine (one-minute load average 4 to 5 on 15 cores). Commit 7cdce38 took 700 s
 at a load of 12 to 20. On commit 0f8320d the same
 steps took 1,482 s in series and 779 s side by side, with an identical netlist.
 
@@ -74,9 +74,9 @@ history (the record names its commit or the working tree it was run on).
 | Calibrated pulse power, gain stepped 1 to 20 dB, every pulse | 0.009 dB (unit), 0.133 dB (whole chain) spread, bound 0.2 dB | runs/calib_gain.txt, runs/model-figures.md |
 | R3 commit with four pulses in flight, each line against its own configuration | 13 of 13 lines | runs/model-figures.md |
 | R8 channel 3 staggered 12,000 samples, tone results in their own trailers | every line | runs/model-figures.md |
-| Unit testbenches against the model, word for word (rerun on the tree of commit e9229b4) | capture, DDC, calibration, aligner, sum, framer, host (111 and 22 frames), sequencer (17 cases), library | `make unit-<unit>` |
+| Unit testbenches against the model, word for word (rerun on the tree of commit e9229b4, the sequencer again on acf16c9) | capture, DDC, calibration, aligner, sum, framer, host (111 and 22 frames), sequencer (17 cases), library | `make unit-<unit>` |
 | Capture sample index over a full ADC clock period in 0.25 ns steps and all 12 training residues | same core index on all four channels | `make unit-capture-full` |
-| Top-level cases word for word against the model (CI run from a clean checkout of commit e9229b4) | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift, r1_boundaries, r1_window_ends, r1_host_retrain, upset_tables, upset_readback (12 of 12) | `make sim-ci` |
+| Top-level cases word for word against the model (CI run from a clean checkout of commit 94b6f1a) | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift, r1_boundaries, r1_window_ends, r1_host_retrain, upset_tables, upset_readback (12 of 12) | `make sim-ci` |
 | R1 at the top level: 34 ADC phase points of 0.25 ns, one channel retrained at all 12 training-end residues in each, lost samples checked against every window's decimator span, and a restart over SPI (tree of c9075ab with the testbench change) | 34 of 34 pass, expected words identical at every point, 408 restarts, six bad inputs caught; r1_host_retrain 3,162 words | runs/top-r1-sweep.md |
 | Line coverage of rtl/ by the top-level testbench, CI cases and four fault cases (commit a9ee24b tree) | 92.6% (3,213 of 3,471 lines), goal 90% | runs/coverage.md |
 | Top-level fault cases outside CI (commit 89eea1d tree) | ref_drop 17,042, adc2_stop 2,258 (lost mask 0x4 compared), stagger 73,971 words, 0 failed | runs/top-fault-cases.md |
@@ -86,7 +86,7 @@ history (the record names its commit or the working tree it was run on).
 | Whole slice placed legally at full size (not routed, see Open) | 64,033 LUT positions (76%) and 60,142 flip-flops (72%) on commit 5671d26, static placer, seeds 1 and 2; 65,240 (78%) on commit 7c6e904, heap placer seeds 1 and 2 and static placer seeds 1 and 2; 332 LUT RAMs, 114 DP16KD, 114 MULT18X18D, 70 I/O, 7 DCCA | runs/pnr-third.md |
 | Planted faults in the design and flow | 3 of 3 caught | tests/cases/planted_faults.tsv, `make plant` |
 | Bit walks at the top level: every bit of one word of each table kind and of every copy of 122 triplicated registers (tree of commit d6a2d0b) | 12 of 12 walks pass, 7,608 register upsets repaired | runs/top-upsets.md, `make upset-walk` |
-| CI from a clean checkout with an empty HOME within twenty minutes | 614 s (commit e9229b4) | `.ci/run` |
+| CI from a clean checkout with an empty HOME within twenty minutes | 627 s (commit 94b6f1a) | `.ci/run` |
 | TMR netlist check of the sequencer | three copies kept; fails on a merged netlist | `make tmr-sequencer` |
 | Coefficient working sets repaired under scrub-rate maintenance reads (design review S7) | every copy and every misdirected load repaired within 40 ticks | `make unit-aligner` (tb_coef_scrub) |
 
@@ -115,7 +115,7 @@ Known issues, each with its cause:
   positions (76%) against an estimate of 49,000 LUTs; with the slot-table scrub and the taken bits the
   CI netlist of commit fea2966 packs to 64,520 (77%) and 60,275 flip-flops. Mapping each channel as
   its own module (commit 7cdce38) costs 1,517 LUT positions and 1,226 flip-flops but stops yosys from
-  merging the four channels' registers; the CI netlist of commit e9229b4 packs to 67,484 LUT positions (80%) and 62,746
+  merging the four channels' registers; the CI netlist of commit 94b6f1a packs to 67,462 LUT positions (80%) and 62,746
   flip-flops. Synchronous clears of fewer than 32 flip-flops of
   a module are LUT logic, so that the heap placer can legalise; scripts/check_lsr.py fails `make synth`
   on any smaller synchronous class. The first netlist took 73,294 (87%). The register file (both banks
