@@ -211,7 +211,7 @@ module seq_core
 
   // VOTE
   logic [SW-1:0] own, voted;
-  assign voted = (own & peer_a) | (own & peer_b) | (peer_a & peer_b);
+  tmr_vote #(.W(SW)) u_vote (.a (own), .b (peer_a), .c (peer_b), .y (voted));
   assign state = own;
 
   logic [TC_W-1:0] tc_vote, tc_state;
@@ -477,7 +477,7 @@ module seq_core
 
   sel_t           tx_sel, ln_sel;
   sel_t [3:0]     rx_sel;
-  logic           tx_here, tx_pending, ln_pending;
+  logic           tx_here, tx_pending, ln_here, ln_pending;
   logic [3:0]     rx_here, rx_pending;
 
   always_comb begin
@@ -487,6 +487,7 @@ module seq_core
       rx_here[c]    = sv[rxp[c]] && !rx_finished[{2'(c), rxp[c]}];
       rx_pending[c] = |(sv & ~rx_finished[8*c +: 8]);
     end
+    ln_here    = sv[v.lnp] && !taken[v.lnp];
     ln_pending = |(sv & ~taken);
   end
 
@@ -497,7 +498,7 @@ module seq_core
       ln_sel <= '0;
     end else begin
       tx_sel <= {tx_here, sg[v.txp], v.txp};
-      ln_sel <= {sv[v.lnp] && !taken[v.lnp], sg[v.lnp], v.lnp};
+      ln_sel <= {ln_here, sg[v.lnp], v.lnp};
       for (int c = 0; c < 4; c++) rx_sel[c] <= {rx_here[c], sg[rxp[c]], rxp[c]};
     end
   end
@@ -745,7 +746,7 @@ module seq_core
     end
     // A slot whose line is taken counts as free. The framer holds the slot until the
     // trailer has left, and the pointer can come round to it before then.
-    if (!sv[v.lnp] || taken[v.lnp]) begin
+    if (!ln_here) begin
       if (ln_pending)     n.lnp = v.lnp + 3'd1;
       else if (alloc_now) n.lnp = new_slot;
     end else if (ln_take) begin

@@ -113,6 +113,7 @@ module time_counter #(
   logic        take_q, take_n;
   logic        at11_q;        // phase 11 in this tick
   logic [63:0] count_q;       // vote of the three next counts, the counter of this tick
+  logic [63:0] count_vote;
   logic [32:0] value_q;
   logic [63:0] next_q;
   logic [31:0] step;
@@ -226,6 +227,8 @@ module time_counter #(
     end
   end
 
+  tmr_vote #(.W(64)) u_count_vote (.a (n.tick), .b (peer_next_a), .c (peer_next_b), .y (count_vote));
+
   // These registers are per copy and not fed back. An upset in one of them
   // corrupts the next state of its own copy only, which the vote repairs.
   // The host value is taken a tick before the load, so it must hold from the arm on.
@@ -243,7 +246,7 @@ module time_counter #(
       adv2_q  <= adv2_n;
       take_q  <= take_n;
       at11_q  <= n.phase == 4'd11;
-      count_q <= (n.tick & peer_next_a) | (n.tick & peer_next_b) | (peer_next_a & peer_next_b);
+      count_q <= count_vote;
       value_q <= load_value;
       next_q  <= load_next;
     end
