@@ -4,14 +4,20 @@ PNR_BUILD   := build/pnr
 PNR_JSON    := build/top/bf_top.json
 PNR_SEED    ?= 1
 PNR_SEEDS   ?= 1 2 3 4
-PNR_REGIONS ?= 0
+PNR_REGIONS ?= hard
 PNR_DEVICE  := $(DEVICE) --package $(PACKAGE) --speed $(SPEED) --lpf $(CURDIR)/constraints/bf_top.lpf
 
 # The static placer leaves about a fifth less wire than the heap placer on this slice
-# (runs/pnr-third.md). The region script is applied only with PNR_REGIONS=1. Reading a placed netlist
-# must skip packing, which asserts on the packed edge-clock cells.
+# (runs/pnr-third.md). PNR_REGIONS=1 applies the region script to every cell it names, and
+# PNR_REGIONS=hard or hard_ctrl to the multipliers and EBRs only, or to those and the control copies
+# (scripts/preplace.py, runs/pnr-fifth.md). Reading a placed netlist must skip packing, which asserts on
+# the packed edge-clock cells.
+ifeq ($(filter 0 1 hard hard_ctrl,$(PNR_REGIONS)),)
+$(error PNR_REGIONS must be 0, 1, hard or hard_ctrl)
+endif
+PNR_SCOPE       := $(if $(filter 1,$(PNR_REGIONS)),all,$(filter hard hard_ctrl,$(PNR_REGIONS)))
 PNR_PLACE_FLAGS := $(PNR_DEVICE) --placer static --router router2 \
-                   $(if $(filter 1,$(PNR_REGIONS)),--pre-place $(CURDIR)/scripts/preplace.py)
+                   $(if $(PNR_SCOPE),--pre-place $(CURDIR)/scripts/preplace.py)
 PNR_ROUTE_FLAGS := $(PNR_DEVICE) --no-pack --no-place
 
 # The router and its timing weight are settings stored in the placed netlist, which win over the
@@ -36,12 +42,12 @@ pnr-seed:
 	@mkdir -p $(PNR_BUILD)/seed$(SEED)
 	@cd $(PNR_BUILD)/seed$(SEED) && \
 	hash=$$( { cat $(CURDIR)/$(PNR_JSON) $(CURDIR)/constraints/bf_top.lpf $(CURDIR)/scripts/preplace.py; \
-	           nextpnr-ecp5 --version 2>&1; echo '$(PNR_PLACE_FLAGS) $(SEED)'; } | sha256sum | cut -c1-64 ); \
+	           nextpnr-ecp5 --version 2>&1; echo '$(PNR_PLACE_FLAGS) $(PNR_SCOPE) $(SEED)'; } | sha256sum | cut -c1-64 ); \
 	if [ -s placed.json ] && [ "$$(cat place.stamp 2>/dev/null)" = "$$hash" ]; then \
 	  echo "pnr: seed $(SEED) placement inputs unchanged, placed.json kept"; \
 	else \
 	  rm -f place.stamp route.stamp placed.json; start=$$(date +%s); \
-	  nextpnr-ecp5 $(PNR_PLACE_FLAGS) --json $(CURDIR)/$(PNR_JSON) --seed $(SEED) --no-route \
+	  BF_REGION_SCOPE=$(PNR_SCOPE) nextpnr-ecp5 $(PNR_PLACE_FLAGS) --json $(CURDIR)/$(PNR_JSON) --seed $(SEED) --no-route \
 	    --write placed.json --log place.run > place.out 2>&1; status=$$?; \
 	  echo "wall $$(( $$(date +%s) - start )) s, exit $$status" >> place.run; mv place.run place.log; \
 	  test $$status -eq 0 || { tail -3 place.log; exit 1; }; \

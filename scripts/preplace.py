@@ -6,13 +6,30 @@ from collections import Counter
 
 # REGIONS (x0, y0, x1, y1 inclusive; edges on gaps between DSP columns)
 REGIONS = {
-    "left":   (0, 0, 46, 95),
-    "middle": (47, 0, 76, 95),
-    "right":  (77, 0, 126, 95),
-    "ctrl0":  (25, 0, 46, 40),
-    "ctrl1":  (47, 28, 76, 62),
-    "ctrl2":  (77, 0, 98, 40),
+    "left":         (0, 0, 46, 95),
+    "middle":       (47, 0, 76, 95),
+    "right":        (77, 0, 126, 95),
+    "left_middle":  (0, 0, 76, 95),
+    "middle_right": (47, 0, 126, 95),
+    "ctrl0":        (25, 0, 46, 40),
+    "ctrl1":        (47, 28, 76, 62),
+    "ctrl2":        (77, 0, 98, 40),
 }
+
+LOGIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B"}
+HARD = {"DP16KD", "MULT18X18D"}
+LIMIT = float(os.environ.get("BF_REGION_LIMIT", "0.90"))
+
+# SCOPE
+# "all" holds every logic cell of a channel, the sum and the framer in its column and each control
+# copy in its own region. "hard" holds only the multipliers and EBRs, with channels 1 and 2 free to
+# use the middle columns, and "hard_ctrl" adds the control copies. The fabric logic they leave free
+# keeps legalisation easy, and no DSP row fills up under the channels.
+SCOPE = os.environ.get("BF_REGION_SCOPE", "all")
+if SCOPE not in ("all", "hard", "hard_ctrl"):
+    print(f"preplace: unknown BF_REGION_SCOPE {SCOPE}")
+    sys.exit(1)
+WIDE = SCOPE != "all"
 
 # ASSIGNMENT (first matching cell-name prefix wins)
 ASSIGN = [
@@ -20,20 +37,29 @@ ASSIGN = [
     (r"^u_seq\.u_copy_b\.", "ctrl1"),
     (r"^u_seq\.u_copy_c\.", "ctrl2"),
     (r"^u_chan0\.", "left"),
-    (r"^u_chan1\.", "left"),
-    (r"^u_chan2\.", "right"),
+    (r"^u_chan1\.", "left_middle" if WIDE else "left"),
+    (r"^u_chan2\.", "middle_right" if WIDE else "right"),
     (r"^u_chan3\.", "right"),
     (r"^u_sum\.", "middle"),
     (r"^u_framer\.", "middle"),
 ]
+if WIDE:
+    ASSIGN.append((r".", "middle"))
 
-LOGIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B"}
-LIMIT = float(os.environ.get("BF_REGION_LIMIT", "0.90"))
+
+def constrained(cell_type, region):
+    if SCOPE == "all" or cell_type in HARD:
+        return True
+    return SCOPE == "hard_ctrl" and region.startswith("ctrl")
 
 
 def inside(rect, loc):
     x0, y0, x1, y1 = rect
     return x0 <= loc.x <= x1 and y0 <= loc.y <= y1
+
+
+def contains(outer, inner):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and inner[2] <= outer[2] and inner[3] <= outer[3]
 
 
 # SUPPLY
@@ -51,24 +77,28 @@ for name, rect in REGIONS.items():
     ctx.createRectangularRegion(name, *rect)
 
 # DEMAND
-demand = {name: Counter() for name in REGIONS}
+own = {name: Counter() for name in REGIONS}
 matched = Counter()
 for cell_name, cell in ctx.cells:
     if cell.type not in LOGIC:
         continue
     for pattern, region in ASSIGN:
         if re.match(pattern, cell_name):
-            ctx.constrainCellToRegion(cell_name, region)
-            demand[region][cell.type] += 1
             matched[pattern] += 1
+            if constrained(cell.type, region):
+                ctx.constrainCellToRegion(cell_name, region)
+                own[region][cell.type] += 1
             break
 
-# Each control copy also loads the column region it sits in.
-for copy, column in (("ctrl0", "left"), ("ctrl1", "middle"), ("ctrl2", "right")):
-    demand[column].update(demand[copy])
+# A region also carries the demand of every region that lies inside it.
+demand = {name: Counter() for name in REGIONS}
+for outer, outer_rect in REGIONS.items():
+    for inner, inner_rect in REGIONS.items():
+        if contains(outer_rect, inner_rect):
+            demand[outer].update(own[inner])
 
 failed = False
-print("preplace: region demand against bels")
+print(f"preplace: region demand against bels, scope {SCOPE}")
 for name in REGIONS:
     for bel_type in sorted(LOGIC):
         need = demand[name][bel_type]
@@ -77,7 +107,7 @@ for name in REGIONS:
             continue
         share = need / have if have else float("inf")
         flag = "OVER" if share > LIMIT else "ok"
-        print(f"preplace: {name:7s} {bel_type:13s} {need:6d} / {have:6d} {100 * share:6.1f}% {flag}")
+        print(f"preplace: {name:12s} {bel_type:13s} {need:6d} / {have:6d} {100 * share:6.1f}% {flag}")
         if share > LIMIT:
             failed = True
 

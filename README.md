@@ -36,7 +36,9 @@ wsum, framer, sequencer, host, lib), `make lint`, `make synth`, `make pack`, `ma
 `make r1-bad` (its bad inputs), `make coverage` (line coverage of rtl/ by the top-level cases), `make upset-walk` and `make upset-bad`
 (bit walks and the double-error check, runs/top-upsets.md), `make depth` (logic levels between
 registers by unit, runs/path-depth.md), `make unit-lib-full`, `make pnr` (full place and route on the committed
-seed, outside CI) and `make pnr-seeds`. `make pnr` places with the static placer (`PNR_REGIONS=1` adds the region script) and
+seed, outside CI) and `make pnr-seeds`. `make pnr` places with the static placer and the region script on the multipliers and EBRs only
+(`PNR_REGIONS=hard`, the default; `hard_ctrl` adds the control copies, `1` every cell the script names and
+`0` none) and
 routes the placed netlist in a second nextpnr call, with router1 without timing weights unless
 `PNR_ROUTER=router2` and `PNR_TIMED=1` say otherwise (both are written into the placed netlist, whose stored
 settings win over the command line), then reports every clock, hold and the
