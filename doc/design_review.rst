@@ -228,12 +228,14 @@ how state is protected, the change was reviewed the same way.
      - moderate
      - The generation bit of a slot toggles at every allocation, so two successive occupants always
        differ.
-     - Scratch run of the unit testbench with the model's release of one slot held to 8 down to 2
-       ticks before the reuse (fails before the change, passes after). The model has no per-line
-       release delay, so no committed case reaches it.
+     - ``make unit-sequencer``: ``slot_reuse`` (the model's framer holds single lines until 2 to 14
+       ticks before the reuse; fails before the change through the line, transmit and receive
+       pointers, passes after).
    * - S12
      - The transmit and receive pointers could move onto a slot still holding pulse k - 7 and show its
        ATTEN between windows, and after an overrun skip a waiting pointer passed over the next pulse.
      - moderate
      - A finished bit per slot for each pointer, cleared at allocation.
-     - ``make unit-sequencer``: ``pointer_corner`` and ``overrun_skip`` (both fail on the previous RTL).
+     - ``make unit-sequencer``: ``pointer_corner`` and ``overrun_skip`` (both fail on the previous RTL),
+       and the pointer probe of every case but ``drop``, which fails in ``pointer_corner`` on the
+       previous RTL through the transmit pointer.

@@ -551,7 +551,11 @@ Verification
 ``make unit-sequencer`` builds the Verilator testbench ``tb/unit/sequencer/tb_sequencer.sv``,
 which replays a stimulus file written from the model and logs every descriptor, TRM pin change,
 commit outcome, fault level, latch and upset. ``run_unit.py`` compares the log with the model,
-with ``TICKS_PER_PPS`` = 12,000 so a run covers several seconds of 1PPS.
+with ``TICKS_PER_PPS`` = 12,000 so a run covers several seconds of 1PPS. In every case but
+``drop`` the transmit and receive pointers must stay on their event's slot until it ends and
+between events name only the slots from the old event's to the new one's (8 cycles of margin),
+and ``trm_atten`` is checked on every tick, for a channel without a window as a one-cycle event
+16 cycles after its pulse is allocated.
 
 .. list-table:: Unit cases
    :header-rows: 1
@@ -599,6 +603,11 @@ with ``TICKS_PER_PPS`` = 12,000 so a run covers several seconds of 1PPS.
      - a framer that releases slots late, so pulses are skipped and the pointers reach the slot
        of a skipped pulse after the next pulse is allocated; every allocated pulse gives one
        transmit, window and line
+   * - slot_reuse
+     - one PRI of 700 samples; every 15 pulses the framer holds line h until 2 to 14 ticks
+       before pulse h + 16 is allocated, so pulse h + 8 is skipped and the slot is reused while
+       its old descriptors are still in the pipelines, with all six pointers on it and a new
+       ATTEN set on every channel, the disabled one included (design review S11)
    * - reference_loss
      - outage over two 1PPS with drift, correction on return, flagged lines
    * - random1, random2

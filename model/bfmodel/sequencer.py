@@ -137,7 +137,7 @@ class Result:
 
 
 def simulate(commands, cycles, ref_edges=(), pps_edges=(), tps=120_000_000,
-             release_delay=64, banks=None):
+             release_delay=64, banks=None, line_release=None):
     """Run the sequencer for the given number of cycles.
 
     commands: list of (cycle, op, args). ops: "write" (bank, name, value or list, channel or
@@ -146,6 +146,9 @@ def simulate(commands, cycles, ref_edges=(), pps_edges=(), tps=120_000_000,
     ref_edges, pps_edges: cycles at which the pin rises (edge coincident with that clock edge).
     release_delay: cycles from the take of a line's last composite sample position at the
     framer (tick 2 U_end + LAT_ALIGN) to the release of its slot.
+    line_release: release delays of single lines, by pulse count, in place of release_delay.
+    A delay below one cycle, or two releases in one cycle, raise ValueError, because the
+    framer releases one slot a cycle.
     """
     banks = banks or [default_bank(), default_bank()]
     by_cycle = {}
@@ -508,7 +511,14 @@ def simulate(commands, cycles, ref_edges=(), pps_edges=(), tps=120_000_000,
         # the tick of the line's last position at the sum output
         for line in list(line_ends):
             if tick == (2 * line["uend_full"] + LAT_ALIGN) & M64:
-                releases[cyc + release_delay] = line["slot"]
+                if line_release:
+                    at = cyc + line_release.get(line["k"], release_delay)
+                    if at in releases or at <= cyc:
+                        raise ValueError(f"release of pulse {line['k']} at cycle {at} is taken "
+                                         f"or not after the line")
+                    releases[at] = line["slot"]
+                else:
+                    releases[cyc + release_delay] = line["slot"]
                 line_ends.remove(line)
 
         # TRM gates for the tick two ahead, seen on the pins two cycles later

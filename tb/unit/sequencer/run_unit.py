@@ -38,6 +38,7 @@ class Case:
         self.dropped_tx = []
         self.dropped_rx = []
         self.release_delay = 64
+        self.line_release = None
 
     def at(self, cycle, text, offset=1000):
         self.stim.append((T0 + cycle * PERIOD + offset, text))
@@ -438,6 +439,110 @@ def case_overrun_skip():
     return case
 
 
+REUSE = dict(BASE, PRI_LEN=1, TX_LEN=20, RANGE_DELAY=40, WIN_DELAY=[0, 10, 0, 20],
+             WIN_LEN=[30, 20, 0, 40], TONE_LEN=[8, 4, 0, 10], INT_DELAY=[0, 0, 0, 0])
+WINDOW_NAMES = ("WIN_DELAY", "WIN_LEN", "CHAN_EN", "ATTEN")
+REUSE_LEADS = range(2, 15)
+
+
+def reuse_atten(n):
+    # the nth ATTEN set differs from the one before on every channel
+    return [(3 + 5 * n) % 32, (7 + 3 * n) % 32, (11 + 7 * n) % 32, (21 + 2 * n) % 32]
+
+
+def case_slot_reuse():
+    # After an overrun skip a slot goes from pulse h to pulse h + 16. The framer holds the line
+    # of pulse h until `lead` ticks before pulse h + 16 is allocated, so pulse h + 8 is skipped
+    # and the slot is released while its old descriptors are still in the pipelines (7 ticks for
+    # tx, 9 for rx, 12 for the line). With one PRI of 700 samples every transmit and window has
+    # ended and every line is taken before the next allocation, so all six pointers rest on the
+    # slot when it is reused. A WINDOW commit between h and h + 16 changes ATTEN on every
+    # channel, so an old descriptor taken for the new pulse also shows on trm_atten of the
+    # disabled channel 2. One event every 15 pulses, each with its own lead. A release one tick
+    # before the allocation comes too late and skips pulse h + 16 as well, so the leads start at 2.
+    case = Case("slot_reuse", 15 * len(REUSE_LEADS) * 1400 + 36000)
+    case.reference(3, case.cycles)
+    cyc = case.table(10, 1, [700])
+    case.config(cyc, 1, dict(REUSE, ATTEN=reuse_atten(0)))
+    case.commit(cyc + 4, 0, 0, ALL_GROUPS)
+    case.run(1990, 1)
+    case.start(2000, 6000, 100, 0)
+
+    # WINDOW changes do not move allocations or line ends, so one run gives them all
+    res = seq.simulate(case.cmds, case.cycles, case.ref_edges, case.pps_edges, tps=TPS,
+                       release_delay=case.release_delay)
+    alloc = {p["k"]: p["cycle"] for p in res.pulses}
+    line_end = {}
+    for p in res.pulses:
+        freed = [n for n, slot in res.releases if slot == p["slot"] and n > p["cycle"]]
+        if freed:
+            line_end[p["k"]] = freed[0] - case.release_delay
+    case.line_release = {}
+    events = []
+    for j, lead in enumerate(REUSE_LEADS):
+        held = 100 + 15 * j
+        case.line_release[held] = alloc[held + 16] - lead - line_end[held]
+        events.append((held, lead))
+        bank = j % 2
+        write = alloc[held + 1] + 200
+        for name in WINDOW_NAMES:
+            value = reuse_atten(j + 1) if name == "ATTEN" else REUSE[name]
+            if name == "CHAN_EN":
+                case.write(write, bank, name, value)
+            else:
+                for c, x in enumerate(value):
+                    case.write(write, bank, name, x, c)
+        case.commit(write + 100, held + 4, 0, 1 << seq.G_WINDOW)
+    case.expect_accept = [True] * (len(REUSE_LEADS) + 1)
+    case.checks.append(("reuse", events))
+    return case
+
+
+def bank_writes_free(case, res):
+    # WINDOW bank writes that meet a valid slot naming that bank
+    busy = []
+    for cyc, op, (bank, name, _, _) in ((c, o, a) for c, o, a in case.cmds if o == "write"):
+        if seq.BANKED[name][0] != seq.G_WINDOW:
+            continue
+        for p in res.pulses:
+            gone = min((n for n, slot in res.releases if slot == p["slot"] and n > p["cycle"]),
+                       default=len(res.ticks))
+            if p["banks"] >> seq.G_WINDOW & 1 == bank and p["cycle"] <= cyc < gone:
+                busy.append((cyc, p["k"]))
+    return busy
+
+
+def reuse_errors(case, res, log, events):
+    # Every event must reach the race in the model, and on the RTL every pointer must rest on
+    # the reused slot in the tick before the allocation.
+    errors = []
+    by_k = {p["k"]: p for p in res.pulses}
+    pointers = sorted(log.get("PTR", []))
+    names = ["tx", "rx 0", "rx 1", "rx 2", "rx 3", "line"]
+    for held, lead in events:
+        old, new = by_k.get(held), by_k.get(held + 16)
+        if old is None or new is None or held + 8 in by_k or old["slot"] != new["slot"]:
+            errors.append(f"the model does not reuse the slot of pulse {held} for {held + 16} "
+                          f"after a skip")
+            continue
+        freed = [n for n, slot in res.releases if slot == old["slot"] and old["cycle"] < n]
+        if not freed or freed[0] != new["cycle"] - lead:
+            errors.append(f"slot of pulse {held} released at {freed[:1]}, not {lead} ticks "
+                          f"before cycle {new['cycle']}")
+        before = [p for p in pointers if p[0] < new["cycle"]]
+        if not before:
+            errors.append(f"no pointer record before pulse {held + 16}")
+            continue
+        away = [name for name, at in zip(names, before[-1][1:]) if at != new["slot"]]
+        if away:
+            errors.append(f"pointers {away} not on slot {new['slot']} before pulse {held + 16} "
+                          f"is allocated")
+    busy = bank_writes_free(case, res)
+    if busy:
+        errors.append(f"WINDOW bank written while in use (cycle, pulse): {busy[:4]}")
+    return errors
+
+
 def corner_visits(res):
     # (channel, k) where the rx pointer leaves window k for a slot that still holds pulse k - 7,
     # before pulse k + 1 is allocated, and the old pulse's ATTEN differs from both neighbours
@@ -460,6 +565,22 @@ def corner_visits(res):
             new_word = [w for ch, _, _, _, w in new["win"] if ch == c] if new else []
             if old_word and old_word[0] != word and old_word != new_word:
                 visits.append((c, p["k"]))
+    return visits
+
+
+def tx_corner_visits(res, cycles):
+    # pulses k whose transmit ends before pulse k + 1 is allocated, while slot k + 1 still holds
+    # pulse k - 7
+    by_k = {p["k"]: p for p in res.pulses}
+    visits = []
+    for k, _, _, end, _ in tx_events(res, cycles):
+        old, new = by_k.get(k - 7), by_k.get(k + 1)
+        if old is None or end is None:
+            continue
+        gone = min((n for n, slot in res.releases if slot == old["slot"] and n > old["cycle"]),
+                   default=len(res.ticks))
+        if end < gone and (new is None or new["cycle"] > end):
+            visits.append(k)
     return visits
 
 
@@ -564,22 +685,46 @@ def case_reference_loss():
 
 CASES = [case_dither, case_commit_groups, case_transition, case_guard, case_interlock,
          case_time_load, case_reload, case_upset, case_upset_hold, case_scrub, case_drop,
-         case_retake, case_pointer_corner, case_overrun_skip, case_reference_loss,
-         lambda: case_random(1), lambda: case_random(2)]
+         case_retake, case_pointer_corner, case_overrun_skip, case_slot_reuse,
+         case_reference_loss, lambda: case_random(1), lambda: case_random(2)]
 
 
 def expected(case):
     res = seq.simulate(case.cmds, case.cycles, case.ref_edges, case.pps_edges, tps=TPS,
-                       release_delay=case.release_delay)
+                       release_delay=case.release_delay, line_release=case.line_release)
     return drop_events(case, res)
 
 
 # ATTENUATION WORD
 # trm_atten[c] follows the WINDOW bank of the rx event shown for channel c. During a window it
 # holds that window's ATTEN. After the window ends it settles once onto the next window's ATTEN,
-# so between two windows it shows the old word, then the new one, and nothing else.
+# so between two windows it shows the old word, then the new one, and nothing else. A pulse
+# without a window on the channel is an event of one cycle, IDLE_LAG cycles after its
+# allocation or after the end of the event before, whichever is later.
+IDLE_LAG = 16
 
-def window_spans(res, c, cycles):
+
+def idle_words(case, res):
+    # {(channel, k): ATTEN} of every pulse whose WINDOW bank disables the channel or gives it
+    # no samples, from the host writes up to the allocation
+    writes = sorted((cyc, args) for cyc, op, args in case.cmds
+                    if op == "write" and args[1] == "ATTEN")
+    words = {}
+    for p in res.pulses:
+        bank = p["banks"] >> seq.G_WINDOW & 1
+        shown = {ch for ch, _, length, _, _ in p["win"] if length}
+        for c in range(4):
+            if c in shown:
+                continue
+            word = 0
+            for cyc, (b, _, value, ch) in writes:
+                if cyc <= p["cycle"] and b == bank and ch == c:
+                    word = value
+            words[(c, p["k"])] = word
+    return words
+
+
+def window_spans(res, c, cycles, idle=None):
     # Pin cycles of every window of channel c, in pulse order. The pins of cycle n show the
     # gates formed for sample ((tick of cycle n - 2) + 2) / 2, as in the model.
     m32 = 0xFFFFFFFF
@@ -587,6 +732,14 @@ def window_spans(res, c, cycles):
     spans = []
     cursor = 2
     for p in res.pulses:
+        if idle and (c, p["k"]) in idle:
+            start = max(cursor, p["cycle"]) + IDLE_LAG
+            if start >= cycles:
+                spans.append((p["k"], idle[(c, p["k"])], None, None))
+                continue
+            spans.append((p["k"], idle[(c, p["k"])], start, start + 1))
+            cursor = start + 1
+            continue
         for ch, m, length, _, word in p["win"]:
             if ch != c or length == 0:
                 continue
@@ -604,7 +757,7 @@ def window_spans(res, c, cycles):
     return spans
 
 
-def atten_errors(res, log, cycles):
+def atten_errors(res, log, cycles, idle=None):
     errors = []
     changes = sorted(tuple(a) for a in log.get("ATT", []))
     value, i = [], 0
@@ -615,7 +768,7 @@ def atten_errors(res, log, cycles):
             i += 1
         value.append(current)
     for c in range(4):
-        spans = window_spans(res, c, cycles)
+        spans = window_spans(res, c, cycles, idle)
 
         def word_at(n):
             return None if value[n] is None else (value[n] >> 5 * c) & 31
@@ -626,7 +779,7 @@ def atten_errors(res, log, cycles):
                 break
             for n in range(start, end):
                 if word_at(n) != word:
-                    bad.append((n, f"in the window of pulse {k} (ATTEN {word})"))
+                    bad.append((n, f"in the event of pulse {k} (ATTEN {word})"))
             following = spans[j + 1] if j + 1 < len(spans) else (None, None, None, None)
             k_next, after, stop, _ = following
             settled = False
@@ -637,7 +790,7 @@ def atten_errors(res, log, cycles):
                 if got == after:
                     settled = True
                     continue
-                bad.append((n, f"between the windows of pulses {k} (ATTEN {word}) and {k_next} "
+                bad.append((n, f"between the events of pulses {k} (ATTEN {word}) and {k_next} "
                                f"(ATTEN {after})"))
         if bad:
             n, where = bad[0]
@@ -647,6 +800,82 @@ def atten_errors(res, log, cycles):
                           f"{got} {where}, {len(bad)} cycles wrong in all"
                           + (f" ({got} is the ATTEN of pulses {older[:8]})" if older else ""))
     return errors
+
+
+# EVENT POINTERS
+# A tx or rx pointer rests on the slot of its event from the allocation, or from the end of the
+# event before, until the event ends. Between two events it may only name the slots from the
+# old event's slot to the new one's, so it never goes round the slots that are still held.
+# POINTER_MARGIN cycles around each end and allocation are left unchecked for pipeline delays.
+POINTER_MARGIN = 8
+
+
+def tx_events(res, cycles):
+    # (k, slot, allocation cycle, end pin cycle or None, True) of every transmit, in pulse order
+    m32 = 0xFFFFFFFF
+    sample = [None, None] + [((res.ticks[n - 2] + 2) >> 1) & m32 for n in range(2, cycles)]
+    events = []
+    cursor = 2
+    for p in res.pulses:
+        end = max(cursor, p["cycle"])
+        while end < cycles and not (seq.s32(sample[end] - p["t"]) >= 0
+                                    and (sample[end] - p["t"]) & m32 >= p["tx_len"]):
+            end += 1
+        events.append((p["k"], p["slot"], p["cycle"], end if end < cycles else None, True))
+        cursor = min(end, cycles)
+    return events
+
+
+def rx_events(res, c, cycles, idle):
+    # as tx_events, with False for a pulse without a window on the channel, whose pointer
+    # only passes its slot
+    by_k = {p["k"]: p for p in res.pulses}
+    events = []
+    for k, _, start, end in window_spans(res, c, cycles, idle):
+        p = by_k[k]
+        events.append((k, p["slot"], p["cycle"], end, (c, k) not in idle))
+    return events
+
+
+def pointer_errors(name, events, column, log, cycles):
+    value, i = [None] * cycles, 0
+    changes = sorted(log.get("PTR", []))
+    current = None
+    for n in range(cycles):
+        while i < len(changes) and changes[i][0] <= n:
+            current = changes[i][column]
+            i += 1
+        value[n] = current
+    allowed = [None] * cycles
+
+    def allow(first, last, slots):
+        for n in range(max(first, 0), min(last, cycles)):
+            allowed[n] = slots if allowed[n] is None else allowed[n] | slots
+
+    def between(a, b):
+        return {(a + j) & 7 for j in range((b - a) % 8 + 1)} if (b - a) % 8 else set(range(8))
+
+    margin = POINTER_MARGIN
+    for j, (k, slot, alloc, end, held) in enumerate(events):
+        if end is None:
+            break
+        before = events[j - 1][3] if j else None
+        first = max(alloc, before or 0) + margin
+        if held and first < end - margin:
+            allow(first, end - margin, {slot})
+        if j:
+            allow(before - margin, first if held else end + margin, between(events[j - 1][1], slot))
+        following = events[j + 1] if j + 1 < len(events) else None
+        if following is None or following[3] is None:
+            allow(end - margin, cycles, between(slot, slot + 1) if following is None
+                  else between(slot, following[1]))
+            break
+    bad = [n for n in range(cycles) if allowed[n] is not None and value[n] not in allowed[n]]
+    if not bad:
+        return []
+    n = bad[0]
+    return [f"{name} pointer at cycle {n}: slot {value[n]}, expected one of {sorted(allowed[n])}, "
+            f"{len(bad)} cycles wrong in all"]
 
 
 def write_stim(case, res, path):
@@ -725,7 +954,14 @@ def compare(case, res, log):
     if end[5] != res.status["bn"]:
         errors.append(f"active banks rtl {end[5]:#x} model {res.status['bn']:#x}")
 
-    errors.extend(atten_errors(res, log, cycles))
+    # A dropped event frees its pointer early, so the pointer test leaves such cases out.
+    idle = idle_words(case, res)
+    errors.extend(atten_errors(res, log, cycles, idle))
+    if not case.dropped_tx and not case.dropped_rx:
+        errors.extend(pointer_errors("tx", tx_events(res, cycles), 1, log, cycles))
+        for c in range(4):
+            errors.extend(pointer_errors(f"rx {c}", rx_events(res, c, cycles, idle), 2 + c, log,
+                                         cycles))
 
     hits = [h for h in log.get("HOLD_UPSET", [])]
     if len(hits) != len(case.hold_upsets):
@@ -784,10 +1020,16 @@ def compare(case, res, log):
             if not corner_visits(res):
                 errors.append("no rx pointer reaches a slot that still holds pulse k - 7 with "
                               "another ATTEN")
+            if not tx_corner_visits(res, cycles):
+                errors.append("the tx pointer never reaches a slot that still holds pulse k - 7")
         elif kind == "overrun":
             allocated = {p["k"] for p in res.pulses}
             if arg in allocated or not {arg - 1, arg + 1} <= allocated or not res.status["overrun"]:
                 errors.append(f"the model does not skip pulse {arg} between two allocated ones")
+            if not (end[4] >> 1) & 1:
+                errors.append("overrun status not set")
+        elif kind == "reuse":
+            errors.extend(reuse_errors(case, res, log, arg))
             if not (end[4] >> 1) & 1:
                 errors.append("overrun status not set")
         elif kind == "flags":

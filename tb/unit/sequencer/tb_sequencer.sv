@@ -262,8 +262,10 @@ module tb_sequencer #(
   logic        last_lost = 1'bx, last_unconf = 1'bx;
   logic [63:0] last_latch = '0;
   logic [19:0] last_atten = 'x;
+  logic [17:0] pointers, last_pointers = 'x;
 
   assign pins = {trm_tx_gate[0], trm_rx_gate, trm_cal_en, 3'b0};
+  assign pointers = {dut.vs_lnp, dut.vs_rxp, dut.vs_txp};      // voted state of u_copy_a
 
   // Every region's tick and mark must equal the count the copies vote on. They are looked at
   // on the falling edge, after the upsets of the tick.
@@ -310,6 +312,10 @@ module tb_sequencer #(
       end
       if (trm_atten !== last_atten) $fdisplay(logf, "ATT %0d %0d %0d", cycle, tick, trm_atten);
       last_atten = trm_atten;
+      if (pointers !== last_pointers)
+        $fdisplay(logf, "PTR %0d %0d %0d %0d %0d %0d %0d", cycle, pointers[2:0], pointers[5:3],
+                  pointers[8:6], pointers[11:9], pointers[14:12], pointers[17:15]);
+      last_pointers = pointers;
       if (cm_ack)
         $fdisplay(logf, "ACK %0d %0d %0d %0d", cycle, cm_accept, cm_reason, cm_entry);
       if (cm_done) $fdisplay(logf, "DONE %0d", cycle);
