@@ -209,32 +209,36 @@ module bf_chan #(
   // LAT_ALIGN, and an FCO-flagged sample n of a window to the tick where its composite position
   // 2 (n / 2 + INT_DELAY) + LAT_ALIGN + 12 arrives. Each keeps the next change in a two-entry queue,
   // because losses and FCO errors are far apart.
-  // The tick arrives late from the sequencer, so every entry holds the tick before it falls due and
-  // the compare is registered. This assumes the counter counts by one, which holds except on the
-  // tick that a 1PPS step, holdover repair or host load moves it to.
+  // Every entry counts the cycles to the tick before it falls due and the zero test is registered.
+  // A count cannot be stepped over by a 1PPS correction, holdover repair or host load, as a due tick
+  // can, and it keeps the late tick off any wide compare.
   localparam int SUM_LATENCY = 12;
+  localparam int LOST_LEAD   = LAT_ALIGN - 2;
+  localparam int FCO_LEAD    = LAT_ALIGN + SUM_LATENCY - LAT_CAPTURE - 2;  // plus 2 INT_DELAY, less 1 on an odd sample
+  localparam int LOST_W      = $clog2(LOST_LEAD + 1);
+  localparam int FCO_W       = $clog2(FCO_LEAD + 2 ** 12 + 1);             // -2 lies above every lead
 
   if (LAT_ALIGN + SUM_LATENCY - LAT_CAPTURE < 3) begin : g_lead_check
     $error("bf_chan: a fault level needs two ticks of lead");
   end
 
-  logic        lost_q, fco_q;
-  logic [1:0]  pend_valid;
-  logic [1:0]  pend_lost;
-  logic [1:0][31:0] pend_at;
-  logic        pend_due;            // head entry due this tick
-  logic        lost_hit;
-  logic [31:0] fco_at;
-  logic        fco_pending;
-  logic        fco_take;
-  logic        fco_due, fco_over;   // fco_at + 1, fco_at + 3 reached this tick
-  logic [31:0] sample_now;
-  logic [31:0] fco_target;
-  logic [10:0] delay_now;
+  logic                   lost_q, fco_q;
+  logic [1:0]             pend_valid;
+  logic [1:0]             pend_lost;
+  logic [1:0][LOST_W-1:0] pend_wait;
+  logic                   pend_due;            // head entry due this tick
+  logic                   lost_hit;
+  logic [FCO_W-1:0]       fco_wait;
+  logic [FCO_W-1:0]       fco_lead;
+  logic                   fco_pending;
+  logic                   fco_take;
+  logic                   fco_due, fco_over;   // fco_wait passed 0, -2 in the tick before
+  logic                   sample_odd;
+  logic [10:0]            delay_now;
 
-  assign sample_now = tick[31:0] - 32'(LAT_CAPTURE);
+  assign sample_odd = tick[0] ^ 1'(LAT_CAPTURE);
   assign delay_now  = prm_int_delay[rx_banks[G_ALIGN]];
-  assign fco_target = (sample_now & ~32'd1) + {20'd0, delay_now, 1'b0} + 32'(LAT_ALIGN + SUM_LATENCY - 1);
+  assign fco_lead   = FCO_W'({delay_now, 1'b0}) + FCO_W'(FCO_LEAD) - FCO_W'(sample_odd);
 
   assign lost_hit = pend_valid[0] && pend_due;
   assign fco_take = x_fco && !fco_q && !fco_pending;
@@ -245,10 +249,10 @@ module bf_chan #(
       fco_q       <= 1'b0;
       pend_valid  <= '0;
       pend_lost   <= '0;
-      pend_at     <= '0;
+      pend_wait   <= '0;
       pend_due    <= 1'b0;
       fco_pending <= 1'b0;
-      fco_at      <= '0;
+      fco_wait    <= '0;
       fco_due     <= 1'b0;
       fco_over    <= 1'b0;
       lost_late   <= 1'b0;
@@ -258,32 +262,32 @@ module bf_chan #(
       fco_q  <= x_fco;
 
       // loss level
+      pend_wait[0] <= (lost_hit ? pend_wait[1] : pend_wait[0]) - LOST_W'(1);
+      pend_wait[1] <= pend_wait[1] - LOST_W'(1);
       if (lost_hit) begin
-        lost_late     <= pend_lost[0];
-        pend_valid    <= {1'b0, pend_valid[1]};
-        pend_lost     <= {1'b0, pend_lost[1]};
-        pend_at       <= {32'd0, pend_at[1]};
+        lost_late  <= pend_lost[0];
+        pend_valid <= {1'b0, pend_valid[1]};
+        pend_lost  <= {1'b0, pend_lost[1]};
         if (lost != lost_q) begin
           pend_valid[pend_valid[1] ? 1 : 0] <= 1'b1;
           pend_lost[pend_valid[1] ? 1 : 0]  <= lost;
-          pend_at[pend_valid[1] ? 1 : 0]    <= tick[31:0] + 32'(LAT_ALIGN - 1);
+          pend_wait[pend_valid[1] ? 1 : 0]  <= LOST_W'(LOST_LEAD);
         end
       end else if (lost != lost_q && !pend_valid[1]) begin
         pend_valid[pend_valid[0] ? 1 : 0] <= 1'b1;
         pend_lost[pend_valid[0] ? 1 : 0]  <= lost;
-        pend_at[pend_valid[0] ? 1 : 0]    <= tick[31:0] + 32'(LAT_ALIGN - 1);
+        pend_wait[pend_valid[0] ? 1 : 0]  <= LOST_W'(LOST_LEAD);
       end
 
       // After a shift the second entry is next, which may be due on the following tick. A new
-      // entry is at least LAT_ALIGN - 1 ticks away, so it needs no compare here.
-      pend_due <= lost_hit ? pend_valid[1] && tick[31:0] == pend_at[1]
-                           : pend_valid[0] && tick[31:0] == pend_at[0];
+      // entry is at least LOST_LEAD ticks away, so it needs no test here.
+      pend_due <= lost_hit ? pend_valid[1] && pend_wait[1] == '0
+                           : pend_valid[0] && pend_wait[0] == '0;
 
       // FCO pulse
-      if (fco_take) begin
+      fco_wait <= fco_take ? fco_lead : fco_wait - FCO_W'(1);
+      if (fco_take)
         fco_pending <= 1'b1;
-        fco_at      <= fco_target;
-      end
       if (fco_pending && fco_due) begin
         fco_late    <= 1'b1;
         fco_pending <= 1'b0;
@@ -291,10 +295,10 @@ module bf_chan #(
         fco_late <= 1'b0;
       end
 
-      // A take can come in the tick after fco_late rose, so neither compare may use the old fco_at
-      // then. The new value is thousands of ticks away.
-      fco_due  <= !fco_take && tick[31:0] == fco_at;
-      fco_over <= !fco_take && tick[31:0] == fco_at + 32'd2;
+      // A take can come in the tick after fco_late rose, so neither test may use the old count
+      // then. The new one is thousands of ticks long.
+      fco_due  <= !fco_take && fco_wait == '0;
+      fco_over <= !fco_take && fco_wait == FCO_W'(-2);
     end
 
 endmodule

@@ -1359,14 +1359,49 @@ module tb_top;
   bit x_seen = 1'b0;
   bit time_bad = 1'b0;
 
+  // The counter follows the tick except where expected_time.txt gives the value that a 1PPS
+  // correction, holdover repair or host load steps it to.
+  logic [63:0] time_offset = '0;
+  longint      time_next_at = -1;
+  logic [63:0] time_next_value;
+  int          time_fd;
+
+  function automatic bit time_read();
+    string  line;
+    longint at;
+    while ($fgets(line, time_fd) > 0) begin
+      if (line.len() < 2 || line.substr(0, 0) == "#") continue;
+      if ($sscanf(line, "%d %h", at, time_next_value) != 2) begin
+        fail($sformatf("expected_time.txt: cannot parse '%s'", line));
+        continue;
+      end
+      time_next_at = at;
+      return 1'b1;
+    end
+    time_next_at = -1;
+    return 1'b0;
+  endfunction
+
+  initial begin
+    time_fd = $fopen("expected_time.txt", "r");
+    if (time_fd == 0)
+      fail("cannot open expected_time.txt");
+    else
+      void'(time_read());
+  end
+
   always @(posedge u_top.core_clk)
     if (ticking && tick > 64'd16) begin
+      if (time_next_at >= 0 && tick == 64'(time_next_at)) begin
+        time_offset = time_next_value - tick;
+        void'(time_read());
+      end
       if (!x_seen && $isunknown({spi_miso, link_clk, link_data, trm_tx_gate, trm_rx_gate, trm_cal_en,
                                  trm_atten})) begin
         x_seen = 1'b1;
         fail("unknown value on a control output");
       end
-      if (!time_bad && u_top.tick != tick) begin
+      if (!time_bad && u_top.tick != tick + time_offset) begin
         time_bad = 1'b1;
         fail($sformatf("time counter reads %0d", u_top.tick));
       end

@@ -97,19 +97,25 @@ levels. A level that is still high is queued again and reads low for the 4,180 c
 reset. The core reset also clears the sequencer and drops every line in flight, so no line shows it.
 
 Each channel moves its own levels in its wrapper (``rtl/bf_chan.sv``). The wrapper keeps the next
-two changes of ``lost`` and the next FCO-flagged sample, each with the tick at which it is due. A
-change of ``lost`` that comes while two are waiting is dropped, unless the older one falls due in the
-same tick. An FCO flag that rises while another is waiting is dropped. A flag that rises in the first
-of the two ticks in which the previous one holds ``chan_fco`` high keeps it high until the two ticks
-of the new one have passed.
+two changes of ``lost`` and the next FCO-flagged sample, each with a count of the cycles until it
+falls due. A change of ``lost`` that comes while two are waiting is dropped, unless the older one
+falls due in the same tick. An FCO flag that rises while another is waiting is dropped. A flag that
+rises in the first of the two ticks in which the previous one holds ``chan_fco`` high keeps it high
+until the two ticks of the new one have passed.
 
-The time counter arrives late in the cycle at every channel, so the wrapper stores the tick before
-each change is due, compares with the counter one tick ahead and registers the result. Every change
-is stored at least 4,162 ticks ahead, so a new entry never needs the compare in the tick it is
-written. This keeps the levels exact while the counter counts by one. On the tick into which a 1PPS
-correction, holdover repair or host load steps the counter, a change is applied if it was due on the
-tick that would have followed without the step. A change whose tick is stepped over waits until the
-counter comes back to it, 2^32 ticks later.
+The delay is a pipeline latency, so it is counted in core_clk cycles and not read from the time
+counter. A change of ``lost`` is moved by ``LAT_ALIGN`` cycles. An FCO flag on sample n, taken in
+tick n + 17, is moved by the distance from that tick to the arrival of composite position
+n / 2 + ``INT_DELAY``, and only the parity of the tick is read from the counter. While the counter
+counts by one, the levels are those of the formulas above. A 1PPS correction, holdover repair or
+host load does not hold them back, so every line whose samples are taken after the step gets the
+flags of its own samples. A change in flight across a step reaches the framer the step away from
+the positions of its samples, which only a line in flight during the step can show.
+
+Each count runs to the tick before its change is due, counts down every cycle, and its test for
+zero is registered. The ``lost`` counts are 13 bits and the FCO count 14 bits wide, so no path from
+the time counter enters a wide compare, and an upset of a count can move one change by up to 8,192
+(``lost``) or 16,384 (FCO) cycles. The fault-level registers are not triplicated.
 
 Every other ``fl_set`` bit is OR-ed into the slot named by its channel's ``fl_slot`` at any time until
 the slot's last trailer word is read. The bits are those the calibration drives, plus two for the

@@ -142,6 +142,10 @@ Files
    * - ``expected_trm.txt``
      - ``tick value mask``, value ``{tx_gate[3:0], rx_gate[3:0], cal_en[3:0], atten[19:0]}`` from
        that tick until the next line
+   * - ``expected_time.txt``
+     - ``tick counter`` (counter in 16 hex digits) at every tick where the time counter does not
+       count by one (1PPS correction, holdover repair, host load). The testbench requires the counter
+       to equal the tick plus the last step's offset.
    * - ``lines.txt``
      - pulse count, slot, bank vector, time tag and length of each line, for the log
 
@@ -315,3 +319,8 @@ Cases
      - yes
      - ADC 3 retrained by twelve RETRAIN writes over SPI, on the five residues a 50 MHz host clock
        reaches
+   * - ``time_load_fault_levels``
+     - yes
+     - a host time load steps the counter over the due ticks of a pending FCO error (channel 1) and
+       clock stop (channel 0), a second load puts it back before the first pulse, and the later
+       faults must still flag their own lines

@@ -5,6 +5,7 @@ import pathlib
 from . import regmap
 from .host import FRAME_BITS, clocked_mask
 from .scenario import NCHAN
+from .sequencer import M64
 from .slice import table_image
 
 
@@ -88,6 +89,14 @@ def write_all(result, scn, out_dir):
         f.write("# tick {tx_gate[3:0], rx_gate[3:0], cal_en[3:0], atten[19:0]} mask\n")
         for tick, value, mask in result.trm:
             f.write(f"{tick} {value:08x} {mask:08x}\n")
+
+    # TIME COUNTER STEPS
+    ticks = result.seq.ticks
+    with open(out / "expected_time.txt", "w") as f:
+        f.write("# tick counter_hex (the counter from that tick on, where it does not count by one)\n")
+        for cycle in range(1, len(ticks)):
+            if ticks[cycle] != (ticks[cycle - 1] + 1) & M64:
+                f.write(f"{cycle} {ticks[cycle]:016x}\n")
 
     # LINE SUMMARY
     with open(out / "lines.txt", "w") as f:

@@ -180,14 +180,22 @@ Known issues, each with its cause:
   slot still holding pulse k-7: the line pointer showed an old line again, and the transmit and receive
   pointers showed older pulses' ATTEN between windows for tens of ticks and, after an overrun skip,
   passed over the next pulse. Taken and finished bits per slot fix both (unit cases retake,
-  pointer_corner and overrun_skip, which fail on the earlier RTL). The transmit pointer in the corner
-  was not probed, and overrun_skip needs a framer release later than the 128 samples the slot rule
-  assumes. The side-by-side comparison accepted, without tracing each, 37,959 ticks in which only the
-  new RTL opened a gate while the old one showed a finished slot; those gates are checked against the
-  model only by the unit cases. A stale line descriptor taken for a reused slot after an overrun skip
-  (design review S11, fixed in commit acf16c9) is shown only by a scratch run with a per-line release
-  delay that the model does not have, so no committed case reaches it; the same race for the transmit
-  pointer and the disabled-channel receive pointers was not swept.
+  pointer_corner and overrun_skip, which fail on the earlier RTL). Every unit case but drop now probes
+  the transmit and receive pointers (each must rest on its event's slot and between events name only
+  the slots from the old event's to the new one's, with 8 cycles of margin) and checks trm_atten of
+  channels without a window as well; pointer_corner reaches the transmit corner, and the probe fails
+  there on the RTL before af4b218. The margins find a wandering or stale pointer, not a shift of a few
+  ticks, the line pointer is checked only at a slot reuse, and drop runs without the probe.
+  overrun_skip needs a framer release later than the 128 samples the slot rule assumes. The
+  side-by-side comparison accepted, without tracing each, 37,959 ticks in which only the new RTL opened
+  a gate while the old one showed a finished slot; those gates are checked against the model only by
+  the unit cases. A stale line descriptor taken for a reused slot after an overrun skip (design review
+  S11, fixed in commit acf16c9) is reached by the unit case slot_reuse, which holds single lines in
+  the model's framer release until 2 to 14 ticks before the reuse: it fails on the RTL before acf16c9
+  through the line, transmit and receive pointers (disabled channel included; leads 2 to 4 fail for
+  the transmit pointer, 2 to 6 for the receive pointers, 2 to 9 for the line) and passes now. Holding
+  a line for 16 PRIs is far beyond the framer's 1,024-cycle trailer time-out, so the case is a stand-in
+  that reaches the race, not a framer behaviour.
 - The scrubber keeps the bus quiet for 31 cycles after every write (commit accc6bd), so a port that
   wrongly acknowledges a write cannot hand the replaced word to the next read (the PRI, tone NCO and
   replica ports used to, runs/top-upsets.md). The guard covers an acknowledge within 31 cycles only,
@@ -195,12 +203,17 @@ Known issues, each with its cause:
   another table can wait up to 31 cycles after a write. The unit case with an acknowledging stub
   covers the PRI port only, and the host unit testbench's stand-in tables run with a 4,095-cycle
   time-out, which breaks the QUIET rule inside the testbench.
-- Channel fault levels (commit 148d0da). The registered compares are exact only while the time
-  counter counts by one: on the tick that a 1PPS correction, holdover repair or host load steps to, a
-  change is applied if it was due on the tick that would have followed. A change whose tick is stepped
-  over waits 2^32 ticks (35.8 s) and blocks the queue, as before the change, so a host time load while
-  a change is pending hits it. Kept as they were: a third `lost` change while two wait is dropped, an
-  FCO flag rising while another waits is dropped, and the fault-level registers are not triplicated.
+- Channel fault levels. Each channel counts the delay of its loss and FCO levels in core_clk cycles
+  (13- and 14-bit counts with a registered zero test), so a 1PPS correction, holdover repair or host
+  time load no longer holds a change back. Before, a change whose due tick was stepped over waited
+  2^32 ticks and blocked its queue (CI case time_load_fault_levels, which fails on the earlier RTL). A
+  change in flight across a step reaches the framer the step away from its samples, which only a line
+  in flight during the step can show, and no case covers it. The model follows a step only in its
+  sequencer, so a case must put the counter back on the tick count before its first pulse, and the
+  testbench follows the steps the model lists in expected_time.txt. Kept as they were: a third `lost`
+  change while two wait is dropped, an FCO flag rising while another waits is dropped, and the
+  fault-level registers are not triplicated (an upset of a count moves one change by up to 8,192 or
+  16,384 cycles).
 - The logic-depth report (scripts/path_depth.py, runs/path-depth.md) counts levels, not delay, and
   abc9 lets most cones grow towards the depth of the deepest one, so below the top of the list the
   ranking says more about mapping slack than about the RTL. Cells are placed in units by their source
@@ -244,8 +257,9 @@ Known issues, each with its cause:
   out of context with them (still above 160 MHz on both seeds).
 - Line coverage counts Verilator's statement lines only (no branch or toggle coverage, continuous
   assignments not counted, the four channels share one count); the upset hooks, the 1PPS and time-load
-  paths of the time counter, scrubber error handling and the slot-table write-back are not reached by
-  any top-level case (runs/coverage.md). The smoke test on the synthesized netlist, full-length
+  paths of the time counter, scrubber error handling and the slot-table write-back were not reached by
+  any top-level case (runs/coverage.md); the later case time_load_fault_levels loads the time counter
+  at two 1PPS edges, and coverage was not measured again. The smoke test on the synthesized netlist, full-length
   Verilator runs and seeds other than the committed one are not run. The second, commandable replica is not started.
 - Weaknesses found along the way: the holdover counter correction uses the last measured drift without
   rate extrapolation; a slot still busy when its pulse is due skips that pulse and sets a sticky flag;
