@@ -186,10 +186,11 @@ how state is protected, the change was reviewed the same way.
        step register put a wrong coefficient into all three copies for as long.
      - serious
      - The loader repeats a step whose turn a maintenance access takes, so every word is reloaded within
-       19 ticks. A loader register upset still loads one wrong word until that tap's next load, as in
-       the DDC.
-     - ``make unit-aligner`` (``tb_coef_scrub``: every copy upset and every tap's load misdirected under
-       scrub-rate reads, repair within 40 ticks; fails on the old loader).
+       19 ticks. The loader state after the read is triplicated with voted feedback, and a word is
+       loaded only if its set is the bank's FRAC_SEL.
+     - ``make unit-aligner`` (``tb_coef_scrub``: every copy upset under scrub-rate reads and repaired
+       within 40 ticks, which fails on the old loader; each loader register upset in each copy with no
+       wrong working copy, which fails on the loader before its registers were voted).
    * - S8
      - The sequencer's slot table has no scrub walk. An upset entry is corrected on every read but stays
        in the LUT RAM until the slot is allocated again, up to 8 PRIs (17.5 ms at the longest PRI) and

@@ -1,6 +1,6 @@
 # Framer unit targets, run from the repository root.
 
-FRAMER_RTL   := rtl/bf_pkg.sv rtl/framer_ram.sv rtl/framer.sv
+FRAMER_RTL   := rtl/bf_pkg.sv rtl/lib/tmr.sv rtl/framer_ram.sv rtl/framer.sv
 FRAMER_PHY   := rtl/link_phy.sv rtl/sim/ODDRX2F.sv rtl/sim/ECLKSYNCB.sv
 FRAMER_TB    := tb/link_rx.sv tb/unit/framer/tb_framer.sv
 FRAMER_BUILD := build/framer
@@ -12,6 +12,7 @@ FRAMER_PY    := PYTHONPATH=model /usr/bin/python3
 # LINT
 lint-framer:
 	$(FRAMER_ENV) verilator --lint-only -Wall tb/unit/framer/framer.vlt --top-module framer $(FRAMER_RTL)
+	$(FRAMER_ENV) verilator --lint-only -Wall -DBF_SIM tb/unit/framer/framer.vlt --top-module framer $(FRAMER_RTL)
 	$(FRAMER_ENV) verilator --lint-only -Wall tb/unit/framer/framer.vlt --top-module link_phy $(FRAMER_PHY)
 	iverilog -g2012 -o /dev/null $(FRAMER_RTL) $(FRAMER_PHY)
 	$(FRAMER_ENV) yosys -q -p "read_slang $(FRAMER_RTL) --top framer"
@@ -21,7 +22,7 @@ lint-framer:
 unit-framer: lint-framer
 	mkdir -p $(FRAMER_BUILD)/unit
 	$(FRAMER_PY) tb/unit/framer/gen_framer.py --out $(FRAMER_BUILD)/unit
-	$(FRAMER_ENV) verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_framer \
+	$(FRAMER_ENV) verilator --binary --timing -DBF_SIM -Wno-fatal -Wno-lint -Wno-style --top-module tb_framer \
 	  -Mdir $(FRAMER_BUILD)/verilator -o tb_framer $(FRAMER_RTL) $(FRAMER_PHY) $(FRAMER_TB) > $(FRAMER_BUILD)/verilator.log
 	cd $(FRAMER_BUILD)/unit && ../verilator/tb_framer +stimulus=stimulus.txt +expected_link=expected_link.txt \
 	  | tee sim.log
@@ -30,7 +31,7 @@ unit-framer: lint-framer
 unit-framer-icarus:
 	mkdir -p $(FRAMER_BUILD)/unit
 	$(FRAMER_PY) tb/unit/framer/gen_framer.py --out $(FRAMER_BUILD)/unit
-	iverilog -g2012 -s tb_framer -o $(FRAMER_BUILD)/tb_framer.vvp $(FRAMER_RTL) $(FRAMER_PHY) $(FRAMER_TB)
+	iverilog -g2012 -DBF_SIM -s tb_framer -o $(FRAMER_BUILD)/tb_framer.vvp $(FRAMER_RTL) $(FRAMER_PHY) $(FRAMER_TB)
 	cd $(FRAMER_BUILD)/unit && vvp -n ../tb_framer.vvp +stimulus=stimulus.txt +expected_link=expected_link.txt \
 	  | tee sim_icarus.log
 	grep -q "^link_rx: PASS" $(FRAMER_BUILD)/unit/sim_icarus.log

@@ -76,6 +76,7 @@ $(UPSET_BUILD)/walk-LINE_TIME/sim.log $(UPSET_BUILD)/walk-LINE_REST/sim.log: \
 UPSET_NBANK := $(shell sed -n 's/.*localparam int NBANK *= *\([0-9]*\);.*/\1/p' rtl/bf_regmap_pkg.sv)
 UPSET_NLIVE := $(shell sed -n 's/.*localparam int NLIVE *= *\([0-9]*\);.*/\1/p' rtl/bf_regmap_pkg.sv)
 UPSET_REGS  := u_seq u_regs.commit_reg u_ln_wp u_ln_sp u_ln_fp u_ln_room u_sum.state_reg u_sum.line_reg \
+               u_sum.even_reg u_sum.alive_reg u_sum.front_reg u_sum.f1_reg u_sum.stale_reg u_sum.f2_reg u_framer.level_clock_reg u_framer.g_level[0].level_reg u_framer.g_level[1].level_reg \
                $(foreach i,$(shell seq 0 $$(( $(UPSET_NBANK) - 1 ))),u_regs.g_bank[$(i)].word0 u_regs.g_bank[$(i)].word1) \
                $(foreach i,$(shell seq 0 $$(( $(UPSET_NLIVE) - 1 ))),u_regs.g_live[$(i)].word)
 

@@ -22,19 +22,14 @@ module aligner_coef (
   // reads every 8 ticks, starves the same two words on every pass of a 16-step loop.
   logic [3:0] step;                          // {bank, tap}
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)          step <= '0;
-    else if (!mp_req) step <= step + 4'd1;
-  end
+  tmr_reg #(.W(4)) u_step (.clk, .rst, .en(!mp_req), .d(step + 4'd1), .q(step));
 
   // READ PORT, SHARED
   // A maintenance read takes the port and the loader word of that turn is dropped. The word read in
   // the cycle of a write is dropped too, because the EBR leaves that read undefined.
   logic        mp_rd;
   logic [8:0]  rd_addr;
-  logic [3:0]  rd_step, ram_step, code_step;
   logic        rd_host, ram_host, code_host;
-  logic        ram_skip, code_skip;
   logic        wr_en;
   logic [8:0]  wr_addr;
   logic [21:0] wr_code;
@@ -54,7 +49,6 @@ module aligner_coef (
 
   always_ff @(posedge clk) begin
     rd_addr <= mp_rd ? mp_addr : {step[3], frac_sel[step[3]], step[2:0]};
-    rd_step <= step;
     wr_addr <= mp_addr;
     wr_code <= mp_wcode;
   end
@@ -68,46 +62,51 @@ module aligner_coef (
     if (rst) begin
       ram_host  <= 1'b0;
       code_host <= 1'b0;
-      ram_skip  <= 1'b0;
-      code_skip <= 1'b0;
     end else begin
       ram_host  <= rd_host;
       code_host <= ram_host;
-      ram_skip  <= rd_host || wr_en;
-      code_skip <= ram_skip;
     end
   end
 
-  always_ff @(posedge clk) begin
-    ram_step  <= rd_step;
-    code_step <= ram_step;
-    code      <= ram_code;
-  end
+  always_ff @(posedge clk)
+    code <= ram_code;
 
   assign mp_ack   = code_host;
   assign mp_rcode = code;
 
+  // LOADER STATE
+  // The read address and the port flags have one copy each, because an upset of them changes the
+  // read and what follows it together. The target travels with the address that was read, and a
+  // word is loaded only if its set is the bank's FRAC_SEL, so a wrong read is dropped rather than
+  // loaded. Everything after the read is voted.
+  logic [8:0] ram_addr, code_addr;           // {bank, set, tap} of the word in ram_code, code
+  logic       ram_skip, code_skip;
+
+  tmr_reg #(.W(9)) u_ram_addr  (.clk, .rst, .en(1'b1), .d(rd_addr),          .q(ram_addr));
+  tmr_reg #(.W(9)) u_code_addr (.clk, .rst, .en(1'b1), .d(ram_addr),         .q(code_addr));
+  tmr_reg #(.W(1)) u_ram_skip  (.clk, .rst, .en(1'b1), .d(rd_host || wr_en), .q(ram_skip));
+  tmr_reg #(.W(1)) u_code_skip (.clk, .rst, .en(1'b1), .d(ram_skip),         .q(code_skip));
+
   // DECODE
   logic [15:0] data, load_data;
   logic        single, dbl;
+  logic        wanted;
+  logic        set_now;                      // word of the bank's current set
   logic        load;
   logic [3:0]  load_step;
 
   secded_dec #(.DW(16)) decoder (.code(code), .data(data), .single(single), .double(dbl));
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      load       <= 1'b0;
-      ecc_double <= 1'b0;
-    end else begin
-      load       <= !code_skip && code_step[2:0] != 3'd7 && !dbl;
-      ecc_double <= !code_skip && code_step[2:0] != 3'd7 && dbl;
-    end
-  end
+  assign wanted  = !code_skip && code_addr[2:0] != 3'd7;
+  assign set_now = code_addr[7:3] == frac_sel[code_addr[8]];
 
-  always_ff @(posedge clk) begin
-    load_data <= data;
-    load_step <= code_step;
+  tmr_reg #(.W(1))  u_load      (.clk, .rst, .en(1'b1), .d(wanted && set_now && !dbl),       .q(load));
+  tmr_reg #(.W(4))  u_load_step (.clk, .rst, .en(1'b1), .d({code_addr[8], code_addr[2:0]}), .q(load_step));
+  tmr_reg #(.W(16)) u_load_data (.clk, .rst, .en(1'b1), .d(data),                           .q(load_data));
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) ecc_double <= 1'b0;
+    else     ecc_double <= wanted && dbl;
   end
 
   // WORKING SETS

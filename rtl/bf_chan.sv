@@ -222,17 +222,29 @@ module bf_chan #(
     $error("bf_chan: a fault level needs two ticks of lead");
   end
 
+  // Every register below is a tmr_reg loaded each tick from the next state of the voted values,
+  // because an upset of any of them can move, drop or invent a flag.
   logic                   lost_q, fco_q;
   logic [1:0]             pend_valid;
   logic [1:0]             pend_lost;
   logic [1:0][LOST_W-1:0] pend_wait;
   logic                   pend_due;            // head entry due this tick
-  logic                   lost_hit;
   logic [FCO_W-1:0]       fco_wait;
-  logic [FCO_W-1:0]       fco_lead;
   logic                   fco_pending;
-  logic                   fco_take;
   logic                   fco_due, fco_over;   // fco_wait passed 0, -2 in the tick before
+
+  logic [1:0]             pend_valid_next;
+  logic [1:0]             pend_lost_next;
+  logic [1:0][LOST_W-1:0] pend_wait_next;
+  logic                   pend_due_next;
+  logic [FCO_W-1:0]       fco_wait_next;
+  logic                   fco_pending_next;
+  logic                   fco_due_next, fco_over_next;
+  logic                   lost_late_next, fco_late_next;
+
+  logic                   lost_hit;
+  logic [FCO_W-1:0]       fco_lead;
+  logic                   fco_take;
   logic                   sample_odd;
   logic [10:0]            delay_now;
 
@@ -243,63 +255,63 @@ module bf_chan #(
   assign lost_hit = pend_valid[0] && pend_due;
   assign fco_take = x_fco && !fco_q && !fco_pending;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      lost_q      <= 1'b0;
-      fco_q       <= 1'b0;
-      pend_valid  <= '0;
-      pend_lost   <= '0;
-      pend_wait   <= '0;
-      pend_due    <= 1'b0;
-      fco_pending <= 1'b0;
-      fco_wait    <= '0;
-      fco_due     <= 1'b0;
-      fco_over    <= 1'b0;
-      lost_late   <= 1'b0;
-      fco_late    <= 1'b0;
-    end else begin
-      lost_q <= lost;
-      fco_q  <= x_fco;
-
-      // loss level
-      pend_wait[0] <= (lost_hit ? pend_wait[1] : pend_wait[0]) - LOST_W'(1);
-      pend_wait[1] <= pend_wait[1] - LOST_W'(1);
-      if (lost_hit) begin
-        lost_late  <= pend_lost[0];
-        pend_valid <= {1'b0, pend_valid[1]};
-        pend_lost  <= {1'b0, pend_lost[1]};
-        if (lost != lost_q) begin
-          pend_valid[pend_valid[1] ? 1 : 0] <= 1'b1;
-          pend_lost[pend_valid[1] ? 1 : 0]  <= lost;
-          pend_wait[pend_valid[1] ? 1 : 0]  <= LOST_W'(LOST_LEAD);
-        end
-      end else if (lost != lost_q && !pend_valid[1]) begin
-        pend_valid[pend_valid[0] ? 1 : 0] <= 1'b1;
-        pend_lost[pend_valid[0] ? 1 : 0]  <= lost;
-        pend_wait[pend_valid[0] ? 1 : 0]  <= LOST_W'(LOST_LEAD);
+  always_comb begin
+    // loss level
+    pend_valid_next   = pend_valid;
+    pend_lost_next    = pend_lost;
+    lost_late_next    = lost_late;
+    pend_wait_next[0] = (lost_hit ? pend_wait[1] : pend_wait[0]) - LOST_W'(1);
+    pend_wait_next[1] = pend_wait[1] - LOST_W'(1);
+    if (lost_hit) begin
+      lost_late_next  = pend_lost[0];
+      pend_valid_next = {1'b0, pend_valid[1]};
+      pend_lost_next  = {1'b0, pend_lost[1]};
+      if (lost != lost_q) begin
+        pend_valid_next[pend_valid[1] ? 1 : 0] = 1'b1;
+        pend_lost_next[pend_valid[1] ? 1 : 0]  = lost;
+        pend_wait_next[pend_valid[1] ? 1 : 0]  = LOST_W'(LOST_LEAD);
       end
-
-      // After a shift the second entry is next, which may be due on the following tick. A new
-      // entry is at least LOST_LEAD ticks away, so it needs no test here.
-      pend_due <= lost_hit ? pend_valid[1] && pend_wait[1] == '0
-                           : pend_valid[0] && pend_wait[0] == '0;
-
-      // FCO pulse
-      fco_wait <= fco_take ? fco_lead : fco_wait - FCO_W'(1);
-      if (fco_take)
-        fco_pending <= 1'b1;
-      if (fco_pending && fco_due) begin
-        fco_late    <= 1'b1;
-        fco_pending <= 1'b0;
-      end else if (fco_late && fco_over) begin
-        fco_late <= 1'b0;
-      end
-
-      // A take can come in the tick after fco_late rose, so neither test may use the old count
-      // then. The new one is thousands of ticks long.
-      fco_due  <= !fco_take && fco_wait == '0;
-      fco_over <= !fco_take && fco_wait == FCO_W'(-2);
+    end else if (lost != lost_q && !pend_valid[1]) begin
+      pend_valid_next[pend_valid[0] ? 1 : 0] = 1'b1;
+      pend_lost_next[pend_valid[0] ? 1 : 0]  = lost;
+      pend_wait_next[pend_valid[0] ? 1 : 0]  = LOST_W'(LOST_LEAD);
     end
+
+    // After a shift the second entry is next, which may be due on the following tick. A new
+    // entry is at least LOST_LEAD ticks away, so it needs no test here.
+    pend_due_next = lost_hit ? pend_valid[1] && pend_wait[1] == '0
+                             : pend_valid[0] && pend_wait[0] == '0;
+
+    // FCO pulse
+    fco_wait_next    = fco_take ? fco_lead : fco_wait - FCO_W'(1);
+    fco_pending_next = fco_pending || fco_take;
+    fco_late_next    = fco_late;
+    if (fco_pending && fco_due) begin
+      fco_late_next    = 1'b1;
+      fco_pending_next = 1'b0;
+    end else if (fco_late && fco_over) begin
+      fco_late_next = 1'b0;
+    end
+
+    // A take can come in the tick after fco_late rose, so neither test may use the old count
+    // then. The new one is thousands of ticks long.
+    fco_due_next  = !fco_take && fco_wait == '0;
+    fco_over_next = !fco_take && fco_wait == FCO_W'(-2);
+  end
+
+  // FAULT-LEVEL STATE
+  tmr_reg #(.W(1))        u_lost_q      (.clk, .rst, .en(1'b1), .d(lost),             .q(lost_q));
+  tmr_reg #(.W(1))        u_fco_q       (.clk, .rst, .en(1'b1), .d(x_fco),            .q(fco_q));
+  tmr_reg #(.W(2))        u_pend_valid  (.clk, .rst, .en(1'b1), .d(pend_valid_next),  .q(pend_valid));
+  tmr_reg #(.W(2))        u_pend_lost   (.clk, .rst, .en(1'b1), .d(pend_lost_next),   .q(pend_lost));
+  tmr_reg #(.W(2*LOST_W)) u_pend_wait   (.clk, .rst, .en(1'b1), .d(pend_wait_next),   .q(pend_wait));
+  tmr_reg #(.W(1))        u_pend_due    (.clk, .rst, .en(1'b1), .d(pend_due_next),    .q(pend_due));
+  tmr_reg #(.W(1))        u_lost_late   (.clk, .rst, .en(1'b1), .d(lost_late_next),   .q(lost_late));
+  tmr_reg #(.W(FCO_W))    u_fco_wait    (.clk, .rst, .en(1'b1), .d(fco_wait_next),    .q(fco_wait));
+  tmr_reg #(.W(1))        u_fco_pending (.clk, .rst, .en(1'b1), .d(fco_pending_next), .q(fco_pending));
+  tmr_reg #(.W(1))        u_fco_due     (.clk, .rst, .en(1'b1), .d(fco_due_next),     .q(fco_due));
+  tmr_reg #(.W(1))        u_fco_over    (.clk, .rst, .en(1'b1), .d(fco_over_next),    .q(fco_over));
+  tmr_reg #(.W(1))        u_fco_late    (.clk, .rst, .en(1'b1), .d(fco_late_next),    .q(fco_late));
 
 endmodule
 

@@ -53,40 +53,44 @@ module ddc_coef (
   end
 
   // TABLE
-  logic [4:0]  address_q [1:4];
-  logic        clash_q [2:3];
+  logic [4:0]  read_address;
   logic [17:0] table_word;
   logic [17:0] code_q;
 
   // The table is declared at the full block depth so that it maps to one DP16KD, as budgeted, and
   // not to distributed RAM.
   ram_tdp #(.DEPTH(1024), .WIDTH(18)) u_table (
-    .clk_a(clk), .en_a(1'b1), .we_a(1'b0), .addr_a({5'd0, address_q[1]}), .wdata_a('0),
+    .clk_a(clk), .en_a(1'b1), .we_a(1'b0), .addr_a({5'd0, read_address}), .wdata_a('0),
     .rdata_a(table_word),
     .clk_b(clk), .en_b(mp_req_q), .we_b(mp_we_q), .addr_b({5'd0, mp_addr_q}), .wdata_b(mp_wcode_q),
     .rdata_b(mp_word)
   );
 
+  // The read address has one copy. An upset of it moves the read and the word's target together,
+  // so the word is still copied into its own place.
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      address_q[1] <= 5'd0;
-      address_q[2] <= 5'd0;
-      address_q[3] <= 5'd0;
-      address_q[4] <= 5'd0;
-    end else begin
-      address_q[1] <= count_q;
-      address_q[2] <= address_q[1];
-      address_q[3] <= address_q[2];
-      address_q[4] <= address_q[3];
-    end
+    if (rst) read_address <= 5'd0;
+    else     read_address <= count_q;
   end
 
-  // A word read while port B writes it is dropped, because the block RAM gives no defined data then.
-  always_ff @(posedge clk) begin
-    clash_q[2] <= mp_req_q && mp_we_q && mp_addr_q == address_q[1];
-    clash_q[3] <= clash_q[2];
-    code_q     <= table_word;
-  end
+  always_ff @(posedge clk)
+    code_q <= table_word;
+
+  // LOADER STATE
+  // Everything between the read and the working copies is voted, so that an upset cannot send a
+  // wrong word, or a word to a wrong place, into all three copies. A word read while port B
+  // writes it is dropped, because the block RAM gives no defined data then.
+  logic [4:0] ram_address, code_address, load_address;
+  logic       ram_clash, code_clash;
+
+  tmr_reg #(.W(5)) u_ram_address  (.clk, .rst, .en(1'b1), .d(read_address), .q(ram_address));
+  tmr_reg #(.W(5)) u_code_address (.clk, .rst, .en(1'b1), .d(ram_address),  .q(code_address));
+  tmr_reg #(.W(5)) u_load_address (.clk, .rst, .en(1'b1), .d(code_address), .q(load_address));
+
+  tmr_reg #(.W(1)) u_ram_clash (
+    .clk, .rst, .en(1'b1), .d(mp_req_q && mp_we_q && mp_addr_q == read_address), .q(ram_clash)
+  );
+  tmr_reg #(.W(1)) u_code_clash (.clk, .rst, .en(1'b1), .d(ram_clash), .q(code_clash));
 
   // DECODE
   logic [11:0] data;
@@ -98,16 +102,12 @@ module ddc_coef (
 
   secded_dec #(.DW(12)) u_dec (.code(code_q), .data, .single, .double);
 
-  // The word enable is decoded from registered address and flag, two LUT levels into the copies.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) write_q <= 1'b0;
-    else     write_q <= !clash_q[3];
-  end
+  tmr_reg #(.W(12)) u_data  (.clk, .rst, .en(1'b1), .d(data),        .q(data_q));
+  tmr_reg #(.W(1))  u_write (.clk, .rst, .en(1'b1), .d(!code_clash), .q(write_q));
 
-  assign write = write_q ? 32'(1) << address_q[4] : '0;
+  assign write = write_q ? 32'(1) << load_address : '0;
 
   always_ff @(posedge clk) begin
-    data_q     <= data;
     ecc_single <= single;
     ecc_double <= double;
   end

@@ -128,6 +128,8 @@ module framer #(
   // Composite position u reaches the input registers LEVEL_DELAY cycles after tick 2u, so
   // ref_lost and time_unconf are delayed by as much to flag each line for its own time span. A
   // third change within the delay is merged so that the level stays high longer, never shorter.
+  // The clock and both queues are voted, because one upset would move a change by up to 8,192
+  // cycles or lose it.
   localparam int LEVEL_DELAY = bf_pkg::LAT_ALIGN + 12;   // sum output in tick 2u + LAT_ALIGN + 12
 
   logic [12:0] level_clock;
@@ -135,46 +137,47 @@ module framer #(
 
   assign level_now = {time_unconf, ref_lost};
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      level_clock <= '0;
-    else
-      level_clock <= level_clock + 13'd1;
+  tmr_reg #(.W(13)) level_clock_reg (
+    .clk(clk), .rst(rst), .en(1'b1), .d(level_clock + 13'd1), .q(level_clock)
+  );
 
   for (genvar b = 0; b < 2; b++) begin : g_level
-    logic [1:0]       pend;
-    logic [1:0][12:0] due;
+    logic             late, late_next;
+    logic [1:0]       pend, pend_next;
+    logic [1:0][12:0] due, due_next;
     logic             tail, change, pop;
     logic [12:0]      due_new;
 
-    assign tail    = (pend == 2'd1) ? !level_late[b] : level_late[b];
+    assign tail    = (pend == 2'd1) ? !late : late;
     assign change  = level_now[b] != tail;
     assign pop     = pend != 2'd0 && level_clock == due[0];
     assign due_new = level_clock + 13'(LEVEL_DELAY - 1);
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        level_late[b] <= 1'b0;
-        pend          <= '0;
-        due           <= '0;
-      end else begin
-        if (pop)
-          level_late[b] <= !level_late[b];
-
-        if (pop) begin
-          due[0] <= (change && pend == 2'd1) ? due_new : due[1];
-          due[1] <= due_new;
-          pend   <= change ? pend : pend - 2'd1;
-        end else if (change && pend != 2'd2) begin
-          due[pend[0]] <= due_new;
-          pend         <= pend + 2'd1;
-        end else if (change) begin
-          // rise after a pending fall: drop the fall; fall after a pending rise: keep only this fall
-          if (!level_now[b])
-            due[0] <= due_new;
-          pend <= 2'd1;
-        end
+    always_comb begin
+      late_next = pop ? !late : late;
+      pend_next = pend;
+      due_next  = due;
+      if (pop) begin
+        due_next[0] = (change && pend == 2'd1) ? due_new : due[1];
+        due_next[1] = due_new;
+        pend_next   = change ? pend : pend - 2'd1;
+      end else if (change && pend != 2'd2) begin
+        due_next[pend[0]] = due_new;
+        pend_next         = pend + 2'd1;
+      end else if (change) begin
+        // rise after a pending fall: drop the fall; fall after a pending rise: keep only this fall
+        if (!level_now[b])
+          due_next[0] = due_new;
+        pend_next = 2'd1;
       end
+    end
+
+    tmr_reg #(.W(29)) level_reg (
+      .clk(clk), .rst(rst), .en(1'b1),
+      .d({late_next, pend_next, due_next}), .q({late, pend, due})   // late is bit 28, pend 27:26
+    );
+
+    assign level_late[b] = late;
   end
 
   // ---------------------------------------------------------------

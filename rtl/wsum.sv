@@ -62,9 +62,11 @@ module wsum (
   localparam int CODE_BITS   = secded_pkg::cw(WEIGHT_BITS);
   localparam int BASE_SHIFT  = 14;           // weights are Q1.14
 
+  // PHASE
+  // Voted, because a wrong phase for one tick moves the line tags against their samples.
   logic even;
 
-  always_ff @(posedge clk) even <= tick[0];
+  tmr_reg #(.W(1)) even_reg (.clk(clk), .rst(1'b0), .en(1'b1), .d(tick[0]), .q(even));
 
   // CURRENT LINE
   // Voted, because an upset start or length would hang every later line.
@@ -78,10 +80,7 @@ module wsum (
   // No descriptor is taken while the sum is in reset.
   logic alive;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) alive <= 1'b0;
-    else     alive <= 1'b1;
-  end
+  tmr_reg #(.W(1)) alive_reg (.clk(clk), .rst(rst), .en(1'b1), .d(1'b1), .q(alive));
 
   assign ln_ready = alive && !cur_valid;
   assign take     = ln_valid && ln_ready;
@@ -99,7 +98,9 @@ module wsum (
   );
 
   // FRONT
-  // Only the low half of the offset is kept, with its sign and a flag for a zero high half.
+  // Every register from the sample index to the line actions is voted, because one upset there
+  // can release, skip or start a line. Only the low half of the offset is kept, with its sign and
+  // a flag for a zero high half.
   logic [31:0] front_u, front_offset;
   logic [32:0] front_tick;
   logic [15:0] f1_offset;
@@ -108,12 +109,13 @@ module wsum (
   assign front_tick   = tick[32:0] + 33'd1 - 33'(LAT_ALIGN - FRONT_LEAD);
   assign front_offset = front_u - cur_ustart;
 
-  always_ff @(posedge clk) begin
-    front_u   <= front_tick[32:1];
-    f1_offset <= front_offset[15:0];
-    f1_near   <= front_offset[31:16] == '0;
-    f1_behind <= front_offset[31];
-  end
+  tmr_reg #(.W(32)) front_reg (.clk(clk), .rst(1'b0), .en(1'b1), .d(front_tick[32:1]), .q(front_u));
+
+  tmr_reg #(.W(18)) f1_reg (
+    .clk(clk), .rst(1'b0), .en(1'b1),
+    .d({front_offset[31], front_offset[31:16] == '0, front_offset[15:0]}),
+    .q({f1_behind, f1_near, f1_offset})
+  );
 
   logic        f2_in, f2_first, f2_last, f2_past, f2_wbank;
   logic [15:0] f2_offset;
@@ -128,16 +130,17 @@ module wsum (
   // In the tick after a take f1_offset still holds the previous line's offset, so the new line is
   // not judged from it. Otherwise a take on an odd tick would see the old line past and release
   // the new one at once.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) f1_stale <= 1'b0;
-    else     f1_stale <= take;
-  end
+  tmr_reg #(.W(1)) stale_reg (.clk(clk), .rst(rst), .en(1'b1), .d(take), .q(f1_stale));
 
+  tmr_reg #(.W(4)) f2_reg (
+    .clk(clk), .rst(1'b0), .en(1'b1),
+    .d({cur_valid && !f1_stale && f1_inside, f1_near && f1_offset == '0, &f1_left[15:0],
+        cur_valid && !f1_stale && !f1_behind && !f1_inside}),
+    .q({f2_in, f2_first, f2_last, f2_past})
+  );
+
+  // The weight address only picks data, so it is not voted.
   always_ff @(posedge clk) begin
-    f2_in     <= cur_valid && !f1_stale && f1_inside;
-    f2_first  <= f1_near && f1_offset == '0;
-    f2_last   <= &f1_left[15:0];
-    f2_past   <= cur_valid && !f1_stale && !f1_behind && !f1_inside;
     f2_offset <= f1_offset >> step;
     f2_wbank  <= cur_wbank;
   end

@@ -717,27 +717,30 @@ module tb_top;
       end
   end
 
+  // Copies a, b and c of a tmr_reg agree.
+  `define TMR_AGREE(r) (r.copy_a == r.copy_b && r.copy_b == r.copy_c)
+
   function automatic bit copies_agree(input string path);
     if (path == "u_seq")
       return u_top.u_seq.u_copy_a.q == u_top.u_seq.u_copy_b.q && u_top.u_seq.u_copy_b.q == u_top.u_seq.u_copy_c.q &&
              u_top.u_seq.u_copy_a.u_time.q == u_top.u_seq.u_copy_b.u_time.q &&
              u_top.u_seq.u_copy_b.u_time.q == u_top.u_seq.u_copy_c.u_time.q;
-    if (path == "u_regs.commit_reg")
-      return u_top.u_regs.commit_reg.copy_a == u_top.u_regs.commit_reg.copy_b &&
-             u_top.u_regs.commit_reg.copy_b == u_top.u_regs.commit_reg.copy_c;
-    if (path == "u_ln_wp")
-      return u_top.u_ln_wp.copy_a == u_top.u_ln_wp.copy_b && u_top.u_ln_wp.copy_b == u_top.u_ln_wp.copy_c;
-    if (path == "u_ln_sp")
-      return u_top.u_ln_sp.copy_a == u_top.u_ln_sp.copy_b && u_top.u_ln_sp.copy_b == u_top.u_ln_sp.copy_c;
-    if (path == "u_ln_fp")
-      return u_top.u_ln_fp.copy_a == u_top.u_ln_fp.copy_b && u_top.u_ln_fp.copy_b == u_top.u_ln_fp.copy_c;
-    if (path == "u_ln_room")
-      return u_top.u_ln_room.copy_a == u_top.u_ln_room.copy_b && u_top.u_ln_room.copy_b == u_top.u_ln_room.copy_c;
-    if (path == "u_sum.state_reg")
-      return u_top.u_sum.state_reg.copy_a == u_top.u_sum.state_reg.copy_b &&
-             u_top.u_sum.state_reg.copy_b == u_top.u_sum.state_reg.copy_c;
-    return u_top.u_sum.line_reg.copy_a == u_top.u_sum.line_reg.copy_b &&
-           u_top.u_sum.line_reg.copy_b == u_top.u_sum.line_reg.copy_c;
+    if (path == "u_regs.commit_reg")             return `TMR_AGREE(u_top.u_regs.commit_reg);
+    if (path == "u_ln_wp")                       return `TMR_AGREE(u_top.u_ln_wp);
+    if (path == "u_ln_sp")                       return `TMR_AGREE(u_top.u_ln_sp);
+    if (path == "u_ln_fp")                       return `TMR_AGREE(u_top.u_ln_fp);
+    if (path == "u_ln_room")                     return `TMR_AGREE(u_top.u_ln_room);
+    if (path == "u_sum.state_reg")               return `TMR_AGREE(u_top.u_sum.state_reg);
+    if (path == "u_sum.even_reg")                return `TMR_AGREE(u_top.u_sum.even_reg);
+    if (path == "u_sum.alive_reg")               return `TMR_AGREE(u_top.u_sum.alive_reg);
+    if (path == "u_sum.front_reg")               return `TMR_AGREE(u_top.u_sum.front_reg);
+    if (path == "u_sum.f1_reg")                  return `TMR_AGREE(u_top.u_sum.f1_reg);
+    if (path == "u_sum.stale_reg")               return `TMR_AGREE(u_top.u_sum.stale_reg);
+    if (path == "u_sum.f2_reg")                  return `TMR_AGREE(u_top.u_sum.f2_reg);
+    if (path == "u_framer.level_clock_reg")      return `TMR_AGREE(u_top.u_framer.level_clock_reg);
+    if (path == "u_framer.g_level[0].level_reg") return `TMR_AGREE(u_top.u_framer.g_level[0].level_reg);
+    if (path == "u_framer.g_level[1].level_reg") return `TMR_AGREE(u_top.u_framer.g_level[1].level_reg);
+    return `TMR_AGREE(u_top.u_sum.line_reg);
   endfunction
 
   // An index past the register would wrap onto another bit in Verilator, so it is refused here
@@ -753,6 +756,15 @@ module tb_top;
     if (path == "u_ln_room")         return $bits(u_top.u_ln_room.copy_a);
     if (path == "u_sum.state_reg")   return $bits(u_top.u_sum.state_reg.copy_a);
     if (path == "u_sum.line_reg")    return $bits(u_top.u_sum.line_reg.copy_a);
+    if (path == "u_sum.even_reg") return $bits(u_top.u_sum.even_reg.copy_a);
+    if (path == "u_sum.alive_reg") return $bits(u_top.u_sum.alive_reg.copy_a);
+    if (path == "u_sum.front_reg") return $bits(u_top.u_sum.front_reg.copy_a);
+    if (path == "u_sum.f1_reg") return $bits(u_top.u_sum.f1_reg.copy_a);
+    if (path == "u_sum.stale_reg") return $bits(u_top.u_sum.stale_reg.copy_a);
+    if (path == "u_sum.f2_reg") return $bits(u_top.u_sum.f2_reg.copy_a);
+    if (path == "u_framer.level_clock_reg") return $bits(u_top.u_framer.level_clock_reg.copy_a);
+    if (path == "u_framer.g_level[0].level_reg") return $bits(u_top.u_framer.g_level[0].level_reg.copy_a);
+    if (path == "u_framer.g_level[1].level_reg") return $bits(u_top.u_framer.g_level[1].level_reg.copy_a);
     return 0;
   endfunction
 
@@ -797,6 +809,15 @@ module tb_top;
     else if (path == "u_ln_room")         u_top.u_ln_room.upset(copy, index);
     else if (path == "u_sum.state_reg")   u_top.u_sum.state_reg.upset(copy, index);
     else if (path == "u_sum.line_reg")    u_top.u_sum.line_reg.upset(copy, index);
+    else if (path == "u_sum.even_reg") u_top.u_sum.even_reg.upset(copy, index);
+    else if (path == "u_sum.alive_reg") u_top.u_sum.alive_reg.upset(copy, index);
+    else if (path == "u_sum.front_reg") u_top.u_sum.front_reg.upset(copy, index);
+    else if (path == "u_sum.f1_reg") u_top.u_sum.f1_reg.upset(copy, index);
+    else if (path == "u_sum.stale_reg") u_top.u_sum.stale_reg.upset(copy, index);
+    else if (path == "u_sum.f2_reg") u_top.u_sum.f2_reg.upset(copy, index);
+    else if (path == "u_framer.level_clock_reg") u_top.u_framer.level_clock_reg.upset(copy, index);
+    else if (path == "u_framer.g_level[0].level_reg") u_top.u_framer.g_level[0].level_reg.upset(copy, index);
+    else if (path == "u_framer.g_level[1].level_reg") u_top.u_framer.g_level[1].level_reg.upset(copy, index);
     else begin
       reg_upsets--;
       fail($sformatf("register upset of %s, which has no hook here", path));

@@ -176,10 +176,22 @@ is not loaded, so the set keeps its last good value, and ``ecc_double`` pulses. 
 an upset copy. A step whose turn a maintenance access takes is repeated in the next tick, so with the
 scrubber reading every 8 ticks every word is reloaded within 19 ticks. Without the repeat the scrubber
 starved the same two words for a whole walk of the table (4,096 ticks). ``make unit-aligner`` runs
-``tb/unit/aligner/tb_coef_scrub.sv``, which upsets every working copy, and sends every tap's load into
-another tap, under reads at the scrub rate and requires repair within 40 ticks. It fails on the loader
-without the repeat. A loader register upset still puts one wrong word into all three copies of a tap
-until its next load.
+``tb/unit/aligner/tb_coef_scrub.sv``, which upsets every working copy under reads at the scrub rate
+and requires repair within 40 ticks. It fails on the loader without the repeat.
+
+The loader keeps one copy of the read address and of the port flags in front of the EBR. An upset
+there changes the read and everything that follows it together, because the word's target (bank and
+tap) travels down the pipeline with the address that was read, and a word is loaded only if its set
+equals ``FRAC_SEL_c`` of its bank in the tick it is decoded. A read of the wrong set is therefore
+dropped, and a read of another tap loads that tap's own word. The step counter, the addresses and skip
+flags after the read, the load flag, the target and the decoded word are ``tmr_reg`` loaded from voted
+values, so a single upset of the loader cannot put a wrong word into any copy. ``tb_coef_scrub`` upsets
+each of these registers in each copy in a tick where a single flip-flop would load a wrong word (the
+read address towards the other set, which the bench fills with other valid words) and requires all
+three copies of every working register to hold their words in every one of the next 40 ticks. With
+single flip-flops eight of the nine registers fail it, and only the step counter, whose upset only
+changes the order of the loop, passes. A word read in the two ticks before ``FRAC_SEL_c`` changes is
+dropped and taken on the next pass.
 
 The maintenance port has ``mp_addr`` [8:0] and 22-bit code words. A read returns
 ``mp_ack`` and ``mp_rcode`` 3 ticks after ``mp_req``. It shares the EBR's read port with the loader and
@@ -215,6 +227,10 @@ Protection
      - SECDED in EBR, scrubbed through the maintenance port
    * - working coefficient sets, both banks
      - three copies, voted, reloaded at least every 19 ticks (16 on an idle port)
+   * - loader step, read pipeline addresses and skip flags, load flag, target, decoded word
+     - ``tmr_reg``
+   * - loader read address, port flags, code register
+     - one copy; an upset moves read and target together, and SECDED corrects the code register
    * - factor store and current factor
      - parity; a mismatch gives g = 1 and flags the window
    * - echo buffer

@@ -139,6 +139,14 @@ registers, one set per bank, so a written word reaches the datapath within 37 ti
 tick that port B writes it is not copied and waits for the next sweep. The table powers up as zero words
 (a valid code word), so the host must load both banks before the first event.
 
+The sweep is a pipeline of four stages: read address, RAM output, code register and decoded word. The
+read address and the code register have one copy each. An upset of the read address moves the read and
+the word's target together, so the right word still reaches its own working register, and a code
+register upset is corrected by the decoder (and counted as a corrected read). Every stage after the
+read is a ``tmr_reg`` loaded from the voted stage before it: the word address (3 x 5 bits), the two
+collision flags, the write flag and the decoded word (12 bits). A single upset there is outvoted, so
+it cannot load a wrong word, or a word into the wrong place, in any copy.
+
 Maintenance ports
 -----------------
 
@@ -251,6 +259,12 @@ Protection
    * - Sweep counter
      - 5
      - triplicated with voted feedback
+   * - Sweep word addresses, collision flags, write flag, decoded word
+     - 15 + 2 + 1 + 12
+     - triplicated with voted feedback
+   * - Sweep read address, code register
+     - 5 + 18
+     - one copy (an upset moves read and target together, or is corrected by SECDED)
    * - Loaded flag
      - 1
      - triplicated, voted at the output, reloaded every 32 ticks
@@ -263,12 +277,10 @@ and are voted at the output only, so an upset copy stays wrong until its next lo
 the same bit within that time defeats the vote, where ``tmr_reg`` would have repaired the first within
 one tick. A host write that hits the same coefficient word on every sweep delays the reload further.
 
-Everything else is datapath. An upset there disturbs the outputs whose span it touches, with two
-exceptions that last longer: the sweep's address and decoded-word registers can put one wrong
-coefficient word into the working registers until the next sweep (32 ticks), and the descriptor and seed
-pipelines can give one seed a wrong value until the next one (128 ticks). A scrub write-back collides
-with a datapath read of the same NCO word only in the repaired bit, so the decoded data is the same
-either way.
+Everything else is datapath. An upset there disturbs the outputs whose span it touches, with one
+exception that lasts longer: the descriptor and seed pipelines can give one seed a wrong value until
+the next one (128 ticks). A scrub write-back collides with a datapath read of the same NCO word only
+in the repaired bit, so the decoded data is the same either way.
 
 Resources and timing
 --------------------
@@ -351,6 +363,10 @@ covers 11,000 ticks across the wrap of the low 32 bits of the time counter with:
 * maintenance reads of both tables, scrub-style rewrites of live NCO words, and requests during and right
   after a reset;
 * a bit upset in each table and in one copy of each kind of triplicated register;
+* an upset of each sweep register while it holds a bank 1 word in use (decoded word, the three word
+  addresses, write flag, collision flag and read address), each waiting for the tick in which a single
+  flip-flop would put a wrong word into the working registers. With single flip-flops the decoded
+  word and the three word addresses change output words;
 * short ``x_ok`` drops and a reset in the middle of a bank 1 window.
 
 Outputs after a reset are compared only when flagged ok. ``make unit-ddc-icarus`` runs the same bench in

@@ -96,6 +96,11 @@ the pending fall, and a fall replaces both pending changes. A framer reset clear
 levels. A level that is still high is queued again and reads low for the 4,180 cycles after the
 reset. The core reset also clears the sequencer and drops every line in flight, so no line shows it.
 
+The cycle count (``level_clock``, 13 bits) and the queue of each level (delayed level, number of
+pending changes and their two due cycles, 29 bits) are ``tmr_reg`` instances (``level_clock_reg`` and
+``g_level[b].level_reg``). Every copy loads the next state computed from the vote in every cycle,
+because an upset of a single flip-flop could move a change by up to 8,192 cycles, drop it or add one.
+
 Each channel moves its own levels in its wrapper (``rtl/bf_chan.sv``). The wrapper keeps the next
 two changes of ``lost`` and the next FCO-flagged sample, each with a count of the cycles until it
 falls due. A change of ``lost`` that comes while two are waiting is dropped, unless the older one
@@ -114,8 +119,18 @@ the positions of its samples, which only a line in flight during the step can sh
 
 Each count runs to the tick before its change is due, counts down every cycle, and its test for
 zero is registered. The ``lost`` counts are 13 bits and the FCO count 14 bits wide, so no path from
-the time counter enters a wide compare, and an upset of a count can move one change by up to 8,192
-(``lost``) or 16,384 (FCO) cycles. The fault-level registers are not triplicated.
+the time counter enters a wide compare.
+
+Every register of this logic is a ``tmr_reg`` that loads, each tick, the next state computed from the
+voted values of all of them. That is 52 bits a channel: the two edge registers, the valid, level and
+count fields of the queue, the due and over tests, the pending flag and both delayed levels. An upset
+copy is outvoted and repaired at the next edge, so a single upset cannot move, drop or invent a flag.
+``make unit-faults`` runs two channels side by side and upsets one copy of one register in the second,
+in a tick where a single flip-flop would change a flag. Each of the 13 cases runs once for each copy,
+and the two channels must give the same ``lost_late`` and ``fco_late`` in every tick. The reference
+channel must also give the times above: a change of ``lost`` arrives ``LAT_ALIGN`` ticks later, and
+the flag of FCO sample n is high for exactly two ticks from tick 2 (n / 2 + ``INT_DELAY``) +
+``LAT_ALIGN`` + 12. With single flip-flops all 39 runs change a level.
 
 Every other ``fl_set`` bit is OR-ed into the slot named by its channel's ``fl_slot`` at any time until
 the slot's last trailer word is read. The bits are those the calibration drives, plus two for the
@@ -221,8 +236,13 @@ the file under its mask. The run covers:
 - lines of 1, 2, 3, 7, 64, 500 and 31 positions at the minimum gap, alternating WINDOW banks, with
   results written for disabled channels too;
 - results written back to back on every enabled channel at once;
-- one line with every flag, 95 blank events over three channels, and lines with each fault level
-  (the reference and time levels reach a line 4,180 cycles after they are given);
+- one line with every flag, 95 blank events over three channels, and lines with each fault level;
+- reference and time levels given 4,180 cycles ahead of the long lines 16, 17 and 20, which carry
+  T1 bits 0 and 1;
+- one upset of one copy each of the level clock, a due cycle of each level, the pending count and
+  the delayed level, each in a cycle where the same upset of a single flip-flop moves, drops or adds
+  a change that a line shows (``register_upsets`` in ``gen_framer.py``). The expected words are
+  those without upsets;
 - a descriptor that arrives 60 cycles after the line's first sample;
 - a line whose channel 2 results arrive 300 cycles after its last position;
 - fourteen lines of 1,000 positions whose channel 3 never reports, which time out and overflow the
@@ -240,13 +260,19 @@ Results
 ``make ooc-framer`` synthesizes the framer alone and places it out of context at 160 MHz. The LUT
 figure is nextpnr's LUT4 count before packing, which includes carry cells and LUT RAM.
 
-==============  ========  ========
-Resource        Framer    Row
-==============  ========  ========
-LUT4            2,106     2,200
-Flip-flops      1,414
-EBR             16        16
-Fmax (MHz)      165.6     160
-==============  ========  ========
+==============  =============  ========
+Resource        Framer         Row
+==============  =============  ========
+LUT4            2,287          2,200
+Flip-flops      1,556
+EBR             16             16
+Fmax (MHz)      162.9 / 170.4  160
+==============  =============  ========
+
+Fmax is given for seeds 1 and 2. The voted level delay adds 181 LUT4 and 142 flip-flops, and the
+framer is now 87 LUT4 over its row, so ``make ooc-framer`` fails its row check. Each voted bit that
+holds its value between loads needs its voter and a load multiplexer in LUTs, where a single
+flip-flop used its clock enable. The worst path on seed 1 runs from a copy of the level clock
+through the due compare and the queue update into a due copy (8 LUT levels, 6.14 ns).
 
 ``link_phy`` needs pads and is checked only in the top-level build.

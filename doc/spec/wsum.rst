@@ -84,17 +84,70 @@ mode, 20 for the four tables against 24 in the plan.
 Protection
 ----------
 
-* The current line (start, length, slot, two bank bits) and its taken and started state are
-  ``tmr_reg``, because an upset there would hang every later line.
-* The sample index is recomputed every tick from the voted time counter.
-* Weights are SECDED words, corrected on every read and scrubbed through the maintenance ports.
-* Pipeline registers are data and not protected.
+The current line (start, length, slot, two bank bits) and its taken and started state are
+``tmr_reg``, because an upset there would hang every later line. Weights are SECDED words, corrected
+on every read and scrubbed through the maintenance ports.
+
+Every register between the time counter and the line actions is a ``tmr_reg`` as well, because the
+upset of one flip-flop for a single tick can release a line early, skip it whole or leave out one of
+its samples. These registers load a new value every tick, so the vote masks the tick of the upset and
+the next edge repairs the copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Registers
+     - Bits
+     - Upset of a single flip-flop
+   * - ``even_reg``
+     - ``even``
+     - 1
+     - the tag and flag pipes step once too often or too seldom, and a line action can fall on an
+       even tick
+   * - ``alive_reg``
+     - ``alive``
+     - 1
+     - ``ln_ready`` drops for a tick, so a line taken on its last allowed tick is skipped
+   * - ``front_reg``
+     - ``front_u``
+     - 32
+     - a wrong offset for one sample, with the effects of ``f1_reg``
+   * - ``f1_reg``
+     - ``f1_behind``, ``f1_near``, ``f1_offset``
+     - 18
+     - a waiting or open line is seen as passed and released, or a sample is taken as the first or
+       last
+   * - ``stale_reg``
+     - ``f1_stale``
+     - 1
+     - the first sample of a line is not judged and the line is skipped, or a line taken on an odd
+       tick is judged from the previous line's offset and released at once
+   * - ``f2_reg``
+     - ``f2_in``, ``f2_first``, ``f2_last``, ``f2_past``
+     - 4
+     - a line is not started, is released early or loses one sample
+
+The sample index is recomputed every tick from the voted time counter. The weight address
+(``f2_offset``, ``f2_wbank``) and the arithmetic pipeline are data and not protected, because an upset
+there changes the value of one sample only.
+
+The tag pipe (``tag_pipe``, eight stages) and the output registers (``s_valid``, ``s_first``,
+``s_last``, ``s_slot``, ``fl_slot``) are not voted either. An upset there adds or removes one sample or
+a first or last mark at the framer, or puts one sample's flags into another slot. The framer's input
+registers and output sequencer that take these marks are single flip-flops too, so the hand-over
+between the two units is protected in neither.
+
+The unit testbench upsets one copy of each voted register of the table, and of ``state_reg`` and
+``line_reg``, in a tick where the same upset of a single flip-flop changes the lines that leave the
+sum (``register_upsets`` in ``tb/unit/wsum/gen.py``). The expected words are those of the model
+without upsets, so every upset must be masked.
 
 Resources and timing
 --------------------
 
 Out of context (``make ooc-wsum``, ``synth_ecp5 -nowidelut``, nextpnr-ecp5 85k, grade 8) the sum
-reaches 172.8 MHz on seed 1 and 169.3 MHz on seed 2 against the 160 MHz aim.
+reaches 170.9 MHz on seed 1 and 172.1 MHz on seed 2 against the 160 MHz aim.
 
 .. list-table::
    :header-rows: 1
@@ -103,13 +156,13 @@ reaches 172.8 MHz on seed 1 and 169.3 MHz on seed 2 against the 160 MHz aim.
      - Sum
      - Requirement row
    * - packed LUT positions (TRELLIS_COMB)
-     - 1,671
+     - 1,723
      - 3,500 LUT
    * - LUT4 after synthesis
-     - 1,045
+     - 1,089
      -
    * - flip-flops
-     - 2,494
+     - 2,608
      -
    * - EBR
      - 20

@@ -57,24 +57,29 @@ module tb_coef_scrub;
     endcase
   endtask
 
-  function automatic logic [15:0] copy_a(int bank, int tap);
+  // Copies c, b and a of a working register, most significant first.
+  `define COPIES(r) {r.copy_c, r.copy_b, r.copy_a}
+
+  function automatic logic [47:0] copies(int bank, int tap);
     case (bank * 8 + tap)
-      0:  return dut.g_bank[0].g_tap[0].work.copy_a;
-      1:  return dut.g_bank[0].g_tap[1].work.copy_a;
-      2:  return dut.g_bank[0].g_tap[2].work.copy_a;
-      3:  return dut.g_bank[0].g_tap[3].work.copy_a;
-      4:  return dut.g_bank[0].g_tap[4].work.copy_a;
-      5:  return dut.g_bank[0].g_tap[5].work.copy_a;
-      6:  return dut.g_bank[0].g_tap[6].work.copy_a;
-      8:  return dut.g_bank[1].g_tap[0].work.copy_a;
-      9:  return dut.g_bank[1].g_tap[1].work.copy_a;
-      10: return dut.g_bank[1].g_tap[2].work.copy_a;
-      11: return dut.g_bank[1].g_tap[3].work.copy_a;
-      12: return dut.g_bank[1].g_tap[4].work.copy_a;
-      13: return dut.g_bank[1].g_tap[5].work.copy_a;
-      default: return dut.g_bank[1].g_tap[6].work.copy_a;
+      0:       return `COPIES(dut.g_bank[0].g_tap[0].work);
+      1:       return `COPIES(dut.g_bank[0].g_tap[1].work);
+      2:       return `COPIES(dut.g_bank[0].g_tap[2].work);
+      3:       return `COPIES(dut.g_bank[0].g_tap[3].work);
+      4:       return `COPIES(dut.g_bank[0].g_tap[4].work);
+      5:       return `COPIES(dut.g_bank[0].g_tap[5].work);
+      6:       return `COPIES(dut.g_bank[0].g_tap[6].work);
+      8:       return `COPIES(dut.g_bank[1].g_tap[0].work);
+      9:       return `COPIES(dut.g_bank[1].g_tap[1].work);
+      10:      return `COPIES(dut.g_bank[1].g_tap[2].work);
+      11:      return `COPIES(dut.g_bank[1].g_tap[3].work);
+      12:      return `COPIES(dut.g_bank[1].g_tap[4].work);
+      13:      return `COPIES(dut.g_bank[1].g_tap[5].work);
+      default: return `COPIES(dut.g_bank[1].g_tap[6].work);
     endcase
   endfunction
+
+  `undef COPIES
 
   task automatic write_word(int address, logic [15:0] data);
     enc_data = data;
@@ -103,16 +108,56 @@ module tb_coef_scrub;
       mp_addr <= 9'(phase / 8);
     end
 
+  // LOADER UPSETS
+  // Each loader register is upset in one copy in a tick where a single flip-flop would put a
+  // wrong word into a working set: a decoded word or target as it loads, a load flag set on a
+  // skipped word, a skip flag cleared on a host read, a target moved to another tap, a read
+  // address moved to another set. No copy of any set may take a wrong word.
+  string loader_names [9] = '{"step", "rd_addr", "ram_addr", "code_addr", "ram_skip",
+                              "code_skip", "load", "load_step", "load_data"};
+
+  function automatic bit loader_ready(int register);
+    case (register)
+      0:       return 1'b1;
+      1:       return !dut.rd_host;
+      2:       return !dut.ram_skip && dut.ram_addr[2:0] < 3'd6;
+      3:       return !dut.code_skip && dut.code_addr[2:0] < 3'd6;
+      4:       return dut.ram_skip;
+      5:       return dut.code_skip;
+      6:       return !dut.load && dut.load_step[2:0] != 3'd7;
+      default: return dut.load;
+    endcase
+  endfunction
+
+  task automatic loader_upset(int register, int copy);
+    case (register)
+      0:       dut.u_step.upset(copy, 1);
+      1:       dut.rd_addr[3] = ~dut.rd_addr[3];
+      2:       dut.u_ram_addr.upset(copy, 0);
+      3:       dut.u_code_addr.upset(copy, 0);
+      4:       dut.u_ram_skip.upset(copy, 0);
+      5:       dut.u_code_skip.upset(copy, 0);
+      6:       dut.u_load.upset(copy, 0);
+      7:       dut.u_load_step.upset(copy, 3);
+      default: dut.u_load_data.upset(copy, 9);
+    endcase
+  endtask
+
   int errors = 0;
   int left;
-  int bank;
-  int tap;
+  int waited;
+  int wrong;
+  logic [47:0] held;
 
   initial begin
     repeat (3) @(negedge clk);
     rst = 1'b0;
+    // Set 1 holds other valid words, so that a read of the wrong set is seen.
     for (int b = 0; b < 2; b++)
-      for (int t = 0; t < 7; t++) write_word(b * 256 + t, word_of(b, t));
+      for (int t = 0; t < 7; t++) begin
+        write_word(b * 256 + t, word_of(b, t));
+        write_word(b * 256 + 8 + t, ~word_of(b, t));
+      end
     repeat (40) @(negedge clk);
     for (int b = 0; b < 2; b++)
       for (int t = 0; t < 7; t++)
@@ -131,7 +176,10 @@ module tb_coef_scrub;
       repeat (REPAIR_TICKS) @(negedge clk);
       left = 0;
       for (int b = 0; b < 2; b++)
-        for (int t = 0; t < 7; t++) if (copy_a(b, t) !== word_of(b, t)) left++;
+        for (int t = 0; t < 7; t++) begin
+          held = copies(b, t);
+          if (held[15:0] !== word_of(b, t)) left++;
+        end
       if (left != 0) begin
         $display("tb_coef_scrub: read phase %0d, %0d of 14 upset copies left after %0d ticks",
                  start, left, REPAIR_TICKS);
@@ -143,32 +191,39 @@ module tb_coef_scrub;
       repeat (40) @(negedge clk);
     end
 
-    // LOADER UPSET UNDER SCRUB READS
-    // Every loaded tap is sent once into another tap, which must get its own word back.
-    for (int target = 0; target < 14; target++) begin
-      bank = target / 7;
-      tap  = target % 7;
-      phase = target;
-      scrub_on = 1'b1;
-      repeat (64) @(negedge clk);
-      forever begin
-        @(negedge clk);
-        if (dut.load && dut.load_step != 4'(bank * 8 + tap)) begin
-          dut.load_step = 4'(bank * 8 + tap);
-          break;
+    // LOADER UPSETS UNDER SCRUB READS
+    for (int k = 0; k < 9; k++)
+      for (int copy = 0; copy < 3; copy++) begin
+        phase = 3 * k + copy;
+        scrub_on = 1'b1;
+        repeat (64) @(negedge clk);
+        waited = 0;
+        while (!loader_ready(k) && waited < 200) begin
+          @(negedge clk);
+          waited++;
         end
+        if (waited == 200) begin
+          $display("tb_coef_scrub: %s never reached its upset tick", loader_names[k]);
+          errors++;
+        end
+        loader_upset(k, copy);
+        wrong = 0;
+        for (int i = 0; i < REPAIR_TICKS; i++) begin
+          @(negedge clk);
+          for (int b = 0; b < 2; b++)
+            for (int t = 0; t < 7; t++)
+              if (copies(b, t) !== {3{word_of(b, t)}}) wrong++;
+        end
+        if (wrong != 0) begin
+          $display("tb_coef_scrub: %s copy %0d upset, a wrong working copy in %0d register ticks of %0d",
+                   loader_names[k], copy, wrong, 14 * REPAIR_TICKS);
+          errors++;
+        end
+        scrub_on = 1'b0;
+        @(negedge clk);
+        mp_req = 1'b0;
+        repeat (40) @(negedge clk);
       end
-      repeat (REPAIR_TICKS) @(negedge clk);
-      if (voted(bank, tap) !== word_of(bank, tap)) begin
-        $display("tb_coef_scrub: bank %0d tap %0d still %h after a loader upset and %0d ticks",
-                 bank, tap, voted(bank, tap), REPAIR_TICKS);
-        errors++;
-      end
-      scrub_on = 1'b0;
-      @(negedge clk);
-      mp_req = 1'b0;
-      repeat (40) @(negedge clk);
-    end
 
     if (errors == 0) $display("tb_coef_scrub: PASS");
     else             $display("tb_coef_scrub: FAIL, %0d errors", errors);

@@ -159,8 +159,10 @@ def main():
         st.set("nmp_wcode", i, i + 1, table[address])
 
     # UPSETS
-    # Kinds as in tb_ddc.sv: table bits (1, 2), then one copy of a triplicated register (3 to 8).
-    # The index is address * 64 + bit for a table and copy * 64 + bit for a register.
+    # Kinds as in tb_ddc.sv: table bits (1, 2), then one copy of a triplicated register (3 to 8),
+    # then the coefficient loader (9 to 15), which waits for the stage to hold the target word.
+    # The index is address * 64 + bit for a table, copy * 64 + bit for a register and
+    # (target * 4 + copy) * 64 + bit for the loader. Bank 1 is in use from tick 3,600 to 6,600.
     phase_hit = (ftw_b * ((n0 + 5200) & MASK32)) & MASK32
     upsets = [
         (5000, 1, ((phase_hit >> 20) & 0x3FF) * 64 + 17),   # NCO word that bank 1 reads soon
@@ -172,6 +174,13 @@ def main():
         (5500, 6, 0 * 64 + 0),                               # held bank
         (5600, 7, 1 * 64 + 11),                              # bank 1 tap 7, low word
         (5700, 8, 2 * 64 + 2),                               # sweep counter
+        (4700, 9, (30 * 4 + 0) * 64 + 11),                   # decoded word of bank 1 tap 7 low
+        (4740, 10, (30 * 4 + 1) * 64 + 0),                   # read word 30 sent to word 31
+        (4780, 11, (28 * 4 + 2) * 64 + 1),                   # word 28 sent to word 30
+        (4820, 12, (22 * 4 + 0) * 64 + 3),                   # word 22 sent to word 30
+        (4860, 13, (30 * 4 + 1) * 64 + 0),                   # write flag
+        (4900, 14, (30 * 4 + 2) * 64 + 0),                   # clash flag
+        (4940, 15, 30 * 4 * 64 + 2),                         # read address, one copy
     ]
     for i, kind, index in upsets:
         st.set("upset", i, i + 1, kind)

@@ -58,6 +58,10 @@ module tb_ddc;
     rx_banks = rx_bank ? 8'h04 : 8'hFB;
   endtask
 
+  logic [3:0] loader_kind = 4'd0;              // armed loader upset, 0 for none
+  int         loader_target, loader_copy, loader_bit;
+  int         loader_hits, loader_count;
+
   task automatic inject(input logic [3:0] kind, input logic [15:0] index);
     int hi, lo;
     hi = int'(index[15:6]);
@@ -71,8 +75,40 @@ module tb_ddc;
       4'd6: dut.u_hold.upset(hi, lo);
       4'd7: dut.u_coef.g_bank[1].g_tap[7].u_low.upset(hi, lo);
       4'd8: dut.u_coef.u_count.upset(hi, lo);
-      default: ;
+      default: begin
+        loader_kind   = kind;
+        loader_target = hi / 4;
+        loader_copy   = hi % 4;
+        loader_bit    = lo;
+        loader_count++;
+      end
     endcase
+  endtask
+
+  // LOADER UPSETS
+  // Kinds 9 to 15 wait for the tick in which their stage of the coefficient loader holds the
+  // target word, so that the upset would put a wrong word into the working copies.
+  function automatic bit loader_ready();
+    case (loader_kind)
+      4'd9, 4'd12, 4'd13: return dut.u_coef.write_q && int'(dut.u_coef.load_address) == loader_target;
+      4'd10, 4'd14:       return int'(dut.u_coef.ram_address) == loader_target;
+      4'd11:              return int'(dut.u_coef.code_address) == loader_target;
+      default:            return int'(dut.u_coef.read_address) == loader_target;
+    endcase
+  endfunction
+
+  task automatic loader_upset();
+    case (loader_kind)
+      4'd9:    dut.u_coef.u_data.upset(loader_copy, loader_bit);
+      4'd10:   dut.u_coef.u_ram_address.upset(loader_copy, loader_bit);
+      4'd11:   dut.u_coef.u_code_address.upset(loader_copy, loader_bit);
+      4'd12:   dut.u_coef.u_load_address.upset(loader_copy, loader_bit);
+      4'd13:   dut.u_coef.u_write.upset(loader_copy, loader_bit);
+      4'd14:   dut.u_coef.u_ram_clash.upset(loader_copy, loader_bit);
+      default: dut.u_coef.read_address[loader_bit] = ~dut.u_coef.read_address[loader_bit];
+    endcase
+    loader_kind = 4'd0;
+    loader_hits++;
   endtask
 
   // CHECKS
@@ -163,6 +199,7 @@ module tb_ddc;
       apply(stim[i]);
       tick = meta[0] + 64'(i);
       if (upset != 4'd0) inject(upset, upset_index);
+      if (loader_kind != 4'd0 && loader_ready()) loader_upset();
     end
 
     // Drain the pipeline with samples flagged bad
@@ -183,12 +220,16 @@ module tb_ddc;
                nco_seen, coef_seen, nco_count, coef_count);
       errors++;
     end
+    if (loader_hits != loader_count || loader_kind != 4'd0) begin
+      $display("FAIL: %0d of %0d loader upsets applied", loader_hits, loader_count);
+      errors++;
+    end
     if (singles == 0) begin
       $display("FAIL: no corrected error flagged after the table upsets");
       errors++;
     end
-    $display("tb_ddc: %0d outputs compared strictly, %0d flagged ok after a reset, %0d corrected reads",
-             strict, lenient, singles);
+    $display("tb_ddc: %0d outputs compared strictly, %0d flagged ok after a reset, %0d corrected reads, %0d loader upsets",
+             strict, lenient, singles, loader_hits);
     if (errors != 0) begin
       $display("tb_ddc: 0 passed, 1 failed");
       $fatal(1, "failed");

@@ -9,6 +9,10 @@ from bfmodel import framer as fm
 GAP = 32                     # minimum samples between lines
 LATENCY = 4400               # ticks from a position's time to the framer, any even value
 
+# VOTED REGISTERS, numbered as in tb_framer.sv
+R_CLOCK, R_REF, R_TIME = range(3)
+DUE1, PEND, LATE = 13, 26, 28     # level_reg is {late, pend[1:0], due[1], due[0]}, 13 bits a due
+
 
 def samples(rng, n, flag_rate=0.0):
     out = []
@@ -94,10 +98,26 @@ def make_case(rng, tick0):
     for n in (5, 300, 17):
         add(n)
 
+    # reference and time levels that reach the long lines 16, 17 and 20 after the delay
+    levels += [(12000, 0x001), (12500, 0x000), (20000, 0x002), (20100, 0x000)]
+
     return params, lines, levels
 
 
-def write_stimulus(path, sched):
+def register_upsets():
+    """One upset of one copy of each voted register, each while a single flip-flop would move,
+    drop or add a level change that one of the lines above shows. Entries are (name, cycle,
+    register, copy, bit)."""
+    return [
+        ("clock", 13000, R_CLOCK, 0, 12),          # both reference changes pending
+        ("due0", 13100, R_REF, 1, 12),             # the pending rise
+        ("pend", 13200, R_REF, 2, PEND),           # two pending read as three
+        ("late", 17000, R_REF, 0, LATE),           # reference level delayed and back low
+        ("due1", 20200, R_TIME, 2, DUE1 + 12),     # the pending fall of the time level
+    ]
+
+
+def write_stimulus(path, sched, upsets=()):
     p = sched.params
     with open(path, "w") as f:
         f.write(f"8 {sched.tick0:x}\n")
@@ -124,6 +144,8 @@ def write_stimulus(path, sched):
                 events.append((cyc, 5, f"{chan} {slot:x} {bits:x}"))
         for cyc, value in sched.levels:
             events.append((cyc, 6, f"{value:x}"))
+        for _, cyc, reg, copy, bit in upsets:
+            events.append((cyc, 7, f"{reg} {copy} {bit}"))
         events.sort(key=lambda e: (e[0], e[1]))
         for cyc, kind, text in events:
             f.write(f"{kind} {cyc} {text}\n")
@@ -134,7 +156,16 @@ def main(argv=None):
     ap = argparse.ArgumentParser()
     ap.add_argument("--out", required=True, help="folder for stimulus.txt and expected_link.txt")
     ap.add_argument("--seed", type=int, default=1)
+    ap.add_argument("--upsets", default="all",
+                    help="register upsets to apply: all, none or names separated by commas")
     args = ap.parse_args(argv)
+
+    # The upsets are masked by the vote, so the expected words are those without them.
+    upsets = register_upsets()
+    names = [u[0] for u in upsets]
+    chosen = {"all": names, "none": []}.get(args.upsets, args.upsets.split(","))
+    if set(chosen) - set(names):
+        ap.error(f"unknown register upsets {sorted(set(chosen) - set(names))}, known {names}")
 
     rng = random.Random(args.seed)
     tick0 = (1 << 44) + (1 << 33) - 50000     # sample index crosses 2^32 mid-run
@@ -147,12 +178,16 @@ def main(argv=None):
     t1 = [line["trailer"][1] for line in decoded]
     print(f"{len(lines)} lines, {len(words)} words, {sched.cycles} cycles, largest fill {stats['max_fill']}, "
           f"{stats['dropped']} positions dropped, {sum(1 for v in t1 if v & 0x20)} lines overflowed, "
-          f"{sum(1 for v in t1 if v & 0x40)} timed out")
+          f"{sum(1 for v in t1 if v & 0x40)} timed out, reference and time bits on lines "
+          f"{[k for k, v in enumerate(t1) if v & 0x3]}, {len(chosen)} register upsets")
     if len(decoded) != len(lines) or not any(v & 0x20 for v in t1) or not any(v & 0x40 for v in t1):
         print("gen_framer: case does not reach overflow and time-out", file=sys.stderr)
         return 1
+    if not any(v & 0x1 for v in t1) or not any(v & 0x2 for v in t1):
+        print("gen_framer: no line shows the delayed reference and time levels", file=sys.stderr)
+        return 1
 
-    write_stimulus(f"{args.out}/stimulus.txt", sched)
+    write_stimulus(f"{args.out}/stimulus.txt", sched, [u for u in upsets if u[0] in chosen])
     fm.write_expected(f"{args.out}/expected_link.txt", fm.expected(words))
     return 0
 

@@ -99,7 +99,7 @@ module tb_framer;
 
   // STIMULUS
   // One event a line, header events first and then by cycle: 1 parameter, 2 descriptor,
-  // 3 position, 4 result write, 5 flag set, 6 fault levels, 8 first tick, 9 end.
+  // 3 position, 4 result write, 5 flag set, 6 fault levels, 7 register upset, 8 first tick, 9 end.
   localparam int MAXLINES = 256;
 
   string       path;
@@ -112,6 +112,17 @@ module tb_framer;
   logic [7:0]  d_banks [MAXLINES];
   logic [5:0]  d_pri_index [MAXLINES];
   logic        pending, took;
+  int          up_reg, up_copy, up_bit;
+
+  // One copy of a voted register: 0 the level clock, 1 and 2 the queues of ref_lost and time_unconf
+  task automatic upset_reg(input int id, input int copy, input int index);
+    case (id)
+      0: dut.level_clock_reg.upset(copy, index);
+      1: dut.g_level[0].level_reg.upset(copy, index);
+      2: dut.g_level[1].level_reg.upset(copy, index);
+      default: $fatal(1, "tb_framer: register upset of unknown register %0d", id);
+    endcase
+  endtask
 
   task automatic read_event;
     pending = $fscanf(fd, "%d", kind) == 1;
@@ -217,6 +228,10 @@ module tb_framer;
           6: begin
             count  = $fscanf(fd, "%h", a);
             faults = a[14:0];
+          end
+          7: begin
+            count = $fscanf(fd, "%d %d %d", up_reg, up_copy, up_bit);
+            upset_reg(up_reg, up_copy, up_bit);
           end
           default: $fatal(1, "tb_framer: unknown event kind %0d", kind);
         endcase

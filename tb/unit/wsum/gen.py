@@ -10,15 +10,51 @@ from bfmodel import wsum as ws  # noqa: E402
 from bfmodel.aligner import LAT_ALIGN  # noqa: E402
 
 # STIMULUS KINDS
-RST, A, LN, MW, MR, UT, PRM, END, GARBAGE = range(9)
+RST, A, LN, MW, MR, UT, PRM, END, GARBAGE, RU = range(10)
 # EVENT KINDS
 EV_ACK, EV_ECC = 1, 2
+# VOTED REGISTERS, numbered as in tb_wsum.sv
+R_ALIVE, R_EVEN, R_FRONT, R_F1, R_STALE, R_F2, R_STATE, R_LINE = range(8)
+F1_NEAR, F1_BEHIND = 16, 17                  # f1_reg is {behind, near, offset[15:0]}
+F2_PAST, F2_LAST, F2_FIRST, F2_IN = range(4)  # f2_reg is {in, first, last, past}
+
+
+def register_upsets(lines):
+    """One upset of one copy of each voted register, each where a single flip-flop would change
+    the lines the sum emits. The front judges sample u in tick 2u + LAT_ALIGN - 5 (odd), from f1 in
+    the tick before and front_u in the tick before that. Each entry is (name, tick, register, copy,
+    bit)."""
+    def judged(u):
+        return 2 * u + LAT_ALIGN - 5
+
+    line0, line1, line3, line4 = lines[0]["ustart"], lines[1]["ustart"], lines[3]["ustart"], lines[4]
+    return [
+        # line 0: no start, a tag pair out of step, and three early releases
+        ("f2_first", judged(line0), R_F2, 0, F2_FIRST),
+        ("even", judged(line0 + 100) + 1, R_EVEN, 0, 0),
+        ("front", judged(line0 + 150) - 2, R_FRONT, 1, 20),
+        ("f1_offset", judged(line0 + 200) - 1, R_F1, 2, 15),
+        ("f2_past", judged(line0 + 250), R_F2, 0, F2_PAST),
+        ("f2_last", judged(line0 + 300), R_F2, 1, F2_LAST),
+        # line 1: released while it waits for its start, or in its middle
+        ("f1_behind", judged(line1 - 20) - 1, R_F1, 0, F1_BEHIND),
+        ("state", judged(line1 + 300), R_STATE, 1, 1),
+        ("line", judged(line1 + 400), R_LINE, 2, 30),
+        ("f1_near", judged(line1 + 600) - 1, R_F1, 1, F1_NEAR),
+        # line 3: its first sample judged with the stale mark, one sample left out
+        ("stale", judged(line3) - 1, R_STALE, 2, 0),
+        ("f2_in", judged(line3 + 100), R_F2, 2, F2_IN),
+        # line 4, taken on its last allowed tick, delayed by one tick
+        ("alive", line4["present"], R_ALIVE, 1, 0),
+    ]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--seed", type=int, default=11)
+    parser.add_argument("--upsets", default="all",
+                        help="register upsets to apply: all, none or names separated by commas")
     args = parser.parse_args()
     rng = random.Random(args.seed)
     args.out.mkdir(parents=True, exist_ok=True)
@@ -133,6 +169,18 @@ def main():
             line["present"] = 2 * line["ustart"] + LAT_ALIGN - ws.FRONT_TAKE + (k == 5)
         put(0, LN, k, line["slot"], line["ustart"], line["len"], line["banks"], line["present"])
 
+    # REGISTER UPSETS
+    # Each is masked by the vote, so the expected words are those without upsets.
+    upsets = register_upsets(lines)
+    names = [u[0] for u in upsets]
+    chosen = {"all": names, "none": []}.get(args.upsets, args.upsets.split(","))
+    unknown = set(chosen) - set(names)
+    if unknown:
+        parser.error(f"unknown register upsets {sorted(unknown)}, known {names}")
+    for name, tick, reg, copy, bit in upsets:
+        if name in chosen:
+            put(tick, RU, reg, copy, bit)
+
     out_a = ws.wsum(aligned, lines[:3], prm, codes)
     out_b = ws.wsum(aligned, lines[3:], prm, codes_up)
     assert any(o["slot"] == 5 for o in out_b) and not any(o["slot"] == 6 for o in out_b)
@@ -160,7 +208,8 @@ def main():
 
     sat = sum(1 for o in out if abs(o["s_i"]) >= 32767 or abs(o["s_q"]) >= 32767)
     print(f"wsum stimulus: {len(stim)} events, {len(out)} samples ({sat} saturated, "
-          f"{sum(o['s_flag'] for o in out)} flagged), {len(events)} events, end at tick {end_tick}")
+          f"{sum(o['s_flag'] for o in out)} flagged), {len(events)} events, {len(chosen)} register "
+          f"upsets, end at tick {end_tick}")
     assert sat > 0
     assert all(any(o["fl_set"][d[0]] >> ws.F_ECC & 1 for o in out) for d in doubles)
 

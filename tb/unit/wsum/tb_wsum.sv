@@ -4,7 +4,7 @@
 
 module tb_wsum;
 
-  localparam int RST = 0, A = 1, LN = 2, MW = 3, MR = 4, UT = 5, PRM = 6, END = 7, GARBAGE = 8;
+  localparam int RST = 0, A = 1, LN = 2, MW = 3, MR = 4, UT = 5, PRM = 6, END = 7, GARBAGE = 8, RU = 9;
   localparam int LINES = 16;
 
   logic clk = 1'b0;
@@ -91,6 +91,21 @@ module tb_wsum;
     endcase
   endtask
 
+  // One copy of a voted register, numbered as in gen.py
+  task automatic upset_reg(input int id, input int copy, input int index);
+    case (id)
+      0: dut.alive_reg.upset(copy, index);
+      1: dut.even_reg.upset(copy, index);
+      2: dut.front_reg.upset(copy, index);
+      3: dut.f1_reg.upset(copy, index);
+      4: dut.stale_reg.upset(copy, index);
+      5: dut.f2_reg.upset(copy, index);
+      6: dut.state_reg.upset(copy, index);
+      7: dut.line_reg.upset(copy, index);
+      default: fail($sformatf("register upset of unknown register %0d", id));
+    endcase
+  endtask
+
   task automatic apply(input logic [31:0] kind);
     case (kind)
       RST: rst = s_f[0][0];
@@ -135,6 +150,7 @@ module tb_wsum;
         for (int c = 0; c < 4; c++) mp_addr[c] = s_f[0][10:0];
       end
       UT: flip_weight(int'(s_f[0]), int'(s_f[1]), int'(s_f[2]));
+      RU: upset_reg(int'(s_f[0]), int'(s_f[1]), int'(s_f[2]));
       PRM: begin
         prm_chan_sel[0]    = s_f[0][1:0];
         prm_chan_sel[1]    = s_f[1][1:0];

@@ -83,7 +83,7 @@ history (the record names its commit or the working tree it was run on).
 | Line coverage of rtl/ by the top-level testbench, CI cases and four fault cases (commit a9ee24b tree) | 92.6% (3,213 of 3,471 lines), goal 90% | runs/coverage.md |
 | Top-level fault cases outside CI (commit 89eea1d tree) | ref_drop 17,042, adc2_stop 2,258 (lost mask 0x4 compared), stagger 73,971 words, 0 failed | runs/top-fault-cases.md |
 | Short four-state run (Icarus) of smoke to tick 8,000 (tree of commit fea2966) | no unknown control output after reset | `make sim-top-icarus` |
-| Units alone at the 160 MHz aim | DDC 162.7 / 171.7, calibration 170.2 / 171.2, aligner 166.9 / 172.2, sum 166.8 / 161.1, framer 165.6 (seed 1 only) MHz on seeds 1 / 2; capture 190 (adc_sclk) and 202 (core_clk) MHz | runs/unit-budget.md |
+| Units alone at the 160 MHz aim | DDC 168.5 / 166.6, calibration 170.2 / 171.2, aligner 164.3 / 168.9, sum 170.9 / 172.1, framer 162.9 / 170.4 MHz on seeds 1 / 2 (DDC, aligner, sum and framer on the tree of the voted loaders and take pipeline, this revision); capture 190 (adc_sclk) and 202 (core_clk) MHz | runs/unit-budget.md, runs/aligner-wsum-unit-timing-figures.md |
 | Region demand count before placement (R9) | every region at most 78% | runs/pnr-first.md |
 | Whole slice placed legally at full size (not routed, see Open) | 64,033 LUT positions (76%) and 60,142 flip-flops (72%) on commit 5671d26, static placer, seeds 1 and 2; 65,240 (78%) on commit 7c6e904, heap placer seeds 1 and 2 and static placer seeds 1 and 2; 332 LUT RAMs, 114 DP16KD, 114 MULT18X18D, 70 I/O, 7 DCCA | runs/pnr-third.md |
 | Planted faults in the design and flow | 3 of 3 caught | tests/cases/planted_faults.tsv, `make plant` |
@@ -130,8 +130,9 @@ Known issues, each with its cause:
   netlists. The per-region time copies are not region-constrained. The host block reaches 155.9 and
   158.2 MHz core (commit cb6a6a6). Records: runs/sequencer-synthesis.md, runs/regfile-timing.md.
 - LUT rows missed: sequencer with register file (7,500 row) by about four times (21,167 and about
-  9,000 LUT positions), host and telemetry (1,200), calibration (by 17% a channel), aligner (by 13% a
-  channel).
+  9,000 LUT positions), host and telemetry (1,200), calibration (by 17% a channel), aligner (by 17% a
+  channel, 1,875 LUT positions with the voted loader), framer (2,287 LUT4 before packing against its
+  2,200 row since its level delay is voted; `make ooc-framer` fails its LUT check).
 - Placement (runs/pnr-second.md, runs/pnr-third.md). nextpnr keeps one reset and clock class per logic
   tile, so small classes of synchronous clears leave the heap placer without legal tiles; the floor of
   32 flip-flops avoids them. The heap placer leaves about 25% more wire than the static placer and pulls
@@ -167,7 +168,10 @@ Known issues, each with its cause:
   raise no per-channel error pulse, so for them the link compare is the only evidence that the
   corrected word was used. Echo-buffer upsets are applied but the model does not pass them to its
   aligner, so no case uses them. Not reachable by the register upset: the channels' triplicated
-  registers, the seq_hold copies and the time counter's per-copy registers. Unit testbenches upset one
+  registers (the fault levels and loaders included), the seq_hold copies and the time counter's
+  per-copy registers. The register walk also names the nine voted registers of the sum's take pipeline
+  and the framer's level delay; a walk over those nine alone repaired 384 of 384 upsets with every
+  link word matched, and the full walk was not run again with them. Unit testbenches upset one
   flip-flop of each kind of protected state.
 - Slot table (design review S8, commit 2aedb05): a slot word is scrubbed only while a read pointer rests
   on it, so an unread receive word can wait up to four PRIs plus 1,021 ticks, and two upsets in that
@@ -210,10 +214,12 @@ Known issues, each with its cause:
   change in flight across a step reaches the framer the step away from its samples, which only a line
   in flight during the step can show, and no case covers it. The model follows a step only in its
   sequencer, so a case must put the counter back on the tick count before its first pulse, and the
-  testbench follows the steps the model lists in expected_time.txt. Kept as they were: a third `lost`
-  change while two wait is dropped, an FCO flag rising while another waits is dropped, and the
-  fault-level registers are not triplicated (an upset of a count moves one change by up to 8,192 or
-  16,384 cycles).
+  testbench follows the steps the model lists in expected_time.txt. The 52 fault-level flip-flops of each
+  channel are tmr_reg with voted feedback (104 flip-flops and about 65 LUT4 more a channel); `make
+  unit-faults` upsets one copy of each register in turn against an unhit twin channel (39 runs, all of
+  which change a level on the earlier RTL), and the top-level register walks do not reach them. Kept
+  as they were: a third `lost` change while two wait is dropped, and an FCO flag rising while another
+  waits is dropped.
 - The logic-depth report (scripts/path_depth.py, runs/path-depth.md) counts levels, not delay, and
   abc9 lets most cones grow towards the depth of the deepest one, so below the top of the list the
   ranking says more about mapping slack than about the RTL. Cells are placed in units by their source
@@ -223,8 +229,16 @@ Known issues, each with its cause:
   after it; `CI_JOBS` does not bound the planted-fault check's own four jobs or Verilator's two.
 - Working coefficient sets (DDC and aligner) and the DDC seed registers are three copies voted at the
   output and repaired by their next load (32 or 19 ticks), not by voted feedback: a second upset of
-  the same bit in that time defeats the vote. An upset of a loader register (address, step, decoded
-  word) still loads one wrong word into all three copies until the tap's next load.
+  the same bit in that time defeats the vote. The loaders are triplicated with voted feedback after
+  the table read. The single read address in front of each EBR moves the read and its target together,
+  and the aligner loads a word only if its set is the bank's FRAC_SEL, so a single loader upset loads
+  no wrong word (`make unit-ddc` and tb_coef_scrub in `make unit-aligner`, which fail on the earlier
+  loaders). Still single flip-flops: the maintenance request registers of every table port, where an
+  upset of the write flag or address during a request writes a valid word to the wrong address that
+  the scrubber cannot see, and the code register after each EBR, which SECDED corrects but counts as a
+  corrected read. The aligner now drops a word read in the two ticks before FRAC_SEL changes and loads
+  it on its next pass. The next-state logic in front of every voted register is single, so a transient
+  in that logic is not masked.
 - Fault cases at the top level (runs/top-fault-cases.md, runs/top-r1-sweep.md). The model bounds the
   samples held after a reference switch or a restart by two runs (fewest and most flagged) and compares
   only the words on which both agree; in ref_drop 936 of 16,834 words are not fully compared, and a word
@@ -232,8 +246,7 @@ Known issues, each with its cause:
   trailer bit, so in a line that starts after the reference is back the sample flags are its only sign.
   T1 bits 0 and 1 follow a line's time span, so a line can hold up to 2 D_c ticks of outage samples of a
   channel with echo-buffer delay D_c without bit 0. The switch times in the model were measured at one
-  ADC 2 phase. The framer's level delay (4,180 cycles) is not triplicated: an upset can move one flag
-  change by up to 8,192 cycles. The R1 sweep restarts channels by a backdoor pulse on the capture's
+  ADC 2 phase. The framer's level delay (4,180 cycles) is voted. The R1 sweep restarts channels by a backdoor pulse on the capture's
   retrain input; one CI case restarts ADC 3 over SPI, which reaches five of the 12 residues by the
   clock ratio. Restarts happen only between windows, without drift and one channel at a time. The
   lost-sample check uses a 30-tick decimator span for both half-sample phases, so it can flag one
@@ -268,8 +281,10 @@ Known issues, each with its cause:
   (1,024 cycles) can hold a slot longer than the sequencer's slot rule assumes; three or more bit errors
   in a SECDED word can be miscorrected; the outcome of a scrub write-back meeting a datapath read of the
   same word is not stated for the replica, tone, weight and PRI tables; what a core reset does to the
-  sequencer's slots and TRM outputs is not stated; the sum's line-take pipeline (including the register
-  that ignores the two ticks after a take) is not triplicated, so an upset there can skip one line; the
+  sequencer's slots and TRM outputs is not stated; the sum's tag pipe and output marks (`s_valid`, `s_first`, `s_last`,
+  `s_slot`, `fl_slot`) and the framer's input registers, in-line flag accumulation and output
+  sequencer are single flip-flops, so an upset there can add or drop a sample or a line mark or move
+  one sample's flags to another slot (the line-take pipeline itself is voted); the
   interface document does not say what a frame shorter than 72 bits shifts out.
 - Weaknesses of the size reduction: the aligner and sum assume the tick advances by one every cycle, so
   after a host time load that changes the tick's parity a transient of a few samples differs from the

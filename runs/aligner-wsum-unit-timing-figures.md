@@ -130,3 +130,49 @@ The sum still meets the 160 MHz aim on both seeds but lost 6 to 8 MHz. Its worst
 and a multiplier, not the decoder, and two seeds cannot tell this from placement noise. `make
 unit-wsum` passes, and a side-by-side run over four seeds of 200,000 cycles with random errors gave no
 difference; a planted wrong limit failed.
+
+## Voted line-take pipeline
+
+The sum's line state was voted, but the registers that decide when that state changes were single
+flip-flops: the phase `even`, the ready flag `alive`, the sample index `front_u`, the offset stage
+(`f1_offset`, `f1_near`, `f1_behind`), the stale mark `f1_stale` and the four line flags `f2_in`,
+`f2_first`, `f2_last` and `f2_past`. One upset of any of them for a single tick could release a line
+early, skip it whole or drop a sample. All 57 bits are now `tmr_reg` instances. They load a new value
+every tick, so the copies need no load multiplexer and each bit costs two flip-flops and a voter. The
+weight address (`f2_offset`, `f2_wbank`) stays a single register, because it only picks the weight of
+one sample.
+
+The unit testbench gained a register upset event, and `gen.py` places one upset of one copy of each
+voted register in a tick where the same upset of the single flip-flop changes the lines that leave
+the sum. A scratch copy of the testbench that inverts the flip-flops of the committed `wsum.sv`
+directly ran each upset alone:
+
+| Upset (tick relative to the judging of sample u) | Committed RTL | Voted RTL |
+|---|---|---|
+| none | pass | pass |
+| `f2_first` at the first sample of line 0 | 400 errors | pass |
+| `even` in the even tick of a sample | 6 errors | pass |
+| `front_u` bit 20, two ticks ahead | 250 errors | pass |
+| `f1_offset` bit 15, one tick ahead | 200 errors | pass |
+| `f2_past`, mid-line | 149 errors | pass |
+| `f2_last`, mid-line | 100 errors | pass |
+| `f1_behind`, 20 samples before line 1 | 1,100 errors | pass |
+| `f1_near`, mid-line | 500 errors | pass |
+| `f1_stale` at the first sample of line 3 | 301 errors | pass |
+| `f2_in`, mid-line | 5 errors | pass |
+| `alive` on the last allowed take of line 4 | 50 errors | pass |
+| `state_reg`, `line_reg` (already voted) | pass | pass |
+
+`make unit-wsum` applies all 13 upsets in one run (`1850 of 1850 words and 12 of 12 events
+compared, 0 errors`). Upsetting two copies of `f2_past` and `front_u` in the same tick fails it with
+1,350 errors, so the hooks reach the copies.
+
+| `make ooc-wsum`, 160 MHz aim | Fmax seed 1 / 2 | TRELLIS_COMB | LUT4 | CCU2C | FF |
+|---|---|---|---|---|---|
+| committed RTL | 166.8 / 161.1 MHz | 1,669 | 1,035 | 268 | 2,494 |
+| voted line-take pipeline | 170.9 / 172.1 MHz | 1,723 | 1,089 | 268 | 2,608 |
+
+The 114 new flip-flops show that synthesis kept the three copies apart. The tag pipe and the output
+registers (`s_valid`, `s_first`, `s_last`, `s_slot`, `fl_slot`) are still single flip-flops, and so
+are the framer registers that take them. The new registers are not in the top-level register walk,
+whose list of paths is held in the top-level testbench.

@@ -29,3 +29,21 @@ Where a row is missed (figures after the size reduction; the first figures are i
 - The sequencer is still more than twice its share on its own. Out of context it reaches 115.6 and
   117.6 MHz on seeds 1 and 2 (commit e9229b4), so the 120 MHz core clock is not met, and the 160 MHz
   aim is far away.
+
+## After the voted loaders, fault levels and take pipeline
+
+The DDC and aligner loaders, the channels' fault levels, the sum's take pipeline and the framer's
+level delay became tmr_reg with voted feedback. `make ooc-<unit>` at 160 MHz, seeds 1 / 2, against
+the committed files synthesized and packed the same way:
+
+| Unit | Fmax (MHz) | LUT positions before / after | Flip-flops before / after |
+|---|---|---|---|
+| DDC | 168.5 / 166.6 | 2,543 / 2,563 | 3,936 / 3,996 |
+| Aligner | 164.3 / 168.9 | 1,811 / 1,875 | 2,441 / 2,537 |
+| Sum | 170.9 / 172.1 | 1,669 / 1,723 | 2,494 / 2,608 |
+| Framer | 162.9 / 170.4 | 2,192 / 2,373 (2,106 / 2,287 LUT4 before packing) | 1,414 / 1,556 |
+| Fault levels of one channel (synthesis only, the channel needs its pins) | | +65 LUT4 | +104 |
+
+The framer is now 87 LUT4 over its 2,200 row, and `make ooc-framer` fails its LUT check. Each voted
+bit that holds its value needs a voter and a load multiplexer where the single flip-flop used its
+clock enable. The whole slice was not synthesized with these changes for this table.
