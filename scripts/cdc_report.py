@@ -11,17 +11,26 @@ from pnr_report import REQUIRED, clock_kind
 PERIOD = {kind: 1000.0 / mhz for kind, mhz in REQUIRED.items()}
 
 
+# nextpnr names the side of a path that starts or ends at a port without a clock "<async>". Such
+# paths belong to the interface budgets, not to a crossing, so they are listed with their delay.
+PORT = "<async>"
+
+
 def check(report):
-    """Return (rows, errors). Each row is (from, to, delay, bound, verdict)."""
-    rows, errors = [], []
+    """Return (rows, ports, errors). Each row is (from, to, delay, bound, verdict), each port
+    path (from, to, delay)."""
+    rows, ports, errors = [], [], []
     if "critical_paths" not in report:
-        return rows, ["report has no critical_paths section"]
+        return rows, ports, ["report has no critical_paths section"]
     for path in report["critical_paths"]:
         source, sink = path.get("from"), path.get("to")
         if source is None or sink is None or "path" not in path:
             errors.append(f"unparsed path entry: {sorted(path)}")
             continue
         if source == sink:
+            continue
+        if PORT in (source, sink) and source != sink and clock_kind(source if sink == PORT else sink):
+            ports.append((source, sink, sum(step["delay"] for step in path["path"])))
             continue
         kinds = clock_kind(source), clock_kind(sink)
         if None in kinds:
@@ -37,7 +46,7 @@ def check(report):
         rows.append((source, sink, delay, bound, verdict))
     if not rows and not errors:
         errors.append("no crossing found in the report")
-    return rows, errors
+    return rows, ports, errors
 
 
 def main():
@@ -49,11 +58,19 @@ def main():
     if not path.is_file():
         print(f"cdc: no report {path}", file=sys.stderr)
         return 1
-    rows, errors = check(json.loads(path.read_text()))
+    rows, ports, errors = check(json.loads(path.read_text()))
     print("| From | To | Worst routed delay (ns) | Bound (ns) | |")
     print("|---|---|---|---|---|")
     for source, sink, delay, bound, verdict in rows:
         print(f"| {source} | {sink} | {delay:.2f} | {bound:.2f} | {verdict} |")
+    if ports:
+        print()
+        print("Port paths without a clock at the port (interface budgets, not bounded here):")
+        print()
+        print("| From | To | Worst routed delay (ns) |")
+        print("|---|---|---|")
+        for source, sink, delay in ports:
+            print(f"| {source} | {sink} | {delay:.2f} |")
     for error in errors:
         print(f"cdc: {error}", file=sys.stderr)
     return 1 if errors else 0

@@ -58,3 +58,27 @@ def test_missing_report_fails(tmp_path):
     result = subprocess.run([sys.executable, str(CHECK), str(tmp_path / "none.json")],
                             capture_output=True, text=True, timeout=60)
     assert result.returncode == 1
+
+
+def test_port_paths_are_listed_apart(tmp_path):
+    code, out = run(tmp_path, {"critical_paths": [
+        path("<async>", "posedge core_clk", 3.2),
+        path("posedge u_chan2.adc_sclk", "<async>", 4.0),
+        path("posedge core_clk", "posedge ctrl_clk", 2.6)]})
+    assert code == 0, out
+    assert "| <async> | posedge core_clk | 3.20 |" in out
+    assert "| posedge u_chan2.adc_sclk | <async> | 4.00 |" in out
+
+
+def test_port_path_to_an_unknown_clock_fails(tmp_path):
+    code, out = run(tmp_path, {"critical_paths": [
+        path("<async>", "posedge mystery", 1.0),
+        path("posedge core_clk", "posedge ctrl_clk", 2.6)]})
+    assert code == 1
+    assert "unknown clock" in out
+
+
+def test_port_paths_alone_are_no_crossing(tmp_path):
+    code, out = run(tmp_path, {"critical_paths": [path("<async>", "posedge core_clk", 3.2)]})
+    assert code == 1
+    assert "no crossing" in out
