@@ -85,7 +85,7 @@ history (the record names its commit or the working tree it was run on).
 | Short four-state run (Icarus) of smoke to tick 8,000 (tree of commit fea2966) | no unknown control output after reset | `make sim-top-icarus` |
 | Units alone at the 160 MHz aim | DDC 168.5 / 166.6, calibration 170.2 / 171.2, aligner 164.3 / 168.9, sum 170.9 / 172.1, framer 162.9 / 170.4 MHz on seeds 1 / 2 (DDC, aligner, sum and framer on the tree of the voted loaders and take pipeline, this revision); capture 190 (adc_sclk) and 202 (core_clk) MHz | runs/unit-budget.md, runs/aligner-wsum-unit-timing-figures.md |
 | Region demand count before placement (R9) | every region at most 78% | runs/pnr-first.md |
-| Whole slice placed legally at full size (not routed, see Open) | 64,033 LUT positions (76%) and 60,142 flip-flops (72%) on commit 5671d26, static placer, seeds 1 and 2; 65,240 (78%) on commit 7c6e904, heap placer seeds 1 and 2 and static placer seeds 1 and 2; 332 LUT RAMs, 114 DP16KD, 114 MULT18X18D, 70 I/O, 7 DCCA | runs/pnr-third.md |
+| Whole slice placed and routed at full size (netlist of commit 0565401, `PNR_REGIONS=hard`, router1 without timing weights) | routed on seeds 1 and 4 in 5,935 and 6,501 s after 1,895 and 1,633 s of placement; 67,470 LUT positions (81%), 62,746 flip-flops (75%), 114 DP16KD, 114 MULT18X18D, 70 I/O; hold violations 0; every clock-domain crossing within the shorter of its two periods (worst 8.30 ns against 8.33 ns); ctrl_clk 122.5 / 121.3 MHz (50 required); clocks missed are under Open | runs/pnr-fifth.md |
 | Planted faults in the design and flow | 3 of 3 caught | tests/cases/planted_faults.tsv, `make plant` |
 | Bit walks at the top level: every bit of one word of each table kind and of every copy of 122 triplicated registers (tree of commit d6a2d0b) | 12 of 12 walks pass, 7,608 register upsets repaired | runs/top-upsets.md, `make upset-walk` |
 | CI from a clean checkout with an empty HOME within twenty minutes | 627 s (commit 94b6f1a) | `.ci/run` |
@@ -94,21 +94,25 @@ history (the record names its commit or the working tree it was run on).
 
 ### Open
 
-- The whole slice is placed but not routed (runs/pnr-second.md, runs/pnr-third.md, runs/pnr-fourth.md).
-  The static placer places every netlist tried, up to 66,057 LUT positions (79%) and 61,501 flip-flops
-  on commit 7cdce38, in 1,300 to 2,000 s a seed. router2 does not converge: it levels off between
-  40,000 and 45,000 overused wires with its default, alternate, slower or untimed settings, and with a
-  five times faster growth of its congestion cost it fell to 40,849 and then rose again. router1 without
-  timing weights routes steadily but slowly: the best run of this session (523fa37, static seed 4) had
-  37,675 of 278,058 arcs left after 13,995 s and was removing 4 to 9 arcs a second, so a full run
-  needs six to seven hours after placement. The post-placement estimate of `core_clk` is 50
-  to 57 MHz against 120 MHz. No routed Fmax, hold or crossing figure of the whole design exists, `make
-  pnr` fails in its reports, and the done condition of a routed full-size design is not met. The
-  deepest paths between units found in the synthesized netlist (runs/path-depth.md) are registered
-  since (commits 7cdce38, 148d0da, cb6a6a6, e9229b4), but no netlist after 7cdce38 was placed. The
-  next steps we see are a less crowded middle of the die (banked register pairs and slot fields into
-  SECDED RAM, which changes the architecture and needs its own review), region constraints for the
-  per-channel copies of the control state, and a delay target for abc9.
+- Timing of the routed slice (runs/pnr-fifth.md, netlist of 0565401): core_clk reaches 78.2 and 76.1
+  MHz on seeds 1 and 4 against 120 MHz, and one adc_sclk domain a seed misses 120 MHz (adc_sclk[3]
+  114.0 MHz on seed 1, adc_sclk[1] 112.5 MHz on seed 4). `make pnr` therefore fails in its report. The
+  worst core_clk paths are control outputs that enter a channel unregistered after a long route: the
+  transmit descriptor from the sequencer's slot pipeline into calibration (12.78 ns, 10.47 ns of it
+  routing) and a per-channel time copy, placed with the sequencer instead of its channel, into the
+  DDC's NCO seed logic (13.15 ns). The adc_sclk misses are the capture's tap-goal arithmetic, pulled
+  up to 48 rows away from its pins by the LANE_TRIM words it reads from the register file. The next
+  steps we see are a register for each descriptor at the channel (moved a tick earlier in the
+  sequencer so that no port changes its timing), a region or input register for each time copy, and a
+  local register of LANE_TRIM in each capture's domain. The RTL after 0565401 (commits d78b84d and
+  5ffb0eb) has not been routed yet.
+- Routing needs the multipliers and EBRs held to their column regions (`PNR_REGIONS=hard`, commit
+  5f25b91): without them the static placer filled the multiplier row at y = 58 and router1 needed six
+  to seven hours (runs/pnr-fourth.md). router2 still does not converge on any placement (17,540
+  overused wires at best, then rising). The three control copies are not in separate regions in the
+  routed runs: with their regions (`PNR_REGIONS=hard_ctrl`) the placement had a quarter more wire and
+  routed slower than without any region, so the separate regions that the requirements ask for the
+  copies are not met.
 
 Known issues, each with its cause:
 
@@ -137,9 +141,16 @@ Known issues, each with its cause:
   tile, so small classes of synchronous clears leave the heap placer without legal tiles; the floor of
   32 flip-flops avoids them. The heap placer leaves about 25% more wire than the static placer and pulls
   the calibration and aligner units of all four channels into the middle of the die; with the region
-  script it finds no legal site for a carry cell. `make pnr` uses the static placer, which places the
-  three control copies in the top third of the die without the separate regions the requirements ask
-  for.
+  script it finds no legal site for a carry cell. `make pnr` uses the static placer with only the
+  multipliers and EBRs held to their column regions (runs/pnr-fifth.md); the fabric logic, the three
+  control copies included, is placed freely. The static placer was not seen to repeat a run exactly:
+  the committed flow and an experiment with the same constraints and seed ended at 704,109 and 709,450
+  of wire.
+- The route step reads the placed netlist without packing, so the clocks that the packer derives from
+  the PLLs and dividers are not constrained there and nextpnr checks them against its 12 MHz default in
+  the route log. scripts/pnr_report.py holds each clock's achieved Fmax against the interface table;
+  the route log's slack histogram is against 12 MHz and is not used, and router1 runs without timing
+  weights.
 - The PLL input is selected by a LUT, not a DCSC, because nextpnr has no route from a DCSC output to a
   PLL input. The jitter this adds to the PLL reference is not analysed.
 - The edge-clock pairing on the right side is mirrored from the plan (ADC 2 on bank 2 ECLK1 and CLKDIV1,
@@ -151,7 +162,8 @@ Known issues, each with its cause:
   gives.
 - Clock-domain crossings are listed and synchronized in the unit sections. scripts/cdc_report.py bounds
   each crossing's worst routed path by the shorter of its two clock periods, but it has run only on a
-  unit (the host block), because the whole design has not been routed. External interface budgets
+  unit (the host block) and on the two routed runs of the netlist of commit 0565401 (runs/pnr-fifth.md),
+  not on later RTL. External interface budgets
   (ADC, link ECLK-to-SCLK skew of +-1.0 ns, SPI, 1PPS skew of +-3 ns) use assumed figures.
 - Tables other than the NCO and tone NCO power up as zeros (half-band, fractional delay, replica,
   weights, PRI): the host must load them, and the top-level testbench preloads them by a backdoor.
