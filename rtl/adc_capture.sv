@@ -239,12 +239,22 @@ module adc_capture #(
   logic [1:0] pulse;
 
   // lane targets: the centre plus the register trim, clamped to the line
+  // The trims are static while trained and come from the register file in the core domain. They
+  // are taken into adc_sclk by a register of their own, so the goal arithmetic reads only local
+  // registers and can stay near the pins; the crossing itself is a plain register-to-register path.
+  logic [2:0][7:0] trim_q;
+
+  always_ff @(posedge adc_sclk or posedge adc_rst) begin
+    if (adc_rst) trim_q <= '0;
+    else         trim_q <= lane_trim;
+  end
+
   for (genvar l = 0; l < 4; l++) begin : goal
     logic signed [8:0] sum;
     if (l == 3) begin : fco_lane
       assign sum = $signed({2'b0, centre});
     end else begin : data_lane
-      assign sum = $signed({2'b0, centre}) + $signed({lane_trim[l][7], lane_trim[l]});
+      assign sum = $signed({2'b0, centre}) + $signed({trim_q[l][7], trim_q[l]});
     end
     assign tap_sum[l] = sum < 0 ? 7'd0 : (sum > 9'sd127 ? 7'd127 : sum[6:0]);
   end

@@ -116,8 +116,17 @@ module ddc #(
   logic        nco_single;
   logic        nco_double;
 
-  ddc_nco #(.LEAD(LEAD), .NCO_INIT(NCO_INIT)) u_nco (
-    .clk, .rst, .tick(tick[31:0]), .ftw(prm_ftw), .bank, .seeded,
+  // The NCO reads the tick through three registers of its own, so that the tick's long route from
+  // the sequencer ends in a register and the seed decode and accumulator load stay local. It runs
+  // on tick - 1 with a lead one smaller, which names the same sample: its outputs still belong to
+  // sample tick - LEAD - 8 and its bank input to sample tick - LEAD. A time step reaches the NCO
+  // one tick later than the rest of the channel.
+  logic [31:0] nco_tick;
+
+  tmr_reload_reg #(.W(32)) u_nco_tick (.clk, .rst, .en(1'b1), .d(tick[31:0]), .q(nco_tick));
+
+  ddc_nco #(.LEAD(LEAD - 1), .NCO_INIT(NCO_INIT)) u_nco (
+    .clk, .rst, .tick(nco_tick), .ftw(prm_ftw), .bank, .seeded,
     .cos_out(cos_word), .nsin_out(nsin_word),
     .mp_req(nco_mp_req), .mp_we(nco_mp_we), .mp_addr(nco_mp_addr), .mp_wcode(nco_mp_wcode),
     .mp_ack(nco_mp_ack), .mp_rcode(nco_mp_rcode),

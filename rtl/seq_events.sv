@@ -37,11 +37,12 @@ module seq_events
   input  logic [1:0][3:0][10:0] prm_int_delay,
 
   // DESCRIPTORS, ONE COPY PER SEQUENCER COPY AND VOTED
-  // The voted descriptors carry only the fields shown at the ports, the rest are zero.
+  // The voted descriptors carry only the fields shown at the ports, the rest are zero. The
+  // transmit and receive descriptors of each channel come from a tap of their own.
   output tx_desc_t [2:0]        tx_copy,
   output rx_desc_t [2:0][3:0]   rx_copy,
   output ln_desc_t [2:0]        ln_copy,
-  output tx_desc_t              tx,
+  output tx_desc_t [3:0]        tx,           // channel c
   output rx_desc_t [3:0]        rx,
   output ln_desc_t              ln
 );
@@ -144,15 +145,29 @@ module seq_events
     tx2.len   <= prm_tx_len[tx_b[0]];
   end
 
+  logic     tx_load;
+  tx_desc_t tx_dl;
+
   seq_hold #(.W($bits(tx_desc_t))) u_tx (
-    .clk, .rst, .d (tx2), .q_a (tx_copy[0]), .q_b (tx_copy[1]), .q_c (tx_copy[2]), .q (tx_vote)
+    .clk, .rst, .d (tx2), .q_a (tx_copy[0]), .q_b (tx_copy[1]), .q_c (tx_copy[2]), .q (tx_vote),
+    .load (tx_load), .d_load (tx_dl)
   );
 
-  always_comb begin
-    tx       = tx_vote;
-    tx.valid = 1'b0;
-    tx.drop  = 1'b0;
-    tx.gen   = 1'b0;
+  // One tap per channel: three registers loaded at the same edges as the hold's copies, so their
+  // vote equals the hold's vote in every cycle, and the channel's vote and the logic behind it can
+  // sit at the channel, off the long route from the hold. An upset tap copy is reloaded at the
+  // next edge on which the hold loads.
+  for (genvar c = 0; c < 4; c++) begin : g_tx_tap
+    logic [57:0] tap_q;
+
+    tmr_reload_reg #(.W(58)) u_tap (
+      .clk, .rst, .en (tx_load), .d ({tx_dl.slot, tx_dl.start, tx_dl.len, tx_dl.banks}), .q (tap_q)
+    );
+
+    always_comb begin
+      tx[c] = '0;
+      {tx[c].slot, tx[c].start, tx[c].len, tx[c].banks} = tap_q;
+    end
   end
 
   // RECEIVE
@@ -215,25 +230,33 @@ module seq_events
     assign rx_fix_slot[c] = rx2.slot;
     assign rx_fix_data[c] = rx2.start;
 
-    logic unused;
-    assign unused = ^{b1[6:4], b1[2]};
 
     assign keep = rx_vote.valid && rx_vote.en && rx_vote.slot == rx3.slot
                   && rx_vote.gen == rx3.gen;
 
+    logic        load;
+    rx_desc_t    dl;
+    logic [57:0] tap_q;
+
     seq_hold #(.W($bits(rx_desc_t))) u_rx (
       .clk, .rst, .d (rx4),
-      .q_a (rx_copy[0][c]), .q_b (rx_copy[1][c]), .q_c (rx_copy[2][c]), .q (rx_vote)
+      .q_a (rx_copy[0][c]), .q_b (rx_copy[1][c]), .q_c (rx_copy[2][c]), .q (rx_vote),
+      .load, .d_load (dl)
+    );
+
+    // The channel's own tap; the hold's copies feed the sequencer copies and its vote the keep test.
+    tmr_reload_reg #(.W(58)) u_tap (
+      .clk, .rst, .en (load), .d ({dl.slot, dl.start, dl.len, dl.banks}), .q (tap_q)
     );
 
     always_comb begin
-      rx[c]       = rx_vote;
-      rx[c].valid = 1'b0;
-      rx[c].gen   = 1'b0;
-      rx[c].en    = 1'b0;
-      rx[c].tone  = '0;
-      rx[c].atten = '0;
+      rx[c] = '0;
+      {rx[c].slot, rx[c].start, rx[c].len, rx[c].banks} = tap_q;
     end
+
+    logic unused;
+    assign unused = ^{b1[6:4], b1[2], rx_vote.start, rx_vote.len, rx_vote.tone, rx_vote.atten,
+                      rx_vote.banks, dl.valid, dl.gen, dl.en, dl.tone, dl.atten};
   end
 
   // LINE
@@ -423,13 +446,16 @@ module seq_events
     end
   end
 
-  logic unused;
-  assign unused = ^{tx_b[6:1], ln_b[6], ln_b[4:2], fix_prev.data};
+  ln_desc_t ln_vote, ln_dl;
+  logic     ln_load;
 
-  ln_desc_t ln_vote;
+  logic unused;
+  assign unused = ^{tx_b[6:1], ln_b[6], ln_b[4:2], fix_prev.data, ln_load, ln_dl,
+                    tx_vote.start, tx_vote.len, tx_vote.banks, tx_dl.valid, tx_dl.drop, tx_dl.gen};
 
   seq_hold #(.W($bits(ln_desc_t))) u_ln (
-    .clk, .rst, .d (ln8), .q_a (ln_copy[0]), .q_b (ln_copy[1]), .q_c (ln_copy[2]), .q (ln_vote)
+    .clk, .rst, .d (ln8), .q_a (ln_copy[0]), .q_b (ln_copy[1]), .q_c (ln_copy[2]), .q (ln_vote),
+    .load (ln_load), .d_load (ln_dl)
   );
 
   always_comb begin

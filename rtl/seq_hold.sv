@@ -10,7 +10,9 @@ module seq_hold #(
   output logic [W-1:0] q_a,
   output logic [W-1:0] q_b,
   output logic [W-1:0] q_c,
-  output logic [W-1:0] q           // vote of the three copies
+  output logic [W-1:0] q,          // vote of the three copies
+  output logic         load,       // the copies load d_load at this edge
+  output logic [W-1:0] d_load
 );
 
   // The compare is made against the value that is loaded, so an upset in either
@@ -43,6 +45,9 @@ module seq_hold #(
     if (rst)     copy_c <= '0;
     else if (agree) copy_c <= d_prev;
   end
+
+  assign load   = agree;
+  assign d_load = d_prev;
 
   assign q_a = copy_a;
   assign q_b = copy_b;

@@ -171,7 +171,7 @@ module sequencer #(
   tx_desc_t [2:0]      tx_copy;
   rx_desc_t [2:0][3:0] rx_copy;
   ln_desc_t [2:0]      ln_copy;
-  tx_desc_t            tx_v;
+  tx_desc_t [3:0]      tx_v;
   rx_desc_t [3:0]      rx_v;
   ln_desc_t            ln_v;
 
@@ -417,10 +417,10 @@ module sequencer #(
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       tx_valid[c] = out_v.tx_valid;
-      tx_start[c] = tx_v.start;
-      tx_len[c]   = tx_v.len;
-      tx_slot[c]  = tx_v.slot;
-      tx_banks[c] = {1'b0, tx_v.banks};
+      tx_start[c] = tx_v[c].start;
+      tx_len[c]   = tx_v[c].len;
+      tx_slot[c]  = tx_v[c].slot;
+      tx_banks[c] = {1'b0, tx_v[c].banks};
       rx_start[c] = rx_v[c].start;
       rx_len[c]   = rx_v[c].len;
       rx_slot[c]  = rx_v[c].slot;
@@ -472,7 +472,7 @@ module sequencer #(
   end
 
   logic unused;
-  assign unused = ^{cc_busy, tx_v.valid, tx_v.drop, tx_v.gen, rx_v[0].valid, rx_v[0].gen, rx_v[0].en,
+  assign unused = ^{cc_busy, tx_v[0].valid, tx_v[0].drop, tx_v[0].gen, rx_v[0].valid, rx_v[0].gen, rx_v[0].en,
                     rx_v[0].tone, rx_v[0].atten, ln_v.valid, ln_v.gen};
 
 endmodule

@@ -112,7 +112,13 @@ from the time counter without a multiplier:
 * At tick 63 the product is loaded into bank b's accumulator. If nothing changed, the load writes the
   value the accumulator would have reached anyway.
 * Each bank is therefore reseeded every 128 ticks. After a write of ``FTW[b]``, a reset or a step of the
-  time counter, bank b carries its exact phase again within 192 ticks.
+  time counter, bank b carries its exact phase again within 193 ticks.
+
+The engine reads the tick through three registers of its own, so that the tick's route from the
+sequencer ends in a register and the seed decode and the accumulator load stay local to the channel.
+It therefore runs on ``tick`` - 1 with a lead one smaller, which names the same samples: the periods
+and tick numbers above count this delayed tick, so a load falls in the time counter's tick 0, and a
+step of the time counter reaches the engine one tick after the rest of the channel.
 
 The host cannot write a DDC bank and have it used within 192 ticks, because a commit follows the last bank
 write by at least one SPI frame (more than 800 ticks), and a committed bank is used only by events
@@ -220,7 +226,7 @@ Ports
      - output y[m] in the tick where ``tick`` = 2m + ``LAT_DDC``
 
 ``LAT_DDC`` = ``LAT_CAPTURE`` + 14 (38 with ``LAT_CAPTURE`` = 24), so ``y_valid`` is high on every other
-tick. The seed engine needs ``LAT_CAPTURE`` between 8 and 71 ticks, and elaboration fails outside that
+tick. The seed engine needs ``LAT_CAPTURE`` between 9 and 72 ticks, and elaboration fails outside that
 range.
 
 Reset
@@ -228,7 +234,7 @@ Reset
 
 A core reset clears the accumulators, the seed engine, the held bank and the working coefficients. The
 tables keep their contents. The DDC is ready once a full seed period has run and loaded both banks and a
-full coefficient sweep has finished, at most 192 ticks after reset. Until then, and for every output
+full coefficient sweep has finished, at most 193 ticks after reset. Until then, and for every output
 whose span holds an input taken before that, ``y_ok`` is low. Output values are then exact again,
 because the phase depends only on the time counter.
 

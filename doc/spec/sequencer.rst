@@ -43,8 +43,12 @@ wrong event.
        every allocation of the slot and again at its step
    * - descriptors shown to the copies and the ports
      - three kept copies in each ``seq_hold``
-     - each copy loads only while two successive pipeline results agree; the ports see the vote;
-       each ``seq_core`` copy times its events from its own descriptor copy
+     - each copy loads only while two successive pipeline results agree; each ``seq_core`` copy
+       times its events from its own descriptor copy
+   * - transmit and receive descriptor fields of each channel's ports (slot, start, length, banks)
+     - a ``tmr_reload_reg`` tap of 58 bits per channel and direction
+     - loaded at the same edges and from the same value as the hold's copies, so its vote equals the
+       hold's vote in every cycle; an upset copy is outvoted and reloaded at the hold's next load
    * - descriptor pipelines and scrub requests
      - ``seq_events``, single
      - recomputed every tick; an upset changes one result, which never agrees with its
@@ -150,6 +154,14 @@ register or in the pipeline result holds the copies for a tick. A copy upset whi
 change (a pointer has just moved) stays wrong until the next load, and is outvoted meanwhile.
 The descriptor reaches a copy one tick after it is loaded, registered together with the
 distance of its start from the counter, so the two never come from different descriptors.
+
+Each channel's transmit and receive ports come from a tap of their own, not from the hold's vote:
+three registers that load the hold's compare register at the same edges as the hold's copies. The
+ports therefore show the same values in the same cycles as a vote of the hold would, and the tap,
+its vote and the channel logic behind it can be placed at the channel, off the long route from the
+sequencer (the routed slice's worst core_clk path ran from a hold copy into a channel's
+calibration). The unit case upset_tap upsets every bit of every tap copy, and every case checks at
+each clock edge that each channel's ports equal the hold's vote.
 
 A descriptor belongs to an event when its slot number and its generation bit (toggled at every
 allocation of the slot, so it differs between two pulses that use the same slot in turn, also when
@@ -583,6 +595,10 @@ and ``trm_atten`` is checked on every tick, for a channel without a window as a 
    * - upset_hold
      - 120 bit flips in the descriptor copies and compare registers of ``seq_events``, with the
        pins, descriptors and lines unchanged and any copy difference repaired after one tick
+   * - upset_tap
+     - 1,392 bit flips, every bit of every copy of the eight channel taps once, 19 cycles apart; at
+       every clock edge each channel's transmit and receive ports must equal the vote of their hold,
+       and the four transmit ports must agree (a tap without its vote fails here)
    * - scrub
      - ten single flips in words under their pointers (tx, rx of every channel, line time and rest),
        each word read back as its clean code five ticks later, then a second flip of another bit of

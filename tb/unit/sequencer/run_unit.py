@@ -274,6 +274,20 @@ def case_upset_hold():
     return case
 
 
+def case_upset_tap():
+    case = Case("upset_tap", 34000)
+    base_setup(case)
+    # Every bit of every copy of the channels' own transmit and receive taps is hit once
+    # (8 taps x 3 copies x 58 bits), while gates are open and descriptors are shown.
+    cycle = 5003
+    for index in range(58):
+        for tap in range(8):
+            for copy in range(3):
+                case.hold_upset(cycle, 6 + tap, copy, (index + 7 * tap + 19 * copy) % 58)
+                cycle += 19
+    return case
+
+
 # Scrub of the slot table: the first read that registers an upset word is at the edge after
 # the flip, and the corrected word is written back four edges later.
 REWRITE = 5
@@ -684,7 +698,7 @@ def case_reference_loss():
 
 
 CASES = [case_dither, case_commit_groups, case_transition, case_guard, case_interlock,
-         case_time_load, case_reload, case_upset, case_upset_hold, case_scrub, case_drop,
+         case_time_load, case_reload, case_upset, case_upset_hold, case_upset_tap, case_scrub, case_drop,
          case_retake, case_pointer_corner, case_overrun_skip, case_slot_reuse,
          case_reference_loss, lambda: case_random(1), lambda: case_random(2)]
 

@@ -206,9 +206,18 @@ module tb_sequencer #(
           $fdisplay(logf, "TIME_UPSET %0d %0d %0d %0d", cycle, a0, a1, a2);
         end
         "H": begin
-          // descriptor hold: 0 tx, 1..4 rx of channel 0..3, 5 line; copy 3 is the compare register
+          // descriptor hold: 0 tx, 1..4 rx of channel 0..3, 5 line; copy 3 is the compare register;
+          // 6..9 the transmit taps of channels 0..3 and 10..13 the receive taps (copies 0..2)
           code = $fscanf(stim, "%d %d %d", a0, a1, a2);
           case (a0)
+            6:       dut.u_events.g_tx_tap[0].u_tap.upset(int'(a1), int'(a2));
+            7:       dut.u_events.g_tx_tap[1].u_tap.upset(int'(a1), int'(a2));
+            8:       dut.u_events.g_tx_tap[2].u_tap.upset(int'(a1), int'(a2));
+            9:       dut.u_events.g_tx_tap[3].u_tap.upset(int'(a1), int'(a2));
+            10:      dut.u_events.g_rx[0].u_tap.upset(int'(a1), int'(a2));
+            11:      dut.u_events.g_rx[1].u_tap.upset(int'(a1), int'(a2));
+            12:      dut.u_events.g_rx[2].u_tap.upset(int'(a1), int'(a2));
+            13:      dut.u_events.g_rx[3].u_tap.upset(int'(a1), int'(a2));
             0:       dut.u_events.u_tx.upset(int'(a1), int'(a2));
             1:       dut.u_events.g_rx[0].u_rx.upset(int'(a1), int'(a2));
             2:       dut.u_events.g_rx[1].u_rx.upset(int'(a1), int'(a2));
@@ -285,6 +294,27 @@ module tb_sequencer #(
       $fdisplay(logf, "LN %0d %0d %0d %0d %0d %0d %0d", ln_slot, ln_ustart, ln_len, ln_banks,
                 ln_count, ln_pri_index, ln_pri);
 
+  // Each channel's descriptor taps must equal the vote of their hold at every edge, the edge at
+  // which a channel registers them, so a tap copy upset between two edges must be outvoted.
+  always @(posedge clk) begin
+    if (cycle >= 0 && {tx_slot[0], tx_start[0], tx_len[0], tx_banks[0][6:0]} !==
+        {dut.u_events.tx_vote.slot, dut.u_events.tx_vote.start, dut.u_events.tx_vote.len,
+         dut.u_events.tx_vote.banks})
+      $fdisplay(logf, "ERROR tx tap of channel 0 differs from its hold at cycle %0d", cycle);
+    if (cycle >= 0 && (tx_start != {4{tx_start[0]}} || tx_len != {4{tx_len[0]}} ||
+                       tx_slot != {4{tx_slot[0]}} || tx_banks != {4{tx_banks[0]}}))
+      $fdisplay(logf, "ERROR tx taps differ between channels at cycle %0d", cycle);
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_rx_tap_check
+    always @(posedge clk) begin
+      if (cycle >= 0 && {rx_slot[c], rx_start[c], rx_len[c], rx_banks[c][6:0]} !==
+          {dut.u_events.g_rx[c].rx_vote.slot, dut.u_events.g_rx[c].rx_vote.start,
+           dut.u_events.g_rx[c].rx_vote.len, dut.u_events.g_rx[c].rx_vote.banks})
+        $fdisplay(logf, "ERROR rx tap of channel %0d differs from its hold at cycle %0d", c, cycle);
+    end
+  end
+
   always @(posedge clk) begin
     #10;
     if (cycle >= 0) begin
@@ -293,6 +323,7 @@ module tb_sequencer #(
         if (trm_tx_gate != {4{trm_tx_gate[0]}}) $fdisplay(logf, "ERROR tx gates differ");
         last_pins = pins;
       end
+
       if (tx_valid[0] && (!last_tx_valid || tx_start[0] != last_tx_start || tx_slot[0] != last_tx_slot)) begin
         $fdisplay(logf, "TX %0d %0d %0d %0d", tx_slot[0], tx_start[0], tx_len[0], tx_banks[0]);
         if (2 * (tx_start[0] - tick[32:1]) < 512) $fdisplay(logf, "ERROR tx lead %0d", cycle);
