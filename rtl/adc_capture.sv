@@ -239,14 +239,14 @@ module adc_capture #(
   logic [1:0] pulse;
 
   // lane targets: the centre plus the register trim, clamped to the line
-  // The trims are static while trained and come from the register file in the core domain. They
-  // are taken into adc_sclk by a register of their own, so the goal arithmetic reads only local
-  // registers and can stay near the pins; the crossing itself is a plain register-to-register path.
+  // The trims come from the register file in the core domain. They are sampled while the delay
+  // lines load, at the start of every training, so they hold still through the moves, and the goal
+  // arithmetic reads only local registers and can stay near the pins.
   logic [2:0][7:0] trim_q;
 
   always_ff @(posedge adc_sclk or posedge adc_rst) begin
-    if (adc_rst) trim_q <= '0;
-    else         trim_q <= lane_trim;
+    if (adc_rst)              trim_q <= '0;
+    else if (state == T_LOAD) trim_q <= lane_trim;
   end
 
   for (genvar l = 0; l < 4; l++) begin : goal

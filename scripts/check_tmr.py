@@ -22,8 +22,11 @@ RTL = ["rtl/bf_pkg.sv", "rtl/lib/secded.sv", "rtl/lib/tmr.sv", "rtl/lib/ram.sv",
        "rtl/sequencer.sv"]
 COPIES = ["u_copy_a", "u_copy_b", "u_copy_c"]
 SINGLE = ["u_events", "u_check"]     # derived pipelines and the check engine, built once
-# registers of the time copies of each consumer region: three 64-bit, or three of 33 bits and a mark
-TIME_COPIES = {"u_time_core": 3 * 64, **{f"g_chan[{c}].u_time": 3 * 34 for c in range(4)}}
+# registers of the time copies of each consumer region (three 64-bit, or three of 33 bits and a
+# mark) and of each channel's transmit and receive descriptor taps (three of 58 bits)
+TIME_COPIES = {"u_time_core": 3 * 64, **{f"g_chan[{c}].u_time": 3 * 34 for c in range(4)},
+               **{f"g_tx_tap[{c}].u_tap": 3 * 58 for c in range(4)},
+               **{f"g_rx[{c}].u_tap": 3 * 58 for c in range(4)}}
 MIN_SHARE = 0.95     # smallest copy against the largest, LUT4 and FF each
 MIN_OWNED = 0.80     # LUT4 under the copies against all LUT4 outside the single units
 
@@ -107,7 +110,7 @@ def count(json_path):
 
 def judge(counts, single, time_copies, total):
     bad = []
-    # Each region loads the same values, so without keep yosys folds the regions into one.
+    # Each region and tap loads the same values, so without keep yosys folds them into one.
     bad += [f"{r} ({v['ff']} of {TIME_COPIES[r]} FF)" for r, v in time_copies.items()
             if v["ff"] != TIME_COPIES[r]]
     for kind in ("lut", "ff"):
@@ -132,7 +135,7 @@ def main():
     counts, single, time_copies, total = count(path)
     for c, v in list(counts.items()) + list(single.items()):
         print(f"{c}: {v['cells']} cells, {v['lut']} LUT4, {v['ccu']} CCU2C, {v['ff']} FF")
-    print("time copies: " + ", ".join(f"{r} {v['ff']} FF" for r, v in time_copies.items()))
+    print("time copies and taps: " + ", ".join(f"{r} {v['ff']} FF" for r, v in time_copies.items()))
     print(f"sequencer: {total['lut']} LUT4, {total['ccu']} CCU2C, {total['ff']} FF")
     bad = judge(counts, single, time_copies, total)
     if bad:

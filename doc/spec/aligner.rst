@@ -185,13 +185,15 @@ tap) travels down the pipeline with the address that was read, and a word is loa
 equals ``FRAC_SEL_c`` of its bank in the tick it is decoded. A read of the wrong set is therefore
 dropped, and a read of another tap loads that tap's own word. The step counter, the addresses and skip
 flags after the read, the load flag, the target and the decoded word are ``tmr_reg`` loaded from voted
-values, so a single upset of the loader cannot put a wrong word into any copy. ``tb_coef_scrub`` upsets
+values, so a single upset in the loader itself cannot put a wrong word into any copy. The write
+flag and address of the maintenance port in front of the EBR are single flip-flops and are not
+covered by this: an upset of the write flag writes the bus's last code word into the table. ``tb_coef_scrub`` upsets
 each of these registers in each copy in a tick where a single flip-flop would load a wrong word (the
 read address towards the other set, which the bench fills with other valid words) and requires all
 three copies of every working register to hold their words in every one of the next 40 ticks. With
 single flip-flops eight of the nine registers fail it, and only the step counter, whose upset only
-changes the order of the loop, passes. A word read in the two ticks before ``FRAC_SEL_c`` changes is
-dropped and taken on the next pass.
+changes the order of the loop, passes. A word read from the old set but decoded after ``FRAC_SEL_c``
+changes is dropped and taken on the next pass.
 
 The maintenance port has ``mp_addr`` [8:0] and 22-bit code words. A read returns
 ``mp_ack`` and ``mp_rcode`` 3 ticks after ``mp_req``. It shares the EBR's read port with the loader and

@@ -64,10 +64,10 @@ Training runs after every channel reset and takes about 1,000 ``adc_sclk`` cycle
 * The FCO lane is set half a bit (42 taps of 25 ps) away from that tap, earlier if the tap is
   at least 42 and later otherwise, so the centre stays between 0 and 83 taps. Each data lane
   takes the centre plus its signed trim from ``LANE_TRIM_c`` (clamped to 0..127). Trims must
-  stay within half a bit, because all four gearboxes share one word slip. ``LANE_TRIM_c`` crosses
-  into ``adc_sclk`` through one register of its own without a synchronizer, as it is static while
-  trained, so the goal arithmetic reads only local registers; a trim written during training can
-  be taken torn for one cycle.
+  stay within half a bit, because all four gearboxes share one word slip. ``LANE_TRIM_c`` is sampled
+  into ``adc_sclk`` while the delay lines load (the first 32 cycles of training) by a register
+  without a synchronizer, so it holds still through the moves. A trim must be written before the
+  training that is to use it, and a trim written during those 32 cycles can be taken torn.
 * The gearboxes are slipped one bit at a time with ``ALIGNWD`` until the FCO word reads 1100.
   With the DCO rising in the centre of bits 0 and 2, a slip count of 0 or 1 means ``adc_sclk``
   rises in the centre of bit 0 of the frame after the one just captured. A count of 2 or 3
@@ -235,7 +235,7 @@ missing.
    * - ``lane_trim[2:0][7:0]``
      - in
      - static
-     - ``LANE_TRIM_c``, signed taps, read during training
+     - ``LANE_TRIM_c``, signed taps, sampled at the start of training
    * - ``lost``
      - out
      - core

@@ -120,7 +120,7 @@ It therefore runs on ``tick`` - 1 with a lead one smaller, which names the same 
 and tick numbers above count this delayed tick, so a load falls in the time counter's tick 0, and a
 step of the time counter reaches the engine one tick after the rest of the channel.
 
-The host cannot write a DDC bank and have it used within 192 ticks, because a commit follows the last bank
+The host cannot write a DDC bank and have it used within 193 ticks, because a commit follows the last bank
 write by at least one SPI frame (more than 800 ticks), and a committed bank is used only by events
 scheduled after the commit.
 
@@ -225,7 +225,7 @@ Ports
      - 1, 16, 16, 32, 1
      - output y[m] in the tick where ``tick`` = 2m + ``LAT_DDC``
 
-``LAT_DDC`` = ``LAT_CAPTURE`` + 14 (38 with ``LAT_CAPTURE`` = 24), so ``y_valid`` is high on every other
+``LAT_DDC`` = ``LAT_CAPTURE`` + 14 (31 with ``LAT_CAPTURE`` = 17), so ``y_valid`` is high on every other
 tick. The seed engine needs ``LAT_CAPTURE`` between 9 and 72 ticks, and elaboration fails outside that
 range.
 

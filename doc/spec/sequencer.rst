@@ -192,7 +192,9 @@ less than 95% of the LUT4 or flip-flops of the largest copy, or when less than 8
 outside the single units belong to a copy. ``make tmr-sequencer`` runs it twice: on the
 normal netlist, where it must pass, and on a merged variant, where the attributes are removed so
 the copies are flattened before mapping, and where it must fail (exit status 1). A check that
-cannot run exits with status 2.
+cannot run exits with status 2. It also requires the full count of flip-flops in every time copy
+and every channel tap, which load the same values and are kept apart only by ``keep``; with
+``keep`` taken off ``tmr_reload_reg`` the eight taps were folded away and the check failed.
 
 The bit-exact model is ``model/bfmodel/sequencer.py`` (function ``simulate``). It follows the
 voted state tick by tick and gives the pulse list, the descriptors, the TRM pin edges, the

@@ -76,7 +76,7 @@ history (the record names its commit or the working tree it was run on).
 | Calibrated pulse power, gain stepped 1 to 20 dB, every pulse | 0.009 dB (unit), 0.133 dB (whole chain) spread, bound 0.2 dB | runs/calib_gain.txt, runs/model-figures.md |
 | R3 commit with four pulses in flight, each line against its own configuration | 13 of 13 lines | runs/model-figures.md |
 | R8 channel 3 staggered 12,000 samples, tone results in their own trailers | every line | runs/model-figures.md |
-| Unit testbenches against the model, word for word (rerun on the tree of commit e9229b4, the sequencer again on acf16c9) | capture, DDC, calibration, aligner, sum, framer, host (111 and 22 frames), sequencer (17 cases), library | `make unit-<unit>` |
+| Unit testbenches against the model, word for word (rerun on the tree of commit e9229b4; the sequencer, DDC and capture again on bba417b) | capture, DDC, calibration, aligner, sum, framer, host (111 and 22 frames), sequencer (19 cases), library | `make unit-<unit>` |
 | Capture sample index over a full ADC clock period in 0.25 ns steps and all 12 training residues | same core index on all four channels | `make unit-capture-full` |
 | Top-level cases word for word against the model (CI run from a clean checkout of commit 94b6f1a) | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift, r1_boundaries, r1_window_ends, r1_host_retrain, upset_tables, upset_readback (12 of 12) | `make sim-ci` |
 | R1 at the top level: 34 ADC phase points of 0.25 ns, one channel retrained at all 12 training-end residues in each, lost samples checked against every window's decimator span, and a restart over SPI (tree of c9075ab with the testbench change) | 34 of 34 pass, expected words identical at every point, 408 restarts, six bad inputs caught; r1_host_retrain 3,162 words | runs/top-r1-sweep.md |
@@ -231,7 +231,11 @@ Known issues, each with its cause:
   unit-faults` upsets one copy of each register in turn against an unhit twin channel (39 runs, all of
   which change a level on the earlier RTL), and the top-level register walks do not reach them. Kept
   as they were: a third `lost` change while two wait is dropped, and an FCO flag rising while another
-  waits is dropped.
+  waits is dropped. A dropped rise leaves the late level low while `lost` stays high, so a channel
+  whose ADC clock drops again within the 4,166-cycle delay after a short loss (a restart holds
+  `lost` for about 1,100 cycles) is missing from the trailer's channel mask until its next change; a
+  forced-input run showed the level low for 14,000 ticks with `lost` high. The model merges loss
+  intervals, so model and RTL differ there, and no case reaches it.
 - The logic-depth report (scripts/path_depth.py, runs/path-depth.md) counts levels, not delay, and
   abc9 lets most cones grow towards the depth of the deepest one, so below the top of the list the
   ranking says more about mapping slack than about the RTL. Cells are placed in units by their source
@@ -247,9 +251,11 @@ Known issues, each with its cause:
   no wrong word (`make unit-ddc` and tb_coef_scrub in `make unit-aligner`, which fail on the earlier
   loaders). Still single flip-flops: the maintenance request registers of every table port, where an
   upset of the write flag or address during a request writes a valid word to the wrong address that
-  the scrubber cannot see, and the code register after each EBR, which SECDED corrects but counts as a
-  corrected read. The aligner now drops a word read in the two ticks before FRAC_SEL changes and loads
-  it on its next pass. The next-state logic in front of every voted register is single, so a transient
+  the scrubber cannot see (an upset of the write flag outside a request writes the bus's last code
+  word, the scrubber's last write-back or zero, into the addressed word, which then passes every
+  check), and the code register after each EBR, which SECDED corrects but counts as a
+  corrected read. The aligner now drops a word read from the old set but decoded after FRAC_SEL changes and
+  loads it on its next pass. The next-state logic in front of every voted register is single, so a transient
   in that logic is not masked.
 - Fault cases at the top level (runs/top-fault-cases.md, runs/top-r1-sweep.md). The model bounds the
   samples held after a reference switch or a restart by two runs (fewest and most flagged) and compares
@@ -298,6 +304,16 @@ Known issues, each with its cause:
   sequencer are single flip-flops, so an upset there can add or drop a sample or a line mark or move
   one sample's flags to another slot (the line-take pipeline itself is voted); the
   interface document does not say what a frame shorter than 72 bits shifts out.
+- Registers added for the routed timing (commit bba417b): the DDC's NCO reads the tick through three
+  registers of its own and so sees a time step one tick after the rest of the channel; no case steps
+  the time during a window, and the model does not follow steps in the channels. Each channel's
+  descriptor taps add 348 flip-flops a channel (1,392 in all), the NCO tick registers 96 and the
+  LANE_TRIM registers 24 a channel. LANE_TRIM is sampled into adc_sclk by one register without a
+  synchronizer, only in the first 32 cycles of each training, so a trim must be written before the
+  training that uses it. The model does not use LANE_TRIM, and
+  no test sets a trim other than zero.
+- The capture's core-side state register is a single register: an upset from run to stop forces a
+  restart and a new training of that channel, with about 1,000 samples flagged.
 - Weaknesses of the size reduction: the aligner and sum assume the tick advances by one every cycle, so
   after a host time load that changes the tick's parity a transient of a few samples differs from the
   earlier RTL (the model was not checked against such a load); calibration results after an illegal
