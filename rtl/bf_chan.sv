@@ -126,11 +126,20 @@ module bf_chan #(
   logic [11:0] x;
   logic        x_ok, x_fco;
 
+  // The clock status comes from one synchronizer for all four channels. A register of each
+  // channel's own ends its route across the die, so the FIFO's hold logic stays local.
+  (* keep *) logic unsettled_q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) unsettled_q <= 1'b1;
+    else     unsettled_q <= clk_unsettled;
+  end
+
   chan_fifo u_fifo (
     .adc_sclk, .adc_rst, .adc_trained (trained),
     .adc_word (word), .adc_word_ok (word_ok), .adc_word_fco (word_fco),
     .core_clk (clk), .core_clk_q (clk_q), .core_rst (rst), .core_mark (mark),
-    .mark_edge, .hold (lost || clk_unsettled),
+    .mark_edge, .hold (lost || unsettled_q),
     .retrain (retrain_fifo),
     .x, .x_ok, .x_fco,
     .running, .fill_error, .fill, .phase, .phase_warn

@@ -351,7 +351,8 @@ cycles. All of it runs in that ``adc_sclk`` domain, reset only by ``rst_n``.
   is moved by one ADC period (one cycle longer or shorter, in its low phase), at most once every
   480 cycles (4 us). When the offset reads zero on two edges in a row, and 4 us have passed
   since the last step, the select switches back at count 8.
-* ``clk_unsettled`` is high for 4 us after each switch and during the whole walk. It holds all
+* ``clk_unsettled`` is high for 4 us after each switch and during the whole walk. Each channel
+  takes it through a register of its own, one ``core_clk`` cycle after the synchronizer. It holds all
   channels stopped, and they retrain and restart on the mark once it drops. We stop them because
   each switch steps the PLL input by up to one ADC period, which moves ``core_clk`` against every
   ADC clock by up to one sample while the PLL slews, and a running FIFO would slip by a word.
