@@ -101,6 +101,8 @@ module seq_core
   // EVENTS
   output logic                  tx_valid,
   output logic [3:0]            rx_valid,
+  output logic                  tx_valid_next, // loaded into tx_valid and rx_valid at the next edge
+  output logic [3:0]            rx_valid_next,
   output logic                  ln_valid,
   output logic [7:0]            slot_valid,
   output logic [7:0]            cur_banks,
@@ -917,6 +919,12 @@ module seq_core
       end
   end
 
+  assign tx_valid_next = tx_ok && !tx_done;
+
+  for (genvar c = 0; c < 4; c++) begin : g_rx_valid
+    assign rx_valid_next[c] = rx_ok[c] && rxd_en[c] && !rx_done[c];
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       tx_valid     <= 1'b0;
@@ -930,9 +938,8 @@ module seq_core
       trm_cal_en   <= '0;
       trm_atten    <= '0;
     end else begin
-      tx_valid <= tx_ok && !tx_done;
-      for (int c = 0; c < 4; c++)
-        rx_valid[c] <= rx_ok[c] && rxd_en[c] && !rx_done[c];
+      tx_valid <= tx_valid_next;
+      rx_valid <= rx_valid_next;
 
       // ln_valid drops for the tick after a take, so one line is never taken twice.
       ln_valid <= ln_ok && !ln_take;

@@ -178,6 +178,8 @@ module sequencer #(
   // next count and mark of each copy
   logic [2:0][63:0] tick_next;
   logic [2:0]       mark_next;
+  logic [2:0]       tx_valid_next;
+  logic [2:0][3:0]  rx_valid_next;
 
   // SUMS OF HOST INPUTS
   // Formed once for the three copies. They hold no state, and each copy registers
@@ -216,6 +218,7 @@ module sequencer #(
     .peer_next_a (tick_next[1]), .peer_next_b (tick_next[2]),
     .tick_next (tick_next[0]), .mark_next (mark_next[0]),
     .tx_valid (out_a.tx_valid), .rx_valid (out_a.rx_valid), .ln_valid (out_a.ln_valid),
+    .tx_valid_next (tx_valid_next[0]), .rx_valid_next (rx_valid_next[0]),
     .slot_valid (out_a.slot_valid), .cur_banks (out_a.cur_banks),
     .trm_tx_gate (out_a.trm_tx_gate), .trm_rx_gate (out_a.trm_rx_gate),
     .trm_cal_en (out_a.trm_cal_en), .trm_atten (out_a.trm_atten),
@@ -252,6 +255,7 @@ module sequencer #(
     .peer_next_a (tick_next[0]), .peer_next_b (tick_next[2]),
     .tick_next (tick_next[1]), .mark_next (mark_next[1]),
     .tx_valid (out_b.tx_valid), .rx_valid (out_b.rx_valid), .ln_valid (out_b.ln_valid),
+    .tx_valid_next (tx_valid_next[1]), .rx_valid_next (rx_valid_next[1]),
     .slot_valid (out_b.slot_valid), .cur_banks (out_b.cur_banks),
     .trm_tx_gate (out_b.trm_tx_gate), .trm_rx_gate (out_b.trm_rx_gate),
     .trm_cal_en (out_b.trm_cal_en), .trm_atten (out_b.trm_atten),
@@ -286,6 +290,7 @@ module sequencer #(
     .peer_next_a (tick_next[0]), .peer_next_b (tick_next[1]),
     .tick_next (tick_next[2]), .mark_next (mark_next[2]),
     .tx_valid (out_c.tx_valid), .rx_valid (out_c.rx_valid), .ln_valid (out_c.ln_valid),
+    .tx_valid_next (tx_valid_next[2]), .rx_valid_next (rx_valid_next[2]),
     .slot_valid (out_c.slot_valid), .cur_banks (out_c.cur_banks),
     .trm_tx_gate (out_c.trm_tx_gate), .trm_rx_gate (out_c.trm_rx_gate),
     .trm_cal_en (out_c.trm_cal_en), .trm_atten (out_c.trm_atten),
@@ -411,12 +416,21 @@ module sequencer #(
       .d_c ({mark_next[2], tick_next[2][32:0]}),
       .q   ({chan_mark[c], chan_tick[c]})
     );
+
+    // The event valids are copied the same way, so each channel votes its own next to its
+    // descriptor taps, in the same cycle as the copies' output registers.
+    seq_time_copy #(.W(2)) u_valid (
+      .clk, .rst,
+      .d_a ({tx_valid_next[0], rx_valid_next[0][c]}),
+      .d_b ({tx_valid_next[1], rx_valid_next[1][c]}),
+      .d_c ({tx_valid_next[2], rx_valid_next[2][c]}),
+      .q   ({tx_valid[c], rx_valid[c]})
+    );
   end
 
   // OUTPUTS
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      tx_valid[c] = out_v.tx_valid;
       tx_start[c] = tx_v[c].start;
       tx_len[c]   = tx_v[c].len;
       tx_slot[c]  = tx_v[c].slot;
@@ -426,7 +440,6 @@ module sequencer #(
       rx_slot[c]  = rx_v[c].slot;
       rx_banks[c] = {1'b0, rx_v[c].banks};
     end
-    rx_valid        = out_v.rx_valid;
     ln_valid        = out_v.ln_valid;
     ln_slot         = ln_v.slot;
     ln_ustart       = ln_v.ustart;
@@ -473,7 +486,7 @@ module sequencer #(
 
   logic unused;
   assign unused = ^{cc_busy, tx_v[0].valid, tx_v[0].drop, tx_v[0].gen, rx_v[0].valid, rx_v[0].gen, rx_v[0].en,
-                    rx_v[0].tone, rx_v[0].atten, ln_v.valid, ln_v.gen};
+                    rx_v[0].tone, rx_v[0].atten, ln_v.valid, ln_v.gen, out_v.tx_valid, out_v.rx_valid};
 
 endmodule
 

@@ -23,8 +23,10 @@ RTL = ["rtl/bf_pkg.sv", "rtl/lib/secded.sv", "rtl/lib/tmr.sv", "rtl/lib/ram.sv",
 COPIES = ["u_copy_a", "u_copy_b", "u_copy_c"]
 SINGLE = ["u_events", "u_check"]     # derived pipelines and the check engine, built once
 # registers of the time copies of each consumer region (three 64-bit, or three of 33 bits and a
-# mark) and of each channel's transmit and receive descriptor taps (three of 58 bits)
+# mark), of each channel's event valids (three of 2 bits) and of its transmit and receive
+# descriptor taps (three of 58 bits)
 TIME_COPIES = {"u_time_core": 3 * 64, **{f"g_chan[{c}].u_time": 3 * 34 for c in range(4)},
+               **{f"g_chan[{c}].u_valid": 3 * 2 for c in range(4)},
                **{f"g_tx_tap[{c}].u_tap": 3 * 58 for c in range(4)},
                **{f"g_rx[{c}].u_tap": 3 * 58 for c in range(4)}}
 MIN_SHARE = 0.95     # smallest copy against the largest, LUT4 and FF each

@@ -64,8 +64,9 @@ wrong event.
      - ``seq_core``, ``time_counter``
      - an upset corrupts one copy for one tick, which the vote outvotes and repairs
    * - time copies of the consumer regions (one for each channel, one for the sum, framer and
-       register file)
+       register file), and each channel's ``tx_valid`` and ``rx_valid``
      - three kept registers in each ``seq_time_copy``, each loaded from one copy's next count
+       or next valid
      - reloaded every tick and voted at the region, so an upset shows in one register for one tick
 
 Corrected and uncorrectable reads of valid slots set the sticky status bits 4 and 5, which also
@@ -161,7 +162,10 @@ ports therefore show the same values in the same cycles as a vote of the hold wo
 its vote and the channel logic behind it can be placed at the channel, off the long route from the
 sequencer (the routed slice's worst core_clk path ran from a hold copy into a channel's
 calibration). The unit case upset_tap upsets every bit of every tap copy, and every case checks at
-each clock edge that each channel's ports equal the hold's vote.
+each clock edge that each channel's ports equal the hold's vote. The channel's ``tx_valid`` and
+``rx_valid`` come from a ``seq_time_copy`` of their own, loaded from each copy's next valid, and
+every case checks at each edge that they equal the vote of the copies' output registers (a copy
+taken one tick late in two of the three registers fails it).
 
 A descriptor belongs to an event when its slot number and its generation bit (toggled at every
 allocation of the slot, so it differs between two pulses that use the same slot in turn, also when

@@ -304,6 +304,8 @@ module tb_sequencer #(
     if (cycle >= 0 && (tx_start != {4{tx_start[0]}} || tx_len != {4{tx_len[0]}} ||
                        tx_slot != {4{tx_slot[0]}} || tx_banks != {4{tx_banks[0]}}))
       $fdisplay(logf, "ERROR tx taps differ between channels at cycle %0d", cycle);
+    if (cycle >= 0 && (tx_valid !== {4{dut.out_v.tx_valid}} || rx_valid !== dut.out_v.rx_valid))
+      $fdisplay(logf, "ERROR channel valids differ from the copies' vote at cycle %0d", cycle);
   end
 
   for (genvar c = 0; c < 4; c++) begin : g_rx_tap_check
