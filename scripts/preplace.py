@@ -32,15 +32,7 @@ if SCOPE not in ("all", "hard", "hard_ctrl"):
 WIDE = SCOPE != "all"
 
 # ASSIGNMENT (first matching cell-name prefix wins)
-# The sequencer's per-channel time copies and descriptor taps are held in the outer columns of
-# their channel in every scope. Left free, the static placer kept them beside the control copies, up
-# to the far side of the die from their channel, and their votes feed channel logic directly.
-CHAN_BOUND = [
-    (rf"^u_seq\.g_chan\[{c}\]\.|^u_seq\.u_events\.(g_tx_tap|g_rx)\[{c}\]\.u_tap\.",
-     "left" if c < 2 else "right")
-    for c in range(4)
-]
-ASSIGN = CHAN_BOUND + [
+ASSIGN = [
     (r"^u_seq\.u_copy_a\.", "ctrl0"),
     (r"^u_seq\.u_copy_b\.", "ctrl1"),
     (r"^u_seq\.u_copy_c\.", "ctrl2"),
@@ -53,11 +45,10 @@ ASSIGN = CHAN_BOUND + [
 ]
 if WIDE:
     ASSIGN.append((r".", "middle"))
-BOUND_PATTERNS = {pattern for pattern, _ in CHAN_BOUND}
 
 
-def constrained(cell_type, region, pattern):
-    if SCOPE == "all" or cell_type in HARD or pattern in BOUND_PATTERNS:
+def constrained(cell_type, region):
+    if SCOPE == "all" or cell_type in HARD:
         return True
     return SCOPE == "hard_ctrl" and region.startswith("ctrl")
 
@@ -94,7 +85,7 @@ for cell_name, cell in ctx.cells:
     for pattern, region in ASSIGN:
         if re.match(pattern, cell_name):
             matched[pattern] += 1
-            if constrained(cell.type, region, pattern):
+            if constrained(cell.type, region):
                 ctx.constrainCellToRegion(cell_name, region)
                 own[region][cell.type] += 1
             break
