@@ -42,7 +42,10 @@ seed, outside CI) and `make pnr-seeds`. `make pnr` places with the static placer
 routes the placed netlist in a second nextpnr call, with router1 without timing weights unless
 `PNR_ROUTER=router2` and `PNR_TIMED=1` say otherwise (both are written into the placed netlist, whose stored
 settings win over the command line), then reports every clock, hold and the
-routed delay of every clock-domain crossing (scripts/pnr_report.py, scripts/cdc_report.py).
+routed delay of every clock-domain crossing (scripts/pnr_report.py, scripts/cdc_report.py). The
+placement picture needs matplotlib (Debian package python3-matplotlib), which CI does not install.
+`scripts/place_paths.py <placed.json>` ranks the longest paths of a placed netlist by tile distance
+before routing.
 
 `make ci` runs seven steps side by side on `CI_JOBS` job slots (4 unless set on the command line):
 whole-design synthesis with `nextpnr-ecp5 --pack-only`, every top-level case marked for CI against the
@@ -53,10 +56,10 @@ the length of the run. Each step writes build/ci/<step>.log and prints one line 
 then prints each step's result and wall time and the last 40 lines of the log of every failed step, and
 it fails if any step fails or leaves no result. `make plant`, and so CI, needs a git checkout.
 
-A clean checkout with an empty HOME ran `.ci/run` in 627 s (commit 94b6f1a), 626 s of it in synthesis
-and pack and 309 s in the top-level cases beside it, with three place-and-route runs sharing the
-machine (one-minute load average 4 to 5 on 15 cores). Commit 7cdce38 took 700 s
-at a load of 12 to 20. On commit 0f8320d the same
+A clean checkout with an empty HOME ran `.ci/run` in 625 s (commit f1af5ad), all of it in synthesis
+and pack and 297 s in the top-level cases beside it, with six place-and-route runs sharing the
+machine (one-minute load average 9 to 10 on 15 cores). Commit 94b6f1a took 627 s at a load of 4
+to 5, and commit 7cdce38 took 700 s at a load of 12 to 20. On commit 0f8320d the same
 steps took 1,482 s in series and 779 s side by side, with an identical netlist.
 
 ## Status
@@ -78,34 +81,33 @@ history (the record names its commit or the working tree it was run on).
 | R8 channel 3 staggered 12,000 samples, tone results in their own trailers | every line | runs/model-figures.md |
 | Unit testbenches against the model, word for word (rerun on the tree of commit e9229b4; the sequencer, DDC and capture again on bba417b) | capture, DDC, calibration, aligner, sum, framer, host (111 and 22 frames), sequencer (19 cases), library | `make unit-<unit>` |
 | Capture sample index over a full ADC clock period in 0.25 ns steps and all 12 training residues | same core index on all four channels | `make unit-capture-full` |
-| Top-level cases word for word against the model (CI run from a clean checkout of commit 94b6f1a) | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift, r1_boundaries, r1_window_ends, r1_host_retrain, upset_tables, upset_readback (12 of 12) | `make sim-ci` |
-| R1 at the top level: 34 ADC phase points of 0.25 ns, one channel retrained at all 12 training-end residues in each, lost samples checked against every window's decimator span, and a restart over SPI (tree of c9075ab with the testbench change) | 34 of 34 pass, expected words identical at every point, 408 restarts, six bad inputs caught; r1_host_retrain 3,162 words | runs/top-r1-sweep.md |
+| Top-level cases word for word against the model (CI run from a clean checkout of commit f1af5ad) | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift, r1_boundaries, r1_window_ends, r1_host_retrain, upset_tables, upset_readback, time_load_fault_levels (13 of 13) | `make sim-ci` |
+| R1 at the top level: 34 ADC phase points of 0.25 ns, one channel retrained at all 12 training-end residues in each, lost samples checked against every window's decimator span, and a restart over SPI (tree of c9075ab with the testbench change) | 34 of 34 pass, expected words identical at every point, 408 restarts, six bad inputs caught; r1_host_retrain 3,162 words; `make r1-sweep` again on the tree of f1af5ad, 34 of 34 (bad inputs not rerun) | runs/top-r1-sweep.md |
 | Line coverage of rtl/ by the top-level testbench, CI cases and four fault cases (commit a9ee24b tree) | 92.6% (3,213 of 3,471 lines), goal 90% | runs/coverage.md |
 | Top-level fault cases outside CI (commit 89eea1d tree) | ref_drop 17,042, adc2_stop 2,258 (lost mask 0x4 compared), stagger 73,971 words, 0 failed | runs/top-fault-cases.md |
 | Short four-state run (Icarus) of smoke to tick 8,000 (tree of commit fea2966) | no unknown control output after reset | `make sim-top-icarus` |
 | Units alone at the 160 MHz aim | DDC 168.5 / 166.6, calibration 170.2 / 171.2, aligner 164.3 / 168.9, sum 170.9 / 172.1, framer 162.9 / 170.4 MHz on seeds 1 / 2 (DDC, aligner, sum and framer on the tree of the voted loaders and take pipeline, this revision); capture 190 (adc_sclk) and 202 (core_clk) MHz | runs/unit-budget.md, runs/aligner-wsum-unit-timing-figures.md |
 | Region demand count before placement (R9) | every region at most 78% | runs/pnr-first.md |
-| Whole slice placed and routed at full size (netlist of commit 0565401, `PNR_REGIONS=hard`, router1 without timing weights) | routed on seeds 1 and 4 in 5,935 and 6,501 s after 1,895 and 1,633 s of placement; 67,470 LUT positions (81%), 62,746 flip-flops (75%), 114 DP16KD, 114 MULT18X18D, 70 I/O; hold violations 0; every clock-domain crossing within the shorter of its two periods (worst 8.30 ns against 8.33 ns); ctrl_clk 122.5 / 121.3 MHz (50 required); clocks missed are under Open | runs/pnr-fifth.md |
+| Whole slice placed and routed at full size (`PNR_REGIONS=hard`, router1 without timing weights) | netlist of commit bba417b routed on seeds 1 and 4 in 8,240 and 8,531 s after 971 and 1,078 s of placement: 67,799 LUT positions (81%), 65,690 flip-flops (79%), 114 DP16KD, 114 MULT18X18D, 70 I/O; hold violations 0; every clock-domain crossing within the shorter of its two periods (worst 4.52 ns against 8.33 ns); all four adc_sclk 128.9 to 148.7 MHz (120 required); ctrl_clk 134.1 / 138.2 MHz (50 required). Netlist of 0565401 routed on seeds 1 and 4 (worst crossing 8.30 ns, one adc_sclk missed a seed). core_clk is missed, see Open | runs/pnr-sixth.md, runs/pnr-fifth.md |
 | Planted faults in the design and flow | 3 of 3 caught | tests/cases/planted_faults.tsv, `make plant` |
 | Bit walks at the top level: every bit of one word of each table kind and of every copy of 122 triplicated registers (tree of commit d6a2d0b) | 12 of 12 walks pass, 7,608 register upsets repaired | runs/top-upsets.md, `make upset-walk` |
-| CI from a clean checkout with an empty HOME within twenty minutes | 627 s (commit 94b6f1a) | `.ci/run` |
+| CI from a clean checkout with an empty HOME within twenty minutes | 625 s (commit f1af5ad) | `.ci/run` |
 | TMR netlist check of the sequencer | three copies kept; fails on a merged netlist | `make tmr-sequencer` |
 | Coefficient working sets repaired under scrub-rate maintenance reads (design review S7) | every copy and every misdirected load repaired within 40 ticks | `make unit-aligner` (tb_coef_scrub) |
 
 ### Open
 
-- Timing of the routed slice (runs/pnr-fifth.md, netlist of 0565401): core_clk reaches 78.2 and 76.1
-  MHz on seeds 1 and 4 against 120 MHz, and one adc_sclk domain a seed misses 120 MHz (adc_sclk[3]
-  114.0 MHz on seed 1, adc_sclk[1] 112.5 MHz on seed 4). `make pnr` therefore fails in its report. The
-  worst core_clk paths are control outputs that enter a channel unregistered after a long route: the
-  transmit descriptor from the sequencer's slot pipeline into calibration (12.78 ns, 10.47 ns of it
-  routing) and a per-channel time copy, placed with the sequencer instead of its channel, into the
-  DDC's NCO seed logic (13.15 ns). The adc_sclk misses are the capture's tap-goal arithmetic, pulled
-  up to 48 rows away from its pins by the LANE_TRIM words it reads from the register file. The next
-  steps we see are a register for each descriptor at the channel (moved a tick earlier in the
-  sequencer so that no port changes its timing), a region or input register for each time copy, and a
-  local register of LANE_TRIM in each capture's domain. The RTL after 0565401 (commits d78b84d and
-  5ffb0eb) has not been routed yet.
+- core_clk in the routed slice reaches 73.9 and 76.9 MHz on seeds 1 and 4 of the netlist of bba417b
+  (runs/pnr-sixth.md) against 120 MHz, after 78.2 and 76.1 MHz on the netlist of 0565401
+  (runs/pnr-fifth.md), so `make pnr` fails in its report. The ports between units that limited the
+  first routed runs are registered at their channels without changing their timing (descriptor taps,
+  NCO tick, LANE_TRIM, and in later commits the clock status and the event valids), which closed
+  every adc_sclk domain, but the worst core_clk paths now run inside one unit whose logic the placer
+  spreads over 30 to 40 rows: channel 1's NCO seed engine (13.53 ns, 10.22 ns of it routing) and a
+  control copy (13.01 ns, 11.21 ns routing). The next step we see is a fabric region for each unit
+  with room around it. The current RTL (commit f1af5ad, with the clock status and valids registered)
+  was placed on seeds 1 and 4, and its routing had not finished when this revision was written
+  (169,590 and 176,012 arcs left after 2,550 s).
 - Routing needs the multipliers and EBRs held to their column regions (`PNR_REGIONS=hard`, commit
   5f25b91): without them the static placer filled the multiplier row at y = 58 and router1 needed six
   to seven hours (runs/pnr-fourth.md). router2 still does not converge on any placement (17,540
@@ -122,7 +124,8 @@ Known issues, each with its cause:
   CI netlist of commit fea2966 packs to 64,520 (77%) and 60,275 flip-flops. Mapping each channel as
   its own module (commit 7cdce38) costs 1,517 LUT positions and 1,226 flip-flops but stops yosys from
   merging the four channels' registers; the CI netlist of commit 94b6f1a packs to 67,462 LUT positions (80%) and 62,746
-  flip-flops. Synchronous clears of fewer than 32 flip-flops of
+  flip-flops, and that of commit f1af5ad, with the channel taps and registers for the routed timing,
+  to 67,723 (80%) and 65,718 (78%). Synchronous clears of fewer than 32 flip-flops of
   a module are LUT logic, so that the heap placer can legalise; scripts/check_lsr.py fails `make synth`
   on any smaller synchronous class. The first netlist took 73,294 (87%). The register file (both banks
   of every banked register in triplicated flip-flops) and the sequencer still take about 28,700 LUT
@@ -131,7 +134,9 @@ Known issues, each with its cause:
   (commit e9229b4; seeds 3 and 4 not run), below the 120 MHz core clock. Its worst paths now run
   inside one copy, from an event distance through the span test into the finished bits and the
   receive valid, with routing 75 to 80% of every path; figures move 5 to 8% between nearly identical
-  netlists. The per-region time copies are not region-constrained. The host block reaches 155.9 and
+  netlists. The per-region time copies, event valids and descriptor taps are not region-constrained
+  in the full slice: holding them in their channel's columns slowed router1 about threefold
+  (runs/pnr-sixth.md). The host block reaches 155.9 and
   158.2 MHz core (commit cb6a6a6). Records: runs/sequencer-synthesis.md, runs/regfile-timing.md.
 - LUT rows missed: sequencer with register file (7,500 row) by about four times (21,167 and about
   9,000 LUT positions), host and telemetry (1,200), calibration (by 17% a channel), aligner (by 17% a
@@ -143,7 +148,9 @@ Known issues, each with its cause:
   the calibration and aligner units of all four channels into the middle of the die; with the region
   script it finds no legal site for a carry cell. `make pnr` uses the static placer with only the
   multipliers and EBRs held to their column regions (runs/pnr-fifth.md); the fabric logic, the three
-  control copies included, is placed freely. The static placer was not seen to repeat a run exactly:
+  control copies included, is placed freely. Holding the channels' time copies, valids and taps in
+  their channel's columns shortened the estimated paths but slowed router1 about threefold, so it was
+  taken out again (runs/pnr-sixth.md). The static placer was not seen to repeat a run exactly:
   the committed flow and an experiment with the same constraints and seed ended at 704,109 and 709,450
   of wire.
 - The route step reads the placed netlist without packing, so the clocks that the packer derives from
@@ -162,8 +169,8 @@ Known issues, each with its cause:
   gives.
 - Clock-domain crossings are listed and synchronized in the unit sections. scripts/cdc_report.py bounds
   each crossing's worst routed path by the shorter of its two clock periods, but it has run only on a
-  unit (the host block) and on the two routed runs of the netlist of commit 0565401 (runs/pnr-fifth.md),
-  not on later RTL. External interface budgets
+  unit (the host block) and on the routed runs of the netlists of commits 0565401 and bba417b
+  (runs/pnr-fifth.md, runs/pnr-sixth.md), not on the later RTL. External interface budgets
   (ADC, link ECLK-to-SCLK skew of +-1.0 ns, SPI, 1PPS skew of +-3 ns) use assumed figures.
 - Tables other than the NCO and tone NCO power up as zeros (half-band, fractional delay, replica,
   weights, PRI): the host must load them, and the top-level testbench preloads them by a backdoor.
@@ -304,7 +311,9 @@ Known issues, each with its cause:
   sequencer are single flip-flops, so an upset there can add or drop a sample or a line mark or move
   one sample's flags to another slot (the line-take pipeline itself is voted); the
   interface document does not say what a frame shorter than 72 bits shifts out.
-- Registers added for the routed timing (commit bba417b): the DDC's NCO reads the tick through three
+- Registers added for the routed timing (commits bba417b, 808ac76 and f1af5ad): each channel takes the
+  clock status one core_clk cycle after its synchronizer, which the fault cases ref_drop and adc2_stop
+  and the CI cases accept unchanged, and the DDC's NCO reads the tick through three
   registers of its own and so sees a time step one tick after the rest of the channel; no case steps
   the time during a window, and the model does not follow steps in the channels. Each channel's
   descriptor taps add 348 flip-flops a channel (1,392 in all), the NCO tick registers 96 and the
