@@ -252,6 +252,7 @@ module bf_chan #(
   logic                   lost_late_next, fco_late_next;
 
   logic                   lost_hit;
+  logic                   replace;             // a fall with the queue full
   logic [FCO_W-1:0]       fco_lead;
   logic                   fco_take;
   logic                   sample_odd;
@@ -262,6 +263,7 @@ module bf_chan #(
   assign fco_lead   = FCO_W'({delay_now, 1'b0}) + FCO_W'(FCO_LEAD) - FCO_W'(sample_odd);
 
   assign lost_hit = pend_valid[0] && pend_due;
+  assign replace  = !lost_hit && !lost && lost_q && pend_valid[1];
   assign fco_take = x_fco && !fco_q && !fco_pending;
 
   always_comb begin
@@ -284,12 +286,20 @@ module bf_chan #(
       pend_valid_next[pend_valid[0] ? 1 : 0] = 1'b1;
       pend_lost_next[pend_valid[0] ? 1 : 0]  = lost;
       pend_wait_next[pend_valid[0] ? 1 : 0]  = LOST_W'(LOST_LEAD);
+    end else if (lost && !lost_q) begin
+      // A third change with the queue full is merged as in the framer, so the late level stays
+      // high longer, never shorter: a rise cancels the waiting fall, and a fall replaces both.
+      pend_valid_next[1] = 1'b0;
+    end else if (replace) begin
+      pend_valid_next   = 2'b01;
+      pend_lost_next[0] = 1'b0;
+      pend_wait_next[0] = LOST_W'(LOST_LEAD);
     end
 
     // After a shift the second entry is next, which may be due on the following tick. A new
     // entry is at least LOST_LEAD ticks away, so it needs no test here.
     pend_due_next = lost_hit ? pend_valid[1] && pend_wait[1] == '0
-                             : pend_valid[0] && pend_wait[0] == '0;
+                             : pend_valid[0] && pend_wait[0] == '0 && !replace;
 
     // FCO pulse
     fco_wait_next    = fco_take ? fco_lead : fco_wait - FCO_W'(1);

@@ -117,6 +117,12 @@ host load does not hold them back, so every line whose samples are taken after t
 flags of its own samples. A change in flight across a step reaches the framer the step away from
 the positions of its samples, which only a line in flight during the step can show.
 
+Each channel keeps two changes of ``lost`` waiting. A third change within ``LAT_ALIGN`` cycles
+finds the queue full and is merged as in the framer's own queue: a rise cancels the waiting fall,
+so the gap is flagged as lost, and a fall replaces both waiting changes. The late level is therefore
+high in every tick where the moved ``lost`` is, and in the merged gaps. The model moves every loss
+interval exactly, so model and RTL differ in such a case.
+
 Each count runs to the tick before its change is due, counts down every cycle, and its test for
 zero is registered. The ``lost`` counts are 13 bits and the FCO count 14 bits wide, so no path from
 the time counter enters a wide compare.
@@ -130,7 +136,11 @@ in a tick where a single flip-flop would change a flag. Each of the 13 cases run
 and the two channels must give the same ``lost_late`` and ``fco_late`` in every tick. The reference
 channel must also give the times above: a change of ``lost`` arrives ``LAT_ALIGN`` ticks later, and
 the flag of FCO sample n is high for exactly two ticks from tick 2 (n / 2 + ``INT_DELAY``) +
-``LAT_ALIGN`` + 12. With single flip-flops all 39 runs change a level.
+``LAT_ALIGN`` + 12. With single flip-flops all 39 runs change a level. Two more runs drive three
+and four changes of ``lost`` within ``LAT_ALIGN`` and require the late level in every tick where the
+moved ``lost`` is high, high in the 300-tick gap that each merges and nowhere else. The RTL that
+dropped the third change fails both (the level low for 1,131 lost ticks, and high for 731 ticks after
+the last fall).
 
 Every other ``fl_set`` bit is OR-ed into the slot named by its channel's ``fl_slot`` at any time until
 the slot's last trailer word is read. The bits are those the calibration drives, plus two for the

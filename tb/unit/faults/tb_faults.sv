@@ -214,12 +214,56 @@ module tb_faults;
     runs++;
   endtask
 
+  // THIRD CHANGE
+  // Three changes of lost within LAT_ALIGN, more than the queue holds. The late level must be
+  // high in every tick where lost, moved by LAT_ALIGN, is high, and it may be high in `extra`
+  // further ticks, the gap that the merge closes.
+  task automatic run_flap(input string name, input int rise1, input int fall1, input int rise2,
+                          input int fall2, input int ticks, input int extra);
+    int  missed, over;
+    bit  history [];
+
+    history = new[ticks];
+    missed  = 0;
+    over    = 0;
+    rst = 1'b1;
+    repeat (5) begin
+      @(negedge clk);
+      tick++;
+    end
+    rst = 1'b0;
+
+    for (int t = 0; t < ticks; t++) begin
+      @(negedge clk);
+      tick++;
+      lost_in    = (t >= rise1 && t < fall1) || (t >= rise2 && (fall2 < 0 || t < fall2));
+      history[t] = lost_in;
+      if (t >= 1) begin
+        bit want;
+        want = t - 1 - LAT_ALIGN >= 0 && history[t - 1 - LAT_ALIGN];
+        if (want && !lost_late[0]) missed++;
+        if (!want && lost_late[0]) over++;
+      end
+    end
+    lost_in = 1'b0;
+
+    if (missed != 0 || over != extra) begin
+      $display("tb_faults: %s: late level low in %0d lost ticks, high in %0d other ticks (expected 0 and %0d)",
+               name, missed, over, extra);
+      errors++;
+    end
+    runs++;
+  endtask
+
   initial begin
     for (int k = 0; k < 13; k++)
       for (int copy = 0; copy < 3; copy++)
         run_case(cases[k], copy);
 
-    $display("tb_faults: %0d upset runs, %0d errors", runs, errors);
+    run_flap("rise, fall, rise", 100, 400, 700, -1, 6000, 300);
+    run_flap("rise, fall, rise, fall", 100, 5000, 5300, 5600, 10500, 300);
+
+    $display("tb_faults: %0d runs, %0d errors", runs, errors);
     if (errors == 0) $display("tb_faults: PASS");
     else             $display("tb_faults: FAIL");
     $finish;

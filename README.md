@@ -79,7 +79,7 @@ history (the record names its commit or the working tree it was run on).
 | Calibrated pulse power, gain stepped 1 to 20 dB, every pulse | 0.009 dB (unit), 0.133 dB (whole chain) spread, bound 0.2 dB | runs/calib_gain.txt, runs/model-figures.md |
 | R3 commit with four pulses in flight, each line against its own configuration | 13 of 13 lines | runs/model-figures.md |
 | R8 channel 3 staggered 12,000 samples, tone results in their own trailers | every line | runs/model-figures.md |
-| Unit testbenches against the model, word for word (rerun on the tree of commit e9229b4; the sequencer, DDC and capture again on bba417b) | capture, DDC, calibration, aligner, sum, framer, host (111 and 22 frames), sequencer (19 cases), library | `make unit-<unit>` |
+| Unit testbenches against the model, word for word (rerun on the tree of commit e9229b4; the sequencer again on f1af5ad, the DDC on bba417b and the capture, with `make unit-capture-full`, on 2753601, whose unit RTL is current) | capture, DDC, calibration, aligner, sum, framer, host (111 and 22 frames), sequencer (19 cases), library | `make unit-<unit>` |
 | Capture sample index over a full ADC clock period in 0.25 ns steps and all 12 training residues | same core index on all four channels | `make unit-capture-full` |
 | Top-level cases word for word against the model (CI run from a clean checkout of commit f1af5ad) | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift, r1_boundaries, r1_window_ends, r1_host_retrain, upset_tables, upset_readback, time_load_fault_levels (13 of 13) | `make sim-ci` |
 | R1 at the top level: 34 ADC phase points of 0.25 ns, one channel retrained at all 12 training-end residues in each, lost samples checked against every window's decimator span, and a restart over SPI (tree of c9075ab with the testbench change) | 34 of 34 pass, expected words identical at every point, 408 restarts, six bad inputs caught; r1_host_retrain 3,162 words; `make r1-sweep` again on the tree of f1af5ad, 34 of 34 (bad inputs not rerun) | runs/top-r1-sweep.md |
@@ -92,7 +92,7 @@ history (the record names its commit or the working tree it was run on).
 | Planted faults in the design and flow | 3 of 3 caught | tests/cases/planted_faults.tsv, `make plant` |
 | Bit walks at the top level: every bit of one word of each table kind and of every copy of 122 triplicated registers (tree of commit d6a2d0b) | 12 of 12 walks pass, 7,608 register upsets repaired | runs/top-upsets.md, `make upset-walk` |
 | CI from a clean checkout with an empty HOME within twenty minutes | 625 s (commit f1af5ad) | `.ci/run` |
-| TMR netlist check of the sequencer | three copies kept; fails on a merged netlist | `make tmr-sequencer` |
+| TMR netlist check of the sequencer | three copies kept, every time copy, valid copy and channel tap at its full flip-flop count (commit f1af5ad); fails on a merged netlist and with `keep` taken off the tap registers | `make tmr-sequencer` |
 | Coefficient working sets repaired under scrub-rate maintenance reads (design review S7) | every copy and every misdirected load repaired within 40 ticks | `make unit-aligner` (tb_coef_scrub) |
 
 ### Open
@@ -236,13 +236,14 @@ Known issues, each with its cause:
   testbench follows the steps the model lists in expected_time.txt. The 52 fault-level flip-flops of each
   channel are tmr_reg with voted feedback (104 flip-flops and about 65 LUT4 more a channel); `make
   unit-faults` upsets one copy of each register in turn against an unhit twin channel (39 runs, all of
-  which change a level on the earlier RTL), and the top-level register walks do not reach them. Kept
-  as they were: a third `lost` change while two wait is dropped, and an FCO flag rising while another
-  waits is dropped. A dropped rise leaves the late level low while `lost` stays high, so a channel
-  whose ADC clock drops again within the 4,166-cycle delay after a short loss (a restart holds
-  `lost` for about 1,100 cycles) is missing from the trailer's channel mask until its next change; a
-  forced-input run showed the level low for 14,000 ticks with `lost` high. The model merges loss
-  intervals, so model and RTL differ there, and no case reaches it.
+  which change a level on the earlier RTL), and the top-level register walks do not reach them.
+  `make unit-faults` is not part of CI. Kept as it was: an FCO flag rising while another waits is
+  dropped. A third `lost` change within the 4,166-cycle delay (an ADC clock that drops again soon
+  after a short loss; a restart holds `lost` for about 1,100 cycles) finds the two-entry queue full.
+  It is now merged as in the framer's own queue (a rise cancels the waiting fall, a fall replaces
+  both), so the late level errs towards lost; before, a dropped rise left the level low while `lost`
+  was high. The unit-faults cases with three and four changes fail on the earlier RTL. The model moves every loss
+  interval exactly, so model and RTL differ in such a case, and no top-level case reaches it.
 - The logic-depth report (scripts/path_depth.py, runs/path-depth.md) counts levels, not delay, and
   abc9 lets most cones grow towards the depth of the deepest one, so below the top of the list the
   ranking says more about mapping slack than about the RTL. Cells are placed in units by their source
