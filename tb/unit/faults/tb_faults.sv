@@ -144,6 +144,16 @@ module tb_faults;
     end
   endtask
 
+  // An odd number of reset ticks alternates the parity of the FCO sample from run to run.
+  task automatic reset_channels();
+    rst = 1'b1;
+    repeat (5) begin
+      @(negedge clk);
+      tick++;
+    end
+    rst = 1'b0;
+  endtask
+
   task automatic run_case(input case_t item, input int copy);
     bit          hit_done;
     bit          checked;
@@ -161,13 +171,7 @@ module tb_faults;
     hit_done    = 1'b0;
     checked     = 1'b0;
 
-    // An odd number of reset ticks alternates the parity of the FCO sample from run to run.
-    rst = 1'b1;
-    repeat (5) begin
-      @(negedge clk);
-      tick++;
-    end
-    rst = 1'b0;
+    reset_channels();
 
     // The levels read after a falling edge are those of the tick before.
     for (int t = 0; t < CASE_TICKS; t++) begin
@@ -226,12 +230,7 @@ module tb_faults;
     history = new[ticks];
     missed  = 0;
     over    = 0;
-    rst = 1'b1;
-    repeat (5) begin
-      @(negedge clk);
-      tick++;
-    end
-    rst = 1'b0;
+    reset_channels();
 
     for (int t = 0; t < ticks; t++) begin
       @(negedge clk);
