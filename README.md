@@ -56,10 +56,10 @@ the length of the run. Each step writes build/ci/<step>.log and prints one line 
 then prints each step's result and wall time and the last 40 lines of the log of every failed step, and
 it fails if any step fails or leaves no result. `make plant`, and so CI, needs a git checkout.
 
-A clean checkout with an empty HOME ran `.ci/run` in 625 s (commit f1af5ad), all of it in synthesis
-and pack and 297 s in the top-level cases beside it, with six place-and-route runs sharing the
-machine (one-minute load average 9 to 10 on 15 cores). Commit 94b6f1a took 627 s at a load of 4
-to 5, and commit 7cdce38 took 700 s at a load of 12 to 20. On commit 0f8320d the same
+A clean checkout with an empty HOME ran `.ci/run` in 562 s (commit cc91624), all of it in synthesis
+and pack and 256 s in the top-level cases beside it, with one to four place-and-route runs sharing
+the machine (one-minute load average 5 to 6 on 15 cores). Commit f1af5ad took 625 s at a load of 9
+to 10, and commit 7cdce38 took 700 s at a load of 12 to 20. On commit 0f8320d the same
 steps took 1,482 s in series and 779 s side by side, with an identical netlist.
 
 ## Status
@@ -81,7 +81,7 @@ history (the record names its commit or the working tree it was run on).
 | R8 channel 3 staggered 12,000 samples, tone results in their own trailers | every line | runs/model-figures.md |
 | Unit testbenches against the model, word for word (rerun on the tree of commit e9229b4; the sequencer again on f1af5ad, the DDC on bba417b and the capture, with `make unit-capture-full`, on 2753601, whose unit RTL is current) | capture, DDC, calibration, aligner, sum, framer, host (111 and 22 frames), sequencer (19 cases), library | `make unit-<unit>` |
 | Capture sample index over a full ADC clock period in 0.25 ns steps and all 12 training residues | same core index on all four channels | `make unit-capture-full` |
-| Top-level cases word for word against the model (CI run from a clean checkout of commit f1af5ad) | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift, r1_boundaries, r1_window_ends, r1_host_retrain, upset_tables, upset_readback, time_load_fault_levels (13 of 13) | `make sim-ci` |
+| Top-level cases word for word against the model (CI runs from clean checkouts of commits f1af5ad and cc91624) | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift, r1_boundaries, r1_window_ends, r1_host_retrain, upset_tables, upset_readback, time_load_fault_levels (13 of 13) | `make sim-ci` |
 | R1 at the top level: 34 ADC phase points of 0.25 ns, one channel retrained at all 12 training-end residues in each, lost samples checked against every window's decimator span, and a restart over SPI (tree of c9075ab with the testbench change) | 34 of 34 pass, expected words identical at every point, 408 restarts, six bad inputs caught; r1_host_retrain 3,162 words; `make r1-sweep` again on the tree of f1af5ad, 34 of 34 (bad inputs not rerun) | runs/top-r1-sweep.md |
 | Line coverage of rtl/ by the top-level testbench, CI cases and four fault cases (commit a9ee24b tree) | 92.6% (3,213 of 3,471 lines), goal 90% | runs/coverage.md |
 | Top-level fault cases outside CI (commit 89eea1d tree) | ref_drop 17,042, adc2_stop 2,258 (lost mask 0x4 compared), stagger 73,971 words, 0 failed | runs/top-fault-cases.md |
@@ -91,7 +91,7 @@ history (the record names its commit or the working tree it was run on).
 | Whole slice placed and routed at full size (`PNR_REGIONS=hard`, router1 without timing weights) | netlist of commit bba417b routed on seeds 1 and 4 in 8,240 and 8,531 s after 971 and 1,078 s of placement: 67,799 LUT positions (81%), 65,690 flip-flops (79%), 114 DP16KD, 114 MULT18X18D, 70 I/O; hold violations 0; every clock-domain crossing within the shorter of its two periods (worst 4.52 ns against 8.33 ns); all four adc_sclk 128.9 to 148.7 MHz (120 required); ctrl_clk 134.1 / 138.2 MHz (50 required). Netlist of 0565401 routed on seeds 1 and 4 (worst crossing 8.30 ns, one adc_sclk missed a seed). core_clk is missed, see Open | runs/pnr-sixth.md, runs/pnr-fifth.md |
 | Planted faults in the design and flow | 3 of 3 caught | tests/cases/planted_faults.tsv, `make plant` |
 | Bit walks at the top level: every bit of one word of each table kind and of every copy of 122 triplicated registers (tree of commit d6a2d0b) | 12 of 12 walks pass, 7,608 register upsets repaired | runs/top-upsets.md, `make upset-walk` |
-| CI from a clean checkout with an empty HOME within twenty minutes | 625 s (commit f1af5ad) | `.ci/run` |
+| CI from a clean checkout with an empty HOME within twenty minutes | 562 s (commit cc91624) | `.ci/run` |
 | TMR netlist check of the sequencer | three copies kept, every time copy, valid copy and channel tap at its full flip-flop count (commit f1af5ad); fails on a merged netlist and with `keep` taken off the tap registers | `make tmr-sequencer` |
 | Coefficient working sets repaired under scrub-rate maintenance reads (design review S7) | every copy and every misdirected load repaired within 40 ticks | `make unit-aligner` (tb_coef_scrub) |
 
@@ -105,9 +105,9 @@ history (the record names its commit or the working tree it was run on).
   every adc_sclk domain, but the worst core_clk paths now run inside one unit whose logic the placer
   spreads over 30 to 40 rows: channel 1's NCO seed engine (13.53 ns, 10.22 ns of it routing) and a
   control copy (13.01 ns, 11.21 ns routing). The next step we see is a fabric region for each unit
-  with room around it. The current RTL (commit f1af5ad, with the clock status and valids registered)
-  was placed on seeds 1 and 4, and its routing had not finished when this revision was written
-  (169,590 and 176,012 arcs left after 2,550 s).
+  with room around it. The RTL of commit f1af5ad (the clock status and valids registered; the
+  current RTL adds only the fault-queue merge of 112863f) was placed on seeds 1 to 4; seeds 1, 3 and 4
+  were stopped while routing slowly, and seed 2 was still routing when this revision was written.
 - Routing needs the multipliers and EBRs held to their column regions (`PNR_REGIONS=hard`, commit
   5f25b91): without them the static placer filled the multiplier row at y = 58 and router1 needed six
   to seven hours (runs/pnr-fourth.md). router2 still does not converge on any placement (17,540
@@ -124,8 +124,8 @@ Known issues, each with its cause:
   CI netlist of commit fea2966 packs to 64,520 (77%) and 60,275 flip-flops. Mapping each channel as
   its own module (commit 7cdce38) costs 1,517 LUT positions and 1,226 flip-flops but stops yosys from
   merging the four channels' registers; the CI netlist of commit 94b6f1a packs to 67,462 LUT positions (80%) and 62,746
-  flip-flops, and that of commit f1af5ad, with the channel taps and registers for the routed timing,
-  to 67,723 (80%) and 65,718 (78%). Synchronous clears of fewer than 32 flip-flops of
+  flip-flops, and that of commit cc91624, with the channel taps and registers for the routed timing,
+  to 67,791 (81%) and 65,718 (78%). Synchronous clears of fewer than 32 flip-flops of
   a module are LUT logic, so that the heap placer can legalise; scripts/check_lsr.py fails `make synth`
   on any smaller synchronous class. The first netlist took 73,294 (87%). The register file (both banks
   of every banked register in triplicated flip-flops) and the sequencer still take about 28,700 LUT

@@ -58,8 +58,10 @@ without timing weights, on a machine shared by four to nine nextpnr runs and the
 | 808ac76 | bound | 4 | 1,287 s | 771,714 | 66.2 MHz / 11.86 ns | 438 | 208,813 (1,474 s), stopped |
 | f1af5ad | bound | 1 | 1,563 s | 782,392 | 64.3 MHz / 13.43 ns | 213 | 237,982 (246 s), stopped |
 | f1af5ad | bound | 4 | 1,220 s | 809,894 | 65.4 MHz / 12.80 ns | 361 | 212,898 (590 s), stopped |
-| f1af5ad | hard | 1 | 1,375 s | 782,568 | 70.2 MHz / 13.39 ns | 349 | 176,012 (2,559 s), running |
-| f1af5ad | hard | 4 | 1,390 s | 792,748 | 71.8 MHz / 13.61 ns | 116 | 169,590 (2,544 s), running |
+| f1af5ad | hard | 1 | 1,375 s | 782,568 | 70.2 MHz / 13.39 ns | 349 | 153,785 (4,179 s), stopped |
+| f1af5ad | hard | 2 | 1,250 s | 728,491 | 64.0 MHz / 14.04 ns | 960 | 174,214 (673 s), running |
+| f1af5ad | hard | 3 | 1,155 s | 760,459 | 67.0 MHz / 14.09 ns | 232 | 217,147 (414 s), stopped |
+| f1af5ad | hard | 4 | 1,390 s | 792,748 | 71.8 MHz / 13.61 ns | 116 | 140,923 (4,161 s), stopped |
 
 Holding the time copies, valids and taps in the channels' columns left fewer long paths in the
 estimate (172 and 383 path ends at 10 ns or more against 1,150 and 664 on the same netlist), but it
@@ -114,10 +116,11 @@ router kept shorter than that estimate.
 
 ![placement, bba417b, static placer with the hard-block regions, seed 4](pnr-sixth-placement.png)
 
-The netlist of f1af5ad (the clock status and valids registered as well, the current RTL) was placed
-on seeds 1 and 4 without the bound regions and routed more slowly than the netlist of bba417b, as the
-table shows; at 2,550 s they had 176,012 and 169,590 arcs left, where the netlist of bba417b had
-about 81,000, and they were still routing when this record was written.
+The netlist of f1af5ad (the clock status and valids registered as well; the current RTL adds only
+the fault-queue merge of 112863f) was placed on seeds 1 to 4 without the bound regions. Seeds 1 and 4
+routed more slowly than the netlist of bba417b (176,012 and 169,590 arcs left at 2,550 s, where
+bba417b had about 81,000) and were stopped after about 4,170 s, with seed 3, to leave the machine to
+seed 2, whose placement has the least wire. Seed 2 was still routing when this record was written.
 
 ## What we take from it
 
