@@ -240,3 +240,22 @@ how state is protected, the change was reviewed the same way.
      - ``make unit-sequencer``: ``pointer_corner`` and ``overrun_skip`` (both fail on the previous RTL),
        and the pointer probe of every case but ``drop``, which fails in ``pointer_corner`` on the
        previous RTL through the transmit pointer.
+   * - S13
+     - A channel keeps two changes of ``lost`` waiting for the framer. A third change within
+       ``LAT_ALIGN`` was dropped, so after a short loss and a second drop of the ADC clock the late
+       level stayed low while ``lost`` was high, and the channel was missing from the trailer mask.
+     - moderate
+     - The third change is merged as in the framer's own queue (a rise cancels the waiting fall, a
+       fall replaces both), so the level errs towards lost. The model moves each loss exactly and
+       differs in this case.
+     - ``make unit-faults``: cases with three and four changes (both fail on the previous RTL).
+   * - S14
+     - The channel's descriptor, valid, time and clock-status inputs crossed the die from a single
+       register or vote into channel logic, and the capture's goal arithmetic read ``LANE_TRIM``
+       from the register file; these were the worst routed paths.
+     - moderate
+     - Per-channel taps and copies loaded at the same edges as the ones they replace, a registered
+       NCO tick with the lead one smaller, a clock-status register per channel and ``LANE_TRIM``
+       sampled in ``adc_sclk`` at the start of training (runs/pnr-sixth.md).
+     - ``make unit-sequencer`` (taps and valids equal the votes they replace at every edge),
+       ``make unit-ddc``, ``make sim-ci``; every ``adc_sclk`` met in the routed netlist of bba417b.
