@@ -187,8 +187,11 @@ Known issues, each with its cause:
   raise no per-channel error pulse, so for them the link compare is the only evidence that the
   corrected word was used. Echo-buffer upsets are applied but the model does not pass them to its
   aligner, so no case uses them. Not reachable by the register upset: the channels' triplicated
-  registers (the fault levels and loaders included), the seq_hold copies and the time counter's
-  per-copy registers. The register walk also names the nine voted registers of the sum's take pipeline
+  registers (the fault levels and loaders included), the seq_hold copies, the time counter's
+  per-copy registers, the channels' descriptor taps and valid copies (the taps are upset in the
+  sequencer unit case upset_tap) and the NCO tick registers. The clock-status synchronizer and each
+  channel's register of its output are single flip-flops: an upset that raises the status for one
+  tick stops and retrains every channel it reaches. The register walk also names the nine voted registers of the sum's take pipeline
   and the framer's level delay; a walk over those nine alone repaired 384 of 384 upsets with every
   link word matched, and the full walk was not run again with them. Unit testbenches upset one
   flip-flop of each kind of protected state.
