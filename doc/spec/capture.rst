@@ -467,7 +467,7 @@ window's or a transmit gate's decimator span; ``r1_host_retrain`` restarts a cha
    * - rule skewed by two quarters (``+skew_rule=2``)
      - fails, samples one index off
    * - ``make ooc-capture`` (one channel, seed 1)
-     - adc_sclk 190 MHz, core_clk 202 MHz, both against 160 MHz; 393 LUT4, 94 CCU2C, 382 FF, 4 DPR16X4 a channel
+     - adc_sclk 168.5 MHz, core_clk 211 MHz, both against 160 MHz; 386 LUT4, 109 CCU2C, 406 FF, 4 DPR16X4 a channel (with the LANE_TRIM register; 190 and 202 MHz before it)
 
 Not checked: the ``core_clk`` to ``core_clk_q`` path (6.25 ns, nextpnr treats the two as
 unrelated), the ``adc_sclk`` to ``core_clk`` crossings (synchronized, the FIFO memory read
