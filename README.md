@@ -107,7 +107,8 @@ history (the record names its commit or the working tree it was run on).
   control copy (13.01 ns, 11.21 ns routing). The next step we see is a fabric region for each unit
   with room around it. The RTL of commit f1af5ad (the clock status and valids registered; the
   current RTL adds only the fault-queue merge of 112863f) was placed on seeds 1 to 4; seeds 1, 3 and 4
-  were stopped while routing slowly, and seed 2 was still routing when this revision was written.
+  were stopped while routing slowly, and seed 2 (75,160 arcs left after 3,194 s) was still routing
+  when this revision was written, so the current RTL has no routed figures.
 - Routing needs the multipliers and EBRs held to their column regions (`PNR_REGIONS=hard`, commit
   5f25b91): without them the static placer filled the multiplier row at y = 58 and router1 needed six
   to seven hours (runs/pnr-fourth.md). router2 still does not converge on any placement (17,540

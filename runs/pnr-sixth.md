@@ -59,7 +59,7 @@ without timing weights, on a machine shared by four to nine nextpnr runs and the
 | f1af5ad | bound | 1 | 1,563 s | 782,392 | 64.3 MHz / 13.43 ns | 213 | 237,982 (246 s), stopped |
 | f1af5ad | bound | 4 | 1,220 s | 809,894 | 65.4 MHz / 12.80 ns | 361 | 212,898 (590 s), stopped |
 | f1af5ad | hard | 1 | 1,375 s | 782,568 | 70.2 MHz / 13.39 ns | 349 | 153,785 (4,179 s), stopped |
-| f1af5ad | hard | 2 | 1,250 s | 728,491 | 64.0 MHz / 14.04 ns | 960 | 174,214 (673 s), running |
+| f1af5ad | hard | 2 | 1,250 s | 728,491 | 64.0 MHz / 14.04 ns | 960 | 75,160 (3,194 s), running |
 | f1af5ad | hard | 3 | 1,155 s | 760,459 | 67.0 MHz / 14.09 ns | 232 | 217,147 (414 s), stopped |
 | f1af5ad | hard | 4 | 1,390 s | 792,748 | 71.8 MHz / 13.61 ns | 116 | 140,923 (4,161 s), stopped |
 
@@ -120,7 +120,10 @@ The netlist of f1af5ad (the clock status and valids registered as well; the curr
 the fault-queue merge of 112863f) was placed on seeds 1 to 4 without the bound regions. Seeds 1 and 4
 routed more slowly than the netlist of bba417b (176,012 and 169,590 arcs left at 2,550 s, where
 bba417b had about 81,000) and were stopped after about 4,170 s, with seed 3, to leave the machine to
-seed 2, whose placement has the least wire. Seed 2 was still routing when this record was written.
+seed 2, whose placement has the least wire. Seed 2 kept pace with the netlist of bba417b (75,160
+arcs left at 3,194 s, where bba417b had about 65,000 at 3,000 s) and was still routing when this
+record was written, about 1.5 hours before it would be expected to end; it ends with the session
+and has no routed figures.
 
 ## What we take from it
 
