@@ -219,9 +219,9 @@ module tb_faults;
   endtask
 
   // THIRD CHANGE
-  // Three changes of lost within LAT_ALIGN, more than the queue holds. The late level must be
-  // high in every tick where lost, moved by LAT_ALIGN, is high, and it may be high in `extra`
-  // further ticks, the gap that the merge closes.
+  // Three or four changes of lost within LAT_ALIGN, more than the queue holds. The late level
+  // must be high in every tick where lost, moved by LAT_ALIGN, is high, and it may be high in
+  // `extra` further ticks, the gap that the merge closes.
   task automatic run_flap(input string name, input int rise1, input int fall1, input int rise2,
                           input int fall2, input int ticks, input int extra);
     int  missed, over;
