@@ -148,8 +148,11 @@ Clocks
 
 Clocks of kind ``port`` get a ``FREQUENCY PORT`` line in the LPF and clocks of kind ``net`` a
 ``FREQUENCY NET`` line. nextpnr derives no constraint through the input select, so the PLL input is a ``net``
-clock, and the PLL outputs follow from it. Internal clocks are listed for reference only, because
-nextpnr derives their constraints from the PLL and divider settings.
+clock, and the PLL outputs follow from it. nextpnr derives the internal clocks from the PLL and
+divider settings when it packs, but a placed netlist read again for routing is not packed, so the
+place-and-route flow sets every clock of this table on its net before placement and again before
+routing (scripts/pnr_clocks.py). Its report fails when a clock is checked against any other
+frequency, nextpnr's default included, or is missing from the table.
 
 =============  ======  ========  ================================================================
 Clock          MHz     Kind      Source
@@ -169,6 +172,7 @@ adc_sclk[1]    120     internal  CLKDIVF of ``adc_eclk[1]``
 adc_sclk[2]    120     internal  CLKDIVF of ``adc_eclk[2]``
 adc_sclk[3]    120     internal  CLKDIVF of ``adc_eclk[3]``
 core_clk       120     internal  PLL A ``CLKOS`` (VCO 720 MHz, divide by 6)
+core_clk_q     120     internal  PLL A ``CLKOS2``, ``core_clk`` at 270 degrees, mark phase monitor only
 link_eclk      240     internal  PLL A ``CLKOP`` (divide by 3) through ECLKSYNCB in banks 2 and 3
 ctrl_clk       50      internal  PLL B
 =============  ======  ========  ================================================================

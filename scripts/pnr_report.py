@@ -7,7 +7,12 @@ import sys
 from collections import Counter
 from pathlib import Path
 
-# Every clock of the slice and its required frequency in MHz (doc/interface.rst, Clocks).
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "scripts"))
+from gen_lpf import TableError, read_tables  # noqa: E402
+from pnr_clocks import table_name  # noqa: E402
+
+# Clock kinds and their required frequencies in MHz, by name fragment, for the crossing report.
 REQUIRED = {
     "core_clk": 120.0,
     "ctrl_clk": 50.0,
@@ -16,6 +21,8 @@ REQUIRED = {
     "link_eclk": 240.0,
 }
 
+# Clocks that must have a line of their own in the routed report.
+TIMED = ("core_clk", "ctrl_clk", "adc_sclk[0]", "adc_sclk[1]", "adc_sclk[2]", "adc_sclk[3]")
 GROUPS = [
     (r"^u_seq\.u_copy_a\.", "control copy 0", "#d62728"),
     (r"^u_seq\.u_copy_b\.", "control copy 1", "#ff7f0e"),
@@ -33,7 +40,6 @@ GROUPS = [
 
 # The edge clocks drive only the IDDRX2F and ODDRX2F gearing, which nextpnr does not time, so they
 # have no line of their own. Their margins are in the interface budgets.
-GEARING_ONLY = ("adc_eclk", "link_eclk")
 
 
 def clock_kind(name):
@@ -103,6 +109,7 @@ def main():
     parser.add_argument("log", type=Path)
     parser.add_argument("--placed", type=Path)
     parser.add_argument("--png", type=Path)
+    parser.add_argument("--interface", type=Path, default=ROOT / "doc" / "interface.rst")
     args = parser.parse_args()
 
     if not args.log.exists():
@@ -114,24 +121,36 @@ def main():
     if "Program finished normally" not in text and "Routing complete" not in text:
         sys.exit("pnr_report: the run did not finish routing")
 
+    try:
+        table = {clock["name"]: clock["mhz"] for clock in read_tables(args.interface)["clocks"]}
+    except TableError as error:
+        sys.exit(f"pnr_report: {error}")
+
+    # A clock is judged against its table frequency, and the constraint it was routed against must
+    # be that frequency too, so a clock left at nextpnr's default fails even when it is fast enough.
     failed = False
-    print("| Clock | Fmax (MHz) | Required (MHz) | Result |")
-    print("|---|---|---|---|")
-    seen = Counter()
+    print("| Clock | Fmax (MHz) | Required (MHz) | Constraint (MHz) | Result |")
+    print("|---|---|---|---|---|")
+    seen = set()
     for clock, (achieved, verdict, constraint) in sorted(fmax.items()):
-        kind = clock_kind(clock)
-        required = REQUIRED.get(kind, constraint)
-        seen[kind] += 1
-        ok = achieved >= required and verdict == "PASS"
-        failed |= not ok
-        print(f"| {clock} | {achieved:.1f} | {required:.1f} | {'met' if ok else 'MISSED'} |")
-    for kind in REQUIRED:
-        if seen[kind]:
+        name = table_name(clock)
+        required = table.get(name)
+        if required is None:
+            print(f"| {clock} | {achieved:.1f} | none | {constraint:.2f} | NOT IN THE CLOCK TABLE |")
+            failed = True
             continue
-        if kind in GEARING_ONLY:
-            print(f"| {kind} | not timed | {REQUIRED[kind]:.1f} | gearing clock, interface budget |")
+        seen.add(name)
+        if abs(constraint - required) > 0.01:
+            result = "WRONG CONSTRAINT"
+        elif achieved >= required and verdict == "PASS":
+            result = "met"
         else:
-            print(f"pnr_report: no clock named like {kind} in the report")
+            result = "MISSED"
+        failed |= result != "met"
+        print(f"| {clock} | {achieved:.1f} | {required:.1f} | {constraint:.2f} | {result} |")
+    for name in TIMED:
+        if name not in seen:
+            print(f"pnr_report: no line for {name} in the report")
             failed = True
     print()
     print(f"Hold violations reported: {hold}")

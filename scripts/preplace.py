@@ -4,17 +4,11 @@ import re
 import sys
 from collections import Counter
 
-# REGIONS (x0, y0, x1, y1 inclusive; edges on gaps between DSP columns)
-REGIONS = {
-    "left":         (0, 0, 46, 95),
-    "middle":       (47, 0, 76, 95),
-    "right":        (77, 0, 126, 95),
-    "left_middle":  (0, 0, 76, 95),
-    "middle_right": (47, 0, 126, 95),
-    "ctrl0":        (25, 0, 46, 40),
-    "ctrl1":        (47, 28, 76, 62),
-    "ctrl2":        (77, 0, 98, 40),
-}
+sys.path.insert(0, os.environ.get("BF_SCRIPT_DIR", "scripts"))
+from floorplan import COPIES, REGIONS  # noqa: E402
+from pnr_clocks import constrain  # noqa: E402
+
+constrain(ctx)  # noqa: F821
 
 LOGIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B"}
 HARD = {"DP16KD", "MULT18X18D"}
@@ -24,18 +18,15 @@ LIMIT = float(os.environ.get("BF_REGION_LIMIT", "0.90"))
 # "all" holds every logic cell of a channel, the sum and the framer in its column and each control
 # copy in its own region. "hard" holds only the multipliers and EBRs, with channels 1 and 2 free to
 # use the middle columns, and "hard_ctrl" adds the control copies. The fabric logic they leave free
-# keeps legalisation easy, and no DSP row fills up under the channels.
+# keeps legalisation easy, and no DSP row fills up under the channels. "none" sets the clocks only.
 SCOPE = os.environ.get("BF_REGION_SCOPE", "all")
-if SCOPE not in ("all", "hard", "hard_ctrl"):
+if SCOPE not in ("all", "hard", "hard_ctrl", "none"):
     print(f"preplace: unknown BF_REGION_SCOPE {SCOPE}")
     sys.exit(1)
 WIDE = SCOPE != "all"
 
 # ASSIGNMENT (first matching cell-name prefix wins)
-ASSIGN = [
-    (r"^u_seq\.u_copy_a\.", "ctrl0"),
-    (r"^u_seq\.u_copy_b\.", "ctrl1"),
-    (r"^u_seq\.u_copy_c\.", "ctrl2"),
+ASSIGN = [("^" + re.escape(prefix), region) for prefix, region in COPIES.items()] + [
     (r"^u_chan0\.", "left"),
     (r"^u_chan1\.", "left_middle" if WIDE else "left"),
     (r"^u_chan2\.", "middle_right" if WIDE else "right"),
@@ -48,6 +39,8 @@ if WIDE:
 
 
 def constrained(cell_type, region):
+    if SCOPE == "none":
+        return False
     if SCOPE == "all" or cell_type in HARD:
         return True
     return SCOPE == "hard_ctrl" and region.startswith("ctrl")

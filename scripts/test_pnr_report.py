@@ -6,8 +6,9 @@ ROOT = Path(__file__).resolve().parent.parent
 REPORT = ROOT / "scripts" / "pnr_report.py"
 
 CLOCKS = [("$glbnet$core_clk", 121.3, 120.0), ("$glbnet$ctrl_clk", 80.2, 50.0),
-          ("$glbnet$adc_sclk[0]", 150.1, 120.02),
-          ("u_chan0.adc_eclk", 300.0, 240.0), ("u_link.link_eclk", 290.5, 240.0)]
+          ("$glbnet$adc_sclk[0]", 150.1, 120.0), ("$glbnet$adc_sclk[1]", 150.1, 120.0),
+          ("$glbnet$adc_sclk[2]", 150.1, 120.0), ("$glbnet$adc_sclk[3]", 150.1, 120.0),
+          ("$glbnet$core_clk_q", 300.0, 120.0), ("u_link.eclk", 290.5, 240.0)]
 
 
 def log(clocks=CLOCKS, tail="Info: Program finished normally.\n", extra=""):
@@ -31,7 +32,7 @@ def run(tmp_path, text):
 def test_all_clocks_met(tmp_path):
     code, out = run(tmp_path, log())
     assert code == 0, out
-    assert "| $glbnet$core_clk | 121.3 | 120.0 | met |" in out
+    assert "| $glbnet$core_clk | 121.3 | 120.0 | 120.00 | met |" in out
     assert "Hold violations reported: 0" in out
     assert "| TRELLIS_COMB | 64540 | 83640 |" in out
 
@@ -40,7 +41,7 @@ def test_missed_clock_fails(tmp_path):
     clocks = [(n, 52.0 if n == "$glbnet$core_clk" else a, r) for n, a, r in CLOCKS]
     code, out = run(tmp_path, log(clocks))
     assert code == 1
-    assert "| $glbnet$core_clk | 52.0 | 120.0 | MISSED |" in out
+    assert "| $glbnet$core_clk | 52.0 | 120.0 | 120.00 | MISSED |" in out
 
 
 def test_hold_violations_fail(tmp_path):
@@ -54,20 +55,32 @@ def test_hold_violations_fail(tmp_path):
 def test_missing_clock_fails(tmp_path):
     code, out = run(tmp_path, log([c for c in CLOCKS if "ctrl_clk" not in c[0]]))
     assert code == 1
-    assert "no clock named like ctrl_clk" in out
+    assert "no line for ctrl_clk in the report" in out
+
+
+def test_default_constraint_fails(tmp_path):
+    clocks = [(n, a, 12.0 if n == "$glbnet$adc_sclk[2]" else r) for n, a, r in CLOCKS]
+    code, out = run(tmp_path, log(clocks))
+    assert code == 1
+    assert "| $glbnet$adc_sclk[2] | 150.1 | 120.0 | 12.00 | WRONG CONSTRAINT |" in out
+
+
+def test_clock_outside_the_table_fails(tmp_path):
+    code, out = run(tmp_path, log(CLOCKS + [("u_chan1.stray_clk", 400.0, 12.0)]))
+    assert code == 1
+    assert "| u_chan1.stray_clk | 400.0 | none | 12.00 | NOT IN THE CLOCK TABLE |" in out
 
 
 def test_gearing_clocks_may_be_untimed(tmp_path):
     code, out = run(tmp_path, log([c for c in CLOCKS if "eclk" not in c[0]]))
     assert code == 0, out
-    assert "| link_eclk | not timed | 240.0 | gearing clock, interface budget |" in out
 
 
 def test_timed_gearing_clock_must_meet(tmp_path):
-    clocks = [(n, 200.0 if n == "u_chan0.adc_eclk" else a, r) for n, a, r in CLOCKS]
+    clocks = [(n, 200.0 if n == "u_link.eclk" else a, r) for n, a, r in CLOCKS]
     code, out = run(tmp_path, log(clocks))
     assert code == 1
-    assert "| u_chan0.adc_eclk | 200.0 | 240.0 | MISSED |" in out
+    assert "| u_link.eclk | 200.0 | 240.0 | 240.00 | MISSED |" in out
 
 
 def test_unfinished_run_fails(tmp_path):
