@@ -177,6 +177,51 @@ link_eclk      240     internal  PLL A ``CLKOP`` (divide by 3) through ECLKSYNCB
 ctrl_clk       50      internal  PLL B
 =============  ======  ========  ================================================================
 
+Divided clocks at a boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A port that is timed by a divided clock gets that clock, or its phase, at the same boundary. The
+geared interfaces follow this at the pins and inside the slice:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Boundary
+     - Ports
+     - Clock or phase that comes with them
+   * - ADC c at the pins
+     - ``adc_data[3c+2:3c]``
+     - ``adc_dco[c]`` (bit clock) and ``adc_fco[c]``, the frame phase of ``adc_sclk[c]``. Training
+       slips the gearing until the FCO lane reads 1100 and resets the CLKDIVF again when it runs in
+       the other half of the frame, so ``adc_sclk[c]`` has the same phase against the frame after
+       every restart.
+   * - IDDRX2F of ADC c
+     - four bits a lane a cycle, ALIGNWD
+     - ``adc_eclk[c]`` and ``adc_sclk[c]`` as ECLK and SCLK. ALIGNWD is driven from a register in
+       ``adc_sclk[c]``.
+   * - ``adc_capture`` and the write side of ``chan_fifo`` in ``bf_chan``
+     - ``word``, ``word_ok``, ``word_fco``, ``adc_rst`` and the FIFO write side
+     - ``adc_sclk[c]`` is a port of each module, and the FIFO's read side takes ``core_clk``
+   * - CLKDIVF and ECLKSYNCB of ADC c in ``clocking``
+     - ``cdiv_align`` (from ``adc_sclk[c]``), ``cdiv_rst`` and ``eclk_stop`` (from ``core_clk``)
+     - the requests that start and stop the divider come from the core side, because
+       ``adc_sclk[c]`` is not running while they act, and ``cdiv_align`` is a one-cycle pulse of the
+       divided clock itself
+   * - ODDRX2F of the link
+     - ``link_data[9:0]``
+     - ``link_eclk`` as ECLK and ``core_clk`` as SCLK. The link's word clock is ``core_clk`` itself
+       (PLL A ``CLKOS``), not a CLKDIVF output, so the word clock and the edge clock come from the
+       same PLL.
+   * - link at the pins
+     - ``link_data[9:0]``
+     - ``link_clk``, the word phase (1100, high for the first two bit times of each word), on the
+       same gearing as the data
+
+No module takes a signal of an ``adc_sclk`` or ``link_eclk`` domain without that clock at its own
+ports. This was read from the RTL (``grep adc_sclk rtl/*.sv`` and the gearing instances) and is
+not checked by a script.
+
 Port signals
 ------------
 

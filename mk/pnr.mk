@@ -36,7 +36,7 @@ PNR_TIMED   ?= 1
 PNR_ZEROS31 := 0000000000000000000000000000000
 PNR_ROUTE_SETTINGS := router=$(PNR_ROUTER) timing_driven=$(PNR_ZEROS31)$(if $(filter 0,$(PNR_TIMED)),0,1)
 
-.PHONY: pnr pnr-seeds pnr-seed
+.PHONY: pnr pnr-seeds pnr-seed bitstream
 
 # ONE SEED
 # Placement and routing run as two nextpnr calls, because router1 did not converge on the placed
@@ -87,3 +87,13 @@ pnr-seeds: synth
 
 pnr-seed-%:
 	$(MAKE) --no-print-directory pnr-seed SEED=$*
+
+# BITSTREAM
+# The routed netlist is read again without packing, placing or routing and written as a Trellis
+# configuration, which ecppack packs. The bitstream stays in the build folder.
+bitstream:
+	@cd $(PNR_BUILD)/seed$(PNR_SEED) && grep -q "Routing complete" route.log && test -s routed.json && \
+	$(PNR_ENV) nextpnr-ecp5 $(PNR_DEVICE) --no-pack --no-place --no-route --json routed.json \
+	  --textcfg bf_top.config --log config.log > config.out 2>&1 && \
+	ecppack --compress bf_top.config bf_top.bit && \
+	echo "bitstream: $(PNR_BUILD)/seed$(PNR_SEED)/bf_top.bit, $$(stat -c %s bf_top.bit) bytes"
