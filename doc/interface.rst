@@ -587,7 +587,7 @@ Resets
    * - Request already handed to the core when a ``ctrl_clk`` reset comes
      - Completed in the core (a write is applied). Its answer is lost.
      - host
-   * - Frame running when a ``ctrl_clk`` reset comes, or starting before the first ``ctrl_clk`` edge
+   * - Frame running when a ``ctrl_clk`` reset comes, or starting before the second ``ctrl_clk`` edge
        after the reset ends
      - Lost, or not taken. A frame that is not taken reads as all ones on MISO and has no effect. A frame
        that starts 60 ns or more after the reset ends is served, and the first one carries status 0xA0.

@@ -218,49 +218,73 @@ Resets of one domain
 ====================
 
 Each clock domain has its own reset, asserted asynchronously and released synchronously on its own
-clock. A reset of one domain leaves the other domains running, and no port accepts a transfer while the
-logic behind it is in reset. The unit sections state the details, and the table gathers them.
+clock. The board reset ``rst_n`` resets every domain together. A reset of one domain alone comes from
+an upset in that domain's reset logic, or from the capture control for an ADC domain, and the
+testbench forces it on the domain's synchronized reset. It leaves the other domains running, and no
+port accepts a transfer while the logic behind it is in reset. The link gearboxes (``link_phy``) take
+the ``core_clk`` reset and have none of their own. The unit sections state the details, and the table
+gathers them with what the first access after each reset meets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 12 30 30 28
 
    * - Domain
      - What the reset does
-     - What the ports do
+     - What the ports do during it
+     - First access after it
    * - ``adc_sclk[c]`` of one channel
      - Asserted while the channel's core-side control is not running (core reset, lost clock, restart,
-       retrain). Clears training and the FIFO write side. The other channels carry on. The channel gives
-       its first good sample after training and one FIFO start (capture).
-     - The FIFO read side drains for 16 cycles and then reads nothing, so the channel's samples reach the
-       DDC as zero with ``x_ok`` low (capture). Every DDC output whose span holds such a sample has
+       retrain). Clears training and the FIFO write side. The other channels carry on (capture).
+     - The FIFO read side drains for 16 cycles and then reads nothing, so the channel's samples reach
+       the DDC as zero with ``x_ok`` low (capture). Every DDC output whose span holds such a sample has
        ``y_ok`` low (ddc), the correlators take it as zero and flag the event (calib), and the aligner
        writes it flagged (aligner).
-   * - ``core_clk``
-     - Released once PLL A has first locked after ``rst_n``. Clears the capture control of every channel,
-       which holds every ``adc_sclk`` domain in reset (capture), the DDC accumulators and working
-       coefficients (ddc), the calibration trackers (calib), the aligner's window queue and factor valid
-       bits (aligner), the framer's buffer and slot flags (framer), and every live and banked register,
-       the active banks, dirty bits, commit state and telemetry counters (host). Table contents and the
-       echo buffer are kept. A later loss of lock is only reported (capture).
+     - The ADC lanes run on through the reset, and their words feed training. The first good sample
+       follows training and one FIFO start. Training takes about 1,000 cycles and never fewer than 64
+       ticks (32 cycles of delay-line load and two taps of 16), so the samples of the first 64 ticks
+       after the reset are zero and flagged. Host frames and link words are not affected.
+   * - ``core_clk``, with the link
+     - Released once PLL A has first locked after ``rst_n``. Clears the capture control of every
+       channel, which holds every ``adc_sclk`` domain in reset (capture), the DDC accumulators and
+       working coefficients (ddc), the calibration trackers (calib), the aligner's window queue and
+       factor valid bits (aligner), the framer's buffer and slot flags (framer), every live and banked
+       register, the active banks, dirty bits, commit state and telemetry counters (host), and the
+       sequencer's slots, pointers and schedule, so every pulse in flight is dropped and ``CTRL.RUN``
+       reads 0 (sequencer). The time counter reads 0 through the reset and in the first tick after it
+       (sequencer). Table contents and the echo buffer are kept. A later loss of lock is only reported
+       (capture).
      - The host port refuses requests during the reset and for 16 cycles after it (host). The DDC,
-       calibration and aligner maintenance ports drop requests (ddc, calib, aligner). The framer holds
-       ``ln_ready`` low during the reset and one cycle after it and sends idle words (framer), and the
-       sum takes no line descriptor (wsum). The DDC flags its outputs until it has reseeded, the
-       calibration unit takes no event before the first DDC sample, and the aligner opens no window until
-       it has cleared its echo buffer (ddc, calib, aligner).
+       calibration and aligner maintenance ports drop requests. The framer holds ``ln_ready`` low
+       during the reset and one cycle after it, and the sum takes no line descriptor (wsum). A line
+       loses every word that has not left, and ``link_clk`` and the lanes stay low. ``trm_tx_gate``,
+       ``trm_rx_gate``, ``trm_cal_en`` and ``trm_atten`` are low from the second tick of the reset
+       (sequencer).
+     - A frame that the port decides while it still sees the core not ready is answered with status
+       0xA5 and has no effect. The first frame served is the first one decided after that, 16 cycles
+       plus the two-flop crossing after the reset. The TRM pins stay low and the link sends idle words
+       until the host has set up and started the schedule again, and the first link word is the header
+       of its first line. The ADC words after the reset go into training. The DDC flags its outputs
+       until it has reseeded, the calibration unit takes no event before the first DDC sample, and the
+       aligner opens no window until it has cleared its echo buffer (ddc, calib, aligner).
    * - ``ctrl_clk``
-     - Released once PLL B has first locked. Resets the SPI port and its side of the crossing, and clears
-       ``HOST_ERRORS``. Nothing in the core is reset (host, capture).
-     - A frame running at the reset is lost, and a frame whose chip select falls before the first
-       ``ctrl_clk`` edge after the reset ends is not taken. A request already handed to the core is
-       completed there and its answer is lost (host).
+     - Released once PLL B has first locked. Resets the SPI port and its side of the crossing, and
+       clears ``HOST_ERRORS``. Nothing in the core is reset (host, capture).
+     - A frame running at the reset is lost, and a frame that starts during it is not taken, reads as
+       all ones and has no effect. A request already handed to the core is completed there and its
+       answer is lost (host).
+     - The port arms after it has seen chip select high on two ``ctrl_clk`` edges, so a frame whose
+       chip select falls before the second edge after the reset ends (within 20 ns for certain) is not
+       taken either. A frame that starts 60 ns or more after the reset ends is served and carries
+       status 0xA0 with zero address and data. The core, the ADC words and the link words are not
+       affected.
    * - holdover divider
      - Reset by ``rst_n`` alone. It selects the reference (capture).
      -
+     -
 
-After a core reset the slice starts again from its host setup, because the registers and the commit state
-return to their reset values. The sequencer section does not yet state what a core reset does to the time
+After a core reset the slice starts again from its host setup, because the registers and the commit
+state return to their reset values. The sequencer section states what the reset does to the time
 counter, the slots and the TRM outputs. The framer loses the lines in flight and does not release their
 slots, so the sequencer must be reset with it (framer).
 

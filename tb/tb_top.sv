@@ -43,7 +43,7 @@ module tb_top;
   logic        ticking = 1'b0;
 
   always @(posedge u_top.core_clk)
-    if (u_top.core_rst || !rst_n) begin
+    if ((u_top.core_rst && !ticking) || !rst_n) begin
       tick    <= '0;
       ticking <= 1'b0;
     end else begin
@@ -287,6 +287,7 @@ module tb_top;
 
   // domain 0 is ctrl_clk, 1 to 4 the ADC domains
   longint reset_to [5] = '{-1, -1, -1, -1, -1};
+  longint core_reset_to = -1;
 
   task automatic reset_domain(input string domain, input longint to_tick);
     if (domain == "ctrl")      reset_to[0] = to_tick;
@@ -294,6 +295,7 @@ module tb_top;
     else if (domain == "adc1") reset_to[2] = to_tick;
     else if (domain == "adc2") reset_to[3] = to_tick;
     else if (domain == "adc3") reset_to[4] = to_tick;
+    else if (domain == "core") core_reset_to = to_tick;
     else fail($sformatf("reset of unknown domain %s", domain));
   endtask
 
@@ -340,6 +342,22 @@ module tb_top;
     wait (tick >= 64'(reset_to[4]));
     release u_top.u_chan3.adc_rst;
     reset_to[4] = -1;
+  end
+
+  // CORE RESET IN MID-RUN
+  // The tick keeps counting through it. The backdoor registers of the power-up are loaded again
+  // in the first cycle after it, in place of the host writes that would restore them. The load
+  // waits 1 ps past the clock edge so that the edge's own updates cannot overwrite it.
+  initial forever begin
+    #1;
+    wait (core_reset_to >= 0);
+    force u_top.core_rst = 1'b1;
+    wait (tick >= 64'(core_reset_to));
+    release u_top.core_rst;
+    core_reset_to = -1;
+    @(posedge u_top.core_clk);
+    #1;
+    ->reg_go;
   end
 
   // ---------------------------------------------------------------------------------------

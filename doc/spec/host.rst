@@ -305,7 +305,7 @@ Each side has its own reset, asserted asynchronously and released on its own clo
 
 ``ctrl_clk`` alone. The SPI synchronizers reset to the chip-select-low state and the port is armed only
 after it has sampled chip select high on two successive edges. A frame that was running when the reset
-came is lost, and a frame whose chip select falls before the first ``ctrl_clk`` edge after the reset
+came is lost, and a frame whose chip select falls before the second ``ctrl_clk`` edge after the reset
 ends is not taken: it reads as all ones and has no effect. A frame that starts 60 ns (three ``ctrl_clk`` periods) or more after
 the reset ends is served. The first served frame carries status 0xA0. A request that had already crossed to
 the core is completed there (a write is applied), and its answer is lost. The crossing waits until it

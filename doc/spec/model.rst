@@ -19,7 +19,8 @@ Time
 A tick is one ``core_clk`` cycle and the value of the time counter in that cycle. Tick 0 is the first
 cycle after the core reset, in which the counter reads 0, and the reference edges of the testbench
 fall on ticks 0, 12, 24 and so on. ADC sample n is the sample whose frame starts at the pins at tick n
-plus the channel's phase. No CI case loads the time counter, so tick and counter stay equal.
+plus the channel's phase. The counter equals the tick except after a step that
+``expected_time.txt`` lists (a host load, a 1PPS correction, a holdover repair or a core reset).
 
 Scenario format
 ---------------
@@ -51,7 +52,9 @@ fault is an error that names its place in the file.
      - ADC clock phase and drift of each channel
    * - ``faults``
      - ``clock_stop``, ``ref_loss``, ``fco_error``, ``table_upset``, ``reg_upset``, ``echo_upset``,
-       ``reset`` (domain core, ctrl or adc0 to adc3)
+       ``reset`` (domain core, ctrl or adc0 to adc3, ``from`` and ``to``; a core reset also takes
+       ``setup``, the tick of the first host frame after it, and ``start``, the epoch in counter ticks
+       after it)
    * - ``pps``, ``telemetry``
      - 1PPS ticks, and the registers read at the end
    * - ``description``, ``ci``
@@ -109,6 +112,18 @@ starts. The model runs the sequencer with both crossing times and refuses a scen
 banks or commit outcomes differ between them, so the expected files never depend on the crossing.
 Frames closer than 1,110 ticks are refused.
 
+Around a reset the model refuses a scenario whose outcome it cannot tell:
+
+- A ``ctrl_clk`` reset from F to R. A frame that starts in [F, R + 2] is not taken: it reads as all
+  ones and has no effect, and the next frame carries the reset answer (status 0xA0, zero address and
+  data). A frame whose answer can still be in flight at F (it starts less than 1,000 ticks before F),
+  or that starts 3 to 7 ticks after R, is refused.
+- A core reset from F to R. The port decides on a frame 870 to 880 ticks after it starts and refuses it
+  while it sees the core not ready, and the core's ready level reaches ``ctrl_clk`` within 8 ticks. A
+  frame decided between F + 8 and R + 16 is answered with status 0xA5 and has no effect. A frame whose
+  effect lies wholly before F or whose decision lies at R + 24 or later is served as usual, and any
+  other frame is refused. The first frame after the reset (``setup``) must start at R - 846 or later.
+
 Files
 -----
 
@@ -144,7 +159,7 @@ Files
        that tick until the next line
    * - ``expected_time.txt``
      - ``tick counter`` (counter in 16 hex digits) at every tick where the time counter does not
-       count by one (1PPS correction, holdover repair, host load). The testbench requires the counter
+       count by one (1PPS correction, holdover repair, host load, core reset). The testbench requires the counter
        to equal the tick plus the last step's offset.
    * - ``lines.txt``
      - pulse count, slot, bank vector, time tag and length of each line, for the log
@@ -182,7 +197,7 @@ is.
      - F to R, lost level from F + 64 to R
      - F - 8 to R + 4,096, lost level from F to R + 4,096
    * - ADC-domain reset from F to R
-     - F to R, no lost level
+     - F to R + 64, no lost level
      - F - 8 to R + 4,096, lost level from F to R + 4,096
    * - FCO error at sample n
      - n
@@ -216,8 +231,17 @@ Decisions and stand-ins
 * Weighted-sum stand-in: weights at 2^14 = 1.0, index ``min((u - U_start) >> WEIGHT_STEP, 1023)``,
   complex products summed at full width, then rounded by ``2^(13 + SUM_SHIFT)`` and saturated to 16
   bits.
-* A core reset is not modelled, and a scenario with one is refused. After a core reset the slice
-  restarts from its host setup, which the smoke case covers from reset.
+* A core reset from F to R is modelled as the end of one run and the start of another. The run before
+  it is the scenario up to F. The run after it is the scenario from power-up with its ticks counted from
+  R (the time counter restarts there), its setup at ``setup`` - R and its epoch at ``start``, on the ADC
+  samples from tick R on. The testbench loads the preloaded registers and ``MARK_EDGE`` again in the
+  first cycle after the reset, as at power-up, in place of the host writes that would restore them.
+  The link carries the words of the first run that left before F - 8, and a link word between F - 8
+  and F, or a line's samples cut by the reset, makes the scenario an error. Both runs' frames pass one
+  host port whose register file is reset at F, and the model checks that the core sees the same
+  requests as in each run alone. The TRM pins are low and compared from F + 1 until the first state of
+  the second run, and the counter reads 0 from F to R. R must be a multiple of 12, and a scenario with
+  a core reset takes no other fault, commit, drift, 1PPS or time load.
 
 Double precision
 ----------------
@@ -276,7 +300,17 @@ Cases
      - an inverted FCO frame inside channel 1's window
    * - ``resets``
      - yes
-     - ``ctrl_clk`` and ADC 1 domain resets during traffic, with a read right after
+     - ``ctrl_clk`` reset with a frame inside it and one in the first ``ctrl_clk`` cycle after it
+       (neither taken), an ADC 1 domain reset inside that channel's window with a read in the first
+       tick after it, and a second ``ctrl_clk`` reset with a frame 8 ticks after it (served)
+   * - ``resets_core``
+     - yes
+     - core reset inside pulse 2's windows with a write refused during it, the setup frames from the
+       first frame certain to be served, and three lines after the restart
+   * - ``resets_adc``
+     - no
+     - each ADC domain reset alone inside its channel's window, four channels in every line, a read in
+       the first tick after each reset
    * - ``drift``
      - yes
      - four ADC clocks drifting by up to 5 ppm, which over the 440 us from time 0 to the end of the

@@ -563,6 +563,28 @@ Status
    * - 15
      - last commit accepted unchecked
 
+Core reset
+----------
+
+The core reset clears all three copies, so the sequencer leaves it exactly as at power-up:
+
+- Every slot is free. The pulses allocated before the reset are dropped with their events and lines,
+  and the slot table in LUT RAM keeps its words until the next allocation of each slot rewrites them.
+- The schedule is stopped (``CTRL.RUN`` and the configuration-accepted status are 0), so a new setup,
+  commit and ``START`` are needed before the next pulse.
+- The time counter reads 0 from the tick in which the reset is asserted through the first tick after
+  it, and then counts by one. The reference is taken as lost until three edges 12 ticks apart have been
+  seen, and the time is unknown until a host load at a 1PPS. The mark follows the reference edges,
+  so the counter reads a multiple of 12 on the mark only if the reset ends on a reference edge.
+- The TRM pins are registered with the same reset. They are low from the second tick of the reset
+  (the first tick depends on where the asserting edge falls against the clock) and stay low until the
+  first gate of the restarted schedule. ``trm_atten`` reads 0 over that time as well, because no event
+  is shown.
+
+The model runs the scenario after the reset as a run from power-up whose ticks are counter values
+(``model/bfmodel/slice.py``, ``core_reset_run``), and the case ``resets_core`` compares the pins,
+counter, link words and host answers of both parts.
+
 Verification
 ------------
 

@@ -47,7 +47,7 @@ FAULTS = {
     "table_upset": {"table", "channel", "bank", "addr", "bit", "at_tick"},
     "reg_upset": {"path", "copy", "index", "at_tick"},
     "echo_upset": {"channel", "u", "bit"},
-    "reset": {"domain", "from", "to"},
+    "reset": {"domain", "from", "to", "setup", "start"},
 }
 RESET_DOMAINS = {"core", "ctrl", "adc0", "adc1", "adc2", "adc3"}
 
@@ -419,6 +419,11 @@ class Scenario:
                 _fail(where, "to must be after from")
             if kind == "reset" and entry["domain"] not in RESET_DOMAINS:
                 _fail(where, f"domain must be one of {', '.join(sorted(RESET_DOMAINS))}")
+            if kind == "reset" and (entry["domain"] == "core") != ("setup" in entry and "start" in entry):
+                _fail(where, "a core reset, and only a core reset, takes setup (first host frame after it) "
+                      "and start (epoch in counter ticks after it)")
+            if kind == "reset" and entry["domain"] == "core" and entry["start"] % 2:
+                _fail(where + ".reset.start", "the schedule starts on an even tick")
             if kind == "table_upset" and entry["table"] not in regmap.TABLES and entry["table"] != "SLOT":
                 _fail(where, f"unknown table {entry['table']}")
             self.faults.append(entry)

@@ -1,5 +1,7 @@
 """The whole slice: host frames, sequencer, channel chains, weighted sum and link words."""
 
+import copy
+
 import numpy as np
 
 from . import aligner, calib, ddc, framer, host, regmap, secded, sequencer, stimulus
@@ -14,6 +16,18 @@ WORD_MASK = (1 << 40) - 1
 EFFECT_MIN = FRAME_TICKS + 10
 EFFECT_MAX = FRAME_TICKS + 130
 EFFECT_NOMINAL = (EFFECT_MIN + EFFECT_MAX) // 2
+
+# DOMAIN RESETS
+# The port decides on a frame in ctrl_clk some ticks after its last bit and refuses it while it sees
+# the core's ready level low. Ready is low from a core reset until READY_DELAY cycles after it ends
+# and reaches ctrl_clk through two flip-flops. A frame whose decision can fall on either side of a
+# ready change, or whose answer can cross a ctrl_clk reset, is refused as a scenario.
+READY_DELAY = 16           # core cycles after a core reset in which requests are still refused
+READY_SYNC = 8             # ticks until ctrl_clk sees a change of ready
+DECIDE = (FRAME_TICKS, FRAME_TICKS + 10)   # ticks from chip select low to the port's decision
+CTRL_FIRST = 2             # ticks after a ctrl_clk reset in which a frame is still not taken (20 ns)
+CTRL_SERVE = 8             # ticks after a ctrl_clk reset from which a frame is served (60 ns)
+LINK_MARGIN = 8            # ticks kept free of link words before a core reset
 
 CORR_DELAY = 128           # ticks from the last tone sample to the correction at the aligner
 SETTLE_TICKS = 2000        # margin after the last trailer is due
@@ -287,10 +301,11 @@ def sequencer_commands(events):
 class Emulation:
     """Host port and register file, frame by frame, with the sequencer's answers fed back."""
 
-    def __init__(self, plan, seq=None, effect=EFFECT_NOMINAL):
+    def __init__(self, plan, seq=None, effect=EFFECT_NOMINAL, core_reset=None):
         self.plan = plan
         self.seq = seq
         self.effect = effect
+        self.core_reset = core_reset
         self.regfile = host.RegisterFile()
         for key, value in plan.reg_preload.items():
             for b in range(2):
@@ -309,6 +324,9 @@ class Emulation:
         for f in self.plan.scn.faults_of("reset"):
             if f["domain"] == "ctrl":
                 items.append((f["from"], 0, "ctrl_reset", f))
+        if self.core_reset is not None:
+            items.append((self.core_reset["from"], 0, "core_reset", None))
+            items.append((self.core_reset["to"], 0, "core_back", None))
         if self.seq is not None:
             for record in self.seq.commits:
                 if "ack" in record:
@@ -329,6 +347,18 @@ class Emulation:
             if kind == "ctrl_reset":
                 self.port.lose_response()
                 continue
+            if kind == "core_reset":
+                rf.reset()
+                slots = {}
+                self._used(slots)
+                ctrl_run = 0
+                continue
+            if kind == "core_back":
+                # the testbench restores the preloaded registers as at power-up
+                for key, value in self.plan.reg_preload.items():
+                    for b in range(2):
+                        rf.banks[b][regmap.addr(*key)] = value
+                continue
             if kind == "ack":
                 rf.commit_answer(item["accepted"], item["entry"], item["reason"])
                 continue
@@ -345,13 +375,16 @@ class Emulation:
                 self._used(slots)
                 continue
             frame = self.plan.frames[item]
+            if self._ctrl_lost(frame):
+                self.responses.append((1 << host.FRAME_BITS) - 1)
+                continue
             rf.tick = cycle
             before_banks = [dict(rf.banks[0]), dict(rf.banks[1])]
             before_tables = dict(rf.tables)
             strobes_before = len(rf.strobes)
             live_before = dict(rf.live)
             mosi = frame_mosi(frame)
-            miso = self.port.frame(mosi, frame["bits"])
+            miso = self.port.frame(mosi, frame["bits"], core_ready=self._core_ready(frame))
             self.responses.append(miso)
             # core-side effects of an accepted request
             for b in range(2):
@@ -382,6 +415,42 @@ class Emulation:
             if run != ctrl_run or live_before[regmap.addr("CTRL")] != rf.live[regmap.addr("CTRL")]:
                 self.core_events.append((cycle, "run", run))
                 ctrl_run = run
+
+    def _ctrl_lost(self, frame):
+        """True for a frame that the port does not take because of a ctrl_clk reset.
+
+        The port arms after it has seen chip select high on two ctrl_clk edges after the reset, so a
+        frame that starts in the reset or within one ctrl_clk period after it is not taken.
+        """
+        start = frame["tick"]
+        for f in self.plan.scn.faults_of("reset"):
+            if f["domain"] != "ctrl":
+                continue
+            if f["from"] <= start <= f["to"] + CTRL_FIRST:
+                frame["lost"] = True
+                return True
+            if start < f["from"] < start + EFFECT_MAX:
+                raise ScenarioError(f"{self.plan.scn.name}: the host frame at tick {start} or its answer is "
+                                    f"in flight at the ctrl_clk reset at tick {f['from']}")
+            if f["to"] + CTRL_FIRST < start < f["to"] + CTRL_SERVE:
+                raise ScenarioError(f"{self.plan.scn.name}: the host frame at tick {start} starts "
+                                    f"{start - f['to']} ticks after the ctrl_clk reset ends, so it may or may "
+                                    "not be served")
+        return False
+
+    def _core_ready(self, frame):
+        """Whether the port sees the core ready when it decides on the frame."""
+        if self.core_reset is None:
+            return True
+        down, back = self.core_reset["from"], self.core_reset["to"] + READY_DELAY
+        first, last = frame["tick"] + DECIDE[0], frame["tick"] + DECIDE[1]
+        if frame["tick"] + EFFECT_MAX < down or first >= back + READY_SYNC:
+            return True
+        if first >= down + READY_SYNC and last < back:
+            return False
+        raise ScenarioError(f"{self.plan.scn.name}: whether the host frame at tick {frame['tick']} reaches the "
+                            f"core depends on when it crosses against the core reset from {down} to "
+                            f"{self.core_reset['to']}; move the frame")
 
     def _used(self, slots):
         used = [0, 0]
@@ -653,10 +722,6 @@ def lost_intervals(scn):
     for f in scn.faults_of("reset"):
         if f["domain"].startswith("adc"):
             out.append(dict(channel=int(f["domain"][3]), kind="reset", **{"from": f["from"], "to": f["to"]}))
-    for f in scn.faults_of("reset"):
-        if f["domain"] == "core":
-            raise ScenarioError(f"{scn.name}: a core_clk reset is not modelled; the whole slice restarts from "
-                                "its host setup, so write that as a separate case")
     return out
 
 
@@ -668,6 +733,7 @@ def lost_intervals(scn):
 LOST_DETECT = 64           # ticks from a clock stop until the loss is certainly declared
 REJOIN_MAX = _capture.REJOIN_MAX if _capture else 4096   # ticks until a restarted channel is good again
 STOP_EARLY = 8             # samples before a clock stop or reset that may already be dropped
+TRAIN_MIN = 64             # ticks after an ADC-domain reset before training can end: load and two taps
 SETTLE = 480               # adc_sclk cycles of clk_unsettled after each reference switch
 SWITCH_DOUBT = 8           # ticks of doubt on when a switch stops the channels
 LOSS_SWITCH = 32           # ticks from the last reference edge to the switch to holdover
@@ -713,7 +779,7 @@ def fault_bounds(scn, count, most):
             mark(c, f["from"] - STOP_EARLY, f["to"] + REJOIN_MAX)
             lost_levels.append((c, f["from"], f["to"] + REJOIN_MAX))
         else:
-            mark(c, f["from"], f["to"])
+            mark(c, f["from"], f["to"] + (0 if stop else TRAIN_MIN))
             if stop and f["to"] > f["from"] + LOST_DETECT:
                 lost_levels.append((c, f["from"] + LOST_DETECT, f["to"]))
     for f in scn.faults_of("fco_error"):
@@ -731,6 +797,13 @@ def fault_bounds(scn, count, most):
 
 def simulate(scn, double=False):
     """Run the slice over the scenario; returns Result with pulses, link words, pins and host answers."""
+    core = [f for f in scn.faults_of("reset") if f["domain"] == "core"]
+    if core:
+        return core_reset_run(scn, core, double)
+    return _simulate(scn, double)
+
+
+def _simulate(scn, double):
     plan = Plan(scn)
 
     # SCHEDULE
@@ -765,11 +838,12 @@ def simulate(scn, double=False):
     result = Result()
     result.plan, result.seq, result.emulation = plan, seq, emulation
     result.pulses = pulses
-    channels, lines, words = _data_path(scn, seq, pulses, fault_bounds(scn, total, most=False), total, double)
+    channels, lines, words, result.word_cycles = _data_path(scn, seq, pulses, fault_bounds(scn, total, most=False),
+                                                            total, double)
     result.channels, result.lines = channels, lines
     most = fault_bounds(scn, total, most=True)
     if _bounds_differ(most, fault_bounds(scn, total, most=False)):
-        result.channels_most, _, words_most = _data_path(scn, seq, pulses, most, total, False)
+        result.channels_most, _, words_most, _ = _data_path(scn, seq, pulses, most, total, False)
         masks = compare_masks(scn, words, words_most)
     else:
         result.channels_most = channels
@@ -777,6 +851,125 @@ def simulate(scn, double=False):
     result.link = [(w, m, "") for w, m in zip(words, masks)]
     _trm(result, seq, pulses)
     _responses(result, plan, emulation, seq, channels, pulses)
+    return result
+
+
+# CORE RESET
+# After a core reset the slice is the slice after power-up, with the time counter started at the
+# end of the reset and the tables kept. The scenario therefore runs twice: up to the reset in ticks,
+# and after it in counter ticks on the ADC samples from the end of the reset on. Only the lines whose
+# words have all left before the reset remain. One host port serves the frames of both runs, with
+# its register file reset at the start of the reset.
+TRM_DOUBT = 1              # ticks at the start of a core reset in which the TRM pins are not compared
+
+
+class _Record:
+    pass
+
+
+def _host_entries(entries, lo, hi, offset=0):
+    out = []
+    for h in entries:
+        if lo <= h["at_tick"] < hi:
+            out.append(dict(h, at_tick=h["at_tick"] - offset))
+    return out
+
+
+def core_reset_run(scn, faults, double):
+    name = scn.name
+    fault = faults[0]
+    down, back = fault["from"], fault["to"]
+    if len(faults) > 1 or len(scn.faults) > 1:
+        raise ScenarioError(f"{name}: a core reset is modelled alone, without another reset or fault")
+    if back % 12:
+        raise ScenarioError(f"{name}: the core reset must end on a reference edge (a multiple of 12 ticks)")
+    if scn.commits or any(scn.drift_ppm) or scn.pps or any(h["op"] == "time_load" for h in scn.host):
+        raise ScenarioError(f"{name}: commits, drift, 1PPS and time loads are not modelled with a core reset")
+
+    # TWO RUNS
+    first_after = back + READY_DELAY + READY_SYNC - DECIDE[0]
+    before = copy.copy(scn)
+    before.faults, before.readout, before.ticks = [], False, down
+    before.host = _host_entries(scn.host, 0, down - EFFECT_MAX)
+    after = copy.copy(scn)
+    after.faults, after.ticks = [], scn.ticks - back
+    after.epoch_time, after.setup_tick = fault["start"], fault["setup"] - back
+    after.host = _host_entries(scn.host, first_after, scn.ticks, back)
+    if fault["setup"] < first_after:
+        raise ScenarioError(f"{name}: the setup after the core reset starts before tick {first_after}, "
+                            "the first frame certain to reach the core")
+    one = _simulate(before, double)
+    two = _simulate(after, double)
+
+    # LINK WORDS
+    keep = 0
+    while keep < len(one.word_cycles) and one.word_cycles[keep] < down - LINK_MARGIN:
+        keep += 1
+    if keep < len(one.word_cycles) and one.word_cycles[keep] < down:
+        raise ScenarioError(f"{name}: a link word leaves within {LINK_MARGIN} ticks of the core reset")
+    if keep and one.link[keep - 1][0] >> 38 == framer.TYPE_SAMPLE:
+        raise ScenarioError(f"{name}: the core reset stops a line's samples on the link; the model does not "
+                            "follow where the framer stops")
+    headers = sum(1 for word, _, _ in one.link[:keep] if word >> 38 == framer.TYPE_TRAILER and (word >> 35) & 1)
+
+    # HOST FRAMES THROUGH ONE PORT
+    plan = _Record()
+    plan.scn, plan.tables, plan.reg_preload = scn, one.plan.tables, one.plan.reg_preload
+    plan.end = back + two.plan.end
+    frames = [dict(f) for f in one.plan.frames if f["source"] != "stop"]
+    frames += [dict(f, tick=f["tick"] + back) for f in two.plan.frames]
+    for h in _host_entries(scn.host, down - EFFECT_MAX, first_after):
+        frame = dict(h, source="host", tick=h["at_tick"])
+        del frame["at_tick"]
+        frames.append(frame)
+    frames.sort(key=lambda f: f["tick"])
+    for a, b in zip(frames, frames[1:]):
+        if b["tick"] - a["tick"] < FRAME_TICKS + FRAME_GAP:
+            raise ScenarioError(f"{name}: host frames at ticks {a['tick']} and {b['tick']} are closer than "
+                                f"{FRAME_TICKS + FRAME_GAP} ticks")
+    plan.frames = frames
+    seq = _Record()
+    seq.commits = [c for c in one.seq.commits if c.get("ack", down) < down]
+    seq.commits += [dict(c, ack=c["ack"] + back) if "ack" in c else c for c in two.seq.commits]
+    seq.done = [c for c in one.seq.done if c < down] + [c + back for c in two.seq.done]
+    seq.pulses = [p for p in one.seq.pulses if p["cycle"] < down]
+    seq.pulses += [dict(p, cycle=p["cycle"] + back) for p in two.seq.pulses]
+    seq.releases = [(c, s) for c, s in one.seq.releases if c < down]
+    seq.releases += [(c + back, s) for c, s in two.seq.releases]
+    emulation = Emulation(plan, seq, EFFECT_MIN, core_reset=fault)
+    early = [e for e in emulation.core_events if e[0] < down]
+    late = [(e[0] - back,) + e[1:] for e in emulation.core_events if e[0] >= back]
+    if early != [e for e in one.emulation.core_events if e[0] < down] or late != two.emulation.core_events:
+        raise ScenarioError(f"{name}: the host frames around the core reset change what the core receives")
+
+    # RESULT
+    result = Result()
+    result.plan, result.emulation = plan, emulation
+    result.seq = _Record()
+    result.seq.ticks = one.seq.ticks[:down] + [0] * (back - down) + two.seq.ticks
+    result.pulses = [line["pulse"] for line in one.lines[:headers]] + two.pulses
+    result.lines = one.lines[:headers] + two.lines
+    result.link = one.link[:keep] + two.link
+    result.channels = []
+    for c in range(NCHAN):
+        channel = _Record()
+        channel.c = c
+        channel.x = np.concatenate([one.channels[c].x[:back], two.channels[c].x])
+        if len(one.channels[c].x) < back:
+            raise ScenarioError(f"{name}: the run before the core reset is shorter than the reset")
+        result.channels.append(channel)
+    full = (1 << 32) - 1
+    rows = [row for row in one.trm if row[0] < down] + [(down, 0, 0), (down + TRM_DOUBT, 0, full)]
+    for tick, value, mask in two.trm:
+        if tick + back <= rows[-1][0]:
+            rows[-1] = (rows[-1][0], value, mask)
+        else:
+            rows.append((tick + back, value, mask))
+    result.trm = [row for i, row in enumerate(rows) if i == 0 or rows[i - 1][1:] != row[1:]]
+    result.channels_most = two.channels_most
+    _responses(result, plan, emulation, two.seq, two.channels, two.pulses)
+    result.channels_most = None
+    result.core_runs = (one, two, keep, headers)
     return result
 
 
@@ -807,7 +1000,9 @@ def _data_path(scn, seq, pulses, bounds, total, double):
         framer_lines.append(_framer_line(line, channels))
     levels = framer_levels(scn, seq, pulses, lost_levels)
     schedule = framer.build_schedule(framer_lines, framer_params(pulses), levels)
-    return channels, lines, framer.simulate(schedule)
+    cycles = []
+    words = framer.simulate(schedule, trace=cycles)
+    return channels, lines, words, cycles
 
 
 def compare_masks(scn, words, words_most):
@@ -1076,7 +1271,7 @@ def _responses(result, plan, emulation, seq, channels, pulses):
 def _answer_mask(frame, seq, channels, pulses, plan, emulation, result):
     """Compare mask of the answer to this frame, as carried by the next frame."""
     full = (1 << 72) - 1
-    if frame["op"] != "read" or frame.get("crc") == "bad" or frame["bits"] != 72:
+    if frame["op"] != "read" or frame.get("crc") == "bad" or frame["bits"] != 72 or frame.get("lost"):
         return full
     decoded = regmap.decode(frame["addr"])
     if decoded is None or decoded[0] != "reg":

@@ -32,7 +32,8 @@ inputs changes.
 
 Other targets: `make unit-<unit>` and `make ooc-<unit>` for each unit (capture, ddc, calib, aligner,
 wsum, framer, sequencer, host, lib), `make lint`, `make synth`, `make pack`, `make sim-top CASE=<name>`,
-`make sim-top-icarus`, `make r1-sweep` (34 ADC phase points with single-channel restarts) and
+`make sim-top-icarus`, `make sim-resets` (every clock domain reset alone, the CI cases resets and
+resets_core and the ADC-domain case resets_adc), `make r1-sweep` (34 ADC phase points with single-channel restarts) and
 `make r1-bad` (its bad inputs), `make coverage` (line coverage of rtl/ by the top-level cases), `make upset-walk` and `make upset-bad`
 (bit walks and the double-error check, runs/top-upsets.md), `make depth` (logic levels between
 registers by unit, runs/path-depth.md), `make unit-lib-full`, `make pnr` (full place and route on the committed
@@ -47,10 +48,11 @@ placement picture needs matplotlib (Debian package python3-matplotlib), which CI
 `scripts/place_paths.py <placed.json>` ranks the longest paths of a placed netlist by tile distance
 before routing.
 
-`make ci` runs seven steps side by side on `CI_JOBS` job slots (4 unless set on the command line):
+`make ci` runs eight steps side by side on `CI_JOBS` job slots (4 unless set on the command line):
 whole-design synthesis with `nextpnr-ecp5 --pack-only`, every top-level case marked for CI against the
 model, the model's pytest suites (including the suites written from the specification), Verilator and
-Icarus lint of the whole design, the planted-fault check, the library testbench, and the pin and clock
+Icarus lint of the whole design, the planted-fault check, the library testbench, the channel
+fault-level testbench (`make unit-faults`), and the pin and clock
 check against the interface document (with its mutation tests). Synthesis starts first because it sets
 the length of the run. Each step writes build/ci/<step>.log and prints one line when it ends. The run
 then prints each step's result and wall time and the last 40 lines of the log of every failed step, and
@@ -85,6 +87,7 @@ history (the record names its commit or the working tree it was run on).
 | R1 at the top level: 34 ADC phase points of 0.25 ns, one channel retrained at all 12 training-end residues in each, lost samples checked against every window's decimator span, and a restart over SPI (tree of c9075ab with the testbench change) | 34 of 34 pass, expected words identical at every point, 408 restarts, six bad inputs caught; r1_host_retrain 3,162 words; `make r1-sweep` again on the tree of f1af5ad, 34 of 34 (bad inputs not rerun) | runs/top-r1-sweep.md |
 | Line coverage of rtl/ by the top-level testbench, CI cases and four fault cases (commit a9ee24b tree) | 92.6% (3,213 of 3,471 lines), goal 90% | runs/coverage.md |
 | Top-level fault cases outside CI (commit 89eea1d tree) | ref_drop 17,042, adc2_stop 2,258 (lost mask 0x4 compared), stagger 73,971 words, 0 failed | runs/top-fault-cases.md |
+| Each clock domain reset alone in mid-traffic with an access in the first cycles after it (working tree of this revision) | resets 3,101 link words and 15 frames (243 words partly masked by the ADC fault bounds), resets_core 2,670 words and 18 frames, all fully compared, resets_adc 3,101 words and 12 frames (1,115 partly masked), 0 failed; seven bad inputs caught (six outcomes the model was told wrongly and a port that hands requests to a core in reset) | `make sim-resets`, tests/test_spec_resets.py |
 | Short four-state run (Icarus) of smoke to tick 8,000 (tree of commit fea2966) | no unknown control output after reset | `make sim-top-icarus` |
 | Units alone at the 160 MHz aim | DDC 168.5 / 166.6, calibration 170.2 / 171.2, aligner 164.3 / 168.9, sum 170.9 / 172.1, framer 162.9 / 170.4 MHz on seeds 1 / 2 (DDC, aligner, sum and framer on the tree of the voted loaders and take pipeline, this revision); DDC again 166.0 MHz on seed 1 with the registered NCO tick, and capture 168.5 (adc_sclk) and 211 (core_clk) MHz with the LANE_TRIM register (tree of f75a186; 190 and 202 MHz before) | runs/unit-budget.md, runs/aligner-wsum-unit-timing-figures.md |
 | Region demand count before placement (R9) | every region at most 78% | runs/pnr-first.md |
@@ -241,13 +244,28 @@ Known issues, each with its cause:
   channel are tmr_reg with voted feedback (104 flip-flops and about 65 LUT4 more a channel); `make
   unit-faults` upsets one copy of each register in turn against an unhit twin channel (39 runs, all of
   which change a level on the earlier RTL), and the top-level register walks do not reach them.
-  `make unit-faults` is not part of CI. Kept as it was: an FCO flag rising while another waits is
+  `make unit-faults` runs in CI (22 to 28 s alone, its Verilator build included). Kept as it was: an FCO flag rising while another waits is
   dropped. A third `lost` change within the 4,166-cycle delay (an ADC clock that drops again soon
   after a short loss; a restart holds `lost` for about 1,100 cycles) finds the two-entry queue full.
   It is now merged as in the framer's own queue (a rise cancels the waiting fall, a fall replaces
   both), so the late level errs towards lost; before, a dropped rise left the level low while `lost`
   was high. The unit-faults cases with three and four changes fail on the earlier RTL. The model moves every loss
   interval exactly, so model and RTL differ in such a case, and no top-level case reaches it.
+- Resets of one domain (cases resets, resets_core and resets_adc, tests/test_spec_resets.py). The
+  testbench forces each domain's synchronized reset. In the hardware `rst_n` resets every domain
+  together, so a single domain is reset alone only by an upset in its reset logic or, for an ADC
+  domain, by the capture control. The link has no reset of its own. The core case needs the reset to
+  end on a reference edge, takes no other fault, commit, drift, 1PPS or time load, and must not stop a
+  line's samples on the link, because the model does not follow where the framer stops inside a line
+  (a line whose header has left is cut there and is covered). After it the testbench restores the
+  preloaded registers and `MARK_EDGE` by backdoor, as at power-up, in place of host writes. The first
+  frame after a core reset starts at the first tick the model is certain of (846 ticks before the
+  reset ends), since the port's decision is known only to about 24 ticks, and the frames in between
+  are refused as scenarios, as are frames that run across the start of a `ctrl_clk` reset or start
+  20 to 60 ns after its end, where the port may or may not have armed. The first ADC samples after an ADC-domain reset are compared as
+  flagged for 64 ticks, and those between R + 64 and R + 4,096 only where both fault bounds agree.
+  `tb/link_rx.sv` samples the first word after `link_clk` resumes with the reset-long period, which is
+  harmless only because the link stays idle long after a core reset.
 - The logic-depth report (scripts/path_depth.py, runs/path-depth.md) counts levels, not delay, and
   abc9 lets most cones grow towards the depth of the deepest one, so below the top of the list the
   ranking says more about mapping slack than about the RTL. Cells are placed in units by their source
@@ -310,8 +328,7 @@ Known issues, each with its cause:
   rebuilt from its low byte, so a line must leave within 255 pulses; the framer's trailer time-out
   (1,024 cycles) can hold a slot longer than the sequencer's slot rule assumes; three or more bit errors
   in a SECDED word can be miscorrected; the outcome of a scrub write-back meeting a datapath read of the
-  same word is not stated for the replica, tone, weight and PRI tables; what a core reset does to the
-  sequencer's slots and TRM outputs is not stated; the sum's tag pipe and output marks (`s_valid`, `s_first`, `s_last`,
+  same word is not stated for the replica, tone, weight and PRI tables; the sum's tag pipe and output marks (`s_valid`, `s_first`, `s_last`,
   `s_slot`, `fl_slot`) and the framer's input registers, in-line flag accumulation and output
   sequencer are single flip-flops, so an upset there can add or drop a sample or a line mark or move
   one sample's flags to another slot (the line-take pipeline itself is voted); the
