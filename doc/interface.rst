@@ -382,7 +382,8 @@ Status and answers
    * - 1
      - accepted
    * - 2
-     - refused (bank in use, group locked by a commit, read-only, core in reset, table port time-out)
+     - refused (bank in use, group locked by a commit, group waiting for or in its refill, read-only, core
+       in reset, table port time-out)
    * - 3
      - unknown address
    * - 7:4
@@ -408,16 +409,16 @@ Banks and commits
 
 Every banked register and banked table belongs to one of the groups 0 to 6 (specification, Banks and
 register groups), and each group has two banks. ``ACTIVE_BANKS`` bit g names the bank that new pulses of
-group g use. The host always writes the inactive bank. A write to group g is refused when
+group g use. The host always writes the inactive bank. A write to group g is refused (status 0xA5)
+when
 
-- the inactive bank of g is named by a valid slot (shown in ``BANKS_IN_USE``), or
-- a commit that includes g is checking or pending.
+- the inactive bank of g is named by a valid slot (shown in ``BANKS_IN_USE``),
+- a commit that includes g is checking or pending, or
+- g waits for or is in its refill (``COMMIT_STATUS.REFILL`` bit g, below).
 
 An accepted write to a register or table word of group g sets ``DIRTY_GROUPS`` bit g. Reads of banked
 registers and tables return the inactive bank, which is the copy the host is preparing. With
-``CTRL.RD_ACTIVE`` set they return the active bank. The inactive bank holds whatever was last written to
-it, which after a commit is the configuration that was replaced, so a group is written in full before it
-is committed. Group 7 has no registers and stays in bank 0.
+``CTRL.RD_ACTIVE`` set they return the active bank. Group 7 has no registers and stays in bank 0.
 
 The host writes ``COMMIT_COUNT`` (pulse count K), optionally ``TRANSITION``, and then any value to
 ``COMMIT``. The commit check of the sequencer decides, and ``COMMIT_STATUS`` tracks the outcome:
@@ -458,6 +459,69 @@ K are given in the sequencer section (Commit).
 
 After a reset every group is in bank 0 and the host's first configuration goes to bank 1. The host
 writes every group, commits with K equal to the first pulse of the epoch, and then writes ``START``.
+
+When a commit takes effect, the bank that each of its groups leaves becomes the inactive bank, and
+``COMMIT_STATUS.REFILL`` bit g is set for each of those groups. As soon as no valid slot names that bank,
+the register file copies every banked register of the group from the active bank into it. After the
+refill the inactive bank equals the active one, so the host writes only the registers that change and
+commits, and the other registers of the group go live with the values they already had. A group is
+never committed with settings from two modes back.
+
+The refill engine serves one group at a time, the lowest group first. It takes the group on the cycle
+after the commit takes effect, or after the last slot that names the old bank is released, and starts a
+tick later. It copies one register a ``core_clk`` tick, then reads both banks of every register back and
+compares them (two ticks a register), and copies the group again if any register differs. Four ticks
+after the last comparison it clears ``REFILL`` bit g, and the group's writes are accepted again. A group
+of n banked registers takes 3n + 6 ticks:
+
+.. list-table:: Refill time of each group, no host request in between
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Ticks
+   * - 0 SCHED
+     - 3
+     - 15
+   * - 1 WINDOW
+     - 14
+     - 48
+   * - 2 DDC
+     - 5
+     - 21
+   * - 3 TONE
+     - 16
+     - 54
+   * - 4 REPLICA
+     - 1
+     - 9
+   * - 5 ALIGN
+     - 8
+     - 30
+   * - 6 WEIGHT
+     - 2
+     - 12
+
+A commit of all seven groups while the schedule is stopped is therefore refilled within 189 ticks
+(1.6 us at 120 MHz). The engine shares the read path of the register file and waits while a host
+request is being decoded, so every host request that arrives during a refill adds up to five ticks.
+The host therefore waits until ``REFILL`` bit g is clear before it writes group g.
+
+Reads are served during a refill. A read of the inactive bank of a group in refill returns either the
+old or the copied word, depending on whether the engine has reached it. Reads of the active bank are
+not affected. The refill does not set ``DIRTY_GROUPS``.
+
+A commit may be written while a refill runs. It cannot include a group that waits for or is in its
+refill, because that group has refused every write since its last commit and is not dirty. The refill
+goes on during the check, and it writes only a bank that neither the check nor any pulse uses. A commit
+that takes effect while the engine is busy sets the ``REFILL`` bits of its groups, and they are refilled
+after the current group. A ``core_clk`` reset ends a refill and returns every bank to its reset value.
+
+The banked tables (PRI, HB, FRAC, REPLICA and WEIGHT) are not refilled. Their inactive bank keeps the
+replaced contents after a commit, so a changed table is written in full before its group is committed.
+A table word would move through the maintenance bus as a read and a write with its quiet time, about
+43 cycles, so a REPLICA or WEIGHT group (4,096 words a bank) would hold the bus for about 1.5 ms and stop
+the scrub walk for that time.
 
 A live or banked register holds only the bits of its fields. A write ignores the other bits and a read
 returns them as zero. ``TONE_REF_I`` and ``TONE_REF_Q`` hold 16 bits each (bits 15:0), because the
@@ -558,6 +622,18 @@ Bank use and commits
      - host
    * - ``cm_done`` and a host write to a group of that commit
      - Cannot meet: the group was locked when the write was decided, so the write is refused.
+     - host
+   * - Host write to a group whose ``REFILL`` bit is set
+     - Refused, nothing written, dirty bit unchanged. The refill goes on.
+     - host
+   * - Host read of a group during its refill
+     - Served. The inactive bank returns the old or the copied word.
+     - host
+   * - ``COMMIT`` written during a refill
+     - Accepted as at any other time. The group in refill is not dirty and is not part of the commit.
+     - host
+   * - Host register request while the engine copies or compares
+     - Served at once. The engine waits while the request is decoded, up to five ticks.
      - host
    * - Pulse due while its slot (k mod 8) is still valid
      - The pulse is skipped and the sticky overrun bit of ``STATUS`` is set.

@@ -166,6 +166,8 @@ unit takes the bank of each group it uses from the slot of the event it is proce
      - always bank 0
 
 A group's inactive bank is still in use while a valid slot names it, and a host write to it is refused.
+Once it is released, the register file refills the group's banked registers in it from the active bank,
+so the next commit changes only the registers that the host writes. Banked tables are not refilled.
 Tables that the host does not write keep their contents across a commit, because only written groups
 toggle.
 

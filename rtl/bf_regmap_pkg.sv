@@ -86,6 +86,8 @@ package bf_regmap_pkg;
   localparam int W_COMMIT_STATUS_ENTRY = 8;
   localparam int F_COMMIT_STATUS_GROUPS = 16;
   localparam int W_COMMIT_STATUS_GROUPS = 8;
+  localparam int F_COMMIT_STATUS_REFILL = 24;
+  localparam int W_COMMIT_STATUS_REFILL = 8;
   localparam logic [15:0] A_MARK_EDGE = 16'h0100;
   localparam int S_MARK_EDGE = 64;
   localparam logic [31:0] R_MARK_EDGE = 32'h00000000;

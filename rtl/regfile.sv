@@ -93,14 +93,52 @@ module regfile
 
   logic       commit_locked;
   logic [7:0] locked;
+  logic [7:0] inactive_used;   // inactive bank named by a valid slot
   logic [7:0] group_open;      // inactive bank may be written now
+  logic [7:0] refill_stale;    // inactive bank waits for its refill or is being refilled
 
   assign commit_locked = commit_state == ST_CHECKING || commit_state == ST_PENDING;
   assign locked        = commit_locked ? commit_groups : 8'h00;
 
   always_comb
-    for (int g = 0; g < 8; g++)
-      group_open[g] = BANKED_GROUPS[g] && !locked[g] && !(active[g] ? bank_used0[g] : bank_used1[g]);
+    for (int g = 0; g < 8; g++) begin
+      inactive_used[g] = active[g] ? bank_used0[g] : bank_used1[g];
+      group_open[g]    = BANKED_GROUPS[g] && !locked[g] && !inactive_used[g] && !refill_stale[g];
+    end
+
+  // REFILL ENGINE STATE (triplicated)
+  localparam logic [1:0] F_COPY  = 2'd0;
+  localparam logic [1:0] F_CHECK = 2'd1;
+  localparam logic [1:0] F_DRAIN = 2'd2;
+  localparam logic [1:0] F_START = 2'd3;
+
+  logic       refill_busy;
+  logic [1:0] refill_phase;
+  logic       refill_second;     // inactive-bank read of a check step
+  logic [2:0] refill_group;
+  logic [5:0] refill_index;      // banked word, or drain count
+  logic       refill_mismatch;
+  logic [7:0] refill_stale_d;
+  logic       refill_busy_d;
+  logic [1:0] refill_phase_d;
+  logic       refill_second_d;
+  logic [2:0] refill_group_d;
+  logic [5:0] refill_index_d;
+  logic       refill_mismatch_d;
+
+  tmr_reg #(.W(22)) refill_reg (
+    .clk, .rst, .en(1'b1),
+    .d({refill_stale_d, refill_busy_d, refill_phase_d, refill_second_d, refill_group_d, refill_index_d,
+        refill_mismatch_d}),
+    .q({refill_stale, refill_busy, refill_phase, refill_second, refill_group, refill_index, refill_mismatch})
+  );
+
+  logic             refill_issue;       // engine reads a word through the read tree this cycle
+  logic             refill_inactive;    // the read is of the inactive bank
+  logic [NBANK-1:0] refill_hot;
+  logic             refill_copy_read;   // copy read select in this cycle
+  logic [NBANK-1:0] refill_copy_hot;    // copy target, one cycle behind the issue
+  logic [31:0]      part_bank;
 
   assign active_banks = active;
   assign cm_req       = commit_state == ST_CHECKING;
@@ -263,7 +301,8 @@ module regfile
       table_top    <= '0;
     end else begin
       for (int i = 0; i < NLIVE; i++)     sel_live[i]     <= kind_hot[K_LIVE] && index_hot[i];
-      for (int i = 0; i < NBANK; i++)     sel_bank[i]     <= kind_hot[K_BANK] && index_hot[i];
+      for (int i = 0; i < NBANK; i++)     sel_bank[i]     <= (kind_hot[K_BANK] && index_hot[i]) ||
+                                                         (refill_issue && refill_hot[i]);
       for (int i = 0; i < NVALUE; i++)    sel_value[i]    <= kind_hot[K_VALUE] && index_hot[i];
       for (int i = 0; i < NEVENT; i++)    sel_event[i]    <= kind_hot[K_EVENT] && index_hot[i];
       for (int i = 0; i < NSTROBE; i++)   sel_strobe[i]   <= kind_hot[K_STROBE] && index_hot[i];
@@ -283,14 +322,18 @@ module regfile
   // WRITE ENABLES
   // Each word has its own pair of enable flip-flops, so an enable drives at most 3 x 32 loads nearby.
   // A write needs both, and one comes from the decide state, so a single upset never writes a word.
+  // A refill write takes one from its read select and the other from the engine's voted index and group.
   // The decision uses the commit state and banks in use of the decide cycle. Between it and the write
   // one edge passes, in which only a commit of the same group could close the group or move its
   // inactive bank, and that group is then already locked and refused.
+  logic [7:0]       host_open;    // host write decided into an open group
   logic [NLIVE-1:0] live_go;
   logic [NLIVE-1:0] live_we;
   logic [NBANK-1:0] bank_go;
   logic [NBANK-1:0] bank_we0;
   logic [NBANK-1:0] bank_we1;
+
+  assign host_open = decide && hq_write ? group_open : 8'h00;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -306,9 +349,9 @@ module regfile
                       !(commit_locked && (i == L_COMMIT_COUNT || i == L_TRANSITION));
       end
       for (int i = 0; i < NBANK; i++) begin
-        bank_go[i]  <= decide && sel_bank[i];
-        bank_we0[i] <= sel_bank[i] && hq_write && group_open[bank_group(i)] && active[bank_group(i)];
-        bank_we1[i] <= sel_bank[i] && hq_write && group_open[bank_group(i)] && !active[bank_group(i)];
+        bank_go[i]  <= (decide || refill_copy_read) && sel_bank[i];
+        bank_we0[i] <= ((sel_bank[i] && host_open[bank_group(i)]) || refill_copy_hot[i]) && active[bank_group(i)];
+        bank_we1[i] <= ((sel_bank[i] && host_open[bank_group(i)]) || refill_copy_hot[i]) && !active[bank_group(i)];
       end
     end
   end
@@ -335,16 +378,19 @@ module regfile
   // BANKED REGISTERS (both banks triplicated)
   logic [31:0] bank_word0 [NBANK];
   logic [31:0] bank_word1 [NBANK];
+  logic [31:0] bank_wdata;
+
+  assign bank_wdata = execute ? hq_wdata : part_bank;    // refill writes outside execute
 
   for (genvar i = 0; i < NBANK; i++) begin : g_bank
     localparam int OFF = bank_off(i);
     localparam int W   = bank_width(i);
     localparam logic [W-1:0] INIT = W'(bank_reset(i));
     tmr_reg #(.W(W), .INIT(INIT)) word0 (
-      .clk, .rst, .en(bank_go[i] && bank_we0[i]), .d(hq_wdata[W-1:0]), .q(prm_bank0[OFF +: W])
+      .clk, .rst, .en(bank_go[i] && bank_we0[i]), .d(bank_wdata[W-1:0]), .q(prm_bank0[OFF +: W])
     );
     tmr_reg #(.W(W), .INIT(INIT)) word1 (
-      .clk, .rst, .en(bank_go[i] && bank_we1[i]), .d(hq_wdata[W-1:0]), .q(prm_bank1[OFF +: W])
+      .clk, .rst, .en(bank_go[i] && bank_we1[i]), .d(bank_wdata[W-1:0]), .q(prm_bank1[OFF +: W])
     );
     assign bank_word0[i] = 32'(prm_bank0[OFF +: W]);
     assign bank_word1[i] = 32'(prm_bank1[OFF +: W]);
@@ -437,6 +483,150 @@ module regfile
     if (dirty_go) dirty_d[group] = 1'b1;
   end
 
+  // REFILL ENGINE
+  // The copy pass borrows the read tree and the bank write enables, and a compare pass that reads both
+  // banks of every word repeats the copy on any difference. The engine issues only while the request
+  // pipeline is idle or waits for a table. A request needs four cycles from idle to its decide cycle and
+  // a refill word leaves the tree two cycles after its issue, so the two never meet.
+  function automatic logic [5:0] group_first(logic [2:0] g);
+    group_first = '0;
+    for (int i = NBANK - 1; i >= 0; i--)
+      if (3'(bank_group(i)) == g) group_first = 6'(i);
+  endfunction
+
+  function automatic logic [5:0] group_last(logic [2:0] g);
+    group_last = '0;
+    for (int i = 0; i < NBANK; i++)
+      if (3'(bank_group(i)) == g) group_last = 6'(i);
+  endfunction
+
+  for (genvar i = 1; i < NBANK; i++) begin : g_group_order
+    if (bank_group(i) < bank_group(i - 1)) begin : g_bad
+      $error("regfile: banked word %0d breaks the group order the refill walks", i);
+    end
+  end
+
+  logic [7:0] refill_ready;
+  logic [2:0] refill_next;
+  logic [5:0] refill_first;
+  logic [5:0] refill_last;
+  logic       refill_pipe_free;
+
+  assign refill_ready     = refill_stale & ~inactive_used & BANKED_GROUPS;
+  assign refill_first     = group_first(refill_group);
+  assign refill_last      = group_last(refill_group);
+  assign refill_pipe_free = req_state == R_IDLE || req_state == R_TABLE;
+  assign refill_issue     = refill_busy && (refill_phase == F_COPY || refill_phase == F_CHECK) && refill_pipe_free;
+  assign refill_inactive  = refill_phase == F_CHECK && refill_second;
+
+  always_comb begin
+    refill_next = 3'd0;
+    for (int g = 7; g >= 0; g--)
+      if (refill_ready[g]) refill_next = 3'(g);
+  end
+
+  logic [15:0] refill_low;
+  logic [3:0]  refill_high;
+
+  assign refill_low  = 16'(1) << refill_index[3:0];
+  assign refill_high = 4'(1) << refill_index[5:4];
+
+  for (genvar i = 0; i < NBANK; i++) begin : g_refill_hot
+    assign refill_hot[i] = refill_low[i % 16] && refill_high[i / 16];
+  end
+
+  logic        refill_active_read;     // read selects in this cycle
+  logic        refill_inactive_read;
+  logic        refill_active_data;     // part_bank holds the word of that read
+  logic        refill_inactive_data;
+  logic [31:0] refill_hold;
+  logic        refill_bad;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      refill_copy_read     <= 1'b0;
+      refill_copy_hot      <= '0;
+      refill_active_read   <= 1'b0;
+      refill_inactive_read <= 1'b0;
+      refill_active_data   <= 1'b0;
+      refill_inactive_data <= 1'b0;
+      refill_hold          <= '0;
+      refill_bad           <= 1'b0;
+    end else begin
+      refill_copy_read     <= refill_issue && refill_phase == F_COPY;
+      refill_active_read   <= refill_issue && refill_phase == F_CHECK && !refill_second;
+      refill_inactive_read <= refill_issue && refill_inactive;
+      for (int i = 0; i < NBANK; i++)
+        refill_copy_hot[i] <= refill_issue && refill_phase == F_COPY && refill_hot[i] &&
+                              refill_group == 3'(bank_group(i));
+      refill_active_data   <= refill_active_read;
+      refill_inactive_data <= refill_inactive_read;
+      if (refill_active_data) refill_hold <= part_bank;
+      refill_bad <= refill_inactive_data && part_bank != refill_hold;
+    end
+  end
+
+  always_comb begin
+    refill_stale_d    = refill_stale & BANKED_GROUPS;
+    refill_busy_d     = refill_busy;
+    refill_phase_d    = refill_phase;
+    refill_second_d   = refill_second;
+    refill_group_d    = refill_group;
+    refill_index_d    = refill_index;
+    refill_mismatch_d = refill_mismatch || refill_bad;
+
+    // The start takes a tick of its own, to keep the group's first word off the path from the
+    // priority choice.
+    if (!refill_busy) begin
+      if (refill_ready != 8'h00) begin
+        refill_busy_d     = 1'b1;
+        refill_phase_d    = F_START;
+        refill_second_d   = 1'b0;
+        refill_group_d    = refill_next;
+        refill_mismatch_d = 1'b0;
+      end
+    end else begin
+      case (refill_phase)
+        F_START: begin
+          refill_phase_d = F_COPY;
+          refill_index_d = refill_first;
+        end
+        F_COPY: if (refill_issue) begin
+          if (refill_index == refill_last) begin
+            refill_phase_d = F_CHECK;
+            refill_index_d = refill_first;
+          end else begin
+            refill_index_d = refill_index + 6'd1;
+          end
+        end
+        F_CHECK: if (refill_issue) begin
+          refill_second_d = !refill_second;
+          if (refill_second && refill_index == refill_last) begin
+            refill_phase_d = F_DRAIN;
+            refill_index_d = '0;
+          end else if (refill_second) begin
+            refill_index_d = refill_index + 6'd1;
+          end
+        end
+        default: begin
+          // The last comparison lands three cycles after the last issue.
+          if (refill_index != 6'd3) begin
+            refill_index_d = refill_index + 6'd1;
+          end else if (refill_mismatch || refill_bad) begin
+            refill_phase_d    = F_COPY;
+            refill_index_d    = refill_first;
+            refill_mismatch_d = 1'b0;
+          end else begin
+            refill_busy_d                = 1'b0;
+            refill_stale_d[refill_group] = 1'b0;
+          end
+        end
+      endcase
+    end
+
+    if (commit_state == ST_PENDING && cm_done) refill_stale_d |= commit_groups & BANKED_GROUPS;
+  end
+
   // TELEMETRY STATE
   logic [31:0] time_hi;
   logic [31:0] pps_hi;
@@ -462,14 +652,14 @@ module regfile
   logic [31:0] or_internal;
   logic [31:0] part_register;   // live and internal words
   logic [15:0] part_event;
-  logic [31:0] part_bank;
   logic [31:0] part_value;
 
   assign internal_word[I_PPS_HI]        = pps_hi;
   assign internal_word[I_PPS_LO]        = pps_latch[31:0];
   assign internal_word[I_TIME_HI]       = time_hi;
   assign internal_word[I_TIME_LO]       = tick[31:0];
-  assign internal_word[I_COMMIT_STATUS] = {8'h00, commit_groups, commit_entry, commit_reason, 1'b0, commit_state};
+  assign internal_word[I_COMMIT_STATUS] = {refill_stale, commit_groups, commit_entry, commit_reason, 1'b0,
+                                           commit_state};
   assign internal_word[I_FLAGS]         = 32'(ecc_double_flag);
   assign internal_word[I_ACTIVE]        = 32'(active);
   assign internal_word[I_DIRTY]         = 32'(dirty);
@@ -483,8 +673,9 @@ module regfile
   // next active banks to keep the vote and the bank choice out of the read tree. RD_ACTIVE cannot change
   // between the select and decide cycles, because only the request being served writes registers.
   always_ff @(posedge clk or posedge rst)
-    if (rst) bank_pick <= R_CTRL[F_CTRL_RD_ACTIVE] ? 8'h00 : 8'hFF;
-    else     bank_pick <= rd_active ? active_d : ~active_d;
+    if (rst)               bank_pick <= R_CTRL[F_CTRL_RD_ACTIVE] ? 8'h00 : 8'hFF;
+    else if (refill_issue) bank_pick <= refill_inactive ? ~active_d : active_d;
+    else                   bank_pick <= rd_active ? active_d : ~active_d;
 
   logic [NBANK-1:0] word_pick;
 

@@ -726,6 +726,7 @@ module tb_top;
              u_top.u_seq.u_copy_a.u_time.q == u_top.u_seq.u_copy_b.u_time.q &&
              u_top.u_seq.u_copy_b.u_time.q == u_top.u_seq.u_copy_c.u_time.q;
     if (path == "u_regs.commit_reg")             return `TMR_AGREE(u_top.u_regs.commit_reg);
+    if (path == "u_regs.refill_reg")             return `TMR_AGREE(u_top.u_regs.refill_reg);
     if (path == "u_ln_wp")                       return `TMR_AGREE(u_top.u_ln_wp);
     if (path == "u_ln_sp")                       return `TMR_AGREE(u_top.u_ln_sp);
     if (path == "u_ln_fp")                       return `TMR_AGREE(u_top.u_ln_fp);
@@ -750,6 +751,7 @@ module tb_top;
     if ($sscanf(path, "u_regs.g_live[%d].word", n) == 1 && n >= 0 && n < NLIVE) return live_bits[n];
     if (path == "u_seq")             return $bits(u_top.u_seq.u_copy_a.q) + $bits(u_top.u_seq.u_copy_a.u_time.q);
     if (path == "u_regs.commit_reg") return $bits(u_top.u_regs.commit_reg.copy_a);
+    if (path == "u_regs.refill_reg") return $bits(u_top.u_regs.refill_reg.copy_a);
     if (path == "u_ln_wp")           return $bits(u_top.u_ln_wp.copy_a);
     if (path == "u_ln_sp")           return $bits(u_top.u_ln_sp.copy_a);
     if (path == "u_ln_fp")           return $bits(u_top.u_ln_fp.copy_a);
@@ -803,6 +805,7 @@ module tb_top;
         default: u_top.u_seq.u_copy_c.upset(index);
       endcase
     else if (path == "u_regs.commit_reg") u_top.u_regs.commit_reg.upset(copy, index);
+    else if (path == "u_regs.refill_reg") u_top.u_regs.refill_reg.upset(copy, index);
     else if (path == "u_ln_wp")           u_top.u_ln_wp.upset(copy, index);
     else if (path == "u_ln_sp")           u_top.u_ln_sp.upset(copy, index);
     else if (path == "u_ln_fp")           u_top.u_ln_fp.upset(copy, index);

@@ -146,15 +146,50 @@ bank, through ``cm_done`` of a pending commit that includes it, and such a group
 decide cycle and the write refused. A new commit cannot start in between because requests are served one
 at a time. The bank of a register read is chosen in the same decide cycle as its data is taken.
 
+Refill engine
+~~~~~~~~~~~~~
+
+The host's view of the refill is given in the interface document (Banks and commits). A group is stale
+from the ``cm_done`` that toggles it until its refill ends, and its stale bit closes it to host writes
+like a lock or a bank in use. The banked registers of each group sit at consecutive indices (the file
+fails to elaborate otherwise), so the engine walks an index from the group's first word to its last. It
+takes the lowest ready group in one tick and loads that group's first index in the next, which keeps the
+priority choice and the index lookup in separate cycles.
+
+The copy does not get a path of its own, because a multiplexer from each active word into each inactive
+word would cost about one LUT4 a banked bit and bank. Each word instead goes through the read tree of
+the host reads and the write enables of the host writes:
+
+- issue: the engine sets the word's read select and picks the active bank for the group;
+- read: the tree gives the active word and loads it into ``part_bank``, and the enable pair is set;
+- write: the inactive word loads ``part_bank`` instead of the host's write data.
+
+After the copy pass the engine reads every word twice, first the active bank and then the inactive one,
+and compares the two. A difference sets a mismatch bit, and after the last comparison the engine either
+copies the group again or clears its stale bit. The engine issues only while the request pipeline is
+idle or waits for the maintenance bus. A request needs four cycles from idle to its decide cycle, and a
+refill word has left the tree two cycles after its issue, so the two never share a cycle of the tree,
+the bank choice or the write data. A host write is never refused because of another group's refill.
+
+The stale bits, the engine's state, group, index and mismatch bit (22 bits) are a ``tmr_reg``. The
+selects, enables, data word and compare flip-flops are single, as in the host path. A copy write needs
+both enable flip-flops, the first from its read select and the second from the engine's voted index and
+group, so a single upset never writes a word, and never one outside the group in refill. An upset
+that drops a write, disturbs the read select or bank choice, or flips the data word leaves a wrong or
+stale word in the inactive bank, and the compare pass finds it. A single upset in the compare path can
+only report a difference that does not exist, which costs one more copy. A wrong copy that passes the
+compare needs two upsets.
+
 Protected state and its cost
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both banks of every banked register are live while pulses of both banks are in flight, so both are
 protected. We keep them, the live registers and the commit state in ``tmr_reg`` triplicated registers,
-because together they are small (712 bits a bank, 355 live bits and 39 bits of commit state), and every
-table stays in scrubbed SECDED RAM in its unit. A ``tmr_reg`` bit costs three flip-flops and two LUT4
-(the shared vote and the load multiplexer). Telemetry counters, snapshots and the host handshake are not
-protected, because an upset there changes a count or one answer and never the schedule.
+because together they are small (712 bits a bank, 355 live bits, 39 bits of commit state and 22 of
+refill state), and every table stays in scrubbed SECDED RAM in its unit. A ``tmr_reg`` bit costs three
+flip-flops and two LUT4 (the shared vote and the load multiplexer). Telemetry counters, snapshots and the
+host handshake are not protected, because an upset there changes a count or one answer and never the
+schedule.
 
 .. list-table:: Out-of-context synthesis (``synth_ecp5 -nowidelut``, each block as top)
    :header-rows: 1
@@ -164,9 +199,9 @@ protected, because an upset there changes a count or one answer and never the sc
      - FF
      - CCU2C
    * - ``regfile``
-     - 7,132
-     - 6,617
-     - 200
+     - 7,510
+     - 6,767
+     - 203
    * - of which triplicated storage (1,822 bits)
      - about 3,640
      - 5,466
@@ -175,6 +210,10 @@ protected, because an upset there changes a count or one answer and never the sc
      - about 2,400
      - 112
      -
+   * - of which refill engine (against the file without it)
+     - 378
+     - 150
+     - 3
    * - ``scrubber``
      - 1,007
      - 386
@@ -323,17 +362,24 @@ Verification
 
 ``make unit-host`` lints the four modules, checks that the generated files match the map, runs the model
 and generator tests (the generator must reject overlapping addresses and fields, a banked register outside
-its group, a register outside its region and a misaligned table), and plays 111 frames through
+its group, a register outside its region and a misaligned table), and plays 144 frames through
 ``tb/spi_host.sv`` against the answers of ``model/bfmodel/host.py`` in Verilator. Stand-in tables with a
 read latency of L = 3 sit behind all 25 maintenance ports, and a stand-in commit check answers 40 cycles
 after ``cm_req`` and refuses a count with bit 31 set. The frames cover reads and writes of every register
 kind, bad CRC, short and long frames, unknown addresses and ops, read-only writes, table reads and writes,
 writes to a bank in use, a commit with writes during its pending state, a second commit, a refused
-commit, active-bank reads, single and double errors found by the scrubber, host stalls of 2 ms, a host
+commit, active-bank reads, the refill of the released banks (a group that waits while a slot names its
+old bank, with a write and reads meanwhile, and an upset in the data of its first copy write, which the
+compare pass must find), a partial write of WINDOW and SCHED followed by a commit and active-bank reads
+of every WINDOW register, single and double errors found by the scrubber, host stalls of 2 ms, a host
 write held against the scrub read-modify-write of the same word, a core reset in mid-frame with an access
 in the first cycles after it, a ``ctrl_clk`` reset in mid-frame followed by a frame in the first cycle
 after it, and a ``ctrl_clk`` reset with a write in flight. Throughout both cases the testbench checks that
 the request from the crossing does not change between ``hq_valid`` and the answer.
+
+The refill frames fail on a register file without the refill (7 of 144 frames, the ``REFILL`` bits and
+the inactive and partly written registers), and with the engine's mismatch ignored, so that the upset
+copy is not repeated (2 frames, both reads of ``PRI_LEN``).
 
 A second case of 22 frames (``gen_case.py --case scrub``) covers writes on the PRI port, each part after a
 core reset that puts the walk at word 0:
@@ -354,8 +400,12 @@ stand-in delays its answers so that a host read is answered exactly 4,095 cycles
 (served) and then 4,096 cycles after (refused, status 0xA5).
 
 ``make unit-host-icarus`` runs both cases in Icarus. ``make ooc-host`` synthesizes the block and times
-``ctrl_clk`` at 66.5 MHz and ``core_clk`` at 160 MHz out of context. On seeds 1 and 2 ``core_clk``
-reaches 155.9 and 158.2 MHz and ``ctrl_clk`` 157.1 and 133.8 MHz, above the clocks but short of the
-160 MHz target for ``core_clk``. The worst path on seed 1 (6.4 ns, 4.6 ns of it routing) runs through the
-scrubber's SECDED encoder and class multiplexer into the write code, and on seed 2 (6.3 ns) from the
-commit state of the register file to its table decision.
+``ctrl_clk`` at 66.5 MHz and ``core_clk`` at 160 MHz out of context. With the refill engine, on seeds 1
+and 2 ``core_clk`` reaches 155.0 and 155.1 MHz and ``ctrl_clk`` 151.7 and 159.6 MHz, above the clocks
+but short of the 160 MHz target for ``core_clk``. The worst path on seed 1 (6.5 ns, 5.0 ns of it
+routing) runs from a read select across the read tree into ``part_bank``, and on seed 2 (6.4 ns) from
+the engine's voted state through the index compare and increment back into its next state. Without the
+engine the same runs gave 155.9 and 158.2 MHz for ``core_clk`` and 157.1 and 133.8 MHz for ``ctrl_clk``,
+with the worst paths in the scrubber's SECDED encoder and from the commit state to the table decision.
+A first version of the engine, which looked up the group's first word in the cycle that chose the group,
+reached 150.6 MHz on seed 1. The engine now takes one more tick to start a group.

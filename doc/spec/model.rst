@@ -95,7 +95,10 @@ The model places its own frames 1,200 ticks apart. Setup is a ``COMMIT`` (taken 
 schedule is stopped, and needed because ``START`` requires an accepted commit), the live registers, the
 epoch, ``CTRL`` and ``START``. A commit writes the inactive bank of each group that changes until the
 bank holds the new configuration, then ``COMMIT_COUNT``, ``TRANSITION`` and ``COMMIT``, and reads
-``COMMIT_STATUS`` eight frames later. A table that changes at a commit is preloaded into the bank that
+``COMMIT_STATUS`` eight frames later. The model counts on the refill of released banks, so after a commit
+the inactive bank of each toggled group holds the active registers, and the next commit writes only the
+registers that change. A setup or commit write that is refused, because the old bank is still in use or
+in its refill, makes the scenario invalid. A table that changes at a commit is preloaded into the bank that
 will become active, and one host write of its first word (with the same data) marks its group dirty.
 Each bank of a table therefore holds one content per run, and a scenario that needs a third content
 is refused. At ``run.ticks`` the model clears ``CTRL.RUN``, waits until the last trailer is due, and
@@ -108,6 +111,14 @@ A frame takes 870 ticks, and its request reaches the core between 880 and 1,000 
 starts. The model runs the sequencer with both crossing times and refuses a scenario whose pulses,
 banks or commit outcomes differ between them, so the expected files never depend on the crossing.
 Frames closer than 1,110 ticks are refused.
+
+The model makes each refill at once at its start and keeps the group closed for the refill time of the
+interface document. The RTL starts a refill some ticks away from the model (4 ticks later after the setup
+commit of ``smoke`` and 12 ticks earlier after the releases of ``refill_partial``) and waits while a host
+request is decoded. A scenario is refused when a frame that reaches a group (a banked register or
+table) can cross within 40 ticks of that group's refill, unless it is a write that falls well inside
+it. The ``REFILL`` field of a ``COMMIT_STATUS`` read that can cross within 40 ticks of a ``REFILL``
+change is not compared.
 
 Files
 -----

@@ -18,6 +18,24 @@ BANKED_GROUPS = 0x7F
 MASK32 = 0xFFFFFFFF
 
 
+def _group_words():
+    words = [[] for _ in range(8)]
+    for name, reg in regmap.REGS.items():
+        if reg["kind"] == "BANK":
+            for c in range(reg["count"]):
+                words[reg["group"]].append(regmap.addr(name, c))
+    return words
+
+
+GROUP_WORDS = _group_words()      # host addresses of the banked registers of each group
+
+
+def refill_ticks(group):
+    """Ticks from the start of a group's refill until its writes are accepted again: a copy tick and two
+    check ticks a register, four drain ticks and two start ticks, with no host request in between."""
+    return 3 * len(GROUP_WORDS[group]) + 6
+
+
 def crc16(data):
     """CRC-16/CCITT-FALSE over a bytes-like object."""
     crc = 0xFFFF
@@ -85,6 +103,11 @@ class RegisterFile:
         self.time_hi = 0
         self.pps_hi = 0
         self.strobes = []
+        self.stale = 0              # inactive bank waits for its refill or is being refilled
+        self.refill_group = None
+        self.refill_end = 0
+        self.refills = []           # (start, end, group, [(bank, address, value)]) of every refill
+        self.stale_edges = []       # (cycle, group) where a REFILL bit changes
 
     # COMMIT PORT
     def locked(self):
@@ -98,12 +121,64 @@ class RegisterFile:
         else:
             self.state, self.reason, self.entry = COMMIT_REFUSED, reason, entry
 
-    def commit_done(self):
+    def commit_done(self, cycle=None):
         if self.state != COMMIT_PENDING:
             return
         self.state = COMMIT_DONE
         self.active = (self.active ^ self.groups) & BANKED_GROUPS
         self.dirty &= ~self.groups & BANKED_GROUPS
+        self.stale |= self.groups & BANKED_GROUPS
+        for g in range(8):
+            if (self.groups >> g) & 1 and (BANKED_GROUPS >> g) & 1:
+                self.stale_edges.append((None if cycle is None else cycle + 1, g))
+        if cycle is None:
+            self.advance()
+
+    # REFILL
+    # A stale group whose inactive bank no slot names is refilled from the active bank, one group at a
+    # time and the lowest group first. The copy is made at the start, and the group's writes stay refused
+    # until refill_ticks later.
+    def _refill_ready(self):
+        ready = 0
+        for g in range(8):
+            inactive = 1 - ((self.active >> g) & 1)
+            if (self.stale >> g) & 1 and not (self.bank_used[inactive] >> g) & 1:
+                ready |= 1 << g
+        return ready & BANKED_GROUPS
+
+    def _refill_start(self, group, start):
+        active = (self.active >> group) & 1
+        changes = []
+        for a in GROUP_WORDS[group]:
+            if self.banks[1 - active][a] != self.banks[active][a]:
+                self.banks[1 - active][a] = self.banks[active][a]
+                changes.append((1 - active, a, self.banks[active][a]))
+        self.refill_group = group
+        self.refill_end = None if start is None else start + refill_ticks(group)
+        self.refills.append((start, self.refill_end, group, changes))
+
+    def advance(self, cycle=None):
+        """Run the refill engine up to cycle. Untimed (cycle None), every refill that can start ends at
+        once. A group that becomes ready at cycle starts at cycle + 1, as after cm_done."""
+        while True:
+            if self.refill_group is not None:
+                if cycle is not None and self.refill_end > cycle:
+                    return
+                self.stale &= ~(1 << self.refill_group)
+                self.stale_edges.append((self.refill_end, self.refill_group))
+                self.refill_group = None
+                chained = self.refill_end
+            else:
+                chained = None
+            ready = self._refill_ready()
+            if not ready:
+                return
+            group = (ready & -ready).bit_length() - 1
+            if cycle is None:
+                start = None
+            else:
+                start = chained if chained is not None else cycle + 1
+            self._refill_start(group, start)
 
     def commit_request(self):
         """(count, transition, groups) while a commit is checking, else None."""
@@ -113,7 +188,7 @@ class RegisterFile:
 
     # ACCESS RULES
     def _open(self, group):
-        if not (BANKED_GROUPS >> group) & 1 or (self.locked() >> group) & 1:
+        if not (BANKED_GROUPS >> group) & 1 or ((self.locked() | self.stale) >> group) & 1:
             return False
         inactive = 1 - ((self.active >> group) & 1)
         return not (self.bank_used[inactive] >> group) & 1
@@ -183,7 +258,8 @@ class RegisterFile:
         if name == "PPS_LATCH_HI":
             return self.pps_hi
         return {
-            "COMMIT_STATUS": (self.groups << 16) | (self.entry << 8) | (self.reason << 4) | self.state,
+            "COMMIT_STATUS": ((self.stale << 24) | (self.groups << 16) | (self.entry << 8) | (self.reason << 4)
+                              | self.state),
             "FLAGS": self.flag_double,
             "ACTIVE_BANKS": self.active,
             "DIRTY_GROUPS": self.dirty,

@@ -27,7 +27,7 @@ REGS = {
     'COMMIT_COUNT': dict(addr=0x0040, count=1, stride=0x0, access='rw', kind='LIVE', group=None, width=32, reset=0x0, index=7, offset=170, fields={}),
     'TRANSITION': dict(addr=0x0041, count=1, stride=0x0, access='rw', kind='LIVE', group=None, width=17, reset=0x0, index=8, offset=202, fields={'SAMPLES': (16, 0)}),
     'COMMIT': dict(addr=0x0042, count=1, stride=0x0, access='w', kind='STROBE', group=None, width=32, reset=0x0, index=3, offset=0, fields={}),
-    'COMMIT_STATUS': dict(addr=0x0043, count=1, stride=0x0, access='ro', kind='INTERNAL', group=None, width=24, reset=0x0, index=4, offset=0, fields={'STATE': (2, 0), 'REASON': (7, 4), 'ENTRY': (15, 8), 'GROUPS': (23, 16)}),
+    'COMMIT_STATUS': dict(addr=0x0043, count=1, stride=0x0, access='ro', kind='INTERNAL', group=None, width=32, reset=0x0, index=4, offset=0, fields={'STATE': (2, 0), 'REASON': (7, 4), 'ENTRY': (15, 8), 'GROUPS': (23, 16), 'REFILL': (31, 24)}),
     'MARK_EDGE': dict(addr=0x0100, count=4, stride=0x40, access='rw', kind='LIVE', group=None, width=3, reset=0x0, index=9, offset=219, fields={'EDGE': (2, 0)}),
     'LANE_TRIM': dict(addr=0x0101, count=4, stride=0x40, access='rw', kind='LIVE', group=None, width=32, reset=0x0, index=13, offset=231, fields={'LANE0': (7, 0), 'LANE1': (15, 8), 'LANE2': (23, 16), 'FCO': (31, 24)}),
     'RETRAIN': dict(addr=0x0102, count=4, stride=0x40, access='w', kind='STROBE', group=None, width=32, reset=0x0, index=4, offset=0, fields={}),

@@ -14,6 +14,7 @@ WORD_MASK = (1 << 40) - 1
 EFFECT_MIN = FRAME_TICKS + 10
 EFFECT_MAX = FRAME_TICKS + 130
 EFFECT_NOMINAL = (EFFECT_MIN + EFFECT_MAX) // 2
+REFILL_MARGIN = 40         # ticks around a refill in which the RTL and the model may differ
 
 CORR_DELAY = 128           # ticks from the last tone sample to the correction at the aligner
 SETTLE_TICKS = 2000        # margin after the last trailer is due
@@ -152,6 +153,14 @@ class Plan:
                 self.dirty |= 1 << group
         return tick
 
+    def _refill(self, groups):
+        """The hardware refills the released bank of each committed group from the active bank."""
+        for key in self.bank_regs[0]:
+            reg = regmap.REGS[key[0]]
+            if reg["kind"] == "BANK" and (groups >> reg["group"]) & 1:
+                active = (self.active >> reg["group"]) & 1
+                self.bank_regs[1 - active][key] = self.bank_regs[active][key]
+
     def _claim(self):
         for key, owners in self.table_owner.items():
             bank = (self.active >> GROUP_OF_TABLE[key[0]]) & 1
@@ -179,6 +188,7 @@ class Plan:
         tick = self._group_writes(tick, config, groups, "setup")
         tick = self._frame(tick, "write", regmap.addr("COMMIT"), 0, "setup")
         self.active ^= self.dirty
+        self._refill(self.dirty)
         self.dirty = 0
         self._claim()
         self.expect_active.append(self.active)
@@ -208,6 +218,7 @@ class Plan:
             self._frame(tick + 8 * FRAME_PITCH, "read", regmap.addr("COMMIT_STATUS"), 0, "commit")
         if commit["expect"] == "accepted":
             self.active ^= self.dirty
+            self._refill(self.dirty)
             self.dirty = 0
             self._claim()
         self.expect_active.append(self.active)
@@ -326,6 +337,7 @@ class Emulation:
         slots = {}
         ctrl_run = 0
         for cycle, _, kind, item in self._timeline():
+            self._advance(cycle)
             if kind == "ctrl_reset":
                 self.port.lose_response()
                 continue
@@ -333,7 +345,8 @@ class Emulation:
                 rf.commit_answer(item["accepted"], item["entry"], item["reason"])
                 continue
             if kind == "done":
-                rf.commit_done()
+                rf.commit_done(cycle)
+                self._advance(cycle)
                 continue
             if kind == "alloc":
                 slots[item["slot"]] = item["banks"]
@@ -343,6 +356,7 @@ class Emulation:
             if kind == "release":
                 slots.pop(item, None)
                 self._used(slots)
+                self._advance(cycle)
                 continue
             frame = self.plan.frames[item]
             rf.tick = cycle
@@ -382,6 +396,16 @@ class Emulation:
             if run != ctrl_run or live_before[regmap.addr("CTRL")] != rf.live[regmap.addr("CTRL")]:
                 self.core_events.append((cycle, "run", run))
                 ctrl_run = run
+
+    def _advance(self, cycle):
+        """Refills up to cycle, with their copies as core-side bank writes at their start."""
+        rf = self.regfile
+        done = len(rf.refills)
+        rf.advance(cycle)
+        for start, _, _, changes in rf.refills[done:]:
+            for bank, a, value in changes:
+                name, c = regmap.DECODE[a]
+                self.core_events.append((start, "bank", (bank, name, c, value)))
 
     def _used(self, slots):
         used = [0, 0]
@@ -750,6 +774,7 @@ def simulate(scn, double=False):
         if "ack" not in record or outcome != expect["expect"]:
             raise ScenarioError(f"{scn.name}: commit at pulse {expect['count']} was {outcome}, scenario expects "
                                 f"{expect['expect']} (reason {sequencer.REASONS.get(record.get('reason'), '?')})")
+    _check_refills(scn, plan, emulation)
     if seq.commits and not seq.commits[0].get("accepted"):
         raise ScenarioError(f"{scn.name}: the first configuration was refused by the commit check "
                             f"({sequencer.REASONS.get(seq.commits[0].get('reason'), '?')}, entry {seq.commits[0].get('entry')})")
@@ -778,6 +803,45 @@ def simulate(scn, double=False):
     _trm(result, seq, pulses)
     _responses(result, plan, emulation, seq, channels, pulses)
     return result
+
+
+def _frame_group(frame):
+    """Group of a banked register or table that a frame reaches, else None."""
+    decoded = regmap.decode(frame["addr"])
+    if decoded is None or frame["op"] not in ("read", "write"):
+        return None
+    if decoded[0] == "table":
+        table = regmap.TABLES[decoded[1]]
+        return table["group"] if table["banked"] else None
+    reg = regmap.REGS[decoded[1]]
+    return reg["group"] if reg["kind"] == "BANK" else None
+
+
+def _effect_window(frame):
+    return frame["tick"] + EFFECT_MIN - REFILL_MARGIN, frame["tick"] + EFFECT_MAX + REFILL_MARGIN
+
+
+def _check_refills(scn, plan, emulation):
+    """Refuse a scenario whose answers depend on where a host frame falls against a refill."""
+    for i, frame in enumerate(plan.frames):
+        if frame.get("crc") == "bad" or frame["bits"] != 72:
+            continue
+        write = frame["op"] == "write"
+        if write and frame["source"] in ("setup", "commit") and i + 1 < len(emulation.responses):
+            if (emulation.responses[i + 1] >> 64) & host.ST_REFUSED:
+                raise ScenarioError(f"{scn.name}: the {frame['source']} write to 0x{frame['addr']:04x} at tick "
+                                    f"{frame['tick']} is refused; give the banks time to be released and refilled")
+        group = _frame_group(frame)
+        if group is None:
+            continue
+        lo, hi = _effect_window(frame)
+        for start, end, g, _ in emulation.regfile.refills:
+            if g != group or hi < start or lo > end:
+                continue
+            if write and start + 2 * REFILL_MARGIN <= lo and hi <= end - 2 * REFILL_MARGIN:
+                continue
+            raise ScenarioError(f"{scn.name}: the host frame at tick {frame['tick']} meets the refill of group "
+                                f"{group} (ticks {start} to {end}); move the frame")
 
 
 def _bounds_differ(one, other):
@@ -1094,6 +1158,10 @@ def _answer_mask(frame, seq, channels, pulses, plan, emulation, result):
                 _patch_readout(emulation, frame, value)
     if name == "COMMIT_STATUS" and frame["source"] != "readout":
         data_mask &= ~0x7
+    if name == "COMMIT_STATUS":
+        lo, hi = _effect_window(frame)
+        if any(lo <= cycle <= hi for cycle, _ in emulation.regfile.stale_edges):
+            data_mask &= ~(0xFF << 24)
     return full & ~(((~data_mask) & MASK32) << 16) & ~0xFFFF | (0xFFFF if data_mask == MASK32 else 0)
 
 

@@ -205,6 +205,48 @@ def build():
     k.read("TONE_FTW", 1)
     k.write("CTRL", 0x5)
 
+    # REFILL
+    # The commit left group 0 waiting, because slot 0 still names its old bank, and refilled the others at
+    # once. The first copy write of group 0 takes an upset in its data, which the check must find and the
+    # engine repeat.
+    k.read("COMMIT_STATUS")
+    k.write("TX_LEN", 0x0055)
+    k.read("TX_LEN")
+    k.read("WIN_LEN", 0)
+    k.event("refill_upset")
+    k.event("used 00 00")
+    rf.bank_used = [0x00, 0x00]
+    rf.advance()
+    k.wait(200)
+    k.read("COMMIT_STATUS")
+    k.read("TX_LEN")
+    k.read("PRI_LEN")
+    k.read("RANGE_DELAY")
+
+    # PARTIAL WRITE AFTER A COMMIT
+    # One register of WINDOW is written. Every other register of the group must equal the bank it replaces.
+    k.write("WIN_LEN", 0x0222, 1)
+    k.write("TX_LEN", 0x0066)
+    k.write("COMMIT_COUNT", 300)
+    k.write("COMMIT", 0)
+    rf.commit_answer(True)
+    k.event("done")
+    rf.commit_done()
+    k.wait(200)
+    k.read("COMMIT_STATUS")
+    k.write("CTRL", 0xD)
+    for c in range(4):
+        k.read("WIN_DELAY", c)
+        k.read("WIN_LEN", c)
+        k.read("ATTEN", c)
+    k.read("CHAN_EN")
+    k.read("CHAN_SEL")
+    k.read("TX_LEN")
+    k.read("PRI_LEN")
+    k.write("CTRL", 0x5)
+    k.read("WIN_DELAY", 2)
+    k.read("WIN_LEN", 1)
+
     # REFUSED COMMIT
     k.write("COMMIT_COUNT", 0x80000005)
     k.write("COMMIT", 0)

@@ -204,6 +204,17 @@ module tb_host;
     endcase
   endtask
 
+  // Flip bit 0 of the data of the next refill copy write, in the cycle that writes it.
+  integer refill_upsets = 0;
+
+  task automatic refill_upset();
+    wait (registers.refill_copy_read);
+    @(negedge core_clk);
+    @(negedge core_clk);
+    registers.part_bank[0] = !registers.part_bank[0];
+    refill_upsets = refill_upsets + 1;
+  endtask
+
   initial begin
     string events_file;
     if (!$value$plusargs("events=%s", events_file)) events_file = "events.txt";
@@ -260,6 +271,10 @@ module tb_host;
         late[arg0] = arg1[15:0];
       end else if (kind == "no_late") begin
         for (int t = 0; t < NTAB; t++) late[t] = '0;
+      end else if (kind == "refill_upset") begin
+        fork
+          refill_upset();
+        join_none
       end else if (kind == "end") begin
         ended = 1'b1;
         break;
@@ -274,7 +289,7 @@ module tb_host;
     end
     wait (spi_done);
     if (errors == 0 && spi_errors == 0 && spi_frames > 0) begin
-      $display("tb_host: PASS, %0d frames", spi_frames);
+      $display("tb_host: PASS, %0d frames, %0d refill upsets", spi_frames, refill_upsets);
       $finish;
     end else begin
       $display("tb_host: FAIL, %0d frame errors, %0d other errors, %0d frames", spi_errors, errors, spi_frames);

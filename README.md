@@ -79,9 +79,10 @@ history (the record names its commit or the working tree it was run on).
 | Calibrated pulse power, gain stepped 1 to 20 dB, every pulse | 0.009 dB (unit), 0.133 dB (whole chain) spread, bound 0.2 dB | runs/calib_gain.txt, runs/model-figures.md |
 | R3 commit with four pulses in flight, each line against its own configuration | 13 of 13 lines | runs/model-figures.md |
 | R8 channel 3 staggered 12,000 samples, tone results in their own trailers | every line | runs/model-figures.md |
-| Unit testbenches against the model, word for word (rerun on the tree of commit e9229b4; the sequencer again on f1af5ad, the DDC on bba417b and the capture, with `make unit-capture-full`, on 2753601, whose unit RTL is current) | capture, DDC, calibration, aligner, sum, framer, host (111 and 22 frames), sequencer (19 cases), library | `make unit-<unit>` |
+| Unit testbenches against the model, word for word (rerun on the tree of commit e9229b4; the sequencer again on f1af5ad, the DDC on bba417b, the host with the bank refill on this revision's working tree, and the capture, with `make unit-capture-full`, on 2753601, whose unit RTL is current) | capture, DDC, calibration, aligner, sum, framer, host (144 and 22 frames), sequencer (19 cases), library | `make unit-<unit>` |
 | Capture sample index over a full ADC clock period in 0.25 ns steps and all 12 training residues | same core index on all four channels | `make unit-capture-full` |
-| Top-level cases word for word against the model (CI runs from clean checkouts of commits f1af5ad and cc91624) | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift, r1_boundaries, r1_window_ends, r1_host_retrain, upset_tables, upset_readback, time_load_fault_levels (13 of 13) | `make sim-ci` |
+| Top-level cases word for word against the model (CI runs from clean checkouts of commits f1af5ad and cc91624; `make sim-ci` on this revision's working tree with the bank refill) | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift, r1_boundaries, r1_window_ends, r1_host_retrain, upset_tables, upset_readback, time_load_fault_levels (13 of 13), and refill_partial on the working tree (14 of 14) | `make sim-ci` |
+| Refill of a released bank from the active bank, and a partial write after a commit (design review R16) | unit test with an upset copy word found and repeated, top-level case refill_partial; both fail on the register file without the refill, and the unit test also with the compare ignored | `make unit-host`, `make sim-top CASE=refill_partial`, tests/test_spec_banks_commit.py |
 | R1 at the top level: 34 ADC phase points of 0.25 ns, one channel retrained at all 12 training-end residues in each, lost samples checked against every window's decimator span, and a restart over SPI (tree of c9075ab with the testbench change) | 34 of 34 pass, expected words identical at every point, 408 restarts, six bad inputs caught; r1_host_retrain 3,162 words; `make r1-sweep` again on the tree of f1af5ad, 34 of 34 (bad inputs not rerun) | runs/top-r1-sweep.md |
 | Line coverage of rtl/ by the top-level testbench, CI cases and four fault cases (commit a9ee24b tree) | 92.6% (3,213 of 3,471 lines), goal 90% | runs/coverage.md |
 | Top-level fault cases outside CI (commit 89eea1d tree) | ref_drop 17,042, adc2_stop 2,258 (lost mask 0x4 compared), stagger 73,971 words, 0 failed | runs/top-fault-cases.md |
@@ -138,7 +139,9 @@ Known issues, each with its cause:
   netlists. The per-region time copies, event valids and descriptor taps are not region-constrained
   in the full slice: holding them in their channel's columns slowed router1 about threefold
   (runs/pnr-sixth.md). The host block reaches 155.9 and
-  158.2 MHz core (commit cb6a6a6). Records: runs/sequencer-synthesis.md, runs/regfile-timing.md.
+  158.2 MHz core (commit cb6a6a6), and 155.0 and 155.1 MHz with the bank refill, which adds 378 LUT4,
+  3 CCU2C and 150 flip-flops to it (`make ooc-host`, seeds 1 and 2). Records: runs/sequencer-synthesis.md,
+  runs/regfile-timing.md.
 - LUT rows missed: sequencer with register file (7,500 row) by about four times (21,167 and about
   9,000 LUT positions), host and telemetry (1,200), calibration (by 17% a channel), aligner (by 17% a
   channel, 1,875 LUT positions with the voted loader), framer (2,287 LUT4 before packing against its
@@ -342,5 +345,9 @@ Known issues, each with its cause:
   least one SPI frame (not checked in hardware); a framer reset loses lines in flight without releasing
   their slots, so the sequencer must be reset with it; telemetry counters and the host crossing are not
   triplicated.
+- Banked tables (PRI, HB, FRAC, REPLICA and WEIGHT) are not refilled after a commit, only the banked
+  registers are. A changed table is written in full before its group is committed, because its inactive
+  bank keeps the replaced contents. A table refill through the maintenance bus would hold the bus for
+  about 1.5 ms for a REPLICA or WEIGHT group and stop the scrub walk for that time.
 - Not addressed: the rule that a port on a divided clock gets that clock or its phase at the boundary.
   The IR-drop note of the requirements concerns power-grid design, which this FPGA design does not do.
