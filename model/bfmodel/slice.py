@@ -1019,7 +1019,8 @@ def _check_refills(scn, plan, emulation):
         if frame.get("crc") == "bad" or frame["bits"] != 72:
             continue
         write = frame["op"] == "write"
-        if write and frame["source"] in ("setup", "commit") and i + 1 < len(emulation.responses):
+        carried = i + 1 < len(emulation.responses) and not plan.frames[i + 1].get("lost")
+        if write and frame["source"] in ("setup", "commit") and carried:
             if (emulation.responses[i + 1] >> 64) & host.ST_REFUSED:
                 raise ScenarioError(f"{scn.name}: the {frame['source']} write to 0x{frame['addr']:04x} at tick "
                                     f"{frame['tick']} is refused; give the banks time to be released and refilled")
