@@ -177,6 +177,11 @@ been without it. Two slices on the same schedule and time count therefore stay c
 Protected state
 ===============
 
+A register is protected state when one upset of it has effects that outlast the samples in flight,
+that is when it can write a table word, add or drop a sample, a line or a mark, move the index of a
+sample, or restart a channel. Every other register belongs to the data path, and an upset there spoils
+only the samples that pass through it at that time. We protect state as follows.
+
 * Live control state is triplicated in ``core_clk`` with voted feedback: the sequencer, window scheduler,
   slot valid, bank and generation bits, time counter, commit state and the active register values. Each
   copy computes its next state from the vote of all three, so an upset copy is repaired on the next edge.
@@ -189,9 +194,15 @@ Protected state
 * Working copies that the datapath reads every tick (half-band and fractional-delay coefficients, for both
   banks) are three copies loaded from the corrected tables and voted at the output, without voted
   feedback. The periodic reload repairs an upset copy within 32 ticks (DDC) or 19 ticks (aligner).
-* Every other register whose upset would outlast the samples in flight is triplicated or recomputed from
-  triplicated state: NCO phase accumulators, FIFO pointers, mark and word-alignment state, delay settings,
-  decimation phase and echo-buffer addresses.
+* Every other register of protected state is triplicated or recomputed from triplicated state: NCO
+  phase accumulators, the FIFO write pointer and mark count, word-alignment state, delay settings,
+  decimation phase, echo-buffer addresses, the capture's restart sequence and the pins it drives, and
+  the request, write flag, address and read flags that each table's maintenance port registers in
+  front of its EBR. The write code and read code registers of a port stay single, because an upset
+  there gives one bit in error, which SECDED corrects.
+* A synchronizer of protected state (the clock status and the capture's training failure) is three
+  synchronizers voted at the output, and the vote is registered by its user. The copies can resolve a
+  change one cycle apart, the same uncertainty as one synchronizer, and the vote changes once.
 * Data-path registers and data RAM (echo buffers, line buffers, accumulators) are not protected. An upset
   there disturbs only the samples in flight, and a parity bit in the echo buffer flags it in the line's
   trailer.
@@ -220,6 +231,10 @@ Resets of one domain
 Each clock domain has its own reset, asserted asynchronously and released synchronously on its own
 clock. A reset of one domain leaves the other domains running, and no port accepts a transfer while the
 logic behind it is in reset. The unit sections state the details, and the table gathers them.
+
+A reset is protected state, because one raised tick restarts a channel or the whole core. Every
+reset synchronizer is therefore three chains voted at the output, and the PLL lock flags that release
+the core and control resets are kept three times and voted.
 
 .. list-table::
    :header-rows: 1

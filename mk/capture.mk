@@ -39,7 +39,7 @@ unit-capture-icarus:
 # LINT
 lint-capture:
 	$(CAPTURE_ENV) verilator --lint-only -Wall -Wno-DECLFILENAME --timing --top-module bf_clocking \
-	  $(CAPTURE_SIM) rtl/reset_sync.sv rtl/clocking.sv
+	  $(CAPTURE_SIM) rtl/lib/tmr.sv rtl/reset_sync.sv rtl/clocking.sv
 	$(CAPTURE_ENV) verilator --lint-only -Wall -Wno-DECLFILENAME --timing --top-module adc_capture \
 	  $(CAPTURE_SIM) rtl/lib/tmr.sv rtl/reset_sync.sv rtl/adc_capture.sv
 	$(CAPTURE_ENV) verilator --lint-only -Wall -Wno-DECLFILENAME --top-module chan_fifo \

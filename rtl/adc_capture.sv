@@ -49,103 +49,126 @@ module adc_capture #(
     alive_count <= alive_count + 3'd1;
 
   (* async_reg = "true" *) logic [2:0] alive_sync;
-  (* async_reg = "true" *) logic [1:0] fail_sync;
-  logic [5:0] quiet;
-  logic [6:0] seen_alive;
-  logic [5:0] step;
+  logic       fail_sync;
   logic       fail_seen;
   logic       adc_fail;
-  logic       full_restart;
   logic       gear_rst;
 
   typedef enum logic [2:0] {C_LOST, C_STOP, C_RESET, C_RELEASE, C_START, C_RUN} core_state_t;
+
+  typedef struct packed {
+    core_state_t state;
+    logic [5:0]  step;
+    logic [5:0]  quiet;
+    logic [6:0]  seen_alive;
+    logic        full_restart;
+    logic        eclk_stop;
+    logic        cdiv_rst;
+    logic        gear_rst;
+  } core_t;
+
+  localparam core_t CORE_INIT = {C_LOST, 6'd0, 6'd0, 7'd0, 1'b1, 1'b0, 1'b1, 1'b1};
+
+  core_t       core, core_next;
   core_state_t core_state;
+
+  // The restart sequence and the pins it drives are triplicated with voted feedback, because an
+  // upset of any of them restarts the channel or drops samples. The alive samples stay single: an
+  // upset adds or hides one toggle, and the quiet count stays far below LOST_CYCLES. An upset of
+  // fail_seen or fco_error changes only the FCO error count.
+  tmr_reg #(.W($bits(core_t)), .INIT(CORE_INIT)) u_core (
+    .clk (core_clk), .rst (core_rst), .en (1'b1), .d (core_next), .q (core)
+  );
+
+  tmr_sync #(.W(1)) u_fail_sync (.clk (core_clk), .rst (core_rst), .d (adc_fail), .q (fail_sync));
+
+  assign core_state = core.state;
+  assign eclk_stop  = core.eclk_stop;
+  assign cdiv_rst   = core.cdiv_rst;
+  assign gear_rst   = core.gear_rst;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      alive_sync <= '0;
+      fail_seen  <= 1'b0;
+      fco_error  <= 1'b0;
+    end else begin
+      alive_sync <= {alive_sync[1:0], alive_count[2]};
+      fail_seen  <= fail_sync;
+      fco_error  <= fail_sync && !fail_seen;
+    end
 
   // After a clock loss the ECLK is stopped while the CLKDIVF and the gearboxes are reset, so
   // the divider restarts cleanly, and the loss watch is masked because SCLK stops too. A
   // retrain resets only the gearboxes, because this adc_sclk may be feeding the holdover
   // divider and must not stop.
-  always_ff @(posedge core_clk or posedge core_rst)
-    if (core_rst) begin
-      alive_sync <= '0;
-      fail_sync  <= '0;
-      quiet      <= '0;
-      seen_alive <= '0;
-      step       <= '0;
-      fail_seen  <= 1'b0;
-      fco_error  <= 1'b0;
-      eclk_stop    <= 1'b0;
-      cdiv_rst     <= 1'b1;
-      gear_rst     <= 1'b1;
-      full_restart <= 1'b1;
-      core_state   <= C_LOST;
-    end else begin
-      alive_sync <= {alive_sync[1:0], alive_count[2]};
-      fail_sync  <= {fail_sync[0], adc_fail};
-      fail_seen  <= fail_sync[1];
-      fco_error  <= fail_sync[1] && !fail_seen;
+  always_comb begin
+    core_next = core;
 
-      if (alive_sync[2] != alive_sync[1] || (full_restart && core_state != C_RUN && core_state != C_LOST))
-        quiet <= '0;
-      else if (quiet != 6'(LOST_CYCLES))
-        quiet <= quiet + 6'd1;
+    if (alive_sync[2] != alive_sync[1] || (core.full_restart && core.state != C_RUN && core.state != C_LOST))
+      core_next.quiet = '0;
+    else if (core.quiet != 6'(LOST_CYCLES))
+      core_next.quiet = core.quiet + 6'd1;
 
-      step <= step + 6'd1;
+    // The step count is read only from C_STOP to C_START, so it rests at zero in C_LOST and C_RUN.
+    // That keeps the loss and failure tests out of its logic.
+    core_next.step = core.step + 6'd1;
 
-      case (core_state)
-        C_LOST: begin
-          eclk_stop <= 1'b0;
-          cdiv_rst  <= 1'b0;
-          gear_rst  <= 1'b0;
-          if (quiet == 6'(LOST_CYCLES))
-            seen_alive <= '0;
-          else if (seen_alive != '1)
-            seen_alive <= seen_alive + 7'd1;
-          if (seen_alive == '1) begin
-            step         <= '0;
-            full_restart <= 1'b1;
-            core_state   <= C_STOP;
-          end
+    case (core.state)
+      C_LOST: begin
+        core_next.step      = '0;
+        core_next.eclk_stop = 1'b0;
+        core_next.cdiv_rst  = 1'b0;
+        core_next.gear_rst  = 1'b0;
+        if (core.quiet == 6'(LOST_CYCLES))
+          core_next.seen_alive = '0;
+        else if (core.seen_alive != '1)
+          core_next.seen_alive = core.seen_alive + 7'd1;
+        if (core.seen_alive == '1) begin
+          core_next.full_restart = 1'b1;
+          core_next.state        = C_STOP;
         end
-        C_STOP: begin
-          eclk_stop <= full_restart;
-          if (step == 6'd8) begin
-            step       <= '0;
-            core_state <= C_RESET;
-          end
+      end
+      C_STOP: begin
+        core_next.eclk_stop = core.full_restart;
+        if (core.step == 6'd8) begin
+          core_next.step  = '0;
+          core_next.state = C_RESET;
         end
-        C_RESET: begin
-          cdiv_rst <= full_restart;
-          gear_rst <= 1'b1;
-          if (step == 6'd8) begin
-            step       <= '0;
-            core_state <= C_RELEASE;
-          end
+      end
+      C_RESET: begin
+        core_next.cdiv_rst = core.full_restart;
+        core_next.gear_rst = 1'b1;
+        if (core.step == 6'd8) begin
+          core_next.step  = '0;
+          core_next.state = C_RELEASE;
         end
-        C_RELEASE: begin
-          cdiv_rst <= 1'b0;
-          gear_rst <= 1'b0;
-          if (step == 6'd8) begin
-            step       <= '0;
-            core_state <= C_START;
-          end
+      end
+      C_RELEASE: begin
+        core_next.cdiv_rst = 1'b0;
+        core_next.gear_rst = 1'b0;
+        if (core.step == 6'd8) begin
+          core_next.step  = '0;
+          core_next.state = C_START;
         end
-        C_START: begin
-          eclk_stop <= 1'b0;
-          if (step == 6'd16)
-            core_state <= C_RUN;
+      end
+      C_START: begin
+        core_next.eclk_stop = 1'b0;
+        if (core.step == 6'd16)
+          core_next.state = C_RUN;
+      end
+      default: begin
+        core_next.step = '0;
+        if (core.quiet == 6'(LOST_CYCLES)) begin
+          core_next.seen_alive = '0;
+          core_next.state      = C_LOST;
+        end else if (retrain || fail_sync) begin
+          core_next.full_restart = 1'b0;
+          core_next.state        = C_STOP;
         end
-        default:
-          if (quiet == 6'(LOST_CYCLES)) begin
-            seen_alive <= '0;
-            core_state <= C_LOST;
-          end else if (retrain || fail_sync[1]) begin
-            step         <= '0;
-            full_restart <= 1'b0;
-            core_state   <= C_STOP;
-          end
-      endcase
-    end
+      end
+    endcase
+  end
 
   assign lost = core_state == C_LOST;
 
@@ -303,6 +326,24 @@ module adc_capture #(
     endcase
   end
 
+  // ALIGNMENT PINS
+  // The delay load and both word-align pulses are voted, because an upset of them while trained
+  // reloads the lane delays or slips the word, and the channel must retrain. An upset of a move
+  // pulse shifts one lane by a single tap, well inside the half-bit margin.
+  logic delay_loadn_next, iddr_align_next, cdiv_align_next;
+
+  always_comb begin
+    delay_loadn_next = state == T_LOAD ? timer >= 5'd4 : delay_loadn;
+    iddr_align_next  = pulse[0] && state == T_ALIGN && !cdiv_align;
+    cdiv_align_next  = pulse == '0 ? 1'b0 : cdiv_align;
+    if (state == T_ALIGN && timer == 5'd16 && frame == FRAME && slip[1])
+      cdiv_align_next = 1'b1;
+  end
+
+  tmr_reg #(.W(3)) align_reg (
+    .clk(adc_sclk), .rst(adc_rst), .en(1'b1),
+    .d({delay_loadn_next, iddr_align_next, cdiv_align_next}), .q({delay_loadn, iddr_align, cdiv_align}));
+
   always_ff @(posedge adc_sclk or posedge adc_rst)
     if (adc_rst) begin
       timer       <= '0;
@@ -311,23 +352,16 @@ module adc_capture #(
       tap_now     <= '0;
       attempts    <= '0;
       pulse       <= '0;
-      delay_loadn <= 1'b0;
       delay_move  <= '0;
       delay_dir   <= '0;
-      iddr_align  <= 1'b0;
-      cdiv_align  <= 1'b0;
     end else begin
       timer      <= timer + 5'd1;
       delay_move <= '0;
       pulse      <= pulse >> 1;
-      iddr_align <= pulse[0] && state == T_ALIGN && !cdiv_align;
-      if (pulse == '0)
-        cdiv_align <= 1'b0;
 
       case (state)
         T_LOAD: begin
-          delay_loadn <= timer >= 5'd4;
-          tap_now     <= '0;
+          tap_now <= '0;
           if (timer == 5'd31)
             timer <= '0;
         end
@@ -372,12 +406,8 @@ module adc_capture #(
           if (timer == 5'd16) begin
             timer    <= '0;
             attempts <= attempts + 4'd1;
-            if (frame != FRAME)
+            if (frame != FRAME || slip[1])
               pulse <= 2'b11;
-            else if (slip[1]) begin
-              pulse      <= 2'b11;
-              cdiv_align <= 1'b1;
-            end
           end
 
         default:
@@ -386,25 +416,24 @@ module adc_capture #(
     end
 
   // SAMPLE WORD
-  logic adc_fail_flag;
-
+  // The failure flag is voted, because a raised flag restarts the channel. The others are loaded
+  // every cycle, and the FIFO reads trained only before it arms.
   always_ff @(posedge adc_sclk or posedge adc_rst)
     if (adc_rst) begin
-      word          <= '0;
-      word_ok       <= 1'b0;
-      word_fco      <= 1'b0;
-      trained       <= 1'b0;
-      adc_fail_flag <= 1'b0;
+      word     <= '0;
+      word_ok  <= 1'b0;
+      word_fco <= 1'b0;
+      trained  <= 1'b0;
     end else begin
       word     <= {lane_bits[0], lane_bits[1], lane_bits[2]};
       word_ok  <= state == T_DONE && frame == FRAME;
       word_fco <= state == T_DONE && frame != FRAME;
       trained  <= state == T_DONE && frame == FRAME;
-      if (state == T_FAIL)
-        adc_fail_flag <= 1'b1;
     end
 
-  assign adc_fail   = adc_fail_flag;
+  tmr_reg #(.W(1)) fail_reg (
+    .clk(adc_sclk), .rst(adc_rst), .en(state == T_FAIL), .d(1'b1), .q(adc_fail));
+
   assign tap_centre = centre;
 
 endmodule

@@ -37,19 +37,18 @@ module aligner_coef (
 
   assign mp_rd = mp_req && !mp_we;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      rd_host <= 1'b0;
-      wr_en   <= 1'b0;
-    end else begin
-      rd_host <= mp_rd;
-      wr_en   <= mp_req && mp_we;
-    end
-  end
+  // The write flag and address and the read flags are voted, as in ddc_coef. The read address
+  // stays single, because a wrong read returns a clean word that nothing writes back.
+  tmr_reg #(.W(10)) u_write (
+    .clk, .rst, .en(1'b1), .d({mp_req && mp_we, mp_addr}), .q({wr_en, wr_addr})
+  );
+
+  tmr_reg #(.W(3)) u_host (
+    .clk, .rst, .en(1'b1), .d({mp_rd, rd_host, ram_host}), .q({rd_host, ram_host, code_host})
+  );
 
   always_ff @(posedge clk) begin
     rd_addr <= mp_rd ? mp_addr : {step[3], frac_sel[step[3]], step[2:0]};
-    wr_addr <= mp_addr;
     wr_code <= mp_wcode;
   end
 
@@ -58,16 +57,6 @@ module aligner_coef (
     .rclk(clk), .re(1'b1), .raddr(rd_addr), .rdata(ram_code)
   );
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      ram_host  <= 1'b0;
-      code_host <= 1'b0;
-    end else begin
-      ram_host  <= rd_host;
-      code_host <= ram_host;
-    end
-  end
-
   always_ff @(posedge clk)
     code <= ram_code;
 
@@ -75,10 +64,10 @@ module aligner_coef (
   assign mp_rcode = code;
 
   // LOADER STATE
-  // The read address and the port flags have one copy each, because an upset of them changes the
-  // read and what follows it together. The target travels with the address that was read, and a
-  // word is loaded only if its set is the bank's FRAC_SEL, so a wrong read is dropped rather than
-  // loaded. Everything after the read is voted.
+  // The read address has one copy, because an upset of it changes the read and what follows it
+  // together. The target travels with the address that was read, and a word is loaded only if its
+  // set is the bank's FRAC_SEL, so a wrong read is dropped rather than loaded. Everything after the
+  // read is voted.
   logic [8:0] ram_addr, code_addr;           // {bank, set, tap} of the word in ram_code, code
   logic       ram_skip, code_skip;
 

@@ -126,14 +126,14 @@ module bf_chan #(
   logic [11:0] x;
   logic        x_ok, x_fco;
 
-  // The clock status comes from one synchronizer for all four channels. A register of each
-  // channel's own ends its route across the die, so the FIFO's hold logic stays local.
-  (* keep *) logic unsettled_q;
+  // The clock status is the vote of three synchronizers shared by all four channels. The
+  // channel's own register ends its route across the die, so the FIFO's hold logic stays local,
+  // and it is triplicated because a raised hold restarts the channel.
+  logic unsettled_q;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) unsettled_q <= 1'b1;
-    else     unsettled_q <= clk_unsettled;
-  end
+  tmr_reg #(.W(1), .INIT(1'b1)) u_unsettled (
+    .clk, .rst, .en(1'b1), .d(clk_unsettled), .q(unsettled_q)
+  );
 
   chan_fifo u_fifo (
     .adc_sclk, .adc_rst, .adc_trained (trained),

@@ -483,32 +483,27 @@ module calib #(
   logic [34:0] rmp_wcode, rep_rdata, rep_rdata_b;
 
   // Only reads are acknowledged. A write returns the old word on port B, and the maintenance bus
-  // would take that as the answer to a read it makes two cycles later.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      tmp_req     <= 1'b0;
-      tmp_ack     <= 1'b0;
-      tone_mp_ack <= 1'b0;
-      rmp_req     <= 1'b0;
-      rmp_ack     <= 1'b0;
-      rep_mp_ack  <= 1'b0;
-    end else begin
-      tmp_req     <= tone_mp_req;
-      tmp_ack     <= tmp_req && !tmp_we;
-      tone_mp_ack <= tmp_ack;
-      rmp_req     <= rep_mp_req;
-      rmp_ack     <= rmp_req && !rmp_we;
-      rep_mp_ack  <= rmp_ack;
-    end
-  end
+  // would take that as the answer to a read it makes two cycles later. Request, write flag,
+  // address and read flags are voted, as in ddc_coef.
+  tmr_reg #(.W(12)) u_tone_request (
+    .clk, .rst, .en(1'b1), .d({tone_mp_req, tone_mp_we, tone_mp_addr}), .q({tmp_req, tmp_we, tmp_addr})
+  );
+
+  tmr_reg #(.W(2)) u_tone_read (
+    .clk, .rst, .en(1'b1), .d({tmp_req && !tmp_we, tmp_ack}), .q({tmp_ack, tone_mp_ack})
+  );
+
+  tmr_reg #(.W(13)) u_rep_request (
+    .clk, .rst, .en(1'b1), .d({rep_mp_req, rep_mp_we, rep_mp_addr}), .q({rmp_req, rmp_we, rmp_addr})
+  );
+
+  tmr_reg #(.W(2)) u_rep_read (
+    .clk, .rst, .en(1'b1), .d({rmp_req && !rmp_we, rmp_ack}), .q({rmp_ack, rep_mp_ack})
+  );
 
   always_ff @(posedge clk) begin
-    tmp_we        <= tone_mp_we;
-    tmp_addr      <= tone_mp_addr;
     tmp_wcode     <= tone_mp_wcode;
     tone_mp_rcode <= tone_rdata_b;
-    rmp_we        <= rep_mp_we;
-    rmp_addr      <= rep_mp_addr;
     rmp_wcode     <= rep_mp_wcode;
     rep_mp_rcode  <= rep_rdata_b;
   end

@@ -140,38 +140,58 @@ module bf_clocking #(
 
   // DOMAIN RESETS
   // Each domain leaves reset once after its PLL first locks. A later loss of LOCK is only
-  // reported, because resetting the triplicated core would lose the schedule.
-  logic core_lock_seen, ctrl_lock_seen;
-  logic [1:0] core_lock_sync, ctrl_lock_sync;
+  // reported, because resetting the triplicated core would lose the schedule. The lock flags are
+  // kept three times, because an upset flag would reset its whole domain, and each copy is set
+  // again on the next edge while its PLL stays locked.
+  logic [2:0] core_lock_seen, ctrl_lock_seen;
 
-  always_ff @(posedge core_clk or negedge rst_n)
-    if (!rst_n) begin
-      core_lock_sync <= '0;
-      core_lock_seen <= 1'b0;
-    end else begin
-      core_lock_sync <= {core_lock_sync[0], pll_a_lock};
-      if (core_lock_sync[1])
-        core_lock_seen <= 1'b1;
-    end
+  for (genvar k = 0; k < 3; k++) begin : lock_copy
+    (* async_reg = "true", keep *) logic [1:0] core_sync;
+    (* async_reg = "true", keep *) logic [1:0] ctrl_sync;
+    (* keep *) logic core_seen;
+    (* keep *) logic ctrl_seen;
 
-  always_ff @(posedge ctrl_clk or negedge rst_n)
-    if (!rst_n) begin
-      ctrl_lock_sync <= '0;
-      ctrl_lock_seen <= 1'b0;
-    end else begin
-      ctrl_lock_sync <= {ctrl_lock_sync[0], pll_b_lock};
-      if (ctrl_lock_sync[1])
-        ctrl_lock_seen <= 1'b1;
-    end
+    (* keep *) always_ff @(posedge core_clk or negedge rst_n)
+      if (!rst_n) begin
+        core_sync <= '0;
+        core_seen <= 1'b0;
+      end else begin
+        core_sync <= {core_sync[0], pll_a_lock};
+        if (core_sync[1])
+          core_seen <= 1'b1;
+      end
+
+    (* keep *) always_ff @(posedge ctrl_clk or negedge rst_n)
+      if (!rst_n) begin
+        ctrl_sync <= '0;
+        ctrl_seen <= 1'b0;
+      end else begin
+        ctrl_sync <= {ctrl_sync[0], pll_b_lock};
+        if (ctrl_sync[1])
+          ctrl_seen <= 1'b1;
+      end
+
+    assign core_lock_seen[k] = core_seen;
+    assign ctrl_lock_seen[k] = ctrl_seen;
+  end
+
+  logic core_locked, ctrl_locked;
+
+  tmr_vote #(.W(1)) core_lock_vote (
+    .a(core_lock_seen[0]), .b(core_lock_seen[1]), .c(core_lock_seen[2]), .y(core_locked)
+  );
+  tmr_vote #(.W(1)) ctrl_lock_vote (
+    .a(ctrl_lock_seen[0]), .b(ctrl_lock_seen[1]), .c(ctrl_lock_seen[2]), .y(ctrl_locked)
+  );
 
   // The core reset reaches about 24,000 flip-flops, so it takes a global line instead of fabric
   // routing.
   wire core_rst_sync;
 
-  reset_sync core_reset (.clk(core_clk), .arst(!core_lock_seen), .rst(core_rst_sync));
+  reset_sync core_reset (.clk(core_clk), .arst(!core_locked), .rst(core_rst_sync));
 
   DCCA core_reset_buffer (.CLKI(core_rst_sync), .CE(1'b1), .CLKO(core_rst));
-  reset_sync ctrl_reset (.clk(ctrl_clk), .arst(!ctrl_lock_seen), .rst(ctrl_rst));
+  reset_sync ctrl_reset (.clk(ctrl_clk), .arst(!ctrl_locked), .rst(ctrl_rst));
 
   // HOLDOVER (adc_sclk of HOLD_CHAN)
   logic hold_rst;
@@ -292,22 +312,13 @@ module bf_clocking #(
     end
 
   // CORE STATUS
-  (* async_reg = "true" *) logic [1:0] holdover_sync, unsettled_sync, lock_sync;
-
-  always_ff @(posedge core_clk or posedge core_rst)
-    if (core_rst) begin
-      holdover_sync  <= '0;
-      unsettled_sync <= '1;
-      lock_sync      <= '0;
-    end else begin
-      holdover_sync  <= {holdover_sync[0], use_hold};
-      unsettled_sync <= {unsettled_sync[0], unsettled_adc};
-      lock_sync      <= {lock_sync[0], pll_a_lock};
-    end
-
-  assign holdover      = holdover_sync[1];
-  assign clk_unsettled = unsettled_sync[1];
-  assign pll_lock      = lock_sync[1];
+  // An upset that raised the unsettled status for one tick would hold and retrain every channel,
+  // so the status is taken by three synchronizers and voted. Each channel registers the vote.
+  tmr_sync #(.W(3), .INIT(3'b010)) core_status (
+    .clk (core_clk), .rst (core_rst),
+    .d   ({use_hold, unsettled_adc, pll_a_lock}),
+    .q   ({holdover, clk_unsettled, pll_lock})
+  );
 
 endmodule
 

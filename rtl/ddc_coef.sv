@@ -33,21 +33,20 @@ module ddc_coef (
   logic [17:0] mp_wcode_q;
   logic [17:0] mp_word;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      mp_req_q  <= 1'b0;
-      mp_read_q <= 1'b0;
-      mp_ack    <= 1'b0;
-    end else begin
-      mp_req_q  <= mp_req;
-      mp_read_q <= mp_req_q && !mp_we_q;
-      mp_ack    <= mp_read_q;
-    end
-  end
+  // The request, write flag and address are voted, because an upset of them writes a valid word
+  // where the scrubber cannot find it. The read flags are voted too: an early acknowledge hands the
+  // scrubber the port's last word, which after a repair is the old word with its error, and the
+  // scrubber would write it back corrected to the new address. An upset of a code register gives
+  // one bit in error, which SECDED corrects.
+  tmr_reg #(.W(7)) u_request (
+    .clk, .rst, .en(1'b1), .d({mp_req, mp_we, mp_addr}), .q({mp_req_q, mp_we_q, mp_addr_q})
+  );
+
+  tmr_reg #(.W(2)) u_read (
+    .clk, .rst, .en(1'b1), .d({mp_req_q && !mp_we_q, mp_read_q}), .q({mp_read_q, mp_ack})
+  );
 
   always_ff @(posedge clk) begin
-    mp_we_q    <= mp_we;
-    mp_addr_q  <= mp_addr;
     mp_wcode_q <= mp_wcode;
     mp_rcode   <= mp_word;
   end

@@ -105,21 +105,16 @@ module ddc_nco #(
   logic [38:0] table_word;
   logic [38:0] mp_word;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      mp_req_q  <= 1'b0;
-      mp_read_q <= 1'b0;
-      mp_ack    <= 1'b0;
-    end else begin
-      mp_req_q  <= mp_req;
-      mp_read_q <= mp_req_q && !mp_we_q;
-      mp_ack    <= mp_read_q;
-    end
-  end
+  // Request, write flag, address and read flags are voted, as in ddc_coef.
+  tmr_reg #(.W(12)) u_request (
+    .clk, .rst, .en(1'b1), .d({mp_req, mp_we, mp_addr}), .q({mp_req_q, mp_we_q, mp_addr_q})
+  );
+
+  tmr_reg #(.W(2)) u_read (
+    .clk, .rst, .en(1'b1), .d({mp_req_q && !mp_we_q, mp_read_q}), .q({mp_read_q, mp_ack})
+  );
 
   always_ff @(posedge clk) begin
-    mp_we_q    <= mp_we;
-    mp_addr_q  <= mp_addr;
     mp_wcode_q <= mp_wcode;
     mp_rcode   <= mp_word;
   end

@@ -361,26 +361,26 @@ module sequencer #(
       ram_en_a   <= 1'b0;
       ram_addr_a <= '0;
       pri_code   <= '0;
-      mp_req_q   <= 1'b0;
-      mp_we_q    <= 1'b0;
-      mp_addr_q  <= '0;
       mp_wcode_q <= '0;
-      mp_read_q  <= 1'b0;
-      mp_read_qq <= 1'b0;
       mp_rcode   <= '0;
     end else begin
       ram_en_a   <= out_v.sched_rd | cc_rd;
       ram_addr_a <= out_v.sched_rd ? out_v.sched_addr : cc_addr;
       pri_code   <= ram_rdata_a;
-      mp_req_q   <= mp_req;
-      mp_we_q    <= mp_we;
-      mp_addr_q  <= mp_addr;
       mp_wcode_q <= mp_wcode;
-      mp_read_q  <= mp_req_q && !mp_we_q;
-      mp_read_qq <= mp_read_q;
       if (mp_read_q) mp_rcode <= ram_rdata_b;
     end
   end
+
+  // Request, write flag, address and read flags are voted, because an upset of them can write a
+  // valid word where the scrubber cannot find it, or hand the scrubber an old word to write back.
+  tmr_reg #(.W(9)) u_mp_request (
+    .clk, .rst, .en(1'b1), .d({mp_req, mp_we, mp_addr}), .q({mp_req_q, mp_we_q, mp_addr_q})
+  );
+
+  tmr_reg #(.W(2)) u_mp_read (
+    .clk, .rst, .en(1'b1), .d({mp_req_q && !mp_we_q, mp_read_q}), .q({mp_read_q, mp_read_qq})
+  );
 
   assign mp_ack = mp_read_qq;
 

@@ -196,22 +196,19 @@ module wsum (
     logic [10:0]          mp_addr_r;
     logic [CODE_BITS-1:0] mp_code_r, mp_code_ram;
 
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst) begin
-        mp_rd_en <= 1'b0;
-        mp_wr_en <= 1'b0;
-        mp_rd_1  <= 1'b0;
-        mp_rd_2  <= 1'b0;
-      end else begin
-        mp_rd_en <= mp_req[c] && !mp_we[c];
-        mp_wr_en <= mp_req[c] && mp_we[c];
-        mp_rd_1  <= mp_rd_en;
-        mp_rd_2  <= mp_rd_1;
-      end
-    end
+    // Read and write flags, address and the read pipeline are voted, because an upset of them can
+    // write a valid word where the scrubber cannot find it, or hand the scrubber an old word to
+    // write back.
+    tmr_reg #(.W(13)) u_request (
+      .clk, .rst, .en(1'b1),
+      .d({mp_req[c] && !mp_we[c], mp_req[c] && mp_we[c], mp_addr[c]}), .q({mp_rd_en, mp_wr_en, mp_addr_r})
+    );
+
+    tmr_reg #(.W(2)) u_read (
+      .clk, .rst, .en(1'b1), .d({mp_rd_en, mp_rd_1}), .q({mp_rd_1, mp_rd_2})
+    );
 
     always_ff @(posedge clk) begin
-      mp_addr_r <= mp_addr[c];
       mp_code_r <= mp_wcode[c];
       mp_rcode[c] <= mp_code_ram;
     end

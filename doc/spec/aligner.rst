@@ -179,15 +179,15 @@ starved the same two words for a whole walk of the table (4,096 ticks). ``make u
 ``tb/unit/aligner/tb_coef_scrub.sv``, which upsets every working copy under reads at the scrub rate
 and requires repair within 40 ticks. It fails on the loader without the repeat.
 
-The loader keeps one copy of the read address and of the port flags in front of the EBR. An upset
-there changes the read and everything that follows it together, because the word's target (bank and
+The loader keeps one copy of the read address in front of the EBR. An upset there changes the read and everything that follows it together, because the word's target (bank and
 tap) travels down the pipeline with the address that was read, and a word is loaded only if its set
 equals ``FRAC_SEL_c`` of its bank in the tick it is decoded. A read of the wrong set is therefore
 dropped, and a read of another tap loads that tap's own word. The step counter, the addresses and skip
 flags after the read, the load flag, the target and the decoded word are ``tmr_reg`` loaded from voted
 values, so a single upset in the loader itself cannot put a wrong word into any copy. The write
-flag and address of the maintenance port in front of the EBR are single flip-flops and are not
-covered by this: an upset of the write flag writes the bus's last code word into the table. ``tb_coef_scrub`` upsets
+flag and address of the maintenance port in front of the EBR and its three read flags are ``tmr_reg``
+loaded every tick (see the host section, Table maintenance bus), and the write code register has one
+copy. ``tb_coef_scrub`` upsets
 each of these registers in each copy in a tick where a single flip-flop would load a wrong word (the
 read address towards the other set, which the bench fills with other valid words) and requires all
 three copies of every working register to hold their words in every one of the next 40 ticks. With

@@ -257,7 +257,8 @@ The datapath reads port A through an address register, the RAM and a raw-word re
 raw word, with the check bits recomputed by ``secded_enc``, and registered with the data bits as read.
 The error flags are formed from the registered syndrome, and the data bit it names is flipped on the way
 into the lag chain, as ``secded_dec`` does. Port B is the maintenance port of the interface document. A
-request is registered, applied to the RAM on the next edge, and ``mp_ack`` and ``mp_rcode`` come three
+request is registered (request, write flag, address and the two read flags in ``tmr_reg``, the write
+code in one copy), applied to the RAM on the next edge, and ``mp_ack`` and ``mp_rcode`` come three
 cycles after a read request. Every read of a table word that the datapath uses is counted on
 ``ecc_single`` or ``ecc_double``. A double error leaves the data uncorrected and sets flag bit 1 of the
 event.

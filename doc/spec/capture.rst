@@ -85,6 +85,20 @@ Training state that would outlast the samples in flight (training state, FCO cen
 count) is held in ``tmr_reg``. Sweep counters and the tap copies are not, because an upset
 there only spoils one training, which the FCO check then repeats.
 
+The delay load and the two word-align pulses (``delay_loadn``, ``iddr_align``, ``cdiv_align``) and
+the failure flag are ``tmr_reg`` as well, because an upset of one of them while the channel runs
+reloads the lane delays, slips the word or raises a failure, and the channel retrains. An upset
+move pulse shifts one lane by a single tap (25 ps), well inside the half-bit margin, so the move
+and direction registers stay single.
+
+On the core side the restart sequence is one ``tmr_reg`` of 26 bits: the state, the step, quiet
+and alive counts, the restart kind, and the ECLK stop, CLKDIVF reset and gearbox reset that it
+drives to the pins. Any of them could otherwise stop the channel or spoil its samples on a single
+upset. The training failure flag crosses into ``core_clk`` through three voted synchronizers
+(``tmr_sync``), because one raised tick restarts the channel. The three alive samples stay single,
+since an upset adds or hides one toggle and the quiet count stays far below ``LOST_CYCLES``, and
+so do ``fail_seen`` and ``fco_error``, whose upset changes only the FCO error count.
+
 Crossing and sample index
 -------------------------
 
@@ -351,8 +365,10 @@ cycles. All of it runs in that ``adc_sclk`` domain, reset only by ``rst_n``.
   is moved by one ADC period (one cycle longer or shorter, in its low phase), at most once every
   480 cycles (4 us). When the offset reads zero on two edges in a row, and 4 us have passed
   since the last step, the select switches back at count 8.
-* ``clk_unsettled`` is high for 4 us after each switch and during the whole walk. Each channel
-  takes it through a register of its own, one ``core_clk`` cycle after the synchronizer. It holds all
+* ``clk_unsettled`` is high for 4 us after each switch and during the whole walk. It is taken by
+  three synchronizers and voted, and each channel registers the vote in a ``tmr_reg`` of its own,
+  one ``core_clk`` cycle after the synchronizers. A single upset in either therefore never raises
+  it. It holds all
   channels stopped, and they retrain and restart on the mark once it drops. We stop them because
   each switch steps the PLL input by up to one ADC period, which moves ``core_clk`` against every
   ADC clock by up to one sample while the PLL slews, and a running FIFO would slip by a word.
@@ -383,7 +399,8 @@ Resets
 ------
 
 Each domain's reset is asserted asynchronously and released by three flops of its own clock
-(``reset_sync``).
+(``reset_sync``). The chain is kept three times and voted, and the lock flags that release the core
+and control resets are three copies voted, so one upset never resets a domain.
 
 * ``adc_sclk`` of one channel: asserted while the channel's core-side control is not running
   (core reset, clock lost, restart sequence, retrain). It clears training and the FIFO write
@@ -445,7 +462,20 @@ Verification
 sample the specification puts at its tick. The run covers a start, six phase steps (the full target
 all 34 steps of 0.25 ns, each channel at a different phase), a restart of channel 1 at each of
 the 12 tick residues (training ended on all 12), a stopped ADC clock and its return, an FCO
-error, and a 20 us reference loss with holdover. At the top level, ``make r1-sweep`` runs the whole
+error, and a 20 us reference loss with holdover. After the start it upsets, one at a time, every
+copy of every bit of the control that can stop a channel or reset a domain: the clock-status
+synchronizers, the core, holdover and control reset chains and lock flags, and of a channel the
+restart state, failure synchronizer, alignment pins, failure flag and ADC reset chain (156 upsets,
+channels taken in turn). Each falls in the tick after an alive toggle, ADC-side ones on a falling
+``adc_sclk`` edge, and all four channels must keep running and give at least 598 of the next 600
+samples while the control reset stays low. ``make unit-upsets-old`` applies the same upsets to the
+single flip-flops of the RTL of commit d2dbdc2, where 28 of the 52 disturb: both unsettled stages,
+every reset chain bit and both lock flags, the three state bits, the top bit of the quiet count,
+the ECLK stop, CLKDIVF reset and gearbox reset, both failure stages, the failure flag and both
+align pulses. The delay load upset passes there too: the model returns the lanes to tap 0, and
+at the phase of that channel the samples stay good. ``make unit-faults`` upsets each copy of the
+channel's own clock-status register in ``bf_chan`` and requires the FIFO hold to stay low, which the
+single register of the earlier RTL raises for one tick. At the top level, ``make r1-sweep`` runs the whole
 slice against the model at 34 phase points, retraining one channel at all 12 training-end residues
 in each, checks every capture sample against its index and fails when a lost sample falls in a
 window's or a transmit gate's decimator span; ``r1_host_retrain`` restarts a channel over SPI
@@ -457,17 +487,22 @@ window's or a transmit gate's decimator span; ``r1_host_retrain`` restarts a cha
    * - Run
      - Result
    * - ``make unit-capture``
-     - pass, 445 us simulated in 7 s, 0 index errors, core_clk period 8.291 to 8.375 ns
+     - pass, 156 control upsets, about 1.2 ms simulated in 20 s, 0 index errors, core_clk period
+       8.291 to 8.375 ns
+   * - ``make unit-upsets-old`` (capture part, RTL of d2dbdc2)
+     - fails as it must, 28 of 52 upsets stop a channel or reset a domain
    * - ``make unit-capture-full``
-     - pass, 34 phase steps, 962 us simulated in 15 s
+     - pass, 34 phase steps and the control upsets, about 1.7 ms simulated in 31 s
    * - ``make unit-capture-icarus``
-     - pass, the short run in Icarus, about 3 minutes
+     - pass, the short run with the control upsets in Icarus, about 8 minutes
    * - rule skewed by one quarter (``+skew_rule=1``)
      - fails, phase warnings on the channels near a boundary
    * - rule skewed by two quarters (``+skew_rule=2``)
      - fails, samples one index off
    * - ``make ooc-capture`` (one channel, seed 1)
-     - adc_sclk 168.5 MHz, core_clk 211 MHz, both against 160 MHz; 386 LUT4, 109 CCU2C, 406 FF, 4 DPR16X4 a channel (with the LANE_TRIM register; 190 and 202 MHz before it)
+     - adc_sclk 175.5 MHz, core_clk 167.3 MHz, both against 160 MHz; 440 LUT4, 94 CCU2C, 476 FF, 4
+       DPR16X4 a channel with the triplicated control (168.5 and 211 MHz, 386 LUT4, 109 CCU2C and
+       406 FF before it)
 
 Not checked: the ``core_clk`` to ``core_clk_q`` path (6.25 ns, nextpnr treats the two as
 unrelated), the ``adc_sclk`` to ``core_clk`` crossings (synchronized, the FIFO memory read

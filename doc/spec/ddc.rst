@@ -158,7 +158,9 @@ Maintenance ports
 
 Port B of each table is the maintenance port of the table interface. Requests are registered before the
 RAM. ``mp_ack`` follows a read request by exactly 3 ticks, with ``mp_rcode`` the stored code word. A write
-gets no acknowledge. Requests made during reset are dropped.
+gets no acknowledge. Requests made during reset are dropped. The request, write flag, address and both
+read flags are ``tmr_reg`` loaded every tick, as in every table port (see the host section, Table
+maintenance bus). The write and read code registers have one copy.
 
 .. list-table::
    :header-rows: 1
@@ -271,6 +273,12 @@ Protection
    * - Sweep read address, code register
      - 5 + 18
      - one copy (an upset moves read and target together, or is corrected by SECDED)
+   * - Maintenance request, write flag, address, read flags
+     - 7 + 2 (coefficients), 12 + 2 (NCO)
+     - triplicated, loaded every tick
+   * - Maintenance write and read code registers
+     - 18 + 18, 39 + 39
+     - one copy (an upset gives one bit in error, which SECDED corrects)
    * - Loaded flag
      - 1
      - triplicated, voted at the output, reloaded every 32 ticks
@@ -301,11 +309,11 @@ Out-of-context place and route of one DDC (``make ooc-ddc``, nextpnr-ecp5 at 160
      - Plan per channel
      - Requirement row / 4
    * - LUT4 (including carry halves)
-     - 2,543
+     - 2,633
      - 3,200
      - 3,200
    * - FF
-     - 3,936
+     - 4,138
      -
      -
    * - DP16KD
@@ -317,12 +325,13 @@ Out-of-context place and route of one DDC (``make ooc-ddc``, nextpnr-ecp5 at 160
      - 12
      - 14
    * - Fmax, seeds 1 and 2
-     - 162.7 and 171.7 MHz
+     - 161.2 and 171.0 MHz
      - 160 MHz aim
      - 120 MHz clock
 
-The critical path runs from a register through a MULT18X18D to a register on both seeds. The figures
-are from the working tree of the commit that introduced ``tmr_reload_reg`` (runs/ddc-unit-timing-figures.md).
+The figures are from the working tree with the voted maintenance ports (runs/control-upsets.md). The
+critical path runs through the NCO seed engine on seed 1 and through a MULT18X18D on seed 2, and no
+path of the ports is near the limit.
 
 Figures
 -------

@@ -221,6 +221,22 @@ for ``QUIET`` cycles after every write (31 by default). The next request reaches
 after the write, so a write acknowledge with any latency the bus accepts for a read (``TIMEOUT``, 31
 cycles) arrives before it and is ignored. QUIET must not be less than TIMEOUT.
 
+Each port registers the bus in front of its EBR, and the request, write flag, address and read flags
+of that register are ``tmr_reg`` loaded every tick. The bus leaves ``mp_we`` high and the last code word
+on ``mp_wcode`` after a write, so with single flip-flops an upset of a request flag between operations,
+or of the write flag during a read, would write that code word into the addressed word of another
+table, and an upset address bit during a write would put the word in the wrong place. Neither leaves an
+error that the scrub can see. An early acknowledge would hand the scrubber the port's last word, which
+after a repair is the replaced word with its error, and the scrubber would correct it and write it to
+the new address. The write and read code registers keep one copy, because an upset there gives one bit
+in error. ``make unit-ports`` (``tb/unit/ports/tb_ports.sv``) connects all ten port kinds (half-band,
+NCO, fractional delay, tone NCO, replica, the four weight tables, PRI) to one bus. For every copy of
+every bit of those registers it upsets the copy during a read, during a write and between requests,
+with the bus resting as described, and requires the table to match a shadow copy and every read to be
+acknowledged once, three ticks after its request, with the stored word. ``make unit-upsets-old`` runs
+the same trials against the single flip-flops of the RTL of commit d2dbdc2, where 233 of 528 trials
+disturb a port.
+
 One operation is on the bus at a time:
 
 - a host read: read, register the acknowledge and the code word, decode (registers before and after),

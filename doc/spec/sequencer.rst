@@ -530,7 +530,8 @@ The table is 128 SECDED words of 23 bits (two banks of 64 entries, bank bit on t
 address) in one ``ram_tdp``. Port A serves the copies: the voted address is registered, read,
 and registered again, and each copy and the check engine decode the word and register it. Even
 ticks belong to the schedule and odd ticks to the commit check. Port B is the maintenance port,
-with every input registered. ``mp_ack`` and ``mp_rcode`` follow a read request by three ticks, and a write is not acknowledged.
+with every input registered. The request, write flag, address and both read flags are ``tmr_reg``
+loaded every tick (see the host section, Table maintenance bus). ``mp_ack`` and ``mp_rcode`` follow a read request by three ticks, and a write is not acknowledged.
 
 Status
 ------

@@ -86,7 +86,8 @@ Protection
 
 The current line (start, length, slot, two bank bits) and its taken and started state are
 ``tmr_reg``, because an upset there would hang every later line. Weights are SECDED words, corrected
-on every read and scrubbed through the maintenance ports.
+on every read and scrubbed through the maintenance ports. Each port's read and write flags, address
+and read pipeline are ``tmr_reg`` loaded every tick (see the host section, Table maintenance bus).
 
 Every register between the time counter and the line actions is a ``tmr_reg`` as well, because the
 upset of one flip-flop for a single tick can release a line early, skip it whole or leave out one of

@@ -1,4 +1,4 @@
-// Bitwise 2-of-3 voter and triplicated register with voted feedback.
+// Bitwise 2-of-3 voter, triplicated registers and triplicated synchronizers.
 `default_nettype none
 
 module tmr_vote #(
@@ -110,6 +110,60 @@ module tmr_reload_reg #(
       0:       copy_a[index] = ~copy_a[index];
       1:       copy_b[index] = ~copy_b[index];
       default: copy_c[index] = ~copy_c[index];
+    endcase
+  endtask
+  /* verilator lint_on UNUSEDSIGNAL */
+`endif
+
+endmodule
+
+module tmr_sync #(
+  parameter int           W      = 1,
+  parameter int           STAGES = 2,
+  parameter logic [W-1:0] INIT   = '0
+) (
+  input  logic         clk,
+  input  logic         rst,      // asynchronous, active high
+  input  logic [W-1:0] d,        // asynchronous to clk
+  output logic [W-1:0] q
+);
+
+  // Three synchronizers of the same input, voted at the output. The copies can resolve a change of
+  // the input one cycle apart, and the vote then follows the second copy to change. That is the
+  // same one-cycle uncertainty as a single synchronizer, and the vote still changes once for each
+  // change of the input. The chains need no feedback, because an upset leaves them within STAGES
+  // cycles. Register the vote at its user so that only a flip-flop reads it.
+  (* async_reg = "true", keep *) logic [STAGES*W-1:0] chain_a;   // stage s at bits s*W up
+  (* async_reg = "true", keep *) logic [STAGES*W-1:0] chain_b;
+  (* async_reg = "true", keep *) logic [STAGES*W-1:0] chain_c;
+
+  (* keep *) always @(posedge clk or posedge rst) begin
+    if (rst) chain_a <= {STAGES{INIT}};
+    else     chain_a <= {chain_a[(STAGES-1)*W-1:0], d};
+  end
+
+  (* keep *) always @(posedge clk or posedge rst) begin
+    if (rst) chain_b <= {STAGES{INIT}};
+    else     chain_b <= {chain_b[(STAGES-1)*W-1:0], d};
+  end
+
+  (* keep *) always @(posedge clk or posedge rst) begin
+    if (rst) chain_c <= {STAGES{INIT}};
+    else     chain_c <= {chain_c[(STAGES-1)*W-1:0], d};
+  end
+
+  tmr_vote #(.W(W)) voter (
+    .a(chain_a[STAGES*W-1 -: W]), .b(chain_b[STAGES*W-1 -: W]), .c(chain_c[STAGES*W-1 -: W]), .y(q)
+  );
+
+`ifdef BF_SIM
+  // UPSET HOOK
+  /* verilator lint_off UNUSEDSIGNAL */
+  task automatic upset(input int copy, input int stage, input int index);
+    case (copy)
+      0:       chain_a[stage * W + index] = ~chain_a[stage * W + index];
+      1:       chain_b[stage * W + index] = ~chain_b[stage * W + index];
+      default: chain_c[stage * W + index] = ~chain_c[stage * W + index];
     endcase
   endtask
   /* verilator lint_on UNUSEDSIGNAL */

@@ -277,6 +277,183 @@ module tb_capture;
     check_span("reference return");
   endtask
 
+  // UPSETS OF THE CHANNEL CONTROL
+  // Every copy of every bit of the control that can stop a channel or reset a domain is upset in
+  // turn while all four channels run: the clock-status synchronizers, the core, holdover and
+  // control reset chains and lock flags, and of one channel at a time the restart state, failure synchronizer, alignment
+  // pins, failure flag and ADC reset chain. Each upset falls in the tick after an alive toggle,
+  // where an upset quiet count would reach LOST_CYCLES, and ADC-side upsets on a falling adc_sclk
+  // edge. No channel may stop or lose a sample, and the control reset must stay low. With +define+OLD_RTL the single flip-flops of the
+  // earlier RTL are inverted instead, and the copy number is ignored.
+  int run_drops = 0;
+  bit run_watch = 1'b0;
+
+  always @(posedge core_clk)
+    if (run_watch && (running != 4'b1111 || lost != 4'b0000 || ctrl_rst))
+      run_drops = run_drops + 1;
+
+  // groups of one channel: 0 restart state, 1 failure synchronizer, 2 alignment pins {delay load,
+  // gearbox align, divider align} and failure flag, 3 ADC reset chain
+  function automatic int chan_bits(input int group);
+    case (group)
+      0:       return 26;
+      1:       return 2;
+      2:       return 4;
+      default: return 3;
+    endcase
+  endfunction
+
+  `define FLIP(r) r = ~r
+
+`ifndef OLD_RTL
+  `define CHAN_UPSET(c, copy, group, index) \
+    case (group) \
+      0:       chan[c].capture.u_core.upset(copy, index); \
+      1:       chan[c].capture.u_fail_sync.upset(copy, index, 0); \
+      2:       if (index < 3) chan[c].capture.align_reg.upset(copy, index); \
+               else           chan[c].capture.fail_reg.upset(copy, 0); \
+      default: chan[c].capture.adc_reset.upset(copy, index); \
+    endcase
+  `define CHAN_QUIET(c) chan[c].capture.core.quiet
+`else
+  `define CHAN_UPSET(c, copy, group, index) \
+    if (group == 3) `FLIP(chan[c].capture.adc_reset.chain[index]); \
+    else if (group == 2) begin \
+      if (index == 0)      `FLIP(chan[c].capture.cdiv_align); \
+      else if (index == 1) `FLIP(chan[c].capture.iddr_align); \
+      else if (index == 2) `FLIP(chan[c].capture.delay_loadn); \
+      else                 `FLIP(chan[c].capture.adc_fail_flag); \
+    end \
+    else if (group == 1) `FLIP(chan[c].capture.fail_sync[index]); \
+    else if (index >= 23) chan[c].capture.core_state = chan[c].capture.core_state ^ (3'd1 << (index - 23)); \
+    else if (index >= 17) `FLIP(chan[c].capture.step[index - 17]); \
+    else if (index >= 11) `FLIP(chan[c].capture.quiet[index - 11]); \
+    else if (index >= 4)  `FLIP(chan[c].capture.seen_alive[index - 4]); \
+    else if (index == 3)  `FLIP(chan[c].capture.full_restart); \
+    else if (index == 2)  `FLIP(chan[c].capture.eclk_stop); \
+    else if (index == 1)  `FLIP(chan[c].capture.cdiv_rst); \
+    else                  `FLIP(chan[c].capture.gear_rst);
+  `define CHAN_QUIET(c) chan[c].capture.quiet
+`endif
+
+  task automatic upset_channel(input int c, input int group, input int copy, input int index);
+    case (c)
+      0: begin `CHAN_UPSET(0, copy, group, index) end
+      1: begin `CHAN_UPSET(1, copy, group, index) end
+      2: begin `CHAN_UPSET(2, copy, group, index) end
+      default: begin `CHAN_UPSET(3, copy, group, index) end
+    endcase
+  endtask
+
+  // shared control: 0 to 5 status synchronizers (stage * 3 + {holdover, unsettled, lock} bit),
+  // 6 to 8 core reset chain, 9 to 11 holdover reset chain, 12 core lock flag, 13 to 15 control
+  // reset chain, 16 control lock flag
+  localparam int SHARED_BITS = 17;
+
+  task automatic upset_shared(input int copy, input int index);
+`ifndef OLD_RTL
+    if (index < 6)       clocks.core_status.upset(copy, index / 3, index % 3);
+    else if (index < 9)  clocks.core_reset.upset(copy, index - 6);
+    else if (index < 12) clocks.hold_reset.upset(copy, index - 9);
+    else if (index < 13)
+      case (copy)
+        0:       `FLIP(clocks.lock_copy[0].core_seen);
+        1:       `FLIP(clocks.lock_copy[1].core_seen);
+        default: `FLIP(clocks.lock_copy[2].core_seen);
+      endcase
+    else if (index < 16) clocks.ctrl_reset.upset(copy, index - 13);
+    else
+      case (copy)
+        0:       `FLIP(clocks.lock_copy[0].ctrl_seen);
+        1:       `FLIP(clocks.lock_copy[1].ctrl_seen);
+        default: `FLIP(clocks.lock_copy[2].ctrl_seen);
+      endcase
+`else
+    if (index < 6)
+      case (index % 3)
+        0:       `FLIP(clocks.lock_sync[index / 3]);
+        1:       `FLIP(clocks.unsettled_sync[index / 3]);
+        default: `FLIP(clocks.holdover_sync[index / 3]);
+      endcase
+    else if (index < 9)  `FLIP(clocks.core_reset.chain[index - 6]);
+    else if (index < 12) `FLIP(clocks.hold_reset.chain[index - 9]);
+    else if (index < 13) `FLIP(clocks.core_lock_seen);
+    else if (index < 16) `FLIP(clocks.ctrl_reset.chain[index - 13]);
+    else                 `FLIP(clocks.ctrl_lock_seen);
+`endif
+  endtask
+
+  function automatic int quiet_of(input int c);
+    case (c)
+      0:       return int'(`CHAN_QUIET(0));
+      1:       return int'(`CHAN_QUIET(1));
+      2:       return int'(`CHAN_QUIET(2));
+      default: return int'(`CHAN_QUIET(3));
+    endcase
+  endfunction
+
+  task automatic wait_adc_fall(input int c);
+    case (c)
+      0:       @(negedge adc_sclk[0]);
+      1:       @(negedge adc_sclk[1]);
+      2:       @(negedge adc_sclk[2]);
+      default: @(negedge adc_sclk[3]);
+    endcase
+  endtask
+
+  // group -1 is the shared control, groups 0 to 3 those of channel c
+  task automatic upset_one(input int c, input int group, input int copy, input int index);
+    int    earlier [4];
+    string what;
+    what = group < 0 ? $sformatf("upset of shared control copy %0d bit %0d", copy, index)
+                     : $sformatf("upset of chan %0d group %0d copy %0d bit %0d", c, group, copy, index);
+    for (int d = 0; d < 4; d++)
+      earlier[d] = checked[d];
+    run_drops = 0;
+    run_watch = 1'b1;
+    do @(negedge core_clk);
+    while (quiet_of(c) != 0);
+    if (group >= 2)
+      wait_adc_fall(c);
+    if (group < 0)
+      upset_shared(copy, index);
+    else
+      upset_channel(c, group, copy, index);
+    wait_ticks(600);
+    run_watch = 1'b0;
+    for (int d = 0; d < 4; d++)
+      if (checked[d] - earlier[d] < 598)
+        fail($sformatf("%s: chan %0d gave %0d of 600 samples", what, d, checked[d] - earlier[d]));
+    if (run_drops != 0)
+      fail($sformatf("%s: a channel stopped for %0d ticks", what, run_drops));
+    wait_running(4'b1111, 100, what);
+  endtask
+
+  task automatic control_upsets();
+    int copies;
+    int upsets;
+    int errors_before;
+`ifndef OLD_RTL
+    copies = 3;
+`else
+    copies = 1;
+`endif
+    upsets = 0;
+    errors_before = errors;
+    for (int k = 0; k < copies; k++) begin
+      for (int i = 0; i < SHARED_BITS; i++) begin
+        upset_one(upsets % 4, -1, k, i);
+        upsets++;
+      end
+      for (int g = 0; g < 4; g++)
+        for (int i = 0; i < chan_bits(g); i++) begin
+          upset_one(upsets % 4, g, k, i);
+          upsets++;
+        end
+    end
+    $display("%t control upsets: %0d applied, %0d errors", $realtime, upsets, errors - errors_before);
+  endtask
+
   // SCENARIO
   initial begin
     int steps [$];
@@ -297,6 +474,13 @@ module tb_capture;
     @(posedge core_clk) core_watch = 1'b1;
     wait_running(4'b1111, 100, "start");
     check_span("start");
+
+    control_upsets();
+    if ($test$plusargs("upsets_only")) begin
+      if (errors != 0) $display("FAIL unit-capture: %0d errors", errors);
+      else             $display("PASS unit-capture");
+      $finish;
+    end
 
     if ($test$plusargs("full"))
       for (int i = 0; i < 34; i++) steps.push_back(i);
@@ -323,7 +507,7 @@ module tb_capture;
 
   // WATCHDOG
   initial begin
-    #(($test$plusargs("full") ? 3000.0 : 1000.0) * 1.0e6);
+    #(($test$plusargs("full") ? 3600.0 : 1600.0) * 1.0e6);
     $fatal(1, "FAIL unit-capture: time-out");
   end
 

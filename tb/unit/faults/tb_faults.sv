@@ -1,4 +1,4 @@
-// Upsets of the channel fault-level registers, each compared with an unhit twin channel.
+// Upsets of the channel fault-level and clock-status registers, each compared with an unhit twin channel.
 `timescale 1ns/1ps
 `default_nettype none
 
@@ -254,13 +254,50 @@ module tb_faults;
     runs++;
   endtask
 
-  initial begin
-    for (int k = 0; k < 13; k++)
-      for (int copy = 0; copy < 3; copy++)
-        run_case(cases[k], copy);
+  // CLOCK STATUS REGISTER
+  // An upset copy of the channel's clock-status register must not raise the FIFO hold, which
+  // would stop and retrain the channel. With +define+OLD_RTL the single register of the earlier
+  // RTL is inverted instead.
+  task automatic run_unsettled(input int copy);
+    int raised;
+    raised = 0;
+    reset_channels();
+    repeat (20) begin
+      @(negedge clk);
+      tick++;
+    end
 
-    run_flap("rise, fall, rise", 100, 400, 700, -1, 6000, 300);
-    run_flap("rise, fall, rise, fall", 100, 5000, 5300, 5600, 10500, 300);
+`ifndef OLD_RTL
+    g_twin[1].dut.u_unsettled.upset(copy, 0);
+`else
+    g_twin[1].dut.unsettled_q = ~g_twin[1].dut.unsettled_q;
+`endif
+
+    repeat (10) begin
+      #1;
+      if (g_twin[1].dut.u_fifo.hold) raised++;
+      @(negedge clk);
+      tick++;
+    end
+    if (raised != 0) begin
+      $display("tb_faults: clock status copy %0d: FIFO hold raised for %0d ticks", copy, raised);
+      errors++;
+    end
+    runs++;
+  endtask
+
+  initial begin
+    for (int copy = 0; copy < 3; copy++)
+      run_unsettled(copy);
+
+    if (!$test$plusargs("unsettled_only")) begin
+      for (int k = 0; k < 13; k++)
+        for (int copy = 0; copy < 3; copy++)
+          run_case(cases[k], copy);
+
+      run_flap("rise, fall, rise", 100, 400, 700, -1, 6000, 300);
+      run_flap("rise, fall, rise, fall", 100, 5000, 5300, 5600, 10500, 300);
+    end
 
     $display("tb_faults: %0d runs, %0d errors", runs, errors);
     if (errors == 0) $display("tb_faults: PASS");

@@ -31,7 +31,9 @@ link to a cache folder keeps results across checkouts, and synthesis is redone o
 inputs changes.
 
 Other targets: `make unit-<unit>` and `make ooc-<unit>` for each unit (capture, ddc, calib, aligner,
-wsum, framer, sequencer, host, lib), `make lint`, `make synth`, `make pack`, `make sim-top CASE=<name>`,
+wsum, framer, sequencer, host, lib), `make unit-ports` (upsets of every table port's request
+registers), `make unit-upsets-old` (the port, capture and channel upset runs against the RTL of
+d2dbdc2, each of which must fail), `make lint`, `make synth`, `make pack`, `make sim-top CASE=<name>`,
 `make sim-top-icarus`, `make r1-sweep` (34 ADC phase points with single-channel restarts) and
 `make r1-bad` (its bad inputs), `make coverage` (line coverage of rtl/ by the top-level cases), `make upset-walk` and `make upset-bad`
 (bit walks and the double-error check, runs/top-upsets.md), `make depth` (logic levels between
@@ -86,7 +88,7 @@ history (the record names its commit or the working tree it was run on).
 | Line coverage of rtl/ by the top-level testbench, CI cases and four fault cases (commit a9ee24b tree) | 92.6% (3,213 of 3,471 lines), goal 90% | runs/coverage.md |
 | Top-level fault cases outside CI (commit 89eea1d tree) | ref_drop 17,042, adc2_stop 2,258 (lost mask 0x4 compared), stagger 73,971 words, 0 failed | runs/top-fault-cases.md |
 | Short four-state run (Icarus) of smoke to tick 8,000 (tree of commit fea2966) | no unknown control output after reset | `make sim-top-icarus` |
-| Units alone at the 160 MHz aim | DDC 168.5 / 166.6, calibration 170.2 / 171.2, aligner 164.3 / 168.9, sum 170.9 / 172.1, framer 162.9 / 170.4 MHz on seeds 1 / 2 (DDC, aligner, sum and framer on the tree of the voted loaders and take pipeline, this revision); DDC again 166.0 MHz on seed 1 with the registered NCO tick, and capture 168.5 (adc_sclk) and 211 (core_clk) MHz with the LANE_TRIM register (tree of f75a186; 190 and 202 MHz before) | runs/unit-budget.md, runs/aligner-wsum-unit-timing-figures.md |
+| Units alone at the 160 MHz aim | DDC 168.5 / 166.6, calibration 170.2 / 171.2, aligner 164.3 / 168.9, sum 170.9 / 172.1, framer 162.9 / 170.4 MHz on seeds 1 / 2 (DDC, aligner, sum and framer on the tree of the voted loaders and take pipeline, this revision); DDC again 166.0 MHz on seed 1 with the registered NCO tick, and capture 168.5 (adc_sclk) and 211 (core_clk) MHz with the LANE_TRIM register (tree of f75a186; 190 and 202 MHz before); with the voted ports and capture control DDC 161.2 / 171.0 MHz and capture 175.5 (adc_sclk) and 167.3 (core_clk) MHz on seed 1 (working tree of this revision) | runs/unit-budget.md, runs/aligner-wsum-unit-timing-figures.md, runs/control-upsets.md |
 | Region demand count before placement (R9) | every region at most 78% | runs/pnr-first.md |
 | Whole slice placed and routed at full size (`PNR_REGIONS=hard`, router1 without timing weights) | netlist of commit bba417b routed on seeds 1 and 4 in 8,240 and 8,531 s after 971 and 1,078 s of placement: 67,799 LUT positions (81%), 65,690 flip-flops (79%), 114 DP16KD, 114 MULT18X18D, 70 I/O; hold violations 0; every clock-domain crossing within the shorter of its two periods (worst 4.52 ns against 8.33 ns); all four adc_sclk 128.9 to 148.7 MHz (120 required); ctrl_clk 134.1 / 138.2 MHz (50 required). Netlist of 0565401 routed on seeds 1 and 4 (worst crossing 8.30 ns, one adc_sclk missed a seed). core_clk is missed, see Open | runs/pnr-sixth.md, runs/pnr-fifth.md |
 | Planted faults in the design and flow | 3 of 3 caught | tests/cases/planted_faults.tsv, `make plant` |
@@ -94,6 +96,8 @@ history (the record names its commit or the working tree it was run on).
 | CI from a clean checkout with an empty HOME within twenty minutes | 562 s (commit cc91624) | `.ci/run` |
 | TMR netlist check of the sequencer | three copies kept, every time copy, valid copy and channel tap at its full flip-flop count (commit f1af5ad); fails on a merged netlist and with `keep` taken off the tap registers | `make tmr-sequencer` |
 | Coefficient working sets repaired under scrub-rate maintenance reads (design review S7) | every copy and every misdirected load repaired within 40 ticks | `make unit-aligner` (tb_coef_scrub) |
+| Request registers of the ten table port kinds, every copy of every bit upset during a read, a write and between requests | 1,344 upsets, no table word changed, every read answered once after 3 ticks with its word; 233 of 528 trials disturb a port on the RTL of d2dbdc2 | `make unit-ports`, `make unit-upsets-old` |
+| Capture restart, clock-status, reset and lock control, every copy of every bit upset while four channels run | 156 upsets, no channel stopped or lost a sample; 28 of 52 disturb on the RTL of d2dbdc2 | `make unit-capture`, `make unit-upsets-old` |
 
 ### Open
 
@@ -126,7 +130,9 @@ Known issues, each with its cause:
   its own module (commit 7cdce38) costs 1,517 LUT positions and 1,226 flip-flops but stops yosys from
   merging the four channels' registers; the CI netlist of commit 94b6f1a packs to 67,462 LUT positions (80%) and 62,746
   flip-flops, and that of commit cc91624, with the channel taps and registers for the routed timing,
-  to 67,791 (81%) and 65,718 (78%). Synchronous clears of fewer than 32 flip-flops of
+  to 67,791 (81%) and 65,718 (78%). The voted table ports, capture control, resets and lock flags add
+  447 LUT4 and 1,175 flip-flops after synthesis and pack to 68,308 LUT positions (81%) and 66,893
+  flip-flops (runs/control-upsets.md). Synchronous clears of fewer than 32 flip-flops of
   a module are LUT logic, so that the heap placer can legalise; scripts/check_lsr.py fails `make synth`
   on any smaller synchronous class. The first netlist took 73,294 (87%). The register file (both banks
   of every banked register in triplicated flip-flops) and the sequencer still take about 28,700 LUT
@@ -190,9 +196,9 @@ Known issues, each with its cause:
   aligner, so no case uses them. Not reachable by the register upset: the channels' triplicated
   registers (the fault levels and loaders included), the seq_hold copies, the time counter's
   per-copy registers, the channels' descriptor taps and valid copies (the taps are upset in the
-  sequencer unit case upset_tap) and the NCO tick registers. The clock-status synchronizer and each
-  channel's register of its output are single flip-flops: an upset that raises the status for one
-  tick stops and retrains every channel it reaches. The register walk also names the nine voted registers of the sum's take pipeline
+  sequencer unit case upset_tap) and the NCO tick registers. The clock-status synchronizers and each
+  channel's register of their vote are triplicated; `make unit-capture` and `make unit-faults` upset
+  every copy, and the top-level walks do not reach them. The register walk also names the nine voted registers of the sum's take pipeline
   and the framer's level delay; a walk over those nine alone repaired 384 of 384 upsets with every
   link word matched, and the full walk was not run again with them. Unit testbenches upset one
   flip-flop of each kind of protected state.
@@ -261,12 +267,11 @@ Known issues, each with its cause:
   the table read. The single read address in front of each EBR moves the read and its target together,
   and the aligner loads a word only if its set is the bank's FRAC_SEL, so a single loader upset loads
   no wrong word (`make unit-ddc` and tb_coef_scrub in `make unit-aligner`, which fail on the earlier
-  loaders). Still single flip-flops: the maintenance request registers of every table port, where an
-  upset of the write flag or address during a request writes a valid word to the wrong address that
-  the scrubber cannot see (an upset of the write flag outside a request writes the bus's last code
-  word, the scrubber's last write-back or zero, into the addressed word, which then passes every
-  check), and the code register after each EBR, which SECDED corrects but counts as a
-  corrected read. The aligner now drops a word read from the old set but decoded after FRAC_SEL changes and
+  loaders). The request, write flag, address and read flags that every table port registers in
+  front of its EBR are triplicated (`make unit-ports`, 1,344 upsets in ten port kinds; 233 of 528
+  trials disturb a port on the earlier RTL, `make unit-upsets-old`). Still single: the write and read
+  code registers of the ports and the code register after each EBR, whose upset SECDED corrects but
+  counts as a corrected read. The aligner now drops a word read from the old set but decoded after FRAC_SEL changes and
   loads it on its next pass. The next-state logic in front of every voted register is single, so a transient
   in that logic is not masked.
 - Fault cases at the top level (runs/top-fault-cases.md, runs/top-r1-sweep.md). The model bounds the
@@ -317,7 +322,8 @@ Known issues, each with its cause:
   one sample's flags to another slot (the line-take pipeline itself is voted); the
   interface document does not say what a frame shorter than 72 bits shifts out.
 - Registers added for the routed timing (commits bba417b, 808ac76 and f1af5ad): each channel takes the
-  clock status one core_clk cycle after its synchronizer, which the fault cases ref_drop and adc2_stop
+  clock status one core_clk cycle after its synchronizers (now three, voted, into a triplicated
+  register), which the fault cases ref_drop and adc2_stop
   and the CI cases accept unchanged, and the DDC's NCO reads the tick through three
   registers of its own and so sees a time step one tick after the rest of the channel; no case steps
   the time during a window, and the model does not follow steps in the channels. Each channel's
@@ -326,8 +332,22 @@ Known issues, each with its cause:
   synchronizer, only in the first 32 cycles of each training, so a trim must be written before the
   training that uses it. The model does not use LANE_TRIM, and
   no test sets a trim other than zero.
-- The capture's core-side state register is a single register: an upset from run to stop forces a
-  restart and a new training of that channel, with about 1,000 samples flagged.
+- The capture's core-side restart state, with the ECLK stop, CLKDIVF reset and gearbox reset it
+  drives, its failure synchronizer and flag, the delay load and both word-align pulses, every reset
+  synchronizer (three voted chains) and the PLL lock flags are triplicated. `make unit-capture` upsets
+  every copy of every bit of them and of the clock-status synchronizers (156 upsets, no channel
+  stops); on the earlier RTL 28 of 52 stop a channel or reset a domain (`make unit-upsets-old`).
+  The top-level walks do not upset them.
+- Single flip-flops found whose upset can still restart a channel, move samples or write a table:
+  the scrubber's own registers (state, port, word, bus request, write flag, address and code word,
+  so an upset of its write flag during a read writes the last code word into the read address); the
+  FIFO's read side and mark logic in chan_fifo (state, read pointer, wait count, mark toggle, armed
+  and write-pointer synchronizers, stale flag, the mark samples and MARK_EDGE selection of the write
+  side; the specification now names only the write pointer and mark count as triplicated); the
+  holdover state machine in the `adc_sclk` domain of clocking (an upset can switch the PLL input or
+  raise the unsettled status). Kept single with a reason: the ports' write and read code registers
+  (one bit in error), the capture's move and direction pulses (one tap), alive samples, `trained`,
+  `fail_seen` and `fco_error`.
 - Weaknesses of the size reduction: the aligner and sum assume the tick advances by one every cycle, so
   after a host time load that changes the tick's parity a transient of a few samples differs from the
   earlier RTL (the model was not checked against such a load); calibration results after an illegal
