@@ -259,3 +259,51 @@ how state is protected, the change was reviewed the same way.
        sampled in ``adc_sclk`` at the start of training (runs/pnr-sixth.md).
      - ``make unit-sequencer`` (taps and valids equal the votes they replace at every edge),
        ``make unit-ddc``, ``make sim-ci``; every ``adc_sclk`` met in the routed netlist of bba417b.
+
+Findings on the revised control
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - A gate offset or working coefficient passed through one decoder and one register into all
+       three copies, so an upset of that register at the load went into every copy.
+     - serious, open in part
+     - In ``seq_events`` the single pipeline register after the slot word decoder feeds the hold
+       copies, which load only while two successive results agree. In the DDC and aligner
+       coefficient loaders the register after the single decoder is a ``tmr_reg`` whose vote loads
+       the working copies. Flip-flop upsets are masked in both. The decoder and the voter are still
+       single cells, and the plan's fix (a read and a decoder per copy) is not built. The aligner's
+       window queue is not fixed: its head bank bit is one register after the queue's decoder and
+       loads the three copies of the current bank at activation, so an upset there runs the whole
+       window on the other bank's coefficients.
+     - ``make unit-sequencer``: ``upset_decode_len`` and ``upset_decode_start`` (fail with the hold's
+       agreement test removed). Top-level case ``upset_decoded`` (outside CI; fails when all three
+       copies of the DDC register are hit at once). ``make unit-aligner-decoded`` fails (1,141 of
+       6,005 words wrong after five activations).
+   * - R14
+     - The vote of the time counter's copies sat inside its one-cycle loop, so the route across the
+       gap between the copies' regions came before the 64-bit carry chain.
+     - serious, open in part
+     - Each copy advances its count and lag on its own registers and is reloaded from a registered
+       vote advanced by two, within six edges of an upset. The counts since transmit of the plan are
+       not built, and core_clk has not been routed with the copies in their regions.
+     - ``make time-sequencer`` (against the previous design on random stimulus, every bit of every
+       copy upset; fails with the reload held off), ``make unit-sequencer`` case ``upset``, top-level
+       case ``upset_decoded`` (the count and lag of each copy during both lines, every link word
+       matching), runs/sequencer-time-repair.md.
+   * - R17
+     - A pool of four slots and a guard check of transmits k + 1 to k + 4 drop pulse k + 4 at a 250 us
+       PRI, and accept a window that covers transmit k + 5.
+     - serious
+     - Eight slots held until the trailer has left, and the depth and slot rules of the commit check.
+       Both cases came out right on the check as built.
+     - ``make unit-sequencer``: ``r17_pool`` (fails when the allocation also needs the slot of pulse
+       k - 4 free, as a pool of four would) and ``r17_depth`` (fails with the depth rule removed).

@@ -180,7 +180,9 @@ Protected state
 * Live control state is triplicated in ``core_clk`` with voted feedback: the sequencer, window scheduler,
   slot valid, bank and generation bits, time counter, commit state and the active register values. Each
   copy computes its next state from the vote of all three, so an upset copy is repaired on the next edge.
-  The copies are separate kept instances.
+  The count and lag of the time counter are the exception: each copy advances them on its own registers
+  and reloads from a registered vote of the three when it differs, within six edges (design review,
+  R14). The copies are separate kept instances.
 * Tables are SECDED words in RAM, corrected on every read and scrubbed in the background: PRI table, NCO
   and tone tables, half-band and fractional-delay coefficients, replicas and weights.
 * The slot fields of the sequencer (transmit time, pulse count byte, PRI index and value of each slot) are

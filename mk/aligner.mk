@@ -7,7 +7,7 @@ ALIGNER_BUILD := build/aligner
 ALIGNER_ENV   := TMPDIR=/tmp TERM=xterm
 ALIGNER_PY    := /usr/bin/python3
 
-.PHONY: unit-aligner lint-aligner ooc-aligner fracdelay-check fig-fracdelay
+.PHONY: unit-aligner unit-aligner-decoded lint-aligner ooc-aligner fracdelay-check fig-fracdelay
 
 # UNIT TESTBENCH
 # Arrival 31 is the DDC's, 15 and 46 are the ends of the skid buffer's range.
@@ -24,6 +24,18 @@ unit-aligner: lint-aligner
 	  rtl/lib/tmr.sv rtl/lib/ram.sv rtl/aligner_coef.sv tb/unit/aligner/tb_coef_scrub.sv
 	vvp -n $(ALIGNER_BUILD)/tb_coef_scrub.vvp | tee $(ALIGNER_BUILD)/tb_coef_scrub.log
 	grep -q "tb_coef_scrub: PASS" $(ALIGNER_BUILD)/tb_coef_scrub.log
+
+# DECODED BANK UPSET
+# The queue head's bank bit is one register after the queue's decoder and loads the three copies of
+# the current bank at activation. This run inverts it in every activation tick and must match the
+# model. It fails on the present RTL.
+unit-aligner-decoded:
+	mkdir -p $(ALIGNER_BUILD)
+	iverilog -g2012 -DBF_SIM -o $(ALIGNER_BUILD)/tb_aligner.vvp $(ALIGNER_RTL) tb/unit/aligner/tb_aligner.sv
+	$(ALIGNER_PY) tb/unit/aligner/gen.py --out $(ALIGNER_BUILD)/decoded --arrival 31
+	vvp -n $(ALIGNER_BUILD)/tb_aligner.vvp +dir=$(ALIGNER_BUILD)/decoded +upset_head \
+	  > $(ALIGNER_BUILD)/decoded/sim.log 2>&1; tail -4 $(ALIGNER_BUILD)/decoded/sim.log
+	grep -q "tb_aligner: PASS" $(ALIGNER_BUILD)/decoded/sim.log
 
 # LINT
 lint-aligner:

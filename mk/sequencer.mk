@@ -13,7 +13,7 @@ $(SEQ_TB): $(SEQ_RTL) tb/unit/sequencer/tb_sequencer.sv
 	  --top-module tb_sequencer -Mdir $(SEQ_BUILD)/obj -j 2 \
 	  $(SEQ_RTL) tb/unit/sequencer/tb_sequencer.sv
 
-unit-sequencer: $(SEQ_TB)
+unit-sequencer: $(SEQ_TB) time-sequencer
 	$(PYTHON) tb/unit/sequencer/run_unit.py --bin $(SEQ_TB) --out $(SEQ_BUILD)/cases
 
 lint-sequencer:
@@ -44,3 +44,25 @@ ooc-sequencer:
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	grep -H "Max frequency for clock" $(SEQ_OOC)/pnr_1.log $(SEQ_OOC)/pnr_2.log; exit $$status
+
+# TIME COUNTER AGAINST THE PREVIOUS DESIGN
+# The voted-feedback time counter is taken from git at every run and renamed, so the present
+# copies are compared with it on the same random stimulus. TIME_REF is the last commit that holds
+# it, so the comparison stays the same once the present design is committed.
+TIME_REF ?= d2dbdc2c4a555cdff0f63e565e4cb61143978a51
+TIME_BUILD = $(SEQ_BUILD)/time
+TIME_TB = $(TIME_BUILD)/obj/Vtb_time_counter
+
+.PHONY: time-sequencer
+
+time-sequencer:
+	mkdir -p $(TIME_BUILD)/obj
+	git show $(TIME_REF):rtl/time_counter.sv | sed 's/^module time_counter /module time_counter_old /' \
+	  > $(TIME_BUILD)/time_counter_old.sv
+	grep -q '^module time_counter_old ' $(TIME_BUILD)/time_counter_old.sv
+	verilator --binary --timing -O2 -DBF_SIM -Wno-fatal -Wno-WIDTH -Wno-DECLFILENAME \
+	  --top-module tb_time_counter -Mdir $(TIME_BUILD)/obj -j 2 \
+	  rtl/lib/tmr.sv $(TIME_BUILD)/time_counter_old.sv rtl/time_counter.sv \
+	  tb/unit/sequencer/tb_time_counter.sv > $(TIME_BUILD)/verilator.log 2>&1 || \
+	  { tail -40 $(TIME_BUILD)/verilator.log; exit 1; }
+	$(PYTHON) tb/unit/sequencer/run_time.py --bin $(TIME_TB) --out $(TIME_BUILD)

@@ -93,8 +93,6 @@ module seq_core
   input  ln_desc_t              ln_q,
 
   // TIME
-  input  logic [63:0]           peer_next_a,   // next counts of the other copies
-  input  logic [63:0]           peer_next_b,
   output logic [63:0]           tick_next,     // count and mark of the next tick
   output logic                  mark_next,
 
@@ -262,8 +260,6 @@ module seq_core
     .load_arm       (time_load),
     .load_value     (time_value),
     .load_next      (time_next),
-    .peer_next_a    (peer_next_a),
-    .peer_next_b    (peer_next_b),
     .tick           (now),
     .tick_next      (tick_next),
     .mark_next      (mark_next),

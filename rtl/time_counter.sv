@@ -16,10 +16,8 @@ module time_counter #(
   input  logic          load_arm,      // host load waits for the next 1PPS
   input  logic [32:0]   load_value,    // counter value at that 1PPS edge, low bits
   input  logic [63:0]   load_next,     // load_value + 12
-  input  logic [63:0]   peer_next_a,   // next counts of the other two copies
-  input  logic [63:0]   peer_next_b,
 
-  output logic [63:0]   tick,          // the vote of the counter, from a register of this copy
+  output logic [63:0]   tick,          // this copy's counter
   output logic [63:0]   tick_next,     // the count of the next tick
   output logic          mark_next,
   output logic [32:0]   ahead_a,       // (ahead_a + ahead_b) / 2 is (tick + 2) / 2 of the next tick
@@ -104,6 +102,11 @@ module time_counter #(
   // The expectation is kept as its distance from the counter (lag), so the miss test
   // reads a register and the step needs no subtraction of the counter. A host load
   // always meets a take, which sets the lag to 12 - TICKS_PER_PPS.
+  //
+  // The counter and the lag advance on this copy's own registers (q), because a vote
+  // in their loop would add the route between the copies' regions to the carry chain.
+  // Every other field is computed from the vote. The latch and the drift only hold
+  // between loads, so their vote feeds a multiplexer and no adder.
   logic        act;
   logic        miss_now, advance;
   logic [31:0] lag_count, lag_advance;
@@ -112,12 +115,13 @@ module time_counter #(
   logic [31:0] step2;
   logic        take_q, take_n;
   logic        at11_q;        // phase 11 in this tick
-  logic [63:0] count_q;       // vote of the three next counts, the counter of this tick
-  logic [63:0] count_vote;
   logic [32:0] value_q;
   logic [63:0] next_q;
   logic [31:0] step;
   logic        pre_mark, act_n, load_n, lost_n;
+  logic        reload_q;      // repair from the vote in this tick
+  logic [63:0] fix_tick;
+  logic [31:0] fix_lag;
 
   // lag + adv - TICKS_PER_PPS, summed carry-save
   function automatic logic [31:0] lag_less_pps(input logic [31:0] lag, input logic [31:0] adv);
@@ -128,8 +132,8 @@ module time_counter #(
     lag_less_pps = sum + carry;
   endfunction
 
-  assign lag_count   = v.lag + adv_q[31:0];
-  assign lag_advance = lag_less_pps(v.lag, adv_q[31:0]);
+  assign lag_count   = q.lag + adv_q[31:0];
+  assign lag_advance = lag_less_pps(q.lag, adv_q[31:0]);
 
   always_comb begin
     n = v;
@@ -162,7 +166,7 @@ module time_counter #(
 
     // 1PPS latch
     if (pps_edge) begin
-      n.latch    = v.tick - {60'd0, SYNC_LAG};
+      n.latch    = q.tick - {60'd0, SYNC_LAG};
       n.mark_act = 1'b1;
       n.act_load = v.load_armed | load_arm;
       n.load_armed = 1'b0;
@@ -183,7 +187,7 @@ module time_counter #(
         n.drift_ok  = 1'b0;
         n.fix_pending = 1'b0;
       end else if (v.known) begin
-        n.drift     = v.latch[31:0] - v.tick[31:0] + v.lag;
+        n.drift     = q.latch[31:0] - q.tick[31:0] + q.lag;
         n.drift_ok  = 1'b1;
         advance     = 1'b1;
       end
@@ -191,26 +195,30 @@ module time_counter #(
       n.fix_pending = 1'b0;
       n.drift_ok    = 1'b0;
     end
-    n.tick = take_q ? next_q : v.tick + {{31{adv_q[32]}}, adv_q};
+
+    if (take_q)        n.tick = next_q;
+    else if (reload_q) n.tick = fix_tick;
+    else               n.tick = q.tick + {{31{adv_q[32]}}, adv_q};
 
     // missing 1PPS
-    miss_now = v.known && !v.mark_act && !pps_edge && !v.lag[31] && v.lag > HALF_PPS;
+    miss_now = v.known && !v.mark_act && !pps_edge && !q.lag[31] && q.lag > HALF_PPS;
     if (miss_now && !act) begin
       advance = 1'b1;
       n.miss  = 1'b1;
     end
 
     // lag of the next tick
-    if (take_q)       n.lag = LAG_LOAD;
-    else if (advance) n.lag = lag_advance;
-    else              n.lag = lag_count;
+    if (take_q)        n.lag = LAG_LOAD;
+    else if (reload_q) n.lag = fix_lag;
+    else if (advance)  n.lag = lag_advance;
+    else               n.lag = lag_count;
 
     // step of the coming tick, and the same plus two
     // The next state is on phase 11 only from phase 10 without a reference edge. No
     // mark action, drift repair or reference recovery can happen on that tick, so the
     // conditions are taken from the present state instead of the next one.
-    step      = 32'd11 - v.lag;
-    step2     = 32'd13 - v.lag;
+    step      = 32'd11 - q.lag;
+    step2     = 32'd13 - q.lag;
     pre_mark  = !ref_edge && v.phase == 4'd10;
     act_n     = pps_edge || v.mark_act;
     load_n    = pps_edge ? v.load_armed || load_arm : v.act_load;
@@ -222,15 +230,13 @@ module time_counter #(
       adv_n  = {step[31], step};
       adv2_n = {step[31] & step2[31], step2};
     end else if (pre_mark && !act_n && v.fix_pending) begin
-      adv_n  = 33'd1 - {v.drift[31], v.drift};
-      adv2_n = 33'd3 - {v.drift[31], v.drift};
+      adv_n  = 33'd1 - {q.drift[31], q.drift};
+      adv2_n = 33'd3 - {q.drift[31], q.drift};
     end
   end
 
-  tmr_vote #(.W(64)) u_count_vote (.a (n.tick), .b (peer_next_a), .c (peer_next_b), .y (count_vote));
-
   // These registers are per copy and not fed back. An upset in one of them
-  // corrupts the next state of its own copy only, which the vote repairs.
+  // corrupts the next state of its own copy only, which the repair below undoes.
   // The host value is taken a tick before the load, so it must hold from the arm on.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -238,7 +244,6 @@ module time_counter #(
       adv2_q  <= 33'd3;
       take_q  <= 1'b0;
       at11_q  <= 1'b0;
-      count_q <= '0;
       value_q <= '0;
       next_q  <= '0;
     end else begin
@@ -246,15 +251,58 @@ module time_counter #(
       adv2_q  <= adv2_n;
       take_q  <= take_n;
       at11_q  <= n.phase == 4'd11;
-      count_q <= count_vote;
       value_q <= load_value;
       next_q  <= load_next;
     end
   end
 
-  // The event distances and the allocation test read the count from count_q, which equals the
-  // vote of the state, so no vote and no hop between copies lies before their carry chains.
-  assign ahead_a = take_q ? value_q : count_q[32:0];
+  // REPAIR FROM THE REGISTERED VOTE
+  // The vote of the three counters and lags is registered next to this copy, so the
+  // route from the other copies ends in a register. Its value is one tick old, and a
+  // copy that held another value in that tick is reloaded with it advanced by two.
+  // That is exact only while both ticks count by one, so the reload waits for a tick
+  // that is neither the tick before a mark nor next to one (phases 1 to 9). The tick
+  // after the reload must not prepare a step either, because the step is prepared
+  // from the lag that is being replaced.
+  typedef struct packed {
+    logic [63:0] vote_tick;
+    logic [31:0] vote_lag;
+    logic [63:0] own_tick;     // this copy in the same tick
+    logic [31:0] own_lag;
+    logic        differ;       // the copy held another value two ticks ago
+    logic        quiet;        // this tick and its neighbours count by one
+    logic        may_miss;     // miss test enabled in the previous tick
+  } repair_t;
+
+  repair_t r;
+  logic    miss_late, miss_soon;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      r <= '0;
+    end else begin
+      r.vote_tick <= v.tick;
+      r.vote_lag  <= v.lag;
+      r.own_tick  <= q.tick;
+      r.own_lag   <= q.lag;
+      r.differ    <= {r.vote_tick, r.vote_lag} != {r.own_tick, r.own_lag};
+      r.quiet     <= !at11_q && n.phase != 4'd11 && n.phase != 4'd10;
+      r.may_miss  <= v.known && !v.mark_act && !pps_edge;
+    end
+  end
+
+  assign reload_q = r.differ && r.quiet;
+
+  // A missing 1PPS moves the lag on in any phase. Both ticks are tested on the voted lag.
+  assign miss_late = r.may_miss && !r.vote_lag[31] && r.vote_lag > HALF_PPS;
+  assign miss_soon = v.known && !v.mark_act && !pps_edge && !r.vote_lag[31] && r.vote_lag >= HALF_PPS;
+  assign fix_tick  = r.vote_tick + 64'd2;
+  assign fix_lag   = (miss_late || miss_soon) ? r.vote_lag + 32'd2 - TICKS_PER_PPS : r.vote_lag + 32'd2;
+
+  // The event distances and the allocation test read this copy's own counter. It equals
+  // the vote in every tick without an upset, and an upset copy is outvoted downstream
+  // until the repair.
+  assign ahead_a = take_q ? value_q : q.tick[32:0];
   assign ahead_b = take_q ? 33'd14 : adv2_q;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -267,14 +315,18 @@ module time_counter #(
   end
 
 `ifdef BF_SIM
-  // UPSET HOOK
+  // UPSET HOOKS
   task automatic upset(input int index);
     q[index] = ~q[index];
+  endtask
+
+  task automatic upset_repair(input int index);
+    r[index] = ~r[index];
   endtask
 `endif
 
   // OUTPUTS
-  assign tick           = count_q;
+  assign tick           = q.tick;
   assign tick_next      = n.tick;
   assign mark_next      = n.phase == 4'd0;
   assign ref_lost       = v.ref_lost;

@@ -680,7 +680,8 @@ module tb_top;
     end
 
   // Register upsets name a tmr_reg by its path under bf_top, or u_seq for the sequencer's
-  // copies (copy 0 to 2 is u_copy_a to u_copy_c). One tick later the copies must agree again.
+  // copies (copy 0 to 2 is u_copy_a to u_copy_c). One tick later the copies must agree again,
+  // except after an upset of a sequencer copy's counter, lag or drift (see time_wide).
   event        bank_go, live_go;
   int          upset_bank, upset_word, upset_live, upset_copy, upset_index;
   int          bank_bits [NBANK];
@@ -725,6 +726,8 @@ module tb_top;
       return u_top.u_seq.u_copy_a.q == u_top.u_seq.u_copy_b.q && u_top.u_seq.u_copy_b.q == u_top.u_seq.u_copy_c.q &&
              u_top.u_seq.u_copy_a.u_time.q == u_top.u_seq.u_copy_b.u_time.q &&
              u_top.u_seq.u_copy_b.u_time.q == u_top.u_seq.u_copy_c.u_time.q;
+    if (path == "u_chan0.u_ddc.u_coef.u_data")   return `TMR_AGREE(u_top.u_chan0.u_ddc.u_coef.u_data);
+    if (path == "u_chan0.u_align.coefs.u_load_data") return `TMR_AGREE(u_top.u_chan0.u_align.coefs.u_load_data);
     if (path == "u_regs.commit_reg")             return `TMR_AGREE(u_top.u_regs.commit_reg);
     if (path == "u_ln_wp")                       return `TMR_AGREE(u_top.u_ln_wp);
     if (path == "u_ln_sp")                       return `TMR_AGREE(u_top.u_ln_sp);
@@ -749,6 +752,8 @@ module tb_top;
     if ($sscanf(path, "u_regs.g_bank[%d].word%d", n, w) == 2 && n >= 0 && n < NBANK) return bank_bits[n];
     if ($sscanf(path, "u_regs.g_live[%d].word", n) == 1 && n >= 0 && n < NLIVE) return live_bits[n];
     if (path == "u_seq")             return $bits(u_top.u_seq.u_copy_a.q) + $bits(u_top.u_seq.u_copy_a.u_time.q);
+    if (path == "u_chan0.u_ddc.u_coef.u_data") return $bits(u_top.u_chan0.u_ddc.u_coef.u_data.copy_a);
+    if (path == "u_chan0.u_align.coefs.u_load_data") return $bits(u_top.u_chan0.u_align.coefs.u_load_data.copy_a);
     if (path == "u_regs.commit_reg") return $bits(u_top.u_regs.commit_reg.copy_a);
     if (path == "u_ln_wp")           return $bits(u_top.u_ln_wp.copy_a);
     if (path == "u_ln_sp")           return $bits(u_top.u_ln_sp.copy_a);
@@ -766,6 +771,13 @@ module tb_top;
     if (path == "u_framer.g_level[0].level_reg") return $bits(u_top.u_framer.g_level[0].level_reg.copy_a);
     if (path == "u_framer.g_level[1].level_reg") return $bits(u_top.u_framer.g_level[1].level_reg.copy_a);
     return 0;
+  endfunction
+
+  // The counter, lag and drift of a sequencer copy's time counter are repaired from a registered
+  // vote within six ticks, and the copy's state can differ for three ticks more.
+  function automatic bit time_wide(input int index);
+    int bit_index = index - $bits(u_top.u_seq.u_copy_a.q);
+    return bit_index >= 149 || (bit_index >= 99 && bit_index <= 130) || (bit_index >= 3 && bit_index <= 34);
   endfunction
 
   string  agree_path [$];
@@ -802,6 +814,8 @@ module tb_top;
         1:       u_top.u_seq.u_copy_b.upset(index);
         default: u_top.u_seq.u_copy_c.upset(index);
       endcase
+    else if (path == "u_chan0.u_ddc.u_coef.u_data") u_top.u_chan0.u_ddc.u_coef.u_data.upset(copy, index);
+    else if (path == "u_chan0.u_align.coefs.u_load_data") u_top.u_chan0.u_align.coefs.u_load_data.upset(copy, index);
     else if (path == "u_regs.commit_reg") u_top.u_regs.commit_reg.upset(copy, index);
     else if (path == "u_ln_wp")           u_top.u_ln_wp.upset(copy, index);
     else if (path == "u_ln_sp")           u_top.u_ln_sp.upset(copy, index);
@@ -824,7 +838,7 @@ module tb_top;
       return;
     end
     agree_path.push_back(path);
-    agree_at.push_back(longint'(tick) + 1);
+    agree_at.push_back(longint'(tick) + (path == "u_seq" && time_wide(index) ? 9 : 1));
   endtask
 
   // read before the edge that ends the tick after the upset, so after one repairing edge

@@ -4,8 +4,10 @@ Sequencer
 The sequencer runs the pulse schedule, the receive windows, the time counter and the TRM
 lines. Its state is held in three copies of ``seq_core`` (instances ``u_copy_a``, ``u_copy_b``
 and ``u_copy_c`` in ``sequencer``). Every copy votes the state of all three bit by bit and
-computes its next state from that vote, so an upset copy is repaired on the next edge. Every
-output of the copies is voted once more at the top.
+computes its next state from that vote, so an upset copy is repaired on the next edge. The count
+and lag of the time counter are the exception, because their loop has a carry chain: each copy
+advances them on its own registers and is repaired from a registered vote (see Time counter).
+Every output of the copies is voted once more at the top.
 
 Only state and the logic that decides the next state are triplicated. The wide values derived
 from the state are formed once, in registered pipelines that take several ticks:
@@ -32,10 +34,15 @@ wrong event.
    * - State
      - Where
      - Protection
-   * - time counter, schedule, slot valid, bank, generation, finished and line taken bits, event
-       pointers, commit handshake, result of the previous check pass, sticky status
-     - ``seq_core`` and ``time_counter``, 687 bits per copy
+   * - schedule, slot valid, bank, generation, finished and line taken bits, event pointers,
+       commit handshake, result of the previous check pass, sticky status, and the time counter's
+       phase, reference monitor, load and mark flags, 1PPS latch and drift
+     - ``seq_core`` and ``time_counter``, 591 bits per copy
      - triplicated, voted feedback, repaired on the next edge
+   * - count and lag of the time counter
+     - ``time_counter``, 96 bits per copy
+     - triplicated, each copy advancing on its own bits, reloaded from a registered vote when it
+       differs, repaired by the sixth edge (see Repair of the count)
    * - slot fields: T_k/2, pulse count low byte, PRI index and PRI value of every slot
      - ``seq_slots``, eight entries of two SECDED words, one LUT RAM replica per read port
      - corrected on every read and written back after two agreeing corrected reads (see Slot
@@ -59,10 +66,15 @@ wrong event.
        result only when two successive passes give the same one
    * - per-copy registers that are not fed back (event distances, descriptor alignment, the
        staged allocation test, the decisions for the next tick, the next transmit time, the
-       prepared counter step, the counter register of the distances, the host load value, the commit
-       answer registers, table read data, the slot table write request, output registers)
+       prepared counter step, the host load value, the commit answer registers, table read data, the
+       slot table write request, output registers)
      - ``seq_core``, ``time_counter``
      - an upset corrupts one copy for one tick, which the vote outvotes and repairs
+   * - registered vote of the count and lag, the copy's own values of the same tick, and the
+       repair flags
+     - ``time_counter``, 195 bits per copy
+     - an upset can only start a reload, which takes the vote of the following tick, so the count
+       never changes
    * - time copies of the consumer regions (one for each channel, one for the sum, framer and
        register file), and each channel's ``tx_valid`` and ``rx_valid``
      - three kept registers in each ``seq_time_copy``, each loaded from one copy's next count
@@ -260,12 +272,12 @@ of the 4.17 ns half period, so every 1PPS lands on the same tick.
 Each copy keeps the expected value as its distance from the counter, the lag (counter low word
 minus the value expected at the next 1PPS). The lag follows every count, is set to 12 -
 ``TICKS_PER_PPS`` by a host load and drops by ``TICKS_PER_PPS`` whenever the expectation moves on.
-The miss test then reads the voted lag directly, and the prepared step on the mark is 11 - lag.
+The miss test then reads the copy's lag directly, and the prepared step on the mark is 11 - lag.
 Each copy also registers from its next state whether the coming tick is the tick before the mark,
 so the mark action and the drift repair start from a register of the copy, not from the vote of
-the phase. In the same way each copy registers the vote of the three next counts, which equals the
-vote of the counter in the following tick. The event distances and the allocation test start from
-this register, so neither the vote nor a hop between copies lies before their carry chains.
+the phase. The event distances and the allocation test read the copy's own count, so neither the
+vote nor a hop between copies lies before their carry chains. Without an upset the count of every
+copy equals the vote in every tick.
 
 ``pps_latch`` holds the counter value at the last 1PPS edge (detection tick minus 2). After a
 load the counter is checked at every 1PPS. With the reference present, the counter is set on
@@ -273,6 +285,45 @@ the mark to the expected value (the value at the previous 1PPS plus ``TICKS_PER_
 changes nothing when the count is right, and ``time_confirmed`` is asserted. If no 1PPS arrives
 within half a second of the expected one, the expectation moves on by one second and the
 sticky ``pps_miss`` status is set.
+
+Repair of the count
+~~~~~~~~~~~~~~~~~~~
+
+The count and the lag are not voted inside their one-cycle loop. With the copies in separate
+regions the vote would put the route across the gap between regions in front of a 64-bit carry
+chain. Each copy therefore advances them on its own registers, and every other field of the
+counter is computed from the vote as before. The 1PPS latch and the drift take their loads from
+the copy's own count and lag, and hold through the vote, so their loop has no adder.
+
+Each copy registers the vote of the three counts and lags, and its own values of the same tick. The
+registers are compared in the next tick, and a copy that differed is reloaded from the registered
+vote advanced by two, which is its value two ticks on when both ticks count by one. The reload
+therefore waits for a quiet tick. A tick is quiet when it is not the tick before a mark, does not
+follow one, and is not phase 10, in which the step on the mark is prepared from the lag being
+replaced. In steady phase these are phases 1 to 9. A missing 1PPS moves the lag in any phase, so
+the reload applies the miss test of both ticks to the voted lag.
+
+.. list-table:: Repair latency
+   :header-rows: 1
+
+   * - Upset
+     - Copy equal to the vote again
+   * - count or lag, reload on a quiet tick
+     - at the third edge after the upset
+   * - count or lag, any phase
+     - by the sixth edge
+   * - drift in the tick that prepares a holdover repair step
+     - by the sixth edge (the wrong step reaches the count)
+   * - any other field
+     - at the next edge
+   * - a repair register
+     - the count never differs
+
+Until the repair the copy's outputs can differ, and the consumers' votes mask them. A host load
+on the mark replaces the count and lag of every copy, so it also ends a repair early. The copy times its
+events from its own count, so its core state can also differ in single ticks for up to three edges
+after its count is repaired, and the vote repairs each on the next edge. A second upset of another
+copy's count within those nine edges would reach the voted outputs.
 
 Reference outage
 ~~~~~~~~~~~~~~~~
@@ -595,9 +646,10 @@ and ``trm_atten`` is checked on every tick, for a channel without a window as a 
    * - reload
      - stop and restart from the epoch, pulses on the original grid
    * - upset
-     - fifteen bit flips in single copies (one of them a taken bit), repaired on the next edge with
-       the outputs unchanged, and seven flips in the time copies of every region (two of them a
-       mark); every time port is compared with the copies' vote on every falling edge
+     - eighteen bit flips in single copies (one of them a taken bit, five the count or lag of the
+       time counter), repaired on the next edge with the outputs unchanged, the count and lag within
+       six edges and the whole copy within nine, and seven flips in the time copies of every region
+       (two of them a mark); every time port is compared with the copies' vote on every falling edge
    * - upset_hold
      - 120 bit flips in the descriptor copies and compare registers of ``seq_events``, with the
        pins, descriptors and lines unchanged and any copy difference repaired after one tick
@@ -632,10 +684,63 @@ and ``trm_atten`` is checked on every tick, for a channel without a window as a 
        ATTEN set on every channel, the disabled one included (design review S11)
    * - reference_loss
      - outage over two 1PPS with drift, correction on return, flagged lines
+   * - r17_pool
+     - one PRI of 250 us (15,000 samples), windows closing one guard before transmit k + 4, slots
+       released 7,800 ticks after the line's last position (about 100 us after the window closes), so
+       five slots are held when pulse k + 4 is allocated; accepted, every pulse allocated and every
+       line taken
+   * - r17_depth
+     - a window from 1,010 to 1,300 us after its transmit with a 250 us PRI, refused at start position
+       0 by the lead rule (it also overlaps the next window of its channel); a window from 60,816 to
+       75,100 samples with a 600-sample transmit and the table 15,000, 15,000, 15,200, 15,000, 15,000,
+       15,000, which clears every transmit k + 4 and meets transmit k + 5 only from start position 3,
+       refused by the depth rule with entry 3; the same window ending at 74,984, accepted
+   * - upset_decode_len, upset_decode_start
+     - bit 14 of the window length, or bit 3 of the decoded slot time, inverted in channel 1's receive
+       pipeline register after the slot word decoder for every window descriptor, 0 to 3 edges after
+       the descriptor first reaches it; descriptors and pins must match the model
    * - random1, random2
      - random windows, delays, channel sets, tables and transition intervals committed while
        the schedule runs, with the host writing only a drained inactive bank; refusals by
        guard, lead and gap at offsets 0 and 1, and accepted change-overs
+
+``make time-sequencer`` (run by ``make unit-sequencer``) compares the time counter with the
+voted-feedback design it replaced. The make rule takes that design from git (``TIME_REF``), renames
+it and builds ``tb/unit/sequencer/tb_time_counter.sv``, which wires three copies of each design as
+the sequencer does and drives both with the same random stimulus (``TICKS_PER_PPS`` = 600). The
+stimulus has reference outages up to three seconds long, mark slips, 1PPS edges with up to 3 ns of
+skew that are missing, early or late or wander during an outage, and host loads, three quarters of
+them a few hundred ticks below a carry into bit 32 or bit 64. ``run_time.py`` runs it five times.
+
+.. list-table:: Time counter runs
+   :header-rows: 1
+
+   * - Run
+     - Content
+     - Must
+   * - compare_1 to compare_3
+     - 300,000 ticks each; every copy's state and outputs equal the previous design's on every tick
+     - pass
+   * - upset
+     - every bit of each copy's state and repair registers (408 bits, 1,224 upsets), at a random
+       tick, the tick that takes a host load, the tick of a 1PPS correction, a tick whose increment
+       carries through bit 15, or one or two ticks before a missing 1PPS moves the lag, in turn;
+       the voted outputs and the region's tick and mark equal the previous design's on every tick,
+       no two copies differ at once, and the copy is repaired within the limits of the repair
+       latency table
+     - pass
+   * - upset_no_repair
+     - the same with the reload held off in every copy
+     - fail, with a count or lag bit not repaired
+
+In the upset run 585 upsets (the repair registers) never changed the count, 410 were repaired at the
+next edge, and the rest by the third (200), fourth (8), fifth (12) or sixth edge (9). Without the
+miss test on the voted lag, upsets of the repair registers before a missing 1PPS reload a wrong lag,
+and the run fails.
+
+The top-level case ``upset_decoded`` (outside CI) hits the register after the decoder of channel
+0's DDC and aligner coefficient loaders, one copy at a time, and the count and lag of each sequencer
+copy during both lines of the smoke traffic. Every link word must equal the model's.
 
 Departures and additions
 ------------------------

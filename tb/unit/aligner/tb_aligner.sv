@@ -50,6 +50,8 @@ module tb_aligner;
   integer      errors = 0, words = 0, events = 0, expected_words = 0, expected_events = 0;
   logic        finished = 1'b0;
   logic [63:0] now = '0;
+  bit          upset_head;
+  integer      head_upsets = 0;
 
   task automatic next_stim();
     s_more = $fscanf(stim_fd, "%h %h %h %h %h %h %h\n", s_tick, s_kind,
@@ -146,6 +148,7 @@ module tb_aligner;
 
   initial begin
     if (!$value$plusargs("dir=%s", dir)) $fatal(1, "tb_aligner: +dir= not given");
+    upset_head = $test$plusargs("upset_head");
     stim_fd = $fopen({dir, "/stim.txt"}, "r");
     exp_fd  = $fopen({dir, "/expect.txt"}, "r");
     ev_fd   = $fopen({dir, "/events.txt"}, "r");
@@ -169,6 +172,14 @@ module tb_aligner;
 
       // OUTPUT WORDS
       #1;
+
+      // +upset_head inverts the decoded bank of the queue head in every tick that activates it,
+      // so the three copies of the current bank load the inverted bit.
+      if (upset_head && dut.activate) begin
+        dut.queue.head_bank = !dut.queue.head_bank;
+        head_upsets++;
+        #1;
+      end
       if (a_valid) begin
         if (e_more && e_tick == tick) begin
           words++;
@@ -202,6 +213,8 @@ module tb_aligner;
     if (e_more) fail($sformatf("expected words left from tick %0d", e_tick));
     if (v_more) fail($sformatf("expected events left from tick %0d", v_tick));
     if (words == 0) fail("no output word compared");
+    if (upset_head && head_upsets == 0) fail("no activation to upset");
+    if (upset_head) $display("tb_aligner: %0d queue head upsets at activation", head_upsets);
     $display("tb_aligner: %0d of %0d words and %0d of %0d events compared, %0d errors",
              words, expected_words, events, expected_events, errors);
     if (errors != 0) $fatal(1, "tb_aligner: FAIL");

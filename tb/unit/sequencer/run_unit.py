@@ -18,6 +18,20 @@ NAMES = ["PRI_LEN", "TX_LEN", "RANGE_DELAY", "WIN_DELAY", "WIN_LEN", "CHAN_EN", 
 CHANNEL_NAMES = {"WIN_DELAY", "WIN_LEN", "ATTEN", "TONE_LEN", "INT_DELAY"}
 CORE_W, SW = 474, 687
 TAKEN = 43                                      # taken bit of slot 0 in the core state
+# The counter, lag and drift of the time counter are repaired from a registered vote within six
+# edges, every other field on the next edge. A copy times its events from its own counter, so
+# its other state can differ for three more edges, each time for one edge.
+TIME_WIDE = set(range(3, 35)) | set(range(99, 131)) | set(range(149, 213))
+TIME_REPAIR = 6
+TIME_AFTER = 3
+
+
+def repair_limit(index):
+    return TIME_REPAIR if index - CORE_W in TIME_WIDE else 1
+
+
+def settle_limit(index):
+    return TIME_REPAIR + TIME_AFTER if index - CORE_W in TIME_WIDE else 1
 
 
 class Case:
@@ -29,6 +43,7 @@ class Case:
         self.ref_edges = []
         self.pps_edges = []
         self.upsets = []
+        self.decoded = []
         self.hold_upsets = []
         self.time_upsets = []
         self.table_upsets = []
@@ -80,6 +95,10 @@ class Case:
     def time_load(self, cycle, value):
         self.cmds.append((cycle, "time_load", value))
         self.at(cycle, f"L {value}")
+
+    def decode_upsets(self, cycle, field, bit):
+        self.decoded.append((field, bit))
+        self.at(cycle, f"E {field} {bit}")
 
     def tick_probe(self, cycle):
         self.at(cycle, "T", offset=2000)
@@ -229,6 +248,8 @@ def case_upset():
     picks = [(5000, 1, 3), (7001, 1, 80), (9002, 2, 117), (11003, 0, 433), (13004, 1, CORE_W + 41),
              (15005, 2, SW - 1), (17006, 1, 228), (19007, 0, CORE_W + 1), (21008, 2, 112),
              (23009, 1, CORE_W + 141), (24010, 0, 329), (25011, 2, CORE_W + 104)]
+    # counter bits 0 and 31 and lag bit 20 of the time counter, repaired from the registered vote
+    picks += [(26012, 0, CORE_W + 149), (27013, 1, CORE_W + 149 + 31), (28014, 2, CORE_W + 99 + 20)]
     for cycle, copy, index in picks:
         case.upset(cycle, copy, index)
     # Slot table: one entry of each replica, data and check bits of both code words, hit
@@ -340,6 +361,18 @@ def case_scrub():
         case.table_upset(cycle + 10, replica, pulse["slot"], again)
         case.word_probe(cycle + 10 + REWRITE, replica, pulse["slot"], want)
     case.checks.append(("ecc", None))
+    return case
+
+
+def case_upset_decode(field, bit):
+    # The decoded slot time and the window length of channel 1 pass one register on their way to
+    # the three hold copies. One bit of it is inverted for every window descriptor, at the first
+    # result the copies would load or one of the three after it. Bit 14 of the length adds 16,384
+    # samples, which would carry the window over the next transmits.
+    case = Case(f"upset_decode_{'len' if field == 0 else 'start'}", 34000)
+    base_setup(case)
+    case.decode_upsets(2100, field, bit)
+    case.checks.append(("decoded", None))
     return case
 
 
@@ -636,6 +669,58 @@ def drop_events(case, res):
     return res
 
 
+# A PRI of 250 us (15,000 samples) with every window closing one guard before transmit k + 4,
+# and slots released about 100 us after the windows close (LAT_ALIGN and 7,800 ticks of trailer
+# and backlog). Pulse k + 4 is allocated 118,979 ticks after T_k and slot k is free only at
+# 131,936, so a pool of four would drop it. The eight slots must take every pulse.
+POOL = dict(BASE, PRI_LEN=1, TX_LEN=40, RANGE_DELAY=45000, WIN_DELAY=[300, 400, 0, 350],
+            WIN_LEN=[14684, 14000, 0, 14634], TONE_LEN=[20, 10, 0, 0], INT_DELAY=[0, 0, 0, 0])
+
+
+def case_r17_pool():
+    case = Case("r17_pool", 420000)
+    case.release_delay = 7800
+    case.reference(3, case.cycles)
+    cyc = case.table(10, 1, [15000])
+    case.config(cyc, 1, POOL)
+    case.commit(cyc + 4, 0, 0, ALL_GROUPS)
+    case.run(1990, 1)
+    case.start(2000, 6000, 100, 0)
+    case.expect_accept = [True]
+    case.checks.append(("pool", None))
+    return case
+
+
+# Windows that reach past transmit k + 4. The first is the design review's, 1,010 to 1,300 us
+# after its transmit with a 250 us PRI, which covers transmit k + 5 and also overlaps the next
+# window of its channel, so the lead rule refuses it at the first step. The second keeps the
+# lead rule with a 600-sample transmit: 60,816 to 75,100 samples clears every transmit k + 4 of
+# the six-entry table, and only from start position 3, where transmit k + 5 comes at 75,000, does
+# it meet k + 5 (depth). The third ends one guard before that transmit and is accepted.
+DEPTH_TABLE = [15000, 15000, 15200, 15000, 15000, 15000]
+
+
+def case_r17_depth():
+    case = Case("r17_depth", 9000)
+    case.reference(3, case.cycles)
+    review = dict(BASE, PRI_LEN=1, TX_LEN=40, RANGE_DELAY=60000, WIN_DELAY=[600, 0, 0, 0],
+                  WIN_LEN=[17400, 0, 0, 0], CHAN_EN=0b0001, INT_DELAY=[0, 0, 0, 0])
+    depth = dict(review, PRI_LEN=len(DEPTH_TABLE), TX_LEN=600, WIN_DELAY=[816, 0, 0, 0],
+                 WIN_LEN=[14284, 0, 0, 0])
+    cyc = case.table(10, 1, [15000])
+    case.config(cyc, 1, review)
+    case.commit(cyc + 4, 0, 0, ALL_GROUPS)
+    cyc = case.table(2000, 1, DEPTH_TABLE)
+    case.config(cyc, 1, depth)
+    case.commit(cyc + 4, 0, 0, ALL_GROUPS)
+    case.config(5000, 1, dict(depth, WIN_LEN=[14168, 0, 0, 0]))
+    case.commit(5004, 0, 0, ALL_GROUPS)
+    case.expect_accept = [False, False, True]
+    case.checks.append(("reasons", [seq.R_LEAD, seq.R_DEPTH, 0]))
+    case.checks.append(("entries", [0, 3, 0]))
+    return case
+
+
 def case_random(seed):
     # Commits of random windows, delays and tables while the schedule runs, some refused.
     # The host writes only the inactive bank, after the old one has drained, so the model
@@ -700,7 +785,9 @@ def case_reference_loss():
 CASES = [case_dither, case_commit_groups, case_transition, case_guard, case_interlock,
          case_time_load, case_reload, case_upset, case_upset_hold, case_upset_tap, case_scrub, case_drop,
          case_retake, case_pointer_corner, case_overrun_skip, case_slot_reuse,
-         case_reference_loss, lambda: case_random(1), lambda: case_random(2)]
+         case_reference_loss, case_r17_pool, case_r17_depth, lambda: case_upset_decode(0, 14),
+         lambda: case_upset_decode(1, 3), lambda: case_random(1),
+         lambda: case_random(2)]
 
 
 def expected(case):
@@ -927,7 +1014,9 @@ def compare(case, res, log):
     # exactly one cycle, two cycles after the upset, before the vote repairs it.
     diverge = [d[0] for d in log.get("DIVERGE", [])]
     allowed = {cyc + 2 for cyc, _, _, _ in case.hold_upsets}
-    lasting = [c for c in diverge if c not in allowed or c - 1 in diverge]
+    for cyc, _, index in case.upsets:
+        allowed |= set(range(cyc + 1, cyc + settle_limit(index)))
+    lasting = [c for c in diverge if c not in allowed or (c - 1 in diverge and c - 1 not in allowed)]
     if lasting:
         errors.append(f"copies diverge at cycles {lasting[:5]}")
     if "END" not in log:
@@ -997,15 +1086,43 @@ def compare(case, res, log):
                           f"{'missing' if got is None else hex(got)}, want {want:#x}")
 
     for cycle, copy, index in case.upsets:
-        rep = [r for r in log.get("REPAIRED", []) if r[0] == cycle + 1]
-        if not rep or rep[0][1] != 1:
-            errors.append(f"upset at cycle {cycle} in copy {copy} bit {index} not repaired")
+        rep = [r for r in log.get("REPAIRED", []) if r[0] == cycle]
+        if not rep or not 1 <= rep[0][2] <= repair_limit(index) or \
+                not 1 <= rep[0][1] <= settle_limit(index):
+            errors.append(f"upset at cycle {cycle} in copy {copy} bit {index} not repaired within "
+                          f"{repair_limit(index)} edges (time counter) and {settle_limit(index)} "
+                          f"(copy)")
 
     for kind, arg in case.checks:
         if kind == "reasons":
             got = [a[2] for a in acks]
             if got != arg:
                 errors.append(f"refusal reasons {got}, the case expects {arg}")
+        elif kind == "decoded":
+            hits = log.get("DECODE_UPSET", [])
+            shown = [x for x in log.get("RX", []) if x[0] == 1]
+            if len(shown) < 8 or len(hits) < len(shown) or {h[3] for h in hits} != {0, 1, 2, 3}:
+                errors.append(f"{len(hits)} decoded value upsets for {len(shown)} descriptors of "
+                              f"channel 1")
+        elif kind == "entries":
+            got = [a[3] for a in acks]
+            if got != arg:
+                errors.append(f"refused entries {got}, the case expects {arg}")
+        elif kind == "pool":
+            ks = [p["k"] for p in res.pulses]
+            if len(ks) < 10 or ks != list(range(ks[0], ks[0] + len(ks))) or res.status["overrun"]:
+                errors.append(f"the model skips a pulse: {ks}")
+            if (end[4] >> 1) & 1:
+                errors.append("overrun status set, a pulse was dropped")
+            held = max(sum(1 for p in res.pulses
+                           if p["cycle"] <= at < min((n for n, slot in res.releases
+                                                      if slot == p["slot"] and n > p["cycle"]),
+                                                     default=cycles))
+                           for at in (q["cycle"] for q in res.pulses))
+            if held <= 4:
+                errors.append(f"at most {held} slots held at once, the case needs more than four")
+            if len(got_lines) < len(ks) - 2:
+                errors.append(f"{len(got_lines)} lines taken for {len(ks)} pulses")
         elif kind == "interlock":
             both = [p for p in res.pins if p[2] and p[3]]
             if both or not res.status["blanked"] or not (end[4] >> 3) & 1:

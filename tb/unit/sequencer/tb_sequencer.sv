@@ -189,9 +189,20 @@ module tb_sequencer #(
             default: dut.u_copy_c.upset(int'(a1));
           endcase
           $fdisplay(logf, "UPSET %0d %0d %0d", cycle, a0, a1);
-          @(posedge clk); #1000;
-          $fdisplay(logf, "REPAIRED %0d %0d", cycle,
-                    dut.state_a == dut.state_b && dut.state_b == dut.state_c);
+          // edges until the copies agree again, in all and in the time counter, 0 when not within 12
+          fork
+            begin
+              automatic longint hit_cycle = cycle;
+              automatic int     edges = 0, edges_time = 0;
+              for (int k = 1; k <= 12 && (edges == 0 || edges_time == 0); k++) begin
+                @(posedge clk); #1000;
+                if (edges == 0 && dut.state_a == dut.state_b && dut.state_b == dut.state_c) edges = k;
+                if (edges_time == 0 && dut.state_a[686:474] == dut.state_b[686:474] &&
+                    dut.state_b[686:474] == dut.state_c[686:474]) edges_time = k;
+              end
+              $fdisplay(logf, "REPAIRED %0d %0d %0d", hit_cycle, edges, edges_time);
+            end
+          join_none
         end
         "G": begin
           // time copy: region 0..3 channel, 4 sum, framer and register file
@@ -239,6 +250,14 @@ module tb_sequencer #(
           $fdisplay(logf, "WORD %0d %0d %0d %0d", cycle, a0, a1,
                     dut.u_events.u_slots.peek(int'(a0), int'(a1)));
         end
+        "E": begin
+          // register after the slot word decoder in channel 1's receive pipeline: field 0 the
+          // window length, 1 the start; one bit is inverted for every new descriptor
+          code = $fscanf(stim, "%d %d", a0, a1);
+          decode_field = int'(a0);
+          decode_bit   = int'(a1);
+          decode_armed = 1'b1;
+        end
         "T": begin
           $fdisplay(logf, "TICK %0d %0d", cycle, tick);
         end
@@ -257,6 +276,32 @@ module tb_sequencer #(
   always @(posedge clk) begin
     if (drop_req) cm_req <= 1'b0;
     drop_req <= cm_ack;
+  end
+
+  // DECODED VALUE UPSETS
+  // The inversion lands 0 to 3 edges after the descriptor first reaches the register, in turn,
+  // so it meets the result that the hold copies would load first and the ones after it.
+  bit         decode_armed = 1'b0;
+  int         decode_field, decode_bit, decode_count = 0;
+  logic [3:0] decode_id = '1;
+
+  always @(posedge clk) begin
+    #1000;
+    if (decode_armed && dut.u_events.g_rx[1].rx2.valid &&
+        {dut.u_events.g_rx[1].rx2.slot, dut.u_events.g_rx[1].rx2.gen} != decode_id) begin
+      automatic int wait_edges = decode_count % 4;
+      decode_id = {dut.u_events.g_rx[1].rx2.slot, dut.u_events.g_rx[1].rx2.gen};
+      decode_count++;
+      repeat (wait_edges) begin
+        @(posedge clk);
+        #1000;
+      end
+      if (decode_field == 0)
+        dut.u_events.g_rx[1].rx2.len[decode_bit] = !dut.u_events.g_rx[1].rx2.len[decode_bit];
+      else
+        dut.u_events.g_rx[1].rx2.start[decode_bit] = !dut.u_events.g_rx[1].rx2.start[decode_bit];
+      $fdisplay(logf, "DECODE_UPSET %0d %0d %0d %0d", cycle, decode_field, decode_bit, wait_edges);
+    end
   end
 
   // MONITORS
