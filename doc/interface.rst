@@ -205,7 +205,13 @@ relies on and that no test here proves.
      - 12-bit two's complement samples, MSB first. Lane 0 carries D11 to D8, lane 1 D7 to D4, lane 2 D3
        to D0. Sample n is the sample whose frame starts at the pins when the time counter reads n, plus
        the channel's clock phase phi_c with 0 <= phi_c < 8.333 ns. ``MARK_EDGE_c`` must be set for the
-       phase as the capture section states (Phase window and MARK_EDGE).
+       phase as the capture section states (Phase window and MARK_EDGE). After the start phi_c may drift
+       by up to 1 ns per 100 ns and leave the window. The capture then moves to the other ``adc_sclk``
+       edge without moving or flagging a sample, for as long as the FIFO fill stays in 6 to 9, which is at
+       least 10.4 ns earlier and 14.6 ns later than the start (capture section, Following a drift). A
+       larger drift stops the channel with its samples flagged. A channel's own restart keeps the
+       followed edge, and ``PHASE_MON_c`` shows it. After a write of ``MARK_EDGE_c``, a ``RETRAIN`` or
+       a loss of the ADC clock or reference the register applies again.
    * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``
      - Host port, below.
    * - ``trm_tx_gate[c]``

@@ -95,7 +95,8 @@ Time base and sample index
 
 * The time counter counts ticks in 64 bits. ADC sample n is the sample whose FCO frame starts at the
   ADC pins when the counter reads n, plus the channel's clock phase inside the phase window of the
-  capture section.
+  capture section at the start. The phase may drift after the start within the range that section
+  states.
 * The decimated sample m of channel c is computed from mixed inputs with indices up to 2m + p_c, where
   p_c is the channel's half-sample phase (``HALF_c``).
 * Schedule values are in 60 MSPS samples: PRI entries, delays and lengths. The schedule starts at an even

@@ -12,7 +12,7 @@ CAPTURE_SLANG := read_slang -D SYNTHESIS $(addprefix --blackboxed-module ,$(CAPT
                  $(CAPTURE_SIM) $(CAPTURE_RTL)
 CAPTURE_PY    := /usr/bin/python3
 
-.PHONY: unit-capture unit-capture-full unit-capture-icarus lint-capture ooc-capture
+.PHONY: unit-capture unit-capture-full unit-capture-range unit-capture-icarus lint-capture ooc-capture
 
 # UNIT TESTBENCH
 $(CAPTURE_BUILD)/obj/tb_capture: $(CAPTURE_RTL) $(CAPTURE_SIM) $(CAPTURE_TB)
@@ -28,6 +28,10 @@ unit-capture: $(CAPTURE_BUILD)/obj/tb_capture
 unit-capture-full: $(CAPTURE_BUILD)/obj/tb_capture
 	$(CAPTURE_BUILD)/obj/tb_capture +full | tee $(CAPTURE_BUILD)/unit_full.log
 	grep -q "^PASS unit-capture" $(CAPTURE_BUILD)/unit_full.log
+
+unit-capture-range: $(CAPTURE_BUILD)/obj/tb_capture
+	$(CAPTURE_BUILD)/obj/tb_capture +follow_range | tee $(CAPTURE_BUILD)/unit_range.log
+	grep -q "^follow range: done, 0 errors" $(CAPTURE_BUILD)/unit_range.log
 
 unit-capture-icarus:
 	mkdir -p $(CAPTURE_BUILD)

@@ -19,8 +19,7 @@ $(COV_BUILD)/obj/tb_top: $(COV_SOURCES)
 	  > $(COV_BUILD)/verilator.log 2>&1 || { tail -20 $(COV_BUILD)/verilator.log; exit 1; }
 
 # CASES
-# Every case marked for CI, and the cases outside CI that finish in minutes. drift_long is left
-# out because it fails by design.
+# Every case marked for CI, and the cases outside CI that finish in minutes.
 COV_CASES ?= $(basename $(notdir $(shell grep -L '^ci: *false' tests/cases/*.yaml))) \
              ref_drop adc2_stop stagger phase_sweep
 COV_CASE_DIR := $(COV_BUILD)/cases

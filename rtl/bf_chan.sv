@@ -96,6 +96,8 @@ module bf_chan #(
   output logic [4:0]       fill,
   output logic [1:0]       phase,
   output logic             phase_warn,
+  output logic [2:0]       next_edge,
+  output logic             edge_wait,
   output logic             ecc_single,
   output logic             ecc_double,
   output logic             par_err
@@ -139,10 +141,10 @@ module bf_chan #(
     .adc_sclk, .adc_rst, .adc_trained (trained),
     .adc_word (word), .adc_word_ok (word_ok), .adc_word_fco (word_fco),
     .core_clk (clk), .core_clk_q (clk_q), .core_rst (rst), .core_mark (mark),
-    .mark_edge, .hold (lost || unsettled_q),
+    .mark_edge, .hold (lost || unsettled_q), .retrain_req,
     .retrain (retrain_fifo),
     .x, .x_ok, .x_fco,
-    .running, .fill_error, .fill, .phase, .phase_warn
+    .running, .fill_error, .fill, .phase, .phase_warn, .next_edge, .edge_wait
   );
 
   // DDC

@@ -328,6 +328,8 @@ module bf_top
   logic [3:0]       lost, lost_late, fco_late, fco_error, fill_error, chan_running, phase_warn;
   logic [3:0][4:0]  fill;
   logic [3:0][1:0]  phase;
+  logic [3:0][2:0]  next_edge;
+  logic [3:0]       edge_wait;
   logic [3:0]       chan_single, chan_double, par_err;
 
   logic [3:0]       nco_ack, coef_ack, tone_ack, rep_ack, frac_ack;
@@ -369,7 +371,8 @@ module bf_top
     .fl_set (cal_fl_set[C]), .fl_slot (cal_fl_slot[C]), \
     .lost (lost[C]), .lost_late (lost_late[C]), .fco_late (fco_late[C]), \
     .fco_error (fco_error[C]), .fill_error (fill_error[C]), .running (chan_running[C]), \
-    .fill (fill[C]), .phase (phase[C]), .phase_warn (phase_warn[C]), \
+    .fill (fill[C]), .phase (phase[C]), .phase_warn (phase_warn[C]), .next_edge (next_edge[C]), \
+    .edge_wait (edge_wait[C]), \
     .ecc_single (chan_single[C]), .ecc_double (chan_double[C]), .par_err (par_err[C])
 
   // Each channel is mapped as its own module, because a flat netlist lets yosys merge equal
@@ -580,8 +583,8 @@ module bf_top
     tlm_value[V_LAST_EPOCH_TIME_LO] = epoch_time_rec[31:0];
     tlm_value[V_LAST_EPOCH_COUNT]   = epoch_count_rec;
     tlm_value[V_LAST_EPOCH_INDEX]   = 32'(epoch_index_rec);
-    tlm_value[V_PHASE_MON +: 4]     = {{29'd0, phase_warn[3], phase[3]}, {29'd0, phase_warn[2], phase[2]},
-                                       {29'd0, phase_warn[1], phase[1]}, {29'd0, phase_warn[0], phase[0]}};
+    for (int c = 0; c < 4; c++)
+      tlm_value[V_PHASE_MON + c] = {25'd0, edge_wait[c], next_edge[c], phase_warn[c], phase[c]};
     tlm_value[V_FIFO_FILL +: 4]     = {32'(fill[3]), 32'(fill[2]), 32'(fill[1]), 32'(fill[0])};
     tlm_value[V_CAL_TONE_I +: 4]    = {cal_word[3][0], cal_word[2][0], cal_word[1][0], cal_word[0][0]};
     tlm_value[V_CAL_TONE_Q +: 4]    = {cal_word[3][1], cal_word[2][1], cal_word[1][1], cal_word[0][1]};

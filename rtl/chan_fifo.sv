@@ -19,8 +19,9 @@ module chan_fifo #(
   input  wire         core_clk_q,     // core_clk at 270 degrees, phase monitor only
   input  wire         core_rst,
   input  wire         core_mark,      // tick mod 12 == 0
-  input  wire   [2:0] mark_edge,      // MARK_EDGE register, taken at each start
+  input  wire   [2:0] mark_edge,      // MARK_EDGE register, taken at the next start after a write
   input  wire         hold,           // channel lost or clocks unsettled
+  input  wire         retrain_req,    // host request, restarts on MARK_EDGE
   output logic        retrain,
   output logic [11:0] x,
   output logic        x_ok,
@@ -29,7 +30,9 @@ module chan_fifo #(
   output logic        fill_error,
   output logic  [4:0] fill,
   output logic  [1:0] phase,
-  output logic        phase_warn
+  output logic        phase_warn,
+  output logic  [2:0] next_edge,      // MARK_EDGE value of the next start
+  output logic        edge_wait       // no setting left for a restart, waits for the host
 );
 
   // ---------------------------------------------------------------------------------------
@@ -38,6 +41,7 @@ module chan_fifo #(
 
   logic mark_toggle;
   logic mark_toggle_q;
+  logic [2:0] edge_step;   // 2 x word delay + rising path for the next start
 
   // Launched again on the 270 degree clock so the ADC side can place the transition to a
   // quarter period. Path from core_clk has 6.25 ns.
@@ -76,17 +80,20 @@ module chan_fifo #(
     rise_q_3  <= rise_q_2;
   end
 
-  // A transition in the first half of the sclk period reaches both paths on the same edge
+  // A transition in the first half of the sclk period reaches both paths on the same edge.
+  // Triplicated because the follower acts on them, and a wrong switch can end in a restart on
+  // the wrong word.
   logic half_a, half_b;
 
-  always_ff @(posedge adc_sclk) begin
-    if (rise_2 != rise_3)
-      half_a <= fall_2 == rise_3;
-    if (rise_q_2 != rise_q_3)
-      half_b <= fall_q_2 == rise_q_3;
-  end
+  tmr_reg #(.W(1), .INIT('0)) half_a_reg (
+    .clk(adc_sclk), .rst(1'b0), .en(rise_2 != rise_3), .d(fall_2 == rise_3), .q(half_a));
+
+  tmr_reg #(.W(1), .INIT('0)) half_b_reg (
+    .clk(adc_sclk), .rst(1'b0), .en(rise_q_2 != rise_q_3), .d(fall_q_2 == rise_q_3), .q(half_b));
 
   typedef enum logic [1:0] {W_IDLE, W_ARMED, W_RUN, W_FAIL} write_state_t;
+
+  localparam logic [3:0] FOLLOW_AT = 4'd4;   // word count of a switch, the quarter is settled one earlier
 
   logic [2:0]  edge_sync_1, edge_sync_2;
   logic        use_fall;
@@ -100,13 +107,26 @@ module chan_fifo #(
   logic [1:0]  wstate_q;
   write_state_t wstate, wstate_next;
   logic [14:0] memory [16];
+  logic [4:0]  step, step_next;     // 2 x word delay + rising path, signed, moved by the follower
+  logic [4:0]  step_gray;
+  logic [1:0]  quarter;
+  logic        unsafe;
+  logic        follow_due;
+  logic        first_period;
+  logic        start_warn;
 
+  // edge setting of the next start from the core side, static while the channel trains
   always_ff @(posedge adc_sclk) begin
-    edge_sync_1 <= mark_edge;
+    edge_sync_1 <= edge_step;
     edge_sync_2 <= edge_sync_1;
   end
 
+  assign use_fall  = !step[0];
   assign mark_seen = use_fall ? (fall_2 != fall_3) : (rise_2 != rise_3);
+
+  // quarter of the last mark transition, and whether it lies within T/4 of the edge in use
+  assign quarter = {half_a, half_a ~^ half_b};
+  assign unsafe  = use_fall ? (quarter == 2'd1 || quarter == 2'd2) : (quarter == 2'd0 || quarter == 2'd3);
 
   // word pipeline for the per-channel delay of zero to two words
   always_ff @(posedge adc_sclk) begin
@@ -132,43 +152,82 @@ module chan_fifo #(
   tmr_reg #(.W(4), .INIT('0)) mark_count_reg (
     .clk(adc_sclk), .rst(adc_rst), .en(1'b1), .d(mark_count_next), .q(mark_count));
 
+  // The step is not reset with the write side. It keeps the followed setting through a stop
+  // until the core side has taken it, and it is loaded again once training ends.
+  tmr_reg #(.W(5), .INIT('0)) step_reg (
+    .clk(adc_sclk), .rst(1'b0), .en(1'b1), .d(step_next), .q(step));
+
   always_comb begin
     wstate_next     = wstate;
     wptr_next       = wptr;
     mark_count_next = mark_count;
+    step_next       = step;
     case (wstate)
       W_IDLE:
-        if (adc_trained)
+        if (adc_trained) begin
           wstate_next = W_ARMED;
-      W_ARMED:
+          step_next   = {2'b00, edge_sync_2};
+        end
+      W_ARMED: begin
+        step_next = {2'b00, edge_sync_2};
         if (mark_seen) begin
           wstate_next     = W_RUN;
           wptr_next       = 5'd1;
           mark_count_next = 4'd1;
         end
+      end
       W_RUN: begin
         wptr_next       = wptr + 5'd1;
         mark_count_next = mark_count == 4'd11 ? 4'd0 : mark_count + 4'd1;
         if (mark_seen && mark_count != 4'd0)
           wstate_next = W_FAIL;
+
+        // Follow the drift by moving to the other edge before the mark reaches the one in use.
+        // In the second half of the period the falling path sees the mark one word after the
+        // rising path, so the count moves with the switch and the stream itself stays put.
+        if (follow_due) begin
+          if (!half_a)
+            step_next = use_fall ? step + 5'd1 : step - 5'd1;
+          else if (use_fall) begin
+            step_next       = step - 5'd1;
+            mark_count_next = FOLLOW_AT + 4'd2;
+          end else begin
+            step_next       = step + 5'd1;
+            mark_count_next = FOLLOW_AT;
+          end
+        end
       end
       default: ;
     endcase
   end
 
+  // registered a word ahead to keep the quarter test off the count path
+  always_ff @(posedge adc_sclk) begin
+    follow_due <= wstate == W_RUN && mark_count == FOLLOW_AT - 4'd1 && unsafe;
+    step_gray  <= step ^ (step >> 1);
+  end
+
   always_ff @(posedge adc_sclk or posedge adc_rst)
     if (adc_rst) begin
-      use_fall   <= 1'b0;
-      word_delay <= '0;
-      armed      <= 1'b0;
-      wptr_gray  <= '0;
+      word_delay   <= '0;
+      armed        <= 1'b0;
+      wptr_gray    <= '0;
+      first_period <= 1'b0;
+      start_warn   <= 1'b0;
     end else begin
-      if (wstate == W_IDLE) begin
-        use_fall   <= edge_sync_2[0];
-        word_delay <= edge_sync_2[2:1] == 2'd3 ? 2'd2 : edge_sync_2[2:1];
-      end
+      if (wstate == W_IDLE || wstate == W_ARMED)
+        word_delay <= edge_sync_2[2:1];
       armed     <= wstate_next == W_ARMED || wstate_next == W_RUN;
       wptr_gray <= wptr_next ^ (wptr_next >> 1);
+
+      // a start on an edge outside its safe quarters may have taken the wrong word
+      if (wstate == W_ARMED && mark_seen)
+        first_period <= 1'b1;
+      if (wstate == W_RUN && mark_count == FOLLOW_AT) begin
+        first_period <= 1'b0;
+        if (first_period && follow_due)
+          start_warn <= 1'b1;
+      end
     end
 
   // The write address is the pointer before the increment, the lap bit marks the pass
@@ -183,18 +242,27 @@ module chan_fifo #(
   (* async_reg = "true" *) logic [1:0] armed_sync;
   (* async_reg = "true" *) logic [4:0] wgray_1, wgray_2;
   (* async_reg = "true" *) logic [1:0] half_sync_1, half_sync_2;
-  logic [4:0] wbin;
+  (* async_reg = "true" *) logic [4:0] step_gray_1, step_gray_2;
+  (* async_reg = "true" *) logic [1:0] warn_sync;
+  logic [4:0] step_gray_3;
+  logic [4:0] wbin, step_core;
 
   always_ff @(posedge core_clk) begin
     wgray_1     <= wptr_gray;
     wgray_2     <= wgray_1;
     half_sync_1 <= {half_a, half_b};
     half_sync_2 <= half_sync_1;
+    step_gray_1 <= step_gray;
+    step_gray_2 <= step_gray_1;
+    step_gray_3 <= step_gray_2;
+    warn_sync   <= {warn_sync[0], start_warn};
   end
 
   always_comb
-    for (int i = 4; i >= 0; i--)
-      wbin[i] = ^(wgray_2 >> i);
+    for (int i = 4; i >= 0; i--) begin
+      wbin[i]      = ^(wgray_2 >> i);
+      step_core[i] = ^(step_gray_2 >> i);
+    end
 
   typedef enum logic [2:0] {C_IDLE, C_ARM, C_WAIT, C_RUN, C_DRAIN} core_state_t;
 
@@ -203,7 +271,6 @@ module chan_fifo #(
   logic [4:0]  wait_count;
   logic        reading;
   logic        need_drop;
-  logic        falling_edge;
   logic [14:0] ahead_entry, read_entry;
   logic        ahead_lap, read_lap;
   logic        ahead_valid, read_valid;
@@ -212,6 +279,15 @@ module chan_fifo #(
   logic        fill_bad;
   logic        check_fill;  // from the second mark of a run, when the pipelined fill is current
   logic        stale;   // the writer stopped, so older passes of the memory would read as current
+  logic [2:0]  edge_seen, edge_seen_next;
+  logic [2:0]  edge_step_next;
+  logic        edge_valid, edge_valid_next;
+  logic        host_pending, host_pending_next;
+  logic [4:0]  follow_seen;
+  logic        following;
+  logic [2:0]  host_step;
+  logic [2:0]  follow_step;
+  logic        step_fits;
 
   // fill pipelined twice, both pointers move once a cycle so the difference holds
   always_ff @(posedge core_clk) begin
@@ -230,7 +306,6 @@ module chan_fifo #(
       retrain      <= 1'b0;
       fill_error   <= 1'b0;
       fill         <= '0;
-      falling_edge <= 1'b0;
       check_fill   <= 1'b0;
       cstate       <= C_IDLE;
     end else begin
@@ -251,16 +326,15 @@ module chan_fifo #(
           rptr       <= '0;
           reading    <= 1'b0;
           check_fill <= 1'b0;
-          if (armed_sync[1] && !need_drop && !hold)
+          if (armed_sync[1] && !need_drop && !hold && edge_valid)
             cstate <= C_ARM;
         end
         C_ARM:
           if (hold || !armed_sync[1])
             cstate <= C_IDLE;
           else if (core_mark) begin
-            wait_count   <= '0;
-            falling_edge <= mark_edge[0];
-            cstate       <= C_WAIT;
+            wait_count <= '0;
+            cstate     <= C_WAIT;
           end
         C_WAIT: begin
           wait_count <= wait_count + 5'd1;
@@ -341,13 +415,50 @@ module chan_fifo #(
       x          <= word_good ? read_entry[11:0] : '0;
     end
 
+  // EDGE OF THE NEXT START
+  // A host write of MARK_EDGE, a host retrain and a hold take the register for the next start,
+  // the hold because a lost ADC clock or a PLL input switch can move the phase by a whole
+  // period. Any other restart uses the edge and word delay the channel has followed to, so it
+  // keeps the sample index. A step outside the six settings of the word pipeline leaves the
+  // channel stopped until the host writes MARK_EDGE or asks for a retrain.
+  tmr_reg #(.W(8), .INIT(8'b000_001_1_1)) edge_reg (
+    .clk(core_clk), .rst(core_rst), .en(1'b1),
+    .d({edge_seen_next, edge_step_next, edge_valid_next, host_pending_next}),
+    .q({edge_seen, edge_step, edge_valid, host_pending}));
+
+  assign following = cstate == C_WAIT || cstate == C_RUN || cstate == C_DRAIN;
+  assign host_step = {mark_edge[2:1] == 2'd3 ? 2'd2 : mark_edge[2:1], !mark_edge[0]};
+  assign follow_step = step_core[2:0];
+  assign step_fits   = !step_core[4] && step_core <= 5'd5;
+
+  always_comb begin
+    edge_seen_next    = mark_edge;
+    edge_step_next    = edge_step;
+    edge_valid_next   = edge_valid;
+    host_pending_next = host_pending && !(cstate == C_ARM && core_mark);
+    if (mark_edge != edge_seen || hold || retrain_req) begin
+      edge_step_next    = host_step;
+      edge_valid_next   = 1'b1;
+      host_pending_next = 1'b1;
+    end else if (following && !host_pending && step_gray_2 == step_gray_3 && step_core != follow_seen) begin
+      edge_step_next  = follow_step;
+      edge_valid_next = step_fits;
+    end
+  end
+
+  always_ff @(posedge core_clk)
+    if (step_gray_2 == step_gray_3)
+      follow_seen <= step_core;
+
+  assign next_edge = {edge_step[2:1], !edge_step[0]};
+  assign edge_wait = !edge_valid;
+
   // PHASE MONITOR
   // half_a and half_b place the mark transition and its 270 degree copy in the first or
   // second half of the sclk period, which gives the quarter in Gray order.
   assign phase      = {half_sync_2[1], half_sync_2[1] ~^ half_sync_2[0]};
   assign running    = cstate == C_RUN;
-  assign phase_warn = running && (falling_edge ? (phase == 2'd1 || phase == 2'd2)
-                                               : (phase == 2'd0 || phase == 2'd3));
+  assign phase_warn = running && warn_sync[1];
 
 endmodule
 

@@ -1,8 +1,9 @@
 import copy
+import math
 
 import pytest
 
-from bfmodel import scenario
+from bfmodel import capture, scenario
 
 BASE = {
     "run": {"ticks": 20000, "start": 12000},
@@ -77,3 +78,28 @@ def test_unknown_fault_is_an_error():
 def test_odd_epoch_tick_is_an_error():
     with pytest.raises(scenario.ScenarioError):
         scenario.Scenario(with_change(("run", "start"), 12001), name="base")
+
+
+def test_phase_outside_the_window_at_time_zero_is_an_error():
+    with pytest.raises(scenario.ScenarioError, match="window"):
+        scenario.Scenario(with_change(("phase_ns",), [0.0, 1.0, 8.5, 3.0]), name="base")
+
+
+@pytest.mark.parametrize("phase", [0.0, 0.5, 1.5, 3.0, 4.5, 6.0, 7.5, 8.3])
+def test_followed_range_keeps_the_fill_between_6_and_9(phase):
+    low, high = capture.follow_limits(phase)
+    delay = min(capture.mark_edge(phase) >> 1, 2)
+    for phi, fill in ((low + 0.01, 9), (high, 6)):
+        u = phi + capture.K_SIM_NS
+        assert 10 - math.ceil((u + delay * capture.TICK_NS) / capture.TICK_NS) == fill
+
+
+@pytest.mark.parametrize("phase, ppm, end_tick, accepted", [
+    (1.0, 20.0, 51592, True),      # drift_long, channel 0, out of the window to 9.8 ns
+    (7.0, -20.0, 51592, True),     # drift_long, channel 1, to -1.8 ns
+    (1.0, 40.0, 51592, False),     # 18.6 ns, beyond the fill range of a start on word delay 2
+    (5.0, -35.0, 51592, False),    # -10.4 ns, beyond the range of word delay 1 (-9.4 ns)
+    (5.0, -31.0, 51592, False),    # -8.6 ns, within the 1 ns margin
+    (5.0, -35.0, 20000, True)])
+def test_drift_beyond_the_followed_range_is_refused(phase, ppm, end_tick, accepted):
+    assert (capture.drift_check(phase, ppm, end_tick) is None) == accepted

@@ -8,8 +8,9 @@ channel's own ``adc_sclk`` domain, and cross each channel into ``core_clk`` thro
 FIFO that is started on the reference mark. The result is a fixed pin-to-core latency:
 
 * ADC sample *n* leaves the channel FIFO in the core cycle where ``tick == n + LAT_CAPTURE``,
-  with ``LAT_CAPTURE = 17``, for every ADC clock phase 0 <= phi < 8.333 ns, after every reset,
-  relock, retrain and training end.
+  with ``LAT_CAPTURE = 17``, for every ADC clock phase 0 <= phi < 8.333 ns at the start, after every
+  reset, relock, retrain and training end. It stays so while the phase drifts within the range
+  given under Following a drift, also past the ends of the window.
 
 The capture of one channel is ``adc_capture`` (``rtl/adc_capture.sv``), the crossing is
 ``chan_fifo`` (``rtl/chan_fifo.sv``) and the clocks come from ``bf_clocking``
@@ -97,7 +98,8 @@ In the ADC domain the toggle is sampled on both ``adc_sclk`` edges, the falling 
 retimed to the rising edge, and each path has a second synchronizer stage. ``MARK_EDGE_c``
 picks the path and a delay of zero to two words. The write side arms when training ends, starts
 at the first toggle change on the chosen path, and writes one word a cycle from then on. It
-counts words modulo 12 and stops the channel if a later mark does not arrive on count 0.
+counts words modulo 12 and stops the channel if a later mark does not arrive on count 0. While it
+runs, the path follows the phase monitor (Following a drift).
 
 The read side starts ``READ_WAIT = 11`` cycles after the mark that produced the first toggle
 change. It reads one entry ahead of the output, then registers the entry and the output, so
@@ -166,7 +168,10 @@ transition.
 
 ``MARK_EDGE`` bit 0 selects the falling edge and bits 2:1 the word delay (3 acts as 2). A write
 takes effect at the next channel start. At a quarter boundary either neighbouring value is
-correct.
+correct. The table repeats every 4 quarters with the word delay one higher or lower. Below the
+window the falling path with two words (5) also serves -T/4 <= u < 0, and the value 4 (rising
+edge, two words) serves -3T/4 <= u < -T/4. No start in the window needs them, but a followed
+drift can reach them.
 
 On silicon K also holds the DCO pin to ``adc_sclk`` insertion delay, less the ``core_clk``
 insertion and the mark flop's clock-to-output and route. These come from the routed design,
@@ -179,8 +184,90 @@ Phase monitor
 For each mark transition and its 270-degree copy the ADC side notes whether the transition fell
 in the first or second half of the ``adc_sclk`` period. Together they place the transition in a
 quarter q of the period after the rising edge, reported as ``phase`` (q = (3 - Q) mod 4). The
-rising path is safe for q = 1 or 2, the falling path for q = 3 or 0, and ``phase_warn`` is set
-while a running channel uses a path outside its safe quarters.
+rising path is safe for q = 1 or 2 and the falling path for q = 3 or 0. ``phase_warn`` is set
+while a channel runs that started on a path outside its safe quarters, since such a start may
+have taken the mark one word early or late. It stays set until the next start.
+
+Following a drift
+~~~~~~~~~~~~~~~~~
+
+The ADC clocks are coherent with the reference, but their phase against ``core_clk`` can still
+wander. The write pointer advances once per ``adc_sclk`` cycle and the read
+pointer once per tick, so the FIFO absorbs a drift by itself and sample *n* still leaves in tick
+n + 17. Only the mark check depends on the phase. When the mark transition reaches the sampling
+edge of the path in use, the mark is seen one word earlier or later, the write side stops, and the
+restart would take a different frame as entry 0. The write side therefore moves to the other edge
+before the transition gets there.
+
+We keep the setting as a step p = 2d + r, where d is the word delay and r is 1 for the rising
+path. The MARK_EDGE table then reads p = 4, 3, 2, 1, 0 from Q = 0 to Q = 7 (MARK_EDGE 5, 2, 3, 0,
+1), and p = 5 is MARK_EDGE 4 at Q = -3 and -2. Each switch of edge moves p by one. At word count 3
+of every mark period, when the quarter of that mark is settled, the write side checks it against
+the path and switches on the next word:
+
+* Rising path in q = 0 or falling path in q = 1 (first half of the period): both paths see the
+  mark on the same edge, so only the path changes (p - 1 and p + 1).
+* Rising path in q = 3 (second half): the falling path sees the mark one word later, so p + 1
+  and the word count is set back by one.
+* Falling path in q = 2 (second half): the rising path sees the mark one word earlier, so p - 1
+  and the word count is moved on by one.
+
+The word pipeline, the write pointer and the read side are not touched, so no sample moves and
+none is flagged. A switch comes when the transition enters a quarter next to the edge in use,
+where it is at least T/4 from the other edge. Each edge then holds for half a period of drift. A
+transition that stays on a quarter boundary is T/4 from both edges, so the path may change at
+every mark there, and every such change is correct.
+
+The speed follows from the same quarter. A mark was at least T/4 from the edge in use at the
+previous check, and a switch applies from the next mark on. With a drift of r ns per mark period
+(100 ns), every mark is therefore taken at least T/4 - r from its sampling edge. We state the rule
+for r up to 1 ns per mark (10,000 ppm), which leaves 1.08 ns. The long drift case runs at 20 ppm.
+
+The range ends at the fill check. Let d be the word delay of the start. The fill at a mark is
+10 - ceil((u + dT) / T), 7 or 8 at every start in the table, and it loses one word per period of
+later phase. It stays in 6 to 9 while
+
+    0 < u + dT <= 4T.
+
+From any start in the table the channel therefore follows at least 1.25T (10.4 ns) earlier and
+1.75T (14.6 ns) later. With the simulation models (K = T/8) the limits in phi are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start (word delay d)
+     - Earliest phi
+     - Latest phi
+   * - ``MARK_EDGE`` 5 (d = 2)
+     - -17.71 ns
+     - 15.63 ns
+   * - ``MARK_EDGE`` 2 or 3 (d = 1)
+     - -9.38 ns
+     - 23.96 ns
+
+Beyond the range the fill check stops the channel, and its samples carry ``x_ok`` low until it
+restarts as described under Restarts.
+
+Restarts
+~~~~~~~~
+
+The core side keeps the step of the next start in a triplicated register. A write of
+``MARK_EDGE``, a ``RETRAIN`` request and a hold (``lost`` or ``clk_unsettled``) load it from the
+register. A hold does so because a lost ADC clock or a PLL input switch can move the phase by a
+whole period, and the host must then set ``MARK_EDGE`` from the phase again. While the channel
+runs, every step the write side takes is passed over in Gray code and stored unless the host has
+written ``MARK_EDGE`` since the start. Any other restart (fill error, FCO error, missed mark,
+stale entry) therefore begins on the followed edge and keeps the sample index.
+
+The step is not reset with the ``adc_sclk`` domain, so the last switch before a stop still reaches
+the core side. It is loaded again when training ends.
+
+The restart can use p = 0 to 5 only, the word delays 0 to 2 of the pipeline. This covers
+-3T/4 <= u < 9T/4, or -7.29 to 17.71 ns in phi with the models, and the restart brings the fill
+back to 7 or 8. When a run ends with p outside that set, ``edge_wait`` is set, and the channel
+stays stopped with ``x_ok`` low until the host writes ``MARK_EDGE`` or requests a ``RETRAIN``.
+``PHASE_MON`` shows the quarter, the warning, the ``MARK_EDGE`` value of the next start and
+``edge_wait``.
 
 Fill check
 ~~~~~~~~~~
@@ -189,7 +276,8 @@ At every mark from the second of a run, the fill (synchronized write pointer les
 pipelined twice) is compared with its stated range. From the arithmetic above it is
 11 - d - ceil(u/T) - 1 for the entry the look-ahead reads, which is 7 or 8 for every row of the
 table, and we accept 6 to 9. Outside the range ``fill_error`` pulses and the channel retrains. A
-one-word slip is caught by the mark count on the write side rather than by the fill.
+one-word slip is caught by the mark count on the write side rather than by the fill. A drift moves
+the fill by one word per period (Following a drift).
 
 Outputs and flags
 -----------------
@@ -275,11 +363,15 @@ missing.
    * - ``mark_edge[2:0]``
      - in
      - static
-     - ``MARK_EDGE_c``
+     - ``MARK_EDGE_c``, taken for the next start when it changes
    * - ``hold``
      - in
      - core
-     - ``lost`` or ``clk_unsettled``, stops and retrains the channel
+     - ``lost`` or ``clk_unsettled``, stops and retrains the channel and takes ``MARK_EDGE_c``
+   * - ``retrain_req``
+     - in
+     - core
+     - pulse, the host's ``RETRAIN``, takes ``MARK_EDGE_c`` for the next start
    * - ``retrain``
      - out
      - core
@@ -292,6 +384,10 @@ missing.
      - out
      - core
      - telemetry and trailer flags
+   * - ``next_edge[2:0]``, ``edge_wait``
+     - out
+     - core
+     - ``MARK_EDGE`` value of the next start, and no usable followed edge (Restarts)
 
 Clocking
 --------
@@ -445,11 +541,25 @@ Verification
 sample the specification puts at its tick. The run covers a start, six phase steps (the full target
 all 34 steps of 0.25 ns, each channel at a different phase), a restart of channel 1 at each of
 the 12 tick residues (training ended on all 12), a stopped ADC clock and its return, an FCO
-error, and a 20 us reference loss with holdover. At the top level, ``make r1-sweep`` runs the whole
-slice against the model at 34 phase points, retraining one channel at all 12 training-end residues
-in each, checks every capture sample against its index and fails when a lost sample falls in a
-window's or a transmit gate's decimator span; ``r1_host_retrain`` restarts a channel over SPI
-(runs/top-r1-sweep.md).
+error, and a 20 us reference loss with holdover. A drift step moves the four channels by -8, 8,
+-7 and 4 ns at 400 ppm, so two of them leave the phase window, restarts them through FCO errors
+without a ``MARK_EDGE`` write, and drives them back at 10,000 ppm and restarts them again. No
+channel may stop while it drifts, each must take at least one edge step, and every good sample is
+checked against its index throughout. ``make unit-capture-range`` (``+follow_range``) instead
+drifts each channel from 16 start phases (0.25 to 7.75 ns) at 1,000 ppm in both directions until
+the fill check stops it, and fails unless every stop comes within 0.2 ns past the end of the
+followed range. The stops came at -17.76 and 15.76 ns for ``MARK_EDGE`` 5 and at -9.46 and
+24.06 ns for 2 and 3, one mark period of drift (0.1 ns) beyond the limits in the table under
+Following a drift, with no index error (runs/capture-drift-follow.md).
+
+At the top level, ``drift`` and ``drift_long`` run the whole slice against the model with all
+four phases drifting, in ``drift_long`` at 20 ppm by 8.8 ns, and ``drift_restart`` adds FCO errors
+on two channels after they have changed edge, so both restart on the followed edge. The model
+refuses a case whose drift comes within 1 ns of the followed range. ``make r1-sweep`` runs the
+whole slice against the model at 34 phase points, retraining one channel at all 12 training-end
+residues in each, checks every capture sample against its index and fails when a lost sample falls
+in a window's or a transmit gate's decimator span, and ``r1_host_retrain`` restarts a channel over
+SPI (runs/top-r1-sweep.md).
 
 .. list-table::
    :header-rows: 1
@@ -457,19 +567,32 @@ window's or a transmit gate's decimator span; ``r1_host_retrain`` restarts a cha
    * - Run
      - Result
    * - ``make unit-capture``
-     - pass, 445 us simulated in 7 s, 0 index errors, core_clk period 8.291 to 8.375 ns
+     - pass, 507 us simulated in 9 s, 0 index errors, core_clk period 8.291 to 8.375 ns, drift
+       step with 2, 2, 1 and 1 edge steps out and back
    * - ``make unit-capture-full``
-     - pass, 34 phase steps, 962 us simulated in 15 s
+     - pass, 34 phase steps, 1 ms simulated in 19 s
    * - ``make unit-capture-icarus``
      - pass, the short run in Icarus, about 3 minutes
    * - rule skewed by one quarter (``+skew_rule=1``)
-     - fails, phase warnings on the channels near a boundary
+     - fails, phase warnings on the channels that started near a boundary
    * - rule skewed by two quarters (``+skew_rule=2``)
      - fails, samples one index off
-   * - ``make ooc-capture`` (one channel, seed 1)
-     - adc_sclk 168.5 MHz, core_clk 211 MHz, both against 160 MHz; 386 LUT4, 109 CCU2C, 406 FF, 4 DPR16X4 a channel (with the LANE_TRIM register; 190 and 202 MHz before it)
+   * - follower disabled, count not moved with a switch, or restart on the register
+     - each fails the drift step (stops, index errors), run on copies of ``chan_fifo`` with the
+       defect planted. With the follower disabled ``make unit-capture-range`` fails at all 32
+       stops, 4 to 12 ns short of the range
+   * - ``make unit-capture-range``
+     - pass, 32 stops, 380 us simulated in 6 s
+   * - ``make sim-top CASE=drift_long``
+     - pass, 2,215 link words; on the RTL before the follower it fails at link word 12
+   * - ``make ooc-capture`` (one channel, seeds 1 and 2)
+     - adc_sclk 172.5 and 178.8 MHz, core_clk 167.5 and 168.5 MHz, against 160 MHz; 455 LUT4,
+       102 CCU2C, 477 FF, 4 DPR16X4 and 801 packed LUT positions a channel with the drift follower
+       (seed 1 before it: 168.5 and 211 MHz, 386 LUT4, 109 CCU2C, 406 FF, 746 LUT positions)
 
 Not checked: the ``core_clk`` to ``core_clk_q`` path (6.25 ns, nextpnr treats the two as
 unrelated), the ``adc_sclk`` to ``core_clk`` crossings (synchronized, the FIFO memory read
 relies on the entry being written at least six cycles earlier), the clocking block in place and
-route, and K on silicon.
+route, and K on silicon. The follower was run only with the simulation models, whose flip-flops
+have no setup or hold window, so the T/4 - r margin of a drift at the stated rate is not checked
+against the device. No test stops a channel at the end of the followed range at the top level.

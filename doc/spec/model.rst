@@ -48,7 +48,10 @@ fault is an error that names its place in the file.
    * - ``adc``
      - per channel (or ``all``) a list of components, each valid over samples ``from`` to ``to``
    * - ``phase_ns``, ``drift_ppm``
-     - ADC clock phase and drift of each channel
+     - ADC clock phase at time 0 (inside the phase window) and drift of each channel. A case whose
+       phase comes within 1 ns of the range the capture follows from its start (capture section,
+       Following a drift) up to the end of the run is refused, because the model does not flag the
+       samples of the stop that follows
    * - ``faults``
      - ``clock_stop``, ``ref_loss``, ``fco_error``, ``table_upset``, ``reg_upset``, ``echo_upset``,
        ``reset`` (domain core, ctrl or adc0 to adc3)
@@ -282,10 +285,13 @@ Cases
      - four ADC clocks drifting by up to 5 ppm, which over the 440 us from time 0 to the end of the
        run moves a phase by at most 2.2 ns and keeps each inside the MARK_EDGE band it starts in
    * - ``drift_long``
-     - no
-     - the same at 10 and 20 ppm (4.4 and 8.8 ns), which leaves the bands, so a sample slips and the
-       testbench fails. Following such a drift needs MARK_EDGE rewritten and the channel retrained
-       from the host, which is not built.
+     - yes
+     - the same at 10 and 20 ppm (4.4 and 8.8 ns), which takes every channel out of its band and
+       channels 0 and 1 out of the phase window, so the capture must follow each to the other edge
+   * - ``drift_restart``
+     - yes
+     - ``drift_long`` with FCO errors on channels 0 and 1 at sample 15,000, after both have moved to
+       another ``MARK_EDGE`` setting, so each must restart on its followed edge
    * - ``stagger``
      - no
      - channel 3 12,000 samples after channel 0, gain stepped every pulse

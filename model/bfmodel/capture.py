@@ -5,6 +5,7 @@ LAT_CAPTURE = 17            # ADC sample n leaves the channel FIFO at tick n + L
 K_SIM_NS = 100.0 / 96.0     # pin-to-sampling offset of the simulation models (half a bit)
 REJOIN_MAX = 4096           # ticks from a clock return or FCO error until samples are good again
 TORN = 2                    # samples before a clock stop that may be dropped
+ORIGIN_NS = 10000.0         # testbench time of tick 0; an ADC phase drifts from time 0
 
 # MARK_EDGE by quarter q = floor((phi + K) / (T / 4)): {word delay, falling edge}
 MARK_EDGE_BY_QUARTER = (5, 2, 2, 3, 3, 0, 0, 1)
@@ -16,6 +17,25 @@ def mark_edge(phi_ns, k_ns=K_SIM_NS):
         raise ValueError("phase %.3f ns is outside the window [0, %.3f)" % (phi_ns, TICK_NS))
     quarter = int((phi_ns + k_ns) // (TICK_NS / 4.0))
     return MARK_EDGE_BY_QUARTER[quarter]
+
+
+def follow_limits(phi_ns, k_ns=K_SIM_NS):
+    """Phases a channel started at phi follows without a stop: the fill stays in 6..9 while
+    0 < u + d T <= 4 T, with u = phi + K and d the word delay of its MARK_EDGE."""
+    delay = min(mark_edge(phi_ns, k_ns) >> 1, 2)
+    return -delay * TICK_NS - k_ns, (4 - delay) * TICK_NS - k_ns
+
+
+def drift_check(phase_ns, drift_ppm, end_tick, margin_ns=1.0):
+    """None if a channel that starts at phase_ns and drifts by drift_ppm stays within the followed
+    range from time 0 to end_tick, else the reason."""
+    low, high = follow_limits(phase_ns)
+    end_ns = phase_ns + drift_ppm * 1e-6 * (ORIGIN_NS + end_tick * TICK_NS)
+    for phi in (phase_ns, end_ns):
+        if not low + margin_ns < phi <= high - margin_ns:
+            return ("phase runs from %.3f to %.3f ns, outside the %.3f to %.3f ns the capture follows "
+                    "from its start" % (phase_ns, end_ns, low + margin_ns, high - margin_ns))
+    return None
 
 
 def sample_at_tick(tick):

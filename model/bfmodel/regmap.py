@@ -67,7 +67,7 @@ REGS = {
     'INTERLOCK_BLANKS': dict(addr=0x0420, count=1, stride=0x0, access='ro', kind='EVENT', group=None, width=32, reset=0x0, index=16, offset=0, fields={}),
     'LINEBUF_OVERFLOWS': dict(addr=0x0421, count=1, stride=0x0, access='ro', kind='EVENT', group=None, width=32, reset=0x0, index=17, offset=0, fields={}),
     'REF_LOSSES': dict(addr=0x0422, count=1, stride=0x0, access='ro', kind='EVENT', group=None, width=32, reset=0x0, index=18, offset=0, fields={}),
-    'PHASE_MON': dict(addr=0x0428, count=4, stride=0x1, access='ro', kind='VALUE', group=None, width=32, reset=0x0, index=2, offset=0, fields={}),
+    'PHASE_MON': dict(addr=0x0428, count=4, stride=0x1, access='ro', kind='VALUE', group=None, width=7, reset=0x0, index=2, offset=0, fields={'QUARTER': (1, 0), 'WARN': (2, 2), 'NEXT_EDGE': (5, 3), 'EDGE_WAIT': (6, 6)}),
     'FIFO_FILL': dict(addr=0x042c, count=4, stride=0x1, access='ro', kind='VALUE', group=None, width=32, reset=0x0, index=6, offset=0, fields={}),
     'LAST_EPOCH_TIME_HI': dict(addr=0x0430, count=1, stride=0x0, access='ro', kind='VALUE', group=None, width=32, reset=0x0, index=10, offset=0, fields={}),
     'LAST_EPOCH_TIME_LO': dict(addr=0x0431, count=1, stride=0x0, access='ro', kind='VALUE', group=None, width=32, reset=0x0, index=11, offset=0, fields={}),

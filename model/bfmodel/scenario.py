@@ -392,10 +392,9 @@ class Scenario:
         self.phase_ns = [_num(f"{self.name}.phase_ns", v) for v in phase]
         self.drift_ppm = [_num(f"{self.name}.drift_ppm", v) for v in drift]
         for c in range(NCHAN):
-            end = self.phase_ns[c] + self.drift_ppm[c] * 1e-6 * self.ticks * TICK_NS
-            if not (0.0 <= self.phase_ns[c] < TICK_NS and 0.0 <= end < TICK_NS):
-                _fail(f"{self.name}.phase_ns[{c}]", f"phase runs from {self.phase_ns[c]:.3f} to {end:.3f} ns, "
-                      f"outside the 0 to {TICK_NS:.3f} ns window")
+            if not 0.0 <= self.phase_ns[c] < TICK_NS:
+                _fail(f"{self.name}.phase_ns[{c}]", f"phase {self.phase_ns[c]:.3f} ns is outside the 0 to "
+                      f"{TICK_NS:.3f} ns window")
 
     def _faults(self, faults):
         self.faults = []

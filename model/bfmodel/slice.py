@@ -732,6 +732,10 @@ def fault_bounds(scn, count, most):
 def simulate(scn, double=False):
     """Run the slice over the scenario; returns Result with pulses, link words, pins and host answers."""
     plan = Plan(scn)
+    for c in range(NCHAN):
+        reason = _capture.drift_check(scn.phase_ns[c], scn.drift_ppm[c], plan.end)
+        if reason:
+            raise ScenarioError(f"{scn.name}.phase_ns[{c}]: {reason}")
 
     # SCHEDULE
     emulation, seq = run_sequencer(plan, scn, EFFECT_MIN)

@@ -10,6 +10,7 @@ module capture_ooc (
   input  wire        core_rst,
   input  wire        core_mark,
   input  wire  [2:0] mark_edge,
+  input  wire        retrain_req,
   input  wire  [2:0][7:0] lane_trim,
   output logic [11:0] x,
   output logic       x_ok,
@@ -19,7 +20,9 @@ module capture_ooc (
   output logic       fill_error,
   output logic [4:0] fill,
   output logic [1:0] phase,
-  output logic       phase_warn
+  output logic       phase_warn,
+  output logic [2:0] next_edge,
+  output logic       edge_wait
 );
 
   wire adc_eclk, adc_sclk, eclk_stop, cdiv_rst, cdiv_align;
@@ -34,14 +37,15 @@ module capture_ooc (
   adc_capture capture (
     .fco_pin (adc_fco), .data_pin (adc_data),
     .adc_eclk, .adc_sclk, .eclk_stop, .cdiv_rst, .cdiv_align,
-    .core_clk, .core_rst, .retrain, .lane_trim, .lost, .fco_error,
+    .core_clk, .core_rst, .retrain (retrain || retrain_req), .lane_trim, .lost, .fco_error,
     .adc_rst, .word, .word_ok, .word_fco, .trained, .tap_centre, .slip
   );
 
   chan_fifo fifo (
     .adc_sclk, .adc_rst, .adc_trained (trained), .adc_word (word), .adc_word_ok (word_ok),
     .adc_word_fco (word_fco), .core_clk, .core_clk_q, .core_rst, .core_mark, .mark_edge,
-    .hold (lost), .retrain, .x, .x_ok, .x_fco, .running, .fill_error, .fill, .phase, .phase_warn
+    .hold (lost), .retrain_req, .retrain, .x, .x_ok, .x_fco, .running, .fill_error, .fill, .phase, .phase_warn,
+    .next_edge, .edge_wait
   );
 
 endmodule

@@ -87,9 +87,10 @@ module tb_capture;
       .adc_sclk (adc_sclk[c]), .adc_rst, .adc_trained (trained[c]),
       .adc_word (word), .adc_word_ok (word_ok), .adc_word_fco (word_fco),
       .core_clk, .core_clk_q, .core_rst, .core_mark, .mark_edge (mark_edge[c]),
-      .hold (lost[c] || clk_unsettled), .retrain (retrain[c]),
+      .hold (lost[c] || clk_unsettled), .retrain_req (kick[c]), .retrain (retrain[c]),
       .x (x[c]), .x_ok (x_ok[c]), .x_fco (x_fco[c]), .running (running[c]),
-      .fill_error (fill_error[c]), .fill (fill[c]), .phase (phase[c]), .phase_warn (phase_warn[c])
+      .fill_error (fill_error[c]), .fill (fill[c]), .phase (phase[c]), .phase_warn (phase_warn[c]),
+      .next_edge (), .edge_wait ()
     );
   end
 
@@ -261,6 +262,169 @@ module tb_capture;
     check_span("FCO error recovery");
   endtask
 
+  // DRIFT
+  // Each source drifts from its present phase without a jump: the phase is taken back by the
+  // offset the new rate gives at this instant.
+  real drift_ppm [4] = '{0.0, 0.0, 0.0, 0.0};
+
+  function automatic real phase_now(input int c);
+    real base;
+    case (c)
+      0: base = source0.phase_ns;
+      1: base = source1.phase_ns;
+      2: base = source2.phase_ns;
+      default: base = source3.phase_ns;
+    endcase
+    return base + drift_ppm[c] * $realtime / 1.0e9;
+  endfunction
+
+  task automatic set_drift(input int c, input real ppm);
+    real phi;
+    phi = phase_now(c) - ppm * $realtime / 1.0e9;
+    drift_ppm[c] = ppm;
+    case (c)
+      0: begin source0.phase_ns = phi; source0.drift_ps_per_us = ppm; end
+      1: begin source1.phase_ns = phi; source1.drift_ps_per_us = ppm; end
+      2: begin source2.phase_ns = phi; source2.drift_ps_per_us = ppm; end
+      default: begin source3.phase_ns = phi; source3.drift_ps_per_us = ppm; end
+    endcase
+  endtask
+
+  // edge steps the followers take, and channel stops
+  int steps_taken [4] = '{0, 0, 0, 0};
+  int stops [4] = '{0, 0, 0, 0};
+
+  always @(chan[0].fifo.step) steps_taken[0]++;
+  always @(chan[1].fifo.step) steps_taken[1]++;
+  always @(chan[2].fifo.step) steps_taken[2]++;
+  always @(chan[3].fifo.step) steps_taken[3]++;
+
+  always @(negedge running[0]) stops[0]++;
+  always @(negedge running[1]) stops[1]++;
+  always @(negedge running[2]) stops[2]++;
+  always @(negedge running[3]) stops[3]++;
+
+  // Every channel moves by shift_ns[c] at the given rate while every sample is checked, and none
+  // may stop. Two of the moves below leave the phase window, so those channels follow past the
+  // end of the MARK_EDGE table.
+  real shift_ns [4];
+
+  task automatic drift_span(input real ppm, input string what);
+    int  earlier [4], stops_before [4], steps_before [4], length [4];
+    int  span;
+    real start [4];
+    span = 0;
+    for (int c = 0; c < 4; c++) begin
+      earlier[c]      = checked[c];
+      stops_before[c] = stops[c];
+      steps_before[c] = steps_taken[c];
+      start[c]        = phase_now(c);
+      length[c]       = $rtoi((shift_ns[c] < 0.0 ? -shift_ns[c] : shift_ns[c]) * 1.0e3 / ppm * 120.0);
+      if (length[c] > span)
+        span = length[c];
+      set_drift(c, shift_ns[c] < 0.0 ? -ppm : ppm);
+    end
+    for (int t = 1; t <= span; t++) begin
+      @(posedge core_clk);
+      for (int c = 0; c < 4; c++)
+        if (t == length[c])
+          set_drift(c, 0.0);
+    end
+    wait_ticks(120);
+    for (int c = 0; c < 4; c++) begin
+      if (stops[c] != stops_before[c] || !running[c])
+        fail($sformatf("%s: chan %0d stopped while following", what, c));
+      if (checked[c] - earlier[c] < span + 120 - 2)
+        fail($sformatf("%s: chan %0d gave %0d of %0d samples", what, c, checked[c] - earlier[c], span + 120));
+      if (steps_taken[c] == steps_before[c])
+        fail($sformatf("%s: chan %0d moved %.2f ns without an edge step", what, c, shift_ns[c]));
+    end
+    $display("%t %s: phases %.2f %.2f %.2f %.2f ns to %.2f %.2f %.2f %.2f ns, edge steps %0d %0d %0d %0d, fill %0d %0d %0d %0d",
+             $realtime, what, start[0], start[1], start[2], start[3], phase_now(0), phase_now(1),
+             phase_now(2), phase_now(3), steps_taken[0] - steps_before[0], steps_taken[1] - steps_before[1],
+             steps_taken[2] - steps_before[2], steps_taken[3] - steps_before[3], fill[0], fill[1], fill[2], fill[3]);
+  endtask
+
+  // A restart of the channel's own, here after an FCO error, must come back on the followed
+  // edge and the same index.
+  task automatic restart_followed(input string what);
+    source0.fco_error_at = longint'(tick) + 100;
+    source1.fco_error_at = longint'(tick) + 100;
+    source2.fco_error_at = longint'(tick) + 100;
+    source3.fco_error_at = longint'(tick) + 100;
+    wait_ticks(300);
+    if (running != '0)
+      fail($sformatf("%s: running %b after the FCO errors", what, running));
+    wait_running(4'b1111, 60, what);
+    check_span(what);
+  endtask
+
+  task automatic drift_follow();
+    real start [4];
+    for (int c = 0; c < 4; c++)
+      start[c] = phase_now(c);
+    shift_ns[0] = -8.0;
+    shift_ns[1] = 8.0;
+    shift_ns[2] = -7.0;
+    shift_ns[3] = 4.0;
+    drift_span(400.0, "slow drift");
+    restart_followed("restart after the drift");
+    for (int c = 0; c < 4; c++)
+      shift_ns[c] = -shift_ns[c];
+    drift_span(10000.0, "fast drift back");
+    restart_followed("restart after the drift back");
+    for (int c = 0; c < 4; c++)
+      set_phase(c, start[c]);
+  endtask
+
+  // +follow_range: from each start phase, drift one way at 1,000 ppm until the channel stops.
+  // The stop must come within 0.2 ns (two marks) past the end of the followed range, where the
+  // fill leaves 6 to 9: 0 < phi + K + d T <= 4 T for a start with word delay d.
+  task automatic follow_range();
+    real from_ns [4];
+    real stop_ns [4];
+    real limit_ns;
+    int  delay;
+    bit  [3:0] done;
+    for (int pass = 0; pass < 4; pass++)
+      for (int dir = -1; dir <= 1; dir += 2) begin
+        for (int c = 0; c < 4; c++) begin
+          from_ns[c] = 0.25 + 2.0 * c + 0.5 * pass;
+          set_phase(c, from_ns[c]);
+          done[c] = 1'b0;
+        end
+        @(posedge core_clk) kick = '1;
+        @(posedge core_clk) kick = '0;
+        wait_ticks(200);
+        wait_running(4'b1111, 60, "follow range start");
+        wait_ticks(240);
+        for (int c = 0; c < 4; c++)
+          set_drift(c, 1000.0 * dir);
+        for (int t = 0; t < 120 * 40 && done != 4'hf; t++) begin
+          @(posedge core_clk);
+          for (int c = 0; c < 4; c++)
+            if (!done[c] && !running[c]) begin
+              done[c]    = 1'b1;
+              stop_ns[c] = phase_now(c);
+              set_drift(c, 0.0);
+            end
+        end
+        for (int c = 0; c < 4; c++) begin
+          set_drift(c, 0.0);
+          delay    = int'(mark_edge[c] >> 1) == 3 ? 2 : int'(mark_edge[c] >> 1);
+          limit_ns = (dir < 0 ? -delay : 4 - delay) * TICK_PS / 1000.0 - K_NS;
+          if (!done[c])
+            fail($sformatf("follow range: chan %0d from %.2f ns still running", c, from_ns[c]));
+          else if (dir * (stop_ns[c] - limit_ns) < 0.0 || dir * (stop_ns[c] - limit_ns) > 0.2)
+            fail($sformatf("follow range: chan %0d from %.2f ns stopped at %.2f ns, range ends at %.2f ns",
+                           c, from_ns[c], stop_ns[c], limit_ns));
+          else
+            $display("follow range: phase %.2f ns, MARK_EDGE %0d, drift %s, stopped at %.2f ns (moved %.2f ns)",
+                     from_ns[c], mark_edge[c], dir < 0 ? "earlier" : "later", stop_ns[c], stop_ns[c] - from_ns[c]);
+        end
+      end
+  endtask
+
   // The core moves by up to one ADC period in holdover, so the index is not checked there
   task automatic reference_loss(input real off_us);
     check_on = 1'b0;
@@ -305,6 +469,14 @@ module tb_capture;
     foreach (steps[i])
       sweep_step(steps[i]);
 
+    if ($test$plusargs("follow_range")) begin
+      follow_range();
+      if (errors != 0)
+        $fatal(1, "FAIL follow range: %0d errors", errors);
+      $display("follow range: done, 0 errors");
+      $finish;
+    end
+    drift_follow();
     residue_sweep();
     lost_clock();
     fco_fault();

@@ -79,14 +79,15 @@ history (the record names its commit or the working tree it was run on).
 | Calibrated pulse power, gain stepped 1 to 20 dB, every pulse | 0.009 dB (unit), 0.133 dB (whole chain) spread, bound 0.2 dB | runs/calib_gain.txt, runs/model-figures.md |
 | R3 commit with four pulses in flight, each line against its own configuration | 13 of 13 lines | runs/model-figures.md |
 | R8 channel 3 staggered 12,000 samples, tone results in their own trailers | every line | runs/model-figures.md |
-| Unit testbenches against the model, word for word (rerun on the tree of commit e9229b4; the sequencer again on f1af5ad, the DDC on bba417b and the capture, with `make unit-capture-full`, on 2753601, whose unit RTL is current) | capture, DDC, calibration, aligner, sum, framer, host (111 and 22 frames), sequencer (19 cases), library | `make unit-<unit>` |
+| Unit testbenches against the model, word for word (rerun on the tree of commit e9229b4; the sequencer again on f1af5ad, the DDC on bba417b and the capture, with `make unit-capture-full` and in Icarus, on the working tree of the drift follower) | capture, DDC, calibration, aligner, sum, framer, host (111 and 22 frames), sequencer (19 cases), library | `make unit-<unit>` |
 | Capture sample index over a full ADC clock period in 0.25 ns steps and all 12 training residues | same core index on all four channels | `make unit-capture-full` |
-| Top-level cases word for word against the model (CI runs from clean checkouts of commits f1af5ad and cc91624) | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift, r1_boundaries, r1_window_ends, r1_host_retrain, upset_tables, upset_readback, time_load_fault_levels (13 of 13) | `make sim-ci` |
+| Top-level cases word for word against the model (CI runs from clean checkouts of commits f1af5ad and cc91624; drift_long and drift_restart added and all 15 run with `make -j2 sim-ci` on the working tree of the drift follower) | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift, drift_long, drift_restart, r1_boundaries, r1_window_ends, r1_host_retrain, upset_tables, upset_readback, time_load_fault_levels (15 of 15) | `make sim-ci` |
+| Capture follows an ADC phase drift on the other adc_sclk edge (capture section, Following a drift) | drifts of 4 to 8 ns at 400 and 10,000 ppm, two channels past the ends of the phase window, then restarts after FCO errors on the followed edge: every sample on its index, no stop; 32 drifts to the end of the followed range stop within 0.1 ns of it; drift_long (20 ppm, 8.8 ns) and drift_restart 2,215 link words each; fails with the follower, its count shift or the followed restart taken out | `make unit-capture`, `make unit-capture-range`, runs/capture-drift-follow.md |
 | R1 at the top level: 34 ADC phase points of 0.25 ns, one channel retrained at all 12 training-end residues in each, lost samples checked against every window's decimator span, and a restart over SPI (tree of c9075ab with the testbench change) | 34 of 34 pass, expected words identical at every point, 408 restarts, six bad inputs caught; r1_host_retrain 3,162 words; `make r1-sweep` again on the tree of f1af5ad, 34 of 34 (bad inputs not rerun) | runs/top-r1-sweep.md |
 | Line coverage of rtl/ by the top-level testbench, CI cases and four fault cases (commit a9ee24b tree) | 92.6% (3,213 of 3,471 lines), goal 90% | runs/coverage.md |
 | Top-level fault cases outside CI (commit 89eea1d tree) | ref_drop 17,042, adc2_stop 2,258 (lost mask 0x4 compared), stagger 73,971 words, 0 failed | runs/top-fault-cases.md |
 | Short four-state run (Icarus) of smoke to tick 8,000 (tree of commit fea2966) | no unknown control output after reset | `make sim-top-icarus` |
-| Units alone at the 160 MHz aim | DDC 168.5 / 166.6, calibration 170.2 / 171.2, aligner 164.3 / 168.9, sum 170.9 / 172.1, framer 162.9 / 170.4 MHz on seeds 1 / 2 (DDC, aligner, sum and framer on the tree of the voted loaders and take pipeline, this revision); DDC again 166.0 MHz on seed 1 with the registered NCO tick, and capture 168.5 (adc_sclk) and 211 (core_clk) MHz with the LANE_TRIM register (tree of f75a186; 190 and 202 MHz before) | runs/unit-budget.md, runs/aligner-wsum-unit-timing-figures.md |
+| Units alone at the 160 MHz aim | DDC 168.5 / 166.6, calibration 170.2 / 171.2, aligner 164.3 / 168.9, sum 170.9 / 172.1, framer 162.9 / 170.4 MHz on seeds 1 / 2 (DDC, aligner, sum and framer on the tree of the voted loaders and take pipeline, this revision); DDC again 166.0 MHz on seed 1 with the registered NCO tick, and capture 172.5 / 178.8 (adc_sclk) and 167.5 / 168.5 (core_clk) MHz on seeds 1 / 2 with the drift follower (168.5 and 211 MHz on seed 1 before it, tree of f75a186) | runs/unit-budget.md, runs/aligner-wsum-unit-timing-figures.md, runs/capture-drift-follow.md |
 | Region demand count before placement (R9) | every region at most 78% | runs/pnr-first.md |
 | Whole slice placed and routed at full size (`PNR_REGIONS=hard`, router1 without timing weights) | netlist of commit bba417b routed on seeds 1 and 4 in 8,240 and 8,531 s after 971 and 1,078 s of placement: 67,799 LUT positions (81%), 65,690 flip-flops (79%), 114 DP16KD, 114 MULT18X18D, 70 I/O; hold violations 0; every clock-domain crossing within the shorter of its two periods (worst 4.52 ns against 8.33 ns); all four adc_sclk 128.9 to 148.7 MHz (120 required); ctrl_clk 134.1 / 138.2 MHz (50 required). Netlist of 0565401 routed on seeds 1 and 4 (worst crossing 8.30 ns, one adc_sclk missed a seed). core_clk is missed, see Open | runs/pnr-sixth.md, runs/pnr-fifth.md |
 | Planted faults in the design and flow | 3 of 3 caught | tests/cases/planted_faults.tsv, `make plant` |
@@ -142,7 +143,9 @@ Known issues, each with its cause:
 - LUT rows missed: sequencer with register file (7,500 row) by about four times (21,167 and about
   9,000 LUT positions), host and telemetry (1,200), calibration (by 17% a channel), aligner (by 17% a
   channel, 1,875 LUT positions with the voted loader), framer (2,287 LUT4 before packing against its
-  2,200 row since its level delay is voted; `make ooc-framer` fails its LUT check).
+  2,200 row since its level delay is voted; `make ooc-framer` fails its LUT check), and the capture
+  (801 LUT positions a channel with the drift follower against 700; 746 before it, while the budget
+  table listed 581).
 - Placement (runs/pnr-second.md, runs/pnr-third.md). nextpnr keeps one reset and clock class per logic
   tile, so small classes of synchronous clears leave the heap placer without legal tiles; the floor of
   32 flip-flops avoids them. The heap placer leaves about 25% more wire than the static placer and pulls
@@ -282,10 +285,22 @@ Known issues, each with its cause:
   lost-sample check uses a 30-tick decimator span for both half-sample phases, so it can flag one
   sample the channel does not read, and its two edge inputs in `make r1-bad` rest on today's restart
   timing. Not run at the top level: R4 twenty reloads with the 1PPS swept and an echo-buffer flip
-  at the last sample. The long-drift case (tests/cases/drift_long.yaml, outside CI) fails at link word
-  12: a drift that leaves a channel's MARK_EDGE band moves its samples by one index, and the moved
-  sample carries no flag. Following such a drift (the host rewriting MARK_EDGE and retraining) is not
-  built.
+  at the last sample.
+- Drift following (capture section, Following a drift). A channel follows its ADC phase to the other
+  adc_sclk edge while the FIFO fill stays in 6 to 9, at least 10.4 ns earlier and 14.6 ns later than
+  its start, and drift_long now passes in CI (it failed at link word 12 before). It was run only with
+  the simulation models (K = T/8, flip-flops without a setup window), so the 1 ns per mark bound and
+  the T/4 margin are not checked on silicon. A drift beyond the fill range stops the channel with its
+  samples flagged. A restart of the channel's own takes the followed edge and keeps the index, but a
+  RETRAIN, a MARK_EDGE write or a hold takes the register, so after a drift the host must set
+  MARK_EDGE from PHASE_MON or the phase before it retrains a channel. A followed edge outside word
+  delays 0 to 2 leaves the channel stopped (PHASE_MON EDGE_WAIT) until the host acts. The model
+  refuses a case whose drift leaves the followed range (with 1 ns margin) and does not model such a
+  stop. At the top level only drift_restart restarts channels during a drift (FCO errors on two
+  channels), no case drifts to the end of the followed range, and the R1 sweep has no drift.
+  The new triplicated registers (write-side step, edge of the next start, mark quarter) are not in
+  the register walks of `make upset-walk`, and the step's Gray crossing and the first-start warning
+  are single flip-flops.
 - Sequencer time copies (commit e9229b4): `cm_accept`, `cm_reason` and `cm_entry` are valid only with
   `cm_ack` and differ from the earlier RTL in the tick after a request; a time load takes the value
   held two ticks before its mark; an upset of a registered scrub code word writes the word back with

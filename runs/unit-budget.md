@@ -9,7 +9,7 @@ by four.
 
 | Unit | Fmax (MHz) | LUT (COMB or LUT4 + 2 CCU2C) | EBR | MULT | Requirement share | Record |
 |---|---|---|---|---|---|---|
-| ADC capture, one channel (placed on its pins) | 190 adc_sclk, 202 core_clk | 581 | 0 | 0 | 700 LUT | doc/spec/capture.rst |
+| ADC capture, one channel (placed on its pins), with the drift follower | 172.5 / 178.8 adc_sclk, 167.5 / 168.5 core_clk | 801 | 0 | 0 | 700 LUT | runs/capture-drift-follow.md |
 | DDC and decimator, one channel | 162.7 / 171.7 | 2,543 | 4 | 12 | 3,200 LUT, 4 EBR, 14 MULT | runs/ddc-unit-timing-figures.md |
 | Calibration, one channel | 170.2 / 171.2 | 2,796 | 6 | 6 | 2,400 LUT, 4 EBR, 6 MULT | runs/calib-unit-timing-figures.md |
 | Aligner, one channel | 166.9 / 172.2 | 1,812 | 9 | 9 | 1,600 LUT, 8 EBR, 7 MULT | runs/aligner-wsum-unit-timing-figures.md |
