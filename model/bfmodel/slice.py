@@ -828,6 +828,10 @@ def simulate(scn, double=False):
 
 def _simulate(scn, double):
     plan = Plan(scn)
+    for c in range(NCHAN):
+        reason = _capture.drift_check(scn.phase_ns[c], scn.drift_ppm[c], plan.end)
+        if reason:
+            raise ScenarioError(f"{scn.name}.phase_ns[{c}]: {reason}")
 
     # SCHEDULE
     emulation, seq = run_sequencer(plan, scn, EFFECT_MIN)
