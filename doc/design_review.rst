@@ -299,6 +299,27 @@ Findings on the revised control
        copy upset; fails with the reload held off), ``make unit-sequencer`` case ``upset``, top-level
        case ``upset_decoded`` (the count and lag of each copy during both lines, every link word
        matching), runs/sequencer-time-repair.md.
+   * - R15
+     - Columns 47 to 76 hold about 20,640 LUT4, so 70% is 14,450, while the three copies, the sum, the
+       framer, the host port and the scrubber need about 15,400 and 44 of the 48 EBR sites, which
+       pushes the copies apart.
+     - serious, open
+     - The framer and line buffers are to move beside the link banks on the right. Not built: the
+       slice is at 81% of LUT positions, so no floorplan can keep every region at 70%, and the copies
+       are placed freely (``PNR_REGIONS=hard``). With their own regions (``hard_ctrl``) the static
+       placer left 150, 121 and 179 cells of the three copies outside them.
+     - Region demand count of ``scripts/preplace.py`` before placement and ``scripts/check_regions.py``
+       on the placed netlist (runs/pnr-seventh.md).
+   * - R16
+     - A write to a group after an accepted commit went live unchecked, and a host that writes only
+       the changed registers of a group got settings from two modes back at every commit.
+     - serious
+     - Writes to a group with a commit checking or pending are refused, and a released bank is
+       refilled from the active bank before the host may write it (``COMMIT_STATUS.REFILL``).
+       Banked tables are not refilled.
+     - ``make unit-host`` (refused write, refill with an upset copy word, partial write then commit),
+       CI case ``refill_partial`` and tests/test_spec_banks_commit.py (the R16 case); both the unit
+       test and ``refill_partial`` fail on the register file without the refill.
    * - R17
      - A pool of four slots and a guard check of transmits k + 1 to k + 4 drop pulse k + 4 at a 250 us
        PRI, and accept a window that covers transmit k + 5.
