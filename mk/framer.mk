@@ -7,7 +7,7 @@ FRAMER_BUILD := build/framer
 FRAMER_ENV   := TMPDIR=/tmp TERM=xterm
 FRAMER_PY    := PYTHONPATH=model /usr/bin/python3
 
-.PHONY: unit-framer unit-framer-icarus lint-framer ooc-framer
+.PHONY: unit-framer unit-framer-single unit-framer-icarus lint-framer ooc-framer
 
 # LINT
 lint-framer:
@@ -27,6 +27,30 @@ unit-framer: lint-framer
 	cd $(FRAMER_BUILD)/unit && ../verilator/tb_framer +stimulus=stimulus.txt +expected_link=expected_link.txt \
 	  | tee sim.log
 	grep -q "^link_rx: PASS" $(FRAMER_BUILD)/unit/sim.log
+
+# SINGLE FLIP-FLOP CHECK
+# Each register upset runs alone with all three copies flipped, as a register without the vote takes
+# it. Every run must end in a link mismatch, a wrong count of slot releases or one of the framer's
+# own simulation checks, so each upset lands where a single flip-flop changes the output.
+unit-framer-single: unit-framer
+	@names=$$($(FRAMER_PY) tb/unit/framer/gen_framer.py --out $(FRAMER_BUILD)/unit --list) || exit 1; \
+	test -n "$$names" || { echo "unit-framer-single: no register upsets listed"; exit 1; }; \
+	missed=; \
+	for name in $$names; do \
+	  run=$(FRAMER_BUILD)/single/$$name; mkdir -p $$run; \
+	  $(FRAMER_PY) tb/unit/framer/gen_framer.py --out $$run --upsets $$name --single > /dev/null || exit 1; \
+	  (cd $$run && ../../verilator/tb_framer +stimulus=stimulus.txt +expected_link=expected_link.txt \
+	    > sim.log 2>&1); \
+	  verdict=$$(grep -m1 -E "^link_rx: (FAIL|PASS)|tb_framer: [0-9]+ slot releases|tb_framer.dut: framer: " \
+	    $$run/sim.log); \
+	  case "$$verdict" in \
+	    "link_rx: FAIL"*|*"slot releases"*|*"dut: framer: "*) echo "unit-framer-single: $$name fails: $$verdict";; \
+	    *) echo "unit-framer-single: $$name MISSED ($${verdict:-no verdict}), see $$run/sim.log"; \
+	       missed="$$missed $$name";; \
+	  esac; \
+	done; \
+	test -z "$$missed" || { echo "unit-framer-single: not seen by a single flip-flop:$$missed"; exit 1; }; \
+	echo "unit-framer-single: PASS"
 
 unit-framer-icarus:
 	mkdir -p $(FRAMER_BUILD)/unit

@@ -5,7 +5,7 @@ WSUM_BUILD := build/wsum
 WSUM_ENV   := TMPDIR=/tmp TERM=xterm
 WSUM_PY    := /usr/bin/python3
 
-.PHONY: unit-wsum lint-wsum ooc-wsum
+.PHONY: unit-wsum unit-wsum-single lint-wsum ooc-wsum
 
 # UNIT TESTBENCH
 unit-wsum: lint-wsum
@@ -35,3 +35,27 @@ ooc-wsum:
 	  --report $(WSUM_BUILD)/ooc_report.json --log $(WSUM_BUILD)/pnr.log > /dev/null 2>&1 || true
 	$(WSUM_PY) tb/unit/aligner/ooc_check.py $(WSUM_BUILD)/ooc_report.json $(WSUM_BUILD)/pnr.log \
 	  --target $(WSUM_FREQ) --stat $(WSUM_BUILD)/synth_stat.txt
+
+# SINGLE FLIP-FLOP CHECK
+# Each register upset runs alone with all three copies flipped, as a register without the vote takes
+# it. Every run must reach the testbench verdict and fail, so each upset lands where a single
+# flip-flop changes the output.
+unit-wsum-single: lint-wsum
+	mkdir -p $(WSUM_BUILD)/single
+	iverilog -g2012 -DBF_SIM -o $(WSUM_BUILD)/tb_wsum.vvp $(WSUM_RTL) tb/unit/wsum/tb_wsum.sv
+	@names=$$($(WSUM_PY) tb/unit/wsum/gen.py --out $(WSUM_BUILD)/single --list) || exit 1; \
+	test -n "$$names" || { echo "unit-wsum-single: no register upsets listed"; exit 1; }; \
+	missed=; \
+	for name in $$names; do \
+	  run=$(WSUM_BUILD)/single/$$name; \
+	  $(WSUM_PY) tb/unit/wsum/gen.py --out $$run --upsets $$name --single > /dev/null || exit 1; \
+	  vvp -n $(WSUM_BUILD)/tb_wsum.vvp +dir=$$run > $$run/sim.log 2>&1; \
+	  errors=$$(sed -n 's/^tb_wsum: .* compared, \([0-9]*\) errors$$/\1/p' $$run/sim.log); \
+	  if [ -n "$$errors" ] && [ "$$errors" -gt 0 ]; then \
+	    echo "unit-wsum-single: $$name fails with $$errors errors"; \
+	  else \
+	    echo "unit-wsum-single: $$name MISSED, see $$run/sim.log"; missed="$$missed $$name"; \
+	  fi; \
+	done; \
+	test -z "$$missed" || { echo "unit-wsum-single: not seen by a single flip-flop:$$missed"; exit 1; }; \
+	echo "unit-wsum-single: PASS"

@@ -155,25 +155,33 @@ module wsum (
 
   // TAGS
   // Tags move on odd ticks, two ticks a stage. Stage k holds the tag of the sample that the
-  // datapath holds at the same point.
+  // datapath holds at the same point. The marks (emit, first, last, slot) are voted. Each stage
+  // reloads from the vote of the one before every second tick, which repairs an upset copy, so
+  // the copies keep their clock enable. The channel select and shift pick one sample's value only.
   localparam int TAG_STAGES = 8;             // front to output registers
   localparam int TAG_SELECT = 2;             // in step with the input registers
   localparam int TAG_ROUND  = 6;             // in step with the rounding shift
 
-  logic [11:0] tag_front, tag_out;
-  logic [11:0] tag_pipe [TAG_STAGES];
+  logic [TAG_STAGES:0][5:0] tag_mark;        // entry 0 is the front
+  logic [5:0]               tag_data [TAG_STAGES];
+  logic [5:0]               tag_out;
 
-  assign tag_front = {f2_emit, f2_first, f2_last, cur_slot, prm_chan_sel[cur_sbank],
-                      prm_sum_shift[cur_wbank]};
+  assign tag_mark[0] = {f2_emit, f2_first, f2_last, cur_slot};
+
+  for (genvar k = 0; k < TAG_STAGES; k++) begin : g_tag
+    tmr_reload_reg #(.W(6)) mark_reg (
+      .clk(clk), .rst(1'b0), .en(!even), .d(tag_mark[k]), .q(tag_mark[k+1])
+    );
+  end
 
   always_ff @(posedge clk) begin
     if (!even) begin
-      tag_pipe[0] <= tag_front;
-      for (int k = 1; k < TAG_STAGES; k++) tag_pipe[k] <= tag_pipe[k-1];
+      tag_data[0] <= {prm_chan_sel[cur_sbank], prm_sum_shift[cur_wbank]};
+      for (int k = 1; k < TAG_STAGES; k++) tag_data[k] <= tag_data[k-1];
     end
   end
 
-  assign tag_out = tag_pipe[TAG_STAGES-1];
+  assign tag_out = tag_mark[TAG_STAGES];
 
   // WEIGHT TABLES
   // Every decoder loads its word in an even tick. Channels 2 and 3 are multiplied a tick later
@@ -330,7 +338,7 @@ module wsum (
     else                        return x[15:0];
   endfunction
 
-  assign r_shift = tag_pipe[TAG_ROUND][3:0];
+  assign r_shift = tag_data[TAG_ROUND][3:0];
 
   always_ff @(posedge clk) begin
     r_re <= 22'(sum_re >>> (BASE_SHIFT - 1 + int'(r_shift)));
@@ -358,7 +366,7 @@ module wsum (
   side_t      side [HOLD];
   logic [1:0] sel;
 
-  assign sel = tag_pipe[TAG_SELECT][5:4];
+  assign sel = tag_data[TAG_SELECT][5:4];
 
   always_comb begin
     side_now.ch_i    = in_in[sel] ? in_i[sel] : 16'd0;
@@ -382,7 +390,7 @@ module wsum (
   side_t      o_side;
   logic [3:0] o_blank, o_perr, o_bad;
 
-  assign o_emit  = tag_out[11];
+  assign o_emit  = tag_out[5];
   assign o_side  = side[HOLD-1];
   assign o_blank = o_side.blank;
   assign o_perr  = o_side.perr;
@@ -393,36 +401,43 @@ module wsum (
 
   always_ff @(posedge clk) if (even) {o_re, o_im} <= {sat16(t_re), sat16(t_im)};
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) s_valid <= 1'b0;
-    else     s_valid <= !even && o_emit;
+  // Every output that marks a sample, a line or a slot is voted, and so are the flags that end in a
+  // trailer. fl_slot is the same register as s_slot.
+  logic [3:0][2:0] o_flags, fl_flags;        // per channel: bad, blank, parity
+
+  always_comb
+    for (int c = 0; c < 4; c++)
+      o_flags[c] = (!even && o_emit) ? {o_bad[c], o_blank[c], o_perr[c]} : 3'd0;
+
+  tmr_reg #(.W(2)) event_reg (
+    .clk(clk), .rst(rst), .en(1'b1), .d({!even && o_emit, !even && o_emit && |o_bad}),
+    .q({s_valid, ecc_double})
+  );
+
+  tmr_reg #(.W(5)) mark_reg (
+    .clk(clk), .rst(1'b0), .en(1'b1), .d(tag_out[4:0]), .q({s_first, s_last, s_slot})
+  );
+
+  tmr_reg #(.W(12)) flag_reg (.clk(clk), .rst(1'b0), .en(1'b1), .d(o_flags), .q(fl_flags));
+
+  assign fl_slot = s_slot;
+
+  for (genvar c = 0; c < 4; c++) begin : g_flag
+    assign fl_set[c] = {1'b0, fl_flags[c][2], 1'b0, fl_flags[c][1], 1'b0, fl_flags[c][0], 2'b00};
   end
 
   always_ff @(posedge clk) begin
-    s_first <= tag_out[10];
-    s_last  <= tag_out[9];
-    s_slot  <= tag_out[8:6];
-    fl_slot <= tag_out[8:6];
     s_i     <= o_re;
     s_q     <= o_im;
     s_flag  <= o_side.s_flag;
     ch_i    <= o_side.ch_i;
     ch_q    <= o_side.ch_q;
     ch_flag <= o_side.ch_flag;
-    for (int c = 0; c < 4; c++) begin
-      fl_set[c] <= (!even && o_emit) ?
-                   {1'b0, o_bad[c], 1'b0, o_blank[c], 1'b0, o_perr[c], 2'b00} : 8'd0;
-    end
-  end
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) ecc_double <= 1'b0;
-    else     ecc_double <= !even && o_emit && |o_bad;
   end
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{tick[63:33], front_tick[0], ln_banks, tag_out[5:0]};
+  assign unused = ^{tick[63:33], front_tick[0], ln_banks};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

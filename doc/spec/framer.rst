@@ -232,6 +232,110 @@ take as +/-1.0 ns, a quarter of the 4.17 ns ECLK period (an assumed figure). nex
 that transfer. The skew must be read from the routed design as the difference of the ``core_clk`` and
 edge-clock delays to the eleven IOLOGIC sites, and it is not yet measured.
 
+Protection
+----------
+
+Every register whose upset can add or drop a position, a line mark, a result or a trailer, move
+flags to another slot, or outlast the words in flight is a ``tmr_reg``. Each copy loads the next
+state computed from the votes in every cycle, and a register that held its value with a clock
+enable now holds it through that next state. An upset copy is outvoted and repaired at the next
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Registers
+     - Bits
+     - Upset of a single flip-flop
+   * - ``input_reg``
+     - ``in_valid``, ``in_first``, ``in_last``, ``in_slot``, ``in_global``, ``fl_set`` bits 5:0,
+       ``fl_slot`` of every channel
+     - 57
+     - a position or line mark is added or dropped, a fault level or flag is added to a line, or a
+       channel's flags go to another slot
+   * - ``write_reg``
+     - ``wp``, ``wcount``, ``wovf``, ``gacc``, ``bacc``
+     - 62
+     - positions are written to the wrong place, or a line's count, overflow mark, fault levels or
+       blank count are wrong
+   * - ``fill_reg``
+     - ``fill``, ``empty``
+     - 14
+     - positions are read that were never written, or the buffer is seen as full
+   * - ``lend_reg``
+     - line-end queue pointers and ``lend_valid``
+     - 9
+     - a line end is lost or repeated
+   * - ``head_reg``, ``match_reg``
+     - count at the head of the line-end queue, its compare with ``rd_count``
+     - 16, 1
+     - a line ends early or takes positions of the next line
+   * - ``queue_reg``
+     - result queue pointers and not-empty flags
+     - 44
+     - results are lost or repeated
+   * - ``store_reg``
+     - store write, channel, slot and word, and the count each write advances
+     - 41
+     - a result is written to another slot or word, or counted twice or not at all
+   * - ``results_reg``
+     - result counts, their done flags and the completion of each slot
+     - 136
+     - a trailer leaves before its results or waits for the time-out
+   * - ``clear_reg``
+     - ``clear``, ``rst_q``
+     - 9
+     - a slot keeps its counts into its next use, or the counts of another slot are lost
+   * - ``stale_reg``
+     - stale mark of every slot and channel
+     - 32
+     - a slot's flags are lost or carried into its next use
+   * - ``line_reg``
+     - ``cur_slot``, ``cur_chan_en``
+     - 7
+     - the wrong results and flags are read, the wrong slot is released
+   * - ``sequencer_reg``
+     - state, ``idx``, ``phase``, ``rd_count``, ``wait_count``, ``t_chan``, ``t_word``,
+       ``timed_out``, ``rp``, ``complete``, ``ln_ready`` and decodes of the next cycle
+     - 81
+     - words, marks or a trailer are added or dropped, a line is taken twice or not at all
+   * - ``token_reg``
+     - ``tok1``, ``tok2``, ``tok3``
+     - 39
+     - a word's type or line mark changes, or a slot is released twice
+   * - ``control_reg``
+     - type, stream, start and end of the assembled word
+     - 5
+     - as for ``token_reg``, for one word
+   * - ``release_reg``
+     - ``rel_valid``, ``rel_slot``
+     - 4
+     - a slot is released that is still in use
+
+The payload stays single: ``in_entry``, the line buffer, the store data, the header fields of the
+current line (count, time tag, length, banks, PRI and the window parameters), the trailer words and
+their flag reads, the payload select (``pick``, ``hdr_index``) and the assembled payload. An upset
+there changes words of the line in flight only. The link word is single as well, because its two
+parity bits are formed from the voted control bits, so an upset after them shows as a parity error
+at the receiver. The line-end, result and flag queues are LUT RAMs, whose contents sit in
+configuration memory.
+
+The voters put about one LUT level in front of most control paths. To win it back, several
+decisions are registered from the candidates of the next cycle, which gives the same values cycle
+for cycle:
+
+- the fill and its zero test, in place of ``wp - rp``;
+- the count at the head of the line-end queue (``head_count``) and its compare with the read count;
+- the not-empty flag of each result queue;
+- the one-hot count that each store write advances;
+- the done flags and the completion of each slot;
+- ``ln_ready``, the last header word, the last trailer word and the time-out.
+
+Two of them lag where no port can see it. ``head_count`` lags for a cycle after a pop, before the
+next line's header. The completion uses the previous line's enables for two cycles after a take,
+and ``complete`` is read only in S_WAIT, at least 13 cycles later.
+
 Verification
 ------------
 
@@ -251,8 +355,13 @@ the file under its mask. The run covers:
   T1 bits 0 and 1;
 - one upset of one copy each of the level clock, a due cycle of each level, the pending count and
   the delayed level, each in a cycle where the same upset of a single flip-flop moves, drops or adds
-  a change that a line shows (``register_upsets`` in ``gen_framer.py``). The expected words are
-  those without upsets;
+  a change that a line shows (``register_upsets`` in ``gen_framer.py``);
+- every bit of one copy of each voted register of the table above at once, at 20 moments where the
+  same upset of single flip-flops changes the link: a line's first position, mid-line, after a line
+  end, as a backlogged line ends, in a result burst, during a store write, while a line waits for
+  late results, at the last trailer word, in a header, on a first sample word, in a trailer and
+  between lines (``control_upsets`` in ``gen_framer.py``). The expected words are those without
+  upsets;
 - a descriptor that arrives 60 cycles after the line's first sample;
 - a line whose channel 2 results arrive 300 cycles after its last position;
 - fourteen lines of 1,000 positions whose channel 3 never reports, which time out and overflow the
@@ -264,6 +373,10 @@ expected words. A corrupted expected word, a truncated file, a missing file and 
 bits in the RTL each failed the run. The same run passes in Verilator and Icarus
 (``make unit-framer-icarus``).
 
+``make unit-framer-single`` runs each of the 25 register upsets alone with all three copies
+flipped, which is what a register without the vote sees. Every run must end in a link mismatch, a
+wrong count of slot releases or one of the framer's own simulation checks, and all 25 do.
+
 Results
 -------
 
@@ -273,16 +386,17 @@ figure is nextpnr's LUT4 count before packing, which includes carry cells and LU
 ==============  =============  ========
 Resource        Framer         Row
 ==============  =============  ========
-LUT4            2,287          2,200
-Flip-flops      1,556
+LUT4            3,101          2,200
+Flip-flops      2,797
 EBR             16             16
-Fmax (MHz)      162.9 / 170.4  160
+Fmax (MHz)      160.8 / 167.5  160
 ==============  =============  ========
 
-Fmax is given for seeds 1 and 2. The voted level delay adds 181 LUT4 and 142 flip-flops, and the
-framer is now 87 LUT4 over its row, so ``make ooc-framer`` fails its row check. Each voted bit that
-holds its value between loads needs its voter and a load multiplexer in LUTs, where a single
-flip-flop used its clock enable. The worst path on seed 1 runs from a copy of the level clock
-through the due compare and the queue update into a due copy (8 LUT levels, 6.14 ns).
+Fmax is given for seeds 1 and 2. The voted control adds 814 LUT4 and 1,241 flip-flops to the
+2,287 and 1,556 of the framer with the voted level delay only, and the framer is 901 LUT4 over its
+row, so ``make ooc-framer`` fails its row check. The worst path on seed 1 runs from a copy of
+``in_first`` through the line count into a ``wcount`` copy (5 LUT levels and a carry chain,
+6.22 ns, 4.07 ns of it routing). Small changes of the netlist moved Fmax between 143 and 167 MHz
+on these seeds, so the margin is thin.
 
 ``link_phy`` needs pads and is checked only in the top-level build.

@@ -91,7 +91,8 @@ on every read and scrubbed through the maintenance ports.
 Every register between the time counter and the line actions is a ``tmr_reg`` as well, because the
 upset of one flip-flop for a single tick can release a line early, skip it whole or leave out one of
 its samples. These registers load a new value every tick, so the vote masks the tick of the upset and
-the next edge repairs the copy.
+the next edge repairs the copy. The marks that travel with each sample to the framer are voted too,
+in every tag stage and in the output registers.
 
 .. list-table::
    :header-rows: 1
@@ -127,27 +128,48 @@ the next edge repairs the copy.
      - ``f2_in``, ``f2_first``, ``f2_last``, ``f2_past``
      - 4
      - a line is not started, is released early or loses one sample
+   * - ``g_tag[k].mark_reg``, k = 0 to 7
+     - emit, first, last and slot of each tag stage
+     - 6 each
+     - a sample is added or dropped, a line mark is lost or added, or the sample's flags go to
+       another slot
+   * - ``event_reg``
+     - ``s_valid``, ``ecc_double``
+     - 2
+     - a sample is added or dropped at the framer, or an ECC event is counted without a sample
+   * - ``mark_reg``
+     - ``s_first``, ``s_last``, ``s_slot`` (``fl_slot`` is the same register)
+     - 5
+     - the framer opens or closes a line at the wrong sample, or puts the flags into another slot
+   * - ``flag_reg``
+     - parity, blanked and weight ECC bits of ``fl_set``
+     - 12
+     - a trailer flag or a blank count is added without a sample
+
+The tag stages load only on odd ticks, so they are ``tmr_reload_reg``. The copies keep their clock
+enable and reload from the vote of the stage before every second tick, which repairs an upset copy
+without a feedback multiplexer. The channel select and sum shift of each tag stage stay single,
+because they change the value of one sample only.
 
 The sample index is recomputed every tick from the voted time counter. The weight address
 (``f2_offset``, ``f2_wbank``) and the arithmetic pipeline are data and not protected, because an upset
-there changes the value of one sample only.
+there changes the value of one sample only. The per-sample flags (``in_flag``, ``in_blank``,
+``in_perr``, the decoders' double-error flags and the ``side`` hold) are single as well. An upset
+there flags or unflags the sample in flight, and through ``fl_set`` the trailer of its own line.
 
-The tag pipe (``tag_pipe``, eight stages) and the output registers (``s_valid``, ``s_first``,
-``s_last``, ``s_slot``, ``fl_slot``) are not voted either. An upset there adds or removes one sample or
-a first or last mark at the framer, or puts one sample's flags into another slot. The framer's input
-registers and output sequencer that take these marks are single flip-flops too, so the hand-over
-between the two units is protected in neither.
-
-The unit testbench upsets one copy of each voted register of the table, and of ``state_reg`` and
-``line_reg``, in a tick where the same upset of a single flip-flop changes the lines that leave the
-sum (``register_upsets`` in ``tb/unit/wsum/gen.py``). The expected words are those of the model
-without upsets, so every upset must be masked.
+The unit testbench upsets one copy of each voted register in a tick where the same upset of a
+single flip-flop changes what leaves the sum (``register_upsets`` and ``output_upsets`` in
+``tb/unit/wsum/gen.py``). For the tag stages and output registers every bit of one copy is upset at
+once, on the first or last sample of a line, in a tick with no sample, or on a sample with flags.
+The expected words are those of the model without upsets, so every upset must be masked.
+``make unit-wsum-single`` runs each upset alone with all three copies flipped, which is what a
+register without the vote sees, and requires every run to fail. All 25 do.
 
 Resources and timing
 --------------------
 
 Out of context (``make ooc-wsum``, ``synth_ecp5 -nowidelut``, nextpnr-ecp5 85k, grade 8) the sum
-reaches 170.9 MHz on seed 1 and 172.1 MHz on seed 2 against the 160 MHz aim.
+reaches 173.2 MHz on seed 1 and 169.7 MHz on seed 2 against the 160 MHz aim.
 
 .. list-table::
    :header-rows: 1
@@ -156,13 +178,13 @@ reaches 170.9 MHz on seed 1 and 172.1 MHz on seed 2 against the 160 MHz aim.
      - Sum
      - Requirement row
    * - packed LUT positions (TRELLIS_COMB)
-     - 1,723
+     - 1,800
      - 3,500 LUT
    * - LUT4 after synthesis
-     - 1,089
+     - 1,166
      -
    * - flip-flops
-     - 2,608
+     - 2,742
      -
    * - EBR
      - 20

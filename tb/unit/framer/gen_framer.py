@@ -12,6 +12,12 @@ LATENCY = 4400               # ticks from a position's time to the framer, any e
 # VOTED REGISTERS, numbered as in tb_framer.sv
 R_CLOCK, R_REF, R_TIME = range(3)
 DUE1, PEND, LATE = 13, 26, 28     # level_reg is {late, pend[1:0], due[1], due[0]}, 13 bits a due
+(R_INPUT, R_WRITE, R_LEND, R_MATCH, R_QUEUE, R_STORE, R_CLEAR, R_RESULTS, R_STALE, R_LINE,
+ R_SEQUENCER, R_TOKEN, R_CONTROL, R_RELEASE, R_FILL, R_HEAD) = range(3, 19)
+WIDTH = {R_INPUT: 57, R_WRITE: 62, R_LEND: 9, R_MATCH: 1, R_QUEUE: 44, R_STORE: 41, R_CLEAR: 9,
+         R_RESULTS: 136, R_STALE: 32, R_LINE: 7, R_SEQUENCER: 81, R_TOKEN: 39, R_CONTROL: 5,
+         R_RELEASE: 4, R_FILL: 14, R_HEAD: 16}
+IN_MARKS = range(51, 57)          # input_reg is {valid, first, last, slot, global, flags, flag slots}
 
 
 def samples(rng, n, flag_rate=0.0):
@@ -107,17 +113,84 @@ def make_case(rng, tick0):
 def register_upsets():
     """One upset of one copy of each voted register, each while a single flip-flop would move,
     drop or add a level change that one of the lines above shows. Entries are (name, cycle,
-    register, copy, bit)."""
+    register, copy, bits)."""
     return [
-        ("clock", 13000, R_CLOCK, 0, 12),          # both reference changes pending
-        ("due0", 13100, R_REF, 1, 12),             # the pending rise
-        ("pend", 13200, R_REF, 2, PEND),           # two pending read as three
-        ("late", 17000, R_REF, 0, LATE),           # reference level delayed and back low
-        ("due1", 20200, R_TIME, 2, DUE1 + 12),     # the pending fall of the time level
+        ("clock", 13000, R_CLOCK, 0, [12]),        # both reference changes pending
+        ("due0", 13100, R_REF, 1, [12]),           # the pending rise
+        ("pend", 13200, R_REF, 2, [PEND]),         # two pending read as three
+        ("late", 17000, R_REF, 0, [LATE]),         # reference level delayed and back low
+        ("due1", 20200, R_TIME, 2, [DUE1 + 12]),   # the pending fall of the time level
     ]
 
 
-def write_stimulus(path, sched, upsets=()):
+def word_cycles(words, trace):
+    """Cycles of the header, sample and trailer words of each line. The model's trace gives the
+    cycle in which a word is in stage 2, so its token is in stage 0 two cycles earlier."""
+    out = []
+    for word, n in zip(words, trace):
+        kind = word >> 38
+        if kind == fm.TYPE_HEADER and (word >> 36) & 1:
+            out.append({fm.TYPE_HEADER: [], fm.TYPE_SAMPLE: [], fm.TYPE_TRAILER: []})
+        out[-1][kind].append(n)
+    return out
+
+
+def control_upsets(lines, cycles):
+    """Every bit of one copy of a voted control register at once, each where the same upset of
+    single flip-flops adds or drops a position, a line mark, a result or a trailer, moves flags to
+    another slot or releases a slot. Position k of a line is in the input registers in cycle
+    first_cycle + 2k + 1. Entries are (name, cycle, register, copy, bits)."""
+    def position(k, j):
+        return lines[k].first_cycle + 2 * j + 1
+
+    def hdr(k, j):
+        return cycles[k][fm.TYPE_HEADER][j]
+
+    def smp(k, j):
+        return cycles[k][fm.TYPE_SAMPLE][j]
+
+    def trl(k, j):
+        return cycles[k][fm.TYPE_TRAILER][j]
+
+    def every(reg):
+        return range(WIDTH[reg])
+
+    return [
+        # input marks on a first position, flags and levels in mid-line
+        ("in_marks", position(5, 0), R_INPUT, 0, IN_MARKS),
+        ("in_flags", position(6, 10), R_INPUT, 1, range(IN_MARKS.start)),
+        # write pointer, counts and flag accumulators in mid-line, line-end queue after a line end,
+        # fill in mid-line
+        ("write", position(5, 250), R_WRITE, 2, every(R_WRITE)),
+        ("lend", position(4, 63) + 2, R_LEND, 0, every(R_LEND)),
+        ("fill", position(5, 300), R_FILL, 1, every(R_FILL)),
+        # the count at the head and its compare as a backlogged line ends, so the next line's
+        # data is waiting
+        ("head", smp(16, -1) - 2, R_HEAD, 2, every(R_HEAD)),
+        ("match", smp(16, -1) - 1, R_MATCH, 1, every(R_MATCH)),
+        # result queues in a burst, a store write, counts while a line waits for late results
+        ("queue", lines[0].results[0][0] + 1, R_QUEUE, 2, every(R_QUEUE)),
+        ("store", lines[1].results[0][0] + 2, R_STORE, 0, every(R_STORE)),
+        ("results", position(11, 199) + 20, R_RESULTS, 2, every(R_RESULTS)),
+        # the clear as the last trailer word of a backlogged line is read, while the next line's
+        # results are already counted, and stale marks after a line's flags are set
+        ("clear", trl(27, 30) - 1, R_CLEAR, 1, every(R_CLEAR)),
+        ("stale", position(7, 50), R_STALE, 0, every(R_STALE)),
+        ("line", position(9, 25), R_LINE, 1, every(R_LINE)),
+        # sequencer in a header, on a first sample word and in a trailer
+        ("seq_header", hdr(10, 5) - 2, R_SEQUENCER, 2, every(R_SEQUENCER)),
+        ("seq_sample", smp(13, 0) - 2, R_SEQUENCER, 1, every(R_SEQUENCER)),
+        ("seq_trailer", trl(12, 10) - 2, R_SEQUENCER, 0, every(R_SEQUENCER)),
+        # tokens on a line's first header word, word marks on a sample word and a last trailer
+        # word, and a release between lines
+        ("token", hdr(11, 0) - 1, R_TOKEN, 0, every(R_TOKEN)),
+        ("control", smp(7, 0) + 1, R_CONTROL, 1, every(R_CONTROL)),
+        ("control_end", trl(8, 30) + 1, R_CONTROL, 2, every(R_CONTROL)),
+        ("release", smp(9, 5), R_RELEASE, 2, every(R_RELEASE)),
+    ]
+
+
+def write_stimulus(path, sched, upsets=(), single=False):
     p = sched.params
     with open(path, "w") as f:
         f.write(f"8 {sched.tick0:x}\n")
@@ -144,8 +217,10 @@ def write_stimulus(path, sched, upsets=()):
                 events.append((cyc, 5, f"{chan} {slot:x} {bits:x}"))
         for cyc, value in sched.levels:
             events.append((cyc, 6, f"{value:x}"))
-        for _, cyc, reg, copy, bit in upsets:
-            events.append((cyc, 7, f"{reg} {copy} {bit}"))
+        for _, cyc, reg, copy, bits in upsets:
+            for bit in bits:
+                for each in (range(3) if single else [copy]):
+                    events.append((cyc, 7, f"{reg} {each} {bit}"))
         events.sort(key=lambda e: (e[0], e[1]))
         for cyc, kind, text in events:
             f.write(f"{kind} {cyc} {text}\n")
@@ -158,21 +233,29 @@ def main(argv=None):
     ap.add_argument("--seed", type=int, default=1)
     ap.add_argument("--upsets", default="all",
                     help="register upsets to apply: all, none or names separated by commas")
+    ap.add_argument("--single", action="store_true",
+                    help="upset all three copies, as a single flip-flop would be upset")
+    ap.add_argument("--list", action="store_true", help="print the register upset names")
     args = ap.parse_args(argv)
-
-    # The upsets are masked by the vote, so the expected words are those without them.
-    upsets = register_upsets()
-    names = [u[0] for u in upsets]
-    chosen = {"all": names, "none": []}.get(args.upsets, args.upsets.split(","))
-    if set(chosen) - set(names):
-        ap.error(f"unknown register upsets {sorted(set(chosen) - set(names))}, known {names}")
 
     rng = random.Random(args.seed)
     tick0 = (1 << 44) + (1 << 33) - 50000     # sample index crosses 2^32 mid-run
     params, lines, levels = make_case(rng, tick0)
     sched = fm.build_schedule(lines, params, levels=levels, tick0=tick0, tail=2000)
     stats = {}
-    words = fm.simulate(sched, stats=stats)
+    trace = []
+    words = fm.simulate(sched, trace=trace, stats=stats)
+
+    # The upsets are masked by the vote, so the expected words are those without them. With
+    # --single all three copies are flipped, which is what a register without the vote sees.
+    upsets = register_upsets() + control_upsets(lines, word_cycles(words, trace))
+    names = [u[0] for u in upsets]
+    if args.list:
+        print(" ".join(names))
+        return 0
+    chosen = {"all": names, "none": []}.get(args.upsets, args.upsets.split(","))
+    if set(chosen) - set(names):
+        ap.error(f"unknown register upsets {sorted(set(chosen) - set(names))}, known {names}")
 
     decoded = fm.split_lines(words)
     t1 = [line["trailer"][1] for line in decoded]
@@ -187,7 +270,7 @@ def main(argv=None):
         print("gen_framer: no line shows the delayed reference and time levels", file=sys.stderr)
         return 1
 
-    write_stimulus(f"{args.out}/stimulus.txt", sched, [u for u in upsets if u[0] in chosen])
+    write_stimulus(f"{args.out}/stimulus.txt", sched, [u for u in upsets if u[0] in chosen], args.single)
     fm.write_expected(f"{args.out}/expected_link.txt", fm.expected(words))
     return 0
 

@@ -114,12 +114,28 @@ module tb_framer;
   logic        pending, took;
   int          up_reg, up_copy, up_bit;
 
-  // One copy of a voted register: 0 the level clock, 1 and 2 the queues of ref_lost and time_unconf
+  // One copy of a voted register, numbered as in gen_framer.py
   task automatic upset_reg(input int id, input int copy, input int index);
     case (id)
       0: dut.level_clock_reg.upset(copy, index);
       1: dut.g_level[0].level_reg.upset(copy, index);
       2: dut.g_level[1].level_reg.upset(copy, index);
+      3: dut.input_reg.upset(copy, index);
+      4: dut.write_reg.upset(copy, index);
+      5: dut.lend_reg.upset(copy, index);
+      6: dut.match_reg.upset(copy, index);
+      7: dut.queue_reg.upset(copy, index);
+      8: dut.store_reg.upset(copy, index);
+      9: dut.clear_reg.upset(copy, index);
+      10: dut.results_reg.upset(copy, index);
+      11: dut.stale_reg.upset(copy, index);
+      12: dut.line_reg.upset(copy, index);
+      13: dut.sequencer_reg.upset(copy, index);
+      14: dut.token_reg.upset(copy, index);
+      15: dut.control_reg.upset(copy, index);
+      16: dut.release_reg.upset(copy, index);
+      17: dut.fill_reg.upset(copy, index);
+      18: dut.head_reg.upset(copy, index);
       default: $fatal(1, "tb_framer: register upset of unknown register %0d", id);
     endcase
   endtask

@@ -15,6 +15,9 @@ RST, A, LN, MW, MR, UT, PRM, END, GARBAGE, RU = range(10)
 EV_ACK, EV_ECC = 1, 2
 # VOTED REGISTERS, numbered as in tb_wsum.sv
 R_ALIVE, R_EVEN, R_FRONT, R_F1, R_STALE, R_F2, R_STATE, R_LINE = range(8)
+R_TAG = 8                                    # g_tag[k].mark_reg is R_TAG + k
+R_EVENT, R_MARK, R_FLAG = 16, 17, 18
+TAG_STAGES = 8
 F1_NEAR, F1_BEHIND = 16, 17                  # f1_reg is {behind, near, offset[15:0]}
 F2_PAST, F2_LAST, F2_FIRST, F2_IN = range(4)  # f2_reg is {in, first, last, past}
 
@@ -46,7 +49,31 @@ def register_upsets(lines):
         ("f2_in", judged(line3 + 100), R_F2, 2, F2_IN),
         # line 4, taken on its last allowed tick, delayed by one tick
         ("alive", line4["present"], R_ALIVE, 1, 0),
+    ] + output_upsets(lines)
+
+
+def output_upsets(lines):
+    """Every bit of one copy of each tag stage and output register, upset at once. Sample u leaves
+    in the even tick T = output_tick(u). Tag stage k holds it in ticks T - 16 + 2k and T - 15 + 2k,
+    and the upset falls in the first of them. Entries are (name, tick, register, copy, bits)."""
+    line0, line1, line3, line4 = (lines[k] for k in (0, 1, 3, 4))
+    picks = [line0["ustart"], line0["ustart"] + line0["len"] - 1,
+             line1["ustart"], line1["ustart"] + line1["len"] - 1,
+             line3["ustart"], line3["ustart"] + line3["len"] - 1,
+             line4["ustart"], line4["ustart"] + line4["len"] - 1]
+    out = []
+    for k, u in enumerate(picks):
+        out.append((f"tag{k}", ws.output_tick(u) - 2 * (TAG_STAGES - k), R_TAG + k, k % 3, range(6)))
+    gap = ws.output_tick(line0["ustart"] + line0["len"] + 5)
+    out += [
+        # s_valid and ecc_double in a tick without a sample, first, last and slot on a line's last
+        # sample, the flags in a tick with a sample and in one without
+        ("event", gap, R_EVENT, 0, range(2)),
+        ("mark", ws.output_tick(line1["ustart"] + line1["len"] - 1), R_MARK, 1, range(5)),
+        ("flag", ws.output_tick(line0["ustart"] + 201), R_FLAG, 2, range(12)),
+        ("flag_gap", gap + 1, R_FLAG, 0, range(12)),
     ]
+    return out
 
 
 def main():
@@ -55,6 +82,9 @@ def main():
     parser.add_argument("--seed", type=int, default=11)
     parser.add_argument("--upsets", default="all",
                         help="register upsets to apply: all, none or names separated by commas")
+    parser.add_argument("--single", action="store_true",
+                        help="upset all three copies, as a single flip-flop would be upset")
+    parser.add_argument("--list", action="store_true", help="print the register upset names")
     args = parser.parse_args()
     rng = random.Random(args.seed)
     args.out.mkdir(parents=True, exist_ok=True)
@@ -170,16 +200,22 @@ def main():
         put(0, LN, k, line["slot"], line["ustart"], line["len"], line["banks"], line["present"])
 
     # REGISTER UPSETS
-    # Each is masked by the vote, so the expected words are those without upsets.
+    # Each is masked by the vote, so the expected words are those without upsets. With --single
+    # all three copies are flipped, which is what a register without the vote sees.
     upsets = register_upsets(lines)
     names = [u[0] for u in upsets]
+    if args.list:
+        print(" ".join(names))
+        return
     chosen = {"all": names, "none": []}.get(args.upsets, args.upsets.split(","))
     unknown = set(chosen) - set(names)
     if unknown:
         parser.error(f"unknown register upsets {sorted(unknown)}, known {names}")
-    for name, tick, reg, copy, bit in upsets:
+    for name, tick, reg, copy, bits in upsets:
         if name in chosen:
-            put(tick, RU, reg, copy, bit)
+            for bit in ([bits] if isinstance(bits, int) else bits):
+                for each in (range(3) if args.single else [copy]):
+                    put(tick, RU, reg, each, bit)
 
     out_a = ws.wsum(aligned, lines[:3], prm, codes)
     out_b = ws.wsum(aligned, lines[3:], prm, codes_up)

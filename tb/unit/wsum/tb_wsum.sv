@@ -102,6 +102,17 @@ module tb_wsum;
       5: dut.f2_reg.upset(copy, index);
       6: dut.state_reg.upset(copy, index);
       7: dut.line_reg.upset(copy, index);
+      8: dut.g_tag[0].mark_reg.upset(copy, index);
+      9: dut.g_tag[1].mark_reg.upset(copy, index);
+      10: dut.g_tag[2].mark_reg.upset(copy, index);
+      11: dut.g_tag[3].mark_reg.upset(copy, index);
+      12: dut.g_tag[4].mark_reg.upset(copy, index);
+      13: dut.g_tag[5].mark_reg.upset(copy, index);
+      14: dut.g_tag[6].mark_reg.upset(copy, index);
+      15: dut.g_tag[7].mark_reg.upset(copy, index);
+      16: dut.event_reg.upset(copy, index);
+      17: dut.mark_reg.upset(copy, index);
+      18: dut.flag_reg.upset(copy, index);
       default: fail($sformatf("register upset of unknown register %0d", id));
     endcase
   endtask

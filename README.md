@@ -35,7 +35,9 @@ wsum, framer, sequencer, host, lib), `make lint`, `make synth`, `make pack`, `ma
 `make sim-top-icarus`, `make r1-sweep` (34 ADC phase points with single-channel restarts) and
 `make r1-bad` (its bad inputs), `make coverage` (line coverage of rtl/ by the top-level cases), `make upset-walk` and `make upset-bad`
 (bit walks and the double-error check, runs/top-upsets.md), `make depth` (logic levels between
-registers by unit, runs/path-depth.md), `make unit-lib-full`, `make pnr` (full place and route on the committed
+registers by unit, runs/path-depth.md), `make unit-lib-full`, `make unit-wsum-single` and
+`make unit-framer-single` (each unit register upset alone on all three copies, which must change the
+output), `make pnr` (full place and route on the committed
 seed, outside CI) and `make pnr-seeds`. `make pnr` places with the static placer and the region script on the multipliers and EBRs only
 (`PNR_REGIONS=hard`, the default; `hard_ctrl` adds the control copies, `1` every cell the script names and
 `0` none) and
@@ -86,7 +88,7 @@ history (the record names its commit or the working tree it was run on).
 | Line coverage of rtl/ by the top-level testbench, CI cases and four fault cases (commit a9ee24b tree) | 92.6% (3,213 of 3,471 lines), goal 90% | runs/coverage.md |
 | Top-level fault cases outside CI (commit 89eea1d tree) | ref_drop 17,042, adc2_stop 2,258 (lost mask 0x4 compared), stagger 73,971 words, 0 failed | runs/top-fault-cases.md |
 | Short four-state run (Icarus) of smoke to tick 8,000 (tree of commit fea2966) | no unknown control output after reset | `make sim-top-icarus` |
-| Units alone at the 160 MHz aim | DDC 168.5 / 166.6, calibration 170.2 / 171.2, aligner 164.3 / 168.9, sum 170.9 / 172.1, framer 162.9 / 170.4 MHz on seeds 1 / 2 (DDC, aligner, sum and framer on the tree of the voted loaders and take pipeline, this revision); DDC again 166.0 MHz on seed 1 with the registered NCO tick, and capture 168.5 (adc_sclk) and 211 (core_clk) MHz with the LANE_TRIM register (tree of f75a186; 190 and 202 MHz before) | runs/unit-budget.md, runs/aligner-wsum-unit-timing-figures.md |
+| Units alone at the 160 MHz aim | DDC 168.5 / 166.6, calibration 170.2 / 171.2, aligner 164.3 / 168.9, sum 173.2 / 169.7, framer 160.8 / 167.5 MHz on seeds 1 / 2 (DDC and aligner on the tree of the voted loaders and take pipeline; sum and framer with the voted tag pipe, output marks and framer control, this revision); DDC again 166.0 MHz on seed 1 with the registered NCO tick, and capture 168.5 (adc_sclk) and 211 (core_clk) MHz with the LANE_TRIM register (tree of f75a186; 190 and 202 MHz before) | runs/unit-budget.md, runs/aligner-wsum-unit-timing-figures.md |
 | Region demand count before placement (R9) | every region at most 78% | runs/pnr-first.md |
 | Whole slice placed and routed at full size (`PNR_REGIONS=hard`, router1 without timing weights) | netlist of commit bba417b routed on seeds 1 and 4 in 8,240 and 8,531 s after 971 and 1,078 s of placement: 67,799 LUT positions (81%), 65,690 flip-flops (79%), 114 DP16KD, 114 MULT18X18D, 70 I/O; hold violations 0; every clock-domain crossing within the shorter of its two periods (worst 4.52 ns against 8.33 ns); all four adc_sclk 128.9 to 148.7 MHz (120 required); ctrl_clk 134.1 / 138.2 MHz (50 required). Netlist of 0565401 routed on seeds 1 and 4 (worst crossing 8.30 ns, one adc_sclk missed a seed). core_clk is missed, see Open | runs/pnr-sixth.md, runs/pnr-fifth.md |
 | Planted faults in the design and flow | 3 of 3 caught | tests/cases/planted_faults.tsv, `make plant` |
@@ -141,8 +143,8 @@ Known issues, each with its cause:
   158.2 MHz core (commit cb6a6a6). Records: runs/sequencer-synthesis.md, runs/regfile-timing.md.
 - LUT rows missed: sequencer with register file (7,500 row) by about four times (21,167 and about
   9,000 LUT positions), host and telemetry (1,200), calibration (by 17% a channel), aligner (by 17% a
-  channel, 1,875 LUT positions with the voted loader), framer (2,287 LUT4 before packing against its
-  2,200 row since its level delay is voted; `make ooc-framer` fails its LUT check).
+  channel, 1,875 LUT positions with the voted loader), framer (3,101 LUT4 before packing against its
+  2,200 row with its control voted, 2,287 before; `make ooc-framer` fails its LUT check).
 - Placement (runs/pnr-second.md, runs/pnr-third.md). nextpnr keeps one reset and clock class per logic
   tile, so small classes of synchronous clears leave the heap placer without legal tiles; the floor of
   32 flip-flops avoids them. The heap placer leaves about 25% more wire than the static placer and pulls
@@ -311,11 +313,22 @@ Known issues, each with its cause:
   (1,024 cycles) can hold a slot longer than the sequencer's slot rule assumes; three or more bit errors
   in a SECDED word can be miscorrected; the outcome of a scrub write-back meeting a datapath read of the
   same word is not stated for the replica, tone, weight and PRI tables; what a core reset does to the
-  sequencer's slots and TRM outputs is not stated; the sum's tag pipe and output marks (`s_valid`, `s_first`, `s_last`,
-  `s_slot`, `fl_slot`) and the framer's input registers, in-line flag accumulation and output
-  sequencer are single flip-flops, so an upset there can add or drop a sample or a line mark or move
-  one sample's flags to another slot (the line-take pipeline itself is voted); the
+  sequencer's slots and TRM outputs is not stated; the
   interface document does not say what a frame shorter than 72 bits shifts out.
+- Sum and framer control (this revision). The sum's tag and output marks and the framer's input
+  registers, write side, line-end and result queues, result counts, slot flags, output sequencer,
+  tokens and word marks are voted. `make unit-wsum` and `make unit-framer` upset every bit of one
+  copy of each and match every word, and `make unit-wsum-single` and `make unit-framer-single` show
+  that every unit upset (25 in each unit, the earlier ones included) changes the output when it
+  hits all three copies. The
+  top-level register walk does not name these registers. Single control flip-flops that remain: the
+  sum's per-sample flags (`in_flag`, `in_blank`, `in_perr`, the decoders' double-error flags, the
+  `side` hold), which flag or unflag the sample in flight and its line's trailer, and in `bf_top`
+  each channel's `fl_set`, `fl_slot`, `cal_held` and `cal_held_slot` and the `ecc_double_any`
+  register, where an upset adds a flag or moves one to another slot. The framer's header fields,
+  trailer reads and payload select reach only the words of the line in flight, and the link word
+  and `link_phy` lanes lie behind the parity. The framer meets 160 MHz with little margin (160.8 /
+  167.5 MHz, runs/unit-budget.md).
 - Registers added for the routed timing (commits bba417b, 808ac76 and f1af5ad): each channel takes the
   clock status one core_clk cycle after its synchronizer, which the fault cases ref_drop and adc2_stop
   and the CI cases accept unchanged, and the DDC's NCO reads the tick through three

@@ -47,3 +47,38 @@ the committed files synthesized and packed the same way:
 The framer is now 87 LUT4 over its 2,200 row, and `make ooc-framer` fails its LUT check. Each voted
 bit that holds its value needs a voter and a load multiplexer where the single flip-flop used its
 clock enable. The whole slice was not synthesized with these changes for this table.
+
+## After the voted tag pipe, output marks and framer control
+
+The sum's tag marks and output marks and the framer's control registers became tmr_reg (the sum's
+tag stages tmr_reload_reg). `make ooc-wsum` and `make ooc-framer` at 160 MHz, seeds 1 / 2. The
+before figures were rerun in a scratch copy of the committed tree.
+
+| Unit | Fmax before (MHz) | Fmax after (MHz) | LUT positions before / after | LUT4 before packing, before / after | Flip-flops before / after |
+|---|---|---|---|---|---|
+| Sum | 170.9 / 172.1 | 173.2 / 169.7 | 1,723 / 1,800 | 1,089 / 1,166 (after synthesis) | 2,608 / 2,742 |
+| Framer | 162.9 / 170.4 | 160.8 / 167.5 | 2,373 / 3,191 | 2,287 / 3,101 | 1,556 / 2,797 |
+
+The sum costs only 77 LUT positions and 134 flip-flops, because its tag stages keep their clock
+enable and its output registers load every tick. The framer is now 901 LUT4 over its 2,200 row and
+still fails the LUT check of `make ooc-framer`. Most of its cost is the voter of each of about 560
+new voted bits and the load multiplexer of every register that used a clock enable.
+
+The first framer build reached 133.3 / 133.1 MHz. Its worst path ran from a copy of the read pointer
+through its voter, the `wp - rp` fill and the line count into a `wcount` copy (7.50 ns, 4.62 ns of
+it routing). Later builds showed the same pattern on other paths, each a voter in front of logic that
+was already near the limit: the result count update behind the store write, the read decision
+through the LUT RAM read of the count at the head, the completion test through the slot
+multiplexer, and the header word multiplexer behind the token voters. We registered those decisions
+from the candidates of the next cycle (framer specification, Protection), and picked the data
+selects from plain copies. With each change the unit test still matched every link word. Two tries
+made things worse and were taken back: the store decode placed after the arbiter (109.1 MHz), and
+a registered arbiter choice with a fill count for each result queue (143.8 / 156.2 MHz).
+
+The result is thin. The last nine builds, which differ only in small restructuring, landed between
+143.8 and 167.5 MHz on these two seeds, with 4 to 5 ns of routing on each worst path. The final
+build has its worst path on seed 1 from a copy of `in_first` through the line count into a `wcount`
+copy (6.22 ns, 5 LUT levels and a 16-bit carry chain). Seeds 3 and 4 were run on an earlier build only
+(150.4 and 159.7 MHz) and not on this one. `make synth` of the whole slice with these changes gives
+45,461 LUT4, 8,758 CCU2C, 333 TRELLIS_DPR16X4 and 67,093 flip-flops and passes scripts/check_lsr.py
+(smallest synchronous class 32). It was not packed or placed.
