@@ -38,7 +38,9 @@ d2dbdc2, each of which must fail), `make lint`, `make synth`, `make pack`, `make
 resets_core and the ADC-domain case resets_adc), `make r1-sweep` (34 ADC phase points with single-channel restarts) and
 `make r1-bad` (its bad inputs), `make coverage` (line coverage of rtl/ by the top-level cases), `make upset-walk` and `make upset-bad`
 (bit walks and the double-error check, runs/top-upsets.md), `make depth` (logic levels between
-registers by unit, runs/path-depth.md), `make unit-lib-full`, `make pnr` (full place and route on the committed
+registers by unit, runs/path-depth.md), `make unit-lib-full`, `make unit-wsum-single` and
+`make unit-framer-single` (each unit register upset alone on all three copies, which must change the
+output), `make pnr` (full place and route on the committed
 seed, outside CI) and `make pnr-seeds`. `make pnr` places with the static placer and the region script on the multipliers and EBRs only
 (`PNR_REGIONS=hard`, the default; `hard_ctrl` adds the control copies, `1` every cell the script names and
 `0` none) and
@@ -98,6 +100,7 @@ history (the record names its commit or the working tree it was run on).
 | Short four-state run (Icarus) of smoke to tick 8,000 (tree of commit fea2966) | no unknown control output after reset | `make sim-top-icarus` |
 | Units alone at the 160 MHz aim | DDC 168.5 / 166.6, calibration 170.2 / 171.2, aligner 164.3 / 168.9, sum 170.9 / 172.1, framer 162.9 / 170.4 MHz on seeds 1 / 2 (DDC, aligner, sum and framer on the tree of the voted loaders and take pipeline, this revision); DDC again 166.0 MHz on seed 1 with the registered NCO tick, and capture 168.5 (adc_sclk) and 211 (core_clk) MHz with the LANE_TRIM register (tree of f75a186; 190 and 202 MHz before); with the voted ports and capture control DDC 161.2 / 171.0 MHz and capture 175.5 (adc_sclk) and 167.3 (core_clk) MHz on seed 1 (working tree of this revision) | runs/unit-budget.md, runs/aligner-wsum-unit-timing-figures.md, runs/control-upsets.md |
 | Units alone at the 160 MHz aim | DDC 168.5 / 166.6, calibration 170.2 / 171.2, aligner 164.3 / 168.9, sum 170.9 / 172.1, framer 162.9 / 170.4 MHz on seeds 1 / 2 (DDC, aligner, sum and framer on the tree of the voted loaders and take pipeline, this revision); DDC again 166.0 MHz on seed 1 with the registered NCO tick, and capture 172.5 / 178.8 (adc_sclk) and 167.5 / 168.5 (core_clk) MHz on seeds 1 / 2 with the drift follower (168.5 and 211 MHz on seed 1 before it, tree of f75a186) | runs/unit-budget.md, runs/aligner-wsum-unit-timing-figures.md, runs/capture-drift-follow.md |
+| Units alone at the 160 MHz aim | DDC 168.5 / 166.6, calibration 170.2 / 171.2, aligner 164.3 / 168.9, sum 173.2 / 169.7, framer 160.8 / 167.5 MHz on seeds 1 / 2 (DDC and aligner on the tree of the voted loaders and take pipeline; sum and framer with the voted tag pipe, output marks and framer control, this revision); DDC again 166.0 MHz on seed 1 with the registered NCO tick, and capture 168.5 (adc_sclk) and 211 (core_clk) MHz with the LANE_TRIM register (tree of f75a186; 190 and 202 MHz before) | runs/unit-budget.md, runs/aligner-wsum-unit-timing-figures.md |
 | Region demand count before placement (R9) | every region at most 78% | runs/pnr-first.md |
 | Whole slice placed and routed at full size (`PNR_REGIONS=hard`, router1 without timing weights) | netlist of commit bba417b routed on seeds 1 and 4 in 8,240 and 8,531 s after 971 and 1,078 s of placement: 67,799 LUT positions (81%), 65,690 flip-flops (79%), 114 DP16KD, 114 MULT18X18D, 70 I/O; hold violations 0; every clock-domain crossing within the shorter of its two periods (worst 4.52 ns against 8.33 ns); all four adc_sclk 128.9 to 148.7 MHz (120 required); ctrl_clk 134.1 / 138.2 MHz (50 required). Netlist of 0565401 routed on seeds 1 and 4 (worst crossing 8.30 ns, one adc_sclk missed a seed). core_clk is missed, see Open | runs/pnr-sixth.md, runs/pnr-fifth.md |
 | Planted faults in the design and flow | 3 of 3 caught | tests/cases/planted_faults.tsv, `make plant` |
@@ -158,8 +161,8 @@ Known issues, each with its cause:
   runs/regfile-timing.md.
 - LUT rows missed: sequencer with register file (7,500 row) by about four times (21,167 and about
   9,000 LUT positions), host and telemetry (1,200), calibration (by 17% a channel), aligner (by 17% a
-  channel, 1,875 LUT positions with the voted loader), framer (2,287 LUT4 before packing against its
-  2,200 row since its level delay is voted; `make ooc-framer` fails its LUT check), and the capture
+  channel, 1,875 LUT positions with the voted loader), framer (3,101 LUT4 before packing against its
+  2,200 row with its control voted, 2,287 before; `make ooc-framer` fails its LUT check), and the capture
   (801 LUT positions a channel with the drift follower against 700; 746 before it, while the budget
   table listed 581).
 - Placement (runs/pnr-second.md, runs/pnr-third.md). nextpnr keeps one reset and clock class per logic
@@ -355,11 +358,22 @@ Known issues, each with its cause:
   rebuilt from its low byte, so a line must leave within 255 pulses; the framer's trailer time-out
   (1,024 cycles) can hold a slot longer than the sequencer's slot rule assumes; three or more bit errors
   in a SECDED word can be miscorrected; the outcome of a scrub write-back meeting a datapath read of the
-  same word is not stated for the replica, tone, weight and PRI tables; the sum's tag pipe and output marks (`s_valid`, `s_first`, `s_last`,
-  `s_slot`, `fl_slot`) and the framer's input registers, in-line flag accumulation and output
-  sequencer are single flip-flops, so an upset there can add or drop a sample or a line mark or move
-  one sample's flags to another slot (the line-take pipeline itself is voted); the
+  same word is not stated for the replica, tone, weight and PRI tables; the
   interface document does not say what a frame shorter than 72 bits shifts out.
+- Sum and framer control (this revision). The sum's tag and output marks and the framer's input
+  registers, write side, line-end and result queues, result counts, slot flags, output sequencer,
+  tokens and word marks are voted. `make unit-wsum` and `make unit-framer` upset every bit of one
+  copy of each and match every word, and `make unit-wsum-single` and `make unit-framer-single` show
+  that every unit upset (25 in each unit, the earlier ones included) changes the output when it
+  hits all three copies. The
+  top-level register walk does not name these registers. Single control flip-flops that remain: the
+  sum's per-sample flags (`in_flag`, `in_blank`, `in_perr`, the decoders' double-error flags, the
+  `side` hold), which flag or unflag the sample in flight and its line's trailer, and in `bf_top`
+  each channel's `fl_set`, `fl_slot`, `cal_held` and `cal_held_slot` and the `ecc_double_any`
+  register, where an upset adds a flag or moves one to another slot. The framer's header fields,
+  trailer reads and payload select reach only the words of the line in flight, and the link word
+  and `link_phy` lanes lie behind the parity. The framer meets 160 MHz with little margin (160.8 /
+  167.5 MHz, runs/unit-budget.md).
 - Registers added for the routed timing (commits bba417b, 808ac76 and f1af5ad): each channel takes the
   clock status one core_clk cycle after its synchronizers (now three, voted, into a triplicated
   register), which the fault cases ref_drop and adc2_stop
