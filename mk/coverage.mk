@@ -9,13 +9,13 @@ COV_JOBS  ?= 2
 # COVERAGE BINARY
 # top.mk is read after this file, so the prerequisites name the source folders and the command
 # takes the ordered file lists of top.mk when it runs.
-COV_SOURCES := $(wildcard rtl/*.sv rtl/lib/*.sv rtl/sim/*.sv tb/*.sv) tb/top.vlt
+COV_SOURCES := $(wildcard rtl/*.sv rtl/lib/*.sv rtl/sim/*.sv tb/*.sv tb/*.svh) tb/top.vlt build/top/upset_dispatch.svh
 
 $(COV_BUILD)/obj/tb_top: $(COV_SOURCES)
 	mkdir -p $(COV_BUILD)
 	TMPDIR=/tmp TERM=xterm verilator --binary --timing --timescale 1ps/1ps -O2 -DBF_SIM -Wno-fatal \
 	  -Wno-lint -Wno-style --x-assign unique --x-initial unique --coverage-line -j 2 tb/top.vlt \
-	  --top-module tb_top --Mdir $(COV_BUILD)/obj -o tb_top $(TOP_RTL) $(TOP_SIM) $(TOP_TB) \
+	  --top-module tb_top -Itb -I$(TOP_BUILD) --Mdir $(COV_BUILD)/obj -o tb_top $(TOP_RTL) $(TOP_SIM) $(TOP_TB) \
 	  > $(COV_BUILD)/verilator.log 2>&1 || { tail -20 $(COV_BUILD)/verilator.log; exit 1; }
 
 # CASES

@@ -12,17 +12,18 @@ TOP_PKG   := rtl/bf_pkg.sv rtl/bf_regmap_pkg.sv rtl/lib/secded.sv \
 TOP_RTL   := $(TOP_PKG) $(filter-out $(TOP_PKG),$(sort $(wildcard rtl/*.sv)))
 TOP_SIM   := $(sort $(wildcard rtl/sim/*.sv))
 TOP_TB    := tb/adc_lvds_source.sv tb/spi_host.sv tb/link_rx.sv tb/tb_top.sv
+TOP_TB_INC := tb/upset_campaign.svh $(TOP_BUILD)/upset_dispatch.svh
 TOP_MEM   := $(wildcard rtl/*.mem rtl/gen/*.mem)
 TOP_CELLS := DELAYF IDDRX2F ODDRX2F ECLKSYNCB ECLKBRIDGECS CLKDIVF EHXPLLL
 
 .PHONY: lint synth pack stat sim-top sim-ci sim-top-icarus
 
 # LINT
-lint:
+lint: $(TOP_BUILD)/upset_dispatch.svh
 	$(TOP_ENV) verilator --lint-only -Wall --timing --timescale 1ps/1ps tb/top.vlt --top-module bf_top \
 	  $(TOP_RTL) $(TOP_SIM)
 	mkdir -p $(TOP_BUILD)
-	iverilog -g2012 -DBF_SIM -s tb_top -o $(TOP_BUILD)/lint.vvp $(TOP_SIM) $(TOP_RTL) $(TOP_TB) \
+	iverilog -g2012 -DBF_SIM -Itb -I$(TOP_BUILD) -s tb_top -o $(TOP_BUILD)/lint.vvp $(TOP_SIM) $(TOP_RTL) $(TOP_TB) \
 	  > $(TOP_BUILD)/lint_iverilog.log 2>&1 || { grep -v "sorry: constant selects" $(TOP_BUILD)/lint_iverilog.log; exit 1; }
 
 # TOP-LEVEL SIMULATION
@@ -31,10 +32,10 @@ lint:
 TOP_CASE_DIR := build/cases
 TOP_CI_CASES := $(basename $(notdir $(shell grep -L '^ci: *false' tests/cases/*.yaml)))
 
-$(TOP_BUILD)/obj/tb_top: $(TOP_RTL) $(TOP_SIM) $(TOP_TB) tb/top.vlt
+$(TOP_BUILD)/obj/tb_top: $(TOP_RTL) $(TOP_SIM) $(TOP_TB) $(TOP_TB_INC) tb/top.vlt
 	mkdir -p $(TOP_BUILD)
 	$(TOP_ENV) verilator --binary --timing --timescale 1ps/1ps -O2 -DBF_SIM -Wno-fatal -Wno-lint \
-	  -Wno-style --x-assign unique --x-initial unique -j 2 tb/top.vlt --top-module tb_top \
+	  -Wno-style --x-assign unique --x-initial unique -j 2 tb/top.vlt --top-module tb_top -Itb -I$(TOP_BUILD) \
 	  --Mdir $(TOP_BUILD)/obj -o tb_top $(TOP_RTL) $(TOP_SIM) $(TOP_TB) > $(TOP_BUILD)/verilator.log 2>&1
 
 $(TOP_CASE_DIR)/%/expected_link.txt: tests/cases/%.yaml $(wildcard model/bfmodel/*.py)
@@ -136,9 +137,9 @@ depth: synth
 # and the host setup to run, and fails on any unknown control output after reset.
 TOP_ICARUS_STOP ?= 8000
 
-$(TOP_BUILD)/tb_top.vvp: $(TOP_RTL) $(TOP_SIM) $(TOP_TB)
+$(TOP_BUILD)/tb_top.vvp: $(TOP_RTL) $(TOP_SIM) $(TOP_TB) $(TOP_TB_INC)
 	mkdir -p $(TOP_BUILD)
-	iverilog -g2012 -DBF_SIM -s tb_top -o $@ $(TOP_SIM) $(TOP_RTL) $(TOP_TB) > $(TOP_BUILD)/iverilog.log 2>&1 \
+	iverilog -g2012 -DBF_SIM -Itb -I$(TOP_BUILD) -s tb_top -o $@ $(TOP_SIM) $(TOP_RTL) $(TOP_TB) > $(TOP_BUILD)/iverilog.log 2>&1 \
 	  || { grep -v "sorry: constant selects" $(TOP_BUILD)/iverilog.log; exit 1; }
 
 sim-top-icarus: $(TOP_CASE_DIR)/smoke/expected_link.txt $(TOP_BUILD)/tb_top.vvp

@@ -1,8 +1,17 @@
-# Upset runs outside CI: bit walks of table words and registers, and the double-error check.
+# Upset runs outside CI: bit walks, the campaign and its count check, and the double-error check.
 
 UPSET_BUILD := build/upset
 
-.PHONY: upset-walk upset-bad
+# TARGET LIST
+# Every triplicated register of the elaborated hierarchy, and the testbench dispatch that upsets
+# and compares its copies. Both are made again whenever the RTL changes.
+$(TOP_BUILD)/upset_dispatch.svh: $(TOP_RTL) scripts/upset_targets.py
+	mkdir -p $(TOP_BUILD)
+	$(TOP_PY) scripts/upset_targets.py $(TOP_RTL) --list $(TOP_BUILD)/upset_targets.txt --svh $@
+
+$(TOP_BUILD)/upset_targets.txt: $(TOP_BUILD)/upset_dispatch.svh
+
+.PHONY: upset-walk upset-bad upset-campaign upset-count-bad
 
 # RUN IN A WALK FOLDER
 define upset_run
@@ -101,3 +110,39 @@ upset-bad: $(TOP_CASE_DIR)/upset_tables/expected_link.txt $(TOP_BUILD)/obj/tb_to
 	  grep -m3 "FAIL" sim.log; test $$status -ne 0 && grep -q "upset .* bit" sim.log && grep -q "FAIL" sim.log \
 	  || { echo "upset-bad: the run with double errors did not fail" >&2; exit 1; }
 	@echo "upset-bad: the double errors were caught"
+
+# CAMPAIGN
+# Two runs of about a million ticks, one on bank 0 and one that commits every banked group to
+# bank 1 at pulse 20. Each upsets every bit position of every table word kind of its bank and of
+# the slot table, and half of the triplicated registers of the target list. The count check then
+# requires every flip-flop of the list and every bit position of both banks to have been upset
+# and repaired.
+UPSET_CAMPAIGN := bank0:0 bank1:1
+upset_runs  = $(foreach r,$(UPSET_CAMPAIGN),$(UPSET_BUILD)/upset_campaign_$(word 1,$(subst :, ,$(r))))
+upset_shard = $(word 2,$(subst :, ,$(filter $*:%,$(UPSET_CAMPAIGN))))
+
+upset-campaign: $(addsuffix /sim.log,$(upset_runs)) $(TOP_BUILD)/upset_targets.txt
+	$(TOP_PY) scripts/upset_count.py --targets $(TOP_BUILD)/upset_targets.txt --banks 01 --slots \
+	  $(addsuffix /upsets.txt,$(upset_runs))
+
+$(UPSET_BUILD)/upset_campaign_%/sim.log: $(TOP_CASE_DIR)/upset_campaign_%/expected_link.txt $(TOP_BUILD)/obj/tb_top
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(TOP_CASE_DIR)/upset_campaign_$*/*.txt $(TOP_CASE_DIR)/upset_campaign_$*/*.hex $(@D)/
+	ln -sfn $(CURDIR)/rtl $(@D)/rtl
+	$(call upset_run,+campaign_shard=$(upset_shard))
+
+# LEAVE-OUT CHECK
+# The CI sample again with its first register left out of the campaign. The testbench and the
+# count check must both fail.
+upset-count-bad: $(TOP_CASE_DIR)/upset_sample/expected_link.txt $(TOP_BUILD)/obj/tb_top $(TOP_BUILD)/upset_targets.txt
+	rm -rf $(UPSET_BUILD)/leave_out
+	mkdir -p $(UPSET_BUILD)/leave_out
+	cp $(TOP_CASE_DIR)/upset_sample/*.txt $(TOP_CASE_DIR)/upset_sample/*.hex $(UPSET_BUILD)/leave_out/
+	ln -sfn $(CURDIR)/rtl $(UPSET_BUILD)/leave_out/rtl
+	cd $(UPSET_BUILD)/leave_out && { timeout 3600 $(CURDIR)/$(TOP_BUILD)/obj/tb_top +upset_skip=0 > sim.log 2>&1; status=$$?; }; \
+	  grep "register campaign ended" sim.log; test $$status -ne 0 \
+	  || { echo "upset-count-bad: the testbench passed without register 0" >&2; exit 1; }
+	! $(TOP_PY) scripts/upset_count.py --targets $(TOP_BUILD)/upset_targets.txt --shard 0 --shards 8 \
+	  $(UPSET_BUILD)/leave_out/upsets.txt
+	@echo "upset-count-bad: the register left out was caught"

@@ -587,13 +587,32 @@ module tb_top;
     endcase
   endtask
 
+  // The decoder of the word's own table, so that upsets of other tables of the channel at the
+  // same time are not counted for it.
   function automatic bit chan_corrected(input int kind, input int c);
-    if (kind != K_HB && kind != K_NCO && kind != K_TONE && kind != K_REPLICA) return 1'b0;
-    case (c)
-      0:       return u_top.u_chan0.ecc_single;
-      1:       return u_top.u_chan1.ecc_single;
-      2:       return u_top.u_chan2.ecc_single;
-      default: return u_top.u_chan3.ecc_single;
+    case (kind)
+      K_HB:
+        case (c)
+          0:       return u_top.u_chan0.u_ddc.coef_single;
+          1:       return u_top.u_chan1.u_ddc.coef_single;
+          2:       return u_top.u_chan2.u_ddc.coef_single;
+          default: return u_top.u_chan3.u_ddc.coef_single;
+        endcase
+      K_NCO:
+        case (c)
+          0:       return u_top.u_chan0.u_ddc.nco_single;
+          1:       return u_top.u_chan1.u_ddc.nco_single;
+          2:       return u_top.u_chan2.u_ddc.nco_single;
+          default: return u_top.u_chan3.u_ddc.nco_single;
+        endcase
+      K_TONE, K_REPLICA:
+        case (c)
+          0:       return u_top.u_chan0.u_calib.ecc_single[kind == K_REPLICA];
+          1:       return u_top.u_chan1.u_calib.ecc_single[kind == K_REPLICA];
+          2:       return u_top.u_chan2.u_calib.ecc_single[kind == K_REPLICA];
+          default: return u_top.u_chan3.u_calib.ecc_single[kind == K_REPLICA];
+        endcase
+      default: return 1'b0;
     endcase
   endfunction
 
@@ -981,6 +1000,8 @@ module tb_top;
              par_errors[3]);
   endfunction
 
+  `include "upset_campaign.svh"
+
   // ---------------------------------------------------------------------------------------
   // SINGLE-CHANNEL RESTARTS
   // ---------------------------------------------------------------------------------------
@@ -1296,6 +1317,8 @@ module tb_top;
         end else if (kind == "reg_upset") begin
           void'($sscanf(line, "%d %s %s %d %d", at, kind, name, c, index));
           reg_upset(name, c, index);
+        end else if (kind == "upset_campaign") begin
+          campaign_start(line);
         end else if (kind == "echo_upset") begin
           void'($sscanf(line, "%d %s %d %d %d", at, kind, c, first, index));
           echo_upset(c, first, index);
@@ -1505,6 +1528,7 @@ module tb_top;
       else              passed++;
       if (trm_next_at >= 0) fail("expected_trm.txt has states after the end of the run");
       if (restart_run) restart_summary();
+      if (camp_on) campaign_summary();
       if (up_kind.size() > 0 || reg_upsets > 0 || echo_upsets > 0 || walk_run) upset_summary();
       run_done = 1'b1;
       #1;

@@ -51,7 +51,8 @@ fault is an error that names its place in the file.
      - ADC clock phase and drift of each channel
    * - ``faults``
      - ``clock_stop``, ``ref_loss``, ``fco_error``, ``table_upset``, ``reg_upset``, ``echo_upset``,
-       ``reset`` (domain core, ctrl or adc0 to adc3)
+       ``reset`` (domain core, ctrl or adc0 to adc3), ``upset_campaign`` (``from``, ``to``, ``registers``
+       and ``tables`` 0 or 1, ``slots`` a mask of the seven slot replicas, ``bank``, ``shards``)
    * - ``pps``, ``telemetry``
      - 1PPS ticks, and the registers read at the end
    * - ``description``, ``ci``
@@ -130,7 +131,9 @@ Files
        ``fco_error <c>`` (at its sample index), ``table_upset <table> <c> <bank> <addr> <bit>`` (table
        ``SLOT`` names the slot table, with the replica in the channel field: 0 transmit, 1 to 4 the
        receive windows of channels 0 to 3, 5 line time, 6 line rest),
-       ``reg_upset <path> <copy> <index>``, ``echo_upset <c> <u> <bit>``, ``reset <domain> <to>``, ``end``
+       ``reg_upset <path> <copy> <index>``, ``echo_upset <c> <u> <bit>``, ``reset <domain> <to>``,
+       ``upset_campaign <to> <parts> <bank> <shards>`` (parts bit 0 registers, bit 1 tables, bits 8:2
+       the slot replicas, not used by the model), ``end``
    * - ``preload_<table><c>.hex``
      - SECDED code words over the table's port address space, bank bit on top
    * - ``preload_regs.txt``
@@ -315,6 +318,15 @@ Cases
    * - ``upset_readback``
      - yes
      - upsets of PRI, tone NCO and replica words, each repaired once by the scrubber
+   * - ``upset_sample``
+     - yes
+     - upset_walk traffic with every flip-flop of one eighth of the triplicated registers upset one at
+       a time, and every bit position of the transmit and receive slot words
+   * - ``upset_campaign_bank0``, ``upset_campaign_bank1``
+     - no
+     - base cases of ``make upset-campaign``: 980,000 ticks with a 24-entry PRI, the second committing
+       every banked group to bank 1 at pulse 20, each with every table bit position of its bank and
+       half of the triplicated registers upset
    * - ``r1_host_retrain``
      - yes
      - ADC 3 retrained by twelve RETRAIN writes over SPI, on the five residues a 50 MHz host clock

@@ -70,6 +70,9 @@ def write_all(result, scn, out_dir):
             rows.append((2 * f["u"], f"echo_upset {f['channel']} {f['u']} {f['bit']}"))
         elif kind == "reset":
             rows.append((f["from"], f"reset {f['domain']} {f['to']}"))
+        elif kind == "upset_campaign":
+            parts = (f["registers"] & 1) | (f["tables"] & 1) << 1 | (f["slots"] & 0x7F) << 2
+            rows.append((f["from"], f"upset_campaign {f['to']} {parts} {f['bank']} {f['shards']}"))
     rows.append((plan.end, "end"))
     with open(out / "events.txt", "w") as f:
         f.write("# tick event arguments\n")

@@ -48,6 +48,7 @@ FAULTS = {
     "reg_upset": {"path", "copy", "index", "at_tick"},
     "echo_upset": {"channel", "u", "bit"},
     "reset": {"domain", "from", "to"},
+    "upset_campaign": {"from", "to", "registers", "tables", "slots", "bank", "shards"},
 }
 RESET_DOMAINS = {"core", "ctrl", "adc0", "adc1", "adc2", "adc3"}
 
@@ -415,7 +416,7 @@ class Scenario:
                     entry[k] = str(v)
                 else:
                     entry[k] = _int(f"{where}.{kind}.{k}", v, 0)
-            if kind in ("clock_stop", "ref_loss", "reset") and entry["to"] <= entry["from"]:
+            if kind in ("clock_stop", "ref_loss", "reset", "upset_campaign") and entry["to"] <= entry["from"]:
                 _fail(where, "to must be after from")
             if kind == "reset" and entry["domain"] not in RESET_DOMAINS:
                 _fail(where, f"domain must be one of {', '.join(sorted(RESET_DOMAINS))}")

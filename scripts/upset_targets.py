@@ -1,0 +1,185 @@
+#!/usr/bin/env python3
+"""List the triplicated registers of the elaborated slice and write the testbench's upset dispatch."""
+import argparse
+import json
+import os
+import pathlib
+import re
+import subprocess
+import sys
+import tempfile
+
+FLIP_FLOPS = {"$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$sdff", "$sdffe", "$sdffce",
+              "$dffsr", "$dffsre"}
+
+
+def elaborate(files, top):
+    datdir = subprocess.run(["yosys-config", "--datdir"], check=True, capture_output=True,
+                            text=True).stdout.strip()
+    with tempfile.TemporaryDirectory() as scratch:
+        netlist = os.path.join(scratch, "hier.json")
+        script = (f"read_slang --keep-hierarchy {datdir}/ecp5/cells_bb.v {' '.join(files)} --top {top}; "
+                  f"proc; write_json {netlist}")
+        result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True,
+                                env=dict(os.environ, TMPDIR="/tmp", TERM="xterm"))
+        if result.returncode != 0 or not os.path.exists(netlist):
+            sys.exit(f"upset_targets: yosys failed\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
+        with open(netlist) as handle:
+            return json.load(handle)["modules"]
+
+
+def base_type(module):
+    return module.split("$")[0]
+
+
+def copy_width(module):
+    nets = module["netnames"]
+    widths = [len(nets[n]["bits"]) for n in ("copy_a", "copy_b", "copy_c") if n in nets]
+    if len(widths) == 3 and len(set(widths)) == 1:
+        return widths[0]
+    return 0
+
+
+# REGISTERS OF A COPY
+def flip_flop_registers(modules, name, prefix, out):
+    module = modules[name]
+    if copy_width(module):
+        return
+    owner = {}
+    for net_name, net in module["netnames"].items():
+        if net.get("hide_name") or net.get("upto"):
+            continue
+        offset = net.get("offset", 0)
+        for i, bit in enumerate(net["bits"]):
+            if isinstance(bit, int):
+                owner.setdefault(bit, (net_name, offset + i))
+    bits = {}
+    for cell in module["cells"].values():
+        if cell["type"] in FLIP_FLOPS:
+            for bit in cell["connections"]["Q"]:
+                if bit in owner:
+                    net_name, index = owner[bit]
+                    bits.setdefault(net_name, set()).add(index)
+                else:
+                    sys.exit(f"upset_targets: a flip-flop of {prefix or name} drives no named wire")
+    for net_name in sorted(bits):
+        indices = sorted(bits[net_name])
+        if indices != list(range(indices[0], indices[-1] + 1)):
+            sys.exit(f"upset_targets: flip-flops of {prefix}{net_name} are not one range")
+        out.append((prefix + net_name, indices[0], len(indices), len(module["netnames"][net_name]["bits"])))
+    for cell_name, cell in sorted(module["cells"].items()):
+        if cell["type"] in modules:
+            flip_flop_registers(modules, cell["type"], f"{prefix}{cell_name}.", out)
+
+
+# Two shapes of triplication are targets. A kept-copy cell is any module with registers copy_a,
+# copy_b and copy_c of one width (tmr_reg, tmr_reload_reg, seq_hold, seq_time_copy). Kept copies
+# of a whole module are sibling instances <name>_a, <name>_b and <name>_c of one module (the
+# sequencer copies), and there every flip-flop outside a kept-copy cell is a target.
+def find_targets(modules, top, instance):
+    targets = []
+
+    def walk(name, path):
+        cells = {n: c for n, c in modules[name]["cells"].items() if c["type"] in modules}
+        for cell_name in sorted(cells):
+            match = re.fullmatch(r"(.*)_a", cell_name)
+            if not match:
+                continue
+            stem = match.group(1)
+            kinds = {base_type(cells.get(f"{stem}_{s}", {"type": ""})["type"]) for s in "abc"}
+            if len(kinds) == 1 and "" not in kinds:
+                registers = []
+                flip_flop_registers(modules, cells[cell_name]["type"], "", registers)
+                for register, first, width, net_width in registers:
+                    targets.append(dict(kind="copies", path=f"{path}.{stem}", register=register, first=first,
+                                        width=width, net_width=net_width, cell=base_type(cells[cell_name]["type"])))
+        for cell_name in sorted(cells):
+            child = cells[cell_name]["type"]
+            width = copy_width(modules[child])
+            if width:
+                targets.append(dict(kind="cell", path=f"{path}.{cell_name}", register="", first=0, width=width,
+                                    net_width=width, cell=base_type(child)))
+            walk(child, f"{path}.{cell_name}")
+
+    walk(top, instance)
+    return targets
+
+
+def copy_ref(target, copy):
+    if target["kind"] == "cell":
+        return f"{target['path']}.copy_{'abc'[copy]}"
+    return f"{target['path']}_{'abc'[copy]}.{target['register']}"
+
+
+def write_dispatch(targets, path):
+    lines = ["// Generated by scripts/upset_targets.py from the elaborated hierarchy. Do not edit.", "",
+             f"localparam int UPSET_TARGETS = {len(targets)};", ""]
+
+    lines += ["function automatic int target_width(input int n);", "  case (n)"]
+    lines += [f"    {n}: return {t['width']};" for n, t in enumerate(targets)]
+    lines += ["    default: return 0;", "  endcase", "endfunction", ""]
+
+    lines += ["function automatic string target_name(input int n);", "  case (n)"]
+    lines += [f"    {n}: return \"{t['path'] if t['kind'] == 'cell' else t['path'] + '_*.' + t['register']}\";"
+              for n, t in enumerate(targets)]
+    lines += ["    default: return \"\";", "  endcase", "endfunction", ""]
+
+    cells = sorted({t["cell"] for t in targets})
+    lines += [f"localparam int UPSET_CELLS = {len(cells)};", ""]
+    lines += ["function automatic int target_cell(input int n);", "  case (n)"]
+    lines += [f"    {n}: return {cells.index(t['cell'])};" for n, t in enumerate(targets)]
+    lines += ["    default: return 0;", "  endcase", "endfunction", ""]
+    lines += ["function automatic string cell_name(input int k);", "  case (k)"]
+    lines += [f"    {k}: return \"{cell}\";" for k, cell in enumerate(cells)]
+    lines += ["    default: return \"\";", "  endcase", "endfunction", ""]
+
+    # FLIP
+    # A mask of the whole variable, because a register can be a scalar, a packed struct or a
+    # packed array, and a bit select means something else in each.
+    lines += ["task automatic target_flip(input int n, input int copy, input int index);", "  case (n)"]
+    for n, t in enumerate(targets):
+        refs = [copy_ref(t, c) for c in range(3)]
+        lines.append(f"    {n}: case (copy)")
+        for c, ref in enumerate(refs):
+            label = "default" if c == 2 else str(c)
+            mask = f"{t['net_width']}'(1) << (index + {t['first']})"
+            lines.append(f"      {label}: {ref} = {ref} ^ ({mask});")
+        lines.append("    endcase")
+    lines += ["    default: ;", "  endcase", "endtask", ""]
+
+    # AGREEMENT
+    lines += ["function automatic bit target_agree(input int n);", "  case (n)"]
+    for n, t in enumerate(targets):
+        a, b, c = (copy_ref(t, k) for k in range(3))
+        lines.append(f"    {n}: return {a} == {b} && {b} == {c};")
+    lines += ["    default: return 1'b0;", "  endcase", "endfunction"]
+
+    pathlib.Path(path).write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("files", nargs="+", help="RTL sources in compile order")
+    parser.add_argument("--top", default="bf_top")
+    parser.add_argument("--instance", default="u_top", help="name of the top in the testbench")
+    parser.add_argument("--list", required=True, help="target list to write")
+    parser.add_argument("--svh", required=True, help="testbench include to write")
+    args = parser.parse_args()
+
+    modules = elaborate(args.files, args.top)
+    targets = find_targets(modules, args.top, args.instance)
+    if not targets:
+        sys.exit("upset_targets: no triplicated register found")
+
+    with open(args.list, "w") as handle:
+        handle.write("# target cell width path register\n")
+        for n, t in enumerate(targets):
+            handle.write(f"{n} {t['cell']} {t['width']} {t['path']} {t['register'] or '-'}\n")
+    write_dispatch(targets, args.svh)
+
+    bits = sum(t["width"] for t in targets)
+    print(f"upset_targets: {len(targets)} registers, {bits} bits, {3 * bits} flip-flops")
+
+
+if __name__ == "__main__":
+    main()

@@ -34,7 +34,9 @@ Other targets: `make unit-<unit>` and `make ooc-<unit>` for each unit (capture, 
 wsum, framer, sequencer, host, lib), `make lint`, `make synth`, `make pack`, `make sim-top CASE=<name>`,
 `make sim-top-icarus`, `make r1-sweep` (34 ADC phase points with single-channel restarts) and
 `make r1-bad` (its bad inputs), `make coverage` (line coverage of rtl/ by the top-level cases), `make upset-walk` and `make upset-bad`
-(bit walks and the double-error check, runs/top-upsets.md), `make depth` (logic levels between
+(bit walks and the double-error check, runs/top-upsets.md), `make upset-campaign` (every triplicated
+flip-flop of the hierarchy and every table bit position of both banks, with the count check) and
+`make upset-count-bad` (its check with a register left out), `make depth` (logic levels between
 registers by unit, runs/path-depth.md), `make unit-lib-full`, `make pnr` (full place and route on the committed
 seed, outside CI) and `make pnr-seeds`. `make pnr` places with the static placer and the region script on the multipliers and EBRs only
 (`PNR_REGIONS=hard`, the default; `hard_ctrl` adds the control copies, `1` every cell the script names and
@@ -91,6 +93,7 @@ history (the record names its commit or the working tree it was run on).
 | Whole slice placed and routed at full size (`PNR_REGIONS=hard`, router1 without timing weights) | netlist of commit bba417b routed on seeds 1 and 4 in 8,240 and 8,531 s after 971 and 1,078 s of placement: 67,799 LUT positions (81%), 65,690 flip-flops (79%), 114 DP16KD, 114 MULT18X18D, 70 I/O; hold violations 0; every clock-domain crossing within the shorter of its two periods (worst 4.52 ns against 8.33 ns); all four adc_sclk 128.9 to 148.7 MHz (120 required); ctrl_clk 134.1 / 138.2 MHz (50 required). Netlist of 0565401 routed on seeds 1 and 4 (worst crossing 8.30 ns, one adc_sclk missed a seed). core_clk is missed, see Open | runs/pnr-sixth.md, runs/pnr-fifth.md |
 | Planted faults in the design and flow | 3 of 3 caught | tests/cases/planted_faults.tsv, `make plant` |
 | Bit walks at the top level: every bit of one word of each table kind and of every copy of 122 triplicated registers (tree of commit d6a2d0b) | 12 of 12 walks pass, 7,608 register upsets repaired | runs/top-upsets.md, `make upset-walk` |
+| Upset campaign: every flip-flop of the 621 triplicated registers found in the elaborated hierarchy, and every bit position of every table word kind of each channel and bank and of the slot table, each upset once in words that are read (tree of d2dbdc2 with the campaign) | 26,268 register upsets and 2,092 table and slot words repaired, `ECC_SINGLE` matched, every link word matched in both runs; count check passes and fails with a register left out | runs/top-upsets.md, `make upset-campaign` |
 | CI from a clean checkout with an empty HOME within twenty minutes | 562 s (commit cc91624) | `.ci/run` |
 | TMR netlist check of the sequencer | three copies kept, every time copy, valid copy and channel tap at its full flip-flop count (commit f1af5ad); fails on a merged netlist and with `keep` taken off the tap registers | `make tmr-sequencer` |
 | Coefficient working sets repaired under scrub-rate maintenance reads (design review S7) | every copy and every misdirected load repaired within 40 ticks | `make unit-aligner` (tb_coef_scrub) |
@@ -175,26 +178,21 @@ Known issues, each with its cause:
   (ADC, link ECLK-to-SCLK skew of +-1.0 ns, SPI, 1PPS skew of +-3 ns) use assumed figures.
 - Tables other than the NCO and tone NCO power up as zeros (half-band, fractional delay, replica,
   weights, PRI): the host must load them, and the top-level testbench preloads them by a backdoor.
-- Upset campaigns (each protected flip-flop and each bit of every protected RAM word upset once) are
-  not complete. The top-level testbench applies table and register upsets (runs/top-upsets.md): the
-  CI case upset_tables upsets one word of five table kinds and six triplicated registers, and `make
-  upset-walk` walks every bit of one word of each table kind (NCO, half-band, fractional delay, tone
-  NCO, replica, weight, PRI, transmit and receive slot words, line words) and every bit of every copy
-  of the 122 registers the testbench reaches; all pass (commit d6a2d0b tree). Only one word per table
-  kind is walked, in bank 0 and one channel; bank 1 words are read only after a commit and no walk
-  commits; each register bit is upset at one instant with no commit in progress. The walks restore
-  each word themselves, so they skip the scrubber's ECC_SINGLE count check, and their upset ticks are
-  tied to the base case and today's slot timing. The weight, fractional-delay, PRI and slot decoders
-  raise no per-channel error pulse, so for them the link compare is the only evidence that the
-  corrected word was used. Echo-buffer upsets are applied but the model does not pass them to its
-  aligner, so no case uses them. Not reachable by the register upset: the channels' triplicated
-  registers (the fault levels and loaders included), the seq_hold copies, the time counter's
-  per-copy registers, the channels' descriptor taps and valid copies (the taps are upset in the
-  sequencer unit case upset_tap) and the NCO tick registers. The clock-status synchronizer and each
-  channel's register of its output are single flip-flops: an upset that raises the status for one
-  tick stops and retrains every channel it reaches. The register walk also names the nine voted registers of the sum's take pipeline
-  and the framer's level delay; a walk over those nine alone repaired 384 of 384 upsets with every
-  link word matched, and the full walk was not run again with them. Unit testbenches upset one
+- Upset campaigns (runs/top-upsets.md). `make upset-campaign` upsets every flip-flop of every
+  triplicated register that scripts/upset_targets.py finds in the elaborated hierarchy, and every
+  bit position of every table word kind of each channel and bank and of the slot table, in two runs
+  of about a million ticks (7.5 minutes of simulation on two jobs). The CI case upset_sample upsets an eighth of the
+  registers and the transmit and receive slot words. Not reached: single flip-flops (maintenance
+  request and EBR code registers, scrubber, datapath pipelines, the compare register of seq_hold),
+  table words during a commit (register and slot upsets do land in it), a table word during its own
+  write-back, and the echo buffers, framer RAMs and aligner LUT RAMs, which carry no SECDED. With
+  many words of a table wrong at once, the ecc_single check is per table, not per word, and the
+  weight, fractional-delay, PRI and slot decoders raise no per-channel error pulse, so for them the
+  link compare is the only evidence that the corrected word was used. Echo-buffer upsets are applied
+  but the model does not pass them to its aligner, so no case uses them. Each bit is
+  upset at one instant, and the runs rest on today's scrub pass of about 215,000 ticks. The clock-status
+  synchronizer and each channel's register of its output are single flip-flops: an upset that raises
+  the status for one tick stops and retrains every channel it reaches. Unit testbenches upset one
   flip-flop of each kind of protected state.
 - Slot table (design review S8, commit 2aedb05): a slot word is scrubbed only while a read pointer rests
   on it, so an unread receive word can wait up to four PRIs plus 1,021 ticks, and two upsets in that

@@ -260,3 +260,178 @@ upset-bad: the double errors were caught
   the slice model does not pass `echo_upset` to the aligner model, so the expected words carry no
   parity flags and such a case fails.
 - A double error in a slot word, which drops an event, because the model does not drop events.
+
+## Campaign over the hierarchy
+
+The walks above reach one word of each table kind and a hand list of 122 registers. The campaign
+replaces the hand list with a list taken from the elaborated design, and upsets every bit position
+of every protected table word kind in both banks.
+
+### Targets
+
+`scripts/upset_targets.py` elaborates `bf_top` in yosys (`read_slang --keep-hierarchy`, then
+`proc`, 25 s) and walks the instance tree. Two shapes count as triplicated:
+
+- Any module that holds registers `copy_a`, `copy_b` and `copy_c` of one width, which covers
+  `tmr_reg`, `tmr_reload_reg`, `seq_hold` and `seq_time_copy`, and with them the channels' own
+  registers, the descriptor taps, the valid and time copies and the NCO tick registers.
+- Sibling instances `<name>_a`, `<name>_b` and `<name>_c` of one module, where every flip-flop of
+  the copy is a target. Today these are the three sequencer copies, time counter included.
+
+The script writes the list to `build/top/upset_targets.txt` and the testbench dispatch to
+`build/top/upset_dispatch.svh`, which `tb/upset_campaign.svh` includes. Both are made again
+whenever a file of rtl/ changes, so a register added later is upset by the next campaign without
+an edit. The dispatch inverts one bit of one copy with a mask of the whole variable, because a
+register may be a scalar, a packed struct or a packed array, and compares the three copies.
+
+| Cell | Registers | Flip-flops | Repair (ticks) |
+|---|---|---|---|
+| `tmr_reg` | 323 | 10,338 | 1 |
+| `tmr_reload_reg` | 216 | 8,352 | 1 to 128, mean 10.6 |
+| sequencer copies | 67 | 5,505 | 1 to 4 |
+| `seq_hold` | 6 | 1,449 | 1 to 2 |
+| `seq_time_copy` | 9 | 624 | 1 |
+| Total | 621 | 26,268 | |
+
+The slowest repairs are the `u_loaded` flags of the NCO banks (128 ticks) and `u_seed_valid`
+(62 ticks), which reload only at their own steps.
+
+### How the upsets are made
+
+`make upset-campaign` runs two cases of 980,000 ticks (1,012,560 with the tail) side by side,
+then the count check. `upset_campaign_bank0` holds bank 0 throughout. `upset_campaign_bank1`
+commits every banked group (PRI, windows, DDC, tone, replica, alignment and weights) at pulse 20,
+so bank 1 is in use from about tick 78,000. Both run four channels with a dithered PRI of 24
+entries and the FTW at 29.3 MHz, and each takes half of the register list (even and odd targets).
+An event `upset_campaign` in `events.txt`, written by the model from the case's `faults`, starts
+the campaign at tick 16,000.
+
+- Registers are upset one at a time, spread evenly over the run (about one every 75 ticks), and one
+  goes in early whenever the scrubber starts a write-back. The copies must agree before the upset
+  and again within 4,096 ticks after it, or the testbench puts the bit back and fails.
+- The testbench learns the words each unit reads for its own use. Maintenance reads are not
+  counted, replica and tone reads count only when the calibration uses them, and weight word 1023,
+  where the address rests between lines, is left out. A word is upset just after the scrubber has
+  finished it, so its unit has a whole pass of about 215,000 ticks to read it while wrong before the
+  scrubber comes back. If the scrubber writes back the next word, the upset goes in during that
+  write-back. A word carries one upset at a time, so a word kind needs as many scrub passes as its
+  code bits need words (FRAC reads 8 words a bank, so three passes for 22 bits). Banked words, the
+  NCO and the tone are upset only 20,000 ticks after their group switched to the run's bank.
+- Slot words are rewritten by the sequencer only while a pointer rests on a valid slot, and line
+  words only until the sum takes the line. A bit goes in once the pointer has rested 4 ticks and
+  4 ticks after the slot's last write, and it must be repaired within 64 ticks. The line time and
+  line rest words take turns, because the time word wins every tick of the shared rewrite.
+
+Every table and slot word then goes through the checks of every upset run: read by its unit while
+wrong, clean again, `ECC_SINGLE` of the scrubber equal to the words it repaired, no double error
+and sequencer status bit 4. The `ecc_single` check now takes the decoder of the word's own table
+(NCO, HB, TONE_NCO, REPLICA) instead of the channel's pulse, since several tables of a channel are
+wrong at once.
+
+### Results
+
+The campaign ran on the working tree of d2dbdc2 with these changes:
+
+```
+make -j2 upset-campaign                                           10 min 27 s (Verilator build 3 min, models already made)
+PYTHONPATH=model python3 -m bfmodel run upset_campaign_bank0.yaml   150 s
+PYTHONPATH=model python3 -m bfmodel run upset_campaign_bank1.yaml   238 s
+```
+
+The two simulations ran side by side at a load average of 11 to 16 on 15 cores.
+
+| | `upset_campaign_bank0` | `upset_campaign_bank1` |
+|---|---|---|
+| Register upsets made and repaired | 12,678 of 12,678 | 13,590 of 13,590 |
+| Table words upset, read while wrong and repaired | 775 | 775 |
+| Slot words upset and repaired | 271 | 271 |
+| `ECC_SINGLE` scrubber, datapath | 775, 26,531 | 775, 13,103 |
+| `ECC_DOUBLE`, sequencer status bits 5:4 | 0, `01` | 0, `01` |
+| Register upsets during a commit, a TRM gate, a scrub write-back | 0, 2,255, 634 | 437, 2,418, 618 |
+| Table and slot upsets during a commit, a TRM gate, a scrub write-back | 0, 97, 60 | 9, 141, 60 |
+| Link words matched | 111,078 | 109,626 |
+| Result | 115,383 passed, 0 failed | 113,898 passed, 0 failed |
+| Simulation wall time | 442 s | 442 s |
+
+Each run upsets, in every channel, all 23 PRI bits, 18 HB, 22 FRAC, 35 REPLICA, 39 WEIGHT, 39 NCO and
+35 TONE_NCO bits of its bank, and 39 bits of the transmit, four receive and line time words and 37
+of the line rest word. The words were read while wrong between 2 (PRI, slot) and 13,460 (FRAC)
+times before their repair. The count check over both runs:
+
+```
+upset_count: seq_core          5505 flip-flops
+upset_count: seq_hold          1449 flip-flops
+upset_count: seq_time_copy      624 flip-flops
+upset_count: tmr_reg          10338 flip-flops
+upset_count: tmr_reload_reg    8352 flip-flops
+upset_count: 26268 of 26268 flip-flops upset, 621 registers listed, 1254 table and 271 slot bit positions
+upset_count: every listed flip-flop and bit position was upset and repaired
+```
+
+`make upset-count-bad` runs the CI sample with target 0 (`u_top.u_chan0.u_align.coefs.g_bank[0].g_tap[0].work`)
+left out. The testbench and the count check both fail, as they must:
+
+```
+tb_top: FAIL at tick 94560: register campaign ended after 2790 of 2838 upsets
+upset_count: FAIL u_top.u_chan0.u_align.coefs.g_bank[0].g_tap[0].work: 48 flip-flops never upset
+upset-count-bad: the register left out was caught
+```
+
+With the per-table `ecc_single` check, `make -j2 upset-walk` still passes 12 of 12 walks (6 min
+25 s). The register walk now upsets 8,115 flip-flops, because its list names the nine voted
+registers of the sum and framer that were added after the record above.
+
+`scripts/test_upset_count.py` (in `make test-model`) checks the target search on a small
+hierarchy and that the count check fails on a register left out, an unrepaired upset, a missing
+table bit position and an unparsed line.
+
+### CI sample
+
+`upset_sample` is the `upset_walk` traffic to tick 94,560 with every flip-flop of one eighth of
+the target list (2,838 upsets) and every bit of the transmit and four receive slot words. It
+passes in 42 s of simulation (`6053 passed, 0 failed`), and `make -j2 sim-ci CI_JOBS=2` with it
+passed 14 of 14 cases in 5 min 8 s. The line words are not in the sample,
+because they can be upset only once a pulse.
+
+### Failures along the way
+
+No RTL was changed. Three first attempts failed in the testbench's choice of words:
+
+- At an FTW of 30 MHz the NCO reads only words 0, 256, 512 and 768, so 39 bit positions would
+  need ten passes. The cases now use 29.3 MHz.
+- In the first bank-1 run, words learned before the commit were upset and never read again, because
+  the commit changed the FTW and the tone frequency: `NCO 0 word 0 bit 0 was not read by its unit
+  while wrong` and 13 such tone words. Reads are now learned only 20,000 ticks after the switch.
+- The line rest word got 2 of 37 bits, and `SLOT 6 word 5 bit 1 is still wrong at the end`. The
+  line time word took every rewrite turn, and a line word upset after the take is no longer checked
+  until the slot's next allocation writes a new word, which the testbench cannot compare with the
+  old clean one. Line words now go in only while the line waits to be taken, taking turns.
+
+| Item | Hand list and walks | Campaign |
+|---|---|---|
+| Triplicated registers reached | 122 (2,536 bits) | 621 (8,756 bits) |
+| Register upsets | 7,608 | 26,268 |
+| Table words | one of each kind, bank 0, one channel | every bit position of each kind, channel and bank |
+| `ECC_SINGLE` of the scrubber | skipped in walks | checked, 775 a run |
+| Upsets during a commit | none | 437 register, 9 slot |
+
+### Not reached
+
+- Single flip-flops are not in the list: the maintenance request registers, the code register
+  after each EBR, the scrubber, the datapath pipelines and the compare register `d_prev` of
+  `seq_hold`.
+- There is no register RAM. The register file is built from `tmr_reg` and is in the list.
+- The echo buffers (parity), the framer RAMs and the aligner's distributed RAMs have no SECDED and
+  are not table kinds here.
+- No table word is upset during a commit. The PRI bank-1 words that the check engine reads while
+  the commit is checked are not upset, because a group's words wait 20,000 ticks after its switch.
+- A table word is never upset while it is itself being written back, and each bit position is
+  upset in one word at one instant.
+- Up to 39 words of one table are wrong at once, so the `ecc_single` check of a word is satisfied by
+  its table's decoder, not by a read of that word.
+- Register and table upsets run side by side. Each is one at a time within its own kind, and a
+  single copy or a single bit is masked by the vote or the code.
+- Each flip-flop is upset once at one instant, and the 437 register upsets during the commit do
+  not reach every register in every commit state.
+- The runs rest on today's scrub pass of about 215,000 ticks. A slower scrubber needs longer runs,
+  and the testbench would then fail with fewer bit positions upset.
