@@ -49,8 +49,11 @@ Findings on the first plan
        the counter one tick off.
      - serious
      - Schedule epoch per commit, reference and 1PPS sampled on the falling edge, loads on the mark.
-     - ``make unit-sequencer`` cases ``reload`` and ``time_load`` (1PPS at -3, 0 and +3 ns). The top-level
-       reload after a PRI commit and the twenty reloads with a swept 1PPS are not written yet.
+     - ``make unit-sequencer`` cases ``reload`` and ``time_load`` (1PPS at -3, 0 and +3 ns). Top-level
+       case ``reload`` (CI): rst_n after a PRI commit, the host's restore, and every resumed transmit,
+       window start and line header against the run without the reload. ``make reload-sweep`` runs it
+       with the 1PPS at 20 points of tick offset (-3 to +8) and skew (-3 to +3 ns), and ``make
+       reload-bad`` shows the check failing on a wrong epoch and on a 1PPS taken on the wrong mark.
    * - R5
      - A dithered PRF could put a transmit inside a window.
      - serious
@@ -75,8 +78,8 @@ Findings on the first plan
      - ``make unit-framer`` (every flag, late results, time-outs), ``scripts/fig_stagger.py`` and the
        top-level case ``stagger`` (outside CI, passes), top-level case ``fco_error``, top-level case
        ``adc2_stop`` (outside CI; passes, and with the trailer compared sets only channel 2's lost bit).
-       The reference drop is the R2 row's ``ref_drop``. A top-level echo-buffer flip at the last sample is
-       not written yet.
+       The reference drop is the R2 row's ``ref_drop``. The echo-buffer flip at the last sample of a line
+       is point ``echo`` of ``make reload-sweep``, after a reload.
    * - R9
      - The right-hand third of the device had 48 multipliers for 54.
      - serious

@@ -210,9 +210,10 @@ Faults and restart
   flagged while the reference is missing. When it returns, the sequencer corrects the time counter from the
   1PPS latches taken during the outage and flags lines as "time unconfirmed" until the next 1PPS confirms
   the count.
-* Reload. The host restores the registers and tables, the last schedule epoch, and loads the time counter
-  at a 1PPS. The sequencer steps from the epoch through the PRI table to the present and resumes at the next
-  scheduled pulse. NCO phases follow from the time count, so the data take stays coherent.
+* Reload. The host loads the time counter at a 1PPS, restores its tables, its registers and the last
+  schedule epoch, and starts. The sequencer steps from the epoch through the PRI table to the present and
+  resumes at the next scheduled pulse. NCO phases follow from the time count, so the data take stays
+  coherent. The section Reload below gives the host's steps.
 
 Resets of one domain
 ====================
@@ -287,6 +288,45 @@ After a core reset the slice starts again from its host setup, because the regis
 state return to their reset values. The sequencer section states what the reset does to the time
 counter, the slots and the TRM outputs. The framer loses the lines in flight and does not release their
 slots, so the sequencer must be reset with it (framer).
+
+Reload
+======
+
+The external supervisor reloads the image after a configuration upset. The reload resets every domain
+at once, as ``rst_n`` does, and everything in flight is lost: the TRM pins fall, a line whose header has
+left is cut there, and the slots, banks, registers and time counter start from their reset values. The
+NCO, tone NCO, half-band and fractional-delay tables come back with the bitstream, the last two with
+the default designs in both banks. The PRI, replica and weight tables power up as zeros.
+
+The host keeps the epoch that the last commit recorded (the ``LAST_EPOCH_*`` registers, read after
+every commit) and the mode it set, and after the reload it:
+
+1. writes ``TIME_LOAD_HI`` and ``TIME_LOAD_LO`` with the tick count that belongs to the coming 1PPS
+   and arms the load (``TIME_LOAD_ARM``) before that 1PPS;
+2. writes the PRI, replica and weight tables, any half-band or fractional-delay set other than the
+   default, and the banked registers of the mode, and commits (taken at once with the schedule stopped);
+3. writes the live registers (``MARK_EDGE`` and ``LANE_TRIM``), the epoch and ``CTRL``;
+4. writes ``START`` once the load has acted, that is after the 1PPS mark.
+
+The load acts on the mark that the 1PPS edge belongs to. An edge from 3 ticks before to 8 ticks after
+the mark belongs to it, and an edge within 3 ns of its reference edge at the pins is sampled on the
+same tick whatever its skew (sequencer section, Time counter). After the load the counter reads what
+it would have read without the reload. The sequencer then steps from the epoch through the table that
+the commit brought in, about 8 ticks a pulse, and allocates the first pulse whose allocation tick, 1,024
+ticks before its transmit, has not passed. A pulse due within the catch-up and that lead after
+``START`` is skipped, so every later pulse keeps its count, transmit tick, window sample indices and
+time tag.
+
+The top-level case ``reload`` checks this. The model predicts the reloaded run word for word, and the
+testbench compares the pulses after the reload with the run without it, from the ``START`` frame on:
+
+* the tick at which the transmit gate rises,
+* the window start sample of every channel's receive descriptor,
+* the pulse count and time tag of every line header.
+
+``make reload-sweep`` runs the case with the 1PPS at 3 and 1 ticks early, on the mark, and 3 and 8 ticks
+late, each at -3, -1, +1 and +3 ns of skew, plus the same reload with an echo-buffer bit flipped at the
+last sample of a resumed line and the run without the reload.
 
 Latency
 =======

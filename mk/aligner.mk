@@ -51,6 +51,7 @@ ooc-aligner:
 # FRACTIONAL-DELAY TABLE AND FIGURE
 fracdelay-check:
 	$(ALIGNER_PY) scripts/design_fracdelay.py --check
+	$(ALIGNER_PY) scripts/gen_coef_tables.py --check
 
 fig-fracdelay:
 	$(ALIGNER_ENV) $(ALIGNER_PY) scripts/fig_fracdelay.py

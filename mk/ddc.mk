@@ -15,6 +15,10 @@ unit-ddc:
 	  tb/unit/ddc/ddc.vlt --top-module tb_ddc --Mdir $(DDC_BUILD)/obj -o tb_ddc \
 	  $(DDC_RTL) tb/unit/ddc/tb_ddc.sv > $(DDC_BUILD)/verilator.log
 	$(DDC_BUILD)/obj/tb_ddc +dir=$(DDC_BUILD)/unit
+	iverilog -g2012 -DBF_SIM -o $(DDC_BUILD)/tb_coef_init.vvp rtl/bf_pkg.sv rtl/lib/secded.sv rtl/lib/tmr.sv \
+	  rtl/lib/ram.sv rtl/ddc_coef.sv tb/unit/ddc/tb_coef_init.sv
+	vvp -n $(DDC_BUILD)/tb_coef_init.vvp | tee $(DDC_BUILD)/tb_coef_init.log
+	grep -q "tb_coef_init: PASS" $(DDC_BUILD)/tb_coef_init.log
 
 unit-ddc-icarus:
 	$(DDC_ENV) $(DDC_PY) tb/unit/ddc/gen_ddc_vectors.py --out $(DDC_BUILD)/unit
@@ -34,6 +38,7 @@ gen-ddc-check:
 	cmp $(DDC_BUILD)/gen/nco_table.mem rtl/gen/nco_table.mem
 	$(DDC_PY) scripts/design_halfband.py --write --out $(DDC_BUILD)/gen/ddc_halfband.py
 	cmp $(DDC_BUILD)/gen/ddc_halfband.py model/bfmodel/ddc_halfband.py
+	$(DDC_PY) scripts/gen_coef_tables.py --check
 
 # OUT-OF-CONTEXT TIMING
 DDC_FREQ ?= 160

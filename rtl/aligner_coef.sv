@@ -1,7 +1,9 @@
 // Fractional-delay coefficient table with its maintenance port and the working sets of both banks.
 `default_nettype none
 
-module aligner_coef (
+module aligner_coef #(
+  parameter COEF_INIT = "rtl/gen/fracdelay_table.mem"
+) (
   input  logic               clk,
   input  logic               rst,
   input  logic [1:0][4:0]    frac_sel,       // FRAC_SEL of bank 0 and 1
@@ -53,7 +55,8 @@ module aligner_coef (
     wr_code <= mp_wcode;
   end
 
-  ram_sdp #(.DEPTH(512), .WIDTH(22)) table_ram (
+  // Both banks power up with the default sets.
+  ram_sdp #(.DEPTH(512), .WIDTH(22), .INIT_FILE(COEF_INIT)) table_ram (
     .wclk(clk), .we(wr_en), .waddr(wr_addr), .wdata(wr_code),
     .rclk(clk), .re(1'b1), .raddr(rd_addr), .rdata(ram_code)
   );

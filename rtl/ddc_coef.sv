@@ -1,7 +1,9 @@
 // Half-band coefficient table of the DDC with triplicated working copies of both banks.
 `default_nettype none
 
-module ddc_coef (
+module ddc_coef #(
+  parameter COEF_INIT = "rtl/gen/halfband_table.mem"
+) (
   input  logic                  clk,
   input  logic                  rst,
   output logic [1:0][7:0][17:0] coef,      // bank, tap (outermost first), scale 2^18
@@ -58,8 +60,8 @@ module ddc_coef (
   logic [17:0] code_q;
 
   // The table is declared at the full block depth so that it maps to one DP16KD, as budgeted, and
-  // not to distributed RAM.
-  ram_tdp #(.DEPTH(1024), .WIDTH(18)) u_table (
+  // not to distributed RAM. Both banks power up with the default design.
+  ram_tdp #(.DEPTH(1024), .WIDTH(18), .INIT_FILE(COEF_INIT)) u_table (
     .clk_a(clk), .en_a(1'b1), .we_a(1'b0), .addr_a({5'd0, read_address}), .wdata_a('0),
     .rdata_a(table_word),
     .clk_b(clk), .en_b(mp_req_q), .we_b(mp_we_q), .addr_b({5'd0, mp_addr_q}), .wdata_b(mp_wcode_q),

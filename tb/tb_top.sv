@@ -38,12 +38,13 @@ module tb_top;
   // ---------------------------------------------------------------------------------------
 
   // Tick 0 is the first core cycle after the core reset. The board reset is released so that
-  // the core reset ends on a reference edge, and every later pin time is placed from there.
+  // the core reset ends on a reference edge, and every later pin time is placed from there. The
+  // tick runs on through a reload.
   logic [63:0] tick = '0;
   logic        ticking = 1'b0;
 
   always @(posedge u_top.core_clk)
-    if ((u_top.core_rst && !ticking) || !rst_n) begin
+    if (!ticking && (u_top.core_rst || !rst_n)) begin
       tick    <= '0;
       ticking <= 1'b0;
     end else begin
@@ -359,6 +360,144 @@ module tb_top;
     #1;
     ->reg_go;
   end
+
+  // ---------------------------------------------------------------------------------------
+  // RELOAD
+  // ---------------------------------------------------------------------------------------
+
+  // A reload pulls rst_n low and releases it so that the core reset ends on the reference edge
+  // of tick reload_to, as at power-up. The tables and registers that follow the reload line in
+  // events.txt are the bitstream's and the host's, and the registers are loaded once the core
+  // is out of reset. +pps_late=<ticks> moves the 1PPS after a reload that far, a bad input.
+  longint reload_to = -1;
+  longint reload_end = -1;
+  bit     reload_run = 1'b0;
+  int     pps_late = 0;
+
+  initial void'($value$plusargs("pps_late=%d", pps_late));
+
+  task automatic reload_slice(input longint to_tick);
+    reload_to = to_tick;
+    rst_n = 1'b0;
+  endtask
+
+  initial forever begin
+    #1;
+    wait (reload_to >= 0);
+    #(tick_time(reload_to) - 5.5 * TICK_PS - 1.0 - $realtime);
+    rst_n = 1'b1;
+    wait (!u_top.core_rst);
+    @(posedge u_top.core_clk);
+    #1;
+    ->reg_go;
+    reload_end = reload_to;
+    reload_to  = -1;
+  end
+
+  task automatic pps_skewed(input longint at, input int skew_ps);
+    fork
+      begin
+        #(tick_time(at + longint'(pps_late)) + real'(skew_ps) - $realtime);
+        pps = 1'b1;
+        #(1000.0 * TICK_PS);
+        pps = 1'b0;
+      end
+    join_none
+  endtask
+
+  // RESUMED PULSES
+  // After a reload the transmit gate rises, the window start of every channel's receive
+  // descriptor and the pulse count and time tag of every line header must be those of the run
+  // without the reload from its START frame on, as reload_reference.txt lists them.
+  longint      ref_tx [$], got_tx [$];
+  longint      ref_rx [$], got_rx [$];             // channel x 2^32 + window start
+  longint      ref_line [$], got_line [$];
+  longint      ref_tag [$], got_tag [$];
+  longint      want [$], got [$];
+  bit          tx_was = 1'b0;
+  logic [3:0]  rx_was = '0;
+  logic [31:0] rx_was_start [4];
+  int          header_word = 0;
+  logic [31:0] header_count, header_tag_hi;
+
+  always @(posedge u_top.core_clk)
+    if (reload_end >= 0 && tick >= 64'(reload_end)) begin
+      if ((|trm_tx_gate) && !tx_was) got_tx.push_back(longint'(tick));
+      tx_was = |trm_tx_gate;
+      for (int c = 0; c < 4; c++) begin
+        if (u_top.rx_valid[c] && (!rx_was[c] || u_top.rx_start[c] != rx_was_start[c]))
+          got_rx.push_back({longint'(c), u_top.rx_start[c]});
+        rx_was[c]       = u_top.rx_valid[c];
+        rx_was_start[c] = u_top.rx_start[c];
+      end
+      if (u_top.link_word_en[39:38] == 2'd1) begin
+        header_word = u_top.link_word_en[36] ? 0 : header_word + 1;
+        if (header_word == 1) header_count = u_top.link_word_en[31:0];
+        if (header_word == 2) header_tag_hi = u_top.link_word_en[31:0];
+        if (header_word == 3) begin
+          got_line.push_back(longint'(header_count));
+          got_tag.push_back(longint'({header_tag_hi, u_top.link_word_en[31:0]}));
+        end
+      end
+    end
+
+  // Compares the queues want and got.
+  function automatic void reload_compare(input string what);
+    int n;
+    n = want.size() < got.size() ? want.size() : got.size();
+    for (int i = 0; i < n; i++)
+      if (want[i] != got[i]) begin
+        fail($sformatf("reload: %s %0d of %0d is %0d, %0d without the reload", what, i, want.size(), got[i],
+                       want[i]));
+        return;
+      end
+    if (want.size() != got.size() || want.size() == 0)
+      fail($sformatf("reload: %0d %s after the reload, %0d without it", got.size(), what, want.size()));
+    else
+      passed++;
+  endfunction
+
+  function automatic void reload_summary();
+    int     fd;
+    string  line, kind;
+    longint a, b;
+    fd = $fopen("reload_reference.txt", "r");
+    if (fd == 0) begin
+      fail("cannot open reload_reference.txt");
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      if (line.len() < 2 || line.substr(0, 0) == "#") continue;
+      if ($sscanf(line, "%s %d", kind, a) != 2) kind = "";
+      if ((kind == "rx" || kind == "line") && $sscanf(line, "%s %d %d", kind, a, b) != 3) kind = "";
+      if (kind == "tx") ref_tx.push_back(a);
+      else if (kind == "rx" && a >= 0 && a < 4) ref_rx.push_back({a[31:0], b[31:0]});
+      else if (kind == "line") begin
+        ref_line.push_back(a);
+        ref_tag.push_back(b);
+      end else if (kind != "start") fail($sformatf("reload_reference.txt: cannot parse '%s'", line));
+    end
+    $fclose(fd);
+    want = ref_tx;
+    got  = got_tx;
+    reload_compare("transmit");
+    for (int c = 0; c < 4; c++) begin
+      want.delete();
+      got.delete();
+      foreach (ref_rx[i]) if (ref_rx[i] >> 32 == c) want.push_back(ref_rx[i] & 64'hFFFF_FFFF);
+      foreach (got_rx[i]) if (got_rx[i] >> 32 == c) got.push_back(got_rx[i] & 64'hFFFF_FFFF);
+      if (want.size() > 0 || got.size() > 0)
+        reload_compare($sformatf("channel %0d window", c));
+    end
+    want = ref_line;
+    got  = got_line;
+    reload_compare("line count");
+    want = ref_tag;
+    got  = got_tag;
+    reload_compare("line time tag");
+    $display("tb_top: reload, %0d transmits, %0d windows and %0d lines resumed against the run without it",
+             got_tx.size(), got_rx.size(), got_line.size());
+  endfunction
 
   // ---------------------------------------------------------------------------------------
   // UPSETS
@@ -1245,6 +1384,9 @@ module tb_top;
     bit     regs_pending;
     int     bank, addr, index;
 
+    // The RAMs read their bitstream images at time 0 in no fixed order with this block, so the
+    // preloads wait 1 ps to land on top of them.
+    #1;
     stops = '{0, 0, 0, 0};
     regs_pending = 1'b0;
     fd = $fopen("events.txt", "r");
@@ -1281,8 +1423,9 @@ module tb_top;
           preload_table(name, c, file);
         end else if (kind == "preload_regs") begin
           void'($sscanf(line, "%d %s %s", at, kind, file));
+          if (reload_to >= 0) reg_load = '0;
           preload_registers(file);
-          regs_pending = 1'b1;
+          regs_pending = reload_to < 0;
         end else if (kind == "pps") begin
           fork
             begin
@@ -1308,6 +1451,13 @@ module tb_top;
         end else if (kind == "reset") begin
           void'($sscanf(line, "%d %s %s %d", at, kind, name, to_tick));
           reset_domain(name, to_tick);
+        end else if (kind == "reload") begin
+          void'($sscanf(line, "%d %s %d", at, kind, to_tick));
+          reload_slice(to_tick);
+          reload_run = 1'b1;
+        end else if (kind == "pps_skew") begin
+          void'($sscanf(line, "%d %s %d %d", at, kind, to_tick, index));
+          pps_skewed(to_tick, index);
         end else if (kind == "table_upset") begin
           void'($sscanf(line, "%d %s %s %d %d %d %d", at, kind, name, c, bank, addr, index));
           table_upset(name, c, bank, addr, index, 1'b0);
@@ -1523,6 +1673,7 @@ module tb_top;
       else              passed++;
       if (trm_next_at >= 0) fail("expected_trm.txt has states after the end of the run");
       if (restart_run) restart_summary();
+      if (reload_run) reload_summary();
       if (up_kind.size() > 0 || reg_upsets > 0 || echo_upsets > 0 || walk_run) upset_summary();
       run_done = 1'b1;
       #1;

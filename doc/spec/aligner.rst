@@ -169,7 +169,10 @@ Fractional-delay table
 
 The table holds 32 sets of 7 taps for each bank in one EBR, as 22-bit SECDED code words of the 16-bit
 coefficient. Word address {bank, set[4:0], tap[2:0]} (tap 7 is unused and written as zero), which is
-the host layout set*8 + tap. Set s delays by f = (s - 16)/64 sample. A loader reads the 14 words of
+the host layout set*8 + tap. It powers up with the default sets in both banks
+(``rtl/gen/fracdelay_table.mem`` from ``scripts/gen_coef_tables.py``), so the working registers hold set
+``FRAC_SEL`` of the default table after reset without any host write. ``tb_coef_scrub`` checks set 0
+of both banks 40 ticks after power-up, and fails with the image left out. Set s delays by f = (s - 16)/64 sample. A loader reads the 14 words of
 set ``FRAC_SEL_c[b]`` of both banks in a loop of 16 steps, corrects them, and writes them into working
 registers of three copies each (``tmr_reload_reg``), voted at their output. A word with a double error
 is not loaded, so the set keeps its last good value, and ``ecc_double`` pulses. The reload also repairs

@@ -142,8 +142,10 @@ An 18-bit coefficient takes two words.
 
 A sweep reads one word a tick through port A, corrects it and copies it into triplicated working
 registers, one set per bank, so a written word reaches the datapath within 37 ticks. A word read in the
-tick that port B writes it is not copied and waits for the next sweep. The table powers up as zero words
-(a valid code word), so the host must load both banks before the first event.
+tick that port B writes it is not copied and waits for the next sweep. The table powers up with the
+default design (``model/bfmodel/ddc_halfband.py``) in both banks, so the working registers hold it within
+37 ticks of the end of a reset without any host write. ``make unit-ddc`` checks this after power-up and
+after a second reset (``tb/unit/ddc/tb_coef_init.sv``), and the check fails with the image left out.
 
 The sweep is a pipeline of four stages: read address, RAM output, code register and decoded word. The
 read address and the code register have one copy each. An upset of the read address moves the read and
@@ -180,7 +182,7 @@ gets no acknowledge. Requests made during reset are dropped.
      - 32
      - 5
      - 18
-     - zero
+     - ``rtl/gen/halfband_table.mem`` from ``scripts/gen_coef_tables.py``
 
 Ports
 -----

@@ -54,7 +54,8 @@ fault is an error that names its place in the file.
      - ``clock_stop``, ``ref_loss``, ``fco_error``, ``table_upset``, ``reg_upset``, ``echo_upset``,
        ``reset`` (domain core, ctrl or adc0 to adc3, ``from`` and ``to``; a core reset also takes
        ``setup``, the tick of the first host frame after it, and ``start``, the epoch in counter ticks
-       after it)
+       after it), ``reload`` (``from`` and ``to`` of ``rst_n``, ``setup`` and the ``pps`` tick of the
+       host's restore, ``skew_ps`` of the 1PPS edge)
    * - ``pps``, ``telemetry``
      - 1PPS ticks, and the registers read at the end
    * - ``description``, ``ci``
@@ -89,7 +90,8 @@ Configuration and preloads
 
 Tables are written into the RAMs of both banks before the run by a simulation backdoor, because a
 1,024-entry table takes about 9.4 ms over the 10 MHz SPI port (72 bits and a 2 us gap a word), far
-longer than a CI case may simulate. With ``preload_registers`` (the default) the banked registers of
+longer than a CI case may simulate. A half-band or fractional-delay table that holds the default design
+in both banks is not written, because the RAM's initial value, the bitstream's, already holds it. With ``preload_registers`` (the default) the banked registers of
 the first configuration are also loaded into both banks by backdoor, through the upset hooks of all
 three copies of each ``tmr_reg``. The smoke case turns this off, so one case sets every register over
 SPI. Live registers, the epoch and every commit always go over SPI.
@@ -103,6 +105,20 @@ will become active, and one host write of its first word (with the same data) ma
 Each bank of a table therefore holds one content per run, and a scenario that needs a third content
 is refused. At ``run.ticks`` the model clears ``CTRL.RUN``, waits until the last trailer is due, and
 reads the ``telemetry`` registers.
+
+Reload
+------
+
+A ``reload`` fault is run three times. The first run stops at the reload, the second starts from power-up
+with the counter at zero where the reset ends, and the third has no reload. In the second run the host
+places a time load at ``setup`` with the tick of the mark that the ``pps`` edge belongs to, then sets up
+the last committed configuration with the epoch that the first run recorded, so after the load the
+counter equals the tick. Link words, TRM pins, ADC samples and host frames are taken from the first run
+before the reload and from the second after it. The model refuses a reload that cuts a line's samples
+on the link, has a host frame from 2,870 ticks before it until its own time-load frames end, leaves a
+commit pending, or lets a pulse of the third run fall between the ``START`` frame and the end of the catch-up
+and the allocation lead. The third run gives ``reload_reference.txt``. Echo-buffer upsets may come with
+a reload, and the aligner takes them in every run.
 
 Host frame timing
 -----------------
@@ -145,7 +161,9 @@ Files
        ``fco_error <c>`` (at its sample index), ``table_upset <table> <c> <bank> <addr> <bit>`` (table
        ``SLOT`` names the slot table, with the replica in the channel field: 0 transmit, 1 to 4 the
        receive windows of channels 0 to 3, 5 line time, 6 line rest),
-       ``reg_upset <path> <copy> <index>``, ``echo_upset <c> <u> <bit>``, ``reset <domain> <to>``, ``end``
+       ``reg_upset <path> <copy> <index>``, ``echo_upset <c> <u> <bit>``, ``reset <domain> <to>``,
+       ``reload <to>`` (followed by the preloads of the reload), ``pps_skew <tick> <ps>`` (a tick
+       ahead of the edge), ``end``
    * - ``preload_<table><c>.hex``
      - SECDED code words over the table's port address space, bank bit on top
    * - ``preload_regs.txt``
@@ -163,6 +181,12 @@ Files
        to equal the tick plus the last step's offset.
    * - ``lines.txt``
      - pulse count, slot, bank vector, time tag and length of each line, for the log
+   * - ``reload_<table><c>.hex``, ``reload_regs.txt``
+     - the host's tables and banked registers after a reload, as the preloads
+   * - ``reload_reference.txt``
+     - ``start`` tick of the ``START`` frame after a reload, then from the run without the reload
+       ``tx <tick>`` of each transmit gate rise, ``rx <c> <sample>`` of each window start and
+       ``line <count> <time tag>`` of each line, from that tick on
 
 Compare masks
 -------------

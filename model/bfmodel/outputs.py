@@ -6,7 +6,9 @@ from . import regmap
 from .host import FRAME_BITS, clocked_mask
 from .scenario import NCHAN
 from .sequencer import M64
-from .slice import table_image
+from .slice import from_bitstream, table_image
+
+BITSTREAM_FILES = {"HB": "rtl/gen/halfband_table.mem", "FRAC": "rtl/gen/fracdelay_table.mem"}
 
 
 def write_all(result, scn, out_dir):
@@ -20,8 +22,11 @@ def write_all(result, scn, out_dir):
             f.writelines(f"{int(v) & 0xFFF:03x}\n" for v in ch.x)
 
     # TABLE PRELOADS
+    # A table that holds its bitstream content in both banks is left to the RAM's initial value.
     preloads = []
     for (table, c), banks in sorted(plan.tables.items()):
+        if from_bitstream(table, banks):
+            continue
         name = f"preload_{table.lower()}{c}.hex"
         image = table_image(table, banks)
         width = (max(image).bit_length() + 3) // 4 if image else 1
@@ -31,11 +36,39 @@ def write_all(result, scn, out_dir):
         preloads.append((table, c, name, len(image)))
 
     # REGISTER PRELOADS, both banks
-    with open(out / "preload_regs.txt", "w") as f:
-        f.write("# addr name channel regmap_index value (both banks)\n")
-        for (name, c), value in sorted(plan.reg_preload.items()):
-            reg = regmap.REGS[name]
-            f.write(f"{regmap.addr(name, c):04x} {name} {c} {reg['index'] + c} {value:08x}\n")
+    def write_regs(path, values):
+        with open(path, "w") as f:
+            f.write("# addr name channel regmap_index value (both banks)\n")
+            for (name, c), value in sorted(values.items()):
+                reg = regmap.REGS[name]
+                f.write(f"{regmap.addr(name, c):04x} {name} {c} {reg['index'] + c} {value:08x}\n")
+
+    write_regs(out / "preload_regs.txt", plan.reg_preload)
+
+    # RELOAD
+    # The bitstream images come back with the reload, and the host restores every other table and,
+    # with preloaded registers, the banked registers.
+    reloads = []
+    if hasattr(plan, "reload_tables"):
+        for (table, c), banks in sorted(plan.reload_tables.items()):
+            image = table_image(table, banks)
+            if from_bitstream(table, banks):
+                reloads.append((table, c, BITSTREAM_FILES[table], len(image)))
+                continue
+            name = f"reload_{table.lower()}{c}.hex"
+            width = max((max(image).bit_length() + 3) // 4, 1)
+            with open(out / name, "w") as f:
+                f.writelines(f"{w:0{width}x}\n" for w in image)
+            reloads.append((table, c, name, len(image)))
+        write_regs(out / "reload_regs.txt", plan.reg_reload)
+        ref = result.reload_reference
+        with open(out / "reload_reference.txt", "w") as f:
+            f.write("# run without the reload from the START frame on: transmit gate rises, window start\n")
+            f.write("# samples by channel, line pulse counts and time tags\n")
+            f.write(f"start {ref['start']}\n")
+            f.writelines(f"tx {t}\n" for t in ref["tx"])
+            f.writelines(f"rx {c} {m & 0xFFFFFFFF}\n" for c, m in ref["rx"])
+            f.writelines(f"line {k} {tag}\n" for k, tag in ref["lines"])
 
     # HOST FRAMES
     with open(out / "spi.txt", "w") as f:
@@ -70,6 +103,12 @@ def write_all(result, scn, out_dir):
             rows.append((2 * f["u"], f"echo_upset {f['channel']} {f['u']} {f['bit']}"))
         elif kind == "reset":
             rows.append((f["from"], f"reset {f['domain']} {f['to']}"))
+        elif kind == "reload":
+            rows.append((f["from"], f"reload {f['to']}"))
+            for table, c, name, depth in reloads:
+                rows.append((f["from"], f"preload {table} {c} {name} {depth}"))
+            rows.append((f["from"], "preload_regs reload_regs.txt"))
+            rows.append((f["pps"] - 1, f"pps_skew {f['pps']} {f['skew_ps']}"))
     rows.append((plan.end, "end"))
     with open(out / "events.txt", "w") as f:
         f.write("# tick event arguments\n")

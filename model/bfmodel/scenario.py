@@ -48,7 +48,9 @@ FAULTS = {
     "reg_upset": {"path", "copy", "index", "at_tick"},
     "echo_upset": {"channel", "u", "bit"},
     "reset": {"domain", "from", "to", "setup", "start"},
+    "reload": {"from", "to", "setup", "pps", "skew_ps"},
 }
+PPS_SKEW_PS = 3000         # 1PPS edge against the reference edge at the pins, as the interface assumes
 RESET_DOMAINS = {"core", "ctrl", "adc0", "adc1", "adc2", "adc3"}
 
 
@@ -413,9 +415,18 @@ class Scenario:
             for k, v in params.items():
                 if k in ("table", "path", "domain"):
                     entry[k] = str(v)
+                elif k == "skew_ps":
+                    entry[k] = _int(f"{where}.{kind}.{k}", v, -PPS_SKEW_PS, PPS_SKEW_PS)
                 else:
                     entry[k] = _int(f"{where}.{kind}.{k}", v, 0)
-            if kind in ("clock_stop", "ref_loss", "reset") and entry["to"] <= entry["from"]:
+            if kind == "reload":
+                entry.setdefault("skew_ps", 0)
+                for key in ("from", "to", "setup", "pps"):
+                    if key not in entry:
+                        _fail(where, f"a reload takes {key}")
+                if not entry["from"] < entry["to"] < entry["setup"] < entry["pps"]:
+                    _fail(where, "a reload runs from, to, setup and pps in that order")
+            if kind in ("clock_stop", "ref_loss", "reset", "reload") and entry["to"] <= entry["from"]:
                 _fail(where, "to must be after from")
             if kind == "reset" and entry["domain"] not in RESET_DOMAINS:
                 _fail(where, f"domain must be one of {', '.join(sorted(RESET_DOMAINS))}")

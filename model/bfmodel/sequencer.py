@@ -137,7 +137,7 @@ class Result:
 
 
 def simulate(commands, cycles, ref_edges=(), pps_edges=(), tps=120_000_000,
-             release_delay=64, banks=None, line_release=None):
+             release_delay=64, banks=None, line_release=None, first_tick=0):
     """Run the sequencer for the given number of cycles.
 
     commands: list of (cycle, op, args). ops: "write" (bank, name, value or list, channel or
@@ -149,6 +149,7 @@ def simulate(commands, cycles, ref_edges=(), pps_edges=(), tps=120_000_000,
     line_release: release delays of single lines, by pulse count, in place of release_delay.
     A delay below one cycle, or two releases in one cycle, raise ValueError, because the
     framer releases one slot a cycle.
+    first_tick: counter value in cycle 0 (a reload that ends in cycle R starts the counter at -R).
     """
     banks = banks or [default_bank(), default_bank()]
     by_cycle = {}
@@ -159,7 +160,7 @@ def simulate(commands, cycles, ref_edges=(), pps_edges=(), tps=120_000_000,
     res = Result()
 
     # time counter state
-    t = dict(tick=0, phase=0, ref_gap=0, ref_good=0, ref_lost=1, slip=0, load_armed=0, mark_act=0,
+    t = dict(tick=first_tick & M64, phase=0, ref_gap=0, ref_good=0, ref_lost=1, slip=0, load_armed=0, mark_act=0,
              act_load=0, known=0, confirmed=0, expected=0, latch=0, drift=0, drift_ok=0,
              fix_pending=0, miss=0)
     load_value = 0

@@ -4,7 +4,7 @@ import copy
 
 import numpy as np
 
-from . import aligner, calib, ddc, framer, host, regmap, secded, sequencer, stimulus
+from . import aligner, calib, ddc, ddc_halfband, framer, host, regmap, secded, sequencer, stimulus
 from .scenario import FRAME_PITCH, FRAME_TICKS, FRAME_GAP, NCHAN, ScenarioError
 
 MASK32 = 0xFFFFFFFF
@@ -96,6 +96,24 @@ def table_image(table, bank_entries):
     for entries in bank_entries:
         image += [secded.encode(d, bits) for d in table_data(table, entries)]
     return image
+
+
+# BITSTREAM TABLES
+# The half-band and fractional-delay tables power up with the default designs in both banks
+# (rtl/gen/halfband_table.mem and rtl/gen/fracdelay_table.mem, written by scripts/gen_coef_tables.py).
+# Every other loadable table powers up as zeros.
+def bitstream_entries(table):
+    if table == "HB":
+        return list(ddc_halfband.HALFBAND)
+    if table == "FRAC":
+        return aligner.default_sets()
+    return None
+
+
+def from_bitstream(table, bank_entries):
+    """True where both banks hold exactly what the bitstream puts there."""
+    default = bitstream_entries(table)
+    return default is not None and table_image(table, bank_entries) == table_image(table, [default, default])
 
 
 # HOST PLAN
@@ -325,6 +343,8 @@ class Emulation:
             if f["domain"] == "ctrl":
                 items.append((f["from"], 0, "ctrl_reset", f))
         if self.core_reset is not None:
+            if self.core_reset.get("kind") == "reload":
+                items.append((self.core_reset["from"], 0, "ctrl_reset", None))
             items.append((self.core_reset["from"], 0, "core_reset", None))
             items.append((self.core_reset["to"], 0, "core_back", None))
         if self.seq is not None:
@@ -355,7 +375,7 @@ class Emulation:
                 continue
             if kind == "core_back":
                 # the testbench restores the preloaded registers as at power-up
-                for key, value in self.plan.reg_preload.items():
+                for key, value in getattr(self.plan, "reg_reload", self.plan.reg_preload).items():
                     for b in range(2):
                         rf.banks[b][regmap.addr(*key)] = value
                 continue
@@ -473,7 +493,7 @@ def run_sequencer(plan, scn, effect, seq=None):
     commands = sequencer_commands(emulation.core_events)
     ref_edges = reference_edges(scn, plan.end)
     result = sequencer.simulate(commands, plan.end, ref_edges=ref_edges, pps_edges=scn.pps,
-                                banks=_sequencer_banks(plan))
+                                banks=_sequencer_banks(plan), first_tick=-getattr(scn, "counter_zero", 0))
     return emulation, result
 
 
@@ -636,8 +656,11 @@ def run_channel(channel, pulses, double=False):
                 channel.rxf[pulse.k] = calib.calib_float(fi, fq, lo, rx, [], cfg)["rx"][0]
 
 
-def align_line(channel, pulse, all_tx, double=False):
-    """Aligned samples of one channel over its own line, or None for a disabled channel."""
+def align_line(channel, pulse, all_tx, double=False, upsets=()):
+    """Aligned samples of one channel over its own line, or None for a disabled channel.
+
+    upsets: (u, bit) of the echo-buffer words of this channel flipped before their read.
+    """
     c = channel.c
     rx = pulse.rx[c]
     if rx is None:
@@ -646,7 +669,8 @@ def align_line(channel, pulse, all_tx, double=False):
     codes = aligner.table_codes(pulse.tables[("FRAC", c)])
     near = [t for t in all_tx if t["start"] < rx["start"] + rx["len"] + 64 and t["start"] + t["len"] + 64 > rx["start"]]
     corr = [channel.corr[pulse.k]] if pulse.k in channel.corr else []
-    out = aligner.aligner(channel.y, [rx], near, corr, prm, codes, pulse.ustart, pulse.uend - pulse.ustart)
+    out = aligner.aligner(channel.y, [rx], near, corr, prm, codes, pulse.ustart, pulse.uend - pulse.ustart,
+                          upsets=[(u, bit) for u, bit in upsets if pulse.ustart - 8 <= u < pulse.uend + 8])
     if double:
         g = channel.rxf[pulse.k]["corr"] if pulse.k in channel.rxf else 1.0
         sets = [[v / 2.0 ** aligner.FIR_SHIFT for v in pulse.tables[("FRAC", c)][pulse.prm[("FRAC_SEL", c)]]]] * 2
@@ -800,6 +824,8 @@ def simulate(scn, double=False):
     core = [f for f in scn.faults_of("reset") if f["domain"] == "core"]
     if core:
         return core_reset_run(scn, core, double)
+    if scn.faults_of("reload"):
+        return reload_run(scn, scn.faults_of("reload"), double)
     return _simulate(scn, double)
 
 
@@ -973,6 +999,163 @@ def core_reset_run(scn, faults, double):
     return result
 
 
+# RELOAD
+# A reload resets every domain through rst_n. The host then loads the time counter at a 1PPS with
+# the tick of that 1PPS, restores its tables and registers with the epoch of the last commit, and
+# starts the schedule. The run after the reload counts ticks from power-up with the counter at zero
+# where the reset ends, so after the load counter and tick agree again and the ADC samples are those
+# of the run without the reload. That run is also simulated, and its pulses from the START frame on
+# are the reference that the testbench compares the resumed pulses with.
+RELOAD_QUIET = FRAME_TICKS + EFFECT_MAX + 1000     # ticks before a reload kept free of host frames
+RELOAD_SETUP = 1200                                # ticks from the end of the reset to the first frame
+RELOAD_FAULTS = ("reload", "echo_upset")
+
+
+def reload_mark(pps):
+    """Mark that a 1PPS edge at this tick loads on: it may come 3 ticks early or 8 late."""
+    return (pps + 3) // 12 * 12
+
+
+def tx_rises(trm):
+    """Ticks at which a transmit gate pin rises."""
+    out, previous = [], 0
+    for tick, value, _ in trm:
+        gate = (value >> 28) & 0xF
+        if gate and not previous:
+            out.append(tick)
+        previous = gate
+    return out
+
+
+def reload_run(scn, faults, double):
+    name = scn.name
+    fault = faults[0]
+    down, back, setup, pps = fault["from"], fault["to"], fault["setup"], fault["pps"]
+    if len(faults) > 1 or any(f["kind"] not in RELOAD_FAULTS for f in scn.faults):
+        raise ScenarioError(f"{name}: a reload is modelled with echo-buffer upsets only, one reload a run")
+    if back % 12:
+        raise ScenarioError(f"{name}: the reload must end on a reference edge (a multiple of 12 ticks)")
+    if setup < back + RELOAD_SETUP:
+        raise ScenarioError(f"{name}: the host starts {setup - back} ticks after the reload, less than {RELOAD_SETUP}")
+    if any(scn.drift_ppm) or any(p >= down for p in scn.pps):
+        raise ScenarioError(f"{name}: drift and a 1PPS after the reload are not modelled with it")
+    if any(c["expect"] != "accepted" for c in scn.commits):
+        raise ScenarioError(f"{name}: every commit before a reload must be accepted")
+    for h in scn.host:
+        if down - RELOAD_QUIET <= h["at_tick"] < setup + 3 * FRAME_PITCH:
+            raise ScenarioError(f"{name}: host frame at tick {h['at_tick']} too close to the reload")
+
+    # REFERENCE RUN WITHOUT THE RELOAD
+    plain = copy.copy(scn)
+    plain.faults = [f for f in scn.faults if f["kind"] != "reload"]
+    reference = _simulate(plain, False)
+
+    # BEFORE THE RELOAD
+    before = copy.copy(scn)
+    before.faults, before.readout, before.ticks = plain.faults, False, down
+    before.host = _host_entries(scn.host, 0, down)
+    one = _simulate(before, double)
+    if len(one.seq.done) != len(scn.commits) + 1 or any(c >= down for c in one.seq.done):
+        raise ScenarioError(f"{name}: a commit is still pending at the reload")
+    for f in one.plan.frames:
+        if f["source"] != "stop" and f["tick"] >= down - RELOAD_QUIET:
+            raise ScenarioError(f"{name}: the {f['source']} frame at tick {f['tick']} is too close to the reload")
+
+    # AFTER THE RELOAD
+    # The host reads the last epoch before the reload and writes it back.
+    epoch = one.seq.epoch
+    after = copy.copy(scn)
+    after.faults = plain.faults
+    after.configs, after.commits = [scn.configs[-1]], []
+    after.epoch_time, after.epoch_count, after.epoch_index = epoch
+    after.setup_tick = setup + 3 * FRAME_PITCH
+    after.host = [dict(at_tick=setup, op="time_load", value=reload_mark(pps), crc="good", bits=72)]
+    after.host += _host_entries(scn.host, setup, scn.ticks)
+    after.pps = [pps]
+    after.counter_zero = back
+    two = _simulate(after, double)
+    loaded = pps + 24
+    if two.seq.ticks[loaded] == loaded - back:
+        raise ScenarioError(f"{name}: the time load was not armed at the 1PPS of tick {pps}")
+    starts = [e[0] for e in two.emulation.core_events if e[1] == "start"]
+    if len(starts) != 1 or starts[0] <= loaded:
+        raise ScenarioError(f"{name}: START must reach the core after the time load at tick {pps}")
+
+    # LINK WORDS
+    keep = 0
+    while keep < len(one.word_cycles) and one.word_cycles[keep] < down - LINK_MARGIN:
+        keep += 1
+    if keep < len(one.word_cycles) and one.word_cycles[keep] < down:
+        raise ScenarioError(f"{name}: a link word leaves within {LINK_MARGIN} ticks of the reload")
+    if keep and one.link[keep - 1][0] >> 38 == framer.TYPE_SAMPLE:
+        raise ScenarioError(f"{name}: the reload stops a line's samples on the link; the model does not "
+                            "follow where the framer stops")
+    headers = sum(1 for word, _, _ in one.link[:keep] if word >> 38 == framer.TYPE_TRAILER and (word >> 35) & 1)
+
+    # HOST FRAMES THROUGH ONE PORT
+    plan = _Record()
+    plan.scn, plan.tables, plan.reg_preload = scn, one.plan.tables, one.plan.reg_preload
+    plan.reload_tables, plan.reg_reload = two.plan.tables, two.plan.reg_preload
+    plan.end = two.plan.end
+    plan.frames = [dict(f) for f in one.plan.frames if f["source"] != "stop"]
+    plan.frames += [dict(f) for f in two.plan.frames]
+    plan.frames.sort(key=lambda f: f["tick"])
+    seq = _Record()
+    seq.commits = [c for c in one.seq.commits if c.get("ack", down) < down] + two.seq.commits
+    seq.done = [c for c in one.seq.done if c < down] + two.seq.done
+    seq.pulses = [p for p in one.seq.pulses if p["cycle"] < down] + two.seq.pulses
+    seq.releases = [(c, s) for c, s in one.seq.releases if c < down] + two.seq.releases
+    reload = dict(kind="reload", **{"from": down, "to": back})
+    emulation = Emulation(plan, seq, EFFECT_MIN, core_reset=reload)
+    early = [e for e in emulation.core_events if e[0] < down]
+    late = [e for e in emulation.core_events if e[0] >= back]
+    if early != [e for e in one.emulation.core_events if e[0] < down] or late != two.emulation.core_events:
+        raise ScenarioError(f"{name}: the host frames around the reload change what the core receives")
+
+    # RESULT
+    result = Result()
+    result.plan, result.emulation = plan, emulation
+    result.seq = _Record()
+    result.seq.ticks = one.seq.ticks[:down] + [0] * (back - down) + two.seq.ticks[back:]
+    result.pulses = [line["pulse"] for line in one.lines[:headers]] + two.pulses
+    result.lines = one.lines[:headers] + two.lines
+    result.link = one.link[:keep] + two.link
+    # The stimulus depends on the pulses (transmit pulse, calibration tone), so the pins carry each
+    # run's own samples on its side of the reload.
+    result.channels = []
+    for c in range(NCHAN):
+        channel = _Record()
+        channel.c = c
+        channel.x = np.concatenate([one.channels[c].x[:back], two.channels[c].x[back:]])
+        result.channels.append(channel)
+    full = (1 << 32) - 1
+    rows = [row for row in one.trm if row[0] < down] + [(down, 0, 0), (down + TRM_DOUBT, 0, full)]
+    rows += [row for row in two.trm if row[0] > down + TRM_DOUBT]
+    result.trm = [row for i, row in enumerate(rows) if i == 0 or rows[i - 1][1:] != row[1:]]
+    result.channels_most = two.channels_most
+    _responses(result, plan, emulation, two.seq, two.channels, two.pulses)
+    result.channels_most = None
+
+    # REFERENCE FOR THE RESUMED PULSES
+    # No pulse of the run without the reload may fall where the sequencer is still catching up, so
+    # that every pulse from the START frame on must be resumed.
+    start_frame = [f["tick"] for f in two.plan.frames if f["op"] == "write" and f["addr"] == regmap.addr("START")][0]
+    stepped = sum(1 for p in reference.seq.pulses if epoch[1] <= p["k"] and p["time"] < start_frame)
+    resume = start_frame + EFFECT_MAX + sequencer.LEAD + 10 * stepped + 100
+    if any(start_frame <= p.time < resume for p in reference.pulses):
+        raise ScenarioError(f"{name}: a pulse falls between the START frame and tick {resume}, where the "
+                            "sequencer may still be catching up")
+    result.reload_reference = dict(
+        start=start_frame,
+        tx=[t for t in tx_rises(reference.trm) if t >= start_frame],
+        rx=[(c, p.rx[c]["start"]) for p in reference.pulses if p.time >= start_frame
+            for c in range(NCHAN) if p.rx[c] is not None],
+        lines=[(line["pulse"].k, 2 * line["pulse"].ustart) for line in reference.lines
+               if line["pulse"].time >= start_frame])
+    result.reload_runs = (one, two, reference, keep, headers)
+    return result
+
+
 def _bounds_differ(one, other):
     flagged, fco, lost = one
     flagged_o, fco_o, lost_o = other
@@ -993,7 +1176,8 @@ def _data_path(scn, seq, pulses, bounds, total, double):
     all_tx = [p.tx for p in pulses]
     lines, framer_lines = [], []
     for pulse in pulses:
-        aligned = [align_line(ch, pulse, all_tx, double) for ch in channels]
+        aligned = [align_line(ch, pulse, all_tx, double, [(f["u"], f["bit"]) for f in scn.faults_of("echo_upset")
+                                                           if f["channel"] == ch.c]) for ch in channels]
         s_i, s_q, s_flag, s_float = weighted_sum(pulse, aligned, double)
         line = dict(pulse=pulse, aligned=aligned, i=s_i, q=s_q, flag=s_flag, float=s_float)
         lines.append(line)

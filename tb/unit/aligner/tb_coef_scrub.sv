@@ -2,7 +2,9 @@
 `timescale 1ns/1ps
 `default_nettype none
 
-module tb_coef_scrub;
+module tb_coef_scrub #(
+  parameter TABLE_INIT = "rtl/gen/fracdelay_table.mem"
+);
 
   localparam int REPAIR_TICKS = 40;
 
@@ -25,7 +27,17 @@ module tb_coef_scrub;
 
   secded_enc #(.DW(16)) encoder (.data(enc_data), .code(enc_code));
 
-  aligner_coef dut (.*);
+  aligner_coef #(.COEF_INIT(TABLE_INIT)) dut (.*);
+
+  // POWER-UP SETS
+  // Set 0 of each bank (FRAC_SEL after reset), decoded here from the committed image.
+  logic [21:0] image [512];
+  logic [21:0] init_code;
+  logic [15:0] init_data;
+  logic        init_single, init_double;
+
+  secded_dec #(.DW(16)) init_decoder (.code(init_code), .data(init_data), .single(init_single),
+                                      .double(init_double));
 
   function automatic logic [15:0] word_of(int bank, int tap);
     return 16'(16'h1000 + bank * 16'h100 + tap * 16'h11);
@@ -150,8 +162,20 @@ module tb_coef_scrub;
   logic [47:0] held;
 
   initial begin
+    $readmemh("rtl/gen/fracdelay_table.mem", image);
     repeat (3) @(negedge clk);
     rst = 1'b0;
+    repeat (REPAIR_TICKS) @(negedge clk);
+    for (int b = 0; b < 2; b++)
+      for (int t = 0; t < 7; t++) begin
+        init_code = image[256 * b + t];
+        #1;
+        if (voted(b, t) !== init_data || init_data == '0) begin
+          $display("tb_coef_scrub: power-up set bank %0d tap %0d is %h, expected %h", b, t, voted(b, t), init_data);
+          errors++;
+        end
+      end
+
     // Set 1 holds other valid words, so that a read of the wrong set is seen.
     for (int b = 0; b < 2; b++)
       for (int t = 0; t < 7; t++) begin

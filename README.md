@@ -34,7 +34,8 @@ Other targets: `make unit-<unit>` and `make ooc-<unit>` for each unit (capture, 
 wsum, framer, sequencer, host, lib), `make lint`, `make synth`, `make pack`, `make sim-top CASE=<name>`,
 `make sim-top-icarus`, `make sim-resets` (every clock domain reset alone, the CI cases resets and
 resets_core and the ADC-domain case resets_adc), `make r1-sweep` (34 ADC phase points with single-channel restarts) and
-`make r1-bad` (its bad inputs), `make coverage` (line coverage of rtl/ by the top-level cases), `make upset-walk` and `make upset-bad`
+`make r1-bad` (its bad inputs), `make reload-sweep` (the CI case reload with the 1PPS at 20 points of
+tick offset and skew, with an echo-buffer flip, and without the reload) and `make reload-bad` (its bad inputs), `make coverage` (line coverage of rtl/ by the top-level cases), `make upset-walk` and `make upset-bad`
 (bit walks and the double-error check, runs/top-upsets.md), `make depth` (logic levels between
 registers by unit, runs/path-depth.md), `make unit-lib-full`, `make pnr` (full place and route on the committed
 seed, outside CI) and `make pnr-seeds`. `make pnr` places with the static placer and the region script on the multipliers and EBRs only
@@ -83,11 +84,12 @@ history (the record names its commit or the working tree it was run on).
 | R8 channel 3 staggered 12,000 samples, tone results in their own trailers | every line | runs/model-figures.md |
 | Unit testbenches against the model, word for word (rerun on the tree of commit e9229b4; the sequencer again on f1af5ad, the DDC on bba417b and the capture, with `make unit-capture-full`, on 2753601, whose unit RTL is current) | capture, DDC, calibration, aligner, sum, framer, host (111 and 22 frames), sequencer (19 cases), library | `make unit-<unit>` |
 | Capture sample index over a full ADC clock period in 0.25 ns steps and all 12 training residues | same core index on all four channels | `make unit-capture-full` |
-| Top-level cases word for word against the model (CI runs from clean checkouts of commits f1af5ad and cc91624) | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift, r1_boundaries, r1_window_ends, r1_host_retrain, upset_tables, upset_readback, time_load_fault_levels (13 of 13) | `make sim-ci` |
+| Top-level cases word for word against the model (CI runs from clean checkouts of commits f1af5ad and cc91624) | smoke, pulses_in_flight, commit, host_stalls_badcrc, fco_error, resets, drift, r1_boundaries, r1_window_ends, r1_host_retrain, upset_tables, upset_readback, time_load_fault_levels (13 of 13); with resets_core and reload, 15 of 15 on the working tree of this revision (3 min 38 s of simulation on two jobs) | `make sim-ci` |
 | R1 at the top level: 34 ADC phase points of 0.25 ns, one channel retrained at all 12 training-end residues in each, lost samples checked against every window's decimator span, and a restart over SPI (tree of c9075ab with the testbench change) | 34 of 34 pass, expected words identical at every point, 408 restarts, six bad inputs caught; r1_host_retrain 3,162 words; `make r1-sweep` again on the tree of f1af5ad, 34 of 34 (bad inputs not rerun) | runs/top-r1-sweep.md |
 | Line coverage of rtl/ by the top-level testbench, CI cases and four fault cases (commit a9ee24b tree) | 92.6% (3,213 of 3,471 lines), goal 90% | runs/coverage.md |
 | Top-level fault cases outside CI (commit 89eea1d tree) | ref_drop 17,042, adc2_stop 2,258 (lost mask 0x4 compared), stagger 73,971 words, 0 failed | runs/top-fault-cases.md |
 | Each clock domain reset alone in mid-traffic with an access in the first cycles after it (working tree of this revision) | resets 3,101 link words and 15 frames (243 words partly masked by the ADC fault bounds), resets_core 2,670 words and 18 frames, all fully compared, resets_adc 3,101 words and 12 frames (1,115 partly masked), 0 failed; seven bad inputs caught (six outcomes the model was told wrongly and a port that hands requests to a core in reset) | `make sim-resets`, tests/test_spec_resets.py |
+| R4 at the top level: rst_n after a PRI commit, the host's restore with a time load at a 1PPS, every resumed transmit, window start and line header against the run without the reload (working tree of this revision) | 20 of 20 1PPS points (3 ticks early to 8 late, -3 to +3 ns) pass with 6,396 words each and the same expected words; the same reload with an echo-buffer flip at the last sample of a line, and the run without the reload, pass; a wrong epoch caught by the resumed-pulse check alone | `make reload-sweep`, `make reload-bad`, runs/top-reload.md |
 | Short four-state run (Icarus) of smoke to tick 8,000 (tree of commit fea2966) | no unknown control output after reset | `make sim-top-icarus` |
 | Units alone at the 160 MHz aim | DDC 168.5 / 166.6, calibration 170.2 / 171.2, aligner 164.3 / 168.9, sum 170.9 / 172.1, framer 162.9 / 170.4 MHz on seeds 1 / 2 (DDC, aligner, sum and framer on the tree of the voted loaders and take pipeline, this revision); DDC again 166.0 MHz on seed 1 with the registered NCO tick, and capture 168.5 (adc_sclk) and 211 (core_clk) MHz with the LANE_TRIM register (tree of f75a186; 190 and 202 MHz before) | runs/unit-budget.md, runs/aligner-wsum-unit-timing-figures.md |
 | Region demand count before placement (R9) | every region at most 78% | runs/pnr-first.md |
@@ -176,8 +178,14 @@ Known issues, each with its cause:
   unit (the host block) and on the routed runs of the netlists of commits 0565401 and bba417b
   (runs/pnr-fifth.md, runs/pnr-sixth.md), not on the later RTL. External interface budgets
   (ADC, link ECLK-to-SCLK skew of +-1.0 ns, SPI, 1PPS skew of +-3 ns) use assumed figures.
-- Tables other than the NCO and tone NCO power up as zeros (half-band, fractional delay, replica,
-  weights, PRI): the host must load them, and the top-level testbench preloads them by a backdoor.
+- The NCO, tone NCO, half-band and fractional-delay tables power up with their content, the last two
+  with the default designs in both banks (rtl/gen/halfband_table.mem and fracdelay_table.mem, written by
+  scripts/gen_coef_tables.py). The replica, weight and PRI tables power up as zeros, so the host must
+  load them, and the top-level testbench preloads them by a backdoor, as it does a half-band or
+  fractional-delay table that differs from the default. With the init, `make synth` of the working tree
+  of this revision gives 44,716 LUT4, 8,761 CCU2C, 65,718 flip-flops and 114 DP16KD, against 44,701,
+  8,751, 65,718 and 114 for the same tree without it (commit 3310ebb), and 28 DP16KD carry a nonzero
+  INITVAL instead of 20. The design was not packed or placed with the init.
 - Upset campaigns (each protected flip-flop and each bit of every protected RAM word upset once) are
   not complete. The top-level testbench applies table and register upsets (runs/top-upsets.md): the
   CI case upset_tables upsets one word of five table kinds and six triplicated registers, and `make
@@ -189,8 +197,8 @@ Known issues, each with its cause:
   each word themselves, so they skip the scrubber's ECC_SINGLE count check, and their upset ticks are
   tied to the base case and today's slot timing. The weight, fractional-delay, PRI and slot decoders
   raise no per-channel error pulse, so for them the link compare is the only evidence that the
-  corrected word was used. Echo-buffer upsets are applied but the model does not pass them to its
-  aligner, so no case uses them. Not reachable by the register upset: the channels' triplicated
+  corrected word was used. The model passes echo-buffer upsets to its aligner, and only the reload
+  run with a flip at the last sample of a line uses them. Not reachable by the register upset: the channels' triplicated
   registers (the fault levels and loaders included), the seq_hold copies, the time counter's
   per-copy registers, the channels' descriptor taps and valid copies (the taps are upset in the
   sequencer unit case upset_tap) and the NCO tick registers. The clock-status synchronizer and each
@@ -299,11 +307,16 @@ Known issues, each with its cause:
   clock ratio. Restarts happen only between windows, without drift and one channel at a time. The
   lost-sample check uses a 30-tick decimator span for both half-sample phases, so it can flag one
   sample the channel does not read, and its two edge inputs in `make r1-bad` rest on today's restart
-  timing. Not run at the top level: R4 twenty reloads with the 1PPS swept and an echo-buffer flip
-  at the last sample. The long-drift case (tests/cases/drift_long.yaml, outside CI) fails at link word
+  timing. The long-drift case (tests/cases/drift_long.yaml, outside CI) fails at link word
   12: a drift that leaves a channel's MARK_EDGE band moves its samples by one index, and the moved
   sample carries no flag. Following such a drift (the host rewriting MARK_EDGE and retraining) is not
   built.
+- Reload (runs/top-reload.md). The top-level reload happens at one tick, after a line's header and
+  before its samples; the model refuses a reload that cuts a line's samples on the link. The host's
+  tables and registers come back by backdoor, the 1PPS skew is set against the testbench's ideal
+  reference edge, and no 1PPS follows the one of the time load. A 1PPS pin moved by a whole reference
+  period is caught by the time counter check, and the link check then stops the run before the
+  resumed-pulse check.
 - Sequencer time copies (commit e9229b4): `cm_accept`, `cm_reason` and `cm_entry` are valid only with
   `cm_ack` and differ from the earlier RTL in the tick after a request; a time load takes the value
   held two ticks before its mark; an upset of a registered scrub code word writes the word back with
