@@ -279,15 +279,20 @@ Findings on the revised control
      - In ``seq_events`` the single pipeline register after the slot word decoder feeds the hold
        copies, which load only while two successive results agree. In the DDC and aligner
        coefficient loaders the register after the single decoder is a ``tmr_reg`` whose vote loads
-       the working copies. Flip-flop upsets are masked in both. The decoder and the voter are still
-       single cells, and the plan's fix (a read and a decoder per copy) is not built. The aligner's
-       window queue is not fixed: its head bank bit is one register after the queue's decoder and
-       loads the three copies of the current bank at activation, so an upset there runs the whole
-       window on the other bank's coefficients.
+       the working copies. The aligner's window queue loads three copies of the decoded head only
+       while two successive reads of the head word agree, and activation takes start, slot and bank
+       from their vote. The window's factor is checked for parity as it is read and held in three
+       copies. Flip-flop upsets are masked in all of them. The decoders and voters are still single
+       cells, and the plan's fix (a read and a decoder per copy) is not built. The aligner's read
+       index and even-tick flag, which time an activation, are single registers recomputed every
+       tick.
      - ``make unit-sequencer``: ``upset_decode_len`` and ``upset_decode_start`` (fail with the hold's
        agreement test removed). Top-level case ``upset_decoded`` (outside CI; fails when all three
-       copies of the DDC register are hit at once). ``make unit-aligner-decoded`` fails (1,141 of
-       6,005 words wrong after five activations).
+       copies of the DDC register are hit at once). ``make unit-aligner-decoded``: a head copy's bank,
+       slot or start, a factor copy, or the older head read hit at each of five activations, every
+       word matching. ``make unit-aligner-decoded-weak``: the same runs fail with one register in
+       place of the copies (1,143, 841, 442 and 1,163 of 6,005 words wrong) and with the agreement test
+       removed (1,148).
    * - R14
      - The vote of the time counter's copies sat inside its one-cycle loop, so the route across the
        gap between the copies' regions came before the 64-bit carry chain.

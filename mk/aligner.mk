@@ -7,7 +7,7 @@ ALIGNER_BUILD := build/aligner
 ALIGNER_ENV   := TMPDIR=/tmp TERM=xterm
 ALIGNER_PY    := /usr/bin/python3
 
-.PHONY: unit-aligner unit-aligner-decoded lint-aligner ooc-aligner fracdelay-check fig-fracdelay
+.PHONY: unit-aligner unit-aligner-decoded unit-aligner-decoded-weak lint-aligner ooc-aligner fracdelay-check fig-fracdelay
 
 # UNIT TESTBENCH
 # Arrival 31 is the DDC's, 15 and 46 are the ends of the skid buffer's range.
@@ -25,17 +25,57 @@ unit-aligner: lint-aligner
 	vvp -n $(ALIGNER_BUILD)/tb_coef_scrub.vvp | tee $(ALIGNER_BUILD)/tb_coef_scrub.log
 	grep -q "tb_coef_scrub: PASS" $(ALIGNER_BUILD)/tb_coef_scrub.log
 
-# DECODED BANK UPSET
-# The queue head's bank bit is one register after the queue's decoder and loads the three copies of
-# the current bank at activation. This run inverts it in every activation tick and must match the
-# model. It fails on the present RTL.
+# DECODED HEAD UPSETS
+# Each run hits the decoded queue head or the loaded factor at every activation (see tb_aligner.sv)
+# and must match the model.
+ALIGNER_HITS := bank slot ustart factor read
+
 unit-aligner-decoded:
 	mkdir -p $(ALIGNER_BUILD)
 	iverilog -g2012 -DBF_SIM -o $(ALIGNER_BUILD)/tb_aligner.vvp $(ALIGNER_RTL) tb/unit/aligner/tb_aligner.sv
 	$(ALIGNER_PY) tb/unit/aligner/gen.py --out $(ALIGNER_BUILD)/decoded --arrival 31
-	vvp -n $(ALIGNER_BUILD)/tb_aligner.vvp +dir=$(ALIGNER_BUILD)/decoded +upset_head \
-	  > $(ALIGNER_BUILD)/decoded/sim.log 2>&1; tail -4 $(ALIGNER_BUILD)/decoded/sim.log
-	grep -q "tb_aligner: PASS" $(ALIGNER_BUILD)/decoded/sim.log
+	set -e; for hit in $(ALIGNER_HITS); do \
+	  vvp -n $(ALIGNER_BUILD)/tb_aligner.vvp +dir=$(ALIGNER_BUILD)/decoded +upset_head=$$hit \
+	    > $(ALIGNER_BUILD)/decoded/$$hit.log 2>&1 || true; \
+	  tail -4 $(ALIGNER_BUILD)/decoded/$$hit.log | grep "tb_aligner:"; \
+	  grep -q "tb_aligner: PASS" $(ALIGNER_BUILD)/decoded/$$hit.log; \
+	done
+
+# The same runs against two weakened copies of the RTL, which must fail: the head and factor copies
+# replaced by one register, and the head copies loaded without the agreement of two reads. Both
+# copies must still pass without hits.
+ALIGNER_WEAK := $(ALIGNER_BUILD)/weak
+
+unit-aligner-decoded-weak:
+	mkdir -p $(ALIGNER_WEAK)
+	sed 's/tmr_reload_reg #(.W(DW + 1)) head_reg/single_reload_reg #(.W(DW + 1)) head_reg/' \
+	  rtl/aligner_wqueue.sv > $(ALIGNER_WEAK)/aligner_wqueue_single.sv
+	sed -e 's/tmr_reload_reg #(.W(36)) factor_reg/single_reload_reg #(.W(36)) factor_reg/' \
+	  -e 's/tmr_reload_reg #(.W(1)) fok_reg/single_reload_reg #(.W(1)) fok_reg/' \
+	  rtl/aligner.sv > $(ALIGNER_WEAK)/aligner_single.sv
+	sed 's/.en(agree), .d({head_double/.en(1'"'"'b1), .d({head_double/' \
+	  rtl/aligner_wqueue.sv > $(ALIGNER_WEAK)/aligner_wqueue_any.sv
+	test $$(grep -c single_reload_reg $(ALIGNER_WEAK)/aligner_wqueue_single.sv) = 1
+	test $$(grep -c single_reload_reg $(ALIGNER_WEAK)/aligner_single.sv) = 2
+	! cmp -s rtl/aligner_wqueue.sv $(ALIGNER_WEAK)/aligner_wqueue_any.sv
+	iverilog -g2012 -DBF_SIM -o $(ALIGNER_WEAK)/single.vvp \
+	  $(filter-out rtl/aligner_wqueue.sv rtl/aligner.sv,$(ALIGNER_RTL)) tb/unit/aligner/single_reload_reg.sv \
+	  $(ALIGNER_WEAK)/aligner_wqueue_single.sv $(ALIGNER_WEAK)/aligner_single.sv tb/unit/aligner/tb_aligner.sv
+	iverilog -g2012 -DBF_SIM -o $(ALIGNER_WEAK)/any.vvp \
+	  $(filter-out rtl/aligner_wqueue.sv,$(ALIGNER_RTL)) $(ALIGNER_WEAK)/aligner_wqueue_any.sv \
+	  tb/unit/aligner/tb_aligner.sv
+	$(ALIGNER_PY) tb/unit/aligner/gen.py --out $(ALIGNER_WEAK)/stim --arrival 31
+	set -e; for copy in single any; do \
+	  vvp -n $(ALIGNER_WEAK)/$$copy.vvp +dir=$(ALIGNER_WEAK)/stim > $(ALIGNER_WEAK)/$${copy}_none.log 2>&1 || true; \
+	  echo "$$copy:none: $$(grep "words and" $(ALIGNER_WEAK)/$${copy}_none.log)"; \
+	  grep -q "tb_aligner: PASS" $(ALIGNER_WEAK)/$${copy}_none.log; \
+	done
+	set -e; for run in single:bank single:slot single:ustart single:factor any:read; do \
+	  vvp -n $(ALIGNER_WEAK)/$${run%%:*}.vvp +dir=$(ALIGNER_WEAK)/stim +upset_head=$${run#*:} \
+	    > $(ALIGNER_WEAK)/$${run%%:*}_$${run#*:}.log 2>&1 || true; \
+	  echo "$$run: $$(grep "words and" $(ALIGNER_WEAK)/$${run%%:*}_$${run#*:}.log)"; \
+	  grep -q "tb_aligner: FAIL" $(ALIGNER_WEAK)/$${run%%:*}_$${run#*:}.log; \
+	done
 
 # LINT
 lint-aligner:

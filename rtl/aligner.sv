@@ -324,26 +324,29 @@ module aligner (
   );
 
   // CURRENT WINDOW
+  // The factor's parity is checked as it loads, so the copies hold data bits only and the vote
+  // masks an upset copy for the rest of the window.
   logic        cur_active, cur_bank, cur_fok;
-  logic [36:0] cur_factor;
+  logic [35:0] cur_factor;
 
   tmr_reg #(.W(2)) cur_reg (
     .clk(clk), .rst(rst), .en(activate), .d({1'b1, head_bank}), .q({cur_active, cur_bank})
   );
 
-  always_ff @(posedge clk) begin
-    if (activate) begin
-      cur_factor <= fac_word;
-      cur_fok    <= fac_valid[head_slot];
-    end
-  end
+  tmr_reload_reg #(.W(1)) fok_reg (
+    .clk(clk), .rst(rst), .en(activate), .d(fac_valid[head_slot] && !(^fac_word)), .q(cur_fok)
+  );
+
+  tmr_reload_reg #(.W(36)) factor_reg (
+    .clk(clk), .rst(1'b0), .en(activate), .d(fac_word[35:0]), .q(cur_factor)
+  );
 
   // READ WORD
   // The word is valid in the odd and the even tick after the read and is taken in the even one, so
   // its data registers feed the correction multipliers directly.
   logic        eb_w, eb_perr;
   logic [15:0] rd_i, rd_q;
-  logic        rd_w, rd_b, rd_x, rd_perr, g_ok;
+  logic        rd_w, rd_b, rd_x, rd_perr;
 
   assign eb_w    = eb_rdata[32];
   assign eb_perr = ^eb_rdata;
@@ -358,8 +361,6 @@ module aligner (
       rd_perr <= eb_perr;
     end
   end
-
-  assign g_ok = cur_fok && !(^cur_factor);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) par_err <= 1'b0;
@@ -379,7 +380,8 @@ module aligner (
   aligner_fir fir (
     .clk(clk), .rst(rst), .even(even), .active(cur_active), .bank(cur_bank), .coef(coef),
     .d_i(rd_i), .d_q(rd_q), .d_w(rd_w), .d_b(rd_b), .d_x(rd_x), .d_perr(rd_perr),
-    .g_i(g_ok ? cur_factor[35:18] : 18'sd8192), .g_q(g_ok ? cur_factor[17:0] : 18'sd0), .g_ok(g_ok),
+    .g_i(cur_fok ? cur_factor[35:18] : 18'sd8192), .g_q(cur_fok ? cur_factor[17:0] : 18'sd0),
+    .g_ok(cur_fok),
     .a_valid(a_valid), .a_i(a_i), .a_q(a_q), .a_in(a_in), .a_flag(a_flag),
     .a_blank(a_blank), .a_perr(a_perr)
   );

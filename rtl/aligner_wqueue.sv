@@ -27,27 +27,26 @@ module aligner_wqueue (
   logic [1:0] settle;
   logic       empty;
   logic       do_push, do_pop;
+  logic       change;                        // the head word changes at this edge
 
   assign empty   = wp == rp;
   assign full    = wp == {~rp[3], rp[2:0]};
   assign do_push = push && !full;
   assign do_pop  = pop && !empty;
+  assign change  = do_pop || (do_push && empty);
 
   tmr_reg #(.W(4)) wp_reg (.clk(clk), .rst(rst), .en(do_push), .d(wp + 4'd1), .q(wp));
   tmr_reg #(.W(4)) rp_reg (.clk(clk), .rst(rst), .en(do_pop), .d(rp + 4'd1), .q(rp));
 
-  // The head word takes two ticks to read and decode, so the head is held back for three ticks after
-  // it changes.
+  // Both head reads hold the new word from the third tick after a change.
   tmr_reg #(.W(2)) settle_reg (
     .clk(clk), .rst(rst), .en(1'b1),
-    .d((do_pop || (do_push && empty)) ? 2'd0 : (settle == 2'd3 ? 2'd3 : settle + 2'd1)),
+    .d(change ? 2'd0 : (settle == 2'd3 ? 2'd3 : settle + 2'd1)),
     .q(settle)
   );
 
   // STORE
-  logic [CW-1:0] push_code, head_code_ram, head_code;
-  logic [DW-1:0] head_data;
-  logic          head_single, head_double;
+  logic [CW-1:0] push_code, head_code_ram, head_code, head_code_prev;
 
   secded_enc #(.DW(DW)) encoder (.data({push_ustart, push_slot, push_bank}), .code(push_code));
 
@@ -56,22 +55,45 @@ module aligner_wqueue (
     .raddr(rp[2:0]), .rdata(head_code_ram)
   );
 
-  always_ff @(posedge clk) head_code <= head_code_ram;
+  // HEAD COPIES
+  // The head word is read every tick, and the three copies load the decoded word only while two
+  // successive reads agree. An upset of either read register then holds the copies for a tick, and
+  // no single register after the decoder feeds all three.
+  logic [DW-1:0] head_data;
+  logic          head_single, head_double;
+  logic          held_double;                // double error in the word the copies hold
+  logic          agree;
+  logic          ready;                      // the copies hold the present head word
+
+  always_ff @(posedge clk) begin
+    head_code      <= head_code_ram;
+    head_code_prev <= head_code;
+  end
+
+  assign agree = head_code == head_code_prev;
 
   secded_dec #(.DW(DW)) decoder (
-    .code(head_code), .data(head_data), .single(head_single), .double(head_double)
+    .code(head_code_prev), .data(head_data), .single(head_single), .double(head_double)
   );
 
-  always_ff @(posedge clk) {head_ustart, head_slot, head_bank} <= head_data;
+  tmr_reload_reg #(.W(DW + 1)) head_reg (
+    .clk(clk), .rst(rst), .en(agree), .d({head_double, head_data}),
+    .q({held_double, head_ustart, head_slot, head_bank})
+  );
+
+  tmr_reg #(.W(1)) ready_reg (
+    .clk(clk), .rst(rst), .en(1'b1), .d(!change && (ready || (agree && settle[1]))), .q(ready)
+  );
+
+  // Changes fall at the end of odd ticks, so head_ok rises in an even tick. An upset read delays
+  // ready by a tick and head_ok to the next odd tick, which is the first one activation can use.
+  tmr_reg #(.W(1)) head_ok_reg (
+    .clk(clk), .rst(rst), .en(1'b1), .d(settle == 2'd3 && ready && !empty && !do_pop), .q(head_ok)
+  );
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      head_ok    <= 1'b0;
-      ecc_double <= 1'b0;
-    end else begin
-      head_ok    <= settle == 2'd3 && !empty && !do_pop;
-      ecc_double <= do_pop && head_double;
-    end
+    if (rst) ecc_double <= 1'b0;
+    else     ecc_double <= do_pop && held_double;
   end
 
   /* verilator lint_off UNUSEDSIGNAL */

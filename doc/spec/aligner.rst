@@ -127,6 +127,23 @@ the tick of the activation or later is kept for the next pulse that uses the slo
 there, or its parity fails, the window is corrected by g = 1 (8,192 + 0j) and all its samples are
 flagged.
 
+The head word is read every tick, and we keep the last two reads in registers. The decoder works on the
+older read, and its word is loaded into three copies only while the two reads agree. Activation takes
+the start, slot and bank from the vote of the copies, so no single register lies between the decoder
+and all three copies of the current window. A ``ready`` flag, cleared by a push into an empty queue or
+a pop, is set by the first agreeing load after both reads hold the new word, and ``head_ok`` waits for
+it. Without upsets ``head_ok`` rises in the fifth tick after a change, an even one, so an activation
+comes no earlier than the sixth. An upset read delays ``ready`` by one tick, which moves ``head_ok`` to
+the sixth tick, and the activation times are unchanged. Because the copies load only from agreeing
+reads, an upset read register is never loaded, even on top of a single error in the stored word where
+the decoder would see a double error. ``ecc_double`` reports a double error in the word the copies
+hold when the head is popped.
+
+The factor's parity is checked as it is read at activation. The factor and the result of its valid and
+parity checks then load three copies each (``tmr_reload_reg``), voted at the multipliers, and the
+current bank and active flag are a ``tmr_reg`` loaded from voted values. An upset factor copy stays
+wrong until the next activation, outvoted by the other two.
+
 Arithmetic
 ----------
 
@@ -222,7 +239,9 @@ Protection
    * - gate decisions (64 words)
      - SECDED in LUT RAM, corrected on read; a double error drops the sample
    * - window queue (8 words) and its pointers
-     - SECDED in LUT RAM; pointers and settle count in ``tmr_reg``
+     - SECDED in LUT RAM; pointers, settle count, ``ready`` and ``head_ok`` in ``tmr_reg``
+   * - queue head (start, slot, bank)
+     - three copies, voted, loaded only while two successive reads of the head word agree
    * - open flag, blanking tail count, flush state, factor valid bits, current window bank and active
      - ``tmr_reg``
    * - coefficient table
@@ -233,12 +252,24 @@ Protection
      - ``tmr_reg``
    * - loader read address, port flags, code register
      - one copy; an upset moves read and target together, and SECDED corrects the code register
-   * - factor store and current factor
-     - parity; a mismatch gives g = 1 and flags the window
+   * - the two reads of the queue head
+     - one copy each; an upset holds the head copies for a tick
+   * - factor store
+     - parity, checked at activation; a mismatch gives g = 1 and flags the window
+   * - current factor and its check result
+     - three copies, voted, loaded at every activation
    * - echo buffer
      - parity, flagged (data)
    * - skid buffer and pipeline registers
      - none (data, one sample in flight)
+
+``make unit-aligner-decoded`` runs the unit testbench once for each of five hits, made at every
+activation on one copy in turn: the bank, a slot bit or the top start bit of a head copy, a bit of the
+factor copy and its valid bit just loaded, and bit 0 of the older head read in the tick before the
+activation. By then the stimulus has flipped one bit of every queue word in the store, so that last
+hit gives the decoder a double error. Each run must match the model word for word. ``make unit-aligner-decoded-weak`` repeats
+the first four runs with the head and factor copies replaced by one register, and the last with the
+copies loaded on every read, and requires every run to fail.
 
 Reset
 -----
@@ -252,7 +283,7 @@ Resources and timing
 --------------------
 
 Out of context (``make ooc-aligner``, ``synth_ecp5 -nowidelut``, nextpnr-ecp5 85k, grade 8) one aligner
-reaches 166.9 MHz on seed 1 and 172.2 MHz on seed 2 against the 160 MHz aim, with the figures below. The
+reaches 166.0 MHz on seed 1 and 161.0 MHz on seed 2 against the 160 MHz aim, with the figures below. The
 requirement row covers four.
 
 .. list-table::
@@ -263,12 +294,16 @@ requirement row covers four.
      - Four
      - Requirement row
    * - packed LUT positions (TRELLIS_COMB)
-     - 1,812
-     - 7,248
+     - 1,977
+     - 7,908
      - 6,400 LUT
    * - LUT4 after synthesis
-     - 988
-     - 3,952
+     - 1,145
+     - 4,580
+     -
+   * - flip-flops (TRELLIS_FF)
+     - 2,710
+     - 10,840
      -
    * - EBR
      - 9
@@ -280,10 +315,13 @@ requirement row covers four.
      - 28
 
 The packed count includes both halves of every carry cell and the LUT positions of 34 DPR16X4, and it
-is 13% over the row. The two voted working sets and their bank select take about 336 positions of it.
-The EBR count is 8 for the echo buffer and 1 for the fractional-delay table, which the requirement row
-does not count. The multiplier count is the move of two multipliers from the DDC described under
-multiplier arithmetic.
+is 24% over the row. The two voted working sets and their bank select take about 336 positions of it,
+and the copies of the queue head and the current factor 91 positions and 147 flip-flops (1,886
+positions, 2,563 flip-flops, 167.4 and 168.4 MHz with a single head register). The longest paths now run from
+the head copies through the vote into the activation compare and into the factor's valid and parity
+check. The EBR count is 8 for the echo buffer and 1 for the fractional-delay table, which the
+requirement row does not count. The multiplier count is the move of two multipliers from the DDC
+described under multiplier arithmetic.
 
 Decisions beyond the common rules
 ---------------------------------

@@ -50,8 +50,12 @@ module tb_aligner;
   integer      errors = 0, words = 0, events = 0, expected_words = 0, expected_events = 0;
   logic        finished = 1'b0;
   logic [63:0] now = '0;
-  bit          upset_head;
-  integer      head_upsets = 0;
+  string       upset_head;                   // "", bank, slot, ustart, factor, read or all
+  integer      head_upsets = 0, read_upsets = 0;
+  logic [15:0] lead_next;
+  logic [63:0] last_hit = '1;
+  logic        factor_due = 1'b0;
+  integer      factor_copy, factor_bit;
 
   task automatic next_stim();
     s_more = $fscanf(stim_fd, "%h %h %h %h %h %h %h\n", s_tick, s_kind,
@@ -68,6 +72,10 @@ module tb_aligner;
     v_more = $fscanf(ev_fd, "%h %h %h\n", v_tick, v_kind, v_value) == 3;
     if (v_more) expected_events++;
   endtask
+
+  function automatic bit hits(input string field);
+    return upset_head == field || upset_head == "all";
+  endfunction
 
   task automatic fail(input string what);
     errors++;
@@ -148,7 +156,11 @@ module tb_aligner;
 
   initial begin
     if (!$value$plusargs("dir=%s", dir)) $fatal(1, "tb_aligner: +dir= not given");
-    upset_head = $test$plusargs("upset_head");
+    upset_head = "";
+    if (!$value$plusargs("upset_head=%s", upset_head) && $test$plusargs("upset_head")) upset_head = "all";
+    if (!(upset_head == "" || hits("bank") || hits("slot") || hits("ustart") || hits("factor") ||
+          hits("read")))
+      $fatal(1, "tb_aligner: unknown +upset_head=%s", upset_head);
     stim_fd = $fopen({dir, "/stim.txt"}, "r");
     exp_fd  = $fopen({dir, "/expect.txt"}, "r");
     ev_fd   = $fopen({dir, "/events.txt"}, "r");
@@ -173,10 +185,37 @@ module tb_aligner;
       // OUTPUT WORDS
       #1;
 
-      // +upset_head inverts the decoded bank of the queue head in every tick that activates it,
-      // so the three copies of the current bank load the inverted bit.
-      if (upset_head && dut.activate) begin
-        dut.queue.head_bank = !dut.queue.head_bank;
+      // HEAD UPSETS
+      // In every activation tick one copy of the decoded head word is hit in its bank, slot or
+      // start field, and in the tick after it the same copy of the loaded factor and its valid bit.
+      // The copy turns round from one activation to the next.
+      if (factor_due) begin
+        dut.factor_reg.upset(factor_copy, factor_bit);
+        dut.fok_reg.upset(factor_copy, 0);
+        factor_due = 1'b0;
+        #1;
+      end
+      // The read register that the copies decode is hit in the tick before an activation. Every
+      // queue word carries a single error from the stimulus by then, so the decoder sees a double
+      // error and passes the bank bit through inverted.
+      lead_next = dut.rd_tick[16:1] - dut.head_ustart;
+      if (hits("read") && dut.even && dut.head_ok && !lead_next[15]) begin
+        dut.queue.head_code_prev[0] = !dut.queue.head_code_prev[0];
+        read_upsets++;
+        #1;
+      end
+
+      // An activation that a hit has put off by a tick pair is not hit again.
+      if (upset_head != "" && dut.activate && tick != last_hit + 64'd2) begin
+        last_hit = tick;
+        if (hits("bank"))   dut.queue.head_reg.upset(head_upsets % 3, 0);
+        if (hits("slot"))   dut.queue.head_reg.upset(head_upsets % 3, 1 + head_upsets % 3);
+        if (hits("ustart")) dut.queue.head_reg.upset(head_upsets % 3, 19);
+        if (hits("factor")) begin
+          factor_due  = 1'b1;
+          factor_copy = head_upsets % 3;
+          factor_bit  = head_upsets % 2 ? 12 : 30;
+        end
         head_upsets++;
         #1;
       end
@@ -213,8 +252,11 @@ module tb_aligner;
     if (e_more) fail($sformatf("expected words left from tick %0d", e_tick));
     if (v_more) fail($sformatf("expected events left from tick %0d", v_tick));
     if (words == 0) fail("no output word compared");
-    if (upset_head && head_upsets == 0) fail("no activation to upset");
-    if (upset_head) $display("tb_aligner: %0d queue head upsets at activation", head_upsets);
+    if (upset_head != "" && head_upsets == 0) fail("no activation to upset");
+    if (hits("read") && read_upsets == 0) fail("no read upset before an activation");
+    if (upset_head != "")
+      $display("tb_aligner: %0d activations, %0d read upsets, +upset_head=%s", head_upsets, read_upsets,
+               upset_head);
     $display("tb_aligner: %0d of %0d words and %0d of %0d events compared, %0d errors",
              words, expected_words, events, expected_events, errors);
     if (errors != 0) $fatal(1, "tb_aligner: FAIL");

@@ -108,6 +108,7 @@ history (the record names its commit or the working tree it was run on).
 | CI from a clean checkout with an empty HOME within twenty minutes | 562 s (commit cc91624) | `.ci/run` |
 | TMR netlist check of the sequencer | three copies kept, every time copy, valid copy and channel tap at its full flip-flop count (commit f1af5ad); fails on a merged netlist and with `keep` taken off the tap registers | `make tmr-sequencer` |
 | Coefficient working sets repaired under scrub-rate maintenance reads (design review S7) | every copy and every misdirected load repaired within 40 ticks | `make unit-aligner` (tb_coef_scrub) |
+| Aligner queue head and window factor hit at every activation (design review R13) | five runs (bank, slot, start, factor, head read), every word matched; 442 to 1,163 of 6,005 words wrong with one register in place of the copies or without the agreement of two reads | `make unit-aligner-decoded`, `make unit-aligner-decoded-weak` |
 | Request registers of the ten table port kinds, every copy of every bit upset during a read, a write and between requests | 1,344 upsets, no table word changed, every read answered once after 3 ticks with its word; 233 of 528 trials disturb a port on the RTL of d2dbdc2 | `make unit-ports`, `make unit-upsets-old` |
 | Capture restart, clock-status, reset and lock control, every copy of every bit upset while four channels run | 156 upsets, no channel stopped or lost a sample; 28 of 52 disturb on the RTL of d2dbdc2 | `make unit-capture`, `make unit-upsets-old` |
 
@@ -305,6 +306,10 @@ Known issues, each with its cause:
   counts as a corrected read. The aligner now drops a word read from the old set but decoded after FRAC_SEL changes and
   loads it on its next pass. The next-state logic in front of every voted register is single, so a transient
   in that logic is not masked.
+- The aligner's queue head (start, slot, bank) is three copies loaded only from two agreeing reads of
+  the head word, and the window's factor three copies (design review R13). The read index and the
+  even-tick flag that time an activation are still single registers, so an upset of either in the
+  activation tick can start a window early or late. No top-level case upsets the head or factor copies.
 - Fault cases at the top level (runs/top-fault-cases.md, runs/top-r1-sweep.md). The model bounds the
   samples held after a reference switch or a restart by two runs (fewest and most flagged) and compares
   only the words on which both agree; in ref_drop 936 of 16,834 words are not fully compared, and a word
