@@ -376,92 +376,129 @@ module seq_core
   assign due_known = !tn_wr_d1 && !tn_wr_d2;
 
   // EVENT TIMING
-  // The distance of the next tick's half-sample count from each event start is
-  // registered together with the descriptor it belongs to. Gates are computed
-  // for the tick two ahead, so the pins (two registers on) change on the tick
-  // they belong to. The end test now/2 - (start + len) >= 0 (mod 2^32) is done on
-  // rel = ahead - start, where it reads len < rel <= 2^31 + len.
-  tx_desc_t         txd;
-  logic [31:0]      tx_rel;
+  // Each test is the sign of ahead - x in EW bits, made a tick ahead and registered with its
+  // descriptor. ahead is (tick + 2) / 2 of the next tick, x the event start, its end or the sample
+  // after it. An event has begun while ahead - start lies in [0, 2^(EW-1)).
+  logic             txd_valid, txd_drop, txd_gen;
+  logic [2:0]       txd_slot;
+  logic             tx_inside, tx_past;
   logic [3:0]       rxd_valid, rxd_gen, rxd_en;
   logic [3:0][2:0]  rxd_slot;
-  logic [3:0][15:0] rxd_len;
-  logic [3:0][10:0] rxd_tone;
   logic [3:0][4:0]  rxd_atten;
-  logic [3:0][31:0] rx_rel;
+  logic [3:0]       rx_inside, rx_past;
 
-  // ((a + b) >> 1) - s = (a + b - 2s) >> 1. The three terms are summed carry-save,
-  // so each distance takes the vote, one LUT and one carry chain. A shared sum of
-  // a and b would put two carry chains in series after the vote.
+  // One shared sum of the ahead terms, then one carry chain a test. ~x is -x - 1, so the sample
+  // after x needs no carry in. The transmit ends add the length in carry-save on the terms, because
+  // a second chain after the shared sum does not meet timing and the tx pipeline has no free step.
+  logic [EW:0]   ahead_sum;
+  logic [EW-1:0] ahead;
+
+  assign ahead_sum = ahead_a[EW:0] + ahead_b[EW:0];
+  assign ahead     = ahead_sum[EW:1];
+
+  function automatic logic below(input logic [EW-1:0] h, input logic [EW-1:0] x, input logic after);
+    logic [EW-1:0] diff;
+    diff  = after ? h + ~x : h - x;
+    below = diff[EW-1];
+  endfunction
+
+  function automatic logic [EW:0] majority(input logic [EW:0] a, input logic [EW:0] b,
+                                           input logic [EW:0] c);
+    majority = (a & b) | (a & c) | (b & c);
+  endfunction
+
+  // (a + b) / 2 - x - z - after = (a + b - 2x - 2z - 2 after) / 2, where ~{z, 1} is -2z - 2
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [31:0] distance(input logic [32:0] a, input logic [32:0] b,
-                                           input logic [31:0] start);
-    logic [32:0] y, sum, carry, total;
-    y        = ~{start, 1'b0};
-    sum      = a ^ b ^ y;
-    carry    = {(a[31:0] & b[31:0]) | (a[31:0] & y[31:0]) | (b[31:0] & y[31:0]), 1'b1};
-    total    = sum + carry;
-    distance = total[32:1];
+  function automatic logic below_sum(input logic [32:0] a, input logic [32:0] b,
+                                     input logic [EW-1:0] x, input logic [EW-1:0] z,
+                                     input logic after);
+    logic [EW:0] y, w, sum1, carry1, sum2, carry2, total;
+    y         = ~{x, 1'b0};
+    w         = ~{z, after};
+    sum1      = a[EW:0] ^ b[EW:0] ^ y;
+    carry1    = majority(a[EW:0], b[EW:0], y);
+    carry1    = {carry1[EW-1:0], 1'b1};
+    sum2      = sum1 ^ carry1 ^ w;
+    carry2    = majority(sum1, carry1, w);
+    carry2    = {carry2[EW-1:0], !after};
+    total     = sum2 + carry2;
+    below_sum = total[EW];
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  logic       tx_early, tx_short, tx_within;
+  logic [3:0] rx_early, rx_short, rx_within, rx_cal_short;
+
+  always_comb begin
+    tx_early  = below(ahead, tx_q.start[EW-1:0], 1'b0);
+    tx_short  = below_sum(ahead_a, ahead_b, tx_q.start[EW-1:0], EW'(tx_q.len), 1'b0);
+    tx_within = below_sum(ahead_a, ahead_b, tx_q.start[EW-1:0], EW'(tx_q.len), 1'b1);
+    for (int c = 0; c < 4; c++) begin
+      rx_early[c]     = below(ahead, rx_q[c].start[EW-1:0], 1'b0);
+      rx_short[c]     = below(ahead, rx_q[c].stop, 1'b0);
+      rx_within[c]    = below(ahead, rx_q[c].stop, 1'b1);
+      rx_cal_short[c] = below(ahead, rx_q[c].cal, 1'b0);
+    end
+  end
+
+  // Signs are registered straight off the chains.
+  logic       tx_before, tx_in_len, tx_in_end;
+  logic [3:0] rx_before, rx_in_len, rx_in_end, rx_in_tone;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      txd    <= '0;
-      tx_rel <= '0;
+      txd_valid <= 1'b0;
+      txd_drop  <= 1'b0;
+      txd_slot  <= '0;
+      txd_gen   <= 1'b0;
+      tx_before <= 1'b0;
+      tx_in_len <= 1'b0;
+      tx_in_end <= 1'b0;
     end else begin
-      txd    <= tx_q;
-      tx_rel <= distance(ahead_a, ahead_b, tx_q.start);
+      txd_valid <= tx_q.valid;
+      txd_drop  <= tx_q.drop;
+      txd_slot  <= tx_q.slot;
+      txd_gen   <= tx_q.gen;
+      tx_before <= tx_early;
+      tx_in_len <= tx_short;
+      tx_in_end <= tx_within;
     end
   end
 
   for (genvar c = 0; c < 4; c++) begin : g_rxd
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
-        rxd_valid[c] <= 1'b0;
-        rxd_slot[c]  <= '0;
-        rxd_gen[c]   <= 1'b0;
-        rxd_len[c]   <= '0;
-        rxd_en[c]    <= 1'b0;
-        rxd_tone[c]  <= '0;
-        rxd_atten[c] <= '0;
-        rx_rel[c]    <= '0;
+        rxd_valid[c]  <= 1'b0;
+        rxd_slot[c]   <= '0;
+        rxd_gen[c]    <= 1'b0;
+        rxd_en[c]     <= 1'b0;
+        rxd_atten[c]  <= '0;
+        rx_before[c]  <= 1'b0;
+        rx_in_len[c]  <= 1'b0;
+        rx_in_end[c]  <= 1'b0;
+        rx_in_tone[c] <= 1'b0;
       end else begin
-        rxd_valid[c] <= rx_q[c].valid;
-        rxd_slot[c]  <= rx_q[c].slot;
-        rxd_gen[c]   <= rx_q[c].gen;
-        rxd_len[c]   <= rx_q[c].len;
-        rxd_en[c]    <= rx_q[c].en;
-        rxd_tone[c]  <= rx_q[c].tone;
-        rxd_atten[c] <= rx_q[c].atten;
-        rx_rel[c]    <= distance(ahead_a, ahead_b, rx_q[c].start);
+        rxd_valid[c]  <= rx_q[c].valid;
+        rxd_slot[c]   <= rx_q[c].slot;
+        rxd_gen[c]    <= rx_q[c].gen;
+        rxd_en[c]     <= rx_q[c].en;
+        rxd_atten[c]  <= rx_q[c].atten;
+        rx_before[c]  <= rx_early[c];
+        rx_in_len[c]  <= rx_short[c];
+        rx_in_end[c]  <= rx_within[c];
+        rx_in_tone[c] <= rx_cal_short[c];
       end
     end
   end
 
-  logic [1:0]  tx_span;
-  logic [1:0]  rx_span;
-  logic [31:0] rx_cur;
+  assign tx_inside = !tx_before && tx_in_len;
+  assign tx_past   = !tx_before && !tx_in_end;
+  assign rx_inside = ~rx_before & rx_in_len;
+  assign rx_past   = ~rx_before & ~rx_in_end;
+
   logic        tx_ok, tx_done, tx_gate;
   logic [3:0]  rx_ok, rx_done, rx_win, rx_cal;
   logic        ln_ok, ln_take;
-
-  // Both compares of the low half end in a carry, so no test of the difference for zero
-  // follows the chain.
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [1:0] span(input logic [31:0] rel, input logic [15:0] len);
-    logic [16:0] below, upto;
-    logic        hi_zero, mid_zero, le, lt;
-    below    = {1'b0, rel[15:0]} - {1'b0, len};
-    upto     = {1'b0, len} - {1'b0, rel[15:0]};
-    hi_zero  = rel[31:16] == 16'd0;
-    mid_zero = rel[30:16] == 15'd0;
-    le       = !upto[16];
-    lt       = below[16];
-    span[0]  = hi_zero && lt;                                        // inside
-    span[1]  = !(hi_zero && le) && !(rel[31] && (!mid_zero || !le)); // past the end
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // SLOT AT EACH POINTER
   // Valid and generation bits of the slot under each pointer, registered with the
@@ -508,20 +545,17 @@ module seq_core
   // A descriptor belongs to the pointer when slot and generation match. A dropped
   // transmit or window is done at once, so the pointer moves on without a gate.
   always_comb begin
-    tx_ok   = txd.valid && txd.slot == v.txp && tx_sel.slot == v.txp && txd.gen == tx_sel.gen
+    tx_ok   = txd_valid && txd_slot == v.txp && tx_sel.slot == v.txp && txd_gen == tx_sel.gen
               && tx_sel.valid;
-    tx_span = span(tx_rel, txd.len);
-    tx_done = tx_ok && (txd.drop || tx_span[1]);
-    tx_gate = tx_ok && !txd.drop && tx_span[0];
+    tx_done = tx_ok && (txd_drop || tx_past);
+    tx_gate = tx_ok && !txd_drop && tx_inside;
 
     for (int c = 0; c < 4; c++) begin
       rx_ok[c]   = rxd_valid[c] && rxd_slot[c] == rxp[c] && rx_sel[c].slot == rxp[c]
                    && rxd_gen[c] == rx_sel[c].gen && rx_sel[c].valid;
-      rx_cur     = rx_rel[c];
-      rx_span    = span(rx_cur, rxd_len[c]);
-      rx_done[c] = rx_ok[c] && (!rxd_en[c] || rx_span[1]);
-      rx_win[c]  = rx_ok[c] && rxd_en[c] && rx_span[0];
-      rx_cal[c]  = rx_win[c] && rx_cur[31:11] == 21'd0 && rx_cur[10:0] < rxd_tone[c];
+      rx_done[c] = rx_ok[c] && (!rxd_en[c] || rx_past[c]);
+      rx_win[c]  = rx_ok[c] && rxd_en[c] && rx_inside[c];
+      rx_cal[c]  = rx_win[c] && rx_in_tone[c];
     end
 
     ln_ok   = ln_q.valid && ln_q.slot == v.lnp && ln_sel.slot == v.lnp && ln_q.gen == ln_sel.gen
@@ -539,7 +573,8 @@ module seq_core
   logic        due;
   logic        step_now, crossing, alloc_now, slot_free, alloc_go;
   logic [2:0]  new_slot;
-  logic [6:0]  cur_len;
+  logic        index_wrap_q;     // the PRI index wraps at the next step
+  logic [5:0]  index_next_q;
   logic [5:0]  next_index;
   logic [63:0] next_time, load_time;
   logic [31:0] load_count;
@@ -636,9 +671,8 @@ module seq_core
     end
 
     // step to the next pulse
-    cur_len    = prm_pri_len[v.bn[0]];
     next_banks = crossing ? v.bn ^ v.cm_groups : v.bn;
-    next_index = ({1'b0, v.in} + 7'd1 >= cur_len) ? 6'd0 : v.in + 6'd1;
+    next_index = index_wrap_q ? 6'd0 : index_next_q;
     if (crossing && v.cm_groups[0]) next_index = '0;
     next_time  = crossing ? next_cross : next_plain;
     cm_done = 1'b0;
@@ -784,6 +818,9 @@ module seq_core
   // ahead into registers of this copy, so the wide writes hang off a flip-flop.
   // The step comes in the tick after its table data, when the step strobe and
   // the crossing test are already known: kn and cm_last cannot change in between.
+  // The index after the step is taken from the index and banks of the tick before, which
+  // no step or start has changed. Only a commit applied while stopped can change the banks
+  // there, and an index stepped while stopped is replaced by the epoch at the next start.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       alloc_go_q   <= 1'b0;
@@ -792,6 +829,8 @@ module seq_core
       next_slot_q  <= 8'd1;
       step_q       <= 1'b0;
       cross_q      <= 1'b0;
+      index_wrap_q <= 1'b0;
+      index_next_q <= 6'd1;
       start_go_q   <= 1'b0;
       epoch_time_q  <= '0;
       epoch_count_q <= '0;
@@ -803,6 +842,8 @@ module seq_core
       next_slot_q  <= 8'(1) << n.kn[2:0];
       step_q       <= v.rd_count == 3'd4;
       cross_q      <= n.cm_state == C_PEND && v.kn == v.cm_last;
+      index_wrap_q <= {1'b0, v.in} + 7'd1 >= prm_pri_len[v.bn[0]];
+      index_next_q <= v.in + 6'd1;
       start_go_q   <= start_go;
       epoch_time_q  <= epoch_time;
       epoch_count_q <= epoch_count;
@@ -973,9 +1014,9 @@ module seq_core
   // Only the sign bits of the differences are used.
   logic unused;
   assign unused = ^{epoch_time_q[0], cm_groups[7], late_same[30:0], late_less[30:0], late_start[30:0],
-                    gap_lo[LEAD_LOG-1:0], tx_q.banks, tx_q.valid, tx_q.slot, tx_q.gen, tx_q.len, rx_q,
-                    ln_q.ustart, ln_q.len, ln_q.banks, ln_q.count, ln_q.index, ln_q.pri, txd.start,
-                    txd.banks};
+                    gap_lo[LEAD_LOG-1:0], ahead_a[32:EW+1], ahead_b[32:EW+1], ahead_sum[0], tx_q.banks,
+                    tx_q.start[31:EW], rx_q, ln_q.ustart, ln_q.len,
+                    ln_q.banks, ln_q.count, ln_q.index, ln_q.pri};
 
 endmodule
 

@@ -171,11 +171,12 @@ module seq_events
   end
 
   // RECEIVE
-  // Slot read, decode with parameter select and RANGE_DELAY + WIN_DELAY_c, the start,
-  // then one register to keep the latency of the original four steps.
+  // Slot read, decode with parameter select and RANGE_DELAY + WIN_DELAY_c, the start, then
+  // the window and calibration ends in the narrow width of the copies' event tests.
   for (genvar c = 0; c < 4; c++) begin : g_rx
     rx_desc_t    rx1, rx2, rx3, rx4, rx_vote;
     logic        drop2, drop3, keep;
+    logic [10:0] tone2, tone3;
     logic [20:0] delay2;
     logic [6:0]  b1;
     logic [38:0] code1;
@@ -216,14 +217,17 @@ module seq_events
       rx2.en    <= en_row[c] && !read_double[1+c];
       drop2     <= read_double[1+c];
       rx2.atten <= att_row[c];
-      rx2.tone  <= tone_row[c];
+      tone2     <= tone_row[c];
       delay2    <= {1'b0, prm_range_delay[b1[0]]} + {5'b0, wd_row[c]};
 
       rx3       <= rx2;
       rx3.start <= rx2.start + {11'b0, delay2};
       drop3     <= drop2;
+      tone3     <= tone2;
 
-      rx4 <= rx3;
+      rx4      <= rx3;
+      rx4.stop <= rx3.start[EW-1:0] + EW'(rx3.len);
+      rx4.cal  <= rx3.start[EW-1:0] + EW'(tone3);
       if (drop3 && keep) rx4.en <= keep_phase;
     end
 
@@ -255,8 +259,8 @@ module seq_events
     end
 
     logic unused;
-    assign unused = ^{b1[6:4], b1[2], rx_vote.start, rx_vote.len, rx_vote.tone, rx_vote.atten,
-                      rx_vote.banks, dl.valid, dl.gen, dl.en, dl.tone, dl.atten};
+    assign unused = ^{b1[6:4], b1[2], rx_vote.start, rx_vote.len, rx_vote.atten, rx_vote.banks,
+                      rx_vote.stop, rx_vote.cal, dl.valid, dl.gen, dl.en, dl.atten, dl.stop, dl.cal};
   end
 
   // LINE

@@ -25,7 +25,18 @@ module seq_hold #(
     else        d_prev <= d;
   end
 
-  assign agree = d == d_prev;
+  // The compare is split into groups of 16 bits kept apart, so that the mapper builds a shallow
+  // tree ahead of the wide fan-out of the load enable instead of a chain.
+  localparam int GROUPS = (W + 15) / 16;
+
+  (* keep *) logic [GROUPS-1:0] group_same;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    localparam int HI = (16 * g + 15 < W) ? 16 * g + 15 : W - 1;
+    assign group_same[g] = d[HI:16*g] == d_prev[HI:16*g];
+  end
+
+  assign agree = &group_same;
 
   (* keep *) logic [W-1:0] copy_a;
   (* keep *) logic [W-1:0] copy_b;

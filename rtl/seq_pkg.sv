@@ -3,6 +3,10 @@
 
 package seq_pkg;
 
+  // Event distances are kept to EW bits of samples, enough for the longest transmit-to-line-end
+  // span that the registers allow (RANGE_DELAY + WIN_DELAY + WIN_LEN + INT_DELAY < 2^21).
+  localparam int EW = 22;
+
   typedef struct packed {
     logic        valid;        // slot valid in the snapshot
     logic        drop;         // double error in the slot's time word, the transmit is skipped
@@ -20,9 +24,10 @@ package seq_pkg;
     logic [31:0] start;        // M_c
     logic [15:0] len;
     logic        en;
-    logic [10:0] tone;
     logic [4:0]  atten;
     logic [6:0]  banks;
+    logic [EW-1:0] stop;       // start + len
+    logic [EW-1:0] cal;        // start + TONE_LEN
   } rx_desc_t;
 
   typedef struct packed {

@@ -486,7 +486,7 @@ module sequencer #(
 
   logic unused;
   assign unused = ^{cc_busy, tx_v[0].valid, tx_v[0].drop, tx_v[0].gen, rx_v[0].valid, rx_v[0].gen, rx_v[0].en,
-                    rx_v[0].tone, rx_v[0].atten, ln_v.valid, ln_v.gen, out_v.tx_valid, out_v.rx_valid};
+                    rx_v[0].stop, rx_v[0].cal, rx_v[0].atten, ln_v.valid, ln_v.gen, out_v.tx_valid, out_v.rx_valid};
 
 endmodule
 

@@ -12,8 +12,8 @@ from the state are formed once, in registered pipelines that take several ticks:
 
 * ``seq_events`` forms the tx, rx and line descriptors from the slot state, as voted inside
   ``u_copy_a``. It reads the slot named by each event pointer, selects the banked parameters,
-  and forms the window starts M_c, the line span (U_start, J) and the full pulse count, one
-  adder or one compare per tick.
+  and forms the window starts M_c with the window and calibration ends, the line span
+  (U_start, J) and the full pulse count, one adder or one compare per tick.
 * ``commit_check`` is one check engine, which the copies run at least twice on every request.
 
 The schedule has ample slack for this. A slot is allocated about 1024 ticks before its
@@ -57,9 +57,9 @@ wrong event.
      - ``commit_check``, single
      - time redundancy: the copies keep the result of each pass in their state and accept a
        result only when two successive passes give the same one
-   * - per-copy registers that are not fed back (event distances, descriptor alignment, the
+   * - per-copy registers that are not fed back (event test signs, descriptor alignment, the
        staged allocation test, the decisions for the next tick, the next transmit time, the
-       prepared counter step, the counter register of the distances, the host load value, the commit
+       prepared counter step, the counter register of the event tests, the host load value, the commit
        answer registers, table read data, the slot table write request, output registers)
      - ``seq_core``, ``time_counter``
      - an upset corrupts one copy for one tick, which the vote outvotes and repairs
@@ -153,8 +153,8 @@ copies, the same class as the vote of ``u_copy_a`` that already feeds the descri
 The compare in ``seq_hold`` is made against the value being loaded, so an upset in the compare
 register or in the pipeline result holds the copies for a tick. A copy upset while the results
 change (a pointer has just moved) stays wrong until the next load, and is outvoted meanwhile.
-The descriptor reaches a copy one tick after it is loaded, registered together with the
-distance of its start from the counter, so the two never come from different descriptors.
+The descriptor reaches a copy one tick after it is loaded, registered together with the signs
+of its event tests, so the two never come from different descriptors.
 
 Each channel's transmit and receive ports come from a tap of their own, not from the hold's vote:
 three registers that load the hold's compare register at the same edges as the hold's copies. The
@@ -495,7 +495,8 @@ the pointer, so the fields are stable whenever the flag is high.
      - input register, slot read, TX_LEN select
      - 7
    * - rx
-     - input register, slot read, parameter select with RANGE_DELAY, + WIN_DELAY_c, M_c
+     - input register, slot read, parameter select with RANGE_DELAY, + WIN_DELAY_c, M_c,
+       window and calibration ends
      - 9
    * - line
      - input register, slot read, parameter select, channel offsets with RANGE_DELAY added to
@@ -510,8 +511,9 @@ TRM outputs
 -----------
 
 The gates are computed for the counter value two ticks ahead and pass two registers, the last
-one at the top level. Each copy registers the distance of the next tick's half-sample count,
-(tick + 2) / 2, from every event start. The time counter prepares its step on the tick before
+one at the top level. Each copy tests the next tick's half-sample count, (tick + 2) / 2, against
+the bounds of every event shown to it and registers the results (see Event timing). The time
+counter prepares its step on the tick before
 the one where it is taken (the counter counts by one on that tick), so the next count is known
 exactly one tick ahead, also across a 1PPS correction, a holdover repair or a host load. A pin
 therefore changes on the core_clk edge that starts the tick it belongs to, plus the clock-to-pad
@@ -522,6 +524,53 @@ follows the window bank of the rx event shown for channel c, so it settles at th
 previous window. For a channel that the bank disables it takes each pulse's ATTEN about 12
 ticks after the allocation. A receive window that meets a transmit gate sets the sticky
 ``interlock`` status.
+
+Event timing
+~~~~~~~~~~~~
+
+Every event test is the sign of a difference d = ahead - x, taken in EW = 22 bits, where ahead
+is the next tick's half-sample count and x is a bound of the event. The bounds are fixed when
+the descriptor is formed, from the slot's time and the banks named at its allocation, and the
+register file never writes a bank in use. Each copy registers the signs in the tick before the
+one that acts on them, so the tick that moves a pointer or sets a finished bit reads flags only.
+
+.. list-table:: Event tests of one copy
+   :header-rows: 1
+
+   * - Test
+     - Bound x
+     - Formed
+   * - tx begun
+     - T_k/2
+     - one carry chain after the shared sum of the time counter's two terms
+   * - tx inside, tx past
+     - T_k/2 + TX_LEN, and the sample after it
+     - two rows of carry-save on the time counter's terms, then one carry chain each
+   * - rx begun
+     - M_c
+     - one carry chain after the shared sum
+   * - rx inside, rx past
+     - M_c + WIN_LEN_c (``stop``), and the sample after it
+     - end added in ``seq_events``, then one carry chain each after the shared sum
+   * - calibration
+     - M_c + TONE_LEN_c (``cal``)
+     - end added in ``seq_events``, then one carry chain after the shared sum
+
+An event has begun while d from its start lies in [0, 2^21). It is inside while d from its end is
+also negative, and past from the sample after its end. A distance of exactly the length is
+neither, as before. The copies keep no per-event adder of 32 bits.
+
+The previous RTL took 32-bit distances, where an event had passed while d lay in
+(len, 2^31 + len]. The two read the same whenever the distance from the start is less than 2^21
+samples (35 ms) in size. The longest span from a transmit to a line end that the registers allow is
+RANGE_DELAY + WIN_DELAY_c + WIN_LEN_c + INT_DELAY_c < 1,181,696 samples, below 2^21, and a descriptor
+is shown from the allocation at the earliest, about 510 samples before its transmit. They differ
+only when the counter steps by 2^21 samples or more while an event is shown, which a host load or
+a 1PPS correction can do. The event then opens or ends as its 22-bit distance reads, where the
+32-bit distance could hold it for up to 35.8 s. The model takes the same 22-bit distances, and
+like the copies' finished bits it never opens an event again once the event has passed its end
+(tests/test_event_bounds.py steps the counter back over finished events). No unit or top-level
+case steps the counter by 2^21 samples with an event shown.
 
 PRI table
 ---------
@@ -637,6 +686,27 @@ and ``trm_atten`` is checked on every tick, for a channel without a window as a 
        the schedule runs, with the host writing only a drained inactive bank; refusals by
        guard, lead and gap at offsets 0 and 1, and accepted change-overs
 
+Side-by-side testbench
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make sbs-sequencer`` checks the working RTL cycle for cycle against a reference revision
+(``SBS_REV``, d2dbdc2 unless set). ``tb/unit/sequencer/sbs_rtl.py`` writes the reference's files
+from git with every module and package renamed ``old_*``, and ``tb_sbs.sv`` drives both designs
+with one random stimulus and compares every output port shortly after every rising and falling
+edge. The stimulus holds random configurations written into banks not in use, commits with and
+without the check and with random transition intervals, starts, stops, resets, host loads, a
+reference with outages and phase slips, a 1PPS that is early, late or missing at times, table
+reads, a framer that holds lines and releases slots after random delays, and releases timed a few
+ticks before the next allocation of the slot. A host load far from the running count is made
+only while the schedule is stopped with every slot free, and no start follows until it has acted,
+because the 22-bit event tests differ from the reference after such a step (see Event timing).
+``+far_loads`` lifts that rule. The other loads step the counter by up to 1.5 million ticks. Each seed prints its counts of transmits, windows, calibration
+gates, lines, allocations, overrun skips, slot reuses within 16 ticks of the release, interlock
+ticks, commit answers by outcome and reason, starts, stops, loads, 1PPS edges, outages and resets.
+
+``make sbs-sequencer-plant`` builds the working RTL with ``trm_cal_en`` held one tick longer at the
+end of every calibration gate and passes only when the comparison fails.
+
 Departures and additions
 ------------------------
 
@@ -656,3 +726,8 @@ Departures and additions
   a pointer moves (see Events and lines). Pulses are allocated 1021 ticks before T_k.
 * A transmit or window whose slot word has a double error before its descriptor is loaded is
   dropped, and its line leaves with T1 bit 6 (see Double errors).
+* The copies keep no count per slot of the ticks since its transmit. The events are shown one at
+  a time under the pointers, so a count per slot would need a selection of eight counts for each
+  of five pointers in every copy, and a narrow count cannot follow a counter step the way the
+  32-bit distances did. Each copy instead tests the events under its pointers against bounds
+  fixed when their descriptors are formed, in 22 bits (see Event timing).

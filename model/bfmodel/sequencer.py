@@ -22,6 +22,9 @@ REF_LOSS = 23
 TRM_LATENCY = 2
 DUE_LAG = 2             # the allocation test reads the counter and tn of two ticks before
 PREP_LAST = 10          # the check's shape test comes eleven ticks after its start
+EVENT_BITS = 22         # event tests of the RTL, in samples
+EVENT_MASK = (1 << EVENT_BITS) - 1
+EVENT_BEGUN = 1 << (EVENT_BITS - 1)
 
 R_LENGTH, R_NOCHAN, R_LINELEN, R_GUARD, R_DEPTH, R_LEAD, R_GAP, R_SLOTS, R_LATE = range(1, 10)
 REASONS = {0: "none", R_LENGTH: "length", R_NOCHAN: "no channel", R_LINELEN: "line length",
@@ -185,6 +188,7 @@ def simulate(commands, cycles, ref_edges=(), pps_edges=(), tps=120_000_000,
     epoch_args = (0, 0, 0)
     live = []                   # allocated pulses for the pin model
     releases = {}
+    finished = set()            # (pulse, channel or -1 for tx) of events that have passed
     line_ends = []
     gate_hist = []
     last_pins = (0, 0, 0)
@@ -521,19 +525,27 @@ def simulate(commands, cycles, ref_edges=(), pps_edges=(), tps=120_000_000,
                     releases[cyc + release_delay] = line["slot"]
                 line_ends.remove(line)
 
-        # TRM gates for the tick two ahead, seen on the pins two cycles later
+        # TRM gates for the tick two ahead, seen on the pins two cycles later. The distance of an
+        # event is taken in EVENT_BITS, as in the RTL: it has begun below EVENT_BEGUN and is
+        # finished for good once it has passed its end.
         ahead = ((tick + 2) >> 1) & M32
-        tx_gate = 0
-        for p in live:
-            if p["cycle"] <= cyc - 2 and ((ahead - p["t"]) & M32) < p["tx_len"]:
-                tx_gate = 1
-        rx = cal = 0
+        tx_gate = rx = cal = 0
         for p in live:
             if p["cycle"] > cyc - 2:
                 continue
-            for c, m, length, tone, _ in p["win"]:
-                rel_m = (ahead - m) & M32
-                if rel_m < length:
+            events = [(-1, p["t"], p["tx_len"], 0)] + [(c, m, length, tone)
+                                                       for c, m, length, tone, _ in p["win"]]
+            for c, m, length, tone in events:
+                if (id(p), c) in finished:
+                    continue
+                rel_m = (ahead - m) & EVENT_MASK
+                if rel_m >= EVENT_BEGUN:
+                    continue
+                if rel_m > length:
+                    finished.add((id(p), c))
+                elif rel_m < length and c < 0:
+                    tx_gate = 1
+                elif rel_m < length:
                     rx |= 1 << c
                     if rel_m < tone:
                         cal |= 1 << c

@@ -263,7 +263,7 @@ def case_upset_hold():
     base_setup(case)
     # Every bit of a descriptor copy or compare register is hit once somewhere in the run,
     # while gates are open and descriptors are shown.
-    widths = [61, 77, 77, 77, 77, 114]
+    widths = [61, 110, 110, 110, 110, 114]
     cycle = 5003
     for n in range(120):
         hold = n % 6

@@ -131,17 +131,21 @@ Known issues, each with its cause:
   on any smaller synchronous class. The first netlist took 73,294 (87%). The register file (both banks
   of every banked register in triplicated flip-flops) and the sequencer still take about 28,700 LUT
   positions between them against a row of 7,500; runs/unit-budget.md lists every unit against its row.
-- Timing of units alone at the 160 MHz aim: the sequencer reaches 115.6 and 117.6 MHz on seeds 1 and 2
-  (commit e9229b4; seeds 3 and 4 not run), below the 120 MHz core clock. Its worst paths now run
-  inside one copy, from an event distance through the span test into the finished bits and the
-  receive valid, with routing 75 to 80% of every path; figures move 5 to 8% between nearly identical
-  netlists. The per-region time copies, event valids and descriptor taps are not region-constrained
+- Timing of units alone at the 160 MHz aim: the sequencer reaches 111.7, 117.9, 118.1 and 117.1 MHz
+  on seeds 1 to 4 (d2dbdc2: 104.5 to 114.6), below the 120 MHz core clock on every seed. One copy
+  placed alone reaches 162.4, 161.9, 164.3 and 161.1 MHz (`make ooc-seq-core`) with its event tests
+  registered in 22 bits, and 158.9 MHz on one seed of a netlist one renamed wire apart, where the
+  time counter's step after the vote was on top. In the whole sequencer the worst paths run from a
+  hold's agreement compare in `u_events` into the load enable of its copies and tap, with routing 83
+  to 85% of every path; figures move 5 to 8% between nearly identical netlists. The per-region time
+  copies, event valids and descriptor taps are not region-constrained
   in the full slice: holding them in their channel's columns slowed router1 about threefold
   (runs/pnr-sixth.md). The host block reaches 155.9 and
   158.2 MHz core (commit cb6a6a6). Records: runs/sequencer-synthesis.md, runs/regfile-timing.md.
-- LUT rows missed: sequencer with register file (7,500 row) by about four times (21,167 and about
-  9,000 LUT positions), host and telemetry (1,200), calibration (by 17% a channel), aligner (by 17% a
-  channel, 1,875 LUT positions with the voted loader), framer (2,287 LUT4 before packing against its
+- LUT rows missed: sequencer with register file (7,500 row) by about four times (21,092 and about
+  9,000 LUT positions; each sequencer copy with its voters and time counter takes about 4,000 LUT
+  positions against the 2,500 of a third of the row), host and telemetry (1,200), calibration (by
+  17% a channel), aligner (by 17% a channel, 1,875 LUT positions with the voted loader), framer (2,287 LUT4 before packing against its
   2,200 row since its level delay is voted; `make ooc-framer` fails its LUT check).
 - Placement (runs/pnr-second.md, runs/pnr-third.md). nextpnr keeps one reset and clock class per logic
   tile, so small classes of synchronous clears leave the heap placer without legal tiles; the floor of

@@ -704,3 +704,119 @@ only in a whole-design run.
 - The hold's agreement compare and the event span test stay on the worst paths. A hold that loads
   the vote of three successive results would take the compare off the load enables, but it moves
   every descriptor by a tick.
+
+# Event tests in narrow registered flags
+
+On the committed RTL (d2dbdc2) the sequencer maps to 14,250 LUT4, 2,876 CCU2C and 14,733 flip-flops,
+21,384 TRELLIS_COMB after packing, and each copy to 3,064 LUT4, 564 CCU2C and 1,774 flip-flops.
+Each copy formed a 32-bit distance from the next tick's sample count to every event start under
+its pointers (a carry-save row and a 33-bit chain each), and in the next tick ran the span test on
+it, two 17-bit chains and a 16-bit zero test, before the pointer, finished-bit and valid logic.
+One copy placed alone reached 134.9 to 160.8 MHz over seeds 1 to 4, with that path on top on
+seeds 1, 2 and 4.
+
+## Changes
+
+- Each copy tests every event under its pointers in the tick before it acts, and registers the
+  signs straight off the carry chains. The tick that moves a pointer, sets a finished bit or
+  raises a valid reads three or four flip-flops per event instead of a distance.
+- The tests are 22 bits wide (`EW` in seq_pkg), enough for the longest transmit-to-line-end span
+  the registers allow (below 1,181,696 samples). The sum of the time counter's two ahead terms is
+  formed once per copy, and each receive test is one chain after it. The transmit end tests take
+  the length in two rows of carry-save on the terms, because a chain after a chain failed timing.
+- `seq_events` adds the window end (`stop`) and the calibration end (`cal`) to each rx descriptor
+  in its fourth step, which only delayed the start before, so no descriptor moves by a tick. The
+  rx descriptor drops TONE_LEN and grows from 77 to 110 bits in each hold copy.
+- The PRI index after a step is registered from the index and banks of the tick before.
+- `seq_hold` compares in groups of 16 bits kept apart, so the agreement is a tree of about five
+  levels instead of a chain of eight. It saved 82 LUT4 in `u_events` and moved no figure beyond
+  the spread between seeds (115.41 / 117.98 / 119.66 / 107.30 MHz without it).
+- The copies keep no count per slot of the ticks since its transmit, which the plan asks for.
+  The events reach a copy one at a time under five pointers, so a count per slot needs a
+  selection of eight 22-bit counts for each pointer, about 800 LUT4 per copy with `-nowidelut`
+  before any compare, and a narrow count cannot follow a counter step the way the 32-bit
+  distances did. The tests against bounds fixed at the descriptor give the same ports.
+
+The 22-bit tests read like the 32-bit distances for every distance below 2^21 samples. They
+differ after the counter steps by 2^21 samples (35 ms) or more while an event is shown, which only a
+host load far from the running count or a 1PPS correction of that size can do. The model now takes
+the same 22-bit distances and never reopens an event once it has passed its end, as the finished
+bits of the copies never did.
+
+## Results
+
+`make tmr-sequencer` and `make ooc-sequencer` (synth_ecp5 -nowidelut with the copies kept,
+nextpnr-ecp5 out of context at 160 MHz, seeds 1 to 4, two at a time), and `make ooc-seq-core`
+(one `seq_core` with its time counter as the top, so the peers' state arrives on ports and the
+route between copies is not in these figures). Before is the RTL of d2dbdc2, built the same way.
+
+| | before | after |
+|---|---|---|
+| sequencer LUT4 / CCU2C / FF | 14,250 / 2,876 / 14,733 | 13,630 / 3,018 / 14,559 |
+| sequencer TRELLIS_COMB | 21,384 | 21,092 |
+| each copy LUT4 / CCU2C / FF | 3,062 / 564 / 1,774 | 2,855 / 582 / 1,496 |
+| each copy in LUT positions (LUT4 + 2 CCU2C) | 4,190 | 4,019 |
+| `u_events` LUT4 / CCU2C / FF | 3,191 / 306 / 6,367 | 3,226 / 394 / 7,027 |
+| one copy alone, seeds 1 to 4 | 134.92 / 155.52 / 160.80 / 149.21 MHz | 162.36 / 161.94 / 164.34 / 161.13 MHz |
+| sequencer, seeds 1 to 4 | 104.46 / 114.63 / 111.57 / 111.71 MHz | 111.73 / 117.88 / 118.08 / 117.10 MHz |
+
+```
+copy alone, seed 3  Max frequency for clock 'clk': 164.34 MHz (PASS at 160.00 MHz)
+copy alone, seed 4  Max frequency for clock 'clk': 161.13 MHz (PASS at 160.00 MHz)
+sequencer, seed 2   Max frequency for clock 'clk': 117.88 MHz (FAIL at 160.00 MHz)  1.29 ns logic, 7.19 ns routing
+sequencer, seed 4   Max frequency for clock 'clk': 117.10 MHz (FAIL at 160.00 MHz)  1.48 ns logic, 7.07 ns routing
+```
+
+Alone, the copy (2,834 LUT4, 582 CCU2C, 1,496 flip-flops as a top of its own) meets 160 MHz on all
+four seeds. The same logic before a rename of one wire gave 160.85 / 159.16 / 158.86 / 163.64 MHz,
+and on seeds 2 and 3 of that run the worst path was the time counter's 64-bit step after the vote
+(time_counter.sv, the counter's own loop). The event tests were on top of no seed. In the whole sequencer no path of a copy is on top. On every seed the worst
+path is a hold's agreement compare in `u_events` (channel 0's rx hold on seeds 2 to 4, the line hold
+on seed 1) into the load enable of its copies and channel tap, 6 LUT levels with 7.1 to 7.5 ns of
+routing, 2.1 to 2.8 ns of it on the enable's fan-out across the die. The rx hold compares 110 bits
+now, 77 before. The copies, holds and taps are placed without regions out of context, so these
+figures say more about spread than about logic.
+
+A copy with its voters and time counter takes about 4,000 LUT positions, against the 2,500 that
+a third of the control row would allow. Of a copy's 2,855 LUT4, the vote of its 687 state bits takes
+687 and the time counter with its count vote about 570 (and 190 CCU2C). The rest is the schedule,
+the commit answer and the wide arithmetic the plan keeps wide (the next transmit instant, the
+allocation test, the late test on the commit count), the pointers and the slot table encoders. The
+event tests changed little of it.
+
+## Checks
+
+- `make sbs-sequencer` (tb/unit/sequencer/tb_sbs.sv, committed with this change) ran the RTL of
+  d2dbdc2 beside the new RTL on seeds 1 to 16, 2,000,000 ticks each, and compared every output port
+  after every edge: no difference. Together the seeds hold 7,818 transmits, 15,082 windows, 10,573
+  calibration gates, 9,344 lines, 9,394 allocations, 4,851 overrun skips, 1,485 slot reuses within
+  16 ticks of the release, 34,020 ticks of interlock, 1,926 commit answers (1,267 accepted, 258 of
+  them with the check off, 162 late, and refusals by length 14, no channel 36, guard 297, depth 7, lead 44,
+  gap 96 and slots 3), 1,184 commits taking effect, 1,012 starts, 263 stops, 104 resets, 309 host
+  loads, 2,435 1PPS edges and 479 reference outages.
+- `make sbs-sequencer-plant` builds the new RTL with `trm_cal_en` held one tick longer at the end of
+  each calibration gate. The comparison fails at cycle 5,799 of seed 1 (`trm_cal_en` reference 0,
+  working 5), and the target passes.
+- With `+far_loads`, which lets a host load land anywhere while events are shown, seeds 1 to 4
+  differ from d2dbdc2 (first at cycles 432,024, 756,006, 948,025 and 36,022), as the 22-bit tests
+  say they must. Before the harness held far loads back, seed 4 showed the same at cycle 444,018
+  with a transmit 1,998,640,908 samples ahead of the counter.
+- `make unit-sequencer`: 19 of 19 cases pass. The upset_hold case uses the new hold widths.
+- tests/test_event_bounds.py steps the counter back by one PRI over finished events. It passes
+  on the new model, and two of its four tests fail on the model of d2dbdc2, which opened the last
+  pulse's gates a second time.
+- `make test-model`: 605 passed. `make tmr-sequencer` passes on the normal netlist (three copies
+  of 2,855 / 2,837 / 2,837 LUT4) and fails as intended on the merged one. `make lint` is clean
+  (Verilator and Icarus).
+- `make sim-top CASE=smoke`, `pulses_in_flight` and `commit` pass (1,328, 3,789 and 4,815 words).
+
+## Not checked
+
+- The 1PPS corrections and loads of the side-by-side stimulus step the counter by at most 1.5
+  million ticks while events are shown, so the band edge of the 22-bit tests is not exercised
+  against the reference. No upsets are applied in the side-by-side runs.
+- Timing with the copies in their floorplan regions and whole-design placement with these files.
+- Reason 3 (line length) is never reached by the random commits of the side-by-side stimulus.
+- The hold compares stay on the worst path of the whole sequencer. Loading the window and
+  calibration ends beside the compare, from adders on the compare register, would take the rx hold
+  back to 77 compared bits; it was not tried.
