@@ -72,3 +72,33 @@ it was stopped to give its core to the four seeds.
 
 - The region check has seen only the placements above; a placement that holds the regions strictly
   has not been made.
+
+## Size by unit
+
+`scripts/unit_budget.py` on the placed netlist of seed 3 (netlist of d2dbdc2), every packed cell counted
+in the unit its hierarchical name gives:
+
+| Unit | LUT positions | Flip-flops | Requirement LUT estimate |
+|---|---|---|---|
+| ADC lane capture, deskew, word alignment (with the channel FIFO) | 2,072 | 1,460 | 2,800 |
+| DDC and polyphase decimator | 9,586 | 16,096 | 12,800 |
+| Calibration correlators | 10,327 | 9,868 | 9,600 |
+| Fractional-delay aligner, window gate, echo buffer | 6,738 | 9,984 | 6,400 |
+| Weighted channel sum, weight tables | 1,658 | 2,469 | 3,500 |
+| Sequencer: three copies | 12,580 | 5,322 |  |
+| Sequencer: events, commit check, time core and voters | 8,401 | 9,539 |  |
+| Register file | 6,848 | 7,409 |  |
+| SECDED scrubber | 1,079 | 382 | 3,000 |
+| Output link framer and line buffers | 2,328 | 1,644 | 2,200 |
+| Host port and telemetry crossing | 104 | 218 | 1,200 |
+| Channel control (fault levels, taps, clock status) | 1,767 | 1,024 |  |
+| Clocking | 113 | 74 |  |
+| Unnamed (top level or renamed by the tools) | 4,190 | 229 |  |
+| Sequencer, time counter, register file and voters together | 27,829 | | 7,500 |
+| Total | 67,791 | 65,718 | 49,000 |
+
+The 4,190 unnamed LUT positions are mostly carry cells that nextpnr split or inserted
+(`$nextpnr_CCU2C_*`, 3,588 of them) and top-level logic. The register file (6,848) and the sequencer
+(20,981, of which 12,580 in the three copies) together take 27,829 LUT positions against their 7,500
+row; the control rebuild of the plan (both banks in SECDED RAM, slot descriptors, counts since
+transmit) is what would bring them down, and it is not built.
