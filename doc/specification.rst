@@ -200,14 +200,22 @@ only the samples that pass through it at that time. We protect state as follows.
   banks) are three copies loaded from the corrected tables and voted at the output, without voted
   feedback. The periodic reload repairs an upset copy within 32 ticks (DDC) or 19 ticks (aligner).
 * Every other register of protected state is triplicated or recomputed from triplicated state: NCO
-  phase accumulators, the FIFO write pointer and mark count, word-alignment state, delay settings,
-  decimation phase, echo-buffer addresses, the capture's restart sequence and the pins it drives, and
-  the request, write flag, address and read flags that each table's maintenance port registers in
-  front of its EBR. The write code and read code registers of a port stay single, because an upset
-  there gives one bit in error, which SECDED corrects.
-* A synchronizer of protected state (the clock status and the capture's training failure) is three
-  synchronizers voted at the output, and the vote is registered by its user. The copies can resolve a
-  change one cycle apart, the same uncertainty as one synchronizer, and the vote changes once.
+  phase accumulators, word-alignment state, delay settings, decimation phase, echo-buffer addresses,
+  the capture's restart sequence and the pins it drives, the holdover state machine, both sides of
+  the channel FIFO's control (write state, pointer, mark count, word delay and step, read state,
+  pointer, wait count, mark toggle, fill test and stale test), the maintenance bus's operation, host
+  request, encoder input, class masks and port request, each channel's flag port in ``bf_top``, the
+  ECC double-error flag, and the request, write flag, address and read flags that each table's
+  maintenance port registers in front of its EBR. The write code and read code registers of a port and the bus stay single,
+  because an upset there gives one bit in error, which SECDED corrects.
+* A synchronizer of protected state (the clock status, the capture's training failure, the FIFO's
+  mark samples, armed flag, write pointer and edge step, and the reference sample of the holdover)
+  is three synchronizers voted at the output, and the vote is registered by its user. The copies
+  can resolve a change one cycle apart, the same uncertainty as one synchronizer, and the vote
+  changes once. A multi-bit Gray value is voted at its source, and the three synchronizers sample
+  the vote. The vote of three copies that change on the same edge changes once and without a
+  glitch. Copies that resolve a moving bit a cycle apart each hold one of two neighbouring values,
+  and the bitwise vote is then one of them as well.
 * Data-path registers and data RAM (echo buffers, line buffers, accumulators) are not protected. An upset
   there disturbs only the samples in flight, and a parity bit in the echo buffer flags it in the line's
   trailer.

@@ -24,6 +24,8 @@ $(CAPTURE_BUILD)/obj/tb_capture: $(CAPTURE_RTL) $(CAPTURE_SIM) $(CAPTURE_TB)
 unit-capture: $(CAPTURE_BUILD)/obj/tb_capture
 	$(CAPTURE_BUILD)/obj/tb_capture | tee $(CAPTURE_BUILD)/unit.log
 	grep -q "^PASS unit-capture" $(CAPTURE_BUILD)/unit.log
+	$(CAPTURE_BUILD)/obj/tb_capture +fifo_upsets_only | tee $(CAPTURE_BUILD)/unit_fifo.log
+	grep -q "^PASS unit-capture" $(CAPTURE_BUILD)/unit_fifo.log
 
 unit-capture-full: $(CAPTURE_BUILD)/obj/tb_capture
 	$(CAPTURE_BUILD)/obj/tb_capture +full | tee $(CAPTURE_BUILD)/unit_full.log

@@ -5,7 +5,7 @@ HOST_RTL = rtl/bf_regmap_pkg.sv rtl/lib/tmr.sv rtl/lib/secded.sv \
            rtl/host_spi.sv rtl/host_cdc.sv rtl/regfile.sv rtl/scrubber.sv
 HOST_TB = tb/spi_host.sv tb/unit/host/table_stub.sv tb/unit/host/tb_host.sv
 
-.PHONY: unit-host unit-host-icarus ooc-host lint-host regmap
+.PHONY: unit-host unit-host-upsets unit-host-icarus ooc-host lint-host regmap
 
 regmap:
 	$(PYTHON) scripts/gen_regmap.py
@@ -16,7 +16,7 @@ lint-host:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module host_spi $(HOST_RTL)
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module host_cdc $(HOST_RTL)
 
-unit-host: lint-host
+unit-host: lint-host unit-host-upsets
 	$(PYTHON) scripts/gen_regmap.py --check
 	PYTHONPATH=model $(PYTHON) -m pytest -q -p no:cacheprovider tb/unit/host
 	mkdir -p $(HOST_BUILD)
@@ -53,3 +53,15 @@ ooc-host:
 	  --json $(HOST_BUILD)/host_ooc.json --pre-pack tb/unit/host/host_clocks.py \
 	  --report $(HOST_BUILD)/pnr.json --log $(HOST_BUILD)/pnr.log
 	$(PYTHON) tb/unit/host/check_timing.py $(HOST_BUILD)/pnr.json ctrl_clk=66.5 core_clk=160
+
+# UPSETS OF THE MAINTENANCE BUS CONTROL
+SCRUB_UPSET_TB := tb/unit/host/table_stub.sv tb/unit/host/tb_scrub_upsets.sv
+
+unit-host-upsets:
+	mkdir -p $(HOST_BUILD)
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DBF_SIM \
+	  --top-module tb_scrub_upsets -Mdir $(HOST_BUILD)/upsets -o tb_scrub_upsets \
+	  rtl/bf_regmap_pkg.sv rtl/lib/tmr.sv rtl/lib/secded.sv rtl/scrubber.sv $(SCRUB_UPSET_TB) \
+	  > $(HOST_BUILD)/upsets.log 2>&1 || { tail -n 40 $(HOST_BUILD)/upsets.log; exit 1; }
+	$(HOST_BUILD)/upsets/tb_scrub_upsets | tee $(HOST_BUILD)/tb_scrub_upsets.log
+	grep -q "tb_scrub_upsets: PASS" $(HOST_BUILD)/tb_scrub_upsets.log

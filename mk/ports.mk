@@ -52,3 +52,47 @@ unit-upsets-old:
 	$(PORTS_BUILD)/old/faults/tb_faults +unsettled_only | tee $(PORTS_BUILD)/old/tb_faults.log
 	grep -q "tb_faults: FAIL" $(PORTS_BUILD)/old/tb_faults.log
 	@echo "unit-upsets-old: every testbench fails on the RTL of $(PORTS_OLD)"
+
+# The FIFO, holdover, scrubber and flag upsets on the RTL before their triplication. Each
+# testbench must fail.
+FIFO_OLD     := 380fd30
+FIFO_OLD_RTL := $(PORTS_BUILD)/old_fifo
+FIFO_OLD_VL  := verilator --binary --timing -O2 -DBF_SIM -DOLD_FIFO -Wno-fatal -Wno-lint -Wno-style \
+                -Wno-ENUMVALUE
+
+.PHONY: unit-upsets-old-fifo
+
+unit-upsets-old-fifo:
+	rm -rf $(FIFO_OLD_RTL)
+	mkdir -p $(FIFO_OLD_RTL)
+	git archive $(FIFO_OLD) rtl | tar -x -C $(FIFO_OLD_RTL)
+	$(PORTS_ENV) $(FIFO_OLD_VL) --timescale 1ps/1ps --top-module tb_capture --Mdir $(FIFO_OLD_RTL)/capture \
+	  -o tb_capture $(addprefix $(FIFO_OLD_RTL)/,$(CAPTURE_RTL)) $(CAPTURE_SIM) $(CAPTURE_TB) \
+	  > $(FIFO_OLD_RTL)/capture.log 2>&1 || { tail -n 40 $(FIFO_OLD_RTL)/capture.log; exit 1; }
+	$(FIFO_OLD_RTL)/capture/tb_capture +fifo_upsets_only > $(FIFO_OLD_RTL)/tb_capture.log 2>&1; \
+	  grep "FIFO and holdover upsets\|unit-capture" $(FIFO_OLD_RTL)/tb_capture.log; \
+	  grep -q "^FAIL unit-capture" $(FIFO_OLD_RTL)/tb_capture.log
+	$(PORTS_ENV) $(FIFO_OLD_VL) --timescale 1ns/1ps --top-module tb_scrub_upsets --Mdir $(FIFO_OLD_RTL)/scrub \
+	  -o tb_scrub_upsets $(FIFO_OLD_RTL)/rtl/bf_regmap_pkg.sv $(FIFO_OLD_RTL)/rtl/lib/tmr.sv \
+	  $(FIFO_OLD_RTL)/rtl/lib/secded.sv $(FIFO_OLD_RTL)/rtl/scrubber.sv $(SCRUB_UPSET_TB) \
+	  > $(FIFO_OLD_RTL)/scrub.log 2>&1 || { tail -n 40 $(FIFO_OLD_RTL)/scrub.log; exit 1; }
+	$(FIFO_OLD_RTL)/scrub/tb_scrub_upsets > $(FIFO_OLD_RTL)/tb_scrub_upsets.log
+	grep "tb_scrub_upsets: .* trials" $(FIFO_OLD_RTL)/tb_scrub_upsets.log
+	grep -q "tb_scrub_upsets: FAIL" $(FIFO_OLD_RTL)/tb_scrub_upsets.log
+	$(PORTS_ENV) $(FIFO_OLD_VL) --timescale 1ps/1ps --x-assign unique --x-initial unique -j 2 tb/top.vlt \
+	  --top-module tb_top --Mdir $(FIFO_OLD_RTL)/top -o tb_top \
+	  $(addprefix $(FIFO_OLD_RTL)/,$(TOP_RTL)) $(TOP_SIM) $(TOP_TB) \
+	  > $(FIFO_OLD_RTL)/top.log 2>&1 || { tail -n 40 $(FIFO_OLD_RTL)/top.log; exit 1; }
+	$(MAKE) --no-print-directory $(TOP_CASE_DIR)/upset_control/expected_link.txt
+	rm -rf $(FIFO_OLD_RTL)/upset_control
+	cp -r $(TOP_CASE_DIR)/upset_control $(FIFO_OLD_RTL)/upset_control
+	ln -sfn $(CURDIR)/$(FIFO_OLD_RTL)/rtl $(FIFO_OLD_RTL)/upset_control/rtl
+	cd $(FIFO_OLD_RTL)/upset_control && { timeout 3600 ../top/tb_top > sim.log 2>&1; true; }
+	grep "link_rx\|passed, .* failed" $(FIFO_OLD_RTL)/upset_control/sim.log | tail -n 3
+	! grep -q "^[0-9]* passed, 0 failed" $(FIFO_OLD_RTL)/upset_control/sim.log
+	# again with the ECC flag upset alone, because the link check stops at the first wrong word
+	sed -i '/g_flag/d' $(FIFO_OLD_RTL)/upset_control/events.txt
+	cd $(FIFO_OLD_RTL)/upset_control && { timeout 3600 ../top/tb_top > sim_ecc.log 2>&1; true; }
+	grep "link_rx\|passed, .* failed" $(FIFO_OLD_RTL)/upset_control/sim_ecc.log | tail -n 3
+	! grep -q "^[0-9]* passed, 0 failed" $(FIFO_OLD_RTL)/upset_control/sim_ecc.log
+	@echo "unit-upsets-old-fifo: every testbench fails on the RTL of $(FIFO_OLD)"

@@ -450,10 +450,12 @@ module bf_top
   logic [3:0][7:0] fl_set;
   logic [3:0][2:0] fl_slot;
 
+  // One upset here adds a flag to a line or moves it to another slot, so the flag port and the
+  // held calibration flag are voted.
   for (genvar c = 0; c < 4; c++) begin : g_flag
     logic [7:0] sum_bits;
-    logic [7:0] cal_held;
-    logic [2:0] cal_held_slot;
+    logic [7:0] cal_held, cal_held_next, fl_set_next;
+    logic [2:0] cal_held_slot, cal_held_slot_next, fl_slot_next;
 
     always_comb begin
       sum_bits           = '0;
@@ -462,28 +464,31 @@ module bf_top
       sum_bits[F_ECC]    = sum_fl_set[c][6];
     end
 
-    always_ff @(posedge core_clk or posedge core_rst)
-      if (core_rst) begin
-        fl_set[c]     <= '0;
-        fl_slot[c]    <= '0;
-        cal_held      <= '0;
-        cal_held_slot <= '0;
-      end else if (sum_bits != 8'd0) begin
-        fl_set[c]  <= sum_bits;
-        fl_slot[c] <= sum_fl_slot;
+    always_comb begin
+      cal_held_next      = cal_held;
+      cal_held_slot_next = cal_held_slot;
+      if (sum_bits != 8'd0) begin
+        fl_set_next  = sum_bits;
+        fl_slot_next = sum_fl_slot;
         if (cal_fl_set[c] != 8'd0) begin
-          cal_held      <= cal_fl_set[c];
-          cal_held_slot <= cal_fl_slot[c];
+          cal_held_next      = cal_fl_set[c];
+          cal_held_slot_next = cal_fl_slot[c];
         end
       end else if (cal_held != 8'd0) begin
-        fl_set[c]     <= cal_held;
-        fl_slot[c]    <= cal_held_slot;
-        cal_held      <= cal_fl_set[c];
-        cal_held_slot <= cal_fl_slot[c];
+        fl_set_next        = cal_held;
+        fl_slot_next       = cal_held_slot;
+        cal_held_next      = cal_fl_set[c];
+        cal_held_slot_next = cal_fl_slot[c];
       end else begin
-        fl_set[c]  <= cal_fl_set[c];
-        fl_slot[c] <= cal_fl_slot[c];
+        fl_set_next  = cal_fl_set[c];
+        fl_slot_next = cal_fl_slot[c];
       end
+    end
+
+    tmr_reg #(.W(22), .INIT('0)) flag_reg (
+      .clk(core_clk), .rst(core_rst), .en(1'b1),
+      .d({fl_set_next, fl_slot_next, cal_held_next, cal_held_slot_next}),
+      .q({fl_set[c], fl_slot[c], cal_held, cal_held_slot}));
   end
 
   // ---------------------------------------------------------------------------------------
@@ -496,11 +501,8 @@ module bf_top
   logic        ecc_double_any;
   logic [39:0] link_word, link_word_en;
 
-  always_ff @(posedge core_clk or posedge core_rst)
-    if (core_rst)
-      ecc_double_any <= 1'b0;
-    else
-      ecc_double_any <= |chan_double;
+  tmr_reg #(.W(1), .INIT('0)) ecc_double_reg (
+    .clk(core_clk), .rst(core_rst), .en(1'b1), .d(|chan_double), .q(ecc_double_any));
 
   framer u_framer (
     .clk (core_clk), .rst (core_rst),

@@ -45,40 +45,42 @@ module chan_fifo #(
 
   // Launched again on the 270 degree clock so the ADC side can place the transition to a
   // quarter period. Path from core_clk has 6.25 ns.
-  always_ff @(posedge core_clk_q or posedge core_rst)
-    if (core_rst)
-      mark_toggle_q <= 1'b0;
-    else
-      mark_toggle_q <= mark_toggle;
+  tmr_reg #(.W(1), .INIT('0)) mark_q_reg (
+    .clk(core_clk_q), .rst(core_rst), .en(1'b1), .d(mark_toggle), .q(mark_toggle_q));
 
   // ---------------------------------------------------------------------------------------
   // ADC SIDE
   // ---------------------------------------------------------------------------------------
 
-  // mark sampled on both adc_sclk edges, the falling sample retimed to the rising edge
-  (* async_reg = "true" *) logic rise_1, fall_1, rise_q_1, fall_q_1;
-  logic fall_1r, fall_q_1r;
+  // MARK SAMPLES
+  // The mark is sampled on both adc_sclk edges and the falling sample is retimed to the rising
+  // edge. Every stage is three copies and voted, because one wrong sample is a mark at the wrong
+  // word and fails the channel.
   logic rise_2, fall_2, rise_q_2, fall_q_2;
   logic rise_3, fall_3, rise_q_3;
+  logic [1:0] fall_1;
+  logic [2:0][1:0] fall_1_copy;
 
-  always_ff @(negedge adc_sclk) begin
-    fall_1   <= mark_toggle;
-    fall_q_1 <= mark_toggle_q;
+  tmr_sync #(.W(2), .STAGES(2), .INIT('0)) rise_sync (
+    .clk(adc_sclk), .rst(1'b0), .d({mark_toggle, mark_toggle_q}), .q({rise_2, rise_q_2}));
+
+  // falling edge capture, voted half a period ahead of the retiming stage
+  for (genvar k = 0; k < 3; k++) begin : fall_copy
+    (* async_reg = "true", keep *) logic [1:0] sample;
+
+    (* keep *) always_ff @(negedge adc_sclk)
+      sample <= {mark_toggle, mark_toggle_q};
+
+    assign fall_1_copy[k] = sample;
   end
 
-  always_ff @(posedge adc_sclk) begin
-    rise_1    <= mark_toggle;
-    rise_q_1  <= mark_toggle_q;
-    fall_1r   <= fall_1;
-    fall_q_1r <= fall_q_1;
-    rise_2    <= rise_1;
-    fall_2    <= fall_1r;
-    rise_q_2  <= rise_q_1;
-    fall_q_2  <= fall_q_1r;
-    rise_3    <= rise_2;
-    fall_3    <= fall_2;
-    rise_q_3  <= rise_q_2;
-  end
+  tmr_vote #(.W(2)) fall_vote (.a(fall_1_copy[0]), .b(fall_1_copy[1]), .c(fall_1_copy[2]), .y(fall_1));
+
+  tmr_sync #(.W(2), .STAGES(2), .INIT('0)) fall_sync (
+    .clk(adc_sclk), .rst(1'b0), .d(fall_1), .q({fall_2, fall_q_2}));
+
+  tmr_reg #(.W(3), .INIT('0)) mark_3_reg (
+    .clk(adc_sclk), .rst(1'b0), .en(1'b1), .d({rise_2, fall_2, rise_q_2}), .q({rise_3, fall_3, rise_q_3}));
 
   // A transition in the first half of the sclk period reaches both paths on the same edge.
   // Triplicated because the follower acts on them, and a wrong switch can end in a restart on
@@ -95,7 +97,7 @@ module chan_fifo #(
 
   localparam logic [3:0] FOLLOW_AT = 4'd4;   // word count of a switch, the quarter is settled one earlier
 
-  logic [2:0]  edge_sync_1, edge_sync_2;
+  logic [2:0]  edge_sync_2;
   logic        use_fall;
   logic [1:0]  word_delay;
   logic        mark_seen;
@@ -106,7 +108,7 @@ module chan_fifo #(
   logic        armed;
   logic [1:0]  wstate_q;
   write_state_t wstate, wstate_next;
-  logic [14:0] memory [16];
+  logic [16:0] memory [16];   // lap bit three times, ok, fco, word
   logic [4:0]  step, step_next;     // 2 x word delay + rising path, signed, moved by the follower
   logic [4:0]  step_gray;
   logic [1:0]  quarter;
@@ -116,10 +118,8 @@ module chan_fifo #(
   logic        start_warn;
 
   // edge setting of the next start from the core side, static while the channel trains
-  always_ff @(posedge adc_sclk) begin
-    edge_sync_1 <= edge_step;
-    edge_sync_2 <= edge_sync_1;
-  end
+  tmr_sync #(.W(3), .STAGES(2), .INIT('0)) edge_sync (
+    .clk(adc_sclk), .rst(1'b0), .d(edge_step), .q(edge_sync_2));
 
   assign use_fall  = !step[0];
   assign mark_seen = use_fall ? (fall_2 != fall_3) : (rise_2 != rise_3);
@@ -202,24 +202,25 @@ module chan_fifo #(
   end
 
   // registered a word ahead to keep the quarter test off the count path
-  always_ff @(posedge adc_sclk) begin
-    follow_due <= wstate == W_RUN && mark_count == FOLLOW_AT - 4'd1 && unsafe;
-    step_gray  <= step ^ (step >> 1);
-  end
+  tmr_reg #(.W(6), .INIT('0)) follow_reg (
+    .clk(adc_sclk), .rst(1'b0), .en(1'b1),
+    .d({wstate == W_RUN && mark_count == FOLLOW_AT - 4'd1 && unsafe, step ^ (step >> 1)}),
+    .q({follow_due, step_gray}));
+
+  // The Gray pointer is voted before its crossing. The vote of three copies that change on the
+  // same edge is glitch-free, so it changes one bit at a time like a single register.
+  tmr_reg #(.W(8), .INIT('0)) write_reg (
+    .clk(adc_sclk), .rst(adc_rst), .en(1'b1),
+    .d({(wstate == W_IDLE || wstate == W_ARMED) ? edge_sync_2[2:1] : word_delay,
+        wstate_next == W_ARMED || wstate_next == W_RUN,
+        wptr_next ^ (wptr_next >> 1)}),
+    .q({word_delay, armed, wptr_gray}));
 
   always_ff @(posedge adc_sclk or posedge adc_rst)
     if (adc_rst) begin
-      word_delay   <= '0;
-      armed        <= 1'b0;
-      wptr_gray    <= '0;
       first_period <= 1'b0;
       start_warn   <= 1'b0;
     end else begin
-      if (wstate == W_IDLE || wstate == W_ARMED)
-        word_delay <= edge_sync_2[2:1];
-      armed     <= wstate_next == W_ARMED || wstate_next == W_RUN;
-      wptr_gray <= wptr_next ^ (wptr_next >> 1);
-
       // a start on an edge outside its safe quarters may have taken the wrong word
       if (wstate == W_ARMED && mark_seen)
         first_period <= 1'b1;
@@ -230,39 +231,52 @@ module chan_fifo #(
       end
     end
 
-  // The write address is the pointer before the increment, the lap bit marks the pass
+  // The write address is the pointer before the increment, the lap bit marks the pass. The lap
+  // bit is stored three times, because one wrong lap stops the channel as stale.
   always_ff @(posedge adc_sclk)
     if ((wstate == W_ARMED && mark_seen) || wstate == W_RUN)
-      memory[wstate == W_RUN ? wptr[3:0] : 4'd0] <= {wstate == W_RUN ? wptr[4] : 1'b0, entry_in};
+      memory[wstate == W_RUN ? wptr[3:0] : 4'd0] <= {{3{wstate == W_RUN ? wptr[4] : 1'b0}}, entry_in};
 
   // ---------------------------------------------------------------------------------------
   // CORE SIDE
   // ---------------------------------------------------------------------------------------
 
-  (* async_reg = "true" *) logic [1:0] armed_sync;
-  (* async_reg = "true" *) logic [4:0] wgray_1, wgray_2;
   (* async_reg = "true" *) logic [1:0] half_sync_1, half_sync_2;
-  (* async_reg = "true" *) logic [4:0] step_gray_1, step_gray_2;
   (* async_reg = "true" *) logic [1:0] warn_sync;
-  logic [4:0] step_gray_3;
-  logic [4:0] wbin, step_core;
+  logic       armed_core;
+  logic [4:0] wgray_2, step_gray_2, step_gray_3;
+  logic [4:0] wbin;
+  logic [2:0] step_core;
 
+  // SYNCHRONIZERS
+  // Each copy of a synchronizer samples the voted source. The Gray values move by one bit, and
+  // copies that resolve the moving bit a cycle apart vote to the old or the new value, never to a
+  // value between them.
+  tmr_sync #(.W(1), .STAGES(2), .INIT('0)) armed_sync (
+    .clk(core_clk), .rst(core_rst), .d(armed), .q(armed_core));
+
+  tmr_sync #(.W(5), .STAGES(2), .INIT('0)) wgray_sync (
+    .clk(core_clk), .rst(1'b0), .d(wptr_gray), .q(wgray_2));
+
+  tmr_sync #(.W(5), .STAGES(2), .INIT('0)) step_gray_sync (
+    .clk(core_clk), .rst(1'b0), .d(step_gray), .q(step_gray_2));
+
+  tmr_reg #(.W(5), .INIT('0)) step_gray_reg (
+    .clk(core_clk), .rst(1'b0), .en(1'b1), .d(step_gray_2), .q(step_gray_3));
+
+  // phase monitor only
   always_ff @(posedge core_clk) begin
-    wgray_1     <= wptr_gray;
-    wgray_2     <= wgray_1;
     half_sync_1 <= {half_a, half_b};
     half_sync_2 <= half_sync_1;
-    step_gray_1 <= step_gray;
-    step_gray_2 <= step_gray_1;
-    step_gray_3 <= step_gray_2;
     warn_sync   <= {warn_sync[0], start_warn};
   end
 
-  always_comb
-    for (int i = 4; i >= 0; i--) begin
-      wbin[i]      = ^(wgray_2 >> i);
+  always_comb begin
+    for (int i = 4; i >= 0; i--)
+      wbin[i] = ^(wgray_2 >> i);
+    for (int i = 2; i >= 0; i--)
       step_core[i] = ^(step_gray_2 >> i);
-    end
+  end
 
   typedef enum logic [2:0] {C_IDLE, C_ARM, C_WAIT, C_RUN, C_DRAIN} core_state_t;
 
@@ -271,7 +285,9 @@ module chan_fifo #(
   logic [4:0]  wait_count;
   logic        reading;
   logic        need_drop;
-  logic [14:0] ahead_entry, read_entry;
+  logic [13:0] ahead_entry;
+  logic [14:0] read_entry;
+  logic        ahead_entry_lap;
   logic        ahead_lap, read_lap;
   logic        ahead_valid, read_valid;
   logic        next_written;
@@ -283,95 +299,111 @@ module chan_fifo #(
   logic [2:0]  edge_step_next;
   logic        edge_valid, edge_valid_next;
   logic        host_pending, host_pending_next;
-  logic [4:0]  follow_seen;
+  logic [4:0]  follow_seen;   // Gray
   logic        following;
   logic [2:0]  host_step;
   logic [2:0]  follow_step;
   logic        step_fits;
 
   // fill pipelined twice, both pointers move once a cycle so the difference holds
-  always_ff @(posedge core_clk) begin
-    fill_now <= wbin - rptr;
-    fill_bad <= fill_now < 5'(FILL_LOW) || fill_now > 5'(FILL_HIGH);
+  tmr_reg #(.W(6), .INIT('0)) fill_reg (
+    .clk(core_clk), .rst(1'b0), .en(1'b1),
+    .d({wbin - rptr, fill_now < 5'(FILL_LOW) || fill_now > 5'(FILL_HIGH)}),
+    .q({fill_now, fill_bad}));
+
+  // CORE STATE
+  core_state_t cstate_next;
+  logic [4:0]  rptr_next, wait_count_next, fill_next;
+  logic        mark_toggle_next, reading_next, need_drop_next, retrain_next, fill_error_next;
+  logic        check_fill_next;
+  logic [2:0]  cstate_q;
+
+  tmr_reg #(.W(19), .INIT('0)) core_reg (
+    .clk(core_clk), .rst(core_rst), .en(1'b1),
+    .d({3'(cstate_next), rptr_next, wait_count_next, mark_toggle_next, reading_next, need_drop_next,
+        retrain_next, fill_error_next, check_fill_next}),
+    .q({cstate_q, rptr, wait_count, mark_toggle, reading, need_drop, retrain, fill_error, check_fill}));
+
+  assign cstate = core_state_t'(cstate_q);
+
+  always_comb begin
+    cstate_next      = cstate;
+    rptr_next        = rptr;
+    wait_count_next  = wait_count;
+    mark_toggle_next = mark_toggle;
+    reading_next     = reading;
+    need_drop_next   = need_drop;
+    check_fill_next  = check_fill;
+    fill_next        = fill;
+    retrain_next     = 1'b0;
+    fill_error_next  = 1'b0;
+    if (!armed_core)
+      need_drop_next = 1'b0;
+
+    if (core_mark && cstate != C_IDLE && !(cstate == C_ARM && (hold || !armed_core)))
+      mark_toggle_next = ~mark_toggle;
+
+    if (reading)
+      rptr_next = rptr + 5'd1;
+
+    case (cstate)
+      C_IDLE: begin
+        rptr_next       = '0;
+        reading_next    = 1'b0;
+        check_fill_next = 1'b0;
+        if (armed_core && !need_drop && !hold && edge_valid)
+          cstate_next = C_ARM;
+      end
+      C_ARM:
+        if (hold || !armed_core)
+          cstate_next = C_IDLE;
+        else if (core_mark) begin
+          wait_count_next = '0;
+          cstate_next     = C_WAIT;
+        end
+      C_WAIT: begin
+        wait_count_next = wait_count + 5'd1;
+        if (wait_count == 5'(READ_WAIT - 1)) begin
+          reading_next = 1'b1;
+          cstate_next  = C_RUN;
+        end
+      end
+      C_DRAIN: begin
+        wait_count_next = wait_count + 5'd1;
+        if (wait_count == 5'd15) begin
+          reading_next = 1'b0;
+          cstate_next  = C_IDLE;
+        end
+      end
+      default:
+        if (core_mark) begin
+          fill_next       = fill_now;
+          check_fill_next = 1'b1;
+          if (fill_bad && check_fill)
+            fill_error_next = 1'b1;
+        end
+    endcase
+
+    // Any stop restarts the channel from training. Reading goes on for one FIFO depth so
+    // the words written before the stop, an FCO-flagged one among them, still come out.
+    if (cstate != C_IDLE && cstate != C_DRAIN && (hold || (!armed_core && cstate != C_ARM) || (cstate == C_RUN && stale) ||
+        (cstate == C_RUN && core_mark && fill_bad && check_fill))) begin
+      retrain_next    = 1'b1;
+      need_drop_next  = 1'b1;
+      wait_count_next = '0;
+      if (reading)
+        cstate_next = C_DRAIN;
+      else
+        cstate_next = C_IDLE;
+    end
   end
 
+  // status only
   always_ff @(posedge core_clk or posedge core_rst)
-    if (core_rst) begin
-      armed_sync   <= '0;
-      mark_toggle  <= 1'b0;
-      rptr         <= '0;
-      wait_count   <= '0;
-      reading      <= 1'b0;
-      need_drop    <= 1'b0;
-      retrain      <= 1'b0;
-      fill_error   <= 1'b0;
-      fill         <= '0;
-      check_fill   <= 1'b0;
-      cstate       <= C_IDLE;
-    end else begin
-      armed_sync <= {armed_sync[0], armed};
-      retrain    <= 1'b0;
-      fill_error <= 1'b0;
-      if (!armed_sync[1])
-        need_drop <= 1'b0;
-
-      if (core_mark && cstate != C_IDLE && !(cstate == C_ARM && (hold || !armed_sync[1])))
-        mark_toggle <= ~mark_toggle;
-
-      if (reading)
-        rptr <= rptr + 5'd1;
-
-      case (cstate)
-        C_IDLE: begin
-          rptr       <= '0;
-          reading    <= 1'b0;
-          check_fill <= 1'b0;
-          if (armed_sync[1] && !need_drop && !hold && edge_valid)
-            cstate <= C_ARM;
-        end
-        C_ARM:
-          if (hold || !armed_sync[1])
-            cstate <= C_IDLE;
-          else if (core_mark) begin
-            wait_count <= '0;
-            cstate     <= C_WAIT;
-          end
-        C_WAIT: begin
-          wait_count <= wait_count + 5'd1;
-          if (wait_count == 5'(READ_WAIT - 1)) begin
-            reading <= 1'b1;
-            cstate  <= C_RUN;
-          end
-        end
-        C_DRAIN: begin
-          wait_count <= wait_count + 5'd1;
-          if (wait_count == 5'd15) begin
-            reading <= 1'b0;
-            cstate  <= C_IDLE;
-          end
-        end
-        default:
-          if (core_mark) begin
-            fill       <= fill_now;
-            check_fill <= 1'b1;
-            if (fill_bad && check_fill)
-              fill_error <= 1'b1;
-          end
-      endcase
-
-      // Any stop restarts the channel from training. Reading goes on for one FIFO depth so
-      // the words written before the stop, an FCO-flagged one among them, still come out.
-      if (cstate != C_IDLE && cstate != C_DRAIN && (hold || (!armed_sync[1] && cstate != C_ARM) || (cstate == C_RUN && stale) ||
-          (cstate == C_RUN && core_mark && fill_bad && check_fill))) begin
-        retrain    <= 1'b1;
-        need_drop  <= 1'b1;
-        wait_count <= '0;
-        if (reading)
-          cstate <= C_DRAIN;
-        else
-          cstate <= C_IDLE;
-      end
-    end
+    if (core_rst)
+      fill <= '0;
+    else
+      fill <= fill_next;
 
   // READ PATH
   logic word_good, word_flagged, fco_gap;
@@ -386,34 +418,49 @@ module chan_fifo #(
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
       ahead_entry  <= '0;
-      ahead_lap    <= 1'b0;
-      ahead_valid  <= 1'b0;
       read_entry   <= '0;
       read_lap     <= 1'b0;
       read_valid   <= 1'b0;
       next_written <= 1'b0;
-      stale        <= 1'b0;
       x          <= '0;
       x_ok       <= 1'b0;
       x_fco      <= 1'b0;
       fco_gap    <= 1'b0;
     end else begin
-      ahead_entry  <= memory[rptr[3:0]];
-      ahead_lap    <= rptr[4];
-      ahead_valid  <= reading;
-      read_entry   <= ahead_entry;
+      ahead_entry  <= memory[rptr[3:0]][13:0];
+      read_entry   <= {ahead_entry_lap, ahead_entry};
       read_lap     <= ahead_lap;
       read_valid   <= ahead_valid;
-      next_written <= ahead_valid && ahead_entry[14] == ahead_lap;
-      if (cstate == C_ARM)
-        stale <= 1'b0;
-      else if (ahead_valid && ahead_entry[14] != ahead_lap)
-        stale <= 1'b1;
+      next_written <= ahead_valid && ahead_entry_lap == ahead_lap;
       x_ok       <= word_good;
       x_fco      <= word_flagged || (fco_gap && !word_good);
       fco_gap    <= word_flagged || (fco_gap && !word_good);
       x          <= word_good ? read_entry[11:0] : '0;
     end
+
+  // STALE TEST
+  // The lap copies are read into three registers and voted, the pointer's lap and the read
+  // flag are voted, so no single upset makes the stale test stop the channel.
+  logic [2:0] ahead_laps;
+
+  for (genvar k = 0; k < 3; k++) begin : lap_copy
+    (* keep *) logic lap;
+
+    (* keep *) always_ff @(posedge core_clk or posedge core_rst)
+      if (core_rst) lap <= 1'b0;
+      else          lap <= memory[rptr[3:0]][14 + k];
+
+    assign ahead_laps[k] = lap;
+  end
+
+  tmr_vote #(.W(1)) lap_vote (.a(ahead_laps[0]), .b(ahead_laps[1]), .c(ahead_laps[2]), .y(ahead_entry_lap));
+
+  tmr_reg #(.W(2), .INIT('0)) ahead_reg (
+    .clk(core_clk), .rst(core_rst), .en(1'b1), .d({rptr[4], reading}), .q({ahead_lap, ahead_valid}));
+
+  tmr_reg #(.W(1), .INIT('0)) stale_reg (
+    .clk(core_clk), .rst(core_rst), .en(1'b1),
+    .d(cstate != C_ARM && (stale || (ahead_valid && ahead_entry_lap != ahead_lap))), .q(stale));
 
   // EDGE OF THE NEXT START
   // A host write of MARK_EDGE, a host retrain and a hold take the register for the next start,
@@ -429,7 +476,8 @@ module chan_fifo #(
   assign following = cstate == C_WAIT || cstate == C_RUN || cstate == C_DRAIN;
   assign host_step = {mark_edge[2:1] == 2'd3 ? 2'd2 : mark_edge[2:1], !mark_edge[0]};
   assign follow_step = step_core[2:0];
-  assign step_fits   = !step_core[4] && step_core <= 5'd5;
+  // Step 0 to 5, taken from the Gray code to keep the voted crossing off a carry chain
+  assign step_fits   = !step_gray_2[4] && !step_gray_2[3] && !(step_gray_2[2] && !step_gray_2[1]);
 
   always_comb begin
     edge_seen_next    = mark_edge;
@@ -440,15 +488,14 @@ module chan_fifo #(
       edge_step_next    = host_step;
       edge_valid_next   = 1'b1;
       host_pending_next = 1'b1;
-    end else if (following && !host_pending && step_gray_2 == step_gray_3 && step_core != follow_seen) begin
+    end else if (following && !host_pending && step_gray_2 == step_gray_3 && step_gray_2 != follow_seen) begin
       edge_step_next  = follow_step;
       edge_valid_next = step_fits;
     end
   end
 
-  always_ff @(posedge core_clk)
-    if (step_gray_2 == step_gray_3)
-      follow_seen <= step_core;
+  tmr_reg #(.W(5), .INIT('0)) follow_seen_reg (
+    .clk(core_clk), .rst(1'b0), .en(step_gray_2 == step_gray_3), .d(step_gray_2), .q(follow_seen));
 
   assign next_edge = {edge_step[2:1], !edge_step[0]};
   assign edge_wait = !edge_valid;

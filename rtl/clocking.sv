@@ -204,7 +204,7 @@ module bf_clocking #(
 
   typedef enum logic [1:0] {H_REF, H_HOLD, H_WALK} hold_state_t;
 
-  (* async_reg = "true" *) logic [2:0] ref_sample;
+  logic        ref_now, ref_last;
   logic        ref_rise;
   logic [3:0]  divide;
   logic [4:0]  since_edge;
@@ -216,10 +216,43 @@ module bf_clocking #(
   logic        step_later, step_earlier;
   logic        unsettled_adc;
   hold_state_t hold_state;
+  logic [1:0]  hold_state_q;
 
   logic [3:0]  divide_next;
+  logic        hold_out_next;
+  logic [4:0]  since_edge_next;
+  logic        ref_present_next;
+  logic [4:0]  good_count_next;
+  logic [9:0]  wait_count_next;
+  logic [1:0]  aligned_count_next;
+  logic        step_later_next, step_earlier_next;
+  logic        use_hold_next;
+  logic        unsettled_next;
+  hold_state_t hold_state_next;
 
-  assign ref_rise = ref_sample[1] && !ref_sample[2];
+  // The whole holdover state is voted. One upset could otherwise switch the PLL input or raise
+  // the unsettled status, and either holds and retrains every channel.
+  tmr_sync #(.W(1), .STAGES(2), .INIT('0)) ref_sync (
+    .clk(hold_clk_sclk), .rst(hold_rst), .d(ref_clk), .q(ref_now));
+
+  tmr_reg #(.W(1), .INIT('0)) ref_last_reg (
+    .clk(hold_clk_sclk), .rst(hold_rst), .en(1'b1), .d(ref_now), .q(ref_last));
+
+  localparam logic [33:0] HOLD_INIT = {4'd0, 1'b0, 5'd0, 1'b0, 5'd0, 10'd0, 2'd0, 1'b0, 1'b0, 1'b0,
+                                       1'b1, 2'(H_REF)};   // unsettled from reset
+
+  tmr_reg #(.W(34), .INIT(HOLD_INIT)) hold_reg (
+    .clk(hold_clk_sclk), .rst(hold_rst), .en(1'b1),
+    .d({divide_next, hold_out_next, since_edge_next, ref_present_next, good_count_next, wait_count_next,
+        aligned_count_next, step_later_next, step_earlier_next, use_hold_next, unsettled_next,
+        2'(hold_state_next)}),
+    .q({divide, hold_out, since_edge, ref_present, good_count, wait_count,
+        aligned_count, step_later, step_earlier, use_hold, unsettled_adc,
+        hold_state_q}));
+
+  assign hold_state = hold_state_t'(hold_state_q);
+
+  assign ref_rise = ref_now && !ref_last;
 
   always_comb
     if (hold_state == H_REF && ref_rise)
@@ -232,84 +265,75 @@ module bf_clocking #(
       divide_next = (divide == 4'd11) ? 4'd0 : divide + 4'd1;
   assign offset   = (divide >= ALIGNED) ? divide - ALIGNED : divide + 4'd12 - ALIGNED;
 
-  always_ff @(posedge hold_clk_sclk or posedge hold_rst)
-    if (hold_rst) begin
-      ref_sample    <= '0;
-      divide        <= '0;
-      hold_out      <= 1'b0;
-      since_edge    <= '0;
-      ref_present   <= 1'b0;
-      good_count    <= '0;
-      wait_count    <= '0;
-      aligned_count <= '0;
-      step_later    <= 1'b0;
-      step_earlier  <= 1'b0;
-      use_hold      <= 1'b0;
-      unsettled_adc <= 1'b1;
-      hold_state    <= H_REF;
-    end else begin
-      ref_sample <= {ref_sample[1:0], ref_clk};
+  always_comb begin
+    hold_out_next      = divide_next < 4'd6;
+    since_edge_next    = since_edge;
+    good_count_next    = good_count;
+    wait_count_next    = wait_count;
+    aligned_count_next = aligned_count;
+    step_later_next    = step_later;
+    step_earlier_next  = step_earlier;
+    use_hold_next      = use_hold;
+    hold_state_next    = hold_state;
 
-      // reference watch
-      if (ref_rise)
-        since_edge <= '0;
-      else if (since_edge != 5'(LOSS_CYCLES))
-        since_edge <= since_edge + 5'd1;
-      ref_present <= since_edge != 5'(LOSS_CYCLES);
+    // reference watch
+    if (ref_rise)
+      since_edge_next = '0;
+    else if (since_edge != 5'(LOSS_CYCLES))
+      since_edge_next = since_edge + 5'd1;
+    ref_present_next = since_edge != 5'(LOSS_CYCLES);
 
-      if (ref_rise)
-        good_count <= (since_edge >= 5'd10 && since_edge <= 5'd12)
-                      ? (good_count == 5'(GOOD_EDGES) ? good_count : good_count + 5'd1) : '0;
-      else if (since_edge == 5'(LOSS_CYCLES))
-        good_count <= '0;
+    if (ref_rise)
+      good_count_next = (since_edge >= 5'd10 && since_edge <= 5'd12)
+                        ? (good_count == 5'(GOOD_EDGES) ? good_count : good_count + 5'd1) : '0;
+    else if (since_edge == 5'(LOSS_CYCLES))
+      good_count_next = '0;
 
-      // divider, one step of one adc_sclk period at a time while walking
-      divide   <= divide_next;
-      hold_out <= divide_next < 4'd6;
-      if (divide == QUIET) begin
-        step_later   <= 1'b0;
-        step_earlier <= 1'b0;
-      end
-
-      if (wait_count != '1)
-        wait_count <= wait_count + 10'd1;
-      unsettled_adc <= wait_count < 10'(SETTLE) || hold_state == H_WALK;
-
-      case (hold_state)
-        H_REF:
-          if (!ref_present && divide == QUIET) begin
-            use_hold   <= 1'b1;
-            wait_count <= '0;
-            hold_state <= H_HOLD;
-          end
-        H_HOLD:
-          if (good_count == 5'(GOOD_EDGES)) begin
-            aligned_count <= '0;
-            hold_state    <= H_WALK;
-          end
-        default: begin
-          if (!ref_present)
-            hold_state <= H_HOLD;
-          else if (ref_rise) begin
-            if (offset == 4'd0) begin
-              if (aligned_count != 2'd2)
-                aligned_count <= aligned_count + 2'd1;
-            end else begin
-              aligned_count <= '0;
-              if (wait_count >= 10'(WALK_WAIT) && !step_later && !step_earlier) begin
-                step_later   <= offset <= 4'd6;
-                step_earlier <= offset > 4'd6;
-                wait_count   <= '0;
-              end
-            end
-          end else if (aligned_count == 2'd2 && wait_count >= 10'(WALK_WAIT) && divide == QUIET) begin
-            use_hold   <= 1'b0;
-            wait_count <= '0;
-            hold_state <= H_REF;
-          end
-        end
-      endcase
+    // divider, one step of one adc_sclk period at a time while walking
+    if (divide == QUIET) begin
+      step_later_next   = 1'b0;
+      step_earlier_next = 1'b0;
     end
+
+    if (wait_count != '1)
+      wait_count_next = wait_count + 10'd1;
+    unsettled_next = wait_count < 10'(SETTLE) || hold_state == H_WALK;
+
+    case (hold_state)
+      H_REF:
+        if (!ref_present && divide == QUIET) begin
+          use_hold_next   = 1'b1;
+          wait_count_next = '0;
+          hold_state_next = H_HOLD;
+        end
+      H_HOLD:
+        if (good_count == 5'(GOOD_EDGES)) begin
+          aligned_count_next = '0;
+          hold_state_next    = H_WALK;
+        end
+      default: begin
+        if (!ref_present)
+          hold_state_next = H_HOLD;
+        else if (ref_rise) begin
+          if (offset == 4'd0) begin
+            if (aligned_count != 2'd2)
+              aligned_count_next = aligned_count + 2'd1;
+          end else begin
+            aligned_count_next = '0;
+            if (wait_count >= 10'(WALK_WAIT) && !step_later && !step_earlier) begin
+              step_later_next   = offset <= 4'd6;
+              step_earlier_next = offset > 4'd6;
+              wait_count_next   = '0;
+            end
+          end
+        end else if (aligned_count == 2'd2 && wait_count >= 10'(WALK_WAIT) && divide == QUIET) begin
+          use_hold_next   = 1'b0;
+          wait_count_next = '0;
+          hold_state_next = H_REF;
+        end
+      end
+    endcase
+  end
 
   // CORE STATUS
   // An upset that raised the unsettled status for one tick would hold and retrain every channel,

@@ -125,18 +125,24 @@ module scrubber
   assign parity_d = ^rcode;
 
   // The class masks follow the class every cycle. The class is set in the idle cycle, at least three
-  // cycles before the check cycle uses them.
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      known_limit <= '0;
-      class_mask  <= '0;
-    end else begin
-      for (int k = 0; k < NCLASS; k++)
-        if (cls == CIW'(k)) begin
-          known_limit <= KNOWN_LIMITS[k * (PMAX + 1) +: PMAX + 1];
-          class_mask  <= CLASS_MASKS[k * DMAX +: DMAX];
-        end
-    end
+  // cycles before the check cycle uses them. They are three copies reloaded every cycle, because a
+  // wrong mask in the check cycle writes back a wrong word with a valid code.
+  logic [PMAX:0]   known_limit_next;
+  logic [DMAX-1:0] class_mask_next;
+
+  always_comb begin
+    known_limit_next = '0;
+    class_mask_next  = '0;
+    for (int k = 0; k < NCLASS; k++)
+      if (cls == CIW'(k)) begin
+        known_limit_next = KNOWN_LIMITS[k * (PMAX + 1) +: PMAX + 1];
+        class_mask_next  = CLASS_MASKS[k * DMAX +: DMAX];
+      end
+  end
+
+  tmr_reload_reg #(.W(PMAX + 1 + DMAX), .INIT('0)) mask_reg (
+    .clk, .rst, .en(int'(cls) < NCLASS), .d({known_limit_next, class_mask_next}),
+    .q({known_limit, class_mask}));
 
   for (genvar j = 0; j < DMAX; j++) begin : g_flip
     localparam int POS = secded_pkg::pos(j);
@@ -250,177 +256,258 @@ module scrubber
       if (host_table == 6'(t)) host_mask = DATA_MASKS[t * DMAX +: DMAX];
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      state        <= M_IDLE;
-      host_pending <= 1'b0;
-      host_write   <= 1'b0;
-      host_table   <= '0;
-      host_addr    <= '0;
-      host_wdata   <= '0;
-      by_host      <= 1'b0;
-      table_id     <= '0;
-      word         <= '0;
-      cls          <= '0;
-      scrub_table  <= '0;
-      scrub_last   <= TABLE_LASTS[0 +: AW];
-      scrub_word   <= '0;
-      wait_count   <= '0;
-      timed_out    <= 1'b0;
-      port         <= '0;
-      ack          <= 1'b0;
-      rcode        <= '0;
-      enc_data     <= '0;
-      syndrome     <= '0;
-      parity       <= 1'b0;
-      code_q       <= '0;
-      mp_req       <= '0;
-      mp_we        <= 1'b0;
-      mp_addr      <= '0;
-      mp_wcode     <= '0;
-      ts_valid     <= 1'b0;
-      ts_ok        <= 1'b0;
-      ts_rdata     <= '0;
-      sc_single    <= 1'b0;
-      sc_double    <= 1'b0;
-      sc_where     <= '0;
-      sc_pass      <= 1'b0;
-    end else begin
-      mp_req    <= '0;
-      ts_valid  <= 1'b0;
-      sc_single <= 1'b0;
-      sc_double <= 1'b0;
-      sc_pass   <= 1'b0;
+  // NEXT STATE
+  state_t                       state_next;
+  logic                         host_pending_next;
+  logic                         host_write_next;
+  logic [5:0]                   host_table_next;
+  logic [TAB_AW_MAX-1:0]        host_addr_next;
+  logic                         by_host_next;
+  logic [5:0]                   table_id_next;
+  logic [TAB_AW_MAX-1:0]        word_next;
+  logic [CIW-1:0]               cls_next;
+  logic [5:0]                   scrub_table_next;
+  logic [TAB_AW_MAX-1:0]        scrub_last_next;
+  logic [TAB_AW_MAX-1:0]        scrub_word_next;
+  logic [$clog2(COUNT + 1)-1:0] wait_count_next;
+  logic                         timed_out_next;
+  logic [NTAB-1:0]              port_next;
+  logic                         ack_next;
+  logic [TAB_CW_MAX-1:0]        rcode_next;
+  logic [PMAX-1:0]              syndrome_next;
+  logic                         parity_next;
+  logic [TAB_CW_MAX-1:0]        code_q_next;
+  logic [NTAB-1:0]              mp_req_next;
+  logic                         mp_we_next;
+  logic [TAB_AW_MAX-1:0]        mp_addr_next;
+  logic [TAB_CW_MAX-1:0]        mp_wcode_next;
+  logic                         ts_valid_next;
+  logic                         ts_ok_next;
+  logic [31:0]                  ts_rdata_next;
+  logic                         sc_single_next;
+  logic                         sc_double_next;
+  logic [16:0]                  sc_where_next;
+  logic                         sc_pass_next;
 
-      // The code word is taken in every waiting cycle up to the acknowledge, so the acknowledge does not
-      // drive its enables in its own cycle. The last one taken is that of the acknowledge cycle.
-      ack <= state == M_WAIT && |(mp_ack & port);
-      if (state == M_WAIT && !ack) rcode <= rcode_d;
+  always_comb begin
+    state_next        = state;
+    host_pending_next = host_pending;
+    host_write_next   = host_write;
+    host_table_next   = host_table;
+    host_addr_next    = host_addr;
+    by_host_next      = by_host;
+    table_id_next     = table_id;
+    word_next         = word;
+    cls_next          = cls;
+    scrub_table_next  = scrub_table;
+    scrub_last_next   = scrub_last;
+    scrub_word_next   = scrub_word;
+    wait_count_next   = wait_count;
+    timed_out_next    = timed_out;
+    port_next         = port;
+    ack_next          = ack;
+    rcode_next        = rcode;
+    syndrome_next     = syndrome;
+    parity_next       = parity;
+    code_q_next       = code_q;
+    mp_we_next        = mp_we;
+    mp_addr_next      = mp_addr;
+    mp_wcode_next     = mp_wcode;
+    ts_ok_next        = ts_ok;
+    ts_rdata_next     = ts_rdata;
+    sc_where_next     = sc_where;
 
-      if (tq_valid) begin
-        host_pending <= 1'b1;
-        host_write   <= tq_write;
-        host_table   <= tq_table;
-        host_addr    <= tq_addr;
-        host_wdata   <= tq_wdata;
+    mp_req_next    = '0;
+    ts_valid_next  = 1'b0;
+    sc_single_next = 1'b0;
+    sc_double_next = 1'b0;
+    sc_pass_next   = 1'b0;
+
+    // The code word is taken in every waiting cycle up to the acknowledge, so the acknowledge does not
+    // drive its enables in its own cycle. The last one taken is that of the acknowledge cycle.
+    ack_next = state == M_WAIT && |(mp_ack & port);
+    if (state == M_WAIT && !ack) rcode_next = rcode_d;
+
+    if (tq_valid) begin
+      host_pending_next = 1'b1;
+      host_write_next   = tq_write;
+      host_table_next   = tq_table;
+      host_addr_next    = tq_addr;
+    end
+
+    case (state)
+      // The host goes first between words. A scrub word holds the port from its read to its write-back.
+      // A read is requested from here, so the registered acknowledge costs no cycle.
+      M_IDLE: begin
+        port_next       = next_port;
+        wait_count_next = '0;
+        timed_out_next  = 1'b0;
+        if (host_pending) begin
+          host_pending_next = 1'b0;
+          by_host_next      = 1'b1;
+          table_id_next     = host_table;
+          word_next         = host_addr;
+          cls_next          = CIW'(tab_class(int'(host_table)));
+          if (host_write) begin
+            state_next = M_ENCODE;
+          end else begin
+            mp_req_next  = next_port;
+            mp_we_next   = 1'b0;
+            mp_addr_next = host_addr;
+            state_next   = M_WAIT;
+          end
+        end else if (scrub_en) begin
+          by_host_next  = 1'b0;
+          table_id_next = scrub_table;
+          word_next     = scrub_word;
+          cls_next      = CIW'(tab_class(int'(scrub_table)));
+          mp_req_next   = next_port;
+          mp_we_next    = 1'b0;
+          mp_addr_next  = scrub_word;
+          state_next    = M_WAIT;
+        end
       end
-
-      case (state)
-        // The host goes first between words. A scrub word holds the port from its read to its write-back.
-        // A read is requested from here, so the registered acknowledge costs no cycle.
-        M_IDLE: begin
-          port       <= next_port;
-          wait_count <= '0;
-          timed_out  <= 1'b0;
-          if (host_pending) begin
-            host_pending <= 1'b0;
-            by_host      <= 1'b1;
-            table_id     <= host_table;
-            word         <= host_addr;
-            cls          <= CIW'(tab_class(int'(host_table)));
-            enc_data     <= host_wdata[TAB_DW_MAX-1:0] & host_mask;
-            if (host_write) begin
-              state <= M_ENCODE;
-            end else begin
-              mp_req  <= next_port;
-              mp_we   <= 1'b0;
-              mp_addr <= host_addr;
-              state   <= M_WAIT;
-            end
-          end else if (scrub_en) begin
-            by_host  <= 1'b0;
-            table_id <= scrub_table;
-            word     <= scrub_word;
-            cls      <= CIW'(tab_class(int'(scrub_table)));
-            mp_req   <= next_port;
-            mp_we    <= 1'b0;
-            mp_addr  <= scrub_word;
-            state    <= M_WAIT;
-          end
-        end
-        // A port may answer TIMEOUT cycles after it sees the request, and ack follows one cycle later.
-        M_WAIT: begin
-          wait_count <= wait_count + 1'b1;
-          timed_out  <= wait_count == $bits(wait_count)'(TIMEOUT);
-          if (ack) begin
-            state <= M_DECODE;
-          end else if (timed_out) begin
-            // No answer: the host is refused, the scrubber skips the word.
-            if (by_host) begin
-              ts_valid <= 1'b1;
-              ts_ok    <= 1'b0;
-              ts_rdata <= '0;
-            end
-            state <= M_IDLE;
-          end
-        end
-        M_DECODE: begin
-          syndrome <= syndrome_d;
-          parity   <= parity_d;
-          state    <= M_CHECK;
-        end
-        M_CHECK: begin
+      // A port may answer TIMEOUT cycles after it sees the request, and ack follows one cycle later.
+      M_WAIT: begin
+        wait_count_next = wait_count + 1'b1;
+        timed_out_next  = wait_count == $bits(wait_count)'(TIMEOUT);
+        if (ack) begin
+          state_next = M_DECODE;
+        end else if (timed_out) begin
+          // No answer: the host is refused, the scrubber skips the word.
           if (by_host) begin
-            ts_valid <= 1'b1;
-            ts_ok    <= 1'b1;
-            ts_rdata <= 32'(dec_data);
-            state    <= M_IDLE;
-          end else if (dec_single) begin
-            sc_single <= 1'b1;
-            enc_data  <= dec_data;
-            state     <= M_ENCODE;
-          end else begin
-            if (dec_double) begin
-              sc_double <= 1'b1;
-              sc_where  <= {where_bank, where_addr};
-            end
-            state <= M_IDLE;
+            ts_valid_next = 1'b1;
+            ts_ok_next    = 1'b0;
+            ts_rdata_next = '0;
           end
+          state_next = M_IDLE;
         end
-        M_ENCODE: begin
-          code_q <= enc_code[cls];
-          state  <= M_WRITE;
-        end
-        M_WRITE: begin
-          mp_req     <= port;
-          mp_we      <= 1'b1;
-          mp_addr    <= word;
-          mp_wcode   <= code_q;
-          wait_count <= '0;
-          if (by_host) begin
-            ts_valid <= 1'b1;
-            ts_ok    <= 1'b1;
-            ts_rdata <= '0;
-          end
-          state <= M_QUIET;
-        end
-        // A port that wrongly acknowledges a write returns the word it replaced. The bus waits until
-        // such an acknowledge has passed, because the next read would otherwise take it as its answer.
-        default: begin
-          wait_count <= wait_count + 1'b1;
-          if (wait_count == $bits(wait_count)'(QUIET - 1)) state <= M_IDLE;
-        end
-      endcase
-
-      // NEXT SCRUB WORD
-      // The walk moves on once a scrub word is finished, whatever its outcome.
-      if (!by_host && ((state == M_CHECK && !dec_single) || state == M_WRITE ||
-                       (state == M_WAIT && !ack && timed_out))) begin
-        if (last_word) begin
-          scrub_word <= '0;
-          scrub_last <= next_last;
-          if (scrub_table == 6'(NTAB - 1)) begin
-            scrub_table <= '0;
-            sc_pass     <= 1'b1;
-          end else begin
-            scrub_table <= scrub_table + 6'd1;
-          end
+      end
+      M_DECODE: begin
+        syndrome_next = syndrome_d;
+        parity_next   = parity_d;
+        state_next    = M_CHECK;
+      end
+      M_CHECK: begin
+        if (by_host) begin
+          ts_valid_next = 1'b1;
+          ts_ok_next    = 1'b1;
+          ts_rdata_next = 32'(dec_data);
+          state_next    = M_IDLE;
+        end else if (dec_single) begin
+          sc_single_next = 1'b1;
+          state_next     = M_ENCODE;
         end else begin
-          scrub_word <= scrub_word + 1'b1;
+          if (dec_double) begin
+            sc_double_next = 1'b1;
+            sc_where_next  = {where_bank, where_addr};
+          end
+          state_next = M_IDLE;
         end
+      end
+      M_ENCODE: begin
+        code_q_next = enc_code[cls];
+        state_next  = M_WRITE;
+      end
+      M_WRITE: begin
+        mp_req_next     = port;
+        mp_we_next      = 1'b1;
+        mp_addr_next    = word;
+        mp_wcode_next   = code_q;
+        wait_count_next = '0;
+        if (by_host) begin
+          ts_valid_next = 1'b1;
+          ts_ok_next    = 1'b1;
+          ts_rdata_next = '0;
+        end
+        state_next = M_QUIET;
+      end
+      // A port that wrongly acknowledges a write returns the word it replaced. The bus waits until
+      // such an acknowledge has passed, because the next read would otherwise take it as its answer.
+      default: begin
+        wait_count_next = wait_count + 1'b1;
+        if (wait_count == $bits(wait_count)'(QUIET - 1)) state_next = M_IDLE;
+      end
+    endcase
+
+    // NEXT SCRUB WORD
+    // The walk moves on once a scrub word is finished, whatever its outcome.
+    if (!by_host && ((state == M_CHECK && !dec_single) || state == M_WRITE ||
+                     (state == M_WAIT && !ack && timed_out))) begin
+      if (last_word) begin
+        scrub_word_next = '0;
+        scrub_last_next = next_last;
+        if (scrub_table == 6'(NTAB - 1)) begin
+          scrub_table_next = '0;
+          sc_pass_next     = 1'b1;
+        end else begin
+          scrub_table_next = scrub_table + 6'd1;
+        end
+      end else begin
+        scrub_word_next = scrub_word + 1'b1;
       end
     end
   end
+
+  // VOTED CONTROL
+  // The operation, the host request, the answer flags and the port request are voted, because one
+  // upset there can write a table word or answer the host twice. Code words and events stay
+  // single, an upset there gives one bit in error or one wrong event.
+  logic [2:0] state_q;
+
+  localparam int VW = 3 * TAB_AW_MAX + 2 * NTAB + CIW + $bits(wait_count) + PMAX + 18;
+
+  tmr_reg #(.W(VW), .INIT('0)) control_reg (
+    .clk, .rst, .en(1'b1),
+    .d({ts_ok_next, ts_valid_next, 3'(state_next),
+        host_pending_next, host_write_next, host_table_next, host_addr_next, by_host_next,
+        word_next, cls_next, wait_count_next, timed_out_next, port_next, ack_next, syndrome_next,
+        parity_next, mp_req_next, mp_we_next, mp_addr_next}),
+    .q({ts_ok, ts_valid, state_q, host_pending, host_write, host_table,
+        host_addr, by_host, word, cls, wait_count, timed_out, port, ack, syndrome, parity, mp_req,
+        mp_we, mp_addr}));
+
+  assign state = state_t'(state_q);
+
+  // The held write data stays single like the host crossing in front of it.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)           host_wdata <= '0;
+    else if (tq_valid) host_wdata <= tq_wdata;
+
+  // The encoder input is three copies without voted feedback. Every encoding reloads it, and the
+  // enable keeps the vote off the correction path.
+  tmr_reload_reg #(.W(TAB_DW_MAX), .INIT('0)) enc_reg (
+    .clk, .rst, .en((state == M_IDLE && host_pending) || (state == M_CHECK && !by_host && dec_single)),
+    .d(state == M_CHECK ? dec_data : host_wdata[TAB_DW_MAX-1:0] & host_mask), .q(enc_data));
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      table_id    <= '0;
+      scrub_table <= '0;
+      scrub_last  <= TABLE_LASTS[0 +: AW];
+      scrub_word  <= '0;
+      rcode       <= '0;
+      code_q      <= '0;
+      mp_wcode    <= '0;
+      ts_rdata    <= '0;
+      sc_single   <= 1'b0;
+      sc_double   <= 1'b0;
+      sc_where    <= '0;
+      sc_pass     <= 1'b0;
+    end else begin
+      table_id    <= table_id_next;
+      scrub_table <= scrub_table_next;
+      scrub_last  <= scrub_last_next;
+      scrub_word  <= scrub_word_next;
+      rcode       <= rcode_next;
+      code_q      <= code_q_next;
+      mp_wcode    <= mp_wcode_next;
+      ts_rdata    <= ts_rdata_next;
+      sc_single   <= sc_single_next;
+      sc_double   <= sc_double_next;
+      sc_where    <= sc_where_next;
+      sc_pass     <= sc_pass_next;
+    end
 
 endmodule
 

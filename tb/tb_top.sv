@@ -762,6 +762,16 @@ module tb_top;
     if (path == "u_framer.level_clock_reg")      return `TMR_AGREE(u_top.u_framer.level_clock_reg);
     if (path == "u_framer.g_level[0].level_reg") return `TMR_AGREE(u_top.u_framer.g_level[0].level_reg);
     if (path == "u_framer.g_level[1].level_reg") return `TMR_AGREE(u_top.u_framer.g_level[1].level_reg);
+`ifndef OLD_FIFO
+    if (path == "g_flag[0].flag_reg")            return `TMR_AGREE(u_top.g_flag[0].flag_reg);
+    if (path == "g_flag[1].flag_reg")            return `TMR_AGREE(u_top.g_flag[1].flag_reg);
+    if (path == "g_flag[2].flag_reg")            return `TMR_AGREE(u_top.g_flag[2].flag_reg);
+    if (path == "g_flag[3].flag_reg")            return `TMR_AGREE(u_top.g_flag[3].flag_reg);
+    if (path == "ecc_double_reg")                return `TMR_AGREE(u_top.ecc_double_reg);
+`else
+    // single flip-flops have no copies to compare
+    if (path == "ecc_double_reg" || path.substr(0, 6) == "g_flag") return 1'b1;
+`endif
     return `TMR_AGREE(u_top.u_sum.line_reg);
   endfunction
 
@@ -790,6 +800,8 @@ module tb_top;
     if (path == "u_framer.level_clock_reg") return $bits(u_top.u_framer.level_clock_reg.copy_a);
     if (path == "u_framer.g_level[0].level_reg") return $bits(u_top.u_framer.g_level[0].level_reg.copy_a);
     if (path == "u_framer.g_level[1].level_reg") return $bits(u_top.u_framer.g_level[1].level_reg.copy_a);
+    if ($sscanf(path, "g_flag[%d].flag_reg", n) == 1 && n >= 0 && n < 4) return 22;
+    if (path == "ecc_double_reg") return 1;
     return 0;
   endfunction
 
@@ -802,6 +814,27 @@ module tb_top;
 
   string  agree_path [$];
   longint agree_at [$];
+
+  // Flag port of channel c from bit 0: cal_held_slot, cal_held, fl_slot, fl_set. With
+  // +define+OLD_FIFO the single flip-flops of the earlier RTL are inverted instead.
+`ifndef OLD_FIFO
+  `define FLAG_UPSET(c) u_top.g_flag[c].flag_reg.upset(copy, index)
+`else
+  `define FLAG_UPSET(c) \
+    if (index >= 14)     u_top.fl_set[c][index - 14] = ~u_top.fl_set[c][index - 14]; \
+    else if (index >= 11) u_top.fl_slot[c][index - 11] = ~u_top.fl_slot[c][index - 11]; \
+    else if (index >= 3) u_top.g_flag[c].cal_held[index - 3] = ~u_top.g_flag[c].cal_held[index - 3]; \
+    else                 u_top.g_flag[c].cal_held_slot[index] = ~u_top.g_flag[c].cal_held_slot[index]
+`endif
+
+  task automatic flag_upset(input int c, input int copy, input int index);
+    case (c)
+      0:       `FLAG_UPSET(0);
+      1:       `FLAG_UPSET(1);
+      2:       `FLAG_UPSET(2);
+      default: `FLAG_UPSET(3);
+    endcase
+  endtask
 
   task automatic reg_upset(input string path, input int copy, input int index);
     int n, w;
@@ -853,6 +886,14 @@ module tb_top;
     else if (path == "u_framer.level_clock_reg") u_top.u_framer.level_clock_reg.upset(copy, index);
     else if (path == "u_framer.g_level[0].level_reg") u_top.u_framer.g_level[0].level_reg.upset(copy, index);
     else if (path == "u_framer.g_level[1].level_reg") u_top.u_framer.g_level[1].level_reg.upset(copy, index);
+    else if ($sscanf(path, "g_flag[%d].flag_reg", n) == 1 && n >= 0 && n < 4) flag_upset(n, copy, index);
+    else if (path == "ecc_double_reg") begin
+`ifndef OLD_FIFO
+      u_top.ecc_double_reg.upset(copy, index);
+`else
+      u_top.ecc_double_any = ~u_top.ecc_double_any;
+`endif
+    end
     else begin
       reg_upsets--;
       fail($sformatf("register upset of %s, which has no hook here", path));

@@ -293,6 +293,33 @@ table, and we accept 6 to 9. Outside the range ``fill_error`` pulses and the cha
 one-word slip is caught by the mark count on the write side rather than by the fill. A drift moves
 the fill by one word per period (Following a drift).
 
+Upsets in the FIFO control
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One upset in the FIFO control can restart the channel, drop a sample or move every later sample
+by a word, so the control is triplicated on both sides and the sample path is not.
+
+* Core side: the read state, read pointer, wait count, mark toggle, reading and drop flags, the
+  ``retrain`` and ``fill_error`` pulses and the fill-check enable are one ``tmr_reg`` of 19 bits.
+  The pipelined fill and its range test, the stale flag, the step seen by the follower and the
+  copy of the mark toggle on ``core_clk_q`` are ``tmr_reg`` as well.
+* ADC side: the mark samples of both edges are three synchronizers voted after each stage, the
+  falling-edge capture included, and the third rising and falling samples are a ``tmr_reg``. The
+  word delay, armed flag, Gray write pointer, follow decision and Gray step are ``tmr_reg`` next to
+  the write state, pointer, mark count and step.
+* Crossings: the armed flag, the write pointer, the step and the edge setting of the next start
+  cross through ``tmr_sync``. The Gray values are voted at the source, which keeps them one bit
+  per change (Protected state in the specification).
+* Stale test: the lap bit is stored three times in each FIFO entry and read into three registers,
+  and the read pointer's lap and the read flag of the look-ahead are a ``tmr_reg``, because one
+  wrong lap would stop the channel as stale.
+
+An upset copy is repaired on the next edge, and a stored lap copy when its entry is written
+again. The ``fill`` status, the phase monitor's synchronizers and the start warning stay single,
+because an upset there changes a status reading only. The rest of the FIFO memory, the read
+pipeline and the output registers are data path, and an upset there drops or spoils the sample in
+flight.
+
 Outputs and flags
 -----------------
 
@@ -464,7 +491,9 @@ cycles. All of it runs in that ``adc_sclk`` domain, reset only by ``rst_n``.
 * ``clk_unsettled`` is high for 4 us after each switch and during the whole walk. It is taken by
   three synchronizers and voted, and each channel registers the vote in a ``tmr_reg`` of its own,
   one ``core_clk`` cycle after the synchronizers. A single upset in either therefore never raises
-  it. It holds all
+  it. The holdover state (state, divider, edge and settle counts, step requests, select and
+  unsettled flag) is one ``tmr_reg`` of 34 bits and the reference sample a ``tmr_sync``, so one
+  upset never switches the PLL input either. It holds all
   channels stopped, and they retrain and restart on the mark once it drops. We stop them because
   each switch steps the PLL input by up to one ADC period, which moves ``core_clk`` against every
   ADC clock by up to one sample while the PLL slews, and a running FIFO would slip by a word.
@@ -573,6 +602,21 @@ at the phase of that channel the samples stay good. ``make unit-faults`` upsets 
 channel's own clock-status register in ``bf_chan`` and requires the FIFO hold to stay low, which the
 single register of the earlier RTL raises for one tick.
 
+A second run of the same binary (``+fifo_upsets_only``, part of ``make unit-capture``) upsets every
+copy of every bit of the holdover state (37 bits) and of the FIFO control of a channel (99 bits,
+channels taken in turn), 408 upsets in all. Core-side bits are upset in the cycle that carries
+them into a mark, where the fill test and the toggle act, a stored lap copy in the entry read
+next, ADC-side bits a quarter period after a falling ``adc_sclk`` edge, and the three output bits
+of the edge synchronizer in the cycle where the write side sees the starting mark of a restart. Every channel must keep running, give at
+least 598 of the next 600 samples, each at its index, and never raise ``fill_error``.
+``make unit-upsets-old-fifo`` inverts the single flip-flops of the RTL of commit 380fd30 instead,
+and 38 of the 136 upsets disturb a channel there: 11 of 19 in the core state (the read pointer bits
+move every later sample), 9 of 11 in the fill and stale test, 8 of 12 in the synchronizers, 3 of 14
+mark samples, 2 of 40 in the write side and step crossing (the word delay), all 3 edge synchronizer
+bits at a start and 2 of 37 in the holdover state. After a disturbing upset all channels restart
+before the next one, and the holdover comes last, because an upset select on single flip-flops
+leaves ``core_clk`` moved against the ADCs and every later restart would take another word.
+
 A drift step moves the four channels by -8, 8, -7 and 4 ns at 400 ppm, so two of them leave the phase window, restarts them through FCO errors
 without a ``MARK_EDGE`` write, and drives them back at 10,000 ppm and restarts them again. No
 channel may stop while it drifts, each must take at least one edge step, and every good sample is
@@ -602,6 +646,10 @@ SPI (runs/top-r1-sweep.md).
        errors, core_clk period 8.291 to 8.375 ns
    * - ``make unit-upsets-old`` (capture part, RTL of d2dbdc2)
      - fails as it must, 28 of 52 upsets stop a channel or reset a domain
+   * - ``make unit-capture``, ``+fifo_upsets_only``
+     - pass, 408 FIFO and holdover upsets, none disturbs a channel
+   * - ``make unit-upsets-old-fifo`` (capture part, RTL of 380fd30)
+     - fails as it must, 38 of 136 upsets stop, restart or shift a channel
    * - ``make unit-capture-full``
      - pass, 34 phase steps, the control upsets and the drift step
    * - ``make unit-capture-icarus``
@@ -623,7 +671,10 @@ SPI (runs/top-r1-sweep.md).
        94 CCU2C, 476 FF. With the drift follower alone, seeds 1 and 2: adc_sclk 172.5 and 178.8 MHz,
        core_clk 167.5 and 168.5 MHz, 455 LUT4, 102 CCU2C, 477 FF, 801 packed LUT positions. Before
        both, seed 1: 168.5 and 211 MHz, 386 LUT4, 109 CCU2C, 406 FF, 746 LUT positions. Against
-       160 MHz
+       160 MHz. With the voted FIFO control, seed 1: adc_sclk 173.4 MHz, core_clk 161.3 MHz, 582
+       LUT4, 100 CCU2C, 738 FF, 5 TRELLIS_DPR16X4 (on the RTL of 380fd30 the same run gave 187.9 and
+       170.1 MHz, 500 LUT4, 102 CCU2C, 547 FF, 4 TRELLIS_DPR16X4). The holdover is not in this
+       block.
 
 Not checked: the ``core_clk`` to ``core_clk_q`` path (6.25 ns, nextpnr treats the two as
 unrelated), the ``adc_sclk`` to ``core_clk`` crossings (synchronized, the FIFO memory read

@@ -161,6 +161,14 @@ Bit    Meaning
 A slot's flags and counts are cleared as its last trailer word is read. An event for the slot after
 that belongs to the slot's next use.
 
+The sum and the calibration share each channel's flag port, and ``bf_top`` holds a calibration flag
+for a tick when it meets a sum flag. The port register (``fl_set``, ``fl_slot``), the held flag and
+its slot are one ``tmr_reg`` of 22 bits a channel, and the ECC double-error flag in front of the
+framer is a ``tmr_reg`` as well, because a single upset there adds a flag to a line or moves one to
+another slot. The top-level case ``upset_control`` upsets one copy of each during a line and
+requires every link word to match the model. ``make unit-upsets-old-fifo`` runs it on the RTL of
+commit 380fd30 with the single flip-flops inverted instead, where the link words differ.
+
 Trailer results
 ---------------
 

@@ -276,6 +276,28 @@ acknowledged once, three ticks after its request, with the stored word. ``make u
 the same trials against the single flip-flops of the RTL of commit d2dbdc2, where 233 of 528 trials
 disturb a port.
 
+The bus itself keeps its operation state, the current table's port mask, word address and code
+class, the registered acknowledge, the wait count and time-out flag, the syndrome and parity of the
+decode, the held host request, the answer's valid and status flags and its own request, write flag
+and address in one ``tmr_reg`` of 115 bits. The encoder input and the decoder's class masks are
+``tmr_reload_reg``, because every encoding reloads the input and every cycle the masks, and the
+enable keeps a voter out of the correction path. A single upset there could otherwise write the
+last code word into the word being read, write a corrected word to another table or address,
+write a wrong word with a valid code, answer the host with another word, drop or repeat an answer,
+or miscorrect a word. The code word registers stay single (one bit in error), and so do the answer
+data, the scrub walk position (a word scrubbed late) and the event registers. The held write data
+stays single like the host crossing in front of it, so an upset there while a host write waits
+writes a wrong word with a valid code.
+
+``make unit-host-upsets`` (``tb/unit/host/tb_scrub_upsets.sv``, part of ``make unit-host``) puts a
+distinct valid word in every word of 25 stand-in tables. Each trial asks a host read, plants a
+single error in the next scrub word and upsets one copy of one bit at the cycle where a single
+flip-flop would go wrong. The host must get exactly one correct answer, the planted word must be
+repaired and no other word may change, for all 558 upsets. ``make unit-upsets-old-fifo`` runs the
+trials on the single flip-flops of the RTL of commit 380fd30, where 125 of 186 disturb the bus.
+Of the 61 that pass there, 41 are data and mask bits, which matter only within the width of the
+table in use, and 5 are the wait count.
+
 One operation is on the bus at a time:
 
 - a host read: read, register the acknowledge and the code word, decode (registers before and after),
@@ -424,4 +446,9 @@ the engine's voted state through the index compare and increment back into its n
 engine the same runs gave 155.9 and 158.2 MHz for ``core_clk`` and 157.1 and 133.8 MHz for ``ctrl_clk``,
 with the worst paths in the scrubber's SECDED encoder and from the commit state to the table decision.
 A first version of the engine, which looked up the group's first word in the cycle that chose the group,
-reached 150.6 MHz on seed 1. The engine now takes one more tick to start a group.
+reached 150.6 MHz on seed 1. The engine now takes one more tick to start a group. With the voted bus
+control, seeds 1 and 2 give 147.3 and 150.3 MHz for ``core_clk`` and 152.0 and 135.2 MHz for
+``ctrl_clk``, with 9,172 LUT4 and 7,988 FF (8,889 LUT4 and 7,593 FF on the RTL of 380fd30). The worst
+path on both seeds lies in the register file's commit and refill state, which the added copies
+push apart: with only the bus control voted seed 1 gave 156.0 MHz, and with the held write data
+triplicated as well 140.8 MHz.

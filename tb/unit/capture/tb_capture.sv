@@ -131,6 +131,7 @@ module tb_capture;
   int errors = 0;
   int checked [4] = '{0, 0, 0, 0};
   int flagged [4] = '{0, 0, 0, 0};
+  int wrong [4]   = '{0, 0, 0, 0};
   bit measure_latency = 1'b0;
   bit check_on = 1'b1;
 
@@ -151,6 +152,7 @@ module tb_capture;
               $display("%t chan %0d x matches sample tick-%0d", $realtime, c, d);
         end else if (check_on && x[c] != pattern(longint'(tick) - LAT_CAPTURE, c)) begin
           errors = errors + 1;
+          wrong[c] = wrong[c] + 1;
           if (errors < 20)
             $display("%t ERROR chan %0d tick %0d x %03h expected %03h", $realtime, c, tick, x[c],
                      pattern(longint'(tick) - LAT_CAPTURE, c));
@@ -618,6 +620,274 @@ module tb_capture;
     $display("%t control upsets: %0d applied, %0d errors", $realtime, upsets, errors - errors_before);
   endtask
 
+  // UPSETS OF THE FIFO AND HOLDOVER CONTROL
+  // Every copy of every bit of the FIFO's voted control and of the holdover state is upset in turn
+  // while all four channels run, and each output stage of the edge synchronizer during a restart.
+  // Core-side upsets fall at the cycle that leads the bit's effect into a mark, where the fill test
+  // acts, and ADC-side upsets a quarter period after a falling adc_sclk edge. No channel may stop,
+  // lose or move a sample or raise FILL_ERROR. With +define+OLD_FIFO the single flip-flops of the
+  // earlier RTL are inverted instead, and the copy number is ignored.
+  bit fifo_flag_watch = 1'b0;
+  int fifo_flags = 0;
+
+  always @(posedge core_clk)
+    if (fifo_flag_watch && fill_error != 4'b0000)
+      fifo_flags = fifo_flags + 1;
+
+  // groups: 0 core state, 1 fill test and stale test (the stored lap copy of the next entry, its
+  // register and the read flags from index 7), 2 armed and pointer synchronizers, 3 mark
+  // samples, 4 write side, step crossing and edge follow, 5 edge synchronizer during a start
+  function automatic int fifo_bits(input int group);
+    case (group)
+      0:       return 19;
+      1:       return 11;
+      2:       return 12;
+      3:       return 14;
+      4:       return 40;
+      default: return 3;
+    endcase
+  endfunction
+
+  // core-side cycles from the upset to the mark that the bit reaches
+  function automatic int fifo_lead(input int group, input int index);
+    if (group == 1) return index >= 1 && index <= 5 ? 1 : 0;
+    if (group == 2) return index < 2 ? 0 : (index < 7 ? 3 : 2);
+    return 0;
+  endfunction
+
+`ifndef OLD_FIFO
+  `define FIFO_UPSET(c, copy, group, index) \
+    case (group) \
+      0:       chan[c].fifo.core_reg.upset(copy, index); \
+      1:       if (index < 6)       chan[c].fifo.fill_reg.upset(copy, index); \
+               else if (index == 6) chan[c].fifo.stale_reg.upset(copy, 0); \
+               else if (index == 7) `FLIP(chan[c].fifo.memory[chan[c].fifo.rptr[3:0]][14 + copy]); \
+               else if (index == 8) begin \
+                 if (copy == 0)      `FLIP(chan[c].fifo.lap_copy[0].lap); \
+                 else if (copy == 1) `FLIP(chan[c].fifo.lap_copy[1].lap); \
+                 else                `FLIP(chan[c].fifo.lap_copy[2].lap); \
+               end \
+               else                 chan[c].fifo.ahead_reg.upset(copy, index - 9); \
+      2:       if (index < 2) chan[c].fifo.armed_sync.upset(copy, index, 0); \
+               else           chan[c].fifo.wgray_sync.upset(copy, (index - 2) / 5, (index - 2) % 5); \
+      3:       if (index < 4)       chan[c].fifo.rise_sync.upset(copy, index / 2, index % 2); \
+               else if (index < 6) begin \
+                 if (copy == 0)      `FLIP(chan[c].fifo.fall_copy[0].sample[index - 4]); \
+                 else if (copy == 1) `FLIP(chan[c].fifo.fall_copy[1].sample[index - 4]); \
+                 else                `FLIP(chan[c].fifo.fall_copy[2].sample[index - 4]); \
+               end \
+               else if (index < 10) chan[c].fifo.fall_sync.upset(copy, (index - 6) / 2, index % 2); \
+               else if (index < 13) chan[c].fifo.mark_3_reg.upset(copy, index - 10); \
+               else                 chan[c].fifo.mark_q_reg.upset(copy, 0); \
+      4:       if (index < 8)       chan[c].fifo.write_reg.upset(copy, index); \
+               else if (index < 14) chan[c].fifo.follow_reg.upset(copy, index - 8); \
+               else if (index < 24) chan[c].fifo.step_gray_sync.upset(copy, (index - 14) / 5, (index - 14) % 5); \
+               else if (index < 29) chan[c].fifo.step_gray_reg.upset(copy, index - 24); \
+               else if (index < 34) chan[c].fifo.follow_seen_reg.upset(copy, index - 29); \
+               else                 chan[c].fifo.edge_sync.upset(copy, (index - 34) / 3, (index - 34) % 3); \
+      default: chan[c].fifo.edge_sync.upset(copy, 1, index); \
+    endcase
+`else
+  `define FIFO_UPSET(c, copy, group, index) \
+    case (group) \
+      0:       if (index == 0)       `FLIP(chan[c].fifo.check_fill); \
+               else if (index == 1)  `FLIP(chan[c].fifo.fill_error); \
+               else if (index == 2)  `FLIP(chan[c].fifo.retrain); \
+               else if (index == 3)  `FLIP(chan[c].fifo.need_drop); \
+               else if (index == 4)  `FLIP(chan[c].fifo.reading); \
+               else if (index == 5)  `FLIP(chan[c].fifo.mark_toggle); \
+               else if (index < 11)  `FLIP(chan[c].fifo.wait_count[index - 6]); \
+               else if (index < 16)  `FLIP(chan[c].fifo.rptr[index - 11]); \
+               else chan[c].fifo.cstate = chan[c].fifo.cstate ^ (3'd1 << (index - 16)); \
+      1:       if (index == 0)       `FLIP(chan[c].fifo.fill_bad); \
+               else if (index < 6)   `FLIP(chan[c].fifo.fill_now[index - 1]); \
+               else if (index == 6)  `FLIP(chan[c].fifo.stale); \
+               else if (index == 7)  `FLIP(chan[c].fifo.memory[chan[c].fifo.rptr[3:0]][14]); \
+               else if (index == 8)  `FLIP(chan[c].fifo.ahead_entry[14]); \
+               else if (index == 9)  `FLIP(chan[c].fifo.ahead_valid); \
+               else                  `FLIP(chan[c].fifo.ahead_lap); \
+      2:       if (index < 2)        `FLIP(chan[c].fifo.armed_sync[index]); \
+               else if (index < 7)   `FLIP(chan[c].fifo.wgray_1[index - 2]); \
+               else                  `FLIP(chan[c].fifo.wgray_2[index - 7]); \
+      3:       if (index == 0)       `FLIP(chan[c].fifo.rise_q_1); \
+               else if (index == 1)  `FLIP(chan[c].fifo.rise_1); \
+               else if (index == 2)  `FLIP(chan[c].fifo.rise_q_2); \
+               else if (index == 3)  `FLIP(chan[c].fifo.rise_2); \
+               else if (index == 4)  `FLIP(chan[c].fifo.fall_q_1); \
+               else if (index == 5)  `FLIP(chan[c].fifo.fall_1); \
+               else if (index == 6)  `FLIP(chan[c].fifo.fall_q_1r); \
+               else if (index == 7)  `FLIP(chan[c].fifo.fall_1r); \
+               else if (index == 8)  `FLIP(chan[c].fifo.fall_q_2); \
+               else if (index == 9)  `FLIP(chan[c].fifo.fall_2); \
+               else if (index == 10) `FLIP(chan[c].fifo.rise_q_3); \
+               else if (index == 11) `FLIP(chan[c].fifo.fall_3); \
+               else if (index == 12) `FLIP(chan[c].fifo.rise_3); \
+               else                  `FLIP(chan[c].fifo.mark_toggle_q); \
+      4:       if (index < 5)        `FLIP(chan[c].fifo.wptr_gray[index]); \
+               else if (index == 5)  `FLIP(chan[c].fifo.armed); \
+               else if (index < 8)   `FLIP(chan[c].fifo.word_delay[index - 6]); \
+               else if (index < 13)  `FLIP(chan[c].fifo.step_gray[index - 8]); \
+               else if (index == 13) `FLIP(chan[c].fifo.follow_due); \
+               else if (index < 19)  `FLIP(chan[c].fifo.step_gray_1[index - 14]); \
+               else if (index < 24)  `FLIP(chan[c].fifo.step_gray_2[index - 19]); \
+               else if (index < 29)  `FLIP(chan[c].fifo.step_gray_3[index - 24]); \
+               else if (index < 34)  `FLIP(chan[c].fifo.follow_seen[index - 29]); \
+               else if (index < 37)  `FLIP(chan[c].fifo.edge_sync_1[index - 34]); \
+               else                  `FLIP(chan[c].fifo.edge_sync_2[index - 37]); \
+      default: `FLIP(chan[c].fifo.edge_sync_2[index]); \
+    endcase
+`endif
+
+  task automatic upset_fifo(input int c, input int group, input int copy, input int index);
+    case (c)
+      0: begin `FIFO_UPSET(0, copy, group, index) end
+      1: begin `FIFO_UPSET(1, copy, group, index) end
+      2: begin `FIFO_UPSET(2, copy, group, index) end
+      default: begin `FIFO_UPSET(3, copy, group, index) end
+    endcase
+  endtask
+
+  // holdover: 0 to 33 the state register (hold_state, unsettled, use_hold, step_earlier, step_later,
+  // aligned_count, wait_count, good_count, ref_present, since_edge, hold_out, divide from bit 0 up),
+  // 34 and 35 the reference synchronizer, 36 its last sample
+  localparam int HOLD_BITS = 37;
+
+  task automatic upset_hold(input int copy, input int index);
+`ifndef OLD_FIFO
+    if (index < 34)      clocks.hold_reg.upset(copy, index);
+    else if (index < 36) clocks.ref_sync.upset(copy, index - 34, 0);
+    else                 clocks.ref_last_reg.upset(copy, 0);
+`else
+    if (index < 2)       clocks.hold_state = clocks.hold_state ^ (2'd1 << index);
+    else if (index == 2) `FLIP(clocks.unsettled_adc);
+    else if (index == 3) `FLIP(clocks.use_hold);
+    else if (index == 4) `FLIP(clocks.step_earlier);
+    else if (index == 5) `FLIP(clocks.step_later);
+    else if (index < 8)  `FLIP(clocks.aligned_count[index - 6]);
+    else if (index < 18) `FLIP(clocks.wait_count[index - 8]);
+    else if (index < 23) `FLIP(clocks.good_count[index - 18]);
+    else if (index == 23) `FLIP(clocks.ref_present);
+    else if (index < 29) `FLIP(clocks.since_edge[index - 24]);
+    else if (index == 29) `FLIP(clocks.hold_out);
+    else if (index < 34) `FLIP(clocks.divide[index - 30]);
+    else                 `FLIP(clocks.ref_sample[index - 34]);
+`endif
+  endtask
+
+  function automatic bit fifo_armed_mark(input int c);
+    case (c)
+      0:       return chan[0].fifo.wstate == 2'd1 && chan[0].fifo.mark_seen;
+      1:       return chan[1].fifo.wstate == 2'd1 && chan[1].fifo.mark_seen;
+      2:       return chan[2].fifo.wstate == 2'd1 && chan[2].fifo.mark_seen;
+      default: return chan[3].fifo.wstate == 2'd1 && chan[3].fifo.mark_seen;
+    endcase
+  endfunction
+
+  // group -1 is the holdover state, groups 0 to 5 those of channel c
+  int fifo_disturbed = 0;
+
+  task automatic fifo_upset_one(input int c, input int group, input int copy, input int index);
+    int    earlier [4];
+    int    wrong_early [4];
+    int    errors_before;
+    int    waited;
+    string what;
+    what = group < 0 ? $sformatf("upset of holdover copy %0d bit %0d", copy, index)
+                     : $sformatf("upset of chan %0d FIFO group %0d copy %0d bit %0d", c, group, copy, index);
+    errors_before = errors;
+
+    // a start: the edge setting is upset in the cycle the write side sees the starting mark
+    if (group == 5) begin
+      kick[c] = 1'b1;
+      @(posedge core_clk) kick[c] = 1'b0;
+      waited = 0;
+      do begin
+        wait_adc_fall(c);
+        waited++;
+      end while (!fifo_armed_mark(c) && waited < 100000);
+      if (waited >= 100000)
+        fail($sformatf("%s: no start seen", what));
+      upset_fifo(c, group, copy, index);
+      wait_running(4'b1111, 100, what);
+      wait_ticks(100);
+    end
+
+    for (int d = 0; d < 4; d++) begin
+      earlier[d]     = checked[d];
+      wrong_early[d] = wrong[d];
+    end
+    fifo_flags      = 0;
+    fifo_flag_watch = 1'b1;
+    run_drops = 0;
+    run_watch = 1'b1;
+    if (group < 0) begin
+      wait_adc_fall(clocks.HOLD_CHAN);
+      #2000;
+      upset_hold(copy, index);
+    end else if (group == 3 || (group == 4 && (index < 14 || index >= 34))) begin
+      wait_adc_fall(c);
+      #2000;
+      upset_fifo(c, group, copy, index);
+    end else if (group != 5) begin
+      do @(negedge core_clk);
+      while ((tick + 64'(fifo_lead(group, index))) % 12 != 0);
+      upset_fifo(c, group, copy, index);
+    end
+    wait_ticks(600);
+    run_watch = 1'b0;
+    fifo_flag_watch = 1'b0;
+    for (int d = 0; d < 4; d++)
+      if (checked[d] - earlier[d] < 598)
+        fail($sformatf("%s: chan %0d gave %0d of 600 samples", what, d, checked[d] - earlier[d]));
+    if (run_drops != 0)
+      fail($sformatf("%s: a channel stopped for %0d ticks", what, run_drops));
+    if (fifo_flags != 0)
+      fail($sformatf("%s: FILL_ERROR raised in %0d ticks", what, fifo_flags));
+    wait_running(4'b1111, 100, what);
+
+    // A disturbed channel can keep a moved index, so all four restart before the next upset.
+    if (errors != errors_before) begin
+      fifo_disturbed++;
+      $display("%t %s disturbed a channel, samples off their index %0d %0d %0d %0d", $realtime, what,
+               wrong[0] - wrong_early[0], wrong[1] - wrong_early[1], wrong[2] - wrong_early[2],
+               wrong[3] - wrong_early[3]);
+      @(posedge core_clk) kick = '1;
+      @(posedge core_clk) kick = '0;
+      wait_ticks(200);
+      wait_running(4'b1111, 60, what);
+      wait_ticks(100);
+    end
+  endtask
+
+  task automatic fifo_upsets();
+    int copies;
+    int upsets;
+    int errors_before;
+`ifndef OLD_FIFO
+    copies = 3;
+`else
+    copies = 1;
+`endif
+    upsets = 0;
+    fifo_disturbed = 0;
+    errors_before = errors;
+    // The holdover goes last, because on single flip-flops an upset select can leave core_clk
+    // moved against the ADCs, and every later restart would then take another word.
+    for (int k = 0; k < copies; k++) begin
+      for (int g = 0; g < 6; g++)
+        for (int i = 0; i < fifo_bits(g); i++) begin
+          fifo_upset_one(upsets % 4, g, k, i);
+          upsets++;
+        end
+      for (int i = 0; i < HOLD_BITS; i++) begin
+        fifo_upset_one(0, -1, k, i);
+        upsets++;
+      end
+    end
+    $display("%t FIFO and holdover upsets: %0d applied, %0d disturbed a channel, %0d errors", $realtime,
+             upsets, fifo_disturbed, errors - errors_before);
+  endtask
+
   // SCENARIO
   initial begin
     int steps [$];
@@ -638,6 +908,13 @@ module tb_capture;
     @(posedge core_clk) core_watch = 1'b1;
     wait_running(4'b1111, 100, "start");
     check_span("start");
+
+    if ($test$plusargs("fifo_upsets_only")) begin
+      fifo_upsets();
+      if (errors != 0) $display("FAIL unit-capture: %0d errors", errors);
+      else             $display("PASS unit-capture");
+      $finish;
+    end
 
     control_upsets();
     if ($test$plusargs("upsets_only")) begin
@@ -679,7 +956,7 @@ module tb_capture;
 
   // WATCHDOG
   initial begin
-    #(($test$plusargs("full") ? 3600.0 : 1600.0) * 1.0e6);
+    #(($test$plusargs("full") ? 3600.0 : ($test$plusargs("fifo_upsets_only") ? 3000.0 : 1600.0)) * 1.0e6);
     $fatal(1, "FAIL unit-capture: time-out");
   end
 

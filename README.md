@@ -33,7 +33,8 @@ inputs changes.
 Other targets: `make unit-<unit>` and `make ooc-<unit>` for each unit (capture, ddc, calib, aligner,
 wsum, framer, sequencer, host, lib), `make unit-ports` (upsets of every table port's request
 registers), `make unit-upsets-old` (the port, capture and channel upset runs against the RTL of
-d2dbdc2, each of which must fail), `make lint`, `make synth`, `make pack`, `make sim-top CASE=<name>`,
+d2dbdc2, each of which must fail), `make unit-upsets-old-fifo` (the FIFO, holdover, bus and flag
+upset runs against the RTL of 380fd30, each of which must fail), `make lint`, `make synth`, `make pack`, `make sim-top CASE=<name>`,
 `make sim-top-icarus`, `make sim-resets` (every clock domain reset alone, the CI cases resets and
 resets_core and the ADC-domain case resets_adc), `make r1-sweep` (34 ADC phase points with single-channel restarts) and
 `make r1-bad` (its bad inputs), `make coverage` (line coverage of rtl/ by the top-level cases), `make upset-walk` and `make upset-bad`
@@ -110,6 +111,9 @@ history (the record names its commit or the working tree it was run on).
 | Coefficient working sets repaired under scrub-rate maintenance reads (design review S7) | every copy and every misdirected load repaired within 40 ticks | `make unit-aligner` (tb_coef_scrub) |
 | Request registers of the ten table port kinds, every copy of every bit upset during a read, a write and between requests | 1,344 upsets, no table word changed, every read answered once after 3 ticks with its word; 233 of 528 trials disturb a port on the RTL of d2dbdc2 | `make unit-ports`, `make unit-upsets-old` |
 | Capture restart, clock-status, reset and lock control, every copy of every bit upset while four channels run | 156 upsets, no channel stopped or lost a sample; 28 of 52 disturb on the RTL of d2dbdc2 | `make unit-capture`, `make unit-upsets-old` |
+| FIFO control of both sides and the holdover state, every copy of every bit upset where it reaches a mark, the edge synchronizer at a start | 408 upsets, no channel stopped, lost or moved a sample or raised FILL_ERROR; 38 of 136 disturb on the RTL of 380fd30 | `make unit-capture`, `make unit-upsets-old-fifo` |
+| Maintenance bus control, every copy of every bit upset during a host read and a scrub repair | 558 upsets, every answer correct, no table word changed; 125 of 186 disturb on the RTL of 380fd30 | `make unit-host`, `make unit-upsets-old-fifo` |
+| Flag port and ECC double-error flag in bf_top, one copy upset while a line is open | link words match (case upset_control); the trailer differs on the RTL of 380fd30 | `make sim-top CASE=upset_control`, `make unit-upsets-old-fifo` |
 
 ### Open
 
@@ -332,8 +336,8 @@ Known issues, each with its cause:
   stop. At the top level only drift_restart restarts channels during a drift (FCO errors on two
   channels), no case drifts to the end of the followed range, and the R1 sweep has no drift.
   The new triplicated registers (write-side step, edge of the next start, mark quarter) are not in
-  the register walks of `make upset-walk`, and the step's Gray crossing and the first-start warning
-  are single flip-flops.
+  the register walks of `make upset-walk`. The first-start warning is a single flip-flop (status
+  only).
 - Sequencer time copies (commit e9229b4): `cm_accept`, `cm_reason` and `cm_entry` are valid only with
   `cm_ack` and differ from the earlier RTL in the tick after a request; a time load takes the value
   held two ticks before its mark; an upset of a registered scrub code word writes the word back with
@@ -368,9 +372,8 @@ Known issues, each with its cause:
   hits all three copies. The
   top-level register walk does not name these registers. Single control flip-flops that remain: the
   sum's per-sample flags (`in_flag`, `in_blank`, `in_perr`, the decoders' double-error flags, the
-  `side` hold), which flag or unflag the sample in flight and its line's trailer, and in `bf_top`
-  each channel's `fl_set`, `fl_slot`, `cal_held` and `cal_held_slot` and the `ecc_double_any`
-  register, where an upset adds a flag or moves one to another slot. The framer's header fields,
+  `side` hold), which flag or unflag the sample in flight and its line's trailer. The flag ports
+  and the ECC double-error flag in `bf_top` are now voted. The framer's header fields,
   trailer reads and payload select reach only the words of the line in flight, and the link word
   and `link_phy` lanes lie behind the parity. The framer meets 160 MHz with little margin (160.8 /
   167.5 MHz, runs/unit-budget.md).
@@ -391,16 +394,22 @@ Known issues, each with its cause:
   every copy of every bit of them and of the clock-status synchronizers (156 upsets, no channel
   stops); on the earlier RTL 28 of 52 stop a channel or reset a domain (`make unit-upsets-old`).
   The top-level walks do not upset them.
-- Single flip-flops found whose upset can still restart a channel, move samples or write a table:
-  the scrubber's own registers (state, port, word, bus request, write flag, address and code word,
-  so an upset of its write flag during a read writes the last code word into the read address); the
-  FIFO's read side and mark logic in chan_fifo (state, read pointer, wait count, mark toggle, armed
-  and write-pointer synchronizers, stale flag, the mark samples and MARK_EDGE selection of the write
-  side; the specification now names only the write pointer and mark count as triplicated); the
-  holdover state machine in the `adc_sclk` domain of clocking (an upset can switch the PLL input or
-  raise the unsettled status). Kept single with a reason: the ports' write and read code registers
-  (one bit in error), the capture's move and direction pulses (one tap), alive samples, `trained`,
-  `fail_seen` and `fco_error`.
+- FIFO, holdover, bus and flag control (this revision). The FIFO's read side, mark samples, edge
+  and step crossings and stored lap bit, the holdover state machine, the maintenance bus's
+  operation, host request, answer flags and port request, and the flag ports in `bf_top` are voted
+  (`make unit-capture`, `make unit-host`, case upset_control). The bus's encoder input and class
+  masks are three copies reloaded on use without voted feedback, so a second upset in another copy
+  of the same bit before the next load is not masked. The bus's held host write data stays single
+  like the host crossing, and an upset of it while a write waits writes a wrong word with a valid
+  code. The Gray pointer and step
+  are voted at the source and taken by three synchronizers of the vote, a reasoned argument
+  (specification, Protected state) that only the simulation models check. The top-level register
+  walk does not name these registers, and the holdover and flag ports are in no out-of-context
+  run. Kept single with a reason: the ports' and the bus's code registers (one bit in error), the
+  scrub walk position (a word scrubbed late), the bus's event registers and answer data, the FIFO's
+  read pipeline and output (the sample in flight), `fill`, the phase monitor synchronizers and the
+  start warning (status), the capture's move and direction pulses (one tap), alive samples,
+  `trained`, `fail_seen` and `fco_error`.
 - Weaknesses of the size reduction: the aligner and sum assume the tick advances by one every cycle, so
   after a host time load that changes the tick's parity a transient of a few samples differs from the
   earlier RTL (the model was not checked against such a load); calibration results after an illegal
