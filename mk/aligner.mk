@@ -50,8 +50,8 @@ unit-aligner-decoded-weak:
 	mkdir -p $(ALIGNER_WEAK)
 	sed 's/tmr_reload_reg #(.W(DW + 1)) head_reg/single_reload_reg #(.W(DW + 1)) head_reg/' \
 	  rtl/aligner_wqueue.sv > $(ALIGNER_WEAK)/aligner_wqueue_single.sv
-	sed -e 's/tmr_reload_reg #(.W(36)) factor_reg/single_reload_reg #(.W(36)) factor_reg/' \
-	  -e 's/tmr_reload_reg #(.W(1)) fok_reg/single_reload_reg #(.W(1)) fok_reg/' \
+	sed -e 's/tmr_reg #(.W(36)) factor_reg/single_reload_reg #(.W(36)) factor_reg/' \
+	  -e 's/tmr_reg #(.W(1)) fok_reg/single_reload_reg #(.W(1)) fok_reg/' \
 	  rtl/aligner.sv > $(ALIGNER_WEAK)/aligner_single.sv
 	sed 's/.en(agree), .d({head_double/.en(1'"'"'b1), .d({head_double/' \
 	  rtl/aligner_wqueue.sv > $(ALIGNER_WEAK)/aligner_wqueue_any.sv

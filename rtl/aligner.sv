@@ -333,11 +333,13 @@ module aligner (
     .clk(clk), .rst(rst), .en(activate), .d({1'b1, head_bank}), .q({cur_active, cur_bank})
   );
 
-  tmr_reload_reg #(.W(1)) fok_reg (
+  // The factor holds for a whole window, so its copies repair from their vote rather than wait
+  // for the next activation.
+  tmr_reg #(.W(1)) fok_reg (
     .clk(clk), .rst(rst), .en(activate), .d(fac_valid[head_slot] && !(^fac_word)), .q(cur_fok)
   );
 
-  tmr_reload_reg #(.W(36)) factor_reg (
+  tmr_reg #(.W(36)) factor_reg (
     .clk(clk), .rst(1'b0), .en(activate), .d(fac_word[35:0]), .q(cur_factor)
   );
 
