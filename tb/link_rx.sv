@@ -17,6 +17,12 @@ module link_rx #(
   int     fd;
   realtime rise, period;
 
+  // payload rate: sample words and the time from the first to the end of the last of each line
+  longint  sample_words = 0;
+  realtime sample_span = 0.0;
+  realtime span_from, span_to;
+  bit      in_span = 1'b0;
+
   // OPEN EXPECTED FILE
   initial begin
     matched    = 0;
@@ -36,7 +42,7 @@ module link_rx #(
   endtask
 
   // CHECK ONE WORD
-  task automatic check(input logic [39:0] word);
+  task automatic check(input logic [39:0] word, input realtime start, input realtime length);
     logic [39:0] want, mask;
     int          n;
 
@@ -50,6 +56,16 @@ module link_rx #(
         fail($sformatf("idle word after word %0d is not zero: %010x", matched, word));
       idle_words++;
       return;
+    end
+
+    if (word[39:38] == 2'd2) begin
+      if (!in_span) span_from = start;
+      in_span      = 1'b1;
+      span_to      = start + length;
+      sample_words++;
+    end else if (in_span) begin
+      sample_span += span_to - span_from;
+      in_span      = 1'b0;
     end
 
     n = $fscanf(fd, "%h %h\n", want, mask);
@@ -72,6 +88,10 @@ module link_rx #(
         begin : sample
           logic [39:0] word;
           logic [9:0]  bits [4];
+          realtime     start, length;
+
+          start  = rise;
+          length = period;
 
           #(period / 8.0);
           bits[0] = link_data;
@@ -81,7 +101,7 @@ module link_rx #(
           end
           for (int k = 0; k < 10; k++)
             word[4*k +: 4] = {bits[0][k], bits[1][k], bits[2][k], bits[3][k]};
-          check(word);
+          check(word, start, length);
         end
       join_none
   end

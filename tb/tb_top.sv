@@ -173,6 +173,12 @@ module tb_top;
 
   task automatic preload_table(input string name, input int c, input string file);
     string key;
+`ifdef BF_NETLIST
+    // The netlist's block RAMs take the case's tables at time 0 from the file that
+    // scripts/netlist_preload.py writes, as a bitstream would hold them.
+    if (!$test$plusargs("ebr_preload"))
+      fail($sformatf("preload of %s %0d needs +ebr_preload on the netlist", name, c));
+`else
     key = $sformatf("%s/%0d", name, c);
     if (key == "HB/0") $readmemh(file, u_top.u_chan0.u_ddc.u_coef.u_table.mem);
     else if (key == "HB/1") $readmemh(file, u_top.u_chan1.u_ddc.u_coef.u_table.mem);
@@ -192,13 +198,33 @@ module tb_top;
     else if (key == "WEIGHT/3") $readmemh(file, u_top.u_sum.g_table[3].weights.mem);
     else if (key == "PRI/0") $readmemh(file, u_top.u_seq.u_pri_table.mem);
     else fail($sformatf("preload of unknown table %s %0d", name, c));
+`endif
   endtask
 
   // Banked registers go into both banks through the upset hooks of all three copies.
   logic [NBANK-1:0]       reg_load  = '0;
   logic [31:0]            reg_value [NBANK];
   event                   reg_go;
+  logic [NLIVE-1:0]       live_load = '0;
+  logic [31:0]            live_value [NLIVE];
 
+`ifdef BF_NETLIST
+  // NETLIST STAND-IN
+  // The netlist has no copy hooks. MARK_EDGE is forced on each channel's input port, which the
+  // netlist keeps because every channel is a module of its own, so the channels see what the three
+  // loaded copies give in the RTL. A host read of MARK_EDGE still returns the reset value, and any
+  // other register preload fails.
+  always @(reg_go) begin
+    if (reg_load != '0)
+      fail("banked register preloads need the RTL hooks");
+    if ((live_load & ~(NLIVE'(4'hF) << L_MARK_EDGE)) != '0)
+      fail("live register preloads other than MARK_EDGE need the RTL hooks");
+    if (live_load[L_MARK_EDGE + 0]) force u_top.u_chan0.mark_edge = live_value[L_MARK_EDGE + 0][2:0];
+    if (live_load[L_MARK_EDGE + 1]) force u_top.u_chan1.mark_edge = live_value[L_MARK_EDGE + 1][2:0];
+    if (live_load[L_MARK_EDGE + 2]) force u_top.u_chan2.mark_edge = live_value[L_MARK_EDGE + 2][2:0];
+    if (live_load[L_MARK_EDGE + 3]) force u_top.u_chan3.mark_edge = live_value[L_MARK_EDGE + 3][2:0];
+  end
+`else
   for (genvar i = 0; i < NBANK; i++) begin : g_reg
     localparam int OFF = bank_off(i);
     localparam int W   = bank_width(i);
@@ -221,9 +247,6 @@ module tb_top;
 
   // MARK_EDGE of each channel is set the same way from its ADC phase, by the rule of the capture
   // section for the simulation models (K = T/8): what a host does from the board's phase.
-  logic [NLIVE-1:0] live_load = '0;
-  logic [31:0]      live_value [NLIVE];
-
   for (genvar i = 0; i < NLIVE; i++) begin : g_live
     localparam int OFF = live_off(i);
     localparam int W   = live_width(i);
@@ -237,6 +260,7 @@ module tb_top;
             u_top.u_regs.g_live[i].word.upset(2, j);
           end
   end
+`endif
 
   // +skew_rule=<quarters> moves the rule by whole quarter periods, a bad input the checks must catch
   function automatic void mark_edge_for(input int c, input real phase_ns);
@@ -285,6 +309,50 @@ module tb_top;
   // FAULTS
   // ---------------------------------------------------------------------------------------
 
+`ifdef BF_NETLIST
+  // NETLIST STAND-IN
+  // Domain resets, upsets and restarts reach into RTL instances, so a case that uses them fails.
+  bit     walk_run = 1'b0;
+  bit     restart_run = 1'b0;
+  int     reg_upsets = 0;
+  int     echo_upsets = 0;
+  int     up_kind [$];
+
+  initial begin
+    int fd;
+    #1;
+    fd = $fopen("restarts.txt", "r");
+    if (fd != 0) begin
+      $fclose(fd);
+      fail("restarts.txt needs the RTL hooks");
+    end
+    if ($test$plusargs("walk_table") || $test$plusargs("walk_regs"))
+      fail("walks need the RTL hooks");
+  end
+
+  task automatic reset_domain(input string domain, input longint to_tick);
+    fail($sformatf("reset of %s to tick %0d needs the RTL hooks", domain, to_tick));
+  endtask
+
+  task automatic table_upset(input string name, input int c, input int bank, input int addr, input int index,
+                             input bit walked);
+    fail($sformatf("table upset %s %0d %0d %0d %0d needs the RTL hooks", name, c, bank, addr, index));
+  endtask
+
+  task automatic reg_upset(input string path, input int copy, input int index);
+    fail($sformatf("register upset %s %0d %0d needs the RTL hooks", path, copy, index));
+  endtask
+
+  task automatic echo_upset(input int c, input longint u, input int index);
+    fail($sformatf("echo upset %0d %0d %0d needs the RTL hooks", c, u, index));
+  endtask
+
+  function automatic void upset_summary();
+  endfunction
+
+  function automatic void restart_summary();
+  endfunction
+`else
   // domain 0 is ctrl_clk, 1 to 4 the ADC domains
   longint reset_to [5] = '{-1, -1, -1, -1, -1};
   longint core_reset_to = -1;
@@ -1232,6 +1300,7 @@ module tb_top;
              restart_stops[0], restart_stops[1], restart_stops[2], restart_stops[3], train_residues[0],
              train_residues[1], train_residues[2], train_residues[3], index_checked - index_errors);
   endfunction
+`endif
 
   // ---------------------------------------------------------------------------------------
   // EVENTS
@@ -1455,6 +1524,7 @@ module tb_top;
 
   // +trace writes channel 0's decimated, correction and aligned samples, the line descriptors
   // and the composite samples for debugging
+`ifndef BF_NETLIST
   int trace_fd;
 
   initial
@@ -1484,6 +1554,87 @@ module tb_top;
         $fdisplay(trace_fd, "s %0d %0d %0d %0d %0d %0d", tick, u_top.s_slot, $signed(u_top.s_i),
                   $signed(u_top.s_q), u_top.s_first, u_top.s_last);
     end
+`endif
+
+  // ---------------------------------------------------------------------------------------
+  // RATES
+  // ---------------------------------------------------------------------------------------
+
+  // +rates counts each channel's capture samples and DDC outputs in the ticks its receive gate is
+  // high, and times them in simulated time, and takes the link's sample words and their line spans
+  // from link_rx. The run fails below 120 MSPS into a channel, 60 MSPS complex out of its DDC or
+  // 3.84 Gb/s of link payload. The 1 ppm tolerance covers the picosecond rounding of the clock
+  // models, far below any lost sample or idle word.
+  localparam real ADC_RATE  = 120.0e6;
+  localparam real DDC_RATE  = 60.0e6;
+  localparam real LINK_RATE = 3.84e9;
+  localparam real RATE_TOL  = 1.0e-6;
+
+  bit rate_run = 1'b0;
+
+  initial rate_run = $test$plusargs("rates");
+
+`ifdef BF_NETLIST
+  function automatic void rate_summary();
+    fail("rate counters need the RTL hooks");
+  endfunction
+`else
+  longint  gate_samples [4] = '{0, 0, 0, 0};
+  longint  gate_outputs [4] = '{0, 0, 0, 0};
+  longint  gate_count [4] = '{0, 0, 0, 0};
+  realtime gate_time [4] = '{0.0, 0.0, 0.0, 0.0};
+  realtime gate_from [4];
+  bit      gate_open [4] = '{0, 0, 0, 0};
+
+  wire [3:0] chan_y_valid = {u_top.u_chan3.y_valid, u_top.u_chan2.y_valid, u_top.u_chan1.y_valid,
+                             u_top.u_chan0.y_valid};
+
+  always @(posedge u_top.core_clk)
+    if (rate_run && ticking)
+      for (int c = 0; c < 4; c++) begin
+        if (trm_rx_gate[c] && !gate_open[c]) begin
+          gate_from[c] = $realtime;
+          gate_count[c]++;
+        end else if (!trm_rx_gate[c] && gate_open[c])
+          gate_time[c] += $realtime - gate_from[c];
+        gate_open[c] = trm_rx_gate[c];
+        if (trm_rx_gate[c]) begin
+          if (chan_ok[c])       gate_samples[c]++;
+          if (chan_y_valid[c])  gate_outputs[c]++;
+        end
+      end
+
+  function automatic void rate_summary();
+    real adc_rate, ddc_rate, link_rate;
+    for (int c = 0; c < 4; c++) begin
+      if (gate_open[c] || gate_time[c] == 0.0) begin
+        fail($sformatf("ADC %0d: no closed receive gate to time", c));
+        continue;
+      end
+      adc_rate = real'(gate_samples[c]) / (gate_time[c] * 1.0e-12);
+      ddc_rate = real'(gate_outputs[c]) / (gate_time[c] * 1.0e-12);
+      $display("tb_top: rate ADC %0d: %0d gates, %0.3f us open, %0d samples in (%0.4f MSPS), %0d DDC outputs (%0.4f MSPS complex)",
+               c, gate_count[c], gate_time[c] / 1.0e6, gate_samples[c], adc_rate / 1.0e6, gate_outputs[c],
+               ddc_rate / 1.0e6);
+      if (adc_rate < ADC_RATE * (1.0 - RATE_TOL) || ddc_rate < DDC_RATE * (1.0 - RATE_TOL))
+        fail($sformatf("ADC %0d runs below %0.0f MSPS in or %0.0f MSPS out", c, ADC_RATE / 1.0e6,
+                       DDC_RATE / 1.0e6));
+      else
+        passed++;
+    end
+    if (u_link.sample_span == 0.0) begin
+      fail("link: no line's samples to time");
+      return;
+    end
+    link_rate = 32.0 * real'(u_link.sample_words) / (u_link.sample_span * 1.0e-12);
+    $display("tb_top: rate link: %0d sample words in %0.3f us of line spans, payload %0.5f Gb/s",
+             u_link.sample_words, u_link.sample_span / 1.0e6, link_rate / 1.0e9);
+    if (link_rate < LINK_RATE * (1.0 - RATE_TOL))
+      fail($sformatf("link payload below %0.2f Gb/s", LINK_RATE / 1.0e9));
+    else
+      passed++;
+  endfunction
+`endif
 
   // ---------------------------------------------------------------------------------------
   // END OF RUN
@@ -1530,6 +1681,7 @@ module tb_top;
       run_done = 1'b1;
       #1;
       passed += link_matched;
+      if (rate_run) rate_summary();
     end
 
     $display("tb_top: %0d link words, %0d SPI frames (%0d wrong), end at tick %0d", link_matched,

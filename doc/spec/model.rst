@@ -107,6 +107,13 @@ Each bank of a table therefore holds one content per run, and a scenario that ne
 is refused. At ``run.ticks`` the model clears ``CTRL.RUN``, waits until the last trailer is due, and
 reads the ``telemetry`` registers.
 
+The synthesized netlist has no RAM arrays or register copies to load, so ``make sim-netlist`` writes
+the same preload files into the rows of the DP16KD cells that hold each table
+(``scripts/netlist_preload.py``, which finds the cells from their read-data and address nets), and the
+DP16KD model loads them at time 0, as a bitstream would. ``MARK_EDGE`` is forced on each channel's
+input port. A case on the netlist therefore takes no register preload, reset, upset, walk or restart,
+and a host read of ``MARK_EDGE`` returns its reset value there.
+
 Host frame timing
 -----------------
 
@@ -364,6 +371,11 @@ Cases
      - yes
      - ADC 3 retrained by twelve RETRAIN writes over SPI, on the five residues a 50 MHz host clock
        reaches
+   * - ``rates``
+     - no
+     - base case of ``make sim-rates``: seven lines on four channels with windows of 7,736 samples in a
+       PRI of 8,000, the longest the lead rule allows, so the windows of successive pulses are 264
+       samples apart
    * - ``time_load_fault_levels``
      - yes
      - a host time load steps the counter over the due ticks of a pending FCO error (channel 1) and

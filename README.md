@@ -38,8 +38,11 @@ d2dbdc2, each of which must fail), `make lint`, `make synth`, `make pack`, `make
 resets_core and the ADC-domain case resets_adc), `make r1-sweep` (34 ADC phase points with single-channel restarts) and
 `make r1-bad` (its bad inputs), `make coverage` (line coverage of rtl/ by the top-level cases), `make upset-walk` and `make upset-bad`
 (bit walks and the double-error check, runs/top-upsets.md), `make depth` (logic levels between
-registers by unit, runs/path-depth.md), `make unit-lib-full`, `make pnr` (full place and route on the committed
-seed, outside CI) and `make pnr-seeds`. `make pnr` places with the static placer and the region script on the multipliers and EBRs only
+registers by unit, runs/path-depth.md), `make unit-lib-full`, `make sim-netlist` (the smoke case on the
+synthesized netlist), `make sim-rates` (the full-rate case with the testbench's rate counters), `make pnr`
+(full place and route on the committed seed, outside CI) and `make pnr-seeds`. `make release` runs every
+check of a release from a clean checkout and prints a summary (runs/release-checks.md). It takes hours,
+because it routes four seeds. `make pnr` places with the static placer and the region script on the multipliers and EBRs only
 (`PNR_REGIONS=hard`, the default; `hard_ctrl` adds the control copies, `1` every cell the script names and
 `0` none) and
 routes the placed netlist in a second nextpnr call, with router1 without timing weights unless
@@ -91,7 +94,8 @@ history (the record names its commit or the working tree it was run on).
 | Line coverage of rtl/ by the top-level testbench, CI cases and four fault cases (commit a9ee24b tree) | 92.6% (3,213 of 3,471 lines), goal 90% | runs/coverage.md |
 | Top-level fault cases outside CI (commit 89eea1d tree) | ref_drop 17,042, adc2_stop 2,258 (lost mask 0x4 compared), stagger 73,971 words, 0 failed | runs/top-fault-cases.md |
 | Each clock domain reset alone in mid-traffic with an access in the first cycles after it (working tree of this revision) | resets 3,101 link words and 15 frames (243 words partly masked by the ADC fault bounds), resets_core 2,670 words and 18 frames, all fully compared, resets_adc 3,101 words and 12 frames (1,115 partly masked), 0 failed; seven bad inputs caught (six outcomes the model was told wrongly and a port that hands requests to a core in reset) | `make sim-resets`, tests/test_spec_resets.py |
-| Short four-state run (Icarus) of smoke to tick 8,000 (tree of commit fea2966) | no unknown control output after reset | `make sim-top-icarus` |
+| Short four-state run (Icarus) of smoke to tick 8,000 (tree of commit fea2966; again on this revision's working tree) | no unknown control output after reset | `make sim-top-icarus` |
+| Full-length Verilator run at the stated rates: seven lines on four channels, windows 264 samples apart (working tree of this revision) | 120.0000 MSPS into each channel, 60.0000 MSPS complex out of each DDC, 3.84000 Gb/s of link payload over 902.5 us of line spans, every word against the model (108,663 checks); an idle word planted every 251 framer cycles gives 3.82488 Gb/s and fails | `make sim-rates`, runs/release-checks.md |
 | Units alone at the 160 MHz aim | DDC 168.5 / 166.6, calibration 170.2 / 171.2, aligner 164.3 / 168.9, sum 170.9 / 172.1, framer 162.9 / 170.4 MHz on seeds 1 / 2 (DDC, aligner, sum and framer on the tree of the voted loaders and take pipeline, this revision); DDC again 166.0 MHz on seed 1 with the registered NCO tick, and capture 168.5 (adc_sclk) and 211 (core_clk) MHz with the LANE_TRIM register (tree of f75a186; 190 and 202 MHz before); with the voted ports and capture control DDC 161.2 / 171.0 MHz and capture 175.5 (adc_sclk) and 167.3 (core_clk) MHz on seed 1 (working tree of this revision) | runs/unit-budget.md, runs/aligner-wsum-unit-timing-figures.md, runs/control-upsets.md |
 | Region demand count before placement (R9) | every region at most 78% | runs/pnr-first.md |
 | Whole slice placed and routed at full size (`PNR_REGIONS=hard`, router1 without timing weights) | netlist of commit bba417b routed on seeds 1 and 4 in 8,240 and 8,531 s after 971 and 1,078 s of placement: 67,799 LUT positions (81%), 65,690 flip-flops (79%), 114 DP16KD, 114 MULT18X18D, 70 I/O; hold violations 0; every clock-domain crossing within the shorter of its two periods (worst 4.52 ns against 8.33 ns); all four adc_sclk 128.9 to 148.7 MHz (120 required); ctrl_clk 134.1 / 138.2 MHz (50 required). Netlist of 0565401 routed on seeds 1 and 4 (worst crossing 8.30 ns, one adc_sclk missed a seed). core_clk is missed, see Open | runs/pnr-sixth.md, runs/pnr-fifth.md |
@@ -328,8 +332,10 @@ Known issues, each with its cause:
   assignments not counted, the four channels share one count); the upset hooks, the 1PPS and time-load
   paths of the time counter, scrubber error handling and the slot-table write-back were not reached by
   any top-level case (runs/coverage.md); the later case time_load_fault_levels loads the time counter
-  at two 1PPS edges, and coverage was not measured again. The smoke test on the synthesized netlist, full-length
-  Verilator runs and seeds other than the committed one are not run. The second, commandable replica is not started.
+  at two 1PPS edges, and coverage was not measured again. Seeds other than the committed one are not run,
+  and `make release` has not been run in full (runs/release-checks.md). The smoke case fails on the synthesized netlist (`make sim-netlist`): the setup commit reads back
+  refused with reason 6 (lead) where the RTL accepts it, so no pulse follows and no link word arrives; the
+  cause is not found (runs/release-checks.md). The second, commandable replica is not started.
 - Weaknesses found along the way: the holdover counter correction uses the last measured drift without
   rate extrapolation; a slot still busy when its pulse is due skips that pulse and sets a sticky flag;
   a commit must be requested about 310 us ahead because the check runs twice; a line's pulse count is
