@@ -127,6 +127,16 @@ commit pending, or lets a pulse of the third run fall between the ``START`` fram
 and the allocation lead. The third run gives ``reload_reference.txt``. Echo-buffer upsets may come with
 a reload, and the aligner takes them in every run.
 
+Netlist runs
+------------
+
+The synthesized netlist has no RAM arrays or register copies to load, so ``make sim-netlist`` writes
+the same preload files into the rows of the DP16KD cells that hold each table
+(``scripts/netlist_preload.py``, which finds the cells from their read-data and address nets), and the
+DP16KD model loads them at time 0, as a bitstream would. ``MARK_EDGE`` is forced on each channel's
+input port. A case on the netlist therefore takes no register preload, reset, upset, walk or restart,
+and a host read of ``MARK_EDGE`` returns its reset value there.
+
 Host frame timing
 -----------------
 
@@ -405,6 +415,11 @@ Cases
      - yes
      - ADC 3 retrained by twelve RETRAIN writes over SPI, on the five residues a 50 MHz host clock
        reaches
+   * - ``rates``
+     - no
+     - base case of ``make sim-rates``: seven lines on four channels with windows of 7,736 samples in a
+       PRI of 8,000, the longest the lead rule allows, so the windows of successive pulses are 264
+       samples apart
    * - ``time_load_fault_levels``
      - yes
      - a host time load steps the counter over the due ticks of a pending FCO error (channel 1) and

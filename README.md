@@ -104,6 +104,8 @@ history (the record names its commit or the working tree it was run on).
 | Each clock domain reset alone in mid-traffic with an access in the first cycles after it (working tree of this revision) | resets 3,101 link words and 15 frames (243 words partly masked by the ADC fault bounds), resets_core 2,670 words and 18 frames, all fully compared, resets_adc 3,101 words and 12 frames (1,115 partly masked), 0 failed; seven bad inputs caught (six outcomes the model was told wrongly and a port that hands requests to a core in reset) | `make sim-resets`, tests/test_spec_resets.py |
 | R4 at the top level: rst_n after a PRI commit, the host's restore with a time load at a 1PPS, every resumed transmit, window start and line header against the run without the reload (working tree of this revision) | 20 of 20 1PPS points (3 ticks early to 8 late, -3 to +3 ns) pass with 6,396 words each and the same expected words; the same reload with an echo-buffer flip at the last sample of a line, and the run without the reload, pass; a wrong epoch caught by the resumed-pulse check alone | `make reload-sweep`, `make reload-bad`, runs/top-reload.md |
 | Short four-state run (Icarus) of smoke to tick 8,000 (tree of commit fea2966) | no unknown control output after reset | `make sim-top-icarus` |
+| Short four-state run (Icarus) of smoke to tick 8,000 (tree of commit fea2966; again on this revision's working tree) | no unknown control output after reset | `make sim-top-icarus` |
+| Full-length Verilator run at the stated rates: seven lines on four channels, windows 264 samples apart (working tree of this revision) | 120.0000 MSPS into each channel, 60.0000 MSPS complex out of each DDC, 3.84000 Gb/s of link payload over 902.5 us of line spans, every word against the model (108,663 checks); an idle word planted every 251 framer cycles gives 3.82488 Gb/s and fails | `make sim-rates`, runs/release-checks.md |
 | Units alone at the 160 MHz aim | DDC 168.5 / 166.6, calibration 170.2 / 171.2, aligner 164.3 / 168.9, sum 170.9 / 172.1, framer 162.9 / 170.4 MHz on seeds 1 / 2 (DDC, aligner, sum and framer on the tree of the voted loaders and take pipeline, this revision); DDC again 166.0 MHz on seed 1 with the registered NCO tick, and capture 168.5 (adc_sclk) and 211 (core_clk) MHz with the LANE_TRIM register (tree of f75a186; 190 and 202 MHz before); with the voted ports and capture control DDC 161.2 / 171.0 MHz and capture 175.5 (adc_sclk) and 167.3 (core_clk) MHz on seed 1 (working tree of this revision) | runs/unit-budget.md, runs/aligner-wsum-unit-timing-figures.md, runs/control-upsets.md |
 | Units alone at the 160 MHz aim | DDC 168.5 / 166.6, calibration 170.2 / 171.2, aligner 164.3 / 168.9, sum 170.9 / 172.1, framer 162.9 / 170.4 MHz on seeds 1 / 2 (DDC, aligner, sum and framer on the tree of the voted loaders and take pipeline, this revision); DDC again 166.0 MHz on seed 1 with the registered NCO tick, and capture 172.5 / 178.8 (adc_sclk) and 167.5 / 168.5 (core_clk) MHz on seeds 1 / 2 with the drift follower (168.5 and 211 MHz on seed 1 before it, tree of f75a186) | runs/unit-budget.md, runs/aligner-wsum-unit-timing-figures.md, runs/capture-drift-follow.md |
 | Units alone at the 160 MHz aim | DDC 168.5 / 166.6, calibration 170.2 / 171.2, aligner 164.3 / 168.9, sum 173.2 / 169.7, framer 160.8 / 167.5 MHz on seeds 1 / 2 (DDC and aligner on the tree of the voted loaders and take pipeline; sum and framer with the voted tag pipe, output marks and framer control, this revision); DDC again 166.0 MHz on seed 1 with the registered NCO tick, and capture 168.5 (adc_sclk) and 211 (core_clk) MHz with the LANE_TRIM register (tree of f75a186; 190 and 202 MHz before) | runs/unit-budget.md, runs/aligner-wsum-unit-timing-figures.md |
@@ -375,8 +377,10 @@ Known issues, each with its cause:
   assignments not counted, the four channels share one count); the upset hooks, the 1PPS and time-load
   paths of the time counter, scrubber error handling and the slot-table write-back were not reached by
   any top-level case (runs/coverage.md); the later case time_load_fault_levels loads the time counter
-  at two 1PPS edges, and coverage was not measured again. The smoke test on the synthesized netlist, full-length
-  Verilator runs and seeds other than the committed one are not run. The second, commandable replica is not started.
+  at two 1PPS edges, and coverage was not measured again. Seeds other than the committed one are not run,
+  and `make release` has not been run in full (runs/release-checks.md). The smoke case fails on the synthesized netlist (`make sim-netlist`): the setup commit reads back
+  refused with reason 6 (lead) where the RTL accepts it, so no pulse follows and no link word arrives; the
+  cause is not found (runs/release-checks.md). The second, commandable replica is not started.
 - Weaknesses found along the way: the holdover counter correction uses the last measured drift without
   rate extrapolation; a slot still busy when its pulse is due skips that pulse and sets a sticky flag;
   a commit must be requested about 310 us ahead because the check runs twice; a line's pulse count is

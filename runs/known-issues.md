@@ -46,24 +46,28 @@ positions between them against a row of 7,500; runs/unit-budget.md lists every u
 
 ## Units alone at the 160 MHz aim
 
-Timing of units alone at the 160 MHz aim: the sequencer reaches 115.6 and 117.6 MHz on seeds 1 and 2
-(commit e9229b4; seeds 3 and 4 not run), below the 120 MHz core clock. Its worst paths now run
-inside one copy, from an event distance through the span test into the finished bits and the receive
-valid, with routing 75 to 80% of every path; figures move 5 to 8% between nearly identical netlists.
-The per-region time copies, event valids and descriptor taps are not region-constrained in the full
-slice: holding them in their channel's columns slowed router1 about threefold (runs/pnr-sixth.md).
-The host block reaches 155.9 and 158.2 MHz core (commit cb6a6a6), and 155.0 and 155.1 MHz with the
-bank refill, which adds 378 LUT4, 3 CCU2C and 150 flip-flops to it (`make ooc-host`, seeds 1 and 2).
-Records: runs/sequencer-synthesis.md, runs/regfile-timing.md.
+Timing of units alone at the 160 MHz aim: the sequencer reaches 111.7, 117.9, 118.1 and 117.1 MHz on
+seeds 1 to 4 (d2dbdc2: 104.5 to 114.6), below the 120 MHz core clock on every seed. One copy placed
+alone reaches 162.4, 161.9, 164.3 and 161.1 MHz (`make ooc-seq-core`) with its event tests
+registered in 22 bits, and 158.9 MHz on one seed of a netlist one renamed wire apart, where the time
+counter's step after the vote was on top. In the whole sequencer the worst paths run from a hold's
+agreement compare in `u_events` into the load enable of its copies and tap, with routing 83 to 85%
+of every path; figures move 5 to 8% between nearly identical netlists. The per-region time copies,
+event valids and descriptor taps are not region-constrained in the full slice: holding them in their
+channel's columns slowed router1 about threefold (runs/pnr-sixth.md). The host block reaches 155.9
+and 158.2 MHz core (commit cb6a6a6), and 155.0 and 155.1 MHz with the bank refill, which adds 378
+LUT4, 3 CCU2C and 150 flip-flops to it (`make ooc-host`, seeds 1 and 2). Records:
+runs/sequencer-synthesis.md, runs/regfile-timing.md.
 
 ## LUT rows missed
 
-LUT rows missed: sequencer with register file (7,500 row) by about four times (21,167 and about
-9,000 LUT positions), host and telemetry (1,200), calibration (by 17% a channel), aligner (by 17% a
-channel, 1,875 LUT positions with the voted loader), framer (3,101 LUT4 before packing against its
-2,200 row with its control voted, 2,287 before; `make ooc-framer` fails its LUT check), and the
-capture (801 LUT positions a channel with the drift follower against 700; 746 before it, while the
-budget table listed 581).
+LUT rows missed: sequencer with register file (7,500 row) by about four times (21,092 and about
+9,000 LUT positions; each sequencer copy with its voters and time counter takes about 4,000 LUT
+positions against the 2,500 of a third of the row), host and telemetry (1,200), calibration (by 17%
+a channel), aligner (by 24% a channel, 1,977 LUT positions with the voted loader and queue head),
+framer (3,101 LUT4 before packing against its 2,200 row with its control voted, 2,287 before; `make
+ooc-framer` fails its LUT check), and the capture (801 LUT positions a channel with the drift
+follower against 700; 746 before it, while the budget table listed 581).
 
 ## Placement
 
@@ -295,8 +299,7 @@ refuses a case whose drift leaves the followed range (with 1 ns margin) and does
 stop. At the top level only drift_restart restarts channels during a drift (FCO errors on two
 channels), no case drifts to the end of the followed range, and the R1 sweep has no drift. The new
 triplicated registers (write-side step, edge of the next start, mark quarter) are not in the
-register walks of `make upset-walk`, and the step's Gray crossing and the first-start warning are
-single flip-flops.
+register walks of `make upset-walk`. The first-start warning is a single flip-flop (status only).
 
 ## Reload
 
@@ -317,10 +320,16 @@ committed.
 
 ## Sequencer restructure
 
-Sequencer restructure (commit 6c8254f): the cycle-for-cycle equivalence with the previous RTL rests
-on a side-by-side testbench that is not committed, and the commit-summary pipeline has exactly one
-tick of margin, which only that testbench guards (a two-tick delay failed it, make unit-sequencer
-did not). No test upsets the new allocation-test registers or the summary's turn and tag registers.
+The restructure of commit 6c8254f was checked against its predecessor by a side-by-side testbench
+that was not committed. Since fed057e `make sbs-sequencer` runs the RTL of d2dbdc2 beside the working
+RTL on random stimulus and compares every port at every edge (16 seeds of 2,000,000 ticks, 0
+mismatches on the tree of fed057e; `make sbs-sequencer-plant` fails on a gate one tick long), so the
+later RTL is held cycle for cycle to d2dbdc2, not to the RTL before 6c8254f. The commit-summary
+pipeline has exactly one tick of margin, and a two-tick delay is caught only by a side-by-side run
+against a design without that delay. A counter step of 2^21 samples or more while an event is shown
+now differs from d2dbdc2 (`+far_loads`), and the model follows the new behaviour. No test upsets the
+allocation-test registers or the summary's turn and tag registers by name; the upset campaign
+reaches them only where they are voted copies.
 
 ## Scrubber decoder
 
@@ -359,11 +368,10 @@ every unit upset (25 in each unit, the earlier ones included) changes the output
 three copies. The top-level register walk does not name these registers. Single control flip-flops
 that remain: the sum's per-sample flags (`in_flag`, `in_blank`, `in_perr`, the decoders'
 double-error flags, the `side` hold), which flag or unflag the sample in flight and its line's
-trailer, and in `bf_top` each channel's `fl_set`, `fl_slot`, `cal_held` and `cal_held_slot` and the
-`ecc_double_any` register, where an upset adds a flag or moves one to another slot. The framer's
-header fields, trailer reads and payload select reach only the words of the line in flight, and the
-link word and `link_phy` lanes lie behind the parity. The framer meets 160 MHz with little margin
-(160.8 / 167.5 MHz, runs/unit-budget.md).
+trailer. The flag ports and the ECC double-error flag in `bf_top` are now voted. The framer's header
+fields, trailer reads and payload select reach only the words of the line in flight, and the link
+word and `link_phy` lanes lie behind the parity. The framer meets 160 MHz with little margin (160.8
+/ 167.5 MHz, runs/unit-budget.md).
 
 ## Registers added for the routed timing
 
@@ -389,16 +397,21 @@ top-level walks do not upset them.
 
 ## Single flip-flops still found
 
-Single flip-flops found whose upset can still restart a channel, move samples or write a table: the
-scrubber's own registers (state, port, word, bus request, write flag, address and code word, so an
-upset of its write flag during a read writes the last code word into the read address); the FIFO's
-read side and mark logic in chan_fifo (state, read pointer, wait count, mark toggle, armed and
-write-pointer synchronizers, stale flag, the mark samples and MARK_EDGE selection of the write side;
-the specification now names only the write pointer and mark count as triplicated); the holdover
-state machine in the `adc_sclk` domain of clocking (an upset can switch the PLL input or raise the
-unsettled status). Kept single with a reason: the ports' write and read code registers (one bit in
-error), the capture's move and direction pulses (one tap), alive samples, `trained`, `fail_seen` and
-`fco_error`.
+FIFO, holdover, bus and flag control (this revision). The FIFO's read side, mark samples, edge and
+step crossings and stored lap bit, the holdover state machine, the maintenance bus's operation, host
+request, answer flags and port request, and the flag ports in `bf_top` are voted (`make
+unit-capture`, `make unit-host`, case upset_control). The bus's encoder input and class masks are
+three copies reloaded on use without voted feedback, so a second upset in another copy of the same
+bit before the next load is not masked. The bus's held host write data stays single like the host
+crossing, and an upset of it while a write waits writes a wrong word with a valid code. The Gray
+pointer and step are voted at the source and taken by three synchronizers of the vote, a reasoned
+argument (specification, Protected state) that only the simulation models check. The top-level
+register walk does not name these registers, and the holdover and flag ports are in no
+out-of-context run. Kept single with a reason: the ports' and the bus's code registers (one bit in
+error), the scrub walk position (a word scrubbed late), the bus's event registers and answer data,
+the FIFO's read pipeline and output (the sample in flight), `fill`, the phase monitor synchronizers
+and the start warning (status), the capture's move and direction pulses (one tap), alive samples,
+`trained`, `fail_seen` and `fco_error`.
 
 ## Weaknesses of the size reduction
 
