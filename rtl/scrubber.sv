@@ -474,10 +474,11 @@ module scrubber
     if (rst)           host_wdata <= '0;
     else if (tq_valid) host_wdata <= tq_wdata;
 
-  // The encoder input is three copies without voted feedback. Every encoding reloads it, and the
-  // enable keeps the vote off the correction path.
+  // The encoder input is three copies without voted feedback, read only in M_ENCODE right after
+  // the load that precedes it. The copies also load in every other M_IDLE cycle, which repairs an
+  // upset copy within one word of the walk and keeps the vote off the correction path.
   tmr_reload_reg #(.W(TAB_DW_MAX), .INIT('0)) enc_reg (
-    .clk, .rst, .en((state == M_IDLE && host_pending) || (state == M_CHECK && !by_host && dec_single)),
+    .clk, .rst, .en(state == M_IDLE || (state == M_CHECK && !by_host && dec_single)),
     .d(state == M_CHECK ? dec_data : host_wdata[TAB_DW_MAX-1:0] & host_mask), .q(enc_data));
 
   always_ff @(posedge clk or posedge rst)
