@@ -4,28 +4,31 @@ Each section gives the cause and the record of one open item of the README's kno
 
 ## core_clk timing
 
-core_clk in the routed slice reaches 73.9 and 76.9 MHz on seeds 1 and 4 of the netlist of bba417b
-(runs/pnr-sixth.md) against 120 MHz, after 78.2 and 76.1 MHz on the netlist of 0565401
-(runs/pnr-fifth.md), so `make pnr` fails in its report. The ports between units that limited the
-first routed runs are registered at their channels without changing their timing (descriptor taps,
-NCO tick, LANE_TRIM, and in later commits the clock status and the event valids), which closed every
-adc_sclk domain, but the worst core_clk paths now run inside one unit whose logic the placer spreads
-over 30 to 40 rows: channel 1's NCO seed engine (13.53 ns, 10.22 ns of it routing) and a control
-copy (13.01 ns, 11.21 ns routing). The next step we see is a fabric region for each unit with room
-around it. The RTL of commit f1af5ad (the clock status and valids registered; the current RTL adds
-only the fault-queue merge of 112863f) was placed on seeds 1 to 4; seeds 1, 3 and 4 were stopped
-while routing slowly, and seed 2 (75,160 arcs left after 3,194 s) was still routing when this
-revision was written, so the current RTL has no routed figures.
+core_clk reaches 100.5 MHz on seed 3 of the netlist of d2dbdc2, routed timing-driven against every
+clock of the interface table (runs/pnr-seventh.md), after 73.9 and 76.9 MHz on seeds 1 and 4 of
+bba417b routed on congestion alone (runs/pnr-sixth.md) and 78.2 and 76.1 MHz on 0565401
+(runs/pnr-fifth.md). The attempts so far: registering the ports between units at their channels
+(sixth campaign, which closed every adc_sclk), regions for the control copies and for the channels'
+time copies (fifth and sixth, both slowed routing sharply), and timing-driven routing with every
+clock constrained (seventh). The worst path of seed 3 runs from a banked register, voted in the
+register file at x = 28, to channel 3's calibration transmit state at x = 109 (9.95 ns, 7.13 ns of it
+routing): the register file drives the units' settings directly, which the plan's slot descriptors
+remove. Before that, paths ran inside single units that the placer spreads over 30 to 40 rows (a
+channel's NCO seed engine, a control copy). The later RTL, with the voted control of this revision
+(86% of LUT positions), is not routed.
 
 ## Routing, regions and routers
 
 Routing needs the multipliers and EBRs held to their column regions (`PNR_REGIONS=hard`, commit
 5f25b91): without them the static placer filled the multiplier row at y = 58 and router1 needed six
-to seven hours (runs/pnr-fourth.md). router2 still does not converge on any placement (17,540
-overused wires at best, then rising). The three control copies are not in separate regions in the
-routed runs: with their regions (`PNR_REGIONS=hard_ctrl`) the placement had a quarter more wire and
-routed slower than without any region, so the separate regions that the requirements ask for the
-copies are not met.
+to seven hours (runs/pnr-fourth.md). router2 does not converge on any placement (17,540 overused
+wires at best, then rising). Timing-driven router1 took 10,058 s on the placement with the least wire
+of the seventh campaign, and the three others had 9,656 to 106,743 arcs left after about 10,700 s.
+The three control copies are not in separate regions in the routed runs: with their regions
+(`PNR_REGIONS=hard_ctrl`) the placement had 23% more wire, the static placer left 450 of their cells
+outside the regions, and router1 took up to 66 s for a thousand arcs where the other placements took
+5 to 15 s (runs/pnr-seventh.md, doc/floorplan.rst), so the separate regions that the requirements ask
+for the copies are not met. At 86% of LUT positions no floorplan can keep every region at 70%.
 
 ## Whole-design size
 
@@ -42,7 +45,9 @@ and 66,893 flip-flops (runs/control-upsets.md). Synchronous clears of fewer than
 module are LUT logic, so that the heap placer can legalise; scripts/check_lsr.py fails `make synth`
 on any smaller synchronous class. The first netlist took 73,294 (87%). The register file (both banks
 of every banked register in triplicated flip-flops) and the sequencer still take about 28,700 LUT
-positions between them against a row of 7,500; runs/unit-budget.md lists every unit against its row.
+positions between them against a row of 7,500; runs/unit-budget.md lists every unit against its row. The voted control of this revision (table ports, capture, FIFO, scrubber,
+framer, sum, time counter, aligner head) brings the CI pack of commit 7dea704 to 71,954 LUT positions
+(86%) and 70,927 flip-flops (84%).
 
 ## Units alone at the 160 MHz aim
 
@@ -56,8 +61,13 @@ of every path; figures move 5 to 8% between nearly identical netlists. The per-r
 event valids and descriptor taps are not region-constrained in the full slice: holding them in their
 channel's columns slowed router1 about threefold (runs/pnr-sixth.md). The host block reaches 155.9
 and 158.2 MHz core (commit cb6a6a6), and 155.0 and 155.1 MHz with the bank refill, which adds 378
-LUT4, 3 CCU2C and 150 flip-flops to it (`make ooc-host`, seeds 1 and 2). Records:
-runs/sequencer-synthesis.md, runs/regfile-timing.md.
+LUT4, 3 CCU2C and 150 flip-flops to it (`make ooc-host`, seeds 1 and 2), and 147.3 MHz on seed 1
+(150.3 on seed 2) with the voted scrubber (tree of 0810437), whose worst path lies in the register
+file's commit and refill state. The aligner reached 166.0 / 161.0 MHz with the voted queue head (tree
+of 6d49cbd) and 155.5 / 154.5 MHz once its current factor and valid bit repair from their vote
+(53acd06): the valid bit's path runs from the head copies' vote through the factor store's LUT RAM
+and the 36-bit parity into the voted register. Records: runs/sequencer-synthesis.md,
+runs/regfile-timing.md, runs/control-upsets.md.
 
 ## LUT rows missed
 
@@ -146,7 +156,11 @@ upsets to its aligner, and only the reload run with a flip at the last sample of
 Each bit is upset at one instant, and the runs rest on today's scrub pass of about 215,000 ticks.
 The clock-status synchronizers and each channel's register of their vote are triplicated; `make
 unit-capture` and `make unit-faults` upset every copy. Unit testbenches upset one flip-flop of each
-kind of protected state.
+kind of protected state. On the tree of commit 7dea704 the campaign listed 809 registers and
+upset all 31,971 of their flip-flops and every table and slot bit position, both runs matching every
+link word. scripts/upset_targets.py finds kept copies named copy_a to copy_c and sibling instances;
+the chains of tmr_sync and the reset synchronizers (chain_a to chain_c) are not in its list, and the
+capture unit testbench upsets them instead.
 
 ## Slot table scrub
 
@@ -447,3 +461,13 @@ The interface document (Divided clocks at a boundary) lists the clock or phase t
 port group of an adc_sclk, link_eclk or core_clk boundary. It was read from the RTL and is not
 checked by a script. The IR-drop note of the requirements concerns power-grid design, which this
 FPGA design does not do.
+
+## Netlist smoke
+
+`make sim-netlist` builds the synthesized netlist with the top-level testbench and runs smoke
+(runs/release-checks.md). On the netlist the setup commit is refused with reason 6 (lead):
+COMMIT_STATUS reads 0x003f0064 where the RTL and the model give 0x003f0003, so no pulse follows. The
+cause is not found. The candidates are the project's DP16KD model (read-before-write and the narrow
+port layout), yosys's CCU2C model under Verilator, the preload mapping of scripts/netlist_preload.py,
+or a real difference between the netlist and the RTL in the commit check. The build takes about 26
+minutes and 5 GB.

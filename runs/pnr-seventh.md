@@ -68,10 +68,69 @@ it was stopped to give its core to the four seeds.
 
 ![placement with the control copies in their regions, d2dbdc2 netlist, seed 1](pnr-seventh-hard-ctrl-placement.png)
 
+## What we take from it
+
+- Timing-driven routing against the real constraints is worth about 30% on core_clk and closes every
+  other clock with room, at about 2.8 hours of routing a seed on a shared machine.
+- The worst core_clk path is now the register file's banked values driving unit logic across the die.
+  The plan's slot descriptors (each unit reads its settings at its own event) remove that class of
+  path, and they are the next step, together with the rest of the control rebuild.
+- The static placer does not hold region constraints strictly, so the copies' regions need either a
+  placer that does or regions drawn with margin, and they slow router1 sharply at this fill.
+
 ## Not checked
 
 - The region check has seen only the placements above; a placement that holds the regions strictly
   has not been made.
+- The netlist routed here is that of d2dbdc2. The RTL of this revision (71,954 LUT positions, 86%, in
+  the CI pack of 7dea704) was not placed or routed.
+- Seeds 1, 2 and 4 have no routed figures; only seed 3 is reported.
+
+## Routed results
+
+Seed 3, whose placement had the least wire, routed with timing weights in 10,058 s after 2,564 s of
+placement ("Routing complete", then nextpnr exits with 1 because core_clk fails). scripts/pnr_report.py,
+cdc_report.py and check_regions.py on it:
+
+| Clock | Required (MHz) | Constraint in the route log (MHz) | Seed 3 Fmax (MHz) | Sixth campaign, bba417b seeds 1 / 4 (untimed) |
+|---|---|---|---|---|
+| core_clk | 120.0 | 120.00 | 100.5, missed | 73.9 / 76.9 |
+| adc_sclk[0] | 120.0 | 120.00 | 161.7 | 147.6 / 133.7 |
+| adc_sclk[1] | 120.0 | 120.00 | 158.6 | 138.7 / 128.9 |
+| adc_sclk[2] | 120.0 | 120.00 | 148.7 | 148.7 / 141.0 |
+| adc_sclk[3] | 120.0 | 120.00 | 156.3 | 143.1 / 137.5 |
+| ctrl_clk | 50.0 | 50.00 | 154.7 | 134.1 / 138.2 |
+
+Hold violations: 0. Every clock-domain crossing lies within the shorter of its two periods, the worst
+2.85 ns (core_clk_q to adc_sclk[0], against 8.33 ns). Utilisation as packed: 67,791 LUT positions
+(81%), 65,718 flip-flops (79%), 333 LUT RAMs, 114 DP16KD, 114 MULT18X18D, 70 I/O. The region check
+fails, as the copies are not constrained in this flow (4,900, 4,112 and 5,873 cells outside their
+regions, 1,142 shared tiles).
+
+Routing with real constraints and timing weights gave core_clk about 30% more than the untimed
+routes of the sixth campaign (100.5 against 73.9 and 76.9 MHz), on a different seed and netlist. The worst path is now a register-file value crossing the die into a
+channel:
+
+    9.95 ns (2.82 ns logic, 7.13 ns routing)
+      clk-to-q  0.40  0.40 Source u_regs.g_bank[38].word1.copy_c_TRELLIS_FF_Q_1.Q
+      logic     0.18  1.06 Source u_regs.g_bank[38].word1.vote_LUT4_Z_5.F         (28,66)
+      routing   1.01  2.07 Net prm[1341] (28,66) -> (40,66)
+      routing   2.87  5.12 Net u_chan3.u_calib.tx_d_..._C[0] (40,66) -> (92,63)
+      routing   1.55  6.85 Net u_chan3.u_calib.tx_d_..._C[2] (92,63) -> (109,62)
+      ...       a carry chain of channel 3's calibration transmit state (rtl/calib.sv, tx_d)
+
+A banked register is voted in the register file at x = 28 and used without a register by channel 3's
+calibration at x = 109. This is the path the plan removes with slot descriptors (each unit takes its
+settings from a descriptor read at its own event); registering the banked values at each channel
+without the descriptors would move their timing against the bank switch at a commit and needs the
+same care as the descriptor taps of the sixth campaign.
+
+![placement, d2dbdc2 netlist, seed 3, routed](pnr-seventh-placement.png)
+
+Seeds 1, 2 and 4 were still routing when this record was written, with 15,639, 8,390 and 104,619 arcs
+left after about 10,900 s. `make bitstream PNR_SEED=3` wrote the Trellis configuration of the routed
+netlist (891,496 routing arcs) and ecppack packed it into a bitstream of 1,731,217 bytes, which stays in
+the build folder.
 
 ## Size by unit
 

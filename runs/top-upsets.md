@@ -435,3 +435,13 @@ No RTL was changed. Three first attempts failed in the testbench's choice of wor
   not reach every register in every commit state.
 - The runs rest on today's scrub pass of about 215,000 ticks. A slower scrubber needs longer runs,
   and the testbench would then fail with fewer bit positions upset.
+
+## Rerun on the merged control
+
+`make -j2 upset-campaign` on the tree of commit 7dea704, after the table ports, capture, FIFO,
+scrubber, sum, framer, time counter and aligner head were voted: 809 registers listed, 31,971 of
+31,971 flip-flops upset and repaired, and 1,254 table and 271 slot bit positions; bank 0 115,383 and
+bank 1 113,898 checks passed, 0 failed (513 and 524 s of simulation). Before it, the CI sample
+upset_sample had found two voted registers whose copies were not repaired within 4,096 ticks, the
+aligner's current factor and the scrubber's encoder input; both now repair from their vote or reload
+every idle cycle.
