@@ -26,7 +26,8 @@ COV_CASE_DIR := $(COV_BUILD)/cases
 
 # The model files and restart plans are those that top.mk and r1.mk write in build/cases, and the
 # cases with a plan are those r1.mk names. Each case runs in a folder of its own with links to
-# them, so a run of sim-ci at the same time is not disturbed.
+# every input file of the model folder, but not to the files the testbench writes, so a run of
+# sim-ci at the same time is not disturbed.
 COV_MODEL_DIR := build/cases
 COV_PLANNED   := phase_sweep $(basename $(notdir $(wildcard tests/cases/r1_*.yaml)))
 
@@ -39,8 +40,10 @@ $(COV_CASE_DIR)/%/coverage.dat: $(COV_MODEL_DIR)/%/expected_link.txt $(COV_BUILD
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cd $(@D) && model=$(CURDIR)/$(COV_MODEL_DIR)/$* && ln -s $(CURDIR)/rtl rtl && \
-	  ln -s $$model/*.hex $$model/events.txt $$model/spi.txt $$model/expected_*.txt \
-	    $$model/preload_regs.txt $(if $(filter %/restarts.txt,$^),$$model/restarts.txt) .
+	  ln -s $$model/*.hex . && \
+	  for file in $$model/*.txt; do \
+	    case $${file##*/} in spi_out.txt|upsets.txt|trace.txt) ;; *) ln -s $$file . ;; esac; \
+	  done
 	cd $(@D) && start=$$(date +%s) && \
 	  { timeout 3600 $(CURDIR)/$(COV_BUILD)/obj/tb_top +verilator+coverage+file+run.dat > sim.log 2>&1; \
 	    status=$$?; } ; \

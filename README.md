@@ -79,7 +79,7 @@ made on, which landed as that commit.
 | Control copies in separate regions, checked on the placed netlist | the check fails on every seed of the default flow; with copy regions 450 cells escape | no | doc/floorplan.rst |
 | At most about 70% of LUT positions and 60% of flip-flops | 71,954 LUT positions (86%) and 70,927 flip-flops (84%) in the CI pack of 7dea704; 67,791 (81%) and 65,718 (79%) on d2dbdc2 | no | runs/pnr-seventh.md |
 | Units alone a third above their clock (160 MHz) | DDC 161.2 / 171.0 (tree of 3d564cc), calibration 170.2 / 171.2 (runs/calib-unit-timing-figures.md), aligner 155.5 / 154.5 (53acd06), sum 173.2 / 169.7 and framer 160.8 / 167.5 (tree of ad12ce1), capture 173.4 (adc_sclk) and 161.3 (core_clk) and host block 147.3 MHz (tree of 0810437), one sequencer copy 162.4 / 161.9 / 164.3 / 161.1 and the whole sequencer 111.7 to 118.1 MHz on seeds 1 to 4 (tree of fed057e) | in part | runs/unit-budget.md, runs/sequencer-synthesis.md |
-| Line coverage of rtl/ by the top-level testbench at least 90% | 92.6% (tree of a9ee24b), not measured since | not measured on this RTL | runs/coverage.md |
+| Line coverage of rtl/ by the top-level testbench at least 90% | 93.5% (3,214 of 3,436 lines, tree of df9de2c) | yes | runs/coverage.md, `make coverage` |
 | Smoke test on the synthesized netlist | built and run; it fails: the setup commit is refused with reason 6 on the netlist (COMMIT_STATUS 0x003f0064 against 0x003f0003), cause not found (tree of a559aba) | no | runs/release-checks.md, `make sim-netlist` |
 | Full-length Verilator runs at 120 MSPS in and 3.84 Gb/s out | 120.0000 MSPS into each channel, 60.0000 MSPS complex out of each DDC and 3.84000 Gb/s of link sample words over seven lines; fails on a planted idle word (tree of a559aba) | yes | runs/release-checks.md, `make sim-rates` |
 | Short four-state run (Icarus), no unknown control output after reset | 8 passed (trees of ad12ce1 and a559aba) | yes | `make sim-top-icarus` |
@@ -113,8 +113,8 @@ Each item has a section of its own in runs/known-issues.md.
   (Fault cases at the top level, Resets of one domain, Reload, Drift following).
 - ECP5 primitive behaviour in the simulation models is assumed from documentation, and the PLL input
   is selected by a LUT (ECP5 primitive models, PLL input select, Edge-clock pairing).
-- Line coverage is not measured on this RTL, and the smoke case fails on the synthesized netlist with
-  its cause not found (Line coverage, Netlist smoke).
+- The smoke case fails on the synthesized netlist with its cause not found, and line coverage counts
+  statement lines only (Netlist smoke, Line coverage).
 - Sequencer: a counter step of 2^21 samples or more while an event is shown differs from the earlier
   RTL and is followed by the model; the commit-summary pipeline's one-tick margin and the unit
   testbench's change-over gap (Sequencer restructure, Sequencer test gaps, Sequencer time copies).

@@ -155,3 +155,21 @@ once with the report counting a line of zero hits as covered.
   (the sequencer testbench drives 1PPS, and the unit testbenches call the upset hooks) counts as
   uncovered here.
 - Branch and toggle coverage. The lcov file holds the branch points, and the table does not use them.
+
+## Rerun on the voted control
+
+`make coverage COV_JOBS=4` on the tree of commit df9de2c (the RTL of 7dea704): the 20 CI cases and
+adc2_stop, ref_drop, stagger and phase_sweep. The reload case failed at first ("cannot open
+reload_regs.txt") because the coverage rule linked a fixed list of model files into its folder; it now
+links every input file of the model folder except those the testbench writes, and the reload case was
+rerun alone by its rule (6,676 checks passed) before the merge and report steps of the target were run
+again. Every case passed.
+
+| | Lines | Hit | Covered |
+|---|---:|---:|---:|
+| rtl/ without rtl/sim | 3,436 | 3,214 | 93.5% |
+
+Files below 90%: aligner_echo.sv 44.4%, bf_chan.sv 81.4%, bf_top.sv 88.9%, clocking.sv 86.1%,
+lib/secded.sv 0.0% (the library stages are counted where they are used), lib/tmr.sv 76.2% (upset
+hooks), reset_sync.sv 64.3%, scrubber.sv 84.4%, seq_hold.sv 66.7%, seq_slots.sv 41.2% and
+time_counter.sv 82.9%. The smoke case on the synthesized netlist is not part of this figure.
