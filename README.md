@@ -98,7 +98,8 @@ Each item has a section of its own in runs/known-issues.md.
   register file across the die into a channel, and the later RTL is not routed (core_clk timing).
 - The control rebuild of the plan (both banks and the PRI table in one SECDED RAM, slot descriptors,
   counts since transmit, a read and decoder per copy) is not built, so the sequencer and register file
-  take 27,829 LUT positions against 7,500 (Whole-design size, LUT rows missed).
+  take 28,367 LUT positions against 7,500 in the CI netlist of 7dea704 (Whole-design size, LUT rows
+  missed, runs/unit-budget.md).
 - The control copies are not in separate regions; the static placer does not hold region constraints
   strictly, and copy regions slowed router1 sharply (Routing, regions and routers).
 - Units below the 160 MHz aim: the whole sequencer (111.7 to 118.1 MHz), the host block (147.3 MHz)

@@ -82,3 +82,32 @@ copy (6.22 ns, 5 LUT levels and a 16-bit carry chain). Seeds 3 and 4 were run on
 (150.4 and 159.7 MHz) and not on this one. `make synth` of the whole slice with these changes gives
 45,461 LUT4, 8,758 CCU2C, 333 TRELLIS_DPR16X4 and 67,093 flip-flops and passes scripts/check_lsr.py
 (smallest synchronous class 32). It was not packed or placed.
+
+## Whole slice by unit
+
+`scripts/unit_budget.py` on the packed netlist of the CI synthesis of commit 7dea704 (`nextpnr-ecp5 --pack-only --write`), each
+packed cell counted in the unit its hierarchical name gives; runs/pnr-seventh.md has the same table for
+the placed netlist of d2dbdc2.
+
+| Unit | LUT positions | Flip-flops | Requirement LUT estimate |
+|---|---|---|---|
+| ADC lane capture, deskew, word alignment (with the channel FIFO) | 3,143 | 2,928 | 2,800 |
+| DDC and polyphase decimator | 9,656 | 16,356 | 12,800 |
+| Calibration correlators | 10,531 | 10,193 | 9,600 |
+| Fractional-delay aligner, window gate, echo buffer | 7,389 | 10,678 | 6,400 |
+| Weighted channel sum, weight tables | 1,694 | 2,745 | 3,500 |
+| Sequencer: three copies | 12,907 | 4,881 |  |
+| Sequencer: events, commit check, time core and voters | 8,636 | 10,218 |  |
+| Register file | 6,824 | 7,314 |  |
+| SECDED scrubber | 1,299 | 790 | 3,000 |
+| Output link framer and line buffers | 3,098 | 2,875 | 2,200 |
+| Host port and telemetry crossing | 487 | 421 | 1,200 |
+| Channel control (fault levels, taps, clock status) | 1,556 | 869 |  |
+| Clocking | 135 | 174 |  |
+| Unnamed (top level or renamed by the tools) | 4,599 | 485 |  |
+| Sequencer, time counter, register file and voters together | 28,367 | | 7,500 |
+| Total | 71,954 | 70,927 | 49,000 |
+
+Against d2dbdc2 the voted control added 1,071 LUT positions to the capture with the FIFO, 651 to
+the aligner, 770 to the framer, 220 to the scrubber and 383 to the host crossing, while the sequencer
+and register file together grew by 538.
