@@ -24,7 +24,7 @@ Routing needs the multipliers and EBRs held to their column regions (`PNR_REGION
 5f25b91): without them the static placer filled the multiplier row at y = 58 and router1 needed six
 to seven hours (runs/pnr-fourth.md). router2 does not converge on any placement (17,540 overused
 wires at best, then rising). Timing-driven router1 took 10,058 s on the placement with the least wire
-of the seventh campaign and 12,667 s on the next, and the two others had 2,440 and 90,975 arcs left
+of the seventh campaign (seed 3) and 12,667 s on seed 2, and the two others had 2,440 and 90,975 arcs left
 after about 12,900 s.
 The three control copies are not in separate regions in the routed runs: with their regions
 (`PNR_REGIONS=hard_ctrl`) the placement had 23% more wire, the static placer left 450 of their cells
