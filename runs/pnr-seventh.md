@@ -132,8 +132,8 @@ same care as the descriptor taps of the sixth campaign.
 
 ![placement, d2dbdc2 netlist, seed 3, routed](pnr-seventh-placement.png)
 
-Seeds 1 and 4 were still routing when this record was written, with 2,440 and 90,975 arcs left after
-about 12,900 s. `make bitstream PNR_SEED=3` wrote the Trellis configuration of the routed
+Seed 4 was stopped with 91,011 arcs left after 12,954 s, because it could not finish in the session,
+and seed 1 was still routing when this record was written (2,075 arcs left after 12,911 s). `make bitstream PNR_SEED=3` wrote the Trellis configuration of the routed
 netlist (891,496 routing arcs) and ecppack packed it into a bitstream of 1,731,217 bytes, which stays in
 the build folder.
 
