@@ -73,9 +73,9 @@ made on, which landed as that commit.
 | Reload resynchronizes by itself (R4) | 20 of 20 1PPS points and an echo-buffer flip, every resumed transmit, window and line tag equal to the run without the reload (tree of 68e9ed8) | yes | runs/top-reload.md |
 | Fixed latency with drifting ADC clocks | drift_long and drift_restart in CI; 32 drifts stop within 0.1 ns past the followed range (tree of f01189f) | yes, within the followed range | runs/capture-drift-follow.md |
 | Lost ADC clock flags its channel, lost reference flags every line | adc2_stop and ref_drop, 0 failed (tree of 89eea1d) | yes | runs/top-fault-cases.md |
-| core_clk at 120 MHz at full size | 100.5 and 96.4 MHz on seeds 3 and 2 of the netlist of d2dbdc2, routed timing-driven (73.9 and 76.9 MHz untimed on bba417b); the later RTL is not routed | no | runs/pnr-seventh.md |
-| adc_sclk at 120 MHz, ctrl_clk at 50 MHz, hold, every crossing bounded in the routed delays | seeds 3 and 2 of d2dbdc2: adc_sclk 148.7 to 173.0 MHz, ctrl_clk 154.7 and 145.9 MHz, hold violations 0, worst crossing 2.85 ns against 8.33 ns | yes, on both seeds | runs/pnr-seventh.md, runs/pnr-sixth.md |
-| Committed seed and three others routed and reported | seeds 3 and 2 of d2dbdc2 routed and reported; seeds 1 and 4 still routing at the time of writing | no | runs/pnr-seventh.md |
+| core_clk at 120 MHz at full size | 90.1, 96.4 and 100.5 MHz on seeds 1 (committed), 2 and 3 of the netlist of d2dbdc2, routed timing-driven (73.9 and 76.9 MHz untimed on bba417b); the later RTL is not routed | no | runs/pnr-seventh.md |
+| adc_sclk at 120 MHz, ctrl_clk at 50 MHz, hold, every crossing bounded in the routed delays | seeds 1, 2 and 3 of d2dbdc2: adc_sclk 148.7 to 173.0 MHz, ctrl_clk 145.9 to 167.1 MHz, hold violations 0, worst crossing 2.85 ns against 8.33 ns | yes, on all three seeds | runs/pnr-seventh.md, runs/pnr-sixth.md |
+| Committed seed and three others routed and reported | seeds 1, 2 and 3 of d2dbdc2 routed and reported; seed 4 stopped with 91,011 arcs left | no | runs/pnr-seventh.md |
 | Control copies in separate regions, checked on the placed netlist | the check fails on every seed of the default flow; with copy regions 450 cells escape | no | doc/floorplan.rst |
 | At most about 70% of LUT positions and 60% of flip-flops | 71,954 LUT positions (86%) and 70,927 flip-flops (84%) in the CI pack of 7dea704; 67,791 (81%) and 65,718 (79%) on d2dbdc2 | no | runs/pnr-seventh.md |
 | Units alone a third above their clock (160 MHz) | DDC 161.2 / 171.0 (tree of 3d564cc), calibration 170.2 / 171.2 (runs/calib-unit-timing-figures.md), aligner 155.5 / 154.5 (53acd06), sum 173.2 / 169.7 and framer 160.8 / 167.5 (tree of ad12ce1), capture 173.4 (adc_sclk) and 161.3 (core_clk) and host block 147.3 MHz (tree of 0810437), one sequencer copy 162.4 / 161.9 / 164.3 / 161.1 and the whole sequencer 111.7 to 118.1 MHz on seeds 1 to 4 (tree of fed057e) | in part | runs/unit-budget.md, runs/sequencer-synthesis.md |
@@ -94,9 +94,10 @@ made on, which landed as that commit.
 
 Each item has a section of its own in runs/known-issues.md.
 
-- core_clk reaches 100.5 and 96.4 MHz, not 120: the worst routed paths carry a banked register from
-  the register file across the die into a channel, or run through the register file's spread commit
-  logic, and the later RTL is not routed (core_clk timing).
+- core_clk reaches 90.1 to 100.5 MHz, not 120: the worst routed paths carry a banked register from
+  the register file across the die into a channel, run through the register file's spread commit
+  logic, or join a channel's fabric to its multipliers 51 rows away; the later RTL is not routed
+  (core_clk timing).
 - The control rebuild of the plan (both banks and the PRI table in one SECDED RAM, slot descriptors,
   counts since transmit, a read and decoder per copy) is not built, so the sequencer and register file
   take 28,367 LUT positions against 7,500 in the CI netlist of 7dea704 (Whole-design size, LUT rows

@@ -4,7 +4,7 @@ Each section gives the cause and the record of one open item of the README's kno
 
 ## core_clk timing
 
-core_clk reaches 100.5 and 96.4 MHz on seeds 3 and 2 of the netlist of d2dbdc2, routed timing-driven against every
+core_clk reaches 100.5, 96.4 and 90.1 MHz on seeds 3, 2 and 1 of the netlist of d2dbdc2, routed timing-driven against every
 clock of the interface table (runs/pnr-seventh.md), after 73.9 and 76.9 MHz on seeds 1 and 4 of
 bba417b routed on congestion alone (runs/pnr-sixth.md) and 78.2 and 76.1 MHz on 0565401
 (runs/pnr-fifth.md). The attempts so far: registering the ports between units at their channels
@@ -14,7 +14,9 @@ clock constrained (seventh). The worst path of seed 3 runs from a banked registe
 register file at x = 28, to channel 3's calibration transmit state at x = 109 (9.95 ns, 7.13 ns of it
 routing): the register file drives the units' settings directly, which the plan's slot descriptors
 remove. On seed 2 the worst path stays inside the register file's commit and dirty-bit logic,
-spread over twenty rows. Before that, paths ran inside single units that the placer spreads over 30 to 40 rows (a
+spread over twenty rows, and on seed 1 (the committed seed) it joins channel 2's calibration fabric to
+its multipliers 51 rows away, because only the multipliers are held to the channel's columns. Before
+that, paths ran inside single units that the placer spreads over 30 to 40 rows (a
 channel's NCO seed engine, a control copy). The later RTL, with the voted control of this revision
 (86% of LUT positions), is not routed.
 
@@ -24,8 +26,8 @@ Routing needs the multipliers and EBRs held to their column regions (`PNR_REGION
 5f25b91): without them the static placer filled the multiplier row at y = 58 and router1 needed six
 to seven hours (runs/pnr-fourth.md). router2 does not converge on any placement (17,540 overused
 wires at best, then rising). Timing-driven router1 took 10,058 s on the placement with the least wire
-of the seventh campaign (seed 3) and 12,667 s on seed 2, and the two others had 2,440 and 90,975 arcs left
-after about 12,900 s.
+of the seventh campaign (seed 3), 12,667 s on seed 2 and 13,490 s on seed 1, and seed 4 was stopped
+with 91,011 arcs left after 12,954 s.
 The three control copies are not in separate regions in the routed runs: with their regions
 (`PNR_REGIONS=hard_ctrl`) the placement had 23% more wire, the static placer left 450 of their cells
 outside the regions, and router1 took up to 66 s for a thousand arcs where the other placements took

@@ -84,7 +84,7 @@ it was stopped to give its core to the four seeds.
   has not been made.
 - The netlist routed here is that of d2dbdc2. The RTL of this revision (71,954 LUT positions, 86%, in
   the CI pack of 7dea704) was not placed or routed.
-- Seeds 1 and 4 have no routed figures; seeds 2 and 3 are reported.
+- Seed 4 has no routed figures; seeds 1, 2 and 3 are reported.
 
 ## Routed results
 
@@ -92,18 +92,19 @@ Seed 3, whose placement had the least wire, routed with timing weights in 10,058
 placement ("Routing complete", then nextpnr exits with 1 because core_clk fails). scripts/pnr_report.py,
 cdc_report.py and check_regions.py on it:
 
-| Clock | Required (MHz) | Constraint in the route log (MHz) | Seed 3 Fmax (MHz) | Seed 2 Fmax (MHz) | Sixth campaign, bba417b seeds 1 / 4 (untimed) |
-|---|---|---|---|---|---|
-| core_clk | 120.0 | 120.00 | 100.5, missed | 96.4, missed | 73.9 / 76.9 |
-| adc_sclk[0] | 120.0 | 120.00 | 161.7 | 153.3 | 147.6 / 133.7 |
-| adc_sclk[1] | 120.0 | 120.00 | 158.6 | 153.5 | 138.7 / 128.9 |
-| adc_sclk[2] | 120.0 | 120.00 | 148.7 | 151.4 | 148.7 / 141.0 |
-| adc_sclk[3] | 120.0 | 120.00 | 156.3 | 173.0 | 143.1 / 137.5 |
-| ctrl_clk | 50.0 | 50.00 | 154.7 | 145.9 | 134.1 / 138.2 |
+| Clock | Required (MHz) | Constraint in the route log (MHz) | Seed 3 Fmax (MHz) | Seed 2 Fmax (MHz) | Seed 1 Fmax (MHz) | Sixth campaign, bba417b seeds 1 / 4 (untimed) |
+|---|---|---|---|---|---|---|
+| core_clk | 120.0 | 120.00 | 100.5, missed | 96.4, missed | 90.1, missed | 73.9 / 76.9 |
+| adc_sclk[0] | 120.0 | 120.00 | 161.7 | 153.3 | 159.4 | 147.6 / 133.7 |
+| adc_sclk[1] | 120.0 | 120.00 | 158.6 | 153.5 | 153.2 | 138.7 / 128.9 |
+| adc_sclk[2] | 120.0 | 120.00 | 148.7 | 151.4 | 169.9 | 148.7 / 141.0 |
+| adc_sclk[3] | 120.0 | 120.00 | 156.3 | 173.0 | 157.0 | 143.1 / 137.5 |
+| ctrl_clk | 50.0 | 50.00 | 154.7 | 145.9 | 167.1 | 134.1 / 138.2 |
 
-Seed 2 routed in 12,667 s. Hold violations: 0 on both. Every clock-domain crossing lies within the
-shorter of its two periods, the worst 2.85 ns on seed 3 (core_clk_q to adc_sclk[0]) and 2.55 ns on
-seed 2 (core_clk to adc_sclk[3]), against 8.33 ns. Utilisation as packed: 67,791 LUT positions
+Seed 2 routed in 12,667 s and seed 1, the committed seed, in 13,490 s. Hold violations: 0 on all
+three. Every clock-domain crossing lies within the shorter of its two periods, the worst 2.85 ns on
+seed 3 (core_clk_q to adc_sclk[0]), 2.55 ns on seed 2 (core_clk to adc_sclk[3]) and 2.47 ns on seed 1
+(core_clk to adc_sclk[0]), against 8.33 ns. Utilisation as packed: 67,791 LUT positions
 (81%), 65,718 flip-flops (79%), 333 LUT RAMs, 114 DP16KD, 114 MULT18X18D, 70 I/O. The region check
 fails, as the copies are not constrained in this flow (4,900, 4,112 and 5,873 cells outside their
 regions, 1,142 shared tiles).
@@ -124,6 +125,10 @@ On seed 2 the worst path (10.38 ns, 8.90 ns of it routing) stays inside the regi
 and dirty-bit logic, from `u_regs.commit_reg` at (102, 56) through the sequencer's `cm_req` and back
 over (80, 35) and (97, 51), so the register file's control is spread over twenty rows.
 
+On seed 1 the worst path (11.10 ns, 7.64 ns of it routing) runs from an operand register of channel
+2's calibration at (105, 85) to its multiplier at (74, 34), 4.05 ns of route: the multipliers are held
+to the channel's column region, its fabric is not, and the placer put them 51 rows apart.
+
 A banked register is voted in the register file at x = 28 and used without a register by channel 3's
 calibration at x = 109. This is the path the plan removes with slot descriptors (each unit takes its
 settings from a descriptor read at its own event); registering the banked values at each channel
@@ -132,8 +137,7 @@ same care as the descriptor taps of the sixth campaign.
 
 ![placement, d2dbdc2 netlist, seed 3, routed](pnr-seventh-placement.png)
 
-Seed 4 was stopped with 91,011 arcs left after 12,954 s, because it could not finish in the session,
-and seed 1 was still routing when this record was written (2,075 arcs left after 12,911 s). `make bitstream PNR_SEED=3` wrote the Trellis configuration of the routed
+Seed 4 was stopped with 91,011 arcs left after 12,954 s, because it could not finish in the session. `make bitstream PNR_SEED=3` wrote the Trellis configuration of the routed
 netlist (891,496 routing arcs) and ecppack packed it into a bitstream of 1,731,217 bytes, which stays in
 the build folder.
 
