@@ -75,6 +75,9 @@ it was stopped to give its core to the four seeds.
 - The worst core_clk path is now the register file's banked values driving unit logic across the die.
   The plan's slot descriptors (each unit reads its settings at its own event) remove that class of
   path, and they are the next step, together with the rest of the control rebuild.
+- Holding only a channel's multipliers and EBRs to its columns lets the placer put its fabric far from
+  them (51 rows on seed 1); fabric regions per unit address that, and they need the room that the
+  control rebuild gives back.
 - The static placer does not hold region constraints strictly, so the copies' regions need either a
   placer that does or regions drawn with margin, and they slow router1 sharply at this fill.
 
