@@ -67,7 +67,7 @@ made on, which landed as that commit.
 | Passband ripple within 0.1 dB | 0.0008 dB (decimator), 0.075 dB with the fractional delay at all 64 steps | yes | runs/ddc-unit-timing-figures.md, runs/aligner-wsum-unit-timing-figures.md |
 | Calibrated pulse power flat within 0.2 dB, gain stepped 1 to 20 dB | 0.133 dB over the whole chain | yes | runs/model-figures.md |
 | Sine-fit SINAD within 0.5 dB of double precision | 0.10 dB | yes | runs/model-figures.md |
-| RTL word for word against the model, top-level CI cases | 20 cases, 0 failed (clean-clone CI of 7dea704) | yes | `make sim-ci` |
+| RTL word for word against the model, top-level CI cases | 20 cases, 0 failed (clean-clone CI of 7dea704 and 33f4da3) | yes | `make sim-ci` |
 | Every protected flip-flop and RAM bit position upset once, word for word | 31,971 flip-flops of 809 triplicated registers, and 1,254 table and 271 slot bit positions of both banks, every link word matched (tree of 7dea704); the synchronizer chains and single flip-flops are not campaign targets | in part | runs/top-upsets.md |
 | Each clock domain reset alone in mid-traffic, with an access right after | ctrl_clk, core_clk and each adc_sclk (resets and resets_core in CI, resets_adc), 0 failed, seven bad inputs caught (tree of e50b75a) | yes | `make sim-resets`, doc/specification.rst |
 | Reload resynchronizes by itself (R4) | 20 of 20 1PPS points and an echo-buffer flip, every resumed transmit, window and line tag equal to the run without the reload (tree of 68e9ed8) | yes | runs/top-reload.md |
@@ -86,7 +86,7 @@ made on, which landed as that commit.
 | Bitstream packs | 1,731,217 bytes from the routed seed 3 of d2dbdc2 | yes | `make bitstream` |
 | Timing budget of each external interface, assumed figures marked | ADC, link, SPI, reference and 1PPS in the interface document | yes | doc/interface.rst |
 | Planted faults in the design and flow caught by CI | 3 of 3 | yes | `make plant` |
-| CI from a clean checkout with an empty HOME within about twenty minutes | 689 s (commit 7dea704) | yes | `.ci/run` |
+| CI from a clean checkout with an empty HOME within about twenty minutes | 573 s (commit 33f4da3), 689 s (7dea704) with three place-and-route runs beside it | yes | `.ci/run` |
 | Design review findings each covered by a test or run | R1 to R17 and S1 to S14 in the table; R13 and R14 open in part, R15 open | in part | doc/design_review.rst |
 | Second, commandable replica | not started; it follows the first release | no | |
 
