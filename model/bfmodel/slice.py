@@ -929,6 +929,20 @@ def _host_entries(entries, lo, hi, offset=0):
     return out
 
 
+def _words_before(one, down, name, event):
+    """Link words of the run before a reset that leave ahead of it, and the line headers among them."""
+    keep = 0
+    while keep < len(one.word_cycles) and one.word_cycles[keep] < down - LINK_MARGIN:
+        keep += 1
+    if keep < len(one.word_cycles) and one.word_cycles[keep] < down:
+        raise ScenarioError(f"{name}: a link word leaves within {LINK_MARGIN} ticks of the {event}")
+    if keep and one.link[keep - 1][0] >> 38 == framer.TYPE_SAMPLE:
+        raise ScenarioError(f"{name}: the {event} stops a line's samples on the link; the model does not "
+                            "follow where the framer stops")
+    headers = sum(1 for word, _, _ in one.link[:keep] if word >> 38 == framer.TYPE_TRAILER and (word >> 35) & 1)
+    return keep, headers
+
+
 def core_reset_run(scn, faults, double):
     name = scn.name
     fault = faults[0]
@@ -956,15 +970,7 @@ def core_reset_run(scn, faults, double):
     two = _simulate(after, double)
 
     # LINK WORDS
-    keep = 0
-    while keep < len(one.word_cycles) and one.word_cycles[keep] < down - LINK_MARGIN:
-        keep += 1
-    if keep < len(one.word_cycles) and one.word_cycles[keep] < down:
-        raise ScenarioError(f"{name}: a link word leaves within {LINK_MARGIN} ticks of the core reset")
-    if keep and one.link[keep - 1][0] >> 38 == framer.TYPE_SAMPLE:
-        raise ScenarioError(f"{name}: the core reset stops a line's samples on the link; the model does not "
-                            "follow where the framer stops")
-    headers = sum(1 for word, _, _ in one.link[:keep] if word >> 38 == framer.TYPE_TRAILER and (word >> 35) & 1)
+    keep, headers = _words_before(one, down, name, "core reset")
 
     # HOST FRAMES THROUGH ONE PORT
     plan = _Record()
@@ -1150,15 +1156,7 @@ def reload_run(scn, faults, double):
         raise ScenarioError(f"{name}: START must reach the core after the time load at tick {pps}")
 
     # LINK WORDS
-    keep = 0
-    while keep < len(one.word_cycles) and one.word_cycles[keep] < down - LINK_MARGIN:
-        keep += 1
-    if keep < len(one.word_cycles) and one.word_cycles[keep] < down:
-        raise ScenarioError(f"{name}: a link word leaves within {LINK_MARGIN} ticks of the reload")
-    if keep and one.link[keep - 1][0] >> 38 == framer.TYPE_SAMPLE:
-        raise ScenarioError(f"{name}: the reload stops a line's samples on the link; the model does not "
-                            "follow where the framer stops")
-    headers = sum(1 for word, _, _ in one.link[:keep] if word >> 38 == framer.TYPE_TRAILER and (word >> 35) & 1)
+    keep, headers = _words_before(one, down, name, "reload")
 
     # HOST FRAMES THROUGH ONE PORT
     plan = _Record()
