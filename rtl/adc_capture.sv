@@ -175,7 +175,9 @@ module adc_capture #(
   logic adc_arst;
   assign adc_arst = core_state != C_RUN;
 
-  reset_sync adc_reset (.clk(adc_sclk), .arst(adc_arst), .rst(adc_rst));
+  // Two stages keep the six flip-flops of this asynchronous clear in one logic tile. With nine,
+  // the placer put the ninth across the die, and its clear arrived after a core_clk period.
+  reset_sync #(.STAGES(2)) adc_reset (.clk(adc_sclk), .arst(adc_arst), .rst(adc_rst));
 
   // ---------------------------------------------------------------------------------------
   // LANES

@@ -71,7 +71,8 @@ module bf_clocking #(
   logic hold_out;
 
   // A LUT selects the PLL input: nextpnr has no route from a DCSC output to a PLL CLKI. The select
-  // only changes while both inputs are low, so the LUT gives no runt pulse.
+  // changes only while both inputs are low, so the LUT gives no runt pulse, except at a reset of the
+  // holdover domain, which comes after its clock has stopped.
   (* keep *)
   logic pll_in_mux;
 
@@ -195,8 +196,16 @@ module bf_clocking #(
   reset_sync ctrl_reset (.clk(ctrl_clk), .arst(!ctrl_locked), .rst(ctrl_rst));
 
   // HOLDOVER (adc_sclk of HOLD_CHAN)
+  // The domain is held in reset while its channel is lost. Its state then returns the PLL input
+  // to the reference, which a stopped holdover clock could otherwise keep for good. The loss flag
+  // is registered first, because a glitch of its decode would switch the PLL input.
+  logic hold_gone;
   logic hold_rst;
-  reset_sync hold_reset (.clk(hold_clk_sclk), .arst(!rst_n), .rst(hold_rst));
+
+  tmr_reg #(.W(1), .INIT(1'b1)) hold_gone_reg (
+    .clk(core_clk), .rst(core_rst), .en(1'b1), .d(hold_lost), .q(hold_gone));
+
+  reset_sync #(.STAGES(2)) hold_reset (.clk(hold_clk_sclk), .arst(!rst_n || hold_gone), .rst(hold_rst));
 
   localparam int LOSS_CYCLES = 24;  // two reference periods without an edge
   localparam int GOOD_EDGES  = 16;  // reference periods in a row before the walk starts
@@ -239,8 +248,10 @@ module bf_clocking #(
   tmr_reg #(.W(1), .INIT('0)) ref_last_reg (
     .clk(hold_clk_sclk), .rst(hold_rst), .en(1'b1), .d(ref_now), .q(ref_last));
 
-  localparam logic [33:0] HOLD_INIT = {4'd0, 1'b0, 5'd0, 1'b0, 5'd0, 10'd0, 2'd0, 1'b0, 1'b0, 1'b0,
-                                       1'b1, 2'(H_REF)};   // unsettled from reset
+  // Only an input switch makes the clocks unsettled, so the domain leaves reset settled. A hold
+  // channel clock that starts late would otherwise stop every channel for the settling time.
+  localparam logic [33:0] HOLD_INIT = {4'd0, 1'b0, 5'd0, 1'b0, 5'd0, 10'h3FF, 2'd0, 1'b0, 1'b0, 1'b0,
+                                       1'b0, 2'(H_REF)};
 
   tmr_reg #(.W(34), .INIT(HOLD_INIT)) hold_reg (
     .clk(hold_clk_sclk), .rst(hold_rst), .en(1'b1),
@@ -347,9 +358,7 @@ module bf_clocking #(
     .q   ({holdover, unsettled_core, pll_lock})
   );
 
-  // Without its clock the holdover domain stands still, and without one from reset it keeps its
-  // unsettled reset value. No input switch can happen then, so the flag is dropped while the hold
-  // channel is lost, and the other channels run.
+  // The flag drops with the loss itself instead of after the holdover reset and the synchronizers.
   assign clk_unsettled = unsettled_core && !hold_lost;
 
 endmodule

@@ -468,7 +468,11 @@ module tb_capture;
       0:       return 26;
       1:       return 2;
       2:       return 4;
+`ifndef OLD_RTL
+      default: return 2;
+`else
       default: return 3;
+`endif
     endcase
   endfunction
 
@@ -515,15 +519,17 @@ module tb_capture;
   endtask
 
   // shared control: 0 to 5 status synchronizers (stage * 3 + {holdover, unsettled, lock} bit),
-  // 6 to 8 core reset chain, 9 to 11 holdover reset chain, 12 core lock flag, 13 to 15 control
-  // reset chain, 16 control lock flag
+  // 6 to 8 core reset chain, 9 and 10 holdover reset chain, 11 hold channel loss flag (third
+  // holdover reset stage of the earlier RTL), 12 core lock flag, 13 to 15 control reset chain,
+  // 16 control lock flag
   localparam int SHARED_BITS = 17;
 
   task automatic upset_shared(input int copy, input int index);
 `ifndef OLD_RTL
     if (index < 6)       clocks.core_status.upset(copy, index / 3, index % 3);
     else if (index < 9)  clocks.core_reset.upset(copy, index - 6);
-    else if (index < 12) clocks.hold_reset.upset(copy, index - 9);
+    else if (index < 11) clocks.hold_reset.upset(copy, index - 9);
+    else if (index < 12) clocks.hold_gone_reg.upset(copy, 0);
     else if (index < 13)
       case (copy)
         0:       `FLIP(clocks.lock_copy[0].core_seen);
