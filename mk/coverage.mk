@@ -29,7 +29,7 @@ COV_CASE_DIR := $(COV_BUILD)/cases
 # every input file of the model folder, but not to the files the testbench writes, so a run of
 # sim-ci at the same time is not disturbed.
 COV_MODEL_DIR := build/cases
-COV_PLANNED   := phase_sweep $(basename $(notdir $(wildcard tests/cases/r1_*.yaml)))
+COV_PLANNED   := phase_sweep $(basename $(notdir $(wildcard tests/cases/r1_*.yaml))) adc2_late adc2_late_window
 
 .PRECIOUS: $(COV_MODEL_DIR)/%/expected_link.txt $(COV_MODEL_DIR)/%/restarts.txt
 

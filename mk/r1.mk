@@ -40,15 +40,20 @@ $(R1_TOP_CASES)/%/restarts.txt: $(R1_TOP_CASES)/%/expected_link.txt mk/r1.mk
 # HOST RESTARTS
 # In a host case the restarts are RETRAIN writes over SPI, so tb_top pulses nothing and the plan
 # lists the start tick of every such frame in spi.txt whose answer, carried by the next frame, is
-# accepted. A case without one fails here.
-R1_HOST_CASES := r1_host_retrain
+# accepted. A case without one fails here. A RETRAIN write to a channel whose ADC sends no clock
+# stops nothing, so the channels named in R1_LOST_<case> are left out of the plan.
+R1_HOST_CASES := r1_host_retrain adc2_late adc2_late_window
+R1_LOST_adc2_late        := 2
+R1_LOST_adc2_late_window := 2
+
+$(foreach c,$(R1_HOST_CASES),$(eval $(R1_TOP_CASES)/$(c)/sim.log: $(R1_TOP_CASES)/$(c)/restarts.txt))
 
 $(R1_HOST_CASES:%=$(R1_TOP_CASES)/%/restarts.txt): $(R1_TOP_CASES)/%/restarts.txt: $(R1_TOP_CASES)/%/expected_link.txt mk/r1.mk
-	awk '/^#/ { next } \
+	awk -v lost=' $(R1_LOST_$*) ' '/^#/ { next } \
 	     pending != "" && tolower(substr($$3, 1, 6)) == "a3" address { print pending } \
 	     { pending = ""; address = tolower(substr($$2, 3, 4)) } \
 	     tolower(substr($$2, 1, 2)) == "01" && NF == 4 { \
-	       for (c = 0; c < 4; c++) if (address == sprintf("%04x", 258 + 64 * c)) pending = $$1 " " c " host" }' \
+	       for (c = 0; c < 4; c++) if (address == sprintf("%04x", 258 + 64 * c) && !index(lost, " " c " ")) pending = $$1 " " c " host" }' \
 	  $(@D)/spi.txt > $@
 	@test -s $@ || { echo "r1: no accepted RETRAIN write in $(@D)/spi.txt" >&2; rm -f $@; exit 1; }
 

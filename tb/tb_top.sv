@@ -1606,6 +1606,8 @@ module tb_top;
           last_gate[c] = longint'(tick);
         end
         if (chan_ok[c]) begin
+          if (!sampled[c])
+            $display("tb_top: ADC %0d first good sample %0d in tick %0d", c, sample, tick);
           if (sampled[c] && last_lost[c] == sample - 1)
             $display("tb_top: ADC %0d stopped at tick %0d, trained at %0d (residue %0d), running at %0d, samples %0d to %0d lost",
                      c, stop_tick_of[c], train_tick_of[c], train_tick_of[c] % 12, tick - run_length[c] + 1,

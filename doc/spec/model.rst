@@ -440,6 +440,16 @@ Cases
    * - ``adc1_absent``
      - yes
      - the same with ADC 1 absent and ADC 2 running
+   * - ``adc2_late``
+     - yes
+     - ADC 2 absent from power-up as in ``adc2_absent``, with its clock starting at tick 61800 between
+       the windows of pulses 2 and 3. Channel 2 restarts with no host step. Channels 0, 1 and 3 stay
+       aligned in every ``STATUS`` read, keep every capture sample on its index and never stop after
+       their setup retrain. The selected channel 1 is compared word for word, and the composite from
+       4,096 ticks after the start
+   * - ``adc2_late_window``
+     - yes
+     - the same with the clock starting at tick 62450 inside pulse 3's windows and channel 3 selected
    * - ``phase_sweep``
      - no
      - base case of ``make r1-sweep``: seven lines with a chirp in every window, one channel

@@ -161,10 +161,10 @@ The ADC and link clock figures were the same on all three seeds.
 ## Holdover channel
 
 The holdover runs on channel 2's clock alone. While channel 2 is lost, `clk_unsettled` is held low so
-the other channels run (adc2_absent). Two cases remain, found by reading the RTL and not run:
+the other channels run (adc2_absent). The holdover domain leaves reset settled, so a channel 2 clock
+that starts while lines stream stops no other channel (adc2_late, adc2_late_window). One case remains,
+found by reading the RTL and not run:
 
-- When channel 2's clock returns after a start without it, the holdover domain leaves reset with its
-  4 us unsettled window after channel 2 is no longer lost, so channels 0, 1 and 3 stop and retrain once.
 - If channel 2's clock stops while the PLLs run on the holdover clock, the select stays there, even
   after the reference is back, until channel 2's clock returns or rst_n is asserted (capture section,
   Holdover, Not proven).

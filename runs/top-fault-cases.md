@@ -109,6 +109,52 @@ not the 2 us of the fault report; the holdover reset does not depend on that len
 clock returns after such a start, the holdover domain leaves reset with its 4 us unsettled window
 after channel 2 is no longer lost, so the other channels stop and retrain once; no case runs that.
 
+## ADC 2 clock starting while lines stream
+
+`adc2_late` and `adc2_late_window` power up as `adc2_absent` does and start ADC 2's clock, frame clock
+and data at tick 61800, between the windows of pulses 2 and 3, or at tick 62450, inside pulse 3's
+windows. Channel 2 leaves its lost state and trains by itself, so the host does nothing after the
+setup. Each case has a restart plan made of the setup RETRAIN writes to channels 0, 1 and 3
+(mk/r1.mk), so the testbench fails on any other stop of a channel and checks every capture sample
+against its index. Both cases were run with
+
+```
+make sim-top CASE=adc2_late
+make sim-top CASE=adc2_late_window
+```
+
+on the RTL of 1ecd075 and on a checkout of e7eb36a with the same case, testbench and make files.
+
+On e7eb36a the holdover domain left reset unsettled as soon as ADC 2's clock ran, and `clk_unsettled`
+rose when channel 2 was no longer lost. Channels 0, 1 and 3 stopped 136 ticks after the clock started,
+not after the 4 us window, and ran again 1,016 ticks later:
+
+    tb_top: ADC 0 stopped at tick 61936, trained at 62931 (residue 3), running at 62952, samples 61931 to 62937 lost
+    tb_top: FAIL at tick 62000: ADC 0 restart overlaps a transmit gate or window, sample 61982 lost, gate open in tick 62000
+    spi_host: frame 50 at tick 62500: read a304000240000bab4c expected a3040000000b003618 mask ffffff00000bb40000
+    link_rx: FAIL word 742: expected a3036bfa1c got a500000000 mask ffffffffff
+
+The STATUS read returns CHAN_ALIGNED 0 where 0xb is expected. The mend of 1ecd075 lets the domain
+leave reset settled.
+
+| Case | e7eb36a | 1ecd075 | Wall | Channel 2's first good sample |
+|---|---|---|---|---|
+| adc2_late | stops of 0, 1 and 3 at tick 61936, 1 STATUS read wrong, link word 742 fails | 3555 passed, 0 failed | 29 s | tick 63039 |
+| adc2_late_window | stops of 0, 1 and 3 at tick 62586, 1 STATUS read wrong, link word 918 fails | 3555 passed, 0 failed | 29 s | tick 63687 |
+
+Channel 2 gives its first good sample about 1,240 ticks after its clock starts, inside the model's
+4,096-tick rejoin bound. A plan that also lists the RETRAIN write to channel 2, which finds the channel
+lost and stops nothing, fails with `ADC 2: 1 restarts planned, 0 stops and 0 training ends seen`.
+
+Not checked:
+
+* The composite of the four lines within 4,096 ticks of the start is not compared, because the rejoin
+  is bounded and not modelled. In those lines the two channels of 0, 1 and 3 that are not selected are
+  held only by the capture index check, the restart plan and the STATUS reads.
+* The first link failure ends a run, so on e7eb36a the later words and the plan check at the end were
+  not reached.
+* A start inside a transmit gate was not run.
+
 ## CI cases and unit runs
 
 | Run | Result |
