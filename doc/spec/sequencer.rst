@@ -673,7 +673,8 @@ Status
    * - 14:11
      - offset of the last check result
    * - 15
-     - last commit accepted unchecked
+     - the last commit check found a failing rule, whether the commit was refused or accepted with
+       check_off (tied low in the slice)
 
 Core reset
 ----------
