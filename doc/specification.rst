@@ -310,7 +310,8 @@ the core and control resets are kept three times and voted.
        status 0xA0 with zero address and data. The core, the ADC words and the link words are not
        affected.
    * - holdover divider
-     - Reset by ``rst_n`` alone. It selects the reference (capture).
+     - Reset by ``rst_n`` and while channel 2's clock is lost. It selects the reference with the clocks
+       settled (capture).
      -
      -
 

@@ -475,7 +475,9 @@ Holdover
 ~~~~~~~~
 
 The holdover clock is ``adc_sclk`` of channel 2 (``HOLD_CHAN``) divided by 12, high for 6
-cycles. All of it runs in that ``adc_sclk`` domain, reset only by ``rst_n``.
+cycles. All of it runs in that ``adc_sclk`` domain. Its reset is asserted by ``rst_n`` and while the
+capture of channel 2 declares its clock lost (``hold_gone``, a ``tmr_reg`` of that flag in
+``core_clk``), and the reset state selects the reference with the clocks settled.
 
 * While the reference is used, each detected reference edge reloads the divider so its rising
   edge comes on the first ``adc_sclk`` edge after the reference edge, less than one ADC period
@@ -503,9 +505,12 @@ cycles. All of it runs in that ``adc_sclk`` domain, reset only by ``rst_n``.
 * Samples that the channels take on the holdover clock after they restart may sit one index off,
   and no sample flag marks them. Their lines carry T1 bit 0 while the reference is missing and
   T1 bit 1 until a 1PPS confirms the time after its return.
-* Without channel 2's clock the holdover domain stands still, and without one since ``rst_n`` it
-  stays in reset with its unsettled flag set. No input switch can happen then, so ``clk_unsettled``
-  is held low while channel 2 is lost, and the other channels run.
+* While channel 2's clock is lost the holdover domain is held in reset, so the PLLs take the
+  reference and ``clk_unsettled`` is low, and the other channels run. A clock that stops during
+  holdover therefore returns the PLL input to the reference once the loss is declared, and the
+  domain leaves reset settled when the clock comes back, so a late first clock of channel 2 stops no
+  other channel. The select changes then at any point of the divider, which can give the PLLs a
+  runt pulse, but they have had no input since the clock stopped.
 
 The bound on the ``core_clk`` period follows from these rules. Every phase step at a PLL input
 is at most one ADC period (8.333 ns), and steps are at least 4 us apart. The PLL model works a
@@ -523,15 +528,15 @@ Not proven:
 * that the LUT select gives no runt pulse on the device when it changes while both inputs are low;
 * that the ADC clock is coherent with the reference (the walk assumes it; an incoherent clock
   would walk forever);
-* holdover while channel 2 is lost. There is no second holdover source, so the PLLs then run
-  without input, and the select stays on the stopped holdover clock, even after the reference is
-  back, until channel 2's clock returns or ``rst_n`` is asserted.
+* holdover while channel 2 is lost. There is no second holdover source, so with the reference and
+  channel 2's clock both missing the PLLs run without input until the reference returns.
 
 Resets
 ------
 
 Each domain's reset is asserted asynchronously and released by three flops of its own clock
-(``reset_sync``). The chain is kept three times and voted, and the lock flags that release the core
+(``reset_sync``), two in the ``adc_sclk`` and holdover domains, whose six flip-flops of one
+asynchronous clear then fit in one logic tile. The chain is kept three times and voted, and the lock flags that release the core
 and control resets are three copies voted, so one upset never resets a domain.
 
 * ``adc_sclk`` of one channel: asserted while the channel's core-side control is not running
@@ -543,8 +548,8 @@ and control resets are three copies voted, so one upset never resets a domain.
   edge clocks), the FIFO read sides and the mark toggle, with ``x_ok`` low. A later loss of
   LOCK is only reported, because a core reset would lose the triplicated schedule.
 * ``ctrl_clk``: released once PLL B has first locked. Nothing of this unit runs in it.
-* Holdover domain: reset by ``rst_n`` alone and selects the reference. Its reset is released by
-  channel 2's clock, so it stays in reset while that clock is missing (Holdover).
+* Holdover domain: reset by ``rst_n`` and while channel 2's clock is lost, and selects the
+  reference. Its reset is released by channel 2's clock (Holdover).
 
 After any of these resets a channel gives its first good sample after training and one FIFO
 start, never in the first cycle after the reset ends.
