@@ -628,6 +628,26 @@ bits at a start and 2 of 37 in the holdover state. After a disturbing upset all 
 before the next one, and the holdover comes last, because an upset select on single flip-flops
 leaves ``core_clk`` moved against the ADCs and every later restart would take another word.
 
+Two cases cover the holdover channel. The main run ends with ADC 2 stopped in holdover and the
+reference returned in phase before it. From 1 us after channel 2 is declared lost, ``holdover``
+must be low and the PLL input must equal ``ref_clk`` at every midpoint between reference edges.
+PLL A must lock within 20 us of the return, and channels 0, 1 and 3 must run and give their samples
+before ADC 2 comes back, with their index left unchecked. A third run (``+hold_late``, part of
+``make unit-capture``) starts without ADC 2's clock and starts it once the other channels run.
+Channels 0, 1 and 3 must give every sample without a stop, ``clk_unsettled`` must stay low, and a
+20 us reference loss follows. On the RTL of e7eb36a the first case keeps ``holdover`` high and the
+input on the stopped holdover clock, and PLL A does not lock, while in the second
+``clk_unsettled`` is high for 378 ticks and channels 0, 1 and 3 stop once.
+
+``make unit-capture-realign`` (``+hold_realign``) requires more of a PLL input change while
+channel 2 is lost. Channels 0, 1 and 3 must come back by themselves within 20 us of the lock, with
+no phase warning and, with the reference back in phase, at their index. Four cases are run: the
+reference back in phase, the reference back half a period late, ADC 2 back while the reference is
+still missing (the holdover clock must then come within one ADC period of the phase that the PLL
+held), and ADC 2 lost as the walk starts. All four fail on the present RTL (Known issues). After
+each case the tick is taken again from the reference time, and all channels are retrained and
+checked at their index.
+
 A drift step moves the four channels by -8, 8, -7 and 4 ns at 400 ppm, so two of them leave the phase window, restarts them through FCO errors
 without a ``MARK_EDGE`` write, and drives them back at 10,000 ppm and restarts them again. No
 channel may stop while it drifts, each must take at least one edge step, and every good sample is
@@ -659,6 +679,17 @@ SPI (runs/top-r1-sweep.md).
      - fails as it must, 28 of 52 upsets stop a channel or reset a domain
    * - ``make unit-capture``, ``+fifo_upsets_only``
      - pass, 408 FIFO and holdover upsets, none disturbs a channel
+   * - ``make unit-capture``, ADC 2 stopped in holdover
+     - pass; on the RTL of e7eb36a it fails as it must, ``holdover`` stays high, the PLL input
+       differs from ``ref_clk`` at 300 samples and PLL A is not locked 20 us after the return
+   * - ``make unit-capture``, ``+hold_late``
+     - pass, channels 0, 1 and 3 give all 2,436 samples while channel 2 comes up; on the RTL of
+       e7eb36a it fails as it must, ``clk_unsettled`` high for 378 ticks and channels 0, 1 and 3
+       stop once
+   * - ``make unit-capture-realign``
+     - fails in all four cases. Back in phase, every sample of channels 0, 1 and 3 is one index off
+       and channels 0 and 3 warn. Half a period late, and with ADC 2 lost as the walk starts,
+       channels 0, 1 and 3 stay stopped. With ADC 2 back in holdover, ``core_clk`` moves 41.67 ns
    * - ``make unit-upsets-old-fifo`` (capture part, RTL of 380fd30)
      - fails as it must, 38 of 136 upsets stop, restart or shift a channel
    * - ``make unit-capture-full``

@@ -199,17 +199,25 @@ module tb_capture;
       fail($sformatf("%s: channels %b not running after %0d us", what, mask & ~running, limit_us));
   endtask
 
-  task automatic check_span(input string what);
+  task automatic count_span(input logic [3:0] mask, input string what);
     int earlier [4];
     for (int c = 0; c < 4; c++)
       earlier[c] = checked[c];
     wait_ticks(1200);
     for (int c = 0; c < 4; c++)
-      if (checked[c] - earlier[c] < 1190)
+      if (mask[c] && checked[c] - earlier[c] < 1190)
         fail($sformatf("%s: chan %0d gave %0d of 1200 samples", what, c, checked[c] - earlier[c]));
+  endtask
+
+  task automatic check_span_of(input logic [3:0] mask, input string what);
+    count_span(mask, what);
     for (int c = 0; c < 4; c++)
-      if (phase_warn[c])
+      if (mask[c] && phase_warn[c])
         fail($sformatf("%s: chan %0d phase warning, bin %0d", what, c, phase[c]));
+  endtask
+
+  task automatic check_span(input string what);
+    check_span_of(4'b1111, what);
   endtask
 
   task automatic sweep_step(input int index);
@@ -444,6 +452,262 @@ module tb_capture;
     check_on = 1'b1;
     wait_running(4'b1111, 80, "reference return");
     check_span("reference return");
+  endtask
+
+  // HOLD CHANNEL LOSS
+  // The PLL input is sampled halfway between reference edges, where a select left on a stopped
+  // holdover clock shows as a level that differs from ref_clk.
+  bit select_watch = 1'b0;
+  int select_wrong = 0;
+
+  initial begin
+    #25000;
+    forever begin
+      if (select_watch && clocks.pll_in_mux !== ref_clk)
+        select_wrong++;
+      #50000;
+    end
+  end
+
+  // core_clk phase against the reference time
+  real core_offset_ps = 0.0;
+
+  always @(posedge core_clk)
+    core_offset_ps = $realtime - real'(tick) * TICK_PS;
+
+  // The reference returns in phase with its edges before the loss, or half a period later
+  task automatic reference_back(input bit shifted);
+    longint now_ps;
+    do begin
+      #1000;
+      now_ps = longint'($realtime);
+    end while ((now_ps / 50000) % 2 != longint'(shifted) || now_ps % 50000 > 49000);
+    ref_on = 1'b1;
+  endtask
+
+  task automatic hold_clock_stop(input string what);
+    int waited;
+    source2.stop_from_ps[1] = $realtime;
+    source2.stop_to_ps[1]   = 1.0e15;
+    waited = 0;
+    while (!lost[2] && waited < 240) begin
+      wait_ticks(1);
+      waited++;
+    end
+    if (!lost[2])
+      fail($sformatf("%s: channel 2 not declared lost 2 us after its clock stopped", what));
+  endtask
+
+  task automatic hold_clock_start();
+    source2.stop_to_ps[1] = $realtime;
+  endtask
+
+  // Index checks stop with the reference, and every channel restarts on the holdover clock
+  task automatic enter_holdover(input string what);
+    int waited;
+    check_on = 1'b0;
+    ref_on   = 1'b0;
+    waited = 0;
+    while (!clk_unsettled && waited < 600) begin
+      wait_ticks(1);
+      waited++;
+    end
+    if (!holdover || !clk_unsettled)
+      fail($sformatf("%s: no holdover 5 us after the reference stopped", what));
+    wait (!clk_unsettled);
+    wait_ticks(200);
+    wait_running(4'b1111, 80, what);
+  endtask
+
+  task automatic wait_lock(input int limit_us, input string what);
+    int waited;
+    waited = 0;
+    while (!pll_lock && waited < limit_us * 120) begin
+      wait_ticks(1);
+      waited++;
+    end
+    if (!pll_lock)
+      fail($sformatf("%s: PLL A not locked %0d us after the reference returned", what, limit_us));
+  endtask
+
+  // Holdover status and PLL input once channel 2 is declared lost, until the reference is back
+  task automatic check_select_start(input string what);
+    wait_ticks(120);
+    if (holdover)
+      fail($sformatf("%s: holdover still asserted 1 us after channel 2 was declared lost", what));
+    select_wrong = 0;
+    select_watch = 1'b1;
+  endtask
+
+  task automatic check_select_end(input string what);
+    select_watch = 1'b0;
+    if (select_wrong != 0)
+      fail($sformatf("%s: PLL input differed from ref_clk at %0d of its samples", what, select_wrong));
+    if (holdover || clk_unsettled)
+      fail($sformatf("%s: holdover %b and clk_unsettled %b with the reference back", what, holdover,
+                     clk_unsettled));
+  endtask
+
+  // ADC 2 back and every channel retrained with index checks on. With retime the tick is first
+  // taken again from the reference time, as the time counter takes it from a 1PPS.
+  task automatic restart_all(input bit retime, input string what);
+    check_on = 1'b0;
+    ref_on   = 1'b1;
+    hold_clock_start();
+    wait_running(4'b0100, 100, what);
+    wait (!holdover);
+    wait (!clk_unsettled);
+    if (retime)
+      tick_set = 1'b0;
+    @(posedge core_clk) kick = '1;
+    @(posedge core_clk) kick = '0;
+    wait_ticks(200);
+    check_on = 1'b1;
+    wait_running(4'b1111, 60, what);
+    check_span(what);
+  endtask
+
+  // ADC 2 stops in holdover, and the reference returns before it. Only status, lock and sample
+  // counts are checked here, the index of channels 0, 1 and 3 in unit-capture-realign.
+  task automatic hold_lost_in_holdover();
+    enter_holdover("hold loss in holdover");
+    hold_clock_stop("hold loss in holdover");
+    check_select_start("hold loss in holdover");
+    wait_ticks(600);
+
+    reference_back(1'b0);
+    wait_lock(20, "hold loss in holdover");
+    wait_running(4'b1011, 80, "hold loss in holdover, reference back");
+    count_span(4'b1011, "hold loss in holdover, reference back");
+    check_select_end("hold loss in holdover");
+
+    hold_clock_start();
+    wait_running(4'b0100, 100, "hold loss in holdover, channel 2 back");
+    count_span(4'b1111, "hold loss in holdover, channel 2 back");
+    restart_all(1'b0, "hold loss in holdover, restart");
+  endtask
+
+  // HOLD CHANNEL CLOCK STARTING LATE
+  // +hold_late: ADC 2 gives no clock from power-up. When it starts, channels 0, 1 and 3 must not
+  // stop or lose a sample, and clk_unsettled must stay low.
+  int unsettled_ticks = 0;
+  bit unsettled_watch = 1'b0;
+
+  always @(posedge core_clk)
+    if (unsettled_watch && clk_unsettled)
+      unsettled_ticks++;
+
+  task automatic hold_clock_late();
+    int     earlier [4];
+    int     stops_before [4];
+    longint from_tick;
+    if (!lost[2] || holdover || clk_unsettled || running[2])
+      fail($sformatf("late hold clock: before its start lost %b holdover %b clk_unsettled %b running %b",
+                     lost, holdover, clk_unsettled, running));
+    for (int c = 0; c < 4; c++) begin
+      earlier[c]      = checked[c];
+      stops_before[c] = stops[c];
+    end
+    from_tick       = tick;
+    unsettled_ticks = 0;
+    unsettled_watch = 1'b1;
+
+    hold_clock_start();
+    wait_running(4'b0100, 100, "late hold clock");
+    wait_ticks(1200);
+    unsettled_watch = 1'b0;
+    $display("%t late hold clock: channel 2 running after %0d ticks", $realtime, tick - from_tick - 1200);
+    if (unsettled_ticks != 0)
+      fail($sformatf("late hold clock: clk_unsettled high for %0d ticks", unsettled_ticks));
+    for (int c = 0; c < 4; c++)
+      if (c != 2) begin
+        if (stops[c] != stops_before[c])
+          fail($sformatf("late hold clock: chan %0d stopped %0d times", c, stops[c] - stops_before[c]));
+        if (longint'(checked[c] - earlier[c]) != tick - from_tick)
+          fail($sformatf("late hold clock: chan %0d gave %0d of %0d samples", c, checked[c] - earlier[c],
+                         tick - from_tick));
+      end
+    check_span("late hold clock");
+    reference_loss(20.0);
+  endtask
+
+  // REALIGNMENT WITHOUT THE HOLD CHANNEL
+  // +hold_realign. After ADC 2 has stopped in holdover, channels 0, 1 and 3 must come back by
+  // themselves within 20 us of the PLL lock on the returned reference, with no phase warning. A
+  // reference back half a period late moves core_clk by six ticks, which the time counter corrects
+  // only at the next 1PPS, so the index is checked only with the reference back in phase.
+  task automatic hold_lost_then_return(input bit shifted, input string what);
+    enter_holdover(what);
+    hold_clock_stop(what);
+    wait_ticks(600);
+    reference_back(shifted);
+    wait_lock(40, what);
+    wait_ticks(2400);
+    check_on = !shifted;
+    wait_running(4'b1011, 60, what);
+    check_span_of(4'b1011, what);
+  endtask
+
+  // ADC 2 returns while the reference is still missing, and the holdover clock starts again. Its
+  // step at the PLL input must stay within one ADC period of the phase that the PLL has held, and
+  // the channels must run again and keep running.
+  task automatic hold_back_in_holdover(input string what);
+    real held_ps;
+    real moved_ps;
+    int  stops_before [4];
+    enter_holdover(what);
+    hold_clock_stop(what);
+    wait_ticks(600);
+    held_ps = core_offset_ps;
+    hold_clock_start();
+    wait (!lost[2]);
+    wait_ticks(1200);
+    wait (!clk_unsettled);
+    wait_ticks(200);
+    wait_running(4'b1111, 80, what);
+    for (int c = 0; c < 4; c++)
+      stops_before[c] = stops[c];
+    wait_ticks(2400);
+    moved_ps = core_offset_ps - held_ps;
+    $display("%t %s: core_clk moved %.2f ns against its held phase", $realtime, what, moved_ps / 1000.0);
+    if (moved_ps > 8400.0 || moved_ps < -8400.0)
+      fail($sformatf("%s: core_clk moved %.2f ns, more than one ADC period", what, moved_ps / 1000.0));
+    for (int c = 0; c < 4; c++)
+      if (stops[c] != stops_before[c])
+        fail($sformatf("%s: chan %0d stopped %0d times in holdover", what, c, stops[c] - stops_before[c]));
+  endtask
+
+  // ADC 2 stops as the divider starts its walk toward a reference that came back half a period
+  // late. The reset of the holdover domain then switches the PLL input to the running reference.
+  task automatic hold_lost_in_walk(input string what);
+    enter_holdover(what);
+    wait_ticks(600);
+    reference_back(1'b1);
+    wait (clocks.hold_state == 2'd2);
+    hold_clock_stop(what);
+    check_select_start(what);
+    wait_lock(20, what);
+    wait_ticks(2400);
+    wait_running(4'b1011, 60, what);
+    count_span(4'b1011, what);
+    check_select_end(what);
+  endtask
+
+  task automatic hold_realign();
+    string names [4] = '{"reference back in phase", "reference back half a period late",
+                         "hold clock back in holdover", "hold loss in the walk"};
+    int    errors_before;
+    for (int k = 0; k < 4; k++) begin
+      errors_before = errors;
+      case (k)
+        0:       hold_lost_then_return(1'b0, names[k]);
+        1:       hold_lost_then_return(1'b1, names[k]);
+        2:       hold_back_in_holdover(names[k]);
+        default: hold_lost_in_walk(names[k]);
+      endcase
+      $display("%t realign, %s: %0d errors", $realtime, names[k], errors - errors_before);
+      restart_all(1'b1, {names[k], ", restart"});
+    end
   endtask
 
   // UPSETS OF THE CHANNEL CONTROL
@@ -909,17 +1173,36 @@ module tb_capture;
     set_phase(1, 2.25);
     set_phase(2, 5.5);
     set_phase(3, 7.75);
+    if ($test$plusargs("hold_late")) begin
+      source2.stop_from_ps[1] = 0.0;
+      source2.stop_to_ps[1]   = 1.0e15;
+    end
     // reset given as an edge, so four-state simulators see the asynchronous assertion
     #1000 rst_n = 1'b0;
     #200000 rst_n = 1'b1;
 
     wait (pll_lock);
     @(posedge core_clk) core_watch = 1'b1;
+    if ($test$plusargs("hold_late")) begin
+      wait_running(4'b1011, 100, "start without ADC 2");
+      check_span_of(4'b1011, "start without ADC 2");
+      hold_clock_late();
+      if (errors != 0) $display("FAIL unit-capture: %0d errors", errors);
+      else             $display("PASS unit-capture");
+      $finish;
+    end
     wait_running(4'b1111, 100, "start");
     check_span("start");
 
     if ($test$plusargs("fifo_upsets_only")) begin
       fifo_upsets();
+      if (errors != 0) $display("FAIL unit-capture: %0d errors", errors);
+      else             $display("PASS unit-capture");
+      $finish;
+    end
+
+    if ($test$plusargs("hold_realign")) begin
+      hold_realign();
       if (errors != 0) $display("FAIL unit-capture: %0d errors", errors);
       else             $display("PASS unit-capture");
       $finish;
@@ -951,6 +1234,7 @@ module tb_capture;
     lost_clock();
     fco_fault();
     reference_loss(20.0);
+    hold_lost_in_holdover();
 
     $display("core_clk period %.1f to %.1f ps", core_min, core_max);
     if (core_min < TICK_PS * 0.995 - 2.0)

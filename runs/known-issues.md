@@ -160,14 +160,24 @@ The ADC and link clock figures were the same on all three seeds.
 
 ## Holdover channel
 
-The holdover runs on channel 2's clock alone. While channel 2 is lost, `clk_unsettled` is held low so
-the other channels run (adc2_absent). Two cases remain, found by reading the RTL and not run:
+The holdover runs on channel 2's clock alone. Its domain is held in reset while channel 2 is lost,
+which returns the PLL input to the reference, and it leaves reset settled, so a hold channel clock
+that stops in holdover or starts late is handled (`make unit-capture`). While channel 2 is lost,
+`clk_unsettled` is held low, so a PLL input change in that time does not stop channels 0, 1 and 3
+while the PLL slews. `make unit-capture-realign` fails on four such cases:
 
-- When channel 2's clock returns after a start without it, the holdover domain leaves reset with its
-  4 us unsettled window after channel 2 is no longer lost, so channels 0, 1 and 3 stop and retrain once.
-- If channel 2's clock stops while the PLLs run on the holdover clock, the select stays there, even
-  after the reference is back, until channel 2's clock returns or rst_n is asserted (capture section,
-  Holdover, Not proven).
+- The reference returns in phase while ADC 2 is still stopped. The channels keep running through
+  the PLL's return from the holdover phase, and every sample of channels 0, 1 and 3 stays one index
+  off, with phase warnings on channels 0 and 3, until they are retrained.
+- The reference returns half a period late. The PLL slews 50 ns while the channels run, their
+  followers leave the range, and channels 0, 1 and 3 stay stopped until the host writes
+  `MARK_EDGE` or retrains them.
+- ADC 2 returns while the reference is still missing. The divider starts from its reset count, not
+  from the phase the PLL held, and the input steps by 41.67 ns (five ADC periods) against the bound
+  of one in the capture section (Holdover).
+- ADC 2 is lost as the walk starts. The reset switches the PLL input to the reference with the
+  remaining walk offset, and channels 0, 1 and 3 stay stopped. Lost 2 us into the walk, the same
+  case passed, so the outcome depends on the offset left.
 
 ## Edge-clock pairing
 
