@@ -358,8 +358,38 @@ module bf_clocking #(
     .q   ({holdover, unsettled_core, pll_lock})
   );
 
-  // The flag drops with the loss itself instead of after the holdover reset and the synchronizers.
-  assign clk_unsettled = unsettled_core && !hold_lost;
+  // REALIGNMENT AFTER A HOLDOVER RESET
+  // A hold channel lost in holdover moves the PLL input to the reference, which may be missing, so
+  // the PLLs slew or run without input. The channels are held until PLL A has been locked for
+  // LOCK_WAIT cycles, because the holdover domain in reset can raise no unsettled flag.
+  localparam logic [9:0] LOCK_WAIT = 10'h3FF;  // 8.5 us
+
+  logic       pll_free, pll_free_next;
+  logic [9:0] lock_count, lock_count_next;
+  logic       hold_reset_switch;
+
+  assign hold_reset_switch = hold_lost && holdover;
+
+  always_comb begin
+    pll_free_next   = pll_free;
+    lock_count_next = lock_count;
+    if (!pll_lock || hold_reset_switch)
+      lock_count_next = '0;
+    else if (lock_count != LOCK_WAIT)
+      lock_count_next = lock_count + 10'd1;
+    if (hold_reset_switch)
+      pll_free_next = 1'b1;
+    else if (lock_count == LOCK_WAIT)
+      pll_free_next = 1'b0;
+  end
+
+  tmr_reg #(.W(11), .INIT({1'b0, LOCK_WAIT})) realign_reg (
+    .clk(core_clk), .rst(core_rst), .en(1'b1),
+    .d({pll_free_next, lock_count_next}), .q({pll_free, lock_count}));
+
+  // The holdover part drops with the loss itself instead of after the holdover reset and the
+  // synchronizers.
+  assign clk_unsettled = (unsettled_core && !hold_lost) || pll_free;
 
 endmodule
 
