@@ -506,11 +506,14 @@ capture of channel 2 declares its clock lost (``hold_gone``, a ``tmr_reg`` of th
   and no sample flag marks them. Their lines carry T1 bit 0 while the reference is missing and
   T1 bit 1 until a 1PPS confirms the time after its return.
 * While channel 2's clock is lost the holdover domain is held in reset, so the PLLs take the
-  reference and ``clk_unsettled`` is low, and the other channels run. A clock that stops during
-  holdover therefore returns the PLL input to the reference once the loss is declared, and the
-  domain leaves reset settled when the clock comes back, so a late first clock of channel 2 stops no
-  other channel. The select changes then at any point of the divider, which can give the PLLs a
-  runt pulse, but they have had no input since the clock stopped.
+  reference and the other channels run. The domain leaves reset settled when the clock comes back,
+  so a late first clock of channel 2 stops no other channel.
+* A clock that stops during holdover returns the PLL input to the reference once the loss is
+  declared. The select changes then at any point of the divider, which can give the PLLs a runt
+  pulse, but they have had no input since the clock stopped. The PLLs slew or run without input
+  from there, so ``clk_unsettled`` is held from that switch until PLL A has been locked for 8.5 us
+  (``LOCK_WAIT``, 1,023 cycles), in a ``tmr_reg`` of ``core_clk``, and the channels then restart on
+  the mark as after any switch.
 
 The bound on the ``core_clk`` period follows from these rules. Every phase step at a PLL input
 is at most one ADC period (8.333 ns), and steps are at least 4 us apart. The PLL model works a
@@ -529,7 +532,11 @@ Not proven:
 * that the ADC clock is coherent with the reference (the walk assumes it; an incoherent clock
   would walk forever);
 * holdover while channel 2 is lost. There is no second holdover source, so with the reference and
-  channel 2's clock both missing the PLLs run without input until the reference returns.
+  channel 2's clock both missing the PLLs run without input until either returns. When channel 2
+  returns first, the divider starts from its reset count, not from the phase that the PLL held, so
+  the step at the PLL input is not bounded by one ADC period (41.67 ns in ``make
+  unit-capture-hold-back``). The channels are held until the lock has lasted 8.5 us, but the
+  ``core_clk`` period bound above assumes steps of one period.
 
 Resets
 ------
@@ -606,8 +613,8 @@ the 12 tick residues (training ended on all 12), a stopped ADC clock and its ret
 error, and a 20 us reference loss with holdover. After the start it upsets, one at a time, every
 copy of every bit of the control that can stop a channel or reset a domain: the clock-status
 synchronizers, the core, holdover and control reset chains and lock flags, and of a channel the
-restart state, failure synchronizer, alignment pins, failure flag and ADC reset chain (156 upsets,
-channels taken in turn). Each falls in the tick after an alive toggle, ADC-side ones on a falling
+restart state, failure synchronizer, alignment pins, failure flag and ADC reset chain, with the
+hold channel's loss flag and the realignment state (186 upsets, channels taken in turn). Each falls in the tick after an alive toggle, ADC-side ones on a falling
 ``adc_sclk`` edge, and all four channels must keep running and give at least 598 of the next 600
 samples while the control reset stays low. ``make unit-upsets-old`` applies the same upsets to the
 single flip-flops of the RTL of commit d2dbdc2, where 28 of the 52 disturb: both unsettled stages,
@@ -644,14 +651,15 @@ Channels 0, 1 and 3 must give every sample without a stop, ``clk_unsettled`` mus
 input on the stopped holdover clock, and PLL A does not lock, while in the second
 ``clk_unsettled`` is high for 378 ticks and channels 0, 1 and 3 stop once.
 
-``make unit-capture-realign`` (``+hold_realign``) requires more of a PLL input change while
+A fourth run (``+hold_realign``, part of ``make unit-capture``) changes the PLL input while
 channel 2 is lost. Channels 0, 1 and 3 must come back by themselves within 20 us of the lock, with
-no phase warning and, with the reference back in phase, at their index. Four cases are run: the
-reference back in phase, the reference back half a period late, ADC 2 back while the reference is
-still missing (the holdover clock must then come within one ADC period of the phase that the PLL
-held), and ADC 2 lost as the walk starts. All four fail on the present RTL (Known issues). After
-each case the tick is taken again from the reference time, and all channels are retrained and
-checked at their index.
+no phase warning and, with the reference back in phase, at their index. Three cases are run: the
+reference back in phase, the reference back half a period late, and ADC 2 lost as the walk starts.
+After each case the tick is taken again from the reference time, and all channels are retrained and
+checked at their index. All three fail on the RTL of 1ecd075, which held no channel after the
+holdover reset. ``make unit-capture-hold-back`` (``+hold_back``) runs the same cases with a fourth
+after the first two, ADC 2 back while the reference is still missing, in which the holdover clock
+must come within one ADC period of the phase that the PLL held. It fails (Holdover, Not proven).
 
 A drift step moves the four channels by -8, 8, -7 and 4 ns at 400 ppm, so two of them leave the phase window, restarts them through FCO errors
 without a ``MARK_EDGE`` write, and drives them back at 10,000 ppm and restarts them again. No
@@ -678,7 +686,7 @@ SPI (runs/top-r1-sweep.md).
    * - Run
      - Result
    * - ``make unit-capture``
-     - pass, 156 control upsets and the drift step (2, 2, 1 and 1 edge steps out and back), 0 index
+     - pass, 186 control upsets and the drift step (2, 2, 1 and 1 edge steps out and back), 0 index
        errors, core_clk period 8.291 to 8.375 ns
    * - ``make unit-upsets-old`` (capture part, RTL of d2dbdc2)
      - fails as it must, 28 of 52 upsets stop a channel or reset a domain
@@ -691,10 +699,13 @@ SPI (runs/top-r1-sweep.md).
      - pass, channels 0, 1 and 3 give all 2,436 samples while channel 2 comes up; on the RTL of
        e7eb36a it fails as it must, ``clk_unsettled`` high for 378 ticks and channels 0, 1 and 3
        stop once
-   * - ``make unit-capture-realign``
-     - fails in all four cases. Back in phase, every sample of channels 0, 1 and 3 is one index off
-       and channels 0 and 3 warn. Half a period late, and with ADC 2 lost as the walk starts,
-       channels 0, 1 and 3 stay stopped. With ADC 2 back in holdover, ``core_clk`` moves 41.67 ns
+   * - ``make unit-capture``, ``+hold_realign``
+     - pass, three cases; on the RTL of 1ecd075 every sample of channels 0, 1 and 3 is one index off
+       with the reference back in phase, and channels 0, 1 and 3 stay stopped with it back half a
+       period late and with ADC 2 lost as the walk starts
+   * - ``make unit-capture-hold-back``
+     - fails, ``core_clk`` moves 41.67 ns against its held phase when ADC 2 returns while the
+       reference is missing (the same case run first moved it -8.33 ns)
    * - ``make unit-upsets-old-fifo`` (capture part, RTL of 380fd30)
      - fails as it must, 38 of 136 upsets stop, restart or shift a channel
    * - ``make unit-capture-full``

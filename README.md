@@ -121,10 +121,10 @@ Each item has a section of its own in runs/known-issues.md.
 - Model bounds: the fault cases compare only the words on which two hold bounds agree, and the model
   refuses scenarios it cannot predict around resets, reloads, refills and drifts near the range end
   (Fault cases at the top level, Resets of one domain, Reload, Drift following).
-- The holdover depends on channel 2's clock: while channel 2 is lost, a change of the PLL input is
-  not covered by `clk_unsettled`, so channels 0, 1 and 3 keep a sample index one off or stay
-  stopped until a retrain, and channel 2's return in holdover steps the PLL input by five ADC
-  periods (`make unit-capture-realign` fails, Holdover channel).
+- The holdover depends on channel 2's clock: when it returns while the reference is still missing,
+  the holdover divider restarts from its reset count and steps the PLL input by up to five ADC
+  periods (`make unit-capture-hold-back` fails), and with the reference and channel 2 both lost the
+  PLLs have no input and every channel is held (Holdover channel).
 - ECP5 primitive behaviour in the simulation models is assumed from documentation, and the PLL input
   is selected by a LUT (ECP5 primitive models, PLL input select, Edge-clock pairing).
 - The reference and 1PPS samples are not clear of their inputs: the reference reaches PLL A through

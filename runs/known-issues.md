@@ -162,22 +162,21 @@ The ADC and link clock figures were the same on all three seeds.
 
 The holdover runs on channel 2's clock alone. Its domain is held in reset while channel 2 is lost,
 which returns the PLL input to the reference, and it leaves reset settled, so a hold channel clock
-that stops in holdover or starts late is handled (`make unit-capture`, adc2_late, adc2_late_window). While channel 2 is lost,
-`clk_unsettled` is held low, so a PLL input change in that time does not stop channels 0, 1 and 3
-while the PLL slews. `make unit-capture-realign` fails on four such cases:
+that starts late stops no other channel (`make unit-capture` +hold_late, adc2_late,
+adc2_late_window). A hold channel lost in holdover holds every channel until PLL A has been locked for
+8.5 us, and channels 0, 1 and 3 then restart by themselves (`make unit-capture` +hold_realign, three
+cases that fail on 1ecd075). Open:
 
-- The reference returns in phase while ADC 2 is still stopped. The channels keep running through
-  the PLL's return from the holdover phase, and every sample of channels 0, 1 and 3 stays one index
-  off, with phase warnings on channels 0 and 3, until they are retrained.
-- The reference returns half a period late. The PLL slews 50 ns while the channels run, their
-  followers leave the range, and channels 0, 1 and 3 stay stopped until the host writes
-  `MARK_EDGE` or retrains them.
 - ADC 2 returns while the reference is still missing. The divider starts from its reset count, not
-  from the phase the PLL held, and the input steps by 41.67 ns (five ADC periods) against the bound
-  of one in the capture section (Holdover).
-- ADC 2 is lost as the walk starts. The reset switches the PLL input to the reference with the
-  remaining walk offset, and channels 0, 1 and 3 stay stopped. Lost 2 us into the walk, the same
-  case passed, so the outcome depends on the offset left.
+  from the phase the PLL held, and the input steps by up to five ADC periods (41.67 ns in `make
+  unit-capture-hold-back`, which fails; -8.33 ns when the same case runs first) against the bound of
+  one in the capture section (Holdover). The channels are held until the lock has lasted 8.5 us, so
+  no sample is taken during the slew, but the 8.29 ns core_clk bound assumes one-period steps.
+- With the reference and channel 2 both lost, the PLLs have no input and the channels are held,
+  although channels 0, 1 and 3 still run. The plan takes the holdover clock from a live adc_sclk;
+  this design takes it from channel 2 only.
+- The 8.5 us lock wait and the PLL's behaviour without input rest on the PLL model (a 0.5% slew and a
+  held frequency), not on the device.
 
 ## Edge-clock pairing
 
@@ -491,8 +490,8 @@ other than zero.
 The capture's core-side restart state, with the ECLK stop, CLKDIVF reset and gearbox reset it
 drives, its failure synchronizer and flag, the delay load and both word-align pulses, every reset
 synchronizer (three voted chains) and the PLL lock flags are triplicated. `make unit-capture` upsets
-every copy of every bit of them and of the clock-status synchronizers (156 upsets, no channel
-stops); on the earlier RTL 28 of 52 stop a channel or reset a domain (`make unit-upsets-old`). The
+every copy of every bit of them, of the clock-status synchronizers, the hold channel's loss flag and
+the realignment state (186 upsets, no channel stops); on the earlier RTL 28 of 52 stop a channel or reset a domain (`make unit-upsets-old`). The
 top-level walks do not upset them.
 
 ## Single flip-flops still found
