@@ -13,7 +13,7 @@ export TERM := xterm
 # The steps write disjoint files and run side by side on CI_JOBS job slots, each into its own log
 # in build/ci. Synthesis, behind pack, takes most of the run and is listed first so that it starts
 # first. A step that fails or leaves no result fails the run once every step has finished.
-CI_STEPS := pack sim-ci test-model lint plant unit-lib unit-faults unit-gearbox check-pins
+CI_STEPS := pack sim-ci test-model lint plant unit-lib unit-faults unit-gearbox unit-capture check-pins
 CI_JOBS  ?= 4
 CI_LOGS  := $(BUILD)/ci
 

@@ -33,7 +33,7 @@ changes.
 `make ci` runs its steps side by side on `CI_JOBS` job slots (4 by default): whole-design synthesis with
 `nextpnr-ecp5 --pack-only`, every top-level case marked for CI against the model, the pytest suites,
 Verilator and Icarus lint, the planted-fault check, the library and channel fault-level testbenches, the
-output gearbox model testbench, and the pin and clock check. It prints each step's result and wall time
+output gearbox model testbench, the capture and clocking testbench, and the pin and clock check. It prints each step's result and wall time
 and the log tail of every failed step, and fails if any step fails or leaves no result. It needs a git
 checkout.
 
