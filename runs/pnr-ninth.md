@@ -42,5 +42,6 @@ and channel 3's `lost` (seed 4). The region check fails as in every run of this 
 
 ## Not checked
 
-- Seed 2 had 101,182 arcs left after 7,841 s of routing when the tenth campaign's results were taken.
+- Seed 2 was stopped with 101,182 arcs left after 7,841 s of routing, to leave the machine to the
+  tenth campaign.
 - The interface budgets and the bitstream were made from the tenth campaign, not from this one.
