@@ -617,10 +617,12 @@ restart state, failure synchronizer, alignment pins, failure flag and ADC reset 
 hold channel's loss flag and the realignment state (186 upsets, channels taken in turn). Each falls in the tick after an alive toggle, ADC-side ones on a falling
 ``adc_sclk`` edge, and all four channels must keep running and give at least 598 of the next 600
 samples while the control reset stays low. ``make unit-upsets-old`` applies the same upsets to the
-single flip-flops of the RTL of commit d2dbdc2, where 28 of the 52 disturb: both unsettled stages,
-every reset chain bit and both lock flags, the three state bits, the top bit of the quiet count,
-the ECLK stop, CLKDIVF reset and gearbox reset, both failure stages, the failure flag and both
-align pulses. The delay load upset passes there too: the model returns the lanes to tap 0, and
+single flip-flops of the RTL of commit d2dbdc2. That RTL has no hold channel loss flag and no
+realignment state, so its third holdover reset stage is upset in place of the flag, and its build
+leaves out the FIFO upsets and the drift follower's edge steps. There 28 of the 52 upsets disturb:
+both unsettled stages, every reset chain bit and both lock flags, the three state bits, the top bit
+of the quiet count, the ECLK stop, CLKDIVF reset and gearbox reset, both failure stages, the
+failure flag and both align pulses. The delay load upset passes there too: the model returns the lanes to tap 0, and
 at the phase of that channel the samples stay good. ``make unit-faults`` upsets each copy of the
 channel's own clock-status register in ``bf_chan`` and requires the FIFO hold to stay low, which the
 single register of the earlier RTL raises for one tick.

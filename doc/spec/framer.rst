@@ -167,7 +167,10 @@ its slot are one ``tmr_reg`` of 22 bits a channel, and the ECC double-error flag
 framer is a ``tmr_reg`` as well, because a single upset there adds a flag to a line or moves one to
 another slot. The top-level case ``upset_control`` upsets one copy of each during a line and
 requires every link word to match the model. ``make unit-upsets-old-fifo`` runs it on the RTL of
-commit 380fd30 with the single flip-flops inverted instead, where the link words differ.
+commit 380fd30 with the single flip-flops inverted instead, against the model of that commit,
+because that RTL does not hold the half-band and fractional-delay tables from the bitstream. Without
+the upsets all 1,286 link words match there, and with all three upsets, and again with the ECC flag
+upset alone, the line's trailer differs at link word 613.
 
 Trailer results
 ---------------

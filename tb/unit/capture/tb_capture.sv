@@ -39,13 +39,23 @@ module tb_capture;
   wire       link_pll_clk;
   wire       hold_lost;
 
+  // The clocking of either earlier RTL has no hold channel loss input or realignment state
+`ifdef OLD_RTL
+  `define OLD_CLOCKING
+`elsif OLD_FIFO
+  `define OLD_CLOCKING
+`endif
+
   bf_clocking clocks (
     .ref_clk, .rst_n,
     .adc_dco (dco), .adc_eclk_stop (eclk_stop), .adc_cdiv_rst (cdiv_rst),
     .adc_cdiv_align (cdiv_align), .adc_eclk, .adc_sclk,
     .link_pll_clk,
     .core_clk, .core_clk_q, .core_rst, .ctrl_clk, .ctrl_rst,
-    .hold_lost, .holdover, .clk_unsettled, .pll_lock
+`ifndef OLD_CLOCKING
+    .hold_lost,
+`endif
+    .holdover, .clk_unsettled, .pll_lock
   );
 
   logic [63:0] tick = '0;
@@ -90,10 +100,12 @@ module tb_capture;
       .adc_sclk (adc_sclk[c]), .adc_rst, .adc_trained (trained[c]),
       .adc_word (word), .adc_word_ok (word_ok), .adc_word_fco (word_fco),
       .core_clk, .core_clk_q, .core_rst, .core_mark, .mark_edge (mark_edge[c]),
-      .hold (lost[c] || clk_unsettled), .retrain_req (kick[c]), .retrain (retrain[c]),
+      .hold (lost[c] || clk_unsettled), .retrain (retrain[c]),
+`ifndef OLD_RTL
+      .retrain_req (kick[c]), .next_edge (), .edge_wait (),
+`endif
       .x (x[c]), .x_ok (x_ok[c]), .x_fco (x_fco[c]), .running (running[c]),
-      .fill_error (fill_error[c]), .fill (fill[c]), .phase (phase[c]), .phase_warn (phase_warn[c]),
-      .next_edge (), .edge_wait ()
+      .fill_error (fill_error[c]), .fill (fill[c]), .phase (phase[c]), .phase_warn (phase_warn[c])
     );
   end
 
@@ -307,10 +319,12 @@ module tb_capture;
   int steps_taken [4] = '{0, 0, 0, 0};
   int stops [4] = '{0, 0, 0, 0};
 
+`ifndef OLD_RTL
   always @(chan[0].fifo.step) steps_taken[0]++;
   always @(chan[1].fifo.step) steps_taken[1]++;
   always @(chan[2].fifo.step) steps_taken[2]++;
   always @(chan[3].fifo.step) steps_taken[3]++;
+`endif
 
   always @(negedge running[0]) stops[0]++;
   always @(negedge running[1]) stops[1]++;
@@ -792,14 +806,22 @@ module tb_capture;
   // 6 to 8 core reset chain, 9 and 10 holdover reset chain, 11 hold channel loss flag (third
   // holdover reset stage of the earlier RTL), 12 core lock flag, 13 to 15 control reset chain,
   // 16 control lock flag, 17 to 27 realignment state {free flag, lock count}
+`ifndef OLD_CLOCKING
   localparam int SHARED_BITS = 28;
+`else
+  localparam int SHARED_BITS = 17;
+`endif
 
   task automatic upset_shared(input int copy, input int index);
 `ifndef OLD_RTL
     if (index < 6)       clocks.core_status.upset(copy, index / 3, index % 3);
     else if (index < 9)  clocks.core_reset.upset(copy, index - 6);
+`ifndef OLD_CLOCKING
     else if (index < 11) clocks.hold_reset.upset(copy, index - 9);
     else if (index < 12) clocks.hold_gone_reg.upset(copy, 0);
+`else
+    else if (index < 12) clocks.hold_reset.upset(copy, index - 9);
+`endif
     else if (index < 13)
       case (copy)
         0:       `FLIP(clocks.lock_copy[0].core_seen);
@@ -813,8 +835,10 @@ module tb_capture;
         1:       `FLIP(clocks.lock_copy[1].ctrl_seen);
         default: `FLIP(clocks.lock_copy[2].ctrl_seen);
       endcase
+`ifndef OLD_CLOCKING
     else
       clocks.realign_reg.upset(copy, index - 17);
+`endif
 `else
     if (index < 6)
       case (index % 3)
@@ -849,11 +873,15 @@ module tb_capture;
   endtask
 
   // group -1 is the shared control, groups 0 to 3 those of channel c
+  int control_disturbed = 0;
+
   task automatic upset_one(input int c, input int group, input int copy, input int index);
     int    earlier [4];
+    int    errors_before;
     string what;
     what = group < 0 ? $sformatf("upset of shared control copy %0d bit %0d", copy, index)
                      : $sformatf("upset of chan %0d group %0d copy %0d bit %0d", c, group, copy, index);
+    errors_before = errors;
     for (int d = 0; d < 4; d++)
       earlier[d] = checked[d];
     run_drops = 0;
@@ -873,6 +901,8 @@ module tb_capture;
         fail($sformatf("%s: chan %0d gave %0d of 600 samples", what, d, checked[d] - earlier[d]));
     if (run_drops != 0)
       fail($sformatf("%s: a channel stopped for %0d ticks", what, run_drops));
+    if (errors != errors_before)
+      control_disturbed++;
     wait_running(4'b1111, 100, what);
   endtask
 
@@ -898,7 +928,8 @@ module tb_capture;
           upsets++;
         end
     end
-    $display("%t control upsets: %0d applied, %0d errors", $realtime, upsets, errors - errors_before);
+    $display("%t control upsets: %0d applied, %0d stopped a channel or reset a domain, %0d errors",
+             $realtime, upsets, control_disturbed, errors - errors_before);
   endtask
 
   // UPSETS OF THE FIFO AND HOLDOVER CONTROL
@@ -907,7 +938,9 @@ module tb_capture;
   // Core-side upsets fall at the cycle that leads the bit's effect into a mark, where the fill test
   // acts, and ADC-side upsets a quarter period after a falling adc_sclk edge. No channel may stop,
   // lose or move a sample or raise FILL_ERROR. With +define+OLD_FIFO the single flip-flops of the
-  // earlier RTL are inverted instead, and the copy number is ignored.
+  // earlier RTL are inverted instead, and the copy number is ignored. The build with +define+OLD_RTL
+  // leaves these upsets out, because the FIFO of that RTL has no drift follower.
+`ifndef OLD_RTL
   bit fifo_flag_watch = 1'b0;
   int fifo_flags = 0;
 
@@ -1168,6 +1201,7 @@ module tb_capture;
     $display("%t FIFO and holdover upsets: %0d applied, %0d disturbed a channel, %0d errors", $realtime,
              upsets, fifo_disturbed, errors - errors_before);
   endtask
+`endif
 
   // SCENARIO
   initial begin
@@ -1202,12 +1236,14 @@ module tb_capture;
     wait_running(4'b1111, 100, "start");
     check_span("start");
 
+`ifndef OLD_RTL
     if ($test$plusargs("fifo_upsets_only")) begin
       fifo_upsets();
       if (errors != 0) $display("FAIL unit-capture: %0d errors", errors);
       else             $display("PASS unit-capture");
       $finish;
     end
+`endif
 
     if ($test$plusargs("hold_realign") || $test$plusargs("hold_back")) begin
       hold_realign();

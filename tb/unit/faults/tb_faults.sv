@@ -46,7 +46,10 @@ module tb_faults;
       .a_valid (), .a_i (), .a_q (), .a_in (), .a_flag (), .a_blank (), .a_perr (),
       .tr_we (), .tr_slot (), .tr_word (), .tr_data (), .fl_set (), .fl_slot (),
       .lost (), .lost_late (lost_late[c]), .fco_late (fco_late[c]), .fco_error (), .fill_error (),
-      .running (), .fill (), .phase (), .phase_warn (), .next_edge (), .edge_wait (),
+      .running (), .fill (), .phase (), .phase_warn (),
+`ifndef OLD_RTL
+      .next_edge (), .edge_wait (),
+`endif
       .ecc_single (), .ecc_double (), .par_err ()
     );
     /* verilator lint_on PINCONNECTEMPTY */

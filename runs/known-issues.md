@@ -491,8 +491,9 @@ The capture's core-side restart state, with the ECLK stop, CLKDIVF reset and gea
 drives, its failure synchronizer and flag, the delay load and both word-align pulses, every reset
 synchronizer (three voted chains) and the PLL lock flags are triplicated. `make unit-capture` upsets
 every copy of every bit of them, of the clock-status synchronizers, the hold channel's loss flag and
-the realignment state (186 upsets, no channel stops); on the earlier RTL 28 of 52 stop a channel or reset a domain (`make unit-upsets-old`). The
-top-level walks do not upset them.
+the realignment state (186 upsets, no channel stops). On the RTL of d2dbdc2, which has neither the
+loss flag nor the realignment state, 28 of 52 upsets stop a channel or reset a domain (`make
+unit-upsets-old`). The top-level walks do not upset them.
 
 ## Single flip-flops still found
 
