@@ -266,8 +266,28 @@ module bf_clocking #(
 
   assign ref_rise = ref_now && !ref_last;
 
+  // PLL PHASE WITHOUT THE REFERENCE
+  // After a reset without the reference the divider takes its phase from core_phase, which counts
+  // core_clk from the last reference edge and so carries the phase that the PLLs held. It stops
+  // doing so at the first reference edge, so that only a reset without the reference changes the
+  // divider. Without it the divider starts from its reset count and steps the PLL input by up to
+  // half a reference period.
+  logic blind, wave_now, wave_last, wave_rise;
+  logic core_wave;
+
+  tmr_reg #(.W(1), .INIT(1'b1)) blind_reg (
+    .clk(hold_clk_sclk), .rst(hold_rst), .en(ref_rise), .d(1'b0), .q(blind));
+
+  tmr_sync #(.W(1), .STAGES(2), .INIT('0)) wave_sync (
+    .clk(hold_clk_sclk), .rst(hold_rst), .d(core_wave), .q(wave_now));
+
+  tmr_reg #(.W(1), .INIT('0)) wave_last_reg (
+    .clk(hold_clk_sclk), .rst(hold_rst), .en(1'b1), .d(wave_now), .q(wave_last));
+
+  assign wave_rise = wave_now && !wave_last;
+
   always_comb
-    if (hold_state == H_REF && ref_rise)
+    if (hold_state == H_REF && (ref_rise || (blind && wave_rise)))
       divide_next = ALIGNED + 4'd1;
     else if (divide == QUIET && step_later)
       divide_next = QUIET;
@@ -357,6 +377,26 @@ module bf_clocking #(
     .d   ({use_hold, unsettled_adc, pll_a_lock}),
     .q   ({holdover, unsettled_core, pll_lock})
   );
+
+  // CORE PHASE OF THE REFERENCE
+  // core_wave rises on the core_clk edge that comes with the next reference edge and runs on while
+  // the reference is missing. A locked PLL puts a core_clk edge on each reference edge, and the
+  // synchronizer takes the edge one cycle after it, so the phase starts at 3. Which of two cycles
+  // takes the edge is not timed, so the divider can start one ADC period off.
+  localparam logic [3:0] PHASE_AT_EDGE = 4'd3;  // core_phase in the cycle after the edge is seen
+
+  logic       ref_core, ref_core_last, ref_core_rise;
+  logic [3:0] core_phase, core_phase_next;
+
+  tmr_sync #(.W(1), .STAGES(2), .INIT('0)) ref_core_sync (
+    .clk(core_clk), .rst(core_rst), .d(ref_clk), .q(ref_core));
+
+  assign ref_core_rise   = ref_core && !ref_core_last;
+  assign core_phase_next = ref_core_rise ? PHASE_AT_EDGE : (core_phase == 4'd11 ? 4'd0 : core_phase + 4'd1);
+
+  tmr_reg #(.W(6), .INIT('0)) phase_reg (
+    .clk(core_clk), .rst(core_rst), .en(1'b1),
+    .d({ref_core, core_phase_next, core_phase_next < 4'd6}), .q({ref_core_last, core_phase, core_wave}));
 
   // REALIGNMENT AFTER A HOLDOVER RESET
   // A hold channel lost in holdover moves the PLL input to the reference, which may be missing, so

@@ -494,8 +494,8 @@ capture of channel 2 declares its clock lost (``hold_gone``, a ``tmr_reg`` of th
   three synchronizers and voted, and each channel registers the vote in a ``tmr_reg`` of its own,
   one ``core_clk`` cycle after the synchronizers. A single upset in either therefore never raises
   it. The holdover state (state, divider, edge and settle counts, step requests, select and
-  unsettled flag) is one ``tmr_reg`` of 34 bits and the reference sample a ``tmr_sync``, so one
-  upset never switches the PLL input either. It holds all
+  unsettled flag) is one ``tmr_reg`` of 34 bits, and the reference and core phase samples are
+  ``tmr_sync`` and ``tmr_reg``, so one upset never switches the PLL input either. It holds all
   channels stopped, and they retrain and restart on the mark once it drops. We stop them because
   each switch steps the PLL input by up to one ADC period, which moves ``core_clk`` against every
   ADC clock by up to one sample while the PLL slews, and a running FIFO would slip by a word.
@@ -514,6 +514,12 @@ capture of channel 2 declares its clock lost (``hold_gone``, a ``tmr_reg`` of th
   from there, so ``clk_unsettled`` is held from that switch until PLL A has been locked for 8.5 us
   (``LOCK_WAIT``, 1,023 cycles), in a ``tmr_reg`` of ``core_clk``, and the channels then restart on
   the mark as after any switch.
+* A divider that leaves reset before it has seen a reference edge takes its phase from
+  ``core_phase`` instead, a count of ``core_clk`` cycles from the last reference edge that the core
+  saw. It runs on while the reference is missing and so carries the phase that the PLLs held, and
+  a channel 2 clock that returns during holdover restarts the holdover clock within one ADC period
+  of it. The reference edge comes with a ``core_clk`` edge, so which of two cycles takes it is not
+  timed, and the divider can start one ADC period off.
 
 The bound on the ``core_clk`` period follows from these rules. Every phase step at a PLL input
 is at most one ADC period (8.333 ns), and steps are at least 4 us apart. The PLL model works a
@@ -532,11 +538,8 @@ Not proven:
 * that the ADC clock is coherent with the reference (the walk assumes it; an incoherent clock
   would walk forever);
 * holdover while channel 2 is lost. There is no second holdover source, so with the reference and
-  channel 2's clock both missing the PLLs run without input until either returns. When channel 2
-  returns first, the divider starts from its reset count, not from the phase that the PLL held, so
-  the step at the PLL input is not bounded by one ADC period (41.67 ns in ``make
-  unit-capture-hold-back``). The channels are held until the lock has lasted 8.5 us, but the
-  ``core_clk`` period bound above assumes steps of one period.
+  channel 2's clock both missing the PLLs run without input until either returns, and the phase
+  they hold in that time is the model's.
 
 Resets
 ------
@@ -614,7 +617,8 @@ error, and a 20 us reference loss with holdover. After the start it upsets, one 
 copy of every bit of the control that can stop a channel or reset a domain: the clock-status
 synchronizers, the core, holdover and control reset chains and lock flags, and of a channel the
 restart state, failure synchronizer, alignment pins, failure flag and ADC reset chain, with the
-hold channel's loss flag and the realignment state (186 upsets, channels taken in turn). Each falls in the tick after an alive toggle, ADC-side ones on a falling
+hold channel's loss flag, the realignment state and the core phase state (210 upsets, channels
+taken in turn). Each falls in the tick after an alive toggle, ADC-side ones on a falling
 ``adc_sclk`` edge, and all four channels must keep running and give at least 598 of the next 600
 samples while the control reset stays low. ``make unit-upsets-old`` applies the same upsets to the
 single flip-flops of the RTL of commit d2dbdc2. That RTL has no hold channel loss flag and no
@@ -628,8 +632,8 @@ channel's own clock-status register in ``bf_chan`` and requires the FIFO hold to
 single register of the earlier RTL raises for one tick.
 
 A second run of the same binary (``+fifo_upsets_only``, part of ``make unit-capture``) upsets every
-copy of every bit of the holdover state (37 bits) and of the FIFO control of a channel (99 bits,
-channels taken in turn), 408 upsets in all. Core-side bits are upset in the cycle that carries
+copy of every bit of the holdover state (41 bits, the core phase sample included) and of the FIFO
+control of a channel (99 bits, channels taken in turn), 420 upsets in all. Core-side bits are upset in the cycle that carries
 them into a mark, where the fill test and the toggle act, a stored lap copy in the entry read
 next, ADC-side bits a quarter period after a falling ``adc_sclk`` edge, and the three output bits
 of the edge synchronizer in the cycle where the write side sees the starting mark of a restart. Every channel must keep running, give at
@@ -655,13 +659,13 @@ input on the stopped holdover clock, and PLL A does not lock, while in the secon
 
 A fourth run (``+hold_realign``, part of ``make unit-capture``) changes the PLL input while
 channel 2 is lost. Channels 0, 1 and 3 must come back by themselves within 20 us of the lock, with
-no phase warning and, with the reference back in phase, at their index. Three cases are run: the
-reference back in phase, the reference back half a period late, and ADC 2 lost as the walk starts.
-After each case the tick is taken again from the reference time, and all channels are retrained and
-checked at their index. All three fail on the RTL of 1ecd075, which held no channel after the
-holdover reset. ``make unit-capture-hold-back`` (``+hold_back``) runs the same cases with a fourth
-after the first two, ADC 2 back while the reference is still missing, in which the holdover clock
-must come within one ADC period of the phase that the PLL held. It fails (Holdover, Not proven).
+no phase warning and, with the reference back in phase, at their index. Four cases are run: the
+reference back in phase, the reference back half a period late, ADC 2 back while the reference is
+still missing (the holdover clock must then come within one ADC period of the phase that the PLL
+held), and ADC 2 lost as the walk starts. After each case the tick is taken again from the
+reference time, and all channels are retrained and checked at their index. On the RTL of 1ecd075,
+which held no channel after the holdover reset, all four fail. On that of d710e93 the third fails,
+with ``core_clk`` moved 41.67 ns, because the divider restarted from its reset count.
 
 A drift step moves the four channels by -8, 8, -7 and 4 ns at 400 ppm, so two of them leave the phase window, restarts them through FCO errors
 without a ``MARK_EDGE`` write, and drives them back at 10,000 ppm and restarts them again. No
@@ -688,12 +692,12 @@ SPI (runs/top-r1-sweep.md).
    * - Run
      - Result
    * - ``make unit-capture``
-     - pass, 186 control upsets and the drift step (2, 2, 1 and 1 edge steps out and back), 0 index
+     - pass, 210 control upsets and the drift step (2, 2, 1 and 1 edge steps out and back), 0 index
        errors, core_clk period 8.291 to 8.375 ns
    * - ``make unit-upsets-old`` (capture part, RTL of d2dbdc2)
      - fails as it must, 28 of 52 upsets stop a channel or reset a domain
    * - ``make unit-capture``, ``+fifo_upsets_only``
-     - pass, 408 FIFO and holdover upsets, none disturbs a channel
+     - pass, 420 FIFO and holdover upsets, none disturbs a channel
    * - ``make unit-capture``, ADC 2 stopped in holdover
      - pass; on the RTL of e7eb36a it fails as it must, ``holdover`` stays high, the PLL input
        differs from ``ref_clk`` at 300 samples and PLL A is not locked 20 us after the return
@@ -702,12 +706,10 @@ SPI (runs/top-r1-sweep.md).
        e7eb36a it fails as it must, ``clk_unsettled`` high for 378 ticks and channels 0, 1 and 3
        stop once
    * - ``make unit-capture``, ``+hold_realign``
-     - pass, three cases; on the RTL of 1ecd075 every sample of channels 0, 1 and 3 is one index off
-       with the reference back in phase, and channels 0, 1 and 3 stay stopped with it back half a
-       period late and with ADC 2 lost as the walk starts
-   * - ``make unit-capture-hold-back``
-     - fails, ``core_clk`` moves 41.67 ns against its held phase when ADC 2 returns while the
-       reference is missing (the same case run first moved it -8.33 ns)
+     - pass, four cases, ``core_clk`` 0.00 ns from its held phase with ADC 2 back in holdover; on the
+       RTL of 1ecd075 every sample of channels 0, 1 and 3 is one index off with the reference back in
+       phase, and channels 0, 1 and 3 stay stopped with it back half a period late and with ADC 2 lost
+       as the walk starts; on that of d710e93 ``core_clk`` moves 41.67 ns with ADC 2 back in holdover
    * - ``make unit-upsets-old-fifo`` (capture part, RTL of 380fd30)
      - fails as it must, 38 of 136 upsets stop, restart or shift a channel
    * - ``make unit-capture-full``

@@ -707,17 +707,11 @@ module tb_capture;
     check_select_end(what);
   endtask
 
-  // +hold_realign leaves out ADC 2 back in holdover, whose step depends on the phase at which the
-  // divider restarts and fails after the two cases before it. +hold_back runs all four in turn.
   task automatic hold_realign();
     string names [4] = '{"reference back in phase", "reference back half a period late",
                          "hold clock back in holdover", "hold loss in the walk"};
     int    errors_before;
-    bit    with_back;
-    with_back = $test$plusargs("hold_back");
     for (int k = 0; k < 4; k++) begin
-      if (k == 2 && !with_back)
-        continue;
       errors_before = errors;
       case (k)
         0:       hold_lost_then_return(1'b0, names[k]);
@@ -805,9 +799,10 @@ module tb_capture;
   // shared control: 0 to 5 status synchronizers (stage * 3 + {holdover, unsettled, lock} bit),
   // 6 to 8 core reset chain, 9 and 10 holdover reset chain, 11 hold channel loss flag (third
   // holdover reset stage of the earlier RTL), 12 core lock flag, 13 to 15 control reset chain,
-  // 16 control lock flag, 17 to 27 realignment state {free flag, lock count}
+  // 16 control lock flag, 17 to 27 realignment state {free flag, lock count}, 28 and 29 the core
+  // reference synchronizer, 30 to 35 the core phase state {wave, phase, last reference sample}
 `ifndef OLD_CLOCKING
-  localparam int SHARED_BITS = 28;
+  localparam int SHARED_BITS = 36;
 `else
   localparam int SHARED_BITS = 17;
 `endif
@@ -836,8 +831,9 @@ module tb_capture;
         default: `FLIP(clocks.lock_copy[2].ctrl_seen);
       endcase
 `ifndef OLD_CLOCKING
-    else
-      clocks.realign_reg.upset(copy, index - 17);
+    else if (index < 28) clocks.realign_reg.upset(copy, index - 17);
+    else if (index < 30) clocks.ref_core_sync.upset(copy, index - 28, 0);
+    else                 clocks.phase_reg.upset(copy, index - 30);
 `endif
 `else
     if (index < 6)
@@ -1063,14 +1059,24 @@ module tb_capture;
 
   // holdover: 0 to 33 the state register (hold_state, unsettled, use_hold, step_earlier, step_later,
   // aligned_count, wait_count, good_count, ref_present, since_edge, hold_out, divide from bit 0 up),
-  // 34 and 35 the reference synchronizer, 36 its last sample
+  // 34 and 35 the reference synchronizer, 36 its last sample, 37 the flag of a reset without the
+  // reference, 38 and 39 the core phase synchronizer, 40 its last sample
+`ifndef OLD_CLOCKING
+  localparam int HOLD_BITS = 41;
+`else
   localparam int HOLD_BITS = 37;
+`endif
 
   task automatic upset_hold(input int copy, input int index);
 `ifndef OLD_FIFO
     if (index < 34)      clocks.hold_reg.upset(copy, index);
     else if (index < 36) clocks.ref_sync.upset(copy, index - 34, 0);
-    else                 clocks.ref_last_reg.upset(copy, 0);
+    else if (index < 37) clocks.ref_last_reg.upset(copy, 0);
+`ifndef OLD_CLOCKING
+    else if (index < 38) clocks.blind_reg.upset(copy, 0);
+    else if (index < 40) clocks.wave_sync.upset(copy, index - 38, 0);
+    else                 clocks.wave_last_reg.upset(copy, 0);
+`endif
 `else
     if (index < 2)       clocks.hold_state = clocks.hold_state ^ (2'd1 << index);
     else if (index == 2) `FLIP(clocks.unsettled_adc);
@@ -1245,7 +1251,7 @@ module tb_capture;
     end
 `endif
 
-    if ($test$plusargs("hold_realign") || $test$plusargs("hold_back")) begin
+    if ($test$plusargs("hold_realign")) begin
       hold_realign();
       if (errors != 0) $display("FAIL unit-capture: %0d errors", errors);
       else             $display("PASS unit-capture");
@@ -1293,7 +1299,7 @@ module tb_capture;
 
   // WATCHDOG
   initial begin
-    #(($test$plusargs("full") ? 3600.0 : ($test$plusargs("fifo_upsets_only") ? 3000.0 : 1600.0)) * 1.0e6);
+    #(($test$plusargs("full") ? 3600.0 : ($test$plusargs("fifo_upsets_only") ? 3000.0 : 2000.0)) * 1.0e6);
     $fatal(1, "FAIL unit-capture: time-out");
   end
 

@@ -75,7 +75,7 @@ made on, which landed as that commit.
 | Each clock domain reset alone in mid-traffic, with an access right after | ctrl_clk, core_clk and each adc_sclk (resets and resets_core in CI, resets_adc), 0 failed, seven bad inputs caught (tree of e50b75a) | yes | `make sim-resets`, doc/specification.rst |
 | Reload resynchronizes by itself (R4) | 20 of 20 1PPS points and an echo-buffer flip, every resumed transmit, window and line tag equal to the run without the reload (tree of 68e9ed8) | yes | runs/top-reload.md |
 | Fixed latency with drifting ADC clocks | drift_long and drift_restart in CI; 32 drifts stop within 0.1 ns past the followed range (tree of f01189f) | yes, within the followed range | runs/capture-drift-follow.md |
-| Lost ADC clock flags its channel, lost reference flags every line | adc2_stop and ref_drop, 0 failed (tree of 89eea1d); adc2_absent and adc1_absent, 0 failed (commit 786a771); adc2_late and adc2_late_window (ADC 2's clock starting while lines stream), 0 failed in CI, failing on e7eb36a (commit e2b1f75); ADC 2 stopped in holdover, a late ADC 2 clock and three PLL input changes while channel 2 is lost pass in `make unit-capture` (commit d710e93), ADC 2 back while the reference is missing fails `make unit-capture-hold-back` | in part | runs/top-fault-cases.md, doc/spec/capture.rst |
+| Lost ADC clock flags its channel, lost reference flags every line | adc2_stop and ref_drop, 0 failed (tree of 89eea1d); adc2_absent and adc1_absent, 0 failed (commit 786a771); adc2_late and adc2_late_window (ADC 2's clock starting while lines stream), 0 failed in CI, failing on e7eb36a (commit e2b1f75); ADC 2 stopped in holdover, a late ADC 2 clock and four PLL input changes while channel 2 is lost pass in `make unit-capture`, in CI | yes | runs/top-fault-cases.md, doc/spec/capture.rst |
 | Loss counters count faults, not resets | loss_counts and loss_counts_reset: every event counter 0 after a power-up reset and a reset in mid-stream, REF_LOSSES 1 after one outage, 0 failed; 10 reads failing on c351071 (commit 786a771) | yes | `make sim-top CASE=loss_counts` |
 | Link gearboxes start on one edge-clock phase | link_skew and link_skew_clk (bank 3 or link_clk released 5 ns late) pass with link_start and fail on c351071; every word checked at the pins on the core_clk grid in every case (tree of 28d3677) | yes, in simulation with the model's start rule | runs/link-gearing-start.md |
 | core_clk at 120 MHz at full size, timed at 8.29 ns (120.6 MHz) | 77.3, 78.3 and 80.5 MHz on seeds 1, 3 and 4 of the RTL of 1ecd075; 86.3 MHz on seed 1 of 2d12bd3; 90.1, 96.4 and 100.5 MHz on seeds 1, 2 and 3 of d2dbdc2, routed against 120.0 MHz | no | runs/pnr-ninth.md, runs/pnr-eighth.md, runs/pnr-seventh.md |
@@ -103,8 +103,9 @@ Each item has a section of its own in runs/known-issues.md.
   register from the register file across the die into a channel, run through the register file's
   spread commit logic, or join a channel's fabric to its multipliers 51 rows away. The RTL of 1ecd075
   (86% of LUT positions) reaches 77.3 to 80.5 MHz on three seeds, its worst paths status nets that
-  cross the die unregistered (core_clk timing, runs/pnr-ninth.md). The realignment state of d710e93
-  (about 40 flip-flops in the clocking block) is not in a routed layout.
+  cross the die unregistered (core_clk timing, runs/pnr-ninth.md). The realignment and core phase
+  state of the clocking block that came after 1ecd075 (about 70 flip-flops) is not in a routed
+  layout.
 - The control rebuild of the plan (both banks and the PRI table in one SECDED RAM, slot descriptors,
   counts since transmit, a read and decoder per copy) is not built, so the sequencer and register file
   take 28,367 LUT positions against 7,500 in the CI netlist of 7dea704 (Whole-design size, LUT rows
@@ -121,10 +122,9 @@ Each item has a section of its own in runs/known-issues.md.
 - Model bounds: the fault cases compare only the words on which two hold bounds agree, and the model
   refuses scenarios it cannot predict around resets, reloads, refills and drifts near the range end
   (Fault cases at the top level, Resets of one domain, Reload, Drift following).
-- The holdover depends on channel 2's clock: when it returns while the reference is still missing,
-  the holdover divider restarts from its reset count and steps the PLL input by up to five ADC
-  periods (`make unit-capture-hold-back` fails), and with the reference and channel 2 both lost the
-  PLLs have no input and every channel is held (Holdover channel).
+- The holdover depends on channel 2's clock: with the reference and channel 2 both lost the PLLs
+  have no input and every channel is held, while the plan takes the holdover clock from any live
+  ADC clock (Holdover channel).
 - ECP5 primitive behaviour in the simulation models is assumed from documentation, and the PLL input
   is selected by a LUT (ECP5 primitive models, PLL input select, Edge-clock pairing).
 - The reference and 1PPS samples are not clear of their inputs: the reference reaches PLL A through

@@ -164,17 +164,15 @@ The holdover runs on channel 2's clock alone. Its domain is held in reset while 
 which returns the PLL input to the reference, and it leaves reset settled, so a hold channel clock
 that starts late stops no other channel (`make unit-capture` +hold_late, adc2_late,
 adc2_late_window). A hold channel lost in holdover holds every channel until PLL A has been locked for
-8.5 us, and channels 0, 1 and 3 then restart by themselves (`make unit-capture` +hold_realign, three
-cases that fail on 1ecd075). Open:
+8.5 us, and channels 0, 1 and 3 then restart by themselves; a hold channel back while the reference
+is still missing restarts the divider on the phase that the PLLs held (`make unit-capture`
++hold_realign, four cases that fail on 1ecd075, the third also on d710e93). Open:
 
-- ADC 2 returns while the reference is still missing. The divider starts from its reset count, not
-  from the phase the PLL held, and the input steps by up to five ADC periods (41.67 ns in `make
-  unit-capture-hold-back`, which fails; -8.33 ns when the same case runs first) against the bound of
-  one in the capture section (Holdover). The channels are held until the lock has lasted 8.5 us, so
-  no sample is taken during the slew, but the 8.29 ns core_clk bound assumes one-period steps.
 - With the reference and channel 2 both lost, the PLLs have no input and the channels are held,
   although channels 0, 1 and 3 still run. The plan takes the holdover clock from a live adc_sclk;
   this design takes it from channel 2 only.
+- The divider's start on the held phase can be one ADC period off, because the core takes the
+  reference edge on one of two cycles, and the unit run measured it at one phase of ADC 2 only.
 - The 8.5 us lock wait and the PLL's behaviour without input rest on the PLL model (a 0.5% slew and a
   held frequency), not on the device.
 
