@@ -45,3 +45,10 @@ and channel 3's `lost` (seed 4). The region check fails as in every run of this 
 - Seed 2 was stopped with 101,182 arcs left after 7,841 s of routing, to leave the machine to the
   tenth campaign.
 - The interface budgets and the bitstream were made from the tenth campaign, not from this one.
+
+## Tenth campaign, stopped
+
+The RTL of d710e93 (the realignment hold) was placed on four seeds in 807 to 974 s, with 760,491 to
+794,090 of wire and core_clk estimates of 56 to 66 MHz, and routed beside the ninth campaign. After
+about 7,800 s of routing the seeds still had 48,286 to 94,609 arcs left, and they were stopped once
+the RTL had changed again (d683946).
