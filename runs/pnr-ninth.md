@@ -44,7 +44,8 @@ and channel 3's `lost` (seed 4). The region check fails as in every run of this 
 
 - Seed 2 was stopped with 101,182 arcs left after 7,841 s of routing, to leave the machine to the
   tenth campaign.
-- The interface budgets and the bitstream were made from the tenth campaign, not from this one.
+- The committed interface budget tables come from the eleventh campaign (runs/pnr-eleventh.md); seed 1 of
+  this campaign gave a 1,797,459-byte bitstream and budgets that were later replaced.
 
 ## Tenth campaign, stopped
 
