@@ -58,13 +58,13 @@ module chan_fifo #(
   // word and fails the channel.
   logic rise_2, fall_2, rise_q_2, fall_q_2;
   logic rise_3, fall_3, rise_q_3;
-  logic [1:0] fall_1;
   logic [2:0][1:0] fall_1_copy;
 
   tmr_sync #(.W(2), .STAGES(2), .INIT('0)) rise_sync (
     .clk(adc_sclk), .rst(1'b0), .d({mark_toggle, mark_toggle_q}), .q({rise_2, rise_q_2}));
 
-  // falling edge capture, voted half a period ahead of the retiming stage
+  // Falling edge capture. Each copy is retimed in its own chain and voted after it, so the half
+  // period to the retiming stage holds one route and no logic.
   for (genvar k = 0; k < 3; k++) begin : fall_copy
     (* async_reg = "true", keep *) logic [1:0] sample;
 
@@ -74,10 +74,9 @@ module chan_fifo #(
     assign fall_1_copy[k] = sample;
   end
 
-  tmr_vote #(.W(2)) fall_vote (.a(fall_1_copy[0]), .b(fall_1_copy[1]), .c(fall_1_copy[2]), .y(fall_1));
-
-  tmr_sync #(.W(2), .STAGES(2), .INIT('0)) fall_sync (
-    .clk(adc_sclk), .rst(1'b0), .d(fall_1), .q({fall_2, fall_q_2}));
+  tmr_sync_copies #(.W(2), .STAGES(2), .INIT('0)) fall_sync (
+    .clk(adc_sclk), .rst(1'b0), .d_a(fall_1_copy[0]), .d_b(fall_1_copy[1]), .d_c(fall_1_copy[2]),
+    .q({fall_2, fall_q_2}));
 
   tmr_reg #(.W(3), .INIT('0)) mark_3_reg (
     .clk(adc_sclk), .rst(1'b0), .en(1'b1), .d({rise_2, fall_2, rise_q_2}), .q({rise_3, fall_3, rise_q_3}));

@@ -117,39 +117,42 @@ module tmr_reload_reg #(
 
 endmodule
 
-module tmr_sync #(
+module tmr_sync_copies #(
   parameter int           W      = 1,
   parameter int           STAGES = 2,
   parameter logic [W-1:0] INIT   = '0
 ) (
   input  logic         clk,
   input  logic         rst,      // asynchronous, active high
-  input  logic [W-1:0] d,        // asynchronous to clk
+  input  logic [W-1:0] d_a,      // the three copies of a sample, asynchronous to clk
+  input  logic [W-1:0] d_b,
+  input  logic [W-1:0] d_c,
   output logic [W-1:0] q
 );
 
-  // Three synchronizers of the same input, voted at the output. The copies can resolve a change of
-  // the input one cycle apart, and the vote then follows the second copy to change. That is the
-  // same one-cycle uncertainty as a single synchronizer, and the vote still changes once for each
-  // change of the input. The chains need no feedback, because an upset leaves them within STAGES
-  // cycles. Register the vote at its user so that only a flip-flop reads it.
+  // Three synchronizers, voted at the output. The copies can resolve a change of the input one
+  // cycle apart, and the vote then follows the second copy to change. That is the same one-cycle
+  // uncertainty as a single synchronizer, and the vote still changes once for each change of the
+  // input. The chains need no feedback, because an upset leaves them within STAGES cycles. Register
+  // the vote at its user so that only a flip-flop reads it. Copies of an earlier sample go one to a
+  // chain, so the path into the first stage holds no logic.
   (* async_reg = "true", keep *) logic [STAGES*W-1:0] chain_a;   // stage s at bits s*W up
   (* async_reg = "true", keep *) logic [STAGES*W-1:0] chain_b;
   (* async_reg = "true", keep *) logic [STAGES*W-1:0] chain_c;
 
   (* keep *) always @(posedge clk or posedge rst) begin
     if (rst) chain_a <= {STAGES{INIT}};
-    else     chain_a <= {chain_a[(STAGES-1)*W-1:0], d};
+    else     chain_a <= {chain_a[(STAGES-1)*W-1:0], d_a};
   end
 
   (* keep *) always @(posedge clk or posedge rst) begin
     if (rst) chain_b <= {STAGES{INIT}};
-    else     chain_b <= {chain_b[(STAGES-1)*W-1:0], d};
+    else     chain_b <= {chain_b[(STAGES-1)*W-1:0], d_b};
   end
 
   (* keep *) always @(posedge clk or posedge rst) begin
     if (rst) chain_c <= {STAGES{INIT}};
-    else     chain_c <= {chain_c[(STAGES-1)*W-1:0], d};
+    else     chain_c <= {chain_c[(STAGES-1)*W-1:0], d_c};
   end
 
   tmr_vote #(.W(W)) voter (
@@ -167,6 +170,29 @@ module tmr_sync #(
     endcase
   endtask
   /* verilator lint_on UNUSEDSIGNAL */
+`endif
+
+endmodule
+
+module tmr_sync #(
+  parameter int           W      = 1,
+  parameter int           STAGES = 2,
+  parameter logic [W-1:0] INIT   = '0
+) (
+  input  logic         clk,
+  input  logic         rst,      // asynchronous, active high
+  input  logic [W-1:0] d,        // asynchronous to clk
+  output logic [W-1:0] q
+);
+
+  tmr_sync_copies #(.W(W), .STAGES(STAGES), .INIT(INIT)) chains (
+    .clk, .rst, .d_a(d), .d_b(d), .d_c(d), .q);
+
+`ifdef BF_SIM
+  // UPSET HOOK
+  task automatic upset(input int copy, input int stage, input int index);
+    chains.upset(copy, stage, index);
+  endtask
 `endif
 
 endmodule
