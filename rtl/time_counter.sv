@@ -140,9 +140,11 @@ module time_counter #(
     advance = 1'b0;
 
     // mark phase
+    // While the reference is declared lost (from a reset, or until it is back) its edges set the
+    // mark up and set no slip.
     n.phase = (v.phase == 4'd11) ? 4'd0 : v.phase + 4'd1;
     if (ref_edge) begin
-      if (v.phase != SYNC_LAG) n.slip = 1'b1;
+      if (v.phase != SYNC_LAG && !v.ref_lost) n.slip = 1'b1;
       n.phase = SYNC_LAG + 4'd1;
     end
 

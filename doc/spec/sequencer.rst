@@ -253,7 +253,8 @@ stages, and an edge is detected two ticks after the rising clock edge that is co
 The mark is asserted every twelfth tick. A reference edge detected at a mark phase other than
 the expected one realigns the mark and sets the sticky ``mark_slip`` status. The reference is
 declared lost after 24 ticks without an edge, and it is declared back after three consecutive
-edge spacings of exactly 12 ticks.
+edge spacings of exactly 12 ticks. A core reset declares it lost, and while it is lost its edges
+realign the mark without setting ``mark_slip``.
 
 A host load (``time_load`` with ``time_value`` = V) is armed until the next 1PPS. The load acts in
 the tick before the following mark, so the counter reads V + 12 on that mark and read V on the mark

@@ -242,7 +242,7 @@ def simulate(commands, cycles, ref_edges=(), pps_edges=(), tps=120_000_000,
         ref_edge = cyc in ref_det
         pps_edge = cyc in pps_det
         if ref_edge:
-            if v["phase"] != SYNC_LAG:
+            if v["phase"] != SYNC_LAG and not v["ref_lost"]:
                 n["slip"] = 1
             n["phase"] = SYNC_LAG + 1
             n["ref_gap"] = 0
