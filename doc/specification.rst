@@ -391,10 +391,7 @@ decimated sample y_c[m] becomes composite index u = m + D_c in the aligner.
      - framer
    * - ADC pins to link pins
      - the composite word of position u starts at the link pins in the middle of tick 2u + 4,188, and
-       its selected-channel word one tick later, while the line buffer holds no backlog. The framer
-       gives position u in tick 2u + 4,186, from the pin times measured on smoke, pulses_in_flight and
-       adc2_stop with the earlier gearbox model, whose words started at the start of tick t + 3. The
-       testbench checks every word at the pins against the framer's word of two ticks before
+       its selected-channel word one tick later, while the line buffer holds no backlog
      -
 
 The constants are those of ``rtl/bf_pkg.sv``. The framer states no fixed delay. In normal operation the

@@ -278,8 +278,8 @@ the core side. It is loaded again when training ends.
 
 The restart can use p = 0 to 5 only, the word delays 0 to 2 of the pipeline. This covers
 -3T/4 <= u < 9T/4, or -7.29 to 17.71 ns in phi with the models, and the restart brings the fill
-back to 7 or 8. When a run ends with p outside that set, ``edge_wait`` is set, and the channel
-stays stopped with ``x_ok`` low until the host writes ``MARK_EDGE`` or requests a ``RETRAIN``.
+back to 7 or 8. ``edge_wait`` is set as soon as the followed edge leaves p = 0 to 5, also while the
+channel runs on. A restart from there waits for ``MARK_EDGE`` or ``RETRAIN``, with ``x_ok`` low.
 ``PHASE_MON`` shows the quarter, the warning, the ``MARK_EDGE`` value of the next start and
 ``edge_wait``.
 
@@ -738,11 +738,9 @@ SPI (runs/top-r1-sweep.md).
        170.1 MHz, 500 LUT4, 102 CCU2C, 547 FF, 4 TRELLIS_DPR16X4). The holdover is not in this
        block.
 
-Not checked: the ``core_clk`` to ``core_clk_q`` path in a routed run, the ``adc_sclk`` to ``core_clk``
-crossings (synchronized, the FIFO memory read relies on the entry being written at least six cycles
-earlier), the clocking block in place and route, and K on silicon. nextpnr treats ``core_clk`` and
-``core_clk_q`` as unrelated, so the crossing report bounds that path at three quarters of the
-``core_clk`` period (6.22 ns), but no route has been reported against that bound. The follower was run
+Not checked: the ``adc_sclk`` to ``core_clk`` crossings (synchronized, the FIFO memory read relies on
+the entry being written at least six cycles earlier), the clocking block in place and route, and K on
+silicon. The follower was run
 only with the simulation models, whose flip-flops have no setup or hold window, so the T/4 - r margin of
 a drift at the stated rate is not checked against the device. No test stops a channel at the end of the
 followed range at the top level.

@@ -414,7 +414,8 @@ rise the eleven gearbox models must also have loaded their first word on one ECL
 The cases ``link_skew`` (lanes 5 to 9 and ``link_clk``) and ``link_skew_clk`` (``link_clk`` alone)
 release the reset of those gearboxes 5 ns late through the model's plusargs
 (``+oddr_release_match=<path text>``, ``+oddr_release_ps=<ps>``), which stands for a longer reset
-route. Both fail on the present RTL:
+route. Both pass on the present RTL. On the RTL without ``link_start``, which releases the gearboxes
+while their edge clocks run, they fail:
 
 .. list-table::
    :header-rows: 1

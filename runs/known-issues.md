@@ -208,11 +208,11 @@ edge is assumed.
 Clock-domain crossings are listed and synchronized in the unit sections. scripts/cdc_report.py bounds
 each crossing's worst routed path by the shorter of its two clock periods at the frequencies of the
 interface table. core_clk_q is core_clk at 270 degrees, so a path from core_clk to core_clk_q is bounded
-by three quarters of the core_clk period (6.22 ns) and a path back by one quarter. The report has run
-only on a unit (the host block) and on the routed runs of the netlists of commits 0565401, bba417b and
-d2dbdc2 (runs/pnr-fifth.md, runs/pnr-sixth.md, runs/pnr-seventh.md), not on the later RTL, and those
-runs matched clock names by substring, so they took core_clk_q for core_clk and left the core_clk to
-core_clk_q path out. The external interface budgets are described under Interface budgets.
+by three quarters of the core_clk period (6.22 ns) and a path back by one quarter. It takes the clock
+names and frequencies from the clock table of the interface document, fails on a clock that the
+table does not name, on a path above its bound and on a report without paths, and runs on every
+routed seed of `make pnr-seeds` (the run records give its figures).
+The external interface budgets are described under Interface budgets.
 
 ## Tables at power-up
 

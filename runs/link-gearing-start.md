@@ -69,6 +69,15 @@ log shows the late release taking effect:
     link_skew: 1340 passed, 0 failed
     link_skew_clk: 1340 passed, 0 failed
 
+## Latency at the pins
+
+The specification gives the composite word of position u at the link pins from the middle of tick
+2u + 4,188. The framer gives position u in tick 2u + 4,186. That tick was read from the pin times of
+smoke, pulses_in_flight and adc2_stop with the earlier gearbox model, whose words started at the start
+of tick t + 3, and the present model moves the start to the middle of tick t + 2 (table above). The
+testbench checks every word at the pins against the framer's word of two ticks before, so the figure
+holds as long as the CI cases pass on the grid.
+
 ## Not checked
 
 - The ECP5 gearbox's own start rule is assumed, as for the other primitive models, and not measured.
