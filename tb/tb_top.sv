@@ -37,15 +37,18 @@ module tb_top;
   // TICKS
   // ---------------------------------------------------------------------------------------
 
-  // Tick 0 is the first core cycle after the core reset. The board reset is released so that
-  // the core reset ends on a reference edge, and every later pin time is placed from there. The
-  // tick runs on through a reload.
+  // Tick 0 lies on a reference edge, and every pin time is placed from there. The board reset is
+  // released so that the first core cycle after the power-up reset is tick reset_end (0 unless
+  // events.txt moves it into the low half of the reference period), and the tick holds that value
+  // until then. The tick runs on through a reload.
   logic [63:0] tick = '0;
   logic        ticking = 1'b0;
+  longint      reset_end = 0;
+  bit          time_zero_read = 1'b0;       // events.txt has been read up to its first later tick
 
   always @(posedge u_top.core_clk)
     if (!ticking && (u_top.core_rst || !rst_n)) begin
-      tick    <= '0;
+      tick    <= 64'(reset_end);
       ticking <= 1'b0;
     end else begin
       tick    <= tick + 64'd1;
@@ -89,17 +92,18 @@ module tb_top;
     ref_clk = 1'b1;
     #1;
     rst_n = 1'b0;
-    #(ORIGIN - 5.5 * TICK_PS - 1.0);
+    wait (time_zero_read);
+    #(tick_time(reset_end) - 5.5 * TICK_PS - $realtime);
     rst_n = 1'b1;
   end
 
-  // the core reset must end on the reference edge chosen above
+  // the core reset must end on the tick chosen above
   initial begin
     #1;
     wait (ticking);
-    if ($realtime - TICK_PS > ORIGIN + 200.0 || $realtime - TICK_PS < ORIGIN - 200.0)
+    if ($realtime - TICK_PS > tick_time(reset_end) + 200.0 || $realtime - TICK_PS < tick_time(reset_end) - 200.0)
       fail($sformatf("core reset ended at %0.1f ns, expected %0.1f ns", ($realtime - TICK_PS) / 1000.0,
-                     ORIGIN / 1000.0));
+                     tick_time(reset_end) / 1000.0));
     else
       passed++;
   end
@@ -1688,6 +1692,7 @@ module tb_top;
     if (fd == 0) begin
       fail("cannot open events.txt");
       end_tick = 0;
+      time_zero_read = 1'b1;
     end else begin
       while ($fgets(line, fd) > 0) begin
         if (line.len() < 2 || line.substr(0, 0) == "#") continue;
@@ -1698,6 +1703,7 @@ module tb_top;
 
         // time-zero setup happens before the core leaves reset
         if (at > 0 || kind == "end") begin
+          time_zero_read = 1'b1;
           if (regs_pending) begin
             wait (ticking);
             ->reg_go;
@@ -1707,6 +1713,9 @@ module tb_top;
         end
 
         if (kind == "run") begin
+        end else if (kind == "reset_end") begin
+          void'($sscanf(line, "%d %s %d", at, kind, reset_end));
+          if (at != 0 || reset_end < 0 || reset_end > 11) fail($sformatf("events.txt: bad reset_end '%s'", line));
         end else if (kind == "adc") begin
           void'($sscanf(line, "%d %s %d %d %d %f %f", at, kind, c, first, count, phase_ns, drift_ppm));
           if (first != 0) fail("adc samples must start at index 0");
@@ -1773,6 +1782,7 @@ module tb_top;
         if (end_tick >= 0) break;
       end
       $fclose(fd);
+      time_zero_read = 1'b1;
       if (end_tick < 0) begin
         fail("events.txt has no end");
         end_tick = 0;
@@ -1879,8 +1889,9 @@ module tb_top;
 
   always @(posedge u_top.core_clk)
     if (ticking && tick > 64'd16) begin
-      if (time_next_at >= 0 && tick == 64'(time_next_at)) begin
-        time_offset = time_next_value - tick;
+      // Steps inside the power-up reset are taken at the first tick checked.
+      while (time_next_at >= 0 && tick >= 64'(time_next_at)) begin
+        time_offset = time_next_value - 64'(time_next_at);
         void'(time_read());
       end
       if (!x_seen && $isunknown({spi_miso, link_clk, link_data, trm_tx_gate, trm_rx_gate, trm_cal_en,

@@ -1,8 +1,11 @@
 import pytest
 
 from bfmodel import regmap, scenario, slice as slice_model
+from spi_answers import answer
 
 MASK32 = 0xFFFFFFFF
+STICKY = sum(1 << regmap.REGS["STATUS"]["fields"][name][1] for name in
+             ("OVERRUN", "START_REFUSED", "INTERLOCK", "SEQ_ECC_SINGLE", "SEQ_ECC_DOUBLE", "PPS_MISS", "MARK_SLIP"))
 REF_FROM, REF_TO = 16000, 18400
 STOP_FROM, STOP_TO = 24000, 28000
 SHORT_FROM = 30000
@@ -21,13 +24,6 @@ def base_case():
 
 def read(tick, name, channel=0):
     return {"at_tick": tick, "op": "read", "name": name, "channel": channel}
-
-
-def answer(result, tick):
-    """Data and data mask of the answer to the frame at tick, carried by the next frame."""
-    ticks = [row[0] for row in result.spi]
-    _, _, miso, mask, _ = result.spi[ticks.index(tick) + 1]
-    return (miso >> 16) & MASK32, (mask >> 16) & MASK32
 
 
 @pytest.fixture(scope="module")
@@ -68,7 +64,7 @@ def test_read_across_the_count_is_not_compared(faults):
 def test_status_during_the_reference_loss(faults):
     # the switch holds every channel, so the aligned bits are left out
     value, mask = answer(faults, 16400)
-    assert mask == 0x0F4
+    assert mask == 0x0F4 | STICKY
     assert value == 0x004
 
 

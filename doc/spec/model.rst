@@ -16,9 +16,10 @@ outcome the model cannot determine.
 Time
 ----
 
-A tick is one ``core_clk`` cycle and the value of the time counter in that cycle. Tick 0 is the first
-cycle after the core reset, in which the counter reads 0, and the reference edges of the testbench
-fall on ticks 0, 12, 24 and so on. ADC sample n is the sample whose frame starts at the pins at tick n
+A tick is one ``core_clk`` cycle and the value of the time counter in that cycle. The reference edges
+of the testbench fall on ticks 0, 12, 24 and so on. The power-up core reset ends on tick
+``run.reset_end`` (0 unless set), the first cycle out of reset, and the counter reads 0 up to that
+tick. ADC sample n is the sample whose frame starts at the pins at tick n
 plus the channel's phase. The counter equals the tick except after a step that
 ``expected_time.txt`` lists (a host load, a 1PPS correction, a holdover repair or a core reset).
 
@@ -36,7 +37,8 @@ fault is an error that names its place in the file.
    * - ``run``
      - ``ticks`` (end of traffic, the schedule is stopped here), ``start`` (epoch tick, even),
        ``count`` and ``index`` (epoch pulse count and PRI index), ``setup`` (first host frame, 2000),
-       ``readout`` (telemetry read after the last line, on), ``preload_registers`` (on)
+       ``readout`` (telemetry read after the last line, on), ``preload_registers`` (on),
+       ``reset_end`` (tick on which the power-up core reset ends, 0 or 7 to 11)
    * - ``config``
      - ``registers`` by name, a list for per-channel registers or one value for all channels, and
        ``tables`` (``PRI``, ``HB``, ``FRAC``, ``REPLICA``, ``WEIGHT``)
@@ -121,7 +123,7 @@ Reload
 ------
 
 A ``reload`` fault is run three times. The first run stops at the reload, the second starts from power-up
-with the counter at zero where the reset ends, and the third has no reload. In the second run the host
+with the time counter held in reset until the reset ends, and the third has no reload. In the second run the host
 places a time load at ``setup`` with the tick of the mark that the ``pps`` edge belongs to, then sets up
 the last committed configuration with the epoch that the first run recorded, so after the load the
 counter equals the tick. Link words, TRM pins, ADC samples and host frames are taken from the first run
@@ -131,6 +133,14 @@ commit pending, or lets a pulse of the third run fall between the ``START`` fram
 and the allocation lead. The third run gives ``reload_reference.txt``. Echo-buffer upsets may come with
 a reload, and the aligner takes them in every run. A reference loss may come after the reload once the
 ``START`` of the restore has reached the core, and the first run does not see it.
+
+A reset that ends off a reference edge leaves the mark on another phase until the first reference
+edge realigns it. The reference is high for the first 6 ticks of its period, and whether the
+synchronizer takes that level as an edge when the reset ends there depends on where the reset falls
+against the clock. The model therefore takes a power-up reset or a reload that ends on a reference
+edge or 7 to 11 ticks after one. After a reset that does not end on tick 0 the counter lags the tick,
+so the host must load the time at a 1PPS before the first pulse, and the model refuses a pulse whose
+counter differs from its tick.
 
 Netlist runs
 ------------
@@ -187,7 +197,8 @@ Files
        mask clears the rest.
    * - ``events.txt``
      - ``tick event args``: ``run <ticks>``, ``adc <c> <first> <count> <phase_ns> <drift_ppm>``,
-       ``preload <table> <c> <file> <words>``, ``preload_regs <file>``, ``pps``, ``clock_stop <c> <to>``, ``ref_loss <to>``,
+       ``reset_end <tick>`` (first), ``preload <table> <c> <file> <words>``, ``preload_regs <file>``, ``pps``,
+       ``clock_stop <c> <to>``, ``ref_loss <to>``,
        ``fco_error <c>`` (at its sample index), ``table_upset <table> <c> <bank> <addr> <bit>`` (table
        ``SLOT`` names the slot table, with the replica in the channel field: 0 transmit, 1 to 4 the
        receive windows of channels 0 to 3, 5 line time, 6 line rest),
@@ -208,8 +219,9 @@ Files
        that tick until the next line
    * - ``expected_time.txt``
      - ``tick counter`` (counter in 16 hex digits) at every tick where the time counter does not
-       count by one (1PPS correction, holdover repair, host load, core reset). The testbench requires the counter
-       to equal the tick plus the last step's offset.
+       count by one (1PPS correction, holdover repair, host load, core reset, the power-up reset when it
+       ends after tick 0). The testbench requires the counter to equal the tick plus the offset of the
+       last step at or before that tick, from tick 17 on.
    * - ``lines.txt``
      - pulse count, slot, bank vector, time tag and length of each line, for the log
    * - ``reload_<table><c>.hex``, ``reload_regs.txt``
@@ -277,8 +289,8 @@ Event counters and status
 -------------------------
 
 The event counters (``FCO_ERRORS`` to ``REF_LOSSES``), both fields of ``ECC_SINGLE`` and ``ECC_DOUBLE``,
-and the ``REF_LOST``, ``CHAN_LOST`` and ``CHAN_ALIGNED`` fields of ``STATUS`` are compared in host reads
-during traffic and in the readout wherever the model knows them. Every count starts at zero at the end
+``FLAGS``, and the ``REF_LOST``, ``CHAN_LOST``, ``CHAN_ALIGNED`` and sticky fields of ``STATUS`` are
+compared in host reads during traffic and in the readout wherever the model knows them. Every count starts at zero at the end
 of the last core reset or reload, and the reset is no event of its own: the capture leaves it with
 ``lost`` set and the time counter with the reference lost, and neither is a loss. A fault is counted
 within these ticks:
@@ -302,6 +314,13 @@ are not compared: up to 4,096 ticks after the reset, a clock stop or an ADC-doma
 and after an FCO error, a ``RETRAIN`` write or a reference switch (the aligned bit). A drift of the
 channel leaves both bits out. ``REF_LOST`` follows the sequencer's level and is not compared within
 16 ticks of a change or 64 ticks of the reset.
+
+The sticky bits ``OVERRUN``, ``START_REFUSED``, ``INTERLOCK``, ``PPS_MISS`` and ``MARK_SLIP`` follow
+the sequencer model from zero at the reset (a skipped allocation, a refused start, a receive window
+during a transmit gate, a missing 1PPS and a reference edge off the mark with the reference present),
+with the same 16 and 64 ticks left out. ``SEQ_ECC_SINGLE`` and ``SEQ_ECC_DOUBLE`` read zero. ``FLAGS``
+reads zero wherever ``ECC_DOUBLE`` is known, because only a double error sets its bit. Any register
+or table upset leaves the sticky bits and ``FLAGS`` out.
 
 Decisions and stand-ins
 -----------------------
@@ -404,6 +423,12 @@ Cases
      - yes
      - the same after ``rst_n`` falls for 4 us inside pulse 3's windows, with pulse 2's line still in
        the echo buffer, and the host's restore at a 1PPS
+   * - ``reset_sticky``
+     - yes
+     - the power-up reset and a 2 us ``rst_n`` pulse inside pulse 7's windows each end 8 ticks after
+       a reference edge, so the first edge after each finds the mark on another phase. From 100 us
+       after each, ``STATUS`` shows no sticky bit, and ``FLAGS``, every event counter and both ECC
+       counts read zero
    * - ``resets_adc``
      - no
      - each ADC domain reset alone inside its channel's window, four channels in every line, a read in

@@ -79,7 +79,7 @@ def write_all(result, scn, out_dir):
             f.write(f"{tick} {mosi:018x} {miso:018x} {mask:018x}{extra}\n")
 
     # EVENTS
-    rows = [(0, f"run {plan.end}")]
+    rows = [(0, f"reset_end {scn.counter_zero}"), (0, f"run {plan.end}")]
     for c in range(NCHAN):
         rows.append((0, f"adc {c} 0 {len(result.channels[c].x)} {scn.phase_ns[c]:.4f} {scn.drift_ppm[c]:.4f}"))
     for table, c, name, depth in preloads:

@@ -26,7 +26,7 @@ WEIGHT_ONE = 1 << 14
 
 TOP_KEYS = {"description", "ci", "run", "config", "commits", "host", "adc", "phase_ns", "drift_ppm",
             "faults", "pps", "telemetry", "plusargs"}
-RUN_KEYS = {"ticks", "start", "count", "index", "setup", "readout", "preload_registers"}
+RUN_KEYS = {"ticks", "start", "count", "index", "setup", "readout", "preload_registers", "reset_end"}
 CONFIG_KEYS = {"registers", "tables"}
 COMMIT_KEYS = {"at_tick", "count", "transition", "registers", "tables", "expect", "status_read"}
 HOST_KEYS = {"at_tick", "op", "name", "channel", "addr", "value", "crc", "bits", "expect"}
@@ -57,6 +57,18 @@ RESET_DOMAINS = {"core", "ctrl", "adc0", "adc1", "adc2", "adc3"}
 
 class ScenarioError(Exception):
     pass
+
+
+# The reference is high for the first 6 ticks of its period. A reset that ends there may leave the
+# synchronizer to take that level as an edge, depending on where the reset falls against the clock,
+# so a reset must end on a reference edge or in the low half of the period.
+REF_HIGH = 6
+
+
+def reset_end_rule(where, tick):
+    if 0 < tick % 12 <= REF_HIGH:
+        raise ScenarioError(f"{where}: the reset ends {tick % 12} ticks after a reference edge, where the "
+                            f"reference is high; it must end on the edge or {REF_HIGH + 1} to 11 ticks after it")
 
 
 def _fail(where, message):
@@ -292,6 +304,8 @@ class Scenario:
         self.setup_tick = _int(where + ".setup", run.get("setup", 2000), 0)
         self.readout = bool(run.get("readout", True))
         self.preload_registers = bool(run.get("preload_registers", True))
+        self.counter_zero = _int(where + ".reset_end", run.get("reset_end", 0), 0, 11)
+        reset_end_rule(where + ".reset_end", self.counter_zero)
 
     def _configs(self, config, commits):
         where = f"{self.name}.config"

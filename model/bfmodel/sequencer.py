@@ -137,10 +137,21 @@ class Result:
     line_flags: list = field(default_factory=list)     # (k, reference lost, time unconfirmed)
     epoch: tuple = (0, 0, 0)
     status: dict = field(default_factory=dict)
+    sticky: list = field(default_factory=list)         # (cycle, STATUS sticky bits) on change
+
+
+# STATUS bits of the sticky flags the model follows
+ST_OVERRUN, ST_START_REFUSED, ST_INTERLOCK, ST_PPS_MISS, ST_MARK_SLIP = 17, 18, 19, 23, 24
+
+
+def time_reset_state(tick=0):
+    return dict(tick=tick & M64, phase=0, ref_gap=0, ref_good=0, ref_lost=1, slip=0, load_armed=0, mark_act=0,
+                act_load=0, known=0, confirmed=0, expected=0, latch=0, drift=0, drift_ok=0,
+                fix_pending=0, miss=0)
 
 
 def simulate(commands, cycles, ref_edges=(), pps_edges=(), tps=120_000_000,
-             release_delay=64, banks=None, line_release=None, first_tick=0):
+             release_delay=64, banks=None, line_release=None, first_tick=0, restart=0):
     """Run the sequencer for the given number of cycles.
 
     commands: list of (cycle, op, args). ops: "write" (bank, name, value or list, channel or
@@ -153,19 +164,20 @@ def simulate(commands, cycles, ref_edges=(), pps_edges=(), tps=120_000_000,
     A delay below one cycle, or two releases in one cycle, raise ValueError, because the
     framer releases one slot a cycle.
     first_tick: counter value in cycle 0 (a reload that ends in cycle R starts the counter at -R).
+    restart: cycle in which the last core reset ends. The time counter and its synchronizers are
+    held in reset before it, so the counter reads 0 up to that cycle and no earlier edge is seen.
+    The schedule must be idle until then.
     """
     banks = banks or [default_bank(), default_bank()]
     by_cycle = {}
     for cyc, op, args in commands:
         by_cycle.setdefault(cyc, []).append((op, args))
-    ref_det = {e + SYNC_LAG for e in ref_edges}
-    pps_det = {e + SYNC_LAG for e in pps_edges}
+    ref_det = {e + SYNC_LAG for e in ref_edges if e >= restart}
+    pps_det = {e + SYNC_LAG for e in pps_edges if e >= restart}
     res = Result()
 
     # time counter state
-    t = dict(tick=first_tick & M64, phase=0, ref_gap=0, ref_good=0, ref_lost=1, slip=0, load_armed=0, mark_act=0,
-             act_load=0, known=0, confirmed=0, expected=0, latch=0, drift=0, drift_ok=0,
-             fix_pending=0, miss=0)
+    t = time_reset_state(0 if restart else first_tick)
     load_value = 0
     # schedule and commit state
     s = dict(mode=0, t_ok=0, rd_pend=0, rd_count=0, alloc_flag=0, alloc_slot=0, tn=0, kn=0, idx=0,
@@ -195,6 +207,7 @@ def simulate(commands, cycles, ref_edges=(), pps_edges=(), tps=120_000_000,
     last_pins = (0, 0, 0)
     lost_hist, unconf_hist = [], []
     blanked = 0
+    sticky = 0
 
     pri_data = None
     for cyc in range(cycles):
@@ -558,7 +571,12 @@ def simulate(commands, cycles, ref_edges=(), pps_edges=(), tps=120_000_000,
             res.pins.append((cyc, tick) + pins)
             last_pins = pins
 
-        t = n
+        t = n if cyc >= restart else time_reset_state()
+        now = (s["overrun"] << ST_OVERRUN | s["start_err"] << ST_START_REFUSED | int(blanked > 0) << ST_INTERLOCK
+               | t["miss"] << ST_PPS_MISS | t["slip"] << ST_MARK_SLIP)
+        if now != sticky or not res.sticky:
+            res.sticky.append((cyc + 1, now))
+            sticky = now
 
     # lines in order, with the flags the framer sees during their samples
     tick_to_cycle = {}

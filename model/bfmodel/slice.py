@@ -5,7 +5,7 @@ import copy
 import numpy as np
 
 from . import aligner, calib, ddc, ddc_halfband, framer, host, regmap, secded, sequencer, stimulus
-from .scenario import FRAME_PITCH, FRAME_TICKS, FRAME_GAP, NCHAN, ScenarioError
+from .scenario import FRAME_PITCH, FRAME_TICKS, FRAME_GAP, NCHAN, ScenarioError, reset_end_rule
 
 MASK32 = 0xFFFFFFFF
 WORD_MASK = (1 << 40) - 1
@@ -516,7 +516,7 @@ def run_sequencer(plan, scn, effect, seq=None):
     commands = sequencer_commands(emulation.core_events)
     ref_edges = reference_edges(scn, plan.end)
     result = sequencer.simulate(commands, plan.end, ref_edges=ref_edges, pps_edges=scn.pps,
-                                banks=_sequencer_banks(plan), first_tick=-getattr(scn, "counter_zero", 0))
+                                banks=_sequencer_banks(plan), restart=scn.counter_zero)
     return emulation, result
 
 
@@ -877,6 +877,13 @@ def _simulate(scn, double):
             raise ScenarioError(f"{scn.name}: commit at pulse {expect['count']} was {outcome}, scenario expects "
                                 f"{expect['expect']} (reason {sequencer.REASONS.get(record.get('reason'), '?')})")
     _check_refills(scn, plan, emulation)
+    # The channels take a pulse's counter time as its sample index. After a reset that does not end
+    # on tick 0 the counter lags the tick until a host load sets it.
+    for p in seq.pulses:
+        if scn.counter_zero and seq.ticks[p["cycle"]] != p["cycle"]:
+            raise ScenarioError(f"{scn.name}: the counter reads {seq.ticks[p['cycle']]} at tick {p['cycle']}, where "
+                                f"pulse {p['k']} is allocated; after a reset that does not end on tick 0 the host "
+                                "must load the time at a 1PPS before the schedule starts")
     if seq.commits and not seq.commits[0].get("accepted"):
         raise ScenarioError(f"{scn.name}: the first configuration was refused by the commit check "
                             f"({sequencer.REASONS.get(seq.commits[0].get('reason'), '?')}, entry {seq.commits[0].get('entry')})")
@@ -904,7 +911,7 @@ def _simulate(scn, double):
         masks = [word_mask(MASK32)] * len(words)
     result.link = [(w, m, "") for w, m in zip(words, masks)]
     _trm(result, seq, pulses)
-    origin = getattr(scn, "counter_zero", 0)
+    origin = scn.counter_zero
     result.counts = [(0, NEVER, 0, Counts(scn, seq, plan.frames, result.link, origin))]
     _responses(result, plan, emulation, seq, channels, pulses)
     return result
@@ -962,7 +969,7 @@ def core_reset_run(scn, faults, double):
     before.faults, before.readout, before.ticks = [], False, down
     before.host = _host_entries(scn.host, 0, down - EFFECT_MAX)
     after = copy.copy(scn)
-    after.faults, after.ticks = [], scn.ticks - back
+    after.faults, after.ticks, after.counter_zero = [], scn.ticks - back, 0
     after.epoch_time, after.setup_tick = fault["start"], fault["setup"] - back
     after.host = _host_entries(scn.host, first_after, scn.ticks, back)
     if fault["setup"] < first_after:
@@ -1112,8 +1119,7 @@ def reload_run(scn, faults, double):
     if len(faults) > 1 or any(f["kind"] not in RELOAD_FAULTS for f in scn.faults):
         raise ScenarioError(f"{name}: a reload is modelled with echo-buffer upsets and reference losses only, "
                             "one reload a run")
-    if back % 12:
-        raise ScenarioError(f"{name}: the reload must end on a reference edge (a multiple of 12 ticks)")
+    reset_end_rule(f"{name}: reload", back)
     if setup < back + RELOAD_SETUP:
         raise ScenarioError(f"{name}: the host starts {setup - back} ticks after the reload, less than {RELOAD_SETUP}")
     if any(scn.drift_ppm) or any(p >= down for p in scn.pps):
@@ -1488,6 +1494,8 @@ UPSET_FAULTS = ("table_upset", "reg_upset", "upset_campaign")
 EVENT_NAMES = ("FCO_ERRORS", "PARITY_ERRORS", "FIFO_ERRORS", "CLOCK_LOSSES", "INTERLOCK_BLANKS",
                "LINEBUF_OVERFLOWS", "REF_LOSSES")
 STATUS_FIELDS = regmap.REGS["STATUS"]["fields"]            # (high, low) bit of each field
+SEQ_STICKY = ("OVERRUN", "START_REFUSED", "INTERLOCK", "PPS_MISS", "MARK_SLIP")
+STATUS_STICKY = SEQ_STICKY + ("SEQ_ECC_SINGLE", "SEQ_ECC_DOUBLE")
 
 
 class Counts:
@@ -1516,6 +1524,26 @@ class Counts:
         for cycle, new in changes + [(NEVER, None)]:
             self._add("level", "REF_LOST", 0, (start + EVENT_SPAN, cycle - EVENT_SPAN, level))
             start, level = cycle, new
+
+        # STICKY STATUS
+        # The sequencer's sticky bits follow its own run, from zero at the reset. The table error
+        # bits stay clear without an upset.
+        for name in SEQ_STICKY:
+            position = STATUS_FIELDS[name][1]
+            self.default[(name, 0)] = None
+            self._add("level", name, 0, (origin, origin + 64, None))
+            start, level = origin, 0
+            for cycle, word in seq.sticky + [(NEVER, None)]:
+                bit = None if word is None else (word >> position) & 1
+                if bit != level:
+                    self._add("level", name, 0, (start + EVENT_SPAN, cycle - EVENT_SPAN, level))
+                    start, level = cycle, bit
+        for name in ("SEQ_ECC_SINGLE", "SEQ_ECC_DOUBLE"):
+            self.default[(name, 0)] = 0
+        if upsets:
+            for name in SEQ_STICKY + ("SEQ_ECC_SINGLE", "SEQ_ECC_DOUBLE"):
+                self.level.pop((name, 0), None)
+                self.default[(name, 0)] = None
 
         # CHANNELS
         switches = _reference_switches(scn)
@@ -1614,11 +1642,12 @@ class Counts:
         return self.default.get((name, c))
 
     def status(self, lo, hi):
-        """(value, mask) of the REF_LOST, CHAN_LOST and CHAN_ALIGNED bits of STATUS."""
+        """(value, mask) of the REF_LOST, CHAN_LOST, CHAN_ALIGNED and sticky bits of STATUS."""
         value = mask = 0
         fields = [("REF_LOST", 0, STATUS_FIELDS["REF_LOST"][1])]
         fields += [("CHAN_LOST", c, STATUS_FIELDS["CHAN_LOST"][1] + c) for c in range(NCHAN)]
         fields += [("CHAN_ALIGNED", c, STATUS_FIELDS["CHAN_ALIGNED"][1] + c) for c in range(NCHAN)]
+        fields += [(name, 0, STATUS_FIELDS[name][1]) for name in STATUS_STICKY]
         for name, c, position in fields:
             level = self.bit(name, c, lo, hi)
             if level is not None:
@@ -1628,7 +1657,7 @@ class Counts:
 
 
 def _counted(name, c, frame, result):
-    """Value and mask of an event counter, an ECC count or STATUS read by this frame, or None."""
+    """Value and mask of an event counter, an ECC count, FLAGS or STATUS read by this frame, or None."""
     lo, hi = frame["tick"] + EFFECT_MIN, frame["tick"] + EFFECT_MAX
     for first, last, shift, counts in getattr(result, "counts", ()):
         if not (first <= lo and hi < last):
@@ -1639,6 +1668,10 @@ def _counted(name, c, frame, result):
             return (value, mask) if mask else None
         if name in ("ECC_SINGLE", "ECC_DOUBLE"):
             known = counts.count(name, 0, lo, hi)
+            return None if known is None else (0, MASK32)
+        if name == "FLAGS":
+            # the flag is set only with a double-error count, and FLAG_CLEAR leaves a clear flag clear
+            known = counts.count("ECC_DOUBLE", 0, lo, hi)
             return None if known is None else (0, MASK32)
         if name in EVENT_NAMES:
             known = counts.count(name, c, lo, hi)

@@ -17,6 +17,15 @@ PLANTS = {
     ]),
 }
 
+# REFERENCE EDITS
+# Changes of intent made after the reference revision, applied to its RTL before the comparison.
+# A reference edge sets no mark slip while the reference is declared lost.
+REFERENCE_EDITS = {
+    "rtl/time_counter.sv": [
+        ("if (v.phase != SYNC_LAG) n.slip = 1'b1;", "if (v.phase != SYNC_LAG && !v.ref_lost) n.slip = 1'b1;"),
+    ],
+}
+
 
 def rtl_list(makefile_text):
     """Files of SEQ_RTL in a make fragment."""
@@ -45,6 +54,11 @@ def main():
     # OLD RTL
     old_files = rtl_list(git_show(args.rev, "mk/sequencer.mk"))
     texts = {path: git_show(args.rev, path) for path in old_files}
+    for path, edits in REFERENCE_EDITS.items():
+        for before, after in edits:
+            if texts.get(path, "").count(before) != 1:
+                raise RuntimeError(f"reference edit does not apply to {path} of {args.rev}")
+            texts[path] = texts[path].replace(before, after)
     names = set()
     for text in texts.values():
         names.update(re.findall(r"^\s*(?:module|package)\s+(\w+)", text, re.M))
