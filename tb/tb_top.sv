@@ -1856,6 +1856,11 @@ module tb_top;
   bit x_seen = 1'b0;
   bit time_bad = 1'b0;
 
+  // The outputs are gathered in a net first, because Icarus 13 hands an expression to $isunknown
+  // with the bits above its width left over from the previous system call's result.
+  wire [43:0] control_pins = {spi_miso, link_clk, link_data, trm_tx_gate, trm_rx_gate, trm_cal_en,
+                              trm_atten};
+
   // The counter follows the tick except where expected_time.txt gives the value that a 1PPS
   // correction, holdover repair or host load steps it to.
   logic [63:0] time_offset = '0;
@@ -1894,8 +1899,7 @@ module tb_top;
         time_offset = time_next_value - 64'(time_next_at);
         void'(time_read());
       end
-      if (!x_seen && $isunknown({spi_miso, link_clk, link_data, trm_tx_gate, trm_rx_gate, trm_cal_en,
-                                 trm_atten})) begin
+      if (!x_seen && $isunknown(control_pins)) begin
         x_seen = 1'b1;
         fail("unknown value on a control output");
       end
