@@ -2,7 +2,7 @@
 
 PNR_BUILD   := build/pnr
 PNR_JSON    := build/top/bf_top.json
-PNR_SEED    ?= 1
+PNR_SEED    ?= 3
 PNR_SEEDS   ?= 1 2 3 4
 PNR_REGIONS ?= hard
 PNR_DEVICE  := $(DEVICE) --package $(PACKAGE) --speed $(SPEED) --lpf $(CURDIR)/constraints/bf_top.lpf

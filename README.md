@@ -52,7 +52,7 @@ checkout.
 | `make pnr`, `make pnr-seeds`, `make bitstream` | place and route on the committed seed or four seeds, with the clock, hold, crossing and region reports; the bitstream of a routed seed |
 | `make io-budget PNR_SEED=<n>`, `make io-budget-small`, `make io-budget-bad` | the interface budgets with the routed delays of a seed of `make pnr` or of the I/O placed and routed alone, and with `IO_BUDGET_DOC=1` the budget tables of doc/interface.rst from that run; the budget script failing on an unrouted netlist and on one without its PLLs |
 
-`make pnr` uses the static placer with the multipliers and EBRs in their column regions
+`make pnr` places and routes the committed seed (`PNR_SEED`, 3). It uses the static placer with the multipliers and EBRs in their column regions
 (`PNR_REGIONS=hard`; doc/floorplan.rst), sets every clock of the interface table before placement and
 routing, and routes timing-driven with router1 in a second nextpnr call. Its report fails on a missed
 clock, a clock routed against any other frequency, a hold violation, an unbounded crossing, an
@@ -70,26 +70,26 @@ made on, which landed as that commit.
 | Passband ripple within 0.1 dB | 0.0008 dB (decimator), 0.075 dB with the fractional delay at all 64 steps | yes | runs/ddc-unit-timing-figures.md, runs/aligner-wsum-unit-timing-figures.md |
 | Calibrated pulse power flat within 0.2 dB, gain stepped 1 to 20 dB | 0.133 dB over the whole chain | yes | runs/model-figures.md |
 | Sine-fit SINAD within 0.5 dB of double precision | 0.10 dB | yes | runs/model-figures.md |
-| RTL word for word against the model, top-level CI cases | 26 cases, 0 failed (make ci on commit c5c0de1) | yes | `make sim-ci` |
+| RTL word for word against the model, top-level CI cases | 29 cases, 0 failed (`make sim-ci` on commit ed2143d) | yes | `make sim-ci` |
 | Every protected flip-flop and RAM bit position upset once, word for word | 31,971 flip-flops of 809 triplicated registers, and 1,254 table and 271 slot bit positions of both banks, every link word matched (tree of 7dea704); the synchronizer chains and single flip-flops are not campaign targets | in part | runs/top-upsets.md |
 | Each clock domain reset alone in mid-traffic, with an access right after | ctrl_clk, core_clk and each adc_sclk (resets and resets_core in CI, resets_adc), 0 failed, seven bad inputs caught (tree of e50b75a) | yes | `make sim-resets`, doc/specification.rst |
 | Reload resynchronizes by itself (R4) | 20 of 20 1PPS points and an echo-buffer flip, every resumed transmit, window and line tag equal to the run without the reload (tree of 68e9ed8) | yes | runs/top-reload.md |
 | Fixed latency with drifting ADC clocks | drift_long and drift_restart in CI; 32 drifts stop within 0.1 ns past the followed range (tree of f01189f) | yes, within the followed range | runs/capture-drift-follow.md |
 | Lost ADC clock flags its channel, lost reference flags every line | adc2_stop and ref_drop, 0 failed (tree of 89eea1d); adc2_absent and adc1_absent, 0 failed (commit 786a771); adc2_late and adc2_late_window (ADC 2's clock starting while lines stream), 0 failed in CI, failing on e7eb36a (commit e2b1f75); ADC 2 stopped in holdover, a late ADC 2 clock and four PLL input changes while channel 2 is lost pass in `make unit-capture`, in CI | yes | runs/top-fault-cases.md, doc/spec/capture.rst |
-| Loss counters count faults, not resets | loss_counts and loss_counts_reset: every event counter 0 after a power-up reset and a reset in mid-stream, REF_LOSSES 1 after one outage, 0 failed; 10 reads failing on c351071 (commit 786a771) | yes | `make sim-top CASE=loss_counts` |
+| Loss counters and sticky status bits count faults, not resets | loss_counts and loss_counts_reset: every event counter 0 after a power-up reset and a reset in mid-stream, REF_LOSSES 1 after one outage, 0 failed; 10 reads failing on c351071 (commit 786a771). reset_sticky (CI): no sticky STATUS bit, FLAGS and every counter 0 after two resets that end off the reference edge, 0 failed; both STATUS reads fail on the RTL of 9204ef8 (MARK_SLIP set) (commit ed2143d) | yes | `make sim-top CASE=reset_sticky`, tests/test_spec_reset_status.py |
 | Link gearboxes start on one edge-clock phase | link_skew and link_skew_clk (bank 3 or link_clk released 5 ns late) pass with link_start and fail on c351071; every word checked at the pins on the core_clk grid in every case (tree of 28d3677) | yes, in simulation with the model's start rule | runs/link-gearing-start.md |
-| core_clk at 120 MHz at full size, timed at 8.29 ns (120.6 MHz) | 88.7 MHz on seed 1 of the RTL of d683946; 77.3, 78.3 and 80.5 MHz on seeds 1, 3 and 4 of 1ecd075; 86.3 MHz on seed 1 of 2d12bd3; 90.1 to 100.5 MHz on d2dbdc2, routed against 120.0 MHz | no | runs/pnr-eleventh.md, runs/pnr-ninth.md, runs/pnr-seventh.md |
-| adc_sclk at 120 MHz, ctrl_clk at 50 MHz, hold, every crossing bounded in the routed delays | seed 1 of d683946: adc_sclk 109.7 (adc_sclk[2], missed) to 147.8 MHz, ctrl_clk 162.1 MHz, hold violations 0, every crossing within its bound (worst core_clk to adc_sclk 6.24 ns against 8.29 ns, core_clk to core_clk_q 2.69 ns against 6.22 ns); adc_sclk[2] misses on a half-cycle path in channel 2's FIFO mark sampling (4.56 ns); seeds 1, 3 and 4 of 1ecd075 met every adc_sclk, worst crossing 3.71 ns | no, adc_sclk[2] on d683946 | runs/pnr-eleventh.md, runs/pnr-ninth.md |
-| Committed seed and three others routed and reported | RTL of d683946: seed 1 routed and reported, seeds 2 to 4 unfinished at the landing; RTL of 1ecd075: seeds 1, 3 and 4; none meets core_clk | no | runs/pnr-eleventh.md, runs/pnr-ninth.md |
+| core_clk at 120 MHz at full size, timed at 8.29 ns (120.6 MHz) | 85.2 and 83.8 MHz on seeds 3 and 4 of the RTL of 24b5198; 88.7 MHz on seed 1 of the RTL of d683946; 77.3, 78.3 and 80.5 MHz on seeds 1, 3 and 4 of 1ecd075; 86.3 MHz on seed 1 of 2d12bd3; 90.1 to 100.5 MHz on d2dbdc2, routed against 120.0 MHz | no | runs/pnr-twelfth.md, runs/pnr-eleventh.md, runs/pnr-ninth.md, runs/pnr-seventh.md |
+| adc_sclk at 120 MHz, ctrl_clk at 50 MHz, hold, every crossing bounded in the routed delays | seeds 3 (committed) and 4 of the RTL of 24b5198: adc_sclk 148.0 to 168.4 MHz, ctrl_clk 155.2 and 152.1 MHz, hold violations 0, every crossing within its bound (worst core_clk to adc_sclk 4.27 ns against 8.29 ns, core_clk to core_clk_q 2.29 and 2.67 ns against 6.22 ns) | yes | runs/pnr-twelfth.md |
+| Committed seed and three others routed and reported | RTL of 24b5198: seeds 3 (committed) and 4 routed and reported, seeds 1 and 2 unfinished at the landing; none meets core_clk | no | runs/pnr-twelfth.md |
 | Control copies in separate regions, checked on the placed netlist | the check fails on every seed of the default flow; with copy regions 450 cells escape | no | doc/floorplan.rst |
-| At most about 70% of LUT positions and 60% of flip-flops | 72,118 LUT positions (86%) and 71,007 flip-flops (84%) placed from the RTL of d683946; 67,791 (81%) and 65,718 (79%) on d2dbdc2 | no | runs/pnr-eleventh.md |
+| At most about 70% of LUT positions and 60% of flip-flops | 72,119 LUT positions (86%) and 71,007 flip-flops (84%) placed from the RTL of 24b5198; 67,791 (81%) and 65,718 (79%) on d2dbdc2 | no | runs/pnr-twelfth.md |
 | Units alone a third above their clock (160 MHz) | DDC 161.2 / 171.0 (tree of 3d564cc), calibration 170.2 / 171.2 (runs/calib-unit-timing-figures.md), aligner 155.5 / 154.5 (53acd06), sum 173.2 / 169.7 and framer 160.8 / 167.5 (tree of ad12ce1), capture 173.4 (adc_sclk) and 161.3 (core_clk) and host block 147.3 MHz (tree of 0810437), one sequencer copy 162.4 / 161.9 / 164.3 / 161.1 and the whole sequencer 111.7 to 118.1 MHz on seeds 1 to 4 (tree of fed057e) | in part | runs/unit-budget.md, runs/sequencer-synthesis.md |
 | Line coverage of rtl/ by the top-level testbench at least 90% | 93.5% (3,214 of 3,436 lines, tree of df9de2c) | yes | runs/coverage.md, `make coverage` |
 | Smoke test on the synthesized netlist | built and run; it fails: the setup commit is refused with reason 6 on the netlist (COMMIT_STATUS 0x003f0064 against 0x003f0003), cause not found (tree of a559aba) | no | runs/release-checks.md, `make sim-netlist` |
 | Full-length Verilator runs at 120 MSPS in and 3.84 Gb/s out | 120.0000 MSPS into each channel, 60.0000 MSPS complex out of each DDC and 3.84000 Gb/s of link sample words over seven lines; fails on a planted idle word (tree of a559aba) | yes | runs/release-checks.md, `make sim-rates` |
-| Short four-state run (Icarus), no unknown control output after reset | 8 passed (trees of ad12ce1 and a559aba) | yes | `make sim-top-icarus` |
-| Bitstream packs | 1,790,150 bytes from the routed seed 1 of d683946 | yes | `make bitstream`, runs/pnr-eleventh.md |
-| Timing budget of each external interface, assumed figures marked | ADC, link, reference and 1PPS tables generated from one routed run, the host port by its timing table. Full-size run, seed 1 of d683946: ADC 0.409 ns, ref_clk pad to PLL A 3.766 ns, reference hold unknown (at most 2.345 ns before the global network), 1PPS hold negative (at most -1.044 ns), link unknown because nextpnr does not model the global and edge-clock networks | in part | doc/interface.rst, runs/known-issues.md, `make io-budget PNR_SEED=1 IO_BUDGET_DOC=1` |
+| Short four-state run (Icarus), no unknown control output after reset | 19 passed (commit 8f8ffff); from 28d3677 to ed2143d it failed at tick 18 on Icarus's reading of `$isunknown` of a concatenation, with every output known, and the testbench now tests a net | yes | `make sim-top-icarus` |
+| Bitstream packs | 1,791,714 bytes from the routed seed 3 of the RTL of 24b5198 | yes | `make bitstream`, runs/pnr-twelfth.md |
+| Timing budget of each external interface, assumed figures marked | ADC, link, reference and 1PPS tables generated from one routed run, the host port by its timing table. Full-size run, seed 3 of the RTL of 24b5198: ADC 0.409 ns, ref_clk pad to PLL A 3.659 ns, reference hold unknown (at most 3.297 ns before the global network), 1PPS hold negative (at most -0.486 ns) and both 1PPS margins together -0.504 ns, link unknown because nextpnr does not model the global and edge-clock networks | in part | doc/interface.rst, runs/known-issues.md, `make io-budget PNR_SEED=3 IO_BUDGET_DOC=1` |
 | Planted faults in the design and flow caught by CI | 4 of 4, one of them an LPF clock frequency (commit d3810f5) | yes | `make plant` |
 | CI from a clean checkout with an empty HOME within about twenty minutes | 465 s (commit d683946) beside a full-size synthesis and four placements; 451 s (3f3f2c3) | yes | `.ci/run` |
 | Design review findings each covered by a test or run | R1 to R17 and S1 to S14 in the table; R13 and R14 open in part, R15 open | in part | doc/design_review.rst |
@@ -102,11 +102,10 @@ Each item has a section of its own in runs/known-issues.md.
 - core_clk reached 90.1 to 100.5 MHz on d2dbdc2, not 120.6: the worst routed paths carry a banked
   register from the register file across the die into a channel, run through the register file's
   spread commit logic, or join a channel's fabric to its multipliers 51 rows away. The RTL of 1ecd075
-  (86% of LUT positions) reaches 77.3 to 80.5 MHz on three seeds and that of d683946 88.7 MHz on
-  seed 1, its worst paths status nets that cross the die unregistered (core_clk timing,
-  runs/pnr-ninth.md, runs/pnr-eleventh.md).
-- adc_sclk[2] misses on seed 1 of d683946 (109.7 MHz), on a half-cycle path of channel 2's FIFO mark
-  sampling spread over 19 columns; the ninth campaign met it (runs/pnr-eleventh.md).
+  (86% of LUT positions) reaches 77.3 to 80.5 MHz on three seeds, that of d683946 88.7 MHz on
+  seed 1 and that of 24b5198 85.2 and 83.8 MHz on seeds 3 and 4, its worst paths status nets that
+  cross the die unregistered (core_clk timing, runs/pnr-ninth.md, runs/pnr-eleventh.md,
+  runs/pnr-twelfth.md).
 - The control rebuild of the plan (both banks and the PRI table in one SECDED RAM, slot descriptors,
   counts since transmit, a read and decoder per copy) is not built, so the sequencer and register file
   take 28,367 LUT positions against 7,500 in the CI netlist of 7dea704 (Whole-design size, LUT rows
@@ -130,9 +129,11 @@ Each item has a section of its own in runs/known-issues.md.
   is selected by a LUT (ECP5 primitive models, PLL input select, Edge-clock pairing).
 - The reference and 1PPS samples are not clear of their inputs: the reference reaches PLL A through
   the pad, fabric and select LUT and core_clk then crosses the global network, none of it timed. On
-  the full-size seed 1 of d683946 the 1PPS hold margin is at most -1.044 ns and the two 1PPS margins
-  add up to 0.258 ns, so the falling edge that samples the 1PPS lies inside its +-3 ns window; the
-  reference hold margin is unknown (at most 2.345 ns before the global network). nextpnr does not model
+  the full-size seed 3 of 24b5198 the 1PPS hold margin is at most -0.486 ns and the two 1PPS margins
+  add up to -0.504 ns, because the pad arcs to the three sampling flip-flops spread 0.771 ns, so the
+  falling edge that samples the 1PPS lies inside its +-3 ns window and the copies can take one edge
+  on different ticks; the reference hold margin is unknown (at most 3.297 ns before the global
+  network). nextpnr does not model
   the global and edge-clock networks, so the link's SCLK-to-ECLK margin is unknown (Interface
   budgets).
 - The smoke case fails on the synthesized netlist with its cause not found, and line coverage counts
