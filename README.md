@@ -91,7 +91,7 @@ made on, which landed as that commit.
 | Bitstream packs | 1,791,714 bytes from the routed seed 3 of the RTL of 24b5198 | yes | `make bitstream`, runs/pnr-twelfth.md |
 | Timing budget of each external interface, assumed figures marked | ADC, link, reference and 1PPS tables generated from one routed run, the host port by its timing table. Full-size run, seed 3 of the RTL of 24b5198: ADC 0.409 ns, ref_clk pad to PLL A 3.659 ns, reference hold unknown (at most 3.297 ns before the global network), 1PPS hold negative (at most -0.486 ns) and both 1PPS margins together -0.504 ns, link unknown because nextpnr does not model the global and edge-clock networks | in part | doc/interface.rst, runs/known-issues.md, `make io-budget PNR_SEED=3 IO_BUDGET_DOC=1` |
 | Planted faults in the design and flow caught by CI | 4 of 4, one of them an LPF clock frequency (commit d3810f5) | yes | `make plant` |
-| CI from a clean checkout with an empty HOME within about twenty minutes | 465 s (commit d683946) beside a full-size synthesis and four placements; 451 s (3f3f2c3) | yes | `.ci/run` |
+| CI from a clean checkout with an empty HOME within about twenty minutes | 402 s (commit 9f952d0) beside two full-size routing runs; 465 s (d683946) | yes | `.ci/run` |
 | Design review findings each covered by a test or run | R1 to R17 and S1 to S14 in the table; R13 and R14 open in part, R15 open | in part | doc/design_review.rst |
 | Second, commandable replica | not started; it follows the first release | no | |
 
