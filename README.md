@@ -136,6 +136,12 @@ Each item has a section of its own in runs/known-issues.md.
   network). nextpnr does not model
   the global and edge-clock networks, so the link's SCLK-to-ECLK margin is unknown (Interface
   budgets).
+- The reference and 1PPS input flip-flops reset to 0, so a pin that is high when the core reset
+  ends gives one false edge: a false 1PPS sets PPS_LATCH to an arbitrary tick, and the model refuses
+  resets that end 1 to 6 ticks after a reference edge rather than model them (Reset release on a
+  high input).
+- The four-state run tests one 32-bit concatenation with `$isunknown`, which Icarus 13 reads
+  correctly only while its width is a whole word (Reset release on a high input).
 - The smoke case fails on the synthesized netlist with its cause not found, and line coverage counts
   statement lines only (Netlist smoke, Line coverage).
 - Sequencer: a counter step of 2^21 samples or more while an event is shown differs from the earlier

@@ -562,3 +562,17 @@ cause is not found. The candidates are the project's DP16KD model (read-before-w
 port layout), yosys's CCU2C model under Verilator, the preload mapping of scripts/netlist_preload.py,
 or a real difference between the netlist and the RTL in the commit check. The build takes about 26
 minutes and 5 GB.
+
+## Reset release on a high input
+
+The falling-edge input flip-flops of the reference and the 1PPS reset to 0 with the core, and the
+edge detect compares two synchronizer stages. A pin that is high when the core reset ends therefore
+gives one edge that the pin did not make. A false reference edge sets the mark up while the reference
+is still declared lost and sets no slip, but a false 1PPS edge latches `PPS_LATCH` at that tick. The
+model refuses a reset that ends 1 to 6 ticks after a reference edge, where the reference is high,
+instead of modelling whether that level is taken as an edge, so no case runs such a release.
+
+In the four-state run, Icarus 13 hands a concatenation that is not a whole number of 32-bit words to
+`$isunknown` with leftover bits above its width, so the control outputs are tested through a net. One
+32-bit concatenation is still tested directly in tb/tb_top.sv, which is correct only while it stays a
+whole word.
