@@ -51,25 +51,21 @@ ooc-sequencer:
 # TIME COUNTER AGAINST THE PREVIOUS DESIGN
 # The voted-feedback time counter is taken from git at every run and renamed, so the present
 # copies are compared with it on the same random stimulus. TIME_REF is the last commit that holds
-# it, so the comparison stays the same once the present design is committed. The reference is given
-# the present slip rule (no slip while the reference is declared lost), and the grep fails the run
-# if that line is not found.
+# it, so the comparison stays the same once the present design is committed. The reference carries
+# the edits of intent made since (REFERENCE_EDITS in tb/unit/sequencer/sbs_rtl.py, which fails when
+# one does not apply).
 TIME_REF ?= d2dbdc2c4a555cdff0f63e565e4cb61143978a51
 TIME_BUILD = $(SEQ_BUILD)/time
 TIME_TB = $(TIME_BUILD)/obj/Vtb_time_counter
-TIME_SLIP := if (v.phase != SYNC_LAG) n.slip = 1'b1;
 
 .PHONY: time-sequencer
 
 time-sequencer:
 	mkdir -p $(TIME_BUILD)/obj
-	git show $(TIME_REF):rtl/time_counter.sv | sed 's/^module time_counter /module time_counter_old /' \
-	  > $(TIME_BUILD)/time_counter_ref.sv
-	grep -qF "$(TIME_SLIP)" $(TIME_BUILD)/time_counter_ref.sv
-	sed 's/if (v.phase != SYNC_LAG) n.slip/if (v.phase != SYNC_LAG \&\& !v.ref_lost) n.slip/' \
-	  $(TIME_BUILD)/time_counter_ref.sv > $(TIME_BUILD)/time_counter_old.sv
+	$(PYTHON) tb/unit/sequencer/sbs_rtl.py --rev $(TIME_REF) --show rtl/time_counter.sv > $(TIME_BUILD)/time_counter_ref.sv
+	sed 's/^module time_counter /module time_counter_old /' $(TIME_BUILD)/time_counter_ref.sv \
+	  > $(TIME_BUILD)/time_counter_old.sv
 	grep -q '^module time_counter_old ' $(TIME_BUILD)/time_counter_old.sv
-	grep -qF '!v.ref_lost) n.slip' $(TIME_BUILD)/time_counter_old.sv
 	verilator --binary --timing -O2 -DBF_SIM -Wno-fatal -Wno-WIDTH -Wno-DECLFILENAME \
 	  --top-module tb_time_counter -Mdir $(TIME_BUILD)/obj -j 2 \
 	  rtl/lib/tmr.sv $(TIME_BUILD)/time_counter_old.sv rtl/time_counter.sv \

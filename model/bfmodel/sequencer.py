@@ -11,6 +11,7 @@ M32 = (1 << 32) - 1
 M64 = (1 << 64) - 1
 
 from .aligner import LAT_ALIGN
+from . import regmap
 SYNC_LAG = 2
 LEAD = 1024
 GUARD = 16
@@ -141,7 +142,9 @@ class Result:
 
 
 # STATUS bits of the sticky flags the model follows
-ST_OVERRUN, ST_START_REFUSED, ST_INTERLOCK, ST_PPS_MISS, ST_MARK_SLIP = 17, 18, 19, 23, 24
+ST_OVERRUN, ST_START_REFUSED, ST_INTERLOCK, ST_PPS_MISS, ST_MARK_SLIP = (
+    regmap.REGS["STATUS"]["fields"][name][1] for name in
+    ("OVERRUN", "START_REFUSED", "INTERLOCK", "PPS_MISS", "MARK_SLIP"))
 
 
 def time_reset_state(tick=0):

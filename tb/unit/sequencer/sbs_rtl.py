@@ -46,19 +46,27 @@ def git_show(rev, path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rev", required=True)
-    parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--out", type=Path)
     parser.add_argument("--prefix", default="old_")
     parser.add_argument("--plant", default="")
+    parser.add_argument("--show", default="", help="write this file of the edited reference to stdout only")
     args = parser.parse_args()
 
     # OLD RTL
-    old_files = rtl_list(git_show(args.rev, "mk/sequencer.mk"))
+    old_files = [args.show] if args.show else rtl_list(git_show(args.rev, "mk/sequencer.mk"))
     texts = {path: git_show(args.rev, path) for path in old_files}
     for path, edits in REFERENCE_EDITS.items():
+        if path not in texts:
+            continue
         for before, after in edits:
-            if texts.get(path, "").count(before) != 1:
+            if texts[path].count(before) != 1:
                 raise RuntimeError(f"reference edit does not apply to {path} of {args.rev}")
             texts[path] = texts[path].replace(before, after)
+    if args.show:
+        sys.stdout.write(texts[args.show])
+        return 0
+    if args.out is None:
+        raise ValueError("give --out or --show")
     names = set()
     for text in texts.values():
         names.update(re.findall(r"^\s*(?:module|package)\s+(\w+)", text, re.M))
